@@ -1,0 +1,345 @@
+novella-knn interface specification
+===================================
+
+The host sees the engine as one IPv4 address on a gigabit Ethernet link. It
+uploads map tiles and scans as UDP data messages, asks for a tree to be built,
+starts batches with a rigid transform, and receives result frames and status
+frames. A register bus behind the same UDP port carries configuration, status and
+counters. This document gives everything seen at the ports and registers, and
+the outcome wherever two requests meet on one area, copy or register.
+
+Ports
+-----
+
+.. table:: Top-level ports of novella_knn_top
+
+   =================  =====  =========  ======================================================
+   Port               Width  Direction  Function
+   =================  =====  =========  ======================================================
+   clk_25m            1      in         25 MHz oscillator
+   board_reset_n      1      in         board reset, active low, asynchronous
+   phy_rxc            1      in         RGMII receive clock, 125 MHz
+   phy_rx_ctl         1      in         RGMII RX_DV on the rising edge, RX_DV xor RX_ER on the
+                                        falling edge
+   phy_rxd            4      in         RGMII receive data, bits 3:0 on the rising edge, 7:4 on
+                                        the falling edge
+   phy_txc            1      out        RGMII transmit clock, 125 MHz, forwarded from io_clk
+   phy_tx_ctl         1      out        RGMII TX_EN and TX_EN xor TX_ER
+   phy_txd            4      out        RGMII transmit data
+   phy_mdc            1      out        MDIO clock, 2.5 MHz
+   phy_mdio           1      inout      MDIO data
+   phy_reset_n        1      out        PHY reset, held low for 10 ms after ctrl reset
+   sdram_clk          1      out        SDRAM clock, 125 MHz, forwarded from io_clk
+   sdram_cke          1      out        clock enable
+   sdram_cs_n         1      out        chip select
+   sdram_ras_n        1      out        row address strobe
+   sdram_cas_n        1      out        column address strobe
+   sdram_we_n         1      out        write enable
+   sdram_ba           2      out        bank address
+   sdram_a            13     out        address
+   sdram_dqm          2      out        byte masks
+   sdram_dq           16     inout      data
+   =================  =====  =========  ======================================================
+
+The pin and bank plan is in doc/pins.rst and constraints/novella_knn.lpf. The PHY
+sits in banks 6 and 7 at 2.5 V (LVCMOS25) and the SDRAM, the oscillator and the
+board reset in banks 2 and 3 at 3.3 V (LVCMOS33).
+
+Link layer
+----------
+
+The engine has one MAC address and one IPv4 address, both set by registers. It
+answers ARP requests for its address and accepts IPv4 UDP frames addressed to it
+on its UDP port (default 20,046). IPv4 frames with options, fragments, a bad header
+checksum or another protocol are dropped and counted. The UDP checksum is ignored
+on receive and sent as zero. Frames with a bad FCS, shorter than 64 bytes or
+longer than 1,522 bytes are dropped and counted.
+
+Every reply and every result or status frame goes to the source MAC address, IP
+address and UDP port of the last accepted host frame. The largest UDP payload is
+1,472 bytes.
+
+Messages
+--------
+
+Every message is one UDP payload. Multi-byte fields are big-endian, and the first
+byte is the message type.
+
+.. table:: Host to engine
+
+   ====  ==========  ====================================================================  ===========
+   Type  Name        Fields after the type byte                                            Length
+   ====  ==========  ====================================================================  ===========
+   0x01  REG_WRITE   n (8, 1 to 64), tag (16), then n × {address (16), data (32)}          4 + 6n
+   0x02  REG_READ    n (8, 1 to 64), tag (16), then n × {address (16)}                     4 + 2n
+   0x10  TILE_DATA   area (8, 0 or 1), tile id (16), offset (16), count (16, 1 to 244),    8 + 6 count
+                     then count points of x, y, z (16 each)
+   0x11  SCAN_DATA   area (8, 0 or 1), scan id (16), offset (16), count (16, 1 to 244),    8 + 6 count
+                     then count points
+   0x20  BUILD       tile area (8), tile id (16), point count (16, 1 to 16,384),           8
+                     depth (8), pad (8)
+   0x21  BATCH       scan area (8), batch number (16), tile id (16), scan id (16),         60
+                     length (16, 1 to 32,768), k (8, 1 to 8), pad (8), rotation r00 to
+                     r22 (9 × 32, row major), translation tx, ty, tz (3 × 32)
+   0x22  ABORT       pad (8), tag (16)                                                     4
+   ====  ==========  ====================================================================  ===========
+
+.. table:: Engine to host
+
+   ====  ===============  ===================================================================  ===========
+   Type  Name             Fields after the type byte                                           Length
+   ====  ===============  ===================================================================  ===========
+   0x81  REG_WRITE_ACK    n (8), tag (16)                                                      4
+   0x82  REG_READ_RESP    n (8), tag (16), then n × data (32)                                  4 + 4n
+   0x90  RESULT           record count (8), batch number (16), tile id (16), frame sequence    8 + count
+                          number (16), then records                                            × (4 + 6k)
+   0xA0  STATUS           see "Status frames"                                                  32
+   ====  ===============  ===================================================================  ===========
+
+A message whose length disagrees with its fields, whose count is out of range, or
+whose type is unknown is dropped and counted. Nothing is sent back for it.
+
+Data upload
+~~~~~~~~~~~
+
+Each of the four data areas (tile areas 0 and 1, scan areas 0 and 1) keeps an
+identifier, a received bitmap with one bit a point, a count of points written for
+the first time, and a high-water mark (the highest offset written plus one). A data
+frame writes its points at the offset it carries, so frames may be resent, lost or
+reordered. A data frame whose identifier differs from the area's starts the area
+again: the bitmap and count are cleared and the new identifier is stored before
+the frame's points are written. A point beyond the area (16,384 tile points,
+32,768 scan points) drops the whole frame.
+
+An area is complete for a length L when its count equals L and its high-water mark
+is at most L. Builds and batches need their area complete for their length and
+holding the identifier they name.
+
+Data aimed at an area that a running build, a running batch or a waiting batch is
+reading is refused and counted, and a DATA_REFUSED status frame is sent (at most
+one each millisecond).
+
+Build
+~~~~~
+
+BUILD asks for a tree of the tile in a tile area. It is checked in this order, and
+the first failure refuses it with a BUILD_REFUSED status frame:
+
+1. The depth check of the specification ("Tree", "Shape"): code BAD_LENGTH for a
+   point count outside 1 to 16,384 or an area other than 0 or 1, BAD_DEPTH for a
+   depth above 8 or a depth whose leaves fall outside min(N, 8) to 320 points.
+2. No other build may be running, and a copy must be free of batches: code BUSY.
+3. The area must hold the named tile id and be complete for the point count: code
+   INCOMPLETE.
+
+An accepted build claims its tile area and a target copy. The target is a copy
+that neither the running nor the waiting batch holds. An EMPTY copy is preferred,
+then the READY copy that was built first. The copy becomes BUILDING. When the
+build finishes, the copy becomes READY with the tile id, a BUILD_DONE status frame
+reports the depth and the rows used, and the tile area is released. If the other
+copy held the same tile id it becomes EMPTY, after its batch ends if one holds it.
+
+Batch
+~~~~~
+
+BATCH runs the stored scan in a scan area against a tile. It is checked in this
+order, and the first failure refuses it with a BATCH_REFUSED status frame:
+
+1. k must be 1 to 8 (BAD_K), the length 1 to 32,768 and the area 0 or 1
+   (BAD_LENGTH), and every rotation entry within the signed 18-bit range
+   (BAD_TRANSFORM).
+2. At most one batch runs and one waits (BUSY).
+3. A copy must be READY with the tile id, or a build of that tile id must be
+   running (NO_TILE).
+4. The scan area must hold the named scan id (WRONG_SCAN) and be complete for the
+   length (INCOMPLETE).
+
+The scan id check means a batch never runs on an older scan that happens to fill
+the same area. For example, scan 7 of 240 points fills area 0, then scan 9's only
+frame to area 0 is lost. A batch for area 0 naming scan 9 is refused WRONG_SCAN,
+although the area's bitmap is full.
+
+An accepted batch claims its scan area. It waits while another batch runs or
+while its tile is being built. When it starts it takes the READY copy holding its
+tile and keeps it to its end. Result frames carry records in query order, frame
+sequence numbers from 0, and the tile id. At the end a BATCH_DONE status frame
+gives the records and frames sent, and the scan area is released.
+
+Abort
+~~~~~
+
+ABORT, a dropped link or a stopped RX clock aborts the running batch. The lanes
+stop issuing and drain, unsent results are dropped, and a BATCH_ABORTED status
+frame is sent with code HOST_ABORT, or with LINK_LOST once the link has returned.
+A waiting batch is dropped and reported in a BATCH_ABORTED frame of its own. A
+running build continues. Both copies and all data areas are kept, and the next
+valid BATCH runs with no reload.
+
+Status frames
+-------------
+
+.. table:: STATUS frame (32 bytes)
+
+   ======  ===============  ==================================================================
+   Bytes   Field            Meaning
+   ======  ===============  ==================================================================
+   0       type             0xA0
+   1       kind             1 BUILD_DONE, 2 BUILD_REFUSED, 3 BATCH_DONE, 4 BATCH_REFUSED,
+                            5 BATCH_ABORTED, 6 BUILD_ABORTED, 7 DATA_REFUSED
+   2       code             see below
+   3       copy             copy used (0 or 1), 0xFF where none
+   4-5     id               batch number for batch kinds, tile id for build kinds, area for
+                            DATA_REFUSED
+   6-7     tile id          tile id of the build or of the batch's copy
+   8-11    count            records sent (batch kinds) or points built (build kinds)
+   12-13   frames           result frames sent (batch kinds) or rows used (build kinds)
+   14      depth            depth used (build kinds)
+   15      pad              zero
+   16-17   aborts           batches aborted since the last report
+   18-19   refused          data frames refused since the last report
+   20-31   pad              zero
+   ======  ===============  ==================================================================
+
+.. table:: Status codes
+
+   ====  =============  ==========================================================
+   Code  Name           Meaning
+   ====  =============  ==========================================================
+   0     OK             completed
+   1     BAD_DEPTH      depth above 8, or leaves outside min(N, 8) to 320 points
+   2     INCOMPLETE     the area is not complete for the named length
+   3     BUSY           no room: a build running, or a batch running and one waiting
+   4     NO_TILE        no copy holds the tile and no build of it runs
+   5     BAD_TRANSFORM  a rotation entry outside the signed 18-bit range
+   6     BAD_LENGTH     point count or scan length out of range
+   7     WRONG_SCAN     the scan area holds another scan id
+   8     LINK_LOST      aborted by a dropped link or stopped RX clock
+   9     RESET          aborted by a domain reset
+   10    TIMEOUT        a wait on another domain timed out
+   11    HOST_ABORT     aborted by an ABORT message or the abort register
+   12    BAD_K          k outside 1 to 8
+   ====  =============  ==========================================================
+
+Registers
+---------
+
+Registers are 32 bits wide at 16-bit addresses. Writes to read-only registers and
+to unused addresses are acknowledged and have no effect. Reads of unused
+addresses return zero.
+
+.. table:: Register map
+
+   =======  ===============  ======  ===========  ====================================================
+   Address  Name             Access  Reset        Meaning
+   =======  ===============  ======  ===========  ====================================================
+   0x0000   ID               RO      0x4E4B4E4E   identifies the image
+   0x0004   VERSION          RO      0x00010000   major (31:16), minor (15:0)
+   0x0010   MAC_HIGH         RW      0x0000024E   MAC address bytes 0 and 1 in bits 15:0
+   0x0014   MAC_LOW          RW      0x4B4E4E01   MAC address bytes 2 to 5
+   0x0018   IP_ADDRESS       RW      0xC0A80A02   IPv4 address
+   0x001C   UDP_PORT         RW      0x00004E4E   UDP port in bits 15:0
+   0x0020   STATUS           RO      see below    link and engine state
+   0x0024   COPY_TILES       RO      0x00000000   tile id of copy 0 (15:0) and copy 1 (31:16)
+   0x0028   LAST_BUILD       RO      0x00000000   depth (3:0), rows used (26:16) of the last build
+   0x002C   CONTROL          RW      0x00000002   bit 0 abort (write 1, reads 0), bit 1 MDIO link poll
+   0x0030   MDIO_COMMAND     RW      0x00000000   bit 31 start, bit 26 read, 25:21 PHY address, 20:16
+                                                  register, 15:0 write data
+   0x0034   MDIO_DATA        RO      0x00000000   bit 31 busy, 15:0 last read data
+   0x0040   TIMEOUT          RW      0x0000C350   cross-domain wait limit in ctrl cycles (1 ms)
+   0x0100   counters         RO      0            see "Counters"
+   =======  ===============  ======  ===========  ====================================================
+
+.. table:: STATUS register
+
+   ======  =========================================================================
+   Bits    Meaning
+   ======  =========================================================================
+   0       link up (in-band status and, when polled, the PHY)
+   1       RX clock running
+   2       batch running
+   3       batch waiting
+   4       build running
+   6:5     copy 0 state (0 EMPTY, 1 BUILDING, 2 READY)
+   8:7     copy 1 state
+   12:9    data areas complete for their last claim: tile 0, tile 1, scan 0, scan 1
+   13      io in reset
+   14      core in reset
+   ======  =========================================================================
+
+MAC, IP and UDP port writes take effect between frames. A frame that is being
+received or sent when the write lands completes with the old values. Writes during
+a batch have no effect on the batch, whose parameters are taken from its BATCH
+message.
+
+Counters
+~~~~~~~~
+
+Counters are 32 bits, wrap at 2\ :sup:`32`, and clear only on a ctrl reset. Each
+is read as a snapshot taken when the read reaches it.
+
+.. table:: Counters
+
+   =======  =====================  ======================================================
+   Address  Name                   Counts
+   =======  =====================  ======================================================
+   0x0100   RX_GOOD                frames received with a good FCS
+   0x0104   RX_FCS_ERRORS          frames with a bad FCS
+   0x0108   RX_DROPPED             frames not for us or malformed (length, IPv4 header)
+   0x010C   RX_UNKNOWN             messages of unknown type or bad length
+   0x0110   DATA_ACCEPTED          data frames written
+   0x0114   DATA_REFUSED           data frames refused because their area was being read
+   0x0118   POINTS_FIRST           points written for the first time
+   0x011C   POINTS_REPEATED        points written again
+   0x0120   BUILDS_DONE            BUILD_DONE frames
+   0x0124   BUILDS_REFUSED         BUILD_REFUSED frames
+   0x0128   BATCHES_DONE           BATCH_DONE frames
+   0x012C   BATCHES_REFUSED        BATCH_REFUSED frames
+   0x0130   BATCHES_ABORTED        BATCH_ABORTED frames
+   0x0134   RESULT_FRAMES          result frames sent
+   0x0138   SATURATED              queries with the saturation flag
+   0x013C   LINK_DROPS             link-down events
+   0x0140   RX_CLOCK_STOPS         RX clock watchdog events
+   0x0144   TX_FRAMES              frames sent
+   0x0148   TIMEOUTS               cross-domain timeouts
+   0x014C   IO_RESETS              io domain resets after power-on
+   0x0150   CORE_RESETS            core domain resets after power-on
+   =======  =====================  ======================================================
+
+Where requests meet
+-------------------
+
+.. table:: Outcomes
+
+   ========================================  ====================================================================
+   Case                                      Outcome
+   ========================================  ====================================================================
+   BUILD while a build runs                  refused BUSY. Builds do not queue.
+   BUILD while a batch runs and one waits    refused BUSY when both copies are held by those batches.
+   Data into an area a build or batch reads  refused and counted, DATA_REFUSED status. The area is unchanged.
+   Data into the other area of that kind     accepted. This is how the next tile or scan is uploaded.
+   Data with a new id into an area           accepted. The area restarts with the new id, and the old upload
+                                             is lost.
+   Two data frames for one point             the later one's coordinates are stored, and the point counts once.
+   BATCH naming a tile that is being built   accepted, waits for BUILD_DONE, then runs on the new copy. If the
+                                             build is aborted the batch is refused NO_TILE.
+   BATCH naming a tile held by both copies   runs on the copy built last.
+   BATCH while a batch runs                  accepted as the waiting batch. It starts in the cycle after the
+                                             running one ends, with its own copy choice.
+   BATCH while a batch runs and one waits    refused BUSY.
+   BUILD finishing during a batch            the new copy becomes READY at once. The running batch keeps its
+                                             copy. The swap happens at the next batch start.
+   Register write during a batch             takes effect between frames. The batch is unaffected.
+   Register read and write in one message    done in message order.
+   ABORT with no batch                       no effect, no status frame.
+   Link loss during an upload                frames stop arriving. The area keeps what arrived, and the host
+                                             resends the rest.
+   Link loss during a build                  the build continues and its BUILD_DONE is sent when the link is
+                                             back (status frames are kept while the link is down).
+   Link loss during a batch                  the batch is aborted and reported with LINK_LOST when the link
+                                             returns. Copies, areas and the build are kept.
+   ========================================  ====================================================================
+
+Timing budgets
+--------------
+
+To be completed with the I/O cells of the first place and route.

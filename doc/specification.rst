@@ -1,0 +1,417 @@
+novella-knn specification
+=========================
+
+novella-knn is the FPGA image of a lidar localization module. It holds one map
+tile of up to 16,384 points as an approximate k-d tree in block RAM, keeps lidar
+scans of up to 32,768 points in SDRAM, and for every rigid transform the host
+sends it transforms the stored scan, finds the k nearest map points of every scan
+point (k = 1 to 8) and returns each neighbor's tile index and squared distance.
+While queries run on one copy of the tree, the next tile is sorted and built into
+the other copy. The host reaches the engine over one gigabit RGMII link with UDP
+frames. The device is the LFE5U-85F, speed grade 8, in the CABGA554 package.
+
+The search follows the approximate k-d tree of *Design and FPGA implementation
+of approximate KD-Tree searching accelerator for ICP* (section 1): the tree is
+built from median splits found by a merge sort (section 2.2), a query walks the
+split planes to one leaf with no backtracking, and the whole leaf bucket is
+searched exhaustively (section 2.3). We differ from the paper in three places.
+The split may move off the median to a gap in the key, because a rank median cuts
+flat surfaces in half. Each leaf is searched in 16-point rows across two lanes.
+And k-selection keeps an exact order with a defined tie rule, so the RTL and the
+model agree bit for bit.
+
+The host protocol, registers and pins are in the interface specification
+(doc/interface.rst). This document describes the design as built and derives its
+sizes and margins.
+
+Units and clocks
+----------------
+
+.. table:: Units
+
+   ====================================================  =====  ===========  ==========================================
+   Unit                                                  Count  Clock        Source
+   ====================================================  =====  ===========  ==========================================
+   RGMII MAC, UDP framing, message router                1      rx, io       rtl/net
+   Register bus, sequencer, counters, MDIO, watchdog     1      ctrl         rtl/ctrl
+   SDRAM controller, arbiter, upload and scan DMA        1      io           rtl/mem
+   Tree builder: merge sorter, split, bucket writer      1      core         rtl/build
+   Banked reference store, double-buffered               1      core         rtl/search
+   Lane front: rigid transform, leaf locator             2      core         rtl/search
+   Squared-distance unit                                 32     core         rtl/search
+   Comparator tree and k-nearest selector                2      core         rtl/search
+   Result reorder and packer                             1      core         rtl/search
+   ====================================================  =====  ===========  ==========================================
+
+.. table:: Clocks
+
+   ==========  =========  ====================================================  ==============================================
+   Clock       Frequency  Source                                                Logic
+   ==========  =========  ====================================================  ==============================================
+   rx_clk      125 MHz    PHY RXC on a primary clock pin                        RGMII input cells, MAC receive, CRC check,
+                                                                                receive FIFO write side
+   io_clk      125 MHz    PLL A: CLKI_DIV 1, CLKFB_DIV 5, CLKOP_DIV 6           MAC transmit, frame parse and build, SDRAM
+                          (VCO 750 MHz)                                         controller, upload and scan DMA
+   core_clk    90 MHz     PLL B: CLKI_DIV 5, CLKFB_DIV 18, CLKOP_DIV 8          lanes, reference store, distance units,
+                          (VCO 720 MHz)                                         selectors, tree builder, packer
+   ctrl_clk    50 MHz     PLL C: CLKI_DIV 1, CLKFB_DIV 2, CLKOP_DIV 12          register bus, sequencer, counters, MDIO,
+                          (VCO 600 MHz)                                         watchdogs
+   ==========  =========  ====================================================  ==============================================
+
+All three PLLs take the 25 MHz oscillator, which sits on the upper-right PLL
+input. PLL A sits at that input. PLLs B and C take the oscillator through the
+primary clock network. No VCO in range serves both 125 MHz and 90 MHz, because
+their least common multiple is 2,250 MHz, so the core has its own PLL. The control
+domain has its own PLL too, so that a loss of lock in PLL A resets io alone and
+the register bus stays up to report it. Every crossing between the four domains
+is asynchronous.
+
+TXC and the SDRAM clock are forwarded from io_clk through ODDRX1F cells. The
+phases are set in the interface budget (doc/interface.rst, "Timing budgets").
+
+Data formats
+------------
+
+Points
+~~~~~~
+
+A point is three signed 16-bit millimetre coordinates (x, y, z). A tile point's
+index is its position in the upload, 0 to N-1, in 14 bits. A scan point's query
+number is its position in the scan, 0 to L-1, in 15 bits.
+
+Rigid transform
+~~~~~~~~~~~~~~~
+
+The rotation is nine signed 18-bit entries in row-major order with 1.0 = 2\ :sup:`16`.
+The translation is three signed 32-bit values in units of 2\ :sup:`-16` mm. For
+a scan point p and each output row i the lane computes the exact sum
+
+   acc\ :sub:`i` = r\ :sub:`i0` x + r\ :sub:`i1` y + r\ :sub:`i2` z + t\ :sub:`i`
+
+which needs 37 signed bits, then rounds half up and shifts:
+
+   q\ :sub:`i` = (acc\ :sub:`i` + 2\ :sup:`15`) >> 16   (arithmetic shift)
+
+A result above 32,767 or below -32,768 is clamped to that bound and the query's
+saturation flag is set. A saturated query is still searched. Its record carries
+the flag, so the host can drop it. Each product is one MULT18X18D (the point is
+sign-extended to 18 bits), so a lane front uses nine.
+
+Neighbors and records
+~~~~~~~~~~~~~~~~~~~~~
+
+A neighbor is 48 bits: the 14-bit tile index above the 34-bit squared distance
+in mm². The largest true squared distance is 3 × 65,535² = 12,884,508,675, which
+is below 2\ :sup:`34` - 1 = 17,179,869,183. An empty neighbor slot therefore
+carries index 0x3FFF and distance 2\ :sup:`34` - 1. Empty slots appear only when
+the leaf holds fewer than k points, which the depth check allows only for tiles
+of fewer than 8 points.
+
+A result record is the batch number (16 bits), the saturation flag and the query
+number (1 + 15 bits), and k neighbors, so 4 + 6k bytes. The frame layout is in
+the interface specification.
+
+Tree
+----
+
+Shape
+~~~~~
+
+A tree of depth D (0 to 8) has 2\ :sup:`D` - 1 internal nodes and 2\ :sup:`D`
+leaves in heap order: the root is node 0 and node i has children 2i + 1 and
+2i + 2. Leaf j, counted from the left, is heap node 2\ :sup:`D` - 1 + j.
+
+The build command is refused unless all of these hold for N points at depth D:
+
+- 1 ≤ N ≤ 16,384 and 0 ≤ D ≤ 8.
+- ceil(N / 2\ :sup:`D`) ≤ 320, the leaf cap that keeps the k = 1 rate.
+- floor(N / 2\ :sup:`D`) ≥ min(N, 8), so that k = 8 finds 8 neighbors in every
+  leaf of a tile of at least 8 points.
+
+The depth limit of 8 comes from the node table, not from leaf sizes. One
+1024 × 18 block holds both copies, 512 entries each, and depth 8 needs 255 nodes
+and 256 leaves. A 16,384-point tile at depth 9 averages 32 points a leaf and
+would pass the leaf checks, but its 1,023 entries would overwrite the other
+copy's table. Tiles of fewer than 16 points can use only depth 0.
+
+Records and sort order
+~~~~~~~~~~~~~~~~~~~~~~
+
+The builder sorts records of (x, y, z, tile index), 62 bits stored in 8 bytes.
+At a node on dimension d the order is (coordinate d, tile index) ascending. This
+is a total order, so every correct sort gives the same tree, and the model
+reproduces the RTL's tree exactly.
+
+Split rule
+~~~~~~~~~~
+
+A node holds the n records [s, s + n) of its parent's sorted range and has 2\ :sup:`r`
+leaves below each child. Its split is chosen as follows.
+
+1. The dimension d is the one with the largest spread (maximum minus minimum)
+   over the node's points. Ties go to x, then y, then z.
+2. The node's records are sorted by (coordinate d, tile index), and key[i] is
+   coordinate d of sorted record s + i.
+3. The granularity g is 16 when the tile's average leaf holds at least 32 points
+   (N ≥ 32 · 2\ :sup:`D`), and 1 otherwise.
+4. The median cut is m = floor(n / 2 / g) · g records to the left.
+5. The allowed cuts are lo ≤ c ≤ hi, with lo = max(n - 320 · 2\ :sup:`r`, min(N, 8) · 2\ :sup:`r`, 1)
+   and hi = min(320 · 2\ :sup:`r`, n - min(N, 8) · 2\ :sup:`r`, n - 1). The median is clamped
+   into that range.
+6. The candidates are c = m + 16j for j = -W to W that lie in the allowed range.
+7. The gap at c is key[c] - key[c - 1]. The candidate with the largest gap wins.
+   Ties go to the candidate nearest the median, then to the smaller c.
+8. The split value is v = (key[c - 1] + key[c] + 1) >> 1, the middle of the gap
+   rounded up. The first c records go left.
+
+A query goes left when q[d] < v and right otherwise. W is set by the accuracy
+study below.
+
+The median alone fails on flat surfaces. Take a rack bay of 1,024 points with
+three decks of 256 points at z = 0, 1,500 and 3,000 mm and 256 points on the
+uprights. If z has the widest spread, rank 512 falls inside the middle deck and
+cuts it 128 to 128 by tile index, so every query on that deck goes to one side and
+about half of them miss their true neighbor. With the window, the cut moves to the
+gap between two decks, and the deck stays whole in one leaf.
+
+Row budget
+~~~~~~~~~~
+
+The store has 1,024 rows of 16 points. A leaf of n points takes ceil(n / 16)
+rows, so unaligned leaves waste slots. Suppose the root of a 16,384-point tile at
+depth 6 moved one step to 8,208 and 8,176 and every later cut stayed at the median.
+The left half becomes 16 leaves of 257 points and 16 of 256, which take
+16 × 17 + 16 × 16 = 528 rows. The right half takes 512, for 1,040 rows in all.
+Granularity 16 prevents this. When g = 16 every cut is a multiple of 16 from the
+node's first record, so every leaf except the tile's last holds a multiple of 16
+points and the tile takes exactly ceil(N / 16) rows. When g = 1 the average leaf
+is under 32 points, so N < 32 · 2\ :sup:`D` and the rows are at most
+N / 16 + 2\ :sup:`D` < 3 · 256 = 768. Either way every allowed tile fits.
+
+Leaf layout
+~~~~~~~~~~~
+
+Leaves are placed left to right from row 0. Leaf j's points are stored in
+ascending tile index, point i of the leaf at row base\ :sub:`j` + i / 16 and bank
+i mod 16. The store location is row × 16 + bank, 14 bits, and it ascends with
+the tile index inside a leaf. Slots after a leaf's last point are marked invalid.
+
+.. table:: Node table entry (18 bits)
+
+   =============  ===========================================================
+   Entry          Bits
+   =============  ===========================================================
+   Internal node  17:16 dimension (0 x, 1 y, 2 z), 15:0 split value (signed)
+   Leaf           14:10 row count (1 to 20), 9:0 base row
+   =============  ===========================================================
+
+Copy c occupies node table entries c · 512 to c · 512 + 510, internal nodes first
+in heap order, then the leaves. Each lane has its own node table block, and the
+builder writes both.
+
+A store word is 18 bits: bit 16 is the valid flag and bits 15:0 the coordinate.
+Each copy has an index table from store location to tile index, 16,384 × 14 bits
+in fourteen 16K × 1 blocks.
+
+Search
+------
+
+Datapath
+~~~~~~~~
+
+Each of the two lanes takes every other query: lane 0 the even query numbers and
+lane 1 the odd ones. The lane front transforms the point and walks D levels of its
+node table, one level a cycle, to a leaf entry. The lane then reads the leaf's rows
+from the active copy, one row a cycle. Port A of every store block reads for lane
+0 and port B for lane 1, so one row address gives each lane 16 points a cycle.
+
+Sixteen squared-distance units per lane subtract in 17 bits and square with three
+MULT18X18D, giving a 34-bit distance. Invalid slots are forced to lose.
+
+Result order and ties
+~~~~~~~~~~~~~~~~~~~~~
+
+The k neighbors are the k candidates of the leaf with the smallest
+(distance, tile index), in ascending order. Because a leaf is stored in ascending
+tile index, comparing (distance, store location) gives the same order, and the
+search never needs the tile index until the packer looks it up.
+
+k = 1
+~~~~~
+
+A comparator tree reduces the 16 candidates of a row to one, preferring the lower
+bank on a tie, and a running minimum keeps the best row winner, preferring the
+earlier row. The loop holds one 34-bit comparator. A query costs its row count
+plus 2 cycles in the lane.
+
+k = 2 to 8
+~~~~~~~~~~
+
+The lane issues one row every four cycles into four insertion lists. List i takes
+banks 4i to 4i + 3, one candidate a cycle, so each list sees its candidates in
+ascending location order, and a strict less-than keeps the earlier one on a tie.
+The insertion loop is one comparator level deep. At the end of a query the four
+lists are copied to shadow registers and merged there while the next query fills
+the lists. The merge compares distance and then store location, because
+candidates from different lists can tie: at k = 2, bank 15 of row 0 and bank 0 of
+row 1 may tie for second place, and the earlier one (row 0, bank 15) is in list 3,
+so no fixed list preference is right. A query costs four cycles a row plus 4
+cycles in the lane.
+
+Index lookup, reorder and packing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Finished queries come out of each lane in order. The reorder stage takes them
+alternately from lane 0 and lane 1, which restores query order. The packer looks
+up each neighbor's tile index in the active copy's index table (one read a cycle,
+at most 18.3 million reads a second at k = 8 against 90 million available) and
+writes records into the result FIFO, committing each whole frame.
+
+Tree builder
+------------
+
+The builder reads the tile area, sorts each level's nodes on their split
+dimensions with a merge sort whose runs live in SDRAM, chooses each split by the
+rule above, and finally writes each leaf in tile-index order into the standby
+copy together with the node and index tables. Sorted runs of up to 1,024 records
+are formed on chip and merged by a multiway merge tree. The merge inputs select
+the key from the node's dimension and register it. Ranges of 1,024 records or
+fewer sort on chip only. A build never writes a copy that a running or waiting
+batch holds (see "Sequencing").
+
+Sequencing
+----------
+
+The sequencer in the control domain owns the state of the four data areas and the
+two tree copies. A build takes its tile area and a copy that no batch holds, and
+marks the copy BUILDING. When it finishes, the copy becomes READY with the tile's
+identifier. A batch chooses its copy when it starts and holds it to its end, so a
+swap happens only between batches. The full rules, with the outcome wherever two
+requests meet, are in the interface specification.
+
+Resets
+------
+
+Each domain has a reset synchronizer with asynchronous assertion and synchronous
+release. The reset causes and effects are these.
+
+.. table:: Domain resets
+
+   =====  ===================================================  ==========================================================
+   Reset  Cause                                                Effect
+   =====  ===================================================  ==========================================================
+   rx     RX clock watchdog (no RXC edge seen for 1 µs), link  The frame in progress is dropped. Nothing else changes.
+          down, power-on
+   io     PLL A loss of lock, power-on                         The running batch and build are aborted with a status
+                                                               frame (code RESET). The SDRAM is initialized again and all
+                                                               four data areas become invalid. Both tree copies are kept.
+   core   PLL B loss of lock, power-on                         The running batch and build are aborted (code RESET), the
+                                                               scan DMA is cancelled and both copies become EMPTY. The
+                                                               data areas are kept.
+   ctrl   PLL C loss of lock, board reset, power-on            Everything returns to its power-on state, because the ctrl
+                                                               reset is fed into the other three.
+   =====  ===================================================  ==========================================================
+
+No port accepts a transfer while the logic behind it is in reset. Every
+asynchronous FIFO resets as a unit: a reset on either side clears both pointers,
+and neither side moves until both have left reset (rtl/common/async_fifo.v). A held
+command bus drops a transfer caught by a reset on the receiving side and never
+delivers it late. Every wait on another domain has a timeout of 1 ms that aborts
+with status code TIMEOUT.
+
+A stopped RX clock or a dropped link aborts the running batch. The sequencer stops
+issuing, the lanes drain, results not yet sent are dropped, and the abort is
+counted and reported when the link returns. Both tree copies, the data areas and
+any running build are kept, and the next valid batch message runs with no reload.
+
+Rates and margins
+-----------------
+
+k = 1 query rate
+~~~~~~~~~~~~~~~~
+
+A 16,384-point tile at depth 6 has leaves of 256 points nominally, or 16 rows,
+and a query costs 16 + 2 = 18 cycles in its lane. Two lanes at 90 MHz give
+2 × 90 / 18 = 10.0 million queries a second. The 320-point cap limits the worst
+leaf to 20 rows, 22 cycles, and 8.18 million a second, which meets the 8 million
+of the requirements with 2% to spare on a tile made entirely of worst-case leaves.
+
+k = 1 batch time
+~~~~~~~~~~~~~~~~
+
+A 32,768-query batch takes 32,768 / 8.18 million = 4.0 ms of search at worst.
+The scan is read from SDRAM at 6 bytes a query. During a line-rate upload the
+arbiter still leaves scan reads 55.7 MB/s (see "SDRAM budget"), or 9.28 million
+queries a second, so the reads do not limit. The link carries 146 records a
+frame, so the batch is 225 frames of 1,534 bytes on the wire, 2.76 ms, which does
+not limit either. The last result leaves within about 4.0 ms plus the pipeline and
+the last frame's 12.3 µs, against the 5 ms of the requirements.
+
+k = 8 rate
+~~~~~~~~~~
+
+A 16-row leaf costs 4 × 16 + 4 = 68 cycles, so two lanes give 2.65 million queries
+a second, and the worst 20-row leaf 84 cycles and 2.14 million. The link carries
+28 records of 52 bytes in a 1,530-byte frame, or 2.29 million a second, so the
+port rate is 2.14 to 2.29 million, above the 2 million of the requirements.
+
+SDRAM budget
+~~~~~~~~~~~~
+
+The assumed part is a 256 Mbit x16 SDR SDRAM at 125 MHz with CAS latency 3, so
+the raw bandwidth is 250 MB/s. The budget takes 70% of that, 175 MB/s.
+
+.. table:: SDRAM clients at 70% efficiency
+
+   ================  ==============  ================================================================
+   Client            Rate            Derivation
+   ================  ==============  ================================================================
+   Upload writes     119.3 MB/s      1,464 payload bytes in 1,534 wire bytes at 125 MB/s, 6 bytes a
+                                     point with no padding
+   Scan reads        at least 55.7   the remainder during a line-rate upload, 9.28 million queries a
+                     MB/s            second at 6 bytes
+   Builder           the rest        sort-run reads and writes, 8 bytes a record
+   Refresh           about 1%        8,192 refreshes in 64 ms, 9 cycles each
+   ================  ==============  ================================================================
+
+Upload writes have priority over scan reads because the link cannot be stalled.
+Upload bursts are limited so that scan reads keep their share when both are
+pending.
+
+SDRAM map
+~~~~~~~~~
+
+Addresses are 16-bit word addresses {row, bank, column}.
+
+.. table:: SDRAM areas
+
+   ========================  ============  ===============================================
+   Area                      Base          Layout
+   ========================  ============  ===============================================
+   Tile area 0 and 1         0x000000,     point o at base + 3o as x, y, z
+                             0x010000
+   Scan area 0 and 1         0x020000,     point o at base + 3o as x, y, z
+                             0x040000
+   Sort-run buffer 0 and 1   0x060000,     record r at base + 4r as x, y, z, tile index
+                             0x070000
+   ========================  ============  ===============================================
+
+FIFO depths
+~~~~~~~~~~~
+
+.. table:: Crossing FIFOs
+
+   ==========================  ===========  ==========  ===================================================
+   FIFO                        From, to     Depth       Reason
+   ==========================  ===========  ==========  ===================================================
+   Receive frames              rx, io       4,096 × 9   2.7 maximum frames, to ride out SDRAM refresh and
+                                                        scan bursts while the upload DMA writes at line rate
+   Host commands               io, ctrl     2,048 × 9   five maximum register messages
+   Engine messages             ctrl, io     2,048 × 9   a status frame and a register response
+   Result frames               core, io     8,192 × 9   five full frames, so the lanes keep running while
+                                                        one frame is on the wire
+   Scan points                 io, core     512 × 48    SDRAM read bursts of 48 words arrive well ahead of
+                                                        need
+   Sort-run requests           core, io     16 × 42     one request per run
+   Sort-run read, write data   io, core     512 × 64    one 128-record burst in flight each way
+   ==========================  ===========  ==========  ===================================================

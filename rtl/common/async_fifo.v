@@ -1,0 +1,179 @@
+// Dual-clock FIFO with gray-coded pointers and a joint reset.
+// A reset on either side clears both pointers, and neither side moves until
+// both have left reset: each side raises a reset flag, holds it until the
+// other side echoes it back, and stays held until the echo has dropped again.
+// With FRAMED = 1 the write side publishes its pointer only on wr_commit, and
+// wr_rewind drops everything written since the last commit.
+module async_fifo #(
+    parameter WIDTH     = 8,
+    parameter ADDR_BITS = 9,
+    parameter FRAMED    = 0
+) (
+    input  wire             wr_clk,
+    input  wire             wr_rst,
+    input  wire             wr_valid,
+    output wire             wr_ready,
+    input  wire [WIDTH-1:0] wr_data,
+    input  wire             wr_commit,
+    input  wire             wr_rewind,
+    output wire [ADDR_BITS:0] wr_free,
+    output wire             wr_held,
+
+    input  wire             rd_clk,
+    input  wire             rd_rst,
+    output wire             rd_valid,
+    input  wire             rd_ready,
+    output wire [WIDTH-1:0] rd_data,
+    output wire [ADDR_BITS:0] rd_level,
+    output wire             rd_held
+);
+
+    localparam DEPTH = 1 << ADDR_BITS;
+
+    function [ADDR_BITS:0] bin2gray(input [ADDR_BITS:0] b);
+        bin2gray = b ^ (b >> 1);
+    endfunction
+
+    function [ADDR_BITS:0] gray2bin(input [ADDR_BITS:0] g);
+        integer i;
+        begin
+            gray2bin[ADDR_BITS] = g[ADDR_BITS];
+            for (i = ADDR_BITS - 1; i >= 0; i = i - 1)
+                gray2bin[i] = gray2bin[i + 1] ^ g[i];
+        end
+    endfunction
+
+    // reset handshake, write side
+    reg  wr_flag;
+    wire wr_ack_back;
+    wire wr_sees_rd_flag;
+    reg  rd_flag;
+
+    sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_wr_ack_back (
+        .clk(wr_clk), .rst(1'b0), .in(rd_ack_of_wr), .out(wr_ack_back)
+    );
+    sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_rd_flag_to_wr (
+        .clk(wr_clk), .rst(1'b0), .in(rd_flag), .out(wr_sees_rd_flag)
+    );
+
+    always @(posedge wr_clk) begin
+        if (wr_rst)
+            wr_flag <= 1'b1;
+        else if (wr_ack_back)
+            wr_flag <= 1'b0;
+    end
+
+    wire wr_hold = wr_rst | wr_flag | wr_ack_back | wr_sees_rd_flag;
+
+    // reset handshake, read side
+    wire rd_ack_of_wr;
+    wire rd_ack_back;
+
+    sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_wr_flag_to_rd (
+        .clk(rd_clk), .rst(1'b0), .in(wr_flag), .out(rd_ack_of_wr)
+    );
+    sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_rd_ack_back (
+        .clk(rd_clk), .rst(1'b0), .in(wr_sees_rd_flag), .out(rd_ack_back)
+    );
+
+    always @(posedge rd_clk) begin
+        if (rd_rst)
+            rd_flag <= 1'b1;
+        else if (rd_ack_back)
+            rd_flag <= 1'b0;
+    end
+
+    wire rd_hold = rd_rst | rd_flag | rd_ack_back | rd_ack_of_wr;
+
+    assign wr_held = wr_hold;
+    assign rd_held = rd_hold;
+
+    // storage
+    reg [WIDTH-1:0] mem [0:DEPTH-1];
+
+    // write side
+    reg  [ADDR_BITS:0] wr_bin;
+    reg  [ADDR_BITS:0] wr_published;
+    reg  [ADDR_BITS:0] wr_gray;
+    wire [ADDR_BITS:0] rd_gray_at_wr;
+    wire [ADDR_BITS:0] rd_bin_at_wr = gray2bin(rd_gray_at_wr);
+
+    sync_bits #(.WIDTH(ADDR_BITS + 1)) sync_rd_ptr (
+        .clk(wr_clk), .rst(wr_hold), .in(rd_gray), .out(rd_gray_at_wr)
+    );
+
+    wire [ADDR_BITS:0] wr_used = wr_bin - rd_bin_at_wr;
+    assign wr_free  = DEPTH - wr_used;
+    assign wr_ready = !wr_hold && (wr_used != DEPTH);
+    wire   wr_fire  = wr_valid && wr_ready;
+
+    always @(posedge wr_clk) begin
+        if (wr_fire)
+            mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+    end
+
+    always @(posedge wr_clk) begin
+        if (wr_hold) begin
+            wr_bin       <= 0;
+            wr_published <= 0;
+            wr_gray      <= 0;
+        end else if (FRAMED != 0) begin
+            if (wr_rewind) begin
+                wr_bin <= wr_published;
+            end else begin
+                if (wr_fire)
+                    wr_bin <= wr_bin + 1'b1;
+                if (wr_commit) begin
+                    wr_published <= wr_bin + wr_fire;
+                    wr_gray      <= bin2gray(wr_bin + wr_fire);
+                end
+            end
+        end else begin
+            if (wr_fire) begin
+                wr_bin  <= wr_bin + 1'b1;
+                wr_gray <= bin2gray(wr_bin + 1'b1);
+            end
+        end
+    end
+
+    // read side
+    reg  [ADDR_BITS:0] rd_bin;
+    reg  [ADDR_BITS:0] rd_gray;
+    wire [ADDR_BITS:0] wr_gray_at_rd;
+    wire [ADDR_BITS:0] wr_bin_at_rd = gray2bin(wr_gray_at_rd);
+
+    sync_bits #(.WIDTH(ADDR_BITS + 1)) sync_wr_ptr (
+        .clk(rd_clk), .rst(rd_hold), .in(wr_gray), .out(wr_gray_at_rd)
+    );
+
+    reg             out_valid;
+    reg [WIDTH-1:0] out_data;
+    wire            empty = (rd_bin == wr_bin_at_rd);
+    wire            fetch = !rd_hold && !empty && (!out_valid || rd_ready);
+
+    always @(posedge rd_clk) begin
+        if (fetch)
+            out_data <= mem[rd_bin[ADDR_BITS-1:0]];
+    end
+
+    always @(posedge rd_clk) begin
+        if (rd_hold) begin
+            rd_bin    <= 0;
+            rd_gray   <= 0;
+            out_valid <= 1'b0;
+        end else begin
+            if (fetch) begin
+                rd_bin    <= rd_bin + 1'b1;
+                rd_gray   <= bin2gray(rd_bin + 1'b1);
+                out_valid <= 1'b1;
+            end else if (rd_ready) begin
+                out_valid <= 1'b0;
+            end
+        end
+    end
+
+    assign rd_valid = out_valid;
+    assign rd_data  = out_data;
+    assign rd_level = (wr_bin_at_rd - rd_bin) + out_valid;
+
+endmodule
