@@ -155,9 +155,10 @@ leaves below each child. Its split is chosen as follows.
 3. The granularity g is 16 when the tile's average leaf holds at least 32 points
    (N ≥ 32 · 2\ :sup:`D`), and 1 otherwise.
 4. The median cut is m = floor(n / 2 / g) · g records to the left.
-5. The allowed cuts are lo ≤ c ≤ hi, with lo = max(n - 320 · 2\ :sup:`r`, min(N, 8) · 2\ :sup:`r`, 1)
-   and hi = min(320 · 2\ :sup:`r`, n - min(N, 8) · 2\ :sup:`r`, n - 1). The median is clamped
-   into that range.
+5. The smallest leaf is s\ :sub:`min` = max(min(N, 8), g). The allowed cuts are
+   lo ≤ c ≤ hi, with lo = max(n - 320 · 2\ :sup:`r`, s\ :sub:`min` · 2\ :sup:`r`, 1) and
+   hi = min(320 · 2\ :sup:`r`, n - s\ :sub:`min` · 2\ :sup:`r`, n - 1). The median is
+   clamped into that range.
 6. The candidates are c = m + 16j for j = -W to W that lie in the allowed range.
 7. The gap at c is key[c] - key[c - 1]. The candidate with the largest gap wins.
    Ties go to the candidate nearest the median, then to the smaller c.
@@ -183,8 +184,12 @@ depth 6 moved one step to 8,208 and 8,176 and every later cut stayed at the medi
 The left half becomes 16 leaves of 257 points and 16 of 256, which take
 16 × 17 + 16 × 16 = 528 rows. The right half takes 512, for 1,040 rows in all.
 Granularity 16 prevents this. When g = 16 every cut is a multiple of 16 from the
-node's first record, so every leaf except the tile's last holds a multiple of 16
-points and the tile takes exactly ceil(N / 16) rows. When g = 1 the average leaf
+node's first record, unless the clamp of step 5 moves it, and every leaf holds at
+least 16 points. At most one leaf of the tile then holds a number of points that is
+not a multiple of 16, and the tile takes exactly ceil(N / 16) rows. (The odd leaf
+need not be the last. 639 points at depth 1 are clamped to leaves of 319 and 320.)
+The smallest leaf of 16 matters at depth 8, where a 16-point subtree split 8 and 8
+would add a row. Without it, some full tiles at depth 8 need 1,025 or 1,026 rows. When g = 1 the average leaf
 is under 32 points, so N < 32 · 2\ :sup:`D` and the rows are at most
 N / 16 + 2\ :sup:`D` < 3 · 256 = 768. Either way every allowed tile fits.
 

@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+who worked concrete cases through it. A second set of cases came later from
+another reading of the plan and the requirements. Each row below gives the
+failing case, its severity, the fix in the design, and the test or run that
+covers it. "Not built yet" marks a test that does not exist yet, so the row is
+open.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - A point takes three 18-bit words, 48 bits of coordinates and a valid flag,
+       so a store word has no room for the 14-bit tile index and no neighbor record
+       can carry it.
+     - breaks a requirement
+     - Each copy has an index table from store location to tile index (fourteen
+       16K × 1 blocks), read once per neighbor by the packer.
+     - tests/model/test_tree.py::test_store_and_index_table. Top-level full-tile
+       comparison of every neighbor index: not built yet.
+   * - DR-2
+     - A rack bay of 1,024 points with three decks of 256 at z = 0, 1,500 and
+       3,000 mm. The rank median falls inside the middle deck and cuts it 128 to 128
+       by tile order, so about half of that deck's queries miss.
+     - breaks a requirement
+     - The split moves in 16-rank steps from the median to the largest key gap in
+       a window, with the split value in the middle of the gap. Leaves are capped at
+       320 points.
+     - tests/model/test_tree.py::test_rack_bay_cut_moves_to_deck_edge and
+       ::test_rack_bay_of_the_review_at_window_4. Accuracy run per scene with the
+       misses by leaf: runs/accuracy.
+   * - DR-3
+     - A compact leaf of n points on one surface misses about 2/(π√n) of its
+       queries with no backtracking, 4% at 256 points, against a 95% bar.
+     - degrades
+     - The split rule and the depth are chosen by the accuracy study on both scene
+       types before the search RTL.
+     - Accuracy run on corridor and warehouse-rack scenes: runs/accuracy.
+   * - DR-4
+     - The 5 ms batch was stated without a concurrent upload. During a line-rate
+       upload scan reads still get 55 MB/s, so the condition eased a target for
+       nothing.
+     - breaks a requirement
+     - The condition is dropped. Points are stored in 6 bytes, so a line-rate upload
+       needs 119.3 MB/s, and upload bursts are limited so scan reads keep 55.7 MB/s.
+     - Verilator full-length k = 1 batch of 32,768 queries with a line-rate tile
+       upload alongside: not built yet.
+   * - DR-5
+     - A sort record of key, x, y, z and index is 78 bits, and a stored key needs a
+       fifth block per 1,024-record buffer.
+     - minor
+     - Records are (x, y, z, index) in 62 bits. The merge inputs select the key
+       from the node's dimension and register it.
+     - Builder unit test comparing nodes, leaves and index tables with the model:
+       tests/unit/build.
+   * - DR-6
+     - Frame 10 of a tile is lost and frame 20 resent, so a count of frames reads
+       full and the build runs with stale points. A late resend of tile 7 lands in
+       tile 8. Tile 8 sent just after build 7 starts overwrites the area build 7
+       reads.
+     - breaks a requirement
+     - Data frames carry area, identifier and offset. A received bitmap counts first
+       writes only, and a build or batch needs full coverage. Two areas of each kind,
+       and data aimed at an area being read is refused and counted.
+     - Protocol model (make model). Top-level case with lost, resent, late and
+       reordered frames and an upload during a build: not built yet.
+   * - DR-7
+     - PLL A loses lock at query 10,000. The io side of the scan FIFO returns to 0
+       while core's read pointer is at 419, so core runs 605 stale entries under
+       valid query numbers and then waits forever.
+     - breaks a requirement
+     - Every asynchronous FIFO resets as a unit and neither side moves until both
+       have left reset. An io reset aborts batch and build with a status frame, a
+       core reset cancels the scan DMA, and every cross-domain wait has a timeout.
+     - Top-level reset of each domain alone during a batch and during a build, with
+       an access in the first cycle after each reset ends: not built yet.
+   * - DR-8
+     - The depth was never checked. 16,384 points at depth 5 give 512-point leaves,
+       2,000 points at depth 8 give 7-point leaves and an empty k = 8 slot, and 15
+       points at depth 4 leave a leaf empty.
+     - breaks a requirement
+     - The build checks that leaves lie within min(N, 8) to 320 points and that the
+       depth is at most 8. Depth 0 is allowed below 16 points, and the depth used is
+       reported.
+     - tests/model/test_depth.py. Top-level case at N = 1, 15, 16 and 2,000 with
+       refused depths: not built yet.
+   * - DR-9
+     - ctrl_clk came from PLL A, so when PLL A unlocked the control domain kept
+       running on an unguaranteed clock with any corrupted state.
+     - breaks a requirement
+     - ctrl_clk has its own PLL (PLL C), whose lock gates the ctrl reset.
+     - Top-level loss of lock in PLL A alone with register reads throughout: not
+       built yet.
+   * - DR-10
+     - At k = 8, draining four insertion lists serially costs 24 cycles a query and
+       leaves exactly 2.0 million queries a second with no margin.
+     - breaks a requirement
+     - The lists are copied into shadow registers and merged while the next query
+       fills them.
+     - Verilator full-length k = 8 run at the port: not built yet.
+   * - DR-11
+     - With ties broken on the tile index every compare is 48 bits, and the
+       selector grows to about 4,900 LUTs against 4,000.
+     - degrades
+     - Leaves are stored in ascending tile index, so the insertion loops compare 34
+       bits and the earlier candidate wins a tie.
+     - Out-of-context synthesis and timing of the selector: runs/ooc-search.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SR-1
+     - Scan 7 of 240 points fills area 0. Scan 9's only frame to area 0 is lost,
+       and a batch for area 0 of length 240 starts on scan 7's points, because the
+       bitmap is full and the batch named no scan.
+     - breaks a requirement
+     - The batch message names the scan id, and the batch is refused WRONG_SCAN
+       unless the area holds that id.
+     - Protocol model (make model). Top-level case: not built yet.
+   * - SR-2
+     - A 16,384-point tile at depth 9 passes the leaf checks (32 points a leaf) but
+       needs 1,023 node table entries where a copy has 511, so it overwrites the
+       running copy's nodes.
+     - breaks a requirement
+     - Depths above 8 are refused (BAD_DEPTH), whatever the leaf sizes.
+     - tests/model/test_depth.py::test_depth_nine_refused_for_every_size. Top-level
+       case: not built yet.
+   * - SR-3
+     - The root of a 16,384-point tile at depth 6 moves one 16-rank step. The larger
+       half becomes 16 leaves of 257 points and 16 of 256, and the tile needs 1,040
+       rows where the store has 1,024.
+     - breaks a requirement
+     - When the average leaf holds at least 32 points the median is rounded down to
+       a multiple of 16 from the node's first record, so only the tile's last leaf
+       is partly filled.
+     - tests/model/test_tree.py::test_full_tile_off_median_root_fits_rows and
+       ::test_row_budget_after_repeated_moves.
+   * - SR-4
+     - At k = 2, bank 15 of row 0 and bank 0 of row 1 tie for second place. They sit
+       in lists 3 and 0, so a merge with a fixed list preference returns the higher
+       tile index in one case or the other.
+     - breaks a requirement
+     - The final merge compares distance and then store location. The insertion
+       loops keep their 34-bit compares.
+     - tests/model/test_search.py::test_tie_for_second_place_across_lists. RTL
+       selector unit test: tests/unit/search.

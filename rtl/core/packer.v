@@ -1,0 +1,244 @@
+// Result packer. Finished queries arrive in query order; the packer looks up
+// each neighbor's tile index in the active copy's index table, writes RESULT
+// payloads as 16-bit words into the result FIFO and commits each whole frame,
+// so io never starts a frame it cannot finish. The index table read runs every
+// cycle on the location of the next neighbor to be written, which hides its
+// one-cycle latency. An abort drops the frame being written.
+module packer (
+    input  wire         clk,
+    input  wire         rst,
+
+    // batch start and abort
+    input  wire         start,
+    input  wire [15:0]  start_batch,
+    input  wire [15:0]  start_tile,
+    input  wire [3:0]   start_k,
+    input  wire [15:0]  start_length,
+    input  wire         abort,
+
+    // finished queries: {sat, query[14:0]}, then 8 x {none, location[13:0], distance[33:0]}
+    input  wire         result_valid,
+    output wire         result_ready,
+    input  wire [407:0] result_data,
+
+    // index table, value one cycle after the address
+    output wire         index_read,
+    output wire [13:0]  index_location,
+    input  wire [13:0]  index_value,
+
+    // result FIFO, {last, word}
+    output reg          out_valid,
+    input  wire         out_ready,
+    output reg  [16:0]  out_data,
+    output reg          out_commit,
+    output reg          out_rewind,
+
+    output reg          busy,
+    output reg          done,
+    output reg  [15:0]  records_committed,
+    output reg  [15:0]  frames_committed,
+    output reg          count_saturated
+);
+
+    // records per frame for k = 1 to 8
+    function [7:0] records_per_frame(input [3:0] k);
+        case (k)
+            4'd1: records_per_frame = 8'd146;
+            4'd2: records_per_frame = 8'd91;
+            4'd3: records_per_frame = 8'd66;
+            4'd4: records_per_frame = 8'd52;
+            4'd5: records_per_frame = 8'd42;
+            4'd6: records_per_frame = 8'd36;
+            4'd7: records_per_frame = 8'd31;
+            default: records_per_frame = 8'd28;
+        endcase
+    endfunction
+
+    reg [15:0] batch;
+    reg [15:0] tile;
+    reg [3:0]  k;
+    reg [15:0] remaining;
+    reg [15:0] sequence_number;
+    reg [7:0]  frame_records;
+    reg [7:0]  frame_left;
+    reg [15:0] records_written;
+
+    reg [407:0] record;
+    reg         record_loaded;
+    reg [3:0]   neighbor;
+    reg [1:0]   word_index;
+
+    localparam S_IDLE   = 3'd0;
+    localparam S_HEADER = 3'd1;
+    localparam S_FETCH  = 3'd2;
+    localparam S_RECORD = 3'd3;
+    localparam S_NEIGHBOR = 3'd4;
+    localparam S_CLOSE  = 3'd5;
+
+    reg [2:0] state;
+
+    wire [48:0] current = record[391 - 49 * neighbor -: 49];
+    wire        current_none = current[48];
+    wire [33:0] current_distance = current[33:0];
+
+    // after a neighbor's first word the next neighbor's lookup starts
+    wire [2:0]  next_neighbor = (neighbor[2:0] == 3'd7) ? 3'd7 : neighbor[2:0] + 1'b1;
+    wire [13:0] upcoming_location = record[390 - 49 * next_neighbor -: 14];
+    wire        look_ahead = (state == S_NEIGHBOR) && (word_index != 2'd0);
+
+    assign index_read     = 1'b1;
+    assign index_location = look_ahead ? upcoming_location : current[47:34];
+
+    wire [7:0] next_frame_records = (remaining < {8'd0, records_per_frame(k)}) ?
+                                    remaining[7:0] : records_per_frame(k);
+
+    wire [15:0] first_word = current_none ? 16'hFFFF : {index_value, current_distance[33:32]};
+
+    wire word_free = !out_valid || out_ready;
+    assign result_ready = (state == S_FETCH) && !record_loaded;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            state             <= S_IDLE;
+            busy              <= 1'b0;
+            done              <= 1'b0;
+            out_valid         <= 1'b0;
+            out_commit        <= 1'b0;
+            out_rewind        <= 1'b0;
+            record_loaded     <= 1'b0;
+            records_committed <= 16'd0;
+            frames_committed  <= 16'd0;
+            count_saturated   <= 1'b0;
+        end else begin
+            done            <= 1'b0;
+            out_commit      <= 1'b0;
+            out_rewind      <= 1'b0;
+            count_saturated <= 1'b0;
+            if (out_valid && out_ready)
+                out_valid <= 1'b0;
+
+            if (abort && state != S_IDLE) begin
+                // the frame in progress never reaches io
+                state      <= S_IDLE;
+                busy       <= 1'b0;
+                out_valid  <= 1'b0;
+                out_rewind <= 1'b1;
+                record_loaded <= 1'b0;
+            end else begin
+                case (state)
+                S_IDLE: begin
+                    if (start) begin
+                        batch             <= start_batch;
+                        tile              <= start_tile;
+                        k                 <= start_k;
+                        remaining         <= start_length;
+                        sequence_number   <= 16'd0;
+                        records_committed <= 16'd0;
+                        frames_committed  <= 16'd0;
+                        records_written   <= 16'd0;
+                        busy              <= 1'b1;
+                        word_index        <= 2'd0;
+                        state             <= S_HEADER;
+                    end
+                end
+
+                S_HEADER: begin
+                    // type and count, batch, tile, sequence number
+                    if (word_free) begin
+                        out_valid  <= 1'b1;
+                        word_index <= word_index + 1'b1;
+                        case (word_index)
+                            2'd0: begin
+                                frame_records <= next_frame_records;
+                                frame_left    <= next_frame_records;
+                                out_data      <= {1'b0, 8'h90, next_frame_records};
+                            end
+                            2'd1: out_data <= {1'b0, batch};
+                            2'd2: out_data <= {1'b0, tile};
+                            default: begin
+                                out_data <= {1'b0, sequence_number};
+                                state    <= S_FETCH;
+                            end
+                        endcase
+                    end
+                end
+
+                S_FETCH: begin
+                    if (result_valid && !record_loaded) begin
+                        record        <= result_data;
+                        record_loaded <= 1'b1;
+                        neighbor      <= 4'd0;
+                        word_index    <= 2'd0;
+                        state         <= S_RECORD;
+                        if (result_data[407])
+                            count_saturated <= 1'b1;
+                    end
+                end
+
+                S_RECORD: begin
+                    // batch number, then the saturation flag and query number
+                    if (word_free) begin
+                        out_valid  <= 1'b1;
+                        word_index <= word_index + 1'b1;
+                        if (word_index == 2'd0) begin
+                            out_data <= {1'b0, batch};
+                        end else begin
+                            out_data   <= {1'b0, record[407:392]};
+                            word_index <= 2'd0;
+                            state      <= S_NEIGHBOR;
+                        end
+                    end
+                end
+
+                S_NEIGHBOR: begin
+                    if (word_free) begin
+                        out_valid  <= 1'b1;
+                        word_index <= word_index + 1'b1;
+                        case (word_index)
+                            2'd0: out_data <= {1'b0, first_word};
+                            2'd1: out_data <= {1'b0, current_none ? 16'hFFFF : current_distance[31:16]};
+                            default: begin
+                                word_index <= 2'd0;
+                                if (neighbor + 1'b1 == k) begin
+                                    out_data <= {frame_left == 8'd1, current_none ? 16'hFFFF
+                                                                                  : current_distance[15:0]};
+                                    record_loaded   <= 1'b0;
+                                    records_written <= records_written + 1'b1;
+                                    frame_left      <= frame_left - 1'b1;
+                                    state           <= (frame_left == 8'd1) ? S_CLOSE : S_FETCH;
+                                end else begin
+                                    out_data <= {1'b0, current_none ? 16'hFFFF : current_distance[15:0]};
+                                    neighbor <= neighbor + 1'b1;
+                                end
+                            end
+                        endcase
+                    end
+                end
+
+                S_CLOSE: begin
+                    // commit once the last word has entered the FIFO
+                    if (!out_valid || out_ready) begin
+                        out_commit        <= 1'b1;
+                        out_valid         <= 1'b0;
+                        frames_committed  <= frames_committed + 1'b1;
+                        records_committed <= records_written;
+                        sequence_number   <= sequence_number + 1'b1;
+                        remaining         <= remaining - {8'd0, frame_records};
+                        word_index        <= 2'd0;
+                        if (remaining == {8'd0, frame_records}) begin
+                            state <= S_IDLE;
+                            busy  <= 1'b0;
+                            done  <= 1'b1;
+                        end else begin
+                            state <= S_HEADER;
+                        end
+                    end
+                end
+
+                default: state <= S_IDLE;
+                endcase
+            end
+        end
+    end
+
+endmodule
