@@ -103,6 +103,8 @@ module ctrl_top #(
     wire         count_bad_message;
 
     reg  [31:0]  counter_aborted;
+    // refusals counted from their pulses, so a status frame never runs ahead of its count
+    reg  [15:0]  refusals_seen;
 
     ctrl_host host (
         .clk(clk), .rst(rst),
@@ -115,7 +117,7 @@ module ctrl_top #(
         .cmd_scan(cmd_scan), .cmd_length(cmd_length), .cmd_k(cmd_k),
         .cmd_rotation(cmd_rotation), .cmd_translation(cmd_translation),
         .status_valid(status_valid), .status_ready(status_ready), .status_record(status_record),
-        .aborts_total(counter_aborted[15:0]), .refused_total(io_counters[32*5 +: 16]),
+        .aborts_total(counter_aborted[15:0]), .refused_total(refusals_seen),
         .count_bad_message(count_bad_message)
     );
 
@@ -144,6 +146,7 @@ module ctrl_top #(
     wire        batch_running;
     wire        batch_waiting;
     wire        build_running;
+    wire [3:0]  areas_complete;
     wire        count_build_done;
     wire        count_build_refused;
     wire        count_batch_done;
@@ -172,6 +175,7 @@ module ctrl_top #(
         .copy0_tile(copy0_tile), .copy1_tile(copy1_tile),
         .last_depth(last_depth), .last_rows(last_rows),
         .batch_running(batch_running), .batch_waiting(batch_waiting), .build_running(build_running),
+        .areas_complete(areas_complete),
         .count_build_done(count_build_done), .count_build_refused(count_build_refused),
         .count_batch_done(count_batch_done), .count_batch_refused(count_batch_refused),
         .count_batch_aborted(count_batch_aborted), .count_timeout(count_timeout),
@@ -218,6 +222,7 @@ module ctrl_top #(
             counter_io_resets       <= 32'd0;
             counter_core_resets     <= 32'd0;
             counter_bad_messages    <= 32'd0;
+            refusals_seen           <= 16'd0;
             io_reset_last           <= 1'b1;
             core_reset_last         <= 1'b1;
         end else begin
@@ -232,6 +237,7 @@ module ctrl_top #(
             counter_rx_stops        <= counter_rx_stops + rx_stop_event;
             counter_timeouts        <= counter_timeouts + count_timeout;
             counter_bad_messages    <= counter_bad_messages + count_bad_message;
+            refusals_seen           <= refusals_seen + data_refused;
             // power-on resets are not counted
             if (io_in_reset && !io_reset_last)
                 counter_io_resets <= counter_io_resets + 1'b1;
@@ -286,7 +292,7 @@ module ctrl_top #(
     end
 
     // register reads
-    wire [31:0] status_word = {17'd0, core_in_reset, io_in_reset, 4'd0, copy1_state, copy0_state,
+    wire [31:0] status_word = {17'd0, core_in_reset, io_in_reset, areas_complete, copy1_state, copy0_state,
                                build_running, batch_waiting, batch_running, rx_running, link_up};
 
     always @(*) begin

@@ -71,6 +71,7 @@ module sequencer (
     output wire         batch_running,
     output wire         batch_waiting,
     output wire         build_running,
+    output reg  [3:0]   areas_complete,
     output reg          count_build_done,
     output reg          count_build_refused,
     output reg          count_batch_done,
@@ -145,6 +146,8 @@ module sequencer (
     reg [15:0]  run_batch;
     reg [15:0]  run_tile;
     reg [15:0]  run_frames_base;
+    reg [3:0]   run_k;
+    reg [15:0]  run_length;
 
     reg         wait_active;
     reg         wait_area;
@@ -158,6 +161,12 @@ module sequencer (
     assign batch_running = run_active;
     assign batch_waiting = wait_active;
     assign build_running = build_active;
+
+    // a build event that arrives while an abort waits for its batch event
+    reg        build_event_pending;
+    reg [3:0]  build_event_code;
+    reg [10:0] build_event_rows;
+    reg        build_event_aborted;
 
     // command field checks
     function rotation_in_range(input [287:0] rotation);
@@ -194,12 +203,8 @@ module sequencer (
     wire ready0 = (copy_state[0] == READY) && !copy_stale[0];
     wire ready1 = (copy_state[1] == READY) && !copy_stale[1];
 
-    function holds_tile_ready(input c, input [15:0] tile);
-        holds_tile_ready = (c ? ready1 : ready0) && (copy_tile[c] == tile);
-    endfunction
-
-    wire wait_tile_in0 = wait_active && holds_tile_ready(1'b0, wait_tile);
-    wire wait_tile_in1 = wait_active && holds_tile_ready(1'b1, wait_tile);
+    wire wait_tile_in0 = wait_active && ready0 && (copy_tile[0] == wait_tile);
+    wire wait_tile_in1 = wait_active && ready1 && (copy_tile[1] == wait_tile);
     wire held0 = (run_active && run_copy == 1'b0) || wait_tile_in0;
     wire held1 = (run_active && run_copy == 1'b1) || wait_tile_in1;
 
@@ -213,8 +218,8 @@ module sequencer (
         (free1 ? 1'b1 : 1'b0);
 
     // batch tile lookup
-    wire cmd_tile_ready0 = holds_tile_ready(1'b0, cmd_tile);
-    wire cmd_tile_ready1 = holds_tile_ready(1'b1, cmd_tile);
+    wire cmd_tile_ready0 = ready0 && (copy_tile[0] == cmd_tile);
+    wire cmd_tile_ready1 = ready1 && (copy_tile[1] == cmd_tile);
     wire cmd_tile_building = build_active && (build_tile == cmd_tile);
     wire cmd_tile_known = cmd_tile_ready0 || cmd_tile_ready1 || cmd_tile_building;
 
@@ -228,12 +233,17 @@ module sequencer (
     reg  [127:0] status_in;
     wire         status_full;
 
+    wire queue_valid;
+
     status_queue queue (
         .clk(clk), .rst(rst),
         .push(status_push), .push_record(status_in), .full(status_full),
-        .pop_valid(status_valid), .pop_ready(status_ready && link_up),
+        .pop_valid(queue_valid), .pop_ready(status_ready),
         .pop_record(status_record)
     );
+
+    // statuses wait in the queue while the link is down
+    assign status_valid = queue_valid && link_up;
 
     function [127:0] make_status(
         input [2:0] kind, input [3:0] code, input [7:0] copy, input [15:0] id,
@@ -249,6 +259,25 @@ module sequencer (
     reg  core_reset_seen;
     wire io_reset_rise   = io_in_reset && !io_reset_seen;
     wire core_reset_rise = core_in_reset && !core_reset_seen;
+
+    // records carried by the frames of an aborted batch that left
+    function [7:0] records_per_frame(input [3:0] k);
+        case (k)
+            4'd1: records_per_frame = 8'd146;
+            4'd2: records_per_frame = 8'd91;
+            4'd3: records_per_frame = 8'd66;
+            4'd4: records_per_frame = 8'd52;
+            4'd5: records_per_frame = 8'd42;
+            4'd6: records_per_frame = 8'd36;
+            4'd7: records_per_frame = 8'd31;
+            default: records_per_frame = 8'd28;
+        endcase
+    endfunction
+
+    wire [15:0] frames_left_so_far = frames_sent - run_frames_base;
+    wire [23:0] records_in_frames  = frames_left_so_far * records_per_frame(run_k);
+    wire [15:0] records_so_far     = (records_in_frames > {8'd0, run_length}) ? run_length
+                                                                               : records_in_frames[15:0];
 
     // data refusal reports, at most one a millisecond
     reg [31:0] refuse_timer;
@@ -309,11 +338,6 @@ module sequencer (
 
     reg [7:0] answer_latched;
 
-    // a build event that arrives while an abort waits for its batch event
-    reg        build_event_pending;
-    reg [3:0]  build_event_code;
-    reg [10:0] build_event_rows;
-    reg        build_event_aborted;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -347,6 +371,7 @@ module sequencer (
             refuse_pending     <= 1'b0;
             refuse_area        <= 2'd0;
             build_event_pending <= 1'b0;
+            areas_complete      <= 4'd0;
             count_build_done    <= 1'b0;
             count_build_refused <= 1'b0;
             count_batch_done    <= 1'b0;
@@ -389,6 +414,8 @@ module sequencer (
                     // a domain reset ends whatever it touched
                     io_reset_seen   <= io_in_reset;
                     core_reset_seen <= core_in_reset;
+                    if (io_reset_rise)
+                        areas_complete <= 4'd0;
                     flow_code       <= CODE_RESET;
                     if (core_reset_rise) begin
                         copy_state[0] <= EMPTY;
@@ -527,6 +554,8 @@ module sequencer (
                 wait_count <= wait_count + 1'b1;
                 if (answer_valid) begin
                     answer_latched <= answer_code;
+                    if (claim_data[34])
+                        areas_complete[{claim_data[33], claim_data[32]}] <= (answer_code == 8'd0);
                     state <= S_NEXT;
                 end else if (io_in_reset) begin
                     answer_latched <= {4'd0, CODE_RESET};
@@ -612,8 +641,8 @@ module sequencer (
                     answer_latched <= 8'd0;
                     state <= S_NEXT;
                 end else if (timed_out || core_in_reset) begin
-                    flow_records <= 16'd0;
-                    flow_frames  <= frames_sent - run_frames_base;
+                    flow_records <= records_so_far;
+                    flow_frames  <= frames_left_so_far;
                     if (timed_out)
                         count_timeout <= 1'b1;
                     answer_latched <= {4'd0, CODE_TIMEOUT};
@@ -734,6 +763,8 @@ module sequencer (
                         run_batch       <= wait_batch;
                         run_tile        <= wait_tile;
                         run_frames_base <= frames_sent;
+                        run_k           <= wait_k;
+                        run_length      <= wait_length;
                         wait_active     <= 1'b0;
                         scan_valid <= 1'b1;
                         scan_data  <= {1'b1, wait_area, wait_length};
@@ -741,9 +772,12 @@ module sequencer (
                     end
                     4'd1: begin
                         if (answer_latched != 8'd0) begin
-                            flow_code <= CODE_TIMEOUT;
+                            // io never took the start, so only the claim is left to undo
+                            flow_code    <= answer_latched[3:0];
+                            flow_records <= 16'd0;
+                            flow_frames  <= 16'd0;
                             flow  <= FLOW_ABORT;
-                            step  <= 4'd0;
+                            step  <= 4'd4;
                             state <= S_NEXT;
                         end else begin
                             core_valid <= 1'b1;
@@ -755,9 +789,12 @@ module sequencer (
                     end
                     default: begin
                         if (answer_latched != 8'd0) begin
-                            flow_code <= CODE_TIMEOUT;
+                            // core never took the batch: stop the scan reader, nothing to drain
+                            flow_code    <= answer_latched[3:0];
+                            flow_records <= 16'd0;
+                            flow_frames  <= 16'd0;
                             flow  <= FLOW_ABORT;
-                            step  <= 4'd0;
+                            step  <= 4'd2;
                             state <= S_NEXT;
                         end else begin
                             flow <= 4'd0;
@@ -836,8 +873,8 @@ module sequencer (
                             state      <= S_CORE_SEND;
                         end else begin
                             if (flow == FLOW_ABORT) begin
-                                flow_records <= 16'd0;
-                                flow_frames  <= frames_sent - run_frames_base;
+                                flow_records <= records_so_far;
+                                flow_frames  <= frames_left_so_far;
                             end
                             step  <= 4'd2;
                             state <= S_NEXT;
@@ -910,10 +947,16 @@ module sequencer (
                     end
                     default: begin
                         wait_active <= 1'b0;
-                        status_in <= make_status(KIND_BATCH_ABORTED, flow_code, 8'hFF, wait_batch,
-                                                 wait_tile, 32'd0, 16'd0, 4'd0);
+                        if (flow_code == CODE_NO_TILE) begin
+                            status_in <= make_status(KIND_BATCH_REFUSED, flow_code, 8'hFF, wait_batch,
+                                                     wait_tile, 32'd0, 16'd0, 4'd0);
+                            count_batch_refused <= 1'b1;
+                        end else begin
+                            status_in <= make_status(KIND_BATCH_ABORTED, flow_code, 8'hFF, wait_batch,
+                                                     wait_tile, 32'd0, 16'd0, 4'd0);
+                            count_batch_aborted <= 1'b1;
+                        end
                         status_push <= 1'b1;
-                        count_batch_aborted <= 1'b1;
                         step <= 4'd0;
                         if (build_active && flow_code == CODE_RESET) begin
                             flow  <= FLOW_BUILD_ABORT;
