@@ -48,6 +48,9 @@ module async_fifo #(
     wire wr_ack_back;
     wire wr_sees_rd_flag;
     reg  rd_flag;
+    wire rd_ack_of_wr;
+    wire rd_ack_back;
+    reg  [ADDR_BITS:0] rd_gray;
 
     sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_wr_ack_back (
         .clk(wr_clk), .rst(1'b0), .in(rd_ack_of_wr), .out(wr_ack_back)
@@ -66,8 +69,6 @@ module async_fifo #(
     wire wr_hold = wr_rst | wr_flag | wr_ack_back | wr_sees_rd_flag;
 
     // reset handshake, read side
-    wire rd_ack_of_wr;
-    wire rd_ack_back;
 
     sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_wr_flag_to_rd (
         .clk(rd_clk), .rst(1'b0), .in(wr_flag), .out(rd_ack_of_wr)
@@ -93,10 +94,20 @@ module async_fifo #(
 
     // write side
     reg  [ADDR_BITS:0] wr_bin;
+    reg  [ADDR_BITS:0] wr_committed;
     reg  [ADDR_BITS:0] wr_published;
     reg  [ADDR_BITS:0] wr_gray;
     wire [ADDR_BITS:0] rd_gray_at_wr;
-    wire [ADDR_BITS:0] rd_bin_at_wr = gray2bin(rd_gray_at_wr);
+    reg  [ADDR_BITS:0] rd_bin_at_wr;
+
+    // the converted pointer is registered to keep the gray decode off the
+    // full flag's path; it only makes the FIFO look fuller for a cycle
+    always @(posedge wr_clk) begin
+        if (wr_hold)
+            rd_bin_at_wr <= 0;
+        else
+            rd_bin_at_wr <= gray2bin(rd_gray_at_wr);
+    end
 
     sync_bits #(.WIDTH(ADDR_BITS + 1)) sync_rd_ptr (
         .clk(wr_clk), .rst(wr_hold), .in(rd_gray), .out(rd_gray_at_wr)
@@ -115,18 +126,23 @@ module async_fifo #(
     always @(posedge wr_clk) begin
         if (wr_hold) begin
             wr_bin       <= 0;
+            wr_committed <= 0;
             wr_published <= 0;
             wr_gray      <= 0;
         end else if (FRAMED != 0) begin
             if (wr_rewind) begin
-                wr_bin <= wr_published;
+                wr_bin <= wr_committed;
             end else begin
                 if (wr_fire)
                     wr_bin <= wr_bin + 1'b1;
-                if (wr_commit) begin
-                    wr_published <= wr_bin + wr_fire;
-                    wr_gray      <= bin2gray(wr_bin + wr_fire);
-                end
+                if (wr_commit)
+                    wr_committed <= wr_bin + wr_fire;
+            end
+            // a commit is published one entry a cycle, so the gray pointer
+            // the reader samples never changes in more than one bit
+            if (wr_published != wr_committed) begin
+                wr_published <= wr_published + 1'b1;
+                wr_gray      <= bin2gray(wr_published + 1'b1);
             end
         end else begin
             if (wr_fire) begin
@@ -138,13 +154,19 @@ module async_fifo #(
 
     // read side
     reg  [ADDR_BITS:0] rd_bin;
-    reg  [ADDR_BITS:0] rd_gray;
     wire [ADDR_BITS:0] wr_gray_at_rd;
-    wire [ADDR_BITS:0] wr_bin_at_rd = gray2bin(wr_gray_at_rd);
+    reg  [ADDR_BITS:0] wr_bin_at_rd;
 
     sync_bits #(.WIDTH(ADDR_BITS + 1)) sync_wr_ptr (
         .clk(rd_clk), .rst(rd_hold), .in(wr_gray), .out(wr_gray_at_rd)
     );
+
+    always @(posedge rd_clk) begin
+        if (rd_hold)
+            wr_bin_at_rd <= 0;
+        else
+            wr_bin_at_rd <= gray2bin(wr_gray_at_rd);
+    end
 
     reg             out_valid;
     reg [WIDTH-1:0] out_data;

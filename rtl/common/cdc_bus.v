@@ -19,6 +19,8 @@ module cdc_bus #(
 );
 
     reg             request;
+    reg             acknowledge;
+    reg             armed;
     reg [WIDTH-1:0] held;
     wire            ack_at_src;
     wire            dst_rst_at_src;
@@ -44,8 +46,6 @@ module cdc_bus #(
     end
 
     // destination
-    reg  acknowledge;
-    reg  armed;
     wire request_at_dst;
 
     sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_request (

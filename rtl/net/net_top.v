@@ -1,0 +1,444 @@
+// Network block: RGMII, MAC, UDP framing, message router and TX arbiter.
+// The receive MAC runs on rx_clk and hands whole frames to io through a frame
+// queue. Parsing, routing, building and the transmit MAC run on io_clk. Host
+// commands and engine messages cross to and from ctrl, result frames come
+// from core, and every crossing uses the common cells.
+module net_top (
+    // RGMII pins
+    input  wire [3:0]  phy_rxd,
+    input  wire        phy_rx_ctl,
+    output wire [3:0]  phy_txd,
+    output wire        phy_tx_ctl,
+    output wire        phy_txc,
+
+    // clocks and resets
+    input  wire        rx_clk,
+    input  wire        rst_rx,
+    input  wire        io_clk,
+    input  wire        rst_io,
+    input  wire        txc_clk,
+    input  wire        core_clk,
+    input  wire        rst_core,
+    input  wire        ctrl_clk,
+    input  wire        rst_ctrl,
+
+    // upload DMA (io)
+    output wire        up_valid,
+    input  wire        up_ready,
+    output wire [7:0]  up_data,
+    output wire        up_last,
+
+    // host commands (ctrl)
+    output wire        cmd_valid,
+    input  wire        cmd_ready,
+    output wire [7:0]  cmd_data,
+    output wire        cmd_last,
+    output wire        cmd_held,
+
+    // engine messages (ctrl)
+    input  wire        msg_valid,
+    output wire        msg_ready,
+    input  wire [7:0]  msg_data,
+    input  wire        msg_last,
+    output wire        msg_held,
+
+    // result frames (core)
+    input  wire        res_valid,
+    output wire        res_ready,
+    input  wire [15:0] res_data,
+    input  wire        res_commit,
+    input  wire        res_rewind,
+    output wire        res_held,
+    output wire [31:0] res_frames_taken,
+
+    // station address (ctrl)
+    input  wire [47:0] cfg_mac,
+    input  wire [31:0] cfg_ip,
+    input  wire [15:0] cfg_port,
+    input  wire        cfg_changed,
+
+    // status (ctrl)
+    output wire        link_up,
+    output wire [1:0]  link_speed,
+    output wire        link_duplex,
+    output wire        rx_frame_toggle,
+    output wire [31:0] count_rx_good,
+    output wire [31:0] count_rx_crc_error,
+    output wire [31:0] count_rx_too_long,
+    output wire [31:0] count_rx_too_short,
+    output wire [31:0] count_rx_overflow,
+    output wire [31:0] count_not_for_us,
+    output wire [31:0] count_malformed,
+    output wire [31:0] count_unknown_type,
+    output wire [31:0] count_command_too_long,
+    output wire [31:0] count_arp_replies,
+    output wire [31:0] count_tx_frames,
+    output wire [31:0] count_tx_oversize
+);
+
+    // The RX queue and the RX counters ignore rst_rx, so an RX reset loses
+    // only the frame on the wire.
+    wire rx_queue_rst;
+    wire rx_clear;
+    wire io_clear;
+
+    reset_sync rx_queue_reset (.clk(rx_clk), .async_reset(rst_io),   .reset(rx_queue_rst));
+    reset_sync rx_clear_reset (.clk(rx_clk), .async_reset(rst_ctrl), .reset(rx_clear));
+    reset_sync io_clear_reset (.clk(io_clk), .async_reset(rst_ctrl), .reset(io_clear));
+
+    // receive pins
+    wire [3:0] rxd_rise;
+    wire [3:0] rxd_fall;
+    wire       ctl_rise;
+    wire       ctl_fall;
+
+    rgmii_rx_cells rx_cells (
+        .rx_clk(rx_clk), .phy_rxd(phy_rxd), .phy_rx_ctl(phy_rx_ctl),
+        .rxd_rise(rxd_rise), .rxd_fall(rxd_fall), .ctl_rise(ctl_rise), .ctl_fall(ctl_fall)
+    );
+
+    wire       rx_dv;
+    wire       rx_er;
+    wire [7:0] rx_data;
+    wire       rx_link_up;
+    wire [1:0] rx_link_speed;
+    wire       rx_link_duplex;
+
+    rgmii_rx rx_phy (
+        .rx_clk(rx_clk), .rst_rx(rst_rx),
+        .rxd_rise(rxd_rise), .rxd_fall(rxd_fall), .ctl_rise(ctl_rise), .ctl_fall(ctl_fall),
+        .rx_dv(rx_dv), .rx_er(rx_er), .rx_data(rx_data),
+        .link_up(rx_link_up), .link_speed(rx_link_speed), .link_duplex(rx_link_duplex)
+    );
+
+    // receive MAC
+    wire       rxq_valid;
+    wire       rxq_ready;
+    wire [7:0] rxq_data;
+    wire       rxq_commit;
+    wire       rxq_rewind;
+    wire [4:0] rx_events;
+
+    mac_rx rx_mac (
+        .rx_clk(rx_clk), .rst_rx(rst_rx),
+        .rx_dv(rx_dv), .rx_er(rx_er), .rx_data(rx_data),
+        .wr_valid(rxq_valid), .wr_ready(rxq_ready), .wr_data(rxq_data),
+        .wr_commit(rxq_commit), .wr_rewind(rxq_rewind),
+        .count_good(rx_events[0]), .count_crc_error(rx_events[1]),
+        .count_too_long(rx_events[2]), .count_too_short(rx_events[3]),
+        .count_overflow(rx_events[4])
+    );
+
+    reg rx_toggle;
+    always @(posedge rx_clk) begin
+        if (rx_clear)
+            rx_toggle <= 1'b0;
+        else if (rx_events[0])
+            rx_toggle <= ~rx_toggle;
+    end
+
+    // received frames, rx to io
+    wire        rx_desc_valid;
+    wire        rx_desc_ready;
+    wire [10:0] rx_desc_length;
+    wire        rx_desc_discard;
+    wire        rx_byte_valid;
+    wire        rx_byte_ready;
+    wire [7:0]  rx_byte;
+    wire        rx_held;
+
+    frame_queue #(.DATA_BITS(12), .DESC_BITS(5), .AUTO_COMMIT(0)) rx_queue (
+        .wr_clk(rx_clk), .wr_rst(rx_queue_rst),
+        .wr_valid(rxq_valid), .wr_ready(rxq_ready), .wr_data(rxq_data), .wr_last(1'b0),
+        .wr_commit(rxq_commit), .wr_rewind(rxq_rewind), .wr_held(),
+        .rd_clk(io_clk), .rd_rst(rst_io),
+        .desc_valid(rx_desc_valid), .desc_ready(rx_desc_ready),
+        .desc_length(rx_desc_length), .desc_discard(rx_desc_discard),
+        .rd_valid(rx_byte_valid), .rd_ready(rx_byte_ready), .rd_data(rx_byte),
+        .rd_level(), .rd_held(rx_held)
+    );
+
+    // station address
+    wire [47:0] our_mac;
+    wire [31:0] our_ip;
+    wire [15:0] our_port;
+    wire        config_valid;
+
+    config_sync station (
+        .io_clk(io_clk), .rst_io(rst_io),
+        .cfg_mac(cfg_mac), .cfg_ip(cfg_ip), .cfg_port(cfg_port), .cfg_changed(cfg_changed),
+        .our_mac(our_mac), .our_ip(our_ip), .our_port(our_port), .config_valid(config_valid)
+    );
+
+    // parse
+    wire        pay_valid;
+    wire        pay_ready;
+    wire [7:0]  pay_data;
+    wire        pay_first;
+    wire        pay_last;
+    wire [10:0] pay_length;
+    wire [47:0] source_mac;
+    wire [31:0] source_ip;
+    wire [15:0] source_port;
+    wire        arp_request;
+    wire [47:0] arp_mac;
+    wire [31:0] arp_ip;
+    wire [6:0]  io_events;
+
+    frame_parser parser (
+        .io_clk(io_clk), .rst_io(rst_io),
+        .our_mac(our_mac), .our_ip(our_ip), .our_port(our_port), .config_valid(config_valid),
+        .desc_valid(rx_desc_valid), .desc_ready(rx_desc_ready),
+        .desc_length(rx_desc_length), .desc_discard(rx_desc_discard),
+        .rx_valid(rx_byte_valid), .rx_ready(rx_byte_ready), .rx_data(rx_byte), .rx_held(rx_held),
+        .pay_valid(pay_valid), .pay_ready(pay_ready), .pay_data(pay_data),
+        .pay_first(pay_first), .pay_last(pay_last), .pay_length(pay_length),
+        .source_mac(source_mac), .source_ip(source_ip), .source_port(source_port),
+        .arp_request(arp_request), .arp_mac(arp_mac), .arp_ip(arp_ip),
+        .count_not_for_us(io_events[0]), .count_malformed(io_events[1])
+    );
+
+    // route
+    wire        cmdq_valid;
+    wire [8:0]  cmdq_data;
+    wire [11:0] cmdq_free;
+    wire        cmdq_held;
+    wire [47:0] reply_mac;
+    wire [31:0] reply_ip;
+    wire [15:0] reply_port;
+    wire        route_up_valid;
+    wire        route_up_ready;
+    wire [7:0]  route_up_data;
+    wire        route_up_last;
+
+    message_router router (
+        .io_clk(io_clk), .rst_io(rst_io),
+        .pay_valid(pay_valid), .pay_ready(pay_ready), .pay_data(pay_data),
+        .pay_first(pay_first), .pay_last(pay_last), .pay_length(pay_length),
+        .source_mac(source_mac), .source_ip(source_ip), .source_port(source_port),
+        .up_valid(route_up_valid), .up_ready(route_up_ready), .up_data(route_up_data),
+        .up_last(route_up_last),
+        .cmd_valid(cmdq_valid), .cmd_data(cmdq_data),
+        .cmd_free(cmdq_free), .cmd_held(cmdq_held),
+        .reply_mac(reply_mac), .reply_ip(reply_ip), .reply_port(reply_port),
+        .count_unknown(io_events[2]), .count_command_too_long(io_events[3])
+    );
+
+    // registered hand-over to the DMA
+    skid_buffer #(.WIDTH(9)) upload_slice (
+        .clk(io_clk), .rst(rst_io),
+        .in_valid(route_up_valid), .in_ready(route_up_ready),
+        .in_data({route_up_last, route_up_data}),
+        .out_valid(up_valid), .out_ready(up_ready), .out_data({up_last, up_data})
+    );
+
+    // host commands, io to ctrl
+    async_fifo #(.WIDTH(9), .ADDR_BITS(11), .FRAMED(0)) command_fifo (
+        .wr_clk(io_clk), .wr_rst(rst_io),
+        .wr_valid(cmdq_valid), .wr_ready(), .wr_data(cmdq_data),
+        .wr_commit(1'b0), .wr_rewind(1'b0), .wr_free(cmdq_free), .wr_held(cmdq_held),
+        .rd_clk(ctrl_clk), .rd_rst(rst_ctrl),
+        .rd_valid(cmd_valid), .rd_ready(cmd_ready), .rd_data({cmd_last, cmd_data}),
+        .rd_level(), .rd_held(cmd_held)
+    );
+
+    // engine messages, ctrl to io
+    wire        msg_desc_valid;
+    wire        msg_desc_ready;
+    wire [10:0] msg_desc_length;
+    wire        msg_desc_discard;
+    wire        msgq_valid;
+    wire        msgq_ready;
+    wire [7:0]  msgq_data;
+    wire [11:0] msgq_level;
+    wire        msgq_held;
+
+    frame_queue #(.DATA_BITS(11), .DESC_BITS(4), .AUTO_COMMIT(1)) message_queue (
+        .wr_clk(ctrl_clk), .wr_rst(rst_ctrl),
+        .wr_valid(msg_valid), .wr_ready(msg_ready), .wr_data(msg_data), .wr_last(msg_last),
+        .wr_commit(1'b0), .wr_rewind(1'b0), .wr_held(msg_held),
+        .rd_clk(io_clk), .rd_rst(rst_io),
+        .desc_valid(msg_desc_valid), .desc_ready(msg_desc_ready),
+        .desc_length(msg_desc_length), .desc_discard(msg_desc_discard),
+        .rd_valid(msgq_valid), .rd_ready(msgq_ready), .rd_data(msgq_data),
+        .rd_level(msgq_level), .rd_held(msgq_held)
+    );
+
+    // result frames, core to io
+    wire        res_desc_valid;
+    wire        res_desc_ready;
+    wire [10:0] res_desc_length;
+    wire        res_desc_discard;
+    wire        resq_valid;
+    wire        resq_ready;
+    wire [7:0]  resq_data;
+    wire [13:0] resq_level;
+    wire        resq_held;
+    wire        resw_desc_valid;
+    wire        resw_desc_ready;
+    wire [10:0] resw_desc_length;
+    wire        resw_desc_discard;
+    wire        resw_valid;
+    wire        resw_ready;
+    wire [15:0] resw_data;
+    wire [12:0] resw_level;
+
+    // A core reset only rewinds the result queue, so a frame already on the
+    // wire is never cut. The queue itself resets with io.
+    wire rst_io_at_core;
+    reset_sync result_queue_reset (.clk(core_clk), .async_reset(rst_io), .reset(rst_io_at_core));
+
+    // Results cross as 16-bit words. A byte a core cycle would carry only
+    // 90 MB/s, which caps k = 8 below its required rate.
+    frame_queue #(.WIDTH(16), .DATA_BITS(12), .DESC_BITS(4), .AUTO_COMMIT(0)) result_queue (
+        .wr_clk(core_clk), .wr_rst(rst_io_at_core),
+        .wr_valid(res_valid), .wr_ready(res_ready), .wr_data(res_data), .wr_last(1'b0),
+        .wr_commit(res_commit), .wr_rewind(res_rewind || rst_core), .wr_held(res_held),
+        .rd_clk(io_clk), .rd_rst(rst_io),
+        .desc_valid(resw_desc_valid), .desc_ready(resw_desc_ready),
+        .desc_length(resw_desc_length), .desc_discard(resw_desc_discard),
+        .rd_valid(resw_valid), .rd_ready(resw_ready), .rd_data(resw_data),
+        .rd_level(resw_level), .rd_held(resq_held)
+    );
+
+    word_unpack result_bytes (
+        .clk(io_clk), .rst(rst_io),
+        .in_desc_valid(resw_desc_valid), .in_desc_ready(resw_desc_ready),
+        .in_desc_length(resw_desc_length), .in_desc_discard(resw_desc_discard),
+        .in_level(resw_level), .in_valid(resw_valid), .in_ready(resw_ready), .in_data(resw_data),
+        .out_desc_valid(res_desc_valid), .out_desc_ready(res_desc_ready),
+        .out_desc_length(res_desc_length), .out_desc_discard(res_desc_discard),
+        .out_level(resq_level), .out_valid(resq_valid), .out_ready(resq_ready), .out_data(resq_data)
+    );
+
+    // result frames handed to the transmitter, for the sequencer's drain
+    wire result_taken = res_desc_valid && res_desc_ready && !res_desc_discard;
+
+    counter_snapshot #(.COUNT(1)) result_counter (
+        .src_clk(io_clk), .src_rst(rst_io), .src_clear(io_clear), .src_event(result_taken),
+        .ctrl_clk(ctrl_clk), .rst_ctrl(rst_ctrl), .counters(res_frames_taken)
+    );
+
+    // transmit arbiter
+    wire        frame_valid;
+    wire        frame_ready;
+    wire        frame_arp;
+    wire        frame_discard;
+    wire [10:0] frame_length;
+    wire [47:0] frame_mac;
+    wire [31:0] frame_ip;
+    wire        frame_done;
+    wire        payload_valid;
+    wire        payload_ready;
+    wire [7:0]  payload_data;
+    wire        payload_held;
+
+    tx_arbiter arbiter (
+        .io_clk(io_clk), .rst_io(rst_io),
+        .arp_request(arp_request), .arp_mac(arp_mac), .arp_ip(arp_ip),
+        .msg_desc_valid(msg_desc_valid), .msg_desc_ready(msg_desc_ready),
+        .msg_desc_length(msg_desc_length), .msg_desc_discard(msg_desc_discard),
+        .msg_level(msgq_level), .msg_valid(msgq_valid), .msg_ready(msgq_ready),
+        .msg_data(msgq_data), .msg_held(msgq_held),
+        .res_desc_valid(res_desc_valid), .res_desc_ready(res_desc_ready),
+        .res_desc_length(res_desc_length), .res_desc_discard(res_desc_discard),
+        .res_level(resq_level), .res_valid(resq_valid), .res_ready(resq_ready),
+        .res_data(resq_data), .res_held(resq_held),
+        .frame_valid(frame_valid), .frame_ready(frame_ready), .frame_arp(frame_arp),
+        .frame_discard(frame_discard), .frame_length(frame_length),
+        .frame_mac(frame_mac), .frame_ip(frame_ip), .frame_done(frame_done),
+        .payload_valid(payload_valid), .payload_ready(payload_ready),
+        .payload_data(payload_data), .payload_held(payload_held)
+    );
+
+    // build
+    wire       build_valid;
+    wire       build_ready;
+    wire [7:0] build_data;
+    wire       build_last;
+    wire       build_error;
+
+    frame_builder builder (
+        .io_clk(io_clk), .rst_io(rst_io),
+        .our_mac(our_mac), .our_ip(our_ip), .our_port(our_port),
+        .reply_mac(reply_mac), .reply_ip(reply_ip), .reply_port(reply_port),
+        .frame_valid(frame_valid), .frame_ready(frame_ready), .frame_arp(frame_arp),
+        .frame_discard(frame_discard), .frame_length(frame_length),
+        .frame_mac(frame_mac), .frame_ip(frame_ip), .frame_done(frame_done),
+        .payload_valid(payload_valid), .payload_ready(payload_ready),
+        .payload_data(payload_data), .payload_held(payload_held),
+        .tx_valid(build_valid), .tx_ready(build_ready), .tx_data(build_data),
+        .tx_last(build_last), .tx_error(build_error),
+        .count_tx_frame(io_events[5]), .count_arp_reply(io_events[4]),
+        .count_oversize(io_events[6])
+    );
+
+    // The slice keeps queue RAM outputs and the builder's byte mux apart
+    // from the MAC. It streams a byte every cycle once the MAC takes them.
+    wire       tx_valid;
+    wire       tx_ready;
+    wire [7:0] tx_data;
+    wire       tx_last;
+    wire       tx_error;
+
+    skid_buffer #(.WIDTH(10)) transmit_slice (
+        .clk(io_clk), .rst(rst_io),
+        .in_valid(build_valid), .in_ready(build_ready),
+        .in_data({build_error, build_last, build_data}),
+        .out_valid(tx_valid), .out_ready(tx_ready), .out_data({tx_error, tx_last, tx_data})
+    );
+
+    // transmit MAC and pins
+    wire       line_en;
+    wire       line_er;
+    wire [7:0] line_data;
+
+    mac_tx tx_mac (
+        .io_clk(io_clk), .rst_io(rst_io),
+        .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_data(tx_data),
+        .tx_last(tx_last), .tx_error(tx_error),
+        .line_en(line_en), .line_er(line_er), .line_data(line_data)
+    );
+
+    wire [3:0] txd_rise;
+    wire [3:0] txd_fall;
+    wire       txctl_rise;
+    wire       txctl_fall;
+
+    rgmii_tx tx_phy (
+        .io_clk(io_clk), .rst_io(rst_io),
+        .line_en(line_en), .line_er(line_er), .line_data(line_data),
+        .txd_rise(txd_rise), .txd_fall(txd_fall), .ctl_rise(txctl_rise), .ctl_fall(txctl_fall)
+    );
+
+    rgmii_tx_cells tx_cells (
+        .io_clk(io_clk), .txc_clk(txc_clk),
+        .txd_rise(txd_rise), .txd_fall(txd_fall), .ctl_rise(txctl_rise), .ctl_fall(txctl_fall),
+        .phy_txd(phy_txd), .phy_tx_ctl(phy_tx_ctl), .phy_txc(phy_txc)
+    );
+
+    // status into ctrl
+    link_status_sync status (
+        .ctrl_clk(ctrl_clk), .rst_ctrl(rst_ctrl),
+        .rx_link_up(rx_link_up), .rx_link_speed(rx_link_speed),
+        .rx_link_duplex(rx_link_duplex), .rx_frame_toggle(rx_toggle),
+        .link_up(link_up), .link_speed(link_speed), .link_duplex(link_duplex),
+        .frame_toggle(rx_frame_toggle)
+    );
+
+    counter_snapshot #(.COUNT(5)) rx_counters (
+        .src_clk(rx_clk), .src_rst(rst_rx), .src_clear(rx_clear), .src_event(rx_events),
+        .ctrl_clk(ctrl_clk), .rst_ctrl(rst_ctrl),
+        .counters({count_rx_overflow, count_rx_too_short, count_rx_too_long,
+                   count_rx_crc_error, count_rx_good})
+    );
+
+    counter_snapshot #(.COUNT(7)) io_counters (
+        .src_clk(io_clk), .src_rst(rst_io), .src_clear(io_clear), .src_event(io_events),
+        .ctrl_clk(ctrl_clk), .rst_ctrl(rst_ctrl),
+        .counters({count_tx_oversize, count_tx_frames, count_arp_replies,
+                   count_command_too_long, count_unknown_type, count_malformed,
+                   count_not_for_us})
+    );
+
+endmodule

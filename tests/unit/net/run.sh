@@ -1,0 +1,96 @@
+#!/bin/bash
+# Network block: lint, unit testbenches under Icarus and Verilator, synthesis
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+cd "$root" || exit 1
+
+out=build/net
+common=${NET_COMMON_DIR:-rtl/common}
+mkdir -p "$out/icarus" "$out/verilator"
+
+passed=0
+failed=0
+
+report() {
+    if [ "$1" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS $2"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $2"
+    fi
+}
+
+# a run passes only with its summary line present and no failures in it
+summary_ok() {
+    grep -Eq "^$2: [0-9]+ passed, 0 failed$" "$1"
+}
+
+for tool in iverilog vvp verilator yosys; do
+    command -v "$tool" > /dev/null || { echo "FAIL $tool not found"; failed=$((failed + 1)); }
+done
+[ "$failed" -eq 0 ] || { echo "net: $passed passed, $failed failed"; exit 1; }
+
+# lint; rst_io and rst_ctrl also drive reset_sync cells as asynchronous resets
+verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET --top-module net_top \
+    rtl/net/*.v rtl/common/*.v sim/ecp5_models.v > "$out/lint.log" 2>&1
+report $? "verilator lint of net_top"
+
+tb_net_top_sources="tests/unit/net/tb_net_top.v rtl/net/*.v sim/ecp5_models.v"
+tb_frame_queue_sources="tests/unit/net/tb_frame_queue.v rtl/net/frame_queue.v"
+tb_mac_rx_sources="tests/unit/net/tb_mac_rx.v rtl/net/mac_rx.v rtl/net/crc32_byte.v"
+
+for tb in tb_net_top tb_frame_queue tb_mac_rx; do
+    sources_var="${tb}_sources"
+    sources=${!sources_var}
+
+    # Icarus
+    log="$out/icarus/$tb.log"
+    if iverilog -g2005 -o "$out/icarus/$tb.vvp" -s "$tb" $sources "$common"/*.v > "$log" 2>&1 &&
+       vvp -n "$out/icarus/$tb.vvp" >> "$log" 2>&1 && summary_ok "$log" "$tb"; then
+        report 0 "$tb (Icarus)"
+    else
+        report 1 "$tb (Icarus), see $log"
+    fi
+
+    # Verilator
+    log="$out/verilator/$tb.log"
+    rm -rf "$out/verilator/$tb"
+    if verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+           --top-module "$tb" -Mdir "$out/verilator/$tb" $sources rtl/common/*.v > "$log" 2>&1 &&
+       "$out/verilator/$tb/V$tb" >> "$log" 2>&1 && summary_ok "$log" "$tb"; then
+        report 0 "$tb (Verilator)"
+    else
+        report 1 "$tb (Verilator), see $log"
+    fi
+done
+
+# the transmit checker must catch one planted byte error
+log="$out/verilator/tb_net_top_planted.log"
+if [ -x "$out/verilator/tb_net_top/Vtb_net_top" ]; then
+    "$out/verilator/tb_net_top/Vtb_net_top" +plant > "$log" 2>&1
+    if grep -Eq "^tb_net_top: [0-9]+ passed, [1-9][0-9]* failed$" "$log"; then
+        report 0 "planted transmit error caught"
+    else
+        report 1 "planted transmit error not caught, see $log"
+    fi
+else
+    report 1 "planted transmit error: no Verilator build"
+fi
+
+# synthesis for the device
+log="$out/synth_net_top.log"
+yosys -l "$log" -p "read_verilog rtl/net/*.v rtl/common/*.v; synth_ecp5 -nowidelut -top net_top; stat" \
+    > /dev/null 2>&1
+status=$?
+if [ "$status" -eq 0 ] && grep -q "DP16KD" "$log" && grep -q "LUT4" "$log"; then
+    report 0 "yosys synth_ecp5 of net_top"
+    awk '/^=== net_top ===/ { block = 1 } block && /(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|IDDRX1F|ODDRX1F)$/ { print "    " $0 }' \
+        "$log" | tail -7
+else
+    report 1 "yosys synth_ecp5 of net_top, see $log"
+fi
+
+echo "net: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

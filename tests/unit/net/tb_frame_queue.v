@@ -1,0 +1,338 @@
+// Self-checking testbench for frame_queue: commit, rewind, length limit,
+// descriptor backpressure and the AUTO_COMMIT variant
+`timescale 1ns / 1ps
+
+module tb_frame_queue;
+
+    reg wr_clk = 1'b0;
+    reg rd_clk = 1'b0;
+    always #5.556 wr_clk = ~wr_clk;
+    always #4 rd_clk = ~rd_clk;
+
+    reg wr_rst = 1'b1;
+    reg rd_rst = 1'b1;
+
+    // framed queue with a small descriptor FIFO
+    reg         wr_valid  = 1'b0;
+    wire        wr_ready;
+    reg  [7:0]  wr_data   = 8'd0;
+    reg         wr_last   = 1'b0;
+    reg         wr_commit = 1'b0;
+    reg         wr_rewind = 1'b0;
+    wire        wr_held;
+    wire        desc_valid;
+    reg         desc_ready = 1'b0;
+    wire [10:0] desc_length;
+    wire        desc_discard;
+    wire        rd_valid;
+    reg         rd_ready = 1'b0;
+    wire [7:0]  rd_data;
+    wire [12:0] rd_level;
+    wire        rd_held;
+
+    frame_queue #(.DATA_BITS(12), .DESC_BITS(2), .AUTO_COMMIT(0)) framed (
+        .wr_clk(wr_clk), .wr_rst(wr_rst),
+        .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_data(wr_data), .wr_last(wr_last),
+        .wr_commit(wr_commit), .wr_rewind(wr_rewind), .wr_held(wr_held),
+        .rd_clk(rd_clk), .rd_rst(rd_rst),
+        .desc_valid(desc_valid), .desc_ready(desc_ready),
+        .desc_length(desc_length), .desc_discard(desc_discard),
+        .rd_valid(rd_valid), .rd_ready(rd_ready), .rd_data(rd_data),
+        .rd_level(rd_level), .rd_held(rd_held)
+    );
+
+    // the same with AUTO_COMMIT, sharing the write data
+    reg         auto_valid = 1'b0;
+    wire        auto_ready;
+    wire        auto_desc_valid;
+    reg         auto_desc_ready = 1'b0;
+    wire [10:0] auto_desc_length;
+    wire        auto_desc_discard;
+    wire        auto_rd_valid;
+    reg         auto_rd_ready = 1'b0;
+    wire [7:0]  auto_rd_data;
+
+    frame_queue #(.DATA_BITS(11), .DESC_BITS(4), .AUTO_COMMIT(1)) automatic_commit (
+        .wr_clk(wr_clk), .wr_rst(wr_rst),
+        .wr_valid(auto_valid), .wr_ready(auto_ready), .wr_data(wr_data), .wr_last(wr_last),
+        .wr_commit(1'b0), .wr_rewind(1'b0), .wr_held(),
+        .rd_clk(rd_clk), .rd_rst(rd_rst),
+        .desc_valid(auto_desc_valid), .desc_ready(auto_desc_ready),
+        .desc_length(auto_desc_length), .desc_discard(auto_desc_discard),
+        .rd_valid(auto_rd_valid), .rd_ready(auto_rd_ready), .rd_data(auto_rd_data),
+        .rd_level(), .rd_held()
+    );
+
+    integer passes   = 0;
+    integer failures = 0;
+
+    task check;
+        input            condition;
+        input [8*64-1:0] name;
+        begin
+            if (condition) begin
+                passes = passes + 1;
+            end else begin
+                failures = failures + 1;
+                $display("FAIL at %t: %0s", $time, name);
+            end
+        end
+    endtask
+
+    // writer: inputs change 1 ns after an edge, ready is read on the falling edge
+    task write_byte_to;
+        input       to_auto;
+        input [7:0] value;
+        input       last;
+        begin
+            @(posedge wr_clk);
+            #1;
+            wr_valid   = !to_auto;
+            auto_valid = to_auto;
+            wr_data    = value;
+            wr_last    = last;
+            @(negedge wr_clk);
+            while (!(to_auto ? auto_ready : wr_ready)) begin
+                @(posedge wr_clk);
+                @(negedge wr_clk);
+            end
+            @(posedge wr_clk);
+            #1;
+            wr_valid   = 1'b0;
+            auto_valid = 1'b0;
+            wr_last    = 1'b0;
+        end
+    endtask
+
+    task write_byte;
+        input [7:0] value;
+        input       last;
+        begin
+            write_byte_to(1'b0, value, last);
+        end
+    endtask
+
+    task pulse;
+        input commit;
+        input rewind;
+        begin
+            wr_commit = commit;
+            wr_rewind = rewind;
+            @(posedge wr_clk);
+            #1;
+            wr_commit = 1'b0;
+            wr_rewind = 1'b0;
+        end
+    endtask
+
+    // frame of length bytes with values seed, seed+1, ...
+    task write_frame;
+        input integer length;
+        input integer seed;
+        integer i;
+        begin
+            for (i = 0; i < length; i = i + 1)
+                write_byte(seed + i, 1'b0);
+        end
+    endtask
+
+    // expected descriptors, in order
+    integer expect_length  [0:63];
+    reg     expect_discard [0:63];
+    integer expect_seed    [0:63];
+    integer expect_count = 0;
+    integer seen_count   = 0;
+    integer read_errors  = 0;
+
+    task expect_frame;
+        input integer length;
+        input         discard;
+        input integer seed;
+        begin
+            expect_length[expect_count]  = length;
+            expect_discard[expect_count] = discard;
+            expect_seed[expect_count]    = seed;
+            expect_count = expect_count + 1;
+        end
+    endtask
+
+    // reader for the framed queue
+    reg     reading  = 1'b0;
+    reg     paused   = 1'b1;
+    integer position = 0;
+
+    always @(posedge rd_clk) begin
+        if (reading && rd_valid && rd_ready) begin
+            if (!expect_discard[seen_count] &&
+                rd_data !== ((expect_seed[seen_count] + position) & 8'hFF)) begin
+                read_errors = read_errors + 1;
+                $display("frame %0d byte %0d is %h", seen_count, position, rd_data);
+            end
+            position = position + 1;
+            if (position == expect_length[seen_count]) begin
+                reading    = 1'b0;
+                seen_count = seen_count + 1;
+            end
+        end else if (!reading && desc_valid && desc_ready) begin
+            if (seen_count >= expect_count) begin
+                read_errors = read_errors + 1;
+                $display("unexpected descriptor %b/%0d", desc_discard, desc_length);
+            end else if (desc_length != expect_length[seen_count] ||
+                         desc_discard !== expect_discard[seen_count]) begin
+                read_errors = read_errors + 1;
+                $display("descriptor %0d is %b/%0d, expected %b/%0d", seen_count, desc_discard,
+                         desc_length, expect_discard[seen_count], expect_length[seen_count]);
+            end
+            reading  = 1'b1;
+            position = 0;
+        end
+        desc_ready <= !paused && !reading;
+        rd_ready   <= !paused && reading && ($random & 1);
+    end
+
+    // reader for the AUTO_COMMIT queue
+    integer auto_frames  = 0;
+    integer auto_bytes   = 0;
+    integer auto_left    = 0;
+    integer auto_errors  = 0;
+
+    always @(posedge rd_clk) begin
+        if (auto_left != 0 && auto_rd_valid && auto_rd_ready) begin
+            if (auto_rd_data !== ((8'h40 + auto_bytes) & 8'hFF))
+                auto_errors = auto_errors + 1;
+            auto_bytes = auto_bytes + 1;
+            auto_left  = auto_left - 1;
+        end else if (auto_left == 0 && auto_desc_valid && auto_desc_ready) begin
+            if (auto_desc_discard)
+                auto_errors = auto_errors + 1;
+            auto_left   = auto_desc_length;
+            auto_frames = auto_frames + 1;
+        end
+        auto_desc_ready <= (auto_left == 0);
+        auto_rd_ready   <= (auto_left != 0);
+    end
+
+    task wait_read;
+        integer t;
+        begin
+            t = 0;
+            while ((seen_count < expect_count || reading) && t < 20000) begin
+                @(posedge rd_clk);
+                t = t + 1;
+            end
+        end
+    endtask
+
+    integer i;
+    integer accepted;
+
+    initial begin
+        $timeformat(-9, 0, " ns", 0);
+        repeat (4) @(posedge rd_clk);
+        rd_rst <= 1'b0;
+        repeat (3) @(posedge wr_clk);
+        wr_rst <= 1'b0;
+        repeat (20) @(posedge wr_clk);
+        #1;
+        check(wr_ready === 1'b1 && !rd_held, "both sides out of reset");
+
+        // nothing is visible before the commit
+        paused = 1'b0;
+        write_frame(5, 8'h10);
+        repeat (20) @(posedge rd_clk);
+        check(desc_valid === 1'b0 && rd_level == 5, "bytes wait for their descriptor");
+        expect_frame(5, 1'b0, 8'h10);
+        pulse(1'b1, 1'b0);
+        expect_frame(1, 1'b0, 8'h20);
+        write_frame(1, 8'h20);
+        pulse(1'b1, 1'b0);
+        expect_frame(300, 1'b0, 8'h30);
+        write_frame(300, 8'h30);
+        pulse(1'b1, 1'b0);
+        wait_read;
+        check(seen_count == 3 && read_errors == 0, "committed frames in order");
+
+        // rewind gives a discard descriptor
+        expect_frame(10, 1'b1, 8'h00);
+        write_frame(10, 8'h50);
+        pulse(1'b0, 1'b1);
+        expect_frame(7, 1'b0, 8'h60);
+        write_frame(7, 8'h60);
+        pulse(1'b1, 1'b0);
+        wait_read;
+        check(seen_count == 5 && read_errors == 0, "rewound frame discarded");
+
+        // a frame reaching 2,047 bytes is discarded from there to its end
+        expect_frame(2047, 1'b1, 8'h00);
+        write_frame(2100, 8'h00);
+        pulse(1'b1, 1'b0);
+        expect_frame(9, 1'b0, 8'h70);
+        write_frame(9, 8'h70);
+        pulse(1'b1, 1'b0);
+        wait_read;
+        check(seen_count == 7 && read_errors == 0, "length limit");
+
+        // three descriptors fill the four-entry descriptor FIFO: one more sits
+        // in its output register and the writer keeps two entries in hand
+        paused = 1'b1;
+        repeat (10) @(posedge rd_clk);
+        for (i = 0; i < 3; i = i + 1) begin
+            expect_frame(1, 1'b0, 8'h80 + i);
+            write_frame(1, 8'h80 + i);
+            pulse(1'b1, 1'b0);
+        end
+        expect_frame(1, 1'b0, 8'h83);
+        repeat (4) @(posedge wr_clk);
+        #1;
+        wr_valid = 1'b1;
+        wr_data  = 8'h83;
+        accepted = 0;
+        repeat (30) begin
+            @(negedge wr_clk);
+            if (wr_ready)
+                accepted = accepted + 1;
+        end
+        check(accepted == 0, "writer stopped by a full descriptor FIFO");
+        wr_valid = 1'b0;
+        paused   = 1'b0;
+        write_byte(8'h83, 1'b0);
+        pulse(1'b1, 1'b0);
+        wait_read;
+        check(seen_count == 11 && read_errors == 0, "frames after descriptor backpressure");
+
+        // AUTO_COMMIT ends a frame on the byte that carries last
+        for (i = 0; i < 12; i = i + 1)
+            write_byte_to(1'b1, 8'h40 + i, (i == 2) || (i == 3) || (i == 11));
+        repeat (60) @(posedge rd_clk);
+        check(auto_frames == 3 && auto_bytes == 12 && auto_errors == 0, "AUTO_COMMIT frames");
+
+        // reader reset in mid-frame: the rest of that frame is dropped
+        write_frame(6, 8'h90);
+        rd_rst <= 1'b1;
+        repeat (3) @(posedge rd_clk);
+        rd_rst <= 1'b0;
+        repeat (30) @(posedge wr_clk);
+        #1;
+        write_frame(6, 8'h96);
+        pulse(1'b1, 1'b0);
+        seen_count   = 0;
+        expect_count = 0;
+        expect_frame(4, 1'b0, 8'hA0);
+        write_frame(4, 8'hA0);
+        pulse(1'b1, 1'b0);
+        wait_read;
+        repeat (50) @(posedge rd_clk);
+        check(seen_count == 1 && read_errors == 0, "frame cut by a reader reset dropped");
+
+        $display("tb_frame_queue: %0d passed, %0d failed", passes, failures);
+        $finish;
+    end
+
+    initial begin
+        #2000000;
+        $display("FAIL: watchdog expired");
+        $display("tb_frame_queue: %0d passed, %0d failed", passes, failures + 1);
+        $finish;
+    end
+
+endmodule
