@@ -1,0 +1,93 @@
+// Row sequencer: turns each located leaf into row reads of the store.
+// At k = 1 it reads one row a cycle, back to back across queries. At k > 1
+// rows go out every fourth cycle for the insertion lists, and the last rows
+// of two queries are kept at least 2k cycles apart so that the merge of one
+// query ends before the lists of the next are copied. A query starts only
+// when the lane's result buffer has room reserved for all its neighbors.
+module row_sequencer #(
+    parameter BUFFER_DEPTH = 32
+) (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire [3:0]  k,
+
+    input  wire        leaf_valid,
+    output wire        leaf_ready,
+    input  wire [47:0] leaf_point,
+    input  wire        leaf_saturated,
+    input  wire [14:0] leaf_query,
+    input  wire [9:0]  leaf_base,
+    input  wire [4:0]  leaf_rows,
+
+    input  wire        result_pop,
+
+    output reg         row_valid,
+    output reg         row_first,
+    output reg         row_last,
+    output reg  [9:0]  row,
+    output reg  [47:0] row_point,
+    output reg         row_saturated,
+    output reg  [14:0] row_query
+);
+
+    wire single = k == 4'd1;
+
+    reg [4:0] left;
+    reg [9:0] next_row;
+    reg [1:0] spacing;
+    reg [4:0] merge_wait;
+    reg [6:0] reserved;
+
+    wire busy        = left != 5'd0;
+    wire reserve_ok  = reserved + {3'd0, k} <= BUFFER_DEPTH;
+    wire start_ok    = !busy && leaf_valid && reserve_ok;
+    wire is_last     = busy ? left == 5'd1 : leaf_rows <= 5'd1;
+    wire spacing_ok  = single || spacing == 2'd0;
+    wire merge_ok    = single || !is_last || merge_wait == 5'd0;
+    wire issue       = (busy || start_ok) && spacing_ok && merge_ok;
+    wire start       = issue && !busy;
+
+    assign leaf_ready = start;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            left       <= 5'd0;
+            spacing    <= 2'd0;
+            merge_wait <= 5'd0;
+            reserved   <= 7'd0;
+            row_valid  <= 1'b0;
+        end else begin
+            reserved <= reserved + (start ? {3'd0, k} : 7'd0) - {6'd0, result_pop};
+
+            if (issue)
+                left <= busy ? left - 5'd1 : (leaf_rows == 5'd0 ? 5'd0 : leaf_rows - 5'd1);
+
+            if (issue)
+                spacing <= 2'd3;
+            else if (spacing != 2'd0)
+                spacing <= spacing - 2'd1;
+
+            if (issue && is_last)
+                merge_wait <= {k, 1'b0} - 5'd1;
+            else if (merge_wait != 5'd0)
+                merge_wait <= merge_wait - 5'd1;
+
+            row_valid <= issue;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (issue) begin
+            row       <= busy ? next_row : leaf_base;
+            next_row  <= (busy ? next_row : leaf_base) + 10'd1;
+            row_first <= !busy;
+            row_last  <= is_last;
+        end
+        if (start) begin
+            row_point     <= leaf_point;
+            row_saturated <= leaf_saturated;
+            row_query     <= leaf_query;
+        end
+    end
+
+endmodule

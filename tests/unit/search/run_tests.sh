@@ -1,0 +1,66 @@
+#!/bin/sh
+# Unit testbenches of the search datapath under Icarus and Verilator.
+# Usage: run_tests.sh [suite ...]   (case suites for Verilator, default: tiny mid)
+set -u
+cd "$(dirname "$0")/../../.."
+
+out=build/search
+suites=${*:-"tiny mid"}
+mkdir -p "$out/cases" "$out/verilator"
+
+passed=0
+failed=0
+record() {
+    # a run counts as passed only if its closing line says so
+    if grep -q "^[0-9]* passed, 0 failed" "$2"; then
+        passed=$((passed + 1))
+        echo "pass: $1"
+    else
+        failed=$((failed + 1))
+        echo "FAIL: $1 (see $2)"
+    fi
+}
+
+# cases from the reference model
+for suite in transform $suites; do
+    if ! PYTHONPATH=model python3 tests/unit/search/gen_cases.py "$suite" "$out/cases/$suite"; then
+        echo "FAIL: case generation for $suite"
+        failed=$((failed + 1))
+    fi
+done
+
+# Icarus
+iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_lane_transform.vvp" -s tb_lane_transform \
+    tests/unit/search/tb_lane_transform.v rtl/search/lane_transform.v
+vvp -n "$out/tb_lane_transform.vvp" +cases="$out/cases/transform" > "$out/icarus_transform.log" 2>&1
+record "icarus tb_lane_transform" "$out/icarus_transform.log"
+
+iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_knn_select.vvp" -s tb_knn_select \
+    tests/unit/search/tb_knn_select.v rtl/search/*.v
+vvp -n "$out/tb_knn_select.vvp" > "$out/icarus_select.log" 2>&1
+record "icarus tb_knn_select" "$out/icarus_select.log"
+
+iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_search_core.vvp" -s tb_search_core \
+    tests/unit/search/tb_search_core.v rtl/search/*.v
+for suite in tiny mid; do
+    vvp -n "$out/tb_search_core.vvp" +cases="$out/cases/$suite" > "$out/icarus_core_$suite.log" 2>&1
+    record "icarus tb_search_core $suite" "$out/icarus_core_$suite.log"
+done
+
+# Verilator
+for tb in tb_lane_transform tb_knn_select tb_search_core; do
+    verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module "$tb" \
+        -Mdir "$out/verilator/$tb" -o "$tb" tests/unit/search/$tb.v rtl/search/*.v > "$out/verilator/$tb.build.log" 2>&1 \
+        || echo "Verilator build of $tb failed" >> "$out/verilator/$tb.build.log"
+done
+"$out/verilator/tb_lane_transform/tb_lane_transform" +cases="$out/cases/transform" > "$out/verilator_transform.log" 2>&1
+record "verilator tb_lane_transform" "$out/verilator_transform.log"
+"$out/verilator/tb_knn_select/tb_knn_select" > "$out/verilator_select.log" 2>&1
+record "verilator tb_knn_select" "$out/verilator_select.log"
+for suite in $suites; do
+    "$out/verilator/tb_search_core/tb_search_core" +cases="$out/cases/$suite" > "$out/verilator_core_$suite.log" 2>&1
+    record "verilator tb_search_core $suite" "$out/verilator_core_$suite.log"
+done
+
+echo "search unit tests: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
