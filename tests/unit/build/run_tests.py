@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+"""Build the tree_builder testbench in Icarus and Verilator, run every case against
+the model's tree, and check that the testbench fails on corrupted expectations."""
+
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+HERE = ROOT / "tests" / "unit" / "build"
+OUT = ROOT / "build" / "build"
+CASES = OUT / "cases"
+RTL = sorted(str(p) for p in (ROOT / "rtl" / "build").glob("*.v"))
+BENCH = [str(HERE / "sort_run_memory.v"), str(HERE / "tb_tree_builder.v")]
+CROSSING = [str(ROOT / "rtl" / "common" / "sync_bits.v"), str(ROOT / "rtl" / "common" / "async_fifo.v")]
+
+# (simulator, case, plusargs, expected outcome)
+SMALL = ["n1_d0", "n15_d0", "n16_d0", "n16_d1", "n300_d0", "n1024_d2_decks", "n1024_d7",
+         "n1025_d2", "n2000_d3", "n2000_d7", "n3000_d4_equal", "n5000_d5_plane",
+         "n5000_d5_two", "n5000_d5_geo", "n4100_d4_line"]
+LARGE = ["n16384_d6_scene", "n16384_d6_decks", "n16384_d8"]
+
+
+def run(cmd, timeout):
+    done = subprocess.run(cmd, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+    return done.returncode, done.stdout + done.stderr
+
+
+def compile_all(stride):
+    sim = OUT / "sim"
+    sim.mkdir(parents=True, exist_ok=True)
+    verilator = ["verilator", "--binary", "--timing", "-O3", "--timescale", "1ns/1ps", "-Wno-fatal",
+                 "-Wno-lint", "-Wno-style", f"-GTILE_STRIDE={stride}", "--top-module", "tb_tree_builder"]
+    builds = {
+        "icarus": ["iverilog", "-g2005", "-Wall", "-Wno-timescale", f"-Ptb_tree_builder.TILE_STRIDE={stride}",
+                   "-o", str(sim / "tb.vvp"), "-s", "tb_tree_builder"] + RTL + BENCH,
+        "icarus_timeout": ["iverilog", "-g2005", "-Wall", "-Wno-timescale", f"-Ptb_tree_builder.TILE_STRIDE={stride}",
+                           "-Ptb_tree_builder.TIMEOUT_CYCLES=5000", "-o", str(sim / "tb_timeout.vvp"),
+                           "-s", "tb_tree_builder"] + RTL + BENCH,
+        "verilator": verilator + ["-Mdir", str(sim / "vl"), "-o", "tb_tree_builder"] + RTL + BENCH,
+        # the memory on a 125 MHz clock behind rtl/common/async_fifo.v (Icarus cannot elaborate it)
+        "verilator_async": verilator + ["-DASYNC_FIFOS", "-Mdir", str(sim / "vl_async"), "-o", "tb_tree_builder"]
+                           + RTL + CROSSING + BENCH,
+        "verilator_async_timeout": verilator + ["-DASYNC_FIFOS", "-GTIMEOUT_CYCLES=5000",
+                                                "-Mdir", str(sim / "vl_async_timeout"), "-o", "tb_tree_builder"]
+                                   + RTL + CROSSING + BENCH,
+    }
+    for name, cmd in builds.items():
+        code, text = run(cmd, 1200)
+        if code != 0:
+            print(text)
+            sys.exit(f"FAIL: {name} build")
+    lint = ["verilator", "--lint-only", "-Wall", "--top-module", "tree_builder"] + RTL
+    code, text = run(lint, 300)
+    if code != 0:
+        print(text)
+        sys.exit("FAIL: verilator lint of rtl/build")
+    return {
+        "icarus": ["vvp", "-n", str(sim / "tb.vvp")],
+        "icarus_timeout": ["vvp", "-n", str(sim / "tb_timeout.vvp")],
+        "verilator": [str(sim / "vl" / "tb_tree_builder")],
+        "verilator_async": [str(sim / "vl_async" / "tb_tree_builder")],
+        "verilator_async_timeout": [str(sim / "vl_async_timeout" / "tb_tree_builder")],
+    }
+
+
+def outcome(text):
+    """PASS or FAIL from the testbench's last verdict; anything else is an error."""
+    verdicts = re.findall(r"^(PASS|FAIL)\b.*$", text, re.M)
+    if not verdicts:
+        return "ERROR"
+    return "PASS" if verdicts[-1] == "PASS" and "FAIL" not in verdicts else "FAIL"
+
+
+def corrupt(source, target, name, line):
+    if target.exists():
+        shutil.rmtree(target)
+    shutil.copytree(source, target)
+    path = target / name
+    lines = path.read_text().splitlines()
+    line += sum(1 for text in lines if text.startswith("//"))
+    lines[line] = f"{int(lines[line], 16) ^ 1:0{len(lines[line])}x}"
+    path.write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--stride", type=int, default=3, choices=(3, 4), help="tile area words a point")
+    parser.add_argument("--quick", action="store_true", help="skip the 16,384-point cases")
+    args = parser.parse_args()
+
+    code, text = run([sys.executable, str(HERE / "gen_cases.py")], 600)
+    if code != 0:
+        print(text)
+        sys.exit("FAIL: case generation")
+    simulators = compile_all(args.stride)
+
+    jobs = []
+    for case in SMALL:
+        jobs.append(("icarus", case, ["+stall=20", f"+seed={len(jobs) + 1}"], "PASS"))
+        jobs.append(("verilator", case, ["+stall=0"], "PASS"))
+    jobs.append(("icarus", "n2000_d3", ["+stall=20", "+abort_at=40000"], "PASS"))
+    jobs.append(("icarus", "n1025_d2", ["+stall=10", "+abort_at=3000"], "PASS"))
+    jobs.append(("icarus_timeout", "n2000_d3", ["+stall=20", "+hang_at=30000"], "PASS"))
+    jobs.append(("icarus", "n1025_d2", ["+stall=20", "+twice"], "PASS"))
+    jobs.append(("verilator_async", "n2000_d7", ["+stall=20"], "PASS"))
+    jobs.append(("verilator_async", "n2000_d3", ["+stall=20", "+abort_at=40000"], "PASS"))
+    jobs.append(("verilator_async_timeout", "n2000_d3", ["+stall=20", "+hang_at=30000"], "PASS"))
+    if not args.quick:
+        for case in LARGE:
+            jobs.append(("verilator", case, ["+stall=25"], "PASS"))
+            jobs.append(("verilator", case, ["+rate=107"], "PASS"))
+        jobs.append(("verilator_async", "n16384_d6_scene", ["+rate=107"], "PASS"))
+
+    # the checks must catch a wrong node, store word and index entry
+    bad = CASES / "bad"
+    for name, line in (("nodes.hex", 3), ("store.hex", 40), ("index.hex", 77)):
+        corrupt(CASES / "n2000_d3", bad / name.split(".")[0], name, line)
+        jobs.append(("verilator", f"bad/{name.split('.')[0]}", [], "FAIL"))
+
+    failures = 0
+    for simulator, case, plusargs, expected in jobs:
+        start = time.time()
+        try:
+            code, text = run(simulators[simulator] + [f"+case={CASES / case}"] + plusargs, 3600)
+            result = outcome(text)
+        except subprocess.TimeoutExpired:
+            result = "TIMEOUT"
+        timing = re.search(r"(\d+) cycles \((\d+) us", text)
+        figure = f"{timing.group(1)} cycles, {timing.group(2)} us" if timing and result == "PASS" else ""
+        verdict = "ok" if result == expected else "WRONG"
+        failures += result != expected
+        print(f"{verdict:5s} {simulator:14s} {case:18s} {' '.join(plusargs):24s} {result:5s} "
+              f"{time.time() - start:6.1f} s  {figure}")
+        if result != expected:
+            print(text[-3000:])
+    print(f"{len(jobs) - failures} of {len(jobs)} as expected")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
