@@ -16,13 +16,15 @@ RTL_SOURCES := $(sort $(foreach d,$(RTL_DIRS),$(wildcard $(d)/*.v)))
 test: lint pins model-test
 
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP $(RTL_SOURCES) sim/ecp5_models.v --top-module $(TOP)
+	verilator --lint-only -Wall lint.vlt $(RTL_SOURCES) sim/ecp5_models.v sim/ehxplll_model.v --top-module $(TOP)
 
 pins:
 	$(PYTHON) scripts/check_pins.py
-	$(PYTHON) -m pytest -q tests/pins
+	$(PYTHON) scripts/check_flow.py
+	$(PYTHON) -m pytest -q tests/pins tests/flow
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
+include flow/pnr.mk
 include $(wildcard mk/*.mk)

@@ -1,0 +1,38 @@
+# Synthesis, place and route, and packing
+#
+# Each stage's outputs live in a folder named by a hash of its inputs' content,
+# so a fresh checkout reuses a cached result whose sources have not changed.
+
+SEEDS ?= 1 2 3 4
+SEED  ?= 1
+NEXTPNR_DEVICE := --85k --package CABGA554 --speed 8
+NEXTPNR_OPTIONS := --placer static
+LPF := constraints/novella_knn.lpf
+
+SYNTH_KEY := $(shell cat $(RTL_SOURCES) flow/synth.ys | sha256sum | cut -c1-16)
+SYNTH_DIR := $(BUILD)/synth/$(SYNTH_KEY)
+PNR_KEY    = $(shell echo $(SYNTH_KEY) $(NEXTPNR_DEVICE) $(NEXTPNR_OPTIONS) $(1) | cat - $(LPF) | sha256sum | cut -c1-16)
+PNR_DIR    = $(BUILD)/pnr/$(call PNR_KEY,$(1))-seed$(1)
+
+.PHONY: synth pnr pnr-seeds pack
+
+synth: $(SYNTH_DIR)/novella_knn.json
+
+$(SYNTH_DIR)/novella_knn.json:
+	rm -rf $(BUILD)/synth/work && mkdir -p $(BUILD)/synth/work
+	yosys -q -l $(BUILD)/synth/work/yosys.log flow/synth.ys
+	mkdir -p $(SYNTH_DIR) && mv $(BUILD)/synth/work/* $(SYNTH_DIR)/
+
+pnr: $(call PNR_DIR,$(SEED))/routed.config
+
+pnr-seeds: $(foreach s,$(SEEDS),$(call PNR_DIR,$(s))/routed.config)
+
+$(BUILD)/pnr/%/routed.config: $(SYNTH_DIR)/novella_knn.json
+	mkdir -p $(@D)
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) $(NEXTPNR_OPTIONS) --seed $(lastword $(subst -seed, ,$*)) \
+	    --json $< --lpf $(LPF) --textcfg $(@D)/routed.tmp \
+	    --report $(@D)/report.json --detailed-timing-report --log $(@D)/nextpnr.log
+	mv $(@D)/routed.tmp $@
+
+pack: $(call PNR_DIR,$(SEED))/routed.config
+	ecppack --compress $< $(BUILD)/novella_knn.bit
