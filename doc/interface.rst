@@ -56,8 +56,19 @@ on receive and sent as zero. Frames with a bad FCS, shorter than 64 bytes or
 longer than 1,522 bytes are dropped and counted.
 
 Every reply and every result or status frame goes to the source MAC address, IP
-address and UDP port of the last accepted host frame. The largest UDP payload is
-1,472 bytes.
+address and UDP port of the last accepted host frame. That reply address survives
+an io reset, so the status frame of an aborted batch still reaches the host, and
+is cleared only by a ctrl reset. The largest UDP payload is 1,472 bytes. Sent
+frames carry DF set, TTL 64 and an identification that counts UDP frames from
+zero.
+
+The PHY must run at 1 Gb/s with in-band status enabled and must add its internal
+clock delay in both directions: RXC arrives centred in its data, and TXC leaves
+the engine aligned with its data. Link is up when the RX clock runs, the in-band
+status says up, and, while CONTROL bit 1 is set, the last MDIO poll of the PHY's
+basic status register said up. The poll reads that register twice, because its
+link bit latches low, at the PHY address of the last MDIO_COMMAND (0 after
+reset).
 
 Messages
 --------
@@ -96,8 +107,13 @@ byte is the message type.
    0xA0  STATUS           see "Status frames"                                                  32
    ====  ===============  ===================================================================  ===========
 
-A message whose length disagrees with its fields, whose count is out of range, or
-whose type is unknown is dropped and counted. Nothing is sent back for it.
+A message whose length disagrees with its fields, whose count is out of range
+(including a register message with n = 0), or whose type is unknown is dropped and
+counted in RX_UNKNOWN. Nothing is sent back for it.
+
+In a RESULT record an empty neighbor slot has distance 2\ :sup:`34` - 1 and index
+0x3FFF. The host must test the distance, because 0x3FFF is also the index of a real
+point in a full tile.
 
 Data upload
 ~~~~~~~~~~~
@@ -116,8 +132,9 @@ is at most L. Builds and batches need their area complete for their length and
 holding the identifier they name.
 
 Data aimed at an area that a running build, a running batch or a waiting batch is
-reading is refused and counted, and a DATA_REFUSED status frame is sent (at most
-one each millisecond).
+reading is refused and counted, and a DATA_REFUSED status frame is sent, at most
+one in each period of the TIMEOUT register (1 ms at reset). A BUILD or BATCH sees
+every data frame that the engine received before it.
 
 Build
 ~~~~~
@@ -133,8 +150,8 @@ the first failure refuses it with a BUILD_REFUSED status frame:
    INCOMPLETE.
 
 An accepted build claims its tile area and a target copy. The target is a copy
-that neither the running nor the waiting batch holds. An EMPTY copy is preferred,
-then the READY copy that was built first. The copy becomes BUILDING. When the
+that neither the running nor the waiting batch holds. An EMPTY copy is preferred
+(copy 0 when both are), then the READY copy that was built first. The copy becomes BUILDING. When the
 build finishes, the copy becomes READY with the tile id, a BUILD_DONE status frame
 reports the depth and the rows used, and the tile area is released. If the other
 copy held the same tile id it becomes EMPTY, after its batch ends if one holds it.
@@ -171,6 +188,10 @@ Abort
 ABORT, a dropped link or a stopped RX clock aborts the running batch. The lanes
 stop issuing and drain, unsent results are dropped, and a BATCH_ABORTED status
 frame is sent with code HOST_ABORT, or with LINK_LOST once the link has returned.
+Its frames field counts the result frames of the batch that left the engine, and
+its count field the records in them. Result frames already complete in the result
+FIFO when the abort lands still leave, so a host ABORT may be followed by up to
+five more frames of the batch, always before the BATCH_ABORTED frame.
 A waiting batch is dropped and reported in a BATCH_ABORTED frame of its own. A
 running build continues. Both copies and all data areas are kept, and the next
 valid BATCH runs with no reload.
@@ -195,8 +216,8 @@ Status frames
    12-13   frames           result frames sent (batch kinds) or rows used (build kinds)
    14      depth            depth used (build kinds)
    15      pad              zero
-   16-17   aborts           batches aborted since the last report
-   18-19   refused          data frames refused since the last report
+   16-17   aborts           batches aborted since the previous status frame
+   18-19   refused          data frames refused since the previous status frame
    20-31   pad              zero
    ======  ===============  ==================================================================
 
@@ -239,7 +260,8 @@ addresses return zero.
    0x0018   IP_ADDRESS       RW      0xC0A80A02   IPv4 address
    0x001C   UDP_PORT         RW      0x00004E4E   UDP port in bits 15:0
    0x0020   STATUS           RO      see below    link and engine state
-   0x0024   COPY_TILES       RO      0x00000000   tile id of copy 0 (15:0) and copy 1 (31:16)
+   0x0024   COPY_TILES       RO      0x00000000   tile id of copy 0 (15:0) and copy 1 (31:16), zero for
+                                                  an EMPTY copy
    0x0028   LAST_BUILD       RO      0x00000000   depth (3:0), rows used (26:16) of the last build
    0x002C   CONTROL          RW      0x00000002   bit 0 abort (write 1, reads 0), bit 1 MDIO link poll
    0x0030   MDIO_COMMAND     RW      0x00000000   bit 31 start, bit 26 read, 25:21 PHY address, 20:16
@@ -283,8 +305,10 @@ is read as a snapshot taken when the read reaches it.
    Address  Name                   Counts
    =======  =====================  ======================================================
    0x0100   RX_GOOD                frames received with a good FCS
-   0x0104   RX_FCS_ERRORS          frames with a bad FCS
-   0x0108   RX_DROPPED             frames not for us or malformed (length, IPv4 header)
+   0x0104   RX_FCS_ERRORS          frames with a bad FCS or with RX_ER asserted
+   0x0108   RX_DROPPED             frames not for us, shorter than 64 or longer than 1,522
+                                   bytes, received while the receive FIFO was full, or
+                                   malformed (IPv4 header, UDP length)
    0x010C   RX_UNKNOWN             messages of unknown type or bad length
    0x0110   DATA_ACCEPTED          data frames written
    0x0114   DATA_REFUSED           data frames refused because their area was being read
@@ -297,12 +321,12 @@ is read as a snapshot taken when the read reaches it.
    0x0130   BATCHES_ABORTED        BATCH_ABORTED frames
    0x0134   RESULT_FRAMES          result frames sent
    0x0138   SATURATED              queries with the saturation flag
-   0x013C   LINK_DROPS             link-down events
+   0x013C   LINK_DROPS             link-down events, a stopped RX clock included
    0x0140   RX_CLOCK_STOPS         RX clock watchdog events
    0x0144   TX_FRAMES              frames sent
    0x0148   TIMEOUTS               cross-domain timeouts
-   0x014C   IO_RESETS              io domain resets after power-on
-   0x0150   CORE_RESETS            core domain resets after power-on
+   0x014C   IO_RESETS              io domain resets not caused by a ctrl reset
+   0x0150   CORE_RESETS            core domain resets not caused by a ctrl reset
    =======  =====================  ======================================================
 
 Where requests meet
@@ -337,7 +361,13 @@ Where requests meet
                                              back (status frames are kept while the link is down).
    Link loss during a batch                  the batch is aborted and reported with LINK_LOST when the link
                                              returns. Copies, areas and the build are kept.
+   BUILD or BATCH while core is in reset     refused with code RESET.
+   First BUILD after reset                   goes to copy 0.
    ========================================  ====================================================================
+
+The DATA_REFUSED status frame carries code 0, copy 0xFF, the area in the id field
+(0 and 1 for tile areas 0 and 1, 2 and 3 for scan areas 0 and 1), and zero tile id,
+count and frames.
 
 Timing budgets
 --------------

@@ -246,8 +246,9 @@ k = 1
 
 A comparator tree reduces the 16 candidates of a row to one, preferring the lower
 bank on a tie, and a running minimum keeps the best row winner, preferring the
-earlier row. The loop holds one 34-bit comparator. A query costs its row count
-plus 2 cycles in the lane.
+earlier row. The loop holds one 34-bit comparator. Queries follow each other
+with no gap, so a query costs max(rows, D + 1) cycles in its lane, where D + 1 is
+the locator's walk.
 
 k = 2 to 8
 ~~~~~~~~~~
@@ -260,8 +261,8 @@ lists are copied to shadow registers and merged there while the next query fills
 the lists. The merge compares distance and then store location, because
 candidates from different lists can tie: at k = 2, bank 15 of row 0 and bank 0 of
 row 1 may tie for second place, and the earlier one (row 0, bank 15) is in list 3,
-so no fixed list preference is right. A query costs four cycles a row plus 4
-cycles in the lane.
+so no fixed list preference is right. A query costs max(4 × rows, 2k, D + 1)
+cycles in the lane, where 2k is the shadow merge.
 
 Index lookup, reorder and packing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,6 +284,38 @@ are formed on chip and merged by a multiway merge tree. The merge inputs select
 the key from the node's dimension and register it. Ranges of 1,024 records or
 fewer sort on chip only. A build never writes a copy that a running or waiting
 batch holds (see "Sequencing").
+
+Nodes are taken depth first, left child first, so leaves come out left to right.
+For a tile of more than 1,024 points one read of the tile gives the root's spread.
+A node of more than 1,024 records is loaded in chunks of 1,024, each sorted on chip
+by two-way merge passes between two buffers and written to sort-run buffer 1, and
+then one 16-way merge (a loser tree) writes the node back to sort-run buffer 0.
+The split unit watches that output stream and finds the cut, the split value and
+both children's spreads, keeping a prefix spread at the best cut so far and a
+spread restarted there. A node of 1,024 or fewer records is loaded once and its
+whole subtree is built on chip. Every location of the target copy is written
+exactly once per build, so no stale valid flag survives from an earlier tile.
+
+.. table:: Build of a 16,384-point tile at depth 6 (warehouse tile, tests/unit/build)
+
+   =============================================  ===========
+   SDRAM traffic                                  Bytes
+   =============================================  ===========
+   root spread pass                               98,304
+   level 0, tile read at 6 bytes a point          491,520
+   levels 1 to 3                                  1,572,864
+   level-4 nodes over 1,024 records               241,664
+   subtree loads                                  131,072
+   total                                          2,535,424
+   =============================================  ===========
+
+At the builder's planned share of 107 MB/s the transfers take 23.7 ms. The unit
+testbench measured 30.1 ms, because about 6.4 ms of on-chip subtree sorting is not
+hidden behind transfers. Depth 8 took 32.9 ms. The build time is therefore about
+2.54 MB divided by the builder's share plus 6.4 ms, and 50 ms holds while the
+builder averages at least 59 MB/s. During a line-rate upload with a batch running
+the builder gets 175 - 119.3 - 55.7 = 0 MB/s in the 70% budget, so a build then
+waits for the upload to end. Without an upload it gets 175 - 55.7 = 119 MB/s.
 
 Sequencing
 ----------
@@ -321,8 +354,12 @@ No port accepts a transfer while the logic behind it is in reset. Every
 asynchronous FIFO resets as a unit: a reset on either side clears both pointers,
 and neither side moves until both have left reset (rtl/common/async_fifo.v). A held
 command bus drops a transfer caught by a reset on the receiving side and never
-delivers it late. Every wait on another domain has a timeout of 1 ms that aborts
-with status code TIMEOUT.
+delivers it late. Every wait on another domain has a timeout that aborts with
+status code TIMEOUT: the TIMEOUT register's value (1 ms at reset) for the
+sequencer's handshakes, and 10 ms for the builder's SDRAM waits, because the
+builder is the last SDRAM client and can wait most of a millisecond behind a
+line-rate upload and a batch. A BUILD or BATCH that arrives while core is in
+reset is refused with code RESET.
 
 A stopped RX clock or a dropped link aborts the running batch. The sequencer stops
 issuing, the lanes drain, results not yet sent are dropped, and the abort is
@@ -336,29 +373,34 @@ k = 1 query rate
 ~~~~~~~~~~~~~~~~
 
 A 16,384-point tile at depth 6 has leaves of 256 points nominally, or 16 rows,
-and a query costs 16 + 2 = 18 cycles in its lane. Two lanes at 90 MHz give
-2 × 90 / 18 = 10.0 million queries a second. The 320-point cap limits the worst
-leaf to 20 rows, 22 cycles, and 8.18 million a second, which meets the 8 million
-of the requirements with 2% to spare on a tile made entirely of worst-case leaves.
+and a query costs 16 cycles in its lane. Two lanes at 90 MHz give
+2 × 90 / 16 = 11.25 million queries a second. The 320-point cap limits the worst
+leaf to 20 rows and 9.0 million a second, which meets the 8 million of the
+requirements with 12% to spare even on a tile made entirely of worst-case
+leaves. The search unit testbench measured 16,340 cycles for 2,000 queries at
+depth 6 (tests/unit/search), which is 11.0 million a second with the batch's fill.
 
 k = 1 batch time
 ~~~~~~~~~~~~~~~~
 
-A 32,768-query batch takes 32,768 / 8.18 million = 4.0 ms of search at worst.
+A 32,768-query batch takes 32,768 / 9.0 million = 3.6 ms of search at worst.
 The scan is read from SDRAM at 6 bytes a query. During a line-rate upload the
 arbiter still leaves scan reads 55.7 MB/s (see "SDRAM budget"), or 9.28 million
 queries a second, so the reads do not limit. The link carries 146 records a
 frame, so the batch is 225 frames of 1,534 bytes on the wire, 2.76 ms, which does
-not limit either. The last result leaves within about 4.0 ms plus the pipeline and
+not limit either. The packer writes 16-bit words at 90 MHz, 180 MB/s, against
+10 bytes a query. The last result leaves within about 3.6 ms plus the pipeline and
 the last frame's 12.3 µs, against the 5 ms of the requirements.
 
 k = 8 rate
 ~~~~~~~~~~
 
-A 16-row leaf costs 4 × 16 + 4 = 68 cycles, so two lanes give 2.65 million queries
-a second, and the worst 20-row leaf 84 cycles and 2.14 million. The link carries
-28 records of 52 bytes in a 1,530-byte frame, or 2.29 million a second, so the
-port rate is 2.14 to 2.29 million, above the 2 million of the requirements.
+A 16-row leaf costs 4 × 16 = 64 cycles, so two lanes give 2.81 million queries a
+second, and the worst 20-row leaf 80 cycles and 2.25 million. The link carries 28
+records of 52 bytes in a 1,530-byte frame, or 2.29 million a second, so the port
+rate is 2.25 to 2.29 million, above the 2 million of the requirements. A byte-wide
+result FIFO would have capped k = 8 at 90 million bytes / 52 = 1.73 million, which
+is why the packer writes 16-bit words.
 
 SDRAM budget
 ~~~~~~~~~~~~
@@ -417,6 +459,6 @@ FIFO depths
                                                         one frame is on the wire
    Scan points                 io, core     512 × 48    SDRAM read bursts of 48 words arrive well ahead of
                                                         need
-   Sort-run requests           core, io     16 × 42     one request per run
+   Sort-run requests           core, io     16 × 41     one request per run
    Sort-run read, write data   io, core     512 × 64    one 128-record burst in flight each way
    ==========================  ===========  ==========  ===================================================

@@ -47,8 +47,8 @@ OPERATORS = {
     ),
     "lpf-wrong-bank": (
         lambda line: line.lstrip().startswith("LOCATE COMP") and "SITE" in line,
-        # E7 is a user ball in bank 0, which the plan leaves unused
-        lambda line: re.sub(r'SITE\s+"\w+"', 'SITE "E7"', line, count=1),
+        # A10 is a user ball in bank 0, which the plan leaves unused
+        lambda line: re.sub(r'SITE\s+"\w+"', 'SITE "A10"', line, count=1),
     ),
     "lpf-wrong-standard": (
         lambda line: "IO_TYPE=LVCMOS25" in line or "IO_TYPE=LVCMOS33" in line,
@@ -154,24 +154,38 @@ def plant(tree, row):
     return original.strip(), changed.strip()
 
 
-def run_row(row):
-    tree = ROOT / "build/mutants" / row["id"]
+def copy_tree(name):
+    tree = ROOT / "build/mutants" / name
     if tree.exists():
         shutil.rmtree(tree)
     tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True, check=True).stdout.split()
-    for name in tracked:
-        target = tree / name
+    for path in tracked:
+        target = tree / path
         target.parent.mkdir(parents=True, exist_ok=True)
-        shutil.copy2(ROOT / name, target)
+        shutil.copy2(ROOT / path, target)
     (tree / "build").mkdir()
+    return tree
+
+
+def run_check(tree, check):
+    result = subprocess.run(check, shell=True, cwd=tree, capture_output=True, text=True)
+    (tree / "build/check.log").write_text(result.stdout + result.stderr)
+    return result.returncode
+
+
+def run_baseline(check, index):
+    # the unplanted copy must pass, or a failure would prove nothing
+    tree = copy_tree(f"baseline{index}")
+    return check, run_check(tree, check)
+
+
+def run_row(row):
+    tree = copy_tree(row["id"])
     try:
         before, after = plant(tree, row)
     except RuntimeError as problem:
         return row, "error", str(problem)
-    result = subprocess.run(row["check"], shell=True, cwd=tree, capture_output=True, text=True)
-    log = tree / "build/check.log"
-    log.write_text(result.stdout + result.stderr)
-    verdict = "caught" if result.returncode != 0 else "missed"
+    verdict = "caught" if run_check(tree, row["check"]) != 0 else "missed"
     return row, verdict, f"{before}  ->  {after}"
 
 
@@ -182,13 +196,18 @@ def run(arguments):
     if not rows:
         print("mutants: the table has no rows", file=sys.stderr)
         return 1
+    checks = sorted({row["check"] for row in rows})
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        baselines = list(pool.map(run_baseline, checks, range(len(checks))))
         results = list(pool.map(run_row, rows))
+    broken = [check for check, status in baselines if status != 0]
+    for check in broken:
+        print(f"mutants: baseline fails without a planted fault: {check}")
     caught = 0
     for row, verdict, detail in results:
         print(f"{row['id']} {verdict:6} {row['file']}:{row['line']} {row['operator']}: {detail}")
         caught += verdict == "caught"
-    failed = len(results) - caught
+    failed = len(results) - caught + len(broken)
     print(f"mutants: {caught} passed, {failed} failed")
     return 0 if failed == 0 else 1
 

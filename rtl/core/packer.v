@@ -16,7 +16,7 @@ module packer (
     input  wire [15:0]  start_length,
     input  wire         abort,
 
-    // finished queries: {sat, query[14:0]}, then 8 x {none, location[13:0], distance[33:0]}
+    // finished queries: {query[14:0], sat}, then 8 x {none, location[13:0], distance[33:0]}
     input  wire         result_valid,
     output wire         result_ready,
     input  wire [407:0] result_data,
@@ -170,7 +170,7 @@ module packer (
                         neighbor      <= 4'd0;
                         word_index    <= 2'd0;
                         state         <= S_RECORD;
-                        if (result_data[407])
+                        if (result_data[392])
                             count_saturated <= 1'b1;
                     end
                 end
@@ -183,7 +183,7 @@ module packer (
                         if (word_index == 2'd0) begin
                             out_data <= {1'b0, batch};
                         end else begin
-                            out_data   <= {1'b0, record[407:392]};
+                            out_data   <= {1'b0, record[392], record[407:393]};
                             word_index <= 2'd0;
                             state      <= S_NEIGHBOR;
                         end

@@ -19,6 +19,7 @@ module ctrl_top #(
     output wire [47:0]  mac_address,
     output wire [31:0]  ip_address,
     output wire [15:0]  udp_port,
+    output reg          config_changed,
 
     // area claims and scan reader in io
     output wire         claim_valid,
@@ -262,11 +263,16 @@ module ctrl_top #(
             mdio_register    <= 5'd0;
             mdio_write_data  <= 16'd0;
             phy_reset_count  <= PHY_RESET_CYCLES;
+            config_changed   <= 1'b0;
         end else begin
             abort_strobe <= 1'b0;
             mdio_start   <= 1'b0;
             if (phy_reset_count != 32'd0)
                 phy_reset_count <= phy_reset_count - 1'b1;
+            // io takes a new station address once this toggle has settled
+            if (reg_write && reg_address >= 16'h0010 && reg_address <= 16'h001C)
+                config_changed <= ~config_changed;
+
             if (reg_write) begin
                 case (reg_address)
                     16'h0010: mac_high      <= reg_write_data[15:0];
@@ -304,7 +310,8 @@ module ctrl_top #(
             16'h0018: reg_read_data = ip_register;
             16'h001C: reg_read_data = {16'd0, port_register};
             16'h0020: reg_read_data = status_word;
-            16'h0024: reg_read_data = {copy1_tile, copy0_tile};
+            16'h0024: reg_read_data = {(copy1_state == 2'd0) ? 16'd0 : copy1_tile,
+                                       (copy0_state == 2'd0) ? 16'd0 : copy0_tile};
             16'h0028: reg_read_data = {5'd0, last_rows, 12'd0, last_depth};
             16'h002C: reg_read_data = {30'd0, poll_enable, 1'b0};
             16'h0030: reg_read_data = {mdio_start, 4'd0, mdio_read, mdio_phy, mdio_register, mdio_write_data};

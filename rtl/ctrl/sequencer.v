@@ -498,6 +498,8 @@ module sequencer (
                             flow_code <= CODE_BAD_LENGTH;
                         else if (!depth_ok)
                             flow_code <= CODE_BAD_DEPTH;
+                        else if (core_in_reset)
+                            flow_code <= CODE_RESET;
                         else if (build_active || !target_found)
                             flow_code <= CODE_BUSY;
                         else
@@ -510,6 +512,8 @@ module sequencer (
                             flow_code <= CODE_BAD_LENGTH;
                         else if (!transform_ok)
                             flow_code <= CODE_BAD_TRANSFORM;
+                        else if (core_in_reset)
+                            flow_code <= CODE_RESET;
                         else if (run_active && wait_active)
                             flow_code <= CODE_BUSY;
                         else if (!cmd_tile_known)

@@ -5,6 +5,7 @@
 module message_router (
     input  wire        io_clk,
     input  wire        rst_io,
+    input  wire        io_clear,
 
     input  wire        pay_valid,
     output reg         pay_ready,
@@ -82,11 +83,15 @@ module message_router (
     end
 
     always @(posedge io_clk) begin
-        if (rst_io) begin
-            state                  <= IDLE;
+        // the reply address outlives an io reset, so its abort status still reaches the host
+        if (io_clear) begin
             reply_mac              <= 48'd0;
             reply_ip               <= 32'd0;
             reply_port             <= 16'd0;
+        end
+
+        if (rst_io) begin
+            state                  <= IDLE;
             count_unknown          <= 1'b0;
             count_command_too_long <= 1'b0;
         end else begin

@@ -212,7 +212,7 @@ module net_top (
     wire        route_up_last;
 
     message_router router (
-        .io_clk(io_clk), .rst_io(rst_io),
+        .io_clk(io_clk), .rst_io(rst_io), .io_clear(io_clear),
         .pay_valid(pay_valid), .pay_ready(pay_ready), .pay_data(pay_data),
         .pay_first(pay_first), .pay_last(pay_last), .pay_length(pay_length),
         .source_mac(source_mac), .source_ip(source_ip), .source_port(source_port),

@@ -112,7 +112,10 @@ module novella_knn_top #(
     reset_sync clear_at_core (.clk(core_clk), .async_reset(rst_ctrl), .reset(clear_core));
 
     // RX clock activity for the watchdog
-    reg [3:0] rx_divider;
+    // power-up value, because rx has no reset while its clock may be stopped
+    /* verilator lint_off PROCASSINIT */
+    reg [3:0] rx_divider = 4'd0;
+    /* verilator lint_on PROCASSINIT */
     always @(posedge rx_clk)
         rx_divider <= rx_divider + 1'b1;
 
@@ -131,11 +134,13 @@ module novella_knn_top #(
     wire        result_valid;
     wire        result_ready;
     wire [16:0] result_word;
+    wire        unused_result_last = result_word[16];
     wire        result_commit;
     wire        result_rewind;
     wire [47:0] mac_address;
     wire [31:0] ip_address;
     wire [15:0] udp_port;
+    wire        config_changed;
     wire        inband_link;
     wire [31:0] result_frames_taken;
     wire [31:0] count_rx_good;
@@ -159,10 +164,10 @@ module novella_knn_top #(
         .cmd_held(),
         .msg_valid(engine_valid), .msg_ready(engine_ready), .msg_data(engine_data[7:0]),
         .msg_last(engine_data[8]), .msg_held(),
-        .res_valid(result_valid), .res_ready(result_ready), .res_data(result_word),
+        .res_valid(result_valid), .res_ready(result_ready), .res_data(result_word[15:0]),
         .res_commit(result_commit), .res_rewind(result_rewind), .res_held(),
         .res_frames_taken(result_frames_taken),
-        .cfg_mac(mac_address), .cfg_ip(ip_address), .cfg_port(udp_port), .cfg_changed(1'b0),
+        .cfg_mac(mac_address), .cfg_ip(ip_address), .cfg_port(udp_port), .cfg_changed(config_changed),
         .link_up(inband_link), .link_speed(), .link_duplex(), .rx_frame_toggle(),
         .count_rx_good(count_rx_good), .count_rx_crc_error(count_rx_crc_error),
         .count_rx_too_long(count_rx_too_long), .count_rx_too_short(count_rx_too_short),
@@ -350,7 +355,9 @@ module novella_knn_top #(
     wire [8:0]  node_addr;
     wire [17:0] node_data;
 
-    tree_builder builder (
+    // the builder is the last SDRAM client and can wait most of a millisecond
+    // behind a line-rate upload and a batch, so its waits get 10 ms
+    tree_builder #(.TIMEOUT_CYCLES(900000)) builder (
         .core_clk(core_clk), .rst_core(rst_core),
         .cmd_valid(build_valid), .cmd_ready(build_ready), .cmd_copy(build_copy),
         .cmd_area(build_area), .cmd_count(build_count), .cmd_depth(build_depth),
@@ -424,6 +431,7 @@ module novella_knn_top #(
         .host_valid(host_valid), .host_ready(host_ready), .host_data({host_last, host_byte}),
         .engine_valid(engine_valid), .engine_ready(engine_ready), .engine_data(engine_data),
         .mac_address(mac_address), .ip_address(ip_address), .udp_port(udp_port),
+        .config_changed(config_changed),
         .claim_valid(claim_valid), .claim_ready(claim_ready), .claim_data(claim_data),
         .answer_valid(answer_valid), .answer_ready(answer_ready), .answer_code(answer_code),
         .scan_valid(scan_valid), .scan_ready(scan_ready), .scan_data(scan_data),

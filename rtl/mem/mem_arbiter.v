@@ -1,0 +1,79 @@
+// Request arbiter for the SDRAM controller.
+// Upload writes come first, then scan reads, then the sort-run port. A waiting
+// scan read gets the next burst after at most two upload bursts in a row, which
+// keeps both a line-rate upload and the scan's share when both are pending.
+// Refresh is handled inside the controller.
+module mem_arbiter (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire        upload_valid,
+    output wire        upload_ready,
+    input  wire [23:0] upload_address,
+    input  wire [7:0]  upload_words,
+    input  wire [15:0] upload_wr_data,
+    output wire        upload_wr_take,
+
+    input  wire        scan_valid,
+    output wire        scan_ready,
+    input  wire [23:0] scan_address,
+    input  wire [7:0]  scan_words,
+    output wire        scan_rd_valid,
+
+    input  wire        run_valid,
+    output wire        run_ready,
+    input  wire        run_write,
+    input  wire [23:0] run_address,
+    input  wire [7:0]  run_words,
+    input  wire [15:0] run_wr_data,
+    output wire        run_wr_take,
+    output wire        run_rd_valid,
+
+    output wire        req_valid,
+    input  wire        req_ready,
+    output wire        req_write,
+    output wire [23:0] req_address,
+    output wire [7:0]  req_words,
+    output wire [1:0]  req_client,
+
+    input  wire        wr_take,
+    input  wire [1:0]  wr_client,
+    output wire [15:0] wr_data,
+    input  wire        rd_valid,
+    input  wire [1:0]  rd_client
+);
+
+    localparam [1:0] CLIENT_UPLOAD = 2'd0;
+    localparam [1:0] CLIENT_SCAN   = 2'd1;
+    localparam [1:0] CLIENT_RUN    = 2'd2;
+
+    reg [1:0] upload_streak;
+
+    wire pick_scan   = scan_valid && (upload_streak == 2'd2 || !upload_valid);
+    wire pick_upload = upload_valid && !pick_scan;
+    wire pick_run    = run_valid && !upload_valid && !scan_valid;
+
+    assign req_valid   = upload_valid || scan_valid || run_valid;
+    assign req_client  = pick_upload ? CLIENT_UPLOAD : pick_scan ? CLIENT_SCAN : CLIENT_RUN;
+    assign req_write   = pick_upload || (pick_run && run_write);
+    assign req_address = pick_upload ? upload_address : pick_scan ? scan_address : run_address;
+    assign req_words   = pick_upload ? upload_words : pick_scan ? scan_words : run_words;
+
+    assign upload_ready = req_ready && pick_upload;
+    assign scan_ready   = req_ready && pick_scan;
+    assign run_ready    = req_ready && pick_run;
+
+    always @(posedge clk) begin
+        if (rst)
+            upload_streak <= 2'd0;
+        else if (req_valid && req_ready)
+            upload_streak <= pick_upload ? upload_streak + (upload_streak != 2'd2) : 2'd0;
+    end
+
+    assign wr_data        = (wr_client == CLIENT_UPLOAD) ? upload_wr_data : run_wr_data;
+    assign upload_wr_take = wr_take && wr_client == CLIENT_UPLOAD;
+    assign run_wr_take    = wr_take && wr_client == CLIENT_RUN;
+    assign scan_rd_valid  = rd_valid && rd_client == CLIENT_SCAN;
+    assign run_rd_valid   = rd_valid && rd_client == CLIENT_RUN;
+
+endmodule
