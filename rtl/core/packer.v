@@ -77,13 +77,14 @@ module packer (
 
     reg [2:0] state;
 
-    wire [48:0] current = record[391 - 49 * neighbor -: 49];
+    // the record shifts up one neighbor at a time, so the current neighbor is
+    // always in the top slot and the next one right below it
+    wire [48:0] current = record[391:343];
     wire        current_none = current[48];
     wire [33:0] current_distance = current[33:0];
 
     // after a neighbor's first word the next neighbor's lookup starts
-    wire [2:0]  next_neighbor = (neighbor[2:0] == 3'd7) ? 3'd7 : neighbor[2:0] + 1'b1;
-    wire [13:0] upcoming_location = record[390 - 49 * next_neighbor -: 14];
+    wire [13:0] upcoming_location = record[341:328];
     wire        look_ahead = (state == S_NEIGHBOR) && (word_index != 2'd0);
 
     assign index_read     = 1'b1;
@@ -209,6 +210,7 @@ module packer (
                                 end else begin
                                     out_data <= {1'b0, current_none ? 16'hFFFF : current_distance[15:0]};
                                     neighbor <= neighbor + 1'b1;
+                                    record[391:0] <= {record[342:0], 49'd0};
                                 end
                             end
                         endcase

@@ -84,8 +84,8 @@ module ctrl_host (
         end
     endgenerate
 
-    wire [9:0] write_length = 10'd4 + 10'd6 * msg_count;
-    wire [9:0] read_length  = 10'd4 + 10'd2 * msg_count;
+    wire [9:0] write_length = 10'd4 + {msg_count, 2'b00} + {1'b0, msg_count, 1'b0};
+    wire [9:0] read_length  = 10'd4 + {1'b0, msg_count, 1'b0};
     wire count_in_range = (msg_count >= 8'd1) && (msg_count <= 8'd64);
     wire length_good =
         !overflow && (

@@ -274,10 +274,20 @@ module sequencer (
         endcase
     endfunction
 
+    // registered, because the product is only read long after frames_sent moves
     wire [15:0] frames_left_so_far = frames_sent - run_frames_base;
-    wire [23:0] records_in_frames  = frames_left_so_far * records_per_frame(run_k);
-    wire [15:0] records_so_far     = (records_in_frames > {8'd0, run_length}) ? run_length
-                                                                               : records_in_frames[15:0];
+    reg  [15:0] frames_in_product;
+    reg  [23:0] records_in_frames;
+    reg  [15:0] frames_so_far;
+    reg  [15:0] records_so_far;
+
+    always @(posedge clk) begin
+        frames_in_product <= frames_left_so_far;
+        records_in_frames <= frames_left_so_far * records_per_frame(run_k);
+        frames_so_far     <= frames_in_product;
+        records_so_far    <= (records_in_frames > {8'd0, run_length}) ? run_length
+                                                                       : records_in_frames[15:0];
+    end
 
     // data refusal reports, at most one a millisecond
     reg [31:0] refuse_timer;
@@ -646,7 +656,7 @@ module sequencer (
                     state <= S_NEXT;
                 end else if (timed_out || core_in_reset) begin
                     flow_records <= records_so_far;
-                    flow_frames  <= frames_left_so_far;
+                    flow_frames  <= frames_so_far;
                     if (timed_out)
                         count_timeout <= 1'b1;
                     answer_latched <= {4'd0, CODE_TIMEOUT};
@@ -878,7 +888,7 @@ module sequencer (
                         end else begin
                             if (flow == FLOW_ABORT) begin
                                 flow_records <= records_so_far;
-                                flow_frames  <= frames_left_so_far;
+                                flow_frames  <= frames_so_far;
                             end
                             step  <= 4'd2;
                             state <= S_NEXT;

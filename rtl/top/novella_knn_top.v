@@ -34,23 +34,28 @@ module novella_knn_top #(
 
     // clocks
     wire io_clk;
+    wire sdram_clock;
     wire core_clk;
     wire ctrl_clk;
     wire lock_io;
     wire lock_core;
     wire lock_ctrl;
 
+    // CLKOS lags io_clk by 4.5 VCO steps, 6.0 ns, for the SDRAM clock: read
+    // data then arrives in the window around the fourth io_clk edge
     (* FREQUENCY_PIN_CLKI = "25" *)
     (* FREQUENCY_PIN_CLKOP = "125" *)
+    (* FREQUENCY_PIN_CLKOS = "125" *)
     EHXPLLL #(
         .CLKI_DIV(1), .CLKFB_DIV(5), .CLKOP_DIV(6), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0),
+        .CLKOS_DIV(6), .CLKOS_CPHASE(9), .CLKOS_FPHASE(4), .CLKOS_ENABLE("ENABLED"),
         .CLKOP_ENABLE("ENABLED"), .FEEDBK_PATH("CLKOP"),
         .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"),
         .DPHASE_SOURCE("DISABLED"),
         .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"),
         .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD")
     ) pll_io (
-        .CLKI(clk_25m), .CLKFB(io_clk), .CLKOP(io_clk), .LOCK(lock_io),
+        .CLKI(clk_25m), .CLKFB(io_clk), .CLKOP(io_clk), .CLKOS(sdram_clock), .LOCK(lock_io),
         .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1),
         .PHASESTEP(1'b1), .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0)
     );
@@ -189,8 +194,7 @@ module novella_knn_top #(
         end
     endgenerate
 
-    // the SDRAM clock is io_clk inverted, so commands and data settle mid-cycle
-    ODDRX1F sdram_clock_pad (.D0(1'b0), .D1(1'b1), .SCLK(io_clk), .RST(1'b0), .Q(sdram_clk));
+    ODDRX1F sdram_clock_pad (.D0(1'b1), .D1(1'b0), .SCLK(sdram_clock), .RST(1'b0), .Q(sdram_clk));
 
     // SDRAM controller and DMA
     wire        claim_valid;

@@ -1,0 +1,1439 @@
+#!/usr/bin/env python3
+"""Stimulus and expected engine output for the cases of the top-level testbench.
+
+Each case goes to <out>/<case>/ as hex files that tests/tb/tb_top.v reads: the
+host frames, the script, the expected frames with their field checks, and the
+address table. Results come from the bit-exact model in model/knnmodel; the
+status frames and registers follow the interface specification.
+"""
+
+import argparse
+import pathlib
+import struct
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+from knnmodel import fixed, frames, scenes  # noqa: E402
+from knnmodel import search as knn_search  # noqa: E402
+from knnmodel import tree as kdtree  # noqa: E402
+
+# The builder RTL implements the first plan's widest-gap rule; the layer rule that the
+# accuracy study chose is the model's default but is not yet built (README, known issues).
+SPLIT_RULES = {"widest-gap": kdtree.widest_gap_split, "layer": kdtree.LayerSplit()}
+SPLIT_RULE = "widest-gap"
+
+GENERATOR = "scripts/tb_cases.py"
+
+# addresses: engine reset values, host A, host B
+ENGINE = (bytes.fromhex("024E4B4E4E01"), bytes([192, 168, 10, 2]), 20046)
+HOST = (bytes.fromhex("02000000000A"), bytes([192, 168, 10, 1]), 40000)
+OTHER_HOST = (bytes.fromhex("02000000000B"), bytes([192, 168, 10, 3]), 40001)
+IDENTS = [ENGINE, HOST, OTHER_HOST]
+
+# script operations
+SEND, WAIT_NS, WAIT_GROUP, OPEN_GROUP, LINK, RXCLK, DRIFT, PLL_UNLOCK = 1, 2, 3, 4, 5, 6, 7, 8
+BOARD_RESET, SYNC_LOCK, POLL, TIME_MARK, TIME_REPORT, TALLY_ZERO, STEP, END = 9, 10, 11, 12, 13, 14, 15, 16
+WAIT_SENT, WAIT_LINK, WAIT_RXC, TIME_GROUP = 17, 18, 19, 20
+
+# send flags
+BAD_FCS, RX_ERROR, SHORT_PREAMBLE, NO_WAIT = 0x01, 0x02, 0x04, 0x100
+
+# field check modes
+EXACT, SAVE, DELTA, MASK, RANGE, ONE_OF, ABORT_FRAMES, ABORT_COUNT, TALLY, IGNORE = 0, 2, 3, 4, 5, 6, 7, 8, 9, 10
+
+# testbench tallies
+TALLY_RX_GOOD, TALLY_RX_BAD, TALLY_TX, TALLY_RESULTS = 0, 1, 2, 3
+
+PLL_A, PLL_B, PLL_C = 0, 1, 2
+
+# registers
+ID, VERSION, MAC_HIGH, MAC_LOW, IP_ADDRESS, UDP_PORT = 0x0000, 0x0004, 0x0010, 0x0014, 0x0018, 0x001C
+STATUS, COPY_TILES, LAST_BUILD, CONTROL, MDIO_COMMAND, MDIO_DATA, TIMEOUT = (
+    0x0020, 0x0024, 0x0028, 0x002C, 0x0030, 0x0034, 0x0040)
+COUNTERS = ["RX_GOOD", "RX_FCS_ERRORS", "RX_DROPPED", "RX_UNKNOWN", "DATA_ACCEPTED", "DATA_REFUSED",
+            "POINTS_FIRST", "POINTS_REPEATED", "BUILDS_DONE", "BUILDS_REFUSED", "BATCHES_DONE",
+            "BATCHES_REFUSED", "BATCHES_ABORTED", "RESULT_FRAMES", "SATURATED", "LINK_DROPS",
+            "RX_CLOCK_STOPS", "TX_FRAMES", "TIMEOUTS", "IO_RESETS", "CORE_RESETS"]
+COUNTER = {name: 0x0100 + 4 * i for i, name in enumerate(COUNTERS)}
+RESET_VALUES = {ID: 0x4E4B4E4E, VERSION: 0x00010000, MAC_HIGH: 0x0000024E, MAC_LOW: 0x4B4E4E01,
+                IP_ADDRESS: 0xC0A80A02, UDP_PORT: 0x00004E4E, COPY_TILES: 0, LAST_BUILD: 0,
+                CONTROL: 0x00000002, MDIO_COMMAND: 0, TIMEOUT: 0x0000C350}
+
+EMPTY, BUILDING, READY = 0, 1, 2
+NO_COPY = 0xFF
+US = 1000
+MS = 1000000
+
+
+def checksum(data):
+    total = sum(struct.unpack(f">{len(data) // 2}H", data))
+    while total >> 16:
+        total = (total & 0xFFFF) + (total >> 16)
+    return (~total) & 0xFFFF
+
+
+class Area:
+    def __init__(self, size):
+        self.size = size
+        self.ident = None
+        self.points = np.zeros((size, 3), dtype=np.int64)
+        self.bitmap = np.zeros(size, dtype=bool)
+        self.count = 0
+        self.high = 0
+
+    def invalidate(self):
+        self.__init__(self.size)
+
+    def write(self, ident, offset, points):
+        if ident != self.ident:
+            self.invalidate()
+            self.ident = ident
+        stop = offset + len(points)
+        first = int((~self.bitmap[offset:stop]).sum())
+        self.points[offset:stop] = points
+        self.bitmap[offset:stop] = True
+        self.count += first
+        self.high = max(self.high, stop)
+        return first, len(points) - first
+
+    def complete(self, ident, length):
+        return self.ident == ident and self.count == length and self.high <= length
+
+
+class Copy:
+    def __init__(self):
+        self.state = EMPTY
+        self.tile = None
+        self.tree = None
+        self.order = -1
+
+
+class Case:
+    """One testbench case: stimulus, expected frames and the engine state they follow from."""
+
+    def __init__(self, name, title, seed=1, timeout_us=60000, long=False):
+        self.name = name
+        self.title = title
+        self.long = long
+        self.timeout_us = timeout_us
+        self.rng = np.random.default_rng(seed)
+        self.host = bytearray()
+        self.expect = bytearray()
+        self.commands = []
+        self.entries = []
+        self.checks = []
+        self.steps = []
+        self.notes = []
+        self.group = -1
+        self.tag = 0x0100
+        self.poll_tag = 0xFF00
+        self.ip_id = 1
+        self.snapshots = 0
+        self.sent_frames = 0
+        self.step_number = 0
+        self.reset_state()
+
+    # engine state as the interface specification defines it
+
+    def reset_state(self):
+        self.tile_areas = [Area(16384), Area(16384)]
+        self.scan_areas = [Area(32768), Area(32768)]
+        self.copies = [Copy(), Copy()]
+        self.build_order = 0
+        self.counters = {name: 0 for name in COUNTERS}
+        self.slack = {name: 0 for name in COUNTERS}
+        self.aborts = 0
+        self.refusals = 0
+        self.refusal_status_sent = False
+
+    # script
+
+    def command(self, op, *args):
+        words = [op] + [int(a) & 0xFFFFFFFF for a in args]
+        self.commands.append(words + [0] * (6 - len(words)))
+
+    def step(self, text):
+        self.step_number += 1
+        self.steps.append((self.step_number, text))
+        self.command(STEP, self.step_number)
+
+    def begin(self):
+        self.group += 1
+        self.command(OPEN_GROUP, self.group)
+        return self.group
+
+    def wait(self, timeout_ns):
+        self.command(WAIT_GROUP, self.group, int(timeout_ns))
+
+    def wait_ns(self, ns):
+        self.command(WAIT_NS, int(ns))
+
+    # frames from the host
+
+    def frame(self, payload, source=HOST, destination=ENGINE, port=None, bad_ip_checksum=False):
+        mac, ip, sport = source
+        dmac, dip, dport = destination
+        udp = struct.pack(">HHHH", sport, port if port is not None else dport, 8 + len(payload), 0) + payload
+        header = struct.pack(">BBHHHBBH4s4s", 0x45, 0, 20 + len(udp), self.ip_id, 0x4000, 64, 17, 0, ip, dip)
+        self.ip_id = (self.ip_id + 1) & 0xFFFF
+        sum_value = checksum(header) ^ (0x5A5A if bad_ip_checksum else 0)
+        header = header[:10] + struct.pack(">H", sum_value) + header[12:]
+        data = dmac + mac + b"\x08\x00" + header + udp
+        return data + bytes(max(0, 60 - len(data)))
+
+    def send_raw(self, data, flags=0, gap=12, snapshot=False):
+        offset = len(self.host)
+        self.host += data
+        snap = -1
+        if snapshot:
+            snap = self.snapshots
+            self.snapshots += 1
+        self.command(SEND, offset, len(data), flags, gap, snap)
+        self.sent_frames += 1
+        return snap
+
+    def send(self, payload, flags=0, gap=12, source=HOST, snapshot=False, **frame_args):
+        return self.send_raw(self.frame(payload, source=source, **frame_args), flags, gap, snapshot)
+
+    # expected frames
+
+    def add_entry(self, stream, payload, key, checks=None, optional=False, destination=1, check_destination=True):
+        offset = len(self.expect)
+        self.expect += payload
+        first = len(self.checks)
+        for check in checks or []:
+            self.checks.append(check)
+        flags = (0x100 if optional else 0) | (0 if check_destination else 0x200)
+        self.entries.append([stream | flags | (destination << 16), self.group, offset, len(payload), first,
+                             len(checks or []), key & 0xFFFFFFFF, self.step_number])
+        return len(self.entries) - 1
+
+    @staticmethod
+    def check(offset, width, mode=EXACT, value=0, aux=0, aux2=0):
+        return [offset | (width << 16) | (mode << 24), value & 0xFFFFFFFF, aux & 0xFFFFFFFF, aux2 & 0xFFFFFFFF]
+
+    def expect_status(self, kind, code, copy=NO_COPY, ident=0, tile=0, count=0, frames_sent=0, depth=0,
+                      ignore=(), special=None, optional=False, check_destination=True, code_choices=None):
+        payload = frames.pack_status(kind, code, copy, ident, tile, count, frames_sent, depth, 0, 0)
+        layout = [(1, 1, "kind", kind), (2, 1, "code", code), (3, 1, "copy", copy), (4, 2, "id", ident),
+                  (6, 2, "tile", tile), (8, 4, "count", count), (12, 2, "frames", frames_sent),
+                  (14, 1, "depth", depth), (15, 1, "pad", 0)]
+        checks = [self.check(0, 1, EXACT, frames.STATUS)]
+        special = special or {}
+        for offset, width, name, value in layout:
+            if name in ignore:
+                continue
+            if name in special:
+                checks.append(self.check(offset, width, *special[name]))
+            elif name == "code" and code_choices:
+                checks.append(self.check(offset, width, ONE_OF, *code_choices))
+            else:
+                checks.append(self.check(offset, width, EXACT, value))
+
+        # "since the last report" is bounded by the events since the last ctrl reset
+        checks.append(self.check(16, 2, RANGE, 0, self.aborts))
+        if kind == frames.DATA_REFUSED:
+            checks.append(self.check(18, 2, RANGE, 1, max(1, self.refusals)))
+        else:
+            checks.append(self.check(18, 2, RANGE, 0, self.refusals))
+        for offset in (20, 24, 28):
+            checks.append(self.check(offset, 4, EXACT, 0))
+        key = (frames.STATUS << 24) | (kind << 16) | (0 if kind == frames.DATA_REFUSED else ident & 0xFFFF)
+        return self.add_entry(0, payload, key, checks, optional=optional, check_destination=check_destination)
+
+    # registers
+
+    def reg_read(self, items, optional=False, check_destination=True, source=HOST):
+        """items: (address, expectation); an expectation is an int or a tuple (mode, value, aux)."""
+        tag = self.tag
+        self.tag += 1
+        addresses = [address for address, _ in items]
+        snap = self.send(frames.pack_reg_read(tag, addresses), snapshot=True, source=source)
+        checks = [self.check(0, 1, EXACT, frames.REG_READ_RESP), self.check(1, 1, EXACT, len(items)),
+                  self.check(2, 2, EXACT, tag)]
+        values = []
+        for index, (_, expected) in enumerate(items):
+            offset = 4 + 4 * index
+            if isinstance(expected, tuple):
+                mode, value, aux, aux2 = (expected + (0, 0, 0))[:4]
+                if mode == TALLY:
+                    checks.append(self.check(offset, 4, TALLY, value, aux, snap))
+                else:
+                    checks.append(self.check(offset, 4, mode, value, aux, aux2))
+                values.append(value if mode in (EXACT, RANGE, ONE_OF) else 0)
+            else:
+                checks.append(self.check(offset, 4, EXACT, expected))
+                values.append(expected)
+        payload = frames.pack_reg_read_resp(tag, values)
+        destination = IDENTS.index(source)
+        key = (frames.REG_READ_RESP << 24) | tag
+        return self.add_entry(0, payload, key, checks, optional=optional, destination=destination,
+                              check_destination=check_destination)
+
+    def reg_write(self, pairs):
+        tag = self.tag
+        self.tag += 1
+        self.send(frames.pack_reg_write(tag, pairs))
+        payload = frames.pack_reg_write_ack(tag, len(pairs))
+        checks = [self.check(0, 1, EXACT, payload[0]), self.check(1, 1, EXACT, payload[1]),
+                  self.check(2, 2, EXACT, tag)]
+        self.add_entry(0, payload, (frames.REG_WRITE_ACK << 24) | tag, checks)
+
+    def counter(self, name):
+        if self.slack[name]:
+            return (COUNTER[name], (RANGE, self.counters[name], self.counters[name] + self.slack[name]))
+        return (COUNTER[name], self.counters[name])
+
+    def status_register(self, link=1, rx=1, batch=0, waiting=0, build=0, io_reset=0, core_reset=0):
+        value = link | (rx << 1) | (batch << 2) | (waiting << 3) | (build << 4)
+        value |= (self.copies[0].state << 5) | (self.copies[1].state << 7)
+        value |= (io_reset << 13) | (core_reset << 14)
+        return (STATUS, (MASK, value, 0x000061FF))
+
+    def copy_tiles_register(self):
+        value, mask = 0, 0
+        for number, copy in enumerate(self.copies):
+            if copy.state == READY:
+                value |= copy.tile << (16 * number)
+                mask |= 0xFFFF << (16 * number)
+        return (COPY_TILES, (MASK, value, mask))
+
+    def read_counters(self, names, extra=()):
+        # a counter lags its event by the crossing into ctrl
+        self.wait_ns(20 * US)
+        items = []
+        for name in names:
+            if name == "RX_GOOD":
+                items.append((COUNTER[name], (TALLY, TALLY_RX_GOOD, 0)))
+            elif name == "TX_FRAMES":
+                items.append((COUNTER[name], (TALLY, TALLY_TX, 0)))
+            elif name == "RESULT_FRAMES":
+                items.append((COUNTER[name], (TALLY, TALLY_RESULTS, 0)))
+            else:
+                items.append(self.counter(name))
+        return self.reg_read(items + list(extra))
+
+    def delta(self, slot, low, high=None):
+        return (DELTA, slot, low, high if high is not None else low)
+
+    def poll(self, address, mask, value, timeout_ns):
+        tag = self.poll_tag
+        self.poll_tag += 1
+        data = self.frame(frames.pack_reg_read(tag, [address]))
+        offset = len(self.host)
+        self.host += data
+        self.command(POLL, offset, len(data), mask, value, timeout_ns)
+
+    def poll_link(self, timeout_ns=3 * MS):
+        self.poll(STATUS, 0x3, 0x3, timeout_ns)
+
+    def settle(self, timeout_ns=3 * MS):
+        """Waits until the upload DMA has taken every data frame sent so far."""
+        for name in ("DATA_ACCEPTED", "POINTS_FIRST"):
+            if not self.slack[name]:
+                self.poll(COUNTER[name], 0xFFFFFFFF, self.counters[name], timeout_ns)
+                return
+        self.wait_ns(1 * MS)
+
+    # data upload
+
+    def data_frames(self, tile, area, ident, points, chunk, start=0):
+        result = []
+        for offset in range(0, len(points), chunk):
+            part = points[offset:offset + chunk]
+            pack = frames.pack_tile_data if tile else frames.pack_scan_data
+            result.append((start + offset, pack(area, ident, start + offset, part)))
+        return result
+
+    def take_data(self, tile, area, ident, offset, points):
+        first, repeated = (self.tile_areas if tile else self.scan_areas)[area].write(ident, offset, points)
+        self.counters["DATA_ACCEPTED"] += 1
+        self.counters["POINTS_FIRST"] += first
+        self.counters["POINTS_REPEATED"] += repeated
+
+    def upload(self, tile, area, ident, points, chunk=200, order=None, gaps=None, start=0, settle=True):
+        pieces = self.data_frames(tile, area, ident, points, chunk, start)
+        order = range(len(pieces)) if order is None else order
+        for position, index in enumerate(order):
+            offset, payload = pieces[index]
+            gap = 12 if gaps is None else int(gaps[position % len(gaps)])
+            self.send(payload, gap=gap)
+            self.take_data(tile, area, ident, offset, points[offset - start:offset - start + chunk])
+        if settle:
+            self.settle()
+        return pieces
+
+    def refused_data(self, tile, area, ident, offset, points, status="first"):
+        """A data frame for an area being read; the status frame is rate-limited to one a millisecond."""
+        pack = frames.pack_tile_data if tile else frames.pack_scan_data
+        self.send(pack(area, ident, offset, points))
+        self.counters["DATA_REFUSED"] += 1
+        self.refusals += 1
+        required = not self.refusal_status_sent
+        self.refusal_status_sent = True
+        ident_check = {"id": (EXACT, area)} if tile else {"id": (ONE_OF, area, area + 2)}
+        self.expect_status(frames.DATA_REFUSED, 0, NO_COPY, area, ignore=("code", "tile", "count", "frames", "depth"),
+                           special=ident_check, optional=not required)
+
+    # build
+
+    def depth_code(self, count, depth, area):
+        if not 1 <= count <= 16384 or area not in (0, 1):
+            return frames.BAD_LENGTH
+        ok, _ = kdtree.check_depth(count, depth)
+        return frames.OK if ok else frames.BAD_DEPTH
+
+    def target_copy(self, held=()):
+        free = [c for c in range(2) if c not in held]
+        empty = [c for c in free if self.copies[c].state == EMPTY]
+        if empty:
+            return empty[0]
+        ready = sorted((self.copies[c].order, c) for c in free if self.copies[c].state == READY)
+        return ready[0][1] if ready else None
+
+    def build(self, area, tile, count, depth, held=(), raw=None, running=False, expect=True):
+        """Sends BUILD and expects BUILD_DONE or BUILD_REFUSED. Returns the copy built into, or None."""
+        if raw is not None:
+            self.send(raw)
+        else:
+            self.send(frames.pack_build(area, tile, count, depth))
+        code = self.depth_code(count, depth, area)
+        copy = None
+        if code == frames.OK and running:
+            code = frames.BUSY
+        if code == frames.OK:
+            copy = self.target_copy(held)
+            if copy is None:
+                code = frames.BUSY
+        if code == frames.OK and not self.tile_areas[area].complete(tile, count):
+            code = frames.INCOMPLETE
+        if code != frames.OK:
+            self.counters["BUILDS_REFUSED"] += 1
+            if expect:
+                self.expect_status(frames.BUILD_REFUSED, code, NO_COPY, tile, tile,
+                                   ignore=("count", "frames", "depth"))
+            return None
+        self.copies[copy].state = BUILDING
+        self.pending_build = (area, tile, count, depth, copy)
+        return copy
+
+    def build_done(self, expect=True):
+        area, tile, count, depth, copy = self.pending_build
+        points = self.tile_areas[area].points[:count]
+        built = kdtree.build_tree(points, depth, splitter=SPLIT_RULES[SPLIT_RULE])
+        for other in self.copies:
+            if other.state == READY and other.tile == tile:
+                other.state = EMPTY
+        target = self.copies[copy]
+        target.state = READY
+        target.tile = tile
+        target.tree = built
+        target.order = self.build_order
+        self.build_order += 1
+        self.counters["BUILDS_DONE"] += 1
+        self.last_build = (depth, built.rows_used)
+        if expect:
+            self.expect_status(frames.BUILD_DONE, frames.OK, copy, tile, tile, count, built.rows_used, depth)
+        return built
+
+    def build_aborted(self, code, expect=True):
+        area, tile, count, depth, copy = self.pending_build
+        self.copies[copy] = Copy()
+        if expect:
+            self.expect_status(frames.BUILD_ABORTED, code, copy, tile, tile, ignore=("count", "frames", "depth"),
+                               check_destination=False)
+
+    def build_timeout(self, count):
+        return 400 * US + count * 3 * US
+
+    def full_build(self, area, tile, count, depth, title=None):
+        self.step(title or f"build tile {tile} from area {area}, {count} points, depth {depth}")
+        self.begin()
+        copy = self.build(area, tile, count, depth)
+        if copy is not None:
+            self.build_done()
+        self.wait(self.build_timeout(count))
+        return copy
+
+    # batch
+
+    def batch_message(self, area, batch, tile, scan, length, k, R, t):
+        return frames.pack_batch(area, batch, tile, scan, length, k, R, t)
+
+    def batch_code(self, area, tile, scan, length, k, R, running=0, building=None):
+        if not 1 <= k <= 8:
+            return frames.BAD_K
+        if not 1 <= length <= 32768 or area not in (0, 1):
+            return frames.BAD_LENGTH
+        if np.min(R) < fixed.R_MIN or np.max(R) > fixed.R_MAX:
+            return frames.BAD_TRANSFORM
+        if running >= 2:
+            return frames.BUSY
+        if not any(c.state == READY and c.tile == tile for c in self.copies) and building != tile:
+            return frames.NO_TILE
+        if self.scan_areas[area].ident != scan:
+            return frames.WRONG_SCAN
+        if not self.scan_areas[area].complete(scan, length):
+            return frames.INCOMPLETE
+        return frames.OK
+
+    def batch_copy(self, tile):
+        held = [(c.order, n) for n, c in enumerate(self.copies) if c.state == READY and c.tile == tile]
+        return max(held)[1] if held else None
+
+    def batch_results(self, area, tile, length, k, R, t, copy=None):
+        copy = self.batch_copy(tile) if copy is None else copy
+        built = self.copies[copy].tree
+        scan = self.scan_areas[area].points[:length]
+        queries, sat = fixed.transform_points(R, t, scan)
+        indices, dists = knn_search.search(built, queries, k)
+        return copy, indices, dists, sat
+
+    def expect_results(self, batch, tile, k, indices, dists, sat, optional=False):
+        payloads = frames.pack_result_frames(batch, tile, k, indices, dists, sat)
+        for sequence, payload in enumerate(payloads):
+            self.add_entry(1, payload, (sequence << 16) | batch, optional=optional)
+        return len(payloads)
+
+    def batch(self, area, batch, tile, scan, length, k, R, t, running=0, building=None, raw=None,
+              copy=None, done=True, message=True):
+        """Sends BATCH; on acceptance expects every result frame and BATCH_DONE (done=True)."""
+        if message:
+            self.send(raw if raw is not None else self.batch_message(area, batch, tile, scan, length, k, R, t))
+        code = self.batch_code(area, tile, scan, length, k, R, running, building)
+        if code != frames.OK:
+            self.counters["BATCHES_REFUSED"] += 1
+            self.expect_status(frames.BATCH_REFUSED, code, NO_COPY, batch, tile, 0, 0,
+                               ignore=("tile", "depth"))
+            return None
+        if not done:
+            return code
+        copy, indices, dists, sat = self.batch_results(area, tile, length, k, R, t, copy)
+        count = self.expect_results(batch, tile, k, indices, dists, sat)
+        self.counters["BATCHES_DONE"] += 1
+        self.counters["SATURATED"] += int(np.sum(sat))
+        self.expect_status(frames.BATCH_DONE, frames.OK, copy, batch, tile, length, count, ignore=("depth",))
+        return count
+
+    def batch_aborted(self, batch, tile, length, k, R, t, area, code, running=True, check_destination=True):
+        """A batch stopped part way: any prefix of its result frames, then BATCH_ABORTED."""
+        self.counters["BATCHES_ABORTED"] += 1
+        self.aborts += 1
+        if running:
+            copy, indices, dists, sat = self.batch_results(area, tile, length, k, R, t)
+            self.expect_results(batch, tile, k, indices, dists, sat, optional=True)
+            self.slack["SATURATED"] += int(np.sum(sat))
+            per_frame = frames.records_per_frame(k)
+            special = {"frames": (ABORT_FRAMES, batch, 1 if code == frames.HOST_ABORT else 0),
+                       "count": (ABORT_COUNT, 0, per_frame, length)}
+            self.expect_status(frames.BATCH_ABORTED, code, copy, batch, tile, special=special,
+                               ignore=("depth",), check_destination=check_destination)
+        else:
+            self.expect_status(frames.BATCH_ABORTED, code, NO_COPY, batch, tile, 0, 0, ignore=("tile", "depth"),
+                               check_destination=check_destination)
+
+    def batch_timeout(self, length, k):
+        return 300 * US + length * (1 if k == 1 else 3) * US // 2 + (length // frames.records_per_frame(k) + 1) * 15 * US
+
+    # start-up
+
+    def startup(self, drift=(0, 2000, 100000)):
+        self.step("start-up: link, RX clock and first register read")
+        self.command(DRIFT, *drift)
+        self.command(WAIT_LINK)
+        self.poll_link()
+        self.begin()
+        self.reg_read([(ID, RESET_VALUES[ID]), self.status_register()])
+        self.wait(200 * US)
+
+    def end(self, settle_ns=30 * US):
+        self.step("end")
+        self.command(END, settle_ns)
+
+    # files
+
+    def write(self, out):
+        folder = pathlib.Path(out) / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        note = f"// generated by {GENERATOR} for case {self.name}\n"
+
+        def words(name, values):
+            with open(folder / name, "w") as handle:
+                handle.write(note)
+                handle.write("".join(f"{v & 0xFFFFFFFF:08x}\n" for v in values))
+
+        def octets(name, values):
+            with open(folder / name, "w") as handle:
+                handle.write(note)
+                handle.write("".join(f"{v:02x}\n" for v in values))
+
+        words("script.hex", [w for c in self.commands for w in c])
+        words("entries.hex", [w for e in self.entries for w in e])
+        words("checks.hex", [w for c in self.checks for w in c] or [0])
+        octets("host.hex", self.host or b"\x00")
+        octets("expect.hex", self.expect or b"\x00")
+        table = bytearray(64)
+        for index, (mac, ip, port) in enumerate(IDENTS):
+            table[16 * index:16 * index + 12] = mac + ip + struct.pack(">H", port)
+        octets("idents.hex", table)
+        words("sizes.hex", [len(self.commands), len(self.entries), len(self.checks), len(self.host),
+                            len(self.expect), 0, 0, 0])
+        with open(folder / "case.txt", "w") as handle:
+            handle.write(f"# generated by {GENERATOR}\n")
+            handle.write(f"case {self.name}: {self.title}\n")
+            handle.write(f"timeout_us {self.timeout_us}\n")
+            for number, text in self.steps:
+                handle.write(f"step {number}: {text}\n")
+            for index, entry in enumerate(self.entries):
+                stream = ("message", "result", "arp")[entry[0] & 3]
+                handle.write(f"entry {index}: group {entry[1]} step {entry[7]} {stream} key 0x{entry[6]:08x}"
+                             f"{' optional' if entry[0] & 0x100 else ''}\n")
+            for text in self.notes:
+                handle.write(f"note: {text}\n")
+
+
+# data
+
+_SCENE = {}
+
+
+def scene(name="corridor", seed=1):
+    if (name, seed) not in _SCENE:
+        _SCENE[(name, seed)] = (scenes.corridor if name == "corridor" else scenes.warehouse)(seed)
+    return _SCENE[(name, seed)]
+
+
+def pose_fixed(which=None):
+    if which is None:
+        which = scene()
+    return fixed.pose_to_fixed(*which.pose)
+
+
+def tile_points(case, count):
+    source = scene().map_points.astype(np.int64)
+    pick = np.sort(case.rng.choice(len(source), count, replace=False))
+    return source[pick]
+
+
+def scan_points(case, count, saturate=0):
+    source = scene().scan_points.astype(np.int64)
+    pick = case.rng.choice(len(source), count, replace=False)
+    points = source[pick].copy()
+    if saturate:
+        # a few queries land beyond +32,767 mm once transformed
+        points[:saturate] = [32000, 32000, 32000]
+    return points
+
+
+IDENTITY = (np.diag([1 << 16] * 3), np.zeros(3, dtype=np.int64))
+
+
+# CI cases
+
+def case_scan_basic():
+    c = Case("scan_basic", "short tile and scan: register reset values, ARP, build, k = 1 and k = 8", seed=11)
+    c.startup()
+
+    c.step("register reset values and a read-write register")
+    c.begin()
+    c.reg_read([(address, value) for address, value in RESET_VALUES.items()] + [(0x0008, 0), (0x0200, 0)])
+    c.reg_write([(TIMEOUT, 0x00001234), (ID, 0x12345678)])
+    c.reg_read([(TIMEOUT, 0x00001234), (ID, RESET_VALUES[ID])])
+    c.reg_write([(TIMEOUT, RESET_VALUES[TIMEOUT])])
+    c.wait(200 * US)
+
+    c.step("ARP request for the engine's address")
+    c.begin()
+    request = (b"\xff" * 6 + HOST[0] + b"\x08\x06" + struct.pack(">HHBBH", 1, 0x0800, 6, 4, 1) + HOST[0] + HOST[1] +
+               bytes(6) + ENGINE[1])
+    c.send_raw(request + bytes(60 - len(request)))
+    reply = (HOST[0] + ENGINE[0] + b"\x08\x06" + struct.pack(">HHBBH", 1, 0x0800, 6, 4, 2) + ENGINE[0] + ENGINE[1] +
+             HOST[0] + HOST[1])
+    c.add_entry(2, reply, 0x08060000)
+    c.reg_read([(ID, RESET_VALUES[ID])])
+    c.wait(200 * US)
+
+    tile = tile_points(c, 300)
+    scan = scan_points(c, 100, saturate=3)
+    R, t = pose_fixed()
+
+    c.step("upload tile 11 (300 points) and scan 21 (100 points) with gaps between frames")
+    c.begin()
+    c.upload(True, 0, 11, tile, chunk=120, gaps=[12, 400, 30, 2000])
+    c.upload(False, 0, 21, scan, chunk=60, gaps=[100, 12])
+    c.read_counters(["DATA_ACCEPTED", "POINTS_FIRST", "POINTS_REPEATED", "DATA_REFUSED"])
+    c.wait(300 * US)
+
+    c.full_build(0, 11, 300, 2)
+
+    c.step("registers after the build")
+    c.begin()
+    c.reg_read([c.status_register(), c.copy_tiles_register(), (LAST_BUILD, c.last_build[0] | (c.last_build[1] << 16)),
+                c.counter("BUILDS_DONE"), c.counter("BUILDS_REFUSED")])
+    c.wait(200 * US)
+
+    c.step("batch 1: k = 1, 100 queries")
+    c.begin()
+    c.batch(0, 1, 11, 21, 100, 1, R, t)
+    c.wait(c.batch_timeout(100, 1))
+
+    c.step("batch 2: k = 8, 100 queries")
+    c.begin()
+    c.batch(0, 2, 11, 21, 100, 8, R, t)
+    c.wait(c.batch_timeout(100, 8))
+
+    c.step("batch 3: k = 4 with an identity transform")
+    c.begin()
+    c.batch(0, 3, 11, 21, 100, 4, *IDENTITY)
+    c.wait(c.batch_timeout(100, 4))
+
+    c.step("ABORT with no batch running sends nothing")
+    c.begin()
+    c.send(frames.pack_abort(0x4444))
+    c.wait_ns(20 * US)
+    c.read_counters(["BATCHES_DONE", "BATCHES_ABORTED", "SATURATED", "RESULT_FRAMES", "RX_GOOD", "TX_FRAMES",
+                     "RX_FCS_ERRORS"])
+    c.wait(200 * US)
+    c.end()
+    return c
+
+
+def case_build_swap():
+    c = Case("build_swap", "build into the standby copy while a batch runs, then a batch on the new tile", seed=12)
+    c.startup()
+    tile_a = tile_points(c, 400)
+    tile_b = tile_points(c, 200)
+    scan = scan_points(c, 900)
+    R, t = pose_fixed()
+
+    c.step("upload tile 31 and scan 41")
+    c.begin()
+    c.upload(True, 0, 31, tile_a)
+    c.upload(False, 1, 41, scan, chunk=244)
+    c.wait(300 * US)
+    c.full_build(0, 31, 400, 2)
+
+    c.step("batch 10 on tile 31 (k = 8) while tile 32 is uploaded and built, batch 11 on tile 32 queued")
+    c.begin()
+    c.batch(1, 10, 31, 41, 900, 8, R, t)
+    c.wait_ns(5 * US)
+    c.upload(True, 1, 32, tile_b, gaps=[12, 50])
+    copy = c.build(1, 32, 200, 1, held=(0,))
+    assert copy == 1
+    c.build_done()
+    c.batch(1, 11, 32, 41, 900, 1, R, t, running=1)
+    c.wait(c.batch_timeout(900, 8) + c.batch_timeout(900, 1))
+
+    c.step("both copies ready: tile 31 in copy 0, tile 32 in copy 1")
+    c.begin()
+    c.reg_read([c.status_register(), c.copy_tiles_register(), c.counter("BATCHES_DONE"), c.counter("BUILDS_DONE")])
+    c.wait(200 * US)
+
+    c.step("batch 12 on tile 31 again runs on copy 0")
+    c.begin()
+    c.batch(1, 12, 31, 41, 300, 2, R, t)
+    c.wait(c.batch_timeout(300, 2))
+    c.end()
+    return c
+
+
+def case_rx_errors():
+    c = Case("rx_errors", "bad FCS, malformed and unknown messages are dropped and counted", seed=13)
+    c.startup()
+    c.step("counters before the bad frames")
+    c.begin()
+    c.reg_read([(COUNTER["RX_FCS_ERRORS"], (SAVE, 0)), (COUNTER["RX_DROPPED"], (SAVE, 1)),
+                (COUNTER["RX_UNKNOWN"], (SAVE, 2)), (COUNTER["RX_GOOD"], (TALLY, TALLY_RX_GOOD, 0))])
+    c.wait(200 * US)
+
+    c.step("bad FCS, unknown type, bad length, count of zero, other MAC, bad IPv4 checksum, other UDP port")
+    c.begin()
+    c.send(frames.pack_reg_read(0x0AAA, [ID]), flags=BAD_FCS)
+    c.send(bytes([0x55, 1, 0x0A, 0xAB]) + bytes(8))
+    c.send(frames.pack_reg_read(0x0AAC, [ID, STATUS])[:-2])
+    c.send(bytes([frames.REG_READ, 0, 0x0A, 0xAD]))
+    c.send(frames.pack_reg_read(0x0AAE, [ID]), destination=(bytes.fromhex("024E4B4E4E02"), ENGINE[1], ENGINE[2]))
+    c.send(frames.pack_reg_read(0x0AAF, [ID]), bad_ip_checksum=True)
+    c.send(frames.pack_reg_read(0x0AB0, [ID]), port=20047)
+    c.wait_ns(10 * US)
+    # a REG_READ with a count of zero may count as unknown or as malformed
+    c.reg_read([(COUNTER["RX_FCS_ERRORS"], c.delta(0, 1)), (COUNTER["RX_DROPPED"], c.delta(1, 3, 4)),
+                (COUNTER["RX_UNKNOWN"], c.delta(2, 2, 3)), (COUNTER["RX_GOOD"], (TALLY, TALLY_RX_GOOD, 0))])
+    c.wait(200 * US)
+
+    c.step("a tile data frame with a bad FCS is not written")
+    tile = tile_points(c, 240)
+    pieces = c.data_frames(True, 0, 51, tile, 120)
+    c.begin()
+    c.send(pieces[0][1])
+    c.take_data(True, 0, 51, 0, tile[:120])
+    c.send(pieces[1][1], flags=BAD_FCS)
+    c.settle()
+    c.build(0, 51, 240, 1)
+    c.wait(200 * US)
+    c.begin()
+    c.send(pieces[1][1])
+    c.take_data(True, 0, 51, 120, tile[120:])
+    c.settle()
+    c.wait(50 * US)
+    c.full_build(0, 51, 240, 1)
+
+    c.step("replies go to the source of the last accepted frame")
+    c.begin()
+    c.reg_read([(ID, RESET_VALUES[ID])], source=OTHER_HOST)
+    c.wait(100 * US)
+    c.begin()
+    c.reg_read([(ID, RESET_VALUES[ID])])
+    c.wait(100 * US)
+
+    c.step("RX_ER in a frame and a runt: dropped, then a good read")
+    c.begin()
+    c.send(frames.pack_reg_read(0x0AB1, [ID]), flags=RX_ERROR)
+    c.send_raw(c.frame(frames.pack_reg_read(0x0AB2, [ID]))[:40])
+    c.wait_ns(10 * US)
+    c.reg_read([(ID, RESET_VALUES[ID]), c.counter("BUILDS_REFUSED"), c.counter("DATA_ACCEPTED")])
+    c.wait(200 * US)
+    c.end()
+    return c
+
+
+def case_upload_order():
+    c = Case("upload_order", "lost, resent, late and reordered data frames, uploads during a build", seed=14)
+    c.startup()
+    R, t = pose_fixed()
+    tile7 = tile_points(c, 1000)
+    tile8 = tile_points(c, 360)
+    scan = scan_points(c, 500)
+
+    c.step("tile 7 in 5 frames: frame 1 lost, frame 2 resent, order 4 0 3 2 2")
+    pieces = c.data_frames(True, 0, 7, tile7, 200)
+    c.begin()
+    for index in (4, 0, 3, 2, 2):
+        offset, payload = pieces[index]
+        c.send(payload)
+        c.take_data(True, 0, 7, offset, tile7[offset:offset + 200])
+    c.settle()
+    c.build(0, 7, 1000, 2)
+    c.read_counters(["DATA_ACCEPTED", "POINTS_FIRST", "POINTS_REPEATED"])
+    c.wait(200 * US)
+
+    c.step("frame 1 arrives, frame 3 is sent again with new coordinates: the later write wins")
+    c.begin()
+    offset, payload = pieces[1]
+    c.send(payload)
+    c.take_data(True, 0, 7, offset, tile7[offset:offset + 200])
+    moved = tile7[600:800] + np.array([7, -5, 3])
+    c.send(frames.pack_tile_data(0, 7, 600, moved))
+    c.take_data(True, 0, 7, 600, moved)
+    c.settle()
+    c.read_counters(["DATA_ACCEPTED", "POINTS_FIRST", "POINTS_REPEATED"])
+    c.wait(200 * US)
+
+    c.step("build tile 7; data for area 0 during the build is refused, area 1 takes tile 8")
+    c.begin()
+    c.build(0, 7, 1000, 2)
+    c.wait_ns(5 * US)
+    c.refused_data(True, 0, 7, 0, tile7[:50] + 1)
+    c.upload(True, 1, 8, tile8, chunk=120, settle=False)
+    c.build_done()
+    c.wait(c.build_timeout(1000))
+
+    c.step("scan 70 and a batch on tile 7 show the later coordinates")
+    c.begin()
+    c.upload(False, 0, 70, scan, chunk=244)
+    c.batch(0, 20, 7, 70, 500, 1, R, t)
+    c.wait(c.batch_timeout(500, 1))
+
+    c.step("tile 8 restarts area 0, then a late frame of tile 7 restarts it again")
+    c.begin()
+    c.upload(True, 0, 8, tile8, chunk=120)
+    offset, payload = pieces[3]
+    c.send(payload)
+    c.take_data(True, 0, 7, offset, tile7[offset:offset + 200])
+    c.settle()
+    c.build(0, 8, 360, 1)
+    c.build(0, 7, 1000, 2)
+    c.wait(200 * US)
+
+    c.step("tile 8 from area 1 builds into the empty copy 1")
+    c.full_build(1, 8, 360, 1)
+
+    c.step("scan data for the area a batch reads is refused")
+    c.begin()
+    c.batch(0, 21, 8, 70, 500, 8, R, t)
+    c.wait_ns(10 * US)
+    c.refused_data(False, 0, 70, 0, scan[:40] + 2)
+    c.wait(c.batch_timeout(500, 8))
+    c.begin()
+    c.read_counters(["DATA_REFUSED", "DATA_ACCEPTED", "BUILDS_REFUSED", "BUILDS_DONE"])
+    c.wait(200 * US)
+
+    c.step("scan area 0 still holds the first coordinates: batch 22 repeats batch 20")
+    c.begin()
+    c.batch(0, 22, 7, 70, 500, 1, R, t)
+    c.wait(c.batch_timeout(500, 1))
+    c.end()
+    return c
+
+
+def setup_tile_and_scan(c, tile_id=1, tile_count=1000, depth=2, scan_id=5, scan_count=400, tile_area=0,
+                        scan_area=0):
+    tile = tile_points(c, tile_count)
+    scan = scan_points(c, scan_count)
+    c.step(f"upload tile {tile_id} ({tile_count} points) and scan {scan_id} ({scan_count} points)")
+    c.begin()
+    c.upload(True, tile_area, tile_id, tile, chunk=244)
+    c.upload(False, scan_area, scan_id, scan, chunk=244)
+    c.wait(500 * US)
+    c.full_build(tile_area, tile_id, tile_count, depth)
+    return tile, scan
+
+
+def case_reset_io():
+    c = Case("reset_io", "io reset (PLL A loss of lock) during a batch and during a build", seed=15)
+    c.startup()
+    R, t = pose_fixed()
+    tile, scan = setup_tile_and_scan(c)
+
+    c.step("PLL A loses lock 30 us into batch 1 (k = 8, 400 queries)")
+    c.begin()
+    c.batch(0, 1, 1, 5, 400, 8, R, t, done=False)
+    c.wait_ns(30 * US)
+    c.command(PLL_UNLOCK, PLL_A, 3 * US, 970)
+    c.batch_aborted(1, 1, 400, 8, R, t, 0, frames.RESET, check_destination=False)
+    for area in c.tile_areas + c.scan_areas:
+        area.invalidate()
+    c.counters["IO_RESETS"] += 1
+    c.command(SYNC_LOCK, PLL_A, 3)
+    c.reg_read([(ID, RESET_VALUES[ID])], optional=True)
+    c.wait_ns(5 * US)
+    c.reg_read([(ID, RESET_VALUES[ID]), c.status_register(), c.copy_tiles_register(), c.counter("IO_RESETS"),
+                c.counter("CORE_RESETS")])
+    c.wait(c.batch_timeout(400, 8))
+    c.begin()
+    c.read_counters(["BATCHES_ABORTED", "BATCHES_DONE"])
+    c.wait(200 * US)
+
+    c.step("the scan areas are invalid: batch 2 is refused, the copy is kept")
+    c.begin()
+    c.send(c.batch_message(0, 2, 1, 5, 400, 1, R, t))
+    c.counters["BATCHES_REFUSED"] += 1
+    c.expect_status(frames.BATCH_REFUSED, frames.WRONG_SCAN, NO_COPY, 2, 1, ignore=("tile", "depth"),
+                    code_choices=(frames.WRONG_SCAN, frames.INCOMPLETE))
+    c.wait(200 * US)
+
+    c.step("scan 5 uploaded again, batch 3 runs on the kept copy")
+    c.begin()
+    c.upload(False, 0, 5, scan, chunk=244)
+    c.batch(0, 3, 1, 5, 400, 1, R, t)
+    c.wait(c.batch_timeout(400, 1))
+
+    c.step("tile 2 (1500 points, area 1): PLL A loses lock 5 us into its build")
+    tile2 = tile_points(c, 1500)
+    c.begin()
+    c.upload(True, 1, 2, tile2, chunk=244)
+    c.wait(300 * US)
+    c.begin()
+    c.build(1, 2, 1500, 3)
+    c.wait_ns(5 * US)
+    c.command(PLL_UNLOCK, PLL_A, 3 * US, 970)
+    c.build_aborted(frames.RESET)
+    for area in c.tile_areas + c.scan_areas:
+        area.invalidate()
+    c.counters["IO_RESETS"] += 1
+    c.step("a data frame in the first cycles after the io reset, then the whole of tile 2")
+    c.command(SYNC_LOCK, PLL_A, 3)
+    pieces = c.data_frames(True, 1, 2, tile2, 244)
+    c.send(pieces[0][1])
+    c.slack["DATA_ACCEPTED"] += 1
+    c.slack["POINTS_REPEATED"] += 244
+    c.upload(True, 1, 2, tile2, chunk=244)
+    c.read_counters(["IO_RESETS", "BUILDS_DONE", "POINTS_REPEATED", "POINTS_FIRST", "DATA_ACCEPTED"],
+                    extra=[c.status_register()])
+    c.wait(200 * US)
+
+    c.full_build(1, 2, 1500, 3)
+    c.step("scan 6 and batch 4 on tile 2")
+    c.begin()
+    scan6 = scan_points(c, 300)
+    c.upload(False, 1, 6, scan6, chunk=244)
+    c.batch(1, 4, 2, 6, 300, 8, R, t)
+    c.wait(c.batch_timeout(300, 8))
+    c.end()
+    return c
+
+
+def case_reset_core():
+    c = Case("reset_core", "core reset (PLL B loss of lock) during a batch and during a build", seed=16)
+    c.startup()
+    R, t = pose_fixed()
+    tile, scan = setup_tile_and_scan(c)
+    tile2 = tile_points(c, 1500)
+    c.step("tile 2 into area 1")
+    c.begin()
+    c.upload(True, 1, 2, tile2, chunk=244)
+    c.wait(300 * US)
+
+    c.step("PLL B loses lock 30 us into batch 1")
+    c.begin()
+    c.batch(0, 1, 1, 5, 400, 8, R, t, done=False)
+    c.wait_ns(30 * US)
+    c.command(PLL_UNLOCK, PLL_B, 3 * US, 970)
+    c.batch_aborted(1, 1, 400, 8, R, t, 0, frames.RESET)
+    c.copies = [Copy(), Copy()]
+    c.counters["CORE_RESETS"] += 1
+    c.wait(c.batch_timeout(400, 8))
+
+    c.step("batch 2 in the first cycles after the core reset: no copy holds tile 1")
+    c.begin()
+    c.command(SYNC_LOCK, PLL_B, 3)
+    c.batch(0, 2, 1, 5, 400, 1, R, t)
+    c.reg_read([c.status_register(), c.copy_tiles_register(), c.counter("CORE_RESETS"), c.counter("IO_RESETS"),
+                c.counter("BATCHES_ABORTED"), c.counter("BATCHES_REFUSED")])
+    c.wait(300 * US)
+
+    c.full_build(0, 1, 1000, 2, "tile 1 built again from the kept area, no upload")
+    c.step("batch 3 on the kept scan")
+    c.begin()
+    c.batch(0, 3, 1, 5, 400, 1, R, t)
+    c.wait(c.batch_timeout(400, 1))
+
+    c.step("PLL B loses lock 5 us into the build of tile 2")
+    c.begin()
+    c.build(1, 2, 1500, 3)
+    c.wait_ns(5 * US)
+    c.command(PLL_UNLOCK, PLL_B, 3 * US, 970)
+    c.build_aborted(frames.RESET)
+    c.copies = [Copy(), Copy()]
+    c.counters["CORE_RESETS"] += 1
+    c.wait(300 * US)
+
+    c.step("BUILD in the first cycles after the core reset")
+    c.begin()
+    c.command(SYNC_LOCK, PLL_B, 3)
+    c.build(1, 2, 1500, 3)
+    c.build_done()
+    c.wait(c.build_timeout(1500))
+    c.begin()
+    c.reg_read([c.status_register(), c.copy_tiles_register(), c.counter("CORE_RESETS"), c.counter("BUILDS_DONE")])
+    c.batch(0, 4, 2, 5, 400, 8, R, t)
+    c.wait(c.batch_timeout(400, 8))
+    c.end()
+    return c
+
+
+def case_reset_ctrl():
+    c = Case("reset_ctrl", "ctrl reset (PLL C loss of lock, board reset) during a batch and a build", seed=17)
+    c.startup()
+    R, t = pose_fixed()
+    tile, scan = setup_tile_and_scan(c)
+
+    c.step("PLL C loses lock 30 us into batch 1: everything returns to its power-on state")
+    c.begin()
+    c.batch(0, 1, 1, 5, 400, 8, R, t, done=False)
+    _, indices, dists, sat = c.batch_results(0, 1, 400, 8, R, t)
+    c.expect_results(1, 1, 8, indices, dists, sat, optional=True)
+    c.wait_ns(30 * US)
+    c.command(PLL_UNLOCK, PLL_C, 3 * US, 970)
+    c.command(TALLY_ZERO)
+    c.reset_state()
+    c.wait_ns(1 * US)
+    c.command(WAIT_LINK)
+    c.reg_read([(ID, RESET_VALUES[ID])], optional=True, check_destination=False)
+    c.poll_link()
+    c.reg_read([(address, value) for address, value in RESET_VALUES.items()] +
+               [c.status_register(), c.counter("BATCHES_ABORTED"), c.counter("BATCHES_DONE"),
+                c.counter("DATA_ACCEPTED"), (COUNTER["CORE_RESETS"], (RANGE, 0, 1)), (COUNTER["IO_RESETS"], (RANGE, 0, 1)),
+                (COUNTER["RX_GOOD"], (TALLY, TALLY_RX_GOOD, 0))])
+    c.wait(3 * MS)
+
+    c.step("batch 2 after the reset: no tile")
+    c.begin()
+    c.batch(0, 2, 1, 5, 400, 1, R, t)
+    c.wait(200 * US)
+
+    tile, scan = setup_tile_and_scan(c)
+    c.step("board reset 5 us into the build of tile 3")
+    tile3 = tile_points(c, 1500)
+    c.begin()
+    c.upload(True, 1, 3, tile3, chunk=244)
+    c.wait(300 * US)
+    c.begin()
+    c.build(1, 3, 1500, 3)
+    c.wait_ns(5 * US)
+    c.command(BOARD_RESET, 1 * US)
+    c.command(TALLY_ZERO)
+    c.reset_state()
+    c.command(WAIT_LINK)
+    c.poll_link()
+    c.reg_read([c.status_register(), c.copy_tiles_register(), c.counter("BUILDS_DONE"),
+                c.counter("BUILDS_REFUSED"), c.counter("POINTS_FIRST")])
+    c.wait(3 * MS)
+
+    tile, scan = setup_tile_and_scan(c, tile_id=4, tile_count=500, depth=1, scan_id=9, scan_count=200)
+    c.step("batch 3 on tile 4")
+    c.begin()
+    c.batch(0, 3, 4, 9, 200, 3, R, t)
+    c.wait(c.batch_timeout(200, 3))
+    c.end()
+    return c
+
+
+def case_reset_rx():
+    c = Case("reset_rx", "rx reset (RX clock stopped) during a batch and a build", seed=18)
+    c.startup()
+    R, t = pose_fixed()
+    tile, scan = setup_tile_and_scan(c)
+
+    c.step("RX clock stopped for 5 us, 30 us into batch 1, part way through a register read")
+    c.begin()
+    c.batch(0, 1, 1, 5, 400, 8, R, t, done=False)
+    c.wait_ns(30 * US)
+    c.send(frames.pack_reg_read(0x0BAD, [ID]), flags=NO_WAIT)
+    c.wait_ns(300)
+    c.command(RXCLK, 0)
+    c.command(WAIT_SENT, 0, -1)
+    c.wait_ns(5 * US)
+    c.command(RXCLK, 1)
+    c.batch_aborted(1, 1, 400, 8, R, t, 0, frames.LINK_LOST)
+    c.counters["RX_CLOCK_STOPS"] += 1
+    c.slack["LINK_DROPS"] += 1
+    c.command(WAIT_RXC, 1)
+    c.reg_read([(ID, RESET_VALUES[ID])], optional=True)
+    c.wait_ns(5 * US)
+    c.reg_read([(ID, RESET_VALUES[ID])])
+    c.wait(c.batch_timeout(400, 8))
+    c.begin()
+    c.read_counters(["RX_CLOCK_STOPS", "BATCHES_ABORTED", "LINK_DROPS"], extra=[c.status_register()])
+    c.wait(200 * US)
+
+    c.step("batch 2 runs with no reload")
+    c.begin()
+    c.batch(0, 2, 1, 5, 400, 1, R, t)
+    c.wait(c.batch_timeout(400, 1))
+
+    c.step("RX clock stopped for 5 us during the build of tile 2: the build completes")
+    tile2 = tile_points(c, 1500)
+    c.begin()
+    c.upload(True, 1, 2, tile2, chunk=244)
+    c.wait(300 * US)
+    c.begin()
+    c.build(1, 2, 1500, 3)
+    c.wait_ns(5 * US)
+    c.command(RXCLK, 0)
+    c.wait_ns(5 * US)
+    c.command(RXCLK, 1)
+    c.counters["RX_CLOCK_STOPS"] += 1
+    c.slack["LINK_DROPS"] += 1
+    c.build_done()
+    c.command(WAIT_RXC, 1)
+    c.reg_read([(ID, RESET_VALUES[ID])], optional=True)
+    c.wait(c.build_timeout(1500))
+    c.begin()
+    c.reg_read([c.status_register(), c.counter("RX_CLOCK_STOPS"), c.counter("BUILDS_DONE")])
+    c.batch(0, 3, 2, 5, 400, 8, R, t)
+    c.wait(c.batch_timeout(400, 8))
+    c.end()
+    return c
+
+
+def case_tile_sizes():
+    c = Case("tile_sizes", "tiles of 1, 15, 16 and 2,000 points at depths 0, 1, 3, 7, 8 and refused depths", seed=19)
+    c.startup()
+    R, t = pose_fixed()
+    scan = scan_points(c, 200)
+    c.step("scan 90 (200 points)")
+    c.begin()
+    c.upload(False, 0, 90, scan, chunk=244)
+    c.wait(200 * US)
+
+    batch = 1
+    for count, depths, tile_id in ((1, (1, 8, 0), 101), (15, (1, 8, 0), 115), (16, (2, 8, 1, 0), 116),
+                                   (2000, (1, 8, 3, 7), 120)):
+        points = tile_points(c, count)
+        c.step(f"tile {tile_id} of {count} points")
+        c.begin()
+        c.upload(True, 0, tile_id, points, chunk=244)
+        c.wait(300 * US)
+        for depth in depths:
+            copy = c.full_build(0, tile_id, count, depth)
+            if copy is None:
+                continue
+            c.step(f"tile {tile_id} depth {depth}: LAST_BUILD and batches at k = 8 and k = 1")
+            c.begin()
+            c.reg_read([(LAST_BUILD, depth | (c.last_build[1] << 16)), c.copy_tiles_register()])
+            c.batch(0, batch, tile_id, 90, 200, 8, R, t)
+            c.batch(0, batch + 1, tile_id, 90, 60, 1, R, t, running=1)
+            batch += 2
+            c.wait(c.batch_timeout(200, 8) + c.batch_timeout(60, 1))
+
+    c.step("refused builds: depth 9 on 16,384 points, counts 0 and 16,385, area 2")
+    c.begin()
+    c.build(0, 200, 16384, 9)
+    c.build(0, 200, 0, 0)
+    c.build(0, 200, 16385, 8)
+    c.build(2, 200, 100, 1, raw=struct.pack(">BBHHBB", frames.BUILD, 2, 200, 100, 1, 0))
+    c.wait(200 * US)
+
+    c.step("refused batches: k of 0 and 9, length 0, a rotation entry of 2^17, scan area 2")
+    c.begin()
+    bad_R = np.array(R).copy()
+    bad_R[1, 2] = 1 << 17
+    for number, (k, length, rotation, area) in enumerate(((0, 100, R, 0), (9, 100, R, 0), (1, 0, R, 0),
+                                                          (1, 100, bad_R, 0))):
+        c.batch(area, 200 + number, 120, 90, length, k, rotation, t)
+    raw = struct.pack(">BBHHHHBB", frames.BATCH, 2, 205, 120, 90, 100, 1, 0) + struct.pack(
+        ">12i", *np.asarray(R).reshape(9), *t)
+    c.batch(2, 205, 120, 90, 100, 1, R, t, raw=raw)
+    c.read_counters(["BUILDS_REFUSED", "BATCHES_REFUSED", "BUILDS_DONE", "BATCHES_DONE"])
+    c.wait(200 * US)
+    c.end()
+    return c
+
+
+def case_pll_a_lock():
+    c = Case("pll_a_lock", "PLL A alone loses lock while registers are read throughout", seed=20)
+    c.startup()
+    R, t = pose_fixed()
+    tile, scan = setup_tile_and_scan(c, tile_count=500, depth=1, scan_count=200)
+
+    c.step("register reads before, during and after a 20 us loss of lock in PLL A")
+    c.begin()
+    c.reg_read([(MAC_LOW, RESET_VALUES[MAC_LOW]), c.copy_tiles_register(), c.counter("IO_RESETS")])
+    c.wait(100 * US)
+    c.begin()
+    c.command(PLL_UNLOCK, PLL_A, 20 * US, 970)
+    c.wait_ns(1500)
+    before = c.sent_frames
+    for _ in range(3):
+        # no answer can come while io is in reset
+        c.send(frames.pack_reg_read(0x0DDD, [ID]))
+        c.wait_ns(5 * US)
+    for area in c.tile_areas + c.scan_areas:
+        area.invalidate()
+    c.counters["IO_RESETS"] += 1
+    c.command(SYNC_LOCK, PLL_A, 3)
+    c.reg_read([(ID, RESET_VALUES[ID])], optional=True, check_destination=False)
+    c.wait_ns(3 * US)
+    c.reg_read([(MAC_LOW, RESET_VALUES[MAC_LOW]), (MAC_HIGH, RESET_VALUES[MAC_HIGH]),
+                (IP_ADDRESS, RESET_VALUES[IP_ADDRESS]), c.copy_tiles_register(), c.status_register(),
+                c.counter("IO_RESETS"), c.counter("CORE_RESETS"), c.counter("BUILDS_DONE")])
+    c.wait(200 * US)
+    c.notes.append(f"frames {before} to {before + 2} are sent while io is in reset and must get no answer")
+
+    c.step("scan 5 again and batch 1 on the kept copy")
+    c.begin()
+    c.upload(False, 0, 5, scan, chunk=244)
+    c.batch(0, 1, 1, 5, 200, 8, R, t)
+    c.wait(c.batch_timeout(200, 8))
+    c.end()
+    return c
+
+
+def case_wrong_scan():
+    c = Case("wrong_scan", "a batch naming a scan id the area does not hold is refused although the area is full",
+             seed=21)
+    c.startup()
+    R, t = pose_fixed()
+    tile, scan7 = setup_tile_and_scan(c, tile_count=400, depth=1, scan_id=7, scan_count=240)
+    scan9 = scan_points(c, 240)
+
+    c.step("scan 9's only frame to area 0 is lost: batch on scan 9 is refused WRONG_SCAN")
+    c.begin()
+    c.batch(0, 1, 1, 9, 240, 1, R, t)
+    c.wait(200 * US)
+
+    c.step("batch on scan 7 runs")
+    c.begin()
+    c.batch(0, 2, 1, 7, 240, 1, R, t)
+    c.wait(c.batch_timeout(240, 1))
+
+    c.step("scan 9 arrives: scan 9 runs, scan 7 is refused")
+    c.begin()
+    c.upload(False, 0, 9, scan9, chunk=240)
+    c.batch(0, 3, 1, 9, 240, 2, R, t)
+    c.wait(c.batch_timeout(240, 2))
+    c.begin()
+    c.batch(0, 4, 1, 7, 240, 1, R, t)
+    c.read_counters(["BATCHES_REFUSED", "BATCHES_DONE"])
+    c.wait(200 * US)
+    c.end()
+    return c
+
+
+def case_link_loss():
+    c = Case("link_loss", "link lost during a batch, with a waiting batch and a build", seed=22)
+    c.startup()
+    R, t = pose_fixed()
+    tile, scan = setup_tile_and_scan(c, scan_count=600)
+    tile2 = tile_points(c, 1500)
+    c.step("tile 2 into area 1")
+    c.begin()
+    c.upload(True, 1, 2, tile2, chunk=244)
+    c.wait(300 * US)
+
+    c.step("batch 1 running, batch 2 waiting, build of tile 2 running; link down for 40 us")
+    c.begin()
+    c.batch(0, 1, 1, 5, 600, 8, R, t, done=False)
+    c.batch(0, 2, 1, 5, 600, 1, R, t, running=1, done=False)
+    c.build(1, 2, 1500, 3, held=(0,))
+    c.wait_ns(20 * US)
+    c.command(LINK, 0)
+    c.batch_aborted(1, 1, 600, 8, R, t, 0, frames.LINK_LOST)
+    c.batch_aborted(2, 1, 600, 1, R, t, 0, frames.LINK_LOST, running=False)
+    c.build_done()
+    c.counters["LINK_DROPS"] += 1
+    c.wait_ns(40 * US)
+    c.command(LINK, 1)
+    c.command(WAIT_LINK)
+    c.poll_link()
+    c.wait(c.build_timeout(1500))
+    c.begin()
+    c.read_counters(["LINK_DROPS", "BATCHES_ABORTED", "BUILDS_DONE"], extra=[c.status_register()])
+    c.wait(200 * US)
+
+    c.step("batch 3 runs with no reload, then batch 4 on tile 2")
+    c.begin()
+    c.batch(0, 3, 1, 5, 600, 1, R, t)
+    c.batch(0, 4, 2, 5, 300, 8, R, t, running=1)
+    c.wait(c.batch_timeout(600, 1) + c.batch_timeout(300, 8))
+    c.end()
+    return c
+
+
+# self-test of the testbench against tests/tb/stub_top.v: two checks must fail
+
+def case_selftest_tb():
+    c = Case("selftest_tb", "testbench self-test: a stand-in engine, one wrong field and one missing reply", seed=40,
+             timeout_us=2000)
+    c.startup()
+    c.step("ARP, a register write and a read for another host")
+    c.begin()
+    request = (b"\xff" * 6 + HOST[0] + b"\x08\x06" + struct.pack(">HHBBH", 1, 0x0800, 6, 4, 1) + HOST[0] + HOST[1] +
+               bytes(6) + ENGINE[1])
+    c.send_raw(request + bytes(60 - len(request)))
+    reply = (HOST[0] + ENGINE[0] + b"\x08\x06" + struct.pack(">HHBBH", 1, 0x0800, 6, 4, 2) + ENGINE[0] + ENGINE[1] +
+             HOST[0] + HOST[1])
+    c.add_entry(2, reply, 0x08060000)
+    c.reg_write([(TIMEOUT, 5)])
+    c.wait(100 * US)
+    c.begin()
+    c.reg_read([(ID, RESET_VALUES[ID]), (0x0044, 0)], source=OTHER_HOST)
+    c.wait(100 * US)
+    c.step("deliberate mismatch: ID read against a wrong value")
+    c.begin()
+    c.reg_read([(ID, 0x12345678)])
+    c.wait(100 * US)
+    c.step("deliberate loss: a read sent with a bad FCS is still expected")
+    c.begin()
+    tag = c.tag
+    c.tag += 1
+    c.send(frames.pack_reg_read(tag, [ID]), flags=BAD_FCS)
+    c.add_entry(0, frames.pack_reg_read_resp(tag, [RESET_VALUES[ID]]), (frames.REG_READ_RESP << 24) | tag)
+    c.wait(50 * US)
+    c.end()
+    return c
+
+
+# long cases, Verilator only
+
+def full_scene_case(name, title, k, upload_alongside=False, time_limit_ns=0, min_rate=0, every_point=False):
+    c = Case(name, title, seed=30, timeout_us=400000, long=True)
+    c.startup()
+    which = scene("corridor", 1)
+    tile = which.map_points.astype(np.int64)
+    if every_point:
+        scan = np.clip(np.concatenate([tile, tile + c.rng.integers(-40, 41, tile.shape)]), -32768, 32767)
+        R, t = IDENTITY
+    else:
+        scan = which.scan_points.astype(np.int64)
+        R, t = pose_fixed(which)
+    c.step("upload the full 16,384-point tile and a 32,768-point scan")
+    c.begin()
+    c.upload(True, 0, 1, tile, chunk=244)
+    c.upload(False, 0, 2, scan, chunk=244)
+    c.wait(10 * MS)
+    c.command(TIME_MARK)
+    c.full_build(0, 1, 16384, 6)
+    c.command(TIME_GROUP, 6, c.group, 50 * MS)
+
+    c.step(f"batch 1: 32,768 queries at k = {k}")
+    c.begin()
+    c.command(TIME_MARK)
+    c.batch(0, 1, 1, 2, 32768, k, R, t, done=False, message=True)
+    if upload_alongside:
+        # line-rate uploads into the other tile area for the length of the batch
+        other = tile_points(c, 16384)
+        for ident in range(10, 16):
+            c.upload(True, 1, ident, other, chunk=244, settle=False)
+    c.batch(0, 1, 1, 2, 32768, k, R, t, message=False)
+    c.wait(60 * MS)
+    c.command(TIME_REPORT, k, 1, time_limit_ns, 32768, min_rate)
+    c.end()
+    return c
+
+
+def case_long_full_tile():
+    return full_scene_case("long_full_tile", "full tile at depth 6, every tile point queried at k = 8", 8,
+                           every_point=True)
+
+
+def case_long_batch_k1():
+    return full_scene_case("long_batch_k1", "32,768-query k = 1 batch within 5 ms", 1, time_limit_ns=5 * MS)
+
+
+def case_long_batch_upload():
+    return full_scene_case("long_batch_upload", "32,768-query k = 1 batch with a line-rate tile upload alongside",
+                           1, upload_alongside=True, time_limit_ns=5 * MS)
+
+
+def case_long_k8_rate():
+    return full_scene_case("long_k8_rate", "32,768-query k = 8 batch at 2 million queries a second", 8,
+                           min_rate=2000)
+
+
+CI_CASES = [case_scan_basic, case_build_swap, case_rx_errors, case_upload_order, case_reset_io, case_reset_core,
+            case_reset_ctrl, case_reset_rx, case_tile_sizes, case_pll_a_lock, case_wrong_scan, case_link_loss]
+LONG_CASES = [case_long_full_tile, case_long_batch_k1, case_long_batch_upload, case_long_k8_rate]
+SELFTEST_CASES = [case_selftest_tb]
+
+
+def main(argv=None):
+    global SPLIT_RULE
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", default=str(ROOT / "build" / "tb"))
+    parser.add_argument("--set", choices=("ci", "long", "all", "selftest"), default="ci")
+    parser.add_argument("--split-rule", choices=sorted(SPLIT_RULES), default=SPLIT_RULE,
+                        help="the rule the tree builder RTL implements")
+    parser.add_argument("cases", nargs="*", help="case names (default: the whole set)")
+    args = parser.parse_args(argv)
+    SPLIT_RULE = args.split_rule
+
+    chosen = {"ci": CI_CASES, "long": LONG_CASES, "all": CI_CASES + LONG_CASES,
+              "selftest": SELFTEST_CASES}[args.set]
+    known = {f.__name__[5:]: f for f in CI_CASES + LONG_CASES + SELFTEST_CASES}
+    if args.cases:
+        unknown = [name for name in args.cases if name not in known]
+        if unknown:
+            parser.error(f"unknown cases: {', '.join(unknown)}")
+        chosen = [known[name] for name in args.cases]
+
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    lines = []
+    for make in chosen:
+        case = make()
+        case.write(out)
+        lines.append(f"{case.name} {'long' if case.long else 'ci'} {case.timeout_us}")
+        print(f"{case.name}: {len(case.commands)} commands, {len(case.entries)} expected frames, "
+              f"{len(case.checks)} field checks, {len(case.host)} host bytes")
+    (out / f"cases_{args.set}.txt").write_text("".join(line + "\n" for line in lines))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
