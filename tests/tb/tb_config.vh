@@ -1,0 +1,48 @@
+// Build-time settings of the top-level testbench
+
+// PLL instances inside novella_knn_top
+`ifndef TB_PLL_A
+`define TB_PLL_A dut.pll_io
+`endif
+`ifndef TB_PLL_B
+`define TB_PLL_B dut.pll_core
+`endif
+`ifndef TB_PLL_C
+`define TB_PLL_C dut.pll_ctrl
+`endif
+
+// memory sizes for the case files
+`ifndef TB_HOST_BYTES
+`define TB_HOST_BYTES (1 << 20)
+`endif
+`ifndef TB_EXPECT_BYTES
+`define TB_EXPECT_BYTES (1 << 20)
+`endif
+`ifndef TB_SCRIPT_WORDS
+`define TB_SCRIPT_WORDS (1 << 16)
+`endif
+`ifndef TB_ENTRY_WORDS
+`define TB_ENTRY_WORDS (1 << 17)
+`endif
+`ifndef TB_CHECK_WORDS
+`define TB_CHECK_WORDS (1 << 16)
+`endif
+
+// SIM_SHORT shortens the SDRAM pause to 200 io cycles (1.6 us) and the PHY
+// reset to 200 ctrl cycles (4 us); the checkers hold the design to the same.
+`ifndef TB_SDRAM_PAUSE_NS
+`define TB_SDRAM_PAUSE_NS 1600.0
+`endif
+`ifndef TB_PHY_RESET_MIN_NS
+`define TB_PHY_RESET_MIN_NS 4000.0
+`endif
+
+// PHY transmit sampling point after TXC (internal delay of an RGMII-ID PHY)
+`ifndef TB_PHY_TX_DELAY_NS
+`define TB_PHY_TX_DELAY_NS 2.0
+`endif
+
+// rows of SDRAM backed by memory in the checker (512 rows hold every area)
+`ifndef TB_SDRAM_ROW_BITS
+`define TB_SDRAM_ROW_BITS 9
+`endif
