@@ -158,8 +158,9 @@ def bad_rotation(entry):
     (9, 0, 0, bad_rotation(131072), 5, BAD_K),
     (9, 0, 1, bad_rotation(131072), 5, BAD_LENGTH),
     (8, 600, 1, IDENTITY, 5, WRONG_SCAN),
-    (8, 700, 1, IDENTITY, 77, WRONG_SCAN),
-    (9, 700, 1, IDENTITY, 77, INCOMPLETE),
+    # the tile is checked before the scan area (interface, "Batch")
+    (8, 700, 1, IDENTITY, 77, NO_TILE),
+    (9, 700, 1, IDENTITY, 77, NO_TILE),
     (9, 600, 1, IDENTITY, 77, NO_TILE),
 ])
 def test_batch_refused_in_order(loaded, scan_id, length, k, rotation, tile_id, code):

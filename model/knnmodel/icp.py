@@ -1,0 +1,95 @@
+"""Point-to-point ICP with the engine doing the transform and the k=1 search."""
+
+import numpy as np
+
+from . import frames
+from .fixed import pose_to_fixed, transform_points
+from .search import NO_INDEX, search
+
+
+def model_matcher(tree):
+    """The engine's answer for one transform, computed by the model directly."""
+    def match(R, t, scan):
+        queries, sat = transform_points(R, t, scan)
+        indices, dists = search(tree, queries, 1)
+        return indices[:, 0], dists[:, 0], sat
+    return match
+
+
+def engine_matcher(engine, scan_area, scan_id, tile_id):
+    """The engine's answer for one transform, through batch and result messages."""
+    state = {"batch": 0}
+
+    def match(R, t, scan):
+        state["batch"] = (state["batch"] + 1) & 0xFFFF
+        replies = engine.handle(frames.pack_batch(scan_area, state["batch"], tile_id, scan_id, len(scan), 1, R, t))
+        indices = np.full(len(scan), NO_INDEX, dtype=np.int64)
+        dists = np.zeros(len(scan), dtype=np.int64)
+        sat = np.zeros(len(scan), dtype=bool)
+        done = False
+        for payload in replies:
+            message = frames.parse_message(payload)
+            if message["type"] == "RESULT":
+                indices[message["query"]] = message["indices"][:, 0]
+                dists[message["query"]] = message["dists"][:, 0]
+                sat[message["query"]] = message["sat"]
+            elif message["type"] == "STATUS":
+                if message["kind"] != frames.BATCH_DONE:
+                    raise RuntimeError(f"batch ended with status kind {message['kind']} code {message['code']}")
+                done = True
+        if not done:
+            raise RuntimeError("batch sent no status frame")
+        return indices, dists, sat
+    return match
+
+
+def kabsch(source, target):
+    """Rotation and translation that take source onto target in the least-squares sense."""
+    source_mean, target_mean = source.mean(axis=0), target.mean(axis=0)
+    covariance = (source - source_mean).T @ (target - target_mean)
+    u, _, vt = np.linalg.svd(covariance)
+    sign = np.sign(np.linalg.det(vt.T @ u.T))
+    rotation = vt.T @ np.diag([1.0, 1.0, sign]) @ u.T
+    return rotation, target_mean - rotation @ source_mean
+
+
+def pose_error(pose, truth):
+    rotation = pose[0] @ truth[0].T
+    angle = np.degrees(np.arccos(np.clip((np.trace(rotation) - 1) / 2, -1.0, 1.0)))
+    return float(np.linalg.norm(pose[1] - truth[1])), float(angle)
+
+
+def icp(scan, map_points, match, initial, iterations=40, start_radius_mm=600.0, final_radius_mm=200.0,
+        shrink=0.8, min_pairs=100, stop_mm=0.05, stop_deg=0.001):
+    """Returns the pose (rotation, translation mm) and one history line an iteration.
+
+    Every iteration sends the pose as the 18-bit rotation and 32-bit translation, so the
+    correspondences are exactly those that the engine returns. The rejection radius starts
+    wide for the initial offset and shrinks each iteration to its final value.
+    """
+    scan = np.asarray(scan, dtype=np.int64)
+    source_all = scan.astype(np.float64)
+    map_float = np.asarray(map_points, dtype=np.float64)
+    rotation, translation = (np.array(initial[0], dtype=np.float64), np.array(initial[1], dtype=np.float64))
+    radius = start_radius_mm
+    history = []
+
+    for iteration in range(iterations):
+        R, t = pose_to_fixed(rotation, translation)
+        indices, dists, sat = match(R, t, scan)
+        keep = (indices != NO_INDEX) & ~sat & (dists <= radius * radius)
+        if keep.sum() < min_pairs:
+            raise RuntimeError(f"iteration {iteration}: {keep.sum()} pairs inside {radius:.0f} mm")
+
+        # Pairs from the fixed-point transform are re-fitted in float on the sensor-frame points.
+        new_rotation, new_translation = kabsch(source_all[keep], map_float[indices[keep]])
+        step_mm = float(np.linalg.norm(new_translation - translation))
+        step_deg = pose_error((new_rotation, new_translation), (rotation, translation))[1]
+        rotation, translation = new_rotation, new_translation
+        history.append(dict(iteration=iteration, pairs=int(keep.sum()), radius=radius,
+                            rms=float(np.sqrt(dists[keep].mean())), step_mm=step_mm, step_deg=step_deg))
+
+        if radius <= final_radius_mm and step_mm < stop_mm and step_deg < stop_deg:
+            break
+        radius = max(final_radius_mm, radius * shrink)
+    return (rotation, translation), history

@@ -1,0 +1,94 @@
+# ICP on the model
+
+This run checks that ICP recovers the known sensor pose to within 20 mm and 0.5
+degrees when every correspondence comes from the engine's k = 1 search. With the
+layer split rule all 40 runs pass, the worst ending 10.4 mm and 0.30 degrees from the
+true pose. With the specification's rule 12 of the 40 fail (every trial of corridor
+seeds 1, 3 and 4).
+
+## Method
+
+`knnmodel.icp.icp` is point-to-point ICP as the host would run it. Each iteration
+rounds the current pose to the 18-bit rotation and 32-bit translation of a BATCH
+message (`pose_to_fixed`), transforms the stored scan with the engine's fixed-point
+rule, and takes the k = 1 neighbor of every query from the tree. The host side then
+drops pairs that are saturated, empty or beyond the rejection radius, and fits a new
+pose in floating point with an SVD (Kabsch) of the kept sensor-frame points against
+their map points. The radius starts at 600 mm, shrinks by 0.8 an iteration, and stays
+at 200 mm. ICP stops once the radius is final and a step moves the pose less than
+0.05 mm and 0.001 degrees, or after 40 iterations.
+
+Each scene and seed gets four starts. Trial j moves the true pose by 150 mm
+horizontally at an azimuth of 45 + 90 j degrees and 30 mm vertically, and turns it by
+3 degrees of yaw and 0.5 degrees each of roll and pitch, with the signs taken from
+the bits of j. Every start is 153 mm and 3.08 degrees from the truth, which covers the
+error between two lidar frames of a tracking robot. The pose error is the distance
+between the translations and the angle of the relative rotation.
+
+With `--engine`, trial 0 of every seed runs a second time through `knnmodel.engine`:
+the tile and scan go up as TILE_DATA and SCAN_DATA frames, a BUILD makes the tree, and
+each iteration sends a BATCH and parses the RESULT frames. That pose must equal the
+direct one exactly.
+
+## Command
+
+    python3 scripts/icp_study.py --engine
+
+The defaults are seeds 1 to 5 of each scene, four trials, depth 6 and the layer rule.
+It exits non-zero if any run misses 20 mm or 0.5 degrees, or if the engine path
+differs. The comparison rows below use
+`--rule layer-span0`, `--rule widest-gap` and `--exact` (brute-force neighbors in
+place of the tree).
+
+## Results
+
+| Neighbors from | Corridor worst | Warehouse worst | Passed |
+|---|---|---|---|
+| layer rule, depth 6, W = 4 | 10.43 mm, 0.299° | 6.00 mm, 0.151° | 40 of 40 |
+| layer rule with span 0 | 21.11 mm, 0.572° | 7.94 mm, 0.152° | 36 of 40 |
+| widest-gap rule (specification) | 28.05 mm, 0.817° | 7.16 mm, 0.280° | 28 of 40 |
+| exact search | 11.51 mm, 0.174° | 4.97 mm, 0.152° | 40 of 40 |
+
+The engine path gave the same pose as the direct model on all ten seeds.
+
+```
+scene      seed trial start mm start deg  end mm end deg iter  pairs rms mm  engine result
+corridor      2     1    153.0     3.084   10.35   0.093   40  31261   45.4       - PASS
+corridor      2     3    153.0     3.084   10.43   0.101   40  31262   45.4       - PASS
+corridor      3     3    153.0     3.084    1.56   0.299   40  31462   45.8       - PASS
+corridor      4     0    153.0     3.080    1.40   0.043   40  32404   44.5    same PASS
+warehouse     4     1    153.0     3.084    6.00   0.143   31  31842   59.5       - PASS
+warehouse     5     0    153.0     3.080    5.19   0.137   32  30794   61.7    same PASS
+corridor: worst end 10.43 mm, 0.299 deg over 20 runs
+warehouse: worst end 6.00 mm, 0.151 deg over 20 runs
+40 passed, 0 failed
+```
+
+## Cause of the failures before the fix
+
+The failures were a bias, not a failure to converge. Corridor seed 4 ended 20 mm low
+and tilted 0.57 degrees from all four starts with the span-0 rule, and 20 mm and
+0.57 degrees even when started at the true pose, while exact neighbors from the same
+start gave 1.5 mm and 0.05 degrees. At the true pose, the neighbors that the tree
+returned in place of the true ones were on average 2.2 mm lower, and almost all of
+that came from three z splits near sensor height (z = 1071, 831 and 828 mm) that cut
+walls inside a voxel row. Queries just below such a split lose the row above, so the
+misses pull down. Only the floor and ceiling resist a vertical shift in a corridor,
+so ICP settles about 20 mm low. Measuring the split gap over four keys on each side
+(span 4, runs/accuracy) puts these splits in the gap between rows. The mean pull at
+the true pose dropped to at most 0.45 mm in z over the ten corridor seeds, and the
+seed-4 runs now end within 1.9 mm and 0.07 degrees.
+
+Most corridor runs stop at the 40-iteration limit while the steps are still 0.03 to
+0.1 mm and a few thousandths of a degree, just above the stop rule. Corridor seed 2,
+trial 1, run to 120 iterations, stops at iteration 43 with the same pose. Its 10.3 mm
+error is vertical (0.4 mm along the corridor and 0.1 mm across it). Exact neighbors end
+the same two trials 11.5 and 11.1 mm out, so this error comes from point-to-point ICP
+on a voxel map with 112 mm spacing, not from the tree.
+
+## Not run
+
+- Starts beyond 150 mm and 3 degrees, and convergence from a random start.
+- Seeds 6 to 10 (the accuracy run uses them).
+- Point-to-plane ICP, k above 1, and rejection by anything other than distance.
+- The RTL. The engine path is the model's own message handling.
