@@ -6,9 +6,9 @@ data frames may write an area, which copy a build overwrites, which copy a batch
 reads, and which status frame the host gets for every command. io and core only
 carry out its commands and report back across asynchronous crossings. Because
 the ordering of those commands and reports is the main job of the block, we
-checked it with two Murphi models before writing the RTL. Both are in
-model/protocol and run with ``make model`` (rumur, about ten minutes on 15
-cores, most of it compiling).
+check it with two Murphi models. Both are in
+model/protocol and run with ``make model`` (rumur). A run takes 10 to 13 minutes
+on 15 cores with ``make -j3 model``, most of it compiling the checkers.
 
 Message model
 -------------
@@ -65,8 +65,8 @@ Sizes
 The smallest size at which requests collide is two tile areas, two scan areas,
 two copies, two tile ids, two scan ids, two batch numbers (a running and a
 waiting batch) and two frames per upload. With every disturbance on, that model
-runs far past five minutes (we stopped it at 25 million states), so
-``make model`` checks it in five cuts. Each cut is the same file with a few
+runs far past five minutes (an earlier version had not finished after 77
+million states in five minutes), so ``make model`` checks it in five cuts. Each cut is the same file with a few
 constants changed. An area kind that a cut does not upload counts as complete
 for any identifier.
 
@@ -75,17 +75,18 @@ for any identifier.
    ================  ===========================================  =====================  ==========  =======
    Configuration     Host traffic                                 Disturbances           States      Time
    ================  ===========================================  =====================  ==========  =======
-   host_tiles        tile data into two areas, BUILD, BATCH       frame loss             2,464,810   TIME1
-   host_tiles_reset  tile data into one area, BUILD, BATCH        frame loss, io reset   832,156     TIME2
-   host_scans        scan data into two areas, BUILD, BATCH of    frame loss             920,536     TIME3
+   host_tiles        tile data into two areas, BUILD, BATCH       frame loss             2,464,810   140 s
+   host_tiles_reset  tile data into one area, BUILD, BATCH        frame loss, io reset   832,156     35 s
+   host_scans        scan data into two areas, BUILD, BATCH of    frame loss             920,536     49 s
                      two frames
-   host_scans_abort  scan data into one area, BUILD, BATCH of     frame loss, link       1,886,218   TIME4
+   host_scans_abort  scan data into one area, BUILD, BATCH of     frame loss, link       1,886,218   73 s
                      two frames, ABORT                            loss, io reset
-   host_faults       BUILD, BATCH (three batch numbers), ABORT    all                    1,396,672   TIME5
+   host_faults       BUILD, BATCH (three batch numbers), ABORT    all                    1,396,672   91 s
    ================  ===========================================  =====================  ==========  =======
 
-The times are for the whole checker run, of which the liveness proof takes
-about two thirds, on the 15-core machine with other jobs running.
+The times are for the whole checker run on 15 cores with other jobs running,
+and the liveness proof takes about two thirds of each. host_tiles has the least
+margin against the five-minute limit.
 
 Pipeline model
 --------------
@@ -95,31 +96,40 @@ frame is checked when its header is parsed, but its points reach the SDRAM
 later, while a BUILD may be taken in between. Each rule is one clock edge of io,
 ctrl or core, and each domain's registers change together on its edge. The
 model has the io parser, the DMA write queue (two frames of two beats), the io
-to ctrl FIFO, the answer from ctrl, the START and DONE crossings to and from
-core, and the sequencer's tables for two areas: received bitmap, claim, and the
-count of accepted frames not yet written. Every crossing takes two edges of the
-receiving clock. The stalls are the ones the design has: the upload DMA writes
-a beat only when the arbiter grants it, the parser waits for room in the queue
-and the FIFO, and the sequencer takes one message a cycle. There is no bypass:
-a queue entry freed on an edge is used on the next one.
+to ctrl FIFO, the held buses between ctrl and io, the START and DONE crossings
+to and from core, and the tables of two areas: received bitmap, claim or lock,
+and the count of accepted frames not yet written. Every crossing takes two edges
+of the receiving clock. The stalls are the ones the design has: the upload DMA
+writes a beat only when the arbiter grants it, the parser waits for room in the
+queue and the FIFO, and the sequencer takes one message a cycle. There is no
+bypass, so a queue entry freed on an edge is used on the next one.
 
 The check is that no beat is written into an area between the builder's first
 read of it and its DONE, and that the builder reads only frames whose last beat
 has been written. From every state the pipeline must be able to drain.
 
-Two questions were checked, each by turning one rule off:
+The model places the data check and the claims in one of three ways.
 
-1. Can a build start reading an area while an accepted frame is still being
-   written? Yes, if the sequencer claims the area and starts the build as soon
-   as the bitmap is full. Accepting a frame marks its points received, while
-   the write waits for the arbiter. So the build must wait until every frame
-   accepted for its area has been written.
-2. May io check a data header against a synchronized copy of the claim bits?
-   No. A resend arriving two io cycles after the claim passes the check, and
-   its report reaches the sequencer after the build has started. The check
-   must be made by the sequencer, in the same order as it takes commands.
+.. table:: Where the data check and the claims are decided
 
-With both rules the model passes (374,890 states, TIME6).
+   ===============================  ==========================================  ===============================
+   Placement                        Result                                      Run
+   ===============================  ==========================================  ===============================
+   io checks headers against claim  fails: a resend two io cycles after the     upload_pipeline--CHECK_IN_CTRL
+   bits synchronized from ctrl      claim passes, and ctrl learns of it only
+                                    after the build has started
+   ctrl answers every header, in    passes when a build waits until no          upload_pipeline
+   order with commands              accepted frame of its area is unwritten
+   io keeps the locks, and ctrl     passes when io answers a claim only with    upload_pipeline_io
+   asks it for each claim           its write queue empty
+   ===============================  ==========================================  ===============================
+
+In both placements that pass, the second condition is needed. Without it a build
+can start reading an area while an accepted frame is still being written,
+because accepting a frame marks its points received at once while the write
+waits for the arbiter (upload_pipeline--WAIT_FOR_WRITES and
+upload_pipeline_io--WAIT_FOR_WRITES). The ctrl placement passes in 374,890
+states (8 s) and the io placement in 692,834 states (11 s).
 
 What the models leave out
 -------------------------
@@ -137,9 +147,14 @@ What the models leave out
 - rx reset, which is a lost frame, and ARP and MDIO.
 - The abort bit of the CONTROL register, which behaves as an ABORT message.
 - In the message model a data frame is written in the same step as it is
-  checked. The pipeline model covers the gap between the two.
+  checked, and a status frame reaches the host as soon as it is queued while
+  the link is up. The pipeline model covers the first gap, and the model keeps
+  only the race of a status frame with result frames in the result FIFO from
+  the second.
 - In the pipeline model: batches (a batch claims its scan area the same way a
   build claims its tile area), identifiers and restarts, and resets.
+- Resets take no time in the message model. A command that arrives while core
+  is in reset is refused RESET by the interface, and no model checks that.
 - The cuts above. No single run holds two areas of both kinds together with
   link loss, resets and timeouts.
 
@@ -148,7 +163,10 @@ What the models found
 
 Each row is a rule the model needed. With the rule turned off, ``make model``
 requires the checker to stop on the broken property. The step-by-step case for
-the testbench is in tests/cases/protocol.
+the testbench is in tests/cases/protocol. Its sizes map each step of the model
+onto real frames: a tile of 32 points in two TILE_DATA frames of 16 at depth 1,
+and a scan of 292 points in two SCAN_DATA frames of 146 (two result frames at
+k = 1) or of 100 points in one frame.
 
 .. table:: Counterexamples
 
@@ -172,13 +190,15 @@ the testbench is in tests/cases/protocol.
    Build reads while accepted frames    no write during a read          a build waits until its area has no              build_reads_area_under_upload.txt
    are written                                                          unwritten accepted frames
    io checks a stale claim bit          no write during a read          the sequencer decides every data header          stale_claim_in_io_parser.txt
+   io grants a claim with writes        no write during a read          io answers a claim only with its write queue     claim_granted_with_writes_queued.txt
+   queued                                                               empty
    ===================================  ==============================  ===============================================  ============================================
 
 Most rows are hazards we expected from reading the rules and confirmed with the
 model. The result gap after a link loss was not expected: the first run of the
 message model stopped on it. The interface specification already gives a
-dropped waiting batch its own status for ABORT. The working notes it was written
-from did not, and no text covers it for resets.
+dropped waiting batch its own status for ABORT, and the first row shows why it
+is needed, but no text covers it for resets.
 
 Decisions for the specification
 -------------------------------
@@ -192,14 +212,18 @@ specification, and those that change present text are marked.
    table must say that the waiting batch is dropped (changed).
 2. A build that has been accepted ends in BUILD_DONE unless a reset or a timeout
    aborts it, and both of those drop the waiting batch. "If the build is aborted
-   the batch is refused NO_TILE" therefore never happens, and the outcome table
+   the batch is refused NO_TILE" therefore never happens (host_faults never
+   reaches that refusal when it is made an error), and the outcome table
    must say that the waiting batch ends BATCH_ABORTED with code RESET or TIMEOUT
    (changed).
 3. The end status of a batch enters the engine message FIFO only after io reports
    that the batch's last result frame has left the transmitter or been dropped.
 4. Once the transmitter drops a result frame of a batch, it drops every later
    frame of that batch. The host always holds a gap-free prefix of the records,
-   and the status counts exactly the records sent.
+   and the status counts exactly the records sent. Whether whole frames already
+   in the result FIFO still leave after an ABORT is free (the interface lets
+   them leave, the model drops them), as long as they leave before the
+   BATCH_ABORTED frame.
 5. A batch counts as running until its end status is queued. A link loss before
    that ends it BATCH_ABORTED, code LINK_LOST, even if the search has finished.
 6. A BATCH taken from the receive FIFO while the link is down is refused with
@@ -228,19 +252,27 @@ specification, and those that change present text are marked.
 12. A batch naming a tile that is READY in one copy and being built into the
     other waits for the build, as the interface says, and then runs on the new
     copy.
-13. When both copies are EMPTY a build takes copy 0. The model shows that the
-    choice between two EMPTY copies does not matter.
+13. When both copies are EMPTY a build takes copy 0. The model treats the two
+    copies as interchangeable, so it covers either choice.
 14. An ABORT that finds no batch has no effect and no status frame. The host
     cannot tell it from a lost ABORT, and must rely on the end status of its
     batch.
 15. A ctrl reset ends every command taken before it without a status frame.
     After a ctrl reset the host treats every command still unanswered as lost.
-16. Every data header is checked by the sequencer in ctrl, in the order it takes
-    host messages, and the io parser holds the frame until the answer comes
-    back. A build or batch starts reading its area only when every frame
-    accepted for that area has been written. The sequencer counts accepted
-    frames not yet written for each area, and io reports each frame once its
-    last beat is written.
+16. The data check and every claim of an area are decided by one process in one
+    domain, in the order that process sees them, and a claim takes effect only
+    when every frame accepted before it has been written. Two forms pass. In one
+    the sequencer answers every data header while the io parser holds the frame
+    (under 200 ns), counts accepted frames not yet written for each area, and
+    starts a build or batch only at a count of zero. In the other the upload
+    DMA keeps the area locks and answers each claim from the sequencer only
+    between frames, with its write queue empty. Checking headers in io against
+    claim bits synchronized from ctrl fails.
+17. In the second form a data frame received after a BUILD or BATCH can still
+    reach the area before the claim does. The interface's promise that a
+    command sees every frame received before it is then all that holds, and a
+    frame with a new identifier that gets in this way makes the command fail
+    INCOMPLETE or WRONG_SCAN.
 
 The model's host also keeps two rules that the interface must give the host:
 
