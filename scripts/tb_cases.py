@@ -21,10 +21,10 @@ from knnmodel import fixed, frames, scenes  # noqa: E402
 from knnmodel import search as knn_search  # noqa: E402
 from knnmodel import tree as kdtree  # noqa: E402
 
-# The builder RTL implements the first plan's widest-gap rule; the layer rule that the
-# accuracy study chose is the model's default but is not yet built (README, known issues).
+# The image builds its trees with the layer rule that the accuracy study chose
+# (specification, "Split rule"); the first plan's widest-gap rule stays selectable.
 SPLIT_RULES = {"widest-gap": kdtree.widest_gap_split, "layer": kdtree.LayerSplit()}
-SPLIT_RULE = "widest-gap"
+SPLIT_RULE = "layer"
 
 GENERATOR = "scripts/tb_cases.py"
 
@@ -234,8 +234,10 @@ class Case:
             else:
                 checks.append(self.check(offset, width, EXACT, value))
 
-        # "since the last report" is bounded by the events since the last ctrl reset
-        checks.append(self.check(16, 2, RANGE, 0, self.aborts))
+        # "since the previous status frame" is bounded by the events since the last ctrl
+        # reset; a running and a waiting batch abort together, so a frame may already
+        # count the abort that the script registers next
+        checks.append(self.check(16, 2, RANGE, 0, self.aborts + 1))
         if kind == frames.DATA_REFUSED:
             checks.append(self.check(18, 2, RANGE, 1, max(1, self.refusals)))
         else:

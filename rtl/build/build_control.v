@@ -3,7 +3,9 @@
 // than one buffer is sorted in SDRAM (runs of 1,024 formed on chip, then one
 // sixteen-way merge) and its children go back on the stack as SDRAM ranges. A
 // node of 1,024 records or fewer is loaded once and its whole subtree is built
-// in the on-chip buffers.
+// in the on-chip buffers. When the split unit asks for a node to be sorted
+// again on another dimension, the node is dispatched once more from where its
+// records now sit, and the split unit keeps count of the attempts.
 module build_control #(
     parameter TILE_STRIDE    = 3,
     parameter TIMEOUT_CYCLES = 90000
@@ -23,6 +25,7 @@ module build_control #(
     output reg  [10:0] done_rows,
     output reg         copy,
     output reg  [3:0]  depth,
+    output reg         coarse,
     output reg         clear,
     input  wire        waiting,
 
@@ -58,6 +61,7 @@ module build_control #(
 
     output reg         split_start,
     output reg         split_choose,
+    output reg         split_retry,
     output reg  [14:0] split_count,
     output reg  [1:0]  split_dim,
     output wire [14:0] split_median,
@@ -69,6 +73,8 @@ module build_control #(
     input  wire [1:0]  dim_all,
     input  wire [1:0]  dim_left,
     input  wire [1:0]  dim_right,
+    input  wire        split_resort,
+    input  wire [1:0]  split_resort_dim,
 
     output reg         leaf_start,
     output reg  [7:0]  leaf_number,
@@ -119,7 +125,6 @@ module build_control #(
     reg [4:0]  state;
     reg        area;
     reg [14:0] total;
-    reg        coarse;
     reg [4:0]  min_leaf;
     reg [19:0] stalled;
 
@@ -145,6 +150,7 @@ module build_control #(
     reg [8:0]  node_heap;
     reg [3:0]  node_level;
     reg [1:0]  node_dim;
+    reg        node_retry;
 
     // SDRAM run formation
     reg [4:0]  runs;
@@ -255,6 +261,7 @@ module build_control #(
                     loader_first   <= 14'd0;
                     split_start    <= 1'b1;
                     split_choose   <= 1'b0;
+                    split_retry    <= 1'b0;
                     split_count    <= total;
                     split_dim      <= 2'd0;
                     route          <= ROUTE_LOAD;
@@ -276,6 +283,7 @@ module build_control #(
                             state <= S_TAIL;
                         end else begin
                             {node_where, node_start, node_count, node_heap, node_level, node_dim} <= top;
+                            node_retry <= 1'b0;
                             stack_size <= stack_size - 1'b1;
                             state      <= S_DISPATCH;
                         end
@@ -342,6 +350,7 @@ module build_control #(
                 S_NODE_START: begin
                     split_start   <= 1'b1;
                     split_choose  <= 1'b1;
+                    split_retry   <= node_retry;
                     split_count   <= node_count;
                     split_dim     <= node_dim;
                     merger_start  <= 1'b1;
@@ -355,7 +364,13 @@ module build_control #(
                 end
 
                 S_NODE_WAIT: begin
-                    if (split_done) begin
+                    if (split_done && split_resort) begin
+                        node_where <= {1'b0, merger_result};
+                        node_dim   <= split_resort_dim;
+                        node_retry <= 1'b1;
+                        route      <= ROUTE_NONE;
+                        state      <= S_NODE_START;
+                    end else if (split_done) begin
                         node_we     <= 1'b1;
                         node_addr   <= node_heap;
                         node_data   <= {node_dim, split_value};
@@ -438,6 +453,7 @@ module build_control #(
                 S_MERGE_START: begin
                     split_start    <= 1'b1;
                     split_choose   <= 1'b1;
+                    split_retry    <= node_retry;
                     split_count    <= node_count;
                     split_dim      <= node_dim;
                     tree_start     <= 1'b1;
@@ -459,7 +475,12 @@ module build_control #(
                         tree_finished <= 1'b1;
                     if (split_done)
                         split_finished <= 1'b1;
-                    if (tree_finished && split_finished && !writer_busy) begin
+                    if (tree_finished && split_finished && !writer_busy && split_resort) begin
+                        node_dim   <= split_resort_dim;
+                        node_retry <= 1'b1;
+                        route      <= ROUTE_NONE;
+                        state      <= S_DISPATCH;
+                    end else if (tree_finished && split_finished && !writer_busy) begin
                         node_we     <= 1'b1;
                         node_addr   <= node_heap;
                         node_data   <= {node_dim, split_value};

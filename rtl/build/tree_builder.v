@@ -2,8 +2,10 @@
 // writes the leaves, the index table and the node table of the standby copy.
 // This level holds the three record buffers (P and Q for sorting, L for loads
 // and merge staging), routes the record streams between the engines, and shares
-// the sort-run request FIFO among them.
+// the sort-run request FIFO among them. SPLIT_RULE selects the split unit: 0 the
+// widest gap on the 16-rank window, 1 the layer rule.
 module tree_builder #(
+    parameter SPLIT_RULE     = 0,
     parameter WINDOW         = 4,
     parameter TILE_STRIDE    = 3,
     parameter TIMEOUT_CYCLES = 90000
@@ -65,6 +67,9 @@ module tree_builder #(
     // control
     wire        waiting;
     wire [3:0]  depth;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        coarse;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire        loader_start, loader_store, loader_number, loader_done;
     wire [23:0] loader_address;
     wire [14:0] loader_count;
@@ -81,7 +86,11 @@ module tree_builder #(
     wire        writer_start, writer_busy;
     wire [23:0] writer_address;
     wire [14:0] writer_count;
-    wire        split_start, split_choose, split_done;
+    wire        split_start, split_choose, split_done, split_resort;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        split_retry;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [1:0]  split_resort_dim;
     wire [14:0] split_count, split_median, split_low, split_high, split_cut;
     wire [1:0]  split_dim, dim_all, dim_left, dim_right;
     wire [15:0] split_value;
@@ -100,7 +109,7 @@ module tree_builder #(
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_copy(cmd_copy), .cmd_area(cmd_area),
         .cmd_count(cmd_count), .cmd_depth(cmd_depth),
         .busy(busy), .done(done), .done_code(done_code), .done_rows(done_rows),
-        .copy(wr_copy), .depth(depth), .clear(clear), .waiting(waiting),
+        .copy(wr_copy), .depth(depth), .coarse(coarse), .clear(clear), .waiting(waiting),
         .loader_start(loader_start), .loader_address(loader_address), .loader_count(loader_count),
         .loader_store(loader_store), .loader_number(loader_number), .loader_first(loader_first),
         .loader_done(loader_done),
@@ -111,10 +120,12 @@ module tree_builder #(
         .tree_total(tree_total), .tree_done(tree_done),
         .writer_start(writer_start), .writer_address(writer_address), .writer_count(writer_count),
         .writer_busy(writer_busy),
-        .split_start(split_start), .split_choose(split_choose), .split_count(split_count),
+        .split_start(split_start), .split_choose(split_choose), .split_retry(split_retry),
+        .split_count(split_count),
         .split_dim(split_dim), .split_median(split_median), .split_low(split_low), .split_high(split_high),
         .split_done(split_done), .split_cut(split_cut), .split_value(split_value),
         .dim_all(dim_all), .dim_left(dim_left), .dim_right(dim_right),
+        .split_resort(split_resort), .split_resort_dim(split_resort_dim),
         .leaf_start(leaf_start), .leaf_number(leaf_number), .leaf_count(leaf_count),
         .tail_start(tail_start), .bucket_done(bucket_done), .rows_used(rows_used),
         .route(route),
@@ -252,14 +263,31 @@ module tree_builder #(
         .request_address(writer_request_address), .request_count(writer_request_count)
     );
 
-    node_split #(.WINDOW(WINDOW)) splitter (
-        .clk(clk), .rst(engine_rst),
-        .start(split_start), .start_choose(split_choose), .start_count(split_count),
-        .start_dim(split_dim), .median(split_median), .low(split_low), .high(split_high),
-        .in_valid(split_in_valid), .in_point(split_in_data[63:16]),
-        .done(split_done), .cut(split_cut), .split(split_value),
-        .dim_all(dim_all), .dim_left(dim_left), .dim_right(dim_right)
-    );
+    generate
+        if (SPLIT_RULE == 1) begin : layer
+            layer_split #(.WINDOW(WINDOW)) splitter (
+                .clk(clk), .rst(engine_rst),
+                .start(split_start), .start_choose(split_choose), .start_retry(split_retry),
+                .start_count(split_count), .start_dim(split_dim), .coarse(coarse),
+                .median(split_median), .low(split_low), .high(split_high),
+                .in_valid(split_in_valid), .in_point(split_in_data[63:16]),
+                .done(split_done), .cut(split_cut), .split(split_value),
+                .dim_all(dim_all), .dim_left(dim_left), .dim_right(dim_right),
+                .resort(split_resort), .resort_dim(split_resort_dim)
+            );
+        end else begin : widest_gap
+            node_split #(.WINDOW(WINDOW)) splitter (
+                .clk(clk), .rst(engine_rst),
+                .start(split_start), .start_choose(split_choose), .start_count(split_count),
+                .start_dim(split_dim), .median(split_median), .low(split_low), .high(split_high),
+                .in_valid(split_in_valid), .in_point(split_in_data[63:16]),
+                .done(split_done), .cut(split_cut), .split(split_value),
+                .dim_all(dim_all), .dim_left(dim_left), .dim_right(dim_right)
+            );
+            assign split_resort     = 1'b0;
+            assign split_resort_dim = 2'd0;
+        end
+    endgenerate
 
     wire        leaf_we;
     wire [8:0]  leaf_addr;

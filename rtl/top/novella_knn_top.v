@@ -361,7 +361,7 @@ module novella_knn_top #(
 
     // the builder is the last SDRAM client and can wait most of a millisecond
     // behind a line-rate upload and a batch, so its waits get 10 ms
-    tree_builder #(.TIMEOUT_CYCLES(900000)) builder (
+    tree_builder #(.TIMEOUT_CYCLES(900000), .SPLIT_RULE(1)) builder (
         .core_clk(core_clk), .rst_core(rst_core),
         .cmd_valid(build_valid), .cmd_ready(build_ready), .cmd_copy(build_copy),
         .cmd_area(build_area), .cmd_count(build_count), .cmd_depth(build_depth),

@@ -23,6 +23,11 @@ SMALL = ["n1_d0", "n15_d0", "n16_d0", "n16_d1", "n300_d0", "n1024_d2_decks", "n1
          "n1025_d2", "n2000_d3", "n2000_d7", "n3000_d4_equal", "n5000_d5_plane",
          "n5000_d5_two", "n5000_d5_geo", "n4100_d4_line"]
 LARGE = ["n16384_d6_scene", "n16384_d6_decks", "n16384_d8"]
+LAYER_SMALL = ["layer_n16_d1", "layer_n300_d0", "layer_n1024_d2_decks", "layer_n1024_d7", "layer_n1025_d2",
+               "layer_n2000_d3", "layer_n2000_d7", "layer_n3000_d4_equal", "layer_n5000_d5_plane",
+               "layer_n5000_d5_two", "layer_n5000_d5_geo", "layer_n4100_d4_line", "layer_n2000_d3_floor",
+               "layer_n5000_d5_floor", "layer_n5000_d5_shelves"]
+LAYER_LARGE = ["layer_n16384_d6_scene", "layer_n16384_d6_corridor", "layer_n16384_d6_decks", "layer_n16384_d8"]
 
 
 def run(cmd, timeout):
@@ -35,33 +40,44 @@ def compile_all(stride):
     sim.mkdir(parents=True, exist_ok=True)
     verilator = ["verilator", "--binary", "--timing", "-O3", "--timescale", "1ns/1ps", "-Wno-fatal",
                  "-Wno-lint", "-Wno-style", f"-GTILE_STRIDE={stride}", "--top-module", "tb_tree_builder"]
+    layer = ["-GSPLIT_RULE=1"]
     builds = {
         "icarus": ["iverilog", "-g2005", "-Wall", "-Wno-timescale", f"-Ptb_tree_builder.TILE_STRIDE={stride}",
                    "-o", str(sim / "tb.vvp"), "-s", "tb_tree_builder"] + RTL + BENCH,
+        "icarus_layer": ["iverilog", "-g2005", "-Wall", "-Wno-timescale", f"-Ptb_tree_builder.TILE_STRIDE={stride}",
+                         "-Ptb_tree_builder.SPLIT_RULE=1", "-o", str(sim / "tb_layer.vvp"),
+                         "-s", "tb_tree_builder"] + RTL + BENCH,
         "icarus_timeout": ["iverilog", "-g2005", "-Wall", "-Wno-timescale", f"-Ptb_tree_builder.TILE_STRIDE={stride}",
                            "-Ptb_tree_builder.TIMEOUT_CYCLES=5000", "-o", str(sim / "tb_timeout.vvp"),
                            "-s", "tb_tree_builder"] + RTL + BENCH,
         "verilator": verilator + ["-Mdir", str(sim / "vl"), "-o", "tb_tree_builder"] + RTL + BENCH,
+        "verilator_layer": verilator + layer + ["-Mdir", str(sim / "vl_layer"), "-o", "tb_tree_builder"] + RTL + BENCH,
         # the memory on a 125 MHz clock behind rtl/common/async_fifo.v (Icarus cannot elaborate it)
         "verilator_async": verilator + ["-DASYNC_FIFOS", "-Mdir", str(sim / "vl_async"), "-o", "tb_tree_builder"]
                            + RTL + CROSSING + BENCH,
         "verilator_async_timeout": verilator + ["-DASYNC_FIFOS", "-GTIMEOUT_CYCLES=5000",
                                                 "-Mdir", str(sim / "vl_async_timeout"), "-o", "tb_tree_builder"]
                                    + RTL + CROSSING + BENCH,
+        "verilator_async_layer": verilator + layer + ["-DASYNC_FIFOS", "-Mdir", str(sim / "vl_async_layer"),
+                                                      "-o", "tb_tree_builder"] + RTL + CROSSING + BENCH,
     }
     for name, cmd in builds.items():
         code, text = run(cmd, 1200)
         if code != 0:
             print(text)
             sys.exit(f"FAIL: {name} build")
-    lint = ["verilator", "--lint-only", "-Wall", "--top-module", "tree_builder"] + RTL
-    code, text = run(lint, 300)
-    if code != 0:
-        print(text)
-        sys.exit("FAIL: verilator lint of rtl/build")
+    for rule in (0, 1):
+        lint = ["verilator", "--lint-only", "-Wall", f"-GSPLIT_RULE={rule}", "--top-module", "tree_builder"] + RTL
+        code, text = run(lint, 300)
+        if code != 0:
+            print(text)
+            sys.exit(f"FAIL: verilator lint of rtl/build, SPLIT_RULE={rule}")
     return {
         "icarus": ["vvp", "-n", str(sim / "tb.vvp")],
         "icarus_timeout": ["vvp", "-n", str(sim / "tb_timeout.vvp")],
+        "icarus_layer": ["vvp", "-n", str(sim / "tb_layer.vvp")],
+        "verilator_layer": [str(sim / "vl_layer" / "tb_tree_builder")],
+        "verilator_async_layer": [str(sim / "vl_async_layer" / "tb_tree_builder")],
         "verilator": [str(sim / "vl" / "tb_tree_builder")],
         "verilator_async": [str(sim / "vl_async" / "tb_tree_builder")],
         "verilator_async_timeout": [str(sim / "vl_async_timeout" / "tb_tree_builder")],
@@ -110,17 +126,31 @@ def main():
     jobs.append(("verilator_async", "n2000_d7", ["+stall=20"], "PASS"))
     jobs.append(("verilator_async", "n2000_d3", ["+stall=20", "+abort_at=40000"], "PASS"))
     jobs.append(("verilator_async_timeout", "n2000_d3", ["+stall=20", "+hang_at=30000"], "PASS"))
+    for case in LAYER_SMALL:
+        jobs.append(("verilator_layer", case, ["+stall=0"], "PASS"))
+        jobs.append(("verilator_layer", case, ["+stall=20", f"+seed={len(jobs) + 1}"], "PASS"))
+    for case in ("layer_n2000_d3_floor", "layer_n1025_d2"):
+        jobs.append(("icarus_layer", case, ["+stall=20", f"+seed={len(jobs) + 1}"], "PASS"))
+    jobs.append(("verilator_async_layer", "layer_n2000_d7", ["+stall=20"], "PASS"))
+    jobs.append(("verilator_async_layer", "layer_n2000_d7", ["+stall=20", "+abort_at=60000"], "PASS"))
     if not args.quick:
+        jobs.append(("icarus_layer", "layer_n2000_d7", ["+stall=20", "+abort_at=60000"], "PASS"))
         for case in LARGE:
             jobs.append(("verilator", case, ["+stall=25"], "PASS"))
             jobs.append(("verilator", case, ["+rate=107"], "PASS"))
         jobs.append(("verilator_async", "n16384_d6_scene", ["+rate=107"], "PASS"))
+        for case in LAYER_LARGE:
+            jobs.append(("verilator_layer", case, ["+stall=25"], "PASS"))
+            jobs.append(("verilator_layer", case, ["+rate=107"], "PASS"))
+        jobs.append(("verilator_async_layer", "layer_n16384_d6_scene", ["+rate=107"], "PASS"))
 
     # the checks must catch a wrong node, store word and index entry
     bad = CASES / "bad"
     for name, line in (("nodes.hex", 3), ("store.hex", 40), ("index.hex", 77)):
         corrupt(CASES / "n2000_d3", bad / name.split(".")[0], name, line)
         jobs.append(("verilator", f"bad/{name.split('.')[0]}", [], "FAIL"))
+    corrupt(CASES / "layer_n2000_d7", bad / "layer_nodes", "nodes.hex", 5)
+    jobs.append(("verilator_layer", "bad/layer_nodes", [], "FAIL"))
 
     failures = 0
     for simulator, case, plusargs, expected in jobs:
@@ -134,7 +164,7 @@ def main():
         figure = f"{timing.group(1)} cycles, {timing.group(2)} us" if timing and result == "PASS" else ""
         verdict = "ok" if result == expected else "WRONG"
         failures += result != expected
-        print(f"{verdict:5s} {simulator:14s} {case:18s} {' '.join(plusargs):24s} {result:5s} "
+        print(f"{verdict:5s} {simulator:21s} {case:24s} {' '.join(plusargs):24s} {result:5s} "
               f"{time.time() - start:6.1f} s  {figure}")
         if result != expected:
             print(text[-3000:])

@@ -2,6 +2,7 @@
 `timescale 1ns / 1ps
 module tb_tree_builder;
 
+    parameter SPLIT_RULE     = 0;
     parameter TILE_STRIDE    = 3;
     parameter TIMEOUT_CYCLES = 90000;
 
@@ -48,7 +49,7 @@ module tb_tree_builder;
     wire [8:0]  node_addr;
     wire [17:0] node_data;
 
-    tree_builder #(.TILE_STRIDE(TILE_STRIDE), .TIMEOUT_CYCLES(TIMEOUT_CYCLES)) dut (
+    tree_builder #(.SPLIT_RULE(SPLIT_RULE), .TILE_STRIDE(TILE_STRIDE), .TIMEOUT_CYCLES(TIMEOUT_CYCLES)) dut (
         .core_clk(clk), .rst_core(rst),
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_copy(cmd_copy), .cmd_area(cmd_area),
         .cmd_count(cmd_count), .cmd_depth(cmd_depth), .abort(abort),

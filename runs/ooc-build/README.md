@@ -110,3 +110,129 @@ search store are not timed against their real neighbours, and nothing is said he
 about hold. Only three seeds were tried, all with the static placer. The full
 image will move the builder next to the reference store, whose block RAMs it
 writes through, and must be timed again there.
+
+# Layer rule
+
+The accuracy study replaced the widest-gap split by the layer rule, so the builder
+now has a second split unit, `layer_split`, selected with `SPLIT_RULE = 1` on
+`tree_builder` (`0`, the default, keeps `node_split` and the widest-gap rule). The
+rest of the builder is shared. The layer rule cannot decide while the stream goes
+by, because the layer around the median, the gap near a grid cut and the cut
+itself are known only after the records within 128 ranks past the median have been
+seen, and the children's spreads depend on that cut.
+
+## Structure
+
+`layer_split` watches the same sorted stream as `node_split` and keeps the 273
+records within 136 ranks of the median (128 of lookback and 8 of reach) in a
+512 × 48 window memory, three DP16KD in true dual-port mode. Beside it we gather
+the spread of the whole node and of the records before and after the window. When
+the stream ends, four sweeps over the window run through one five-stage read
+pipeline:
+
+| Sweep | Ranks | Result |
+|---|---|---|
+| layer | median − 128 to median + 128 | keys below centre − 32 and up to centre + 32, so both edges and the layer size |
+| gap | median − 72 to median + 72 | widest key[i + 4] − key[i − 5] at a rank that snaps within 8 of a grid cut, its snapped cut and midpoint |
+| value | the chosen layer edge only | midpoint of key[edge + 4] and key[edge − 5] |
+| spread | the whole window | left and right spreads for the chosen cut, added to the before and after spreads |
+
+Between the gap and value sweeps a short sequence works out the layer edges,
+snaps them and applies the model's tie rules. The unit then reports the cut, the
+split value and the children's widest dimensions, or asks for the node to be sorted
+again. It keeps the node's spread order, so the second attempt uses the next
+dimension, the third the one after, and the fourth goes back to the widest
+dimension with the gap search forced. `build_control` serves a request from where
+the records are: an on-chip node is merge-sorted again in place, and an SDRAM node
+is dispatched again, reading its range of sort buffer 0 (or the tile, for the root)
+into new runs. The sweeps add 600 to 700 cycles a node.
+
+## Checks
+
+`python3 tests/unit/build/run_tests.py` builds 19 layer cases with `SPLIT_RULE = 1`
+and compares every node, store word and index entry with `LayerSplit()`. All 92
+jobs of the full run ended as expected, among them the widest-gap jobs unchanged.
+We planted one fault by hand in a copy of `layer_split.v`, the tie between the two
+layer edges (`distance_lower <= distance_upper` made `<`). Of the eight layer cases
+that reach a layer edge, it failed three (`layer_n5000_d5_floor`,
+`layer_n16384_d6_decks`, `layer_n16384_d6_scene`) and passed the other five.
+
+## Build time
+
+Full tiles from `tests/unit/build/run_tests.py` (Verilator, sort-run memory limited
+to 107 MB/s, 90 MHz core):
+
+| Case | Rule | Sorts on another dimension | Cycles | Time |
+|---|---|---|---|---|
+| `n16384_d6_scene` (warehouse seed 17) | widest gap | | 2,712,803 | 30.1 ms |
+| `layer_n16384_d6_scene` (warehouse seed 3) | layer | 4 | 2,805,486 | 31.2 ms |
+| `layer_n16384_d6_corridor` (corridor seed 1) | layer | 0 | 2,750,296 | 30.6 ms |
+| `layer_n16384_d6_decks` | layer | 0 | 2,772,518 | 30.8 ms |
+| `layer_n16384_d8` | layer | 0 | 3,087,020 | 34.3 ms |
+
+A sort on another dimension costs one more sort of the node. For the whole tile
+that is about 490 kB through the sort-run port, 4.6 ms at this rate. We also built three 16,384-point tiles at depth 6 that were
+made to defeat the layer rule, with the same command outside the test list:
+
+| Tile | Sorts on another dimension | Back to the widest | Time |
+|---|---|---|---|
+| floor of 55% of the points | 2 | 1 | 44.6 ms |
+| geometric gaps | 15 | 6 | 48.2 ms |
+| all points equal | 126 | 63 | 101.9 ms |
+
+The all-equal tile sorts every node four times and misses the 50 ms target by a
+factor of two. The scene tiles of the accuracy study sort 0 to 4 nodes again, and
+none of them comes near the limit, but a tile with thick layers on all three axes
+can exceed it.
+
+## Timing and resources
+
+Same flow as above, with `chparam -set SPLIT_RULE 1 tree_builder` before
+`synth_ecp5`:
+
+| Top | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 |
+|---|---|---|---|---|---|
+| `tree_builder`, layer rule | 121.7 MHz | 129.0 MHz | 128.4 MHz | 127.1 MHz | 120.8 MHz |
+| `tree_builder`, widest gap (this RTL) | 114.2 MHz | 121.9 MHz | 125.9 MHz | 119.1 MHz | 115.9 MHz |
+| `tree_builder`, widest gap (RTL before the change) | 122.7 MHz | | | 122.2 MHz | 128.6 MHz |
+| `layer_split` alone | 149.5 MHz | 145.8 MHz | 149.2 MHz | | |
+
+The critical path of every `tree_builder` run is still a merge comparator,
+`run_merger`'s head compare on seed 1 and `merge_tree`'s candidate compare on seeds 2
+and 3, for example on the layer build, seed 1:
+
+```
+Info:   clk-to-q  0.40  0.40 Source merger.get_b_TRELLIS_FF_Q_CE_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_DI.Q
+Info:      logic  0.18  1.64 Source merger.key_b.0.1$DPRAM_COMB1.F
+Info:      setup  0.29  8.22 Source merger.open_b_TRELLIS_FF_Q.LSR
+Info: Max frequency for clock 'core_clk': 121.65 MHz (PASS at 120.00 MHz)
+```
+
+The layer-rule builder passes 120 MHz on all five seeds. The widest-gap build of the
+same RTL changed only in `build_control` and in instance names, by a few LUTs (2,744
+LUT4 against 2,770), yet it passes on two seeds of five. On seeds 1, 4 and 5 the
+failing path is the `run_merger` head compare, which this change did not touch. The
+RTL from before the change, synthesized and placed again with the same tools, passes
+on seeds 1, 4 and 5. The merge compare has about 2% of slack at 120 MHz in a good
+placement, so a small change elsewhere moves it below the target. This is still
+open for `SPLIT_RULE = 0`.
+
+Yosys `synth_ecp5 -nowidelut`, flattened:
+
+| Cell | Widest gap | Layer rule | `layer_split` alone |
+|---|---|---|---|
+| LUT4 | 2,744 | 3,958 | 1,366 |
+| CCU2C | 707 | 1,236 | 862 |
+| TRELLIS_DPR16X4 | 75 | 75 | 0 |
+| TRELLIS_FF | 2,593 | 3,664 | 1,573 |
+| DP16KD | 12 | 15 | 3 |
+
+nextpnr packs the layer-rule builder into 7,646 TRELLIS_COMB, 3,664 TRELLIS_FF and
+75 TRELLIS_RAMW, within the builder's budget of 12,000 LUTs and 16 block RAMs.
+
+## Not checked
+
+The all-equal tile above exceeds 50 ms and no change was made for it. The
+widest-gap configuration misses 120 MHz on three seeds of five (see above). The
+out-of-context runs say nothing about hold or the FIFO ports, as before. The layer
+unit was timed alone and inside the builder, never in the full image.

@@ -2,11 +2,13 @@
 
 The testbench builds a tile with `tree_builder` and compares every node table
 entry, every store word and every index table entry of the target copy with the
-model's tree (`knnmodel.tree.build_tree` with the specified split rule,
-`widest_gap_split`, window 4). It also checks that every store and index location
-of the copy is written exactly once, that the other copy is never written, that
-no port is active in reset and that the first command is taken in the first cycle
-after reset.
+model's tree (`knnmodel.tree.build_tree`, window 4). The cases without a prefix
+use the specified split rule (`widest_gap_split`) on a builder with
+`SPLIT_RULE = 0`, and the `layer_` cases use the layer rule (`LayerSplit()` with
+its defaults) on a builder with `SPLIT_RULE = 1`. The testbench also checks that
+every store and index location of the copy is written exactly once, that the
+other copy is never written, that no port is active in reset and that the first
+command is taken in the first cycle after reset.
 
 The sort-run memory (`sort_run_memory.v`) stands in for the SDRAM and its DMA
 behind the three FIFO ports. It holds the tile area at three words a point (or
@@ -16,13 +18,21 @@ runs on a 125 MHz clock behind `rtl/common/async_fifo.v`, which only Verilator
 can elaborate at present.
 
 ```
-python3 tests/unit/build/run_tests.py          # all cases, about 10 minutes
+python3 tests/unit/build/run_tests.py          # all cases
 python3 tests/unit/build/run_tests.py --quick  # without the 16,384-point tiles
 ```
 
 `gen_cases.py` writes the cases into `build/build/cases/`. The runner fails on
-any case that does not end in PASS, and it also runs three copies of one case
-with a corrupted node, store word and index entry, which must end in FAIL.
+any case that does not end in PASS, and it also runs copies of two cases with a
+corrupted node, store word or index entry, which must end in FAIL.
+
+For a layer case the README in its directory counts how the model decided each
+node: by the gap search (`gap`), at a layer edge (`edge`), by sorting again on the
+next dimension (`next`, one count a sort), or by the gap search after all three
+dimensions failed and the node went back to its widest (`widest`). The floor,
+shelf, duplicate, equal and geometric cases are there to reach the last three.
+For example `layer_n2000_d7` has 87 gap, 26 edge, 32 next and 14 widest, and the
+warehouse tile `layer_n16384_d6_scene` has 4 next.
 
 | Plusarg | Meaning |
 |---|---|
