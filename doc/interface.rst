@@ -65,8 +65,9 @@ zero.
 The PHY must run at 1 Gb/s with in-band status enabled and must add its internal
 clock delay in both directions: RXC arrives centred in its data, and TXC leaves
 the engine aligned with its data. Link is up when the RX clock runs, the in-band
-status says up, and, while CONTROL bit 1 is set, the last MDIO poll of the PHY's
-basic status register said up. The poll reads that register twice, because its
+status says up, and, while CONTROL bit 1 is set, an MDIO poll of the PHY's basic
+status register that started after the in-band status came up has said up. A poll
+that was under way during an outage therefore cannot drop the link a second time. The poll reads that register twice, because its
 link bit latches low, at the PHY address of the last MDIO_COMMAND (0 after
 reset).
 
@@ -364,6 +365,47 @@ Where requests meet
    BUILD or BATCH while core is in reset     refused with code RESET.
    First BUILD after reset                   goes to copy 0.
    ========================================  ====================================================================
+
+Rules from the protocol model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Murphi models of doc/protocol_model.rst pass only with the rules below. The
+last column says whether the RTL follows each one today. Rules it does not follow
+are listed in the README's known issues.
+
+.. table:: Ordering rules
+
+   ==  ========================================================================  ==============
+   #   Rule                                                                      RTL
+   ==  ========================================================================  ==============
+   1   A waiting batch dropped by ABORT, link loss or a domain reset gets its    yes
+       own BATCH_ABORTED frame, after the running batch's.
+   2   A waiting batch whose build is aborted ends with one status frame.        yes, refused
+       The model uses BATCH_ABORTED with the build's code; the engine sends      NO_TILE
+       BATCH_REFUSED with code NO_TILE.
+   3   A batch's end status is queued only after its last result frame has       yes
+       left the transmitter or been dropped.
+   4   Once one result frame of a batch is dropped, every later frame of the     no
+       batch is dropped too, so the host holds a gap-free prefix.
+   5   A batch counts as running until its end status is queued, so a link       no
+       loss during the final drain ends it LINK_LOST.
+   6   A BATCH taken from the receive FIFO while the link is down is refused     no
+       LINK_LOST.
+   7   A host message is taken only with room for one status frame per held      yes, three
+       command plus one.                                                         records kept free
+   8   A build that does not end in BUILD_DONE leaves its target copy EMPTY.     yes
+   9   A timeout on the builder or the search resets core, because the held      no, the command
+       command bus cannot withdraw a request.                                    is dropped instead
+   10  A worker ignores a cancel that finds it idle, and a DONE that meets a     yes
+       cancel ends the job.
+   11  A BATCH that arrives while a batch waits is refused BUSY.                 yes
+   12  The data check and every claim of an area are decided in one process,     see the README
+       and a claim takes effect only when every accepted frame of that area
+       has been written.
+   ==  ========================================================================  ==============
+
+The host must not reuse a batch number until the end status of the last batch with
+that number has arrived, and must give new content a new tile or scan id.
 
 The DATA_REFUSED status frame carries code 0, copy 0xFF, the area in the id field
 (0 and 1 for tile areas 0 and 1, 2 and 3 for scan areas 0 and 1), and zero tile id,

@@ -159,21 +159,41 @@ leaves below each child. Its split is chosen as follows.
    lo ≤ c ≤ hi, with lo = max(n - 320 · 2\ :sup:`r`, s\ :sub:`min` · 2\ :sup:`r`, 1) and
    hi = min(320 · 2\ :sup:`r`, n - s\ :sub:`min` · 2\ :sup:`r`, n - 1). The median is
    clamped into that range.
-6. The candidates are c = m + 16j for j = -W to W that lie in the allowed range.
-7. The gap at c is key[c] - key[c - 1]. The candidate with the largest gap wins.
-   Ties go to the candidate nearest the median, then to the smaller c.
-8. The split value is v = (key[c - 1] + key[c] + 1) >> 1, the middle of the gap
-   rounded up. The first c records go left.
+6. Layer test. Among the ranks m ± 128, find where the keys within 32 mm of key[m]
+   start (a) and stop (b). An edge more than 128 ranks away is unknown.
+7. Where fewer than 64 keys form that layer (b - a < 64), the gap search decides.
+   It looks at positions i from m - 16W - 8 to m + 16W + 8 and keeps those whose
+   snapped cut lies within 8 ranks of i. Snapping rounds half up to a multiple of
+   g and then clamps into [lo, hi]. Each position scores key[i + 4] - key[i - 5],
+   with the indices clamped to the node. The widest score wins, ties go to the
+   smaller |i - m| and then the smaller i, the cut is snap(i), and the split value
+   is (key[i - 5] + key[i + 4] + 1) >> 1.
+8. Where 64 or more keys form a layer, each known edge e strictly inside the node
+   whose snapped cut lies within 8 ranks of e is a candidate, and the one with the
+   smaller (|cut - m|, cut) wins, with the split value taken at e as in step 7. If
+   neither edge is allowed, the node is sorted again on the dimension with the
+   next largest spread and steps 2 to 8 repeat. If all three dimensions fail, the
+   gap search of step 7 runs on the widest.
+9. The first c records go left.
 
-A query goes left when q[d] < v and right otherwise. W is set by the accuracy
-study below.
+A query goes left when q[d] < v and right otherwise. W is 4. This is the layer
+rule that the accuracy study chose (see "Accuracy"). The first plan's rule, which
+took the widest single gap at the 16-rank candidates m + 16j for j = -W to W and
+kept every cut on its split plane, is still in the builder (parameter SPLIT_RULE = 0)
+and in the model (tree.widest_gap_split, the default of build_tree), because the
+model's tests were written against it. The image uses the layer rule.
+
+Because the split value may come from a gap up to 8 ranks from the cut, up to 12
+points of a split can lie on the far side of its plane (about 280 of a 16,384-point
+tile). A query at exactly such a point's coordinates does not find it.
 
 The median alone fails on flat surfaces. Take a rack bay of 1,024 points with
 three decks of 256 points at z = 0, 1,500 and 3,000 mm and 256 points on the
 uprights. If z has the widest spread, rank 512 falls inside the middle deck and
 cuts it 128 to 128 by tile index, so every query on that deck goes to one side and
-about half of them miss their true neighbor. With the window, the cut moves to the
-gap between two decks, and the deck stays whole in one leaf.
+about half of them miss their true neighbor. The layer test sees the deck around the
+median and moves the cut to the deck's edge, so the deck stays whole on one side.
+The floor of a scene is the same case with thousands of points.
 
 Row budget
 ~~~~~~~~~~
@@ -316,6 +336,67 @@ hidden behind transfers. Depth 8 took 32.9 ms. The build time is therefore about
 builder averages at least 59 MB/s. During a line-rate upload with a batch running
 the builder gets 175 - 119.3 - 55.7 = 0 MB/s in the 70% budget, so a build then
 waits for the upload to end. Without an upload it gets 175 - 55.7 = 119 MB/s.
+
+The layer rule's split unit stores the 273 records within 136 ranks of the median
+in a window memory of three block RAMs while the sorted stream passes, together
+with the spreads of the whole node and of the records before and after the window.
+After the stream it makes four short passes over the window: the layer around the
+median, the widest gap near a grid cut, the split value at a chosen layer edge, and
+the children's spreads for the chosen cut. This adds 600 to 700 cycles a node. When
+a node must be sorted again on another dimension, a node held on chip is sorted in
+place and a node in SDRAM is dispatched again from sort-run buffer 0, or from the
+tile for the root. The builder then uses 15 of its 16 block RAMs.
+
+.. table:: Build time of 16,384-point tiles with the layer rule at 107 MB/s (tests/unit/build)
+
+   ==============================  ========
+   Tile                            Time
+   ==============================  ========
+   warehouse scene, depth 6        31.2 ms
+   corridor scene, depth 6         30.6 ms
+   decks, depth 6                  30.8 ms
+   depth 8                         34.3 ms
+   floor, adversarial              44.6 ms
+   geometric gaps, adversarial     48.2 ms
+   all points equal                101.9 ms
+   ==============================  ========
+
+A tile whose points are all equal fails the layer test on every dimension at every
+node, so each node is sorted four times and the build takes twice the 50 ms of the
+requirements. This case is listed as not met in the README.
+
+Accuracy
+--------
+
+The accuracy study runs the model on generated corridor and warehouse-rack scenes
+(knnmodel.scenes), ten seeds each. Each map tile is made the way maps are made:
+dense surface samples with sensor noise, voxel-filtered to 16,384 points. Each scan
+is 32,768 returns of a simulated spinning lidar with range noise, taken at a known
+pose. The scan is transformed by the true pose through the engine's fixed-point
+transform, and the transformed points are the queries.
+
+A query is in-map when its exact nearest tile point, found by brute force, lies
+within one voxel edge v of the tile's voxel filter (d² ≤ v²). v is 112 to 117 mm in
+the corridor and 153 to 159 mm in the warehouse, and 94% to 99.6% of the queries are
+in-map. A query is a hit when the returned distance equals the exact nearest
+distance, so a tie counts as a hit whichever point was returned.
+
+.. table:: True nearest neighbor at k = 1, in-map queries, ten seeds (runs/accuracy)
+
+   ==========================  =======  =================  =================
+   Rule                        Depth    Corridor (lowest)  Warehouse (lowest)
+   ==========================  =======  =================  =================
+   first plan (widest gap)     6        94.79% (93.07%)    93.22% (92.51%)
+   layer                       6        97.52% (96.55%)    96.62% (95.96%)
+   layer                       7        95.68% (95.10%)    94.74% (92.57%)
+   ==========================  =======  =================  =================
+
+Depth 6 is therefore the depth for a full tile. With the first plan's rule two
+thirds of the misses came from z splits through the floor and through rows of
+points on walls, which the layer test and the span of the gap score remove. ICP on
+the model, from starts of 150 mm horizontal and 30 mm vertical offset, 3° of yaw and
+0.5° of roll and pitch, recovers the pose within 10.4 mm and 0.30° in all 40 runs
+with the layer rule (runs/icp). With the first plan's rule 12 of 40 runs fail.
 
 Sequencing
 ----------

@@ -24,6 +24,7 @@ module cdc_bus #(
     reg [WIDTH-1:0] held;
     wire            ack_at_src;
     wire            dst_rst_at_src;
+    wire            armed_at_src;
 
     sync_bits #(.WIDTH(1)) sync_ack (
         .clk(src_clk), .rst(src_rst), .in(acknowledge), .out(ack_at_src)
@@ -32,7 +33,13 @@ module cdc_bus #(
         .clk(src_clk), .rst(1'b0), .in(dst_rst), .out(dst_rst_at_src)
     );
 
-    assign src_ready = !request && !ack_at_src && !dst_rst_at_src;
+    sync_bits #(.WIDTH(1)) sync_armed (
+        .clk(src_clk), .rst(src_rst), .in(armed), .out(armed_at_src)
+    );
+
+    // a new request waits until the destination has seen the line low since its
+    // reset, or a fast source could raise it again before a slow destination looks
+    assign src_ready = !request && !ack_at_src && !dst_rst_at_src && armed_at_src;
 
     always @(posedge src_clk) begin
         if (src_rst) begin

@@ -7,7 +7,10 @@ module frame_queue #(
     parameter WIDTH       = 8,
     parameter DATA_BITS   = 11,
     parameter DESC_BITS   = 4,
-    parameter AUTO_COMMIT = 0
+    parameter AUTO_COMMIT = 0,
+    // 1 where the writer runs on through a reset of the queue, so the rest of a
+    // frame that was open at the reset is dropped instead of sent as a frame
+    parameter RESET_DROPS_TAIL = 0
 ) (
     input  wire               wr_clk,
     input  wire               wr_rst,
@@ -75,7 +78,7 @@ module frame_queue #(
     always @(posedge wr_clk) begin
         if (wr_rst) begin
             count  <= 11'd0;
-            orphan <= 1'b0;
+            orphan <= (RESET_DROPS_TAIL != 0) && (orphan || count != 11'd0);
         end else if (held) begin
             count <= 11'd0;
             if (boundary)

@@ -290,7 +290,7 @@ module net_top (
 
     // Results cross as 16-bit words. A byte a core cycle would carry only
     // 90 MB/s, which caps k = 8 below its required rate.
-    frame_queue #(.WIDTH(16), .DATA_BITS(12), .DESC_BITS(4), .AUTO_COMMIT(0)) result_queue (
+    frame_queue #(.WIDTH(16), .DATA_BITS(12), .DESC_BITS(4), .AUTO_COMMIT(0), .RESET_DROPS_TAIL(1)) result_queue (
         .wr_clk(core_clk), .wr_rst(rst_io_at_core),
         .wr_valid(res_valid), .wr_ready(res_ready), .wr_data(res_data), .wr_last(1'b0),
         .wr_commit(res_commit), .wr_rewind(res_rewind || rst_core), .wr_held(res_held),

@@ -34,7 +34,7 @@ done
 
 # lint; rst_io and rst_ctrl also drive reset_sync cells as asynchronous resets
 verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET --top-module net_top \
-    rtl/net/*.v rtl/common/*.v sim/ecp5_models.v > "$out/lint.log" 2>&1
+    rtl/net/*.v "$common"/*.v sim/ecp5_models.v > "$out/lint.log" 2>&1
 report $? "verilator lint of net_top"
 
 tb_net_top_sources="tests/unit/net/tb_net_top.v rtl/net/*.v sim/ecp5_models.v"
@@ -58,7 +58,7 @@ for tb in tb_net_top tb_frame_queue tb_mac_rx; do
     log="$out/verilator/$tb.log"
     rm -rf "$out/verilator/$tb"
     if verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-           --top-module "$tb" -Mdir "$out/verilator/$tb" $sources rtl/common/*.v > "$log" 2>&1 &&
+           --top-module "$tb" -Mdir "$out/verilator/$tb" $sources "$common"/*.v > "$log" 2>&1 &&
        "$out/verilator/$tb/V$tb" >> "$log" 2>&1 && summary_ok "$log" "$tb"; then
         report 0 "$tb (Verilator)"
     else
@@ -66,11 +66,19 @@ for tb in tb_net_top tb_frame_queue tb_mac_rx; do
     fi
 done
 
-# the transmit checker must catch one planted byte error
+# The transmit checker must catch one planted byte error: the planted run
+# names the byte and fails more checks than the clean run.
+failed_count() {
+    sed -nE "s/^tb_net_top: [0-9]+ passed, ([0-9]+) failed$/\1/p" "$1" | tail -1
+}
+
 log="$out/verilator/tb_net_top_planted.log"
 if [ -x "$out/verilator/tb_net_top/Vtb_net_top" ]; then
     "$out/verilator/tb_net_top/Vtb_net_top" +plant > "$log" 2>&1
-    if grep -Eq "^tb_net_top: [0-9]+ passed, [1-9][0-9]* failed$" "$log"; then
+    clean=$(failed_count "$out/verilator/tb_net_top.log")
+    planted=$(failed_count "$log")
+    if [ -n "$clean" ] && [ -n "$planted" ] && [ "$planted" -gt "$clean" ] &&
+       grep -q "^tx: frame 0 byte 30 is" "$log"; then
         report 0 "planted transmit error caught"
     else
         report 1 "planted transmit error not caught, see $log"
@@ -81,7 +89,7 @@ fi
 
 # synthesis for the device
 log="$out/synth_net_top.log"
-yosys -l "$log" -p "read_verilog rtl/net/*.v rtl/common/*.v; synth_ecp5 -nowidelut -top net_top; stat" \
+yosys -l "$log" -p "read_verilog rtl/net/*.v $common/*.v; synth_ecp5 -nowidelut -top net_top; stat" \
     > /dev/null 2>&1
 status=$?
 if [ "$status" -eq 0 ] && grep -q "DP16KD" "$log" && grep -q "LUT4" "$log"; then

@@ -1,5 +1,5 @@
 // Self-checking testbench for frame_queue: commit, rewind, length limit,
-// descriptor backpressure and the AUTO_COMMIT variant
+// descriptor backpressure, 16-bit words and the AUTO_COMMIT variant
 `timescale 1ns / 1ps
 
 module tb_frame_queue;
@@ -63,6 +63,30 @@ module tb_frame_queue;
         .rd_level(), .rd_held()
     );
 
+    // 16-bit words, sized like the result queue, sharing commit and rewind
+    reg         word_valid = 1'b0;
+    wire        word_ready;
+    reg  [15:0] word_data  = 16'd0;
+    wire        word_desc_valid;
+    reg         word_desc_ready = 1'b0;
+    wire [10:0] word_desc_length;
+    wire        word_desc_discard;
+    wire        word_rd_valid;
+    reg         word_rd_ready = 1'b0;
+    wire [15:0] word_rd_data;
+    wire [12:0] word_rd_level;
+
+    frame_queue #(.WIDTH(16), .DATA_BITS(12), .DESC_BITS(4), .AUTO_COMMIT(0)) words (
+        .wr_clk(wr_clk), .wr_rst(wr_rst),
+        .wr_valid(word_valid), .wr_ready(word_ready), .wr_data(word_data), .wr_last(1'b0),
+        .wr_commit(wr_commit), .wr_rewind(wr_rewind), .wr_held(),
+        .rd_clk(rd_clk), .rd_rst(rd_rst),
+        .desc_valid(word_desc_valid), .desc_ready(word_desc_ready),
+        .desc_length(word_desc_length), .desc_discard(word_desc_discard),
+        .rd_valid(word_rd_valid), .rd_ready(word_rd_ready), .rd_data(word_rd_data),
+        .rd_level(word_rd_level), .rd_held()
+    );
+
     integer passes   = 0;
     integer failures = 0;
 
@@ -109,6 +133,24 @@ module tb_frame_queue;
         input       last;
         begin
             write_byte_to(1'b0, value, last);
+        end
+    endtask
+
+    task write_word;
+        input [15:0] value;
+        begin
+            @(posedge wr_clk);
+            #1;
+            word_valid = 1'b1;
+            word_data  = value;
+            @(negedge wr_clk);
+            while (!word_ready) begin
+                @(posedge wr_clk);
+                @(negedge wr_clk);
+            end
+            @(posedge wr_clk);
+            #1;
+            word_valid = 1'b0;
         end
     endtask
 
@@ -212,6 +254,28 @@ module tb_frame_queue;
         auto_rd_ready   <= (auto_left != 0);
     end
 
+    // reader for the word queue, keeping what it saw
+    reg  [11:0] word_desc_seen [0:15];
+    reg  [15:0] word_seen      [0:4095];
+    integer     word_desc_count = 0;
+    integer     word_count      = 0;
+    integer     word_left       = 0;
+    reg         word_reading    = 1'b0;
+
+    always @(posedge rd_clk) begin
+        if (word_left != 0 && word_rd_valid && word_rd_ready) begin
+            word_seen[word_count] = word_rd_data;
+            word_count = word_count + 1;
+            word_left  = word_left - 1;
+        end else if (word_left == 0 && word_desc_valid && word_desc_ready) begin
+            word_desc_seen[word_desc_count] = {word_desc_discard, word_desc_length};
+            word_desc_count = word_desc_count + 1;
+            word_left       = word_desc_length;
+        end
+        word_desc_ready <= word_reading && (word_left == 0);
+        word_rd_ready   <= word_reading && (word_left != 0) && ($random & 1);
+    end
+
     task wait_read;
         integer t;
         begin
@@ -225,6 +289,7 @@ module tb_frame_queue;
 
     integer i;
     integer accepted;
+    integer mismatches;
 
     initial begin
         $timeformat(-9, 0, " ns", 0);
@@ -305,6 +370,37 @@ module tb_frame_queue;
             write_byte_to(1'b1, 8'h40 + i, (i == 2) || (i == 3) || (i == 11));
         repeat (60) @(posedge rd_clk);
         check(auto_frames == 3 && auto_bytes == 12 && auto_errors == 0, "AUTO_COMMIT frames");
+
+        // 16-bit words: lengths and levels count words
+        for (i = 0; i < 5; i = i + 1)
+            write_word(16'hA500 + i);
+        repeat (20) @(posedge rd_clk);
+        check(word_desc_valid === 1'b0 && word_rd_level == 5, "words wait for their descriptor");
+        pulse(1'b1, 1'b0);
+        for (i = 0; i < 3; i = i + 1)
+            write_word(16'h5A00 + i);
+        pulse(1'b0, 1'b1);
+        for (i = 0; i < 736; i = i + 1)
+            write_word(16'h1000 + i);
+        pulse(1'b1, 1'b0);
+        word_reading = 1'b1;
+        i = 0;
+        while ((word_desc_count < 3 || word_left != 0) && i < 20000) begin
+            @(posedge rd_clk);
+            i = i + 1;
+        end
+        repeat (20) @(posedge rd_clk);
+        check(word_desc_count == 3 && word_count == 744, "word frames read out");
+        check(word_desc_seen[0] == {1'b0, 11'd5} && word_desc_seen[1] == {1'b1, 11'd3} &&
+              word_desc_seen[2] == {1'b0, 11'd736}, "word descriptors in words");
+        mismatches = 0;
+        for (i = 0; i < 5; i = i + 1)
+            if (word_seen[i] !== 16'hA500 + i)
+                mismatches = mismatches + 1;
+        for (i = 0; i < 736; i = i + 1)
+            if (word_seen[8 + i] !== 16'h1000 + i)
+                mismatches = mismatches + 1;
+        check(mismatches == 0, "word data intact");
 
         // reader reset in mid-frame: the rest of that frame is dropped
         write_frame(6, 8'h90);

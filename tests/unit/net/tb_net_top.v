@@ -61,7 +61,7 @@ module tb_net_top;
 
     reg         res_valid = 1'b0;
     wire        res_ready;
-    reg  [7:0]  res_data  = 8'd0;
+    reg  [15:0] res_data  = 16'd0;
     reg         res_final = 1'b0;
     reg         res_commit_late = 1'b0;
     reg         res_commit_with_last = 1'b0;
@@ -455,14 +455,24 @@ module tb_net_top;
         end
     endtask
 
-    // engine reply to the host carrying pb[0 .. length-1]
-    task expect_reply;
+    // engine frame carrying pb[0 .. length-1] to a given reply address
+    task expect_reply_to;
+        input [47:0]  mac;
+        input [31:0]  ip;
+        input [15:0]  port;
         input integer length;
         begin
-            build_udp(HOST_MAC, OUR_MAC, OUR_IP, HOST_IP, OUR_PORT, HOST_PORT,
+            build_udp(mac, OUR_MAC, OUR_IP, ip, OUR_PORT, port,
                       tx_ident, 8'h45, 16'h4000, length, 0, 0);
             tx_ident = tx_ident + 1'b1;
             expect_tx_fb;
+        end
+    endtask
+
+    task expect_reply;
+        input integer length;
+        begin
+            expect_reply_to(HOST_MAC, HOST_IP, HOST_PORT, length);
         end
     endtask
 
@@ -498,6 +508,11 @@ module tb_net_top;
             end else if (tx_seen >= tx_expect_count) begin
                 tx_errors = tx_errors + 1;
                 $display("tx: unexpected frame of %0d bytes at %t", capture_len, $time);
+                if ($test$plusargs("verbose")) begin
+                    for (i = 8; i < capture_len && i < 128; i = i + 1)
+                        $write("%h%s", capture[i], ((i - 8) % 32 == 31) ? "\n" : " ");
+                    $write("\n");
+                end
             end else begin
                 start  = tx_expect_start[tx_seen];
                 length = tx_expect_len[tx_seen];
@@ -628,10 +643,11 @@ module tb_net_top;
         end
     endtask
 
-    // result writer, core domain, same timing rules as the message writer
-    task result_byte;
-        input [7:0] value;
-        input       last_byte;
+    // result writer, core domain, same timing rules as the message writer.
+    // Results cross as 16-bit words, high byte first on the wire.
+    task result_word;
+        input [15:0] value;
+        input        last_word;
         begin
             if (($random & 7) == 0) begin
                 res_valid = 1'b0;
@@ -640,7 +656,7 @@ module tb_net_top;
             end
             res_valid = 1'b1;
             res_data  = value;
-            res_final = last_byte;
+            res_final = last_word;
             @(negedge core_clk);
             while (!res_ready) begin
                 @(posedge core_clk);
@@ -653,7 +669,7 @@ module tb_net_top;
         end
     endtask
 
-    // finish 0 commits with the last byte, 1 commits a cycle later,
+    // finish 0 commits with the last word, 1 commits a cycle later,
     // 2 rewinds, 3 leaves the frame open
     task finish_result;
         input integer finish;
@@ -670,17 +686,20 @@ module tb_net_top;
         end
     endtask
 
+    // bytes first to length-1 of pb; a result frame is always whole words
     task send_result_part;
         input integer first;
         input integer length;
         input integer finish;
         integer i;
         begin
+            if (first % 2 != 0 || length % 2 != 0)
+                check(1'b0, "result frame in whole words");
             @(posedge core_clk);
             #1;
             res_commit_with_last = (finish == 0);
-            for (i = first; i < length; i = i + 1)
-                result_byte(pb[i], i == length - 1);
+            for (i = first; i < length; i = i + 2)
+                result_word({pb[i], pb[i + 1]}, i == length - 2);
             finish_result(finish);
         end
     endtask
@@ -789,6 +808,13 @@ module tb_net_top;
     reg [31:0] crc_check;
     reg     toggle_before;
     reg     held_seen;
+    reg     on_wire;
+    integer waited;
+    realtime release_phase;
+    realtime rx_rise_at = 0.0;
+
+    always @(posedge rx_clk)
+        rx_rise_at = $realtime;
 
     initial begin
         $timeformat(-9, 0, " ns", 0);
@@ -1103,16 +1129,45 @@ module tb_net_top;
         send_result(20, 3);
         rst_core <= 1'b1;
         held_seen = 1'b0;
-        repeat (3) @(posedge core_clk);
-        held_seen = res_ready;
+        repeat (3) begin
+            @(posedge core_clk);
+            held_seen = held_seen | res_held;
+        end
         rst_core <= 1'b0;
         fill_payload(8'h90, 64, 45);
         expect_reply(64);
         send_result(64, 1);
         exp_tx = exp_tx + 1;
         wait_tx;
-        check(held_seen === 1'b0, "result port refuses bytes in core reset");
+        check(held_seen === 1'b0, "result queue not reset by a core reset");
         check(tx_seen == tx_expect_count && tx_errors == 0, "core reset drops the open frame");
+
+        // core reset while a result frame is on the wire, one more is
+        // committed behind it and a third is open
+        fill_payload(8'h90, 1400, 70);
+        expect_reply(1400);
+        send_result(1400, 1);
+        fill_payload(8'h90, 40, 71);
+        expect_reply(40);
+        send_result(40, 0);
+        fill_payload(8'h90, 30, 72);
+        send_result(30, 3);
+        on_wire = in_frame && (tx_seen == tx_expect_count - 2);
+        rst_core <= 1'b1;
+        held_seen = 1'b0;
+        repeat (5) begin
+            @(posedge core_clk);
+            held_seen = held_seen | res_held;
+        end
+        rst_core <= 1'b0;
+        fill_payload(8'h90, 50, 73);
+        expect_reply(50);
+        send_result(50, 1);
+        exp_tx = exp_tx + 3;
+        wait_tx;
+        check(on_wire === 1'b1 && held_seen === 1'b0, "core reset lands with a frame on the wire");
+        check(tx_seen == tx_expect_count && tx_errors == 0,
+              "core reset keeps sent and committed frames");
 
         // ctrl reset in mid-message: the open message is lost, the next one goes
         fill_payload(8'h82, 10, 46);
@@ -1127,13 +1182,15 @@ module tb_net_top;
         exp_good = 0; exp_crc = 0; exp_long = 0; exp_short = 0; exp_overflow = 0;
         exp_not_for_us = 0; exp_malformed = 0; exp_unknown = 0; exp_command_long = 0;
         exp_arp = 0; exp_tx = 0; exp_oversize = 0;
+        // the ctrl reset also clears the reply address
         fill_payload(8'h81, 4, 47);
-        expect_reply(4);
+        expect_reply_to(48'h0, 32'h0, 16'h0, 4);
         send_message(4);
         exp_tx = exp_tx + 1;
         wait_tx;
         check(held_seen === 1'b0, "ctrl ports idle in ctrl reset");
-        check(tx_seen == tx_expect_count && tx_errors == 0, "ctrl reset drops the open message");
+        check(tx_seen == tx_expect_count && tx_errors == 0,
+              "ctrl reset drops the open message and the reply address");
         fill_payload(8'h01, 16, 48);
         build_host(16);
         expect_command(16);
@@ -1142,6 +1199,48 @@ module tb_net_top;
         wait_commands;
         check(cmd_got == cmd_expect_count && cmd_errors == 0, "command after ctrl reset");
         check_counters("after ctrl reset");
+
+        // A lone ctrl reset released early and late in the RX clock period.
+        // The RX counters must come back after both, because the snapshot
+        // source may ask again within three RX cycles of the release.
+        for (i = 0; i < 2; i = i + 1) begin
+            @(posedge ctrl_clk);
+            rst_ctrl <= 1'b1;
+            repeat (3) @(posedge ctrl_clk);
+            release_phase = -1.0;
+            waited        = 0;
+            while (!(i == 0 ? (release_phase > 0.5 && release_phase < 3.0) :
+                              (release_phase > 5.0 && release_phase < 7.5)) && waited < 1000) begin
+                @(posedge ctrl_clk);
+                #0.001;
+                release_phase = $realtime - 0.001 - rx_rise_at;
+                waited        = waited + 1;
+            end
+            check(waited < 1000, "ctrl reset release phase found");
+            rst_ctrl <= 1'b0;
+            exp_good = 0; exp_crc = 0; exp_long = 0; exp_short = 0; exp_overflow = 0;
+            exp_not_for_us = 0; exp_malformed = 0; exp_unknown = 0; exp_command_long = 0;
+            exp_arp = 0; exp_tx = 0; exp_oversize = 0;
+            fill_payload(8'h02, 6, 56 + i);
+            build_host(6);
+            expect_command(6);
+            send_frame(0);
+            exp_good = exp_good + 1;
+            wait_commands;
+            check(cmd_got == cmd_expect_count && cmd_errors == 0, "command after a lone ctrl reset");
+            check_counters(i == 0 ? "ctrl reset, RX edge late" : "ctrl reset, RX edge soon");
+        end
+
+        // oversized result frame is read out and not sent
+        fill_payload(8'h90, 1500, 53);
+        send_result(1500, 1);
+        exp_oversize = exp_oversize + 1;
+        fill_payload(8'h90, 16, 54);
+        expect_reply(16);
+        send_result(16, 1);
+        exp_tx = exp_tx + 1;
+        wait_tx;
+        check(tx_seen == tx_expect_count && tx_errors == 0, "oversized result frame dropped");
 
         // io reset while a result frame is on the wire
         fill_payload(8'h90, 1000, 50);
@@ -1159,7 +1258,13 @@ module tb_net_top;
         tx_ignore = 1'b0;
         check(held_seen === 1'b0, "io-side ports idle in io reset");
         check(tx_ignored == 1, "frame on the wire cut by io reset");
-        // the reply address is gone until the host speaks again
+        // the reply address survives, so the host need not speak first
+        fill_payload(8'hA0, 32, 55);
+        expect_reply(32);
+        send_message(32);
+        exp_tx = exp_tx + 1;
+        wait_tx;
+        check(tx_seen == tx_expect_count && tx_errors == 0, "reply address kept through io reset");
         fill_payload(8'h01, 16, 51);
         build_host(16);
         expect_command(16);
@@ -1209,17 +1314,6 @@ module tb_net_top;
         exp_tx = exp_tx + 2;
         wait_tx;
         check(tx_seen == tx_expect_count && tx_errors == 0, "frames cut by io reset are dropped");
-
-        // oversized result frame is read out and not sent
-        fill_payload(8'h90, 1500, 53);
-        send_result(1500, 1);
-        exp_oversize = exp_oversize + 1;
-        fill_payload(8'h90, 16, 54);
-        expect_reply(16);
-        send_result(16, 1);
-        exp_tx = exp_tx + 1;
-        wait_tx;
-        check(tx_seen == tx_expect_count && tx_errors == 0, "oversized result frame dropped");
 
         check_streams("final");
         check_counters("final");
