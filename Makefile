@@ -10,10 +10,21 @@ TOP   := novella_knn_top
 RTL_DIRS    := rtl/common rtl/net rtl/mem rtl/ctrl rtl/build rtl/search rtl/core rtl/top
 RTL_SOURCES := $(sort $(foreach d,$(RTL_DIRS),$(wildcard $(d)/*.v)))
 
-.PHONY: test lint pins model-test
+.PHONY: test lint pins model-test unit-ctrl unit-net unit-search unit-build unit-mem mutants
 
-# CI: everything that fits in about twenty minutes
-test: lint pins model-test
+# CI: every check runs, side by side, and the summary closes the output
+CHECKS := lint pins model-test unit-ctrl unit-net unit-search unit-build unit-mem \
+          tb-verilator tb-icarus-smoke pack mutants
+
+test:
+	rm -rf $(BUILD)/results && mkdir -p $(BUILD)/results
+	-$(MAKE) --no-print-directory -k -j6 $(addprefix check-,$(CHECKS))
+	$(PYTHON) scripts/summary.py $(BUILD)/results $(CHECKS)
+
+check-%:
+	@if $(MAKE) --no-print-directory $* > $(BUILD)/results/$*.log 2>&1; \
+	then echo pass > $(BUILD)/results/$*.status; else echo fail > $(BUILD)/results/$*.status; fi
+	@echo "$*: $$(cat $(BUILD)/results/$*.status)"
 
 lint:
 	verilator --lint-only -Wall lint.vlt $(RTL_SOURCES) sim/ecp5_models.v sim/ehxplll_model.v --top-module $(TOP)
@@ -28,3 +39,21 @@ model-test:
 
 include flow/pnr.mk
 include $(wildcard mk/*.mk)
+
+unit-ctrl:
+	bash tests/unit/ctrl/run.sh
+
+unit-net:
+	bash tests/unit/net/run.sh
+
+unit-search:
+	bash tests/unit/search/run_tests.sh tiny
+
+unit-build:
+	$(PYTHON) tests/unit/build/run_tests.py --quick
+
+unit-mem:
+	bash tests/unit/mem/run.sh
+
+mutants:
+	$(PYTHON) scripts/mutants.py run --jobs 5

@@ -414,4 +414,50 @@ count and frames.
 Timing budgets
 --------------
 
-To be completed with the I/O cells of the first place and route.
+Figures marked (A) are assumed, not taken from a data sheet or a routed I/O timing
+report, because nextpnr reports no pad-to-register times for these paths. They are
+what a board bring-up must measure first.
+
+SDRAM
+~~~~~
+
+Commands, addresses and write data leave from output registers in the PIOs on the
+rising edge of io_clk. The SDRAM clock is PLL A's CLKOS, which lags io_clk by
+L = 6.0 ns (4.5 VCO steps of 1.333 ns), forwarded through an ODDRX1F, so the clock
+and the signals take the same kind of output path. Read data is captured in the
+PIO input registers on io_clk, READ_LATENCY = 4 edges after the READ command edge.
+
+.. table:: SDRAM budget at 125 MHz (8.0 ns)
+
+   ==========================================  =========  ==================================================
+   Item                                        Value      Note
+   ==========================================  =========  ==================================================
+   tIS, tIH of the part                        1.5, 0.8   (A) 256 Mbit x16, CL 3, speed grade for 125 MHz
+   tAC, tOH of the part                        5.4, 2.7   (A)
+   clock and signal output paths differ by     ±0.5 ns    (A) same PIO output cell type
+   command setup at the SDRAM                  4.0 ns     L - tIS - 0.5
+   command hold at the SDRAM                   0.7 ns     8.0 - L - tIH - 0.5
+   read data window at the part, from command  27.4 to    2 periods + L + tAC, to 3 periods + L + tOH
+   edge                                        32.7 ns
+   clock-out plus data-in delay d              about 5    (A) output cell, board, input cell
+   ==========================================  =========  ==================================================
+
+With d = 0, as in simulation, the fourth io_clk edge at 32 ns falls inside the read
+window. With the assumed d of about 5 ns the window moves to 32.4 to 37.7 ns and no
+edge falls in it with margin, so L must be reduced to about 2 ns, which then costs
+the command setup. The SDRAM read capture is therefore not closed on paper. The
+README lists it as an open item until the PIO delays are known.
+
+RGMII
+~~~~~
+
+The PHY adds its internal 2 ns delay in both directions. On receive, RXC arrives
+centred in its data. RXC drives IDDRX1F cells through the primary clock network,
+whose insertion delay moves the sampling point later than the data's input path by
+an assumed 1.5 to 2.5 ns (A). Against the PHY's assumed ±1.0 ns (A) of valid data
+around the centre, that leaves no hold margin, and the receive path needs an input
+delay on the data (DELAYF) or an edge clock to close. It is not closed. On
+transmit, TXD, TX_CTL and TXC all leave through ODDRX1F cells clocked by io_clk, so
+they are aligned at the pins within an assumed ±0.5 ns (A), and the PHY's 2 ns
+delay gives it about 1.5 ns of setup and hold against its assumed 1.0 ns (A)
+requirement.

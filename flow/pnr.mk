@@ -4,14 +4,18 @@
 # so a fresh checkout reuses a cached result whose sources have not changed.
 
 SEEDS ?= 1 2 3 4
+
+# An exploration run may set PNR_EXPLORE=--timing-allow-fail on the command line
+# to get complete reports from a design that does not close yet. Sign-off runs
+# never set it.
 SEED  ?= 1
 NEXTPNR_DEVICE := --85k --package CABGA554 --speed 8
-NEXTPNR_OPTIONS := --placer static
+NEXTPNR_OPTIONS := --placer static --parallel-refine --router router2 --threads 4
 LPF := constraints/novella_knn.lpf
 
 SYNTH_KEY := $(shell cat $(RTL_SOURCES) flow/synth.ys | sha256sum | cut -c1-16)
 SYNTH_DIR := $(BUILD)/synth/$(SYNTH_KEY)
-PNR_KEY    = $(shell echo $(SYNTH_KEY) $(NEXTPNR_DEVICE) $(NEXTPNR_OPTIONS) $(1) | cat - $(LPF) | sha256sum | cut -c1-16)
+PNR_KEY    = $(shell echo $(SYNTH_KEY) $(NEXTPNR_DEVICE) $(NEXTPNR_OPTIONS) $(PNR_EXPLORE) $(1) | cat - $(LPF) | sha256sum | cut -c1-16)
 PNR_DIR    = $(BUILD)/pnr/$(call PNR_KEY,$(1))-seed$(1)
 
 .PHONY: synth pnr pnr-seeds pack
@@ -29,8 +33,8 @@ pnr-seeds: $(foreach s,$(SEEDS),$(call PNR_DIR,$(s))/routed.config)
 
 $(BUILD)/pnr/%/routed.config: $(SYNTH_DIR)/novella_knn.json
 	mkdir -p $(@D)
-	nextpnr-ecp5 $(NEXTPNR_DEVICE) $(NEXTPNR_OPTIONS) --seed $(lastword $(subst -seed, ,$*)) \
-	    --json $< --lpf $(LPF) --textcfg $(@D)/routed.tmp \
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) $(NEXTPNR_OPTIONS) $(PNR_EXPLORE) --seed $(lastword $(subst -seed, ,$*)) \
+	    --json $< --lpf $(LPF) --textcfg $(@D)/routed.tmp --write $(@D)/placed.json \
 	    --report $(@D)/report.json --detailed-timing-report --log $(@D)/nextpnr.log
 	mv $(@D)/routed.tmp $@
 

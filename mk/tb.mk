@@ -13,3 +13,7 @@ tb-verilator:
 # full-length cases, outside CI
 tb-long:
 	PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator --set long
+
+# the two shortest cases under Icarus, which is about thirty times slower
+tb-icarus-smoke:
+	PYTHON=$(PYTHON) scripts/run_tb.sh --sim icarus rx_errors scan_basic

@@ -990,8 +990,13 @@ def case_reset_core():
     c.counters["CORE_RESETS"] += 1
     c.wait(c.batch_timeout(400, 8))
 
-    c.step("batch 2 in the first cycles after the core reset: no copy holds tile 1")
+    c.step("batch 2 in the first cycles after a core reset: no copy holds tile 1")
     c.begin()
+    # a reset of its own, so that the lock edge is still ahead when the step waits for
+    # it; the wait lets the previous loss of lock end first
+    c.wait_ns(20 * US)
+    c.command(PLL_UNLOCK, PLL_B, 3 * US, 970)
+    c.counters["CORE_RESETS"] += 1
     c.command(SYNC_LOCK, PLL_B, 3)
     c.batch(0, 2, 1, 5, 400, 1, R, t)
     c.reg_read([c.status_register(), c.copy_tiles_register(), c.counter("CORE_RESETS"), c.counter("IO_RESETS"),
@@ -1014,8 +1019,11 @@ def case_reset_core():
     c.counters["CORE_RESETS"] += 1
     c.wait(300 * US)
 
-    c.step("BUILD in the first cycles after the core reset")
+    c.step("BUILD in the first cycles after a core reset")
     c.begin()
+    c.wait_ns(20 * US)
+    c.command(PLL_UNLOCK, PLL_B, 3 * US, 970)
+    c.counters["CORE_RESETS"] += 1
     c.command(SYNC_LOCK, PLL_B, 3)
     c.build(1, 2, 1500, 3)
     c.build_done()

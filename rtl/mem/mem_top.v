@@ -186,9 +186,25 @@ module mem_top #(
         .dst_data(scan_command_io_data), .dst_ready(scan_command_io_ready)
     );
 
+    // A stop empties the scan FIFO through its joint reset, so no point of an
+    // aborted batch is left for the next one. The next command waits for it.
+    reg  [2:0] scan_flush;
+    wire       scan_reader_ready;
+    wire       scan_command_open = scan_command_io_valid && scan_flush == 3'd0 && !point_held;
+    assign     scan_command_io_ready = scan_reader_ready && scan_flush == 3'd0 && !point_held;
+
+    always @(posedge io_clk) begin
+        if (rst_io)
+            scan_flush <= 3'd0;
+        else if (scan_command_open && scan_reader_ready && !scan_command_io_data[17])
+            scan_flush <= 3'd7;
+        else if (scan_flush != 3'd0)
+            scan_flush <= scan_flush - 3'd1;
+    end
+
     scan_reader scan (
         .clk(io_clk), .rst(rst_io),
-        .command_valid(scan_command_io_valid), .command_ready(scan_command_io_ready),
+        .command_valid(scan_command_open), .command_ready(scan_reader_ready),
         .command_start(scan_command_io_data[17]), .command_area(scan_command_io_data[16]),
         .command_length(scan_command_io_data[15:0]),
         .mem_valid(scan_mem_valid), .mem_ready(scan_mem_ready), .mem_address(scan_address),
@@ -199,7 +215,7 @@ module mem_top #(
 
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH(48), .ADDR_BITS(9)) scan_point_fifo (
-        .wr_clk(io_clk), .wr_rst(rst_io), .wr_valid(point_valid), .wr_ready(),
+        .wr_clk(io_clk), .wr_rst(rst_io || scan_flush != 3'd0), .wr_valid(point_valid), .wr_ready(),
         .wr_data(point_data), .wr_commit(1'b0), .wr_rewind(1'b0), .wr_free(point_free), .wr_held(point_held),
         .rd_clk(core_clk), .rd_rst(rst_core), .rd_valid(scan_point_valid), .rd_ready(scan_point_ready),
         .rd_data(scan_point_data), .rd_level(), .rd_held()
@@ -212,7 +228,7 @@ module mem_top #(
     wire        record_valid, record_held;
     wire [63:0] record_data;
     wire [9:0]  record_free;
-    wire        write_io_ready, write_held;
+    wire        write_io_valid, write_io_ready, write_held;
     wire [63:0] write_io_data;
     wire [9:0]  write_level;
 
@@ -234,7 +250,7 @@ module mem_top #(
     async_fifo #(.WIDTH(64), .ADDR_BITS(9)) run_write_fifo (
         .wr_clk(core_clk), .wr_rst(rst_core), .wr_valid(run_write_valid), .wr_ready(run_write_ready),
         .wr_data(run_write_data), .wr_commit(1'b0), .wr_rewind(1'b0), .wr_free(), .wr_held(),
-        .rd_clk(io_clk), .rd_rst(rst_io), .rd_valid(), .rd_ready(write_io_ready),
+        .rd_clk(io_clk), .rd_rst(rst_io), .rd_valid(write_io_valid), .rd_ready(write_io_ready),
         .rd_data(write_io_data), .rd_level(write_level), .rd_held(write_held)
     );
     /* verilator lint_on PINCONNECTEMPTY */
@@ -245,7 +261,7 @@ module mem_top #(
         .request_write(request_io_data[40]), .request_address(request_io_data[39:16]),
         .request_count(request_io_data[15:0]),
         .record_valid(record_valid), .record_data(record_data), .record_free(record_free),
-        .write_ready(write_io_ready), .write_data(write_io_data),
+        .write_valid(write_io_valid), .write_ready(write_io_ready), .write_data(write_io_data),
         .write_level(write_level),
         .core_held(request_held | record_held | write_held),
         .mem_valid(run_valid), .mem_ready(run_ready), .mem_write(run_write), .mem_address(run_address),
