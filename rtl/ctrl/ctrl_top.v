@@ -134,7 +134,32 @@ module ctrl_top #(
         .rx_running(rx_running), .stop_event(rx_stop_event)
     );
 
-    wire link_up = rx_running && inband_link && (!poll_enable || mdio_link);
+    // After a drop the link comes back only on a poll that started with the
+    // in-band link already up, so a poll that was under way during the outage
+    // cannot take it down a second time.
+    wire mdio_poll_start;
+    wire mdio_poll_done;
+    reg  poll_armed;
+    reg  poll_confirmed;
+    wire inband_up = rx_running && inband_link;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            poll_armed     <= 1'b0;
+            poll_confirmed <= 1'b0;
+        end else begin
+            if (!inband_up) begin
+                poll_armed     <= 1'b0;
+                poll_confirmed <= 1'b0;
+            end else if (mdio_poll_start) begin
+                poll_armed <= 1'b1;
+            end
+            if (inband_up && mdio_poll_done)
+                poll_confirmed <= poll_armed && mdio_link;
+        end
+    end
+
+    wire link_up = inband_up && (!poll_enable || poll_confirmed);
     assign rx_reset_request = !rx_running;
 
     // sequencer
@@ -190,6 +215,7 @@ module ctrl_top #(
         .command_register(mdio_register), .command_data(mdio_write_data),
         .busy(mdio_busy), .read_data(mdio_read_data),
         .poll_enable(poll_enable), .link_up(mdio_link),
+        .poll_start(mdio_poll_start), .poll_done(mdio_poll_done),
         .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio_in)
     );
 

@@ -18,6 +18,8 @@ module mdio_master #(
 
     input  wire        poll_enable,
     output reg         link_up,
+    output reg         poll_start,
+    output reg         poll_done,
 
     output reg         mdc,
     output reg         mdio_out,
@@ -62,7 +64,11 @@ module mdio_master #(
             poll_second  <= 1'b0;
             poll_phy     <= 5'd0;
             pending_user <= 1'b0;
+            poll_start   <= 1'b0;
+            poll_done    <= 1'b0;
         end else begin
+            poll_start <= 1'b0;
+            poll_done  <= 1'b0;
             if (command_start && !pending_user) begin
                 pending_user     <= 1'b1;
                 pending_read     <= command_read;
@@ -87,6 +93,7 @@ module mdio_master #(
                     bit_count  <= 7'd0;
                     divider    <= 8'd0;
                 end else if (poll_enable && (poll_timer == 32'd0 || poll_second)) begin
+                    poll_start <= !poll_second;
                     frame      <= make_frame(1'b1, poll_phy, 5'd1, 16'd0);
                     frame_read <= 1'b1;
                     from_poll  <= 1'b1;
@@ -111,6 +118,7 @@ module mdio_master #(
                             poll_second <= ~poll_second;
                             if (poll_second) begin
                                 link_up    <= shift_in[2];
+                                poll_done  <= 1'b1;
                                 poll_timer <= POLL_CYCLES;
                             end
                         end else begin

@@ -524,7 +524,7 @@ module sequencer (
                             flow_code <= CODE_BAD_TRANSFORM;
                         else if (core_in_reset)
                             flow_code <= CODE_RESET;
-                        else if (run_active && wait_active)
+                        else if (wait_active)
                             flow_code <= CODE_BUSY;
                         else if (!cmd_tile_known)
                             flow_code <= CODE_NO_TILE;
