@@ -78,7 +78,7 @@ module frame_queue #(
     always @(posedge wr_clk) begin
         if (wr_rst) begin
             count  <= 11'd0;
-            orphan <= (RESET_DROPS_TAIL != 0) && (orphan || count != 11'd0);
+            orphan <= (RESET_DROPS_TAIL != 0) && !boundary && (orphan || count != 11'd0);
         end else if (held) begin
             count <= 11'd0;
             if (boundary)

@@ -104,6 +104,43 @@ module novella_knn_top #(
     reset_sync reset_core (.clk(core_clk), .async_reset(!lock_core || rst_ctrl),        .reset(rst_core));
     reset_sync reset_rx   (.clk(rx_clk),   .async_reset(rst_ctrl || rx_reset_request),  .reset(rst_rx));
 
+    // Each unit gets its own registered copy of its domain's resets, so no
+    // reset net has to reach across the device within one clock period. Every
+    // copy is one cycle late, so all logic of a domain still leaves reset together.
+    (* keep *) reg rst_io_net;
+    (* keep *) reg rst_io_mem;
+    (* keep *) reg rst_io_glue;
+    (* keep *) reg rst_core_net;
+    (* keep *) reg rst_core_mem;
+    (* keep *) reg rst_core_control;
+    (* keep *) reg rst_core_builder;
+    (* keep *) reg rst_core_search;
+    (* keep *) reg rst_core_pack;
+    (* keep *) reg rst_ctrl_net;
+    (* keep *) reg rst_ctrl_mem;
+    (* keep *) reg rst_ctrl_domain;
+
+    always @(posedge io_clk) begin
+        rst_io_net  <= rst_io;
+        rst_io_mem  <= rst_io;
+        rst_io_glue <= rst_io;
+    end
+
+    always @(posedge core_clk) begin
+        rst_core_net     <= rst_core;
+        rst_core_mem     <= rst_core;
+        rst_core_control <= rst_core;
+        rst_core_builder <= rst_core;
+        rst_core_search  <= rst_core;
+        rst_core_pack    <= rst_core;
+    end
+
+    always @(posedge ctrl_clk) begin
+        rst_ctrl_net    <= rst_ctrl;
+        rst_ctrl_mem    <= rst_ctrl;
+        rst_ctrl_domain <= rst_ctrl;
+    end
+
     wire io_in_reset;
     wire core_in_reset;
     sync_bits #(.WIDTH(2), .RESET_VALUE(1'b1)) sync_resets (
@@ -162,8 +199,8 @@ module novella_knn_top #(
     net_top net (
         .phy_rxd(phy_rxd), .phy_rx_ctl(phy_rx_ctl),
         .phy_txd(phy_txd), .phy_tx_ctl(phy_tx_ctl), .phy_txc(phy_txc),
-        .rx_clk(rx_clk), .rst_rx(rst_rx), .io_clk(io_clk), .rst_io(rst_io), .txc_clk(io_clk),
-        .core_clk(core_clk), .rst_core(rst_core), .ctrl_clk(ctrl_clk), .rst_ctrl(rst_ctrl),
+        .rx_clk(rx_clk), .rst_rx(rst_rx), .io_clk(io_clk), .rst_io(rst_io_net), .txc_clk(io_clk),
+        .core_clk(core_clk), .rst_core(rst_core_net), .ctrl_clk(ctrl_clk), .rst_ctrl(rst_ctrl_net),
         .up_valid(up_valid), .up_ready(up_ready), .up_data(up_data), .up_last(up_last),
         .cmd_valid(host_valid), .cmd_ready(host_ready), .cmd_data(host_byte), .cmd_last(host_last),
         .cmd_held(),
@@ -227,8 +264,8 @@ module novella_knn_top #(
     wire [31:0] count_points_duplicate;
 
     mem_top #(.INIT_CYCLES(SDRAM_INIT)) mem (
-        .io_clk(io_clk), .rst_io(rst_io), .core_clk(core_clk), .rst_core(rst_core),
-        .ctrl_clk(ctrl_clk), .rst_ctrl(rst_ctrl),
+        .io_clk(io_clk), .rst_io(rst_io_mem), .core_clk(core_clk), .rst_core(rst_core_mem),
+        .ctrl_clk(ctrl_clk), .rst_ctrl(rst_ctrl_mem),
         .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
         .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba), .sdram_a(sdram_a),
         .sdram_dqm(sdram_dqm), .sdram_dq_o(dq_out), .sdram_dq_oe_n(dq_out_enable_n), .sdram_dq_i(dq_in),
@@ -256,18 +293,18 @@ module novella_knn_top #(
     wire [1:0]   data_refused_area_ctrl;
 
     value_snapshot #(.WIDTH(160)) io_snapshot (
-        .src_clk(io_clk), .src_rst(rst_io),
+        .src_clk(io_clk), .src_rst(rst_io_glue),
         .src_value({count_frames_accepted, count_frames_refused, count_frames_dropped,
                     count_points_first, count_points_duplicate}),
-        .dst_clk(ctrl_clk), .dst_rst(rst_ctrl), .dst_value(io_values)
+        .dst_clk(ctrl_clk), .dst_rst(rst_ctrl_domain), .dst_value(io_values)
     );
 
     pulse_sync refused_pulse (
-        .src_clk(io_clk), .src_rst(rst_io), .src_pulse(data_refused_io),
-        .dst_clk(ctrl_clk), .dst_rst(rst_ctrl), .dst_pulse(data_refused)
+        .src_clk(io_clk), .src_rst(rst_io_glue), .src_pulse(data_refused_io),
+        .dst_clk(ctrl_clk), .dst_rst(rst_ctrl_domain), .dst_pulse(data_refused)
     );
     sync_bits #(.WIDTH(2)) sync_refused_area (
-        .clk(ctrl_clk), .rst(rst_ctrl), .in(data_refused_area), .out(data_refused_area_ctrl)
+        .clk(ctrl_clk), .rst(rst_ctrl_domain), .in(data_refused_area), .out(data_refused_area_ctrl)
     );
 
     // core
@@ -285,16 +322,16 @@ module novella_knn_top #(
     wire [49:0]  event_data;
 
     cdc_bus #(.WIDTH(334)) core_command_crossing (
-        .src_clk(ctrl_clk), .src_rst(rst_ctrl),
+        .src_clk(ctrl_clk), .src_rst(rst_ctrl_domain),
         .src_valid(core_cmd_valid), .src_data(core_cmd_data), .src_ready(core_cmd_ready),
-        .dst_clk(core_clk), .dst_rst(rst_core),
+        .dst_clk(core_clk), .dst_rst(rst_core_control),
         .dst_valid(core_cmd_valid_dst), .dst_data(core_cmd_data_dst), .dst_ready(core_cmd_ready_dst)
     );
 
     cdc_bus #(.WIDTH(50)) core_event_crossing (
-        .src_clk(core_clk), .src_rst(rst_core),
+        .src_clk(core_clk), .src_rst(rst_core_control),
         .src_valid(event_valid_src), .src_data(event_data_src), .src_ready(event_ready_src),
-        .dst_clk(ctrl_clk), .dst_rst(rst_ctrl),
+        .dst_clk(ctrl_clk), .dst_rst(rst_ctrl_domain),
         .dst_valid(event_valid), .dst_data(event_data), .dst_ready(event_ready)
     );
 
@@ -329,7 +366,7 @@ module novella_knn_top #(
     wire         count_saturated;
 
     core_control control (
-        .clk(core_clk), .rst(rst_core),
+        .clk(core_clk), .rst(rst_core_control),
         .cmd_valid(core_cmd_valid_dst), .cmd_ready(core_cmd_ready_dst), .cmd_data(core_cmd_data_dst),
         .event_valid(event_valid_src), .event_ready(event_ready_src), .event_data(event_data_src),
         .build_valid(build_valid), .build_ready(build_ready), .build_copy(build_copy),
@@ -362,7 +399,7 @@ module novella_knn_top #(
     // the builder is the last SDRAM client and can wait most of a millisecond
     // behind a line-rate upload and a batch, so its waits get 10 ms
     tree_builder #(.TIMEOUT_CYCLES(900000), .SPLIT_RULE(1)) builder (
-        .core_clk(core_clk), .rst_core(rst_core),
+        .core_clk(core_clk), .rst_core(rst_core_builder),
         .cmd_valid(build_valid), .cmd_ready(build_ready), .cmd_copy(build_copy),
         .cmd_area(build_area), .cmd_count(build_count), .cmd_depth(build_depth),
         .abort(build_abort), .busy(), .done(build_done), .done_code(build_code),
@@ -385,7 +422,7 @@ module novella_knn_top #(
     wire [13:0]  lookup_value;
 
     search_core search (
-        .clk(core_clk), .rst(rst_core),
+        .clk(core_clk), .rst(rst_core_search),
         .wr_copy(wr_copy), .store_we(store_we), .store_row(store_row), .store_bank(store_bank),
         .store_x(store_x), .store_y(store_y), .store_z(store_z), .store_valid(store_valid),
         .index_we(index_we), .index_loc(index_loc), .index_value(index_value),
@@ -402,7 +439,7 @@ module novella_knn_top #(
     );
 
     packer pack (
-        .clk(core_clk), .rst(rst_core),
+        .clk(core_clk), .rst(rst_core_pack),
         .start(pack_start), .start_batch(batch_number), .start_tile(batch_tile),
         .start_k(batch_k), .start_length(batch_length), .abort(pack_abort),
         .result_valid(query_valid), .result_ready(query_ready), .result_data(query_data),
@@ -416,8 +453,8 @@ module novella_knn_top #(
     // core counters into ctrl
     wire [31:0] count_saturated_ctrl;
     counter_snapshot #(.COUNT(1)) core_counters (
-        .src_clk(core_clk), .src_rst(rst_core), .src_clear(clear_core), .src_event(count_saturated),
-        .ctrl_clk(ctrl_clk), .rst_ctrl(rst_ctrl), .counters(count_saturated_ctrl)
+        .src_clk(core_clk), .src_rst(rst_core_pack), .src_clear(clear_core), .src_event(count_saturated),
+        .ctrl_clk(ctrl_clk), .rst_ctrl(rst_ctrl_domain), .counters(count_saturated_ctrl)
     );
 
     // control domain
@@ -431,7 +468,7 @@ module novella_knn_top #(
         .PHY_RESET_CYCLES(PHY_RESET_CYCLES),
         .MDIO_POLL_CYCLES(MDIO_POLL_CYCLES)
     ) control_domain (
-        .clk(ctrl_clk), .rst(rst_ctrl),
+        .clk(ctrl_clk), .rst(rst_ctrl_domain),
         .host_valid(host_valid), .host_ready(host_ready), .host_data({host_last, host_byte}),
         .engine_valid(engine_valid), .engine_ready(engine_ready), .engine_data(engine_data),
         .mac_address(mac_address), .ip_address(ip_address), .udp_port(udp_port),
