@@ -28,25 +28,27 @@ First review
      - Each copy has an index table from store location to tile index (fourteen
        16K × 1 blocks), read once per neighbor by the packer.
      - tests/model/test_tree.py::test_store_and_index_table. Top-level full-tile
-       comparison of every neighbor index: not built yet.
+       case long_full_tile (make tb-long): written, not yet run on the final RTL.
    * - DR-2
      - A rack bay of 1,024 points with three decks of 256 at z = 0, 1,500 and
        3,000 mm. The rank median falls inside the middle deck and cuts it 128 to 128
        by tile order, so about half of that deck's queries miss.
      - breaks a requirement
-     - The split moves in 16-rank steps from the median to the largest key gap in
-       a window, with the split value in the middle of the gap. Leaves are capped at
-       320 points.
-     - tests/model/test_tree.py::test_rack_bay_cut_moves_to_deck_edge and
-       ::test_rack_bay_of_the_review_at_window_4. Accuracy run per scene with the
-       misses by leaf: runs/accuracy.
+     - The layer rule: a dense layer around the median moves the cut to the layer's
+       edge, and otherwise the split value comes from the widest row gap near a
+       16-rank cut. Leaves are capped at 320 points.
+     - Builder unit cases with decks, floors and shelves, compared bit for bit with
+       the model's layer rule (tests/unit/build). Accuracy run per scene with the
+       misses by leaf: runs/accuracy. The first plan's window alone still cuts the
+       review's deck at W = 4 (tests/model/test_tree.py::test_rack_bay_of_the_review_at_window_4).
    * - DR-3
      - A compact leaf of n points on one surface misses about 2/(π√n) of its
        queries with no backtracking, 4% at 256 points, against a 95% bar.
      - degrades
      - The split rule and the depth are chosen by the accuracy study on both scene
        types before the search RTL.
-     - Accuracy run on corridor and warehouse-rack scenes: runs/accuracy.
+     - Accuracy run on corridor and warehouse-rack scenes: runs/accuracy. The first
+       plan's rule missed the bar (94.79% and 93.22%); the layer rule meets it.
    * - DR-4
      - The 5 ms batch was stated without a concurrent upload. During a line-rate
        upload scan reads still get 55 MB/s, so the condition eased a target for
@@ -54,8 +56,8 @@ First review
      - breaks a requirement
      - The condition is dropped. Points are stored in 6 bytes, so a line-rate upload
        needs 119.3 MB/s, and upload bursts are limited so scan reads keep 55.7 MB/s.
-     - Verilator full-length k = 1 batch of 32,768 queries with a line-rate tile
-       upload alongside: not built yet.
+     - Top-level case long_batch_upload (make tb-long): written, not yet run on the
+       final RTL.
    * - DR-5
      - A sort record of key, x, y, z and index is 78 bits, and a stored key needs a
        fifth block per 1,024-record buffer.
@@ -73,8 +75,7 @@ First review
      - Data frames carry area, identifier and offset. A received bitmap counts first
        writes only, and a build or batch needs full coverage. Two areas of each kind,
        and data aimed at an area being read is refused and counted.
-     - Protocol model (make model). Top-level case with lost, resent, late and
-       reordered frames and an upload during a build: not built yet.
+     - Protocol model (make model). Top-level case upload_order (CI), which passes.
    * - DR-7
      - PLL A loses lock at query 10,000. The io side of the scan FIFO returns to 0
        while core's read pointer is at 419, so core runs 605 stale entries under
@@ -83,8 +84,8 @@ First review
      - Every asynchronous FIFO resets as a unit and neither side moves until both
        have left reset. An io reset aborts batch and build with a status frame, a
        core reset cancels the scan DMA, and every cross-domain wait has a timeout.
-     - Top-level reset of each domain alone during a batch and during a build, with
-       an access in the first cycle after each reset ends: not built yet.
+     - Top-level cases reset_io, reset_core, reset_ctrl and reset_rx (CI), which pass.
+       Joint reset of every FIFO: rtl/common/async_fifo.v.
    * - DR-8
      - The depth was never checked. 16,384 points at depth 5 give 512-point leaves,
        2,000 points at depth 8 give 7-point leaves and an empty k = 8 slot, and 15
@@ -93,22 +94,21 @@ First review
      - The build checks that leaves lie within min(N, 8) to 320 points and that the
        depth is at most 8. Depth 0 is allowed below 16 points, and the depth used is
        reported.
-     - tests/model/test_depth.py. Top-level case at N = 1, 15, 16 and 2,000 with
-       refused depths: not built yet.
+     - tests/model/test_depth.py. Top-level case tile_sizes (CI), which passes.
    * - DR-9
      - ctrl_clk came from PLL A, so when PLL A unlocked the control domain kept
        running on an unguaranteed clock with any corrupted state.
      - breaks a requirement
      - ctrl_clk has its own PLL (PLL C), whose lock gates the ctrl reset.
-     - Top-level loss of lock in PLL A alone with register reads throughout: not
-       built yet.
+     - Top-level case pll_a_lock (CI), which passes.
    * - DR-10
      - At k = 8, draining four insertion lists serially costs 24 cycles a query and
        leaves exactly 2.0 million queries a second with no margin.
      - breaks a requirement
      - The lists are copied into shadow registers and merged while the next query
        fills them.
-     - Verilator full-length k = 8 run at the port: not built yet.
+     - Top-level case long_k8_rate (make tb-long): written, not yet run on the final
+       RTL.
    * - DR-11
      - With ties broken on the tile index every compare is 48 bits, and the
        selector grows to about 4,900 LUTs against 4,000.
@@ -136,7 +136,7 @@ Second review
      - breaks a requirement
      - The batch message names the scan id, and the batch is refused WRONG_SCAN
        unless the area holds that id.
-     - Protocol model (make model). Top-level case: not built yet.
+     - Protocol model (make model). Top-level case wrong_scan (CI), which passes.
    * - SR-2
      - A 16,384-point tile at depth 9 passes the leaf checks (32 points a leaf) but
        needs 1,023 node table entries where a copy has 511, so it overwrites the
@@ -144,7 +144,7 @@ Second review
      - breaks a requirement
      - Depths above 8 are refused (BAD_DEPTH), whatever the leaf sizes.
      - tests/model/test_depth.py::test_depth_nine_refused_for_every_size. Top-level
-       case: not built yet.
+       case tile_sizes (CI), which passes.
    * - SR-3
      - The root of a 16,384-point tile at depth 6 moves one 16-rank step. The larger
        half becomes 16 leaves of 257 points and 16 of 256, and the tile needs 1,040

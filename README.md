@@ -55,4 +55,38 @@ are caught. Other targets:
 
 ## Status
 
-This section is filled in from the runs in runs/.
+Figures below name the run that made them. The RTL is complete at full width for
+every unit; the image does not yet meet its clocks.
+
+### Met
+
+| Item | Figure | Run |
+|---|---|---|
+| Accuracy, k = 1, in-map queries, layer rule, depth 6 | corridor 97.52%, warehouse 96.62%, lowest seed 95.96% | runs/accuracy, commit 5659bf4 |
+| ICP pose recovery | 40 of 40 within 10.4 mm and 0.30° | runs/icp, commit 5659bf4 |
+| Pin plan checked against the package database | 56 ports, 4 banks, 16 bad variants caught | make pins |
+| Protocol model | 7 configurations pass, 13 rules shown needed | make model, commit 3b583b9 |
+| Model tests | 383 passed | make model-test |
+| Top-level testbench, CI cases in Verilator | 12 of 12 cases, about 101,000 checks, no failure | make tb-verilator, commit c1b3392 |
+| Search unit, bit-exact with the model | 10,000 queries on two full tiles | tests/unit/search |
+| Tree builder, bit-exact with the model (layer rule) | 92 of 92 cases; full scene tile in 31.2 ms | tests/unit/build |
+| k = 1 rate by cycle count | 11.25 million queries a second at 16-row leaves, 9.0 million at the 320-point cap | doc/specification.rst |
+| k = 8 rate at the port by cycle count | 2.25 to 2.29 million queries a second | doc/specification.rst |
+
+### Not met or open
+
+| Item | State and reason |
+|---|---|
+| io_clk and core_clk timing | First routed image (runs/pnr-first): io_clk 65.2 MHz against 125, core_clk 73.1 MHz against 90, led by reset nets crossing the device. The fix (per-unit reset copies) is in; its run is not yet recorded. |
+| Sign-off place and route on four seeds | Not run. CI packs the image with nextpnr's timing failure allowed and prints the clock figures; no sign-off claim is made. |
+| Full-length rate runs in Verilator (32,768-query batch with a line-rate upload, k = 8 at the port, full-tile build) | Cases written (make tb-long), not yet run on the final RTL. Rates above are derived from measured cycle counts, not from a full-length run. |
+| SDRAM read capture timing | Not closed on paper: with the assumed PIO delays no io_clk edge falls inside the read window with margin (doc/interface.rst, "Timing budgets"). |
+| RGMII receive timing | Not closed: the global clock insertion delay eats the hold margin; an input delay or an edge clock is needed. |
+| All-equal tile build time | 101.9 ms against 50 ms: every node is sorted four times when no dimension has a layer edge. |
+| Protocol model rules 4, 5, 6 and 9 | Not followed by the RTL: a gap in a batch's results after a dropped frame, a link loss during the final drain ends in BATCH_DONE, a BATCH taken while the link is down is not refused, and a builder or search timeout does not reset core (doc/interface.rst, "Rules from the protocol model"). |
+| Icarus | CI runs only the two shortest top-level cases under Icarus, which is about thirty times slower than Verilator. |
+| Coverage, gate-level smoke test, four-state run, crossing report | Not run. |
+| Rejection radius | Not started (after the release). |
+
+The figures of the first place and route come from the tree of commit b8f67f7
+with the memory unit's work then in progress (runs/pnr-first).
