@@ -2,7 +2,8 @@
 // Upload writes come first, then scan reads, then the sort-run port. A waiting
 // scan read gets the next burst after at most two upload bursts in a row, which
 // keeps both a line-rate upload and the scan's share when both are pending.
-// Refresh is handled inside the controller.
+// The choice is registered, so a new request waits one cycle before it can be
+// granted. Refresh is handled inside the controller.
 module mem_arbiter (
     input  wire        clk,
     input  wire        rst,
@@ -48,13 +49,27 @@ module mem_arbiter (
     localparam [1:0] CLIENT_RUN    = 2'd2;
 
     reg [1:0] upload_streak;
+    reg [1:0] grant;
 
-    wire pick_scan   = scan_valid && (upload_streak == 2'd2 || !upload_valid);
-    wire pick_upload = upload_valid && !pick_scan;
-    wire pick_run    = run_valid && !upload_valid && !scan_valid;
+    wire scan_turn = scan_valid && (upload_streak == 2'd2 || !upload_valid);
 
-    assign req_valid   = upload_valid || scan_valid || run_valid;
-    assign req_client  = pick_upload ? CLIENT_UPLOAD : pick_scan ? CLIENT_SCAN : CLIENT_RUN;
+    always @(posedge clk) begin
+        if (rst)
+            grant <= CLIENT_UPLOAD;
+        else if (scan_turn)
+            grant <= CLIENT_SCAN;
+        else if (upload_valid)
+            grant <= CLIENT_UPLOAD;
+        else if (run_valid)
+            grant <= CLIENT_RUN;
+    end
+
+    wire pick_upload = grant == CLIENT_UPLOAD;
+    wire pick_scan   = grant == CLIENT_SCAN;
+    wire pick_run    = grant == CLIENT_RUN;
+
+    assign req_valid   = pick_upload ? upload_valid : pick_scan ? scan_valid : run_valid;
+    assign req_client  = grant;
     assign req_write   = pick_upload || (pick_run && run_write);
     assign req_address = pick_upload ? upload_address : pick_scan ? scan_address : run_address;
     assign req_words   = pick_upload ? upload_words : pick_scan ? scan_words : run_words;
@@ -67,7 +82,7 @@ module mem_arbiter (
         if (rst)
             upload_streak <= 2'd0;
         else if (req_valid && req_ready)
-            upload_streak <= pick_upload ? upload_streak + (upload_streak != 2'd2) : 2'd0;
+            upload_streak <= pick_upload ? upload_streak + {1'b0, upload_streak != 2'd2} : 2'd0;
     end
 
     assign wr_data        = (wr_client == CLIENT_UPLOAD) ? upload_wr_data : run_wr_data;

@@ -188,18 +188,28 @@ module mem_top #(
 
     // A stop empties the scan FIFO through its joint reset, so no point of an
     // aborted batch is left for the next one. The next command waits for it.
+    // The gate and the FIFO reset are flops, to keep the FIFO's reset logic off
+    // the command path.
     reg  [2:0] scan_flush;
+    reg        scan_gate;
+    reg        scan_fifo_reset;
     wire       scan_reader_ready;
-    wire       scan_command_open = scan_command_io_valid && scan_flush == 3'd0 && !point_held;
-    assign     scan_command_io_ready = scan_reader_ready && scan_flush == 3'd0 && !point_held;
+    wire       scan_command_open = scan_command_io_valid && scan_gate;
+    assign     scan_command_io_ready = scan_reader_ready && scan_gate;
+
+    wire [2:0] scan_flush_next = (scan_command_open && scan_reader_ready && !scan_command_io_data[17]) ? 3'd7 :
+                                 (scan_flush != 3'd0) ? scan_flush - 3'd1 : 3'd0;
 
     always @(posedge io_clk) begin
-        if (rst_io)
-            scan_flush <= 3'd0;
-        else if (scan_command_open && scan_reader_ready && !scan_command_io_data[17])
-            scan_flush <= 3'd7;
-        else if (scan_flush != 3'd0)
-            scan_flush <= scan_flush - 3'd1;
+        if (rst_io) begin
+            scan_flush      <= 3'd0;
+            scan_gate       <= 1'b0;
+            scan_fifo_reset <= 1'b1;
+        end else begin
+            scan_flush      <= scan_flush_next;
+            scan_gate       <= scan_flush_next == 3'd0 && !point_held;
+            scan_fifo_reset <= scan_flush_next != 3'd0;
+        end
     end
 
     scan_reader scan (
@@ -215,7 +225,7 @@ module mem_top #(
 
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH(48), .ADDR_BITS(9)) scan_point_fifo (
-        .wr_clk(io_clk), .wr_rst(rst_io || scan_flush != 3'd0), .wr_valid(point_valid), .wr_ready(),
+        .wr_clk(io_clk), .wr_rst(rst_io || scan_fifo_reset), .wr_valid(point_valid), .wr_ready(),
         .wr_data(point_data), .wr_commit(1'b0), .wr_rewind(1'b0), .wr_free(point_free), .wr_held(point_held),
         .rd_clk(core_clk), .rd_rst(rst_core), .rd_valid(scan_point_valid), .rd_ready(scan_point_ready),
         .rd_data(scan_point_data), .rd_level(), .rd_held()

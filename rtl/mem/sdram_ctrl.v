@@ -85,9 +85,12 @@ module sdram_ctrl #(
     reg [8:0]  burst_column;
     reg [7:0]  words_left;
 
-    wire refresh_due = refresh_timer >= REFRESH_INTERVAL;
-    wire waiting     = wait_count != 0;
-    wire issue_data  = state == ST_DATA && !waiting;
+    reg  refresh_due;
+    // waiting and data_phase are kept as flops beside the counters, so the
+    // request and write-data handshakes start from a register
+    reg  waiting;
+    reg  data_phase;
+    wire issue_data  = data_phase;
 
     assign req_ready = state == ST_IDLE && !waiting && !refresh_due;
     assign wr_take   = issue_data && burst_write;
@@ -174,8 +177,11 @@ module sdram_ctrl #(
         if (rst) begin
             state             <= ST_POWER;
             wait_count        <= INIT_CYCLES;
+            waiting           <= INIT_CYCLES != 0;
+            data_phase        <= 1'b0;
             ras_count         <= 3'd0;
             refresh_timer     <= 10'd0;
+            refresh_due       <= 1'b0;
             init_refresh_done <= 1'b0;
             ready             <= 1'b0;
             refresh_pulse     <= 1'b0;
@@ -190,27 +196,36 @@ module sdram_ctrl #(
                 ras_count <= ras_count + 3'd1;
             if (ready && !refresh_due)
                 refresh_timer <= refresh_timer + 10'd1;
-            if (waiting)
+            if (refresh_timer == REFRESH_INTERVAL - 1)
+                refresh_due <= 1'b1;
+            if (waiting) begin
                 wait_count <= wait_count - 16'd1;
+                waiting    <= wait_count != 16'd1;
+            end
+            data_phase <= state == ST_DATA && (waiting ? wait_count == 16'd1 : words_left != 8'd1);
 
             if (!waiting) begin
                 case (state)
                     ST_POWER: begin
                         wait_count <= TRP - 1;
+                        waiting    <= 1'b1;
                         state      <= ST_INIT_PRE;
                     end
 
                     ST_INIT_PRE: begin
                         wait_count <= TRFC - 1;
+                        waiting    <= 1'b1;
                         state      <= ST_INIT_REF;
                     end
 
                     ST_INIT_REF:
                         if (!init_refresh_done) begin
                             wait_count        <= TRFC - 1;
+                            waiting           <= 1'b1;
                             init_refresh_done <= 1'b1;
                         end else begin
                             wait_count <= TMRD - 1;
+                            waiting    <= 1'b1;
                             state      <= ST_INIT_MRS;
                         end
 
@@ -222,7 +237,9 @@ module sdram_ctrl #(
                     ST_IDLE:
                         if (refresh_due) begin
                             wait_count    <= TRFC - 1;
+                            waiting       <= 1'b1;
                             refresh_timer <= 10'd0;
+                            refresh_due   <= 1'b0;
                             refresh_pulse <= 1'b1;
                         end else if (req_valid) begin
                             burst_bank   <= req_address[10:9];
@@ -232,6 +249,7 @@ module sdram_ctrl #(
                             words_left   <= req_words;
                             ras_count    <= 3'd0;
                             wait_count   <= TRCD - 1;
+                            waiting      <= 1'b1;
                             state        <= ST_DATA;
                         end
 
@@ -240,6 +258,7 @@ module sdram_ctrl #(
                         words_left   <= words_left - 8'd1;
                         if (words_left == 8'd1) begin
                             wait_count <= burst_write ? TWR - 1 : 0;
+                            waiting    <= burst_write;
                             state      <= ST_CLOSE;
                         end
                     end
@@ -247,6 +266,7 @@ module sdram_ctrl #(
                     ST_CLOSE:
                         if (ras_count >= TRAS - 1) begin
                             wait_count <= TRP - 1;
+                            waiting    <= 1'b1;
                             state      <= ST_IDLE;
                         end
 
@@ -262,22 +282,19 @@ module sdram_ctrl #(
     always @(posedge clk)
         dq_capture <= sdram_dq_i;
 
-    reg [READ_LATENCY:0] read_pipe;
-    reg [1:0]            client_pipe [0:READ_LATENCY];
-    integer i;
+    reg [READ_LATENCY:0]       read_pipe;
+    reg [2*READ_LATENCY+1:0]   client_pipe;
 
     always @(posedge clk) begin
         if (rst)
             read_pipe <= 0;
         else
             read_pipe <= {read_pipe[READ_LATENCY-1:0], issue_data && !burst_write};
-        client_pipe[0] <= burst_client;
-        for (i = 1; i <= READ_LATENCY; i = i + 1)
-            client_pipe[i] <= client_pipe[i - 1];
+        client_pipe <= {client_pipe[2*READ_LATENCY-1:0], burst_client};
     end
 
     assign rd_valid  = read_pipe[READ_LATENCY];
-    assign rd_client = client_pipe[READ_LATENCY];
+    assign rd_client = client_pipe[2*READ_LATENCY+1:2*READ_LATENCY];
     assign rd_data   = dq_capture;
 
 endmodule

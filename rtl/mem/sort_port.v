@@ -21,6 +21,7 @@ module sort_port (
     output reg  [63:0] record_data,
     input  wire [9:0]  record_free,
 
+    input  wire        write_valid,
     output wire        write_ready,
     input  wire [63:0] write_data,
     input  wire [9:0]  write_level,
@@ -31,7 +32,7 @@ module sort_port (
     input  wire        mem_ready,
     output wire        mem_write,
     output wire [23:0] mem_address,
-    output wire [7:0]  mem_words,
+    output reg  [7:0]  mem_words,
     input  wire        mem_take,
     output wire [15:0] mem_data,
     input  wire        mem_rd_valid,
@@ -39,7 +40,13 @@ module sort_port (
 );
 
     localparam BURST_WORDS = 128;
+    localparam [8:0] LAST_FULL_START = 9'd384;
     localparam [23:0] PACKED_END = 24'h060000;
+
+    // the reset state of the core side, one cycle late to keep it off the data paths
+    reg        held;
+    always @(posedge clk)
+        held <= core_held;
 
     reg        active;
     reg        writing;
@@ -49,34 +56,69 @@ module sort_port (
     reg [17:0] words_left;
     reg        burst_active;
     reg [7:0]  burst_left;
+    reg        burst_final;
     reg [1:0]  write_select;
     reg [11:0] in_flight;
+    reg        drained;
     reg        discard;
     reg        read_packed;
     reg [1:0]  read_select;
     reg [47:0] partial;
 
     // burst size: the request's rest, the burst limit and the room left in the row
-    wire [9:0]  row_room    = 10'd512 - {1'b0, address[8:0]};
-    wire [9:0]  burst_limit = (row_room < BURST_WORDS) ? row_room : BURST_WORDS;
-    wire [7:0]  burst_words = (words_left < {8'd0, burst_limit}) ? words_left[7:0] : burst_limit[7:0];
+    reg  [7:0]  burst_limit;
+    wire [7:0]  burst_words = (words_left < {10'd0, burst_limit}) ? words_left[7:0] : burst_limit;
 
-    // room in read-FIFO words, at three or four words a record
-    wire        drained     = in_flight == 12'd0;
+    // Write records pass through a fabric register, because the FIFO output
+    // comes straight from block RAM and is too slow to drive the DQ flops.
+    reg  [63:0] staged;
+    reg         staged_valid;
+    wire        prefetch     = !staged_valid && write_valid && !held;
+    wire        record_taken = mem_take && write_select == 2'd3;
+    wire        restage      = record_taken && !burst_final;
+
+    // Room in read-FIFO words, at three or four words a record. The burst size
+    // and both room checks are pipelined and follow an address change four
+    // cycles later, so issue waits for settle to run out after every change.
+    // The FIFO levels and the words in flight are sampled together in one
+    // snapshot. Room can only grow meanwhile, because words in flight and free
+    // FIFO entries fall together as records are pushed, and the records waiting
+    // in the write FIFO only grow while no write burst runs.
     wire        same_stride = read_packed == packed_read || drained;
-    wire [11:0] free_words  = packed_read ? {1'b0, record_free, 1'b0} + {2'd0, record_free} : {record_free, 2'b00};
-    wire [12:0] reserved    = {5'd0, burst_words} + {1'b0, in_flight} + ((first_burst && drained) ? 13'd0 : {11'd0, read_select});
-    wire        read_room   = same_stride && reserved <= {1'b0, free_words};
-    wire        write_room  = {4'd0, burst_words[7:2]} <= write_level;
+    reg  [9:0]  snapshot_free;
+    reg  [11:0] snapshot_flight;
+    reg  [9:0]  snapshot_waiting;
+    reg  [11:0] free_words;
+    reg  [12:0] reserved;
+    reg         read_room;
+    reg         write_room;
+    reg  [2:0]  settle;
 
-    assign request_ready = !active && !core_held;
+    always @(posedge clk) begin
+        // the row end and the burst limit, whichever is nearer
+        burst_limit      <= (address[8:0] > LAST_FULL_START) ? 8'd0 - address[7:0] : BURST_WORDS;
+        mem_words        <= burst_words;
+        snapshot_free    <= record_free;
+        snapshot_flight  <= in_flight + ((first_burst && drained) ? 12'd0 : {10'd0, read_select});
+        snapshot_waiting <= write_level + {9'd0, staged_valid};
+        free_words       <= packed_read ? {1'b0, snapshot_free, 1'b0} + {2'd0, snapshot_free}
+                                        : {snapshot_free, 2'b00};
+        reserved         <= {5'd0, mem_words} + {1'b0, snapshot_flight};
+        read_room        <= same_stride && reserved <= {1'b0, free_words};
+        write_room       <= {4'd0, mem_words[7:2]} <= snapshot_waiting;
+    end
+
+    assign request_ready = !active && !held;
     assign mem_write     = writing;
     assign mem_address   = address;
-    assign mem_words     = burst_words;
-    assign mem_data      = (write_select == 2'd0) ? write_data[63:48] :
-                           (write_select == 2'd1) ? write_data[47:32] :
-                           (write_select == 2'd2) ? write_data[31:16] : write_data[15:0];
-    assign write_ready   = mem_take && write_select == 2'd3;
+    assign mem_data      = (write_select == 2'd0) ? staged[63:48] :
+                           (write_select == 2'd1) ? staged[47:32] :
+                           (write_select == 2'd2) ? staged[31:16] : staged[15:0];
+    assign write_ready   = prefetch || restage;
+
+    // both sums are formed first, so the grant only picks one
+    wire [11:0] in_flight_next = (mem_valid && mem_ready && !writing) ? in_flight + {4'd0, mem_words} - {11'd0, mem_rd_valid}
+                                                                      : in_flight - {11'd0, mem_rd_valid};
 
     wire last_word   = read_select == (read_packed ? 2'd2 : 2'd3);
     wire record_done = mem_rd_valid && last_word;
@@ -92,18 +134,25 @@ module sort_port (
             mem_valid    <= 1'b0;
             burst_active <= 1'b0;
             burst_left   <= 8'd0;
+            burst_final  <= 1'b0;
             write_select <= 2'd0;
+            staged_valid <= 1'b0;
             in_flight    <= 12'd0;
+            drained      <= 1'b1;
             discard      <= 1'b0;
             read_packed  <= 1'b0;
             read_select  <= 2'd0;
             record_valid <= 1'b0;
+            settle       <= 3'd4;
         end else begin
             record_valid <= 1'b0;
+            if (settle != 3'd0)
+                settle <= settle - 3'd1;
 
             if (request_valid && request_ready) begin
                 active      <= request_count != 16'd0;
                 first_burst <= 1'b1;
+                settle      <= 3'd4;
                 writing     <= request_write;
                 packed_read <= !request_write && request_address < PACKED_END;
                 if (request_write) begin
@@ -123,31 +172,44 @@ module sort_port (
                 if (mem_ready) begin
                     mem_valid   <= 1'b0;
                     first_burst <= 1'b0;
-                    address    <= address + {16'd0, burst_words};
-                    words_left <= words_left - {10'd0, burst_words};
+                    settle      <= 3'd4;
+                    address    <= address + {16'd0, mem_words};
+                    words_left <= words_left - {10'd0, mem_words};
                     if (writing) begin
                         burst_active <= 1'b1;
-                        burst_left   <= burst_words;
+                        burst_left   <= mem_words;
+                        burst_final  <= mem_words == 8'd1;
                     end else begin
                         // a record may straddle two bursts, so only a new request restarts it
                         read_packed <= packed_read;
                         if (first_burst && drained)
                             read_select <= 2'd0;
-                        if (words_left == {10'd0, burst_words})
+                        if (words_left == {10'd0, mem_words})
                             active <= 1'b0;
                     end
                 end
-            end else if (active && !burst_active && !core_held && !discard &&
+            end else if (active && !burst_active && !held && !discard && settle == 3'd0 &&
                          (writing ? write_room : read_room)) begin
                 mem_valid <= 1'b1;
             end
 
             // write data, one record every four words
+            if (prefetch || restage)
+                staged <= write_data;
+            if (prefetch)
+                staged_valid <= 1'b1;
+            else if (record_taken && burst_final)
+                staged_valid <= 1'b0;
+            if (held)
+                staged_valid <= 1'b0;
+
             if (mem_take) begin
                 write_select <= write_select + 2'd1;
                 burst_left   <= burst_left - 8'd1;
-                if (burst_left == 8'd1) begin
+                burst_final  <= burst_left == 8'd2;
+                if (burst_final) begin
                     burst_active <= 1'b0;
+                    settle       <= 3'd4;
                     if (words_left == 18'd0)
                         active <= 1'b0;
                 end
@@ -163,13 +225,13 @@ module sort_port (
                                                 : {partial, mem_rd_data};
                 end
             end
-            in_flight <= in_flight + ((mem_valid && mem_ready && !writing) ? {4'd0, burst_words} : 12'd0)
-                                   - (mem_rd_valid ? 12'd1 : 12'd0);
+            in_flight <= in_flight_next;
+            drained   <= !(mem_valid && mem_ready && !writing) && in_flight == {11'd0, mem_rd_valid};
 
             if (drained)
                 discard <= 1'b0;
 
-            if (core_held) begin
+            if (held) begin
                 active <= 1'b0;
                 if (!drained || (mem_valid && !writing))
                     discard <= 1'b1;

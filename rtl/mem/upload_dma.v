@@ -4,7 +4,8 @@
 // identifier is new (clearing its bitmap one 16-bit word per cycle), marks the
 // points in the bitmap while counting first writes, and writes the points to
 // SDRAM as packed x, y, z words in bursts of at most 96 words. Claims are
-// decided only between two frames, so a claim never sees half of a frame.
+// decided by the same state machine between two frames, so a claim never sees
+// half of a frame. Area lookups are registered one state ahead of their use.
 module upload_dma (
     input  wire        clk,
     input  wire        rst,
@@ -27,7 +28,7 @@ module upload_dma (
     output wire        mem_valid,
     input  wire        mem_ready,
     output wire [23:0] mem_address,
-    output wire [7:0]  mem_words,
+    output reg  [7:0]  mem_words,
     input  wire        mem_take,
     output wire [15:0] mem_data,
 
@@ -44,17 +45,22 @@ module upload_dma (
     localparam [7:0] CODE_WRONG_SCAN = 8'd7;
 
     localparam BURST_WORDS = 96;
+    localparam [8:0] LAST_FULL_START = 9'd416;
 
     localparam ST_IDLE   = 4'd0;
-    localparam ST_CHECK  = 4'd1;
-    localparam ST_CLEAR  = 4'd2;
-    localparam ST_SETTLE = 4'd3;
-    localparam ST_MARK   = 4'd4;
-    localparam ST_FETCH  = 4'd5;
-    localparam ST_LOAD   = 4'd6;
-    localparam ST_WRITE  = 4'd7;
-    localparam ST_BURST  = 4'd8;
-    localparam ST_DONE   = 4'd9;
+    localparam ST_LOOKUP = 4'd1;
+    localparam ST_CHECK  = 4'd2;
+    localparam ST_CLEAR  = 4'd3;
+    localparam ST_SETTLE = 4'd4;
+    localparam ST_MARK   = 4'd5;
+    localparam ST_TALLY  = 4'd6;
+    localparam ST_FETCH  = 4'd7;
+    localparam ST_LOAD   = 4'd8;
+    localparam ST_WRITE  = 4'd9;
+    localparam ST_BURST  = 4'd10;
+    localparam ST_DONE   = 4'd11;
+    localparam ST_CLAIM  = 4'd12;
+    localparam ST_ANSWER = 4'd13;
 
     // parser and frame slots
     wire        buffer_write;
@@ -92,22 +98,6 @@ module upload_dma (
             buffer_q <= frame_buffer[{commit_slot, buffer_read_index}];
     end
 
-    // received bitmaps: tile 0 and 1 at words 0 and 1024, scan 0 and 1 at 2048 and 4096
-    reg [15:0] bitmap [0:6143];
-    reg [15:0] bitmap_q;
-    wire       bitmap_read;
-    wire [12:0] bitmap_read_address;
-    reg        bitmap_write;
-    reg [12:0] bitmap_write_address;
-    reg [15:0] bitmap_write_data;
-
-    always @(posedge clk) begin
-        if (bitmap_write)
-            bitmap[bitmap_write_address] <= bitmap_write_data;
-        if (bitmap_read)
-            bitmap_q <= bitmap[bitmap_read_address];
-    end
-
     // area state, index {scan, area}
     reg [15:0] area_id       [0:3];
     reg [15:0] area_count    [0:3];
@@ -122,43 +112,99 @@ module upload_dma (
     reg [15:0] frame_offset;
     reg [7:0]  frame_count;
     reg [15:0] frame_end;
+    reg [8:0]  frame_last;
 
-    wire [12:0] area_word_base = area[1] ? (area[0] ? 13'd4096 : 13'd2048) : (area[0] ? 13'd1024 : 13'd0);
     wire [23:0] area_sdram_base = area[1] ? (area[0] ? 24'h040000 : 24'h020000) : (area[0] ? 24'h010000 : 24'h000000);
 
     // bitmap clear and mark counters
     reg [11:0] clear_left;
     reg [11:0] word_index;
-    reg [11:0] word_last;
-    reg        mark_pending;
-    reg [11:0] mark_word;
-    reg [15:0] mark_mask;
+    reg [4:0]  marks_left;
+    reg        marking;
+    reg        first_mark;
+    reg [15:0] low_mask;
+    reg [15:0] high_mask;
     reg [15:0] first_total;
 
-    function [15:0] word_mask(input [3:0] low, input [3:0] high);
-        word_mask = (16'hFFFF << low) & (16'hFFFF >> (4'd15 - high));
-    endfunction
+    // selected area, looked up one state ahead
+    reg        selected_locked;
+    reg        selected_same;
+    reg [15:0] selected_count;
+    reg [15:0] selected_high;
+    reg        raises_high;
 
-    function [4:0] ones(input [15:0] bits);
+    // Received bitmaps, one memory an area. All four are read every cycle and
+    // each output is registered in the fabric before the area is chosen, because
+    // block RAM outputs are too slow to pass through a multiplexer.
+    reg [15:0] bitmap_tile0 [0:1023];
+    reg [15:0] bitmap_tile1 [0:1023];
+    reg [15:0] bitmap_scan0 [0:2047];
+    reg [15:0] bitmap_scan1 [0:2047];
+    reg [15:0] read_tile0, read_tile1, read_scan0, read_scan1;
+    reg        bitmap_write;
+    reg [10:0] bitmap_write_address;
+    reg [15:0] bitmap_write_data;
+
+    always @(posedge clk) begin
+        if (bitmap_write && area == 2'd0)
+            bitmap_tile0[bitmap_write_address[9:0]] <= bitmap_write_data;
+        if (bitmap_write && area == 2'd1)
+            bitmap_tile1[bitmap_write_address[9:0]] <= bitmap_write_data;
+        if (bitmap_write && area == 2'd2)
+            bitmap_scan0[bitmap_write_address] <= bitmap_write_data;
+        if (bitmap_write && area == 2'd3)
+            bitmap_scan1[bitmap_write_address] <= bitmap_write_data;
+        read_tile0 <= bitmap_tile0[word_index[9:0]];
+        read_tile1 <= bitmap_tile1[word_index[9:0]];
+        read_scan0 <= bitmap_scan0[word_index[10:0]];
+        read_scan1 <= bitmap_scan1[word_index[10:0]];
+    end
+
+    // marking pipeline: issue the read, fetch, hold the old word, count, sum, add up
+    reg        mark_valid, fetch_valid, hold_valid, count_valid, merge_valid;
+    reg        mark_last, fetch_last, hold_last, count_last, merge_last;
+    reg [11:0] count_new, count_all;
+    reg [10:0] mark_word, fetch_word, hold_word;
+    reg [15:0] mark_mask, fetch_mask, hold_mask, hold_old;
+    reg [15:0] fetch_tile0, fetch_tile1, fetch_scan0, fetch_scan1;
+    reg [4:0]  merge_new, merge_all;
+
+    // popcount in two steps: four 3-bit counts of four bits each, then their sum
+    function [11:0] quarter_ones(input [15:0] bits);
         integer k;
         begin
-            ones = 5'd0;
-            for (k = 0; k < 16; k = k + 1)
-                ones = ones + bits[k];
+            for (k = 0; k < 4; k = k + 1)
+                quarter_ones[3 * k +: 3] = {2'd0, bits[4 * k]} + {2'd0, bits[4 * k + 1]} +
+                                           {2'd0, bits[4 * k + 2]} + {2'd0, bits[4 * k + 3]};
         end
     endfunction
 
-    wire [15:0] first_word_bits = frame_offset;
-    wire [15:0] last_bit        = frame_end - 16'd1;
-    wire [3:0]  mask_low  = (word_index == first_word_bits[15:4]) ? first_word_bits[3:0] : 4'd0;
-    wire [3:0]  mask_high = (word_index == word_last) ? last_bit[3:0] : 4'd15;
-    wire [15:0] new_bits  = mark_mask & ~bitmap_q;
+    function [4:0] quarter_sum(input [11:0] quarters);
+        quarter_sum = ({2'd0, quarters[2:0]} + {2'd0, quarters[5:3]}) +
+                      ({2'd0, quarters[8:6]} + {2'd0, quarters[11:9]});
+    endfunction
 
-    // the read of each word is issued in the cycle it is chosen
-    assign bitmap_read         = state == ST_MARK && word_index <= word_last;
-    assign bitmap_read_address = area_word_base + word_index;
-    wire [4:0]  new_count = ones(new_bits);
-    wire [4:0]  all_count = ones(mark_mask);
+
+    always @(posedge clk) begin
+        raises_high <= frame_end > selected_high;
+        fetch_tile0 <= read_tile0;
+        fetch_tile1 <= read_tile1;
+        fetch_scan0 <= read_scan0;
+        fetch_scan1 <= read_scan1;
+        fetch_mask  <= mark_mask;
+        fetch_word  <= mark_word;
+        fetch_last  <= mark_last;
+        hold_old    <= area[1] ? (area[0] ? fetch_scan1 : fetch_scan0) : (area[0] ? fetch_tile1 : fetch_tile0);
+        hold_mask   <= fetch_mask;
+        hold_word   <= fetch_word;
+        hold_last   <= fetch_last;
+        count_new   <= quarter_ones(hold_mask & ~hold_old);
+        count_all   <= quarter_ones(hold_mask);
+        count_last  <= hold_last;
+        merge_new   <= quarter_sum(count_new);
+        merge_all   <= quarter_sum(count_all);
+        merge_last  <= count_last;
+    end
 
     // point write bursts, three words a point, never across a row
     reg [23:0] address;
@@ -168,23 +214,30 @@ module upload_dma (
     reg [47:0] point_data;
     reg        request;
 
-    wire [9:0] row_room    = 10'd512 - {1'b0, address[8:0]};
-    wire [9:0] burst_limit = (row_room < BURST_WORDS) ? row_room : BURST_WORDS;
-    wire [7:0] burst_words = (words_left < burst_limit) ? words_left[7:0] : burst_limit[7:0];
+    reg  [7:0]  burst_limit;
+    wire [7:0]  burst_words = (words_left < {2'd0, burst_limit}) ? words_left[7:0] : burst_limit;
+
+    // The burst size takes two cycles to follow the address, which settles at
+    // least that long before each request.
+    always @(posedge clk) begin
+        // the row end and the burst limit, whichever is nearer
+        burst_limit <= (address[8:0] > LAST_FULL_START) ? 8'd0 - address[7:0] : BURST_WORDS;
+        mem_words <= burst_words;
+    end
 
     assign mem_valid   = request;
     assign mem_address = address;
-    assign mem_words   = burst_words;
     assign mem_data    = (word_select == 2'd0) ? point_data[47:32] :
                          (word_select == 2'd1) ? point_data[31:16] : point_data[15:0];
 
-    // claims
-    wire        claim_handshake = state == ST_IDLE && claim_valid && answer_ready;
-    wire        claim_id_ok  = area_valid[claim_area] && area_id[claim_area] == claim_id;
-    wire        claim_full   = area_count[claim_area] == claim_length && area_high[claim_area] <= claim_length;
-    wire [7:0]  claim_code   = !claim_take   ? CODE_OK :
-                               !claim_id_ok  ? (claim_area[1] ? CODE_WRONG_SCAN : CODE_INCOMPLETE) :
-                               claim_full    ? CODE_OK : CODE_INCOMPLETE;
+    // claims, looked up in ST_CLAIM and answered in ST_ANSWER
+    reg        claim_id_ok;
+    reg        claim_full;
+    reg [1:0]  claim_lock;
+    wire       claim_handshake = state == ST_ANSWER && answer_ready;
+    wire [7:0] claim_code      = !claim_take  ? CODE_OK :
+                                 !claim_id_ok ? (claim_area[1] ? CODE_WRONG_SCAN : CODE_INCOMPLETE) :
+                                 claim_full   ? CODE_OK : CODE_INCOMPLETE;
 
     assign claim_ready  = claim_handshake;
     assign answer_valid = claim_handshake;
@@ -201,7 +254,11 @@ module upload_dma (
             area_valid       <= 4'b0000;
             buffer_read      <= 1'b0;
             bitmap_write     <= 1'b0;
-            mark_pending     <= 1'b0;
+            mark_valid       <= 1'b0;
+            fetch_valid      <= 1'b0;
+            hold_valid       <= 1'b0;
+            count_valid      <= 1'b0;
+            merge_valid      <= 1'b0;
             request          <= 1'b0;
             frame_accepted   <= 1'b0;
             frame_refused    <= 1'b0;
@@ -221,48 +278,89 @@ module upload_dma (
             frame_refused    <= 1'b0;
             points_first     <= 5'd0;
             points_duplicate <= 5'd0;
+            mark_valid       <= 1'b0;
+            fetch_valid      <= mark_valid;
+            hold_valid       <= fetch_valid;
+            count_valid      <= hold_valid;
+            merge_valid      <= count_valid;
+
+            // write back each word with the frame's bits set
+            if (hold_valid) begin
+                bitmap_write         <= 1'b1;
+                bitmap_write_address <= hold_word;
+                bitmap_write_data    <= hold_old | hold_mask;
+            end
 
             case (state)
                 ST_IDLE:
-                    if (claim_handshake) begin
-                        if (!claim_take) begin
-                            if (area_lock[claim_area] != 2'd0)
-                                area_lock[claim_area] <= area_lock[claim_area] - 2'd1;
-                        end else if (claim_code == CODE_OK && area_lock[claim_area] != 2'd3) begin
-                            area_lock[claim_area] <= area_lock[claim_area] + 2'd1;
-                        end
+                    if (claim_valid) begin
+                        state <= ST_CLAIM;
                     end else if (slot_full[commit_slot]) begin
                         area         <= commit_slot ? {frame_scan_1, frame_area_1} : {frame_scan_0, frame_area_0};
                         frame_id     <= commit_slot ? frame_id_1 : frame_id_0;
                         frame_offset <= commit_slot ? frame_offset_1 : frame_offset_0;
                         frame_count  <= commit_slot ? frame_count_1 : frame_count_0;
                         frame_end    <= commit_slot ? frame_offset_1 + {8'd0, frame_count_1} : frame_offset_0 + {8'd0, frame_count_0};
-                        state        <= ST_CHECK;
+                        frame_last   <= commit_slot ? frame_offset_1[8:0] + {1'b0, frame_count_1 - 8'd1}
+                                                    : frame_offset_0[8:0] + {1'b0, frame_count_0 - 8'd1};
+                        state        <= ST_LOOKUP;
                     end
 
-                ST_CHECK: begin
-                    word_index  <= frame_offset[15:4];
-                    word_last   <= last_bit[15:4];
-                    first_total <= 16'd0;
-                    clear_left  <= area[1] ? 12'd2047 : 12'd1023;
-                    if (area_lock[area] != 2'd0) begin
+                ST_CLAIM: begin
+                    claim_id_ok <= area_valid[claim_area] && area_id[claim_area] == claim_id;
+                    claim_full  <= area_count[claim_area] == claim_length && area_high[claim_area] <= claim_length;
+                    claim_lock  <= area_lock[claim_area];
+                    state       <= ST_ANSWER;
+                end
+
+                ST_ANSWER:
+                    if (claim_handshake) begin
+                        if (!claim_take) begin
+                            if (claim_lock != 2'd0)
+                                area_lock[claim_area] <= claim_lock - 2'd1;
+                        end else if (claim_code == CODE_OK && claim_lock != 2'd3) begin
+                            area_lock[claim_area] <= claim_lock + 2'd1;
+                        end
+                        state <= ST_IDLE;
+                    end
+
+                ST_LOOKUP: begin
+                    selected_locked <= area_lock[area] != 2'd0;
+                    selected_same   <= area_valid[area] && area_id[area] == frame_id;
+                    selected_count  <= area_count[area];
+                    selected_high   <= area_high[area];
+                    // the words the frame touches, and the partial masks of the first and last
+                    word_index      <= frame_offset[15:4];
+                    marks_left      <= frame_last[8:4] - frame_offset[8:4];
+                    marking         <= 1'b1;
+                    first_mark      <= 1'b1;
+                    low_mask        <= 16'hFFFF << frame_offset[3:0];
+                    high_mask       <= 16'hFFFF >> (4'd15 - frame_last[3:0]);
+                    first_total     <= 16'd0;
+                    clear_left      <= area[1] ? 12'd2047 : 12'd1023;
+                    state           <= ST_CHECK;
+                end
+
+                ST_CHECK:
+                    if (selected_locked) begin
                         frame_refused <= 1'b1;
                         refused_area  <= area;
                         state         <= ST_DONE;
-                    end else if (!area_valid[area] || area_id[area] != frame_id) begin
+                    end else if (!selected_same) begin
                         area_valid[area] <= 1'b1;
                         area_id[area]    <= frame_id;
                         area_count[area] <= 16'd0;
                         area_high[area]  <= 16'd0;
+                        selected_count   <= 16'd0;
+                        selected_high    <= 16'd0;
                         state            <= ST_CLEAR;
                     end else begin
                         state <= ST_MARK;
                     end
-                end
 
                 ST_CLEAR: begin
                     bitmap_write         <= 1'b1;
-                    bitmap_write_address <= area_word_base + clear_left;
+                    bitmap_write_address <= clear_left[10:0];
                     bitmap_write_data    <= 16'd0;
                     if (clear_left == 12'd0)
                         state <= ST_SETTLE;
@@ -273,32 +371,35 @@ module upload_dma (
                 ST_SETTLE:
                     state <= ST_MARK;
 
-                // read a word, then write it back with the frame's bits set
                 ST_MARK: begin
-                    mark_pending <= word_index <= word_last;
-                    if (word_index <= word_last) begin
-                        mark_word           <= word_index;
-                        mark_mask           <= word_mask(mask_low, mask_high);
-                        word_index          <= word_index + 12'd1;
+                    if (marking) begin
+                        mark_valid <= 1'b1;
+                        mark_last  <= marks_left == 5'd0;
+                        mark_word  <= word_index[10:0];
+                        mark_mask  <= (first_mark ? low_mask : 16'hFFFF) & (marks_left == 5'd0 ? high_mask : 16'hFFFF);
+                        word_index <= word_index + 12'd1;
+                        marks_left <= marks_left - 5'd1;
+                        marking    <= marks_left != 5'd0;
+                        first_mark <= 1'b0;
                     end
-                    if (mark_pending) begin
-                        bitmap_write         <= 1'b1;
-                        bitmap_write_address <= area_word_base + mark_word;
-                        bitmap_write_data    <= bitmap_q | mark_mask;
-                        first_total          <= first_total + {11'd0, new_count};
-                        points_first         <= new_count;
-                        points_duplicate     <= all_count - new_count;
+                    if (merge_valid) begin
+                        first_total      <= first_total + {11'd0, merge_new};
+                        points_first     <= merge_new;
+                        points_duplicate <= merge_all - merge_new;
                     end
-                    if (mark_pending && mark_word == word_last) begin
-                        area_count[area] <= area_count[area] + first_total + {11'd0, new_count};
-                        if (frame_end > area_high[area])
-                            area_high[area] <= frame_end;
-                        address     <= area_sdram_base + {7'd0, frame_offset} + {6'd0, frame_offset, 1'b0};
-                        words_left  <= {1'b0, frame_count, 1'b0} + {2'd0, frame_count};
-                        buffer_read       <= 1'b1;
-                        buffer_read_index <= 8'd0;
-                        state       <= ST_FETCH;
-                    end
+                    if (merge_valid && merge_last)
+                        state <= ST_TALLY;
+                end
+
+                ST_TALLY: begin
+                    area_count[area] <= selected_count + first_total;
+                    if (raises_high)
+                        area_high[area] <= frame_end;
+                    address           <= area_sdram_base + {7'd0, frame_offset} + {6'd0, frame_offset, 1'b0};
+                    words_left        <= {1'b0, frame_count, 1'b0} + {2'd0, frame_count};
+                    buffer_read       <= 1'b1;
+                    buffer_read_index <= 8'd0;
+                    state             <= ST_FETCH;
                 end
 
                 // frame buffer reads land two cycles after they are asked for
@@ -318,9 +419,9 @@ module upload_dma (
                     request <= 1'b1;
                     if (request && mem_ready) begin
                         request    <= 1'b0;
-                        burst_left <= burst_words;
-                        address    <= address + {16'd0, burst_words};
-                        words_left <= words_left - {2'd0, burst_words};
+                        burst_left <= mem_words;
+                        address    <= address + {16'd0, mem_words};
+                        words_left <= words_left - {2'd0, mem_words};
                         state      <= ST_BURST;
                     end
                 end

@@ -41,6 +41,8 @@ module upload_parser (
     reg        slot;
     reg        ready_reg;
     reg [10:0] byte_count;
+    reg        in_header;
+    reg        past_first_point;
     reg        too_long;
     reg [7:0]  frame_type;
     reg [7:0]  frame_area;
@@ -54,16 +56,32 @@ module upload_parser (
     assign up_ready = ready_reg && !slot_full[slot];
     wire take = up_valid && up_ready;
 
-    // header checks, all settled before the last byte can arrive
-    wire        header_done   = byte_count >= 11'd8;
-    wire [16:0] frame_end     = frame_offset + frame_count;
-    wire        type_ok       = frame_type == TYPE_TILE || frame_type == TYPE_SCAN;
-    wire        area_ok       = frame_area[7:1] == 7'd0;
-    wire        count_ok      = frame_count != 16'd0 && frame_count <= MAX_POINTS;
-    wire        range_ok      = frame_end <= ((frame_type == TYPE_SCAN) ? 17'd32768 : 17'd16384);
-    wire [10:0] expected_last = 11'd7 + {1'b0, frame_count[7:0], 2'b00} + {2'b00, frame_count[7:0], 1'b0};
-    wire        length_ok     = !too_long && byte_count == expected_last;
-    wire        frame_good    = header_done && type_ok && area_ok && count_ok && range_ok && length_ok;
+    // The checks are registered. A good frame has at least one point, so its last
+    // byte comes six cycles or more after the header, when they have settled.
+    // at_expected_end tells whether the byte now waiting is the one the count
+    // calls for, so it looks ahead one byte whenever a byte is taken.
+    wire [16:0] frame_end = {1'b0, frame_offset} + {1'b0, frame_count};
+    reg         header_ok;
+    reg  [10:0] expected_last;
+    reg  [10:0] expected_before;
+    reg         at_expected_end;
+
+    always @(posedge clk) begin
+        header_ok <= (frame_type == TYPE_TILE || frame_type == TYPE_SCAN) &&
+                     frame_area[7:1] == 7'd0 &&
+                     frame_count != 16'd0 && frame_count <= MAX_POINTS &&
+                     frame_end <= ((frame_type == TYPE_SCAN) ? 17'd32768 : 17'd16384);
+        expected_last   <= 11'd7 + {1'b0, frame_count[7:0], 2'b00} + {2'b00, frame_count[7:0], 1'b0};
+        expected_before <= 11'd6 + {1'b0, frame_count[7:0], 2'b00} + {2'b00, frame_count[7:0], 1'b0};
+        if (rst || (take && up_last))
+            at_expected_end <= 1'b0;
+        else if (take)
+            at_expected_end <= byte_count == expected_before;
+        else
+            at_expected_end <= byte_count == expected_last;
+    end
+
+    wire frame_good = header_ok && past_first_point && at_expected_end && !too_long;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -71,6 +89,8 @@ module upload_parser (
             ready_reg     <= 1'b0;
             slot_full     <= 2'b00;
             byte_count    <= 11'd0;
+            in_header     <= 1'b1;
+            past_first_point <= 1'b0;
             too_long      <= 1'b0;
             point_byte    <= 3'd0;
             point_index   <= 8'd0;
@@ -78,7 +98,7 @@ module upload_parser (
             frame_dropped <= 1'b0;
         end else begin
             ready_reg     <= 1'b1;
-            buffer_write  <= 1'b0;
+            buffer_write  <= take && !in_header && point_byte == 3'd5;
             frame_dropped <= 1'b0;
 
             if (slot_release)
@@ -89,32 +109,40 @@ module upload_parser (
                     too_long <= 1'b1;
                 else
                     byte_count <= byte_count + 11'd1;
+                // the byte after this one is past the first point
+                if (byte_count == 11'd12)
+                    past_first_point <= 1'b1;
 
-                case (byte_count)
-                    11'd0: frame_type <= up_data;
-                    11'd1: frame_area <= up_data;
-                    11'd2: frame_id[15:8] <= up_data;
-                    11'd3: frame_id[7:0] <= up_data;
-                    11'd4: frame_offset[15:8] <= up_data;
-                    11'd5: frame_offset[7:0] <= up_data;
-                    11'd6: frame_count[15:8] <= up_data;
-                    11'd7: frame_count[7:0] <= up_data;
-                    default: begin
-                        point_shift <= {point_shift[31:0], up_data};
-                        if (point_byte == 3'd5) begin
-                            point_byte     <= 3'd0;
-                            point_index    <= point_index + 8'd1;
-                            buffer_write   <= 1'b1;
-                            buffer_address <= {slot, point_index};
-                            buffer_data    <= {point_shift, up_data};
-                        end else begin
-                            point_byte <= point_byte + 3'd1;
+                if (in_header) begin
+                    case (byte_count[2:0])
+                        3'd0: frame_type <= up_data;
+                        3'd1: frame_area <= up_data;
+                        3'd2: frame_id[15:8] <= up_data;
+                        3'd3: frame_id[7:0] <= up_data;
+                        3'd4: frame_offset[15:8] <= up_data;
+                        3'd5: frame_offset[7:0] <= up_data;
+                        3'd6: frame_count[15:8] <= up_data;
+                        default: begin
+                            frame_count[7:0] <= up_data;
+                            in_header        <= 1'b0;
                         end
+                    endcase
+                end else begin
+                    point_shift <= {point_shift[31:0], up_data};
+                    if (point_byte == 3'd5) begin
+                        point_byte     <= 3'd0;
+                        point_index    <= point_index + 8'd1;
+                        buffer_address <= {slot, point_index};
+                        buffer_data    <= {point_shift, up_data};
+                    end else begin
+                        point_byte <= point_byte + 3'd1;
                     end
-                endcase
+                end
 
                 if (up_last) begin
                     byte_count  <= 11'd0;
+                    in_header   <= 1'b1;
+                    past_first_point <= 1'b0;
                     too_long    <= 1'b0;
                     point_byte  <= 3'd0;
                     point_index <= 8'd0;
