@@ -70,8 +70,10 @@ every unit; the image does not yet meet its clocks.
 | Top-level testbench, CI cases in Verilator | 12 of 12 cases, about 101,000 checks, no failure | make tb-verilator, commit c1b3392 |
 | Search unit, bit-exact with the model | 10,000 queries on two full tiles | tests/unit/search |
 | Tree builder, bit-exact with the model (layer rule) | 92 of 92 cases; full scene tile in 31.2 ms | tests/unit/build |
-| k = 1 rate by cycle count | 11.25 million queries a second at 16-row leaves, 9.0 million at the 320-point cap | doc/specification.rst |
-| k = 8 rate at the port by cycle count | 2.25 to 2.29 million queries a second | doc/specification.rst |
+| 32,768-query k = 1 batch, transform to last result | 2.91 ms, 11.24 million queries a second, the same with a line-rate upload alongside | runs/tb-long |
+| k = 8 rate at the port | 2.285 million queries a second (the link's limit) | runs/tb-long |
+| Full 16,384-point tile built and every neighbor index compared | 22.2 ms build, 630,884 checks passed | runs/tb-long |
+| k = 1 rate at the 320-point leaf cap, by cycle count | 9.0 million queries a second | doc/specification.rst |
 
 ### Not met or open
 
@@ -79,7 +81,7 @@ every unit; the image does not yet meet its clocks.
 |---|---|
 | io_clk and core_clk timing | First routed image (runs/pnr-first): io_clk 65.2 MHz against 125, core_clk 73.1 MHz against 90, led by reset nets crossing the device. The fix (per-unit reset copies) is in; its run is not yet recorded. |
 | Sign-off place and route on four seeds | Not run. CI packs the image with nextpnr's timing failure allowed and prints the clock figures; no sign-off claim is made. |
-| Full-length rate runs in Verilator (32,768-query batch with a line-rate upload, k = 8 at the port, full-tile build) | Cases written (make tb-long), not yet run on the final RTL. Rates above are derived from measured cycle counts, not from a full-length run. |
+| Build while a batch runs | Not run at full length: the long cases build before their batch. |
 | SDRAM read capture timing | Not closed on paper: with the assumed PIO delays no io_clk edge falls inside the read window with margin (doc/interface.rst, "Timing budgets"). |
 | RGMII receive timing | Not closed: the global clock insertion delay eats the hold margin; an input delay or an edge clock is needed. |
 | All-equal tile build time | 101.9 ms against 50 ms: every node is sorted four times when no dimension has a layer edge. |
