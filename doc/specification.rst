@@ -524,6 +524,35 @@ Addresses are 16-bit word addresses {row, bank, column}.
                              0x070000
    ========================  ============  ===============================================
 
+Resources
+~~~~~~~~~
+
+The table gives each unit's share of the first routed image (runs/pnr-first),
+counted from the placed netlist. A logic cell is a LUT4 or half of a carry cell,
+as nextpnr counts TRELLIS_COMB. The requirements' estimates are in LUTs for the
+same units.
+
+.. table:: Resources by unit, first routed image
+
+   ==========================================  ===========  =========  ======  ===========  ===========
+   Unit                                        Logic cells  Flip-flops  DP16KD  MULT18X18D  Estimate
+   ==========================================  ===========  =========  ======  ===========  ===========
+   Search: store, lanes, distance, selectors   19,422       26,509     126     114          15,580
+   Tree builder                                6,771        3,666      15      0            12,000
+   Control domain                              4,093        3,213      1       1            with MAC
+   SDRAM controller and DMA                    3,231        2,487      14      0            3,900
+   RGMII MAC, UDP framing, router              3,027        3,939      8       0            4,000
+   Packer and core dispatch                    811          1,034      0       0            3,000
+   Top level: crossings, counters, resets      2,925        1,439      0       0
+   Total                                       40,280       42,287     164     115          43,640
+   ==========================================  ===========  =========  ======  ===========  ===========
+
+The search unit is above its estimate (two lane fronts, 32 distance units, two
+selectors and the store, 15,580 LUTs together), mostly in the selectors' shadow
+merge, whose load and shift multiplexers take about 6,000 LUTs a lane against
+4,000. The whole image uses 48% of the logic cells, 78% of the block RAMs and 73%
+of the multipliers.
+
 FIFO depths
 ~~~~~~~~~~~
 
