@@ -93,7 +93,8 @@ def main():
         elif abs(frequencies[port] - mhz) > 1e-6:
             errors.append(f"LPF gives {port} {frequencies[port]} MHz, specification {mhz} MHz")
 
-    pnr_text = paths["pnr"].read_text()
+    # comments may name an option without using it
+    pnr_text = "\n".join(line.split("#", 1)[0] for line in paths["pnr"].read_text().splitlines())
     for option in DEVICE_OPTIONS:
         if option not in pnr_text:
             errors.append(f"flow/pnr.mk lacks the device option '{option}'")
