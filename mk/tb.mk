@@ -16,4 +16,4 @@ tb-long:
 
 # the two shortest cases under Icarus, which is about thirty times slower
 tb-icarus-smoke:
-	PYTHON=$(PYTHON) scripts/run_tb.sh --sim icarus rx_errors scan_basic
+	TB_OUT=build/tb-icarus PYTHON=$(PYTHON) scripts/run_tb.sh --sim icarus rx_errors scan_basic

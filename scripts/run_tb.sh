@@ -23,7 +23,8 @@ while [ $# -gt 0 ]; do
 done
 case "$sim" in icarus|verilator|both) ;; *) echo "run_tb: --sim must be icarus, verilator or both" >&2; exit 2 ;; esac
 
-out=build/tb
+out=${TB_OUT:-build/tb}
+export out
 mkdir -p "$out/logs" "$out/icarus" "$out/verilator"
 rm -f "$out"/logs/*
 python=${PYTHON:-python3}
@@ -190,7 +191,7 @@ run_one() {
     local simulator=$1 name=$2
     shift 2
     # xargs stops at the first exit status of 255, so the status stays here
-    timeout "${TB_WALL_SECONDS:-7200}" "$@" > "build/tb/logs/${simulator}_${name}.log" 2>&1 || true
+    timeout "${TB_WALL_SECONDS:-7200}" "$@" > "$out/logs/${simulator}_${name}.log" 2>&1 || true
 }
 export -f run_one
 xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' _ < "$runs"
