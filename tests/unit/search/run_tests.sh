@@ -42,7 +42,9 @@ record "icarus tb_knn_select" "$out/icarus_select.log"
 
 iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_search_core.vvp" -s tb_search_core \
     tests/unit/search/tb_search_core.v rtl/search/*.v
-for suite in tiny mid; do
+# Icarus runs the small suites that were asked for
+for suite in $suites; do
+    case $suite in tiny|mid) ;; *) continue ;; esac
     vvp -n "$out/tb_search_core.vvp" +cases="$out/cases/$suite" > "$out/icarus_core_$suite.log" 2>&1
     record "icarus tb_search_core $suite" "$out/icarus_core_$suite.log"
 done
