@@ -129,7 +129,11 @@ the frame's points are written. A point beyond the area (16,384 tile points,
 32,768 scan points) drops the whole frame.
 
 An area is complete for a length L when its count equals L and its high-water mark
-is at most L. Builds and batches need their area complete for their length and
+is at most L. Every accepted build or batch holds a claim on its area from its
+acceptance to its end, and claims nest: a running and a waiting batch on one scan
+area hold two, and the area takes data again only when both have ended. A claim is
+decided only between data frames, so a frame received before a BUILD or BATCH but
+still being written when the claim arrives is written first. Builds and batches need their area complete for their length and
 holding the identifier they name.
 
 Data aimed at an area that a running build, a running batch or a waiting batch is

@@ -907,13 +907,10 @@ module sequencer (
                         state <= S_DRAIN;
                     end
                     4'd4: begin
-                        if (!(wait_active && wait_area == run_area) || flow == FLOW_ABORT) begin
-                            claim_valid <= 1'b1;
-                            claim_data  <= {1'b0, 1'b1, run_area, 16'd0, 16'd0};
-                            state       <= S_CLAIM;
-                        end else begin
-                            state <= S_NEXT;
-                        end
+                        // io counts claims, so every batch releases its own
+                        claim_valid <= 1'b1;
+                        claim_data  <= {1'b0, 1'b1, run_area, 16'd0, 16'd0};
+                        state       <= S_CLAIM;
                     end
                     default: begin
                         run_active <= 1'b0;

@@ -1,9 +1,8 @@
 // Request arbiter for the SDRAM controller.
-// Upload writes come first, then scan reads, then the sort-run port. A waiting
-// scan read gets the next burst after at most two upload bursts in a row, which
-// keeps both a line-rate upload and the scan's share when both are pending.
-// The choice is registered, so a new request waits one cycle before it can be
-// granted. Refresh is handled inside the controller.
+// Upload writes come first, then scan reads, then the sort-run port, but a
+// waiting scan read gets the next burst after at most two upload bursts in a
+// row. The choice is registered, so a new request waits one cycle before it can
+// be granted. Refresh is handled inside the controller.
 module mem_arbiter (
     input  wire        clk,
     input  wire        rst,

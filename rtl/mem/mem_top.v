@@ -1,8 +1,8 @@
 // SDRAM subsystem: controller, arbiter, upload DMA, scan reader and sort-run port.
-// Everything runs on io_clk. The claim and scan-command ports arrive from ctrl
-// through cdc_bus cells, and the core-side streams pass through async_fifo
-// cells, all instantiated here. The pin outputs come straight from I/O flops
-// and the top level adds the BB cells and the forwarded clock.
+// Everything runs on io_clk. The ports from ctrl cross through cdc_bus cells and
+// the core-side streams through async_fifo cells, all instantiated here. The
+// pin outputs come straight from I/O flops, and the top level adds the BB cells
+// and the forwarded clock.
 module mem_top #(
     parameter INIT_CYCLES      = 12500,
     parameter REFRESH_INTERVAL = 780,

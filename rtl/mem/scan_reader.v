@@ -1,10 +1,8 @@
 // Scan reader: streams points 0..length-1 of a scan area as {x, y, z}.
-// The area holds three words a point, read in bursts of at most 96 words that
-// stop at row ends. A burst goes out only when the FIFO to core has room for
-// every point it and the bursts before it will complete, so a push never meets
-// a full FIFO. Abort, a new start, or a reset on the core side stops the issue,
-// and the command handshake completes only after the words already in flight
-// have been dropped, so nothing is pushed after it.
+// It reads bursts of at most 96 words that stop at row ends, and only when the
+// FIFO to core has room for every point in flight, so a push never meets a full
+// FIFO. Abort, a new start or a core-side reset stops the issue, and the
+// command handshake completes only after the words in flight have been dropped.
 module scan_reader (
     input  wire        clk,
     input  wire        rst,
@@ -56,6 +54,7 @@ module scan_reader (
     reg  [11:0] fifo_words;
     reg  [11:0] reserved;
     reg         room;
+    reg         final_burst;
     reg  [2:0]  settle;
     wire        point_done  = mem_rd_valid && word_select == 2'd2;
 
@@ -68,6 +67,7 @@ module scan_reader (
         fifo_words      <= {1'b0, snapshot_free, 1'b0} + {2'd0, snapshot_free};
         reserved        <= {4'd0, mem_words} + snapshot_flight;
         room            <= reserved <= fifo_words;
+        final_burst     <= words_left == {9'd0, mem_words};
     end
 
     // both sums are formed first, so the grant only picks one
@@ -100,7 +100,7 @@ module scan_reader (
                     mem_address <= mem_address + {16'd0, mem_words};
                     words_left  <= words_left - {9'd0, mem_words};
                     settle      <= 3'd4;
-                    if (words_left == {9'd0, mem_words})
+                    if (final_burst)
                         running <= 1'b0;
                 end
             end else if (running && room && settle == 3'd0 && !held && !command_valid) begin

@@ -45,13 +45,15 @@ module sdram_ctrl #(
     input  wire [15:0] sdram_dq_i
 );
 
-    // cycle counts at 125 MHz: tRCD 18 ns, tRP 18 ns, tRAS 42 ns, tRFC 60 ns
-    localparam TRCD = 3;
-    localparam TRP  = 3;
-    localparam TRAS = 6;
-    localparam TRFC = 8;
-    localparam TMRD = 2;
-    localparam TWR  = 2;
+    // Gaps at 125 MHz: tRCD and tRP 18 ns (3 cycles), tRFC 60 ns (8), tMRD and
+    // tWR 2 clocks, tRAS 42 ns (6). The wait counter is loaded with one less
+    // than the gap to the next command.
+    localparam [2:0] WAIT_RCD = 3'd2;
+    localparam [2:0] WAIT_RP  = 3'd2;
+    localparam [2:0] WAIT_RFC = 3'd7;
+    localparam [2:0] WAIT_MRD = 3'd1;
+    localparam [2:0] WAIT_WR  = 3'd1;
+    localparam       TRAS     = 6;
 
     // {RAS_N, CAS_N, WE_N}, with CS_N low
     localparam [2:0] CMD_NOP   = 3'b111;
@@ -74,7 +76,8 @@ module sdram_ctrl #(
     localparam ST_CLOSE   = 3'd6;
 
     reg [2:0]  state;
-    reg [15:0] wait_count;
+    reg [15:0] power_count;
+    reg [2:0]  wait_count;
     reg [2:0]  ras_count;
     reg [9:0]  refresh_timer;
     reg        init_refresh_done;
@@ -176,8 +179,9 @@ module sdram_ctrl #(
     always @(posedge clk) begin
         if (rst) begin
             state             <= ST_POWER;
-            wait_count        <= INIT_CYCLES;
-            waiting           <= INIT_CYCLES != 0;
+            power_count       <= INIT_CYCLES;
+            wait_count        <= 3'd0;
+            waiting           <= 1'b1;
             data_phase        <= 1'b0;
             ras_count         <= 3'd0;
             refresh_timer     <= 10'd0;
@@ -198,33 +202,38 @@ module sdram_ctrl #(
                 refresh_timer <= refresh_timer + 10'd1;
             if (refresh_timer == REFRESH_INTERVAL - 1)
                 refresh_due <= 1'b1;
-            if (waiting) begin
-                wait_count <= wait_count - 16'd1;
-                waiting    <= wait_count != 16'd1;
+            // the power-up pause has its own counter, so the short waits stay narrow
+            if (state == ST_POWER) begin
+                if (power_count != 16'd0)
+                    power_count <= power_count - 16'd1;
+                waiting <= power_count > 16'd1;
+            end else if (waiting) begin
+                wait_count <= wait_count - 3'd1;
+                waiting    <= wait_count != 3'd1;
             end
-            data_phase <= state == ST_DATA && (waiting ? wait_count == 16'd1 : words_left != 8'd1);
+            data_phase <= state == ST_DATA && (waiting ? wait_count == 3'd1 : words_left != 8'd1);
 
             if (!waiting) begin
                 case (state)
                     ST_POWER: begin
-                        wait_count <= TRP - 1;
+                        wait_count <= WAIT_RP;
                         waiting    <= 1'b1;
                         state      <= ST_INIT_PRE;
                     end
 
                     ST_INIT_PRE: begin
-                        wait_count <= TRFC - 1;
+                        wait_count <= WAIT_RFC;
                         waiting    <= 1'b1;
                         state      <= ST_INIT_REF;
                     end
 
                     ST_INIT_REF:
                         if (!init_refresh_done) begin
-                            wait_count        <= TRFC - 1;
+                            wait_count        <= WAIT_RFC;
                             waiting           <= 1'b1;
                             init_refresh_done <= 1'b1;
                         end else begin
-                            wait_count <= TMRD - 1;
+                            wait_count <= WAIT_MRD;
                             waiting    <= 1'b1;
                             state      <= ST_INIT_MRS;
                         end
@@ -236,7 +245,7 @@ module sdram_ctrl #(
 
                     ST_IDLE:
                         if (refresh_due) begin
-                            wait_count    <= TRFC - 1;
+                            wait_count    <= WAIT_RFC;
                             waiting       <= 1'b1;
                             refresh_timer <= 10'd0;
                             refresh_due   <= 1'b0;
@@ -248,7 +257,7 @@ module sdram_ctrl #(
                             burst_client <= req_client;
                             words_left   <= req_words;
                             ras_count    <= 3'd0;
-                            wait_count   <= TRCD - 1;
+                            wait_count   <= WAIT_RCD;
                             waiting      <= 1'b1;
                             state        <= ST_DATA;
                         end
@@ -257,7 +266,7 @@ module sdram_ctrl #(
                         burst_column <= burst_column + 9'd1;
                         words_left   <= words_left - 8'd1;
                         if (words_left == 8'd1) begin
-                            wait_count <= burst_write ? TWR - 1 : 0;
+                            wait_count <= burst_write ? WAIT_WR : 3'd0;
                             waiting    <= burst_write;
                             state      <= ST_CLOSE;
                         end
@@ -265,7 +274,7 @@ module sdram_ctrl #(
 
                     ST_CLOSE:
                         if (ras_count >= TRAS - 1) begin
-                            wait_count <= TRP - 1;
+                            wait_count <= WAIT_RP;
                             waiting    <= 1'b1;
                             state      <= ST_IDLE;
                         end

@@ -1,12 +1,8 @@
 // Sort-run port, io side: executes the builder's read and write requests in order.
-// A request {write, address, count} moves count 64-bit records {x, y, z, index}.
-// In the sort-run buffers a record is four words. Reads below 0x060000 come
-// from a tile or scan area, which holds three words a point, and return the
-// record with index 0 (the builder numbers tile points itself). Bursts hold at
-// most 128 words and never cross a row. A read burst goes out only when the
-// read FIFO has room for all it will complete, and a write burst only when the
-// write FIFO already holds its records, so the controller never waits for data.
-// A reset on the core side drops the current request and read data in flight.
+// A request moves count 64-bit records {x, y, z, index}, four words each in the
+// sort-run buffers, or three words with index 0 when read from a tile or scan
+// area below 0x060000. Bursts hold at most 128 words, never cross a row, and go
+// out only when the FIFO on the core side can take or already holds all of them.
 module sort_port (
     input  wire        clk,
     input  wire        rst,
@@ -92,6 +88,7 @@ module sort_port (
     reg  [12:0] reserved;
     reg         read_room;
     reg         write_room;
+    reg         final_burst;
     reg  [2:0]  settle;
 
     always @(posedge clk) begin
@@ -106,6 +103,7 @@ module sort_port (
         reserved         <= {5'd0, mem_words} + {1'b0, snapshot_flight};
         read_room        <= same_stride && reserved <= {1'b0, free_words};
         write_room       <= {4'd0, mem_words[7:2]} <= snapshot_waiting;
+        final_burst      <= words_left == {10'd0, mem_words};
     end
 
     assign request_ready = !active && !held;
@@ -184,7 +182,7 @@ module sort_port (
                         read_packed <= packed_read;
                         if (first_burst && drained)
                             read_select <= 2'd0;
-                        if (words_left == {10'd0, mem_words})
+                        if (final_burst)
                             active <= 1'b0;
                     end
                 end

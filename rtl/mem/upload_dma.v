@@ -1,11 +1,9 @@
 // Upload DMA: area state, received bitmaps, point writes and area claims.
-// The parser fills two frame slots. The committer takes one whole frame at a
-// time: it refuses it if the area is claimed, restarts the area if the
-// identifier is new (clearing its bitmap one 16-bit word per cycle), marks the
-// points in the bitmap while counting first writes, and writes the points to
-// SDRAM as packed x, y, z words in bursts of at most 96 words. Claims are
-// decided by the same state machine between two frames, so a claim never sees
-// half of a frame. Area lookups are registered one state ahead of their use.
+// The committer takes one whole frame at a time from the parser's two slots: it
+// refuses the frame if the area is claimed, restarts the area on a new
+// identifier, marks the points in the bitmap while counting first writes, and
+// writes them to SDRAM. Claims are decided by the same state machine between
+// frames, so a claim never sees half of a frame.
 module upload_dma (
     input  wire        clk,
     input  wire        rst,
@@ -60,7 +58,8 @@ module upload_dma (
     localparam ST_BURST  = 4'd10;
     localparam ST_DONE   = 4'd11;
     localparam ST_CLAIM  = 4'd12;
-    localparam ST_ANSWER = 4'd13;
+    localparam ST_JUDGE  = 4'd13;
+    localparam ST_ANSWER = 4'd14;
 
     // parser and frame slots
     wire        buffer_write;
@@ -230,7 +229,11 @@ module upload_dma (
     assign mem_data    = (word_select == 2'd0) ? point_data[47:32] :
                          (word_select == 2'd1) ? point_data[31:16] : point_data[15:0];
 
-    // claims, looked up in ST_CLAIM and answered in ST_ANSWER
+    // claims, looked up in ST_CLAIM, compared in ST_JUDGE and answered in ST_ANSWER
+    reg        claim_valid_area;
+    reg [15:0] claim_stored_id;
+    reg [15:0] claim_count;
+    reg [15:0] claim_high;
     reg        claim_id_ok;
     reg        claim_full;
     reg [1:0]  claim_lock;
@@ -307,9 +310,17 @@ module upload_dma (
                     end
 
                 ST_CLAIM: begin
-                    claim_id_ok <= area_valid[claim_area] && area_id[claim_area] == claim_id;
-                    claim_full  <= area_count[claim_area] == claim_length && area_high[claim_area] <= claim_length;
-                    claim_lock  <= area_lock[claim_area];
+                    claim_valid_area <= area_valid[claim_area];
+                    claim_stored_id  <= area_id[claim_area];
+                    claim_count      <= area_count[claim_area];
+                    claim_high       <= area_high[claim_area];
+                    claim_lock       <= area_lock[claim_area];
+                    state            <= ST_JUDGE;
+                end
+
+                ST_JUDGE: begin
+                    claim_id_ok <= claim_valid_area && claim_stored_id == claim_id;
+                    claim_full  <= claim_count == claim_length && claim_high <= claim_length;
                     state       <= ST_ANSWER;
                 end
 

@@ -60,17 +60,19 @@ module upload_parser (
     // byte comes six cycles or more after the header, when they have settled.
     // at_expected_end tells whether the byte now waiting is the one the count
     // calls for, so it looks ahead one byte whenever a byte is taken.
-    wire [16:0] frame_end = {1'b0, frame_offset} + {1'b0, frame_count};
+    reg  [16:0] frame_end;
+    reg         fields_ok;
     reg         header_ok;
     reg  [10:0] expected_last;
     reg  [10:0] expected_before;
     reg         at_expected_end;
 
     always @(posedge clk) begin
-        header_ok <= (frame_type == TYPE_TILE || frame_type == TYPE_SCAN) &&
+        frame_end <= {1'b0, frame_offset} + {1'b0, frame_count};
+        fields_ok <= (frame_type == TYPE_TILE || frame_type == TYPE_SCAN) &&
                      frame_area[7:1] == 7'd0 &&
-                     frame_count != 16'd0 && frame_count <= MAX_POINTS &&
-                     frame_end <= ((frame_type == TYPE_SCAN) ? 17'd32768 : 17'd16384);
+                     frame_count != 16'd0 && frame_count <= MAX_POINTS;
+        header_ok <= fields_ok && frame_end <= ((frame_type == TYPE_SCAN) ? 17'd32768 : 17'd16384);
         expected_last   <= 11'd7 + {1'b0, frame_count[7:0], 2'b00} + {2'b00, frame_count[7:0], 1'b0};
         expected_before <= 11'd6 + {1'b0, frame_count[7:0], 2'b00} + {2'b00, frame_count[7:0], 1'b0};
         if (rst || (take && up_last))

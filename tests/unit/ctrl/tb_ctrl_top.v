@@ -758,7 +758,8 @@ module tb_ctrl_top;
     reg [15:0] area_id [0:3];
     integer    area_count [0:3];
     integer    area_high [0:3];
-    reg        area_locked [0:3];
+    // claims nest in io: each success adds one, each release takes one away
+    integer    area_locked [0:3];
     reg        io_take_claims = 1'b1;
     reg        io_answer_claims = 1'b1;
     reg        io_take_scan = 1'b1;
@@ -805,7 +806,7 @@ module tb_ctrl_top;
                 area_id[a_index]     = 16'h0000;
                 area_count[a_index]  = 0;
                 area_high[a_index]   = 0;
-                area_locked[a_index] = 1'b0;
+                area_locked[a_index] = 0;
             end
         end else begin
             // claims
@@ -820,11 +821,12 @@ module tb_ctrl_top;
                 answer_pending <= 1'b1;
                 answer_timer   <= io_answer_delay;
                 if (!claim_io_data[34]) begin
-                    if (!area_locked[claim_io_data[33:32]])
+                    if (area_locked[claim_io_data[33:32]] == 0)
                         releases_unlocked <= releases_unlocked + 1;
-                    area_locked[claim_io_data[33:32]] = 1'b0;
+                    else
+                        area_locked[claim_io_data[33:32]] = area_locked[claim_io_data[33:32]] - 1;
                 end else if (claim_answer(claim_io_data) == 8'd0) begin
-                    area_locked[claim_io_data[33:32]] = 1'b1;
+                    area_locked[claim_io_data[33:32]] = area_locked[claim_io_data[33:32]] + 1;
                 end
             end else if (claim_io_valid && !answer_pending && io_take_claims) begin
                 claim_io_ready <= 1'b1;
@@ -2374,8 +2376,9 @@ module tb_ctrl_top;
             refuse_batch(0, 16'h0B05, 16'h0021, 16'h0044, 500, 9, BAD_K);
             expect_quiet(200);
 
-            // the area stays claimed until the second batch ends
+            // the area stays claimed until the second batch ends, each batch releasing its own claim
             batch_hold <= 1'b0;
+            allow_release(SCAN0);
             expect_status(BATCH_DONE, OK, c, 16'h0B01, 16'h0021, 500, frames_of(500, 2), ANY);
             expect_scan(1, 0, 500);
             expect_core_batch(c, ANY, 2, 3, 500, 16'h0B02, 16'h0021);
