@@ -40,9 +40,12 @@ environment in build/venv and then runs the test command:
     make test
 
 `make test` lints the RTL, runs the pin and flow checks, the model tests, the
-unit testbenches and the top-level testbench under Icarus and Verilator,
-synthesizes the whole design and packs it, and checks that the planted faults
-are caught. Other targets:
+unit testbenches and the top-level testbench under Verilator (all CI cases) and
+Icarus (the two shortest), synthesizes the whole design, places, routes and packs
+it, and checks that each planted fault of tests/mutants/table.tsv is caught. The
+checks run side by side and the output closes with "N passed, N failed", one count
+per check. The run takes about 40 minutes on 15 cores, most of it synthesis and
+place and route, which is longer than the twenty minutes aimed at. Other targets:
 
 | Target | What it runs |
 |---|---|
@@ -67,7 +70,8 @@ every unit; the image does not yet meet its clocks.
 | Pin plan checked against the package database | 56 ports, 4 banks, 16 bad variants caught | make pins |
 | Protocol model | 7 configurations pass, 13 rules shown needed | make model, commit 3b583b9 |
 | Model tests | 383 passed | make model-test |
-| Top-level testbench, CI cases in Verilator | 12 of 12 cases, about 101,000 checks, no failure | make tb-verilator, commit c1b3392 |
+| Top-level testbench, CI cases in Verilator | 12 of 12 cases, 108,401 checks, no failure | make tb-verilator, commit 6f4ba29 |
+| Top-level testbench under Icarus | rx_errors and scan_basic, 3,975 checks, no failure | make tb-icarus-smoke |
 | Search unit, bit-exact with the model | 10,000 queries on two full tiles | tests/unit/search |
 | Tree builder, bit-exact with the model (layer rule) | 92 of 92 cases; full scene tile in 31.2 ms | tests/unit/build |
 | 32,768-query k = 1 batch, transform to last result | 2.91 ms, 11.24 million queries a second, the same with a line-rate upload alongside | runs/tb-long |
@@ -79,7 +83,7 @@ every unit; the image does not yet meet its clocks.
 
 | Item | State and reason |
 |---|---|
-| io_clk and core_clk timing | First routed image (runs/pnr-first): io_clk 65.2 MHz against 125, core_clk 73.1 MHz against 90, led by reset nets crossing the device. The fix (per-unit reset copies) is in; its run is not yet recorded. |
+| io_clk and core_clk timing | First routed image (runs/pnr-first): io_clk 65.2 MHz against 125, core_clk 73.1 MHz against 90, led by reset nets crossing the device. Per-unit reset copies followed (commit c1b3392); a place and route of that RTL had not finished routing when this was written, and its placement estimates (io 56 to 75 MHz, core 70 to 75 MHz) show that more than the resets limits both domains. |
 | Sign-off place and route on four seeds | Not run. CI packs the image with nextpnr's timing failure allowed and prints the clock figures; no sign-off claim is made. |
 | Build while a batch runs | Not run at full length: the long cases build before their batch. |
 | SDRAM read capture timing | Not closed on paper: with the assumed PIO delays no io_clk edge falls inside the read window with margin (doc/interface.rst, "Timing budgets"). |
