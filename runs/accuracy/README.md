@@ -194,7 +194,7 @@ always at the window's edge), a line, and four decks.
 | widest-gap, W = 4 and 8 | max(min(N, 8), g) | 16,454 | 131,632 | 0 |
 | widest-gap, W = 4 (`--eight`) | min(N, 8) | 8,227 | 65,816 | 36 |
 
-The last row is the rule of the working notes, with a smallest leaf of 8 at any
+The last row is the earlier form of the rule, with a smallest leaf of 8 at any
 granularity. All 36 failures are at depth 8 with N from 16,369 to 16,384, where a
 16-point subtree split 8 and 8 adds a row and the tile needs 1,025 or 1,026 rows.
 Uniform data fails too (N = 16,384 needs 1,026). The specification already carries
