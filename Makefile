@@ -61,7 +61,8 @@ mutants:
 # CI packs the image to show it places, routes and packs; the clocks are met only
 # by the sign-off runs of make pnr-seeds, and the README says which are not
 pack-ci:
-	$(MAKE) --no-print-directory pack pnr-report PNR_EXPLORE=--timing-allow-fail
+	$(MAKE) --no-print-directory pack PNR_EXPLORE=--timing-allow-fail
+	$(MAKE) --no-print-directory pnr-report PNR_EXPLORE=--timing-allow-fail
 
 pnr-report:
 	$(PYTHON) scripts/pnr_summary.py $(call PNR_DIR,$(SEED))/report.json

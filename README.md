@@ -83,7 +83,7 @@ every unit; the image does not yet meet its clocks.
 
 | Item | State and reason |
 |---|---|
-| io_clk and core_clk timing | First routed image (runs/pnr-first): io_clk 65.2 MHz against 125, core_clk 73.1 MHz against 90, led by reset nets crossing the device. Per-unit reset copies followed (commit c1b3392); a place and route of that RTL had not finished routing when this was written, and its placement estimates (io 56 to 75 MHz, core 70 to 75 MHz) show that more than the resets limits both domains. |
+| io_clk and core_clk timing | First routed image (runs/pnr-first): io_clk 65.2 MHz against 125, core_clk 73.1 MHz against 90, led by reset nets crossing the device. After the per-unit reset copies, the CI pack of commit 6fca602 (seed 1) reached rx 136.1, io 76.8, core 73.1 and ctrl 52.3 MHz, so more than the resets limits io and core; those paths have not been read yet. A second seed of the same RTL did not converge in routing (router2) within the session. |
 | Sign-off place and route on four seeds | Not run. CI packs the image with nextpnr's timing failure allowed and prints the clock figures; no sign-off claim is made. |
 | Build while a batch runs | Not run at full length: the long cases build before their batch. |
 | SDRAM read capture timing | Not closed on paper: with the assumed PIO delays no io_clk edge falls inside the read window with margin (doc/interface.rst, "Timing budgets"). |
