@@ -60,9 +60,18 @@ mutants:
 
 # CI packs the image to show it places, routes and packs; the clocks are met only
 # by the sign-off runs of make pnr-seeds, and the README says which are not
+# router2 does not always converge, so a seed that has not routed in 45 minutes
+# gives way to the next one
 pack-ci:
-	$(MAKE) --no-print-directory pack PNR_EXPLORE=--timing-allow-fail
-	$(MAKE) --no-print-directory pnr-report PNR_EXPLORE=--timing-allow-fail
+	for seed in 1 2 3; do \
+	    if $(MAKE) --no-print-directory pack SEED=$$seed PNR_EXPLORE=--timing-allow-fail \
+	            PNR_TIMEOUT="timeout 2700"; then \
+	        $(MAKE) --no-print-directory pnr-report SEED=$$seed PNR_EXPLORE=--timing-allow-fail; \
+	        exit $$?; \
+	    fi; \
+	    echo "pack-ci: seed $$seed did not place, route and pack"; \
+	done; \
+	exit 1
 
 pnr-report:
 	$(PYTHON) scripts/pnr_summary.py $(call PNR_DIR,$(SEED))/report.json

@@ -33,7 +33,7 @@ pnr-seeds: $(foreach s,$(SEEDS),$(call PNR_DIR,$(s))/routed.config)
 
 $(BUILD)/pnr/%/routed.config: $(SYNTH_DIR)/novella_knn.json
 	mkdir -p $(@D)
-	nextpnr-ecp5 $(NEXTPNR_DEVICE) $(NEXTPNR_OPTIONS) $(PNR_EXPLORE) --seed $(lastword $(subst -seed, ,$*)) \
+	$(PNR_TIMEOUT) nextpnr-ecp5 $(NEXTPNR_DEVICE) $(NEXTPNR_OPTIONS) $(PNR_EXPLORE) --seed $(lastword $(subst -seed, ,$*)) \
 	    --json $< --lpf $(LPF) --textcfg $(@D)/routed.tmp --write $(@D)/placed.json \
 	    --report $(@D)/report.json --detailed-timing-report --log $(@D)/nextpnr.log
 	mv $(@D)/routed.tmp $@
