@@ -155,8 +155,9 @@ module mem_top #(
     );
 
     // upload DMA
-    wire       frame_accepted, frame_refused, frame_dropped;
-    wire [4:0] points_first, points_duplicate;
+    wire       dma_frame_accepted, dma_frame_refused, dma_frame_dropped;
+    wire [4:0] dma_points_first, dma_points_duplicate;
+    wire [1:0] dma_refused_area;
 
     upload_dma upload (
         .clk(io_clk), .rst(rst_io),
@@ -167,10 +168,31 @@ module mem_top #(
         .answer_valid(answer_io_valid), .answer_ready(answer_io_ready), .answer_code(answer_io_code),
         .mem_valid(upload_valid), .mem_ready(upload_ready), .mem_address(upload_address),
         .mem_words(upload_words), .mem_take(upload_take), .mem_data(upload_data),
-        .frame_accepted(frame_accepted), .frame_refused(frame_refused), .refused_area(data_refused_area),
-        .frame_dropped(frame_dropped),
-        .points_first(points_first), .points_duplicate(points_duplicate)
+        .frame_accepted(dma_frame_accepted), .frame_refused(dma_frame_refused),
+        .refused_area(dma_refused_area), .frame_dropped(dma_frame_dropped),
+        .points_first(dma_points_first), .points_duplicate(dma_points_duplicate)
     );
+
+    // The DMA's per-frame results go to the counters and to the refusal crossing,
+    // which the placer may put on the far side of the device. One more register
+    // stage here keeps the DMA's own output registers, and the state logic that
+    // drives their enables, beside the DMA. No reset: during an io reset the DMA
+    // holds these at zero and the stage follows a cycle later, and the counters
+    // add nothing while rst_io is high.
+    reg       frame_accepted, frame_refused, frame_dropped;
+    reg [4:0] points_first, points_duplicate;
+    reg [1:0] refused_area;
+
+    always @(posedge io_clk) begin
+        frame_accepted   <= dma_frame_accepted;
+        frame_refused    <= dma_frame_refused;
+        frame_dropped    <= dma_frame_dropped;
+        points_first     <= dma_points_first;
+        points_duplicate <= dma_points_duplicate;
+        refused_area     <= dma_refused_area;
+    end
+
+    assign data_refused_area = refused_area;
 
     // scan reader, its command from ctrl and its points to core
     wire        scan_command_io_valid, scan_command_io_ready;

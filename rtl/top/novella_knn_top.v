@@ -263,14 +263,25 @@ module novella_knn_top #(
     wire [31:0] count_points_duplicate;
 
     // The upload stream crosses the device from the PHY side to the SDRAM side, so
-    // it gets a register slice at each end and no ready path spans it.
+    // it gets a register slice at each end and one between, and no ready path spans
+    // more than one hop. With only the two end slices, the far one could sit at
+    // either end and leave one hop the width of the device.
+    wire        mid_up_valid;
+    wire        mid_up_ready;
+    wire [7:0]  mid_up_data;
+    wire        mid_up_last;
     wire        mem_up_valid;
     wire        mem_up_ready;
     wire [7:0]  mem_up_data;
     wire        mem_up_last;
-    skid_buffer #(.WIDTH(9)) upload_far_slice (
+    skid_buffer #(.WIDTH(9)) upload_mid_slice (
         .clk(io_clk), .rst(rst_io_mem),
         .in_valid(up_valid), .in_ready(up_ready), .in_data({up_last, up_data}),
+        .out_valid(mid_up_valid), .out_ready(mid_up_ready), .out_data({mid_up_last, mid_up_data})
+    );
+    skid_buffer #(.WIDTH(9)) upload_far_slice (
+        .clk(io_clk), .rst(rst_io_mem),
+        .in_valid(mid_up_valid), .in_ready(mid_up_ready), .in_data({mid_up_last, mid_up_data}),
         .out_valid(mem_up_valid), .out_ready(mem_up_ready), .out_data({mem_up_last, mem_up_data})
     );
 
