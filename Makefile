@@ -22,9 +22,11 @@ test:
 	$(PYTHON) scripts/summary.py $(BUILD)/results $(CHECKS)
 
 check-%:
-	@if $(MAKE) --no-print-directory $* > $(BUILD)/results/$*.log 2>&1; \
-	then echo pass > $(BUILD)/results/$*.status; else echo fail > $(BUILD)/results/$*.status; fi
-	@echo "$*: $$(cat $(BUILD)/results/$*.status)"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* > $(BUILD)/results/$*.log 2>&1; \
+	then echo pass > $(BUILD)/results/$*.status; else echo fail > $(BUILD)/results/$*.status; fi; \
+	echo $$(( $$(date +%s) - start )) > $(BUILD)/results/$*.seconds
+	@echo "$*: $$(cat $(BUILD)/results/$*.status) in $$(cat $(BUILD)/results/$*.seconds) s"
 
 lint:
 	verilator --lint-only -Wall lint.vlt $(RTL_SOURCES) sim/ecp5_models.v sim/ehxplll_model.v --top-module $(TOP)
@@ -63,6 +65,11 @@ mutants:
 # an hour, so they run in make pnr-seeds and make release, outside CI
 pack-ci: synth
 	$(MAKE) --no-print-directory pack-only
+	$(MAKE) --no-print-directory reset-tree
+
+# the io reset's global net feeds only reset copies and synchronizer inputs
+reset-tree: synth
+	$(PYTHON) scripts/check_reset_tree.py $(SYNTH_DIR)/novella_knn.json
 
 pnr-report:
 	$(PYTHON) scripts/pnr_summary.py $(call PNR_DIR,$(SEED))/report.json

@@ -53,26 +53,40 @@ clears everything.
    Reset     Sources                                                 Distribution
    ========  ======================================================  ============================================
    rst_ctrl  board_reset_n, PLL C lock                               registered copies per unit (20 ns period)
-   rst_io    PLL A lock, rst_ctrl                                    DCCA onto a global net
+   rst_io    PLL A lock, rst_ctrl                                    DCCA onto a global net, then a registered
+                                                                     copy per unit (reset_copy)
    rst_core  PLL B lock, rst_ctrl, the sequencer's core reset        DCCA onto a global net
              request
    rst_rx    rst_ctrl, the RX watchdog (no RXC edge for 1 µs or      direct, within the network unit
              link down)
    ========  ======================================================  ============================================
 
-The io and core resets reach tens of thousands of flip-flops on both sides of the
-device, so each leaves its synchronizer through a DCCA and reaches every flip-flop
-over the global network. Assertion is asynchronous, so flip-flops with a
-synchronous reset can enter reset one cycle apart, which is harmless because the
-reset lasts at least two cycles. Release is synchronous: every flip-flop of a domain
-leaves reset on the same edge. nextpnr gives the global network no delay, so the
-timing report shows the release path only as far as the DCCA. The tree's insertion
-delay, which the launching clock does not cancel, is added to those paths by
-`scripts/timing_paths.py --global-data-paths` with an assumed 2.5 ns.
+The io and core resets reach units on both sides of the device, so each leaves its
+synchronizer through a DCCA onto the global network. In run R3 of the place and
+route records (commit 19ca2b4) the io reset's global net had 1,198 sink pins (888
+flip-flop LSR pins, 192 clock enables, 116 LUT inputs and two others) and the core reset's 139.
+nextpnr gives the global network no delay, so the timing report shows the release
+path only as far as the DCCA. The tree's insertion delay, which the launching clock
+does not cancel, is added to those paths by `scripts/timing_paths.py
+--global-data-paths` with an assumed 2.5 ns; on R3 it failed 710 io endpoints
+and no core endpoint.
+
+The io reset now has a second level. The global net drives only
+the D input of one reset_copy flop per unit (17 in the network unit, 15 in the
+memory unit, 3 in the top-level glue), and each copy reaches its unit's
+flip-flops through the fabric, where nextpnr times the route. The global part of
+the path is then a flop-to-flop hop, which the assumed insertion does not break.
+The ctrl reset's per-unit copies are reset_copy cells too: as plain registers with
+a keep attribute, Yosys had merged them into one flop.
+
+Assertion is asynchronous at the synchronizer, so flip-flops with a synchronous
+reset can enter reset a cycle or two apart, which is harmless because the reset
+lasts at least two cycles. Release is synchronous: every flip-flop of a domain is
+the same number of stages from the synchronizer and leaves reset on the same edge.
 
 After power-up the ctrl domain leaves reset first. Each other domain leaves reset
-two of its own clock edges after rst_ctrl falls at its synchronizer, once its PLL
-has locked. There is no fixed order among rx, io and core, and none is needed,
+a few of its own clock edges after rst_ctrl falls at its synchronizer, once its PLL
+has locked (io one edge later than its synchronizer, through its copies). There is no fixed order among rx, io and core, and none is needed,
 because every crossing resets as a unit: an asynchronous FIFO clears both pointers
 and neither side moves until both sides have left reset, and a held command bus
 drops a transfer that a reset on either side catches.

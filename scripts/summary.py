@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Closing summary of make test: one line a check, then "N passed, N failed".
+"""Closing summary of make test: one line a check with its wall time, then "N passed, N failed".
 
 A check passes only with a status file that says pass. A missing status file is a
 failure, so a check that never ran cannot pass.
@@ -25,7 +25,9 @@ def main():
             print(f"--- {check}: {status}, last lines of {log}:")
             for line in tail:
                 print(f"    {line}")
-        print(f"{check:14} {status}")
+        seconds_file = results / f"{check}.seconds"
+        seconds = f"{seconds_file.read_text().strip()} s" if seconds_file.exists() else "no time"
+        print(f"{check:16} {status:12} {seconds}")
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 

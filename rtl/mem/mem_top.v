@@ -78,6 +78,42 @@ module mem_top #(
     output reg  [31:0] count_write_words
 );
 
+    // io reset tree. rst_io comes on the global network from its synchronizer;
+    // each unit takes a registered copy of its own, which the placer puts beside
+    // the unit and which reaches the unit's flops through timed fabric routes.
+    // Every io flop is the same two stages from the synchronizer, so the whole
+    // domain still leaves reset in one cycle.
+    wire rst_io_controller;
+    wire rst_io_arbiter;
+    wire rst_io_claim_crossing;
+    wire rst_io_answer_crossing;
+    wire rst_io_upload;
+    wire rst_io_scan_command_crossing;
+    wire rst_io_scan_flush;
+    wire rst_io_scan_request_slice;
+    wire rst_io_scan;
+    wire rst_io_scan_point_fifo;
+    wire rst_io_run_request_fifo;
+    wire rst_io_run_read_fifo;
+    wire rst_io_run_write_fifo;
+    wire rst_io_run;
+    wire rst_io_counters;
+    reset_copy copy_controller            (.clk(io_clk), .in(rst_io), .out(rst_io_controller));
+    reset_copy copy_arbiter               (.clk(io_clk), .in(rst_io), .out(rst_io_arbiter));
+    reset_copy copy_claim_crossing        (.clk(io_clk), .in(rst_io), .out(rst_io_claim_crossing));
+    reset_copy copy_answer_crossing       (.clk(io_clk), .in(rst_io), .out(rst_io_answer_crossing));
+    reset_copy copy_upload                (.clk(io_clk), .in(rst_io), .out(rst_io_upload));
+    reset_copy copy_scan_command_crossing (.clk(io_clk), .in(rst_io), .out(rst_io_scan_command_crossing));
+    reset_copy copy_scan_flush            (.clk(io_clk), .in(rst_io), .out(rst_io_scan_flush));
+    reset_copy copy_scan_request_slice    (.clk(io_clk), .in(rst_io), .out(rst_io_scan_request_slice));
+    reset_copy copy_scan                  (.clk(io_clk), .in(rst_io), .out(rst_io_scan));
+    reset_copy copy_scan_point_fifo       (.clk(io_clk), .in(rst_io), .out(rst_io_scan_point_fifo));
+    reset_copy copy_run_request_fifo      (.clk(io_clk), .in(rst_io), .out(rst_io_run_request_fifo));
+    reset_copy copy_run_read_fifo         (.clk(io_clk), .in(rst_io), .out(rst_io_run_read_fifo));
+    reset_copy copy_run_write_fifo        (.clk(io_clk), .in(rst_io), .out(rst_io_run_write_fifo));
+    reset_copy copy_run                   (.clk(io_clk), .in(rst_io), .out(rst_io_run));
+    reset_copy copy_counters              (.clk(io_clk), .in(rst_io), .out(rst_io_counters));
+
     // controller and arbiter
     wire        req_valid, req_ready, req_write;
     wire [23:0] req_address;
@@ -96,7 +132,7 @@ module mem_top #(
         .REFRESH_INTERVAL(REFRESH_INTERVAL),
         .READ_LATENCY(READ_LATENCY)
     ) controller (
-        .clk(io_clk), .rst(rst_io),
+        .clk(io_clk), .rst(rst_io_controller),
         .req_valid(req_valid), .req_ready(req_ready), .req_write(req_write),
         .req_address(req_address), .req_words(req_words), .req_client(req_client),
         .wr_take(wr_take), .wr_client(wr_client), .wr_data(wr_data),
@@ -121,7 +157,7 @@ module mem_top #(
     wire [15:0] run_data;
 
     mem_arbiter arbiter (
-        .clk(io_clk), .rst(rst_io),
+        .clk(io_clk), .rst(rst_io_arbiter),
         .upload_valid(upload_valid), .upload_ready(upload_ready), .upload_address(upload_address),
         .upload_words(upload_words), .upload_wr_data(upload_data), .upload_wr_take(upload_take),
         .scan_valid(scan_mem_valid), .scan_ready(scan_mem_ready), .scan_address(scan_address),
@@ -143,12 +179,12 @@ module mem_top #(
     cdc_bus #(.WIDTH(35)) claim_crossing (
         .src_clk(ctrl_clk), .src_rst(rst_ctrl), .src_valid(claim_valid),
         .src_data(claim_data), .src_ready(claim_ready),
-        .dst_clk(io_clk), .dst_rst(rst_io), .dst_valid(claim_io_valid),
+        .dst_clk(io_clk), .dst_rst(rst_io_claim_crossing), .dst_valid(claim_io_valid),
         .dst_data(claim_io_data), .dst_ready(claim_io_ready)
     );
 
     cdc_bus #(.WIDTH(8)) answer_crossing (
-        .src_clk(io_clk), .src_rst(rst_io), .src_valid(answer_io_valid),
+        .src_clk(io_clk), .src_rst(rst_io_answer_crossing), .src_valid(answer_io_valid),
         .src_data(answer_io_code), .src_ready(answer_io_ready),
         .dst_clk(ctrl_clk), .dst_rst(rst_ctrl), .dst_valid(answer_valid),
         .dst_data(answer_code), .dst_ready(answer_ready)
@@ -160,7 +196,7 @@ module mem_top #(
     wire [1:0] dma_refused_area;
 
     upload_dma upload (
-        .clk(io_clk), .rst(rst_io),
+        .clk(io_clk), .rst(rst_io_upload),
         .up_valid(up_valid), .up_ready(up_ready), .up_data(up_data), .up_last(up_last),
         .claim_valid(claim_io_valid), .claim_ready(claim_io_ready),
         .claim_take(claim_io_data[34]), .claim_area(claim_io_data[33:32]),
@@ -178,7 +214,7 @@ module mem_top #(
     // stage here keeps the DMA's own output registers, and the state logic that
     // drives their enables, beside the DMA. No reset: during an io reset the DMA
     // holds these at zero and the stage follows a cycle later, and the counters
-    // add nothing while rst_io is high.
+    // add nothing while their reset copy is high.
     reg       frame_accepted, frame_refused, frame_dropped;
     reg [4:0] points_first, points_duplicate;
     reg [1:0] refused_area;
@@ -204,7 +240,7 @@ module mem_top #(
     cdc_bus #(.WIDTH(18)) scan_command_crossing (
         .src_clk(ctrl_clk), .src_rst(rst_ctrl), .src_valid(scan_valid),
         .src_data(scan_data), .src_ready(scan_ready),
-        .dst_clk(io_clk), .dst_rst(rst_io), .dst_valid(scan_command_io_valid),
+        .dst_clk(io_clk), .dst_rst(rst_io_scan_command_crossing), .dst_valid(scan_command_io_valid),
         .dst_data(scan_command_io_data), .dst_ready(scan_command_io_ready)
     );
 
@@ -223,7 +259,7 @@ module mem_top #(
                                  (scan_flush != 3'd0) ? scan_flush - 3'd1 : 3'd0;
 
     always @(posedge io_clk) begin
-        if (rst_io) begin
+        if (rst_io_scan_flush) begin
             scan_flush      <= 3'd0;
             scan_gate       <= 1'b0;
             scan_fifo_reset <= 1'b1;
@@ -240,14 +276,14 @@ module mem_top #(
     wire [23:0] scan_request_address;
     wire [7:0]  scan_request_words;
     skid_buffer #(.WIDTH(32)) scan_request_slice (
-        .clk(io_clk), .rst(rst_io),
+        .clk(io_clk), .rst(rst_io_scan_request_slice),
         .in_valid(scan_request_valid), .in_ready(scan_request_ready),
         .in_data({scan_request_address, scan_request_words}),
         .out_valid(scan_mem_valid), .out_ready(scan_mem_ready), .out_data({scan_address, scan_words})
     );
 
     scan_reader scan (
-        .clk(io_clk), .rst(rst_io),
+        .clk(io_clk), .rst(rst_io_scan),
         .command_valid(scan_command_open), .command_ready(scan_reader_ready),
         .command_start(scan_command_io_data[17]), .command_area(scan_command_io_data[16]),
         .command_length(scan_command_io_data[15:0]),
@@ -259,7 +295,7 @@ module mem_top #(
 
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH(48), .ADDR_BITS(9)) scan_point_fifo (
-        .wr_clk(io_clk), .wr_rst(rst_io || scan_fifo_reset), .wr_valid(point_valid), .wr_ready(),
+        .wr_clk(io_clk), .wr_rst(rst_io_scan_point_fifo || scan_fifo_reset), .wr_valid(point_valid), .wr_ready(),
         .wr_data(point_data), .wr_commit(1'b0), .wr_rewind(1'b0), .wr_free(point_free), .wr_held(point_held),
         .rd_clk(core_clk), .rd_rst(rst_core), .rd_valid(scan_point_valid), .rd_ready(scan_point_ready),
         .rd_data(scan_point_data), .rd_level(), .rd_held()
@@ -280,12 +316,12 @@ module mem_top #(
     async_fifo #(.WIDTH(41), .ADDR_BITS(4)) run_request_fifo (
         .wr_clk(core_clk), .wr_rst(rst_core), .wr_valid(run_request_valid), .wr_ready(run_request_ready),
         .wr_data(run_request_data), .wr_commit(1'b0), .wr_rewind(1'b0), .wr_free(), .wr_held(),
-        .rd_clk(io_clk), .rd_rst(rst_io), .rd_valid(request_io_valid), .rd_ready(request_io_ready),
+        .rd_clk(io_clk), .rd_rst(rst_io_run_request_fifo), .rd_valid(request_io_valid), .rd_ready(request_io_ready),
         .rd_data(request_io_data), .rd_level(), .rd_held(request_held)
     );
 
     async_fifo #(.WIDTH(64), .ADDR_BITS(9)) run_read_fifo (
-        .wr_clk(io_clk), .wr_rst(rst_io), .wr_valid(record_valid), .wr_ready(),
+        .wr_clk(io_clk), .wr_rst(rst_io_run_read_fifo), .wr_valid(record_valid), .wr_ready(),
         .wr_data(record_data), .wr_commit(1'b0), .wr_rewind(1'b0), .wr_free(record_free), .wr_held(record_held),
         .rd_clk(core_clk), .rd_rst(rst_core), .rd_valid(run_read_valid), .rd_ready(run_read_ready),
         .rd_data(run_read_data), .rd_level(), .rd_held()
@@ -294,13 +330,13 @@ module mem_top #(
     async_fifo #(.WIDTH(64), .ADDR_BITS(9)) run_write_fifo (
         .wr_clk(core_clk), .wr_rst(rst_core), .wr_valid(run_write_valid), .wr_ready(run_write_ready),
         .wr_data(run_write_data), .wr_commit(1'b0), .wr_rewind(1'b0), .wr_free(), .wr_held(),
-        .rd_clk(io_clk), .rd_rst(rst_io), .rd_valid(write_io_valid), .rd_ready(write_io_ready),
+        .rd_clk(io_clk), .rd_rst(rst_io_run_write_fifo), .rd_valid(write_io_valid), .rd_ready(write_io_ready),
         .rd_data(write_io_data), .rd_level(write_level), .rd_held(write_held)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
     sort_port run (
-        .clk(io_clk), .rst(rst_io),
+        .clk(io_clk), .rst(rst_io_run),
         .request_valid(request_io_valid), .request_ready(request_io_ready),
         .request_write(request_io_data[40]), .request_address(request_io_data[39:16]),
         .request_count(request_io_data[15:0]),
@@ -327,7 +363,7 @@ module mem_top #(
             count_refreshes        <= 32'd0;
             count_read_words       <= 32'd0;
             count_write_words      <= 32'd0;
-        end else if (!rst_io) begin
+        end else if (!rst_io_counters) begin
             count_frames_accepted  <= count_frames_accepted + frame_accepted;
             count_frames_refused   <= count_frames_refused + frame_refused;
             count_frames_dropped   <= count_frames_dropped + frame_dropped;

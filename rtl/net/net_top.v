@@ -88,6 +88,47 @@ module net_top (
     reset_sync rx_clear_reset (.clk(rx_clk), .async_reset(rst_ctrl), .reset(rx_clear));
     reset_sync io_clear_reset (.clk(io_clk), .async_reset(rst_ctrl), .reset(io_clear));
 
+    // io reset tree. rst_io comes on the global network from its synchronizer;
+    // each unit takes a registered copy of its own, which the placer puts beside
+    // the unit and which reaches the unit's flops through timed fabric routes.
+    // Every io flop is the same two stages from the synchronizer, so the whole
+    // domain still leaves reset in one cycle. The resets brought into rx and core
+    // take rst_io itself, as an asynchronous input of their synchronizers.
+    wire rst_io_rx_queue;
+    wire rst_io_station;
+    wire rst_io_parser;
+    wire rst_io_router;
+    wire rst_io_upload_slice;
+    wire rst_io_command_fifo;
+    wire rst_io_message_queue;
+    wire rst_io_result_queue;
+    wire rst_io_result_bytes;
+    wire rst_io_result_drop_sync;
+    wire rst_io_result_counter;
+    wire rst_io_arbiter;
+    wire rst_io_builder;
+    wire rst_io_transmit_slice;
+    wire rst_io_tx_mac;
+    wire rst_io_tx_phy;
+    wire rst_io_io_counters;
+    reset_copy copy_rx_queue          (.clk(io_clk), .in(rst_io), .out(rst_io_rx_queue));
+    reset_copy copy_station           (.clk(io_clk), .in(rst_io), .out(rst_io_station));
+    reset_copy copy_parser            (.clk(io_clk), .in(rst_io), .out(rst_io_parser));
+    reset_copy copy_router            (.clk(io_clk), .in(rst_io), .out(rst_io_router));
+    reset_copy copy_upload_slice      (.clk(io_clk), .in(rst_io), .out(rst_io_upload_slice));
+    reset_copy copy_command_fifo      (.clk(io_clk), .in(rst_io), .out(rst_io_command_fifo));
+    reset_copy copy_message_queue     (.clk(io_clk), .in(rst_io), .out(rst_io_message_queue));
+    reset_copy copy_result_queue      (.clk(io_clk), .in(rst_io), .out(rst_io_result_queue));
+    reset_copy copy_result_bytes      (.clk(io_clk), .in(rst_io), .out(rst_io_result_bytes));
+    reset_copy copy_result_drop_sync  (.clk(io_clk), .in(rst_io), .out(rst_io_result_drop_sync));
+    reset_copy copy_result_counter    (.clk(io_clk), .in(rst_io), .out(rst_io_result_counter));
+    reset_copy copy_arbiter           (.clk(io_clk), .in(rst_io), .out(rst_io_arbiter));
+    reset_copy copy_builder           (.clk(io_clk), .in(rst_io), .out(rst_io_builder));
+    reset_copy copy_transmit_slice    (.clk(io_clk), .in(rst_io), .out(rst_io_transmit_slice));
+    reset_copy copy_tx_mac            (.clk(io_clk), .in(rst_io), .out(rst_io_tx_mac));
+    reset_copy copy_tx_phy            (.clk(io_clk), .in(rst_io), .out(rst_io_tx_phy));
+    reset_copy copy_io_counters       (.clk(io_clk), .in(rst_io), .out(rst_io_io_counters));
+
     // receive pins
     wire [3:0] rxd_rise;
     wire [3:0] rxd_fall;
@@ -153,7 +194,7 @@ module net_top (
         .wr_clk(rx_clk), .wr_rst(rx_queue_rst),
         .wr_valid(rxq_valid), .wr_ready(rxq_ready), .wr_data(rxq_data), .wr_last(1'b0),
         .wr_commit(rxq_commit), .wr_rewind(rxq_rewind), .wr_held(),
-        .rd_clk(io_clk), .rd_rst(rst_io),
+        .rd_clk(io_clk), .rd_rst(rst_io_rx_queue),
         .desc_valid(rx_desc_valid), .desc_ready(rx_desc_ready),
         .desc_length(rx_desc_length), .desc_discard(rx_desc_discard),
         .rd_valid(rx_byte_valid), .rd_ready(rx_byte_ready), .rd_data(rx_byte),
@@ -167,7 +208,7 @@ module net_top (
     wire        config_valid;
 
     config_sync station (
-        .io_clk(io_clk), .rst_io(rst_io),
+        .io_clk(io_clk), .rst_io(rst_io_station),
         .cfg_mac(cfg_mac), .cfg_ip(cfg_ip), .cfg_port(cfg_port), .cfg_changed(cfg_changed),
         .our_mac(our_mac), .our_ip(our_ip), .our_port(our_port), .config_valid(config_valid)
     );
@@ -188,7 +229,7 @@ module net_top (
     wire [6:0]  io_events;
 
     frame_parser parser (
-        .io_clk(io_clk), .rst_io(rst_io),
+        .io_clk(io_clk), .rst_io(rst_io_parser),
         .our_mac(our_mac), .our_ip(our_ip), .our_port(our_port), .config_valid(config_valid),
         .desc_valid(rx_desc_valid), .desc_ready(rx_desc_ready),
         .desc_length(rx_desc_length), .desc_discard(rx_desc_discard),
@@ -214,7 +255,7 @@ module net_top (
     wire        route_up_last;
 
     message_router router (
-        .io_clk(io_clk), .rst_io(rst_io), .io_clear(io_clear),
+        .io_clk(io_clk), .rst_io(rst_io_router), .io_clear(io_clear),
         .pay_valid(pay_valid), .pay_ready(pay_ready), .pay_data(pay_data),
         .pay_first(pay_first), .pay_last(pay_last), .pay_length(pay_length),
         .source_mac(source_mac), .source_ip(source_ip), .source_port(source_port),
@@ -228,7 +269,7 @@ module net_top (
 
     // registered hand-over to the DMA
     skid_buffer #(.WIDTH(9)) upload_slice (
-        .clk(io_clk), .rst(rst_io),
+        .clk(io_clk), .rst(rst_io_upload_slice),
         .in_valid(route_up_valid), .in_ready(route_up_ready),
         .in_data({route_up_last, route_up_data}),
         .out_valid(up_valid), .out_ready(up_ready), .out_data({up_last, up_data})
@@ -236,7 +277,7 @@ module net_top (
 
     // host commands, io to ctrl
     async_fifo #(.WIDTH(9), .ADDR_BITS(11), .FRAMED(0)) command_fifo (
-        .wr_clk(io_clk), .wr_rst(rst_io),
+        .wr_clk(io_clk), .wr_rst(rst_io_command_fifo),
         .wr_valid(cmdq_valid), .wr_ready(), .wr_data(cmdq_data),
         .wr_commit(1'b0), .wr_rewind(1'b0), .wr_free(cmdq_free), .wr_held(cmdq_held),
         .rd_clk(ctrl_clk), .rd_rst(rst_ctrl),
@@ -259,7 +300,7 @@ module net_top (
         .wr_clk(ctrl_clk), .wr_rst(rst_ctrl),
         .wr_valid(msg_valid), .wr_ready(msg_ready), .wr_data(msg_data), .wr_last(msg_last),
         .wr_commit(1'b0), .wr_rewind(1'b0), .wr_held(msg_held),
-        .rd_clk(io_clk), .rd_rst(rst_io),
+        .rd_clk(io_clk), .rd_rst(rst_io_message_queue),
         .desc_valid(msg_desc_valid), .desc_ready(msg_desc_ready),
         .desc_length(msg_desc_length), .desc_discard(msg_desc_discard),
         .rd_valid(msgq_valid), .rd_ready(msgq_ready), .rd_data(msgq_data),
@@ -296,7 +337,7 @@ module net_top (
         .wr_clk(core_clk), .wr_rst(rst_io_at_core),
         .wr_valid(res_valid), .wr_ready(res_ready), .wr_data(res_data), .wr_last(1'b0),
         .wr_commit(res_commit), .wr_rewind(res_rewind || rst_core), .wr_held(res_held),
-        .rd_clk(io_clk), .rd_rst(rst_io),
+        .rd_clk(io_clk), .rd_rst(rst_io_result_queue),
         .desc_valid(resw_desc_valid), .desc_ready(resw_desc_ready),
         .desc_length(resw_desc_length), .desc_discard(resw_desc_discard),
         .rd_valid(resw_valid), .rd_ready(resw_ready), .rd_data(resw_data),
@@ -304,7 +345,7 @@ module net_top (
     );
 
     word_unpack result_bytes (
-        .clk(io_clk), .rst(rst_io),
+        .clk(io_clk), .rst(rst_io_result_bytes),
         .in_desc_valid(resw_desc_valid), .in_desc_ready(resw_desc_ready),
         .in_desc_length(resw_desc_length), .in_desc_discard(resw_desc_discard),
         .in_level(resw_level), .in_valid(resw_valid), .in_ready(resw_ready), .in_data(resw_data),
@@ -319,7 +360,7 @@ module net_top (
     wire results_dropping;
 
     sync_bits #(.WIDTH(1)) result_drop_sync (
-        .clk(io_clk), .rst(rst_io), .in(res_drop), .out(results_dropping)
+        .clk(io_clk), .rst(rst_io_result_drop_sync), .in(res_drop), .out(results_dropping)
     );
 
     // result frames sent and dropped, for the sequencer's drain
@@ -336,7 +377,7 @@ module net_top (
     assign res_frames_dropped = dropped_total[15:0];
 
     counter_snapshot #(.COUNT(2)) result_counter (
-        .src_clk(io_clk), .src_rst(rst_io), .src_clear(io_clear), .src_event({result_dropped, result_sent}),
+        .src_clk(io_clk), .src_rst(rst_io_result_counter), .src_clear(io_clear), .src_event({result_dropped, result_sent}),
         .ctrl_clk(ctrl_clk), .rst_ctrl(rst_ctrl), .counters({dropped_total, res_frames_taken})
     );
 
@@ -355,7 +396,7 @@ module net_top (
     wire        payload_held;
 
     tx_arbiter arbiter (
-        .io_clk(io_clk), .rst_io(rst_io),
+        .io_clk(io_clk), .rst_io(rst_io_arbiter),
         .arp_request(arp_request), .arp_mac(arp_mac), .arp_ip(arp_ip),
         .msg_desc_valid(msg_desc_valid), .msg_desc_ready(msg_desc_ready),
         .msg_desc_length(msg_desc_length), .msg_desc_discard(msg_desc_discard),
@@ -380,7 +421,7 @@ module net_top (
     wire       build_error;
 
     frame_builder builder (
-        .io_clk(io_clk), .rst_io(rst_io),
+        .io_clk(io_clk), .rst_io(rst_io_builder),
         .our_mac(our_mac), .our_ip(our_ip), .our_port(our_port),
         .reply_mac(reply_mac), .reply_ip(reply_ip), .reply_port(reply_port),
         .frame_valid(frame_valid), .frame_ready(frame_ready), .frame_arp(frame_arp),
@@ -403,7 +444,7 @@ module net_top (
     wire       tx_error;
 
     skid_buffer #(.WIDTH(10)) transmit_slice (
-        .clk(io_clk), .rst(rst_io),
+        .clk(io_clk), .rst(rst_io_transmit_slice),
         .in_valid(build_valid), .in_ready(build_ready),
         .in_data({build_error, build_last, build_data}),
         .out_valid(tx_valid), .out_ready(tx_ready), .out_data({tx_error, tx_last, tx_data})
@@ -415,7 +456,7 @@ module net_top (
     wire [7:0] line_data;
 
     mac_tx tx_mac (
-        .io_clk(io_clk), .rst_io(rst_io),
+        .io_clk(io_clk), .rst_io(rst_io_tx_mac),
         .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_data(tx_data),
         .tx_last(tx_last), .tx_error(tx_error),
         .line_en(line_en), .line_er(line_er), .line_data(line_data)
@@ -427,7 +468,7 @@ module net_top (
     wire       txctl_fall;
 
     rgmii_tx tx_phy (
-        .io_clk(io_clk), .rst_io(rst_io),
+        .io_clk(io_clk), .rst_io(rst_io_tx_phy),
         .line_en(line_en), .line_er(line_er), .line_data(line_data),
         .txd_rise(txd_rise), .txd_fall(txd_fall), .ctl_rise(txctl_rise), .ctl_fall(txctl_fall)
     );
@@ -455,7 +496,7 @@ module net_top (
     );
 
     counter_snapshot #(.COUNT(7)) io_counters (
-        .src_clk(io_clk), .src_rst(rst_io), .src_clear(io_clear), .src_event(io_events),
+        .src_clk(io_clk), .src_rst(rst_io_io_counters), .src_clear(io_clear), .src_event(io_events),
         .ctrl_clk(ctrl_clk), .rst_ctrl(rst_ctrl),
         .counters({count_tx_oversize, count_tx_frames, count_arp_replies,
                    count_command_too_long, count_unknown_type, count_malformed,

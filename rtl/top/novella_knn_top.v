@@ -117,9 +117,16 @@ module novella_knn_top #(
     DCCA io_reset_buffer   (.CLKI(rst_io),   .CE(1'b1), .CLKO(rst_io_global));
     DCCA core_reset_buffer (.CLKI(rst_core), .CE(1'b1), .CLKO(rst_core_global));
 
+    // The io reset has a second level: net_top and mem_top take the global and
+    // keep a registered copy a unit, and the glue here does the same.
     wire rst_io_net       = rst_io_global;
     wire rst_io_mem       = rst_io_global;
-    wire rst_io_glue      = rst_io_global;
+    wire rst_io_glue;
+    wire rst_io_mid_slice;
+    wire rst_io_far_slice;
+    reset_copy copy_io_glue      (.clk(io_clk), .in(rst_io_global), .out(rst_io_glue));
+    reset_copy copy_io_mid_slice (.clk(io_clk), .in(rst_io_global), .out(rst_io_mid_slice));
+    reset_copy copy_io_far_slice (.clk(io_clk), .in(rst_io_global), .out(rst_io_far_slice));
     wire rst_core_net     = rst_core_global;
     wire rst_core_mem     = rst_core_global;
     wire rst_core_control = rst_core_global;
@@ -127,15 +134,14 @@ module novella_knn_top #(
     wire rst_core_search  = rst_core_global;
     wire rst_core_pack    = rst_core_global;
 
-    (* keep *) reg rst_ctrl_net;
-    (* keep *) reg rst_ctrl_mem;
-    (* keep *) reg rst_ctrl_domain;
-
-    always @(posedge ctrl_clk) begin
-        rst_ctrl_net    <= rst_ctrl;
-        rst_ctrl_mem    <= rst_ctrl;
-        rst_ctrl_domain <= rst_ctrl;
-    end
+    // The ctrl copies are reset_copy cells: a keep attribute on the registers
+    // alone let Yosys merge the three into one flop.
+    wire rst_ctrl_net;
+    wire rst_ctrl_mem;
+    wire rst_ctrl_domain;
+    reset_copy copy_ctrl_net    (.clk(ctrl_clk), .in(rst_ctrl), .out(rst_ctrl_net));
+    reset_copy copy_ctrl_mem    (.clk(ctrl_clk), .in(rst_ctrl), .out(rst_ctrl_mem));
+    reset_copy copy_ctrl_domain (.clk(ctrl_clk), .in(rst_ctrl), .out(rst_ctrl_domain));
 
     wire io_in_reset;
     wire core_in_reset;
@@ -275,12 +281,12 @@ module novella_knn_top #(
     wire [7:0]  mem_up_data;
     wire        mem_up_last;
     skid_buffer #(.WIDTH(9)) upload_mid_slice (
-        .clk(io_clk), .rst(rst_io_mem),
+        .clk(io_clk), .rst(rst_io_mid_slice),
         .in_valid(up_valid), .in_ready(up_ready), .in_data({up_last, up_data}),
         .out_valid(mid_up_valid), .out_ready(mid_up_ready), .out_data({mid_up_last, mid_up_data})
     );
     skid_buffer #(.WIDTH(9)) upload_far_slice (
-        .clk(io_clk), .rst(rst_io_mem),
+        .clk(io_clk), .rst(rst_io_far_slice),
         .in_valid(mid_up_valid), .in_ready(mid_up_ready), .in_data({mid_up_last, mid_up_data}),
         .out_valid(mem_up_valid), .out_ready(mem_up_ready), .out_data({mem_up_last, mem_up_data})
     );

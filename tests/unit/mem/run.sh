@@ -65,14 +65,14 @@ model=sim/sdram_model.v
 board="tests/unit/mem/sdram_board.v $model"
 mem_rtl="rtl/net/skid_buffer.v rtl/mem/mem_arbiter.v rtl/mem/mem_top.v rtl/mem/scan_reader.v rtl/mem/sdram_ctrl.v
          rtl/mem/sort_port.v rtl/mem/upload_dma.v rtl/mem/upload_parser.v"
-common_rtl="rtl/common/async_fifo.v rtl/common/cdc_bus.v rtl/common/sync_bits.v"
+common_rtl="rtl/common/async_fifo.v rtl/common/cdc_bus.v rtl/common/sync_bits.v rtl/common/reset_copy.v"
 
 # Icarus refuses a declaration after its use, which two crossing cells contain,
 # so its runs read copies with those declarations moved up.
 icarus_common=$common_rtl
 if ! iverilog -g2005 -o /dev/null $common_rtl > "$out/common_check.log" 2>&1; then
     if python3 tests/unit/mem/reorder_declarations.py "$out/common" $common_rtl > "$out/reorder.log" 2>&1; then
-        icarus_common="$out/common/async_fifo.v $out/common/cdc_bus.v $out/common/sync_bits.v"
+        icarus_common="$out/common/async_fifo.v $out/common/cdc_bus.v $out/common/sync_bits.v $out/common/reset_copy.v"
         echo "note  Icarus runs use reordered copies of the crossing cells (see $out/common_check.log)"
     else
         record "icarus copies of the crossing cells" fail "$out/reorder.log"

@@ -1,0 +1,34 @@
+// A register takes the global reset as its synchronous reset
+module novella_knn_top (
+    input  wire       io_clk,
+    input  wire       board_reset,
+    input  wire       enable,
+    input  wire [7:0] data,
+    output reg  [7:0] net_count,
+    output reg  [7:0] status
+);
+
+    // synchronizer and global buffer
+    wire rst_io;
+    wire rst_io_global;
+    reset_sync reset_io (.clk(io_clk), .async_reset(board_reset), .reset(rst_io));
+    DCCA io_reset_buffer (.CLKI(rst_io), .CE(1'b1), .CLKO(rst_io_global));
+
+    // one copy a unit
+    wire rst_io_net;
+    reset_copy copy_net (.clk(io_clk), .in(rst_io_global), .out(rst_io_net));
+
+    always @(posedge io_clk)
+        if (rst_io_net)
+            net_count <= 8'd0;
+        else if (enable)
+            net_count <= net_count + data;
+
+    // synchronous reset straight from the global
+    always @(posedge io_clk)
+        if (rst_io_global)
+            status <= 8'd0;
+        else
+            status <= data;
+
+endmodule

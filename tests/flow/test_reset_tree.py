@@ -1,0 +1,125 @@
+"""check_reset_tree.py on small io reset trees synthesized for the LFE5U-85F."""
+
+import json
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+SCRIPT = ROOT / "scripts/check_reset_tree.py"
+CASES = "tests/cases/reset_tree"
+CELLS = ["rtl/common/reset_copy.v", "rtl/common/reset_sync.v"]
+
+
+def synthesize(case, folder):
+    if shutil.which("yosys") is None:
+        pytest.fail("yosys is not installed")
+    netlist = folder / f"{case}.json"
+
+    # relative paths from the root, so the cells' src attributes read rtl/common/...
+    script = (f"read_verilog -defer {CASES}/{case}.v {' '.join(CELLS)}; "
+              "hierarchy -top novella_knn_top; "
+              f"synth_ecp5 -top novella_knn_top -nowidelut -json {netlist}")
+    result = subprocess.run(["yosys", "-q", "-l", str(folder / f"{case}.log"), "-p", script],
+                            cwd=ROOT, capture_output=True, text=True, timeout=120,
+                            env=dict(os.environ, TMPDIR="/tmp"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    return netlist
+
+
+def check(netlist, *options):
+    return subprocess.run([sys.executable, str(SCRIPT), str(netlist), *options],
+                          capture_output=True, text=True, timeout=60)
+
+
+def global_sinks(netlist, kind, port=None):
+    """Cells of one type, from outside the two reset cells, that take the DCCA's output."""
+    cells = json.loads(netlist.read_text())["modules"]["novella_knn_top"]["cells"]
+    global_bit = cells["io_reset_buffer"]["connections"]["CLKO"][0]
+    names = []
+    for name, cell in cells.items():
+        source = cell.get("attributes", {}).get("src", "")
+        if cell["type"] != kind or any(source.startswith(path) for path in CELLS):
+            continue
+        pins = [pin for pin, bits in cell["connections"].items()
+                if global_bit in bits and cell["port_directions"].get(pin) == "input"]
+        if pins and (port is None or port in pins):
+            names.append(name)
+    return names
+
+
+def test_good_tree_passes(tmp_path):
+    result = check(synthesize("good", tmp_path))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "2 reset copies, 3 synchronizer inputs, 0 other" in result.stdout, result.stdout
+
+
+# the global reaches a pin that is neither a copy's D input nor a synchronizer's reset
+@pytest.mark.parametrize("case, kind, port", [
+    ("bad_enable_logic", "LUT4", None),
+    ("bad_sync_reset", "TRELLIS_FF", "LSR"),
+    ("bad_clock_enable", "TRELLIS_FF", "CE"),
+    ("bad_async_register", "TRELLIS_FF", "LSR"),
+    ("bad_plain_copy", "TRELLIS_FF", "DI"),
+])
+def test_wrong_sink_fails(tmp_path, case, kind, port):
+    netlist = synthesize(case, tmp_path)
+    result = check(netlist)
+    assert result.returncode != 0, result.stdout + result.stderr
+
+    # the fault must survive synthesis, and every cell it leaves is named
+    offenders = global_sinks(netlist, kind, port)
+    assert offenders, f"{case}: no {kind} on the global net after synthesis"
+    listed = [line for line in result.stdout.splitlines() if "not allowed" in line]
+    for name in offenders:
+        assert any(name in line and f"{kind}." in line for line in listed), result.stdout
+    if port is not None:
+        assert any(f"{kind}.{port}" in line for line in listed), result.stdout
+
+
+def test_global_on_output_port_fails(tmp_path):
+    result = check(synthesize("bad_output_port", tmp_path))
+    assert result.returncode != 0, result.stdout + result.stderr
+    assert "reset_probe" in result.stdout, result.stdout
+
+
+def test_no_reset_copy_fails(tmp_path):
+    result = check(synthesize("bad_no_copy", tmp_path))
+    assert result.returncode != 0, result.stdout + result.stderr
+    assert "no reset copy" in result.stdout, result.stdout
+
+
+@pytest.mark.parametrize("case", ["bad_buffer_renamed", "bad_buffer_missing"])
+def test_missing_buffer_fails(tmp_path, case):
+    result = check(synthesize(case, tmp_path))
+    assert result.returncode != 0, result.stdout + result.stderr
+    assert "no DCCA named io_reset_buffer" in result.stdout, result.stdout
+
+
+def test_buffer_option_finds_renamed_buffer(tmp_path):
+    result = check(synthesize("bad_buffer_renamed", tmp_path), "--buffer", "io_reset_global")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "io_reset_global drives 5 sink pins" in result.stdout, result.stdout
+
+
+@pytest.mark.parametrize("text", [
+    '{"creator": "Yosys", "modules": {"novella_knn_top": {"cells": {"io_reset_buffer": {"type": "DC',
+    "",
+    '{"creator": "Yosys", "modules": {"other_top": {"cells": {}}}}',
+])
+def test_unreadable_netlist_fails(tmp_path, text):
+    netlist = tmp_path / "netlist.json"
+    netlist.write_text(text)
+    result = check(netlist)
+    assert result.returncode != 0, result.stdout + result.stderr
+    assert "cannot read" in result.stdout, result.stdout
+
+
+def test_missing_netlist_fails(tmp_path):
+    result = check(tmp_path / "absent.json")
+    assert result.returncode != 0, result.stdout + result.stderr
+    assert "cannot read" in result.stdout, result.stdout
