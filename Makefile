@@ -67,9 +67,10 @@ pack-ci: synth
 	$(MAKE) --no-print-directory pack-only
 	$(MAKE) --no-print-directory reset-tree
 
-# the io reset's global net feeds only reset copies and synchronizer inputs
+# the io and core synchronizers feed only reset copies and other domains' synchronizers
 reset-tree: synth
-	$(PYTHON) scripts/check_reset_tree.py $(SYNTH_DIR)/novella_knn.json
+	$(PYTHON) scripts/check_reset_tree.py $(SYNTH_DIR)/novella_knn.json --net rst_io
+	$(PYTHON) scripts/check_reset_tree.py $(SYNTH_DIR)/novella_knn.json --net rst_core
 
 pnr-report:
 	$(PYTHON) scripts/pnr_summary.py $(call PNR_DIR,$(SEED))/report.json

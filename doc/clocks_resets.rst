@@ -5,7 +5,8 @@ The image runs in five clock domains. Three PLLs take the 25 MHz board oscillato
 and make io_clk with the SDRAM clock, core_clk and ctrl_clk, each PLL with its own
 lock so that a PLL that loses lock resets only what it clocks. The RGMII receive
 clock comes from the PHY. Every clock reaches its flip-flops through a DCCA on a
-primary clock network, and the io and core resets travel the same kind of network.
+primary clock network. The resets travel in the fabric, as trees of registered
+copies.
 
 Clocks
 ------
@@ -43,7 +44,7 @@ has the same kind of output path as the signals it samples.
 Resets
 ------
 
-Each domain has a reset_sync cell with asynchronous assertion and a two-stage
+Each domain has a reset_sync cell with asynchronous assertion and a three-stage
 synchronous release. The ctrl reset feeds the three others, so a board reset
 clears everything.
 
@@ -53,40 +54,52 @@ clears everything.
    Reset     Sources                                                 Distribution
    ========  ======================================================  ============================================
    rst_ctrl  board_reset_n, PLL C lock                               registered copies per unit (20 ns period)
-   rst_io    PLL A lock, rst_ctrl                                    DCCA onto a global net, then a registered
-                                                                     copy per unit (reset_copy)
-   rst_core  PLL B lock, rst_ctrl, the sequencer's core reset        DCCA onto a global net
+   rst_io    PLL A lock, rst_ctrl                                    a registered copy per unit (35)
+   rst_core  PLL B lock, rst_ctrl, the sequencer's core reset        a registered copy per unit (6)
              request
    rst_rx    rst_ctrl, the RX watchdog (no RXC edge for 1 µs or      direct, within the network unit
              link down)
    ========  ======================================================  ============================================
 
-The io and core resets reach units on both sides of the device, so each leaves its
-synchronizer through a DCCA onto the global network. In run R3 of the place and
-route records (commit 19ca2b4) the io reset's global net had 1,198 sink pins (888
-flip-flop LSR pins, 192 clock enables, 116 LUT inputs and two others) and the core reset's 139.
-nextpnr gives the global network no delay, so the timing report shows the release
-path only as far as the DCCA. The tree's insertion delay, which the launching clock
-does not cancel, is added to those paths by `scripts/timing_paths.py
---global-data-paths` with an assumed 2.5 ns; on R3 it failed 710 io endpoints
-and no core endpoint.
+The io and core resets reach units on both sides of the device. Each leaves its
+synchronizer on a plain fabric net that drives only the D inputs of reset_copy
+flops, one per unit, and each copy then resets its own unit. rst_io has 35 copies
+(18 in the network unit, 14 in the memory unit and 3 in the top-level glue) and
+rst_core 6 (one for each of the network, memory, control, builder, search and
+packer units). Every route of the tree is a fabric route that nextpnr times, and a
+copy sits beside the flops it drives. The synchronizer outputs also feed the
+synchronizers that bring these resets into other domains. `make reset-tree`
+checks the synthesized netlist for any other sink of rst_io and rst_core.
 
-The io reset now has a second level. The global net drives only
-the D input of one reset_copy flop per unit (17 in the network unit, 15 in the
-memory unit, 3 in the top-level glue), and each copy reaches its unit's
-flip-flops through the fabric, where nextpnr times the route. The global part of
-the path is then a flop-to-flop hop, which the assumed insertion does not break.
-The ctrl reset's per-unit copies are reset_copy cells too: as plain registers with
-a keep attribute, Yosys had merged them into one flop.
+The trees replaced DCCAs that put both resets on global nets. nextpnr gives a
+global net no delay, so a reset path through one was timed only as far as the
+DCCA, and logic hung on the global directly: in run R3 of the place-and-route
+records (commit 19ca2b4) the io reset's global net had 1,198 sink pins (888
+flip-flop LSR pins, 192 clock enables, 116 LUT inputs and two others) and the core
+reset's 139. With an assumed 2.5 ns tree insertion added by
+`scripts/timing_paths.py --global-data-paths`, 710 io endpoints failed on R3. The
+DCCAs also needed their synchronizers placed beside them, and the region that did
+that stopped the static placer on three seeds of eight (see the floorplan). The
+ctrl reset's per-unit copies are reset_copy cells too: as plain registers with a
+keep attribute, Yosys had merged them into one flop.
 
-Assertion is asynchronous at the synchronizer, so flip-flops with a synchronous
-reset can enter reset a cycle or two apart, which is harmless because the reset
-lasts at least two cycles. Release is synchronous: every flip-flop of a domain is
-the same number of stages from the synchronizer and leaves reset on the same edge.
+Assertion is asynchronous at the synchronizer, so the copies can catch it on
+different edges and the flip-flops of a domain can enter reset up to one cycle apart, which is
+harmless because the reset lasts at least three cycles. Release is synchronous:
+every flip-flop of a domain is the same number of stages from the synchronizer
+and leaves reset on the same edge. The io exceptions are safe by design: the scan
+FIFO's write side leaves reset a cycle later through its flush register, and the
+register stages on the upload DMA's per-frame results and on the scan reader's
+read data have no reset. They follow the DMA and the SDRAM controller, which hold
+those signals at zero in reset.
+
+The refusal pulse from io to ctrl is a toggle that clears with clear_io, not with
+the io reset, because an io reset after an odd number of refusals would otherwise
+flip it back and ctrl would report a refusal that never happened.
 
 After power-up the ctrl domain leaves reset first. Each other domain leaves reset
 a few of its own clock edges after rst_ctrl falls at its synchronizer, once its PLL
-has locked (io one edge later than its synchronizer, through its copies). There is no fixed order among rx, io and core, and none is needed,
+has locked (io and core one edge after their synchronizers, through their copies). There is no fixed order among rx, io and core, and none is needed,
 because every crossing resets as a unit: an asynchronous FIFO clears both pointers
 and neither side moves until both sides have left reset, and a held command bus
 drops a transfer that a reset on either side catches.

@@ -23,10 +23,7 @@ Regions
 
 The floorplan binds the block RAMs of the two units that talk to pins to regions
 beside those pins. The logic around a block RAM follows it, so the unit moves with
-its memories. It also keeps the io and core reset synchronizers beside the DCCAs
-that carry their outputs (see the clock and reset plan), because on seed 3 of commit
-3789b96 the io synchronizer sat 1.76 ns of routing from its DCCA and the core one
-2.80 ns.
+its memories.
 
 .. table:: Regions
 
@@ -37,16 +34,18 @@ that carry their outputs (see the clock and reset plan), because on seed 3 of co
              y 8 to 88           unit                             queues are read and written by logic that
                                                                   must sit beside the PHY pins.
    sdram     x 86 to 126,        the 8 block RAMs of the upload   The upload buffers feed SDRAM write data,
-             y 24 to 95          DMA                              which leaves from the DQ pins' output
-                                                                  registers at x = 126.
-   resets    x 62 to 72,         the flip-flops of the io and     Both drive a DCCA at (67,0) that puts the
-             y 1 to 5            core reset synchronizers         reset on a global net; the route to it is
-                                                                  the only part of the path that nextpnr
-                                                                  times before the tree.
+             y 24 to 95          DMA and the 2 of the scan        which leaves from the DQ pins' output
+                                 point FIFO                       registers at x = 126. The scan FIFO's
+                                                                  write side sits with the scan reader
+                                                                  beside the SDRAM controller.
    ========  ==================  ===============================  ==============================================
 
 Each region holds 48 block RAM sites in the rows it spans, against the
-8 it must take, so the search keeps enough sites elsewhere (164 of 208 are used).
+8 and 10 it must take, so the search keeps enough sites elsewhere (164 of 208 are
+used). The scan point FIFO joined the sdram region after two seeds of commit
+15ecb38 put its block RAMs at y = 82 in the search, 15 to 30 tiles from the
+scan reader's write pointer, which then took 6.3 to 7.0 ns of routing to reach
+the address pins (io_clk slack down to -0.65 ns).
 The script is flow/floorplan.py, run by nextpnr before placement
 (--pre-place), and the place-and-route stage's cache key includes it.
 
@@ -60,10 +59,12 @@ a cell of the network unit with a cell outside it. The static placer's strict
 legaliser then ran for half an hour without placing the design, and the HeAP
 placer stopped with "Unable to find legal placement" for such a LUT. The same
 limit of the static placer is described in nextpnr's public issue "Region
-constraints are hard to use on a large design". Even the six flip-flops of the
-resets region stopped one seed of four (seed 2 of commit 19ca2b4) in the strict
-legaliser for 20 minutes, until it was stopped, while the other three placed
-normally.
+constraints are hard to use on a large design". Even a region of six flip-flops,
+which held the io and core reset synchronizers beside the DCCAs that once put
+their outputs on global nets, stopped three seeds of eight in the strict
+legaliser for 20 minutes, until they were stopped (seed 2 of commit 19ca2b4 and
+seeds 2 and 3 of commit cfc4b6e). That region went when the reset trees moved
+into the fabric (see the clock and reset plan).
 
 The builder, the packer and the control domain are not constrained. Their paths
 to the search and the SDRAM side are registered at each end (the upload stream,

@@ -2,20 +2,16 @@
 #
 # Coordinates are tile columns and rows of the LFE5U-85F, both ends included.
 # The PHY pins are on the left edge (rows 38 to 56) and the SDRAM pins on the
-# right edge (rows 35 to 89). Only block RAMs and the reset synchronizers'
-# flip-flops, which no LUT feeds, are bound to regions. The logic follows them,
-# and a LUT or flip-flop of a unit bound to a region can meet a partner of
-# another unit in the packer's LUT and flip-flop pairs or carry chains, which
-# stops the placer.
+# right edge (rows 35 to 89). Only block RAMs are bound to regions. The logic
+# follows them, and a LUT or flip-flop of a unit bound to a region can meet a
+# partner of another unit in the packer's LUT and flip-flop pairs or carry
+# chains, which stops the placer.
 
 REGIONS = [
     # the network unit's FIFO block RAMs beside the PHY banks
     ("network", 0, 8, 30, 88, "DP16KD", ["net."]),
-    # the memory unit's upload buffers beside the SDRAM banks
-    ("sdram", 86, 24, 126, 95, "DP16KD", ["mem.upload"]),
-    # the io and core reset synchronizers beside the DCCAs at the top edge that
-    # put their outputs on global nets
-    ("resets", 62, 1, 72, 5, "TRELLIS_FF", ["reset_io.", "reset_core."]),
+    # the memory unit's upload buffers and scan point FIFO beside the SDRAM banks
+    ("sdram", 86, 24, 126, 95, "DP16KD", ["mem.upload", "mem.scan_point_fifo"]),
 ]
 
 for name, x0, y0, x1, y1, cell_type, prefixes in REGIONS:

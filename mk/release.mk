@@ -1,6 +1,8 @@
 # Release runs: gate-level smoke test, four-state run and the release table (outside CI)
 
-.PHONY: gate-smoke gate-netlist four-state release release-summary pnr-dir
+.PHONY: gate-smoke gate-netlist four-state release release-summary pnr-dir FORCE
+
+FORCE:
 
 # gate-level netlist, synthesized as flow/synth.ys does but with SIM_SHORT set,
 # so the testbench's shortened SDRAM and PHY waits hold
@@ -29,7 +31,9 @@ GATE_TRISTATE_TEST := if (T === 1'bz) T_pd = 1'b0; else T_pd = T;
 GATE_MODELS := $(GATE_CELLS)/cells_sim.v tests/gate/ecp5_blocks.v sim/ecp5_models.v sim/ehxplll_model.v \
                sim/phy_model.v sim/sdram_check_model.v
 
-$(GATE_CELLS)/cells_sim.v:
+# The copy is cheap, so it is made anew on every run and never outlives a change of
+# Yosys or of this rule.
+$(GATE_CELLS)/cells_sim.v: FORCE
 	@command -v yosys-config >/dev/null || { echo "gate-smoke: yosys-config not found"; exit 1; }
 	rm -rf $(GATE_CELLS) && mkdir -p $(GATE_CELLS)
 	cp $$(yosys-config --datdir)/ecp5/*.vh $(GATE_CELLS)/

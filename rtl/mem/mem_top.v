@@ -78,11 +78,12 @@ module mem_top #(
     output reg  [31:0] count_write_words
 );
 
-    // io reset tree. rst_io comes on the global network from its synchronizer;
-    // each unit takes a registered copy of its own, which the placer puts beside
-    // the unit and which reaches the unit's flops through timed fabric routes.
+    // io reset tree: rst_io comes straight from its synchronizer, and each unit
+    // takes a registered copy of its own, which the placer puts beside the unit.
     // Every io flop is the same two stages from the synchronizer, so the whole
-    // domain still leaves reset in one cycle.
+    // domain still leaves reset in one cycle. The exceptions are safe: the scan
+    // FIFO's write side leaves a cycle later through scan_fifo_reset, and the
+    // stages on the DMA's results and on the scan read data have no reset.
     wire rst_io_controller;
     wire rst_io_arbiter;
     wire rst_io_claim_crossing;
@@ -97,7 +98,6 @@ module mem_top #(
     wire rst_io_run_read_fifo;
     wire rst_io_run_write_fifo;
     wire rst_io_run;
-    wire rst_io_counters;
     reset_copy copy_controller            (.clk(io_clk), .in(rst_io), .out(rst_io_controller));
     reset_copy copy_arbiter               (.clk(io_clk), .in(rst_io), .out(rst_io_arbiter));
     reset_copy copy_claim_crossing        (.clk(io_clk), .in(rst_io), .out(rst_io_claim_crossing));
@@ -112,7 +112,6 @@ module mem_top #(
     reset_copy copy_run_read_fifo         (.clk(io_clk), .in(rst_io), .out(rst_io_run_read_fifo));
     reset_copy copy_run_write_fifo        (.clk(io_clk), .in(rst_io), .out(rst_io_run_write_fifo));
     reset_copy copy_run                   (.clk(io_clk), .in(rst_io), .out(rst_io_run));
-    reset_copy copy_counters              (.clk(io_clk), .in(rst_io), .out(rst_io_counters));
 
     // controller and arbiter
     wire        req_valid, req_ready, req_write;
@@ -213,8 +212,7 @@ module mem_top #(
     // which the placer may put on the far side of the device. One more register
     // stage here keeps the DMA's own output registers, and the state logic that
     // drives their enables, beside the DMA. No reset: during an io reset the DMA
-    // holds these at zero and the stage follows a cycle later, and the counters
-    // add nothing while their reset copy is high.
+    // holds these at zero and the stage follows a cycle later.
     reg       frame_accepted, frame_refused, frame_dropped;
     reg [4:0] points_first, points_duplicate;
     reg [1:0] refused_area;
@@ -282,13 +280,25 @@ module mem_top #(
         .out_valid(scan_mem_valid), .out_ready(scan_mem_ready), .out_data({scan_address, scan_words})
     );
 
+    // The read data goes back across the device to the scan reader through one
+    // register stage, as its requests come out through the slice above. No reset:
+    // the controller holds rd_valid low through an io reset, and the stage has
+    // dropped it before the scan reader leaves reset.
+    reg        scan_return_valid;
+    reg [15:0] scan_return_data;
+
+    always @(posedge io_clk) begin
+        scan_return_valid <= scan_rd_valid;
+        scan_return_data  <= rd_data;
+    end
+
     scan_reader scan (
         .clk(io_clk), .rst(rst_io_scan),
         .command_valid(scan_command_open), .command_ready(scan_reader_ready),
         .command_start(scan_command_io_data[17]), .command_area(scan_command_io_data[16]),
         .command_length(scan_command_io_data[15:0]),
         .mem_valid(scan_request_valid), .mem_ready(scan_request_ready), .mem_address(scan_request_address),
-        .mem_words(scan_request_words), .mem_rd_valid(scan_rd_valid), .mem_rd_data(rd_data),
+        .mem_words(scan_request_words), .mem_rd_valid(scan_return_valid), .mem_rd_data(scan_return_data),
         .point_valid(point_valid), .point_data(point_data), .fifo_free(point_free),
         .fifo_held(point_held)
     );
@@ -363,15 +373,20 @@ module mem_top #(
             count_refreshes        <= 32'd0;
             count_read_words       <= 32'd0;
             count_write_words      <= 32'd0;
-        end else if (!rst_io_counters) begin
+        end else begin
+            // The DMA holds its results at zero in reset, so they are added with no
+            // gate. A gate would lose a frame the DMA finished in the last cycles
+            // before an io reset, which the register stage above makes two cycles.
             count_frames_accepted  <= count_frames_accepted + frame_accepted;
             count_frames_refused   <= count_frames_refused + frame_refused;
             count_frames_dropped   <= count_frames_dropped + frame_dropped;
             count_points_first     <= count_points_first + {27'd0, points_first};
             count_points_duplicate <= count_points_duplicate + {27'd0, points_duplicate};
-            count_refreshes        <= count_refreshes + refresh_pulse;
-            count_read_words       <= count_read_words + rd_valid;
-            count_write_words      <= count_write_words + wr_take;
+            if (!rst_io_controller) begin
+                count_refreshes   <= count_refreshes + refresh_pulse;
+                count_read_words  <= count_read_words + rd_valid;
+                count_write_words <= count_write_words + wr_take;
+            end
         end
     end
 

@@ -88,9 +88,8 @@ module net_top (
     reset_sync rx_clear_reset (.clk(rx_clk), .async_reset(rst_ctrl), .reset(rx_clear));
     reset_sync io_clear_reset (.clk(io_clk), .async_reset(rst_ctrl), .reset(io_clear));
 
-    // io reset tree. rst_io comes on the global network from its synchronizer;
-    // each unit takes a registered copy of its own, which the placer puts beside
-    // the unit and which reaches the unit's flops through timed fabric routes.
+    // io reset tree: rst_io comes straight from its synchronizer, and each unit
+    // takes a registered copy of its own, which the placer puts beside the unit.
     // Every io flop is the same two stages from the synchronizer, so the whole
     // domain still leaves reset in one cycle. The resets brought into rx and core
     // take rst_io itself, as an asynchronous input of their synchronizers.
@@ -103,6 +102,7 @@ module net_top (
     wire rst_io_message_queue;
     wire rst_io_result_queue;
     wire rst_io_result_bytes;
+    wire rst_io_result_word_slice;
     wire rst_io_result_drop_sync;
     wire rst_io_result_counter;
     wire rst_io_arbiter;
@@ -120,6 +120,7 @@ module net_top (
     reset_copy copy_message_queue     (.clk(io_clk), .in(rst_io), .out(rst_io_message_queue));
     reset_copy copy_result_queue      (.clk(io_clk), .in(rst_io), .out(rst_io_result_queue));
     reset_copy copy_result_bytes      (.clk(io_clk), .in(rst_io), .out(rst_io_result_bytes));
+    reset_copy copy_result_word_slice (.clk(io_clk), .in(rst_io), .out(rst_io_result_word_slice));
     reset_copy copy_result_drop_sync  (.clk(io_clk), .in(rst_io), .out(rst_io_result_drop_sync));
     reset_copy copy_result_counter    (.clk(io_clk), .in(rst_io), .out(rst_io_result_counter));
     reset_copy copy_arbiter           (.clk(io_clk), .in(rst_io), .out(rst_io_arbiter));
@@ -344,11 +345,26 @@ module net_top (
         .rd_level(resw_level), .rd_held(resq_held)
     );
 
+    // The queue's block RAM output takes most of a cycle by itself, so a slice
+    // registers it before the byte split and the transmit muxes. The level the
+    // arbiter waits on counts the words in the slice too.
+    wire        slice_word_valid;
+    wire        slice_word_ready;
+    wire [15:0] slice_word_data;
+    wire [12:0] slice_word_level = resw_level + {12'd0, slice_word_valid} + {12'd0, !resw_ready};
+
+    skid_buffer #(.WIDTH(16)) result_word_slice (
+        .clk(io_clk), .rst(rst_io_result_word_slice),
+        .in_valid(resw_valid), .in_ready(resw_ready), .in_data(resw_data),
+        .out_valid(slice_word_valid), .out_ready(slice_word_ready), .out_data(slice_word_data)
+    );
+
     word_unpack result_bytes (
         .clk(io_clk), .rst(rst_io_result_bytes),
         .in_desc_valid(resw_desc_valid), .in_desc_ready(resw_desc_ready),
         .in_desc_length(resw_desc_length), .in_desc_discard(resw_desc_discard),
-        .in_level(resw_level), .in_valid(resw_valid), .in_ready(resw_ready), .in_data(resw_data),
+        .in_level(slice_word_level), .in_valid(slice_word_valid), .in_ready(slice_word_ready),
+        .in_data(slice_word_data),
         .out_desc_valid(res_desc_valid), .out_desc_ready(res_desc_ready),
         .out_desc_length(res_desc_length), .out_desc_discard(res_desc_discard),
         .out_level(resq_level), .out_valid(resq_valid), .out_ready(resq_ready), .out_data(resq_data)

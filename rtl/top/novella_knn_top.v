@@ -107,32 +107,32 @@ module novella_knn_top #(
                            .reset(rst_core));
     reset_sync reset_rx   (.clk(rx_clk),   .async_reset(rst_ctrl || rx_reset_request),  .reset(rst_rx));
 
-    // The io and core resets reach tens of thousands of flip-flops on both sides of
-    // the device, so each one is driven onto a global net through a DCCA, the
-    // same balanced tree that carries the clocks. Every flop of a domain then leaves
-    // reset in the same cycle. The ctrl reset has a 20 ns period and keeps
-    // registered copies by unit.
-    wire rst_io_global;
-    wire rst_core_global;
-    DCCA io_reset_buffer   (.CLKI(rst_io),   .CE(1'b1), .CLKO(rst_io_global));
-    DCCA core_reset_buffer (.CLKI(rst_core), .CE(1'b1), .CLKO(rst_core_global));
-
-    // The io reset has a second level: net_top and mem_top take the global and
-    // keep a registered copy a unit, and the glue here does the same.
-    wire rst_io_net       = rst_io_global;
-    wire rst_io_mem       = rst_io_global;
+    // The io and core resets reach units on both sides of the device. Each goes
+    // from its synchronizer to one registered copy a unit (here, and inside
+    // net_top and mem_top for io), and each copy resets its own unit, so every
+    // route of the tree is a timed fabric route and every flop of a domain is the
+    // same two stages from its synchronizer.
+    wire rst_io_net  = rst_io;
+    wire rst_io_mem  = rst_io;
     wire rst_io_glue;
     wire rst_io_mid_slice;
     wire rst_io_far_slice;
-    reset_copy copy_io_glue      (.clk(io_clk), .in(rst_io_global), .out(rst_io_glue));
-    reset_copy copy_io_mid_slice (.clk(io_clk), .in(rst_io_global), .out(rst_io_mid_slice));
-    reset_copy copy_io_far_slice (.clk(io_clk), .in(rst_io_global), .out(rst_io_far_slice));
-    wire rst_core_net     = rst_core_global;
-    wire rst_core_mem     = rst_core_global;
-    wire rst_core_control = rst_core_global;
-    wire rst_core_builder = rst_core_global;
-    wire rst_core_search  = rst_core_global;
-    wire rst_core_pack    = rst_core_global;
+    reset_copy copy_io_glue      (.clk(io_clk), .in(rst_io), .out(rst_io_glue));
+    reset_copy copy_io_mid_slice (.clk(io_clk), .in(rst_io), .out(rst_io_mid_slice));
+    reset_copy copy_io_far_slice (.clk(io_clk), .in(rst_io), .out(rst_io_far_slice));
+
+    wire rst_core_net;
+    wire rst_core_mem;
+    wire rst_core_control;
+    wire rst_core_builder;
+    wire rst_core_search;
+    wire rst_core_pack;
+    reset_copy copy_core_net     (.clk(core_clk), .in(rst_core), .out(rst_core_net));
+    reset_copy copy_core_mem     (.clk(core_clk), .in(rst_core), .out(rst_core_mem));
+    reset_copy copy_core_control (.clk(core_clk), .in(rst_core), .out(rst_core_control));
+    reset_copy copy_core_builder (.clk(core_clk), .in(rst_core), .out(rst_core_builder));
+    reset_copy copy_core_search  (.clk(core_clk), .in(rst_core), .out(rst_core_search));
+    reset_copy copy_core_pack    (.clk(core_clk), .in(rst_core), .out(rst_core_pack));
 
     // The ctrl copies are reset_copy cells: a keep attribute on the registers
     // alone let Yosys merge the three into one flop.
@@ -327,8 +327,10 @@ module novella_knn_top #(
         .dst_clk(ctrl_clk), .dst_rst(rst_ctrl_domain), .dst_value(io_values)
     );
 
+    // The refusal toggle clears with ctrl, not with an io reset: an io reset after
+    // an odd number of refusals would flip it back and ctrl would see one more.
     pulse_sync refused_pulse (
-        .src_clk(io_clk), .src_rst(rst_io_glue), .src_pulse(data_refused_io),
+        .src_clk(io_clk), .src_rst(clear_io), .src_pulse(data_refused_io),
         .dst_clk(ctrl_clk), .dst_rst(rst_ctrl_domain), .dst_pulse(data_refused)
     );
     sync_bits #(.WIDTH(2)) sync_refused_area (

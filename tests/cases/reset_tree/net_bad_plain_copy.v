@@ -1,0 +1,35 @@
+// One unit keeps its copy of rst_io in a plain register instead of a reset_copy cell
+module novella_knn_top (
+    input  wire       io_clk,
+    input  wire       board_reset,
+    input  wire       enable,
+    input  wire [7:0] data,
+    output reg  [7:0] net_count,
+    output reg  [7:0] mem_count
+);
+
+    wire rst_io;
+    reset_sync reset_io (.clk(io_clk), .async_reset(board_reset), .reset(rst_io));
+
+    // one copy a unit
+    wire rst_io_net;
+    reg  rst_io_mem;
+    reset_copy copy_net (.clk(io_clk), .in(rst_io), .out(rst_io_net));
+
+    // plain register copy
+    always @(posedge io_clk)
+        rst_io_mem <= rst_io;
+
+    always @(posedge io_clk)
+        if (rst_io_net)
+            net_count <= 8'd0;
+        else if (enable)
+            net_count <= net_count + data;
+
+    always @(posedge io_clk)
+        if (rst_io_mem)
+            mem_count <= 8'd0;
+        else
+            mem_count <= mem_count ^ data;
+
+endmodule

@@ -1,0 +1,29 @@
+// rst_io reaches a sync_bits cell on its synchronous reset instead of its data input
+module novella_knn_top (
+    input  wire       io_clk,
+    input  wire       ctrl_clk,
+    input  wire       board_reset,
+    input  wire       enable,
+    input  wire       link_up,
+    input  wire [7:0] data,
+    output reg  [7:0] net_count,
+    output wire       link_up_ctrl
+);
+
+    wire rst_io;
+    reset_sync reset_io (.clk(io_clk), .async_reset(board_reset), .reset(rst_io));
+
+    // one copy a unit
+    wire rst_io_net;
+    reset_copy copy_net (.clk(io_clk), .in(rst_io), .out(rst_io_net));
+
+    always @(posedge io_clk)
+        if (rst_io_net)
+            net_count <= 8'd0;
+        else if (enable)
+            net_count <= net_count + data;
+
+    // io reset clears a synchronizer in the ctrl domain
+    sync_bits sync_link (.clk(ctrl_clk), .rst(rst_io), .in(link_up), .out(link_up_ctrl));
+
+endmodule
