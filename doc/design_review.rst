@@ -232,3 +232,67 @@ time") and found every figure to reproduce.
      - minor
      - The floorplan document was written and the script cites it by title.
      - The floorplan document.
+
+Review of the reset trees and the io register stages
+----------------------------------------------------
+
+The registered reset copies of the io domain, the register stage on the upload
+DMA's per-frame results and the middle upload slice were reviewed against the
+requirements by a reader who had no part in them, working cycle-level cases through
+the change (power-up, an io reset in mid-traffic, a refused frame, counters across
+an io reset, the crossings' handshakes). The rows also hold the faults that the
+authors of the reset-tree check's tests found in that check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - CR-6
+     - The DMA accepts a frame on edge E and an io reset rises just before E + 8 ns.
+       The new result stage holds the pulse until E + 8, and the counters, gated by
+       their reset copy, drop it, so DATA_ACCEPTED misses a frame that was written.
+       The same holds for refused frames and the point counts, and before the change
+       for one cycle instead of two.
+     - degrades
+     - The five DMA-derived counters add without the reset gate; the DMA holds its
+       results at zero in reset.
+     - tests/unit/mem/tb_counter_reset.v (make unit-mem): 15 of 69 checks fail on
+       the gated counters, all pass now.
+   * - CR-7
+     - One data frame is refused, then an io reset comes. The refusal pulse crosses
+       to ctrl as a toggle that the io reset cleared, so ctrl saw a second refusal
+       and sent a DATA_REFUSED status frame with area 0 for a frame that never came.
+     - breaks a requirement
+     - The toggle clears with clear_io (the ctrl reset brought into io), not with
+       the io reset.
+     - Top-level case refusal_then_io_reset (make tb-verilator).
+   * - CR-8
+     - The clock and reset plan said the io global net drove only reset copies (it
+       also drove six synchronizer inputs), that io flops enter reset up to two
+       cycles apart (one), and that the synchronizer has two stages (three). A
+       comment in the top level still described tens of thousands of flops on the
+       global.
+     - minor
+     - Text corrected; the DCCAs have since been removed and the plan describes the
+       fabric trees.
+     - The clock and reset plan, "Resets"; make reset-tree.
+   * - CR-9
+     - Nothing in the change makes the middle upload slice sit between the two
+       others.
+     - minor
+     - None needed: each hop is register to register.
+     - runs/pnr-io-closure, T1: the middle slice sat at x = 107 beside the far one,
+       and no upload hop was on the failing list.
+   * - CR-10
+     - The reset-tree check passed a netlist whose reset net also went to a
+       top-level port, passed a reset_copy merged into another flop, and passed a
+       copy clocked by another clock than its synchronizer.
+     - degrades
+     - The check fails on each.
+     - tests/flow/test_reset_tree.py cover the port and the merged copy; the other
+       clock is checked but has no case yet.

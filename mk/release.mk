@@ -1,6 +1,7 @@
 # Release runs: gate-level smoke test, four-state run and the release table (outside CI)
 
-.PHONY: gate-smoke gate-netlist four-state release release-summary pnr-dir FORCE
+.PHONY: gate-smoke gate-netlist four-state release release-summary pnr-dir FORCE \
+        release-lane-routed release-lane-simulated
 
 FORCE:
 
@@ -65,16 +66,25 @@ gate-smoke: $(GATE_NETLIST) $(GATE_CELLS)/cells_sim.v
 four-state:
 	PYTHON=$(PYTHON) bash tests/fourstate/run.sh
 
-# Every full-size result, one after the other. Each part leaves a log and a
+# Every full-size result in two lanes side by side: place and route with the
+# checks of the routed image, and the simulations. Each part leaves a log and a
 # status in build/release, and the table closes the output.
 RELEASE_OUT := $(BUILD)/release
 RELEASE_SEEDS := 1 2 3 4
-RELEASE_PARTS := checkout tb-long pnr-seeds crossings io-packing pins coverage gate-smoke four-state pack
+RELEASE_ROUTED := pnr-seeds crossings io-packing pack
+RELEASE_SIMULATED := checkout pins tb-long coverage gate-smoke four-state
+RELEASE_PARTS := $(RELEASE_SIMULATED) $(RELEASE_ROUTED)
 
 release:
 	rm -rf $(RELEASE_OUT) && mkdir -p $(RELEASE_OUT)
-	-$(MAKE) --no-print-directory -k $(addprefix release-part-,$(RELEASE_PARTS))
+	-$(MAKE) --no-print-directory -k -j2 release-lane-routed release-lane-simulated
 	$(PYTHON) scripts/release_summary.py $(RELEASE_OUT) $(RELEASE_PARTS)
+
+release-lane-routed:
+	-$(MAKE) --no-print-directory -k $(addprefix release-part-,$(RELEASE_ROUTED))
+
+release-lane-simulated:
+	-$(MAKE) --no-print-directory -k $(addprefix release-part-,$(RELEASE_SIMULATED))
 
 release-summary:
 	$(PYTHON) scripts/release_summary.py $(RELEASE_OUT) $(RELEASE_PARTS)

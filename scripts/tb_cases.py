@@ -1953,6 +1953,84 @@ def case_status_frames_overflow_during_link_loss():
     return c
 
 
+def case_refusal_then_io_reset():
+    c = Case("refusal_then_io_reset", "an io reset after two refusals and after one sends no further DATA_REFUSED",
+             seed=63)
+    c.startup()
+    R, t = pose_fixed()
+    _, scan = setup_tile_and_scan(c)
+
+    # Every refusal and every io reset comes more than one TIMEOUT period after the
+    # last DATA_REFUSED frame. Each refusal then gets a frame of its own, and a frame
+    # after the reset is sent at once instead of being held back by the rate limit.
+    def refused_during_batch(batch):
+        c.refusal_status_sent = False
+        c.begin()
+        c.batch(0, batch, 1, 5, 400, 8, R, t)
+        c.wait_ns(10 * US)
+        c.refused_data(False, 0, 5, 0, scan[:40] + 2)
+        c.wait(c.batch_timeout(400, 8))
+        c.wait_ns(1 * MS)
+
+    def io_reset_with_nothing_running(slot, refused):
+        c.begin()
+        c.command(PLL_UNLOCK, PLL_A, 3 * US, 970)
+        for area in c.tile_areas + c.scan_areas:
+            area.invalidate()
+        c.counters["IO_RESETS"] += 1
+        c.command(SYNC_LOCK, PLL_A, 3)
+        c.reg_read([(ID, RESET_VALUES[ID])], optional=True)
+        c.wait_ns(5 * US)
+        c.reg_read([(ID, RESET_VALUES[ID]), c.status_register(), c.copy_tiles_register(), c.counter("IO_RESETS")])
+        c.read_counters(["DATA_REFUSED", "DATA_ACCEPTED", "BATCHES_DONE"],
+                        extra=[(COUNTER["DATA_REFUSED"], c.delta(slot, refused))])
+        c.wait(200 * US)
+
+    def upload_and_batch(batch):
+        c.begin()
+        c.upload(False, 0, 5, scan, chunk=244)
+        c.batch(0, batch, 1, 5, 400, 1, R, t)
+        c.wait(c.batch_timeout(400, 1))
+
+    c.step("DATA_REFUSED counter before the refusals")
+    c.begin()
+    c.reg_read([(COUNTER["DATA_REFUSED"], (SAVE, 0)), c.counter("DATA_REFUSED")])
+    c.wait(200 * US)
+
+    c.step("scan data for area 0 refused during batch 1")
+    refused_during_batch(1)
+
+    c.step("scan data for area 0 refused during batch 2")
+    refused_during_batch(2)
+
+    c.step("PLL A loses lock with no batch running after two refusals: no DATA_REFUSED follows")
+    io_reset_with_nothing_running(0, 2)
+
+    c.step("scan 5 uploaded again, batch 3 runs on the kept copy")
+    upload_and_batch(3)
+
+    c.step("DATA_REFUSED counter before the third refusal")
+    c.begin()
+    c.reg_read([(COUNTER["DATA_REFUSED"], (SAVE, 1)), c.counter("DATA_REFUSED")])
+    c.wait(200 * US)
+
+    c.step("scan data for area 0 refused during batch 4")
+    refused_during_batch(4)
+
+    c.step("PLL A loses lock with no batch running after one refusal: no DATA_REFUSED follows")
+    io_reset_with_nothing_running(1, 1)
+
+    c.step("scan 5 uploaded again, batch 5 runs on the kept copy")
+    upload_and_batch(5)
+
+    c.step("counters at the end")
+    c.begin()
+    c.read_counters(["DATA_REFUSED", "DATA_ACCEPTED", "BATCHES_DONE", "IO_RESETS"])
+    c.wait(200 * US)
+    c.end()
+    return c
+
+
 # self-test of the testbench against tests/tb/stub_top.v: two checks must fail
 
 def case_selftest_tb():
@@ -2136,7 +2214,7 @@ CI_CASES = [case_scan_basic, case_build_swap, case_rx_errors, case_upload_order,
             case_waiting_batch_survives_io_reset, case_aborted_build_leaves_old_tile, case_done_crosses_cancel,
             case_batch_done_passes_last_result, case_build_reads_area_under_upload,
             case_claim_granted_with_writes_queued, case_stale_claim_in_io_parser,
-            case_status_frames_overflow_during_link_loss]
+            case_status_frames_overflow_during_link_loss, case_refusal_then_io_reset]
 LONG_CASES = [case_long_full_tile, case_long_batch_k1, case_long_batch_upload, case_long_k8_rate,
               case_long_aborted_build, case_long_done_crosses_cancel, case_long_batch_order,
               case_long_build_during_batches, case_long_build_equal_during_batches,

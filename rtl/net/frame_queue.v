@@ -103,7 +103,16 @@ module frame_queue #(
     wire        data_rd_valid;
     wire        data_rd_held;
 
-    assign rd_held = data_rd_held | desc_rd_held;
+    // The held flag is registered: it comes from the crossings' reset handshake and
+    // otherwise starts a long path through the arbiter's grant into the other
+    // queue's read enable. A queue is held only around an io reset, when the
+    // arbiter and the frame builder are in reset too, so the cycle of lag is never
+    // seen at the ports.
+    reg held_registered;
+    always @(posedge rd_clk)
+        held_registered <= data_rd_held | desc_rd_held;
+
+    assign rd_held = held_registered;
 
     async_fifo #(.WIDTH(WIDTH), .ADDR_BITS(DATA_BITS), .FRAMED(0)) data_fifo (
         .wr_clk(wr_clk), .wr_rst(wr_rst),

@@ -105,6 +105,17 @@ module search_lane (
     wire        row_saturated;
     wire [14:0] row_query;
 
+    // The reservation count frees a buffer slot a cycle after the pop. The pop
+    // follows the packer's ready from across the device, and the room test
+    // behind it would not fit in the same cycle.
+    reg result_popped;
+    always @(posedge clk) begin
+        if (rst)
+            result_popped <= 1'b0;
+        else
+            result_popped <= result_pop;
+    end
+
     row_sequencer #(.BUFFER_DEPTH(1 << BUFFER_BITS)) sequencer (
         .clk            (clk),
         .rst            (rst),
@@ -116,7 +127,7 @@ module search_lane (
         .leaf_query     (leaf_query),
         .leaf_base      (leaf_base),
         .leaf_rows      (leaf_rows),
-        .result_pop     (result_pop),
+        .result_pop     (result_popped),
         .row_valid      (row_valid),
         .row_first      (row_first),
         .row_last       (row_last),

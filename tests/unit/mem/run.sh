@@ -124,6 +124,16 @@ if verilate top tb_mem_top tests/unit/mem/tb_mem_top.v $board $mem_rtl $common_r
     check_pass "verilator tb_mem_top" "$out/verilator.tb_mem_top.log" "$out/vl_top/tb"
 fi
 
+# upload counters across an io reset swept around each DMA result
+rm -f "$out/tb_counter_reset.vvp"
+iverilog -g2005 -o "$out/tb_counter_reset.vvp" tests/unit/mem/tb_counter_reset.v $board $mem_rtl $icarus_common \
+    > "$out/ivl_counter_reset.build.log" 2>&1 \
+    || record "icarus build tb_counter_reset" fail "$out/ivl_counter_reset.build.log"
+check_pass "icarus tb_counter_reset" "$out/icarus.tb_counter_reset.log" vvp -n "$out/tb_counter_reset.vvp"
+if verilate counter_reset tb_counter_reset tests/unit/mem/tb_counter_reset.v $board $mem_rtl $common_rtl; then
+    check_pass "verilator tb_counter_reset" "$out/verilator.tb_counter_reset.log" "$out/vl_counter_reset/tb"
+fi
+
 # bandwidth under a line-rate upload, and its overflow check seen to fail once
 if verilate bandwidth tb_mem_bandwidth tests/unit/mem/tb_mem_bandwidth.v $board $mem_rtl $common_rtl; then
     check_pass "verilator tb_mem_bandwidth" "$out/verilator.tb_mem_bandwidth.log" "$out/vl_bandwidth/tb"
