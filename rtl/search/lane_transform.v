@@ -1,5 +1,5 @@
 // Rigid transform of scan points, q = sat16((R p + t + 2^15) >>> 16).
-// Five stages that stall together while the output is held. A coordinate
+// Six stages that stall together while the output is held. A coordinate
 // outside int16 is clipped and flags the query as saturated.
 module lane_transform (
     input  wire         clk,
@@ -23,16 +23,16 @@ module lane_transform (
     assign in_ready = advance;
 
     // valid and query number along the stages
-    reg [3:0]  valid_stage;
-    reg [59:0] query_stage;
+    reg [4:0]  valid_stage;
+    reg [74:0] query_stage;
 
     always @(posedge clk) begin
         if (rst)
-            valid_stage <= 4'd0;
+            valid_stage <= 5'd0;
         else if (advance)
-            valid_stage <= {valid_stage[2:0], in_valid};
+            valid_stage <= {valid_stage[3:0], in_valid};
         if (advance)
-            query_stage <= {query_stage[44:0], in_query};
+            query_stage <= {query_stage[59:0], in_query};
     end
 
     // input
@@ -61,13 +61,26 @@ module lane_transform (
             always @(posedge clk)
                 offset <= {{5{t[31]}}, t} + 37'sd32768;
 
+            // Each row keeps its own copy of the coordinates, which the placer can
+            // put beside the row's multipliers. The multiplier sites are spread
+            // over the device, and one shared register could sit far from all nine.
+            // The keep attribute stops Yosys from merging the three rows' copies.
+            reg signed [17:0] near_x, near_y, near_z;
+            (* keep *) always @(posedge clk) begin
+                if (advance) begin
+                    near_x <= coord_x;
+                    near_y <= coord_y;
+                    near_z <= coord_z;
+                end
+            end
+
             // products
             reg signed [35:0] product0, product1, product2;
             always @(posedge clk) begin
                 if (advance) begin
-                    product0 <= r0 * coord_x;
-                    product1 <= r1 * coord_y;
-                    product2 <= r2 * coord_z;
+                    product0 <= r0 * near_x;
+                    product1 <= r1 * near_y;
+                    product2 <= r2 * near_z;
                 end
             end
 
@@ -99,11 +112,11 @@ module lane_transform (
         if (rst)
             out_valid <= 1'b0;
         else if (advance)
-            out_valid <= valid_stage[3];
+            out_valid <= valid_stage[4];
         if (advance) begin
             out_point     <= clipped;
             out_saturated <= |over;
-            out_query     <= query_stage[59:45];
+            out_query     <= query_stage[74:60];
         end
     end
 
