@@ -58,7 +58,7 @@ unit-mem:
 	bash tests/unit/mem/run.sh
 
 mutants:
-	$(PYTHON) scripts/mutants.py run --jobs 5
+	$(PYTHON) scripts/mutants.py run --jobs 10
 
 # CI synthesizes the whole design and packs it for the device, which checks every
 # cell, pin and I/O standard against the LFE5U-85F. Placement and routing take most of

@@ -74,8 +74,9 @@ less than the network and upload units'.
 Placement
 ---------
 
-.. image:: ../runs/pnr-floorplan/placement-r3.png
+.. image:: ../runs/pnr-io-closure/placement-v3.png
 
 The picture is drawn by scripts/placement_picture.py from the routed netlist of
-seed 3 of commit 19ca2b4 (runs/pnr-floorplan). Blue is the network unit, red the memory unit, yellow the
+seed 3 of commit 9fcfa48 (run V3 of runs/pnr-io-closure), the first run to meet
+every clock. Blue is the network unit, red the memory unit, yellow the
 control domain, green the tree builder, purple the search and cyan the packer.

@@ -197,9 +197,13 @@ def run(arguments):
         print("mutants: the table has no rows", file=sys.stderr)
         return 1
     checks = sorted({row["check"] for row in rows})
+    # baselines and planted rows share one pool, so the rows need not wait for the
+    # slowest baseline
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        baselines = list(pool.map(run_baseline, checks, range(len(checks))))
-        results = list(pool.map(run_row, rows))
+        baseline_futures = [pool.submit(run_baseline, check, index) for index, check in enumerate(checks)]
+        row_futures = [pool.submit(run_row, row) for row in rows]
+        baselines = [future.result() for future in baseline_futures]
+        results = [future.result() for future in row_futures]
     broken = [check for check, status in baselines if status != 0]
     for check in broken:
         print(f"mutants: baseline fails without a planted fault: {check}")

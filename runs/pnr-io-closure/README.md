@@ -14,6 +14,8 @@ io_clk --count 20` before the next change.
 | T1 | 15ecb38, DMA result stage and middle upload slice | 1 | 151.72 | 118.29 | 97.01 | 77.66 | 8 |
 | T4 | 15ecb38 | 4 | 148.57 | 111.47 | 96.02 | 74.66 | 15 |
 | V1 | 9fcfa48, reset trees in the fabric, RAM output slice, scan read stage, scan FIFO region | 1 | 157.28 | 120.50 | 97.63 | 77.68 | 3 |
+| V2 | 9fcfa48 | 2 | 162.34 | 98.09 | 85.50 (not met) | 81.71 | 70 |
+| V3 | 9fcfa48 | 3 | 132.15 | 127.42 (met) | 90.07 | 79.18 | 0 |
 | V4 | 9fcfa48 | 4 | 161.24 | 97.30 | 80.26 (not met) | 82.39 | 81 |
 
 Targets are 125, 125, 90 and 50 MHz. Seeds 2 to 4 of 5876463 and seeds 2 and 3 of
@@ -76,7 +78,11 @@ register to register and not on the failing list.
 
 ![placement of T1](placement-t1.png)
 
-## V1 and V4: the queues' held flag and the packer's pop
+## V1 to V4: the queues' held flag, the packer's pop and the lane transform
+
+V3 is the first run to meet every clock, with nextpnr's timing, on this design:
+io_clk at 127.42 MHz and core_clk at 90.07 MHz, with 0.008 ns to spare on the
+packer's path described below. The other three seeds of the same commit miss.
 
 On V1 only three io_clk endpoints fail, by up to 0.30 ns, and the classes of T1 and
 T4 are gone. All twenty worst paths start at one synchronizer of the message
@@ -102,14 +108,29 @@ search lanes' room test at (91,55) through the gather logic (3.81 ns of logic an
 to spare. The lanes now free a reserved buffer slot one cycle after the pop,
 which takes the packer's ready off the room test.
 
-Other checks on V1:
+V2 misses core_clk at 85.50 MHz inside the lane transforms:
 
-| Check | Result on V1 |
-|---|---|
-| timing_paths.py --hard | store into multipliers 2.970 ns, merge comparators 1.842 ns, compare-and-insert 4.352 ns |
-| timing_paths.py --hold | 86,257 same-clock endpoints, none negative, smallest 0.327 ns |
-| crossings.py | 142 crossing groups, all synchronized and within bound |
-| check_io_packing.py | 51 pins, 82 registers, all in I/O cells |
-| timing_paths.py --global-data-paths | no reset on a global net any more |
+    -0.585 | search.lane0.transform.coord_z_TRELLIS_FF_Q_9 | search.lane0.transform.row[1].product2_TRELLIS_FF_Q_5.M | 3.46 / 8.24 | (101,59) | (101,57)
+
+One coordinate register feeds the multipliers of all three rows, and with the
+multiplier sites spread over the device the placer left a multiplier far from
+both the register and the product. Commit 7fcfb16 gives each row its own copy of
+the coordinates (one more transform stage).
+
+On V2 the io_clk classes are the held chain again (19 of 20 paths, from the result
+queue's data FIFO handshake). On V3 the worst io paths are the parser's length
+check (+0.15 ns) and the same held chain (+0.43 ns).
+
+Other checks on V1 and V3:
+
+| Check | V1 | V3 |
+|---|---|---|
+| timing_paths.py --hard (store into multipliers, merge comparators, compare-and-insert) | 2.970, 1.842, 4.352 ns | 2.299, 0.843, 4.136 ns |
+| timing_paths.py --hold | 86,257 same-clock endpoints, none negative, smallest 0.327 ns | 86,257, none negative |
+| crossings.py | 142 groups, all synchronized and within bound | the same |
+| check_io_packing.py | 51 pins, 82 registers, all in I/O cells | the same |
+| timing_paths.py --global-data-paths | no global buffer drives a data pin | the same |
 
 ![placement of V1](placement-v1.png)
+
+![placement of V3](placement-v3.png)
