@@ -9,6 +9,11 @@ SEEDS ?= 1 2 3 4
 # to get complete reports from a design that does not close yet. Sign-off runs
 # never set it.
 SEED  ?= 1
+
+# A seed that has not routed after 90 minutes is stopped and counts as not met.
+# Two seeds of commit 7fcfb16 stayed in the static placer's refinement for over
+# half an hour without progress.
+PNR_TIMEOUT ?= timeout 5400
 NEXTPNR_DEVICE := --85k --package CABGA554 --speed 8
 NEXTPNR_OPTIONS := --placer static --router router1 --threads 2 --pre-place flow/floorplan.py
 LPF := constraints/novella_knn.lpf

@@ -5,17 +5,22 @@ draw  adds rows to tests/mutants/table.tsv: each row is a line of the design,
       constraints or flow, drawn by a seeded generator, with a fault from the
       fixed operator list below. Rows are only ever added.
 run   copies the tracked tree once per row into build/mutants/<id>, plants the
-      row's fault, runs the row's check there and expects it to fail. It exits
-      non-zero unless every row is caught, and a row whose line can no longer be
-      found counts as a failure, never as a skip.
+      row's fault, runs the row's check there and expects it to fail. A planted
+      run still going at three times the time of the same check's unplanted run
+      is stopped and counts as caught. It exits non-zero unless every row is caught
+      and every unplanted run passes, and a row whose line can no longer be found
+      counts as a failure, never as a skip.
 """
 
 import argparse
 import random
 import re
+import os
 import shutil
+import signal
 import subprocess
 import sys
+import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -167,25 +172,55 @@ def copy_tree(name):
     return tree
 
 
-def run_check(tree, check):
-    result = subprocess.run(check, shell=True, cwd=tree, capture_output=True, text=True)
-    (tree / "build/check.log").write_text(result.stdout + result.stderr)
-    return result.returncode
+def run_check(tree, check, limit=None):
+    """Run a check in its copy; limit() gives the seconds allowed so far, or None."""
+    start = time.monotonic()
+    log = (tree / "build/check.log").open("w")
+    process = subprocess.Popen(check, shell=True, cwd=tree, stdout=log, stderr=subprocess.STDOUT,
+                               start_new_session=True)
+    while True:
+        try:
+            code = process.wait(timeout=2)
+            log.close()
+            return code, time.monotonic() - start, False
+        except subprocess.TimeoutExpired:
+            allowed = limit() if limit else None
+            if allowed is not None and time.monotonic() - start > allowed:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+                log.close()
+                return None, time.monotonic() - start, True
 
 
 def run_baseline(check, index):
     # the unplanted copy must pass, or a failure would prove nothing
     tree = copy_tree(f"baseline{index}")
-    return check, run_check(tree, check)
+    code, seconds, _ = run_check(tree, check)
+    return check, code, seconds
 
 
-def run_row(row):
+def run_row(row, baseline):
     tree = copy_tree(row["id"])
     try:
         before, after = plant(tree, row)
     except RuntimeError as problem:
         return row, "error", str(problem)
-    verdict = "caught" if run_check(tree, row["check"]) != 0 else "missed"
+
+    # A planted fault often makes a testbench wait out every step's timeout. Once
+    # the unplanted run of the same check has finished, the planted run gets three
+    # times its time (at least a minute) and is then stopped: a check that cannot
+    # pass in that time has caught the fault. Under uneven load a planted run that
+    # would have passed late could be stopped too, so the margin is generous.
+    def limit():
+        if not baseline.done():
+            return None
+        _, code, seconds = baseline.result()
+        return max(60.0, 3 * seconds) if code == 0 else None
+
+    code, seconds, stopped = run_check(tree, row["check"], limit)
+    if stopped:
+        return row, "caught", f"{before}  ->  {after}  (stopped after {seconds:.0f} s, three times its baseline)"
+    verdict = "caught" if code != 0 else "missed"
     return row, verdict, f"{before}  ->  {after}"
 
 
@@ -200,11 +235,11 @@ def run(arguments):
     # baselines and planted rows share one pool, so the rows need not wait for the
     # slowest baseline
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        baseline_futures = [pool.submit(run_baseline, check, index) for index, check in enumerate(checks)]
-        row_futures = [pool.submit(run_row, row) for row in rows]
-        baselines = [future.result() for future in baseline_futures]
+        baseline_futures = {check: pool.submit(run_baseline, check, index) for index, check in enumerate(checks)}
+        row_futures = [pool.submit(run_row, row, baseline_futures[row["check"]]) for row in rows]
+        baselines = [future.result() for future in baseline_futures.values()]
         results = [future.result() for future in row_futures]
-    broken = [check for check, status in baselines if status != 0]
+    broken = [check for check, status, _ in baselines if status != 0]
     for check in broken:
         print(f"mutants: baseline fails without a planted fault: {check}")
     caught = 0

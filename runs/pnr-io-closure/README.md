@@ -17,6 +17,9 @@ io_clk --count 20` before the next change.
 | V2 | 9fcfa48 | 2 | 162.34 | 98.09 | 85.50 (not met) | 81.71 | 70 |
 | V3 | 9fcfa48 | 3 | 132.15 | 127.42 (met) | 90.07 | 79.18 | 0 |
 | V4 | 9fcfa48 | 4 | 161.24 | 97.30 | 80.26 (not met) | 82.39 | 81 |
+| W1 | 7fcfb16, held flag registered, pop a cycle late, coordinate copies | 1 | 167.81 | 136.72 (met) | 100.32 | 82.23 | 0 |
+| W2 | 7fcfb16 | 2 | placement stopped in the refinement | | | | |
+| W3 | 7fcfb16 | 3 | placement stopped in the refinement | | | | |
 
 Targets are 125, 125, 90 and 50 MHz. Seeds 2 to 4 of 5876463 and seeds 2 and 3 of
 15ecb38 were stopped while routing once a later commit had replaced them, so
@@ -134,3 +137,26 @@ Other checks on V1 and V3:
 ![placement of V1](placement-v1.png)
 
 ![placement of V3](placement-v3.png)
+
+## W1: every clock met on the committed seed
+
+With the held flag registered, the lanes' pop a cycle late and a coordinate copy
+per transform row, seed 1 meets every clock with margin: io_clk 136.72 MHz
+(worst slack +0.69 ns, the command FIFO's handshake into the parser), core_clk
+100.32 MHz (+1.14 ns, the sorter's merge tree). On seeds 2 and 3 the static
+placer's simulated-annealing refinement printed its fifth and tenth iteration
+and then nothing for over 30 minutes while using a full core; both were stopped.
+The same two seeds of commit 9fcfa48 placed in normal time, and we have not found
+what in the change holds the refiner up. flow/pnr.mk now stops a seed after 90
+minutes, and such a seed counts as not met.
+
+| Check | Result on W1 |
+|---|---|
+| timing_paths.py --hard | store into multipliers 2.987 ns, merge comparators 1.143 ns, compare-and-insert 4.034 ns |
+| timing_paths.py --hold | 86,906 same-clock endpoints, none negative, smallest 0.327 ns |
+| crossings.py | 142 crossing groups, all synchronized and within bound |
+| check_io_packing.py | 51 pins, 82 registers, all in I/O cells |
+| timing_paths.py --global-data-paths | no global buffer drives a data pin |
+| Utilization | 40,924 of 83,640 LUT sites, 43,494 flip-flops, 164 of 208 DP16KD, 115 of 156 MULT18X18D |
+
+![placement of W1](placement-w1.png)
