@@ -93,6 +93,12 @@ register stages on the upload DMA's per-frame results and on the scan reader's
 read data have no reset. They follow the DMA and the SDRAM controller, which hold
 those signals at zero in reset.
 
+The frame queues register their held flag, which lags the FIFOs' reset handshake
+by one io cycle. That is safe only because every write-side reset of a queue
+comes with an io reset (rst_io itself, or rst_ctrl, which also resets io); a
+write-side reset alone would let a reader take a descriptor or byte in the lag
+cycle and cut a frame.
+
 The refusal pulse from io to ctrl is a toggle that clears with clear_io, not with
 the io reset, because an io reset after an odd number of refusals would otherwise
 flip it back and ctrl would report a refusal that never happened.

@@ -296,3 +296,50 @@ authors of the reset-tree check's tests found in that check.
      - The check fails on each.
      - tests/flow/test_reset_tree.py cover the port and the merged copy; the other
        clock is checked but has no case yet.
+
+Review of the last closure changes
+----------------------------------
+
+The registered held flag of the frame queue, the lanes' pop seen a cycle late by
+the room test and the per-row coordinate copies of the lane transform were
+reviewed against the requirements by a reader who had no part in them, with
+scratch testbenches of net_top around every kind of reset, of the row sequencer
+against a buffer model, and the search and transform unit testbenches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - CR-11
+     - The frame queue's comment said a queue is held only while its readers are in
+       reset. At the end of a hold the readers have left reset for four to six io
+       cycles (until the RX clock returns, for the receive queue). The lag is still
+       not seen, because the FIFO outputs stay empty for three cycles after the raw
+       flag falls, and at the start of a hold the readers are reset within a cycle.
+     - minor
+     - The comment and the closure record give the right reason.
+     - Scratch testbench of net_top: 200 holds each after io and ctrl resets, no
+       transfer in a lag cycle outside an io reset. Not kept in tests/.
+   * - CR-12
+     - A write-side reset without an io reset would let a reader take a descriptor
+       or byte in the lag cycle and cut the frame. No reset in the design does
+       that today: each write-side reset comes from rst_io or rst_ctrl, which also
+       resets io. The earlier RTL already lost a frame the same way one cycle
+       earlier.
+     - risk
+     - The assumption is written in the frame queue and in the clock and reset plan.
+     - Scratch testbench with a write-side reset wired alone: 20 transfers in lag
+       cycles over 200 trials, against none with the design's wiring.
+   * - CR-13
+     - The lanes' room test sees a pop one cycle late; at full buffer a start can
+       slip by one cycle per buffer turnaround.
+     - none
+     - None needed. At most one cycle in 32 queries at k = 1 and in 4 at k = 8.
+     - tb_search_core full suite: batch cycles change by at most 1 (k = 1) and 6
+       (k = 8); make tb-long in the release run gives the same batch times as
+       before.

@@ -103,11 +103,11 @@ module frame_queue #(
     wire        data_rd_valid;
     wire        data_rd_held;
 
-    // The held flag is registered: it comes from the crossings' reset handshake and
-    // otherwise starts a long path through the arbiter's grant into the other
-    // queue's read enable. A queue is held only around an io reset, when the
-    // arbiter and the frame builder are in reset too, so the cycle of lag is never
-    // seen at the ports.
+    // The held flag is registered, to keep the crossings' reset handshake off the
+    // path through the arbiter's grant into the other queue's read enable. Every
+    // hold starts with an io reset, whose readers are reset within a cycle, and at
+    // its end the FIFO outputs stay empty for three cycles after the raw flag falls,
+    // so the cycle of lag is not seen (a write-side reset alone would expose it).
     reg held_registered;
     always @(posedge rd_clk)
         held_registered <= data_rd_held | desc_rd_held;

@@ -48,10 +48,9 @@ device with nextpnr (every cell and pin checked against the LFE5U-85F), checks
 the reset trees in the synthesized netlist (make reset-tree), and checks that
 each planted fault of tests/mutants/table.tsv is caught. The checks run side by
 side and the output closes with one line a check with its wall time and "N passed,
-N failed". A clean-clone run of `.ci/run` on commit 7fcfb16 took 20.5 minutes on
-15 cores shared with four place-and-route runs, the planted-fault check being the
-longest part (1,001 s); that check now runs its baselines and planted rows in one
-pool. `.ci/run` stops `make test` after 45 minutes as a failure. Placement and
+N failed". A clean-clone run of `.ci/run` on commit ea35359 took 13.7 minutes on
+15 cores shared with a release run. `.ci/run` stops `make test` after 45 minutes
+as a failure. Placement and
 routing are not part of CI. Other targets:
 
 | Target | What it runs |
@@ -80,10 +79,11 @@ scripts/check_io_packing.py (every RGMII and SDRAM pin register in its I/O cell)
 ## Status
 
 Figures below name the run that made them. The RTL is complete at full width for
-every unit and follows every rule of the protocol model. Seed 1, the committed
-seed, of commit 7fcfb16 meets every clock with nextpnr's timing in an exploration
-run (run W1 of runs/pnr-io-closure). The four-seed sign-off and the release run
-are in "Not met or open" until `make release` has passed from a clean checkout.
+every unit and follows every rule of the protocol model. Commit 7fcfb16 meets every
+clock on seeds 1 (the committed seed) and 4 in exploration runs (W1 and W4 of
+runs/pnr-io-closure); seeds 2 and 3 stop in the static placer's refinement. The
+release run of commit b3fba68, which has the same RTL, floorplan and flow options,
+is given in its own table below.
 
 ### Met
 
@@ -94,25 +94,26 @@ are in "Not met or open" until `make release` has passed from a clean checkout.
 | Pin plan checked against the package database | 56 ports, 4 banks, 16 bad variants caught | make pins |
 | Protocol model | 7 configurations pass, 13 rules shown needed | make model, commit 9a4458b |
 | Model tests | 404 passed | make model-test, CI run of 3ae6986 |
-| Top-level testbench, CI cases in Verilator | 26 of 26 cases, 263,671 checks, no failure | make tb-verilator, clean-clone CI run of 7fcfb16 |
+| Top-level testbench, CI cases in Verilator | 26 of 26 cases, 263,671 checks, no failure | make tb-verilator, clean-clone CI runs of 7fcfb16 and ea35359 |
 | Top-level testbench under Icarus | rx_errors and scan_basic, no failure | make tb-icarus-smoke, clean-clone CI run of 7fcfb16 |
 | Every protocol rule and kept counterexample has its own top-level case | 13 CI cases and 3 long sweeps pass | doc/protocol_model.rst, "Testbench cases" |
-| 32,768-query k = 1 batch, transform to last result | 2.91 ms, 11.24 million queries a second, the same with a line-rate upload alongside | runs/tb-long, commit 3d6e21c |
-| k = 8 rate at the port | 2.285 million queries a second (the link's limit) | runs/tb-long, commit 6570ea8 |
-| Full 16,384-point tile built and every neighbor index compared | 630,884 checks passed | runs/tb-long, commit 6570ea8 |
-| Tile built into the idle copy while back-to-back k = 1 batches run | scene, all-equal and geometric-gap tiles ready 24.0, 26.2 and 27.5 ms after BUILD; every batch within 3.58 ms; 3,143,357 checks each | runs/tb-long |
+| 32,768-query k = 1 batch, transform to last result | 2.9145 ms, 11.24 million queries a second, the same with a line-rate upload alongside | make tb-long in the release run of b3fba68 |
+| k = 8 rate at the port | 2.285 million queries a second (the link's limit) | make tb-long in the release run of b3fba68 |
+| Full 16,384-point tile built and every neighbor index compared | 630,884 checks passed | make tb-long in the release run of b3fba68 |
+| Tile built into the idle copy while back-to-back k = 1 batches run | scene, all-equal and geometric-gap tiles ready 23.96, 26.17 and 27.53 ms after BUILD; every batch within 3.582 ms; 3,143,357 checks each | make tb-long in the release run of b3fba68 |
+| All ten long cases | 12,307,049 checks, no failure | make tb-long in the release run of b3fba68 |
 | Worst build time of any allowed tile | 41.7 ms derived with scan reads beside it; heaviest tile found 41.1 ms in the builder testbench | doc/specification.rst, "Tree build time" |
 | SDRAM command and read-capture budget | setup and hold margins 1.05 / 3.65 ns (commands) and 1.15 / 1.75 ns (read data), figures assumed | doc/interface.rst, "Timing budgets" |
 | RGMII receive and transmit budget | +0.19 / +0.20 ns with an 82-tap input delay; 0.5 ns each side on transmit, figures assumed | doc/interface.rst; make tb-io-timing |
-| Every clock on the committed seed | rx_clk 167.81, io_clk 136.72, core_clk 100.32, ctrl_clk 82.23 MHz against 125, 125, 90 and 50 | run W1 (seed 1 of 7fcfb16), with --timing-allow-fail for the reports |
-| The three paths the requirements call hard (core_clk) | see runs/pnr-io-closure; on V3 2.30 ns (store into multipliers), 0.84 ns (merge comparators), 4.14 ns (compare-and-insert) | timing_paths.py --hard |
-| Hold | no violation reported by nextpnr on any run; 86,257 same-clock endpoints checked on V1 and V3, smallest slack 0.327 ns | timing_paths.py --hold |
-| Clock crossings | 142 crossing groups, each synchronized and within its routed bound | V1 and V3, scripts/crossings.py |
-| RGMII and SDRAM pin registers in their I/O cells | 51 pins, 82 registers | V1 and V3, scripts/check_io_packing.py |
-| Reset trees | io and core synchronizers feed only 35 and 6 reset copies and other domains' synchronizers; no data pin on a global net | make reset-tree (CI); timing_paths.py --global-data-paths on V1 and V3 |
+| Every clock on two seeds of four | seed 1: rx_clk 167.81, io_clk 136.72, core_clk 100.32, ctrl_clk 82.23 MHz; seed 4: 170.15, 131.35, 94.62, 75.63 MHz; against 125, 125, 90 and 50 | runs W1 and W4 (7fcfb16), with --timing-allow-fail for the reports |
+| The three paths the requirements call hard (core_clk) | slack on W1 2.99 ns (store into multipliers), 1.14 ns (merge comparators), 4.03 ns (compare-and-insert); on W4 1.48, 1.11 and 3.81 ns | timing_paths.py --hard |
+| Hold | no violation reported by nextpnr on any run; 86,906 same-clock endpoints checked on W1 and W4, none negative, smallest slack 0.327 ns | timing_paths.py --hold |
+| Clock crossings | 142 crossing groups, each synchronized and within its routed bound | W1 and W4, scripts/crossings.py |
+| RGMII and SDRAM pin registers in their I/O cells | 51 pins, 82 registers | W1 and W4, scripts/check_io_packing.py |
+| Reset trees | io and core synchronizers feed only 35 and 6 reset copies and other domains' synchronizers; no data pin on a global net | make reset-tree (CI); timing_paths.py --global-data-paths on W1 and W4 |
 | Line coverage of rtl/ by the top-level testbench | 93.4% (3,605 of 3,858 lines) | make coverage, commit 3789b96 |
 | Four-state run | no X or Z on any checked signal after reset; a planted X is caught | make four-state, commit cfc4b6e |
-| Synthesis and packing for the device | 22,712 LUT4, 7,066 CCU2C, 43,244 flip-flops, 164 DP16KD, 115 MULT18X18D (40,923 of 83,640 slice LUT sites) | commit b1df193 (make synth; run W1 for the sites) |
+| Synthesis and packing for the device | 40,924 of 83,640 LUT sites, 43,494 flip-flops, 164 of 208 DP16KD, 115 of 156 MULT18X18D | run W1 (7fcfb16) |
 
 ### Clocks after place and route
 
@@ -129,6 +130,9 @@ io_clk 125, core_clk 90, ctrl_clk 50. Runs of earlier commits are in the records
 | V3 | 9fcfa48 | 3 | 132.15 | 127.42 | 90.07 | 79.18 |
 | V4 | 9fcfa48 | 4 | 161.24 | 97.30 (not met) | 80.26 (not met) | 82.39 |
 | W1 | 7fcfb16 | 1 | 167.81 | 136.72 | 100.32 | 82.23 |
+| W2 | 7fcfb16 | 2 | placement stopped in the refinement after 30 minutes | | | |
+| W3 | 7fcfb16 | 3 | placement stopped in the refinement after 30 minutes | | | |
+| W4 | 7fcfb16 | 4 | 170.15 | 131.35 | 94.62 | 75.63 |
 
 Seed 1 is the committed seed.
 
@@ -147,7 +151,8 @@ Seed 1 is the committed seed.
 | Reset-tree check | A reset copy clocked by another clock than its synchronizer is now caught by the script, but has no case in tests/flow. |
 | Build time in the top-level testbench | Builds of 24 to 27.5 ms there against 34.7 and 37.0 ms for the same tiles in the builder testbench; the builder's SDRAM share was not measured, so the gap is not explained. |
 | Icarus | CI runs only the two shortest top-level cases under Icarus, which is about thirty times slower than Verilator. |
-| CI time | 20.5 minutes for the clean-clone run of 7fcfb16, of which the planted-fault check took 16.7; its change to one pool is not yet timed in a clean-clone run. |
+| CI time | A clean-clone run of `.ci/run` on commit ea35359 took 13.7 minutes, 12 of 12 checks passing, on 15 cores shared with the release run; the longest checks were tb-icarus-smoke (635 s) and the planted-fault check (557 s). The planted-fault check stops a planted run at three times its unplanted run and counts it as caught, so a planted run that would have passed very late under uneven load would be counted wrongly. |
+| Search throughput in unit tests | tb_search_core prints each batch's cycles beside its bound but does not fail on them, so a throughput loss inside the search would pass CI; the rates are checked only by make tb-long. |
 | Hard-path classes | timing_paths.py --hard chooses its three classes by instance name, so a renamed cell can leave its class. |
 | Split rule span | The span-4 parameter of the layer rule has no held-out check. |
 | Rejection radius | Not started (after the release). |

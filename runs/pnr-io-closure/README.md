@@ -20,6 +20,7 @@ io_clk --count 20` before the next change.
 | W1 | 7fcfb16, held flag registered, pop a cycle late, coordinate copies | 1 | 167.81 | 136.72 (met) | 100.32 | 82.23 | 0 |
 | W2 | 7fcfb16 | 2 | placement stopped in the refinement | | | | |
 | W3 | 7fcfb16 | 3 | placement stopped in the refinement | | | | |
+| W4 | 7fcfb16 | 4 | 170.15 | 131.35 (met) | 94.62 | 75.63 | 0 |
 
 Targets are 125, 125, 90 and 50 MHz. Seeds 2 to 4 of 5876463 and seeds 2 and 3 of
 15ecb38 were stopped while routing once a later commit had replaced them, so
@@ -102,8 +103,10 @@ A queue's held flag is the OR of its two FIFOs' handshake states, each an OR of 
 flops. It gates the queue's descriptor valid, which feeds the arbiter's choice,
 its accept and the other queue's descriptor ready, and that ready enables the read
 pointer registers: eight LUTs between two flops a few tiles apart. The next commit
-registers the held flag in the frame queue. A queue is held only
-around an io reset, when the arbiter and the frame builder are in reset as well.
+registers the held flag in the frame queue. Every hold of the three queues starts
+with an io reset, which resets their readers within a cycle, and at the end of a
+hold the FIFO outputs stay empty for three cycles after the raw flag falls, so the
+cycle of lag is not seen (design review, CR-11).
 
 V4 also misses core_clk, at 80.26 MHz: the packer's ready at (28,81) reaches the
 search lanes' room test at (91,55) through the gather logic (3.81 ns of logic and
@@ -138,25 +141,32 @@ Other checks on V1 and V3:
 
 ![placement of V3](placement-v3.png)
 
-## W1: every clock met on the committed seed
+## W1 and W4: every clock met on two seeds
 
 With the held flag registered, the lanes' pop a cycle late and a coordinate copy
 per transform row, seed 1 meets every clock with margin: io_clk 136.72 MHz
 (worst slack +0.69 ns, the command FIFO's handshake into the parser), core_clk
-100.32 MHz (+1.14 ns, the sorter's merge tree). On seeds 2 and 3 the static
+100.32 MHz (+1.14 ns, the sorter's merge tree). Seed 4 meets them too: io_clk
+131.35 MHz (+0.39 ns, a sort-port request into its SDRAM address pin register),
+core_clk 94.62 MHz (+0.54 ns, the rotation into a lane transform's multiplier).
+On seeds 2 and 3 the static
 placer's simulated-annealing refinement printed its fifth and tenth iteration
 and then nothing for over 30 minutes while using a full core; both were stopped.
 The same two seeds of commit 9fcfa48 placed in normal time, and we have not found
-what in the change holds the refiner up. flow/pnr.mk now stops a seed after 90
+what in the change holds the refiner up. A hang of the same annealing placer on
+about a fifth of the seeds of another design is nextpnr's open public issue "Hang
+in nextpnr-ice40 sa placer for SmolDVI design". flow/pnr.mk now stops a seed after 90
 minutes, and such a seed counts as not met.
 
-| Check | Result on W1 |
-|---|---|
-| timing_paths.py --hard | store into multipliers 2.987 ns, merge comparators 1.143 ns, compare-and-insert 4.034 ns |
-| timing_paths.py --hold | 86,906 same-clock endpoints, none negative, smallest 0.327 ns |
-| crossings.py | 142 crossing groups, all synchronized and within bound |
-| check_io_packing.py | 51 pins, 82 registers, all in I/O cells |
-| timing_paths.py --global-data-paths | no global buffer drives a data pin |
-| Utilization | 40,924 of 83,640 LUT sites, 43,494 flip-flops, 164 of 208 DP16KD, 115 of 156 MULT18X18D |
+| Check | W1 | W4 |
+|---|---|---|
+| timing_paths.py --hard (store into multipliers, merge comparators, compare-and-insert) | 2.987, 1.143, 4.034 ns | 1.482, 1.110, 3.814 ns |
+| timing_paths.py --hold | 86,906 same-clock endpoints, none negative, smallest 0.327 ns | 86,906, none negative |
+| crossings.py | 142 crossing groups, all synchronized and within bound | the same |
+| check_io_packing.py | 51 pins, 82 registers, all in I/O cells | the same |
+| timing_paths.py --global-data-paths | no global buffer drives a data pin | the same |
+| Utilization | 40,924 of 83,640 LUT sites, 43,494 flip-flops, 164 of 208 DP16KD, 115 of 156 MULT18X18D | |
 
 ![placement of W1](placement-w1.png)
+
+![placement of W4](placement-w4.png)
