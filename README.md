@@ -79,11 +79,13 @@ scripts/check_io_packing.py (every RGMII and SDRAM pin register in its I/O cell)
 ## Status
 
 Figures below name the run that made them. The RTL is complete at full width for
-every unit and follows every rule of the protocol model. Commit 7fcfb16 meets every
-clock on seeds 1 (the committed seed) and 4 in exploration runs (W1 and W4 of
-runs/pnr-io-closure); seeds 2 and 3 stop in the static placer's refinement. The
-release run of commit b3fba68, which has the same RTL, floorplan and flow options,
-is given in its own table below.
+every unit and follows every rule of the protocol model. `make release` ran once
+from a clean clone of commit b3fba68 (runs/release-run): every clock is met,
+setup and hold, without --timing-allow-fail on the committed seed 1 and on seed 4,
+and nine of its ten parts pass. The gate-level smoke test fails there, so no
+release is stated. Later commits change comments, documents and checks only (no
+RTL logic, constraint or nextpnr option; flow/pnr.mk gained a 90-minute bound per
+seed).
 
 ### Met
 
@@ -105,14 +107,15 @@ is given in its own table below.
 | Worst build time of any allowed tile | 41.7 ms derived with scan reads beside it; heaviest tile found 41.1 ms in the builder testbench | doc/specification.rst, "Tree build time" |
 | SDRAM command and read-capture budget | setup and hold margins 1.05 / 3.65 ns (commands) and 1.15 / 1.75 ns (read data), figures assumed | doc/interface.rst, "Timing budgets" |
 | RGMII receive and transmit budget | +0.19 / +0.20 ns with an 82-tap input delay; 0.5 ns each side on transmit, figures assumed | doc/interface.rst; make tb-io-timing |
-| Every clock on two seeds of four | seed 1: rx_clk 167.81, io_clk 136.72, core_clk 100.32, ctrl_clk 82.23 MHz; seed 4: 170.15, 131.35, 94.62, 75.63 MHz; against 125, 125, 90 and 50 | runs W1 and W4 (7fcfb16), with --timing-allow-fail for the reports |
+| Every clock on two seeds of four, no --timing-allow-fail | seed 1 (committed): rx_clk 167.81, io_clk 136.72, core_clk 100.32, ctrl_clk 82.23 MHz; seed 4: 170.15, 131.35, 94.62, 75.63 MHz; against 125, 125, 90 and 50 | release run of b3fba68 (runs/release-run); the same figures as exploration runs W1 and W4 of 7fcfb16 |
+| Bitstream of the committed seed | 1,449,782 bytes from ecppack | release run of b3fba68 |
 | The three paths the requirements call hard (core_clk) | slack on W1 2.99 ns (store into multipliers), 1.14 ns (merge comparators), 4.03 ns (compare-and-insert); on W4 1.48, 1.11 and 3.81 ns | timing_paths.py --hard |
-| Hold | no violation reported by nextpnr on any run; 86,906 same-clock endpoints checked on W1 and W4, none negative, smallest slack 0.327 ns | timing_paths.py --hold |
-| Clock crossings | 142 crossing groups, each synchronized and within its routed bound | W1 and W4, scripts/crossings.py |
-| RGMII and SDRAM pin registers in their I/O cells | 51 pins, 82 registers | W1 and W4, scripts/check_io_packing.py |
+| Hold | no violation reported by nextpnr on any run; 86,906 same-clock endpoints checked on seeds 1 and 4, none negative, smallest slack 0.327 ns | timing_paths.py --hold, release run and W1/W4 |
+| Clock crossings | 142 crossing groups, each synchronized and within its routed bound | seeds 1 and 4 of the release run, scripts/crossings.py |
+| RGMII and SDRAM pin registers in their I/O cells | 51 pins, 82 registers | seed 1 of the release run; W1 and W4, scripts/check_io_packing.py |
 | Reset trees | io and core synchronizers feed only 35 and 6 reset copies and other domains' synchronizers; no data pin on a global net | make reset-tree (CI); timing_paths.py --global-data-paths on W1 and W4 |
-| Line coverage of rtl/ by the top-level testbench | 93.4% (3,605 of 3,858 lines) | make coverage, commit 3789b96 |
-| Four-state run | no X or Z on any checked signal after reset; a planted X is caught | make four-state, commit cfc4b6e |
+| Line coverage of rtl/ by the top-level testbench | 94.0% (3,656 of 3,891 lines) | make coverage in the release run of b3fba68 |
+| Four-state run | no X or Z on any checked signal after reset; a planted X is caught | make four-state in the release run of b3fba68 |
 | Synthesis and packing for the device | 40,924 of 83,640 LUT sites, 43,494 flip-flops, 164 of 208 DP16KD, 115 of 156 MULT18X18D | run W1 (7fcfb16) |
 
 ### Clocks after place and route
@@ -140,9 +143,8 @@ Seed 1 is the committed seed.
 
 | Item | State and reason |
 |---|---|
-| Sign-off on four seeds | Not yet shown: the exploration runs of 7fcfb16 on seeds 2 to 4 and the release run (no --timing-allow-fail) had not finished when this was written. |
-| make release | Not yet run in full from a clean checkout on the final commit, so release 1.0 is not stated. |
-| Gate-level smoke test on the final RTL | Last passed on eadd5bc. A run on cfc4b6e was stopped by mistake after 29 minutes with no verdict; the release run repeats it. |
+| Gate-level smoke test | Fails: scan_basic on the synthesized netlist of b3fba68 passes start-up, uploads and the build, then returns wrong neighbors and saturation flags from the first batch on (1,171 passed, 2,592 failed in the release run; 1,251 and 2,592 in a second clean clone). The same case passes on the RTL. The last gate-level pass was on eadd5bc; the cause is not found. This is the one failing part of the release run, so release 1.0 is not stated. |
+| Seeds 2 and 3 | The static placer's annealing refinement stops making progress on these two seeds of 7fcfb16 (and b3fba68); they were stopped after 30 minutes and count as not met. A hang of the same placer is nextpnr's open public issue "Hang in nextpnr-ice40 sa placer for SmolDVI design". flow/pnr.mk now stops a seed after 90 minutes. |
 | Short core reset missed by the sequencer | The sequencer looks for a core reset only when idle, so a core reset that starts and ends while it waits in a long step is not seen, the copies stay READY and a running batch can wait for an event core no longer owes. Found by reading the code; no test. |
 | Status queue room (rule 7) | The queue takes no command at 6 of 8 records, keeping three free; rule 7 asks for four when three commands are held. The abort sequences were traced by hand and lose no status, but this has not been model-checked. |
 | Code after an abort-wait timeout | A host ABORT whose wait for core's event times out ends BATCH_ABORTED with HOST_ABORT, not TIMEOUT; the interface does not say which. |

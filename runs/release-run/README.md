@@ -1,0 +1,52 @@
+# Release run of commit b3fba68
+
+`make release` was run once from a clean clone of commit b3fba68, with the
+virtual environment that `.ci/run` makes (`python3 -m venv --system-site-packages
+build/venv`, then numpy and pytest). The RTL, floorplan and flow options are those
+of commit 7fcfb16. The two lanes ran side by side on 15 cores for 105 minutes.
+
+| Part | Figure | Result |
+|---|---|---|
+| checkout | commit b3fba68, 0 changed files | pass |
+| pins | pytest 116 passed | pass |
+| tb-long | 10 long cases, 12,307,049 checks passed, 0 failed | pass |
+| coverage | 94.0% of rtl lines (3,656 of 3,891) | pass |
+| gate-smoke | scan_basic 1,171 passed, 2,592 failed, 1,969 s | fail |
+| four-state | 0 unknown values after reset, planted X on batch_ready caught, 2 passed | pass |
+| pnr-seeds | seed 1: met, seed 2: not met, seed 3: not met, seed 4: met; 2 of 4 met | pass |
+| crossings | 142 groups on seeds 1 and 4, none failed | pass |
+| io-packing | 51 pins, 82 registers in I/O cells (seed 1) | pass |
+| pack | bitstream of seed 1, 1,449,782 bytes | pass |
+
+Nine of ten parts pass; the release table fails on the gate-level smoke test, so
+no release is stated.
+
+## Place and route
+
+The seeds ran without --timing-allow-fail, so a seed that misses a clock leaves no
+routed image. Seeds 1 and 4 routed and give the same figures as the exploration
+runs W1 and W4 of runs/pnr-io-closure:
+
+    899027c85eff1413-seed1 io_clk                    136.72 MHz against 125.00 MHz  met
+    899027c85eff1413-seed1 core_clk                  100.32 MHz against  90.00 MHz  met
+    4685886602198a08-seed4 io_clk                    131.35 MHz against 125.00 MHz  met
+    4685886602198a08-seed4 core_clk                   94.62 MHz against  90.00 MHz  met
+    hold: 86906 same-clock endpoints checked, 0 with negative slack
+    seeds met 2 of 4, committed seed 1 met
+
+Seeds 2 and 3 printed their fifth and tenth refinement iteration at 22:56 and
+22:57 and nothing more; they were stopped by hand at 23:28, as W2 and W3 had been,
+and count as not met. The placement of seed 1 is the picture of W1 in
+runs/pnr-io-closure (the same file, byte for byte).
+
+## Gate-level smoke test
+
+scan_basic on the synthesized netlist passes its first six steps (start-up,
+uploads, build) and then returns wrong neighbors from the first batch on:
+
+    FAIL scan_basic step 7: result frame 37 (batch 1, sequence 0), query 0: saturation flag 0, expected 1 (at 772476.3 ns)
+    FAIL scan_basic step 7: result frame 37 (batch 1, sequence 0), query 0: neighbor 0 index 208, expected 2 (at 772476.3 ns)
+
+The same case passes on the RTL in every CI run. A second clean clone of b3fba68
+gave the same result (1,251 passed, 2,592 failed). The last gate-level pass was
+on commit eadd5bc; the cause is not found yet.
