@@ -143,7 +143,7 @@ Seed 1 is the committed seed.
 
 | Item | State and reason |
 |---|---|
-| Gate-level smoke test | Fails: scan_basic on the synthesized netlist of b3fba68 passes start-up, uploads and the build, then returns wrong neighbors and saturation flags from the first batch on (1,171 passed, 2,592 failed in the release run; 1,251 and 2,592 in a second clean clone). The same case passes on the RTL. The last gate-level pass was on eadd5bc; the cause is not found. This is the one failing part of the release run, so release 1.0 is not stated. |
+| Gate-level smoke test | Fails: scan_basic on the synthesized netlist of b3fba68 passes start-up, uploads and the build, then returns wrong neighbors and saturation flags from the first batch on (1,171 passed, 2,592 failed in the release run; 1,251 and 2,592 in a second clean clone). The same case passes on the RTL. The last gate-level pass was on eadd5bc. The same run on clean clones of 1aa6469, cfc4b6e, 9fcfa48 and b1df193 gives exactly the same counts, so the failure is older than the closure changes of runs/pnr-io-closure and lies between eadd5bc and 1aa6469 (RTL or the gate-level flow); the cause is not found. This is the one failing part of the release run, so release 1.0 is not stated. |
 | Seeds 2 and 3 | The static placer's annealing refinement stops making progress on these two seeds of 7fcfb16 (and b3fba68); they were stopped after 30 minutes and count as not met. A hang of the same placer is nextpnr's open public issue "Hang in nextpnr-ice40 sa placer for SmolDVI design". flow/pnr.mk now stops a seed after 90 minutes. |
 | Short core reset missed by the sequencer | The sequencer looks for a core reset only when idle, so a core reset that starts and ends while it waits in a long step is not seen, the copies stay READY and a running batch can wait for an event core no longer owes. Found by reading the code; no test. |
 | Status queue room (rule 7) | The queue takes no command at 6 of 8 records, keeping three free; rule 7 asks for four when three commands are held. The abort sequences were traced by hand and lose no status, but this has not been model-checked. |

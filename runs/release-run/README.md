@@ -49,4 +49,20 @@ uploads, build) and then returns wrong neighbors from the first batch on:
 
 The same case passes on the RTL in every CI run. A second clean clone of b3fba68
 gave the same result (1,251 passed, 2,592 failed). The last gate-level pass was
-on commit eadd5bc; the cause is not found yet.
+on commit eadd5bc. `make gate-smoke` on clean clones of four earlier commits gives
+exactly the same counts:
+
+| Commit | scan_basic on the netlist | Wall time |
+|---|---|---|
+| 1aa6469 | 1,171 passed, 2,592 failed | 2,294 s |
+| cfc4b6e | 1,171 passed, 2,592 failed | 2,282 s |
+| 9fcfa48 | 1,171 passed, 2,592 failed | 2,132 s |
+| b1df193 | 1,171 passed, 2,592 failed | 2,284 s |
+
+So the failure is older than the closure changes and lies between eadd5bc and
+1aa6469, in the RTL or in the gate-level flow (the cell models are copied from the
+installed Yosys on each run since commit 9fcfa48). The cause is not found. Two quick
+probes did not settle it: the lane transform's netlist passes its unit testbench
+with the same cell models (1,470 vectors, 0 errors), and a netlist of mem_top under
+its unit testbench stops at the SDRAM model's power-up check on both the current
+and the eadd5bc RTL, so that probe cannot tell the two apart.
