@@ -1,6 +1,6 @@
 # Release runs: gate-level smoke test, four-state run and the release table (outside CI)
 
-.PHONY: gate-smoke gate-netlist four-state release release-summary pnr-dir FORCE \
+.PHONY: gate-smoke gate-netlist gate-cells gate-hybrid four-state release release-summary pnr-dir FORCE \
         release-lane-routed release-lane-simulated
 
 FORCE:
@@ -13,13 +13,17 @@ GATE_JOBS ?= 4
 
 gate-netlist: $(GATE_NETLIST)
 
-$(GATE_NETLIST): $(RTL_SOURCES) flow/synth.ys
+# Each BIDIR TRELLIS_IO of the netlist goes back to the BB that the RTL names, so
+# the SDRAM read capture sees the pad round trip of sim/ecp5_models.v as in the
+# RTL runs (scripts/gate_pads.py says why).
+$(GATE_NETLIST): $(RTL_SOURCES) flow/synth.ys scripts/gate_pads.py constraints/ports.txt
 	rm -rf $(GATE_OUT)/rtl && mkdir -p $(GATE_OUT)/rtl
 	sed -e 's/ -json [^ ]*//' -e 's#build/synth/work#$(GATE_OUT)#g' \
 	    -e 's/^hierarchy -top novella_knn_top$$/& -chparam SIM_SHORT 1/' flow/synth.ys > $(GATE_OUT)/synth.ys
 	grep -q -- '-chparam SIM_SHORT 1$$' $(GATE_OUT)/synth.ys
 	printf 'delete t:$$scopeinfo\nwrite_verilog -noattr $(GATE_OUT)/rtl/netlist.tmp\n' >> $(GATE_OUT)/synth.ys
 	yosys -q -l $(GATE_OUT)/yosys.log $(GATE_OUT)/synth.ys
+	$(PYTHON) scripts/gate_pads.py $(GATE_OUT)/rtl/netlist.tmp constraints/ports.txt
 	mv $(GATE_OUT)/rtl/netlist.tmp $@
 
 # The ECP5 cell models come from the installed Yosys and are used from a copy in
@@ -61,6 +65,13 @@ gate-smoke: $(GATE_NETLIST) $(GATE_CELLS)/cells_sim.v
 	    PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator --jobs $(GATE_JOBS) scan_basic || status=$$?; \
 	echo "gate-smoke: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+gate-cells: $(GATE_CELLS)/cells_sim.v
+
+# one part of the design as its netlist inside the RTL of the rest, PART=search_core
+# or another unit, or PART=top for the top level's own logic
+gate-hybrid: $(GATE_CELLS)/cells_sim.v
+	$(PYTHON) scripts/gate_hybrid.py $(PART)
 
 # four-state run in Icarus, with its planted X
 four-state:

@@ -66,6 +66,7 @@ routing are not part of CI. Other targets:
 | make tb-io-timing | scan_basic and rx_errors with the board and cell delays of the I/O budgets, and past their margins |
 | make coverage | line coverage of rtl/ by every top-level case |
 | make gate-smoke | scan_basic on the synthesized netlist with the ECP5 cell models |
+| make gate-hybrid PART=unit | scan_basic with one unit (or PART=top, the top level's own logic) as its netlist inside the RTL of the rest |
 | make four-state | a short Icarus run that checks for X and Z after each domain's reset |
 | make reset-tree | the io and core synchronizers feed only reset copies and other domains' synchronizers |
 | make release | every full-size result above from one command, in two lanes side by side, with a table of target, figure and verdict |
