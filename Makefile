@@ -10,11 +10,11 @@ TOP   := novella_knn_top
 RTL_DIRS    := rtl/common rtl/net rtl/mem rtl/ctrl rtl/build rtl/search rtl/core rtl/top
 RTL_SOURCES := $(sort $(foreach d,$(RTL_DIRS),$(wildcard $(d)/*.v)))
 
-.PHONY: test lint pins model-test unit-ctrl unit-net unit-search unit-build unit-mem mutants
+.PHONY: test lint pins model-test unit-ctrl unit-net unit-search unit-build unit-mem mutants gate-top
 
 # CI: every check runs, side by side, and the summary closes the output
 CHECKS := lint pins model-test unit-ctrl unit-net unit-search unit-build unit-mem \
-          tb-verilator tb-icarus-smoke pack-ci mutants
+          tb-verilator tb-icarus-smoke pack-ci mutants gate-top
 
 test:
 	rm -rf $(BUILD)/results && mkdir -p $(BUILD)/results
@@ -49,7 +49,7 @@ unit-net:
 	bash tests/unit/net/run.sh
 
 unit-search:
-	bash tests/unit/search/run_tests.sh tiny
+	bash tests/unit/search/run_tests.sh tiny mid
 
 unit-build:
 	$(PYTHON) tests/unit/build/run_tests.py --quick
@@ -66,6 +66,11 @@ mutants:
 pack-ci: synth
 	$(MAKE) --no-print-directory pack-only
 	$(MAKE) --no-print-directory reset-tree
+
+# scan_basic with the top level's own logic (pads, PLL, resets, crossings) as its
+# netlist; the whole netlist takes half an hour and runs in make release
+gate-top:
+	$(MAKE) --no-print-directory gate-hybrid PART=top GATE_JOBS=2
 
 # the io and core synchronizers feed only reset copies and other domains' synchronizers
 reset-tree: synth

@@ -294,8 +294,10 @@ authors of the reset-tree check's tests found in that check.
        copy clocked by another clock than its synchronizer.
      - degrades
      - The check fails on each.
-     - tests/flow/test_reset_tree.py cover the port and the merged copy; the other
-       clock is checked but has no case yet.
+     - tests/flow/test_reset_tree.py, with a case for each: the port, the merged
+       copy and the copy on another clock (test_net_copy_on_other_clock_fails).
+       The --buffer mode, unused since the DCCAs went, does not compare clocks,
+       and a copy on the falling edge of the same clock net would pass.
 
 Review of the last closure changes
 ----------------------------------
@@ -343,3 +345,33 @@ against a buffer model, and the search and transform unit testbenches.
      - tb_search_core full suite: batch cycles change by at most 1 (k = 1) and 6
        (k = 8); make tb-long in the release run gives the same batch times as
        before.
+
+Gate-level flow
+---------------
+
+The gate-level smoke test failed on every commit after the SDRAM clock phase moved
+to 3.33 ns. Running scan_basic with one part of the design as its netlist at a time
+(make gate-hybrid) showed every unit passing alone and the top level's own logic
+failing, which led to the pads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - CR-14
+     - synth_ecp5 maps each BB to a TRELLIS_IO whose Yosys model has no delay,
+       while the RTL runs give BB the pad round trip of the board model. The SDRAM
+       read capture relies on that delay, so in the netlist every read was taken
+       one io_clk edge early and the queries came from the wrong words. The
+       design was not at fault, but the gate-level evidence was lost.
+     - degrades
+     - scripts/gate_pads.py turns each BIDIR TRELLIS_IO of the netlist back into
+       BB and checks that the pads are exactly the inout pins.
+     - tests/flow/test_gate_pads.py; make gate-top in CI (scan_basic with the top
+       level as netlist: 1,251 passed and 2,592 failed without the script, all
+       pass with it); make gate-smoke in the release run.

@@ -207,6 +207,11 @@ A waiting batch is dropped and reported in a BATCH_ABORTED frame of its own. A
 running build continues. Both copies and all data areas are kept, and the next
 valid BATCH runs with no reload.
 
+If core does not confirm the abort within one TIMEOUT period, ctrl resets core as
+after any timed-out wait on core and counts it in TIMEOUTS. The batch still ends
+with HOST_ABORT (or LINK_LOST), because that is why it ended, and the frames field
+then counts the frames that had left by the timeout.
+
 Status frames
 -------------
 

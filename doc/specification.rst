@@ -511,8 +511,9 @@ and a query costs 16 cycles in its lane. Two lanes at 90 MHz give
 2 × 90 / 16 = 11.25 million queries a second. The 320-point cap limits the worst
 leaf to 20 rows and 9.0 million a second, which meets the 8 million of the
 requirements with 12% to spare even on a tile made entirely of worst-case
-leaves. The search unit testbench measured 16,340 cycles for 2,000 queries at
-depth 6 (tests/unit/search), which is 11.0 million a second with the batch's fill.
+leaves. The search unit testbench measures 16,567 cycles for 2,000 queries at
+depth 6 (tests/unit/search, full suite), which is 10.9 million a second with the
+batch's fill.
 
 k = 1 batch time
 ~~~~~~~~~~~~~~~~

@@ -203,6 +203,26 @@ def test_net_lost_copy_fails(tmp_path):
     assert "not allowed: copy_mem (reset_copy.-, no flop of its own" in result.stdout, result.stdout
 
 
+# the core domain takes a reset_copy of rst_io on core_clk where it needs a reset_sync
+def test_net_copy_on_other_clock_fails(tmp_path):
+    netlist = synthesize("net_bad_copy_other_clock", tmp_path, NET_CELLS)
+    result = check(netlist, "--net", "rst_io")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert ("rst_io drives 2 sink pins: 1 reset copies, 0 synchronizer inputs, 1 other; "
+            "2 reset_copy instances, 0 without a flop") in result.stdout, result.stdout
+
+    # both copies survive synthesis on their own clocks, and only the core one is named
+    module = json.loads(netlist.read_text())["modules"]["novella_knn_top"]
+    copies = net_sinks(netlist, "TRELLIS_FF", "DI", "rtl/common/reset_copy.v")
+    by_clock = {clock: [name for name in copies
+                        if module["cells"][name]["connections"]["CLK"] == module["netnames"][clock]["bits"]]
+                for clock in ("io_clk", "core_clk")}
+    assert len(by_clock["io_clk"]) == 1 and len(by_clock["core_clk"]) == 1, by_clock
+    listed = [line for line in result.stdout.splitlines() if "not allowed" in line]
+    assert listed == [f"  not allowed: {by_clock['core_clk'][0]} (TRELLIS_FF.DI, reset copy on another clock)"], \
+        result.stdout
+
+
 def test_missing_net_fails(tmp_path):
     result = check(synthesize("net_good", tmp_path, NET_CELLS), "--net", "rst_missing")
     assert result.returncode != 0, result.stdout + result.stderr

@@ -6,6 +6,10 @@ module tb_search_core;
     localparam MAX_QUERIES = 16384;
     localparam TIMEOUT     = 200000;
 
+    // Measured fill and drain. The first row issue comes at most 3D + 12 cycles after the start, and the
+    // batch ends at most 3k + 22 cycles after the last row issue. FILL keeps 2 cycles of margin.
+    localparam FILL        = 36;
+
     reg clk = 1'b0;
     always #5 clk = ~clk;
     reg rst = 1'b1;
@@ -139,7 +143,7 @@ module tb_search_core;
     // batch sequence
     localparam WAIT = 0, START = 1, RUN = 2, DRAIN = 3, FINISHED = 4, RESET = 5;
     integer state, batch, base, length, abort_after, reset_after, reset_cycles, stall, k;
-    integer fed, received, cycles, idle, checked;
+    integer fed, received, cycles, withheld, limit, idle, checked;
     integer passed, failed, record_errors, index_errors, batch_errors;
     reg     abort_sent, reset_sent, first_after_reset;
 
@@ -208,6 +212,7 @@ module tb_search_core;
                     fed            <= 0;
                     received       <= 0;
                     cycles         <= 0;
+                    withheld       <= 0;
                     record_errors  <= 0;
                     abort_sent     <= 1'b0;
                     reset_sent     <= 1'b0;
@@ -229,6 +234,8 @@ module tb_search_core;
             end
             RUN: begin
                 cycles <= cycles + 1;
+                if ((point_ready && !point_valid) || (result_valid && !result_ready))
+                    withheld <= withheld + 1;
 
                 // feed points
                 if (point_valid && point_ready) begin
@@ -320,13 +327,28 @@ module tb_search_core;
                     batch_errors = batch_errors + 1;
                 if (busy || result_valid)
                     batch_errors = batch_errors + 1;
-                if (abort_sent)
+
+                // Cycle limit. A batch that drains must end within its slower lane's issue bound, or k cycles
+                // a query at the record gatherer if that is longer, plus 3D + 3k + FILL cycles. Every cycle in
+                // which the testbench held back a point or a record that the core would have taken adds one.
+                limit = word(batch, 11) > word(batch, 12) ? word(batch, 11) : word(batch, 12);
+                if (length * k > limit)
+                    limit = length * k;
+                limit = limit + 3 * word(batch, 1) + 3 * k + FILL + withheld;
+
+                if (abort_sent) begin
                     $display("batch %0d: copy %0d depth %0d k %0d aborted after %0d of %0d records, %0d record errors",
                              batch, word(batch, 0), word(batch, 1), k, received, length, record_errors);
-                else
-                    $display("batch %0d: copy %0d depth %0d k %0d queries %0d cycles %0d (rows %0d + %0d, issue bound %0d / %0d)%0s, %0d record errors",
-                             batch, word(batch, 0), word(batch, 1), k, length, cycles, word(batch, 9), word(batch, 10),
-                             word(batch, 11), word(batch, 12), stall ? " with stalls" : "", record_errors);
+                end else begin
+                    $display("batch %0d: copy %0d depth %0d k %0d queries %0d cycles %0d limit %0d (rows %0d + %0d, issue bound %0d / %0d, held %0d)%0s, %0d record errors",
+                             batch, word(batch, 0), word(batch, 1), k, length, cycles, limit, word(batch, 9), word(batch, 10),
+                             word(batch, 11), word(batch, 12), withheld, stall ? " with stalls" : "", record_errors);
+                    if (cycles > limit) begin
+                        $display("FAIL: batch %0d took %0d cycles, %0d over its limit", batch, cycles, cycles - limit);
+                        batch_errors = batch_errors + 1;
+                    end
+                end
+
                 if (batch_errors == 0)
                     passed <= passed + 1;
                 else

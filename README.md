@@ -46,7 +46,9 @@ unit testbenches and the top-level testbench under Verilator (all CI cases) and
 Icarus (the two shortest), synthesizes the whole design and packs it for the
 device with nextpnr (every cell and pin checked against the LFE5U-85F), checks
 the reset trees in the synthesized netlist (make reset-tree), and checks that
-each planted fault of tests/mutants/table.tsv is caught. The checks run side by
+each planted fault of tests/mutants/table.tsv is caught, and runs scan_basic with
+the top level's own logic (pads, PLL, resets, crossings) as its synthesized
+netlist (make gate-top). The checks run side by
 side and the output closes with one line a check with its wall time and "N passed,
 N failed". A clean-clone run of `.ci/run` on commit ea35359 took 13.7 minutes on
 15 cores shared with a release run. `.ci/run` stops `make test` after 45 minutes
@@ -148,14 +150,14 @@ Seed 1 is the committed seed.
 | Seeds 2 and 3 | The static placer's annealing refinement stops making progress on these two seeds of 7fcfb16 (and b3fba68); they were stopped after 30 minutes and count as not met. A hang of the same placer is nextpnr's open public issue "Hang in nextpnr-ice40 sa placer for SmolDVI design". flow/pnr.mk now stops a seed after 90 minutes. |
 | Short core reset missed by the sequencer | The sequencer looks for a core reset only when idle, so a core reset that starts and ends while it waits in a long step is not seen, the copies stay READY and a running batch can wait for an event core no longer owes. Found by reading the code; no test. |
 | Status queue room (rule 7) | The queue takes no command at 6 of 8 records, keeping three free; rule 7 asks for four when three commands are held. The abort sequences were traced by hand and lose no status, but this has not been model-checked. |
-| Code after an abort-wait timeout | A host ABORT whose wait for core's event times out ends BATCH_ABORTED with HOST_ABORT, not TIMEOUT; the interface does not say which. |
+| Code after an abort-wait timeout | Now specified (doc/interface.rst, "Abort"): the batch ends BATCH_ABORTED with HOST_ABORT or LINK_LOST, core is reset and TIMEOUTS counts it. No testbench case makes core miss an abort, so this path is read from the code, not run. |
 | Points counted for a frame not written | The DMA counts a frame's points while marking them, before the SDRAM write, so an io reset between the two adds to POINTS_FIRST and POINTS_REPEATED for a frame that DATA_ACCEPTED never counts (seen in tests/unit/mem/tb_counter_reset.v). The interface defines POINTS_FIRST as points written for the first time; not changed. |
 | RGMII receive margins | 0.19 and 0.20 ns on assumed figures (clock tree insertion, the 25 ps DELAYG tap, the PHY's valid window); the first things to measure on a board. |
-| Reset-tree check | A reset copy clocked by another clock than its synchronizer is now caught by the script, but has no case in tests/flow. |
+| Reset-tree check | A reset copy on another clock than its synchronizer now has its case (tests/flow/test_reset_tree.py). The script's --buffer mode, unused since the reset DCCAs were removed, does not compare clocks, and a copy on the falling edge of the same clock net would pass. |
 | Build time in the top-level testbench | Builds of 24 to 27.5 ms there against 34.7 and 37.0 ms for the same tiles in the builder testbench; the builder's SDRAM share was not measured, so the gap is not explained. |
 | Icarus | CI runs only the two shortest top-level cases under Icarus, which is about thirty times slower than Verilator. |
 | CI time | A clean-clone run of `.ci/run` on commit ea35359 took 13.7 minutes, 12 of 12 checks passing, on 15 cores shared with the release run; the longest checks were tb-icarus-smoke (635 s) and the planted-fault check (557 s). The planted-fault check stops a planted run at three times its unplanted run and counts it as caught, so a planted run that would have passed very late under uneven load would be counted wrongly. |
-| Search throughput in unit tests | tb_search_core prints each batch's cycles beside its bound but does not fail on them, so a throughput loss inside the search would pass CI; the rates are checked only by make tb-long. |
+| Search throughput in unit tests | tb_search_core now fails a batch that runs past its lanes' issue bound plus a measured fill of 3D + 3k + 36 cycles and one cycle for each cycle the testbench held back data; CI runs the tiny and mid suites, and a planted wait state in one lane fails mid. The full suite (not in CI) fails one batch: k = 8 at depth 8, 600 queries, 6,570 cycles against a limit of 6,517, the lane coupling that runs/ooc-search describes. It stays in as a miss. The fill is measured, not derived, and at depth 2 the leaf locator takes about 4 cycles a query after an input gap against the 3 that the specification gives. |
 | Hard-path classes | timing_paths.py --hard chooses its three classes by instance name, so a renamed cell can leave its class. |
 | Split rule span | The span-4 parameter of the layer rule has no held-out check. |
 | Rejection radius | Not started (after the release). |

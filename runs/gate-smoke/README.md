@@ -68,5 +68,62 @@ itself ran 737 us in 72 s (10.5 us/s, about twelve times slower than the RTL).
 A run on commit f4add60 synthesized its netlist but was stopped while its model
 was still compiling, so that commit has no gate-level result.
 
+## The failure after the SDRAM clock phase moved
+
+From commit 9bb6539 on, every gate-level run failed in the same way. Start-up,
+the uploads and the build passed, and then every query of every batch came back
+with the same neighbors:
+
+    FAIL scan_basic step 7: result frame 37 (batch 1, sequence 0), query 0: neighbor 0 index 208, expected 2 (at 772476.3 ns)
+    FAIL scan_basic step 7: result frame 37 (batch 1, sequence 0), query 0: neighbor 0 distance 9245915, expected 2277205529 (at 772476.3 ns)
+
+A whole netlist takes half an hour to build, so we split the question instead of
+bisecting commits. scripts/gate_hybrid.py (make gate-hybrid PART=...) synthesizes
+one part alone with synth_ecp5 and runs scan_basic with that netlist inside the RTL
+of the rest. With PART=top the top level's own logic (pads, PLL, reset
+synchronizers and copies, crossings, register slices) is synthesized with the
+seven units kept as black boxes. The unit runs below used a scratch script with
+the same steps, on the RTL of aa475ec, before gate_hybrid.py was committed; the
+top runs used the committed script at 222b300 (same RTL).
+
+| Part as netlist | scan_basic | Synthesis, build and run |
+|---|---|---|
+| net_top | 3,763 passed, 0 failed | 214 s |
+| mem_top | 3,763 passed, 0 failed | 218 s |
+| ctrl_top | 3,763 passed, 0 failed | 325 s |
+| core_control | 3,763 passed, 0 failed | 103 s |
+| tree_builder | 3,763 passed, 0 failed | 897 s |
+| search_core | 3,763 passed, 0 failed | 1,801 s |
+| packer | 3,763 passed, 0 failed | 118 s |
+| top, pads as synthesized (gate_pads.py call taken out of a copy) | 1,251 passed, 2,592 failed | 101 s |
+| top, pads through gate_pads.py | 3,763 passed, 0 failed | 75 s |
+
+So the fault was in the top level's own logic. With monitors on both sides of the
+core command crossing, the BUILD and BATCH commands arrived bit for bit as in the
+RTL run, but the build took 497 us instead of 289 us, which pointed at the data
+the builder read from SDRAM.
+
+The cause was the pads. The RTL instantiates BB for the 16 DQ pins and MDIO, and
+the RTL runs simulate BB with sim/ecp5_models.v, whose input path carries the
+round trip from the SDRAM clock pad to the DQ input registers. Commit 9bb6539
+moved the SDRAM clock to lag io_clk by 3.33 ns instead of 6.0 ns and added that
+delay, because the read capture on the fourth io_clk edge depends on it.
+synth_ecp5 turns every BB into a TRELLIS_IO with DIR "BIDIR", and the Yosys model
+of TRELLIS_IO has no delay, so in the netlist each SDRAM read was taken one edge
+early. eadd5bc passed because it predates the phase change. The design itself
+was not at fault. The flow now runs scripts/gate_pads.py on the netlist, which
+turns each BIDIR TRELLIS_IO back into BB and fails unless the pads are exactly the
+inout pins of constraints/ports.txt, so the netlist and the RTL see the same
+board model.
+
+| Run | Tree | scan_basic | Build and run |
+|---|---|---|---|
+| 3 | work tree of 222b300 | 3,763 passed, 0 failed | 1,546 s |
+
+CI now runs make gate-top (the PART=top run, about 80 s), which failed with the
+counts above before gate_pads.py and would catch the same class of mismatch.
+
 Not checked: timing (the netlist has no delays), the other cases, and the
-models of tests/gate against the silicon beyond the modes listed above.
+models of tests/gate against the silicon beyond the modes listed above. The
+output and input pads keep the zero-delay TRELLIS_IO model, as the RTL runs have
+no pad cell there either.
