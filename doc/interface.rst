@@ -421,8 +421,8 @@ are listed in the README's known issues.
        loss during the final drain ends it LINK_LOST.
    6   A BATCH taken from the receive FIFO while the link is down is refused     yes
        LINK_LOST.
-   7   A host message is taken only with room for one status frame per held      yes, three
-       command plus one.                                                         records kept free
+   7   A host message is taken only with room for one status frame per held      no, see the
+       command plus one.                                                         known issues
    8   A build that does not end in BUILD_DONE leaves its target copy EMPTY.     yes
    9   A timeout on the builder or the search resets core, because the held      yes
        command bus cannot withdraw a request.

@@ -1953,6 +1953,107 @@ def case_status_frames_overflow_during_link_loss():
     return c
 
 
+def case_status_queue_full_with_three_commands_held():
+    return status_queue_at_limit("status_queue_full_with_three_commands_held", "a link loss and a core reset with "
+                                 "a build, a running batch and a waiting batch held and the status queue at its "
+                                 "limit lose no status frame", reset_delay=100 * US)
+
+
+def case_core_reset_while_link_loss_ends_batches():
+    return status_queue_at_limit("core_reset_while_link_loss_ends_batches", "a core reset while the sequencer "
+                                 "is still ending two batches after a link loss aborts the build", reset_delay=20 * US)
+
+
+def status_queue_at_limit(name, description, reset_delay):
+    c = Case(name, description, seed=64)
+    c.startup()
+    R, t = pose_fixed()
+    setup_tile_and_scan(c, tile_id=7, tile_count=300, depth=1, scan_count=1000, scan_id=3)
+    tile8 = tile_points(c, 1500)
+    c.step("tile 8 into area 1; RX_DROPPED before the burst")
+    c.begin()
+    c.upload(True, 1, 8, tile8, chunk=244)
+    c.reg_read([(COUNTER["RX_DROPPED"], (SAVE, 0))])
+    c.wait(300 * US)
+
+    # BUILD frames back to back outrun ctrl, which sends a status frame only between
+    # messages or while a command waits for room. The queue then sits at its limit
+    # and batch 1 is taken with five records in it. The register reads behind batch 1
+    # keep ctrl busy, so none of the five leaves before the link drops.
+    burst = 30
+    c.step(f"build of tile 8 and batch 2 running, {burst} BUILD messages refused BUSY, batch 1 waiting for tile 8, "
+           "then four reads of 64 registers")
+    c.begin()
+    c.build(1, 8, 1500, 3, held=(0,))
+    c.batch(0, 2, 7, 3, 1000, 8, R, t, done=False)
+    running_copy, indices, dists, sat = c.batch_results(0, 7, 1000, 8, R, t)
+    c.expect_results(2, 7, 8, indices, dists, sat, optional=True)
+    c.slack["SATURATED"] += int(np.sum(sat))
+    for number in range(burst):
+        c.build(0, 1000 + number, 300, 1, running=True, expect=False)
+    c.batch(0, 1, 8, 3, 1000, 1, R, t, running=1, building=8, done=False)
+    for _ in range(4):
+        c.reg_read([(ID, RESET_VALUES[ID])] * 64, optional=True)
+
+    # The queue holds eight records, so any of the last eight refusals may still be in
+    # it when the link drops. The drop waits for the refusals before them, and 20 us
+    # more for frames that ctrl has already passed to io, which a drop would lose on
+    # the wire.
+    for number in range(burst - 8):
+        c.expect_status(frames.BUILD_REFUSED, frames.BUSY, NO_COPY, 1000 + number, 1000 + number,
+                        ignore=("count", "frames", "depth"))
+    c.wait(3 * MS)
+
+    c.step("link down while ctrl reads the registers; PLL B loses lock once the link loss has ended both batches")
+    c.begin()
+    c.wait_ns(20 * US)
+    c.command(LINK, 0)
+    c.counters["LINK_DROPS"] += 1
+    c.counters["BATCHES_ABORTED"] += 2
+    c.aborts += 2
+    for number in range(burst - 8, burst):
+        c.expect_status(frames.BUILD_REFUSED, frames.BUSY, NO_COPY, 1000 + number, 1000 + number,
+                        ignore=("count", "frames", "depth"))
+    # The sequencer sees a core reset only when idle, and the link loss keeps it busy
+    # for about 40 us. A reset inside that time is a known miss of the RTL.
+    c.wait_ns(reset_delay)
+    c.command(PLL_UNLOCK, PLL_B, 3 * US, 970)
+    c.command(SYNC_LOCK, PLL_B, 3)
+    c.counters["CORE_RESETS"] += 1
+    c.wait_ns(20 * US)
+
+    # a group a frame from here, so that a status frame out of order finds its group closed
+    c.step("link back: the held refusals, then batch 2, batch 1 and the build of tile 8, once each and in this order")
+    c.command(LINK, 1)
+    c.command(WAIT_LINK)
+    c.wait(1 * MS)
+    c.begin()
+    special = {"frames": (ABORT_FRAMES, 2, 0), "count": (ABORT_COUNT, 0, frames.records_per_frame(8), 1000)}
+    c.expect_status(frames.BATCH_ABORTED, frames.LINK_LOST, running_copy, 2, 7, special=special, ignore=("depth",))
+    c.wait(200 * US)
+    c.begin()
+    c.expect_status(frames.BATCH_ABORTED, frames.LINK_LOST, NO_COPY, 1, 8, 0, 0, ignore=("tile", "depth"))
+    c.wait(200 * US)
+    c.begin()
+    c.build_aborted(frames.RESET)
+    c.copies = [Copy(), Copy()]
+    c.wait(200 * US)
+
+    c.step("counters: every BUILD of the burst refused once and none dropped")
+    c.begin()
+    c.read_counters(["BUILDS_REFUSED", "BUILDS_DONE", "BATCHES_ABORTED", "LINK_DROPS", "CORE_RESETS"],
+                    extra=[(COUNTER["RX_DROPPED"], c.delta(0, 0)), c.status_register()])
+    c.wait(200 * US)
+
+    c.full_build(0, 7, 300, 1, "tile 7 built again into copy 0")
+    c.step("batch 3 runs")
+    c.begin()
+    c.batch(0, 3, 7, 3, 1000, 1, R, t)
+    c.wait(c.batch_timeout(1000, 1))
+    c.end()
+    return c
+
+
 def case_refusal_then_io_reset():
     c = Case("refusal_then_io_reset", "an io reset after two refusals and after one sends no further DATA_REFUSED",
              seed=63)
@@ -2214,19 +2315,22 @@ CI_CASES = [case_scan_basic, case_build_swap, case_rx_errors, case_upload_order,
             case_waiting_batch_survives_io_reset, case_aborted_build_leaves_old_tile, case_done_crosses_cancel,
             case_batch_done_passes_last_result, case_build_reads_area_under_upload,
             case_claim_granted_with_writes_queued, case_stale_claim_in_io_parser,
-            case_status_frames_overflow_during_link_loss, case_refusal_then_io_reset]
+            case_status_frames_overflow_during_link_loss, case_refusal_then_io_reset,
+            case_status_queue_full_with_three_commands_held]
 LONG_CASES = [case_long_full_tile, case_long_batch_k1, case_long_batch_upload, case_long_k8_rate,
               case_long_aborted_build, case_long_done_crosses_cancel, case_long_batch_order,
               case_long_build_during_batches, case_long_build_equal_during_batches,
               case_long_build_gaps_during_batches]
 SELFTEST_CASES = [case_selftest_tb]
+# cases that the RTL fails today, listed in the README's known issues; outside CI
+MISS_CASES = [case_core_reset_while_link_loss_ends_batches]
 
 
 def main(argv=None):
     global SPLIT_RULE
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default=str(ROOT / "build" / "tb"))
-    parser.add_argument("--set", choices=("ci", "long", "all", "selftest"), default="ci")
+    parser.add_argument("--set", choices=("ci", "long", "all", "selftest", "misses"), default="ci")
     parser.add_argument("--split-rule", choices=sorted(SPLIT_RULES), default=SPLIT_RULE,
                         help="the rule the tree builder RTL implements")
     parser.add_argument("cases", nargs="*", help="case names (default: the whole set)")
@@ -2234,8 +2338,8 @@ def main(argv=None):
     SPLIT_RULE = args.split_rule
 
     chosen = {"ci": CI_CASES, "long": LONG_CASES, "all": CI_CASES + LONG_CASES,
-              "selftest": SELFTEST_CASES}[args.set]
-    known = {f.__name__[5:]: f for f in CI_CASES + LONG_CASES + SELFTEST_CASES}
+              "selftest": SELFTEST_CASES, "misses": MISS_CASES}[args.set]
+    known = {f.__name__[5:]: f for f in CI_CASES + LONG_CASES + SELFTEST_CASES + MISS_CASES}
     if args.cases:
         unknown = [name for name in args.cases if name not in known]
         if unknown:

@@ -65,6 +65,7 @@ routing are not part of CI. Other targets:
 | make model | the Murphi models (needs the rumur package) |
 | make tb-long | full-length testbench cases in Verilator |
 | make tb-protocol | the cases of the protocol model's rules and counterexamples |
+| make known-misses | the cases that today's RTL fails, each a known issue below (expected to fail) |
 | make tb-io-timing | scan_basic and rx_errors with the board and cell delays of the I/O budgets, and past their margins |
 | make coverage | line coverage of rtl/ by every top-level case |
 | make gate-smoke | scan_basic on the synthesized netlist with the ECP5 cell models |
@@ -148,8 +149,9 @@ Seed 1 is the committed seed.
 |---|---|
 | Gate-level smoke test | Fails: scan_basic on the synthesized netlist of b3fba68 passes start-up, uploads and the build, then returns wrong neighbors and saturation flags from the first batch on (1,171 passed, 2,592 failed in the release run; 1,251 and 2,592 in a second clean clone). The same case passes on the RTL. The last gate-level pass was on eadd5bc. The same run on clean clones of 1aa6469, cfc4b6e, 9fcfa48 and b1df193 gives exactly the same counts, so the failure is older than the closure changes of runs/pnr-io-closure and lies between eadd5bc and 1aa6469 (RTL or the gate-level flow); the cause is not found. This is the one failing part of the release run, so release 1.0 is not stated. |
 | Seeds 2 and 3 | The static placer's annealing refinement stops making progress on these two seeds of 7fcfb16 (and b3fba68); they were stopped after 30 minutes and count as not met. A hang of the same placer is nextpnr's open public issue "Hang in nextpnr-ice40 sa placer for SmolDVI design". flow/pnr.mk now stops a seed after 90 minutes. |
-| Short core reset missed by the sequencer | The sequencer looks for a core reset only when idle, so a core reset that starts and ends while it waits in a long step is not seen, the copies stay READY and a running batch can wait for an event core no longer owes. Found by reading the code; no test. |
-| Status queue room (rule 7) | The queue takes no command at 6 of 8 records, keeping three free; rule 7 asks for four when three commands are held. The abort sequences were traced by hand and lose no status, but this has not been model-checked. |
+| Short core reset missed by the sequencer | The sequencer looks for a core reset only when idle, so a core reset that starts and ends while it is busy in a long step is not seen, the copies stay READY and a build or batch can wait for an event core no longer owes. The top-level case core_reset_while_link_loss_ends_batches (make known-misses, outside CI) fails on it: PLL B loses lock 20 us after a link drop, while the sequencer is still ending two batches, and the build's BUILD_ABORTED never comes. Not fixed, because the fix changes the sequencer after the release run. |
+| Status queue room (rule 7) | Rule 7 asks for room for one status frame per held command plus one. The queue refuses commands at 6 of 8 records, but its full flag comes a cycle after a push, so a command can be taken at 5 records with a push on its way. With a build and a running batch held, a DATA_REFUSED in that cycle, then a link loss and a core reset, push two records with no room check, and the last one (BUILD_ABORTED, RESET) is dropped without a count. tests/unit/ctrl/tb_status_push_lag.v (make known-misses, outside CI) shows the drop; the one-cycle alignment cannot be set up from the pins. With three commands held the queue keeps three records free, not four. The CI case status_queue_full_with_three_commands_held fills it to exactly 8 with a link loss and a core reset and loses nothing, partly because of the same lag. Holding a command in any cycle with a push on its way passes the unit bench and all CI cases on a scratch copy of the RTL; not made, because it changes the sequencer after the release run. DATA_REFUSED is also pushed at 5 records with two commands held, which leaves nothing beyond rule 7's reserve (found by reading, no test). |
+| Code when a core reset overtakes a link loss | If a link-loss abort is still waiting for room in the status queue when a core reset lands, the batches end with RESET, not LINK_LOST. The interface does not say which code wins. Seen in scratch runs and accepted either way by tb_status_push_lag. |
 | Code after an abort-wait timeout | Now specified (doc/interface.rst, "Abort"): the batch ends BATCH_ABORTED with HOST_ABORT or LINK_LOST, core is reset and TIMEOUTS counts it. No testbench case makes core miss an abort, so this path is read from the code, not run. |
 | Points counted for a frame not written | The DMA counts a frame's points while marking them, before the SDRAM write, so an io reset between the two adds to POINTS_FIRST and POINTS_REPEATED for a frame that DATA_ACCEPTED never counts (seen in tests/unit/mem/tb_counter_reset.v). The interface defines POINTS_FIRST as points written for the first time; not changed. |
 | RGMII receive margins | 0.19 and 0.20 ns on assumed figures (clock tree insertion, the 25 ps DELAYG tap, the PHY's valid window); the first things to measure on a board. |
