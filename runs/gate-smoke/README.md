@@ -119,6 +119,7 @@ board model.
 | Run | Tree | scan_basic | Build and run |
 |---|---|---|---|
 | 3 | work tree of 222b300 | 3,763 passed, 0 failed | 1,546 s |
+| 4 | release run, clean clone of 222b300 | 3,763 passed, 0 failed | 2,005 s |
 
 CI now runs make gate-top (the PART=top run, about 80 s), which failed with the
 counts above before gate_pads.py and would catch the same class of mismatch.

@@ -1,4 +1,51 @@
-# Release run of commit b3fba68
+# Release runs
+
+## Release 1.0: commit 222b300
+
+`make release` ran from a clean clone of commit 222b300 with the virtual
+environment that `.ci/run` makes. Its RTL, floorplan and nextpnr options are those
+of 7fcfb16, as in the earlier run below, and the gate-level flow carries the pad
+fix of runs/gate-smoke. The two lanes ran side by side for 119 minutes on 15 cores
+that were also running a clean-clone CI run and unit testbench work.
+
+| Part | Figure | Result |
+|---|---|---|
+| checkout | commit 222b300, 0 changed files | pass |
+| pins | pytest 131 passed | pass |
+| tb-long | 10 long cases, 12,307,049 checks passed, 0 failed | pass |
+| coverage | 94.0% of rtl lines (3,656 of 3,891) | pass |
+| gate-smoke | scan_basic 3,763 passed, 0 failed, 2,005 s | pass |
+| four-state | 0 unknown values after reset, planted X on batch_ready caught | pass |
+| pnr-seeds | seeds 1 and 4 met, seeds 2 and 3 not met; 2 of 4 met, committed seed 1 met | pass |
+| crossings | 142 groups on seeds 1 and 4, all within bound | pass |
+| io-packing | 51 pins, 82 registers in I/O cells (seed 1) | pass |
+| pack | bitstream of seed 1, 1,449,782 bytes | pass |
+
+All ten parts pass. The figures match the earlier run of b3fba68 wherever both
+have one, as they should with the same RTL and a deterministic placer:
+
+    dc3757cf4fc74766-seed1 io_clk                    136.72 MHz against 125.00 MHz  met
+    dc3757cf4fc74766-seed1 core_clk                  100.32 MHz against  90.00 MHz  met
+    df91c7b762753e71-seed4 io_clk                    131.35 MHz against 125.00 MHz  met
+    df91c7b762753e71-seed4 core_clk                   94.62 MHz against  90.00 MHz  met
+    hold: 86906 same-clock endpoints checked, 0 with negative slack
+    PASS: 142 crossing groups, 142 within bound, 0 over bound or unchecked, 0 crossing errors
+    check_io_packing: 51 RGMII and SDRAM pins, 82 registers, all in I/O cells, clock input phy_rxc needs none
+
+The long cases gave a 32,768-query k = 1 batch in 2,914.5 us from the transform
+(11.24 million queries a second), 2.285 million k = 8 queries a second at the port,
+and the scene, all-equal and geometric-gap tiles ready 23.96, 26.17 and 27.53 ms
+after BUILD while k = 1 batches ran, with no batch longer than 3,581.2 us.
+
+Seeds 2 and 3 stalled again in the static placer's annealing refinement (seed 2
+printed its fifth iteration, seed 3 its tenth, and nothing after) and were stopped
+by the 90-minute bound of flow/pnr.mk, so they count as not met. The placement of
+seed 1 is byte for byte the picture of W1 in runs/pnr-io-closure.
+
+Commits after 222b300 add testbench cases, checks and documents. They change no
+RTL, constraint, floorplan or nextpnr option.
+
+## Earlier run: commit b3fba68
 
 `make release` was run once from a clean clone of commit b3fba68, with the
 virtual environment that `.ci/run` makes (`python3 -m venv --system-site-packages
@@ -21,7 +68,7 @@ of commit 7fcfb16. The two lanes ran side by side on 15 cores for 105 minutes.
 Nine of ten parts pass; the release table fails on the gate-level smoke test, so
 no release is stated.
 
-## Place and route
+### Place and route
 
 The seeds ran without --timing-allow-fail, so a seed that misses a clock leaves no
 routed image. Seeds 1 and 4 routed and give the same figures as the exploration
@@ -39,7 +86,7 @@ Seeds 2 and 3 printed their fifth and tenth refinement iteration at 22:56 and
 and count as not met. The placement of seed 1 is the picture of W1 in
 runs/pnr-io-closure (the same file, byte for byte).
 
-## Gate-level smoke test
+### Gate-level smoke test
 
 scan_basic on the synthesized netlist passes its first six steps (start-up,
 uploads, build) and then returns wrong neighbors from the first batch on:
@@ -66,3 +113,7 @@ probes did not settle it: the lane transform's netlist passes its unit testbench
 with the same cell models (1,470 vectors, 0 errors), and a netlist of mem_top under
 its unit testbench stops at the SDRAM model's power-up check on both the current
 and the eadd5bc RTL, so that probe cannot tell the two apart.
+
+The cause was found afterwards in the gate-level flow, not in the RTL: the
+netlist's bidirectional pads lacked the board delay that the SDRAM read capture
+relies on (runs/gate-smoke, "The failure after the SDRAM clock phase moved").
