@@ -394,6 +394,11 @@ Where requests meet
    BUILD or BATCH while core is in reset     refused with code RESET.
    Core event that meets a core reset        dropped, because the reset has already ended the batch or build
                                              with its own status frame.
+   Core reset and link loss on one batch     the order is free. The batch ends with one BATCH_ABORTED frame,
+                                             LINK_LOST if the sequencer took the link loss first and RESET if
+                                             it took the reset first (for example while the abort waits for
+                                             room in the status queue). A core reset that begins and ends
+                                             while the sequencer is busy is still taken afterwards.
    First BUILD after reset                   goes to copy 0.
    ========================================  ====================================================================
 
@@ -401,8 +406,7 @@ Rules from the protocol model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The Murphi models of doc/protocol_model.rst pass only with the rules below. The
-last column says whether the RTL follows each one today. Rules it does not follow
-are listed in the README's known issues.
+last column says whether the RTL follows each one.
 
 .. table:: Ordering rules
 
@@ -421,8 +425,8 @@ are listed in the README's known issues.
        loss during the final drain ends it LINK_LOST.
    6   A BATCH taken from the receive FIFO while the link is down is refused     yes
        LINK_LOST.
-   7   A host message is taken only with room for one status frame per held      no, see the
-       command plus one.                                                         known issues
+   7   A host message is taken only with room for one status frame per held      yes
+       command plus one.
    8   A build that does not end in BUILD_DONE leaves its target copy EMPTY.     yes
    9   A timeout on the builder or the search resets core, because the held      yes
        command bus cannot withdraw a request.

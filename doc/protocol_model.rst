@@ -331,6 +331,7 @@ Some steps need a way in from the pins:
    6, BATCH taken while the link is down              batch_taken_while_link_down                  CI
    7, statuses kept during a link loss overflow       status_frames_overflow_during_link_loss      CI
    7, queue at its limit with three commands held     status_queue_full_with_three_commands_held   CI
+   7, core reset while link-loss aborts are ended     core_reset_while_link_loss_ends_batches      CI
    8, aborted build restores the old tile id          aborted_build_leaves_old_tile,               CI,
                                                       long_aborted_build                           long
    9, START delivered after the timeout               late_start_after_build_timeout               CI

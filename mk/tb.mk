@@ -23,17 +23,14 @@ PROTOCOL_CASES = result_gap_after_link_return link_loss_after_search_finished ba
 	late_start_after_build_timeout waiting_batch_dropped_by_link_loss waiting_batch_survives_io_reset \
 	aborted_build_leaves_old_tile done_crosses_cancel batch_done_passes_last_result build_reads_area_under_upload \
 	claim_granted_with_writes_queued stale_claim_in_io_parser status_frames_overflow_during_link_loss \
-	status_queue_full_with_three_commands_held
+	status_queue_full_with_three_commands_held core_reset_while_link_loss_ends_batches
 
 .PHONY: tb-protocol
 tb-protocol:
 	PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator $(PROTOCOL_CASES)
 
-# cases that today's RTL fails, each one a known issue in the README; outside CI,
-# and expected to fail until the RTL is fixed
+# the search suite that today's RTL fails, a known issue in the README; outside CI,
+# and expected to fail until the lane coupling is fixed
 .PHONY: known-misses
 known-misses:
-	status=0; \
-	TB_OUT=$(BUILD)/tb-misses PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator --set misses || status=1; \
-	bash tests/unit/ctrl/run_known_misses.sh || status=1; \
-	exit $$status
+	bash tests/unit/search/run_tests.sh full

@@ -2316,21 +2316,19 @@ CI_CASES = [case_scan_basic, case_build_swap, case_rx_errors, case_upload_order,
             case_batch_done_passes_last_result, case_build_reads_area_under_upload,
             case_claim_granted_with_writes_queued, case_stale_claim_in_io_parser,
             case_status_frames_overflow_during_link_loss, case_refusal_then_io_reset,
-            case_status_queue_full_with_three_commands_held]
+            case_status_queue_full_with_three_commands_held, case_core_reset_while_link_loss_ends_batches]
 LONG_CASES = [case_long_full_tile, case_long_batch_k1, case_long_batch_upload, case_long_k8_rate,
               case_long_aborted_build, case_long_done_crosses_cancel, case_long_batch_order,
               case_long_build_during_batches, case_long_build_equal_during_batches,
               case_long_build_gaps_during_batches]
 SELFTEST_CASES = [case_selftest_tb]
-# cases that the RTL fails today, listed in the README's known issues; outside CI
-MISS_CASES = [case_core_reset_while_link_loss_ends_batches]
 
 
 def main(argv=None):
     global SPLIT_RULE
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default=str(ROOT / "build" / "tb"))
-    parser.add_argument("--set", choices=("ci", "long", "all", "selftest", "misses"), default="ci")
+    parser.add_argument("--set", choices=("ci", "long", "all", "selftest"), default="ci")
     parser.add_argument("--split-rule", choices=sorted(SPLIT_RULES), default=SPLIT_RULE,
                         help="the rule the tree builder RTL implements")
     parser.add_argument("cases", nargs="*", help="case names (default: the whole set)")
@@ -2338,8 +2336,8 @@ def main(argv=None):
     SPLIT_RULE = args.split_rule
 
     chosen = {"ci": CI_CASES, "long": LONG_CASES, "all": CI_CASES + LONG_CASES,
-              "selftest": SELFTEST_CASES, "misses": MISS_CASES}[args.set]
-    known = {f.__name__[5:]: f for f in CI_CASES + LONG_CASES + SELFTEST_CASES + MISS_CASES}
+              "selftest": SELFTEST_CASES}[args.set]
+    known = {f.__name__[5:]: f for f in CI_CASES + LONG_CASES + SELFTEST_CASES}
     if args.cases:
         unknown = [name for name in args.cases if name not in known]
         if unknown:

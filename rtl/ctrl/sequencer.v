@@ -270,8 +270,9 @@ module sequencer (
     reg  host_abort_pending;
     reg  io_reset_seen;
     reg  core_reset_seen;
+    reg  core_reset_caught;
     wire io_reset_rise   = io_in_reset && !io_reset_seen;
-    wire core_reset_rise = core_in_reset && !core_reset_seen;
+    wire core_reset_rise = (core_in_reset || core_reset_caught) && !core_reset_seen;
 
     // records carried by the frames of an aborted batch that left
     function [7:0] records_per_frame(input [3:0] k);
@@ -358,7 +359,7 @@ module sequencer (
 
     wire idle_busy = io_reset_rise || core_reset_rise || (!io_in_reset && io_reset_seen) ||
                      (!core_in_reset && core_reset_seen) || core_reset_request ||
-                     status_full || build_event_pending ||
+                     status_full || status_push || build_event_pending ||
                      event_valid || link_lost_pending || host_abort_pending || wait_orphaned ||
                      wait_can_start;
     assign cmd_ready    = (state == S_IDLE) && !idle_busy;
@@ -397,6 +398,7 @@ module sequencer (
             host_abort_pending <= 1'b0;
             io_reset_seen      <= 1'b0;
             core_reset_seen    <= 1'b0;
+            core_reset_caught  <= 1'b0;
             refuse_timer       <= 32'd0;
             refuse_pending     <= 1'b0;
             refuse_area        <= 2'd0;
@@ -432,6 +434,11 @@ module sequencer (
             if (register_abort && (run_active || wait_active))
                 host_abort_pending <= 1'b1;
 
+            // A core reset can start and end while a long step runs, so it is
+            // kept until the idle state takes it.
+            if (core_in_reset && !core_reset_seen)
+                core_reset_caught <= 1'b1;
+
             if (refuse_timer != 32'd0)
                 refuse_timer <= refuse_timer - 1'b1;
             if (data_refused) begin
@@ -446,8 +453,9 @@ module sequencer (
                     core_reset_request <= 1'b0;
                 if (io_reset_rise || core_reset_rise) begin
                     // a domain reset ends whatever it touched
-                    io_reset_seen   <= io_in_reset;
-                    core_reset_seen <= core_in_reset;
+                    io_reset_seen     <= io_in_reset;
+                    core_reset_seen   <= core_in_reset;
+                    core_reset_caught <= 1'b0;
                     if (io_reset_rise)
                         areas_complete <= 4'd0;
                     flow_code       <= (core_reset_rise && core_reset_request) ? CODE_TIMEOUT : CODE_RESET;
@@ -476,8 +484,9 @@ module sequencer (
                     core_reset_seen <= 1'b0;
                 end else if (core_reset_request) begin
                     // nothing new until the requested core reset has been seen
-                end else if (status_full) begin
-                    // wait for room before any new outcome
+                end else if (status_full || status_push) begin
+                    // The full flag follows a push by one cycle, so a push on its
+                    // way holds commands and events as a full queue does.
                 end else if (build_event_pending) begin
                     // a core reset may have ended the build since the event was kept
                     build_event_pending <= 1'b0;

@@ -103,6 +103,18 @@ else
     failed=$((failed + 1))
 fi
 
+# command taken while a status push is on its way
+log="$out/icarus_push_lag.log"
+if iverilog -g2012 -o "$out/tb_status_push_lag.vvp" -s tb_status_push_lag tests/unit/ctrl/tb_status_push_lag.v \
+        rtl/ctrl/sequencer.v rtl/ctrl/status_queue.v > "$log" 2>&1 &&
+   vvp -n "$out/tb_status_push_lag.vvp" >> "$log" 2>&1; then
+    tally "$log" Icarus tb_status_push_lag
+    first_mismatches "$log"
+else
+    echo "FAIL Icarus build or run of tb_status_push_lag, see $log"
+    failed=$((failed + 1))
+fi
+
 # the planted fault expects one count too few in BUILD_DONE and must be caught
 log="$out/planted.log"
 if [ -x "$out/verilator/Vtb_ctrl_top" ]; then

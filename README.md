@@ -65,7 +65,7 @@ routing are not part of CI. Other targets:
 | make model | the Murphi models (needs the rumur package) |
 | make tb-long | full-length testbench cases in Verilator |
 | make tb-protocol | the cases of the protocol model's rules and counterexamples |
-| make known-misses | the cases that today's RTL fails, each a known issue below (expected to fail) |
+| make known-misses | the search unit suite that today's RTL fails, a known issue below (expected to fail) |
 | make tb-io-timing | scan_basic and rx_errors with the board and cell delays of the I/O budgets, and past their margins |
 | make coverage | line coverage of rtl/ by every top-level case |
 | make gate-smoke | scan_basic on the synthesized netlist with the ECP5 cell models |
@@ -82,51 +82,70 @@ scripts/check_io_packing.py (every RGMII and SDRAM pin register in its I/O cell)
 
 ## Status
 
-Figures below name the run that made them. The RTL is complete at full width for
-every unit and follows every rule of the protocol model. `make release` ran once
-from a clean clone of commit b3fba68 (runs/release-run): every clock is met,
-setup and hold, without --timing-allow-fail on the committed seed 1 and on seed 4,
-and nine of its ten parts pass. The gate-level smoke test fails there, so no
-release is stated. Later commits change comments, documents and checks only (no
-RTL logic, constraint or nextpnr option; flow/pnr.mk gained a 90-minute bound per
-seed).
+Release 1.0 is commit 222b300. `make release` ran from a clean clone of it and
+passed all ten of its parts in 119 minutes (runs/release-run, "Release 1.0").
+Since then the sequencer (rtl/ctrl/sequencer.v) has two fixes, listed under "Fixed
+after release 1.0", and the other commits add testbench cases, checks and
+documents. No constraint, floorplan or nextpnr option has changed. Everything that
+is not met, and every weakness found since, is listed under "Not met or open".
 
-### Met
+### Release 1.0 against the requirements
+
+| Requirement | Target | Figure | Run | Verdict |
+|---|---|---|---|---|
+| k = 1 batch of 32,768 queries | last result within 5 ms of the transform | 2,914.5 us, also with a line-rate upload alongside | make tb-long, release run of 222b300 | met |
+| k = 1 rate | 8 million queries a second | 11.24 million | make tb-long, release run of 222b300 | met |
+| k = 8 rate at the port | 2 million queries a second | 2.285 million (the link's limit) | make tb-long, release run of 222b300 | met |
+| New tile's tree while queries continue | ready within 50 ms | scene, all-equal and geometric-gap tiles ready 23.96, 26.17 and 27.53 ms after BUILD with back-to-back k = 1 batches, each batch within 3,581.2 us; worst allowed tile derived at 41.7 ms with scan reads beside it | make tb-long, release run of 222b300; doc/specification.rst, "Tree build time" | met |
+| Accuracy, k = 1, in-map queries | at least 95% on each scene, misses printed | corridor 97.52%, warehouse 96.62%, lowest seed 95.96% | runs/accuracy, work tree of eadd5bc (same split rule as 222b300) | met |
+| ICP on the model | within 20 mm and 0.5° | 40 of 40 within 10.43 mm and 0.299° | runs/icp, work tree of eadd5bc | met |
+| Every clock, setup and hold, no allow-fail option | committed seed and at least one of three others | seed 1 (committed): rx_clk 167.81, io_clk 136.72, core_clk 100.32, ctrl_clk 82.23 MHz; seed 4: 170.15, 131.35, 94.62, 75.63 MHz; against 125, 125, 90 and 50. Seeds 2 and 3 not met (placer stall, see below) | make pnr-seeds, release run of 222b300 | met |
+| Hold | no negative slack | 86,906 same-clock endpoints on seeds 1 and 4, none negative, smallest 0.327 ns (seed 1) | timing_paths.py --hold, release run of 222b300 | met |
+| Pins and I/O standards | every port | 56 ports in 4 banks, checked against the package database, 16 bad variants caught | make pins, pytest 131 passed in the release run | met |
+| Clock crossings | listed, synchronized, bounded in routed delays | 142 crossing groups, each within its bound, on seeds 1 and 4 | scripts/crossings.py, release run of 222b300 | met |
+| External interface budgets | each with its assumed figures marked | SDRAM commands 1.05 / 3.65 ns, read data 1.15 / 1.75 ns; RGMII receive +0.19 / +0.20 ns, transmit 0.5 ns each side; all on assumed figures | doc/interface.rst, "Timing budgets"; make tb-io-timing | met, figures assumed |
+| Line coverage of rtl/ | at least 90% | 94.0% (3,656 of 3,891 lines), uncovered lines listed by file with reasons | make coverage, release run of 222b300 (runs/coverage) | met |
+| Smoke test on the synthesized netlist | scan_basic passes | 3,763 checks passed, 0 failed, 2,005 s | make gate-smoke, release run of 222b300 (runs/gate-smoke) | met |
+| Four-state run in Icarus | no unknown control output after reset | no X or Z on any checked port or control signal; a planted X on batch_ready is caught | make four-state, release run of 222b300 | met |
+| Bitstream | packs | 1,449,782 bytes from the routed image of seed 1 | make pack, release run of 222b300 | met |
+| CI | lint, self-checking top-level testbench, synthesis and packing, planted faults caught, about 20 minutes | 13 of 13 checks in 1,023 s, 5 planted faults (one in the constraints) caught | clean-clone `.ci/run` of b4a7f1a | met |
+| Hand-off | pin and bank plan, clock and reset plan, floorplan, interface | doc/pins.rst, doc/clocks_resets.rst, doc/floorplan.rst, doc/interface.rst | documents | written |
+| Rejection radius | after the release | not started | | open |
+
+### Other results
 
 | Item | Figure | Run |
 |---|---|---|
-| Accuracy, k = 1, in-map queries, layer rule with its sort budget, depth 6 | corridor 97.52%, warehouse 96.62%, lowest seed 95.96% | runs/accuracy, work tree of eadd5bc |
-| ICP pose recovery | 40 of 40 within 10.43 mm and 0.299° | runs/icp, work tree of eadd5bc |
-| Pin plan checked against the package database | 56 ports, 4 banks, 16 bad variants caught | make pins |
 | Protocol model | 7 configurations pass, 13 rules shown needed | make model, commit 9a4458b |
 | Model tests | 404 passed | make model-test, CI run of 3ae6986 |
-| Top-level testbench, CI cases in Verilator | 26 of 26 cases, 263,671 checks, no failure | make tb-verilator, clean-clone CI runs of 7fcfb16 and ea35359 |
+| Top-level testbench, CI cases in Verilator | 28 of 28 cases, 277,411 checks, no failure | make tb-verilator on the work tree of the sequencer fixes (see "Fixed after release 1.0") |
 | Top-level testbench under Icarus | rx_errors and scan_basic, no failure | make tb-icarus-smoke, clean-clone CI run of 7fcfb16 |
-| Every protocol rule and kept counterexample has its own top-level case | 13 CI cases and 3 long sweeps pass | doc/protocol_model.rst, "Testbench cases" |
-| 32,768-query k = 1 batch, transform to last result | 2.9145 ms, 11.24 million queries a second, the same with a line-rate upload alongside | make tb-long in the release run of b3fba68 |
-| k = 8 rate at the port | 2.285 million queries a second (the link's limit) | make tb-long in the release run of b3fba68 |
-| Full 16,384-point tile built and every neighbor index compared | 630,884 checks passed | make tb-long in the release run of b3fba68 |
-| Tile built into the idle copy while back-to-back k = 1 batches run | scene, all-equal and geometric-gap tiles ready 23.96, 26.17 and 27.53 ms after BUILD; every batch within 3.582 ms; 3,143,357 checks each | make tb-long in the release run of b3fba68 |
-| All ten long cases | 12,307,049 checks, no failure | make tb-long in the release run of b3fba68 |
-| Worst build time of any allowed tile | 41.7 ms derived with scan reads beside it; heaviest tile found 41.1 ms in the builder testbench | doc/specification.rst, "Tree build time" |
-| SDRAM command and read-capture budget | setup and hold margins 1.05 / 3.65 ns (commands) and 1.15 / 1.75 ns (read data), figures assumed | doc/interface.rst, "Timing budgets" |
-| RGMII receive and transmit budget | +0.19 / +0.20 ns with an 82-tap input delay; 0.5 ns each side on transmit, figures assumed | doc/interface.rst; make tb-io-timing |
-| Every clock on two seeds of four, no --timing-allow-fail | seed 1 (committed): rx_clk 167.81, io_clk 136.72, core_clk 100.32, ctrl_clk 82.23 MHz; seed 4: 170.15, 131.35, 94.62, 75.63 MHz; against 125, 125, 90 and 50 | release run of b3fba68 (runs/release-run); the same figures as exploration runs W1 and W4 of 7fcfb16 |
-| Bitstream of the committed seed | 1,449,782 bytes from ecppack | release run of b3fba68 |
+| Every protocol rule and kept counterexample has its own top-level case | 15 CI cases and 3 long sweeps pass | doc/protocol_model.rst, "Testbench cases" |
+| Full 16,384-point tile built and every neighbor index compared | 630,884 checks passed | make tb-long, release run of 222b300 |
+| All ten long cases | 12,307,049 checks, no failure | make tb-long, release run of 222b300 |
+| Heaviest tile found in the builder testbench | 41.1 ms, below the derived 41.7 ms | doc/specification.rst, "Tree build time" |
 | The three paths the requirements call hard (core_clk) | slack on W1 2.99 ns (store into multipliers), 1.14 ns (merge comparators), 4.03 ns (compare-and-insert); on W4 1.48, 1.11 and 3.81 ns | timing_paths.py --hard |
-| Hold | no violation reported by nextpnr on any run; 86,906 same-clock endpoints checked on seeds 1 and 4, none negative, smallest slack 0.327 ns | timing_paths.py --hold, release run and W1/W4 |
-| Clock crossings | 142 crossing groups, each synchronized and within its routed bound | seeds 1 and 4 of the release run, scripts/crossings.py |
-| RGMII and SDRAM pin registers in their I/O cells | 51 pins, 82 registers | seed 1 of the release run; W1 and W4, scripts/check_io_packing.py |
+| RGMII and SDRAM pin registers in their I/O cells | 51 pins, 82 registers | seed 1 of the release run of 222b300, scripts/check_io_packing.py |
 | Reset trees | io and core synchronizers feed only 35 and 6 reset copies and other domains' synchronizers; no data pin on a global net | make reset-tree (CI); timing_paths.py --global-data-paths on W1 and W4 |
-| Line coverage of rtl/ by the top-level testbench | 94.0% (3,656 of 3,891 lines) | make coverage in the release run of b3fba68 |
-| Four-state run | no X or Z on any checked signal after reset; a planted X is caught | make four-state in the release run of b3fba68 |
+| Gate-level top level | scan_basic with the top level's own logic as its netlist | make gate-top, in CI since b4a7f1a |
 | Synthesis and packing for the device | 40,924 of 83,640 LUT sites, 43,494 flip-flops, 164 of 208 DP16KD, 115 of 156 MULT18X18D | run W1 (7fcfb16) |
+
+### Fixed after release 1.0
+
+Both defects were found in release 1.0 and kept as failing cases until the fix.
+
+| Defect in 222b300 | Fix | Case, in CI |
+|---|---|---|
+| The sequencer looked for a core reset only when idle, so a core reset that started and ended while it was busy in a long step was missed. The copies stayed READY and a build could wait for an event that core no longer owed. | A core reset seen in any state is kept until the idle state takes it. | core_reset_while_link_loss_ends_batches: PLL B loses lock 20 us after a link drop while two batches are being ended. On 222b300 the build's BUILD_ABORTED never came; it passes now (6,905 checks). |
+| Rule 7 of doc/interface.rst asks for room for one status frame per held command plus one. The queue's full flag follows a push by one cycle, so a command could be taken at 5 of 8 records with a push on its way, and with a build and a batch held, a DATA_REFUSED, a link loss and a core reset, the last record (BUILD_ABORTED, RESET) was dropped without a count. | A push on its way holds commands and events as a full queue does. | tests/unit/ctrl/tb_status_push_lag.v in make unit-ctrl: 1 passed and 4 failed on 222b300, 5 passed now. The one-cycle alignment cannot be set up from the pins. |
 
 ### Clocks after place and route
 
-All runs use `make pnr-seeds` with --timing-allow-fail to get complete reports
-(runs/pnr-floorplan, runs/pnr-io-closure). Figures in MHz; targets rx_clk 125,
-io_clk 125, core_clk 90, ctrl_clk 50. Runs of earlier commits are in the records.
+The exploration runs use `make pnr-seeds` with --timing-allow-fail to get
+complete reports (runs/pnr-floorplan, runs/pnr-io-closure). The release runs use
+no allow-fail option, so a seed that misses a clock leaves no routed image.
+Figures in MHz; targets rx_clk 125, io_clk 125, core_clk 90, ctrl_clk 50. Runs of
+earlier commits are in the records.
 
 | Run | Commit | Seed | rx_clk | io_clk | core_clk | ctrl_clk |
 |---|---|---|---|---|---|---|
@@ -140,6 +159,10 @@ io_clk 125, core_clk 90, ctrl_clk 50. Runs of earlier commits are in the records
 | W2 | 7fcfb16 | 2 | placement stopped in the refinement after 30 minutes | | | |
 | W3 | 7fcfb16 | 3 | placement stopped in the refinement after 30 minutes | | | |
 | W4 | 7fcfb16 | 4 | 170.15 | 131.35 | 94.62 | 75.63 |
+| Release 1.0 | 222b300 | 1 | 167.81 | 136.72 | 100.32 | 82.23 |
+| Release 1.0 | 222b300 | 2 | placement stopped by the 90-minute bound | | | |
+| Release 1.0 | 222b300 | 3 | placement stopped by the 90-minute bound | | | |
+| Release 1.0 | 222b300 | 4 | 170.15 | 131.35 | 94.62 | 75.63 |
 
 Seed 1 is the committed seed.
 
@@ -147,12 +170,9 @@ Seed 1 is the committed seed.
 
 | Item | State and reason |
 |---|---|
-| Gate-level smoke test | Fails: scan_basic on the synthesized netlist of b3fba68 passes start-up, uploads and the build, then returns wrong neighbors and saturation flags from the first batch on (1,171 passed, 2,592 failed in the release run; 1,251 and 2,592 in a second clean clone). The same case passes on the RTL. The last gate-level pass was on eadd5bc. The same run on clean clones of 1aa6469, cfc4b6e, 9fcfa48 and b1df193 gives exactly the same counts, so the failure is older than the closure changes of runs/pnr-io-closure and lies between eadd5bc and 1aa6469 (RTL or the gate-level flow); the cause is not found. This is the one failing part of the release run, so release 1.0 is not stated. |
-| Seeds 2 and 3 | The static placer's annealing refinement stops making progress on these two seeds of 7fcfb16 (and b3fba68); they were stopped after 30 minutes and count as not met. A hang of the same placer is nextpnr's open public issue "Hang in nextpnr-ice40 sa placer for SmolDVI design". flow/pnr.mk now stops a seed after 90 minutes. |
-| Short core reset missed by the sequencer | The sequencer looks for a core reset only when idle, so a core reset that starts and ends while it is busy in a long step is not seen, the copies stay READY and a build or batch can wait for an event core no longer owes. The top-level case core_reset_while_link_loss_ends_batches (make known-misses, outside CI) fails on it: PLL B loses lock 20 us after a link drop, while the sequencer is still ending two batches, and the build's BUILD_ABORTED never comes. Not fixed, because the fix changes the sequencer after the release run. |
-| Status queue room (rule 7) | Rule 7 asks for room for one status frame per held command plus one. The queue refuses commands at 6 of 8 records, but its full flag comes a cycle after a push, so a command can be taken at 5 records with a push on its way. With a build and a running batch held, a DATA_REFUSED in that cycle, then a link loss and a core reset, push two records with no room check, and the last one (BUILD_ABORTED, RESET) is dropped without a count. tests/unit/ctrl/tb_status_push_lag.v (make known-misses, outside CI) shows the drop; the one-cycle alignment cannot be set up from the pins. With three commands held the queue keeps three records free, not four. The CI case status_queue_full_with_three_commands_held fills it to exactly 8 with a link loss and a core reset and loses nothing, partly because of the same lag. Holding a command in any cycle with a push on its way passes the unit bench and all CI cases on a scratch copy of the RTL; not made, because it changes the sequencer after the release run. DATA_REFUSED is also pushed at 5 records with two commands held, which leaves nothing beyond rule 7's reserve (found by reading, no test). |
-| Code when a core reset overtakes a link loss | If a link-loss abort is still waiting for room in the status queue when a core reset lands, the batches end with RESET, not LINK_LOST. The interface does not say which code wins. Seen in scratch runs and accepted either way by tb_status_push_lag. |
+| Seeds 2 and 3 | The static placer's annealing refinement stops making progress on these two seeds of 7fcfb16, b3fba68 and 222b300; they were stopped (after 30 minutes in W2 and W3, by the 90-minute bound in the release runs) and count as not met. The requirement of the committed seed and one other is met by seeds 1 and 4. A hang of the same placer is nextpnr's open public issue "Hang in nextpnr-ice40 sa placer for SmolDVI design". flow/pnr.mk now stops a seed after 90 minutes. |
 | Code after an abort-wait timeout | Now specified (doc/interface.rst, "Abort"): the batch ends BATCH_ABORTED with HOST_ABORT or LINK_LOST, core is reset and TIMEOUTS counts it. No testbench case makes core miss an abort, so this path is read from the code, not run. |
+| DATA_REFUSED at the status queue's reserve | The sequencer pushes DATA_REFUSED whenever the queue holds fewer than 6 records, so with two commands held it can leave exactly the room that rule 7 reserves for them and nothing beyond. Found by reading the sequencer; no case sets it up, and no record was lost in the cases that come near it. |
 | Points counted for a frame not written | The DMA counts a frame's points while marking them, before the SDRAM write, so an io reset between the two adds to POINTS_FIRST and POINTS_REPEATED for a frame that DATA_ACCEPTED never counts (seen in tests/unit/mem/tb_counter_reset.v). The interface defines POINTS_FIRST as points written for the first time; not changed. |
 | RGMII receive margins | 0.19 and 0.20 ns on assumed figures (clock tree insertion, the 25 ps DELAYG tap, the PHY's valid window); the first things to measure on a board. |
 | Reset-tree check | A reset copy on another clock than its synchronizer now has its case (tests/flow/test_reset_tree.py). The script's --buffer mode, unused since the reset DCCAs were removed, does not compare clocks, and a copy on the falling edge of the same clock net would pass. |
