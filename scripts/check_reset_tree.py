@@ -9,7 +9,7 @@ on a global net nothing may hang on the tree's untimed insertion delay. Every
 sink must be
 
   - the D input of a reset_copy flop (rtl/common/reset_copy.v), the second level
-    of the tree, or
+    of the tree, on the synchronizer's clock net and edge, or
   - the asynchronous reset of a reset_sync flop (rtl/common/reset_sync.v), or the
     first stage of a sync_bits cell (rtl/common/sync_bits.v), that brings the
     reset into another clock domain.
@@ -17,7 +17,8 @@ sink must be
 Anything else (a LUT input, a clock enable, a synchronous reset pin, a block RAM
 port, a top-level port) is listed and the check fails. A reset_copy instance
 left without a flop of its own (merged into another by Yosys), a missing DCCA, a
-net with no reset copy, or a netlist that does not parse also fail.
+DCCA or net not driven by a reset_sync flop, a net with no reset copy, or a
+netlist that does not parse also fail.
 
 usage: check_reset_tree.py NETLIST.json [--net rst_io | --buffer io_reset_buffer] [--top novella_knn_top]
 """
@@ -49,6 +50,16 @@ def classify(cell, port):
     return None
 
 
+def reset_sync_driver(cells, bit):
+    return [name for name, cell in cells.items()
+            if cell.get("type") == "TRELLIS_FF" and bit in cell["connections"].get("Q", [])
+            and source_file(cell).endswith("rtl/common/reset_sync.v")]
+
+
+def clock_edge(cell):
+    return cell.get("parameters", {}).get("CLKMUX", "CLK").strip()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist")
@@ -74,16 +85,13 @@ def main():
             print(f"reset tree: no one-bit net named {arguments.net}")
             return 1
         global_bit = bits[0]
-        drivers = [name for name, cell in cells.items()
-                   if cell.get("type") == "TRELLIS_FF" and global_bit in cell["connections"].get("Q", [])
-                   and source_file(cell).endswith("rtl/common/reset_sync.v")]
+        drivers = reset_sync_driver(cells, global_bit)
         if len(drivers) != 1:
             print(f"reset tree: {arguments.net} is not driven by a reset_sync flop")
             return 1
         driver = drivers[0]
-        driver_clock = cells[driver]["connections"].get("CLK")
+        synchronizer = drivers[0]
     else:
-        driver_clock = None
         label = arguments.buffer
         buffer = cells.get(arguments.buffer)
         if buffer is None or buffer.get("type") != "DCCA":
@@ -95,6 +103,16 @@ def main():
             return 1
         global_bit = global_bits[0]
         driver = arguments.buffer
+        input_bits = [bit for bit in buffer["connections"].get("CLKI", []) if isinstance(bit, int)]
+        drivers = reset_sync_driver(cells, input_bits[0]) if len(input_bits) == 1 else []
+        if len(drivers) != 1:
+            print(f"reset tree: {arguments.buffer} is not driven by a reset_sync flop")
+            return 1
+        synchronizer = drivers[0]
+
+    # a reset copy on another clock, or on the other edge, is a crossing
+    driver_clock = cells[synchronizer]["connections"].get("CLK")
+    driver_edge = clock_edge(cells[synchronizer])
 
     kinds = Counter()
     violations = []
@@ -109,9 +127,11 @@ def main():
                 violations.append((name, cell.get("type"), port, "drives the checked net"))
                 continue
             kind = classify(cell, port)
-            if kind == "reset copy" and driver_clock is not None and \
-                    cell["connections"].get("CLK") != driver_clock:
+            if kind == "reset copy" and cell["connections"].get("CLK") != driver_clock:
                 violations.append((name, cell.get("type"), port, "reset copy on another clock"))
+                continue
+            if kind == "reset copy" and clock_edge(cell) != driver_edge:
+                violations.append((name, cell.get("type"), port, "reset copy on the other clock edge"))
                 continue
             if kind is None:
                 violations.append((name, cell.get("type"), port, source_file(cell) or "no source"))

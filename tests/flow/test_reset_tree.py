@@ -101,6 +101,28 @@ def test_missing_buffer_fails(tmp_path, case):
     assert "no DCCA named io_reset_buffer" in result.stdout, result.stdout
 
 
+# on the global net too, a reset copy on core_clk is a crossing without a synchronizer
+def test_copy_on_other_clock_fails(tmp_path):
+    netlist = synthesize("bad_copy_other_clock", tmp_path)
+    result = check(netlist)
+    assert result.returncode == 1, result.stdout + result.stderr
+    module = json.loads(netlist.read_text())["modules"]["novella_knn_top"]
+    copies = [name for name in global_sinks_of_cells(netlist, "rtl/common/reset_copy.v")
+              if module["cells"][name]["connections"]["CLK"] == module["netnames"]["core_clk"]["bits"]]
+    assert len(copies) == 1, copies
+    listed = [line for line in result.stdout.splitlines() if "not allowed" in line]
+    assert listed == [f"  not allowed: {copies[0]} (TRELLIS_FF.DI, reset copy on another clock)"], result.stdout
+
+
+def global_sinks_of_cells(netlist, source):
+    """Flops from one source file whose D input takes the DCCA's output."""
+    cells = json.loads(netlist.read_text())["modules"]["novella_knn_top"]["cells"]
+    global_bit = cells["io_reset_buffer"]["connections"]["CLKO"][0]
+    return [name for name, cell in cells.items()
+            if cell["type"] == "TRELLIS_FF" and cell.get("attributes", {}).get("src", "").startswith(source)
+            and global_bit in cell["connections"].get("DI", [])]
+
+
 def test_buffer_option_finds_renamed_buffer(tmp_path):
     result = check(synthesize("bad_buffer_renamed", tmp_path), "--buffer", "io_reset_global")
     assert result.returncode == 0, result.stdout + result.stderr
@@ -220,6 +242,25 @@ def test_net_copy_on_other_clock_fails(tmp_path):
     assert len(by_clock["io_clk"]) == 1 and len(by_clock["core_clk"]) == 1, by_clock
     listed = [line for line in result.stdout.splitlines() if "not allowed" in line]
     assert listed == [f"  not allowed: {by_clock['core_clk'][0]} (TRELLIS_FF.DI, reset copy on another clock)"], \
+        result.stdout
+
+
+# the second unit's copy sits on the falling edge of the synchronizer's own clock net
+def test_net_copy_on_falling_edge_fails(tmp_path):
+    netlist = synthesize("net_bad_copy_falling_edge", tmp_path, NET_CELLS)
+    result = check(netlist, "--net", "rst_io")
+    assert result.returncode == 1, result.stdout + result.stderr
+
+    # both copies are on io_clk, and only the inverted one is named
+    module = json.loads(netlist.read_text())["modules"]["novella_knn_top"]
+    copies = net_sinks(netlist, "TRELLIS_FF", "DI", "rtl/common/reset_copy.v")
+    edges = {name: module["cells"][name]["parameters"].get("CLKMUX", "CLK").strip() for name in copies}
+    inverted = [name for name, edge in edges.items() if edge == "INV"]
+    assert len(copies) == 2 and len(inverted) == 1, edges
+    assert all(module["cells"][name]["connections"]["CLK"] == module["netnames"]["io_clk"]["bits"]
+               for name in copies), copies
+    listed = [line for line in result.stdout.splitlines() if "not allowed" in line]
+    assert listed == [f"  not allowed: {inverted[0]} (TRELLIS_FF.DI, reset copy on the other clock edge)"], \
         result.stdout
 
 

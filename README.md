@@ -126,7 +126,7 @@ is not met, and every weakness found since, is listed under "Not met or open".
 | Heaviest tile found in the builder testbench | 41.1 ms, below the derived 41.7 ms | doc/specification.rst, "Tree build time" |
 | The three paths the requirements call hard (core_clk) | slack on W1 2.99 ns (store into multipliers), 1.14 ns (merge comparators), 4.03 ns (compare-and-insert); on W4 1.48, 1.11 and 3.81 ns | timing_paths.py --hard |
 | RGMII and SDRAM pin registers in their I/O cells | 51 pins, 82 registers | seed 1 of the release run of 222b300, scripts/check_io_packing.py |
-| Reset trees | io and core synchronizers feed only 35 and 6 reset copies and other domains' synchronizers; no data pin on a global net | make reset-tree (CI); timing_paths.py --global-data-paths on W1 and W4 |
+| Reset trees | io and core synchronizers feed only 35 and 6 reset copies, each on its synchronizer's clock net and edge, and other domains' synchronizers; no data pin on a global net | make reset-tree (CI, and on the netlist of the release run of 4522e99); timing_paths.py --global-data-paths on W1 and W4 |
 | Gate-level top level | scan_basic with the top level's own logic as its netlist | make gate-top, in CI since b4a7f1a |
 | Synthesis and packing for the device | 40,924 of 83,640 LUT sites, 43,494 flip-flops, 164 of 208 DP16KD, 115 of 156 MULT18X18D | run W1 (7fcfb16) |
 
@@ -175,7 +175,6 @@ Seed 1 is the committed seed.
 | DATA_REFUSED at the status queue's reserve | The sequencer pushes DATA_REFUSED whenever the queue holds fewer than 6 records, so with two commands held it can leave exactly the room that rule 7 reserves for them and nothing beyond. Found by reading the sequencer; no case sets it up, and no record was lost in the cases that come near it. |
 | Points counted for a frame not written | The DMA counts a frame's points while marking them, before the SDRAM write, so an io reset between the two adds to POINTS_FIRST and POINTS_REPEATED for a frame that DATA_ACCEPTED never counts (seen in tests/unit/mem/tb_counter_reset.v). The interface defines POINTS_FIRST as points written for the first time; not changed. |
 | RGMII receive margins | 0.19 and 0.20 ns on assumed figures (clock tree insertion, the 25 ps DELAYG tap, the PHY's valid window); the first things to measure on a board. |
-| Reset-tree check | A reset copy on another clock than its synchronizer now has its case (tests/flow/test_reset_tree.py). The script's --buffer mode, unused since the reset DCCAs were removed, does not compare clocks, and a copy on the falling edge of the same clock net would pass. |
 | Build time in the top-level testbench | Builds of 24 to 27.5 ms there against 34.7 and 37.0 ms for the same tiles in the builder testbench; the builder's SDRAM share was not measured, so the gap is not explained. |
 | Icarus | CI runs only the two shortest top-level cases under Icarus, which is about thirty times slower than Verilator. |
 | CI time | A clean-clone run of `.ci/run` on commit ea35359 took 13.7 minutes, 12 of 12 checks passing, on 15 cores shared with the release run; the longest checks were tb-icarus-smoke (635 s) and the planted-fault check (557 s). The planted-fault check stops a planted run at three times its unplanted run and counts it as caught, so a planted run that would have passed very late under uneven load would be counted wrongly. |
