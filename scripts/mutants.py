@@ -6,10 +6,11 @@ draw  adds rows to tests/mutants/table.tsv: each row is a line of the design,
       fixed operator list below. Rows are only ever added.
 run   copies the tracked tree once per row into build/mutants/<id>, plants the
       row's fault, runs the row's check there and expects it to fail. A planted
-      run still going at three times the time of the same check's unplanted run
-      is stopped and counts as caught. It exits non-zero unless every row is caught
-      and every unplanted run passes, and a row whose line can no longer be found
-      counts as a failure, never as a skip.
+      run still going at six times the time of the same check's unplanted run
+      (at least two minutes) is stopped and counts as undecided, which fails like
+      a miss. It exits non-zero unless every row is caught and every unplanted
+      run passes, and a row whose line can no longer be found counts as a
+      failure, never as a skip.
 """
 
 import argparse
@@ -26,6 +27,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests/mutants/table.tsv"
+
+# bound of a planted run: a multiple of its unplanted run, with a floor
+LIMIT_FACTOR = 6
+LIMIT_FLOOR = 120.0
 COLUMNS = ["id", "file", "line", "operator", "check", "anchor"]
 
 # fixed operator list: name -> (applies to line, mutate line)
@@ -206,20 +211,17 @@ def run_row(row, baseline):
     except RuntimeError as problem:
         return row, "error", str(problem)
 
-    # A planted fault often makes a testbench wait out every step's timeout. Once
-    # the unplanted run of the same check has finished, the planted run gets three
-    # times its time (at least a minute) and is then stopped: a check that cannot
-    # pass in that time has caught the fault. Under uneven load a planted run that
-    # would have passed late could be stopped too, so the margin is generous.
+    # A planted run that is stopped has shown nothing, so it fails like a miss.
+    # The checks' own timeouts must end a hung testbench well inside the bound.
     def limit():
         if not baseline.done():
             return None
         _, code, seconds = baseline.result()
-        return max(60.0, 3 * seconds) if code == 0 else None
+        return max(LIMIT_FLOOR, LIMIT_FACTOR * seconds) if code == 0 else None
 
     code, seconds, stopped = run_check(tree, row["check"], limit)
     if stopped:
-        return row, "caught", f"{before}  ->  {after}  (stopped after {seconds:.0f} s, three times its baseline)"
+        return row, "undecided", f"{before}  ->  {after}  (stopped after {seconds:.0f} s)"
     verdict = "caught" if code != 0 else "missed"
     return row, verdict, f"{before}  ->  {after}"
 
@@ -244,7 +246,7 @@ def run(arguments):
         print(f"mutants: baseline fails without a planted fault: {check}")
     caught = 0
     for row, verdict, detail in results:
-        print(f"{row['id']} {verdict:6} {row['file']}:{row['line']} {row['operator']}: {detail}")
+        print(f"{row['id']} {verdict:9} {row['file']}:{row['line']} {row['operator']}: {detail}")
         caught += verdict == "caught"
     failed = len(results) - caught + len(broken)
     print(f"mutants: {caught} passed, {failed} failed")

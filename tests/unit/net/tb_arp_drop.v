@@ -485,16 +485,19 @@ module tb_arp_drop;
         end
     endtask
 
+    // A whole passing run takes under 7,000 io cycles.
+    localparam WAIT_LIMIT = 20000;
+
     // A hung transmitter shows up here as a timeout, so it is reported by name.
     task wait_tx;
         integer t;
         begin
             t = 0;
-            while ((tx_seen < tx_expect_count || in_frame) && t < 100000) begin
+            while ((tx_seen < tx_expect_count || in_frame) && t < WAIT_LIMIT) begin
                 @(posedge io_clk);
                 t = t + 1;
             end
-            if (t >= 100000)
+            if (t >= WAIT_LIMIT)
                 $display("tx: %0d of %0d frames seen when the wait ran out at %t", tx_seen,
                          tx_expect_count, $time);
             io_cycles(40);
@@ -505,7 +508,7 @@ module tb_arp_drop;
         integer t;
         begin
             t = 0;
-            while (!in_frame && t < 100000) begin
+            while (!in_frame && t < WAIT_LIMIT) begin
                 @(posedge io_clk);
                 t = t + 1;
             end

@@ -712,7 +712,17 @@ module tb_net_top;
         end
     endtask
 
-    // waits
+    // waits; the longest in a passing run is about 6,300 io cycles
+    localparam WAIT_LIMIT = 20000;
+
+    task wait_timed_out;
+        input [8*64-1:0] name;
+        begin
+            failures = failures + 1;
+            $display("FAIL at %t: %0s timed out", $time, name);
+        end
+    endtask
+
     task io_cycles;
         input integer cycles;
         begin
@@ -724,10 +734,12 @@ module tb_net_top;
         integer t;
         begin
             t = 0;
-            while (up_got < up_expect_count && t < 100000) begin
+            while (up_got < up_expect_count && t < WAIT_LIMIT) begin
                 @(posedge io_clk);
                 t = t + 1;
             end
+            if (t >= WAIT_LIMIT)
+                wait_timed_out("wait for uploads");
         end
     endtask
 
@@ -735,10 +747,12 @@ module tb_net_top;
         integer t;
         begin
             t = 0;
-            while (cmd_got < cmd_expect_count && t < 100000) begin
+            while (cmd_got < cmd_expect_count && t < WAIT_LIMIT) begin
                 @(posedge io_clk);
                 t = t + 1;
             end
+            if (t >= WAIT_LIMIT)
+                wait_timed_out("wait for commands");
         end
     endtask
 
@@ -746,10 +760,12 @@ module tb_net_top;
         integer t;
         begin
             t = 0;
-            while ((tx_seen < tx_expect_count || in_frame) && t < 100000) begin
+            while ((tx_seen < tx_expect_count || in_frame) && t < WAIT_LIMIT) begin
                 @(posedge io_clk);
                 t = t + 1;
             end
+            if (t >= WAIT_LIMIT)
+                wait_timed_out("wait for transmit frames");
             io_cycles(40);
         end
     endtask
@@ -758,10 +774,12 @@ module tb_net_top;
         integer t;
         begin
             t = 0;
-            while (!in_frame && t < 100000) begin
+            while (!in_frame && t < WAIT_LIMIT) begin
                 @(posedge io_clk);
                 t = t + 1;
             end
+            if (t >= WAIT_LIMIT)
+                wait_timed_out("wait for a transmit frame to start");
         end
     endtask
 

@@ -177,7 +177,7 @@ Seed 1 is the committed seed.
 | RGMII receive margins | 0.19 and 0.20 ns on assumed figures (clock tree insertion, the 25 ps DELAYG tap, the PHY's valid window); the first things to measure on a board. |
 | Build time in the top-level testbench | Builds of 24 to 27.5 ms there against 34.7 and 37.0 ms for the same tiles in the builder testbench; the builder's SDRAM share was not measured, so the gap is not explained. |
 | Icarus | CI runs only the two shortest top-level cases under Icarus, which is about thirty times slower than Verilator. |
-| CI time | A clean-clone run of `.ci/run` on commit ea35359 took 13.7 minutes, 12 of 12 checks passing, on 15 cores shared with the release run; the longest checks were tb-icarus-smoke (635 s) and the planted-fault check (557 s). The planted-fault check stops a planted run at three times its unplanted run and counts it as caught, so a planted run that would have passed very late under uneven load would be counted wrongly. |
+| CI time | Clean-clone runs of `.ci/run` took 9.9 minutes on commit 9087dcc (machine otherwise idle) and 10.7 minutes on 4522e99 beside a release run, 13 of 13 checks passing in both; the longest checks of the second were the planted-fault check (442 s), pack-ci (424 s) and unit-mem (393 s). A planted run stopped at its bound now fails the planted-fault check instead of counting as caught (tests/flow/test_mutants.py); the bound is six times the unplanted run, at least two minutes. |
 | Search throughput in unit tests | tb_search_core now fails a batch that runs past its lanes' issue bound plus a measured fill of 3D + 3k + 36 cycles and one cycle for each cycle the testbench held back data; CI runs the tiny and mid suites, and a planted wait state in one lane fails mid. The full suite (not in CI) fails one batch: k = 8 at depth 8, 600 queries, 6,570 cycles against a limit of 6,517, the lane coupling that runs/ooc-search describes. It stays in as a miss. The fill is measured, not derived, and at depth 2 the leaf locator takes about 4 cycles a query after an input gap against the 3 that the specification gives. |
 | Hard-path classes | timing_paths.py --hard chooses its three classes by instance name, so a renamed cell can leave its class. |
 | Split rule span | The span-4 parameter of the layer rule has no held-out check. |
