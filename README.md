@@ -97,7 +97,7 @@ is not met, and every weakness found since, is listed under "Not met or open".
 | k = 1 rate | 8 million queries a second | 11.24 million | make tb-long, release run of 222b300 | met |
 | k = 8 rate at the port | 2 million queries a second | 2.285 million (the link's limit) | make tb-long, release run of 222b300 | met |
 | New tile's tree while queries continue | ready within 50 ms | scene, all-equal and geometric-gap tiles ready 23.96, 26.17 and 27.53 ms after BUILD with back-to-back k = 1 batches, each batch within 3,581.2 us; worst allowed tile derived at 41.7 ms with scan reads beside it | make tb-long, release run of 222b300; doc/specification.rst, "Tree build time" | met |
-| Accuracy, k = 1, in-map queries | at least 95% on each scene, misses printed | corridor 97.52%, warehouse 96.62%, lowest seed 95.96% | runs/accuracy, work tree of eadd5bc (same split rule as 222b300) | met |
+| Accuracy, k = 1, in-map queries | at least 95% on each scene, misses printed | seeds 1 to 10: corridor 97.52%, warehouse 96.62%, lowest seed 95.96%; seeds 11 to 30: 97.45% and 96.61%, lowest seed 95.62% | runs/accuracy, work trees of eadd5bc and a40196f (the split rule of 222b300) | met |
 | ICP on the model | within 20 mm and 0.5° | 40 of 40 within 10.43 mm and 0.299° | runs/icp, work tree of eadd5bc | met |
 | Every clock, setup and hold, no allow-fail option | committed seed and at least one of three others | seed 1 (committed): rx_clk 167.81, io_clk 136.72, core_clk 100.32, ctrl_clk 82.23 MHz; seed 4: 170.15, 131.35, 94.62, 75.63 MHz; against 125, 125, 90 and 50. Seeds 2 and 3 not met (placer stall, see below) | make pnr-seeds, release run of 222b300 | met |
 | Hold | no negative slack | 86,906 same-clock endpoints on seeds 1 and 4, none negative, smallest 0.327 ns (seed 1) | timing_paths.py --hold, release run of 222b300 | met |
@@ -123,6 +123,7 @@ is not met, and every weakness found since, is listed under "Not met or open".
 | Every protocol rule and kept counterexample has its own top-level case | 15 CI cases and 3 long sweeps pass | doc/protocol_model.rst, "Testbench cases" |
 | Full 16,384-point tile built and every neighbor index compared | 630,884 checks passed | make tb-long, release run of 222b300 |
 | All ten long cases | 12,307,049 checks, no failure | make tb-long, release run of 222b300 |
+| Build time, top level against the builder testbench | the builder moves the same bytes in both; the top-level SDRAM model runs at 93% when busy and gives the builder about 168 MB/s against the testbench's 100 MB/s, and the builder testbench at the top level's rates lands within 0.3% of the top-level build times | runs/tb-long, "SDRAM share of the builds", clean clone of a40196f |
 | Heaviest tile found in the builder testbench | 41.1 ms, below the derived 41.7 ms | doc/specification.rst, "Tree build time" |
 | The three paths the requirements call hard (core_clk) | slack on W1 2.99 ns (store into multipliers), 1.14 ns (merge comparators), 4.03 ns (compare-and-insert); on W4 1.48, 1.11 and 3.81 ns | timing_paths.py --hard |
 | RGMII and SDRAM pin registers in their I/O cells | 51 pins, 82 registers | seed 1 of the release run of 222b300, scripts/check_io_packing.py |
@@ -175,10 +176,9 @@ Seed 1 is the committed seed.
 | DATA_REFUSED at the status queue's reserve | The sequencer pushes DATA_REFUSED whenever the queue holds fewer than 6 records, so with two commands held it can leave exactly the room that rule 7 reserves for them and nothing beyond. Found by reading the sequencer; no case sets it up, and no record was lost in the cases that come near it. |
 | Points counted for a frame not written | The DMA counts a frame's points while marking them, before the SDRAM write, so an io reset between the two adds to POINTS_FIRST and POINTS_REPEATED for a frame that DATA_ACCEPTED never counts (seen in tests/unit/mem/tb_counter_reset.v). The interface defines POINTS_FIRST as points written for the first time; not changed. |
 | RGMII receive margins | 0.19 and 0.20 ns on assumed figures (clock tree insertion, the 25 ps DELAYG tap, the PHY's valid window); the first things to measure on a board. |
-| Build time in the top-level testbench | Builds of 24 to 27.5 ms there against 34.7 and 37.0 ms for the same tiles in the builder testbench; the builder's SDRAM share was not measured, so the gap is not explained. |
 | Icarus | CI runs only the two shortest top-level cases under Icarus, which is about thirty times slower than Verilator. |
 | CI time | Clean-clone runs of `.ci/run` took 9.9 minutes on commit 9087dcc (machine otherwise idle) and 10.7 minutes on 4522e99 beside a release run, 13 of 13 checks passing in both; the longest checks of the second were the planted-fault check (442 s), pack-ci (424 s) and unit-mem (393 s). A planted run stopped at its bound now fails the planted-fault check instead of counting as caught (tests/flow/test_mutants.py); the bound is six times the unplanted run, at least two minutes. |
 | Search throughput in unit tests | tb_search_core now fails a batch that runs past its lanes' issue bound plus a measured fill of 3D + 3k + 36 cycles and one cycle for each cycle the testbench held back data; CI runs the tiny and mid suites, and a planted wait state in one lane fails mid. The full suite (not in CI) fails one batch: k = 8 at depth 8, 600 queries, 6,570 cycles against a limit of 6,517, the lane coupling that runs/ooc-search describes. It stays in as a miss. The fill is measured, not derived, and at depth 2 the leaf locator takes about 4 cycles a query after an input gap against the 3 that the specification gives. |
 | Hard-path classes | timing_paths.py --hard chooses its three classes by instance name, so a renamed cell can leave its class. |
-| Split rule span | The span-4 parameter of the layer rule has no held-out check. |
+| Split rule span | Spans 1 to 3 of the layer rule's gap score were compared only on seeds 1 to 10, from a script that was not kept. On seeds 11 to 30, which no recorded run had used, span 4 gives 97.45% and 96.61% (lowest seeds 95.67% and 95.62%) and span 0 gives 97.04% and 96.19% (runs/accuracy, "Seeds 11 to 30"). |
 | Rejection radius | Not started (after the release). |

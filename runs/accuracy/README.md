@@ -243,11 +243,48 @@ the budget, from a scratch script that was not kept. All 65,816 builds of the 8,
 pairs kept the row, leaf and partition checks, and none charged more than 16,384
 records.
 
+## Seeds 11 to 30
+
+The layer parameters and the span were chosen on seeds 1 to 10. To see whether
+they carry over, the study ran on seeds 11 to 30 of both scenes, which no recorded
+run had used, with the chosen rule, with span 0 and with the first plan's rule,
+on the work tree of commit a40196f (the model and the split rule are those of
+release 1.0):
+
+    python3 scripts/accuracy_study.py --rule layer --depth 6 --window 4 --seeds 11-30
+
+| Rule | D | W | Corridor | Lowest | Warehouse | Lowest | Records sorted again |
+|---|---|---|---|---|---|---|---|
+| **layer (span 4)** | **6** | **4** | **97.45%** | **95.67%** | **96.61%** | **95.62%** | **0 to 3,104** |
+| layer-span0 | 6 | 4 | 97.04% | 95.00% | 96.19% | 95.01% | |
+| widest-gap (first plan) | 6 | 4 | 95.34% | 94.16% | 93.36% | 91.26% | |
+
+The chosen rule passes on every one of the forty new tiles, and its rates are
+within 0.1 point of seeds 1 to 10. Span 4 beats span 0 on both scenes here as
+well, by about 0.4 point overall and 0.6 point on the lowest seed, while span 0
+only just passes (its lowest corridor seed is at 95.00%). Spans 1 to 3 were not run on
+these seeds, because the scratch script that compared them was not kept. The most
+records sorted again is 3,104 (warehouse seed 23), far below the budget of 16,384,
+so these trees are also those of the rule without step 9. The three lowest seeds
+of each scene with the chosen rule:
+
+```
+scene      seed  voxel  in-map  share   hits    rate misses cycles   leaves  rows misplaced dynamic resorted
+corridor     14  113.0   31928  0.974  30544  0.9567   1384  18.34 144-320  1024       269     838        0
+corridor     17  115.2   31800  0.970  30663  0.9642   1137  19.46 176-320  1024       267    1068        0
+corridor     29  115.4   31693  0.967  30719  0.9693    974  18.58 160-320  1024       240    1115      624
+warehouse    16  158.8   31254  0.954  29885  0.9562   1369  18.83 160-320  1024       261    1491     1104
+warehouse    27  155.7   32358  0.987  31006  0.9582   1352  18.55 144-320  1024       290     334     1024
+warehouse    30  158.3   31554  0.963  30378  0.9627   1176  18.85 160-320  1024       260    1216      416
+corridor: 0.9745 over 20 seeds, lowest seed 0.9567, PASS against 0.95
+warehouse: 0.9661 over 20 seeds, lowest seed 0.9562, PASS against 0.95
+```
+
 ## Not run
 
 - k above 1. The misses are leaf-boundary misses, and the study did not measure how
   often the k-th neighbor is wrong.
-- Scenes other than the two generators, seeds above 10, and tiles below 16,384 points.
+- Scenes other than the two generators, seeds above 30, and tiles below 16,384 points.
 - The builder RTL in this study. tests/unit/build compares it with the model's layer
   rule, budget included, node for node.
-- No held-out seeds for the span choice (see above).
+- Spans 1 to 3 on seeds 11 to 30 (see "Seeds 11 to 30").
