@@ -638,6 +638,113 @@ module tb_top;
         end
     end
 
+    // SDRAM share of each build, from the first tile-area read to the build's
+    // status frame at the host. Every io cycle is counted as data (one READ or
+    // WRITE), refresh (REF and the 7 cycles of tRFC after it), other busy (ACT to
+    // PRE and the 2 cycles of tRP after it, less the data) or idle.
+    reg     share_open = 1'b0;
+    reg     share_row_open = 1'b0;
+    integer share_builds = 0;
+    integer share_start_cycle;
+    real    share_start_time;
+    integer share_cycles = 0;
+    integer share_recover = 0;
+    integer share_refresh_left = 0;
+    integer share_upload_words, share_scan_words, share_run_read_words, share_run_write_words;
+    integer share_data_cycles, share_refresh_cycles, share_busy_cycles, share_idle_cycles;
+    integer share_bursts, share_refreshes;
+    reg     share_command;
+    reg [23:0] share_address;
+
+    always @(posedge sdram_clk) begin
+        share_cycles = share_cycles + 1;
+        share_command = sdram_cke === 1'b1 && sdram_cs_n === 1'b0 &&
+                        {sdram_ras_n, sdram_cas_n, sdram_we_n} !== 3'b111;
+
+        // build start
+        if (share_command && sdram_ras_n === 1'b1 && sdram_cas_n === 1'b0 && sdram_we_n === 1'b1 &&
+            !share_open && {open_row[sdram_ba], sdram_ba, sdram_a[8:0]} < 24'h020000) begin
+            share_open            = 1'b1;
+            share_start_cycle     = share_cycles;
+            share_start_time      = $realtime;
+            share_upload_words    = 0;
+            share_scan_words      = 0;
+            share_run_read_words  = 0;
+            share_run_write_words = 0;
+            share_data_cycles     = 0;
+            share_refresh_cycles  = 0;
+            share_busy_cycles     = 0;
+            share_idle_cycles     = 0;
+            share_bursts          = 0;
+            share_refreshes       = 0;
+        end
+
+        // words by client
+        if (share_open && share_command && sdram_ras_n === 1'b1 && sdram_cas_n === 1'b0) begin
+            share_data_cycles = share_data_cycles + 1;
+            share_address = {open_row[sdram_ba], sdram_ba, sdram_a[8:0]};
+            if (sdram_we_n === 1'b0) begin
+                if (share_address < 24'h060000)
+                    share_upload_words = share_upload_words + 1;
+                else
+                    share_run_write_words = share_run_write_words + 1;
+            end else begin
+                if (share_address >= 24'h020000 && share_address < 24'h060000)
+                    share_scan_words = share_scan_words + 1;
+                else
+                    share_run_read_words = share_run_read_words + 1;
+            end
+        end
+
+        // cycle classes
+        if (share_command && {sdram_ras_n, sdram_cas_n, sdram_we_n} === 3'b001) begin
+            share_refresh_left = 8;
+            share_refreshes = share_refreshes + 1;
+        end
+        if (share_command && {sdram_ras_n, sdram_cas_n, sdram_we_n} === 3'b011) begin
+            share_row_open = 1'b1;
+            share_bursts = share_bursts + 1;
+        end
+        if (share_open) begin
+            if (share_refresh_left > 0)
+                share_refresh_cycles = share_refresh_cycles + 1;
+            else if (share_row_open || share_recover > 0)
+                share_busy_cycles = share_busy_cycles + 1;
+            else
+                share_idle_cycles = share_idle_cycles + 1;
+        end
+        if (share_refresh_left > 0)
+            share_refresh_left = share_refresh_left - 1;
+        if (share_recover > 0)
+            share_recover = share_recover - 1;
+        if (share_command && {sdram_ras_n, sdram_cas_n, sdram_we_n} === 3'b010) begin
+            share_row_open = 1'b0;
+            share_recover = 2;
+        end
+    end
+
+    task share_report(input [7:0] kind);
+        real elapsed_us;
+        integer cycles;
+        begin
+            elapsed_us = ($realtime - share_start_time) / 1000.0;
+            cycles = share_cycles - share_start_cycle;
+            share_builds = share_builds + 1;
+            $display("SHARE %0s build %0d %0s: %0.1f us, %0d io cycles, words upload %0d scan %0d run read %0d run write %0d, bursts %0d, refreshes %0d, cycles data %0d other busy %0d refresh %0d idle %0d",
+                     case_name, share_builds, kind == 8'd1 ? "done" : "aborted", elapsed_us, cycles,
+                     share_upload_words, share_scan_words, share_run_read_words, share_run_write_words,
+                     share_bursts, share_refreshes, share_data_cycles, share_busy_cycles - share_data_cycles,
+                     share_refresh_cycles, share_idle_cycles);
+            $display("SHARE %0s build %0d MB/s: upload %0.1f scan %0.1f run %0.1f (read %0.1f write %0.1f), all %0.1f of %0.1f raw",
+                     case_name, share_builds, 2.0 * share_upload_words / elapsed_us,
+                     2.0 * share_scan_words / elapsed_us,
+                     2.0 * (share_run_read_words + share_run_write_words) / elapsed_us,
+                     2.0 * share_run_read_words / elapsed_us, 2.0 * share_run_write_words / elapsed_us,
+                     2.0 * share_data_cycles / elapsed_us, 2.0 * cycles / elapsed_us);
+            share_open = 1'b0;
+        end
+    endtask
+
     task forget_reads;
         for (t = 0; t < 4; t = t + 1)
             area_read[t] = 1'b0;
@@ -648,6 +755,8 @@ module tb_top;
             if (kind == 8'd2)
                 tally[4] = tally[4] + 1;
             if (kind == 8'd1 || kind == 8'd6) begin
+                if (share_open)
+                    share_report(kind);
                 area_read[0] = 1'b0;
                 area_read[1] = 1'b0;
             end

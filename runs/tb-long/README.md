@@ -128,8 +128,49 @@ The build beside the batches took 23.96 ms for the corridor tile, against 22.17 
 with no batch running (long_batch_k1), and at most 27.53 ms for the adversarial
 tiles, so the worst of the three leaves 22.5 ms of the 50 ms. These are shorter than
 the unit testbench's 34.7 ms (all equal) and 37.0 ms (geometric gaps) beside scan
-reads, whose memory model is held to 172 MB/s in all. We did not measure the
-builder's SDRAM share in these runs, so the difference is not explained here.
+reads, whose memory model is held to 172 MB/s in all. The difference is the
+memory rate, as "SDRAM share of the builds" below shows.
+
+### SDRAM share of the builds
+
+The testbench now counts the SDRAM traffic of each build at the SDRAM pins, from
+the first read of a tile area to the build's status frame at the host. It sorts
+the words by address into upload writes, scan reads and sort-run reads and writes,
+and every io cycle into data, refresh, other busy (ACT to PRE and tRP) or idle,
+and prints two SHARE lines a build. The three cases ran again with it on a clean
+clone of commit a40196f (three runs in parallel), and the builder testbench ran
+the same tiles at its usual +rate=172 +scan=72 and at the rates that the top level
+showed. All three long cases passed with the same counts as above, and the build
+times were within 1 us of the table above.
+
+    SHARE long_build_equal_during_batches build 2 done: 26146.9 us, 3268366 io cycles, words upload 0 scan 846336 run read 737280 run write 655360, bursts 20797, refreshes 3974, cycles data 2238976 other busy 129905 refresh 31792 idle 867694
+    SHARE long_build_equal_during_batches build 2 MB/s: upload 0.0 scan 64.7 run 106.5 (read 56.4 write 50.1), all 171.3 of 250.0 raw
+
+The builder moves exactly the same bytes in both testbenches, and the top level
+gives it more of them a second:
+
+| Tile | Builder bytes (both) | Top level: builder, scan MB/s | Top level build | Builder testbench, 172 / 72 MB/s | Builder testbench, 233 / 65 MB/s |
+|---|---|---|---|---|---|
+| corridor scene | 2,530,816 | 105.7, 64.8 | 23,944.5 us | 31,979 us | 23,867 us |
+| all points equal | 2,785,280 | 106.5, 64.7 | 26,146.9 us | 34,668 us | 26,114 us |
+| geometric gaps | 3,028,992 | 110.1, 64.7 | 27,506.4 us | 36,965 us | 27,502 us |
+
+During a build the controller moves data in 68% to 70% of io cycles, spends 4% on
+activates and precharges and 1% on refresh, and is idle for the rest, while the
+builder sorts on chip. Counting only the cycles it is not idle, it runs at 93% of
+the raw 250 MB/s, about 233 MB/s, with bursts of 104 to 108 words. With 65 MB/s of
+scan reads that leaves about 168 MB/s for the builder whenever it asks, against at
+most 100 MB/s in the builder testbench. Run at 233 MB/s with 65 MB/s of scan
+reads, the builder testbench lands within 0.3% of the top-level times, so the gap
+is the memory rate and nothing else. For the all-equal tile about 8.0 ms of the
+8.5 ms comes from the rate (172 against 233 MB/s) and 0.5 ms from the scan reads
+(72 MB/s assumed, 64.7 MB/s at the measured 10.79 million queries a second).
+
+The worst case of the specification ("Tree build time") budgets the SDRAM at the
+70% of the requirements, so it stays conservative. The top-level margin holds only
+if the board's SDRAM timing is the modelled one (tRCD and tRP of 3 cycles, tRFC of
+8). The monitor's time window starts about 20 us after the BUILD frame, so its
+times are that much below the host-side figures.
 
 The build did not slow the batches. We summed max(rows, D + 1) cycles over each
 lane's queries with the model's trees and leaf walk, and the search alone takes
