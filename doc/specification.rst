@@ -432,8 +432,11 @@ Depth 6 is therefore the depth for a full tile. With the first plan's rule two
 thirds of the misses came from z splits through the floor and through rows of
 points on walls, which the layer test and the span of the gap score remove. ICP on
 the model, from starts of 150 mm horizontal and 30 mm vertical offset, 3° of yaw and
-0.5° of roll and pitch, recovers the pose within 10.4 mm and 0.30° in all 40 runs
-with the layer rule (runs/icp). With the first plan's rule 12 of 40 runs fail.
+0.5° of roll and pitch, recovers the pose within 10.1 mm and 0.26° in all 200 runs
+of seeds 1 to 5 and 11 to 30 with the layer rule and a point-to-plane fit on
+normals that the host takes from the map (runs/icp). With a point-to-point fit the
+first plan's rule fails 12 of the 40 runs of seeds 1 to 5, and even the layer rule
+misses one run of seed 20 of the warehouse at 0.57°, as exact neighbors do.
 
 The sort budget of step 9 leaves every scene tile of the study as it was. At depth
 6 and 7 no tile sorts more than 3,008 records again, and the study run again with

@@ -56,19 +56,20 @@ def run(job):
     scene = scenes.SCENES[name](seed)
     built = tree.build_tree(scene.map_points, args.depth, splitter=tree.SPLIT_RULES[args.rule])
     matcher = exact_matcher(scene.map_points) if args.exact else icp.model_matcher(built)
+    normals = icp.plane_normals(scene.map_points) if args.metric == "plane" else None
     rows = []
     for trial in range(args.trials):
         initial = start_pose(scene.pose, trial, args.offset_mm, args.yaw_deg, args.tilt_deg, args.lift_mm)
         pose, history = icp.icp(scene.scan_points, scene.map_points, matcher, initial,
-                                iterations=args.iterations, final_radius_mm=args.radius_mm)
+                                iterations=args.iterations, final_radius_mm=args.radius_mm, normals=normals)
         start = icp.pose_error(initial, scene.pose)
         end = icp.pose_error(pose, scene.pose)
         engine_same = None
         if args.engine and trial == 0 and not args.exact:
             engine = engine_with(scene, args.depth, tree.SPLIT_RULES[args.rule])
-            matcher = icp.engine_matcher(engine, 0, 1, 1)
-            engine_pose, _ = icp.icp(scene.scan_points, scene.map_points, matcher, initial,
-                                     iterations=args.iterations, final_radius_mm=args.radius_mm)
+            engine_match = icp.engine_matcher(engine, 0, 1, 1)
+            engine_pose, _ = icp.icp(scene.scan_points, scene.map_points, engine_match, initial,
+                                     iterations=args.iterations, final_radius_mm=args.radius_mm, normals=normals)
             engine_same = bool(np.array_equal(engine_pose[0], pose[0]) and np.array_equal(engine_pose[1], pose[1]))
         rows.append(dict(scene=name, seed=seed, trial=trial, start=start, end=end, iterations=len(history),
                          pairs=history[-1]["pairs"], rms=history[-1]["rms"], engine_same=engine_same))
@@ -91,6 +92,8 @@ def main():
     parser.add_argument("--depth", type=int, default=6)
     parser.add_argument("--rule", choices=sorted(tree.SPLIT_RULES), default="layer")
     parser.add_argument("--exact", action="store_true", help="exact nearest neighbours instead of the tree")
+    parser.add_argument("--metric", choices=("plane", "point"), default="plane",
+                        help="point-to-plane on the map's normals, or point-to-point")
     parser.add_argument("--offset-mm", type=float, default=150.0)
     parser.add_argument("--lift-mm", type=float, default=30.0)
     parser.add_argument("--yaw-deg", type=float, default=3.0)
@@ -107,7 +110,7 @@ def main():
     with Pool(args.jobs) as pool:
         rows = [row for part in pool.map(run, jobs) for row in part]
 
-    print(f"{'exact search' if args.exact else 'rule ' + args.rule}, depth {args.depth}, start offset {args.offset_mm:.0f} mm horizontal and {args.lift_mm:.0f} mm vertical, "
+    print(f"{'exact search' if args.exact else 'rule ' + args.rule}, depth {args.depth}, point-to-{args.metric}, start offset {args.offset_mm:.0f} mm horizontal and {args.lift_mm:.0f} mm vertical, "
           f"yaw {args.yaw_deg} deg, roll and pitch {args.tilt_deg} deg, final rejection radius {args.radius_mm:.0f} mm")
     print(f"{'scene':10} {'seed':>4} {'trial':>5} {'start mm':>8} {'start deg':>9} {'end mm':>7} {'end deg':>7}"
           f" {'iter':>4} {'pairs':>6} {'rms mm':>6} {'engine':>7} result")

@@ -1,10 +1,10 @@
-"""Point-to-point ICP with the engine doing the transform and the k=1 search."""
+"""ICP with the engine doing the transform and the k=1 search, point-to-plane or point-to-point."""
 
 import numpy as np
 
 from . import frames
 from .fixed import pose_to_fixed, transform_points
-from .search import NO_INDEX, search
+from .search import NO_INDEX, brute_force, search
 
 
 def model_matcher(tree):
@@ -53,6 +53,40 @@ def kabsch(source, target):
     return rotation, target_mean - rotation @ source_mean
 
 
+def plane_normals(map_points, neighbors=8):
+    """Unit normal of each map point from the smallest principal axis of its nearest points.
+
+    The host holds the map tile, so it computes these once a tile, away from the engine.
+    """
+    points = np.asarray(map_points, dtype=np.int64)
+    indices, _ = brute_force(points, points, neighbors, threads=4)
+    patches = points[indices].astype(np.float64)
+    centered = patches - patches.mean(axis=1, keepdims=True)
+    covariance = np.einsum("nki,nkj->nij", centered, centered)
+    _, vectors = np.linalg.eigh(covariance)
+    return vectors[:, :, 0]
+
+
+def rotation_vector(w):
+    angle = np.linalg.norm(w)
+    if angle == 0.0:
+        return np.eye(3)
+    axis = w / angle
+    cross = np.array([[0.0, -axis[2], axis[1]], [axis[2], 0.0, -axis[0]], [-axis[1], axis[0], 0.0]])
+    return np.eye(3) + np.sin(angle) * cross + (1.0 - np.cos(angle)) * cross @ cross
+
+
+def plane_step(source, target, normals, rotation, translation):
+    """One linearized point-to-plane update of the pose: the small turn w and shift d that
+    minimize the sum of ((R s + t + w x (R s + t) + d - q) . n) squared."""
+    moved = source @ rotation.T + translation
+    system = np.hstack([np.cross(moved, normals), normals])
+    residual = np.einsum("ij,ij->i", target - moved, normals)
+    solution, *_ = np.linalg.lstsq(system, residual, rcond=None)
+    turn = rotation_vector(solution[:3])
+    return turn @ rotation, turn @ translation + solution[3:]
+
+
 def pose_error(pose, truth):
     rotation = pose[0] @ truth[0].T
     angle = np.degrees(np.arccos(np.clip((np.trace(rotation) - 1) / 2, -1.0, 1.0)))
@@ -60,12 +94,13 @@ def pose_error(pose, truth):
 
 
 def icp(scan, map_points, match, initial, iterations=40, start_radius_mm=600.0, final_radius_mm=200.0,
-        shrink=0.8, min_pairs=100, stop_mm=0.05, stop_deg=0.001):
+        shrink=0.8, min_pairs=100, stop_mm=0.05, stop_deg=0.001, normals=None):
     """Returns the pose (rotation, translation mm) and one history line an iteration.
 
     Every iteration sends the pose as the 18-bit rotation and 32-bit translation, so the
     correspondences are exactly those that the engine returns. The rejection radius starts
-    wide for the initial offset and shrinks each iteration to its final value.
+    wide for the initial offset and shrinks each iteration to its final value. With the
+    map's normals each step is point-to-plane, without them point-to-point (Kabsch).
     """
     scan = np.asarray(scan, dtype=np.int64)
     source_all = scan.astype(np.float64)
@@ -82,7 +117,11 @@ def icp(scan, map_points, match, initial, iterations=40, start_radius_mm=600.0, 
             raise RuntimeError(f"iteration {iteration}: {keep.sum()} pairs inside {radius:.0f} mm")
 
         # Pairs from the fixed-point transform are re-fitted in float on the sensor-frame points.
-        new_rotation, new_translation = kabsch(source_all[keep], map_float[indices[keep]])
+        if normals is None:
+            new_rotation, new_translation = kabsch(source_all[keep], map_float[indices[keep]])
+        else:
+            new_rotation, new_translation = plane_step(source_all[keep], map_float[indices[keep]],
+                                                       normals[indices[keep]], rotation, translation)
         step_mm = float(np.linalg.norm(new_translation - translation))
         step_deg = pose_error((new_rotation, new_translation), (rotation, translation))[1]
         rotation, translation = new_rotation, new_translation

@@ -98,7 +98,7 @@ is not met, and every weakness found since, is listed under "Not met or open".
 | k = 8 rate at the port | 2 million queries a second | 2.285 million (the link's limit) | make tb-long, release run of 222b300 | met |
 | New tile's tree while queries continue | ready within 50 ms | scene, all-equal and geometric-gap tiles ready 23.96, 26.17 and 27.53 ms after BUILD with back-to-back k = 1 batches, each batch within 3,581.2 us; worst allowed tile derived at 41.7 ms with scan reads beside it | make tb-long, release run of 222b300; doc/specification.rst, "Tree build time" | met |
 | Accuracy, k = 1, in-map queries | at least 95% on each scene, misses printed | seeds 1 to 10: corridor 97.52%, warehouse 96.62%, lowest seed 95.96%; seeds 11 to 30: 97.45% and 96.61%, lowest seed 95.62% | runs/accuracy, work trees of eadd5bc and a40196f (the split rule of 222b300) | met |
-| ICP on the model | within 20 mm and 0.5° | 40 of 40 within 10.43 mm and 0.299° | runs/icp, work tree of eadd5bc | met |
+| ICP on the model | within 20 mm and 0.5° | point-to-plane fit: 200 of 200 runs of seeds 1 to 5 and 11 to 30 within 10.14 mm and 0.255°. The point-to-point fit of release 1.0 passed 40 of 40 on seeds 1 to 5 but missed one run of seeds 11 to 20 (0.572°) | runs/icp, "Point-to-plane", work tree after cbe9c45; point-to-point on eadd5bc and a40196f | met with point-to-plane |
 | Every clock, setup and hold, no allow-fail option | committed seed and at least one of three others | seed 1 (committed): rx_clk 167.81, io_clk 136.72, core_clk 100.32, ctrl_clk 82.23 MHz; seed 4: 170.15, 131.35, 94.62, 75.63 MHz; against 125, 125, 90 and 50. Seeds 2 and 3 not met (placer stall, see below) | make pnr-seeds, release run of 222b300 | met |
 | Hold | no negative slack | 86,906 same-clock endpoints on seeds 1 and 4, none negative, smallest 0.327 ns (seed 1) | timing_paths.py --hold, release run of 222b300 | met |
 | Pins and I/O standards | every port | 56 ports in 4 banks, checked against the package database, 16 bad variants caught | make pins, pytest 131 passed in the release run | met |

@@ -12,7 +12,7 @@ and it is imported with `PYTHONPATH=model`.
 | frames | packing and parsing of every UDP message |
 | engine | host protocol: data areas, tree copies, build, batch, abort, link loss, resets, registers |
 | scenes | generated corridor and warehouse-rack scenes (map tile and lidar scan) |
-| icp | point-to-point ICP that takes its correspondences from the engine or the model |
+| icp | point-to-plane ICP (point-to-point as an option) that takes its correspondences from the engine or the model |
 | limits | build-limit sweep over every accepted tile size and depth |
 
 ## Scenes

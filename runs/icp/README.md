@@ -1,10 +1,13 @@
 # ICP on the model
 
 This run checks that ICP recovers the known sensor pose to within 20 mm and 0.5
-degrees when every correspondence comes from the engine's k = 1 search. With the
-layer split rule all 40 runs pass, the worst ending 10.4 mm and 0.30 degrees from the
-true pose. With the specification's rule 12 of the 40 fail (every trial of corridor
-seeds 1, 3 and 4).
+degrees when every correspondence comes from the engine's k = 1 search. The study
+now uses point-to-plane ICP. With it and the layer split rule all 200 runs of seeds
+1 to 5 and 11 to 30 pass, the worst ending 10.1 mm and 0.26 degrees from the true
+pose ("Point-to-plane" below). The sections before it were run with point-to-point
+ICP, which passed all 40 runs of seeds 1 to 5 but missed one run of seed 20 of the
+warehouse at 0.57 degrees. With the specification's rule 12 of the 40
+point-to-point runs of seeds 1 to 5 fail (every trial of corridor seeds 1, 3 and 4).
 
 ## Method
 
@@ -112,9 +115,62 @@ error is vertical (0.4 mm along the corridor and 0.1 mm across it). Exact neighb
 the same two trials 11.5 and 11.1 mm out, so this error comes from point-to-point ICP
 on a voxel map with 112 mm spacing, not from the tree.
 
+## Point-to-plane
+
+Run on seeds 11 to 20 at commit a40196f, point-to-point ICP ended warehouse seed
+20, trial 1, 5.05 mm and 0.572 degrees from the true pose, over the 0.5 degrees of
+the requirements. The other 79 runs passed. Exact neighbors from the same start end
+it at 0.540 degrees, so the tree is not the cause. All four starts of that seed
+converge, but to tilts of about 0.27 degrees about a horizontal axis, and trial 1
+lands on the other side at 0.54. Shrinking the final radius to 150 or 100 mm did not
+change this. The map is voxel centroids about 158 mm apart, and a point-to-point
+fit lets the scan's floor and rack faces slide and tilt over that grid with little
+change in the sum of squares. This is the weakness that "Cause of the failures
+before the fix" already found in corridor seed 2.
+
+The study therefore fits each step point-to-plane, the usual form for a sparse map.
+`knnmodel.icp.plane_normals` takes each map point's normal from the smallest
+principal axis of its eight nearest map points, which the host can do once a tile
+because it holds the map. Each step then solves the linearized problem for a small
+turn and shift that minimizes the sum of ((R s + t - q) . n)² over the kept pairs.
+The correspondences, the rejection schedule and the stop rule are unchanged, and
+`--metric point` gives the old fit.
+
+    python3 scripts/icp_study.py --engine                     # seeds 1 to 5
+    python3 scripts/icp_study.py --seeds 11-20
+    python3 scripts/icp_study.py --seeds 21-30
+
+Seeds 21 to 30 were run only after the change, as a check on seeds that played no
+part in it. The runs were made on the work tree after commit cbe9c45 with this
+change to icp.py and icp_study.py, except the first point-to-point row of seeds 11
+to 20, which is the run on a40196f above:
+
+| Fit | Neighbors from | Seeds | Corridor worst | Warehouse worst | Passed |
+|---|---|---|---|---|---|
+| point-to-plane | layer rule, depth 6 | 1 to 5 | 7.27 mm, 0.132° | 2.16 mm, 0.030° | 40 of 40 |
+| point-to-plane | layer rule, depth 6 | 11 to 20 | 10.14 mm, 0.255° | 2.64 mm, 0.050° | 80 of 80 |
+| point-to-plane | layer rule, depth 6 | 21 to 30 | 5.94 mm, 0.090° | 2.09 mm, 0.035° | 80 of 80 |
+| point-to-plane | exact search | 11 to 20 | 10.24 mm, 0.263° | 2.84 mm, 0.056° | 80 of 80 |
+| point-to-point | layer rule, depth 6 | 11 to 20 | 13.92 mm, 0.278° | 11.66 mm, 0.572° | 79 of 80 |
+| point-to-point | layer rule, depth 6 | 21 to 30 | 10.57 mm, 0.379° | 6.46 mm, 0.214° | 80 of 80 |
+
+The engine path gave the same pose as the direct model on all ten seeds of 1 to 5.
+Point-to-plane runs stop after 7 to 12 iterations, against 28 to 40 for
+point-to-point, except corridor seed 24, whose trials 1 to 3 run to the 40-iteration
+limit while within 2.8 mm and 0.05 degrees. The worst point-to-plane run, corridor
+seed 15, ends 10.1 mm out with the tree and 10.2 mm with exact neighbors, so that
+error is the scene's, not the tree's. The failing point-to-point run:
+
+```
+scene      seed trial start mm start deg  end mm end deg iter  pairs rms mm  engine result
+warehouse    20     1    153.0     3.084    5.05   0.572   29  31242   60.2       - FAIL
+warehouse    20     1    153.0     3.084    1.68   0.012    7  31307   59.0       - PASS   (point-to-plane)
+```
+
 ## Not run
 
 - Starts beyond 150 mm and 3 degrees, and convergence from a random start.
-- Seeds 6 to 10 (the accuracy run uses them).
-- Point-to-plane ICP, k above 1, and rejection by anything other than distance.
+- Seeds 6 to 10 (the accuracy run uses them) and seeds above 30.
+- k above 1, and rejection by anything other than distance.
+- The comparison rows of "Results" (span 0, widest gap) with point-to-plane.
 - The RTL. The engine path is the model's own message handling.
