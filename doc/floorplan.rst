@@ -31,7 +31,7 @@ its memories.
    Region    Tiles               Cells                            Reason
    ========  ==================  ===============================  ==============================================
    network   x 0 to 30,          the 8 block RAMs of the network  The receive, command, message and result
-             y 8 to 88           unit                             queues are read and written by logic that
+             y 40 to 52          unit                             queues are read and written by logic that
                                                                   must sit beside the PHY pins.
    sdram     x 86 to 126,        the 8 block RAMs of the upload   The upload buffers feed SDRAM write data,
              y 24 to 95          DMA and the 2 of the scan        which leaves from the DQ pins' output
@@ -40,9 +40,14 @@ its memories.
                                                                   beside the SDRAM controller.
    ========  ==================  ===============================  ==============================================
 
-Each region holds 48 block RAM sites in the rows it spans, against the
-8 and 10 it must take, so the search keeps enough sites elsewhere (164 of 208 are
-used). The scan point FIFO joined the sdram region after two seeds of commit
+The network region spans only the block RAM row at y = 46, whose 12 sites at
+x = 4 to 28 take its 8 block RAMs. The sdram region holds 48 sites against the 10
+it must take, so the search keeps enough sites elsewhere (164 of 208 are used).
+The network region first ran from y = 8 to 88. With the sequencer fixes after
+release 1.0 the placer spread the network unit's block RAMs over the rows at
+y = 22, 46 and 70, the command FIFO's write side landed 22 to 37 rows from the
+frame parser, and the path from the FIFO's hold to the parser's state took 5.8 ns
+of routing (io_clk slack -0.14 to -0.25 ns on seeds 2, 3 and 4, runs/pnr-network-row). The scan point FIFO joined the sdram region after two seeds of commit
 15ecb38 put its block RAMs at y = 82 in the search, 15 to 30 tiles from the
 scan reader's write pointer, which then took 6.3 to 7.0 ns of routing to reach
 the address pins (io_clk slack down to -0.65 ns).

@@ -8,8 +8,8 @@
 # chains, which stops the placer.
 
 REGIONS = [
-    # the network unit's FIFO block RAMs beside the PHY banks
-    ("network", 0, 8, 30, 88, "DP16KD", ["net."]),
+    # the network unit's FIFO block RAMs in the block RAM row beside the PHY pins
+    ("network", 0, 40, 30, 52, "DP16KD", ["net."]),
     # the memory unit's upload buffers and scan point FIFO beside the SDRAM banks
     ("sdram", 86, 24, 126, 95, "DP16KD", ["mem.upload", "mem.scan_point_fifo"]),
 ]

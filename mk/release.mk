@@ -166,5 +166,8 @@ release-run-io-packing:
 	@test -f scripts/check_io_packing.py || { echo "io-packing: scripts/check_io_packing.py not found"; exit 1; }
 	$(PYTHON) scripts/check_io_packing.py $(call PNR_DIR,$(SEED))
 
-release-run-pack: pack
+# without a routed image of the committed seed, make pack would place and route it again
+release-run-pack:
+	@test -f $(call PNR_DIR,$(SEED))/routed.config || { echo "pack: cannot run: seed $(SEED) left no routed image"; exit 1; }
+	$(MAKE) --no-print-directory pack
 	@ls -l $(BUILD)/novella_knn.bit | awk '{ print "bitstream " $$5 " bytes" }'
