@@ -91,8 +91,10 @@ release:
 	-$(MAKE) --no-print-directory -k -j2 release-lane-routed release-lane-simulated
 	$(PYTHON) scripts/release_summary.py $(RELEASE_OUT) $(RELEASE_PARTS)
 
+# The checks of the routed images read what pnr-seeds left, so this lane runs its
+# parts one after another even under the release's -j2.
 release-lane-routed:
-	-$(MAKE) --no-print-directory -k $(addprefix release-part-,$(RELEASE_ROUTED))
+	-$(MAKE) --no-print-directory -k -j1 $(addprefix release-part-,$(RELEASE_ROUTED))
 
 release-lane-simulated:
 	-$(MAKE) --no-print-directory -k $(addprefix release-part-,$(RELEASE_SIMULATED))

@@ -34,7 +34,8 @@ FIGURES = {
         last(r"^seeds met (\d+ of \d+)", log, "{} met")])),
     "crossings": lambda log: last(r"^(crossing reports failed on \d+ of \d+ seeds|crossings: .* not found)$",
                                   log, "{}"),
-    "io-packing": lambda log: last(r"^(io-packing: .* not found)$", log, "{}"),
+    "io-packing": lambda log: last(r"^(?:check_io_packing: )?(\d+ RGMII and SDRAM pins, \d+ registers, all in I/O cells"
+                                   r"|io-packing: .* not found|check_io_packing: cannot run: .*)", log, "{}"),
     "pins": lambda log: last(r"^(\d+ passed)(?:,.*)? in [0-9.]+s", log, "pytest {}"),
     "coverage": lambda log: last(r"^coverage: rtl line coverage ([0-9.]+%) \((\d+ of \d+) lines\)", log,
                                  "{} of rtl lines ({})"),

@@ -48,11 +48,10 @@ device with nextpnr (every cell and pin checked against the LFE5U-85F), checks
 the reset trees in the synthesized netlist (make reset-tree), and checks that
 each planted fault of tests/mutants/table.tsv is caught, and runs scan_basic with
 the top level's own logic (pads, PLL, resets, crossings) as its synthesized
-netlist (make gate-top). The checks run side by
-side and the output closes with one line a check with its wall time and "N passed,
-N failed". A clean-clone run of `.ci/run` on commit ea35359 took 13.7 minutes on
-15 cores shared with a release run. `.ci/run` stops `make test` after 45 minutes
-as a failure. Placement and
+netlist (make gate-top). The checks run side by side and the output closes with
+one line a check with its wall time and "N passed, N failed". A clean-clone run of
+`.ci/run` on commit 2155e7e took 5.8 minutes on 15 cores shared with a release
+run. `.ci/run` stops `make test` after 45 minutes as a failure. Placement and
 routing are not part of CI. Other targets:
 
 | Target | What it runs |
@@ -82,33 +81,35 @@ scripts/check_io_packing.py (every RGMII and SDRAM pin register in its I/O cell)
 
 ## Status
 
-Release 1.0 is commit 222b300. `make release` ran from a clean clone of it and
-passed all ten of its parts in 119 minutes (runs/release-run, "Release 1.0").
-Since then the sequencer (rtl/ctrl/sequencer.v) has two fixes, listed under "Fixed
-after release 1.0", and the other commits add testbench cases, checks and
-documents. No constraint, floorplan or nextpnr option has changed. Everything that
-is not met, and every weakness found since, is listed under "Not met or open".
+Release 1.0.1 is commit 2155e7e, the image that main builds. `make release` ran
+from a clean clone of it and passed all ten of its parts in 93 minutes
+(runs/release-run, "Release 1.0.1"). It carries the two sequencer fixes listed
+under "Fixed in release 1.0.1" and a tighter network region in the floorplan that
+closes io_clk again after them (runs/pnr-network-row). Release 1.0 was commit
+222b300, also ten of ten parts. Later commits change checks, documents and run
+records only. Everything that is not met, and every weakness found, is listed
+under "Not met or open".
 
-### Release 1.0 against the requirements
+### Release 1.0.1 against the requirements
 
 | Requirement | Target | Figure | Run | Verdict |
 |---|---|---|---|---|
-| k = 1 batch of 32,768 queries | last result within 5 ms of the transform | 2,914.5 us, also with a line-rate upload alongside | make tb-long, release run of 222b300 | met |
-| k = 1 rate | 8 million queries a second | 11.24 million | make tb-long, release run of 222b300 | met |
-| k = 8 rate at the port | 2 million queries a second | 2.285 million (the link's limit) | make tb-long, release run of 222b300 | met |
-| New tile's tree while queries continue | ready within 50 ms | scene, all-equal and geometric-gap tiles ready 23.96, 26.17 and 27.53 ms after BUILD with back-to-back k = 1 batches, each batch within 3,581.2 us; worst allowed tile derived at 41.7 ms with scan reads beside it | make tb-long, release run of 222b300; doc/specification.rst, "Tree build time" | met |
-| Accuracy, k = 1, in-map queries | at least 95% on each scene, misses printed | seeds 1 to 10: corridor 97.52%, warehouse 96.62%, lowest seed 95.96%; seeds 11 to 30: 97.45% and 96.61%, lowest seed 95.62% | runs/accuracy, work trees of eadd5bc and a40196f (the split rule of 222b300) | met |
-| ICP on the model | within 20 mm and 0.5° | point-to-plane fit: 200 of 200 runs of seeds 1 to 5 and 11 to 30 within 10.14 mm and 0.255°. The point-to-point fit of release 1.0 passed 40 of 40 on seeds 1 to 5 but missed one run of seeds 11 to 20 (0.572°) | runs/icp, "Point-to-plane", work tree after cbe9c45; point-to-point on eadd5bc and a40196f | met with point-to-plane |
-| Every clock, setup and hold, no allow-fail option | committed seed and at least one of three others | seed 1 (committed): rx_clk 167.81, io_clk 136.72, core_clk 100.32, ctrl_clk 82.23 MHz; seed 4: 170.15, 131.35, 94.62, 75.63 MHz; against 125, 125, 90 and 50. Seeds 2 and 3 not met (placer stall, see below) | make pnr-seeds, release run of 222b300 | met |
-| Hold | no negative slack | 86,906 same-clock endpoints on seeds 1 and 4, none negative, smallest 0.327 ns (seed 1) | timing_paths.py --hold, release run of 222b300 | met |
-| Pins and I/O standards | every port | 56 ports in 4 banks, checked against the package database, 16 bad variants caught | make pins, pytest 131 passed in the release run | met |
-| Clock crossings | listed, synchronized, bounded in routed delays | 142 crossing groups, each within its bound, on seeds 1 and 4 | scripts/crossings.py, release run of 222b300 | met |
+| k = 1 batch of 32,768 queries | last result within 5 ms of the transform | 2,914.5 us, also with a line-rate upload alongside | make tb-long, release run of 2155e7e | met |
+| k = 1 rate | 8 million queries a second | 11.24 million | make tb-long, release run of 2155e7e | met |
+| k = 8 rate at the port | 2 million queries a second | 2.285 million (the link's limit) | make tb-long, release run of 2155e7e | met |
+| New tile's tree while queries continue | ready within 50 ms | scene, all-equal and geometric-gap tiles ready 23.96, 26.17 and 27.53 ms after BUILD with back-to-back k = 1 batches, each batch within 3,581.2 us; worst allowed tile derived at 41.7 ms with scan reads beside it | make tb-long, release run of 2155e7e; doc/specification.rst, "Tree build time" | met |
+| Accuracy, k = 1, in-map queries | at least 95% on each scene, misses printed | seeds 1 to 10: corridor 97.52%, warehouse 96.62%, lowest seed 95.96%; seeds 11 to 30: 97.45% and 96.61%, lowest seed 95.62% | runs/accuracy, work trees of eadd5bc and a40196f (the split rule of the release) | met |
+| ICP on the model | within 20 mm and 0.5° | point-to-plane fit: 200 of 200 runs of seeds 1 to 5 and 11 to 30 within 10.14 mm and 0.255°. The point-to-point fit used up to release 1.0 passed 40 of 40 on seeds 1 to 5 but missed one run of seeds 11 to 20 (0.572°) | runs/icp, "Point-to-plane", work tree after cbe9c45; point-to-point on eadd5bc and a40196f | met with point-to-plane |
+| Every clock, setup and hold, no allow-fail option | committed seed and at least one of three others | seed 1 (committed): rx_clk 171.29, io_clk 134.41, core_clk 90.08, ctrl_clk 78.47 MHz; seed 4: 164.15, 133.30, 95.82, 81.28 MHz; against 125, 125, 90 and 50. Seed 2 stopped in the placer, seed 3 io_clk 121.55 (see below) | make pnr-seeds, release run of 2155e7e | met |
+| Hold | no negative slack | 86,908 same-clock endpoints on seeds 1 and 4, none negative, smallest 0.408 ns (seed 1) and 0.327 ns (seed 4) | timing_paths.py --hold, release run of 2155e7e | met |
+| Pins and I/O standards | every port | 56 ports in 4 banks, checked against the package database, 16 bad variants caught | make pins, pytest 138 passed in the release run of 2155e7e | met |
+| Clock crossings | listed, synchronized, bounded in routed delays | 142 crossing groups, each within its bound, on seeds 1 and 4 | scripts/crossings.py, release run of 2155e7e | met |
 | External interface budgets | each with its assumed figures marked | SDRAM commands 1.05 / 3.65 ns, read data 1.15 / 1.75 ns; RGMII receive +0.19 / +0.20 ns, transmit 0.5 ns each side; all on assumed figures | doc/interface.rst, "Timing budgets"; make tb-io-timing | met, figures assumed |
-| Line coverage of rtl/ | at least 90% | 94.0% (3,656 of 3,891 lines), uncovered lines listed by file with reasons | make coverage, release run of 222b300 (runs/coverage) | met |
-| Smoke test on the synthesized netlist | scan_basic passes | 3,763 checks passed, 0 failed, 2,005 s | make gate-smoke, release run of 222b300 (runs/gate-smoke) | met |
-| Four-state run in Icarus | no unknown control output after reset | no X or Z on any checked port or control signal; a planted X on batch_ready is caught | make four-state, release run of 222b300 | met |
-| Bitstream | packs | 1,449,782 bytes from the routed image of seed 1 | make pack, release run of 222b300 | met |
-| CI | lint, self-checking top-level testbench, synthesis and packing, planted faults caught, about 20 minutes | 13 of 13 checks in 1,023 s, 5 planted faults (one in the constraints) caught | clean-clone `.ci/run` of b4a7f1a | met |
+| Line coverage of rtl/ | at least 90% | 94.0% (3,662 of 3,895 lines), uncovered lines listed by file with reasons | make coverage, release run of 2155e7e (the reasons in runs/coverage were written for 222b300) | met |
+| Smoke test on the synthesized netlist | scan_basic passes | 3,763 checks passed, 0 failed, 1,519 s | make gate-smoke, release run of 2155e7e | met |
+| Four-state run in Icarus | no unknown control output after reset | no X or Z on any checked port or control signal; a planted X on batch_ready is caught | make four-state, release run of 2155e7e | met |
+| Bitstream | packs | 1,468,434 bytes from the routed image of seed 1 | make pack, release run of 2155e7e | met |
+| CI | lint, self-checking top-level testbench, synthesis and packing, planted faults caught, about 20 minutes | 13 of 13 checks in 5.8 minutes, 5 planted faults (one in the constraints) caught | clean-clone `.ci/run` of 2155e7e | met |
 | Hand-off | pin and bank plan, clock and reset plan, floorplan, interface | doc/pins.rst, doc/clocks_resets.rst, doc/floorplan.rst, doc/interface.rst | documents | written |
 | Rejection radius | after the release | not started | | open |
 
@@ -117,21 +118,21 @@ is not met, and every weakness found since, is listed under "Not met or open".
 | Item | Figure | Run |
 |---|---|---|
 | Protocol model | 7 configurations pass, 13 rules shown needed | make model, commit 9a4458b |
-| Model tests | 404 passed | make model-test, CI run of 3ae6986 |
-| Top-level testbench, CI cases in Verilator | 28 of 28 cases, 277,411 checks, no failure | make tb-verilator on the work tree of the sequencer fixes (see "Fixed after release 1.0") |
-| Top-level testbench under Icarus | rx_errors and scan_basic, no failure | make tb-icarus-smoke, clean-clone CI run of 7fcfb16 |
+| Model tests | 427 passed | make model-test, clean-clone CI run of 2155e7e |
+| Top-level testbench, CI cases in Verilator | 28 of 28 cases, 277,411 checks, no failure | make tb-verilator, clean-clone CI run of 2155e7e |
+| Top-level testbench under Icarus | rx_errors and scan_basic, no failure | make tb-icarus-smoke, clean-clone CI run of 2155e7e |
 | Every protocol rule and kept counterexample has its own top-level case | 15 CI cases and 3 long sweeps pass | doc/protocol_model.rst, "Testbench cases" |
-| Full 16,384-point tile built and every neighbor index compared | 630,884 checks passed | make tb-long, release run of 222b300 |
-| All ten long cases | 12,307,049 checks, no failure | make tb-long, release run of 222b300 |
+| Full 16,384-point tile built and every neighbor index compared | 630,884 checks passed | make tb-long, release run of 2155e7e |
+| All ten long cases | 12,307,055 checks, no failure | make tb-long, release run of 2155e7e |
 | Build time, top level against the builder testbench | the builder moves the same bytes in both; the top-level SDRAM model runs at 93% when busy and gives the builder about 168 MB/s against the testbench's 100 MB/s, and the builder testbench at the top level's rates lands within 0.3% of the top-level build times | runs/tb-long, "SDRAM share of the builds", clean clone of a40196f |
 | Heaviest tile found in the builder testbench | 41.1 ms, below the derived 41.7 ms | doc/specification.rst, "Tree build time" |
-| The three paths the requirements call hard (core_clk) | slack on W1 2.99 ns (store into multipliers), 1.14 ns (merge comparators), 4.03 ns (compare-and-insert); on W4 1.48, 1.11 and 3.81 ns | timing_paths.py --hard |
-| RGMII and SDRAM pin registers in their I/O cells | 51 pins, 82 registers | seed 1 of the release run of 222b300, scripts/check_io_packing.py |
-| Reset trees | io and core synchronizers feed only 35 and 6 reset copies, each on its synchronizer's clock net and edge, and other domains' synchronizers; no data pin on a global net | make reset-tree (CI, and on the netlist of the release run of 4522e99); timing_paths.py --global-data-paths on W1 and W4 |
+| The three paths the requirements call hard (core_clk) | slack on seed 1 of 2155e7e (N1) 0.145 ns (store into multipliers), 0.177 ns (merge comparators), 3.758 ns (compare-and-insert); on W1 of release 1.0 2.99, 1.14 and 4.03 ns | timing_paths.py --hard, runs/pnr-network-row |
+| RGMII and SDRAM pin registers in their I/O cells | 51 pins, 82 registers | seed 1 of the release run of 2155e7e, scripts/check_io_packing.py |
+| Reset trees | io and core synchronizers feed only 35 and 6 reset copies, each on its synchronizer's clock net and edge, and other domains' synchronizers; no data pin on a global net | make reset-tree (CI, and on the netlist of the release run of 4522e99); timing_paths.py --global-data-paths on seeds 1 and 4 of the release run of 2155e7e |
 | Gate-level top level | scan_basic with the top level's own logic as its netlist | make gate-top, in CI since b4a7f1a |
-| Synthesis and packing for the device | 40,924 of 83,640 LUT sites, 43,494 flip-flops, 164 of 208 DP16KD, 115 of 156 MULT18X18D | run W1 (7fcfb16) |
+| Synthesis and packing for the device | 40,902 of 83,640 LUT sites (38,030 LUT4s), 43,495 flip-flops, 164 of 208 DP16KD, 115 of 156 MULT18X18D | seed 1 of the release run of 2155e7e |
 
-### Fixed after release 1.0
+### Fixed in release 1.0.1
 
 Both defects were found in release 1.0 and kept as failing cases until the fix.
 
@@ -143,7 +144,7 @@ Both defects were found in release 1.0 and kept as failing cases until the fix.
 ### Clocks after place and route
 
 The exploration runs use `make pnr-seeds` with --timing-allow-fail to get
-complete reports (runs/pnr-floorplan, runs/pnr-io-closure). The release runs use
+complete reports (runs/pnr-floorplan, runs/pnr-io-closure, runs/pnr-network-row). The release runs use
 no allow-fail option, so a seed that misses a clock leaves no routed image.
 Figures in MHz; targets rx_clk 125, io_clk 125, core_clk 90, ctrl_clk 50. Runs of
 earlier commits are in the records.
@@ -164,6 +165,14 @@ earlier commits are in the records.
 | Release 1.0 | 222b300 | 2 | placement stopped by the 90-minute bound | | | |
 | Release 1.0 | 222b300 | 3 | placement stopped by the 90-minute bound | | | |
 | Release 1.0 | 222b300 | 4 | 170.15 | 131.35 | 94.62 | 75.63 |
+| Release attempt | 4522e99 | 1 | placement stopped by the 90-minute bound | | | |
+| Release attempt | 4522e99 | 2 | 145.92 | 121.20 (not met) | 96.61 | 78.06 |
+| Release attempt | 4522e99 | 3 | 162.07 | 121.89 (not met) | 92.70 | 80.50 |
+| Release attempt | 4522e99 | 4 | 174.73 | 122.80 (not met) | 103.48 | 76.51 |
+| Release 1.0.1 | 2155e7e | 1 | 171.29 | 134.41 | 90.08 | 78.47 |
+| Release 1.0.1 | 2155e7e | 2 | placement stopped by the 90-minute bound | | | |
+| Release 1.0.1 | 2155e7e | 3 | 169.46 | 121.55 (not met) | 94.97 | 78.64 |
+| Release 1.0.1 | 2155e7e | 4 | 164.15 | 133.30 | 95.82 | 81.28 |
 
 Seed 1 is the committed seed.
 
@@ -171,13 +180,14 @@ Seed 1 is the committed seed.
 
 | Item | State and reason |
 |---|---|
-| Seeds 2 and 3 | The static placer's annealing refinement stops making progress on these two seeds of 7fcfb16, b3fba68 and 222b300; they were stopped (after 30 minutes in W2 and W3, by the 90-minute bound in the release runs) and count as not met. The requirement of the committed seed and one other is met by seeds 1 and 4. A hang of the same placer is nextpnr's open public issue "Hang in nextpnr-ice40 sa placer for SmolDVI design". flow/pnr.mk now stops a seed after 90 minutes. |
+| Seeds 2 and 3 | The static placer's annealing refinement stops making progress on some seeds: seeds 2 and 3 of 7fcfb16, b3fba68 and 222b300, seed 1 of 4522e99 and seed 2 of 2155e7e. They are stopped (after 30 minutes in W2 and W3, by the 90-minute bound in the release runs) and count as not met. A hang of the same placer is nextpnr's open public issue "Hang in nextpnr-ice40 sa placer for SmolDVI design". Seed 3 of 2155e7e routes and misses io_clk at 121.55 MHz on the command FIFO's hold into the frame parser (runs/pnr-network-row); registering the hold in the message router took it off the parser's path in a scratch run (seed 4 met, seeds 1 to 3 stalled) and is not committed. The requirement of the committed seed and one other is met by seeds 1 and 4. |
+| core_clk margin on the committed seed | Seed 1 of 2155e7e meets core_clk by 0.010 ns (90.08 MHz), on the path from the active rotation registers into lane 1's transform multipliers, with 7.64 ns of routing. nextpnr is deterministic, so the release run reproduced it exactly, but any change to the netlist or the flow is likely to move it. Seed 4 has 0.67 ns. |
 | Code after an abort-wait timeout | Now specified (doc/interface.rst, "Abort"): the batch ends BATCH_ABORTED with HOST_ABORT or LINK_LOST, core is reset and TIMEOUTS counts it. No testbench case makes core miss an abort, so this path is read from the code, not run. |
 | DATA_REFUSED at the status queue's reserve | The sequencer pushes DATA_REFUSED whenever the queue holds fewer than 6 records, so with two commands held it can leave exactly the room that rule 7 reserves for them and nothing beyond. Found by reading the sequencer; no case sets it up, and no record was lost in the cases that come near it. |
 | Points counted for a frame not written | The DMA counts a frame's points while marking them, before the SDRAM write, so an io reset between the two adds to POINTS_FIRST and POINTS_REPEATED for a frame that DATA_ACCEPTED never counts (seen in tests/unit/mem/tb_counter_reset.v). The interface defines POINTS_FIRST as points written for the first time; not changed. |
 | RGMII receive margins | 0.19 and 0.20 ns on assumed figures (clock tree insertion, the 25 ps DELAYG tap, the PHY's valid window); the first things to measure on a board. |
 | Icarus | CI runs only the two shortest top-level cases under Icarus, which is about thirty times slower than Verilator. |
-| CI time | Clean-clone runs of `.ci/run` took 9.9 minutes on commit 9087dcc (machine otherwise idle) and 10.7 minutes on 4522e99 beside a release run, 13 of 13 checks passing in both; the longest checks of the second were the planted-fault check (442 s), pack-ci (424 s) and unit-mem (393 s). A planted run stopped at its bound now fails the planted-fault check instead of counting as caught (tests/flow/test_mutants.py); the bound is six times the unplanted run, at least two minutes. |
+| CI time | Clean-clone runs of `.ci/run` took 5.8 minutes on 2155e7e (beside a release run), 9.9 minutes on 9087dcc and 10.7 minutes on 4522e99, 13 of 13 checks passing in each. A planted run stopped at its bound now fails the planted-fault check instead of counting as caught (tests/flow/test_mutants.py); the bound is six times the unplanted run, at least two minutes. |
 | Search throughput in unit tests | tb_search_core now fails a batch that runs past its lanes' issue bound plus a measured fill of 3D + 3k + 36 cycles and one cycle for each cycle the testbench held back data; CI runs the tiny and mid suites, and a planted wait state in one lane fails mid. The full suite (not in CI) fails one batch: k = 8 at depth 8, 600 queries, 6,570 cycles against a limit of 6,517, the lane coupling that runs/ooc-search describes. It stays in as a miss. The fill is measured, not derived, and at depth 2 the leaf locator takes about 4 cycles a query after an input gap against the 3 that the specification gives. |
 | Hard-path classes | timing_paths.py --hard chooses its three classes by instance name, so a renamed cell can leave its class. |
 | Split rule span | Spans 1 to 3 of the layer rule's gap score were compared only on seeds 1 to 10, from a script that was not kept. On seeds 11 to 30, which no recorded run had used, span 4 gives 97.45% and 96.61% (lowest seeds 95.67% and 95.62%) and span 0 gives 97.04% and 96.19% (runs/accuracy, "Seeds 11 to 30"). |

@@ -1,5 +1,71 @@
 # Release runs
 
+## Release 1.0.1: commit 2155e7e
+
+`make release` ran from a clean clone of commit 2155e7e with the virtual
+environment that `.ci/run` makes, on 15 cores shared with a clean-clone CI run
+for its first minutes. It took 93 minutes, most of it waiting for seed 2 to reach
+the 90-minute bound.
+
+| Part | Figure | Result |
+|---|---|---|
+| checkout | commit 2155e7e, 0 changed files | pass |
+| pins | pytest 138 passed | pass |
+| tb-long | 10 long cases, 12,307,055 checks passed, 0 failed | pass |
+| coverage | 94.0% of rtl lines (3,662 of 3,895) | pass |
+| gate-smoke | scan_basic 3,763 passed, 0 failed, 1,519 s | pass |
+| four-state | 0 unknown values after reset, planted X on batch_ready caught | pass |
+| pnr-seeds | seed 1: met, seed 2: not met, seed 3: not met, seed 4: met; 2 of 4 met | pass |
+| crossings | 142 groups on seeds 1 and 4, all within bound | pass |
+| io-packing | 51 RGMII and SDRAM pins, 82 registers, all in I/O cells (seed 1) | pass |
+| pack | bitstream of seed 1, 1,468,434 bytes | pass |
+
+    Info: Max frequency for clock '$glbnet$phy_rxc$TRELLIS_IO_IN': 171.29 MHz (PASS at 125.00 MHz)
+    Info: Max frequency for clock                '$glbnet$io_clk': 134.41 MHz (PASS at 125.00 MHz)
+    Info: Max frequency for clock              '$glbnet$ctrl_clk': 78.47 MHz (PASS at 50.00 MHz)
+    Info: Max frequency for clock              '$glbnet$core_clk': 90.08 MHz (PASS at 90.00 MHz)
+    hold: 86908 same-clock endpoints checked, 0 with negative slack
+    PASS: 142 crossing groups, 142 within bound, 0 over bound or unchecked, 0 crossing errors
+    check_io_packing: 51 RGMII and SDRAM pins, 82 registers, all in I/O cells, clock input phy_rxc needs none
+
+Seeds 1, 3 and 4 gave exactly the figures of exploration runs N1, N3 and N4 of
+runs/pnr-network-row, and the placement picture of seed 1 is that of N1, byte for
+byte. Seed 3 routed and missed io_clk at 121.55 MHz. Seed 2 stayed in the static
+placer's refinement and was stopped by the bound. The long cases gave the same
+batch and build times as release 1.0 to the tenth of a microsecond. The smallest
+hold slack is 0.408 ns on seed 1 and 0.327 ns on seed 4.
+
+Two faults of the release flow showed in this run and the one before. The table's
+io-packing figure read "-" because scripts/release_summary.py looked only for the
+failure line; it now quotes the check's line. The parts of the routed lane ran
+side by side under the release's -j2, so crossings, io-packing and pack ran at
+09:08 while seed 2 was still in its placer. Each read only seeds that had already
+routed, and the committed seed had, so the figures above stand, but the lane now
+runs with -j1 so that its checks always follow pnr-seeds.
+
+## Attempt at commit 4522e99
+
+The first release run after the sequencer fixes passed every simulated part and
+failed place and route: seeds 2, 3 and 4 missed io_clk at 121.20, 121.89 and
+122.80 MHz, and seed 1 stayed in the placer's refinement. Crossings, io-packing
+and pack failed with it, having no routed image of seed 1, and pack began to place
+and route seed 1 again until it was stopped. The cause and the floorplan fix are
+in runs/pnr-network-row. The pack part now fails at once when the committed seed
+left no routed image.
+
+| Part | Figure | Result |
+|---|---|---|
+| checkout | commit 4522e99, 0 changed files | pass |
+| pins | pytest 132 passed | pass |
+| tb-long | 12,307,055 checks passed, 0 failed | pass |
+| coverage | 94.0% of rtl lines (3,662 of 3,895) | pass |
+| gate-smoke | scan_basic 3,763 passed, 0 failed, 1,901 s | pass |
+| four-state | 0 unknown values after reset, planted X caught | pass |
+| pnr-seeds | 0 of 4 met | fail |
+| crossings | failed on seed 1 (no routed image) | fail |
+| io-packing | cannot read seed 1's placed netlist | fail |
+| pack | stopped while it placed seed 1 again | fail |
+
 ## Release 1.0: commit 222b300
 
 `make release` ran from a clean clone of commit 222b300 with the virtual
@@ -42,8 +108,8 @@ printed its fifth iteration, seed 3 its tenth, and nothing after) and were stopp
 by the 90-minute bound of flow/pnr.mk, so they count as not met. The placement of
 seed 1 is byte for byte the picture of W1 in runs/pnr-io-closure.
 
-Commits after 222b300 add testbench cases, checks and documents. They change no
-RTL, constraint, floorplan or nextpnr option.
+Commits after 222b300 and before 4522e99 added testbench cases, checks and documents
+only.
 
 ## Earlier run: commit b3fba68
 
