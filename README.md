@@ -86,9 +86,9 @@ from a clean clone of it and passed all ten of its parts in 93 minutes
 (runs/release-run, "Release 1.0.1"). It carries the two sequencer fixes listed
 under "Fixed in release 1.0.1" and a tighter network region in the floorplan that
 closes io_clk again after them (runs/pnr-network-row). Release 1.0 was commit
-222b300, also ten of ten parts. Later commits change checks, documents and run
-records only. Everything that is not met, and every weakness found, is listed
-under "Not met or open".
+222b300, also ten of ten parts. Later commits change the release target's
+reporting, documents and run records only. Everything that is not met, and every
+weakness found, is listed under "Not met or open".
 
 ### Release 1.0.1 against the requirements
 
