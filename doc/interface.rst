@@ -143,6 +143,15 @@ reading is refused and counted, and a DATA_REFUSED status frame is sent, at most
 one in each period of the TIMEOUT register (1 ms at reset). A BUILD or BATCH sees
 every data frame that the engine received before it.
 
+A DATA_REFUSED frame never takes the room that rule 7 ("Rules from the protocol
+model") keeps in the status queue. It is queued only when one status frame for
+each held command plus one still fits after it. A refusal that finds less room is
+still counted at once in DATA_REFUSED and in the refused field of the next status
+frame, and its DATA_REFUSED frame is queued once a held command has ended or the
+host has taken enough status frames. Refusals in the meantime share that frame,
+which names the area of the last one. Its own refused field can then be zero,
+because the frames sent before it have already counted the refusals.
+
 Build
 ~~~~~
 
@@ -209,8 +218,12 @@ valid BATCH runs with no reload.
 
 If core does not confirm the abort within one TIMEOUT period, ctrl resets core as
 after any timed-out wait on core and counts it in TIMEOUTS. The batch still ends
-with HOST_ABORT (or LINK_LOST), because that is why it ended, and the frames field
-then counts the frames that had left by the timeout.
+with HOST_ABORT (or LINK_LOST), because that is why it ended. Result frames still
+in the result FIFO are lost with the core reset, so the frames field counts only
+the frames that had left by then. The reset has its usual effects, so here the
+running build does not continue. It ends BUILD_ABORTED with code TIMEOUT, and
+both copies become EMPTY. A waiting batch still gets its own BATCH_ABORTED with
+the abort's code, and the data areas are kept.
 
 Status frames
 -------------
@@ -426,7 +439,8 @@ last column says whether the RTL follows each one.
    6   A BATCH taken from the receive FIFO while the link is down is refused     yes
        LINK_LOST.
    7   A host message is taken only with room for one status frame per held      yes
-       command plus one.
+       command plus one. A DATA_REFUSED frame is queued only with room beyond
+       that.
    8   A build that does not end in BUILD_DONE leaves its target copy EMPTY.     yes
    9   A timeout on the builder or the search resets core, because the held      yes
        command bus cannot withdraw a request.

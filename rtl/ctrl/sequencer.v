@@ -245,12 +245,13 @@ module sequencer (
     reg          status_push;
     reg  [127:0] status_in;
     wire         status_full;
+    wire [3:0]   status_used;
 
     wire queue_valid;
 
     status_queue queue (
         .clk(clk), .rst(rst),
-        .push(status_push), .push_record(status_in), .full(status_full),
+        .push(status_push), .push_record(status_in), .full(status_full), .used(status_used),
         .pop_valid(queue_valid), .pop_ready(status_ready),
         .pop_record(status_record)
     );
@@ -312,6 +313,15 @@ module sequencer (
     reg        refuse_pending;
     reg [1:0]  refuse_area;
 
+    // A refusal report is queued only with room left for one record per held
+    // command plus one, so it never takes the room kept for their end statuses.
+    wire [1:0] commands_held = {1'b0, build_active} + {1'b0, run_active} + {1'b0, wait_active};
+    wire       refuse_room   = (status_used + {2'b00, commands_held}) <= 4'd6;
+
+    // rule 7: a host message is taken only with room for one record per held
+    // command plus one, which the full flag alone gives for two held commands
+    wire       command_room  = (status_used + {2'b00, commands_held}) <= 4'd7;
+
     // operation state machine
     localparam S_IDLE          = 5'd0;
     localparam S_CLAIM         = 5'd1;
@@ -362,7 +372,7 @@ module sequencer (
                      status_full || status_push || build_event_pending ||
                      event_valid || link_lost_pending || host_abort_pending || wait_orphaned ||
                      wait_can_start;
-    assign cmd_ready    = (state == S_IDLE) && !idle_busy;
+    assign cmd_ready    = (state == S_IDLE) && !idle_busy && command_room;
     assign answer_ready = 1'b1;
 
     reg [7:0] answer_latched;
@@ -536,7 +546,7 @@ module sequencer (
                     flow  <= FLOW_START;
                     step  <= 4'd0;
                     state <= S_NEXT;
-                end else if (cmd_valid) begin
+                end else if (cmd_valid && command_room) begin
                     op_area        <= cmd_area[0];
                     op_tile        <= cmd_tile;
                     op_batch       <= cmd_batch;
@@ -585,7 +595,7 @@ module sequencer (
                         if (cmd_op == OP_ABORT && (run_active || wait_active))
                             host_abort_pending <= 1'b1;
                     end
-                end else if (refuse_pending && refuse_timer == 32'd0) begin
+                end else if (refuse_pending && refuse_timer == 32'd0 && refuse_room) begin
                     refuse_pending <= 1'b0;
                     refuse_timer   <= timeout_cycles;
                     status_in      <= make_status(KIND_DATA_REFUSED, CODE_OK, 8'hFF,

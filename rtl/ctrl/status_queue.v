@@ -5,6 +5,7 @@ module status_queue (
     input  wire         push,
     input  wire [127:0] push_record,
     output wire         full,
+    output reg  [3:0]   used,
     output wire         pop_valid,
     input  wire         pop_ready,
     output wire [127:0] pop_record
@@ -13,7 +14,6 @@ module status_queue (
     reg [127:0] records [0:7];
     reg [2:0]   head;
     reg [2:0]   tail;
-    reg [3:0]   used;
 
     // full leaves room for the three records one operation can queue
     assign full       = (used > 4'd5);

@@ -115,6 +115,18 @@ else
     failed=$((failed + 1))
 fi
 
+# data refusals that meet the status reserve
+log="$out/icarus_refusal_reserve.log"
+if iverilog -g2012 -o "$out/tb_refusal_reserve.vvp" -s tb_refusal_reserve tests/unit/ctrl/tb_refusal_reserve.v \
+        rtl/ctrl/sequencer.v rtl/ctrl/status_queue.v > "$log" 2>&1 &&
+   vvp -n "$out/tb_refusal_reserve.vvp" >> "$log" 2>&1; then
+    tally "$log" Icarus tb_refusal_reserve
+    first_mismatches "$log"
+else
+    echo "FAIL Icarus build or run of tb_refusal_reserve, see $log"
+    failed=$((failed + 1))
+fi
+
 # the planted fault expects one count too few in BUILD_DONE and must be caught
 log="$out/planted.log"
 if [ -x "$out/verilator/Vtb_ctrl_top" ]; then

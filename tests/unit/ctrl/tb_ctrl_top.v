@@ -95,6 +95,7 @@ module tb_ctrl_top;
     wire core_reset = rst_core || core_reset_chain[2];
 
     integer request_rises = 0;
+    integer request_rise_cycle = 0;
     integer request_early_releases = 0;
     reg     request_last = 1'b0;
 
@@ -112,8 +113,10 @@ module tb_ctrl_top;
 
     always @(posedge clk) begin
         request_last <= core_reset_request;
-        if (core_reset_request && !request_last)
+        if (core_reset_request && !request_last) begin
             request_rises <= request_rises + 1;
+            request_rise_cycle <= cycle;
+        end
         if (!core_reset_request && request_last && !core_in_reset)
             request_early_releases <= request_early_releases + 1;
     end
@@ -908,6 +911,7 @@ module tb_ctrl_top;
     integer     core_count = 0;
     integer     core_checked = 0;
     reg         core_take = 1'b1;
+    reg         core_confirms_abort = 1'b1;
     integer     core_take_delay = 2;
     integer     core_take_timer = 0;
 
@@ -1006,7 +1010,7 @@ module tb_ctrl_top;
                         batch_timer       <= frame_cycles;
                     end
                     3'd3: begin
-                        if (batch_active) begin
+                        if (batch_active && core_confirms_abort) begin
                             aborted_records = batch_records(batch_frames_done);
                             event_queue[event_tail % 16] <= {3'd3, 4'd0, 11'd0, aborted_records[15:0],
                                                              batch_frames_done[15:0]};
@@ -1100,6 +1104,7 @@ module tb_ctrl_top;
             io_take_scan     <= 1'b1;
             io_answer_delay  <= 3;
             core_take        <= 1'b1;
+            core_confirms_abort <= 1'b1;
             core_take_delay  <= 2;
             build_hold       <= 1'b0;
             build_cycles     <= 100;
@@ -3250,6 +3255,113 @@ module tb_ctrl_top;
         end
     endtask
 
+    // the abort waits one TIMEOUT period for core's batch event
+    task expect_abort_timeout;
+        input integer taken_cycle;
+        input integer limit;
+        begin
+            if (request_rise_cycle - taken_cycle < limit || request_rise_cycle - taken_cycle > limit + 40) begin
+                $sformat(text, "core reset request %0d cycles after core took the abort, TIMEOUT is %0d",
+                         request_rise_cycle - taken_cycle, limit);
+                mismatch(text);
+            end
+        end
+    endtask
+
+    task case_abort_timeout;
+        integer c;
+        integer rises;
+        integer sent_before;
+        integer dropped_before;
+        integer taken_cycle;
+        begin
+            start_with_poll_off("abort never confirmed by core");
+            default_transform;
+            set_area(TILE0, 16'h0048, 1000);
+            run_build(0, 16'h0048, 1000, 2, ANY);
+            c = build_copy;
+            set_area(SCAN0, 16'h0148, 1000);
+            set_area(SCAN1, 16'h0149, 500);
+            write_register(REG_TIMEOUT, 400);
+
+            // four frames committed and two sent, a batch waiting, a build on the other copy
+            batch_hold_after <= 4;
+            send_budget <= 2;
+            sent_before = frames_sent;
+            start_batch(0, 16'h1801, 16'h0048, 16'h0148, 1000, 1, c, 2);
+            send_batch(1, 16'h1802, 16'h0048, 16'h0149, 500, 1);
+            expect_claim(1, SCAN1, 16'h0149, 500);
+            set_area(TILE1, 16'h0049, 1000);
+            build_hold <= 1'b1;
+            start_build(1, 16'h0049, 1000, 2, 1 - c);
+            wait_frames_committed(4);
+
+            // core takes the ABORT and never reports the batch, and one more frame leaves
+            rises = request_rises;
+            core_confirms_abort <= 1'b0;
+            pack_abort(16'h5557);
+            send_message;
+            expect_core_op(3);
+            taken_cycle = core_log_cycle[core_checked - 1];
+            send_budget <= 1;
+            expect_scan(0, ANY, ANY);
+            expect_status(BATCH_ABORTED, HOST_ABORT, c, 16'h1801, 16'h0048, 438, 3, ANY);
+            expect_abort_timeout(taken_cycle, 400);
+            expect_later(BATCH_ABORTED, HOST_ABORT, NONE, 16'h1802, ANY, 0, 0, ANY);
+            expect_later(BUILD_ABORTED, TIMEOUT, 1 - c, 16'h0049, 16'h0049, ANY, ANY, ANY);
+            expect_all;
+            expect_releases(4'b1110);
+            check_value("core reset requests", request_rises - rises, 1);
+
+            // the frame still in io went with the result FIFO
+            send_budget <= ANY;
+            wait_cycles(200);
+            check_value("frames sent by the batch", (frames_sent - sent_before) & 16'hFFFF, 3);
+            expect_status_register(status_word(0, 0, 0, 0, 0, 4'b0), 32'h000061FF);
+            expect_register(CNT_TIMEOUTS, 1, 32'hFFFFFFFF);
+            expect_register(CNT_CORE_RESETS, 1, 32'hFFFFFFFF);
+            expect_register(CNT_BATCHES_ABORTED, 2, 32'hFFFFFFFF);
+
+            // a link loss with no batch event, and the third frame dropped
+            build_hold <= 1'b0;
+            batch_hold_after <= 3;
+            send_budget <= 2;
+            run_build(0, 16'h0048, 1000, 2, 0);
+            rises = request_rises;
+            sent_before = frames_sent;
+            dropped_before = frames_dropped;
+            start_batch(0, 16'h1803, 16'h0048, 16'h0148, 1000, 1, 0, 2);
+            wait_frames_committed(3);
+            inband_link <= 1'b0;
+            expect_core_op(3);
+            taken_cycle = core_log_cycle[core_checked - 1];
+            send_budget <= 1;
+            expect_scan(0, ANY, ANY);
+            expect_no_status(1000);
+            inband_link <= 1'b1;
+            expect_status(BATCH_ABORTED, LINK_LOST, 0, 16'h1803, 16'h0048, 292, 2, ANY);
+            expect_abort_timeout(taken_cycle, 400);
+            expect_release(SCAN0);
+            check_value("core reset requests after the link loss", request_rises - rises, 1);
+            check_value("frames dropped", (frames_dropped - dropped_before) & 16'hFFFF, 1);
+            check_value("frames sent by the second batch", (frames_sent - sent_before) & 16'hFFFF, 2);
+            expect_status_register(status_word(0, 0, 0, 0, 0, 4'b0), 32'h000061FF);
+            expect_register(CNT_TIMEOUTS, 2, 32'hFFFFFFFF);
+            expect_register(CNT_CORE_RESETS, 2, 32'hFFFFFFFF);
+            expect_register(CNT_LINK_DROPS, 1, 32'hFFFFFFFF);
+
+            // core confirms again, and the areas were kept
+            core_confirms_abort <= 1'b1;
+            batch_hold_after <= ANY;
+            send_budget <= ANY;
+            run_build(0, 16'h0048, 1000, 2, 0);
+            start_batch(0, 16'h1804, 16'h0048, 16'h0148, 1000, 1, 0, 2);
+            finish_batch(0, 16'h1804, 16'h0048, 1000, 1);
+            check_value("aborts fields summed over status frames", aborts_reported, 3);
+            end_case;
+        end
+    endtask
+
     task case_waiting_batch_of_aborted_build;
         integer c;
         begin
@@ -3299,6 +3411,7 @@ module tb_ctrl_top;
             case_link_loss_in_drain;
             case_batch_while_link_down;
             case_core_timeout_resets_core;
+            case_abort_timeout;
             case_waiting_batch_of_aborted_build;
             case_data_refused;
             case_mdio;

@@ -18,7 +18,6 @@ module tb_stale_event;
     localparam BATCH_ABORTED = 5;
 
     localparam OK         = 0;
-    localparam TIMEOUT    = 10;
     localparam HOST_ABORT = 11;
 
     localparam CORE_BUILD       = 3'd1;
@@ -698,17 +697,15 @@ module tb_stale_event;
             if (delay < 0 && abort_taken_cycle >= 0 && core_reset_cycle >= 0)
                 reset_delay = core_reset_cycle - abort_taken_cycle;
 
-            // One end status for each batch, and nothing else. After the timeout the
-            // aborted batch may carry HOST_ABORT or TIMEOUT, because the documents do
-            // not say which code a host abort takes when its wait on core times out.
+            // One end status for each batch, and nothing else. The aborted batch ends
+            // HOST_ABORT also when its wait on core times out.
             ends = 0;
             for (s = trial_first_status; s < status_total; s = s + 1) begin
                 if (status_id[s] == batch && (status_kind[s] == BATCH_DONE || status_kind[s] == BATCH_ABORTED)) begin
                     ends = ends + 1;
                     if (ends == 1)
                         $display("    batch 0x%0h ended with kind %0d code %0d", batch, status_kind[s], status_code[s]);
-                    if (status_kind[s] != BATCH_ABORTED ||
-                        !(status_code[s] == HOST_ABORT || (request_seen && status_code[s] == TIMEOUT))) begin
+                    if (status_kind[s] != BATCH_ABORTED || status_code[s] != HOST_ABORT) begin
                         $sformat(text, "end status of batch 0x%0h is kind %0d code %0d", batch, status_kind[s],
                                  status_code[s]);
                         mismatch(text);

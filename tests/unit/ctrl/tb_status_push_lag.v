@@ -17,7 +17,6 @@ module tb_status_push_lag;
     localparam BUILD_REFUSED = 2;
     localparam BATCH_ABORTED = 5;
     localparam BUILD_ABORTED = 6;
-    localparam DATA_REFUSED  = 7;
 
     localparam OK        = 0;
     localparam BUSY      = 3;
@@ -28,9 +27,8 @@ module tb_status_push_lag;
     localparam SECOND_TILE  = 16'd8;
     localparam BATCH_NUMBER = 16'd2;
     localparam REFUSED_TILE = 16'd1000;
-    localparam REFUSALS     = 5;
+    localparam REFUSALS     = 6;
     localparam LATE_TILE    = REFUSED_TILE + REFUSALS;
-    localparam SCAN_AREA    = 2;
 
     reg clk = 1'b0;
     always #10 clk = !clk;
@@ -54,10 +52,9 @@ module tb_status_push_lag;
     reg  [15:0]  cmd_length = 16'd0;
     reg  [7:0]   cmd_k = 8'd0;
 
-    // link, resets and refusals
+    // link and resets
     reg          link_up = 1'b1;
     reg          core_in_reset = 1'b0;
-    reg          data_refused = 1'b0;
     reg          io_taking = 1'b1;
 
     wire         claim_valid;
@@ -105,7 +102,7 @@ module tb_status_push_lag;
         .event_valid(event_valid), .event_ready(event_ready), .event_data(event_data),
         .frames_sent(16'd0), .frames_dropped(16'd0),
         .results_drop(results_drop), .core_reset_request(core_reset_request),
-        .data_refused(data_refused), .data_refused_area(SCAN_AREA[1:0]),
+        .data_refused(1'b0), .data_refused_area(2'd0),
         .status_valid(status_valid), .status_ready(status_ready), .status_record(status_record),
         .copy0_state(copy0_state), .copy1_state(copy1_state),
         .copy0_tile(copy0_tile), .copy1_tile(copy1_tile),
@@ -332,19 +329,20 @@ module tb_status_push_lag;
 
         // io stops taking statuses, and five builds are refused BUSY
         io_taking = 1'b0;
-        for (refusal = 0; refusal < REFUSALS; refusal = refusal + 1)
+        for (refusal = 0; refusal < REFUSALS - 1; refusal = refusal + 1)
             command(OP_BUILD, 8'd0, REFUSED_TILE + refusal, 16'd0);
 
-        // a refused data frame, and a build presented while its DATA_REFUSED is pushed
-        data_refused = 1'b1;
+        // a sixth refused build, and a build presented while its BUILD_REFUSED is pushed
         @(negedge clk);
-        data_refused = 1'b0;
+        present_command(OP_BUILD, 8'd0, REFUSED_TILE + REFUSALS - 1, 16'd0);
+        wait_command_taken;
         waited = 0;
-        while (!(dut.status_push && dut.status_in[127:125] == DATA_REFUSED) && waited < WAIT_LIMIT) begin
+        while (!(dut.status_push && dut.status_in[127:125] == BUILD_REFUSED) && waited < WAIT_LIMIT) begin
             @(negedge clk);
             waited = waited + 1;
         end
-        window_found = dut.status_push && dut.status_in[127:125] == DATA_REFUSED;
+        window_found = dut.status_push && dut.status_in[127:125] == BUILD_REFUSED &&
+                       dut.status_in[112:97] == REFUSED_TILE + REFUSALS - 1;
         window_used  = dut.queue.used;
         window_held  = batch_running && build_running;
         present_command(OP_BUILD, 8'd0, LATE_TILE, 16'd0);
@@ -466,11 +464,11 @@ module tb_status_push_lag;
         integer found;
         integer logged;
         begin
-            begin_case("DATA_REFUSED pushed at 5 records with a build presented");
+            begin_case("BUILD_REFUSED pushed at 5 records with a build presented");
             if (stimulus_errors != 0)
                 mismatch("the stimulus did not run as planned");
             if (!window_found)
-                mismatch("no DATA_REFUSED push seen");
+                mismatch("no BUILD_REFUSED push of the sixth refused build seen");
             check_value("records in the queue at the push", window_used, 5);
             check_value("batch and build running at the push", window_held, 1);
             end_case;
@@ -523,7 +521,6 @@ module tb_status_push_lag;
             expect_status(0, BUILD_DONE, OK, OK, FIRST_TILE);
             for (i = 0; i < REFUSALS; i = i + 1)
                 expect_status(1 + i, BUILD_REFUSED, BUSY, BUSY, REFUSED_TILE + i);
-            expect_status(6, DATA_REFUSED, OK, OK, SCAN_AREA);
             expect_status(7, BATCH_ABORTED, LINK_LOST, RESET, BATCH_NUMBER);
             expect_status(8, BUILD_ABORTED, RESET, RESET, SECOND_TILE);
             expect_status(9, BUILD_DONE, OK, OK, LATE_TILE);

@@ -182,8 +182,9 @@ Seed 1 is the committed seed.
 |---|---|
 | Seeds 2 and 3 | The static placer's annealing refinement stops making progress on some seeds: seeds 2 and 3 of 7fcfb16, b3fba68 and 222b300, seed 1 of 4522e99 and seed 2 of 2155e7e. They are stopped (after 30 minutes in W2 and W3, by the 90-minute bound in the release runs) and count as not met. A hang of the same placer is nextpnr's open public issue "Hang in nextpnr-ice40 sa placer for SmolDVI design". Seed 3 of 2155e7e routes and misses io_clk at 121.55 MHz on the command FIFO's hold into the frame parser (runs/pnr-network-row); registering the hold in the message router took it off the parser's path in a scratch run (seed 4 met, seeds 1 to 3 stalled) and is not committed. The requirement of the committed seed and one other is met by seeds 1 and 4. |
 | core_clk margin on the committed seed | Seed 1 of 2155e7e meets core_clk by 0.010 ns (90.08 MHz), on the path from the active rotation registers into lane 1's transform multipliers, with 7.64 ns of routing. nextpnr is deterministic, so the release run reproduced it exactly, but any change to the netlist or the flow is likely to move it. Seed 4 has 0.67 ns. |
-| Code after an abort-wait timeout | Now specified (doc/interface.rst, "Abort"): the batch ends BATCH_ABORTED with HOST_ABORT or LINK_LOST, core is reset and TIMEOUTS counts it. No testbench case makes core miss an abort, so this path is read from the code, not run. |
-| DATA_REFUSED at the status queue's reserve | The sequencer pushes DATA_REFUSED whenever the queue holds fewer than 6 records, so with two commands held it can leave exactly the room that rule 7 reserves for them and nothing beyond. Found by reading the sequencer; no case sets it up, and no record was lost in the cases that come near it. |
+| Code after an abort-wait timeout | Now run, and the RTL agrees with doc/interface.rst, "Abort", which now also gives the build's and the copies' outcome. The case "abort never confirmed by core" of tests/unit/ctrl/tb_ctrl_top.v (make unit-ctrl, Icarus and Verilator) has core take an ABORT and never report the batch, once with a build and a waiting batch and once after a link loss. The batch ends HOST_ABORT or LINK_LOST with the frames that had left (3 and 2), the waiting batch ends HOST_ABORT, the build TIMEOUT, both copies become EMPTY, TIMEOUTS and CORE_RESETS count one each, and the core reset request rises within 40 cycles after one TIMEOUT period (400 cycles) from core taking the abort and stays up until ctrl sees core in reset. Three of four planted faults in that path fail it; the fourth (a drain target of zero) cannot change the outcome, because the core reset empties the result FIFO. tb_stale_event.v now accepts only HOST_ABORT for the aborted batch. |
+| DATA_REFUSED at the status queue's reserve | Fixed. A DATA_REFUSED record is now queued only with room left for one record per held command plus one, and a refusal that finds less room is reported once the room is free (doc/interface.rst, "Data upload"). tests/unit/ctrl/tb_refusal_reserve.v (make unit-ctrl) refuses data at five records with two and with three commands held: 5 passed and 2 failed on ce5c0c5, 7 passed now. tb_status_push_lag.v had used such a push to set up its window and now uses a BUILD_REFUSED push; it still fails 4 of 5 on 222b300. |
+| Rule 7 with three commands held | Fixed. The sequencer took a host message whenever the queue held at most 5 of 8 records, so with a build, a running batch and a waiting batch held it left room for 3 where rule 7 asks for 4. It now takes one only with room for each held command plus one. tb_refusal_reserve.v offers a BATCH at five records with three held: taken at once before the fix (5 passed, 2 failed), held back until the room is free now (7 passed). |
 | Points counted for a frame not written | The DMA counts a frame's points while marking them, before the SDRAM write, so an io reset between the two adds to POINTS_FIRST and POINTS_REPEATED for a frame that DATA_ACCEPTED never counts (seen in tests/unit/mem/tb_counter_reset.v). The interface defines POINTS_FIRST as points written for the first time; not changed. |
 | RGMII receive margins | 0.19 and 0.20 ns on assumed figures (clock tree insertion, the 25 ps DELAYG tap, the PHY's valid window); the first things to measure on a board. |
 | Icarus | CI runs only the two shortest top-level cases under Icarus, which is about thirty times slower than Verilator. |
