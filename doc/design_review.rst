@@ -375,3 +375,94 @@ failing, which led to the pads.
      - tests/flow/test_gate_pads.py; make gate-top in CI (scan_basic with the top
        level as netlist: 1,251 passed and 2,592 failed without the script, all
        pass with it); make gate-smoke in the release run.
+
+Review of the rejection radius
+------------------------------
+
+The rejection radius was specified in doc/specification.rst ("Rejection radius")
+and doc/interface.rst before any RTL was written. A reader who had no part in the
+change got only the requirements and those two documents, and worked the cases of
+the boundary, a write during a batch, a reset of each domain, a link drop with
+drops and k = 8 at the link's limit through them. Eleven of the cases held. The
+rows below are the faults it showed, all fixed in the documents before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - RR-1
+     - The documents gave no baseline and no figure for the requirement that the
+       radius grow the selectors and the packer by at most a tenth. At about 160
+       logic cells the change is inside a tenth of the selectors and packer
+       together, but not inside a tenth of the packer alone.
+     - breaks a requirement
+     - The bar is stated in the specification: the sum of the two selectors, the
+       packer and the core statistics synthesized alone at release 1.0.1, 12,533
+       LUTs and 10,013 flip-flops. Logic outside them is reported beside it.
+     - Not built yet
+   * - RR-2
+     - At k = 5 the table gives 42 records a frame where 43 fit in a 1,500-byte
+       packet. A host that computes Q from the packet size puts queries 84 and 85
+       of a batch in the wrong frame's range and calls them dropped when that frame
+       is lost.
+     - degrades
+     - Q is the table, not a formula. The specification says so and keeps 42, so
+       that frames stay the same as in release 1.0.
+     - Not built yet
+   * - RR-3
+     - With 64-point leaves the lanes outrun the link at k = 1, and when the radius
+       then drops a run of whole ranges, the result FIFO holds two full frames and
+       about six empty ones. An ABORT is followed by seven or eight frames, not the
+       five the interface gave.
+     - degrades
+     - The interface bounds the frames after an ABORT by the 16 frame descriptors
+       of the result FIFO, and by five when the frames are full.
+     - Not built yet
+   * - RR-4
+     - After a core reset, an io reset or an abort that times out, the packer's
+       snapshot of the dropped counts never reaches ctrl, so the dropped fields of
+       BATCH_ABORTED (RESET or TIMEOUT) and the counters had no defined value. The
+       count field of an aborted batch assumed full frames too.
+     - breaks a requirement
+     - The packer passes each frame's record count and dropped neighbors with its
+       commit. io adds them to totals as the frame leaves, in the snapshot that
+       carries the frames sent, and every batch end reports the frames that left,
+       their records and their drops.
+     - Not built yet
+   * - RR-5
+     - The host sends BATCH 5 and then a REG_WRITE of RADIUS_SQUARED meant for the
+       next batch. Batch 5's claim waits for data frames still in the upload path,
+       the REG_WRITE is handled meanwhile, and a radius read "when the batch is
+       accepted" gives batch 5 the new value.
+     - breaks a requirement
+     - The radius is read when the sequencer takes the BATCH message, before any
+       later message is handled. The Registers and "Where requests meet" text say
+       which row decides.
+     - Not built yet
+   * - RR-6
+     - A saturated query whose record is dropped may or may not count in
+       SATURATED, depending on where the counter sits, so no check could be
+       written.
+     - ambiguous
+     - SATURATED counts every query searched with the flag, dropped or not.
+     - Not built yet
+   * - RR-7
+     - The counters equal the sum of the status fields only modulo 2\ :sup:`32` and
+       only over end statuses queued, and the dropped fields of non-batch status
+       kinds were not given.
+     - ambiguous
+     - Both are stated. The fields are zero in every other kind.
+     - Not built yet
+   * - RR-8
+     - "Empty slots appear only when the leaf holds fewer than k points" became
+       false, so a checker written from it would fail every dropped neighbor. Other
+       sentences said every frame is full with rejection off, and left out the
+       padding of a frame with no records.
+     - ambiguous
+     - The sentences are reworded.
+     - Not built yet

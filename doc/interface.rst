@@ -192,11 +192,59 @@ the same area. For example, scan 7 of 240 points fills area 0, then scan 9's onl
 frame to area 0 is lost. A batch for area 0 naming scan 9 is refused WRONG_SCAN,
 although the area's bitmap is full.
 
-An accepted batch claims its scan area. It waits while another batch runs or
-while its tile is being built. When it starts it takes the READY copy holding its
-tile and keeps it to its end. Result frames carry records in query order, frame
-sequence numbers from 0, and the tile id. At the end a BATCH_DONE status frame
-gives the records and frames sent, and the scan area is released.
+An accepted batch claims its scan area. It has taken the value of the
+RADIUS_SQUARED register when the sequencer took its BATCH message. It waits while another batch runs or while its tile is
+being built. When it starts it takes the READY copy holding its tile and keeps it
+to its end. Result frames carry records in query order, frame sequence numbers
+from 0, and the tile id. At the end a BATCH_DONE status frame gives the records
+and frames sent and the queries and neighbors dropped by the radius, and the scan
+area is released.
+
+Each frame covers a fixed range of queries. With Q records per frame for the
+batch's k, frame n covers queries n·Q to n·Q + Q - 1, and the last frame the rest,
+so a batch of L queries sends exactly ceil(L / Q) frames.
+
+.. table:: Records per frame
+
+   ===  ===  ===  ===  ===  ===  ===  ===  ===
+   k    1    2    3    4    5    6    7    8
+   Q    146  91   66   52   42   36   31   28
+   ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+Rejection radius
+~~~~~~~~~~~~~~~~
+
+RADIUS_SQUARED holds the square of the rejection radius in mm². A neighbor whose
+squared distance is greater than the value is dropped, and one exactly at the
+value is kept. The reset value 0xFFFFFFFF turns rejection off, and with it every
+frame and status frame is the same as without the radius. For example, a radius
+of 500 mm is written as 250,000 (0x0003D090).
+
+A record whose nearest neighbor is dropped is left out of its frame, at any k.
+In every other record the dropped neighbors are the last ones, and each is sent as
+an empty slot (index 0x3FFF, distance 2\ :sup:`34` - 1), so records keep their
+length of 4 + 6k bytes. A frame carries a record for each query of its range that
+keeps a neighbor, and its count field says how many. A frame whose whole range is
+dropped is still sent, with count 0 and no records.
+
+The host tells a dropped query from a lost one by the frame ranges. A query with no
+record in a frame that arrived was dropped by the radius. A missing sequence
+number is a lost frame, and its whole range is lost. The batch's end status gives
+the frames sent, the records sent, the dropped queries and the dropped neighbors,
+so the host can check that it holds everything. A dropped neighbor is a real
+neighbor beyond the radius. The empty slots of a leaf with fewer than k points are
+not counted. SATURATED counts every query searched with the saturation flag,
+whether its record is dropped or not.
+
+A write to RADIUS_SQUARED applies to every BATCH taken after it and never to a
+batch already taken, running or waiting. Host messages are handled one at a time
+in the order they arrive, and the sequencer reads the register when it takes a
+BATCH message, before any later message is handled. A write sent before a BATCH
+therefore applies to it, and one sent after it does not, even while the BATCH
+still waits for its scan area's claim.
+A ctrl reset sets the register back to 0xFFFFFFFF. A reset of io or of core alone
+leaves it as it was. A core reset ends the running batch, and the next batch takes
+the register again.
 
 Abort
 ~~~~~
@@ -204,10 +252,13 @@ Abort
 ABORT, a dropped link or a stopped RX clock aborts the running batch. The lanes
 stop issuing and drain, unsent results are dropped, and a BATCH_ABORTED status
 frame is sent with code HOST_ABORT, or with LINK_LOST once the link has returned.
-Its frames field counts the result frames of the batch that left the engine, and
-its count field the records in them. Result frames already complete in the result
+Its frames field counts the result frames of the batch that left the engine, its
+count field the records in them, and its dropped fields the queries and neighbors
+dropped in them, the same figures the host can count in the frames it holds. Result frames already complete in the result
 FIFO when a host ABORT lands still leave, so it may be followed by up to five more
-frames of the batch, always before the BATCH_ABORTED frame. After a link loss the
+full frames of the batch, or more shorter ones when the radius drops records (at
+most 16, the depth of the result FIFO's frame descriptors), always before the
+BATCH_ABORTED frame. After a link loss the
 engine drops every later result frame of the batch, even once the link is back,
 so the host holds the frames from sequence number 0 up to the first lost one. A
 frame that leaves in the moment before the engine sees the loss is counted in the
@@ -247,7 +298,11 @@ Status frames
    15      pad              zero
    16-17   aborts           batches aborted since the previous status frame
    18-19   refused          data frames refused since the previous status frame
-   20-31   pad              zero
+   20-23   dropped queries  records dropped by the rejection radius in the frames that
+                            left (BATCH_DONE, BATCH_ABORTED), otherwise zero
+   24-27   dropped          neighbors dropped by the rejection radius in the frames that
+           neighbors        left (BATCH_DONE, BATCH_ABORTED), otherwise zero
+   28-31   pad              zero
    ======  ===============  ==================================================================
 
 .. table:: Status codes
@@ -285,7 +340,7 @@ addresses return zero.
    Address  Name             Access  Reset        Meaning
    =======  ===============  ======  ===========  ====================================================
    0x0000   ID               RO      0x4E4B4E4E   identifies the image
-   0x0004   VERSION          RO      0x00010000   major (31:16), minor (15:0)
+   0x0004   VERSION          RO      0x00010001   major (31:16), minor (15:0)
    0x0010   MAC_HIGH         RW      0x0000024E   MAC address bytes 0 and 1 in bits 15:0
    0x0014   MAC_LOW          RW      0x4B4E4E01   MAC address bytes 2 to 5
    0x0018   IP_ADDRESS       RW      0xC0A80A02   IPv4 address
@@ -299,6 +354,8 @@ addresses return zero.
                                                   register, 15:0 write data
    0x0034   MDIO_DATA        RO      0x00000000   bit 31 busy, 15:0 last read data
    0x0040   TIMEOUT          RW      0x0000C350   cross-domain wait limit in ctrl cycles (1 ms)
+   0x0044   RADIUS_SQUARED   RW      0xFFFFFFFF   square of the rejection radius in mm², 0xFFFFFFFF
+                                                  for no rejection (see "Rejection radius")
    0x0100   counters         RO      0            see "Counters"
    =======  ===============  ======  ===========  ====================================================
 
@@ -322,7 +379,7 @@ addresses return zero.
 MAC, IP and UDP port writes take effect between frames. A frame that is being
 received or sent when the write lands completes with the old values. Writes during
 a batch have no effect on the batch, whose parameters are taken from its BATCH
-message.
+message and, for the radius, from RADIUS_SQUARED when the BATCH was taken.
 
 Counters
 ~~~~~~~~
@@ -360,6 +417,10 @@ is read as a snapshot taken when the read reaches it.
    0x014C   IO_RESETS              io domain resets not caused by a ctrl reset
    0x0150   CORE_RESETS            core domain resets not caused by a ctrl reset, those
                                    after a timeout included
+   0x0154   DROPPED_QUERIES        records dropped by the rejection radius, the sum of the
+                                   end statuses' dropped queries, added when each is queued
+   0x0158   DROPPED_NEIGHBORS      neighbors dropped by the rejection radius, the sum of
+                                   the end statuses' dropped neighbors
    =======  =====================  ======================================================
 
 Where requests meet
@@ -387,6 +448,9 @@ Where requests meet
    BUILD finishing during a batch            the new copy becomes READY at once. The running batch keeps its
                                              copy. The swap happens at the next batch start.
    Register write during a batch             takes effect between frames. The batch is unaffected.
+   RADIUS_SQUARED write with a batch         the running and the waiting batch keep the radius they were
+   running or waiting                        taken with. The next BATCH taken uses the new value. This row,
+                                             not the one above, decides for RADIUS_SQUARED.
    Register read and write in one message    done in message order.
    ABORT with no batch                       no effect, no status frame.
    Link loss during an upload                frames stop arriving. The area keeps what arrived, and the host

@@ -103,9 +103,9 @@ Neighbors and records
 A neighbor is 48 bits: the 14-bit tile index above the 34-bit squared distance
 in mm². The largest true squared distance is 3 × 65,535² = 12,884,508,675, which
 is below 2\ :sup:`34` - 1 = 17,179,869,183. An empty neighbor slot therefore
-carries index 0x3FFF and distance 2\ :sup:`34` - 1. Empty slots appear only when
-the leaf holds fewer than k points, which the depth check allows only for tiles
-of fewer than 8 points.
+carries index 0x3FFF and distance 2\ :sup:`34` - 1. Empty slots appear when the
+leaf holds fewer than k points, which the depth check allows only for tiles of
+fewer than 8 points, and in place of neighbors dropped by the rejection radius.
 
 A result record is the batch number (16 bits), the saturation flag and the query
 number (1 + 15 bits), and k neighbors, so 4 + 6k bytes. The frame layout is in
@@ -319,6 +319,87 @@ alternately from lane 0 and lane 1, which restores query order. The packer looks
 up each neighbor's tile index in the active copy's index table (one read a cycle,
 at most 18.3 million reads a second at k = 8 against 90 million available) and
 writes records into the result FIFO, committing each whole frame.
+
+Rejection radius
+~~~~~~~~~~~~~~~~
+
+The host can set a rejection radius, so that correspondences too far apart for
+ICP never cross the link. The radius is given as its square in mm², the unit of
+the neighbors' distances, so the engine compares without a multiplier. A neighbor
+is kept when its squared distance is at most the radius and dropped when it is
+greater, so a neighbor exactly at the radius is kept. The value 0xFFFFFFFF turns
+rejection off and keeps every neighbor, even one beyond 2\ :sup:`32` - 1 mm².
+Any other value r keeps exactly the neighbors with distance ≤ r, so a radius of 0
+keeps only points that coincide with their query.
+
+Each batch takes the radius with its other parameters. The sequencer reads the
+RADIUS_SQUARED register when it takes the BATCH message from the host command
+stream, which handles messages one at a time in arrival order, and passes the
+value to core with the batch on the held command bus, which grows from 334 to 366 bits,
+so the radius is one more field of an existing crossing. The packer registers it
+at the batch start. A later write therefore never changes a batch that has
+been taken, running or waiting, and a reset of core alone, which ends the
+running batch, loses nothing that the next batch needs.
+
+The packer does the compare, one 34-bit comparator on the neighbor it is about to
+write and one on the first neighbor of the record it takes next. Neighbors come
+out nearest first, so the dropped neighbors of a record are always its last ones:
+
+* If the nearest neighbor is beyond the radius, the whole record is dropped, at
+  k = 1 and at k > 1 alike. It costs the packer one cycle.
+* Otherwise the record is written at its full length of 4 + 6k bytes, and each
+  neighbor beyond the radius is written as an empty slot (index 0x3FFF, distance
+  2\ :sup:`34` - 1), the code that a leaf with fewer than k points already uses.
+
+A dropped correspondence is a real neighbor beyond the radius. Empty slots of a
+small leaf are not neighbors and are never counted. So a dropped record at k = 8
+in a leaf of 5 points counts one dropped query and 5 dropped correspondences.
+
+Frames cover fixed query ranges, so that the host can always tell a dropped query
+from a lost one. Frame n of a batch covers queries n·Q to n·Q + Q - 1, where Q is
+the number of records per frame for the batch's k (146, 91, 66, 52, 42, 36, 31
+and 28 for k = 1 to 8), and the last frame covers the rest. Q is this table, not
+a formula: at k = 5 a 1,500-byte packet would take 43 records, but release 1.0
+sends 42 and the table keeps it. It carries a record
+for each query of its range that keeps a neighbor, and is sent even when its
+whole range is dropped, with no records. Every batch of L queries therefore sends
+exactly ceil(L / Q) frames. The record count of a frame is known only when its
+range ends, but the header goes into the result FIFO first, so the packer passes
+the count with the frame's commit and io writes it into the header's count byte
+as the frame leaves. The frame's length, and with it the IPv4 and UDP lengths,
+come from the FIFO's frame descriptor as before. A frame with no records has an
+8-byte payload and is padded to the 60-byte minimum. With rejection off every
+record is kept, and the frames are the same, byte for byte, as those of an engine
+without a radius.
+
+The packer counts the dropped correspondences of each frame and passes the
+count with the frame's commit, beside the record count. io adds both to running
+totals as each frame leaves, in the same snapshot crossing that already carries
+the count of frames sent, so ctrl always sees the three totals agree. The
+sequencer takes the totals at the start of a batch, and at its end reports the
+differences: the frames and records that left, the dropped correspondences in
+them, and the dropped queries, which are the queries those frames cover less
+their records. This holds for every way a batch ends, BATCH_DONE and
+BATCH_ABORTED with any code, because only frames that left are counted. The
+sequencer adds the two dropped figures to the statistics counters when it queues
+the end status, so each counter equals the sum of those fields over the end
+statuses queued since the last ctrl reset, modulo 2\ :sup:`32`.
+
+The compare adds no cycles to a kept record. The packer writes 2 + 3k words for a
+kept record and takes one cycle for a dropped one, so its cost per query is at
+most one cycle above its cost without the radius, and dropping only shortens the
+frames. The rates below therefore hold at every radius. A rate at the port counts
+the queries that the frames leaving it cover, which at k = 8 is also the link's
+record rate while no record is dropped.
+
+The requirements let the radius grow the k-nearest selectors and the packer by a
+tenth. The bar is the sum of the two selectors, the packer and the core
+statistics, each synthesized alone (scripts/unit_resources.py) at release 1.0.1:
+12,533 LUTs, counting LUT4s and carry halves, and 10,013 flip-flops, with no block
+RAM or multiplier. The change may add at most 1,253 LUTs and 1,001 flip-flops to
+that sum, and no block RAM or multiplier. The rest of the radius's logic lies in
+ctrl (the register, its capture and the counters) and io (the count byte and the
+totals), outside the bar, and its size is reported beside it.
 
 Tree builder
 ------------
@@ -647,18 +728,18 @@ same units.
 
 .. table:: Resources by unit, first routed image
 
-   ==========================================  ===========  =========  ======  ===========  ===========
-   Unit                                        Logic cells  Flip-flops  DP16KD  MULT18X18D  Estimate
-   ==========================================  ===========  =========  ======  ===========  ===========
-   Search: store, lanes, distance, selectors   19,422       26,509     126     114          15,580
-   Tree builder                                6,771        3,666      15      0            12,000
-   Control domain                              4,093        3,213      1       1            with MAC
-   SDRAM controller and DMA                    3,231        2,487      14      0            3,900
-   RGMII MAC, UDP framing, router              3,027        3,939      8       0            4,000
-   Packer and core dispatch                    811          1,034      0       0            3,000
-   Top level: crossings, counters, resets      2,925        1,439      0       0
-   Total                                       40,280       42,287     164     115          43,640
-   ==========================================  ===========  =========  ======  ===========  ===========
+   ==========================================  ===========  ==========  ======  ===========  ===========
+   Unit                                        Logic cells  Flip-flops  DP16KD  MULT18X18D   Estimate
+   ==========================================  ===========  ==========  ======  ===========  ===========
+   Search: store, lanes, distance, selectors   19,422       26,509      126     114          15,580
+   Tree builder                                6,771        3,666       15      0            12,000
+   Control domain                              4,093        3,213       1       1            with MAC
+   SDRAM controller and DMA                    3,231        2,487       14      0            3,900
+   RGMII MAC, UDP framing, router              3,027        3,939       8       0            4,000
+   Packer and core dispatch                    811          1,034       0       0            3,000
+   Top level: crossings, counters, resets      2,925        1,439       0       0
+   Total                                       40,280       42,287      164     115          43,640
+   ==========================================  ===========  ==========  ======  ===========  ===========
 
 The search unit is above its estimate (two lane fronts, 32 distance units, two
 selectors and the store, 15,580 LUTs together), mostly in the selectors' shadow
