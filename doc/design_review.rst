@@ -261,8 +261,9 @@ authors of the reset-tree check's tests found in that check.
      - degrades
      - The five DMA-derived counters add without the reset gate; the DMA holds its
        results at zero in reset.
-     - tests/unit/mem/tb_counter_reset.v (make unit-mem): 15 of 69 checks fail on
-       the gated counters, all pass now.
+     - tests/unit/mem/tb_counter_reset.v (make unit-mem): 15 of 69 checks failed on
+       the gated counters. The test has since grown to 171 checks, which also
+       compare the point counters with the frames written, and all pass.
    * - CR-7
      - One data frame is refused, then an io reset comes. The refusal pulse crosses
        to ctrl as a toggle that the io reset cleared, so ctrl saw a second refusal

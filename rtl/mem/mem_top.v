@@ -191,7 +191,7 @@ module mem_top #(
 
     // upload DMA
     wire       dma_frame_accepted, dma_frame_refused, dma_frame_dropped;
-    wire [4:0] dma_points_first, dma_points_duplicate;
+    wire [7:0] dma_points_first, dma_points_duplicate;
     wire [1:0] dma_refused_area;
 
     upload_dma upload (
@@ -214,7 +214,7 @@ module mem_top #(
     // drives their enables, beside the DMA. No reset: during an io reset the DMA
     // holds these at zero and the stage follows a cycle later.
     reg       frame_accepted, frame_refused, frame_dropped;
-    reg [4:0] points_first, points_duplicate;
+    reg [7:0] points_first, points_duplicate;
     reg [1:0] refused_area;
 
     always @(posedge io_clk) begin
@@ -380,8 +380,8 @@ module mem_top #(
             count_frames_accepted  <= count_frames_accepted + frame_accepted;
             count_frames_refused   <= count_frames_refused + frame_refused;
             count_frames_dropped   <= count_frames_dropped + frame_dropped;
-            count_points_first     <= count_points_first + {27'd0, points_first};
-            count_points_duplicate <= count_points_duplicate + {27'd0, points_duplicate};
+            count_points_first     <= count_points_first + {24'd0, points_first};
+            count_points_duplicate <= count_points_duplicate + {24'd0, points_duplicate};
             if (!rst_io_controller) begin
                 count_refreshes   <= count_refreshes + refresh_pulse;
                 count_read_words  <= count_read_words + rd_valid;

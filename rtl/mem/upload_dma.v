@@ -2,7 +2,9 @@
 // The committer takes one whole frame at a time from the parser's two slots: it
 // refuses the frame if the area is claimed, restarts the area on a new
 // identifier, marks the points in the bitmap while counting first writes, and
-// writes them to SDRAM. Claims are decided by the same state machine between
+// writes them to SDRAM. The frame's first and repeated points are reported with
+// frame_accepted when its last word is taken, so an io reset before that leaves
+// every counter as it was. Claims are decided by the same state machine between
 // frames, and only after the frames already waiting in the slots when the claim
 // arrived, so a claim never sees half of a frame or overtakes an earlier one.
 module upload_dma (
@@ -35,8 +37,8 @@ module upload_dma (
     output reg         frame_refused,
     output reg  [1:0]  refused_area,
     output wire        frame_dropped,
-    output reg  [4:0]  points_first,
-    output reg  [4:0]  points_duplicate
+    output wire [7:0]  points_first,
+    output wire [7:0]  points_duplicate
 );
 
     localparam [7:0] CODE_OK         = 8'd0;
@@ -125,6 +127,7 @@ module upload_dma (
     reg [15:0] low_mask;
     reg [15:0] high_mask;
     reg [15:0] first_total;
+    reg [7:0]  repeated_total;
 
     // selected area, looked up one state ahead
     reg        selected_locked;
@@ -163,11 +166,11 @@ module upload_dma (
     // marking pipeline: issue the read, fetch, hold the old word, count, sum, add up
     reg        mark_valid, fetch_valid, hold_valid, count_valid, merge_valid;
     reg        mark_last, fetch_last, hold_last, count_last, merge_last;
-    reg [11:0] count_new, count_all;
+    reg [11:0] count_new;
     reg [10:0] mark_word, fetch_word, hold_word;
     reg [15:0] mark_mask, fetch_mask, hold_mask, hold_old;
     reg [15:0] fetch_tile0, fetch_tile1, fetch_scan0, fetch_scan1;
-    reg [4:0]  merge_new, merge_all;
+    reg [4:0]  merge_new;
 
     // popcount in two steps: four 3-bit counts of four bits each, then their sum
     function [11:0] quarter_ones(input [15:0] bits);
@@ -199,10 +202,8 @@ module upload_dma (
         hold_word   <= fetch_word;
         hold_last   <= fetch_last;
         count_new   <= quarter_ones(hold_mask & ~hold_old);
-        count_all   <= quarter_ones(hold_mask);
         count_last  <= hold_last;
         merge_new   <= quarter_sum(count_new);
-        merge_all   <= quarter_sum(count_all);
         merge_last  <= count_last;
     end
 
@@ -254,6 +255,12 @@ module upload_dma (
 
     assign slot_release = state == ST_DONE;
 
+    // The totals hold still from the tally until the next frame's lookup, so
+    // gating them with the registered frame_accepted keeps the last-word take
+    // off their paths.
+    assign points_first     = frame_accepted ? first_total[7:0] : 8'd0;
+    assign points_duplicate = frame_accepted ? repeated_total : 8'd0;
+
     integer a;
 
     always @(posedge clk) begin
@@ -274,8 +281,6 @@ module upload_dma (
             frame_accepted   <= 1'b0;
             frame_refused    <= 1'b0;
             refused_area     <= 2'd0;
-            points_first     <= 5'd0;
-            points_duplicate <= 5'd0;
             for (a = 0; a < 4; a = a + 1) begin
                 area_id[a]    <= 16'd0;
                 area_count[a] <= 16'd0;
@@ -287,8 +292,6 @@ module upload_dma (
             bitmap_write     <= 1'b0;
             frame_accepted   <= 1'b0;
             frame_refused    <= 1'b0;
-            points_first     <= 5'd0;
-            points_duplicate <= 5'd0;
             mark_valid       <= 1'b0;
             fetch_valid      <= mark_valid;
             hold_valid       <= fetch_valid;
@@ -410,17 +413,15 @@ module upload_dma (
                         marking    <= marks_left != 5'd0;
                         first_mark <= 1'b0;
                     end
-                    if (merge_valid) begin
-                        first_total      <= first_total + {11'd0, merge_new};
-                        points_first     <= merge_new;
-                        points_duplicate <= merge_all - merge_new;
-                    end
+                    if (merge_valid)
+                        first_total <= first_total + {11'd0, merge_new};
                     if (merge_valid && merge_last)
                         state <= ST_TALLY;
                 end
 
                 ST_TALLY: begin
                     area_count[area] <= selected_count + first_total;
+                    repeated_total   <= frame_count - first_total[7:0];
                     if (raises_high)
                         area_high[area] <= frame_end;
                     address           <= area_sdram_base + {7'd0, frame_offset} + {6'd0, frame_offset, 1'b0};

@@ -5,7 +5,9 @@ module tb_counter_reset;
     localparam INIT_CYCLES = 1300;
     localparam real T_INIT = 10000.0;
 
-    localparam ACCEPTED = 0, REFUSED = 1, DROPPED = 2, POINTS = 3;
+    // MARKED watches the DMA's tally state, after the frame's bits are set in the
+    // bitmap and before any of its words is written.
+    localparam ACCEPTED = 0, REFUSED = 1, DROPPED = 2, POINTS = 3, MARKED = 4;
 
     // io cycles after the reset ends
     localparam FIRST_START  = 1500;
@@ -86,6 +88,7 @@ module tb_counter_reset;
             ACCEPTED: kind_name = "accepted";
             REFUSED:  kind_name = "refused";
             DROPPED:  kind_name = "dropped";
+            MARKED:   kind_name = "marked";
             default:  kind_name = "points";
         endcase
     endfunction
@@ -121,7 +124,8 @@ module tb_counter_reset;
             ACCEPTED: event_hit = dut.upload.frame_accepted;
             REFUSED:  event_hit = dut.upload.frame_refused;
             DROPPED:  event_hit = dut.upload.frame_dropped;
-            default:  event_hit = dut.upload.points_first != 5'd0 || dut.upload.points_duplicate != 5'd0;
+            MARKED:   event_hit = dut.upload.state == dut.upload.ST_TALLY;
+            default:  event_hit = dut.upload.points_first != 8'd0 || dut.upload.points_duplicate != 8'd0;
         endcase
         if (watching && event_hit === 1'b1) begin
             events     = events + 1;
@@ -180,6 +184,25 @@ module tb_counter_reset;
                 $display("counters rose by accepted %0d refused %0d dropped %0d first %0d repeated %0d, DMA reported %0d %0d %0d %0d %0d",
                          counter_rise[0], counter_rise[1], counter_rise[2], counter_rise[3], counter_rise[4],
                          dma_rise[0], dma_rise[1], dma_rise[2], dma_rise[3], dma_rise[4]);
+                fail(label);
+            end
+        end
+    endtask
+
+    // The first frame of a trial writes points 0 to 7 of a fresh area and the
+    // second frame points 4 to 11, so a written second frame adds 4 first and 4
+    // repeated points. Points count only with the frames DATA_ACCEPTED counts.
+    task check_points(input [8*120-1:0] label);
+        integer first_expected, repeated_expected;
+        begin
+            checks = checks + 1;
+            first_expected    = counter_rise[ACCEPTED] == 2 ? 12 : 8;
+            repeated_expected = counter_rise[ACCEPTED] == 2 ? 4 : 0;
+            if (counter_rise[ACCEPTED] < 1 || counter_rise[ACCEPTED] > 2 ||
+                    counter_rise[POINTS] != first_expected || counter_rise[POINTS + 1] != repeated_expected) begin
+                $display("points counted first %0d repeated %0d, but the %0d frames written hold first %0d repeated %0d",
+                         counter_rise[POINTS], counter_rise[POINTS + 1], counter_rise[ACCEPTED],
+                         first_expected, repeated_expected);
                 fail(label);
             end
         end
@@ -332,6 +355,7 @@ module tb_counter_reset;
             else
                 $sformat(check_context, "%0s, rst_io rose %0.1f ns after the DMA's edge", kind_name(kind), last_offset);
             check_counters(check_context);
+            check_points(check_context);
         end
     endtask
 
@@ -398,6 +422,7 @@ module tb_counter_reset;
         sweep(REFUSED);
         sweep(DROPPED);
         sweep(POINTS);
+        sweep(MARKED);
 
         // nothing counts as io leaves the last reset
         take_base;

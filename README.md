@@ -141,6 +141,12 @@ Both defects were found in release 1.0 and kept as failing cases until the fix.
 | The sequencer looked for a core reset only when idle, so a core reset that started and ended while it was busy in a long step was missed. The copies stayed READY and a build could wait for an event that core no longer owed. | A core reset seen in any state is kept until the idle state takes it. | core_reset_while_link_loss_ends_batches: PLL B loses lock 20 us after a link drop while two batches are being ended. On 222b300 the build's BUILD_ABORTED never came; it passes now (6,905 checks). |
 | Rule 7 of doc/interface.rst asks for room for one status frame per held command plus one. The queue's full flag follows a push by one cycle, so a command could be taken at 5 of 8 records with a push on its way, and with a build and a batch held, a DATA_REFUSED, a link loss and a core reset, the last record (BUILD_ABORTED, RESET) was dropped without a count. | A push on its way holds commands and events as a full queue does. | tests/unit/ctrl/tb_status_push_lag.v in make unit-ctrl: 1 passed and 4 failed on 222b300, 5 passed now. The one-cycle alignment cannot be set up from the pins. |
 
+### Fixed after release 1.0.1
+
+| Defect in 2155e7e | Fix | Case, in CI |
+|---|---|---|
+| The DMA reported a frame's points while marking them in the received bitmap, before the SDRAM write, so an io reset between the two added to POINTS_FIRST and POINTS_REPEATED for a frame that DATA_ACCEPTED never counted. The interface defines both as points written. | The DMA keeps the frame's first and repeated totals and reports them with frame_accepted, when the last word is taken, so a frame cut by an io reset counts in none of the three. | tests/unit/mem/tb_counter_reset.v in make unit-mem now checks the points against the frames written, and sweeps the io reset across the end of marking as well. On 2155e7e 26 of 171 checks fail; all pass now. The bitmap and the area's count are also ahead of the SDRAM in that window, but the io reset makes every area invalid, so no claim can see them. |
+
 ### Clocks after place and route
 
 The exploration runs use `make pnr-seeds` with --timing-allow-fail to get
@@ -185,7 +191,6 @@ Seed 1 is the committed seed.
 | Code after an abort-wait timeout | Now run, and the RTL agrees with doc/interface.rst, "Abort", which now also gives the build's and the copies' outcome. The case "abort never confirmed by core" of tests/unit/ctrl/tb_ctrl_top.v (make unit-ctrl, Icarus and Verilator) has core take an ABORT and never report the batch, once with a build and a waiting batch and once after a link loss. The batch ends HOST_ABORT or LINK_LOST with the frames that had left (3 and 2), the waiting batch ends HOST_ABORT, the build TIMEOUT, both copies become EMPTY, TIMEOUTS and CORE_RESETS count one each, and the core reset request rises within 40 cycles after one TIMEOUT period (400 cycles) from core taking the abort and stays up until ctrl sees core in reset. Three of four planted faults in that path fail it; the fourth (a drain target of zero) cannot change the outcome, because the core reset empties the result FIFO. tb_stale_event.v now accepts only HOST_ABORT for the aborted batch. |
 | DATA_REFUSED at the status queue's reserve | Fixed. A DATA_REFUSED record is now queued only with room left for one record per held command plus one, and a refusal that finds less room is reported once the room is free (doc/interface.rst, "Data upload"). tests/unit/ctrl/tb_refusal_reserve.v (make unit-ctrl) refuses data at five records with two and with three commands held: 5 passed and 2 failed on ce5c0c5, 7 passed now. tb_status_push_lag.v had used such a push to set up its window and now uses a BUILD_REFUSED push; it still fails 4 of 5 on 222b300. |
 | Rule 7 with three commands held | Fixed. The sequencer took a host message whenever the queue held at most 5 of 8 records, so with a build, a running batch and a waiting batch held it left room for 3 where rule 7 asks for 4. It now takes one only with room for each held command plus one. tb_refusal_reserve.v offers a BATCH at five records with three held: taken at once before the fix (5 passed, 2 failed), held back until the room is free now (7 passed). |
-| Points counted for a frame not written | The DMA counts a frame's points while marking them, before the SDRAM write, so an io reset between the two adds to POINTS_FIRST and POINTS_REPEATED for a frame that DATA_ACCEPTED never counts (seen in tests/unit/mem/tb_counter_reset.v). The interface defines POINTS_FIRST as points written for the first time; not changed. |
 | RGMII receive margins | 0.19 and 0.20 ns on assumed figures (clock tree insertion, the 25 ps DELAYG tap, the PHY's valid window); the first things to measure on a board. |
 | Icarus | CI runs only the two shortest top-level cases under Icarus, which is about thirty times slower than Verilator. |
 | CI time | Clean-clone runs of `.ci/run` took 5.8 minutes on 2155e7e (beside a release run), 9.9 minutes on 9087dcc and 10.7 minutes on 4522e99, 13 of 13 checks passing in each. A planted run stopped at its bound now fails the planted-fault check instead of counting as caught (tests/flow/test_mutants.py); the bound is six times the unplanted run, at least two minutes. |
