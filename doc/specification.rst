@@ -295,7 +295,8 @@ A comparator tree reduces the 16 candidates of a row to one, preferring the lowe
 bank on a tie, and a running minimum keeps the best row winner, preferring the
 earlier row. The loop holds one 34-bit comparator. Queries follow each other
 with no gap, so a query costs max(rows, D + 1) cycles in its lane, where D + 1 is
-the locator's walk.
+the locator's walk. It never costs less than 2 cycles, because the two lanes share
+one input of a point a cycle.
 
 k = 2 to 8
 ~~~~~~~~~~
@@ -319,6 +320,89 @@ alternately from lane 0 and lane 1, which restores query order. The packer looks
 up each neighbor's tile index in the active copy's index table (one read a cycle,
 at most 18.3 million reads a second at k = 8 against 90 million available) and
 writes records into the result FIFO, committing each whole frame.
+
+Batch timing
+~~~~~~~~~~~~
+
+The leaf locator's ring has three turns of three cycles each (node address, table
+read, compare). A query enters on a free turn, comes round D + 1 times and leaves
+3(D + 1) cycles later, so the ring finishes three queries every 3(D + 1) cycles.
+Queries reach the ring through a two-entry queue and leave it through another. The
+first keeps the transform moving while the ring is full, so a bubble behind the
+query just taken never meets a turn that has just come free. The second lets
+queries leave in consecutive cycles. A single register in either place would
+cost a whole turn in each case, and below depth 3 the ring would settle into
+losing a turn on every query, 4 cycles a query at depth 2 instead of 3.
+
+The lanes are coupled in two places, and only the lane that is ahead ever waits:
+
+- The scan enters through one input that gives the lanes a point each in turn,
+  one point a cycle. A lane takes its point only when its transform can advance,
+  which it does when the transform's output register is empty or the locator's
+  queue has room. A lane whose front is full therefore holds up the other lane as
+  well. A front holds at most eight queries that have not entered the ring, six in
+  the transform and two in the queue.
+- The gatherer takes records in query order, one neighbor a cycle. A lane reserves
+  k entries of its 32-entry result buffer as it starts a query and gets each entry
+  back two cycles after the gatherer takes it, so a lane can hold at most
+  floor(32 / k) queries that have not been gathered.
+
+The lane that is behind never waits, because it holds at least as many points as
+the lane ahead and its records wait for no one. A pair of queries 2i and 2i + 1
+therefore never costs more than the slower of the two. A batch whose leaves
+differ between the lanes still takes longer than the slower lane's own sum. The
+full suite's 600 queries at k = 8 and depth 8 have lane sums of 6,432 and 6,148
+cycles and take 6,571. A batch whose lanes take 20-row and 11-row leaves in turn,
+swapping every 128 queries, takes 23,112 cycles at k = 8 against lane sums of
+19,392 and 17,808, and against 300 × 80 = 24,000 for the slower query of every
+pair.
+
+.. table:: Steps of a query, in cycles
+
+   ==========================================================  =========================
+   Step                                                        Cycles
+   ==========================================================  =========================
+   Transform                                                   T = 6
+   Locator queue                                               1
+   Locator ring                                                3(D + 1)
+   Locator output register to the first row issue              1
+   Row register, store read and distance unit                  1 + S + U (S = 3, U = 5)
+   Selector at k = 1                                           6
+   Selector at k > 1                                           7, and 2 a neighbor
+   Result buffer write and registered read                     2
+   Gatherer's take to batch_done                               3
+   ==========================================================  =========================
+
+At k = 1 the selector's six cycles are the comparator tree's four, the running
+minimum and the output register. At k > 1 they are the candidate register, four
+insertions, the shadow copy and the output register, and the merge takes two
+cycles a neighbor. The three cycles after the gatherer's last take are the record
+register, the sent count and batch_done.
+
+The testbench counts cycles from the one after the core takes the batch, offers
+the first point one cycle later, and counts one more cycle to see batch_done.
+Lane 0's first row then issues T + 3D + 6 cycles into the batch and lane 1's a
+cycle later. When the lanes do not hold each other back and the locator does not
+set the pace, a batch takes at most B + F cycles, where B is the slower lane's
+sum of query costs and the fill F is T + S + U + 3D + 3k + 16, which is
+3D + 3k + 30 today, with one more when the slower lane is lane 1. The 3k covers
+the last query's merge and the other lane's last record, which the gatherer may
+have to take after it. For example, the full suite's 2,000 queries at k = 1 and
+depth 6 have lane sums of 16,502 and 16,517 cycles, so B + F is 16,569, and the
+batch takes 16,568 because its last query is in the slower lane. A pipeline
+register added to the transform or to the distance units adds one to T or U.
+
+tb_search_core holds every batch that drains to the cycle count that
+tests/unit/search/gen_cases.py derives from the batch's leaf rows, with one cycle
+added for each cycle in which the testbench held back a point or a record. The
+derivation applies the rules of this section query by query and follows only the
+transform and the locator queue cycle by cycle, so it covers both couplings and
+the locator's turns. Every batch of the tiny, mid and full suites that runs
+without stalls ends in exactly the derived cycle. The allowance for held cycles
+is not derived. On the 31 batches of the three suites that run with stalls, the
+count came out 0 to 87 cycles above the derived one and at least 3 cycles inside
+the limit. The stage counts are set at the top of gen_cases.py, and a change to a
+pipeline's length must change them too.
 
 Rejection radius
 ~~~~~~~~~~~~~~~~
@@ -593,29 +677,37 @@ k = 1 query rate
 A 16,384-point tile at depth 6 has leaves of 256 points nominally, or 16 rows,
 and a query costs 16 cycles in its lane. Two lanes at 90 MHz give
 2 × 90 / 16 = 11.25 million queries a second. The 320-point cap limits the worst
-leaf to 20 rows and 9.0 million a second, which meets the 8 million of the
-requirements with 12% to spare even on a tile made entirely of worst-case
-leaves. The search unit testbench measures 16,567 cycles for 2,000 queries at
-depth 6 (tests/unit/search, full suite), which is 10.9 million a second with the
-batch's fill.
+leaf to 20 rows. Because a pair of queries never costs more than its slower query
+(see "Batch timing"), no tile gives less than 2 × 90 / 20 = 9.0 million a second,
+which meets the 8 million of the requirements with 12% to spare. The locator's
+D + 1 is at most 9 cycles, below the worst leaf. The packer takes 3k + 3 cycles a
+record and 5 cycles a frame, so at k = 1 it keeps up with 14.9 million records a
+second. The search unit testbench measures 16,568 cycles for 2,000 queries at
+depth 6 (tests/unit/search, full suite), the derived count, which is 10.9 million
+a second with the batch's fill.
 
 k = 1 batch time
 ~~~~~~~~~~~~~~~~
 
-A 32,768-query batch takes 32,768 / 9.0 million = 3.6 ms of search at worst.
+A 32,768-query batch is 16,384 pairs of at most 20 cycles, which is 327,680
+cycles or 3.64 ms of search at worst. Its fill adds 3D + 34 cycles at most, 58 at
+depth 8 (0.6 µs).
 The scan is read from SDRAM at 6 bytes a query. During a line-rate upload the
 arbiter still leaves scan reads 55.7 MB/s (see "SDRAM budget"), or 9.28 million
 queries a second, so the reads do not limit. The link carries 146 records a
 frame, so the batch is 225 frames of 1,534 bytes on the wire, 2.76 ms, which does
 not limit either. The packer writes 16-bit words at 90 MHz, 180 MB/s, against
-10 bytes a query. The last result leaves within about 3.6 ms plus the pipeline and
-the last frame's 12.3 µs, against the 5 ms of the requirements.
+10 bytes a query. The last result leaves within about 3.65 ms plus the last
+frame's 12.3 µs, against the 5 ms of the requirements.
 
 k = 8 rate
 ~~~~~~~~~~
 
 A 16-row leaf costs 4 × 16 = 64 cycles, so two lanes give 2.81 million queries a
-second, and the worst 20-row leaf 80 cycles and 2.25 million. The link carries 28
+second, and the worst 20-row leaf 80 cycles and 2.25 million. As at k = 1, a pair
+of queries never costs more than its slower query, so 2.25 million holds on any
+tile. A pair needs 2k = 16 cycles at the gatherer and 2 × 27 cycles at the packer
+(3k + 3 a record), both below the 64 cycles of a nominal pair. The link carries 28
 records of 52 bytes in a 1,530-byte frame, or 2.29 million a second, so the port
 rate is 2.25 to 2.29 million, above the 2 million of the requirements. A byte-wide
 result FIFO would have capped k = 8 at 90 million bytes / 52 = 1.73 million, which

@@ -29,8 +29,7 @@ PROTOCOL_CASES = result_gap_after_link_return link_loss_after_search_finished ba
 tb-protocol:
 	PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator $(PROTOCOL_CASES)
 
-# the search suite that today's RTL fails, a known issue in the README; outside CI,
-# and expected to fail until the lane coupling is fixed
-.PHONY: known-misses
-known-misses:
+# the search unit's full suite, outside CI
+.PHONY: unit-search-full
+unit-search-full:
 	bash tests/unit/search/run_tests.sh full

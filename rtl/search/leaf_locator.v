@@ -1,8 +1,9 @@
 // Leaf locator: walks the split planes of the node table, one level a cycle
 // on average. A level takes three cycles around a ring (address, table read,
 // compare), so three queries share the ring and the table is read every
-// cycle. A query that reaches its leaf before its turn to leave, or finds the
-// output full, goes round again and rereads its leaf entry.
+// cycle. Queries reach the ring through a two-entry queue and leave it
+// through another, in order, and a query that reaches its leaf before its
+// turn or finds the output queue full goes round again.
 module leaf_locator (
     input  wire        clk,
     input  wire        rst,
@@ -33,6 +34,7 @@ module leaf_locator (
     reg [WIDTH-1:0] slot_a, slot_b, slot_c;
     reg [17:0]      node;
     reg [1:0]       order_in, order_out;
+    reg             held_valid;
 
     assign node_address = {copy, slot_a[8:0]};
 
@@ -50,12 +52,41 @@ module leaf_locator (
     wire        go_left = $signed(coord) < $signed(node[15:0]);
     wire [8:0]  child = go_left ? {c_heap, 1'b1} : {c_heap + 8'd1, 1'b0};
 
+    // Ready is registered and the input queue has a second entry, so the
+    // transform keeps moving and squeezes out its bubbles while the ring is
+    // full. Taking straight from the transform would leave a ring turn empty
+    // whenever a bubble followed the query just taken.
+    reg        queue_valid, second_valid;
+    reg [63:0] queue_payload, second_payload;   // {saturated, query, point}
+
     wire at_leaf = c_levels == 4'd0;
-    wire leaving = c_valid && at_leaf && c_order == order_out && !out_valid;
+    wire leaving = c_valid && at_leaf && c_order == order_out && !held_valid;
     wire c_free  = !c_valid || leaving;
+    wire enter   = c_free && queue_valid;
+    wire push    = in_valid && !second_valid;
 
-    assign in_ready = c_free;
+    assign in_ready = !second_valid;
 
+    always @(posedge clk) begin
+        if (rst) begin
+            queue_valid  <= 1'b0;
+            second_valid <= 1'b0;
+        end else if (enter || !queue_valid) begin
+            queue_valid  <= second_valid || push;
+            second_valid <= 1'b0;
+        end else if (push) begin
+            second_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (enter || !queue_valid)
+            queue_payload <= second_valid ? second_payload : {in_saturated, in_query, in_point};
+        if (push)
+            second_payload <= {in_saturated, in_query, in_point};
+    end
+
+    // ring
     always @(posedge clk) begin
         if (rst) begin
             slot_a    <= {WIDTH{1'b0}};
@@ -63,11 +94,10 @@ module leaf_locator (
             slot_c    <= {WIDTH{1'b0}};
             order_in  <= 2'd0;
             order_out <= 2'd0;
-            out_valid <= 1'b0;
         end else begin
             if (c_free) begin
-                slot_a <= {in_valid, order_in, in_saturated, in_query, in_point, depth, 9'd0};
-                if (in_valid)
+                slot_a <= {queue_valid, order_in, queue_payload, depth, 9'd0};
+                if (queue_valid)
                     order_in <= order_in + 2'd1;
             end else if (at_leaf) begin
                 slot_a <= slot_c;
@@ -76,25 +106,39 @@ module leaf_locator (
             end
             slot_b <= slot_a;
             slot_c <= slot_b;
-
-            if (leaving) begin
-                out_valid <= 1'b1;
+            if (leaving)
                 order_out <= order_out + 2'd1;
-            end else if (out_ready) begin
-                out_valid <= 1'b0;
-            end
+        end
+    end
+
+    always @(posedge clk)
+        node <= node_data;
+
+    // The output queue lets two queries leave in consecutive cycles. A single
+    // register would send the second one round a whole turn, which sets the
+    // pace at depths below 3.
+    reg [78:0] held;   // {saturated, query, point, base, rows}
+
+    wire [78:0] leaf = {slot_c[76:61], c_point, node[9:0], node[14:10]};
+    wire        pop  = out_valid && out_ready;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            out_valid  <= 1'b0;
+            held_valid <= 1'b0;
+        end else if (pop || !out_valid) begin
+            out_valid  <= held_valid || leaving;
+            held_valid <= 1'b0;
+        end else if (leaving) begin
+            held_valid <= 1'b1;
         end
     end
 
     always @(posedge clk) begin
-        node <= node_data;
-        if (leaving) begin
-            out_saturated <= slot_c[76];
-            out_query     <= slot_c[75:61];
-            out_point     <= c_point;
-            out_base      <= node[9:0];
-            out_rows      <= node[14:10];
-        end
+        if (leaving)
+            held <= leaf;
+        if (pop || !out_valid)
+            {out_saturated, out_query, out_point, out_base, out_rows} <= held_valid ? held : leaf;
     end
 
 endmodule

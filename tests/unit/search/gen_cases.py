@@ -61,6 +61,127 @@ def write_hex(path, values, digits):
             out.write(f"{v:0{digits}x}\n")
 
 
+# Pipeline stages that set a batch's cycle count. The schedule below follows the RTL with these counts,
+# so a change to one of these pipelines must change its count here.
+TRANSFORM_STAGES = 6    # lane_transform, input register to output register
+STORE_STAGES = 3        # reference_store, row address to point register
+DISTANCE_STAGES = 5     # distance_unit, query copy to distance
+RESULT_ENTRIES = 32     # result buffer of a lane
+
+
+class LaneFront:
+    """One lane's transform stages and the leaf locator's two-entry queue, cycle by cycle."""
+
+    def __init__(self):
+        self.time = 1
+        self.stages = (None,) * TRANSFORM_STAGES
+        self.queue = ()
+
+    def copy(self):
+        twin = LaneFront()
+        twin.time, twin.stages, twin.queue = self.time, self.stages, self.queue
+        return twin
+
+    def can_take(self):
+        return self.stages[-1] is None or len(self.queue) < 2
+
+    def step(self, query, entered):
+        """One cycle. The transform takes query (None for a bubble) if it advances."""
+        queue = self.queue
+        if queue and entered.get(queue[0]) == self.time:
+            queue = queue[1:]
+        if self.can_take():
+            if self.stages[-1] is not None:
+                queue += (self.stages[-1],)
+            self.stages = (query,) + self.stages[:-1]
+        self.queue = queue
+        self.time += 1
+
+
+def batch_cycles(rows, k, depth):
+    """Cycles that tb_search_core counts for a batch without stalls, from each query's leaf rows.
+
+    Cycle 0 is the one in which the core takes the batch, and the testbench offers a point in every
+    cycle from cycle 1. The lanes are simulated cycle by cycle only up to the ring of the leaf locator;
+    from there on every step follows from the one before by the rules of the RTL.
+    """
+    fronts = [LaneFront(), LaneFront()]
+    entered = {}
+    free_turn = [[0, 0, 0], [0, 0, 0]]
+    starts = [[], []]
+    takes = [[], []]
+    previous = [None, None]
+    offered = 1
+    take = -1
+
+    for query, leaf_rows in enumerate(int(r) for r in rows):
+        lane = query % 2
+        number = query // 2
+
+        # Points alternate between the lanes, one a cycle, and a lane takes its point only when its
+        # transform advances, that is when its output register is empty or the queue has room.
+        front = fronts[lane].copy()
+        while front.time < offered or not front.can_take():
+            front.step(None, entered)
+        offered = front.time + 1
+        front.step(query, entered)
+        fronts[lane] = front.copy()
+        while front.queue[:1] != (query,):
+            front.step(None, entered)
+
+        # A ring turn comes round every three cycles. The query enters on the first free one, walks
+        # D + 1 turns, and leaves on its own turn once the query before it has left and the output
+        # queue has room, which it has from the cycle after the sequencer took the query two before.
+        enter = front.time
+        while enter < free_turn[lane][enter % 3]:
+            enter += 1
+        entered[query] = enter
+        leave = enter + 3 * (depth + 1)
+        earliest = previous[lane]["leave"] + 1 if previous[lane] else 0
+        if number >= 2:
+            earliest = max(earliest, starts[lane][number - 2] + 1)
+        while leave < earliest:
+            leave += 3
+        free_turn[lane][enter % 3] = leave
+
+        # Row sequencer: one row a cycle at k = 1. At k > 1 a row every fourth cycle and last rows 2k
+        # apart. A start also needs k free entries in the lane's result buffer, and an entry is free
+        # again two cycles after the gatherer takes it.
+        start = leave + 1
+        before = previous[lane]
+        if before and k == 1:
+            start = max(start, before["start"] + before["rows"])
+        elif before:
+            start = max(start, before["last"] + 4)
+            if leaf_rows == 1:
+                start = max(start, before["last"] + 2 * k)
+        held = k * (number + 1) - RESULT_ENTRIES
+        if held > 0:
+            start = max(start, takes[lane][held - 1] + 2)
+        if k == 1:
+            last = start + leaf_rows - 1
+        else:
+            last = start + 4 * (leaf_rows - 1)
+            if before:
+                last = max(last, before["last"] + 2 * k)
+        starts[lane].append(start)
+        previous[lane] = {"leave": leave, "start": start, "last": last, "rows": leaf_rows}
+
+        # From the last row's issue: the row register, the store and the distance units, then at k = 1
+        # the comparator tree (4), running minimum and output register, and at k > 1 the candidate
+        # register, four insertions, the shadow copy, two cycles a neighbor and the output register.
+        # Two more for the result buffer's write and read. The gatherer takes one neighbor a cycle in
+        # query order.
+        reach = 1 + STORE_STAGES + DISTANCE_STAGES + 2
+        for slot in range(k):
+            ready = last + reach + (6 if k == 1 else 7 + 2 * (slot + 1))
+            take = max(ready, take + 1)
+            takes[lane].append(take)
+
+    # record register, sent count, batch_done, and the testbench's own cycle to see it
+    return take + 4
+
+
 class Suite:
     def __init__(self, rng):
         self.rng = rng
@@ -75,14 +196,29 @@ class Suite:
 
     @staticmethod
     def bound(rows, k, depth):
-        """Issue cycles of one lane: rows a query at k = 1, 4 a row and 2k a merge above, D + 1 to locate."""
-        per_query = rows if k == 1 else np.maximum(4 * rows, 2 * k)
+        """Issue cycles of one lane, without the other lane: rows a query at k = 1 and at least 2 for the
+        shared input, 4 a row and 2k a merge above, D + 1 to locate."""
+        per_query = np.maximum(rows, 2) if k == 1 else np.maximum(4 * rows, 2 * k)
         return np.maximum(per_query, depth + 1).sum()
 
-    def batch(self, copy, k, length, angle=2.0, shift=(35.0, -20.0, 12.0), abort_after=None, reset_after=None,
-              stall=True):
+    def uneven_scan(self, copy, length, block):
+        """Scan points in the tile's largest leaves for one lane and its smallest for the other, swapping
+        lanes every block queries, so that each lane in turn runs ahead of the other."""
         tree = self.trees[copy]
-        scan_points = scan(self.rng, tree.points, length)
+        rows = tree.leaf_rows[search.locate_leaves(tree, tree.points)]
+        large = tree.points[rows == rows.max()]
+        small = tree.points[rows == rows.min()]
+        picks = []
+        for q in range(length):
+            source = large if q % 2 == (q // block) % 2 else small
+            picks.append(source[self.rng.integers(0, len(source))])
+        return np.array(picks, dtype=np.int64)
+
+    def batch(self, copy, k, length, angle=2.0, shift=(35.0, -20.0, 12.0), abort_after=None, reset_after=None,
+              stall=True, scan_points=None):
+        tree = self.trees[copy]
+        if scan_points is None:
+            scan_points = scan(self.rng, tree.points, length)
         R, t = pose(self.rng, angle, shift)
         queries, saturated = fixed.transform_points(R, t, scan_points)
         leaves = search.locate_leaves(tree, queries)
@@ -91,12 +227,13 @@ class Suite:
 
         rows = tree.leaf_rows[leaves]
         number = len(self.batches) + 1
+        drains = abort_after is None and reset_after is None
         self.batches.append([
             copy, tree.depth, k, length, number, 0x7100 + copy, len(self.points),
             NO_ABORT if abort_after is None else abort_after, int(stall),
             int(rows[0::2].sum()), int(rows[1::2].sum()),
             int(self.bound(rows[0::2], k, tree.depth)), int(self.bound(rows[1::2], k, tree.depth)),
-            NO_ABORT if reset_after is None else reset_after, 0, 0,
+            NO_ABORT if reset_after is None else reset_after, batch_cycles(rows, k, tree.depth) if drains else 0, 0,
         ] + [word(r, 32) for r in np.asarray(R).reshape(-1)] + [word(v, 32) for v in np.asarray(t).reshape(-1)])
 
         for q in range(length):
@@ -172,6 +309,9 @@ def mid(rng):
     suite.batch(1, 2, 40)
     suite.batch(0, 1, 64, stall=False)
     suite.batch(0, 8, 32, stall=False)
+    # lanes held back by each other: input alternation at k = 1, result buffers at k = 8
+    for k in (1, 8):
+        suite.batch(0, k, 96, angle=0.0, shift=(0.0, 0.0, 0.0), stall=False, scan_points=suite.uneven_scan(0, 96, 32))
     return suite
 
 
@@ -191,6 +331,9 @@ def full(rng):
     suite.batch(0, 8, 600, stall=False)
     suite.batch(1, 8, 600, stall=False)
     suite.batch(0, 2, 600, stall=False)
+    for k in (1, 2, 8):
+        suite.batch(0, k, 600, angle=0.0, shift=(0.0, 0.0, 0.0), stall=False, scan_points=suite.uneven_scan(0, 600, 128))
+    suite.batch(0, 1, 600, angle=0.0, shift=(0.0, 0.0, 0.0), scan_points=suite.uneven_scan(0, 600, 128))
     return suite
 
 

@@ -6,10 +6,6 @@ module tb_search_core;
     localparam MAX_QUERIES = 16384;
     localparam TIMEOUT     = 200000;
 
-    // Measured fill and drain. The first row issue comes at most 3D + 12 cycles after the start, and the
-    // batch ends at most 3k + 22 cycles after the last row issue. FILL keeps 2 cycles of margin.
-    localparam FILL        = 36;
-
     reg clk = 1'b0;
     always #5 clk = ~clk;
     reg rst = 1'b1;
@@ -233,8 +229,9 @@ module tb_search_core;
                 end
             end
             RUN: begin
+                // The derived count already has the first point in cycle 1.
                 cycles <= cycles + 1;
-                if ((point_ready && !point_valid) || (result_valid && !result_ready))
+                if (cycles != 0 && ((point_ready && !point_valid) || (result_valid && !result_ready)))
                     withheld <= withheld + 1;
 
                 // feed points
@@ -328,21 +325,22 @@ module tb_search_core;
                 if (busy || result_valid)
                     batch_errors = batch_errors + 1;
 
-                // Cycle limit. A batch that drains must end within its slower lane's issue bound, or k cycles
-                // a query at the record gatherer if that is longer, plus 3D + 3k + FILL cycles. Every cycle in
-                // which the testbench held back a point or a record that the core would have taken adds one.
-                limit = word(batch, 11) > word(batch, 12) ? word(batch, 11) : word(batch, 12);
-                if (length * k > limit)
-                    limit = length * k;
-                limit = limit + 3 * word(batch, 1) + 3 * k + FILL + withheld;
+                // Cycle limit. A batch that drains must end within the cycle count that gen_cases.py derives
+                // from its leaf rows, plus one cycle for every cycle in which the testbench held back a point
+                // or a record that the core would have taken.
+                limit = word(batch, 14) + withheld;
+                if (!abort_sent && word(batch, 14) == 0) begin
+                    $display("FAIL: batch %0d has no derived cycle count", batch);
+                    batch_errors = batch_errors + 1;
+                end
 
                 if (abort_sent) begin
                     $display("batch %0d: copy %0d depth %0d k %0d aborted after %0d of %0d records, %0d record errors",
                              batch, word(batch, 0), word(batch, 1), k, received, length, record_errors);
                 end else begin
-                    $display("batch %0d: copy %0d depth %0d k %0d queries %0d cycles %0d limit %0d (rows %0d + %0d, issue bound %0d / %0d, held %0d)%0s, %0d record errors",
-                             batch, word(batch, 0), word(batch, 1), k, length, cycles, limit, word(batch, 9), word(batch, 10),
-                             word(batch, 11), word(batch, 12), withheld, stall ? " with stalls" : "", record_errors);
+                    $display("batch %0d: copy %0d depth %0d k %0d queries %0d cycles %0d limit %0d (derived %0d, held %0d, rows %0d + %0d, issue bound %0d / %0d)%0s, %0d record errors",
+                             batch, word(batch, 0), word(batch, 1), k, length, cycles, limit, word(batch, 14), withheld,
+                             word(batch, 9), word(batch, 10), word(batch, 11), word(batch, 12), stall ? " with stalls" : "", record_errors);
                     if (cycles > limit) begin
                         $display("FAIL: batch %0d took %0d cycles, %0d over its limit", batch, cycles, cycles - limit);
                         batch_errors = batch_errors + 1;

@@ -64,7 +64,7 @@ routing are not part of CI. Other targets:
 | make model | the Murphi models (needs the rumur package) |
 | make tb-long | full-length testbench cases in Verilator |
 | make tb-protocol | the cases of the protocol model's rules and counterexamples |
-| make known-misses | the search unit suite that today's RTL fails, a known issue below (expected to fail) |
+| make unit-search-full | the search unit's full suite, each batch held to the cycle count derived from its leaves |
 | make tb-io-timing | scan_basic and rx_errors with the board and cell delays of the I/O budgets, and past their margins |
 | make coverage | line coverage of rtl/ by every top-level case |
 | make gate-smoke | scan_basic on the synthesized netlist with the ECP5 cell models |
@@ -194,7 +194,7 @@ Seed 1 is the committed seed.
 | RGMII receive margins | 0.19 and 0.20 ns on assumed figures (clock tree insertion, the 25 ps DELAYG tap, the PHY's valid window); the first things to measure on a board. |
 | Icarus | CI runs only the two shortest top-level cases under Icarus, which is about thirty times slower than Verilator. |
 | CI time | Clean-clone runs of `.ci/run` took 5.8 minutes on 2155e7e (beside a release run), 9.9 minutes on 9087dcc and 10.7 minutes on 4522e99, 13 of 13 checks passing in each. A planted run stopped at its bound now fails the planted-fault check instead of counting as caught (tests/flow/test_mutants.py); the bound is six times the unplanted run, at least two minutes. |
-| Search throughput in unit tests | tb_search_core now fails a batch that runs past its lanes' issue bound plus a measured fill of 3D + 3k + 36 cycles and one cycle for each cycle the testbench held back data; CI runs the tiny and mid suites, and a planted wait state in one lane fails mid. The full suite (not in CI) fails one batch: k = 8 at depth 8, 600 queries, 6,570 cycles against a limit of 6,517, the lane coupling that runs/ooc-search describes. It stays in as a miss. The fill is measured, not derived, and at depth 2 the leaf locator takes about 4 cycles a query after an input gap against the 3 that the specification gives. |
+| Search throughput in unit tests | tb_search_core now holds every batch to the cycle count that tests/unit/search/gen_cases.py derives from its leaf rows and the lanes' stage counts (doc/specification.rst, "Batch timing"), plus one cycle for each cycle the testbench held data back. That allowance is not derived; its smallest spare in the suites is 3 cycles. The claim that a pair of queries never costs more than its slower query is argued in the specification and was checked only on the suites' batches. |
 | Hard-path classes | timing_paths.py --hard chooses its three classes by instance name, so a renamed cell can leave its class. |
 | Split rule span | Spans 1 to 3 of the layer rule's gap score were compared only on seeds 1 to 10, from a script that was not kept. On seeds 11 to 30, which no recorded run had used, span 4 gives 97.45% and 96.61% (lowest seeds 95.67% and 95.62%) and span 0 gives 97.04% and 96.19% (runs/accuracy, "Seeds 11 to 30"). |
 | Rejection radius | Not started (after the release). |
