@@ -14,7 +14,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import numpy as np  # noqa: E402
 
-from knnmodel import scenes, search, tree  # noqa: E402
+from knnmodel import frames, host, scenes, search, tree  # noqa: E402
 from knnmodel.fixed import pose_to_fixed, transform_points  # noqa: E402
 
 CSV_FIELDS = ("scene", "seed", "query", "qx", "qy", "qz", "leaf", "got_index", "got_x", "got_y", "got_z",
@@ -36,8 +36,20 @@ def same_tree(first, second):
     return first.nodes == second.nodes and all(np.array_equal(a, b) for a, b in zip(first.leaves, second.leaves))
 
 
+def received(indices, dists, sat, radius_squared):
+    """k = 1 answers after the engine's rejection radius, as the host receives them."""
+    payloads = frames.pack_result_frames(1, 1, 1, indices, dists, sat, radius_squared)
+    records, dropped_queries, dropped_neighbors = frames.batch_tallies(1, indices, dists, radius_squared)[-1]
+    status = frames.pack_status(frames.BATCH_DONE, frames.OK, 0, 1, 1, records, len(payloads), 0, 0, 0,
+                                dropped_queries, dropped_neighbors)
+    receipt = host.receive_batch(1, len(indices), 1, payloads, status)
+    if not receipt.ok:
+        raise RuntimeError(f"result frames disagree with their status: {receipt.problems}")
+    return receipt.indices, receipt.dists, receipt.received
+
+
 def measure(job):
-    name, seed, depth, window, rule, compare = job
+    name, seed, depth, window, rule, compare, radius_squared = job
     scene = scenes.SCENES[name](seed)
     R, t = pose_to_fixed(*scene.pose)
     queries, sat = transform_points(R, t, scene.scan_points)
@@ -52,8 +64,12 @@ def measure(job):
         other = tree.build_tree(scene.map_points, depth, window=window, splitter=tree.SPLIT_RULES[compare])
         same = same_tree(built, other)
     leaves = search.locate_leaves(built, queries)
-    got_index, got_dist = (a[:, 0] for a in search.search(built, queries, 1, leaves))
-    hit = got_dist == true_dist
+    got_index, got_dist = search.search(built, queries, 1, leaves)
+    kept = np.ones(len(queries), dtype=bool)
+    if radius_squared is not None:
+        got_index, got_dist, kept = received(got_index, got_dist, sat, radius_squared)
+    got_index, got_dist = got_index[:, 0], got_dist[:, 0]
+    hit = kept & (got_dist == true_dist)
 
     home = np.empty(built.n_points, dtype=np.int64)
     for leaf, members in enumerate(built.leaves):
@@ -66,11 +82,12 @@ def measure(job):
         leaf, true_leaf = int(leaves[query]), int(home[true_index[query]])
         node = separating_node(depth, leaf, true_leaf) if leaf != true_leaf else -1
         dim, split = built.nodes[node] if node >= 0 else (-1, 0)
+        # a query that the radius dropped returned no point
+        got = points[got_index[query]] if kept[query] else np.zeros(3, dtype=np.int64)
         misses.append(dict(
             scene=name, seed=seed, query=int(query), qx=int(queries[query, 0]), qy=int(queries[query, 1]),
-            qz=int(queries[query, 2]), leaf=leaf, got_index=int(got_index[query]),
-            got_x=int(points[got_index[query], 0]), got_y=int(points[got_index[query], 1]),
-            got_z=int(points[got_index[query], 2]), got_dist=int(got_dist[query]),
+            qz=int(queries[query, 2]), leaf=leaf, got_index=int(got_index[query]) if kept[query] else -1,
+            got_x=int(got[0]), got_y=int(got[1]), got_z=int(got[2]), got_dist=int(got_dist[query]),
             true_index=int(true_index[query]), true_x=int(points[true_index[query], 0]),
             true_y=int(points[true_index[query], 1]), true_z=int(points[true_index[query], 2]),
             true_dist=int(true_dist[query]), true_leaf=true_leaf, node=node,
@@ -85,7 +102,8 @@ def measure(job):
                 hits=int((in_map & hit).sum()), misses=misses, per_leaf=per_leaf, dynamic=int(scene.scan_dynamic.sum()),
                 saturated=int(sat.sum()), cycles=float(built.leaf_rows[leaves].mean() + 2),
                 leaf_min=int(built.leaf_sizes.min()), leaf_max=int(built.leaf_sizes.max()),
-                rows=built.rows_used, misplaced=misplaced, resorted=resorted, same=same)
+                rows=built.rows_used, misplaced=misplaced, resorted=resorted, same=same,
+                dropped=int((~kept).sum()), dropped_in_map=int((~kept & in_map).sum()))
 
 
 def seed_list(text):
@@ -108,14 +126,19 @@ def main():
     parser.add_argument("--misses", type=Path, default=None, help="CSV of every miss")
     parser.add_argument("--compare", choices=sorted(tree.SPLIT_RULES), default=None,
                         help="also build each tile with this rule and say whether the trees are equal")
+    parser.add_argument("--radius-squared", type=lambda text: int(text, 0), default=None,
+                        help="take the answers through the engine's rejection radius at this RADIUS_SQUARED "
+                             "(0xFFFFFFFF is off)")
     args = parser.parse_args()
     misses_path = args.misses or ROOT / "build" / "knnmodel" / "accuracy" / f"misses-{args.rule}-d{args.depth}-w{args.window}.csv"
 
-    jobs = [(name, seed, args.depth, args.window, args.rule, args.compare) for name in args.scenes for seed in args.seeds]
+    jobs = [(name, seed, args.depth, args.window, args.rule, args.compare, args.radius_squared)
+            for name in args.scenes for seed in args.seeds]
     with Pool(args.jobs) as pool:
         results = pool.map(measure, jobs)
 
-    print(f"rule {args.rule}, depth {args.depth}, window {args.window}, k=1, in-map radius = voxel edge")
+    print(f"rule {args.rule}, depth {args.depth}, window {args.window}, k=1, in-map radius = voxel edge"
+          + ("" if args.radius_squared is None else f", result frames with RADIUS_SQUARED 0x{args.radius_squared:08X}"))
     print(f"{'scene':10} {'seed':>4} {'voxel':>6} {'in-map':>7} {'share':>6} {'hits':>6} {'rate':>7} {'misses':>6}"
           f" {'cycles':>6} {'leaves':>8} {'rows':>5} {'misplaced':>9} {'dynamic':>7} {'resorted':>8}"
           + (f" same-as-{args.compare}" if args.compare else ""))
@@ -162,6 +185,9 @@ def main():
                     key=lambda row: -row[5])
     for scene_name, seed, leaf, size, queries, missed in ranked[:10]:
         print(f"  {scene_name} {seed} {leaf:2d} {size:3d} {queries:5d} {missed:4d} {missed / max(queries, 1):.3f}")
+    if args.radius_squared is not None:
+        print(f"rejection radius: {sum(r['dropped'] for r in results)} queries dropped, "
+              f"{sum(r['dropped_in_map'] for r in results)} of them in-map")
     return 0 if all(verdicts) else 1
 
 

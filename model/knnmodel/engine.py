@@ -28,17 +28,19 @@ CONTROL = 0x002C
 MDIO_COMMAND = 0x0030
 MDIO_DATA = 0x0034
 TIMEOUT = 0x0040
+RADIUS_SQUARED = 0x0044
 
-RESET_VALUES = {ID: 0x4E4B4E4E, VERSION: 0x00010000, MAC_HIGH: 0x0000024E, MAC_LOW: 0x4B4E4E01,
+RESET_VALUES = {ID: 0x4E4B4E4E, VERSION: 0x00010001, MAC_HIGH: 0x0000024E, MAC_LOW: 0x4B4E4E01,
                 IP_ADDRESS: 0xC0A80A02, UDP_PORT: 0x00004E4E, CONTROL: 0x00000002, MDIO_COMMAND: 0,
-                MDIO_DATA: 0, TIMEOUT: 0x0000C350}
+                MDIO_DATA: 0, TIMEOUT: 0x0000C350, RADIUS_SQUARED: frames.RADIUS_OFF}
 WRITE_MASKS = {MAC_HIGH: 0xFFFF, MAC_LOW: 0xFFFFFFFF, IP_ADDRESS: 0xFFFFFFFF, UDP_PORT: 0xFFFF,
-               CONTROL: 0x2, MDIO_COMMAND: 0x07FFFFFF, TIMEOUT: 0xFFFFFFFF}
+               CONTROL: 0x2, MDIO_COMMAND: 0x07FFFFFF, TIMEOUT: 0xFFFFFFFF, RADIUS_SQUARED: 0xFFFFFFFF}
 
 COUNTERS = ("RX_GOOD", "RX_FCS_ERRORS", "RX_DROPPED", "RX_UNKNOWN", "DATA_ACCEPTED", "DATA_REFUSED",
             "POINTS_FIRST", "POINTS_REPEATED", "BUILDS_DONE", "BUILDS_REFUSED", "BATCHES_DONE",
             "BATCHES_REFUSED", "BATCHES_ABORTED", "RESULT_FRAMES", "SATURATED", "LINK_DROPS",
-            "RX_CLOCK_STOPS", "TX_FRAMES", "TIMEOUTS", "IO_RESETS", "CORE_RESETS")
+            "RX_CLOCK_STOPS", "TX_FRAMES", "TIMEOUTS", "IO_RESETS", "CORE_RESETS", "DROPPED_QUERIES",
+            "DROPPED_NEIGHBORS")
 COUNTER_BASE = 0x0100
 
 
@@ -93,8 +95,8 @@ class Engine:
 
     With deferred=False every build and batch completes inside handle(). With deferred=True
     they stay running until finish_build(), finish_batch() or run(), so that aborts, link
-    loss and resets can land in the middle. Time for the DATA_REFUSED rate limit moves only
-    by advance().
+    loss and resets can land in the middle, and send_frames() moves the running batch on
+    frame by frame. Time for the DATA_REFUSED rate limit moves only by advance().
     """
 
     def __init__(self, deferred=False, splitter=None):
@@ -163,12 +165,20 @@ class Engine:
         self.counters["RESULT_FRAMES"] += sum(payload[0] == frames.RESULT for payload in out)
         return out
 
-    def status(self, kind, code, copy=NO_COPY, ident=0, tile_id=0, count=0, sent_frames=0, depth=0):
+    def status(self, kind, code, copy=NO_COPY, ident=0, tile_id=0, count=0, sent_frames=0, depth=0,
+               drops=(0, 0)):
         payload = frames.pack_status(kind, code, copy, ident, tile_id or 0, count, sent_frames, depth,
-                                     self.aborts_since, self.refused_since)
+                                     self.aborts_since, self.refused_since, *drops)
         self.aborts_since = 0
         self.refused_since = 0
         return payload
+
+    def end_status(self, kind, code, copy, job, count, sent_frames, drops):
+        """A batch's end status; the statistics counters take its drops as it is queued."""
+        drops = (int(drops[0]), int(drops[1]))
+        self.counters["DROPPED_QUERIES"] += drops[0]
+        self.counters["DROPPED_NEIGHBORS"] += drops[1]
+        return self.status(kind, code, copy, job["batch"], job["tile_id"], count, sent_frames, drops=drops)
 
     # registers
 
@@ -370,6 +380,7 @@ class Engine:
             return [self.status(frames.BATCH_REFUSED, code, NO_COPY, job["batch"], job["tile_id"])]
 
         self.scan_areas[job["scan_area"]].claim = job["length"]
+        job["radius_squared"] = self.registers[RADIUS_SQUARED]
         self.waiting = job
         self.promote()
         return []
@@ -389,19 +400,44 @@ class Engine:
             job["copy"] = self.ready_copy(job["tile_id"])
             self.batch, self.waiting = job, None
 
+    def results(self, job):
+        """The batch's result frames and their tallies, made once when first needed."""
+        if "frames" not in job:
+            copy = self.copies[job["copy"]]
+            scan = self.scan_areas[job["scan_area"]].points[:job["length"]]
+            queries, sat = transform_points(job["R"], job["t"], scan)
+            indices, dists = search(copy.tree, queries, job["k"])
+            job["frames"] = frames.pack_result_frames(job["batch"], job["tile_id"], job["k"], indices, dists, sat,
+                                                      job["radius_squared"])
+            job["tallies"] = frames.batch_tallies(job["k"], indices, dists, job["radius_squared"])
+            job["saturated"] = int(sat.sum())
+            job["sent"] = 0
+        return job
+
+    def send_frames(self, sent):
+        """Moves the running batch on until `sent` of its result frames have left, and returns
+        those that leave now. An abort then reports the records and drops of the frames sent."""
+        job = self.batch
+        if job is None:
+            return []
+        self.results(job)
+        if not job["sent"] <= sent <= len(job["frames"]):
+            raise ValueError(f"{sent} frames sent after {job['sent']}, of {len(job['frames'])}")
+        out = job["frames"][job["sent"]:sent]
+        job["sent"] = sent
+        return self.send(out)
+
     def finish_batch(self):
         job = self.batch
         if job is None:
             return []
-        copy = self.copies[job["copy"]]
-        scan = self.scan_areas[job["scan_area"]].points[:job["length"]]
-        queries, sat = transform_points(job["R"], job["t"], scan)
-        indices, dists = search(copy.tree, queries, job["k"])
-        out = frames.pack_result_frames(job["batch"], job["tile_id"], job["k"], indices, dists, sat)
-        self.counters["SATURATED"] += int(sat.sum())
+        self.results(job)
+        out = job["frames"][job["sent"]:]
+        records, dropped_queries, dropped_neighbors = (int(value) for value in job["tallies"][-1])
+        self.counters["SATURATED"] += job["saturated"]
         self.counters["BATCHES_DONE"] += 1
-        out.append(self.status(frames.BATCH_DONE, frames.OK, job["copy"], job["batch"], job["tile_id"],
-                               job["length"], len(out)))
+        out.append(self.end_status(frames.BATCH_DONE, frames.OK, job["copy"], job, records, len(job["frames"]),
+                                   (dropped_queries, dropped_neighbors)))
         self.batch = None
         self.retire_copies()
         self.promote()
@@ -413,7 +449,11 @@ class Engine:
         self.counters["BATCHES_ABORTED"] += 1
         self.aborts_since += 1
         copy = job["copy"] if job["copy"] is not None else NO_COPY
-        return self.status(frames.BATCH_ABORTED, code, copy, job["batch"], job["tile_id"])
+        if "frames" not in job:
+            return self.end_status(frames.BATCH_ABORTED, code, copy, job, 0, 0, (0, 0))
+        records, dropped_queries, dropped_neighbors = (int(value) for value in job["tallies"][job["sent"]])
+        return self.end_status(frames.BATCH_ABORTED, code, copy, job, records, job["sent"],
+                               (dropped_queries, dropped_neighbors))
 
     def abort_batches(self, code):
         """The running batch first, then the waiting one, each with its own status frame."""

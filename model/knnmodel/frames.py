@@ -58,16 +58,19 @@ MAX_REGS = 64
 MAX_DATA_POINTS = 244
 RESULT_HEADER = 8
 RESULT_SPACE = 1464
+# Q for k = 1 to 8. At k = 5, 43 records would fit, but the image has always sent 42.
+RECORDS_PER_FRAME = (146, 91, 66, 52, 42, 36, 31, 28)
 STATUS_BYTES = 32
 BATCH_BYTES = 60
 NO_INDEX = 0x3FFF
 DIST_MASK = (1 << 34) - 1
+RADIUS_OFF = 0xFFFFFFFF
 
 
 def records_per_frame(k):
     if not 1 <= k <= 8:
         raise ValueError(f"k = {k} outside 1..8")
-    return RESULT_SPACE // (4 + 6 * k)
+    return RECORDS_PER_FRAME[k - 1]
 
 
 def field(value, bits, name, signed=False):
@@ -165,29 +168,80 @@ def pack_record(batch, query, sat, indices, dists):
     return b"".join(words)
 
 
-def pack_result_frames(batch, tile_id, k, indices, dists, sat):
+def reject(indices, dists, radius_squared=RADIUS_OFF):
+    """The packer's rejection radius on a batch's neighbors, nearest first in every row.
+
+    Returns (kept, indices, dists, dropped): kept marks the queries that keep a record, the
+    neighbors beyond the radius become empty slots, and dropped counts each query's real
+    neighbors beyond the radius. Empty slots of a small leaf are never counted.
+    """
+    indices = np.array(indices, dtype=np.int64, ndmin=2)
+    dists = np.array(dists, dtype=np.int64, ndmin=2)
+    if indices.shape != dists.shape:
+        raise ValueError("indices and distances differ in shape")
+    radius_squared = field(radius_squared, 32, "radius squared")
+    real = dists != DIST_MASK
+    if radius_squared == RADIUS_OFF:
+        beyond = np.zeros(dists.shape, dtype=bool)
+    else:
+        # the packer drops the last neighbors of a record, which is right only for sorted rows
+        if np.any(np.diff(dists, axis=1) < 0):
+            raise ValueError("neighbors are not nearest first")
+        beyond = real & (dists > radius_squared)
+    kept = ~beyond[:, 0]
+    indices[beyond] = NO_INDEX
+    dists[beyond] = DIST_MASK
+    return kept, indices, dists, beyond.sum(axis=1)
+
+
+def frame_ranges(length, k):
+    """(first, stop) of the queries of each result frame of a batch."""
+    per_frame = records_per_frame(k)
+    return [(start, min(start + per_frame, length)) for start in range(0, length, per_frame)]
+
+
+def batch_tallies(k, indices, dists, radius_squared=RADIUS_OFF):
+    """Counts of records, dropped queries and dropped neighbors over the frames of a batch.
+
+    Row n sums frames 0 to n - 1, so row 0 is zero and the last row is the whole batch. An
+    end status after n frames left the engine carries row n, so a BATCH_DONE carries the
+    last row and a BATCH_ABORTED the row of its frames field.
+    """
+    kept, _, _, dropped = reject(np.asarray(indices).reshape(-1, k), np.asarray(dists).reshape(-1, k),
+                                 radius_squared)
+    rows = [(0, 0, 0)]
+    for start, stop in frame_ranges(len(kept), k):
+        records, queries, neighbors = rows[-1]
+        rows.append((records + int(kept[start:stop].sum()), queries + int((~kept[start:stop]).sum()),
+                     neighbors + int(dropped[start:stop].sum())))
+    return np.array(rows, dtype=np.int64)
+
+
+def pack_result_frames(batch, tile_id, k, indices, dists, sat, radius_squared=RADIUS_OFF):
     indices = np.asarray(indices, dtype=np.int64).reshape(-1, k)
     dists = np.asarray(dists, dtype=np.int64).reshape(-1, k)
     sat = np.asarray(sat, dtype=bool).reshape(-1)
     if not len(indices) == len(dists) == len(sat):
         raise ValueError("indices, distances and flags differ in length")
-    per_frame = records_per_frame(k)
+    kept, indices, dists, _ = reject(indices, dists, radius_squared)
     frames = []
-    for sequence, start in enumerate(range(0, len(indices), per_frame)):
-        stop = min(start + per_frame, len(indices))
-        header = struct.pack(">BBHHH", RESULT, stop - start, field(batch, 16, "batch"),
+    for sequence, (start, stop) in enumerate(frame_ranges(len(indices), k)):
+        queries = [q for q in range(start, stop) if kept[q]]
+        header = struct.pack(">BBHHH", RESULT, len(queries), field(batch, 16, "batch"),
                              field(tile_id, 16, "tile id"), field(sequence, 16, "sequence"))
-        body = b"".join(pack_record(batch, q, sat[q], indices[q], dists[q]) for q in range(start, stop))
+        body = b"".join(pack_record(batch, q, sat[q], indices[q], dists[q]) for q in queries)
         frames.append(header + body)
     return frames
 
 
 def pack_status(kind, code, copy=0, ident=0, tile_id=0, count=0, frames=0, depth=0,
-                abort_count=0, refused_count=0):
-    body = struct.pack(">BBBBHHIHBBHH", STATUS, kind, code, copy, field(ident, 16, "id"),
+                abort_count=0, refused_count=0, dropped_queries=0, dropped_neighbors=0):
+    body = struct.pack(">BBBBHHIHBBHHII", STATUS, kind, code, copy, field(ident, 16, "id"),
                        field(tile_id, 16, "tile id"), field(count, 32, "count"),
                        field(frames, 16, "frames"), depth, 0,
-                       min(abort_count, 0xFFFF), min(refused_count, 0xFFFF))
+                       min(abort_count, 0xFFFF), min(refused_count, 0xFFFF),
+                       field(dropped_queries, 32, "dropped queries"),
+                       field(dropped_neighbors, 32, "dropped neighbors"))
     return body + bytes(STATUS_BYTES - len(body))
 
 
@@ -198,7 +252,9 @@ def need(payload, size, name):
         raise ValueError(f"{name}: {len(payload)} bytes, expected {size}")
 
 
-def parse_message(payload):
+def parse_message(payload, k=None):
+    """One UDP payload as a dict. k gives the shape of an empty result frame, whose own
+    length cannot tell it."""
     payload = bytes(payload)
     if len(payload) < 4:
         raise ValueError(f"payload of {len(payload)} bytes")
@@ -263,6 +319,12 @@ def parse_message(payload):
             raise ValueError("result header cut short")
         _, count, batch, tile_id, sequence = struct.unpack(">BBHHH", payload[:RESULT_HEADER])
         body = len(payload) - RESULT_HEADER
+        if count == 0 and body == 0:
+            empty = np.zeros((0, k or 0), dtype=np.int64)
+            message.update(count=0, batch=batch, tile_id=tile_id, sequence=sequence, k=k,
+                           record_batch=np.zeros(0, dtype=np.int64), query=np.zeros(0, dtype=np.int64),
+                           sat=np.zeros(0, dtype=bool), indices=empty, dists=empty)
+            return message
         if count == 0 or body % count or (body // count - 4) % 6 or not 1 <= (body // count - 4) // 6 <= 8:
             raise ValueError(f"result frame of {len(payload)} bytes with {count} records")
         k = (body // count - 4) // 6
@@ -281,9 +343,9 @@ def parse_message(payload):
         return message
 
     need(payload, STATUS_BYTES, "STATUS")
-    fields = struct.unpack(">BBBBHHIHBBHH", payload[:20])
+    fields = struct.unpack(">BBBBHHIHBBHHII", payload[:28])
     names = ("kind", "code", "copy", "id", "tile_id", "count", "frames", "depth", "pad",
-             "abort_count", "refused_count")
+             "abort_count", "refused_count", "dropped_queries", "dropped_neighbors")
     message.update(zip(names, fields[1:]))
     del message["pad"]
     return message

@@ -2,44 +2,54 @@
 
 import numpy as np
 
-from . import frames
+from . import frames, host
+from .engine import RADIUS_SQUARED
 from .fixed import pose_to_fixed, transform_points
 from .search import NO_INDEX, brute_force, search
 
 
+def radius_value(radius_mm):
+    """The RADIUS_SQUARED value that keeps exactly the squared distances up to radius_mm squared."""
+    return min(int(np.floor(radius_mm * radius_mm)), frames.RADIUS_OFF - 1)
+
+
+def rejected(indices, dists, sat, radius_squared):
+    """k = 1 answers as the host receives them: a query the radius dropped has no record, so
+    it keeps no index, distance or flag."""
+    kept, indices, dists, _ = frames.reject(np.reshape(indices, (-1, 1)), np.reshape(dists, (-1, 1)),
+                                            radius_squared)
+    return indices[:, 0], dists[:, 0], np.asarray(sat, dtype=bool) & kept
+
+
 def model_matcher(tree):
-    """The engine's answer for one transform, computed by the model directly."""
-    def match(R, t, scan):
+    """The engine's answer for one transform and radius, computed by the model directly."""
+    def match(R, t, scan, radius_squared=frames.RADIUS_OFF):
         queries, sat = transform_points(R, t, scan)
         indices, dists = search(tree, queries, 1)
-        return indices[:, 0], dists[:, 0], sat
+        return rejected(indices, dists, sat, radius_squared)
     return match
 
 
-def engine_matcher(engine, scan_area, scan_id, tile_id):
-    """The engine's answer for one transform, through batch and result messages."""
-    state = {"batch": 0}
+def engine_matcher(engine, scan_area, scan_id, tile_id, tile_points=16384):
+    """The engine's answer for one transform and radius, through register, batch and result messages."""
+    state = {"batch": 0, "tag": 0, "radius_squared": engine.read_register(RADIUS_SQUARED)}
 
-    def match(R, t, scan):
+    def match(R, t, scan, radius_squared=frames.RADIUS_OFF):
+        if radius_squared != state["radius_squared"]:
+            state["tag"] = (state["tag"] + 1) & 0xFFFF
+            ack = engine.handle(frames.pack_reg_write(state["tag"], [(RADIUS_SQUARED, radius_squared)]))
+            if [bytes(p) for p in ack] != [frames.pack_reg_write_ack(state["tag"], 1)]:
+                raise RuntimeError(f"radius write answered {ack}")
+            state["radius_squared"] = radius_squared
         state["batch"] = (state["batch"] + 1) & 0xFFFF
         replies = engine.handle(frames.pack_batch(scan_area, state["batch"], tile_id, scan_id, len(scan), 1, R, t))
-        indices = np.full(len(scan), NO_INDEX, dtype=np.int64)
-        dists = np.zeros(len(scan), dtype=np.int64)
-        sat = np.zeros(len(scan), dtype=bool)
-        done = False
-        for payload in replies:
-            message = frames.parse_message(payload)
-            if message["type"] == "RESULT":
-                indices[message["query"]] = message["indices"][:, 0]
-                dists[message["query"]] = message["dists"][:, 0]
-                sat[message["query"]] = message["sat"]
-            elif message["type"] == "STATUS":
-                if message["kind"] != frames.BATCH_DONE:
-                    raise RuntimeError(f"batch ended with status kind {message['kind']} code {message['code']}")
-                done = True
-        if not done:
-            raise RuntimeError("batch sent no status frame")
-        return indices, dists, sat
+        ends = [p for p in replies if p[0] == frames.STATUS]
+        if len(ends) != 1:
+            raise RuntimeError(f"batch sent {len(ends)} status frames")
+        receipt = host.receive_batch(state["batch"], len(scan), 1, replies, ends[0], tile_points)
+        if not receipt.done or not receipt.ok:
+            raise RuntimeError(f"batch ended with {receipt.status}: {receipt.problems}")
+        return receipt.indices[:, 0], receipt.dists[:, 0], receipt.sat
     return match
 
 
@@ -99,8 +109,9 @@ def icp(scan, map_points, match, initial, iterations=40, start_radius_mm=600.0, 
 
     Every iteration sends the pose as the 18-bit rotation and 32-bit translation, so the
     correspondences are exactly those that the engine returns. The rejection radius starts
-    wide for the initial offset and shrinks each iteration to its final value. With the
-    map's normals each step is point-to-plane, without them point-to-point (Kabsch).
+    wide for the initial offset and shrinks each iteration to its final value. The engine
+    applies it: match(R, t, scan, radius_squared) returns no index for a dropped query. With
+    the map's normals each step is point-to-plane, without them point-to-point (Kabsch).
     """
     scan = np.asarray(scan, dtype=np.int64)
     source_all = scan.astype(np.float64)
@@ -111,8 +122,11 @@ def icp(scan, map_points, match, initial, iterations=40, start_radius_mm=600.0, 
 
     for iteration in range(iterations):
         R, t = pose_to_fixed(rotation, translation)
-        indices, dists, sat = match(R, t, scan)
-        keep = (indices != NO_INDEX) & ~sat & (dists <= radius * radius)
+        radius_squared = radius_value(radius)
+        indices, dists, sat = match(R, t, scan, radius_squared)
+        keep = (indices != NO_INDEX) & ~sat
+        if np.any(dists[keep] > radius_squared):
+            raise RuntimeError(f"iteration {iteration}: a pair beyond {radius:.0f} mm came back")
         if keep.sum() < min_pairs:
             raise RuntimeError(f"iteration {iteration}: {keep.sum()} pairs inside {radius:.0f} mm")
 

@@ -170,11 +170,13 @@ def test_result_frame_parses():
     check_type(message, 0x90)
 
 
-@pytest.mark.parametrize("k, records", [(1, 146), (2, 91), (3, 66), (4, 52), (5, 43), (6, 36), (7, 31), (8, 28)])
+# The specification's table: the most that fit in 1,472 bytes, except k = 5, where the
+# image sends 42 although 43 would fit
+@pytest.mark.parametrize("k, records", [(1, 146), (2, 91), (3, 66), (4, 52), (5, 42), (6, 36), (7, 31), (8, 28)])
 def test_records_per_frame(k, records):
     assert records_per_frame(k) == records
     assert 8 + records * (4 + 6 * k) <= 1472
-    assert 8 + (records + 1) * (4 + 6 * k) > 1472
+    assert (8 + (records + 1) * (4 + 6 * k) <= 1472) == (k == 5)
 
 
 def decode_records(payload, k):

@@ -3,7 +3,7 @@
 import numpy as np
 import pytest
 
-from knnmodel import icp, search
+from knnmodel import frames, icp, search
 from knnmodel.fixed import transform_points
 from knnmodel.scenes import rotation
 
@@ -49,10 +49,10 @@ def to_sensor(points):
 
 
 def exact_matcher(map_points):
-    def match(R, t, scan):
+    def match(R, t, scan, radius_squared=frames.RADIUS_OFF):
         queries, saturated = transform_points(R, t, scan)
         indices, distances = search.brute_force(map_points, queries, 1, threads=2)
-        return indices[:, 0], distances[:, 0], saturated
+        return icp.rejected(indices, distances, saturated, radius_squared)
     return match
 
 
@@ -273,8 +273,8 @@ def test_saturated_and_unindexed_pairs_dropped(room):
 
     # Give the flagged rows a wrong map point at a small distance, so they would drag the pose if kept.
     # The unindexed rows keep their true distance, so only the index check can drop them.
-    def match(R, t, points):
-        indices, distances, flags = room["match"](R, t, points)
+    def match(R, t, points, radius_squared):
+        indices, distances, flags = room["match"](R, t, points, radius_squared)
         indices = indices.copy()
         distances = distances.copy()
         flags = np.asarray(flags).copy()
@@ -296,7 +296,7 @@ def test_saturated_and_unindexed_pairs_dropped(room):
 # Too few pairs
 
 def test_no_index_anywhere_raises(room):
-    def match(R, t, points):
+    def match(R, t, points, radius_squared):
         count = len(points)
         return (np.full(count, search.NO_INDEX), np.full(count, search.NO_DIST), np.zeros(count, dtype=bool))
 
@@ -316,8 +316,8 @@ def test_far_start_raises(room, iterations):
 @pytest.mark.parametrize("min_pairs, raises", [(120, False), (121, True)])
 def test_min_pairs_boundary(room, min_pairs, raises):
     # Exactly 120 rows keep an index and the start is the truth, so all 120 stay inside the radius
-    def match(R, t, points):
-        indices, distances, flags = room["match"](R, t, points)
+    def match(R, t, points, radius_squared):
+        indices, distances, flags = room["match"](R, t, points, radius_squared)
         indices = indices.copy()
         distances = distances.copy()
         indices[120:] = search.NO_INDEX
@@ -330,3 +330,59 @@ def test_min_pairs_boundary(room, min_pairs, raises):
     else:
         _, history = icp.icp(room["scan"], room["map"], match, TRUTH, min_pairs=min_pairs)
         assert all(line["pairs"] == 120 for line in history)
+
+
+# Rejection by the engine
+
+@pytest.mark.parametrize("radius", [600.0 * 0.8 ** n for n in range(6)] + [200.0, 150.5, 0.5])
+def test_radius_value_keeps_the_same_distances(radius):
+    value = icp.radius_value(radius)
+    near = np.arange(max(0, value - 3), value + 4)
+    assert np.array_equal(near <= value, near <= radius * radius)
+
+
+def test_pair_beyond_radius_raises(room):
+    # a matcher that ignores the radius hands back the outliers, which the host must not take
+    rng = np.random.default_rng(SEED + 2)
+    beyond = np.stack([np.full(300, HIGH[0] + 1000.0), rng.uniform(-1500, 1500, 300), rng.uniform(300, 2200, 300)],
+                      axis=1)
+    scan = np.concatenate([room["scan"], np.rint(to_sensor(beyond)).astype(np.int64)])
+
+    def match(R, t, points, radius_squared):
+        return room["match"](R, t, points, frames.RADIUS_OFF)
+
+    with pytest.raises(RuntimeError, match="beyond"):
+        icp.icp(scan, room["map"], match, start_pose(), normals=room["normals"])
+
+
+def test_engine_path_matches_model(room):
+    from knnmodel.engine import Engine
+    from knnmodel.tree import build_tree
+
+    rng = np.random.default_rng(SEED + 2)
+    beyond = np.stack([np.full(300, HIGH[0] + 1000.0), rng.uniform(-1500, 1500, 300), rng.uniform(300, 2200, 300)],
+                      axis=1)
+    scan = np.concatenate([room["scan"], np.rint(to_sensor(beyond)).astype(np.int64)])
+    tile = room["map"]
+    depth = 5
+    engine = Engine()
+    for offset in range(0, len(tile), frames.MAX_DATA_POINTS):
+        engine.handle(frames.pack_tile_data(0, 1, offset, tile[offset:offset + frames.MAX_DATA_POINTS]))
+    for offset in range(0, len(scan), frames.MAX_DATA_POINTS):
+        engine.handle(frames.pack_scan_data(0, 1, offset, scan[offset:offset + frames.MAX_DATA_POINTS]))
+    [built] = engine.handle(frames.pack_build(0, 1, len(tile), depth))
+    assert frames.parse_message(built)["kind"] == frames.BUILD_DONE
+
+    direct = icp.icp(scan, tile, icp.model_matcher(build_tree(tile, depth)), start_pose(), normals=room["normals"])
+    through = icp.icp(scan, tile, icp.engine_matcher(engine, 0, 1, 1, len(tile)), start_pose(),
+                      normals=room["normals"])
+    assert np.array_equal(direct[0][0], through[0][0]) and np.array_equal(direct[0][1], through[0][1])
+    assert direct[1] == through[1]
+    assert direct[1][-1]["pairs"] <= len(room["scan"])
+
+    # the engine took the last radius and dropped at least the 300 points behind the wall
+    last = icp.radius_value(through[1][-1]["radius"])
+    assert engine.read_register(0x0044) == last
+    dropped = engine.read_register(0x0154)
+    assert dropped >= 300 * len(through[1])
+    assert engine.read_register(0x0158) == dropped

@@ -9,8 +9,9 @@ and it is imported with `PYTHONPATH=model`.
 | fixed | rigid transform in fixed point, pose rounding |
 | tree | depth check, split rules, tree build, store layout, node and index tables |
 | search | leaf locator, leaf search, exact brute force with the same tie rule |
-| frames | packing and parsing of every UDP message |
+| frames | packing and parsing of every UDP message, the rejection radius and the frame tallies |
 | engine | host protocol: data areas, tree copies, build, batch, abort, link loss, resets, registers |
+| host | the host's side of a batch: records, queries dropped by the radius, lost frames, count checks |
 | scenes | generated corridor and warehouse-rack scenes (map tile and lidar scan) |
 | icp | point-to-plane ICP (point-to-point as an option) that takes its correspondences from the engine or the model |
 | limits | build-limit sweep over every accepted tile size and depth |
@@ -37,6 +38,29 @@ uprights and pallet loads.
 window of 16-rank steps). `tree.LayerSplit` is the rule that the accuracy study
 chose (runs/accuracy), and the studies use it by name. Either is passed to
 `build_tree(points, depth, window, splitter)` and to `Engine(splitter=...)`.
+
+## Rejection radius
+
+The engine model applies RADIUS_SQUARED as the packer does. `frames.reject` is the
+rule itself, and `frames.pack_result_frames(..., radius_squared)` gives the frames of a
+batch with dropped records left out, dropped neighbors as empty slots and one frame for
+every range of Q queries, empty ones included. `frames.batch_tallies` gives the records,
+dropped queries and dropped neighbors after each frame, so a testbench can check an end
+status exactly. An end status counts only the frames that left the engine, so a
+BATCH_DONE carries the last row and a BATCH_ABORTED whose frames field is n carries row
+n. In deferred mode, `Engine.send_frames(n)` lets the first n frames of the running
+batch leave, so that an abort, link loss or core reset lands after them.
+
+`host.receive_batch(batch, length, k, payloads, end_status)` is what a host does with
+what arrived. It returns the records by query, the queries the radius dropped, the lost
+frames and the frames an aborted batch never sent, each with its query range, and a
+list of every count that disagrees with the end status.
+
+With the register at its reset value every payload is the same as before the radius,
+which tests/model/test_radius.py shows by replaying the engine and frame cases of the
+model tests against the digests in tests/cases/model/radius_off.json. The model now
+packs 42 records a frame at k = 5, as the image always has, where it used to pack 43,
+so the digests were written from the earlier model with that one value changed.
 
 ## Commands
 

@@ -280,6 +280,41 @@ corridor: 0.9745 over 20 seeds, lowest seed 0.9567, PASS against 0.95
 warehouse: 0.9661 over 20 seeds, lowest seed 0.9562, PASS against 0.95
 ```
 
+## Rejection radius off
+
+The engine now applies a host-set rejection radius in its packer. The register resets
+to 0xFFFFFFFF, which turns rejection off, and the accuracy figures must not move with
+it. `--radius-squared` takes the model's k = 1 answers through the engine's result
+frames at the given RADIUS_SQUARED and back through the host's side
+(`host.receive_batch`, which also checks the frames against a BATCH_DONE built from the
+batch's tallies). A query that the radius dropped returns no point and counts as a miss.
+We ran seeds 1 to 10 on the work tree after commit ce5c0c5 with the radius in the
+model, and the study of ce5c0c5 itself for comparison, each with `--jobs 3`:
+
+    python3 scripts/accuracy_study.py --rule layer --depth 6 --window 4 --radius-squared 0xFFFFFFFF
+    python3 scripts/accuracy_study.py --rule layer --depth 6 --window 4 --radius-squared 40000
+    python3 scripts/accuracy_study.py --rule layer --depth 6 --window 4 --radius-squared 10000
+
+With the radius off every line of the output is the same as on ce5c0c5 apart from the
+title, the file name of the misses and a last line that counts 0 dropped queries. The
+misses files are equal byte for byte (18,684 misses). The same command without
+`--radius-squared` also gives the same output. To be sure that the comparison can see
+a radius at all, we also ran two that drop:
+
+| RADIUS_SQUARED | Corridor | Lowest | Warehouse | Lowest | Queries dropped | In-map |
+|---|---|---|---|---|---|---|
+| none (ce5c0c5) | 97.52% | 96.55% | 96.62% | 95.96% | | |
+| 0xFFFFFFFF (off) | 97.52% | 96.55% | 96.62% | 95.96% | 0 | 0 |
+| 40,000 (200 mm) | 97.52% | 96.55% | 96.62% | 95.96% | 16,586 | 389 |
+| 10,000 (100 mm) | 97.43% | 96.40% | 95.32% | 94.10% | 27,002 | 9,445 |
+
+At 200 mm, the final radius of the ICP study, the figures do not change either,
+although 389 in-map queries are dropped. An in-map query's true nearest point lies
+within one voxel edge (at most 159.2 mm on these seeds), so a returned distance beyond
+200 mm was a miss already, and any radius above the largest voxel edge can only drop
+misses. At 100 mm, below the voxel edge, the radius drops hits too, and the warehouse
+falls under the 95% bar, as it should.
+
 ## Not run
 
 - k above 1. The misses are leaf-boundary misses, and the study did not measure how
@@ -288,3 +323,4 @@ warehouse: 0.9661 over 20 seeds, lowest seed 0.9562, PASS against 0.95
 - The builder RTL in this study. tests/unit/build compares it with the model's layer
   rule, budget included, node for node.
 - Spans 1 to 3 on seeds 11 to 30 (see "Seeds 11 to 30").
+- Seeds 11 to 30 with the radius off, and k above 1 through the radius.

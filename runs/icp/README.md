@@ -8,6 +8,10 @@ pose ("Point-to-plane" below). The sections before it were run with point-to-poi
 ICP, which passed all 40 runs of seeds 1 to 5 but missed one run of seed 20 of the
 warehouse at 0.57 degrees. With the specification's rule 12 of the 40
 point-to-point runs of seeds 1 to 5 fail (every trial of corridor seeds 1, 3 and 4).
+Since the rejection radius was added to the engine, the engine drops the
+correspondences beyond it and the host only fits what arrives. The 200 runs end
+exactly where they ended with the host's own rejection ("Rejection radius in the
+engine").
 
 ## Method
 
@@ -167,10 +171,91 @@ warehouse    20     1    153.0     3.084    5.05   0.572   29  31242   60.2     
 warehouse    20     1    153.0     3.084    1.68   0.012    7  31307   59.0       - PASS   (point-to-plane)
 ```
 
+## Rejection radius in the engine
+
+The engine now drops every neighbor beyond its RADIUS_SQUARED register (interface
+specification, "Rejection radius"), so the study hands the rejection to it. Before
+each BATCH the host writes the radius of that iteration, rounded down to whole mm²
+(`icp.radius_value`), and takes the correspondences from the frames as they arrive.
+A query that the radius dropped has no record, and `host.receive_batch` checks the
+frames against the end status. The host still drops saturated queries itself. If a
+pair beyond the radius ever arrived, `icp.icp` would stop with an error. The direct
+model path applies the same rule (`frames.reject`), and `--engine` repeats trial 0 of
+every seed through `knnmodel.engine` with the register writes, batches and frames.
+
+We kept the schedule that the host used, 600 mm shrinking by 0.8 an iteration to
+200 mm, and checked it against the scenes before running. It is written as
+360,000, 230,400, 147,456, 94,371, 60,397 and then 40,000 mm². The start radius has to
+keep the in-map points of the starting pose. A start 153 mm and 3.08 degrees off moves
+a point at range ρ by up to about 153 mm + 0.054 ρ, and 99% of scan points lie within
+6.9 to 10.5 m, so the in-map points start up to 726 mm from where they belong.
+Surfaces slide along themselves, though, and the nearest map point is nearer than
+that. The final radius has to keep the in-map points at the true pose (exact nearest
+map point within one voxel edge, at most 160.6 mm) with room for the remaining pose
+error and the tree's misses, and it should drop the people, which the map does not
+hold. `--geometry` measures all of this for every start of every seed (model
+neighbors from the layer rule at depth 6):
+
+| Figure, over seeds 1 to 5 and 11 to 30 and four starts each | Corridor | Warehouse |
+|---|---|---|
+| voxel edge | 109.7 to 116.8 mm | 152.2 to 160.6 mm |
+| start error of in-map points, 99th percentile of a start | 318 to 662 mm | 400 to 686 mm |
+| in-map points with a map point within 600 mm at the start | 98.42% at least, 99.85% on average | 96.23% at least, 99.48% on average |
+| in-map points with a map point within 200 mm at the true pose | 99.79% at least | 99.75% at least |
+| people points beyond 200 mm at the true pose | 54% to 99%, 85% on average | 82% to 100%, 92% on average |
+
+So 600 mm keeps nearly every in-map point at the start, and 200 mm keeps nearly every
+one at the end while it drops most of the people. The warehouse start that keeps only
+96.2% is seed 18, trial 2, which still ends 1.4 mm and 0.02 degrees out. This is the
+only schedule we ran.
+
+    python3 scripts/icp_study.py --geometry --seeds 1-5,11-30 --jobs 3
+    python3 scripts/icp_study.py --engine --seeds 1-5 --jobs 3
+    python3 scripts/icp_study.py --engine --seeds 11-30 --jobs 3
+
+The runs were made on the work tree after commit ce5c0c5 with the radius in the
+model, on a shared machine (34 s, 130 s and 138 s). For the before column, the study of
+ce5c0c5 itself, with the host's rejection, was run on the same seeds. All 200 runs
+pass, and every one ends with the same pose error, iteration count, pair count and
+RMS as the run with the host's rejection. The engine path gave the same pose as the
+direct model on all 50 trial-0 runs, seeds 11 to 30 included, which had not been run
+through the engine before.
+
+| Rejection | Seeds | Corridor worst | Warehouse worst | Passed |
+|---|---|---|---|---|
+| host, ce5c0c5 | 1 to 5 | 7.27 mm, 0.132° | 2.16 mm, 0.030° | 40 of 40 |
+| engine | 1 to 5 | 7.27 mm, 0.132° | 2.16 mm, 0.030° | 40 of 40 |
+| host, ce5c0c5 | 11 to 20 | 10.14 mm, 0.255° | 2.64 mm, 0.050° | 80 of 80 |
+| engine | 11 to 20 | 10.14 mm, 0.255° | 2.64 mm, 0.050° | 80 of 80 |
+| host, ce5c0c5 | 21 to 30 | 5.94 mm, 0.090° | 2.09 mm, 0.035° | 80 of 80 |
+| engine | 21 to 30 | 5.94 mm, 0.090° | 2.09 mm, 0.035° | 80 of 80 |
+
+The new last column counts the scan points left without a pair in the last iteration,
+108 to 1,976 a run. They are the queries that the engine's radius dropped and any
+saturated ones, and a saturated query needs a point more than 32 m out:
+
+```
+scene      seed trial start mm start deg  end mm end deg iter  pairs rms mm  engine result unpaired
+corridor     15     0    153.0     3.080   10.14   0.180    9  31301   46.0    same PASS     1467
+corridor     24     1    153.0     3.084    2.79   0.046   40  32291   46.5       - PASS      477
+warehouse     5     0    153.0     3.080    1.85   0.030    8  30792   61.7    same PASS     1976
+warehouse    16     0    153.0     3.080    1.41   0.015    8  31186   61.8    same PASS     1582
+corridor: worst end 10.14 mm, 0.255 deg over 80 runs
+warehouse: worst end 2.64 mm, 0.050 deg over 80 runs
+160 passed, 0 failed
+```
+
+Because the kept pairs are the same, the radius changes nothing in the fit. What it
+changes is the link. At 200 mm the engine leaves out up to about 2,000 records of a
+32,768-query batch, which the host would otherwise have received and thrown away.
+The point-to-point fit and the comparison rows were not run again with the engine's
+rejection, nor was any other radius.
+
 ## Not run
 
 - Starts beyond 150 mm and 3 degrees, and convergence from a random start.
 - Seeds 6 to 10 (the accuracy run uses them) and seeds above 30.
 - k above 1, and rejection by anything other than distance.
+- Rejection radii other than the 600 to 200 mm schedule.
 - The comparison rows of "Results" (span 0, widest gap) with point-to-plane.
 - The RTL. The engine path is the model's own message handling.
