@@ -27,18 +27,21 @@ its memories.
 
 .. table:: Regions
 
-   ========  ==================  ===============================  ==============================================
-   Region    Tiles               Cells                            Reason
-   ========  ==================  ===============================  ==============================================
-   network   x 0 to 30,          the 8 block RAMs of the network  The receive, command, message and result
-             y 40 to 52          unit                             queues are read and written by logic that
-                                                                  must sit beside the PHY pins.
-   sdram     x 86 to 126,        the 8 block RAMs of the upload   The upload buffers feed SDRAM write data,
-             y 24 to 95          DMA and the 2 of the scan        which leaves from the DQ pins' output
-                                 point FIFO                       registers at x = 126. The scan FIFO's
-                                                                  write side sits with the scan reader
-                                                                  beside the SDRAM controller.
-   ========  ==================  ===============================  ==============================================
+   =========  ==================  ===============================  ==============================================
+   Region     Tiles               Cells                            Reason
+   =========  ==================  ===============================  ==============================================
+   network    x 0 to 30,          the 8 block RAMs of the network  The receive, command, message and result
+              y 40 to 52          unit                             queues are read and written by logic that
+                                                                   must sit beside the PHY pins.
+   sdram      x 86 to 126,        the 8 block RAMs of the upload   The upload buffers feed SDRAM write data,
+              y 24 to 95          DMA and the 2 of the scan        which leaves from the DQ pins' output
+                                  point FIFO                       registers at x = 126. The scan FIFO's
+                                                                   write side sits with the scan reader
+                                                                   beside the SDRAM controller.
+   elsewhere  the 148 block RAM   the other 146 block RAMs         A block RAM never takes a site of another
+              sites outside the                                    region, so the refinement cannot push a
+              two regions                                          region's block RAM out (see below).
+   =========  ==================  ===============================  ==============================================
 
 The network region spans only the block RAM row at y = 46, whose 12 sites at
 x = 4 to 28 take its 8 block RAMs. The sdram region holds 48 sites against the 10
@@ -51,6 +54,19 @@ of routing (io_clk slack -0.14 to -0.25 ns on seeds 2, 3 and 4, runs/pnr-network
 15ecb38 put its block RAMs at y = 82 in the search, 15 to 30 tiles from the
 scan reader's write pointer, which then took 6.3 to 7.0 ns of routing to reach
 the address pins (io_clk slack down to -0.65 ns).
+Every other block RAM is bound to a third region, elsewhere, which holds exactly
+the block RAM sites that the two regions leave. The static placer ends with a
+simulated-annealing refinement, and its swap of two cells tests the region of the
+cell it moves but not of the cell it displaces. A search block RAM could therefore
+take a site inside the network region and push the network unit's block RAM out to
+its own old site, for example in the row at y = 22. Once the refinement's search
+diameter falls to one tile, it looks for a new site for that block RAM inside its
+region and within one tile of it, finds none, and tries again forever. That was
+the placer stall of seeds 2 and 3 (runs/pnr-stall). With all block RAMs in
+regions that share no site, a swap only ever exchanges two block RAMs of one
+region. scripts/check_regions.py checks every routed image of the release for a
+block RAM outside its region.
+
 The script is flow/floorplan.py, run by nextpnr before placement
 (--pre-place), and the place-and-route stage's cache key includes it.
 

@@ -137,7 +137,8 @@ release-run-pnr-seeds:
 	    if [ -f $$dir/routed.config ] && $(PYTHON) scripts/pnr_summary.py $$dir/report.json && \
 	            $(PYTHON) scripts/timing_paths.py $$dir --hold --count 5 --global-data-paths \
 	                --covered-by pads="the crossing report" --covered-by crossings="the crossing report" \
-	                --covered-by io="the I/O budgets"; then \
+	                --covered-by io="the I/O budgets" && \
+	            $(PYTHON) scripts/check_regions.py $$dir/placed.json; then \
 	        echo "seed $$seed: met"; met=$$((met + 1)); \
 	        if [ $$seed = $(SEED) ]; then committed=met; fi; \
 	    else \
