@@ -645,7 +645,10 @@ No port accepts a transfer while the logic behind it is in reset. Every
 asynchronous FIFO resets as a unit: a reset on either side clears both pointers,
 and neither side moves until both have left reset (rtl/common/async_fifo.v). A held
 command bus drops a transfer caught by a reset on the receiving side and never
-delivers it late. Every wait on another domain has a timeout that aborts with
+delivers it late. The message router treats the host command FIFO the same way. When
+a ctrl reset holds the FIFO, the router drops the rest of a command it has begun,
+whose first bytes the reset has already cleared, and sends a command it has not
+begun whole once the hold ends. Every wait on another domain has a timeout that aborts with
 status code TIMEOUT: the TIMEOUT register's value (1 ms at reset) for the
 sequencer's handshakes, and 10 ms for the builder's SDRAM waits, because the
 builder is the last SDRAM client and can wait most of a millisecond behind a

@@ -3,11 +3,14 @@
 // both have left reset: each side raises a reset flag, holds it until the
 // other side echoes it back, and stays held until the echo has dropped again.
 // With FRAMED = 1 the write side publishes its pointer only on wr_commit, and
-// wr_rewind drops everything written since the last commit.
+// wr_rewind drops everything written since the last commit. OUTPUT_REGISTER = 1
+// puts a register after the RAM's read register, for a reader whose logic cannot
+// follow the block RAM's clock-to-output in the same cycle.
 module async_fifo #(
-    parameter WIDTH     = 8,
-    parameter ADDR_BITS = 9,
-    parameter FRAMED    = 0
+    parameter WIDTH           = 8,
+    parameter ADDR_BITS       = 9,
+    parameter FRAMED          = 0,
+    parameter OUTPUT_REGISTER = 0
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -171,8 +174,9 @@ module async_fifo #(
 
     reg             out_valid;
     reg [WIDTH-1:0] out_data;
+    wire            out_taken;
     wire            empty = (rd_bin == wr_bin_at_rd);
-    wire            fetch = !rd_hold && !empty && (!out_valid || rd_ready);
+    wire            fetch = !rd_hold && !empty && (!out_valid || out_taken);
 
     always @(posedge rd_clk) begin
         if (fetch)
@@ -189,14 +193,43 @@ module async_fifo #(
                 rd_bin    <= rd_bin + 1'b1;
                 rd_gray   <= bin2gray(rd_bin + 1'b1);
                 out_valid <= 1'b1;
-            end else if (rd_ready) begin
+            end else if (out_taken) begin
                 out_valid <= 1'b0;
             end
         end
     end
 
-    assign rd_valid = out_valid;
-    assign rd_data  = out_data;
-    assign rd_level = (wr_bin_at_rd - rd_bin) + out_valid;
+    // Optional output register. The RAM's read register holds its entry while
+    // the output register is full, so the RAM output only ever drives the
+    // output register's data inputs, and the FIFO still moves an entry a cycle.
+    generate
+        if (OUTPUT_REGISTER != 0) begin : output_register
+            reg             stage_valid;
+            reg [WIDTH-1:0] stage_data;
+
+            assign out_taken = !stage_valid || rd_ready;
+
+            always @(posedge rd_clk) begin
+                if (out_valid && out_taken)
+                    stage_data <= out_data;
+            end
+
+            always @(posedge rd_clk) begin
+                if (rd_hold)
+                    stage_valid <= 1'b0;
+                else if (out_taken)
+                    stage_valid <= out_valid;
+            end
+
+            assign rd_valid = stage_valid;
+            assign rd_data  = stage_data;
+            assign rd_level = (wr_bin_at_rd - rd_bin) + out_valid + stage_valid;
+        end else begin : read_register_only
+            assign out_taken = rd_ready;
+            assign rd_valid  = out_valid;
+            assign rd_data   = out_data;
+            assign rd_level  = (wr_bin_at_rd - rd_bin) + out_valid;
+        end
+    endgenerate
 
 endmodule

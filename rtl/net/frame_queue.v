@@ -10,7 +10,9 @@ module frame_queue #(
     parameter AUTO_COMMIT = 0,
     // 1 where the writer runs on through a reset of the queue, so the rest of a
     // frame that was open at the reset is dropped instead of sent as a frame
-    parameter RESET_DROPS_TAIL = 0
+    parameter RESET_DROPS_TAIL = 0,
+    // 1 to register the byte RAM's output once more before rd_data
+    parameter DATA_OUTPUT_REGISTER = 0
 ) (
     input  wire               wr_clk,
     input  wire               wr_rst,
@@ -114,7 +116,7 @@ module frame_queue #(
 
     assign rd_held = held_registered;
 
-    async_fifo #(.WIDTH(WIDTH), .ADDR_BITS(DATA_BITS), .FRAMED(0)) data_fifo (
+    async_fifo #(.WIDTH(WIDTH), .ADDR_BITS(DATA_BITS), .FRAMED(0), .OUTPUT_REGISTER(DATA_OUTPUT_REGISTER)) data_fifo (
         .wr_clk(wr_clk), .wr_rst(wr_rst),
         .wr_valid(push), .wr_ready(), .wr_data(wr_data),
         .wr_commit(1'b0), .wr_rewind(1'b0), .wr_free(data_free), .wr_held(data_wr_held),

@@ -1,7 +1,9 @@
 // Message router. The first payload byte is the message type: data messages
 // stream to the upload DMA, host commands go to the ctrl command FIFO and
 // anything else is dropped. A command is only started once the FIFO has room
-// for all of it, so ctrl never sees part of one.
+// for all of it, so ctrl never sees part of one. A FIFO hold (a reset on either
+// side) drops a command that has begun to its end, and a command that has not
+// begun waits for the hold to end.
 module message_router (
     input  wire        io_clk,
     input  wire        rst_io,
@@ -46,12 +48,28 @@ module message_router (
 
     reg [2:0]  state;
     reg [11:0] cmd_room;
+    reg        cmd_held_seen;
+    reg        command_begun;
 
     // Room for the whole command was seen before it started and only this
     // router writes, so the FIFO never stops a command part way. The free
     // count is registered because it only grows while we wait.
     always @(posedge io_clk)
         cmd_room <= cmd_free;
+
+    // The hold is registered to keep the FIFO's reset handshake off the path
+    // through pay_ready into the parser. A byte offered in the cycle the hold
+    // rises is therefore dropped by the FIFO, whose reset also empties the bytes
+    // before it, so from there the command can only be drained.
+    always @(posedge io_clk) begin
+        if (rst_io)
+            cmd_held_seen <= 1'b1;
+        else
+            cmd_held_seen <= cmd_held;
+    end
+
+    always @(posedge io_clk)
+        command_begun <= (state == COMMAND) && (command_begun || cmd_valid);
 
     wire is_data    = (pay_data == 8'h10) || (pay_data == 8'h11);
     wire is_command = (pay_data == 8'h01) || (pay_data == 8'h02) || (pay_data == 8'h20) ||
@@ -70,13 +88,13 @@ module message_router (
     assign up_data   = pay_data;
     assign up_last   = (state == UPLOAD) && pay_last;
 
-    assign cmd_valid = (state == COMMAND) && pay_valid && !cmd_held;
+    assign cmd_valid = (state == COMMAND) && pay_valid && !cmd_held_seen;
     assign cmd_data  = {pay_last, pay_data};
 
     always @(*) begin
         case (state)
             UPLOAD:  pay_ready = up_ready;
-            COMMAND: pay_ready = !cmd_held;
+            COMMAND: pay_ready = !cmd_held_seen;
             DROP:    pay_ready = 1'b1;
             default: pay_ready = 1'b0;
         endcase
@@ -124,13 +142,13 @@ module message_router (
                     end
 
                 WAIT:
-                    if (!cmd_held && cmd_room >= {1'b0, pay_length})
+                    if (!cmd_held_seen && cmd_room >= {1'b0, pay_length})
                         state <= COMMAND;
 
-                // a ctrl reset empties the FIFO, so the rest of the command goes
+                // back to WAIT if the hold came before any byte was offered
                 COMMAND:
-                    if (cmd_held)
-                        state <= DROP;
+                    if (cmd_held_seen)
+                        state <= command_begun ? DROP : WAIT;
                     else if (moved && pay_last)
                         state <= IDLE;
 

@@ -191,7 +191,7 @@ module net_top (
     wire [7:0]  rx_byte;
     wire        rx_held;
 
-    frame_queue #(.DATA_BITS(12), .DESC_BITS(5), .AUTO_COMMIT(0)) rx_queue (
+    frame_queue #(.DATA_BITS(12), .DESC_BITS(5), .AUTO_COMMIT(0), .DATA_OUTPUT_REGISTER(1)) rx_queue (
         .wr_clk(rx_clk), .wr_rst(rx_queue_rst),
         .wr_valid(rxq_valid), .wr_ready(rxq_ready), .wr_data(rxq_data), .wr_last(1'b0),
         .wr_commit(rxq_commit), .wr_rewind(rxq_rewind), .wr_held(),
@@ -297,7 +297,10 @@ module net_top (
     wire [11:0] msgq_level;
     wire        msgq_held;
 
-    frame_queue #(.DATA_BITS(11), .DESC_BITS(4), .AUTO_COMMIT(1)) message_queue (
+    // The message bytes leave the block RAM through a second register, because
+    // its clock-to-output left too little of the cycle for the arbiter and the
+    // builder's byte select in front of the transmit slice.
+    frame_queue #(.DATA_BITS(11), .DESC_BITS(4), .AUTO_COMMIT(1), .DATA_OUTPUT_REGISTER(1)) message_queue (
         .wr_clk(ctrl_clk), .wr_rst(rst_ctrl),
         .wr_valid(msg_valid), .wr_ready(msg_ready), .wr_data(msg_data), .wr_last(msg_last),
         .wr_commit(1'b0), .wr_rewind(1'b0), .wr_held(msg_held),

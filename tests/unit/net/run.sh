@@ -40,30 +40,42 @@ report $? "verilator lint of net_top"
 tb_net_top_sources="tests/unit/net/tb_net_top.v rtl/net/*.v sim/ecp5_models.v"
 tb_arp_drop_sources="tests/unit/net/tb_arp_drop.v rtl/net/*.v sim/ecp5_models.v"
 tb_frame_queue_sources="tests/unit/net/tb_frame_queue.v rtl/net/frame_queue.v"
+tb_frame_queue_registered_sources=$tb_frame_queue_sources
 tb_mac_rx_sources="tests/unit/net/tb_mac_rx.v rtl/net/mac_rx.v rtl/net/crc32_byte.v"
+tb_command_hold_sources="tests/unit/net/tb_command_hold.v rtl/net/message_router.v"
 
-for tb in tb_net_top tb_arp_drop tb_frame_queue tb_mac_rx; do
-    sources_var="${tb}_sources"
+for run in tb_net_top tb_arp_drop tb_frame_queue tb_frame_queue_registered tb_mac_rx tb_command_hold; do
+    sources_var="${run}_sources"
     sources=${!sources_var}
+    tb=$run
+    icarus_parameters=""
+    verilator_parameters=""
+
+    # the frame queue again, with the data output register
+    if [ "$run" = tb_frame_queue_registered ]; then
+        tb=tb_frame_queue
+        icarus_parameters="-P$tb.OUTPUT_REGISTER=1"
+        verilator_parameters="-GOUTPUT_REGISTER=1"
+    fi
 
     # Icarus
-    log="$out/icarus/$tb.log"
-    if iverilog -g2005 -o "$out/icarus/$tb.vvp" -s "$tb" $sources "$common"/*.v > "$log" 2>&1 &&
-       vvp -n "$out/icarus/$tb.vvp" >> "$log" 2>&1 && summary_ok "$log" "$tb"; then
-        report 0 "$tb (Icarus)"
+    log="$out/icarus/$run.log"
+    if iverilog -g2005 $icarus_parameters -o "$out/icarus/$run.vvp" -s "$tb" $sources "$common"/*.v > "$log" 2>&1 &&
+       vvp -n "$out/icarus/$run.vvp" >> "$log" 2>&1 && summary_ok "$log" "$tb"; then
+        report 0 "$run (Icarus)"
     else
-        report 1 "$tb (Icarus), see $log"
+        report 1 "$run (Icarus), see $log"
     fi
 
     # Verilator
-    log="$out/verilator/$tb.log"
-    rm -rf "$out/verilator/$tb"
-    if verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-           --top-module "$tb" -Mdir "$out/verilator/$tb" $sources "$common"/*.v > "$log" 2>&1 &&
-       "$out/verilator/$tb/V$tb" >> "$log" 2>&1 && summary_ok "$log" "$tb"; then
-        report 0 "$tb (Verilator)"
+    log="$out/verilator/$run.log"
+    rm -rf "$out/verilator/$run"
+    if verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD $verilator_parameters \
+           --top-module "$tb" -Mdir "$out/verilator/$run" $sources "$common"/*.v > "$log" 2>&1 &&
+       "$out/verilator/$run/V$tb" >> "$log" 2>&1 && summary_ok "$log" "$tb"; then
+        report 0 "$run (Verilator)"
     else
-        report 1 "$tb (Verilator), see $log"
+        report 1 "$run (Verilator), see $log"
     fi
 done
 

@@ -1,8 +1,11 @@
 // Self-checking testbench for frame_queue: commit, rewind, length limit,
-// descriptor backpressure, 16-bit words and the AUTO_COMMIT variant
+// descriptor backpressure, 16-bit words and the AUTO_COMMIT variant, with or
+// without the data output register
 `timescale 1ns / 1ps
 
-module tb_frame_queue;
+module tb_frame_queue #(
+    parameter OUTPUT_REGISTER = 0
+);
 
     reg wr_clk = 1'b0;
     reg rd_clk = 1'b0;
@@ -30,7 +33,8 @@ module tb_frame_queue;
     wire [12:0] rd_level;
     wire        rd_held;
 
-    frame_queue #(.DATA_BITS(12), .DESC_BITS(2), .AUTO_COMMIT(0)) framed (
+    frame_queue #(.DATA_BITS(12), .DESC_BITS(2), .AUTO_COMMIT(0),
+                  .DATA_OUTPUT_REGISTER(OUTPUT_REGISTER)) framed (
         .wr_clk(wr_clk), .wr_rst(wr_rst),
         .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_data(wr_data), .wr_last(wr_last),
         .wr_commit(wr_commit), .wr_rewind(wr_rewind), .wr_held(wr_held),
@@ -52,7 +56,8 @@ module tb_frame_queue;
     reg         auto_rd_ready = 1'b0;
     wire [7:0]  auto_rd_data;
 
-    frame_queue #(.DATA_BITS(11), .DESC_BITS(4), .AUTO_COMMIT(1)) automatic_commit (
+    frame_queue #(.DATA_BITS(11), .DESC_BITS(4), .AUTO_COMMIT(1),
+                  .DATA_OUTPUT_REGISTER(OUTPUT_REGISTER)) automatic_commit (
         .wr_clk(wr_clk), .wr_rst(wr_rst),
         .wr_valid(auto_valid), .wr_ready(auto_ready), .wr_data(wr_data), .wr_last(wr_last),
         .wr_commit(1'b0), .wr_rewind(1'b0), .wr_held(),
@@ -76,7 +81,8 @@ module tb_frame_queue;
     wire [15:0] word_rd_data;
     wire [12:0] word_rd_level;
 
-    frame_queue #(.WIDTH(16), .DATA_BITS(12), .DESC_BITS(4), .AUTO_COMMIT(0)) words (
+    frame_queue #(.WIDTH(16), .DATA_BITS(12), .DESC_BITS(4), .AUTO_COMMIT(0),
+                  .DATA_OUTPUT_REGISTER(OUTPUT_REGISTER)) words (
         .wr_clk(wr_clk), .wr_rst(wr_rst),
         .wr_valid(word_valid), .wr_ready(word_ready), .wr_data(word_data), .wr_last(1'b0),
         .wr_commit(wr_commit), .wr_rewind(wr_rewind), .wr_held(),
@@ -293,6 +299,7 @@ module tb_frame_queue;
 
     initial begin
         $timeformat(-9, 0, " ns", 0);
+        $display("data output register: %0d", OUTPUT_REGISTER);
         repeat (4) @(posedge rd_clk);
         rd_rst <= 1'b0;
         repeat (3) @(posedge wr_clk);

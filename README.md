@@ -191,6 +191,7 @@ Seed 1 is the committed seed.
 | Code after an abort-wait timeout | Now run, and the RTL agrees with doc/interface.rst, "Abort", which now also gives the build's and the copies' outcome. The case "abort never confirmed by core" of tests/unit/ctrl/tb_ctrl_top.v (make unit-ctrl, Icarus and Verilator) has core take an ABORT and never report the batch, once with a build and a waiting batch and once after a link loss. The batch ends HOST_ABORT or LINK_LOST with the frames that had left (3 and 2), the waiting batch ends HOST_ABORT, the build TIMEOUT, both copies become EMPTY, TIMEOUTS and CORE_RESETS count one each, and the core reset request rises within 40 cycles after one TIMEOUT period (400 cycles) from core taking the abort and stays up until ctrl sees core in reset. Three of four planted faults in that path fail it; the fourth (a drain target of zero) cannot change the outcome, because the core reset empties the result FIFO. tb_stale_event.v now accepts only HOST_ABORT for the aborted batch. |
 | DATA_REFUSED at the status queue's reserve | Fixed. A DATA_REFUSED record is now queued only with room left for one record per held command plus one, and a refusal that finds less room is reported once the room is free (doc/interface.rst, "Data upload"). tests/unit/ctrl/tb_refusal_reserve.v (make unit-ctrl) refuses data at five records with two and with three commands held: 5 passed and 2 failed on ce5c0c5, 7 passed now. tb_status_push_lag.v had used such a push to set up its window and now uses a BUILD_REFUSED push; it still fails 4 of 5 on 222b300. |
 | Rule 7 with three commands held | Fixed. The sequencer took a host message whenever the queue held at most 5 of 8 records, so with a build, a running batch and a waiting batch held it left room for 3 where rule 7 asks for 4. It now takes one only with room for each held command plus one. tb_refusal_reserve.v offers a BATCH at five records with three held: taken at once before the fix (5 passed, 2 failed), held back until the room is free now (7 passed). |
+| io reset in the middle of a host command | Found by reading, not run: ctrl does not watch the host command FIFO's hold, so an io reset alone in the middle of a command can leave ctrl holding the first bytes of that command, which ctrl_host would join to the next command. The router side is covered (tests/unit/net/tb_command_hold.v); the ctrl side is not changed. |
 | RGMII receive margins | 0.19 and 0.20 ns on assumed figures (clock tree insertion, the 25 ps DELAYG tap, the PHY's valid window); the first things to measure on a board. |
 | Icarus | CI runs only the two shortest top-level cases under Icarus, which is about thirty times slower than Verilator. |
 | CI time | Clean-clone runs of `.ci/run` took 5.8 minutes on 2155e7e (beside a release run), 9.9 minutes on 9087dcc and 10.7 minutes on 4522e99, 13 of 13 checks passing in each. A planted run stopped at its bound now fails the planted-fault check instead of counting as caught (tests/flow/test_mutants.py); the bound is six times the unplanted run, at least two minutes. |
