@@ -117,11 +117,15 @@ module merge_tree (
     reg [34:0] tree [0:15];
     reg [15:0] seated;
     reg [3:0]  node;
+    // seated[node] is loaded into its own register with every new node, so the
+    // walk's decision does not wait for a 16-way select
+    reg        node_seated;
     reg [30:0] candidate_key;
     reg [3:0]  candidate_run;
     reg [3:0]  inserting;
     reg [14:0] emitted;
     reg [2:0]  state;
+    reg        winner_spent;
 
     wire [34:0] resident     = tree[node];
     wire [30:0] resident_key = resident[30:0];
@@ -144,7 +148,7 @@ module merge_tree (
     always @(posedge clk) begin
         if (issue)
             queue[queue_put[4:0]] <= {look_run, look_asked[0], look_count};
-        if (state == E_WALK && (!seated[node] || resident_wins))
+        if (state == E_WALK && (!node_seated || resident_wins))
             tree[node] <= {candidate_run, candidate_key};
     end
 
@@ -210,6 +214,7 @@ module merge_tree (
                         candidate_key <= EXHAUSTED;
                         candidate_run <= inserting;
                         node          <= 4'd8 + inserting[3:1];
+                        node_seated   <= seated[{1'b1, inserting[3:1]}];
                         state         <= E_WALK;
                     end else if (insert_ready) begin
                         state <= E_INIT_KEY;
@@ -220,11 +225,12 @@ module merge_tree (
                     candidate_key <= {1'b0, record_key(stage_read_data, key_mode)};
                     candidate_run <= inserting;
                     node          <= 4'd8 + inserting[3:1];
+                    node_seated   <= seated[{1'b1, inserting[3:1]}];
                     state         <= E_WALK;
                 end
 
                 E_WALK: begin
-                    if (!seated[node]) begin
+                    if (!node_seated) begin
                         seated[node] <= 1'b1;
                         inserting    <= inserting + 1'b1;
                         state        <= E_INIT;
@@ -235,8 +241,10 @@ module merge_tree (
                         end
                         if (node == 4'd1)
                             state <= E_EMIT;
-                        else
-                            node <= node >> 1;
+                        else begin
+                            node        <= node >> 1;
+                            node_seated <= seated[node >> 1];
+                        end
                     end
                 end
 
@@ -250,16 +258,22 @@ module merge_tree (
                     end
                 end
 
+                // The run's end is decided here, from the count before the
+                // increment, and registered for E_NEXT. This keeps the run
+                // select and the 11-bit compare off the candidate key's enable
+                // and reset.
                 E_EMIT_DATA: begin
                     emitted                <= emitted + 1'b1;
                     taken[candidate_run]   <= winner_taken + 1'b1;
+                    winner_spent           <= winner_taken + 1'b1 == winner_length;
                     state                  <= E_NEXT;
                 end
 
                 E_NEXT: begin
-                    if (winner_taken == winner_length) begin
+                    if (winner_spent) begin
                         candidate_key <= EXHAUSTED;
                         node          <= 4'd8 + candidate_run[3:1];
+                        node_seated   <= seated[{1'b1, candidate_run[3:1]}];
                         state         <= E_WALK;
                     end else if (winner_ready) begin
                         state <= E_NEXT_KEY;
@@ -269,6 +283,7 @@ module merge_tree (
                 E_NEXT_KEY: begin
                     candidate_key <= {1'b0, record_key(stage_read_data, key_mode)};
                     node          <= 4'd8 + candidate_run[3:1];
+                    node_seated   <= seated[{1'b1, candidate_run[3:1]}];
                     state         <= E_WALK;
                 end
 

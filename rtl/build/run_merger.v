@@ -129,8 +129,16 @@ module run_merger (
     wire paired     = open_a && open_b && !head_alone_a;
     wire a_first    = head_key_a < head_key_b;
     wire go         = running && out_free;
-    wire take_a     = go && open_a && have_a && (!paired || (have_b && a_first));
-    wire take_b     = go && open_b && have_b && (!open_a || (have_a && paired && !a_first));
+
+    // The key compare only chooses between the two heads of a pair. Whether a
+    // record is taken at all is decided without it, so the enable of the 64-bit
+    // output register stays off the compare.
+    wire contest    = go && paired && have_a && have_b;
+    wire only_a     = go && !paired && open_a && have_a;
+    wire only_b     = go && !open_a && open_b && have_b;
+    wire take_a     = only_a || (contest && a_first);
+    wire take_b     = only_b || (contest && !a_first);
+    wire take       = only_a || only_b || contest;
 
     wire pass_end   = out_accept && (written + 1'b1 == count);
 
@@ -201,7 +209,7 @@ module run_merger (
             end
 
             // output
-            if (take_a || take_b) begin
+            if (take) begin
                 out_valid  <= 1'b1;
                 out_record <= take_a ? record_a[get_a] : record_b[get_b];
             end else if (out_accept) begin

@@ -334,3 +334,174 @@ widest-gap configuration (`SPLIT_RULE = 0`) was not placed again; it does not us
 the new bit. Hold, the FIFO ports and the full image are unchecked, as before. The
 testbench's scan reads are a rate and a burst size in the memory stand-in, not the
 real arbiter and scan reader.
+
+# Merge comparator enables
+
+On the committed seed of release 1.0.1 (N1 in runs/pnr-network-row) the merge
+comparators were the second of the three hard paths, with 0.177 ns of slack at
+90 MHz: from `builder.multiway.taken` into the LSR pin of one bit of
+`candidate_key`, 2.84 ns of logic and 8.09 ns of routing. The builder alone at
+120 MHz showed the same thing, and seed 2 failed on it.
+
+## Cause
+
+Yosys maps every load of `merge_tree`'s 31-bit `candidate_key` onto the CE pin of
+its 31 flip-flops, and the constant top bit of a record key (`{1'b0, key}`) onto
+the LSR pin of bit 30. Both pins were functions of two 16-way selects. In
+`E_NEXT` the run's end was tested as `taken[candidate_run] == length_of(candidate_run)`,
+so a bit of `candidate_run` (a register Yosys names after its input net) went
+through the count select, an 11-bit compare and the state decode. In `E_WALK` the
+walk read `seated[node]`, a 16-way select of the node. Either one left five to
+eight LUTs in front of a control net that reaches 16 slices.
+
+`run_merger` had the same shape on a wider register. Its 64-bit `out_record` was
+loaded on `take_a || take_b`, and both terms came after the 30-bit key compare, so
+the compare's carry output passed four more LUTs before it reached the CE pins of
+32 slices and the LSR of the pair flags.
+
+## Fix
+
+- `merge_tree` decides the run's end in `E_EMIT_DATA`, from the count before it
+  is incremented, and registers it (`winner_spent`). `E_NEXT` reads only that
+  flip-flop, so the count select and its compare end at one register's D input.
+- `merge_tree` keeps `seated[node]` in its own register (`node_seated`), loaded
+  wherever `node` is loaded. `seated` never changes in a cycle that loads a node,
+  so the copy always equals the select it replaces.
+- `run_merger` splits the take decision into a contest between two heads and a
+  lone head on either side. Whether a record is taken (`take`) no longer depends
+  on the compare, so it alone drives the enable of `out_record` and `out_valid`.
+  The compare now selects the data only, and moves the queue pointers and pair
+  flags.
+
+Neither engine changes its cycle behaviour. In a full run of
+`tests/unit/build/run_tests.py` every timed tile took the same cycle count as
+before the change (for example `layer_n16384_d8_shelves` beside scan reads,
+3,698,053 cycles, and `n16384_d6_scene` at 107 MB/s, 2,712,803 cycles). We also
+proved the new modules equal to those of release 1.0.1 with Yosys. The old module
+is renamed `*_gold` and the new one `*_gate`, then:
+
+```
+read_verilog gold.v gate.v; proc; opt_clean; memory; opt_clean
+equiv_make merge_tree_gold merge_tree_gate equiv; hierarchy -top equiv; flatten; opt_clean
+equiv_simple -seq 2; equiv_induct -seq 4; equiv_status -assert
+```
+
+The same script with `run_merger` and `equiv_induct` at its default window proves
+all 1,273 equivalence cells of `run_merger`. For `merge_tree` all 1,680 cells are
+proven (every output and every register the two versions share). Each proof was
+seen to fail on a planted fault:
+
+| Planted in the new RTL | Unproven cells |
+|---|---|
+| `run_merger`: `take_b` on `a_first` instead of `!a_first` | 1 of 1,273 |
+| `merge_tree`: `winner_spent` compared without the increment (`winner_taken == winner_length`) | 72 of 1,680 |
+| `merge_tree`: `node_seated` loaded with `seated[node]` instead of `seated[node >> 1]` in the walk | 345 of 1,680 |
+
+## Before and after
+
+Builder with the layer rule, out of context at 120 MHz, with the flow at the top
+of this file. The nextpnr command also had `--threads 1 --write placed.json
+--report report.json --detailed-timing-report` and `--post-route
+flow/route_delays.py`, so that `scripts/timing_paths.py RUN --count 100000` could
+trace every endpoint. Out of context the cells have no `builder.` prefix, so
+`--hard` finds no class. The merge class here is every endpoint whose name starts
+with `merger.` or `multiway.` (3,390 before, 3,394 after).
+
+| RTL | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| release 1.0.1, Fmax | 123.87 MHz | 119.56 MHz (fails) | 120.38 MHz |
+| end test registered only, Fmax | 126.31 MHz | 125.60 MHz | 125.09 MHz |
+| all three changes, Fmax | 131.46 MHz | 128.11 MHz | 121.94 MHz |
+| release 1.0.1, merge class worst | 0.260 ns | −0.031 ns | 0.279 ns |
+| end test registered only, merge class worst | 0.416 ns | 0.371 ns | 0.339 ns |
+| all three changes, merge class worst | 0.726 ns | 0.527 ns | 0.519 ns |
+
+The comparator loops themselves, worst endpoint of each group in ns:
+
+| Endpoints | Before, seeds 1 / 2 / 3 | After, seeds 1 / 2 / 3 |
+|---|---|---|
+| `multiway.candidate_key` CE and LSR | 0.260 / −0.031 / 0.369 | 2.214 / 2.464 / 2.287 |
+| `merger.out_record` | 0.721 / 0.198 / 0.894 | 1.268 / 1.540 / 1.442 |
+| `merger.open_a`, `merger.open_b` | 0.654 / 0.361 / 0.279 | 1.142 / 1.180 / 1.111 |
+
+Before, seed 2:
+
+```
+| -0.031 | multiway.tree.0.8_DO_2_LUT4_B_Z_LUT4_C_Z_TRELLIS_FF_DI | multiway.candidate_key_TRELLIS_FF_Q_1.LSR | 2.30 / 6.06 | (62,59) | (65,62) |
+|  0.198 | merger.get_b_TRELLIS_FF_Q_CE_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_DI | merger.out_record_TRELLIS_FF_Q_30.CE | 2.71 / 5.43 | (74,69) | (77,73) |
+ERROR: Max frequency for clock 'core_clk': 119.56 MHz (FAIL at 120.00 MHz)
+```
+
+After, seed 2:
+
+```
+| 0.527 | multiway.taken[2]_TRELLIS_FF_Q | multiway.winner_spent_TRELLIS_FF_Q.DI | 2.51 / 5.30 | (48,37) | (53,37) |
+| 0.900 | buffer_l.memory.0.1 | multiway.candidate_key_TRELLIS_FF_Q_17.DI | 4.80 / 2.63 | (55,46) | (54,51) |
+Info: Max frequency for clock 'core_clk': 128.11 MHz (PASS at 120.00 MHz)
+```
+
+The worst merge endpoints are now single registers, not the comparator
+loops. They are the count compare into `winner_spent`, the key loaded from
+buffer L's DP16KD (4.3 ns of clock-to-output without the output register), and
+`run_merger`'s position and last-pass arithmetic. On seed 3 the builder is limited by
+`layer_split` (`size` into `index`, 0.132 ns), which this change does not touch.
+
+Yosys `synth_ecp5 -nowidelut` of the builder gives 3,944 LUT4, 1,247 CCU2C,
+3,682 TRELLIS_FF, 75 TRELLIS_DPR16X4 and 15 DP16KD, against 3,952, 1,244, 3,680,
+75 and 15 before.
+
+## In the full image
+
+We ran seed 1 of the whole image once (`make pnr SEED=1
+PNR_EXPLORE=--timing-allow-fail`, an exploration run, though no clock failed).
+
+| Figure | N1, release 1.0.1 | Seed 1, this change |
+|---|---|---|
+| core_clk | 90.08 MHz | 97.88 MHz |
+| rx_clk, io_clk, ctrl_clk | 171.29, 134.41, 78.47 MHz | 136.26, 130.57, 76.63 MHz |
+| merge comparators (`--hard`) | 0.177 ns | 1.681 ns |
+| store blocks into the multiplier columns | 0.145 ns | 2.559 ns |
+| k-nearest compare-and-insert | 3.758 ns | 3.415 ns |
+
+```
+| sorter merge comparators | core_clk | 3392 | 0 | 1.681 | builder.multiway.tree.0.8_DO_2_LUT4_B_Z_LUT4_C_Z_TRELLIS_FF_DI | builder.multiway.winner_spent_TRELLIS_FF_Q.DI | 2.89 / 6.54 |
+```
+
+`builder.multiway.candidate_key` now has 2.515 ns on its worst CE or LSR pin,
+`builder.merger.out_record` has 3.604 ns and `builder.merger.open_b` has 2.016 ns. The
+pattern of the class in `scripts/timing_paths.py` (`builder\.(merger|multiway)\.`)
+still matches 3,392 endpoints. On the same run, hold has no negative slack on
+86,912 same-clock endpoints (smallest 0.408 ns), `scripts/crossings.py` passes
+142 of 142 crossing groups and `scripts/check_io_packing.py` finds 51 pins and 82
+registers in their I/O cells. The whole netlist grew by 57 LUT4 and 2 flip-flops.
+The rest of the placement moved too, so the gains outside the builder most likely
+come from the new placement rather than from this change.
+
+## Checks
+
+| Check | Result |
+|---|---|
+| `tests/unit/build/run_tests.py --quick --jobs 3` | 77 of 77 as expected |
+| `tests/unit/build/run_tests.py --jobs 3` (full) | 111 of 111 as expected |
+| `scripts/run_tb.sh --sim verilator --jobs 2` (the cases of `make tb-verilator`) | 28 of 28 cases, 277,411 checks passed, 0 failed |
+| `make lint` | passes |
+
+## Widest-gap configuration
+
+With `SPLIT_RULE = 0`, which the image does not use, the builder misses 120 MHz on
+all three seeds both before (93.73, 113.33 and 112.33 MHz) and after (112.23,
+109.93 and 108.71 MHz). In every run the failing paths are in the widest-gap
+split unit (`rule.distance` or `key` into the enable of `best_distance`), not in
+the merge class. The merge class worst there went from −0.494, 0.047 and 0.115 ns
+to 0.379, 0.748 and 0.080 ns. This differs from the record above, where the same
+configuration failed in `run_merger`. We did not look into why the split unit
+got worse.
+
+## Not checked
+
+Only seed 1 of the full image was placed. Seeds 2 to 4 and a release run without
+an allow-fail option were not run, so the release table still stands on N1 and
+N4. `make tb-long`, `make gate-smoke`, `make coverage`, `make four-state` and the
+CI script were not run. `make tb-verilator` was run through its script with two
+jobs instead of the target's twelve. The equivalence proofs cover `merge_tree` and
+`run_merger` alone, not `tree_builder`, whose other modules did not change.
