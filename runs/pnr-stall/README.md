@@ -60,7 +60,7 @@ below test it.
 | E6 | committed | static | 1 | placed | routed: 171.29, 134.41, 90.08, 78.47 MHz, exactly the release figures |
 | E6 | committed | static | 4 | placed | routed: 164.15, 133.30, 95.82, 81.28 MHz, exactly the release figures |
 | P1 | partition | static | 1 | placed, refinement 349 s | routed: rx 162.28, io 123.78, core 98.04, ctrl 78.89 MHz |
-| P2 | partition | static | 2 | placed, refinement 350 s | the router still had 20,538 overused wires after 68 minutes; left to the 90-minute bound (result below the table when known) |
+| P2 | partition | static | 2 | placed, refinement 350 s | the router did not finish within the 90-minute bound: 1,354 overused wires left after 81 minutes of routing |
 | P3 | partition | static | 3 | placed, refinement 378 s | routed: rx 171.26, io 134.23, core 92.22, ctrl 76.75 MHz, every clock met |
 | P4 | partition | static | 4 | placed, refinement 302 s | routed: rx 157.06, io 118.30, core 99.50, ctrl 84.02 MHz |
 
@@ -82,7 +82,10 @@ API builds regions from rectangles only, so the region starts as the corner tile
 gives the reason.
 
 With the partition all four seeds leave the refinement in 5 to 6.5 minutes, which
-is what the seeds that never stalled took. Seed 3 meets every clock. Seeds 1 and
+is what the seeds that never stalled took. Seed 2 then spent the rest of the bound
+in the router, which was still clearing congestion when it was stopped, so that
+seed now ends with a routing time-out instead of a placer stall. Seed 3 meets every
+clock. Seeds 1 and
 4 miss io_clk by 0.08 and 0.45 ns, on the message queue's block RAM output into
 the transmit slice and on the command FIFO's hold into the frame parser, the two
 network paths whose fixes are in the RTL that follows:
