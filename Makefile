@@ -10,11 +10,11 @@ TOP   := novella_knn_top
 RTL_DIRS    := rtl/common rtl/net rtl/mem rtl/ctrl rtl/build rtl/search rtl/core rtl/top
 RTL_SOURCES := $(sort $(foreach d,$(RTL_DIRS),$(wildcard $(d)/*.v)))
 
-.PHONY: test lint pins model-test unit-ctrl unit-net unit-search unit-build unit-mem mutants gate-top
+.PHONY: test lint pins model-test unit-ctrl unit-net unit-search unit-build unit-mem unit-core radius-growth mutants gate-top
 
 # CI: every check runs, side by side, and the summary closes the output
-CHECKS := lint pins model-test unit-ctrl unit-net unit-search unit-build unit-mem \
-          tb-verilator tb-icarus-smoke pack-ci mutants gate-top
+CHECKS := lint pins model-test unit-ctrl unit-net unit-search unit-build unit-mem unit-core \
+          radius-growth tb-verilator tb-icarus-smoke pack-ci mutants gate-top
 
 test:
 	rm -rf $(BUILD)/results && mkdir -p $(BUILD)/results
@@ -56,6 +56,13 @@ unit-build:
 
 unit-mem:
 	bash tests/unit/mem/run.sh
+
+unit-core:
+	bash tests/unit/core/run.sh
+
+# growth of the k-nearest selectors and the packer against release 1.0.1
+radius-growth:
+	$(PYTHON) scripts/unit_resources.py --baseline runs/radius-growth/baseline.tsv
 
 mutants:
 	$(PYTHON) scripts/mutants.py run --jobs 10

@@ -405,7 +405,9 @@ rows below are the faults it showed, all fixed in the documents before the RTL.
      - The bar is stated in the specification: the sum of the two selectors, the
        packer and the core statistics synthesized alone at release 1.0.1, 12,533
        LUTs and 10,013 flip-flops. Logic outside them is reported beside it.
-     - Not built yet
+     - make radius-growth (CI): 12,722 LUTs (+1.5%) and 10,072 flip-flops (+0.6%),
+       no block RAM or multiplier added (runs/radius-growth). The closure of the
+       whole image is in runs/release-run.
    * - RR-2
      - At k = 5 the table gives 42 records a frame where 43 fit in a 1,500-byte
        packet. A host that computes Q from the packet size puts queries 84 and 85

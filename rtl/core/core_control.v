@@ -11,7 +11,7 @@ module core_control (
     // commands from the sequencer
     input  wire         cmd_valid,
     output reg          cmd_ready,
-    input  wire [333:0] cmd_data,
+    input  wire [365:0] cmd_data,
 
     // events to the sequencer
     output reg          event_valid,
@@ -41,6 +41,7 @@ module core_control (
     output reg  [15:0]  batch_tile,
     output reg  [161:0] batch_rotation,
     output reg  [95:0]  batch_translation,
+    output reg  [31:0]  batch_radius,
     output reg          batch_abort,
     input  wire         search_busy,
 
@@ -118,6 +119,7 @@ module core_control (
                         batch_tile        <= cmd_data[273:258];
                         batch_rotation    <= cmd_data[257:96];
                         batch_translation <= cmd_data[95:0];
+                        batch_radius      <= cmd_data[365:334];
                     end
                     OP_ABORT_BATCH: begin
                         cmd_ready <= 1'b1;

@@ -1,9 +1,12 @@
 // Result packer. Finished queries arrive in query order; the packer looks up
 // each neighbor's tile index in the active copy's index table, writes RESULT
 // payloads as 16-bit words into the result FIFO and commits each whole frame,
-// so io never starts a frame it cannot finish. The index table read runs every
-// cycle on the location of the next neighbor to be written, which hides its
-// one-cycle latency. An abort drops the frame being written.
+// so io never starts a frame it cannot finish. Each frame covers a fixed range
+// of queries, and a query whose nearest neighbor lies beyond the rejection
+// radius is left out of it. The record count is therefore known only at the
+// frame's end, so it goes with the commit and io writes it into the header.
+// The index table read runs every cycle on the location of the next neighbor
+// to be written, which hides its one-cycle latency.
 module packer (
     input  wire         clk,
     input  wire         rst,
@@ -14,6 +17,7 @@ module packer (
     input  wire [15:0]  start_tile,
     input  wire [3:0]   start_k,
     input  wire [15:0]  start_length,
+    input  wire [31:0]  start_radius,
     input  wire         abort,
 
     // finished queries: {query[14:0], sat}, then 8 x {none, location[13:0], distance[33:0]}
@@ -26,12 +30,16 @@ module packer (
     output wire [13:0]  index_location,
     input  wire [13:0]  index_value,
 
-    // result FIFO, {last, word}
+    // result FIFO, {last, word}. The last flag marks the final word of a frame
+    // only when the frame's last query keeps its record. A frame's count and
+    // dropped neighbors are valid in the cycle of out_commit.
     output reg          out_valid,
     input  wire         out_ready,
     output reg  [16:0]  out_data,
     output reg          out_commit,
     output reg          out_rewind,
+    output reg  [7:0]   out_count,
+    output reg  [10:0]  out_dropped,
 
     output reg          busy,
     output reg          done,
@@ -57,6 +65,8 @@ module packer (
     reg [15:0] batch;
     reg [15:0] tile;
     reg [3:0]  k;
+    reg [7:0]  slot_used;
+    reg [33:0] limit;
     reg [15:0] remaining;
     reg [15:0] sequence_number;
     reg [7:0]  frame_records;
@@ -83,6 +93,20 @@ module packer (
     wire        current_none = current[48];
     wire [33:0] current_distance = current[33:0];
 
+    // rejection: the neighbor being written and the nearest of the record on offer
+    wire        current_beyond = !current_none && (current_distance > limit);
+    wire        current_empty  = current_none || current_beyond;
+    wire        offered_drop   = !result_data[391] && (result_data[376:343] > limit);
+
+    // real neighbors of the record on offer, all of them beyond the radius when it is dropped
+    reg [3:0] offered_neighbors;
+    integer i;
+    always @(*) begin
+        offered_neighbors = 4'd0;
+        for (i = 0; i < 8; i = i + 1)
+            offered_neighbors = offered_neighbors + {3'd0, slot_used[i] && !result_data[391 - 49 * i]};
+    end
+
     // after a neighbor's first word the next neighbor's lookup starts
     wire [13:0] upcoming_location = record[341:328];
     wire        look_ahead = (state == S_NEIGHBOR) && (word_index != 2'd0);
@@ -93,7 +117,7 @@ module packer (
     wire [7:0] next_frame_records = (remaining < {8'd0, records_per_frame(k)}) ?
                                     remaining[7:0] : records_per_frame(k);
 
-    wire [15:0] first_word = current_none ? 16'hFFFF : {index_value, current_distance[33:32]};
+    wire [15:0] first_word = current_empty ? 16'hFFFF : {index_value, current_distance[33:32]};
 
     wire word_free = !out_valid || out_ready;
     assign result_ready = (state == S_FETCH) && !record_loaded;
@@ -110,6 +134,8 @@ module packer (
             records_committed <= 16'd0;
             frames_committed  <= 16'd0;
             count_saturated   <= 1'b0;
+            out_count         <= 8'd0;
+            out_dropped       <= 11'd0;
         end else begin
             done            <= 1'b0;
             out_commit      <= 1'b0;
@@ -132,6 +158,10 @@ module packer (
                         batch             <= start_batch;
                         tile              <= start_tile;
                         k                 <= start_k;
+                        slot_used         <= ~(8'hFF << start_k);
+                        // all ones turns rejection off, even for distances above 2^32 - 1
+                        limit             <= (start_radius == 32'hFFFFFFFF) ? {34{1'b1}}
+                                                                           : {2'b00, start_radius};
                         remaining         <= start_length;
                         sequence_number   <= 16'd0;
                         records_committed <= 16'd0;
@@ -152,7 +182,9 @@ module packer (
                             2'd0: begin
                                 frame_records <= next_frame_records;
                                 frame_left    <= next_frame_records;
-                                out_data      <= {1'b0, 8'h90, next_frame_records};
+                                out_count     <= 8'd0;
+                                out_dropped   <= 11'd0;
+                                out_data      <= {1'b0, 8'h90, 8'h00};
                             end
                             2'd1: out_data <= {1'b0, batch};
                             2'd2: out_data <= {1'b0, tile};
@@ -166,13 +198,20 @@ module packer (
 
                 S_FETCH: begin
                     if (result_valid && !record_loaded) begin
-                        record        <= result_data;
-                        record_loaded <= 1'b1;
-                        neighbor      <= 4'd0;
-                        word_index    <= 2'd0;
-                        state         <= S_RECORD;
+                        record     <= result_data;
+                        neighbor   <= 4'd0;
+                        word_index <= 2'd0;
                         if (result_data[392])
                             count_saturated <= 1'b1;
+                        if (offered_drop) begin
+                            // dropped in one cycle, possibly the last query of the range
+                            out_dropped <= out_dropped + {7'd0, offered_neighbors};
+                            frame_left  <= frame_left - 1'b1;
+                            state       <= (frame_left == 8'd1) ? S_CLOSE : S_FETCH;
+                        end else begin
+                            record_loaded <= 1'b1;
+                            state         <= S_RECORD;
+                        end
                     end
                 end
 
@@ -196,19 +235,24 @@ module packer (
                         out_valid  <= 1'b1;
                         word_index <= word_index + 1'b1;
                         case (word_index)
-                            2'd0: out_data <= {1'b0, first_word};
-                            2'd1: out_data <= {1'b0, current_none ? 16'hFFFF : current_distance[31:16]};
+                            2'd0: begin
+                                out_data <= {1'b0, first_word};
+                                if (current_beyond)
+                                    out_dropped <= out_dropped + 1'b1;
+                            end
+                            2'd1: out_data <= {1'b0, current_empty ? 16'hFFFF : current_distance[31:16]};
                             default: begin
                                 word_index <= 2'd0;
                                 if (neighbor + 1'b1 == k) begin
-                                    out_data <= {frame_left == 8'd1, current_none ? 16'hFFFF
-                                                                                  : current_distance[15:0]};
+                                    out_data <= {frame_left == 8'd1, current_empty ? 16'hFFFF
+                                                                                   : current_distance[15:0]};
                                     record_loaded   <= 1'b0;
                                     records_written <= records_written + 1'b1;
+                                    out_count       <= out_count + 1'b1;
                                     frame_left      <= frame_left - 1'b1;
                                     state           <= (frame_left == 8'd1) ? S_CLOSE : S_FETCH;
                                 end else begin
-                                    out_data <= {1'b0, current_none ? 16'hFFFF : current_distance[15:0]};
+                                    out_data <= {1'b0, current_empty ? 16'hFFFF : current_distance[15:0]};
                                     neighbor <= neighbor + 1'b1;
                                     record[391:0] <= {record[342:0], 49'd0};
                                 end

@@ -43,7 +43,7 @@ module ctrl_host (
     // status records
     input  wire         status_valid,
     output reg          status_ready,
-    input  wire [127:0] status_record,
+    input  wire [163:0] status_record,
     input  wire [15:0]  aborts_total,
     input  wire [15:0]  refused_total,
 
@@ -137,6 +137,8 @@ module ctrl_host (
     end
 
     // status payload from a queued record
+    wire [15:0] st_dropped_queries   = status_record[163:148];
+    wire [19:0] st_dropped_neighbors = status_record[147:128];
     wire [2:0]  st_kind   = status_record[127:125];
     wire [3:0]  st_code   = status_record[124:121];
     wire [7:0]  st_copy   = status_record[120:113];
@@ -153,7 +155,7 @@ module ctrl_host (
     wire [255:0] status_payload = {8'hA0, 5'd0, st_kind, 4'd0, st_code, st_copy, st_id, st_tile,
                                    st_count, st_frames, 4'd0, st_depth, 8'd0,
                                    aborts_total - aborts_reported, refused_total - refused_reported,
-                                   96'd0};
+                                   16'd0, st_dropped_queries, 12'd0, st_dropped_neighbors, 32'd0};
 
     always @(posedge clk) begin
         if (rst) begin

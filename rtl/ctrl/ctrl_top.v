@@ -35,7 +35,7 @@ module ctrl_top #(
     // core commands and events
     output wire         core_valid,
     input  wire         core_ready,
-    output wire [333:0] core_data,
+    output wire [365:0] core_data,
     input  wire         event_valid,
     output wire         event_ready,
     input  wire [49:0]  event_data,
@@ -43,6 +43,8 @@ module ctrl_top #(
     // io and core state, already in this domain
     input  wire [15:0]  frames_sent,
     input  wire [15:0]  frames_dropped,
+    input  wire [15:0]  records_sent,
+    input  wire [19:0]  neighbors_dropped,
     input  wire         io_in_reset,
     input  wire         core_in_reset,
     input  wire         inband_link,
@@ -73,6 +75,7 @@ module ctrl_top #(
     reg [15:0] port_register;
     reg        poll_enable;
     reg [31:0] timeout_register;
+    reg [31:0] radius_register;
     reg        abort_strobe;
     reg        mdio_start;
     reg        mdio_read;
@@ -105,7 +108,7 @@ module ctrl_top #(
     wire [95:0]  cmd_translation;
     wire         status_valid;
     wire         status_ready;
-    wire [127:0] status_record;
+    wire [163:0] status_record;
     wire         count_bad_message;
 
     reg  [31:0]  counter_aborted;
@@ -185,6 +188,8 @@ module ctrl_top #(
     wire        count_batch_aborted;
     wire        count_timeout;
     wire        count_link_drop;
+    wire [15:0] count_dropped_queries;
+    wire [19:0] count_dropped_neighbors;
 
     sequencer sequencer (
         .clk(clk), .rst(rst),
@@ -193,6 +198,7 @@ module ctrl_top #(
         .cmd_scan(cmd_scan), .cmd_length(cmd_length), .cmd_k(cmd_k),
         .cmd_rotation(cmd_rotation), .cmd_translation(cmd_translation),
         .register_abort(abort_strobe), .link_up(link_up), .timeout_cycles(timeout_register),
+        .radius_squared(radius_register),
         .io_in_reset(io_in_reset), .core_in_reset(core_in_reset),
         .claim_valid(claim_valid), .claim_ready(claim_ready), .claim_data(claim_data),
         .answer_valid(answer_valid), .answer_ready(answer_ready), .answer_code(answer_code),
@@ -200,6 +206,7 @@ module ctrl_top #(
         .core_valid(core_valid), .core_ready(core_ready), .core_data(core_data),
         .event_valid(event_valid), .event_ready(event_ready), .event_data(event_data),
         .frames_sent(frames_sent), .frames_dropped(frames_dropped),
+        .records_sent(records_sent), .neighbors_dropped(neighbors_dropped),
         .results_drop(results_drop), .core_reset_request(core_reset_request),
         .data_refused(data_refused), .data_refused_area(data_refused_area),
         .status_valid(status_valid), .status_ready(status_ready), .status_record(status_record),
@@ -211,7 +218,8 @@ module ctrl_top #(
         .count_build_done(count_build_done), .count_build_refused(count_build_refused),
         .count_batch_done(count_batch_done), .count_batch_refused(count_batch_refused),
         .count_batch_aborted(count_batch_aborted), .count_timeout(count_timeout),
-        .count_link_drop(count_link_drop)
+        .count_link_drop(count_link_drop),
+        .count_dropped_queries(count_dropped_queries), .count_dropped_neighbors(count_dropped_neighbors)
     );
 
     // PHY management
@@ -239,6 +247,8 @@ module ctrl_top #(
     reg [31:0] counter_io_resets;
     reg [31:0] counter_core_resets;
     reg [31:0] counter_bad_messages;
+    reg [31:0] counter_dropped_queries;
+    reg [31:0] counter_dropped_neighbors;
     reg        io_reset_last;
     reg        core_reset_last;
 
@@ -255,6 +265,8 @@ module ctrl_top #(
             counter_io_resets       <= 32'd0;
             counter_core_resets     <= 32'd0;
             counter_bad_messages    <= 32'd0;
+            counter_dropped_queries   <= 32'd0;
+            counter_dropped_neighbors <= 32'd0;
             refusals_seen           <= 16'd0;
             io_reset_last           <= 1'b1;
             core_reset_last         <= 1'b1;
@@ -270,6 +282,8 @@ module ctrl_top #(
             counter_rx_stops        <= counter_rx_stops + rx_stop_event;
             counter_timeouts        <= counter_timeouts + count_timeout;
             counter_bad_messages    <= counter_bad_messages + count_bad_message;
+            counter_dropped_queries   <= counter_dropped_queries + {16'd0, count_dropped_queries};
+            counter_dropped_neighbors <= counter_dropped_neighbors + {12'd0, count_dropped_neighbors};
             refusals_seen           <= refusals_seen + data_refused;
             // power-on resets are not counted
             if (io_in_reset && !io_reset_last)
@@ -288,6 +302,7 @@ module ctrl_top #(
             port_register    <= 16'h4E4E;
             poll_enable      <= 1'b1;
             timeout_register <= 32'd50000;
+            radius_register  <= 32'hFFFFFFFF;
             abort_strobe     <= 1'b0;
             mdio_start       <= 1'b0;
             mdio_read        <= 1'b0;
@@ -323,6 +338,7 @@ module ctrl_top #(
                         mdio_write_data <= reg_write_data[15:0];
                     end
                     16'h0040: timeout_register <= reg_write_data;
+                    16'h0044: radius_register  <= reg_write_data;
                     default: ;
                 endcase
             end
@@ -336,7 +352,7 @@ module ctrl_top #(
     always @(*) begin
         case (reg_address)
             16'h0000: reg_read_data = 32'h4E4B4E4E;
-            16'h0004: reg_read_data = 32'h00010000;
+            16'h0004: reg_read_data = 32'h00010001;
             16'h0010: reg_read_data = {16'd0, mac_high};
             16'h0014: reg_read_data = mac_low;
             16'h0018: reg_read_data = ip_register;
@@ -349,6 +365,7 @@ module ctrl_top #(
             16'h0030: reg_read_data = {mdio_start, 4'd0, mdio_read, mdio_phy, mdio_register, mdio_write_data};
             16'h0034: reg_read_data = {mdio_busy, 15'd0, mdio_read_data};
             16'h0040: reg_read_data = timeout_register;
+            16'h0044: reg_read_data = radius_register;
             16'h0100: reg_read_data = io_counters[32*0 +: 32];
             16'h0104: reg_read_data = io_counters[32*1 +: 32];
             16'h0108: reg_read_data = io_counters[32*2 +: 32];
@@ -370,6 +387,8 @@ module ctrl_top #(
             16'h0148: reg_read_data = counter_timeouts;
             16'h014C: reg_read_data = counter_io_resets;
             16'h0150: reg_read_data = counter_core_resets;
+            16'h0154: reg_read_data = counter_dropped_queries;
+            16'h0158: reg_read_data = counter_dropped_neighbors;
             default:  reg_read_data = 32'd0;
         endcase
     end

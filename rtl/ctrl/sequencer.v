@@ -27,6 +27,7 @@ module sequencer (
     input  wire         register_abort,
     input  wire         link_up,
     input  wire [31:0]  timeout_cycles,
+    input  wire [31:0]  radius_squared,
     input  wire         io_in_reset,
     input  wire         core_in_reset,
 
@@ -46,14 +47,17 @@ module sequencer (
     // core commands and events
     output reg          core_valid,
     input  wire         core_ready,
-    output reg  [333:0] core_data,
+    output reg  [365:0] core_data,
     input  wire         event_valid,
     output reg          event_ready,
     input  wire [49:0]  event_data,
 
-    // result frames taken by io, sent or dropped
+    // result frames taken by io, sent or dropped, and the records and dropped
+    // neighbors of those sent, all from one snapshot
     input  wire [15:0]  frames_sent,
     input  wire [15:0]  frames_dropped,
+    input  wire [15:0]  records_sent,
+    input  wire [19:0]  neighbors_dropped,
     output reg          results_drop,
     output reg          core_reset_request,
 
@@ -64,7 +68,7 @@ module sequencer (
     // status records out
     output wire         status_valid,
     input  wire         status_ready,
-    output wire [127:0] status_record,
+    output wire [163:0] status_record,
 
     // state for registers and counters
     output wire [1:0]   copy0_state,
@@ -83,7 +87,9 @@ module sequencer (
     output reg          count_batch_refused,
     output reg          count_batch_aborted,
     output reg          count_timeout,
-    output reg          count_link_drop
+    output reg          count_link_drop,
+    output reg  [15:0]  count_dropped_queries,
+    output reg  [19:0]  count_dropped_neighbors
 );
 
     // operations and codes
@@ -152,6 +158,8 @@ module sequencer (
     reg [15:0]  run_tile;
     reg [15:0]  run_frames_base;
     reg [15:0]  run_dropped_base;
+    reg [15:0]  run_records_base;
+    reg [19:0]  run_neighbors_base;
     reg [3:0]   run_k;
     reg [15:0]  run_length;
 
@@ -163,6 +171,7 @@ module sequencer (
     reg [3:0]   wait_k;
     reg [161:0] wait_rotation;
     reg [95:0]  wait_translation;
+    reg [31:0]  wait_radius;
 
     assign batch_running = run_active;
     assign batch_waiting = wait_active;
@@ -243,7 +252,7 @@ module sequencer (
 
     // status queue
     reg          status_push;
-    reg  [127:0] status_in;
+    reg  [163:0] status_in;
     wire         status_full;
     wire [3:0]   status_used;
 
@@ -259,10 +268,11 @@ module sequencer (
     // statuses wait in the queue while the link is down
     assign status_valid = queue_valid && link_up;
 
-    function [127:0] make_status(
+    // the dropped queries and neighbors above the other fields are zero but for a batch end
+    function [163:0] make_status(
         input [2:0] kind, input [3:0] code, input [7:0] copy, input [15:0] id,
         input [15:0] tile, input [31:0] count, input [15:0] frames, input [3:0] depth);
-        make_status = {kind, code, copy, id, tile, count, frames, depth, 29'd0};
+        make_status = {36'd0, kind, code, copy, id, tile, count, frames, depth, 29'd0};
     endfunction
 
     // abort sources
@@ -275,7 +285,7 @@ module sequencer (
     wire io_reset_rise   = io_in_reset && !io_reset_seen;
     wire core_reset_rise = (core_in_reset || core_reset_caught) && !core_reset_seen;
 
-    // records carried by the frames of an aborted batch that left
+    // queries covered by the frames of a batch that left
     function [7:0] records_per_frame(input [3:0] k);
         case (k)
             4'd1: records_per_frame = 8'd146;
@@ -289,23 +299,35 @@ module sequencer (
         endcase
     endfunction
 
-    // registered, because the product is only read long after frames_sent moves
+    // Every figure below comes from one snapshot of io's totals. A batch has at
+    // most 32,768 records and 262,144 dropped neighbors, so the low 16 and 20
+    // bits of the totals suffice. Registered, because the product is only read
+    // long after frames_sent moves.
     wire [15:0] frames_left_so_far = frames_sent - run_frames_base;
     reg  [15:0] frames_in_product;
-    reg  [23:0] records_in_frames;
+    reg  [15:0] records_in_product;
+    reg  [19:0] neighbors_in_product;
+    reg  [23:0] queries_in_frames;
     reg  [15:0] frames_so_far;
     reg  [15:0] records_so_far;
+    reg  [15:0] queries_dropped_so_far;
+    reg  [19:0] neighbors_dropped_so_far;
 
     // frames of the batch that have left the result FIFO either way, for the drain
     reg  [15:0] frames_out_so_far;
 
     always @(posedge clk) begin
         frames_out_so_far <= frames_left_so_far + (frames_dropped - run_dropped_base);
-        frames_in_product <= frames_left_so_far;
-        records_in_frames <= frames_left_so_far * records_per_frame(run_k);
-        frames_so_far     <= frames_in_product;
-        records_so_far    <= (records_in_frames > {8'd0, run_length}) ? run_length
-                                                                       : records_in_frames[15:0];
+        frames_in_product    <= frames_left_so_far;
+        records_in_product   <= records_sent - run_records_base;
+        neighbors_in_product <= neighbors_dropped - run_neighbors_base;
+        queries_in_frames    <= frames_left_so_far * records_per_frame(run_k);
+        frames_so_far            <= frames_in_product;
+        records_so_far           <= records_in_product;
+        neighbors_dropped_so_far <= neighbors_in_product;
+        queries_dropped_so_far   <= ((queries_in_frames > {8'd0, run_length}) ? run_length
+                                                                             : queries_in_frames[15:0])
+                                    - records_in_product;
     end
 
     // data refusal reports, at most one a millisecond
@@ -351,7 +373,6 @@ module sequencer (
 
     reg [3:0]  flow;
     reg [3:0]  flow_code;
-    reg [15:0] flow_records;
     reg [15:0] flow_frames;
     reg [10:0] flow_rows;
 
@@ -366,6 +387,10 @@ module sequencer (
     reg [3:0]   op_k;
     reg [161:0] op_rotation;
     reg [95:0]  op_translation;
+    reg [31:0]  op_radius;
+
+    // io counts a batch's records as its frames leave
+    wire [15:0] unused_event_records = event_data[31:16];
 
     wire idle_busy = io_reset_rise || core_reset_rise || (!io_in_reset && io_reset_seen) ||
                      (!core_in_reset && core_reset_seen) || core_reset_request ||
@@ -421,6 +446,8 @@ module sequencer (
             count_batch_aborted <= 1'b0;
             count_timeout       <= 1'b0;
             count_link_drop     <= 1'b0;
+            count_dropped_queries   <= 16'd0;
+            count_dropped_neighbors <= 20'd0;
         end else begin
             status_push         <= 1'b0;
             event_ready         <= 1'b0;
@@ -431,6 +458,8 @@ module sequencer (
             count_batch_aborted <= 1'b0;
             count_timeout       <= 1'b0;
             count_link_drop     <= 1'b0;
+            count_dropped_queries   <= 16'd0;
+            count_dropped_neighbors <= 20'd0;
 
             // link loss and host aborts wait for the idle state
             link_seen <= link_up;
@@ -515,7 +544,6 @@ module sequencer (
                         if (!event_orphaned) begin
                             flow_code    <= event_data[46:43];
                             flow_rows    <= event_data[42:32];
-                            flow_records <= event_data[31:16];
                             flow_frames  <= event_data[15:0];
                             step         <= 4'd0;
                             state        <= S_NEXT;
@@ -557,6 +585,8 @@ module sequencer (
                     op_k           <= cmd_k[3:0];
                     op_rotation    <= rotation_pack(cmd_rotation);
                     op_translation <= cmd_translation;
+                    // taken with the BATCH, before the next host message is handled
+                    op_radius      <= radius_squared;
                     step           <= 4'd0;
                     state          <= S_NEXT;
                     if (cmd_op == OP_BUILD) begin
@@ -714,7 +744,6 @@ module sequencer (
                     build_event_aborted <= (event_data[49:47] == EVENT_BUILD_ABORTED);
                 end else if (event_valid) begin
                     event_ready  <= 1'b1;
-                    flow_records <= event_data[31:16];
                     flow_frames  <= event_data[15:0];
                     answer_latched <= 8'd0;
                     state <= S_NEXT;
@@ -779,7 +808,7 @@ module sequencer (
                             copy_state[target_copy] <= BUILDING;
                             copy_stale[target_copy] <= 1'b0;
                             core_valid <= 1'b1;
-                            core_data  <= {CORE_BUILD, target_copy, op_area, op_count, op_depth,
+                            core_data  <= {32'd0, CORE_BUILD, target_copy, op_area, op_count, op_depth,
                                            4'd0, 16'd0, 16'd0, op_tile, 162'd0, 96'd0};
                             state      <= S_CORE_SEND;
                         end
@@ -830,6 +859,7 @@ module sequencer (
                             wait_k           <= op_k;
                             wait_rotation    <= op_rotation;
                             wait_translation <= op_translation;
+                            wait_radius      <= op_radius;
                         end
                     end
                     endcase
@@ -845,6 +875,8 @@ module sequencer (
                         run_tile        <= wait_tile;
                         run_frames_base <= frames_sent;
                         run_dropped_base <= frames_dropped;
+                        run_records_base <= records_sent;
+                        run_neighbors_base <= neighbors_dropped;
                         run_k           <= wait_k;
                         run_length      <= wait_length;
                         wait_active     <= 1'b0;
@@ -856,14 +888,13 @@ module sequencer (
                         if (answer_latched != 8'd0) begin
                             // io never took the start, so only the claim is left to undo
                             flow_code    <= answer_latched[3:0];
-                            flow_records <= 16'd0;
                             flow_frames  <= 16'd0;
                             flow  <= FLOW_ABORT;
                             step  <= 4'd4;
                             state <= S_NEXT;
                         end else begin
                             core_valid <= 1'b1;
-                            core_data  <= {CORE_BATCH, run_copy, 1'b0, 15'd0, copy_depth[run_copy],
+                            core_data  <= {wait_radius, CORE_BATCH, run_copy, 1'b0, 15'd0, copy_depth[run_copy],
                                            wait_k, wait_length, run_batch, run_tile,
                                            wait_rotation, wait_translation};
                             state      <= S_CORE_SEND;
@@ -873,7 +904,6 @@ module sequencer (
                         if (answer_latched != 8'd0) begin
                             // core never took the batch: stop the scan reader, nothing to drain
                             flow_code    <= answer_latched[3:0];
-                            flow_records <= 16'd0;
                             flow_frames  <= 16'd0;
                             flow  <= FLOW_ABORT;
                             step  <= 4'd2;
@@ -925,7 +955,7 @@ module sequencer (
                             state <= S_NEXT;
                         end else begin
                             core_valid <= 1'b1;
-                            core_data  <= {CORE_ABORT_BUILD, 331'd0};
+                            core_data  <= {32'd0, CORE_ABORT_BUILD, 331'd0};
                             state      <= S_CORE_SEND;
                         end
                     end
@@ -957,7 +987,7 @@ module sequencer (
                     4'd0: begin
                         if (flow == FLOW_ABORT && !core_in_reset && !core_reset_request) begin
                             core_valid <= 1'b1;
-                            core_data  <= {CORE_ABORT_BATCH, 331'd0};
+                            core_data  <= {32'd0, CORE_ABORT_BATCH, 331'd0};
                             state      <= S_CORE_SEND;
                         end else begin
                             if (flow == FLOW_ABORT)
@@ -991,10 +1021,11 @@ module sequencer (
                             copy_state[run_copy] <= EMPTY;
                         end
                         // A link loss up to this point may have cost a result frame,
-                        // so the batch is aborted and counts only the frames sent.
+                        // so the batch is aborted. Either way the status counts only
+                        // the frames sent.
                         if (flow == FLOW_BATCH_END && flow_code == CODE_OK && !results_drop) begin
                             status_in <= make_status(KIND_BATCH_DONE, CODE_OK, {7'd0, run_copy}, run_batch,
-                                                     run_tile, {16'd0, flow_records}, flow_frames, 4'd0);
+                                                     run_tile, {16'd0, records_so_far}, frames_so_far, 4'd0);
                             count_batch_done <= 1'b1;
                         end else begin
                             status_in <= make_status(KIND_BATCH_ABORTED,
@@ -1003,6 +1034,9 @@ module sequencer (
                                                      {16'd0, records_so_far}, frames_so_far, 4'd0);
                             count_batch_aborted <= 1'b1;
                         end
+                        status_in[163:128]      <= {queries_dropped_so_far, neighbors_dropped_so_far};
+                        count_dropped_queries   <= queries_dropped_so_far;
+                        count_dropped_neighbors <= neighbors_dropped_so_far;
                         status_push <= 1'b1;
                         step <= 4'd0;
                         if (flow == FLOW_ABORT && wait_active) begin

@@ -3,15 +3,15 @@ module status_queue (
     input  wire         clk,
     input  wire         rst,
     input  wire         push,
-    input  wire [127:0] push_record,
+    input  wire [163:0] push_record,
     output wire         full,
     output reg  [3:0]   used,
     output wire         pop_valid,
     input  wire         pop_ready,
-    output wire [127:0] pop_record
+    output wire [163:0] pop_record
 );
 
-    reg [127:0] records [0:7];
+    reg [163:0] records [0:7];
     reg [2:0]   head;
     reg [2:0]   tail;
 

@@ -12,7 +12,9 @@ module frame_queue #(
     // frame that was open at the reset is dropped instead of sent as a frame
     parameter RESET_DROPS_TAIL = 0,
     // 1 to register the byte RAM's output once more before rd_data
-    parameter DATA_OUTPUT_REGISTER = 0
+    parameter DATA_OUTPUT_REGISTER = 0,
+    // writer's figures that travel with each descriptor, taken with the frame end
+    parameter INFO_BITS = 1
 ) (
     input  wire               wr_clk,
     input  wire               wr_rst,
@@ -22,6 +24,7 @@ module frame_queue #(
     input  wire               wr_last,
     input  wire               wr_commit,
     input  wire               wr_rewind,
+    input  wire [INFO_BITS-1:0] wr_info,
     output wire               wr_held,
 
     input  wire               rd_clk,
@@ -30,6 +33,7 @@ module frame_queue #(
     input  wire               desc_ready,
     output wire [10:0]        desc_length,
     output wire               desc_discard,
+    output wire [INFO_BITS-1:0] desc_info,
     output wire               rd_valid,
     input  wire               rd_ready,
     output wire [WIDTH-1:0]   rd_data,
@@ -75,7 +79,7 @@ module frame_queue #(
     wire        overlong   = push && (count == LONGEST - 1'b1) && !boundary;
 
     wire        desc_push  = !held && ((boundary && (count != 11'd0 || push)) || overlong);
-    wire [11:0] desc_word  = {discard | overlong, next_count};
+    wire [INFO_BITS+11:0] desc_word = {wr_info, discard | overlong, next_count};
 
     always @(posedge wr_clk) begin
         if (wr_rst) begin
@@ -99,7 +103,7 @@ module frame_queue #(
     end
 
     // crossings
-    wire [11:0] desc_out;
+    wire [INFO_BITS+11:0] desc_out;
     wire        desc_rd_valid;
     wire        desc_rd_held;
     wire        data_rd_valid;
@@ -125,7 +129,7 @@ module frame_queue #(
         .rd_level(rd_level), .rd_held(data_rd_held)
     );
 
-    async_fifo #(.WIDTH(12), .ADDR_BITS(DESC_BITS), .FRAMED(0)) desc_fifo (
+    async_fifo #(.WIDTH(INFO_BITS + 12), .ADDR_BITS(DESC_BITS), .FRAMED(0)) desc_fifo (
         .wr_clk(wr_clk), .wr_rst(wr_rst),
         .wr_valid(desc_push), .wr_ready(), .wr_data(desc_word),
         .wr_commit(1'b0), .wr_rewind(1'b0), .wr_free(desc_free), .wr_held(desc_wr_held),
@@ -138,5 +142,6 @@ module frame_queue #(
     assign desc_valid   = desc_rd_valid && !rd_held;
     assign desc_discard = desc_out[11];
     assign desc_length  = desc_out[10:0];
+    assign desc_info    = desc_out[INFO_BITS+11:12];
 
 endmodule

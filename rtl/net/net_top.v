@@ -48,9 +48,13 @@ module net_top (
     input  wire [15:0] res_data,
     input  wire        res_commit,
     input  wire        res_rewind,
+    input  wire [7:0]  res_count,
+    input  wire [10:0] res_dropped,
     output wire        res_held,
     output wire [31:0] res_frames_taken,
     output wire [15:0] res_frames_dropped,
+    output wire [31:0] res_records_taken,
+    output wire [31:0] res_neighbors_dropped,
     input  wire        res_drop,
 
     // station address (ctrl)
@@ -194,10 +198,10 @@ module net_top (
     frame_queue #(.DATA_BITS(12), .DESC_BITS(5), .AUTO_COMMIT(0), .DATA_OUTPUT_REGISTER(1)) rx_queue (
         .wr_clk(rx_clk), .wr_rst(rx_queue_rst),
         .wr_valid(rxq_valid), .wr_ready(rxq_ready), .wr_data(rxq_data), .wr_last(1'b0),
-        .wr_commit(rxq_commit), .wr_rewind(rxq_rewind), .wr_held(),
+        .wr_commit(rxq_commit), .wr_rewind(rxq_rewind), .wr_info(1'b0), .wr_held(),
         .rd_clk(io_clk), .rd_rst(rst_io_rx_queue),
         .desc_valid(rx_desc_valid), .desc_ready(rx_desc_ready),
-        .desc_length(rx_desc_length), .desc_discard(rx_desc_discard),
+        .desc_length(rx_desc_length), .desc_discard(rx_desc_discard), .desc_info(),
         .rd_valid(rx_byte_valid), .rd_ready(rx_byte_ready), .rd_data(rx_byte),
         .rd_level(), .rd_held(rx_held)
     );
@@ -303,10 +307,10 @@ module net_top (
     frame_queue #(.DATA_BITS(11), .DESC_BITS(4), .AUTO_COMMIT(1), .DATA_OUTPUT_REGISTER(1)) message_queue (
         .wr_clk(ctrl_clk), .wr_rst(rst_ctrl),
         .wr_valid(msg_valid), .wr_ready(msg_ready), .wr_data(msg_data), .wr_last(msg_last),
-        .wr_commit(1'b0), .wr_rewind(1'b0), .wr_held(msg_held),
+        .wr_commit(1'b0), .wr_rewind(1'b0), .wr_info(1'b0), .wr_held(msg_held),
         .rd_clk(io_clk), .rd_rst(rst_io_message_queue),
         .desc_valid(msg_desc_valid), .desc_ready(msg_desc_ready),
-        .desc_length(msg_desc_length), .desc_discard(msg_desc_discard),
+        .desc_length(msg_desc_length), .desc_discard(msg_desc_discard), .desc_info(),
         .rd_valid(msgq_valid), .rd_ready(msgq_ready), .rd_data(msgq_data),
         .rd_level(msgq_level), .rd_held(msgq_held)
     );
@@ -325,6 +329,7 @@ module net_top (
     wire        resw_desc_ready;
     wire [10:0] resw_desc_length;
     wire        resw_desc_discard;
+    wire [18:0] resw_desc_info;
     wire        resw_valid;
     wire        resw_ready;
     wire [15:0] resw_data;
@@ -337,13 +342,15 @@ module net_top (
 
     // Results cross as 16-bit words. A byte a core cycle would carry only
     // 90 MB/s, which caps k = 8 below its required rate.
-    frame_queue #(.WIDTH(16), .DATA_BITS(12), .DESC_BITS(4), .AUTO_COMMIT(0), .RESET_DROPS_TAIL(1)) result_queue (
+    frame_queue #(.WIDTH(16), .DATA_BITS(12), .DESC_BITS(4), .AUTO_COMMIT(0), .RESET_DROPS_TAIL(1),
+                  .INFO_BITS(19)) result_queue (
         .wr_clk(core_clk), .wr_rst(rst_io_at_core),
         .wr_valid(res_valid), .wr_ready(res_ready), .wr_data(res_data), .wr_last(1'b0),
-        .wr_commit(res_commit), .wr_rewind(res_rewind || rst_core), .wr_held(res_held),
+        .wr_commit(res_commit), .wr_rewind(res_rewind || rst_core), .wr_info({res_dropped, res_count}),
+        .wr_held(res_held),
         .rd_clk(io_clk), .rd_rst(rst_io_result_queue),
         .desc_valid(resw_desc_valid), .desc_ready(resw_desc_ready),
-        .desc_length(resw_desc_length), .desc_discard(resw_desc_discard),
+        .desc_length(resw_desc_length), .desc_discard(resw_desc_discard), .desc_info(resw_desc_info),
         .rd_valid(resw_valid), .rd_ready(resw_ready), .rd_data(resw_data),
         .rd_level(resw_level), .rd_held(resq_held)
     );
@@ -366,6 +373,7 @@ module net_top (
         .clk(io_clk), .rst(rst_io_result_bytes),
         .in_desc_valid(resw_desc_valid), .in_desc_ready(resw_desc_ready),
         .in_desc_length(resw_desc_length), .in_desc_discard(resw_desc_discard),
+        .in_desc_count(resw_desc_info[7:0]),
         .in_level(slice_word_level), .in_valid(slice_word_valid), .in_ready(slice_word_ready),
         .in_data(slice_word_data),
         .out_desc_valid(res_desc_valid), .out_desc_ready(res_desc_ready),
@@ -382,22 +390,53 @@ module net_top (
         .clk(io_clk), .rst(rst_io_result_drop_sync), .in(res_drop), .out(results_dropping)
     );
 
-    // result frames sent and dropped, for the sequencer's drain
-    reg result_sent;
-    reg result_dropped;
+    // Result frames sent and dropped, for the sequencer's drain, and the records
+    // and dropped neighbors of the frames sent, for the batch's end status. The
+    // four totals cross in one snapshot, so ctrl always sees them agree.
+    reg        result_sent;
+    reg        result_dropped;
+    reg [7:0]  result_records;
+    reg [10:0] result_neighbors;
 
     always @(posedge io_clk) begin
-        result_sent    <= res_desc_valid && res_desc_ready && !res_desc_discard && !results_dropping;
-        result_dropped <= res_desc_valid && res_desc_ready && !res_desc_discard && results_dropping;
+        result_sent      <= res_desc_valid && res_desc_ready && !res_desc_discard && !results_dropping;
+        result_dropped   <= res_desc_valid && res_desc_ready && !res_desc_discard && results_dropping;
+        result_records   <= resw_desc_info[7:0];
+        result_neighbors <= resw_desc_info[18:8];
     end
 
-    wire [31:0] dropped_total;
-    wire [15:0] unused_dropped_high = dropped_total[31:16];
-    assign res_frames_dropped = dropped_total[15:0];
+    reg [31:0] sent_total;
+    reg [31:0] dropped_total;
+    reg [31:0] records_total;
+    reg [31:0] neighbors_total;
 
-    counter_snapshot #(.COUNT(2)) result_counter (
-        .src_clk(io_clk), .src_rst(rst_io_result_counter), .src_clear(io_clear), .src_event({result_dropped, result_sent}),
-        .ctrl_clk(ctrl_clk), .rst_ctrl(rst_ctrl), .counters({dropped_total, res_frames_taken})
+    // only a ctrl reset clears them, so an io reset keeps the totals
+    always @(posedge io_clk) begin
+        if (io_clear) begin
+            sent_total      <= 32'd0;
+            dropped_total   <= 32'd0;
+            records_total   <= 32'd0;
+            neighbors_total <= 32'd0;
+        end else begin
+            if (result_sent) begin
+                sent_total      <= sent_total + 1'b1;
+                records_total   <= records_total + {24'd0, result_records};
+                neighbors_total <= neighbors_total + {21'd0, result_neighbors};
+            end
+            if (result_dropped)
+                dropped_total <= dropped_total + 1'b1;
+        end
+    end
+
+    wire [31:0] dropped_total_ctrl;
+    wire [15:0] unused_dropped_high = dropped_total_ctrl[31:16];
+    assign res_frames_dropped = dropped_total_ctrl[15:0];
+
+    value_snapshot #(.WIDTH(128)) result_totals (
+        .src_clk(io_clk), .src_rst(rst_io_result_counter),
+        .src_value({neighbors_total, records_total, dropped_total, sent_total}),
+        .dst_clk(ctrl_clk), .dst_rst(rst_ctrl),
+        .dst_value({res_neighbors_dropped, res_records_taken, dropped_total_ctrl, res_frames_taken})
     );
 
     // transmit arbiter

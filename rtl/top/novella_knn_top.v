@@ -181,6 +181,8 @@ module novella_knn_top #(
     wire        unused_result_last = result_word[16];
     wire        result_commit;
     wire        result_rewind;
+    wire [7:0]  result_count;
+    wire [10:0] result_dropped;
     wire [47:0] mac_address;
     wire [31:0] ip_address;
     wire [15:0] udp_port;
@@ -188,6 +190,10 @@ module novella_knn_top #(
     wire        inband_link;
     wire [31:0] result_frames_taken;
     wire [15:0] result_frames_dropped;
+    wire [31:0] result_records_taken;
+    wire [31:0] result_neighbors_dropped;
+    // a batch's records and dropped neighbors fit in the low bits of the totals
+    wire [27:0] unused_result_totals_high = {result_records_taken[31:16], result_neighbors_dropped[31:20]};
     wire        results_drop;
     wire [31:0] count_rx_good;
     wire [31:0] count_rx_crc_error;
@@ -211,8 +217,10 @@ module novella_knn_top #(
         .msg_valid(engine_valid), .msg_ready(engine_ready), .msg_data(engine_data[7:0]),
         .msg_last(engine_data[8]), .msg_held(),
         .res_valid(result_valid), .res_ready(result_ready), .res_data(result_word[15:0]),
-        .res_commit(result_commit), .res_rewind(result_rewind), .res_held(),
+        .res_commit(result_commit), .res_rewind(result_rewind),
+        .res_count(result_count), .res_dropped(result_dropped), .res_held(),
         .res_frames_taken(result_frames_taken), .res_frames_dropped(result_frames_dropped),
+        .res_records_taken(result_records_taken), .res_neighbors_dropped(result_neighbors_dropped),
         .res_drop(results_drop),
         .cfg_mac(mac_address), .cfg_ip(ip_address), .cfg_port(udp_port), .cfg_changed(config_changed),
         .link_up(inband_link), .link_speed(), .link_duplex(), .rx_frame_toggle(),
@@ -340,10 +348,10 @@ module novella_knn_top #(
     // core
     wire         core_cmd_valid;
     wire         core_cmd_ready;
-    wire [333:0] core_cmd_data;
+    wire [365:0] core_cmd_data;
     wire         core_cmd_valid_dst;
     wire         core_cmd_ready_dst;
-    wire [333:0] core_cmd_data_dst;
+    wire [365:0] core_cmd_data_dst;
     wire         event_valid_src;
     wire         event_ready_src;
     wire [49:0]  event_data_src;
@@ -351,7 +359,7 @@ module novella_knn_top #(
     wire         event_ready;
     wire [49:0]  event_data;
 
-    cdc_bus #(.WIDTH(334)) core_command_crossing (
+    cdc_bus #(.WIDTH(366)) core_command_crossing (
         .src_clk(ctrl_clk), .src_rst(rst_ctrl_domain),
         .src_valid(core_cmd_valid), .src_data(core_cmd_data), .src_ready(core_cmd_ready),
         .dst_clk(core_clk), .dst_rst(rst_core_control),
@@ -385,6 +393,7 @@ module novella_knn_top #(
     wire [15:0]  batch_tile;
     wire [161:0] batch_rotation;
     wire [95:0]  batch_translation;
+    wire [31:0]  batch_radius;
     wire         batch_abort;
     wire         search_busy;
     wire         pack_start;
@@ -406,8 +415,8 @@ module novella_knn_top #(
         .batch_valid(batch_valid), .batch_ready(batch_ready), .batch_copy(batch_copy),
         .batch_depth(batch_depth), .batch_k(batch_k), .batch_length(batch_length),
         .batch_number(batch_number), .batch_tile(batch_tile), .batch_rotation(batch_rotation),
-        .batch_translation(batch_translation), .batch_abort(batch_abort), .search_busy(search_busy),
-        .pack_start(pack_start), .pack_abort(pack_abort), .pack_busy(pack_busy),
+        .batch_translation(batch_translation), .batch_radius(batch_radius), .batch_abort(batch_abort),
+        .search_busy(search_busy), .pack_start(pack_start), .pack_abort(pack_abort), .pack_busy(pack_busy),
         .pack_done(pack_done), .pack_records(pack_records), .pack_frames(pack_frames)
     );
 
@@ -471,12 +480,12 @@ module novella_knn_top #(
     packer pack (
         .clk(core_clk), .rst(rst_core_pack),
         .start(pack_start), .start_batch(batch_number), .start_tile(batch_tile),
-        .start_k(batch_k), .start_length(batch_length), .abort(pack_abort),
+        .start_k(batch_k), .start_length(batch_length), .start_radius(batch_radius), .abort(pack_abort),
         .result_valid(query_valid), .result_ready(query_ready), .result_data(query_data),
         .index_read(lookup_read), .index_location(lookup_location), .index_value(lookup_value),
         .out_valid(result_valid), .out_ready(result_ready), .out_data(result_word),
         .out_commit(result_commit), .out_rewind(result_rewind),
-        .busy(pack_busy), .done(pack_done), .records_committed(pack_records),
+        .out_count(result_count), .out_dropped(result_dropped), .busy(pack_busy), .done(pack_done), .records_committed(pack_records),
         .frames_committed(pack_frames), .count_saturated(count_saturated)
     );
 
@@ -509,6 +518,7 @@ module novella_knn_top #(
         .core_valid(core_cmd_valid), .core_ready(core_cmd_ready), .core_data(core_cmd_data),
         .event_valid(event_valid), .event_ready(event_ready), .event_data(event_data),
         .frames_sent(result_frames_taken[15:0]), .frames_dropped(result_frames_dropped),
+        .records_sent(result_records_taken[15:0]), .neighbors_dropped(result_neighbors_dropped[19:0]),
         .results_drop(results_drop), .core_reset_request(core_reset_request),
         .io_in_reset(io_in_reset), .core_in_reset(core_in_reset),
         .inband_link(inband_link), .data_refused(data_refused),

@@ -21,6 +21,7 @@ module tb_ctrl_top;
     localparam REG_MDIO_CMD    = 16'h0030;
     localparam REG_MDIO_DATA   = 16'h0034;
     localparam REG_TIMEOUT     = 16'h0040;
+    localparam REG_RADIUS      = 16'h0044;
 
     localparam CNT_RX_UNKNOWN      = 16'h010C;
     localparam CNT_BUILDS_DONE     = 16'h0120;
@@ -146,12 +147,13 @@ module tb_ctrl_top;
     wire [17:0]  scan_data;
     wire         core_valid;
     wire         core_ready;
-    wire [333:0] core_data;
+    wire [365:0] core_data;
     wire         event_valid;
     wire         event_ready;
     wire [49:0]  event_data;
     reg  [15:0]  frames_sent = 16'd0;
     reg  [15:0]  frames_dropped = 16'd0;
+    reg  [15:0]  records_sent = 16'd0;
     wire         results_drop;
     reg          inband_link = 1'b1;
     reg          data_refused = 1'b0;
@@ -188,6 +190,7 @@ module tb_ctrl_top;
         .core_valid(core_valid), .core_ready(core_ready), .core_data(core_data),
         .event_valid(event_valid), .event_ready(event_ready), .event_data(event_data),
         .frames_sent(frames_sent), .frames_dropped(frames_dropped),
+        .records_sent(records_sent), .neighbors_dropped(20'd0),
         .results_drop(results_drop), .core_reset_request(core_reset_request),
         .io_in_reset(io_in_reset), .core_in_reset(core_in_reset),
         .inband_link(inband_link), .data_refused(data_refused),
@@ -209,7 +212,7 @@ module tb_ctrl_top;
     wire [17:0]  scan_io_data;
     wire         core_cmd_valid;
     reg          core_cmd_ready = 1'b0;
-    wire [333:0] core_cmd_data;
+    wire [365:0] core_cmd_data;
     reg          event_core_valid = 1'b0;
     wire         event_core_ready;
     reg  [49:0]  event_core_data = 50'd0;
@@ -235,7 +238,7 @@ module tb_ctrl_top;
         .dst_ready(scan_io_ready)
     );
 
-    cdc_bus #(.WIDTH(334)) core_crossing (
+    cdc_bus #(.WIDTH(366)) core_crossing (
         .src_clk(clk), .src_rst(rst), .src_valid(core_valid), .src_data(core_data),
         .src_ready(core_ready),
         .dst_clk(clk), .dst_rst(core_reset), .dst_valid(core_cmd_valid), .dst_data(core_cmd_data),
@@ -472,9 +475,10 @@ module tb_ctrl_top;
                              st_aborts, st_refused);
                 check_value("status frame length", msg_length[st_index], 32);
                 check_value("status pad byte 15", msg_byte(st_index, 15), 0);
+                // io here drops no neighbors, and every sent frame holds its whole range
                 for (i = 20; i < 32; i = i + 1)
                     if (msg_byte(st_index, i) != 8'd0)
-                        mismatch("status pad bytes 20-31 not zero");
+                        mismatch("status dropped figures and pad bytes 20-31 not zero");
             end
         end
     endtask
@@ -906,7 +910,7 @@ module tb_ctrl_top;
     // ------------------------------------------------------------------
     // core emulation: builder, batch, events; the result FIFO and its sender
 
-    reg [333:0] core_log [0:255];
+    reg [365:0] core_log [0:255];
     integer     core_log_cycle [0:255];
     integer     core_count = 0;
     integer     core_checked = 0;
@@ -940,6 +944,8 @@ module tb_ctrl_top;
     integer     event_tail = 0;
 
     integer     frames_committed = 0;
+    // records of each committed frame, which io adds up as the frame is sent
+    integer     frame_records [0:255];
     integer     frames_taken = 0;
     reg         io_send = 1'b1;
     integer     send_budget = ANY;
@@ -954,9 +960,19 @@ module tb_ctrl_top;
     reg         dropped_in_batch = 1'b0;
     integer     gap_errors = 0;
 
+    // the table of the interface specification, which keeps 42 at k = 5
     function integer records_per_frame;
         input integer k;
-        records_per_frame = 1464 / (4 + 6 * k);
+        case (k)
+            1: records_per_frame = 146;
+            2: records_per_frame = 91;
+            3: records_per_frame = 66;
+            4: records_per_frame = 52;
+            5: records_per_frame = 42;
+            6: records_per_frame = 36;
+            7: records_per_frame = 31;
+            default: records_per_frame = 28;
+        endcase
     endfunction
 
     function integer batch_records;
@@ -1050,6 +1066,8 @@ module tb_ctrl_top;
                 end else if (batch_frames_done < batch_frames) begin
                     batch_frames_done <= batch_frames_done + 1;
                     frames_committed  <= frames_committed + 1;
+                    frame_records[frames_committed % 256] <= batch_records(batch_frames_done + 1) -
+                                                             batch_records(batch_frames_done);
                     batch_timer       <= frame_cycles;
                 end else begin
                     event_queue[event_tail % 16] <= {3'd2, 4'd0, 11'd0, batch_length[15:0], batch_frames[15:0]};
@@ -1077,6 +1095,7 @@ module tb_ctrl_top;
             batch_starved <= batch_active;
         end else if (frames_sent_preset != ANY) begin
             frames_sent <= frames_sent_preset;
+            records_sent <= frames_sent_preset;
             frames_sent_preset <= ANY;
         end else if (send_timer > 0) begin
             send_timer <= send_timer - 1;
@@ -1089,6 +1108,7 @@ module tb_ctrl_top;
                 dropped_in_batch <= 1'b1;
             end else begin
                 frames_sent <= frames_sent + 1'b1;
+                records_sent <= records_sent + frame_records[frames_taken % 256];
                 frames_sent_cycle <= cycle;
                 if (dropped_in_batch)
                     gap_errors <= gap_errors + 1;
@@ -1798,7 +1818,7 @@ module tb_ctrl_top;
             check_value("ip_address port", ip_address, 32'hC0A80A02);
             check_value("udp_port port", udp_port, 16'h4E4E);
 
-            register_count = 12;
+            register_count = 13;
             register_address[0]  = REG_ID;
             register_address[1]  = REG_VERSION;
             register_address[2]  = REG_MAC_HIGH;
@@ -1811,9 +1831,10 @@ module tb_ctrl_top;
             register_address[9]  = REG_CONTROL;
             register_address[10] = REG_MDIO_CMD;
             register_address[11] = REG_TIMEOUT;
+            register_address[12] = REG_RADIUS;
             register_read_message;
             check_value("ID", read_values[0], 32'h4E4B4E4E);
-            check_value("VERSION", read_values[1], 32'h00010000);
+            check_value("VERSION", read_values[1], 32'h00010001);
             check_value("MAC_HIGH", read_values[2], 32'h0000024E);
             check_value("MAC_LOW", read_values[3], 32'h4B4E4E01);
             check_value("IP_ADDRESS", read_values[4], 32'hC0A80A02);
@@ -1825,12 +1846,13 @@ module tb_ctrl_top;
             check_value("CONTROL", read_values[9], 32'h00000002);
             check_value("MDIO_COMMAND", read_values[10], 32'h0);
             check_value("TIMEOUT", read_values[11], 32'h0000C350);
+            check_value("RADIUS_SQUARED", read_values[12], 32'hFFFFFFFF);
 
             // a poll may be running, so busy is left open
             expect_register(REG_MDIO_DATA, 32'h0, 32'h7FFFFFFF);
 
-            register_count = 21;
-            for (i = 0; i < 21; i = i + 1)
+            register_count = 23;
+            for (i = 0; i < 23; i = i + 1)
                 register_address[i] = 16'h0100 + 4 * i;
             register_read_message;
             for (i = 0; i < 8; i = i + 1)
@@ -1838,7 +1860,7 @@ module tb_ctrl_top;
             check_value("RESULT_FRAMES", read_values[13], io_counter[8]);
             check_value("SATURATED", read_values[14], io_counter[9]);
             check_value("TX_FRAMES", read_values[17], io_counter[10]);
-            for (i = 8; i < 21; i = i + 1)
+            for (i = 8; i < 23; i = i + 1)
                 if (i != 13 && i != 14 && i != 17)
                     check_value("ctrl counter", read_values[i], 0);
 
@@ -1852,25 +1874,28 @@ module tb_ctrl_top;
         integer i;
         begin
             start_with_poll_off("register writes and reads");
-            register_count = 5;
+            register_count = 6;
             register_address[0] = REG_MAC_HIGH;   register_data[0] = 32'h0000ABCD;
             register_address[1] = REG_MAC_LOW;    register_data[1] = 32'h01020304;
             register_address[2] = REG_IP_ADDRESS; register_data[2] = 32'h0A000001;
             register_address[3] = REG_UDP_PORT;   register_data[3] = 32'h00001234;
             register_address[4] = REG_TIMEOUT;    register_data[4] = 32'h00001000;
+            register_address[5] = REG_RADIUS;     register_data[5] = 32'h0003D090;
             register_write_message;
-            register_count = 5;
+            register_count = 6;
             register_address[0] = REG_MAC_HIGH;
             register_address[1] = REG_MAC_LOW;
             register_address[2] = REG_IP_ADDRESS;
             register_address[3] = REG_UDP_PORT;
             register_address[4] = REG_TIMEOUT;
+            register_address[5] = REG_RADIUS;
             register_read_message;
             check_value("MAC_HIGH after write", read_values[0], 32'h0000ABCD);
             check_value("MAC_LOW after write", read_values[1], 32'h01020304);
             check_value("IP_ADDRESS after write", read_values[2], 32'h0A000001);
             check_value("UDP_PORT after write", read_values[3], 32'h00001234);
             check_value("TIMEOUT after write", read_values[4], 32'h00001000);
+            check_value("RADIUS_SQUARED after write", read_values[5], 32'h0003D090);
             check_value("mac_address port", mac_address, 48'hABCD01020304);
             check_value("ip_address port", ip_address, 32'h0A000001);
             check_value("udp_port port", udp_port, 16'h1234);
@@ -1902,7 +1927,7 @@ module tb_ctrl_top;
             register_write_message;
             register_read_message;
             check_value("ID after write", read_values[0], 32'h4E4B4E4E);
-            check_value("VERSION after write", read_values[1], 32'h00010000);
+            check_value("VERSION after write", read_values[1], 32'h00010001);
             check_value("STATUS after write", read_values[2], 32'h00000003);
             check_value("COPY_TILES after write", read_values[3], 32'h0);
             check_value("LAST_BUILD after write", read_values[4], 32'h0);
@@ -1916,10 +1941,10 @@ module tb_ctrl_top;
             register_address[1]  = 16'h000C;
             register_address[2]  = 16'h0038;
             register_address[3]  = 16'h003C;
-            register_address[4]  = 16'h0044;
+            register_address[4]  = 16'h0048;
             register_address[5]  = 16'h0080;
             register_address[6]  = 16'h00FC;
-            register_address[7]  = 16'h0154;
+            register_address[7]  = 16'h015C;
             register_address[8]  = 16'h0200;
             register_address[9]  = 16'hFFFC;
             register_address[10] = 16'h8000;
@@ -1940,7 +1965,7 @@ module tb_ctrl_top;
                 register_address[i] = (i % 2) ? REG_ID : REG_VERSION;
             register_read_message;
             for (i = 0; i < 64; i = i + 1)
-                check_value("64-read message", read_values[i], (i % 2) ? 32'h4E4B4E4E : 32'h00010000);
+                check_value("64-read message", read_values[i], (i % 2) ? 32'h4E4B4E4E : 32'h00010001);
 
             // abort bit with no batch, poll bit
             write_register(REG_CONTROL, 32'h00000003);

@@ -75,7 +75,7 @@ module tb_stale_event;
     wire [17:0]  scan_data;
     wire         core_valid;
     wire         core_ready;
-    wire [333:0] core_data;
+    wire [365:0] core_data;
     wire         event_valid;
     wire         event_ready;
     wire [49:0]  event_data;
@@ -106,7 +106,7 @@ module tb_stale_event;
         .scan_valid(scan_valid), .scan_ready(scan_ready), .scan_data(scan_data),
         .core_valid(core_valid), .core_ready(core_ready), .core_data(core_data),
         .event_valid(event_valid), .event_ready(event_ready), .event_data(event_data),
-        .frames_sent(16'd0), .frames_dropped(16'd0),
+        .frames_sent(16'd0), .frames_dropped(16'd0), .records_sent(16'd0), .neighbors_dropped(20'd0),
         .io_in_reset(io_in_reset), .core_in_reset(core_in_reset),
         .inband_link(1'b1), .data_refused(1'b0), .data_refused_area(2'd0),
         .io_counters({32*11{1'b0}}),
@@ -131,7 +131,7 @@ module tb_stale_event;
     wire [17:0]  scan_io_data;
     wire         core_cmd_valid;
     reg          core_cmd_ready = 1'b0;
-    wire [333:0] core_cmd_data;
+    wire [365:0] core_cmd_data;
     reg          event_core_valid = 1'b0;
     wire         event_core_ready;
     reg  [49:0]  event_core_data = 50'd0;
@@ -157,7 +157,7 @@ module tb_stale_event;
         .dst_ready(scan_io_ready)
     );
 
-    cdc_bus #(.WIDTH(334)) core_crossing (
+    cdc_bus #(.WIDTH(366)) core_crossing (
         .src_clk(ctrl_clk), .src_rst(rst), .src_valid(core_valid), .src_data(core_data),
         .src_ready(core_ready),
         .dst_clk(core_clk), .dst_rst(rst_core), .dst_valid(core_cmd_valid), .dst_data(core_cmd_data),
@@ -712,7 +712,8 @@ module tb_stale_event;
                     end
                 end else if (status_id[s] == next_batch &&
                              (status_kind[s] == BATCH_DONE || status_kind[s] == BATCH_ABORTED)) begin
-                    if (status_kind[s] != BATCH_DONE || status_code[s] != OK || status_count[s] != SCAN_LENGTH) begin
+                    // no result frame leaves here, and the count is of the records in frames that left
+                    if (status_kind[s] != BATCH_DONE || status_code[s] != OK || status_count[s] != 0) begin
                         $sformat(text, "end status of batch 0x%0h is kind %0d code %0d count %0d",
                                  next_batch, status_kind[s], status_code[s], status_count[s]);
                         mismatch(text);

@@ -65,7 +65,7 @@ module tb_status_push_lag;
     wire [17:0]  scan_data;
     wire         core_valid;
     wire         core_ready = !core_in_reset;
-    wire [333:0] core_data;
+    wire [365:0] core_data;
     reg          event_valid = 1'b0;
     wire         event_ready;
     reg  [49:0]  event_data = 50'd0;
@@ -73,7 +73,7 @@ module tb_status_push_lag;
     wire         core_reset_request;
     wire         status_valid;
     wire         status_ready = io_taking;
-    wire [127:0] status_record;
+    wire [163:0] status_record;
 
     wire [1:0]   copy0_state;
     wire [1:0]   copy1_state;
@@ -94,13 +94,14 @@ module tb_status_push_lag;
         .cmd_scan(cmd_scan), .cmd_length(cmd_length), .cmd_k(cmd_k),
         .cmd_rotation(288'd0), .cmd_translation(96'd0),
         .register_abort(1'b0), .link_up(link_up), .timeout_cycles(TIMEOUT_CYCLES),
+        .radius_squared(32'hFFFFFFFF),
         .io_in_reset(1'b0), .core_in_reset(core_in_reset),
         .claim_valid(claim_valid), .claim_ready(1'b1), .claim_data(claim_data),
         .answer_valid(answer_valid), .answer_ready(answer_ready), .answer_code(8'd0),
         .scan_valid(scan_valid), .scan_ready(1'b1), .scan_data(scan_data),
         .core_valid(core_valid), .core_ready(core_ready), .core_data(core_data),
         .event_valid(event_valid), .event_ready(event_ready), .event_data(event_data),
-        .frames_sent(16'd0), .frames_dropped(16'd0),
+        .frames_sent(16'd0), .frames_dropped(16'd0), .records_sent(16'd0), .neighbors_dropped(20'd0),
         .results_drop(results_drop), .core_reset_request(core_reset_request),
         .data_refused(1'b0), .data_refused_area(2'd0),
         .status_valid(status_valid), .status_ready(status_ready), .status_record(status_record),
@@ -112,7 +113,8 @@ module tb_status_push_lag;
         .count_build_done(counter_pulses[0]), .count_build_refused(counter_pulses[1]),
         .count_batch_done(counter_pulses[2]), .count_batch_refused(counter_pulses[3]),
         .count_batch_aborted(counter_pulses[4]), .count_timeout(counter_pulses[5]),
-        .count_link_drop(counter_pulses[6])
+        .count_link_drop(counter_pulses[6]),
+        .count_dropped_queries(), .count_dropped_neighbors()
     );
 
     // io answers every claim in the cycle after taking it
@@ -135,11 +137,11 @@ module tb_status_push_lag;
 
     integer     pushes = 0;
     integer     pushes_into_full = 0;
-    reg [127:0] pushed [0:LOG_DEPTH-1];
+    reg [163:0] pushed [0:LOG_DEPTH-1];
     reg [3:0]   pushed_used [0:LOG_DEPTH-1];
 
     integer     pops = 0;
-    reg [127:0] popped [0:LOG_DEPTH-1];
+    reg [163:0] popped [0:LOG_DEPTH-1];
 
     always @(posedge clk)
         if (!rst && dut.status_push) begin

@@ -58,6 +58,7 @@ module tb_arp_drop;
     wire        res_held;
     wire [31:0] res_frames_taken;
     wire [15:0] res_frames_dropped;
+    wire [7:0]  res_count;
 
     // ctrl holds the drop level from reset until it has seen the link
     reg         res_drop = 1'b1;
@@ -82,7 +83,8 @@ module tb_arp_drop;
         .msg_valid(msg_valid), .msg_ready(msg_ready), .msg_data(msg_data),
         .msg_last(msg_last), .msg_held(msg_held),
         .res_valid(res_valid), .res_ready(res_ready), .res_data(res_data),
-        .res_commit(res_commit), .res_rewind(1'b0), .res_held(res_held),
+        .res_commit(res_commit), .res_rewind(1'b0), .res_count(res_count), .res_dropped(11'd0),
+        .res_held(res_held), .res_records_taken(), .res_neighbors_dropped(),
         .res_frames_taken(res_frames_taken), .res_frames_dropped(res_frames_dropped),
         .res_drop(res_drop),
         .cfg_mac(OUR_MAC), .cfg_ip(OUR_IP), .cfg_port(OUR_PORT), .cfg_changed(1'b0),
@@ -123,6 +125,9 @@ module tb_arp_drop;
     reg [7:0] frame [0:2047];
     integer   frame_length;
     reg [7:0] payload [0:2047];
+
+    // io writes the count from the commit into byte 1 of a result frame
+    assign res_count = payload[1];
 
     task put_field(input [47:0] value, input integer bytes);
         integer i;
@@ -459,8 +464,9 @@ module tb_arp_drop;
         begin
             @(posedge core_clk);
             #1;
+            // the count byte is left zero, as the packer leaves it
             for (i = 0; i < length; i = i + 2)
-                result_word({payload[i], payload[i + 1]});
+                result_word({payload[i], (i == 0) ? 8'h00 : payload[i + 1]});
             res_commit = 1'b1;
             @(posedge core_clk);
             #1;

@@ -67,6 +67,7 @@ module tb_net_top;
     reg         res_commit_with_last = 1'b0;
     reg         res_rewind = 1'b0;
     wire        res_held;
+    wire [7:0]  res_count;
     wire        res_commit = res_commit_late |
                              (res_commit_with_last && res_valid && res_ready && res_final);
 
@@ -104,7 +105,9 @@ module tb_net_top;
         .msg_valid(msg_valid), .msg_ready(msg_ready), .msg_data(msg_data),
         .msg_last(msg_last), .msg_held(msg_held),
         .res_valid(res_valid), .res_ready(res_ready), .res_data(res_data),
-        .res_commit(res_commit), .res_rewind(res_rewind), .res_held(res_held), .res_drop(1'b0),
+        .res_commit(res_commit), .res_rewind(res_rewind), .res_count(res_count), .res_dropped(11'd0),
+        .res_held(res_held), .res_frames_taken(), .res_frames_dropped(), .res_records_taken(),
+        .res_neighbors_dropped(), .res_drop(1'b0),
         .cfg_mac(cfg_mac), .cfg_ip(cfg_ip), .cfg_port(cfg_port), .cfg_changed(cfg_changed),
         .link_up(link_up), .link_speed(link_speed), .link_duplex(link_duplex),
         .rx_frame_toggle(rx_frame_toggle),
@@ -153,6 +156,10 @@ module tb_net_top;
     reg [7:0] fb [0:4095];
     integer   fb_len;
     reg [7:0] pb [0:4095];
+
+    // io writes the count from the commit into byte 1 of a result frame, so the
+    // writer commits each frame with that byte of its own payload
+    assign res_count = pb[1];
 
     task put8;
         input [7:0] value;
@@ -698,8 +705,9 @@ module tb_net_top;
             @(posedge core_clk);
             #1;
             res_commit_with_last = (finish == 0);
+            // the count byte is left zero, as the packer leaves it
             for (i = first; i < length; i = i + 2)
-                result_word({pb[i], pb[i + 1]}, i == length - 2);
+                result_word({pb[i], (i == 0) ? 8'h00 : pb[i + 1]}, i == length - 2);
             finish_result(finish);
         end
     endtask
@@ -940,6 +948,12 @@ module tb_net_top;
         fill_payload(8'h90, 30, 8);
         expect_reply(30);
         send_result(30, 1);
+        exp_tx = exp_tx + 1;
+        // a frame whose whole query range was dropped: header only, padded by the MAC
+        fill_payload(8'h90, 8, 18);
+        pb[1] = 8'h00;
+        expect_reply(8);
+        send_result(8, 0);
         exp_tx = exp_tx + 1;
         wait_tx;
         check(tx_seen == tx_expect_count && tx_errors == 0, "result frames, rewound one not sent");
