@@ -416,7 +416,8 @@ rows below are the faults it showed, all fixed in the documents before the RTL.
      - degrades
      - Q is the table, not a formula. The specification says so and keeps 42, so
        that frames stay the same as in release 1.0.
-     - Not built yet
+     - Top-level case radius_mixed (CI) runs k = 5 with drops, so queries 84 and
+       85 must open frame 2.
    * - RR-3
      - With 64-point leaves the lanes outrun the link at k = 1, and when the radius
        then drops a run of whole ranges, the result FIFO holds two full frames and
@@ -425,7 +426,10 @@ rows below are the faults it showed, all fixed in the documents before the RTL.
      - degrades
      - The interface bounds the frames after an ABORT by the 16 frame descriptors
        of the result FIFO, and by five when the frames are full.
-     - Not built yet
+     - Top-level case radius_link_drop (CI) aborts a k = 1 batch on 64-point
+       leaves, whose frames 3 to 30 carry no records, after its first frame. Each
+       frame after the ABORT must be counted and come before BATCH_ABORTED. The
+       bound of 16 frames itself is not measured.
    * - RR-4
      - After a core reset, an io reset or an abort that times out, the packer's
        snapshot of the dropped counts never reaches ctrl, so the dropped fields of
@@ -436,7 +440,11 @@ rows below are the faults it showed, all fixed in the documents before the RTL.
        commit. io adds them to totals as the frame leaves, in the snapshot that
        carries the frames sent, and every batch end reports the frames that left,
        their records and their drops.
-     - Not built yet
+     - Top-level cases radius_link_drop (LINK_LOST, HOST_ABORT),
+       radius_reset_rx_io (LINK_LOST, io RESET) and radius_reset_core_ctrl (core
+       RESET), in CI. Each end status must carry the records and drops of the
+       frames its frames field counts. An abort that times out is not run at the
+       top level.
    * - RR-5
      - The host sends BATCH 5 and then a REG_WRITE of RADIUS_SQUARED meant for the
        next batch. Batch 5's claim waits for data frames still in the upload path,
@@ -446,21 +454,26 @@ rows below are the faults it showed, all fixed in the documents before the RTL.
      - The radius is read when the sequencer takes the BATCH message, before any
        later message is handled. The Registers and "Where requests meet" text say
        which row decides.
-     - Not built yet
+     - Top-level case radius_write_during_batch (CI): a scan frame resent, then
+       BATCH and REG_WRITE back to back, and writes during a running and a
+       waiting batch.
    * - RR-6
      - A saturated query whose record is dropped may or may not count in
        SATURATED, depending on where the counter sits, so no check could be
        written.
      - ambiguous
      - SATURATED counts every query searched with the flag, dropped or not.
-     - Not built yet
+     - Top-level case radius_mixed (CI): three saturated queries are dropped and
+       SATURATED must still count them.
    * - RR-7
      - The counters equal the sum of the status fields only modulo 2\ :sup:`32` and
        only over end statuses queued, and the dropped fields of non-batch status
        kinds were not given.
      - ambiguous
      - Both are stated. The fields are zero in every other kind.
-     - Not built yet
+     - Every radius case (CI) reads both counters against the sum of the end
+       statuses received and checks the dropped fields of every other status
+       kind for zero. The wrap at 2\ :sup:`32` is not reached.
    * - RR-8
      - "Empty slots appear only when the leaf holds fewer than k points" became
        false, so a checker written from it would fail every dropped neighbor. Other
@@ -468,4 +481,6 @@ rows below are the faults it showed, all fixed in the documents before the RTL.
        padding of a frame with no records.
      - ambiguous
      - The sentences are reworded.
-     - Not built yet
+     - Top-level cases radius_mixed and radius_boundary (CI) compare every record
+       and empty frame with the model, and tests/tb/check_receipts.py runs the
+       model's host check on the payloads of every case's batches.

@@ -4,15 +4,23 @@
 
 tb: tb-icarus tb-verilator
 
+# The host's check (host.receive_batch) then reads the payloads that each case's
+# batches sent, so a run passes only if both agree.
+TB_CASES_OUT = $${TB_OUT:-build/tb}/cases
+TB_RECEIPTS = $(PYTHON) tests/tb/check_receipts.py
+
 tb-icarus:
-	PYTHON=$(PYTHON) scripts/run_tb.sh --sim icarus
+	status=0; PYTHON=$(PYTHON) scripts/run_tb.sh --sim icarus || status=1; \
+	$(TB_RECEIPTS) --sim icarus $(TB_CASES_OUT) ci || status=1; exit $$status
 
 tb-verilator:
-	PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator
+	status=0; PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator || status=1; \
+	$(TB_RECEIPTS) $(TB_CASES_OUT) ci || status=1; exit $$status
 
 # full-length cases, outside CI
 tb-long:
-	PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator --set long
+	status=0; PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator --set long || status=1; \
+	$(TB_RECEIPTS) $(TB_CASES_OUT) long || status=1; exit $$status
 
 # the two shortest cases under Icarus, which is about thirty times slower
 tb-icarus-smoke:
@@ -27,7 +35,17 @@ PROTOCOL_CASES = result_gap_after_link_return link_loss_after_search_finished ba
 
 .PHONY: tb-protocol
 tb-protocol:
-	PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator $(PROTOCOL_CASES)
+	status=0; PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator $(PROTOCOL_CASES) || status=1; \
+	$(TB_RECEIPTS) $(TB_CASES_OUT) ci || status=1; exit $$status
+
+# the rejection radius's CI cases alone (they are also in tb-verilator)
+RADIUS_CASES = radius_mixed radius_boundary radius_write_during_batch radius_link_drop radius_reset_rx_io \
+	radius_reset_core_ctrl
+
+.PHONY: tb-radius
+tb-radius:
+	status=0; PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator $(RADIUS_CASES) || status=1; \
+	$(TB_RECEIPTS) $(TB_CASES_OUT) ci || status=1; exit $$status
 
 # the search unit's full suite, outside CI
 .PHONY: unit-search-full

@@ -8,6 +8,7 @@ status frames and registers follow the interface specification.
 """
 
 import argparse
+import json
 import pathlib
 import struct
 import sys
@@ -51,26 +52,29 @@ EITHER, OR_ELSE = 0x400, 0x800
 BAD_FCS, RX_ERROR, SHORT_PREAMBLE, NO_WAIT = 0x01, 0x02, 0x04, 0x100
 
 # field check modes
-EXACT, SAVE, DELTA, MASK, RANGE, ONE_OF, ABORT_FRAMES, ABORT_COUNT, TALLY, IGNORE = 0, 2, 3, 4, 5, 6, 7, 8, 9, 10
+EXACT, SAVE, DELTA, MASK, RANGE, ONE_OF, ABORT_FRAMES, FRAME_TALLY, TALLY, IGNORE = 0, 2, 3, 4, 5, 6, 7, 8, 9, 10
 DELTA_SUM, DELTA_SAVE = 11, 12
 
 # testbench tallies
 TALLY_RX_GOOD, TALLY_RX_BAD, TALLY_TX, TALLY_RESULTS, TALLY_BUILD_REFUSED = 0, 1, 2, 3, 4
+TALLY_DROPPED_QUERIES, TALLY_DROPPED_NEIGHBORS = 5, 6
 
 PLL_A, PLL_B, PLL_C = 0, 1, 2
 
 # registers
 ID, VERSION, MAC_HIGH, MAC_LOW, IP_ADDRESS, UDP_PORT = 0x0000, 0x0004, 0x0010, 0x0014, 0x0018, 0x001C
-STATUS, COPY_TILES, LAST_BUILD, CONTROL, MDIO_COMMAND, MDIO_DATA, TIMEOUT = (
-    0x0020, 0x0024, 0x0028, 0x002C, 0x0030, 0x0034, 0x0040)
+STATUS, COPY_TILES, LAST_BUILD, CONTROL, MDIO_COMMAND, MDIO_DATA, TIMEOUT, RADIUS_SQUARED = (
+    0x0020, 0x0024, 0x0028, 0x002C, 0x0030, 0x0034, 0x0040, 0x0044)
 COUNTERS = ["RX_GOOD", "RX_FCS_ERRORS", "RX_DROPPED", "RX_UNKNOWN", "DATA_ACCEPTED", "DATA_REFUSED",
             "POINTS_FIRST", "POINTS_REPEATED", "BUILDS_DONE", "BUILDS_REFUSED", "BATCHES_DONE",
             "BATCHES_REFUSED", "BATCHES_ABORTED", "RESULT_FRAMES", "SATURATED", "LINK_DROPS",
-            "RX_CLOCK_STOPS", "TX_FRAMES", "TIMEOUTS", "IO_RESETS", "CORE_RESETS"]
+            "RX_CLOCK_STOPS", "TX_FRAMES", "TIMEOUTS", "IO_RESETS", "CORE_RESETS", "DROPPED_QUERIES",
+            "DROPPED_NEIGHBORS"]
 COUNTER = {name: 0x0100 + 4 * i for i, name in enumerate(COUNTERS)}
 RESET_VALUES = {ID: 0x4E4B4E4E, VERSION: 0x00010001, MAC_HIGH: 0x0000024E, MAC_LOW: 0x4B4E4E01,
                 IP_ADDRESS: 0xC0A80A02, UDP_PORT: 0x00004E4E, COPY_TILES: 0, LAST_BUILD: 0,
-                CONTROL: 0x00000002, MDIO_COMMAND: 0, TIMEOUT: 0x0000C350}
+                CONTROL: 0x00000002, MDIO_COMMAND: 0, TIMEOUT: 0x0000C350, RADIUS_SQUARED: frames.RADIUS_OFF}
+RADIUS_OFF = frames.RADIUS_OFF
 
 EMPTY, BUILDING, READY = 0, 1, 2
 NO_COPY = 0xFF
@@ -119,6 +123,7 @@ class Copy:
         self.tile = None
         self.tree = None
         self.order = -1
+        self.count = 0
 
 
 class Case:
@@ -144,6 +149,9 @@ class Case:
         self.snapshots = 0
         self.sent_frames = 0
         self.step_number = 0
+        self.batch_radius = {}
+        self.receipts = []
+        self.receipts_reused = set()
         self.reset_state()
 
     # engine state as the interface specification defines it
@@ -158,6 +166,7 @@ class Case:
         self.aborts = 0
         self.refusals = 0
         self.refusal_status_sent = False
+        self.radius = RADIUS_OFF
 
     # script
 
@@ -228,11 +237,12 @@ class Case:
 
     def expect_status(self, kind, code, copy=NO_COPY, ident=0, tile=0, count=0, frames_sent=0, depth=0,
                       ignore=(), special=None, optional=False, check_destination=True, code_choices=None, pair=0,
-                      extra=()):
-        payload = frames.pack_status(kind, code, copy, ident, tile, count, frames_sent, depth, 0, 0)
+                      extra=(), dropped=(0, 0)):
+        payload = frames.pack_status(kind, code, copy, ident, tile, count, frames_sent, depth, 0, 0, *dropped)
         layout = [(1, 1, "kind", kind), (2, 1, "code", code), (3, 1, "copy", copy), (4, 2, "id", ident),
                   (6, 2, "tile", tile), (8, 4, "count", count), (12, 2, "frames", frames_sent),
-                  (14, 1, "depth", depth), (15, 1, "pad", 0)]
+                  (14, 1, "depth", depth), (15, 1, "pad", 0), (20, 4, "dropped queries", dropped[0]),
+                  (24, 4, "dropped neighbors", dropped[1]), (28, 4, "pad", 0)]
         checks = [self.check(0, 1, EXACT, frames.STATUS)]
         special = special or {}
         for offset, width, name, value in layout:
@@ -253,8 +263,6 @@ class Case:
             checks.append(self.check(18, 2, RANGE, 1, max(1, self.refusals)))
         else:
             checks.append(self.check(18, 2, RANGE, 0, self.refusals))
-        for offset in (20, 24, 28):
-            checks.append(self.check(offset, 4, EXACT, 0))
         checks.extend(extra)
         key = (frames.STATUS << 24) | (kind << 16) | (0 if kind == frames.DATA_REFUSED else ident & 0xFFFF)
         return self.add_entry(0, payload, key, checks, optional=optional, check_destination=check_destination,
@@ -289,14 +297,20 @@ class Case:
         return self.add_entry(0, payload, key, checks, optional=optional, destination=destination,
                               check_destination=check_destination)
 
-    def reg_write(self, pairs):
+    def reg_write(self, pairs, optional=False):
+        """A write that may be lost (optional) leaves the model's radius as it was, so the case
+        writes it again before a batch."""
         tag = self.tag
         self.tag += 1
         self.send(frames.pack_reg_write(tag, pairs))
+        if not optional:
+            for address, data in pairs:
+                if address == RADIUS_SQUARED:
+                    self.radius = data
         payload = frames.pack_reg_write_ack(tag, len(pairs))
         checks = [self.check(0, 1, EXACT, payload[0]), self.check(1, 1, EXACT, payload[1]),
                   self.check(2, 2, EXACT, tag)]
-        self.add_entry(0, payload, (frames.REG_WRITE_ACK << 24) | tag, checks)
+        self.add_entry(0, payload, (frames.REG_WRITE_ACK << 24) | tag, checks, optional=optional)
 
     def counter(self, name):
         if self.slack[name]:
@@ -328,6 +342,11 @@ class Case:
                 items.append((COUNTER[name], (TALLY, TALLY_TX, 0)))
             elif name == "RESULT_FRAMES":
                 items.append((COUNTER[name], (TALLY, TALLY_RESULTS, 0)))
+            elif name in ("DROPPED_QUERIES", "DROPPED_NEIGHBORS"):
+                # the sum of the end statuses that arrived, and the model's sum
+                tally = TALLY_DROPPED_QUERIES if name == "DROPPED_QUERIES" else TALLY_DROPPED_NEIGHBORS
+                items.append((COUNTER[name], (TALLY, tally, 0)))
+                items.append(self.counter(name))
             else:
                 items.append(self.counter(name))
         return self.reg_read(items + list(extra))
@@ -448,6 +467,7 @@ class Case:
         target.state = READY
         target.tile = tile
         target.tree = built
+        target.count = count
         target.order = self.build_order
         self.build_order += 1
         self.counters["BUILDS_DONE"] += 1
@@ -509,11 +529,46 @@ class Case:
         indices, dists = knn_search.search(built, queries, k)
         return copy, indices, dists, sat
 
+    def radius_of(self, batch):
+        return self.batch_radius.get(batch, self.radius)
+
     def expect_results(self, batch, tile, k, indices, dists, sat, optional=False):
-        payloads = frames.pack_result_frames(batch, tile, k, indices, dists, sat)
+        """Expects the result frames at the radius the batch was taken with. Returns the records,
+        dropped queries and dropped neighbors after each frame (frames.batch_tallies)."""
+        radius = self.radius_of(batch)
+        payloads = frames.pack_result_frames(batch, tile, k, indices, dists, sat, radius)
         for sequence, payload in enumerate(payloads):
             self.add_entry(1, payload, (sequence << 16) | batch, optional=optional)
-        return len(payloads)
+        return frames.batch_tallies(k, indices, dists, radius)
+
+    def tally_table(self, tallies):
+        """The tallies as 32-bit words in the expected bytes, for the FRAME_TALLY check."""
+        offset = len(self.expect)
+        self.expect += b"".join(struct.pack(">III", *(int(v) for v in row)) for row in tallies)
+        return offset
+
+    def tallied_fields(self, tallies):
+        """Count and dropped fields of an end status, taken from the row of its own frames field."""
+        table = self.tally_table(tallies)
+        rows = len(tallies)
+        return {"count": (FRAME_TALLY, table, 0, rows), "dropped queries": (FRAME_TALLY, table, 1, rows),
+                "dropped neighbors": (FRAME_TALLY, table, 2, rows)}
+
+    def note_receipt(self, batch, length, k, copy):
+        """The host's check of a batch (host.receive_batch) on what the testbench received."""
+        if batch in self.receipts_reused:
+            return
+        if any(entry["batch"] == batch for entry in self.receipts):
+            # a reused batch number makes the frames ambiguous
+            self.receipts = [entry for entry in self.receipts if entry["batch"] != batch]
+            self.receipts_reused.add(batch)
+            return
+        self.receipts.append({"batch": batch, "length": length, "k": k, "tile_points": self.copies[copy].count})
+
+    def count_drops(self, tallies, exact=True):
+        target = self.counters if exact else self.slack
+        target["DROPPED_QUERIES"] += int(tallies[-1][1])
+        target["DROPPED_NEIGHBORS"] += int(tallies[-1][2])
 
     def batch(self, area, batch, tile, scan, length, k, R, t, running=0, building=None, raw=None,
               copy=None, done=True, message=True):
@@ -526,14 +581,20 @@ class Case:
             self.expect_status(frames.BATCH_REFUSED, code, NO_COPY, batch, tile, 0, 0,
                                ignore=("tile", "depth"))
             return None
+        if message:
+            self.batch_radius[batch] = self.radius
         if not done:
             return code
         copy, indices, dists, sat = self.batch_results(area, tile, length, k, R, t, copy)
-        count = self.expect_results(batch, tile, k, indices, dists, sat)
+        tallies = self.expect_results(batch, tile, k, indices, dists, sat)
         self.counters["BATCHES_DONE"] += 1
         self.counters["SATURATED"] += int(np.sum(sat))
-        self.expect_status(frames.BATCH_DONE, frames.OK, copy, batch, tile, length, count, ignore=("depth",))
-        return count
+        self.count_drops(tallies)
+        records, dropped_queries, dropped_neighbors = (int(v) for v in tallies[-1])
+        self.expect_status(frames.BATCH_DONE, frames.OK, copy, batch, tile, records, len(tallies) - 1,
+                           ignore=("depth",), dropped=(dropped_queries, dropped_neighbors))
+        self.note_receipt(batch, length, k, copy)
+        return tallies
 
     def shared_batch(self, area, batch, tile, scan, length, k, R, t, payloads):
         """A batch whose result frames are stored once for all batches with the same copy, scan and transform.
@@ -545,40 +606,48 @@ class Case:
         code = self.batch_code(area, tile, scan, length, k, R)
         if code != frames.OK:
             raise ValueError(f"batch {batch} would be refused with code {code}")
+        self.batch_radius[batch] = self.radius
         copy = self.batch_copy(tile)
-        key = (copy, tile, scan, length, k, R.tobytes(), t.tobytes())
+        key = (copy, tile, scan, length, k, R.tobytes(), t.tobytes(), self.radius)
         if key not in payloads:
             _, indices, dists, sat = self.batch_results(area, tile, length, k, R, t, copy)
             stored = []
-            for payload in frames.pack_result_frames(batch, tile, k, indices, dists, sat):
+            for payload in frames.pack_result_frames(batch, tile, k, indices, dists, sat, self.radius):
                 stored.append((len(self.expect), len(payload)))
                 self.expect += payload
-            payloads[key] = (stored, int(np.sum(sat)))
-        stored, saturated = payloads[key]
+            payloads[key] = (stored, int(np.sum(sat)), frames.batch_tallies(k, indices, dists, self.radius))
+        stored, saturated, tallies = payloads[key]
         for sequence, (offset, size) in enumerate(stored):
             self.entries.append([1 | (1 << 16), self.group, offset, size, len(self.checks), 0,
                                  (sequence << 16) | batch, self.step_number])
         self.counters["BATCHES_DONE"] += 1
         self.counters["SATURATED"] += saturated
-        self.expect_status(frames.BATCH_DONE, frames.OK, copy, batch, tile, length, len(stored), ignore=("depth",))
+        self.count_drops(tallies)
+        records, dropped_queries, dropped_neighbors = (int(v) for v in tallies[-1])
+        self.expect_status(frames.BATCH_DONE, frames.OK, copy, batch, tile, records, len(stored), ignore=("depth",),
+                           dropped=(dropped_queries, dropped_neighbors))
+        self.note_receipt(batch, length, k, copy)
         return copy
 
     def batch_aborted(self, batch, tile, length, k, R, t, area, code, running=True, check_destination=True):
-        """A batch stopped part way: any prefix of its result frames, then BATCH_ABORTED."""
+        """A batch stopped part way: any prefix of its result frames, then BATCH_ABORTED with the
+        records and drops of the frames it reports."""
         self.counters["BATCHES_ABORTED"] += 1
         self.aborts += 1
         if running:
             copy, indices, dists, sat = self.batch_results(area, tile, length, k, R, t)
-            self.expect_results(batch, tile, k, indices, dists, sat, optional=True)
+            tallies = self.expect_results(batch, tile, k, indices, dists, sat, optional=True)
             self.slack["SATURATED"] += int(np.sum(sat))
-            per_frame = frames.records_per_frame(k)
-            special = {"frames": (ABORT_FRAMES, batch, 1 if code == frames.HOST_ABORT else 0),
-                       "count": (ABORT_COUNT, 0, per_frame, length)}
+            self.count_drops(tallies, exact=False)
+            special = self.tallied_fields(tallies)
+            special["frames"] = (ABORT_FRAMES, batch, 1 if code == frames.HOST_ABORT else 0)
             self.expect_status(frames.BATCH_ABORTED, code, copy, batch, tile, special=special,
                                ignore=("depth",), check_destination=check_destination)
-        else:
-            self.expect_status(frames.BATCH_ABORTED, code, NO_COPY, batch, tile, 0, 0, ignore=("tile", "depth"),
-                               check_destination=check_destination)
+            self.note_receipt(batch, length, k, copy)
+            return tallies
+        self.expect_status(frames.BATCH_ABORTED, code, NO_COPY, batch, tile, 0, 0, ignore=("tile", "depth"),
+                           check_destination=check_destination)
+        return None
 
     def batch_timeout(self, length, k):
         return 300 * US + length * (1 if k == 1 else 3) * US // 2 + (length // frames.records_per_frame(k) + 1) * 15 * US
@@ -586,18 +655,22 @@ class Case:
     def batch_done_or_aborted(self, batch, tile, length, k, R, t, area):
         """An ABORT near the end of a batch: all results and BATCH_DONE, or a prefix and BATCH_ABORTED."""
         copy, indices, dists, sat = self.batch_results(area, tile, length, k, R, t)
-        count = self.expect_results(batch, tile, k, indices, dists, sat, optional=True)
+        tallies = self.expect_results(batch, tile, k, indices, dists, sat, optional=True)
         self.slack["BATCHES_DONE"] += 1
         self.slack["BATCHES_ABORTED"] += 1
         self.slack["SATURATED"] += int(np.sum(sat))
+        self.count_drops(tallies, exact=False)
         self.aborts += 1
+        records, dropped_queries, dropped_neighbors = (int(v) for v in tallies[-1])
         # BATCH_DONE must follow every one of its result frames
-        self.expect_status(frames.BATCH_DONE, frames.OK, copy, batch, tile, length, count, ignore=("depth",),
-                           pair=EITHER, extra=[self.check(12, 2, ABORT_FRAMES, batch, 1)])
-        special = {"frames": (ABORT_FRAMES, batch, 1),
-                   "count": (ABORT_COUNT, 0, frames.records_per_frame(k), length)}
+        self.expect_status(frames.BATCH_DONE, frames.OK, copy, batch, tile, records, len(tallies) - 1,
+                           ignore=("depth",), pair=EITHER, extra=[self.check(12, 2, ABORT_FRAMES, batch, 1)],
+                           dropped=(dropped_queries, dropped_neighbors))
+        special = self.tallied_fields(tallies)
+        special["frames"] = (ABORT_FRAMES, batch, 1)
         self.expect_status(frames.BATCH_ABORTED, frames.HOST_ABORT, copy, batch, tile, special=special,
                            ignore=("depth",), pair=OR_ELSE)
+        self.note_receipt(batch, length, k, copy)
 
     def link_drop(self, down_ns):
         """Link down for down_ns, then up again as the engine sees it."""
@@ -673,8 +746,16 @@ class Case:
         for index, (mac, ip, port) in enumerate(IDENTS):
             table[16 * index:16 * index + 12] = mac + ip + struct.pack(">H", port)
         octets("idents.hex", table)
+        # word 5 asks the testbench to record every payload it receives, for the host's check
         words("sizes.hex", [len(self.commands), len(self.entries), len(self.checks), len(self.host),
-                            len(self.expect), 0, 0, 0])
+                            len(self.expect), int(bool(self.receipts)), 0, 0])
+        for old in folder.glob("received_*.txt"):
+            old.unlink()
+        receipts = folder / "receipts.json"
+        if self.receipts:
+            receipts.write_text(json.dumps({"generator": GENERATOR, "batches": self.receipts}, indent=1) + "\n")
+        elif receipts.exists():
+            receipts.unlink()
         with open(folder / "case.txt", "w") as handle:
             handle.write(f"# generated by {GENERATOR}\n")
             handle.write(f"case {self.name}: {self.title}\n")
@@ -1987,8 +2068,9 @@ def status_queue_at_limit(name, description, reset_delay):
     c.build(1, 8, 1500, 3, held=(0,))
     c.batch(0, 2, 7, 3, 1000, 8, R, t, done=False)
     running_copy, indices, dists, sat = c.batch_results(0, 7, 1000, 8, R, t)
-    c.expect_results(2, 7, 8, indices, dists, sat, optional=True)
+    running_tallies = c.expect_results(2, 7, 8, indices, dists, sat, optional=True)
     c.slack["SATURATED"] += int(np.sum(sat))
+    c.count_drops(running_tallies, exact=False)
     for number in range(burst):
         c.build(0, 1000 + number, 300, 1, running=True, expect=False)
     c.batch(0, 1, 8, 3, 1000, 1, R, t, running=1, building=8, done=False)
@@ -2028,8 +2110,10 @@ def status_queue_at_limit(name, description, reset_delay):
     c.command(WAIT_LINK)
     c.wait(1 * MS)
     c.begin()
-    special = {"frames": (ABORT_FRAMES, 2, 0), "count": (ABORT_COUNT, 0, frames.records_per_frame(8), 1000)}
+    special = c.tallied_fields(running_tallies)
+    special["frames"] = (ABORT_FRAMES, 2, 0)
     c.expect_status(frames.BATCH_ABORTED, frames.LINK_LOST, running_copy, 2, 7, special=special, ignore=("depth",))
+    c.note_receipt(2, 1000, 8, running_copy)
     c.wait(200 * US)
     c.begin()
     c.expect_status(frames.BATCH_ABORTED, frames.LINK_LOST, NO_COPY, 1, 8, 0, 0, ignore=("tile", "depth"))
@@ -2132,6 +2216,399 @@ def case_refusal_then_io_reset():
     return c
 
 
+# rejection radius cases
+
+def radius_at(values, fraction):
+    """A radius from the model's squared distances: the value that keeps about this fraction."""
+    return int(np.quantile(np.asarray(values).reshape(-1), fraction, method="lower"))
+
+
+def record_mix(indices, dists, radius):
+    """Queries whose record is kept whole, kept with empty slots, and dropped."""
+    kept, _, _, dropped = frames.reject(indices, dists, radius)
+    return int((kept & (dropped == 0)).sum()), int((kept & (dropped > 0)).sum()), int((~kept).sum())
+
+
+def lift(points, rows, height=6000):
+    # 6 m above the scanner is well clear of every map point, so these queries are dropped
+    points = points.copy()
+    points[rows, 2] += height
+    return points
+
+
+def upload_scene(c, tile, scans, depth, tile_id=1):
+    """The tile into area 0 and each scan (area, id, points), then the build."""
+    c.step(f"upload tile {tile_id} ({len(tile)} points) and scans " +
+           ", ".join(f"{ident} ({len(points)} points, area {area})" for area, ident, points in scans))
+    c.begin()
+    c.upload(True, 0, tile_id, tile, chunk=244)
+    for area, ident, points in scans:
+        c.upload(False, area, ident, points, chunk=244)
+    c.wait(500 * US)
+    c.full_build(0, tile_id, len(tile), depth)
+
+
+def radius_write(c, value):
+    c.reg_write([(RADIUS_SQUARED, value)])
+
+
+def case_radius_mixed():
+    c = Case("radius_mixed", "k = 1, 5 and 8 with kept, partly dropped and dropped records and whole ranges dropped",
+             seed=70)
+    c.startup()
+    R, t = pose_fixed()
+    tile = tile_points(c, 1000)
+    # Queries 146 to 291 are lifted out of reach, and they make up frame 1 at k = 1 and
+    # frames 6 to 9 at k = 8. Every ninth query elsewhere is lifted too, so that frames
+    # at every k lose records. The three saturated queries are dropped as well but still
+    # count in SATURATED.
+    scattered = [q for q in range(3, 400) if q % 9 == 4 and not 146 <= q < 292]
+    scan = lift(lift(scan_points(c, 400, saturate=3), slice(146, 292)), scattered)
+    upload_scene(c, tile, [(0, 5, scan)], 2)
+    _, indices, dists, _ = c.batch_results(0, 1, 400, 8, R, t)
+    near = np.setdiff1d(np.r_[3:146, 292:400], scattered)
+    radius_k1 = radius_at(dists[near, 0], 0.5)
+    radius_k5 = radius_at(dists[near, 4], 0.5)
+    radius_k8 = radius_at(dists[near, 7], 0.2)
+    whole, part, dropped = record_mix(indices, dists, radius_k8)
+    assert min(whole, part) >= 20 and dropped >= 146 + 3 + len(scattered), (whole, part, dropped)
+    assert record_mix(indices[:, :5], dists[:, :5], radius_k5)[1] >= 20
+    c.notes.append(f"RADIUS_SQUARED {radius_k8} at k = 8 keeps {whole} records whole and {part} in part and drops "
+                   f"{dropped}")
+
+    # at k = 5 queries 84 and 85 open frame 2, which they would not with 43 records a frame
+    for batch, k, radius in ((1, 1, radius_k1), (2, 8, radius_k8), (3, 5, radius_k5)):
+        per_frame = frames.records_per_frame(k)
+        c.step(f"batch {batch}: k = {k} with RADIUS_SQUARED {radius}, {per_frame} queries a frame")
+        c.begin()
+        radius_write(c, radius)
+        tallies = c.batch(0, batch, 1, 5, 400, k, R, t)
+        counts = np.diff(tallies[:, 0])
+        assert counts.min() == 0 and ((0 < counts) & (counts < per_frame)).sum() >= 2
+        c.notes.append(f"batch {batch} records a frame: {' '.join(str(n) for n in counts)}")
+        c.wait(c.batch_timeout(400, k))
+
+    c.step("counters: DROPPED_QUERIES and DROPPED_NEIGHBORS are the sums of the end statuses")
+    c.begin()
+    c.read_counters(["DROPPED_QUERIES", "DROPPED_NEIGHBORS", "SATURATED", "BATCHES_DONE", "RESULT_FRAMES"],
+                    extra=[(RADIUS_SQUARED, radius_k5)])
+    c.wait(200 * US)
+    c.end()
+    return c
+
+
+def case_radius_boundary():
+    c = Case("radius_boundary", "the radius read at reset, a neighbor exactly at the radius and one just beyond it, "
+             "radius 0, and the radius written back to off", seed=71)
+    c.startup()
+    R, t = pose_fixed()
+    tile = tile_points(c, 1000)
+    scan = scan_points(c, 200)
+    # scan 6 is read with the identity transform: 50 tile points, which coincide with a
+    # map point, and the same 50 moved by 1 to 3 mm
+    pick = c.rng.choice(len(tile), 50, replace=False)
+    near = tile[pick] + c.rng.integers(1, 4, (50, 3)) * c.rng.choice([-1, 1], (50, 3))
+    coincident = np.concatenate([tile[pick], near])[c.rng.permutation(100)]
+    upload_scene(c, tile, [(0, 5, scan), (1, 6, coincident)], 2)
+
+    c.step("RADIUS_SQUARED reads its reset value, no rejection; batch 1 at k = 8")
+    c.begin()
+    c.reg_read([(RADIUS_SQUARED, RADIUS_OFF)])
+    c.batch(0, 1, 1, 5, 200, 8, R, t)
+    c.wait(c.batch_timeout(200, 8))
+
+    # one query's nearest neighbor and another's fourth neighbor, each with a distance
+    # no other neighbor of the batch has
+    _, indices, dists, _ = c.batch_results(0, 1, 200, 8, R, t)
+    values, counts = np.unique(dists[:, :4], return_counts=True)
+    single = set(values[counts == 1].tolist())
+    order = np.argsort(dists[:, 0])
+    first = next(q for q in order[len(order) // 2:] if int(dists[q, 0]) in single)
+    fourth = next(q for q in order[len(order) // 3:] if int(dists[q, 3]) in single and dists[q, 3] > dists[q, 2])
+    for batch, (query, slot) in enumerate(((first, 0), (fourth, 3))):
+        edge = int(dists[query, slot])
+        for offset, (number, outcome) in enumerate(((2 + 2 * batch, "kept"), (3 + 2 * batch, "dropped"))):
+            radius = edge - offset
+            kept, kept_indices, _, _ = frames.reject(indices, dists, radius)
+            assert kept[query] == (slot > 0 or offset == 0)
+            assert (kept_indices[query, slot] != frames.NO_INDEX) == (offset == 0)
+            c.step(f"batch {number}: RADIUS_SQUARED {radius}, neighbor {slot} of query {query} at {edge} {outcome}")
+            c.begin()
+            radius_write(c, radius)
+            c.batch(0, number, 1, 5, 200, 8, R, t)
+            c.wait(c.batch_timeout(200, 8))
+
+    c.step("batch 6: radius 0 with the identity transform keeps only the queries on a map point")
+    c.begin()
+    radius_write(c, 0)
+    _, indices, dists, _ = c.batch_results(1, 1, 100, 4, *IDENTITY)
+    whole, part, dropped = record_mix(indices, dists, 0)
+    assert whole + part >= 10 and dropped >= 50, (whole, part, dropped)
+    c.notes.append(f"radius 0 keeps {whole + part} of 100 records")
+    c.batch(1, 6, 1, 6, 100, 4, *IDENTITY)
+    c.wait(c.batch_timeout(100, 4))
+
+    c.step("RADIUS_SQUARED written back to 0xFFFFFFFF: batch 7 repeats batch 1 and batch 8 runs with no rejection")
+    c.begin()
+    radius_write(c, RADIUS_OFF)
+    c.reg_read([(RADIUS_SQUARED, RADIUS_OFF)])
+    c.batch(0, 7, 1, 5, 200, 8, R, t)
+    c.batch(1, 8, 1, 6, 100, 4, *IDENTITY, running=1)
+    c.wait(c.batch_timeout(200, 8) + c.batch_timeout(100, 4))
+
+    c.step("counters after the batches")
+    c.begin()
+    c.read_counters(["DROPPED_QUERIES", "DROPPED_NEIGHBORS", "BATCHES_DONE"])
+    c.wait(200 * US)
+    c.end()
+    return c
+
+
+def case_radius_write_during_batch():
+    c = Case("radius_write_during_batch", "each batch keeps the radius it was taken with: writes during a running "
+             "and a waiting batch, right before a BATCH and right after one", seed=72)
+    c.startup()
+    R, t = pose_fixed()
+    tile = tile_points(c, 1000)
+    scan = scan_points(c, 600)
+    upload_scene(c, tile, [(0, 5, scan)], 2)
+    _, _, dists, _ = c.batch_results(0, 1, 600, 8, R, t)
+    radii = [radius_at(dists[:, 0], fraction) for fraction in (0.7, 0.3, 0.5, 0.8, 0.6, 0.4)]
+    assert len(set(radii)) == len(radii)
+
+    c.step(f"batch 1 (k = 8) with RADIUS_SQUARED {radii[0]} runs, batch 2 (k = 1) with {radii[1]} waits, and "
+           f"{radii[2]} is written while both are held")
+    c.begin()
+    radius_write(c, radii[0])
+    c.batch(0, 1, 1, 5, 600, 8, R, t)
+    radius_write(c, radii[1])
+    c.batch(0, 2, 1, 5, 600, 1, R, t, running=1)
+    c.wait_frames(1, 2)
+    radius_write(c, radii[2])
+    # batch running and batch waiting in STATUS show that the write met both
+    c.reg_read([(RADIUS_SQUARED, radii[2]), (STATUS, (MASK, 0x0000000C, 0x0000000C))])
+    c.wait(c.batch_timeout(600, 8) + c.batch_timeout(600, 1))
+
+    c.step(f"batch 3, taken after the write, runs with {radii[2]}")
+    c.begin()
+    c.batch(0, 3, 1, 5, 600, 8, R, t)
+    c.wait(c.batch_timeout(600, 8))
+
+    c.step(f"REG_WRITE of {radii[3]} and BATCH 4 back to back: the write applies")
+    c.begin()
+    radius_write(c, radii[3])
+    c.batch(0, 4, 1, 5, 600, 8, R, t)
+    c.wait(c.batch_timeout(600, 8))
+
+    c.step(f"a scan frame resent, BATCH 5 and a REG_WRITE of {radii[4]} back to back: batch 5 waits for the "
+           f"frame's write and still runs with {radii[3]}")
+    c.begin()
+    last = c.data_frames(False, 0, 5, scan, 244)[-1]
+    c.send(last[1])
+    c.take_data(False, 0, 5, last[0], scan[last[0]:])
+    c.batch(0, 5, 1, 5, 600, 1, R, t)
+    radius_write(c, radii[4])
+    c.wait(c.batch_timeout(600, 1))
+
+    c.step(f"batch 6 runs with {radii[4]}")
+    c.begin()
+    c.batch(0, 6, 1, 5, 600, 8, R, t)
+    c.wait(c.batch_timeout(600, 8))
+
+    c.step("counters after the batches")
+    c.begin()
+    c.read_counters(["DROPPED_QUERIES", "DROPPED_NEIGHBORS", "BATCHES_DONE", "DATA_ACCEPTED", "POINTS_REPEATED"],
+                    extra=[(RADIUS_SQUARED, radii[4])])
+    c.wait(200 * US)
+    c.end()
+    return c
+
+
+def case_radius_link_drop():
+    c = Case("radius_link_drop", "a link drop and an ABORT during batches with drops: exact counts of the frames "
+             "that left, then the next batches with no reload", seed=73)
+    c.startup()
+    R, t = pose_fixed()
+    tile = tile_points(c, 1000)
+    scan5 = scan_points(c, 600)
+    # With 64-point leaves the lanes outrun the link at k = 1, and frames 3 to 30 of
+    # scan 6 are empty, so the result FIFO fills with short frames.
+    scan6 = lift(scan_points(c, 6000), slice(438, 4526))
+    upload_scene(c, tile, [(0, 5, scan5), (1, 6, scan6)], 4)
+    _, _, dists, _ = c.batch_results(0, 1, 600, 8, R, t)
+    radius = radius_at(dists[:, 0], 0.5)
+
+    c.step(f"RADIUS_SQUARED {radius}; batch 1 (k = 8, 22 frames): link down for 20 us after 4 frames")
+    c.begin()
+    radius_write(c, radius)
+    c.batch(0, 1, 1, 5, 600, 8, R, t, done=False)
+    c.wait_frames(1, 4)
+    c.batch_aborted(1, 1, 600, 8, R, t, 0, frames.LINK_LOST)
+    c.link_drop(20 * US)
+    c.wait(c.batch_timeout(600, 8))
+
+    c.step("batch 2 runs in full at the same radius with no reload")
+    c.begin()
+    c.batch(0, 2, 1, 5, 600, 8, R, t)
+    c.wait(c.batch_timeout(600, 8))
+
+    c.step("batch 3 (k = 1, 42 frames, 28 of them empty): ABORT after its first frame")
+    c.begin()
+    c.batch(1, 3, 1, 6, 6000, 1, R, t, done=False)
+    c.wait_frames(3, 1)
+    c.send(frames.pack_abort(0x0303))
+    c.batch_aborted(3, 1, 6000, 1, R, t, 1, frames.HOST_ABORT)
+    c.wait(c.batch_timeout(6000, 1))
+
+    c.step("batch 4 runs scan 6 in full")
+    c.begin()
+    c.batch(1, 4, 1, 6, 6000, 1, R, t)
+    c.wait(c.batch_timeout(6000, 1))
+
+    c.step("counters after the batches")
+    c.begin()
+    c.read_counters(["DROPPED_QUERIES", "DROPPED_NEIGHBORS", "LINK_DROPS", "BATCHES_ABORTED", "BATCHES_DONE"],
+                    extra=[(RADIUS_SQUARED, radius), c.status_register()])
+    c.wait(200 * US)
+    c.end()
+    return c
+
+
+def radius_access_after_reset(c, value, new_value, first_optional, settle=None):
+    """A read of RADIUS_SQUARED and a write right behind the reset's end, then a read that shows
+    whether the write was taken. A frame that meets a port still in reset may be dropped."""
+    c.reg_read([(RADIUS_SQUARED, value)], optional=first_optional, check_destination=not first_optional)
+    c.reg_write([(RADIUS_SQUARED, new_value)], optional=first_optional)
+    c.wait_ns(5 * US)
+    if settle:
+        settle()
+    if first_optional:
+        c.reg_read([(RADIUS_SQUARED, (ONE_OF, new_value, value))])
+        radius_write(c, new_value)
+    c.reg_read([(RADIUS_SQUARED, new_value)])
+
+
+def case_radius_reset_rx_io():
+    c = Case("radius_reset_rx_io", "an rx reset and an io reset during batches with drops, each followed by a "
+             "RADIUS_SQUARED read and write", seed=74)
+    c.startup()
+    R, t = pose_fixed()
+    tile = tile_points(c, 1000)
+    scan = scan_points(c, 400)
+    upload_scene(c, tile, [(0, 5, scan)], 2)
+    _, _, dists, _ = c.batch_results(0, 1, 400, 8, R, t)
+    radii = [radius_at(dists[:, 0], fraction) for fraction in (0.5, 0.4, 0.6)]
+
+    c.step(f"RADIUS_SQUARED {radii[0]}; RX clock stopped for 5 us, 30 us into batch 1 (k = 8)")
+    c.begin()
+    radius_write(c, radii[0])
+    c.batch(0, 1, 1, 5, 400, 8, R, t, done=False)
+    c.wait_ns(30 * US)
+    c.command(RXCLK, 0)
+    c.wait_ns(5 * US)
+    c.command(RXCLK, 1)
+    c.batch_aborted(1, 1, 400, 8, R, t, 0, frames.LINK_LOST)
+    c.counters["RX_CLOCK_STOPS"] += 1
+    c.slack["LINK_DROPS"] += 1
+    c.command(WAIT_RXC, 1)
+    radius_access_after_reset(c, radii[0], radii[1], True)
+    c.wait(c.batch_timeout(400, 8))
+
+    c.step(f"batch 2 runs with {radii[1]} and no reload")
+    c.begin()
+    c.batch(0, 2, 1, 5, 400, 8, R, t)
+    c.wait(c.batch_timeout(400, 8))
+
+    c.step("PLL A loses lock 30 us into batch 3: the radius survives the io reset")
+    c.begin()
+    c.batch(0, 3, 1, 5, 400, 8, R, t, done=False)
+    c.wait_ns(30 * US)
+    c.command(PLL_UNLOCK, PLL_A, 3 * US, 970)
+    c.batch_aborted(3, 1, 400, 8, R, t, 0, frames.RESET, check_destination=False)
+    for area in c.tile_areas + c.scan_areas:
+        area.invalidate()
+    c.counters["IO_RESETS"] += 1
+    c.command(SYNC_LOCK, PLL_A, 3)
+    radius_access_after_reset(c, radii[1], radii[2], True)
+    c.wait(c.batch_timeout(400, 8))
+
+    c.step(f"scan 5 again, batch 4 runs with {radii[2]} on the kept copy")
+    c.begin()
+    c.upload(False, 0, 5, scan, chunk=244)
+    c.batch(0, 4, 1, 5, 400, 8, R, t)
+    c.wait(c.batch_timeout(400, 8))
+
+    c.step("counters after the batches")
+    c.begin()
+    c.read_counters(["DROPPED_QUERIES", "DROPPED_NEIGHBORS", "BATCHES_ABORTED", "BATCHES_DONE", "IO_RESETS",
+                     "RX_CLOCK_STOPS"])
+    c.wait(200 * US)
+    c.end()
+    return c
+
+
+def case_radius_reset_core_ctrl():
+    c = Case("radius_reset_core_ctrl", "a core reset and a ctrl reset during batches with drops, each followed by a "
+             "RADIUS_SQUARED read and write", seed=75)
+    c.startup()
+    R, t = pose_fixed()
+    tile = tile_points(c, 1000)
+    scan = scan_points(c, 400)
+    upload_scene(c, tile, [(0, 5, scan)], 2)
+    _, _, dists, _ = c.batch_results(0, 1, 400, 8, R, t)
+    radii = [radius_at(dists[:, 0], fraction) for fraction in (0.5, 0.4, 0.6)]
+
+    c.step(f"RADIUS_SQUARED {radii[0]}; PLL B loses lock 30 us into batch 1 (k = 8)")
+    c.begin()
+    radius_write(c, radii[0])
+    c.batch(0, 1, 1, 5, 400, 8, R, t, done=False)
+    c.wait_ns(30 * US)
+    c.command(PLL_UNLOCK, PLL_B, 3 * US, 970)
+    c.batch_aborted(1, 1, 400, 8, R, t, 0, frames.RESET)
+    c.copies = [Copy(), Copy()]
+    c.counters["CORE_RESETS"] += 1
+    c.command(SYNC_LOCK, PLL_B, 3)
+    radius_access_after_reset(c, radii[0], radii[1], False)
+    c.wait(c.batch_timeout(400, 8))
+
+    c.full_build(0, 1, 1000, 2, "tile 1 built again from the kept area")
+    c.step(f"batch 2 takes the register again: {radii[1]}")
+    c.begin()
+    c.batch(0, 2, 1, 5, 400, 8, R, t)
+    c.wait(c.batch_timeout(400, 8))
+    c.begin()
+    c.read_counters(["DROPPED_QUERIES", "DROPPED_NEIGHBORS", "BATCHES_ABORTED", "BATCHES_DONE", "CORE_RESETS"])
+    c.wait(200 * US)
+
+    c.step("PLL C loses lock 30 us into batch 3: the radius returns to 0xFFFFFFFF and the counters to zero")
+    c.begin()
+    c.batch(0, 3, 1, 5, 400, 8, R, t, done=False)
+    _, indices, dists, sat = c.batch_results(0, 1, 400, 8, R, t)
+    c.expect_results(3, 1, 8, indices, dists, sat, optional=True)
+    c.wait_ns(30 * US)
+    c.command(PLL_UNLOCK, PLL_C, 3 * US, 970)
+    c.command(TALLY_ZERO)
+    c.reset_state()
+    c.wait_ns(1 * US)
+    c.command(WAIT_LINK)
+    radius_access_after_reset(c, RADIUS_OFF, radii[2], True, settle=c.poll_link)
+    c.reg_read([(RADIUS_SQUARED, radii[2]), c.counter("DROPPED_QUERIES"), c.counter("DROPPED_NEIGHBORS"),
+                c.counter("BATCHES_ABORTED"), c.status_register()])
+    c.wait(3 * MS)
+
+    upload_scene(c, tile, [(0, 5, scan)], 2)
+    c.step(f"batch 4 runs with {radii[2]}")
+    c.begin()
+    c.batch(0, 4, 1, 5, 400, 8, R, t)
+    c.wait(c.batch_timeout(400, 8))
+    c.step("counters after the batches")
+    c.begin()
+    c.read_counters(["DROPPED_QUERIES", "DROPPED_NEIGHBORS", "BATCHES_DONE"])
+    c.wait(200 * US)
+    c.end()
+    return c
+
+
 # self-test of the testbench against tests/tb/stub_top.v: two checks must fail
 
 def case_selftest_tb():
@@ -2168,7 +2645,8 @@ def case_selftest_tb():
 
 # long cases, Verilator only
 
-def full_scene_case(name, title, k, upload_alongside=False, time_limit_ns=0, min_rate=0, every_point=False):
+def full_scene_case(name, title, k, upload_alongside=False, time_limit_ns=0, min_rate=0, every_point=False,
+                    half_dropped=False):
     c = Case(name, title, seed=30, timeout_us=400000, long=True)
     c.startup()
     which = scene("corridor", 1)
@@ -2187,6 +2665,19 @@ def full_scene_case(name, title, k, upload_alongside=False, time_limit_ns=0, min
     c.command(TIME_MARK)
     c.full_build(0, 1, 16384, 6)
     c.command(TIME_GROUP, 6, c.group, 50 * MS)
+
+    if half_dropped:
+        # The median of the model's nearest-neighbor distances over this scan and pose
+        # keeps every record at most that far, about half of them. A rate at the port
+        # still counts all 32,768 queries, which the frames cover.
+        _, indices, dists, _ = c.batch_results(0, 1, 32768, k, R, t)
+        radius = radius_at(dists[:, 0], 0.5)
+        kept = int((dists[:, 0] <= radius).sum())
+        c.notes.append(f"RADIUS_SQUARED {radius}, the median nearest-neighbor distance, keeps {kept} of 32768 records")
+        c.step(f"RADIUS_SQUARED {radius}, the median nearest-neighbor distance")
+        c.begin()
+        radius_write(c, radius)
+        c.wait(200 * US)
 
     c.step(f"batch 1: 32,768 queries at k = {k}")
     c.begin()
@@ -2221,6 +2712,17 @@ def case_long_batch_upload():
 def case_long_k8_rate():
     return full_scene_case("long_k8_rate", "32,768-query k = 8 batch at 2 million queries a second", 8,
                            min_rate=2000)
+
+
+def case_long_radius_k1():
+    return full_scene_case("long_radius_k1", "32,768-query k = 1 batch within 5 ms and at 8 million queries a second "
+                           "with about half the records dropped", 1, time_limit_ns=5 * MS, min_rate=8000,
+                           half_dropped=True)
+
+
+def case_long_radius_k8_rate():
+    return full_scene_case("long_radius_k8_rate", "32,768-query k = 8 batch at 2 million queries a second at the "
+                           "port with about half the records dropped", 8, min_rate=2000, half_dropped=True)
 
 
 def build_during_batches_case(name, title, new_tile):
@@ -2316,11 +2818,13 @@ CI_CASES = [case_scan_basic, case_build_swap, case_rx_errors, case_upload_order,
             case_batch_done_passes_last_result, case_build_reads_area_under_upload,
             case_claim_granted_with_writes_queued, case_stale_claim_in_io_parser,
             case_status_frames_overflow_during_link_loss, case_refusal_then_io_reset,
-            case_status_queue_full_with_three_commands_held, case_core_reset_while_link_loss_ends_batches]
+            case_status_queue_full_with_three_commands_held, case_core_reset_while_link_loss_ends_batches,
+            case_radius_mixed, case_radius_boundary, case_radius_write_during_batch, case_radius_link_drop,
+            case_radius_reset_rx_io, case_radius_reset_core_ctrl]
 LONG_CASES = [case_long_full_tile, case_long_batch_k1, case_long_batch_upload, case_long_k8_rate,
               case_long_aborted_build, case_long_done_crosses_cancel, case_long_batch_order,
               case_long_build_during_batches, case_long_build_equal_during_batches,
-              case_long_build_gaps_during_batches]
+              case_long_build_gaps_during_batches, case_long_radius_k1, case_long_radius_k8_rate]
 SELFTEST_CASES = [case_selftest_tb]
 
 

@@ -1,4 +1,4 @@
-// Squared distance from the query to one stored point, five stages
+// Squared distance from the query to one stored point, six stages
 module distance_unit (
     input  wire        clk,
     input  wire [47:0] query,
@@ -25,25 +25,33 @@ module distance_unit (
         valid_diff <= point_valid;
     end
 
-    // The multipliers sit in their own row, away from the subtractors, so
-    // the operands get a register of their own on the way there.
-    reg signed [17:0] operand_x, operand_y, operand_z;
-    reg               valid_operand;
-
-    always @(posedge clk) begin
-        operand_x     <= diff_x;
-        operand_y     <= diff_y;
-        operand_z     <= diff_z;
-        valid_operand <= valid_diff;
-    end
-
-    // squares, below 2^32
+    // Squares, below 2^32. The operand and product registers are the
+    // MULT18X18D's own. Its site can lie far from the rest of the unit, and
+    // fabric registers on both sides would put that distance twice into the
+    // multiplier's cycle.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [35:0] product_x = operand_x * operand_x;
-    wire signed [35:0] product_y = operand_y * operand_y;
-    wire signed [35:0] product_z = operand_z * operand_z;
+    wire signed [35:0] product_x, product_y, product_z;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    registered_multiplier multiplier_x (
+        .clk(clk), .load_a(1'b1), .load_b(1'b1), .load_product(1'b1), .a(diff_x), .b(diff_x), .product(product_x)
+    );
+    registered_multiplier multiplier_y (
+        .clk(clk), .load_a(1'b1), .load_b(1'b1), .load_product(1'b1), .a(diff_y), .b(diff_y), .product(product_y)
+    );
+    registered_multiplier multiplier_z (
+        .clk(clk), .load_a(1'b1), .load_b(1'b1), .load_product(1'b1), .a(diff_z), .b(diff_z), .product(product_z)
+    );
+
+    reg valid_operand, valid_product;
+
+    always @(posedge clk) begin
+        valid_operand <= valid_diff;
+        valid_product <= valid_operand;
+    end
+
+    // The squares are registered once more in the fabric, so the route back
+    // from the multiplier site also runs register to register.
     reg [31:0] square_x, square_y, square_z;
     reg        valid_square;
 
@@ -51,7 +59,7 @@ module distance_unit (
         square_x     <= product_x[31:0];
         square_y     <= product_y[31:0];
         square_z     <= product_z[31:0];
-        valid_square <= valid_operand;
+        valid_square <= valid_product;
     end
 
     // sums

@@ -1,9 +1,12 @@
 // Rigid transform of scan points, q = sat16((R p + t + 2^15) >>> 16).
-// Six stages that stall together while the output is held. A coordinate
-// outside int16 is clipped and flags the query as saturated.
+// Seven stages that stall together while the output is held. A coordinate
+// outside int16 is clipped and flags the query as saturated. The multipliers
+// take the rotation when rotation_load is asserted, which must come before
+// the batch's first point is taken.
 module lane_transform (
     input  wire         clk,
     input  wire         rst,
+    input  wire         rotation_load,
     input  wire [161:0] rotation,      // {r00, r01, r02, r10, ..., r22}
     input  wire [95:0]  translation,   // {tx, ty, tz}
 
@@ -23,16 +26,16 @@ module lane_transform (
     assign in_ready = advance;
 
     // valid and query number along the stages
-    reg [4:0]  valid_stage;
-    reg [74:0] query_stage;
+    reg [5:0]  valid_stage;
+    reg [89:0] query_stage;
 
     always @(posedge clk) begin
         if (rst)
-            valid_stage <= 5'd0;
+            valid_stage <= 6'd0;
         else if (advance)
-            valid_stage <= {valid_stage[3:0], in_valid};
+            valid_stage <= {valid_stage[4:0], in_valid};
         if (advance)
-            query_stage <= {query_stage[59:0], in_query};
+            query_stage <= {query_stage[74:0], in_query};
     end
 
     // input
@@ -61,26 +64,33 @@ module lane_transform (
             always @(posedge clk)
                 offset <= {{5{t[31]}}, t} + 37'sd32768;
 
-            // Each row keeps its own copy of the coordinates, which the placer can
-            // put beside the row's multipliers. The multiplier sites are spread
-            // over the device, and one shared register could sit far from all nine.
-            // The keep attribute stops Yosys from merging the three rows' copies.
-            reg signed [17:0] near_x, near_y, near_z;
-            (* keep *) always @(posedge clk) begin
-                if (advance) begin
-                    near_x <= coord_x;
-                    near_y <= coord_y;
-                    near_z <= coord_z;
-                end
-            end
+            // Products, each in one MULT18X18D. Its A register holds the rotation
+            // entry, loaded once a batch, and its B register the coordinate. The
+            // multiplier sites can lie far from the row's adders and from the
+            // batch settings, and with these registers neither route shares a
+            // cycle with the multiplier.
+            wire signed [35:0] product0, product1, product2;
 
-            // products
-            reg signed [35:0] product0, product1, product2;
+            registered_multiplier multiplier0 (
+                .clk(clk), .load_a(rotation_load), .load_b(advance), .load_product(advance),
+                .a(r0), .b(coord_x), .product(product0)
+            );
+            registered_multiplier multiplier1 (
+                .clk(clk), .load_a(rotation_load), .load_b(advance), .load_product(advance),
+                .a(r1), .b(coord_y), .product(product1)
+            );
+            registered_multiplier multiplier2 (
+                .clk(clk), .load_a(rotation_load), .load_b(advance), .load_product(advance),
+                .a(r2), .b(coord_z), .product(product2)
+            );
+
+            // products again, beside the adders
+            reg signed [35:0] term0, term1, term2;
             always @(posedge clk) begin
                 if (advance) begin
-                    product0 <= r0 * near_x;
-                    product1 <= r1 * near_y;
-                    product2 <= r2 * near_z;
+                    term0 <= product0;
+                    term1 <= product1;
+                    term2 <= product2;
                 end
             end
 
@@ -88,8 +98,8 @@ module lane_transform (
             reg signed [36:0] pair, last;
             always @(posedge clk) begin
                 if (advance) begin
-                    pair <= product0 + product1;
-                    last <= product2 + offset;
+                    pair <= term0 + term1;
+                    last <= term2 + offset;
                 end
             end
 
@@ -112,11 +122,11 @@ module lane_transform (
         if (rst)
             out_valid <= 1'b0;
         else if (advance)
-            out_valid <= valid_stage[4];
+            out_valid <= valid_stage[5];
         if (advance) begin
             out_point     <= clipped;
             out_saturated <= |over;
-            out_query     <= query_stage[74:60];
+            out_query     <= query_stage[89:75];
         end
     end
 

@@ -63,7 +63,6 @@ module search_core (
 
     // batch settings
     reg [3:0]   active_depth;
-    reg [161:0] active_rotation;
     reg [95:0]  active_translation;
 
     wire start = batch_valid && batch_ready;
@@ -79,7 +78,6 @@ module search_core (
             active_length      <= batch_length;
             active_number      <= batch_number;
             active_tile        <= batch_tile;
-            active_rotation    <= batch_rotation;
             active_translation <= batch_translation;
         end
     end
@@ -106,6 +104,12 @@ module search_core (
     // Lanes are held cleared between batches, which is also how an abort
     // drops the queries in flight.
     wire lanes_clear = rst || !busy;
+
+    // The lanes load the rotation into their multipliers' own registers in
+    // the start cycle. Points are taken only once busy is set, a cycle later,
+    // so the first query of a batch never meets the load (tb_search_core
+    // asserts this).
+    wire rotation_load = start;
 
     // Points are taken only while a batch runs. After an abort the points
     // still queued for it stay where they are, so the scan path must drop
@@ -187,47 +191,49 @@ module search_core (
     wire [1:0]   lane_result_pop;
 
     search_lane lane0 (
-        .clk          (clk),
-        .rst          (lanes_clear),
-        .copy         (active_copy),
-        .depth        (active_depth),
-        .k            (active_k),
-        .rotation     (active_rotation),
-        .translation  (active_translation),
-        .in_valid     (point_valid && more_points && !lane_pick),
-        .in_ready     (lane_in_ready[0]),
-        .in_point     (point_data),
-        .in_query     (taken[14:0]),
-        .node_write   (node_write),
-        .node_address (node_address),
-        .node_data    (node_word),
-        .store_row    (lane0_row),
-        .store_points (lane0_points),
-        .result_valid (lane_result_valid[0]),
-        .result_data  (lane_result_data[64:0]),
-        .result_pop   (lane_result_pop[0])
+        .clk           (clk),
+        .rst           (lanes_clear),
+        .copy          (active_copy),
+        .depth         (active_depth),
+        .k             (active_k),
+        .rotation_load (rotation_load),
+        .rotation      (batch_rotation),
+        .translation   (active_translation),
+        .in_valid      (point_valid && more_points && !lane_pick),
+        .in_ready      (lane_in_ready[0]),
+        .in_point      (point_data),
+        .in_query      (taken[14:0]),
+        .node_write    (node_write),
+        .node_address  (node_address),
+        .node_data     (node_word),
+        .store_row     (lane0_row),
+        .store_points  (lane0_points),
+        .result_valid  (lane_result_valid[0]),
+        .result_data   (lane_result_data[64:0]),
+        .result_pop    (lane_result_pop[0])
     );
 
     search_lane lane1 (
-        .clk          (clk),
-        .rst          (lanes_clear),
-        .copy         (active_copy),
-        .depth        (active_depth),
-        .k            (active_k),
-        .rotation     (active_rotation),
-        .translation  (active_translation),
-        .in_valid     (point_valid && more_points && lane_pick),
-        .in_ready     (lane_in_ready[1]),
-        .in_point     (point_data),
-        .in_query     (taken[14:0]),
-        .node_write   (node_write),
-        .node_address (node_address),
-        .node_data    (node_word),
-        .store_row    (lane1_row),
-        .store_points (lane1_points),
-        .result_valid (lane_result_valid[1]),
-        .result_data  (lane_result_data[129:65]),
-        .result_pop   (lane_result_pop[1])
+        .clk           (clk),
+        .rst           (lanes_clear),
+        .copy          (active_copy),
+        .depth         (active_depth),
+        .k             (active_k),
+        .rotation_load (rotation_load),
+        .rotation      (batch_rotation),
+        .translation   (active_translation),
+        .in_valid      (point_valid && more_points && lane_pick),
+        .in_ready      (lane_in_ready[1]),
+        .in_point      (point_data),
+        .in_query      (taken[14:0]),
+        .node_write    (node_write),
+        .node_address  (node_address),
+        .node_data     (node_word),
+        .store_row     (lane1_row),
+        .store_points  (lane1_points),
+        .result_valid  (lane_result_valid[1]),
+        .result_data   (lane_result_data[129:65]),
+        .result_pop    (lane_result_pop[1])
     );
 
     // Records are gathered from the lane that holds the next query number,

@@ -6,10 +6,12 @@ module search_lane (
     input  wire         clk,
     input  wire         rst,
 
-    // batch settings, held while the batch runs
+    // batch settings, held while the batch runs, except the rotation, which
+    // is taken when rotation_load is asserted
     input  wire         copy,
     input  wire [3:0]   depth,
     input  wire [3:0]   k,
+    input  wire         rotation_load,
     input  wire [161:0] rotation,
     input  wire [95:0]  translation,
 
@@ -45,6 +47,7 @@ module search_lane (
     lane_transform transform (
         .clk           (clk),
         .rst           (rst),
+        .rotation_load (rotation_load),
         .rotation      (rotation),
         .translation   (translation),
         .in_valid      (in_valid),
@@ -139,25 +142,25 @@ module search_lane (
 
     assign store_row = row;
 
-    // Row tags wait eight cycles for the distances: three for the store
-    // and five in the distance units. The query point is needed after two.
-    reg [7:0]   tag_valid;
-    reg [7:0]   tag_first, tag_last;
-    reg [79:0]  tag_row;
-    reg [119:0] tag_query;
-    reg [7:0]   tag_saturated;
+    // Row tags wait nine cycles for the distances: three for the store
+    // and six in the distance units. The query point is needed after two.
+    reg [8:0]   tag_valid;
+    reg [8:0]   tag_first, tag_last;
+    reg [89:0]  tag_row;
+    reg [134:0] tag_query;
+    reg [8:0]   tag_saturated;
     reg [95:0]  tag_point;
 
     always @(posedge clk) begin
         if (rst)
-            tag_valid <= 8'd0;
+            tag_valid <= 9'd0;
         else
-            tag_valid <= {tag_valid[6:0], row_valid};
-        tag_first     <= {tag_first[6:0], row_first};
-        tag_last      <= {tag_last[6:0], row_last};
-        tag_row       <= {tag_row[69:0], row};
-        tag_query     <= {tag_query[104:0], row_query};
-        tag_saturated <= {tag_saturated[6:0], row_saturated};
+            tag_valid <= {tag_valid[7:0], row_valid};
+        tag_first     <= {tag_first[7:0], row_first};
+        tag_last      <= {tag_last[7:0], row_last};
+        tag_row       <= {tag_row[79:0], row};
+        tag_query     <= {tag_query[119:0], row_query};
+        tag_saturated <= {tag_saturated[7:0], row_saturated};
         tag_point     <= {tag_point[47:0], row_point};
     end
 
@@ -187,12 +190,12 @@ module search_lane (
         .clk           (clk),
         .rst           (rst),
         .k             (k),
-        .row_valid     (tag_valid[7]),
-        .row_first     (tag_first[7]),
-        .row_last      (tag_last[7]),
-        .row           (tag_row[79:70]),
-        .row_query     (tag_query[119:105]),
-        .row_saturated (tag_saturated[7]),
+        .row_valid     (tag_valid[8]),
+        .row_first     (tag_first[8]),
+        .row_last      (tag_last[8]),
+        .row           (tag_row[89:80]),
+        .row_query     (tag_query[134:120]),
+        .row_saturated (tag_saturated[8]),
         .slot_valid    (slot_valid),
         .distance      (distance),
         .result_valid  (select_valid),

@@ -146,7 +146,8 @@ module tb_top;
 
     // tallies kept by the testbench: good host frames delivered, bad-FCS host
     // frames delivered, frames seen from the FPGA, result frames seen,
-    // BUILD_REFUSED frames seen
+    // BUILD_REFUSED frames seen, and the dropped queries and dropped neighbors
+    // of the batch end statuses seen
     integer tally [0:7];
     integer tally_snap [0:16383];
     integer t;
@@ -192,6 +193,10 @@ module tb_top;
     // +show_frames prints every frame from the engine
     reg show_frames = 1'b0;
     initial show_frames = $test$plusargs("show_frames");
+
+    // UDP payloads from the engine, one line of hex each, for the host's check of
+    // the case's batches; "end" closes a run that finished
+    integer received_file = 0;
 
     // received frame
     reg [7:0]  frame [0:2047];
@@ -255,6 +260,8 @@ module tb_top;
                     14: field_label = "depth";
                     16: field_label = "aborts";
                     18: field_label = "refused";
+                    20: field_label = "dropped queries";
+                    24: field_label = "dropped neighbors";
                     default: field_label = "pad";
                 endcase
             end else if (kind == 8'h82 || kind == 8'h81) begin
@@ -337,6 +344,7 @@ module tb_top;
         reg [31:0] value;
         reg [31:0] aux;
         reg [31:0] aux2;
+        integer row;
         reg ok;
         begin
             word = checks[index * 4];
@@ -367,11 +375,16 @@ module tb_top;
                     want = batch_frames[value];
                     ok = aux ? (got == want) : (got >= want);
                 end
+                // column aux of the row of a table in the expected bytes that the frames field picks
                 8: begin
-                    want = frame_field(payload_start + 12, 2) * aux;
-                    if (want > aux2)
-                        want = aux2;
-                    ok = (got == want);
+                    row = frame_field(payload_start + 12, 2);
+                    if (row < aux2) begin
+                        want = expect_field(value, (row * 3 + aux) * 4, 4);
+                        ok = (got == want);
+                    end else begin
+                        want = 32'hFFFFFFFF;
+                        ok = 1'b0;
+                    end
                 end
                 9: begin
                     want = tally_snap[aux2 * 8 + value] + aux;
@@ -495,7 +508,8 @@ module tb_top;
             base = entry_word(entry, 2);
             length = entry_word(entry, 3);
             count = expect_mem[base + 1];
-            k = ((length - 8) / count - 4) / 6;
+            // a frame whose whole range the radius dropped has no records to size k by
+            k = (count == 0) ? 0 : ((length - 8) / count - 4) / 6;
             size = 4 + 6 * k;
             got_count = frame[payload_start + 1];
 
@@ -754,6 +768,10 @@ module tb_top;
         begin
             if (kind == 8'd2)
                 tally[4] = tally[4] + 1;
+            if (kind == 8'd3 || kind == 8'd5) begin
+                tally[5] = tally[5] + frame_field(payload_start + 20, 4);
+                tally[6] = tally[6] + frame_field(payload_start + 24, 4);
+            end
             if (kind == 8'd1 || kind == 8'd6) begin
                 if (share_open)
                     share_report(kind);
@@ -803,6 +821,11 @@ module tb_top;
                 if (payload_length < 0 || payload_start + payload_length > frame_bytes)
                     payload_length = 0;
                 type_byte = frame[payload_start];
+                if (received_file != 0 && {frame[12], frame[13]} == 16'h0800) begin
+                    for (i = 0; i < payload_length; i = i + 1)
+                        $fwrite(received_file, "%h", frame[payload_start + i]);
+                    $fwrite(received_file, "\n");
+                end
 
                 if ({frame[12], frame[13]} == 16'h0806) begin
                     // ARP reply, compared byte for byte
@@ -1141,6 +1164,10 @@ module tb_top;
                 failed = failed + phy_errors - excused_errors;
             end
             sdram.report;
+            if (received_file != 0) begin
+                $fwrite(received_file, "end\n");
+                $fclose(received_file);
+            end
             $display("TB SUMMARY case=%0s passed=%0d failed=%0d status=%0s", case_name, passed, failed,
                      aborted ? "aborted" : "complete");
             $finish;
@@ -1201,6 +1228,16 @@ module tb_top;
         end
         $sformat(path, "%0s/idents.hex", case_dir);
         $readmemh(path, idents, 0, 63);
+        if (sizes[5] != 0) begin
+`ifdef VERILATOR
+            $sformat(path, "%0s/received_verilator.txt", case_dir);
+`else
+            $sformat(path, "%0s/received_icarus.txt", case_dir);
+`endif
+            received_file = $fopen(path, "w");
+            if (received_file == 0)
+                note_fail("cannot open the file of received payloads");
+        end
 
         for (i = 0; i < 4096; i = i + 1)
             group_missing[i] = 0;

@@ -63,9 +63,9 @@ def write_hex(path, values, digits):
 
 # Pipeline stages that set a batch's cycle count. The schedule below follows the RTL with these counts,
 # so a change to one of these pipelines must change its count here.
-TRANSFORM_STAGES = 6    # lane_transform, input register to output register
+TRANSFORM_STAGES = 7    # lane_transform, input register to output register
 STORE_STAGES = 3        # reference_store, row address to point register
-DISTANCE_STAGES = 5     # distance_unit, query copy to distance
+DISTANCE_STAGES = 6     # distance_unit, query copy to distance
 RESULT_ENTRIES = 32     # result buffer of a lane
 
 

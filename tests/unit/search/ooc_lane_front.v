@@ -4,6 +4,7 @@ module ooc_lane_front (
     input  wire         rst,
     input  wire         copy,
     input  wire [3:0]   depth,
+    input  wire         rotation_load,
     input  wire [161:0] rotation,
     input  wire [95:0]  translation,
     input  wire         in_valid,
@@ -29,7 +30,7 @@ module ooc_lane_front (
     wire [17:0] read_data;
 
     lane_transform transform (
-        .clk(clk), .rst(rst), .rotation(rotation), .translation(translation),
+        .clk(clk), .rst(rst), .rotation_load(rotation_load), .rotation(rotation), .translation(translation),
         .in_valid(in_valid), .in_ready(in_ready), .in_point(in_point), .in_query(in_query),
         .out_valid(query_valid), .out_ready(query_ready), .out_point(query_point),
         .out_saturated(query_saturated), .out_query(query_number)

@@ -4,7 +4,7 @@
 set -eu
 cd "$(dirname "$0")/../../.."
 
-out=build/search/ooc
+out=${OOC_OUT:-build/search/ooc}
 mkdir -p "$out"
 units=${*:-"ooc_store_distance knn_select ooc_lane_front"}
 seeds=${SEEDS:-"1 2 3"}
@@ -17,20 +17,26 @@ for unit in $units; do
         -p "tee -o $out/$unit.stat.txt stat"
 done
 
+# One unit at a time, its seeds side by side. Each seed folder holds what
+# scripts/timing_paths.py reads: placed.json, report.json and route_delays.json.
 for unit in $units; do
     for seed in $seeds; do
+        run="$out/$unit/seed$seed"
+        rm -rf "$run" && mkdir -p "$run"
+        ROUTE_DELAYS="$run/route_delays.json" \
         nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
             --json "$out/$unit.json" --freq "$freq" --placer static --seed "$seed" \
-            --report "$out/$unit.seed$seed.report.json" -l "$out/$unit.seed$seed.log" \
+            --write "$run/placed.json" --post-route flow/route_delays.py \
+            --report "$run/report.json" --detailed-timing-report -l "$run/nextpnr.log" \
             > /dev/null 2>&1 &
     done
+    wait
 done
-wait
 
 status=0
 for unit in $units; do
     for seed in $seeds; do
-        line=$(grep "Max frequency for clock" "$out/$unit.seed$seed.log" | tail -1)
+        line=$(grep "Max frequency for clock" "$out/$unit/seed$seed/nextpnr.log" | tail -1)
         if [ -z "$line" ]; then
             echo "$unit seed $seed: no timing result"
             status=1

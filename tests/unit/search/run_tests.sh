@@ -31,9 +31,26 @@ done
 
 # Icarus
 iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_lane_transform.vvp" -s tb_lane_transform \
-    tests/unit/search/tb_lane_transform.v rtl/search/lane_transform.v
+    tests/unit/search/tb_lane_transform.v rtl/search/lane_transform.v rtl/search/registered_multiplier.v
 vvp -n "$out/tb_lane_transform.vvp" +cases="$out/cases/transform" > "$out/icarus_transform.log" 2>&1
 record "icarus tb_lane_transform" "$out/icarus_transform.log"
+
+# registered_multiplier: the synthesized netlist holds its registers inside one MULT18X18D and
+# matches the simulation branch; a failed assertion in Yosys fails the check
+if yosys -q -l "$out/multiplier.synth.log" -p "read_verilog rtl/search/registered_multiplier.v" \
+        -p "synth_ecp5 -nowidelut -top registered_multiplier" -p "delete t:\$scopeinfo" \
+        -p "select -assert-count 1 t:MULT18X18D r:REG_INPUTA_CLK=CLK0 %i r:REG_INPUTB_CLK=CLK0 %i r:REG_OUTPUT_CLK=CLK0 %i" \
+        -p "select -assert-none t:* t:MULT18X18D %d" \
+        -p "rename registered_multiplier registered_multiplier_netlist" \
+        -p "write_verilog -noattr $out/multiplier_netlist.v" > /dev/null 2>&1 &&
+    iverilog -g2005 -Wall -Wno-timescale -Wno-portbind -o "$out/tb_registered_multiplier.vvp" -s tb_registered_multiplier \
+        tests/unit/search/tb_registered_multiplier.v rtl/search/registered_multiplier.v \
+        "$out/multiplier_netlist.v" tests/unit/search/mult18x18d_model.v; then
+    vvp -n "$out/tb_registered_multiplier.vvp" > "$out/icarus_multiplier.log" 2>&1
+else
+    echo "netlist check or build of tb_registered_multiplier failed (see $out/multiplier.synth.log)" > "$out/icarus_multiplier.log"
+fi
+record "icarus tb_registered_multiplier" "$out/icarus_multiplier.log"
 
 iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_knn_select.vvp" -s tb_knn_select \
     tests/unit/search/tb_knn_select.v rtl/search/*.v

@@ -12,6 +12,7 @@ module tb_lane_transform;
     integer         count;
 
     reg          rst = 1'b1;
+    reg          rotation_load = 1'b0;
     reg  [161:0] rotation;
     reg  [95:0]  translation;
     reg          in_valid;
@@ -25,7 +26,7 @@ module tb_lane_transform;
     wire [14:0]  out_query;
 
     lane_transform dut (
-        .clk(clk), .rst(rst), .rotation(rotation), .translation(translation),
+        .clk(clk), .rst(rst), .rotation_load(rotation_load), .rotation(rotation), .translation(translation),
         .in_valid(in_valid), .in_ready(in_ready), .in_point(in_point), .in_query(in_query),
         .out_valid(out_valid), .out_ready(out_ready), .out_point(out_point),
         .out_saturated(out_saturated), .out_query(out_query)
@@ -75,6 +76,7 @@ module tb_lane_transform;
             next = sent + (in_valid && in_ready);
             sent <= next;
             in_valid <= 1'b0;
+            rotation_load <= 1'b0;
             case (state)
             FEED: begin
                 if (next == count)
@@ -89,10 +91,11 @@ module tb_lane_transform;
             end
             DRAIN: begin
                 if (received == next) begin
-                    rotation    <= vectors[next][357:196];
-                    translation <= vectors[next][195:100];
-                    settle      <= 2;
-                    state       <= SETTLE;
+                    rotation      <= vectors[next][357:196];
+                    rotation_load <= 1'b1;
+                    translation   <= vectors[next][195:100];
+                    settle        <= 2;
+                    state         <= SETTLE;
                 end
             end
             SETTLE: begin

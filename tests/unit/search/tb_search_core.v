@@ -402,6 +402,41 @@ module tb_search_core;
             overruns = overruns + 1;
     end
 
+    // Each lane loads the rotation into its multipliers once a batch. The batch's first query must enter
+    // the transform after the cycle of that load, and no load may come once a query of the batch has entered.
+    reg  [1:0] rotation_loaded, lane_entered;
+    wire [1:0] rotation_load = {dut.lane1.transform.rotation_load, dut.lane0.transform.rotation_load};
+    wire [1:0] lane_entering = {dut.lane1.transform.in_valid && dut.lane1.transform.in_ready,
+                                dut.lane0.transform.in_valid && dut.lane0.transform.in_ready};
+    wire       batch_start   = batch_valid && batch_ready;
+    integer rotation_loads = 0, rotation_faults = 0;
+    integer lane;
+
+    always @(posedge clk) begin
+        for (lane = 0; lane < 2; lane = lane + 1) begin
+            if (rotation_load[lane])
+                rotation_loads = rotation_loads + 1;
+            if (lane_entering[lane] && !rotation_loaded[lane]) begin
+                rotation_faults = rotation_faults + 1;
+                if (rotation_faults < 4)
+                    $display("lane %0d: query %0d enters the transform before its rotation has loaded, at %0t",
+                             lane, lane ? dut.lane1.transform.in_query : dut.lane0.transform.in_query, $time);
+            end
+            if (rotation_load[lane] && (lane_entering[lane] || (lane_entered[lane] && !batch_start))) begin
+                rotation_faults = rotation_faults + 1;
+                if (rotation_faults < 4)
+                    $display("lane %0d: rotation loads in or after the cycle a query of the batch enters, at %0t", lane, $time);
+            end
+        end
+        if (rst || batch_start) begin
+            rotation_loaded <= rst ? 2'b00 : rotation_load;
+            lane_entered    <= 2'b00;
+        end else begin
+            rotation_loaded <= rotation_loaded | rotation_load;
+            lane_entered    <= lane_entered | lane_entering;
+        end
+    end
+
     // no unknown control output once reset has been seen
     integer unknowns = 0;
     reg     after_reset = 1'b0;
@@ -417,11 +452,13 @@ module tb_search_core;
 
     always @(posedge clk) begin
         if (state == FINISHED) begin
-            if (index_errors != 0 || overruns != 0 || unknowns != 0) begin
-                $display("index reads %0d with %0d errors, merge overruns %0d, unknown outputs %0d", checked, index_errors, overruns, unknowns);
+            if (index_errors != 0 || overruns != 0 || unknowns != 0 || rotation_faults != 0 || rotation_loads == 0) begin
+                $display("index reads %0d with %0d errors, merge overruns %0d, unknown outputs %0d, rotation loads %0d with %0d faults",
+                         checked, index_errors, overruns, unknowns, rotation_loads, rotation_faults);
                 failed = failed + 1;
             end
             $display("index reads checked: %0d", checked);
+            $display("rotation loads checked: %0d", rotation_loads);
             $display("%0d passed, %0d failed", passed, failed);
             $finish;
         end
