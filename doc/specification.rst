@@ -352,8 +352,8 @@ the lane ahead and its records wait for no one. A pair of queries 2i and 2i + 1
 therefore never costs more than the slower of the two. A batch whose leaves
 differ between the lanes still takes longer than the slower lane's own sum. The
 full suite's 600 queries at k = 8 and depth 8 have lane sums of 6,432 and 6,148
-cycles and take 6,571. A batch whose lanes take 20-row and 11-row leaves in turn,
-swapping every 128 queries, takes 23,112 cycles at k = 8 against lane sums of
+cycles and take 6,578. A batch whose lanes take 20-row and 11-row leaves in turn,
+swapping every 128 queries, takes 23,118 cycles at k = 8 against lane sums of
 19,392 and 17,808, and against 300 × 80 = 24,000 for the slower query of every
 pair.
 
@@ -362,11 +362,11 @@ pair.
    ==========================================================  =========================
    Step                                                        Cycles
    ==========================================================  =========================
-   Transform                                                   T = 6
+   Transform                                                   T = 7
    Locator queue                                               1
    Locator ring                                                3(D + 1)
    Locator output register to the first row issue              1
-   Row register, store read and distance unit                  1 + S + U (S = 3, U = 5)
+   Row register, store read and distance unit                  1 + S + U (S = 3, U = 6)
    Selector at k = 1                                           6
    Selector at k > 1                                           7, and 2 a neighbor
    Result buffer write and registered read                     2
@@ -385,11 +385,11 @@ Lane 0's first row then issues T + 3D + 6 cycles into the batch and lane 1's a
 cycle later. When the lanes do not hold each other back and the locator does not
 set the pace, a batch takes at most B + F cycles, where B is the slower lane's
 sum of query costs and the fill F is T + S + U + 3D + 3k + 16, which is
-3D + 3k + 30 today, with one more when the slower lane is lane 1. The 3k covers
+3D + 3k + 32 today, with one more when the slower lane is lane 1. The 3k covers
 the last query's merge and the other lane's last record, which the gatherer may
 have to take after it. For example, the full suite's 2,000 queries at k = 1 and
-depth 6 have lane sums of 16,502 and 16,517 cycles, so B + F is 16,569, and the
-batch takes 16,568 because its last query is in the slower lane. A pipeline
+depth 6 have lane sums of 16,502 and 16,517 cycles, so B + F is 16,571, and the
+batch takes 16,570 because its last query is in the slower lane. A pipeline
 register added to the transform or to the distance units adds one to T or U.
 
 tb_search_core holds every batch that drains to the cycle count that
@@ -685,7 +685,7 @@ leaf to 20 rows. Because a pair of queries never costs more than its slower quer
 which meets the 8 million of the requirements with 12% to spare. The locator's
 D + 1 is at most 9 cycles, below the worst leaf. The packer takes 3k + 3 cycles a
 record and 5 cycles a frame, so at k = 1 it keeps up with 14.9 million records a
-second. The search unit testbench measures 16,568 cycles for 2,000 queries at
+second. The search unit testbench measures 16,570 cycles for 2,000 queries at
 depth 6 (tests/unit/search, full suite), the derived count, which is 10.9 million
 a second with the batch's fill.
 
@@ -693,8 +693,8 @@ k = 1 batch time
 ~~~~~~~~~~~~~~~~
 
 A 32,768-query batch is 16,384 pairs of at most 20 cycles, which is 327,680
-cycles or 3.64 ms of search at worst. Its fill adds 3D + 34 cycles at most, 58 at
-depth 8 (0.6 µs).
+cycles or 3.64 ms of search at worst. Its fill adds 3D + 36 cycles at most, 60 at
+depth 8 (0.7 µs).
 The scan is read from SDRAM at 6 bytes a query. During a line-rate upload the
 arbiter still leaves scan reads 55.7 MB/s (see "SDRAM budget"), or 9.28 million
 queries a second, so the reads do not limit. The link carries 146 records a

@@ -143,8 +143,13 @@ Both defects were found in release 1.0 and kept as failing cases until the fix.
 
 ### Fixed after release 1.0.1
 
-| Defect in 2155e7e | Fix | Case, in CI |
+| Defect in 2155e7e | Fix | Case or run |
 |---|---|---|
+| The static placer's refinement stalled on seeds 2 and 3 of most commits since 7fcfb16. Its swap tests the region of the cell it moves but not of the one it displaces, so a free search block RAM pushed a network or upload block RAM out of its region, and with a search diameter of one tile the refinement looked forever for a region site beside it. | Every block RAM has a region: the 146 free ones take the 148 sites the two unit regions leave (flow/floorplan.py, doc/floorplan.rst). | runs/pnr-stall: seed 2 stalls at refinement iteration 10 with the old floorplan and places without regions, and all four seeds place with the partition, on the netlist of 2155e7e. scripts/check_regions.py (tests/flow, in CI) checks every met seed of the release. |
+| DATA_REFUSED could be queued into the room that rule 7 keeps for the held commands' end statuses, and with a build, a running batch and a waiting batch held the sequencer took a host message with room for 3 where rule 7 asks for 4. | A DATA_REFUSED record, and a host message, is taken only with room for one record per held command plus one; a refusal without room is reported when room is free. | tests/unit/ctrl/tb_refusal_reserve.v in make unit-ctrl: 5 of 7 pass on ce5c0c5 and with the DATA_REFUSED fix alone, 7 of 7 now. |
+| The abort-wait timeout path was read from the code, never run. | None needed: the RTL agreed with doc/interface.rst, "Abort", which now also gives the build's and the copies' outcome. | tb_ctrl_top's case "abort never confirmed by core" (make unit-ctrl): core takes an ABORT and never reports; the batch ends HOST_ABORT or LINK_LOST with the frames that had left, TIMEOUTS and CORE_RESETS count one each, and the core reset request is raised and held. Three of four planted faults fail it. |
+| The leaf locator took 4 cycles a query at depth 2, against the D + 1 of the specification, and the search unit's full suite failed k = 8 at depth 8 on a measured limit. | A two-entry queue on each side of the locator's ring; the suite's limit is now each batch's cycle count derived from its leaves (doc/specification.rst, "Batch timing"). The k = 8 miss was the figure: the lanes share an input and the gatherer's order. | tests/unit/search: tiny, mid (CI) and full (make unit-search-full) pass, every batch without stalls ends in its derived cycle. |
+| Five thin path classes of the routed image: the rotation into the transform multipliers (0.010 ns on the committed seed), the square multipliers (0.145 ns), the merge comparators' enables (0.177 ns), the command FIFO's hold into the parser (seed 3, io_clk 121.55 MHz) and the message queue's block RAM into the transmit slice. | The multipliers' own input and output registers; the merge decisions a cycle early; the router registers the hold with its flow control; an output register after two network queues' block RAMs. | runs/pnr-margins (before and after), runs/ooc-search, runs/ooc-build, runs/ooc-net; tb_command_hold and tb_registered_multiplier in CI. |
 | The DMA reported a frame's points while marking them in the received bitmap, before the SDRAM write, so an io reset between the two added to POINTS_FIRST and POINTS_REPEATED for a frame that DATA_ACCEPTED never counted. The interface defines both as points written. | The DMA keeps the frame's first and repeated totals and reports them with frame_accepted, when the last word is taken, so a frame cut by an io reset counts in none of the three. | tests/unit/mem/tb_counter_reset.v in make unit-mem now checks the points against the frames written, and sweeps the io reset across the end of marking as well. On 2155e7e 26 of 171 checks fail; all pass now. The bitmap and the area's count are also ahead of the SDRAM in that window, but the io reset makes every area invalid, so no claim can see them. |
 
 ### Clocks after place and route
@@ -186,11 +191,8 @@ Seed 1 is the committed seed.
 
 | Item | State and reason |
 |---|---|
-| Seeds 2 and 3 | The static placer's annealing refinement stops making progress on some seeds: seeds 2 and 3 of 7fcfb16, b3fba68 and 222b300, seed 1 of 4522e99 and seed 2 of 2155e7e. They are stopped (after 30 minutes in W2 and W3, by the 90-minute bound in the release runs) and count as not met. A hang of the same placer is nextpnr's open public issue "Hang in nextpnr-ice40 sa placer for SmolDVI design". Seed 3 of 2155e7e routes and misses io_clk at 121.55 MHz on the command FIFO's hold into the frame parser (runs/pnr-network-row); registering the hold in the message router took it off the parser's path in a scratch run (seed 4 met, seeds 1 to 3 stalled) and is not committed. The requirement of the committed seed and one other is met by seeds 1 and 4. |
-| core_clk margin on the committed seed | Seed 1 of 2155e7e meets core_clk by 0.010 ns (90.08 MHz), on the path from the active rotation registers into lane 1's transform multipliers, with 7.64 ns of routing. nextpnr is deterministic, so the release run reproduced it exactly, but any change to the netlist or the flow is likely to move it. Seed 4 has 0.67 ns. |
-| Code after an abort-wait timeout | Now run, and the RTL agrees with doc/interface.rst, "Abort", which now also gives the build's and the copies' outcome. The case "abort never confirmed by core" of tests/unit/ctrl/tb_ctrl_top.v (make unit-ctrl, Icarus and Verilator) has core take an ABORT and never report the batch, once with a build and a waiting batch and once after a link loss. The batch ends HOST_ABORT or LINK_LOST with the frames that had left (3 and 2), the waiting batch ends HOST_ABORT, the build TIMEOUT, both copies become EMPTY, TIMEOUTS and CORE_RESETS count one each, and the core reset request rises within 40 cycles after one TIMEOUT period (400 cycles) from core taking the abort and stays up until ctrl sees core in reset. Three of four planted faults in that path fail it; the fourth (a drain target of zero) cannot change the outcome, because the core reset empties the result FIFO. tb_stale_event.v now accepts only HOST_ABORT for the aborted batch. |
-| DATA_REFUSED at the status queue's reserve | Fixed. A DATA_REFUSED record is now queued only with room left for one record per held command plus one, and a refusal that finds less room is reported once the room is free (doc/interface.rst, "Data upload"). tests/unit/ctrl/tb_refusal_reserve.v (make unit-ctrl) refuses data at five records with two and with three commands held: 5 passed and 2 failed on ce5c0c5, 7 passed now. tb_status_push_lag.v had used such a push to set up its window and now uses a BUILD_REFUSED push; it still fails 4 of 5 on 222b300. |
-| Rule 7 with three commands held | Fixed. The sequencer took a host message whenever the queue held at most 5 of 8 records, so with a build, a running batch and a waiting batch held it left room for 3 where rule 7 asks for 4. It now takes one only with room for each held command plus one. tb_refusal_reserve.v offers a BATCH at five records with three held: taken at once before the fix (5 passed, 2 failed), held back until the room is free now (7 passed). |
+| Seeds that stop | The placer stall is fixed (see above). Seed 2 with the partitioned floorplan on the netlist of 2155e7e placed but stopped in the router at the 90-minute bound with 1,354 overused wires left, and seed 4 of the intermediate run at 2aff385 was stopped in the router after 80 minutes (runs/pnr-stall, runs/pnr-margins). A seed that does not route within the bound counts as not met. |
+| Leaf locator output into its queue | The locator's new two-entry output queue is popped by the row sequencer's start, which tests the leaf's row count, across the device into the queue's 79 clock enables. On the intermediate run at 2aff385 this class took the top of core_clk on seeds 1 to 3 (seed 1 -0.749 ns, 84.32 MHz; seeds 2 and 3 met by 0.015 and 0.132 ns). A register slice with a registered ready between the locator and the sequencer would end the path at a register for one cycle of fill, which the derived batch counts would have to model; not made (runs/pnr-margins). |
 | io reset in the middle of a host command | Found by reading, not run: ctrl does not watch the host command FIFO's hold, so an io reset alone in the middle of a command can leave ctrl holding the first bytes of that command, which ctrl_host would join to the next command. The router side is covered (tests/unit/net/tb_command_hold.v); the ctrl side is not changed. |
 | RGMII receive margins | 0.19 and 0.20 ns on assumed figures (clock tree insertion, the 25 ps DELAYG tap, the PHY's valid window); the first things to measure on a board. |
 | Icarus | CI runs only the two shortest top-level cases under Icarus, which is about thirty times slower than Verilator. |
@@ -198,4 +200,5 @@ Seed 1 is the committed seed.
 | Search throughput in unit tests | tb_search_core now holds every batch to the cycle count that tests/unit/search/gen_cases.py derives from its leaf rows and the lanes' stage counts (doc/specification.rst, "Batch timing"), plus one cycle for each cycle the testbench held data back. That allowance is not derived; its smallest spare in the suites is 3 cycles. The claim that a pair of queries never costs more than its slower query is argued in the specification and was checked only on the suites' batches. |
 | Hard-path classes | timing_paths.py --hard chooses its three classes by instance name, so a renamed cell can leave its class. |
 | Split rule span | Spans 1 to 3 of the layer rule's gap score were compared only on seeds 1 to 10, from a script that was not kept. On seeds 11 to 30, which no recorded run had used, span 4 gives 97.45% and 96.61% (lowest seeds 95.67% and 95.62%) and span 0 gives 97.04% and 96.19% (runs/accuracy, "Seeds 11 to 30"). |
-| Rejection radius | Not started (after the release). |
+| Frames that leave after an end status | Found by reading, not run: frames committed before a core reset, an abort that times out or a drain that times out can leave after the batch's end status, and would then count in the next batch's frames, records and drops if it started first. This was so for the frames field before the radius. After a core reset the next batch needs a build first, which makes it unlikely. |
+| Radius checks not run | The bound of 16 frames after an ABORT when the radius shortens frames is not measured; an abort that times out is run only in the control unit's testbench, not at the top level with drops; the counters' wrap at 2<sup>32</sup> is not reached. Register accesses in the first cycle after an rx, io or ctrl reset are checked to read the old or the new value, because the access may be dropped. The packer does not set the unused last-word flag (bit 16 of its output) on a frame that ends with a dropped query. |
