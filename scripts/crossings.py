@@ -31,6 +31,15 @@ IOLOGIC_DATA = ("TXDATA0", "TXDATA1", "TXDATA2", "TXDATA3", "TXDATA4", "TXDATA5"
                 "TSDATA0", "TSDATA1", "CE", "LSR")
 IOLOGIC_OUT = ("INFF", "RXDATA0", "RXDATA1", "RXDATA2", "RXDATA3", "RXDATA4", "RXDATA5", "RXDATA6")
 
+def multiplier_clocks(name, cell):
+    """Clock ports of a MULT18X18D's registers. All of them must share one clock, which the check assumes."""
+    ports = sorted({str(value) for key, value in cell["parameters"].items()
+                    if key.startswith("REG_") and key.endswith("_CLK") and str(value) != "NONE"})
+    if len(ports) > 1:
+        raise CannotRun(f"multiplier {name} has registers on {', '.join(ports)}, which this check does not model")
+    return ports
+
+
 STAGE1 = re.compile(r"^(?P<inst>.+)\.stage1_TRELLIS_FF_Q(_\d+)?$")
 CHAIN = re.compile(r"^(?P<inst>.+)\.chain_TRELLIS_FF_Q(_\d+)?$")
 HELD = re.compile(r"^(?P<inst>.+)\.held_TRELLIS_FF_Q(_\d+)?$")
@@ -216,8 +225,7 @@ class Analysis:
             elif kind in ("IOLOGIC", "SIOLOGIC"):
                 ports = ["CLK"]
             elif kind == "MULT18X18D":
-                if any(self.netlist.bit(name, p) is not None for p in ("CLK0", "CLK1", "CLK2", "CLK3")):
-                    raise CannotRun(f"multiplier {name} has registers, which this check does not model")
+                ports = multiplier_clocks(name, cell)
             for port in ports:
                 bit = self.netlist.bit(name, port)
                 if bit is None:
@@ -246,6 +254,9 @@ class Analysis:
             return self.clock_of.get((name, "CLK" + side))
         if kind in ("IOLOGIC", "SIOLOGIC"):
             return self.clock_of.get((name, "CLK"))
+        if kind == "MULT18X18D":
+            ports = multiplier_clocks(name, cell)
+            return self.clock_of.get((name, ports[0])) if ports else None
         return None
 
     # timing arcs of the netlist
@@ -262,6 +273,8 @@ class Analysis:
             if port == "OFX":
                 return LUT_INPUTS + ("FXA", "FXB", "M", "F1")
             return LUT_INPUTS
+        if kind == "MULT18X18D" and multiplier_clocks(name, cell):
+            return None
         if kind in ("TRELLIS_RAMW", "MULT18X18D"):
             return tuple(p for p, d in cell["port_directions"].items() if d == "input")
         if kind in ("IOLOGIC", "SIOLOGIC"):
@@ -287,6 +300,8 @@ class Analysis:
         if kind == "DP16KD" and port.startswith("DO"):
             return self.cell_clock(name, port)
         if kind in ("IOLOGIC", "SIOLOGIC") and port in IOLOGIC_OUT:
+            return self.cell_clock(name, port)
+        if kind == "MULT18X18D" and re.fullmatch(r"P\d+", port) and multiplier_clocks(name, cell):
             return self.cell_clock(name, port)
         return None
 
@@ -475,6 +490,8 @@ class Analysis:
             return self.cell_clock(name, port)
         if kind in ("IOLOGIC", "SIOLOGIC") and port in IOLOGIC_DATA:
             return self.clock_of.get((name, "CLK"))
+        if kind == "MULT18X18D" and not port.startswith("CLK") and multiplier_clocks(name, cell):
+            return self.cell_clock(name, port)
         return None
 
     def synchronizer_kind(self, name, port):

@@ -98,6 +98,23 @@ def load_arcs(path):
     return table
 
 
+def multiplier_registers(parameters):
+    """The MULT18X18D timing entry that nextpnr-ecp5 0.11 picks from the cell's registers."""
+    def registered(name):
+        return str(parameters.get(name, "NONE")) != "NONE"
+    inputs = registered("REG_INPUTA_CLK") or registered("REG_INPUTB_CLK")
+    output = registered("REG_OUTPUT_CLK")
+    if inputs and output:
+        return "ALL"
+    if inputs:
+        return "INPUT"
+    if output:
+        return "OUTPUT"
+    if registered("REG_PIPELINE_CLK"):
+        return "PIPELINE"
+    return "NONE"
+
+
 def register_figures(database, cell_type, parameters, port):
     """Setup and hold of a register input as nextpnr-ecp5 0.11 takes them."""
     if cell_type == "TRELLIS_FF":
@@ -111,6 +128,12 @@ def register_figures(database, cell_type, parameters, port):
         key = ("DP16KD:REGMODE_A=NOREG,REGMODE_B=NOREG", half, port)
     elif cell_type in ("IOLOGIC", "SIOLOGIC"):
         return IOLOGIC_SETUP_NS, IOLOGIC_HOLD_NS
+    elif cell_type == "MULT18X18D" and multiplier_registers(parameters) != "NONE" and \
+            re.fullmatch(r"[AB]\d+|CE\d|RST\d|SIGNED[AB]", port):
+        # the database gives one entry for each bus and for clock enable and reset 0
+        pin = re.sub(r"^(CE|RST)\d$", r"\g<1>0", port)
+        pin = pin[0] if re.fullmatch(r"[AB]\d+", pin) else pin
+        key = (f"MULT18X18D:REGS={multiplier_registers(parameters)}", "CLK0", pin)
     else:
         raise InputError(f"no register model for {cell_type}.{port}")
     if key not in database:
@@ -258,6 +281,8 @@ def is_startpoint(cell_type, parameters, port):
         return port not in IOLOGIC_IGNORED
     if cell_type == "TRELLIS_IO":
         return True
+    if cell_type == "MULT18X18D":
+        return multiplier_registers(parameters) != "NONE" and re.fullmatch(r"P\d+", port) is not None
     return False
 
 
@@ -273,6 +298,8 @@ def comb_inputs(netlist, cell, port):
     if cell_type == "TRELLIS_RAMW":
         return [name for name in connected if name[0] in "ABCD" and name[1:].isdigit()]
     if cell_type == "MULT18X18D" and port.startswith("P"):
+        if multiplier_registers(info["parameters"]) != "NONE":
+            return []
         return [name for name in connected if name[0] in "AB" and name[1:].isdigit()]
     if cell_type == "DCCA":
         return ["CLKI"]
@@ -381,9 +408,8 @@ class ExactModel:
         if cell_type == "DCCA":
             return ["CLKI"] if port == "CLKO" and "CLKI" in connected else []
         if cell_type == "MULT18X18D" and re.fullmatch(r"P\d+", port):
-            need(all(value == "NONE" for name, value in info["parameters"].items()
-                     if name.startswith("REG_") and name.endswith("_CLK")),
-                 f"multiplier {cell} has registers, which the trace does not model")
+            if multiplier_registers(info["parameters"]) != "NONE":
+                return []
             return [name for name in connected if re.fullmatch(r"[AB]\d+", name)]
         return []
 
@@ -423,6 +449,10 @@ class ExactModel:
             return IOLOGIC_CLOCK_TO_OUT_NS
         if cell_type == "TRELLIS_FF":
             return self.table("SLOGICB", "CLK", "Q0")
+        if cell_type == "MULT18X18D":
+            mode = multiplier_registers(info["parameters"])
+            need(mode != "NONE", f"multiplier {cell} has no register to launch from")
+            return self.table(f"MULT18X18D:REGS={mode}", "CLK0", "P")
         need(cell_type == "DP16KD", f"no clock-to-output model for {cell_type} ({cell})")
         modes = ",".join(f"REGMODE_{side}={info['parameters'].get('REGMODE_' + side, 'NOREG')}" for side in "AB")
         return self.table(f"DP16KD:{modes}", ram_half(port), port)

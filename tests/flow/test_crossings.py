@@ -156,3 +156,16 @@ def test_folded_bit_with_second_arrival_under_source_label_is_kept(tmp_path):
     row = [line for line in result.stdout.splitlines() if line.startswith("bus ")][0]
     assert "11.200" in row and row.endswith(
         "FAIL (enable folded on 1 bit, 1 with destination paths under the source label)"), row
+
+
+def test_multiplier_registers_on_two_clocks_cannot_run():
+    import importlib.util
+    spec = importlib.util.spec_from_file_location("crossings_script", ROOT / "scripts" / "crossings.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    one = {"parameters": {"REG_INPUTA_CLK": "CLK0", "REG_OUTPUT_CLK": "CLK0", "REG_PIPELINE_CLK": "NONE"}}
+    assert module.multiplier_clocks("m", one) == ["CLK0"]
+    assert module.multiplier_clocks("m", {"parameters": {"REG_INPUTA_CLK": "NONE"}}) == []
+    two = {"parameters": {"REG_INPUTA_CLK": "CLK0", "REG_OUTPUT_CLK": "CLK1"}}
+    with pytest.raises(module.CannotRun, match="registers on CLK0, CLK1"):
+        module.multiplier_clocks("m", two)

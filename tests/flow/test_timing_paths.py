@@ -260,3 +260,31 @@ def test_clock_buffer_on_a_data_pin_without_driver_fails(tmp_path):
     result = run(folder, "--global-data-paths")
     assert result.returncode == 1
     assert "global buffer $gbuf$clk drives data pins but its input has no driver" in result.stderr
+
+
+def load_script():
+    import importlib.util
+    spec = importlib.util.spec_from_file_location("timing_paths", SCRIPT)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def test_registered_multiplier_pins_take_the_entry_of_their_registers():
+    paths = load_script()
+    database = {("MULT18X18D:REGS=ALL", "CLK0", "A"): (0.042, 0.032),
+                ("MULT18X18D:REGS=ALL", "CLK0", "CE0"): (0.210, 0.021),
+                ("MULT18X18D:REGS=INPUT", "CLK0", "B"): (0.042, 0.032)}
+    both = {"REG_INPUTA_CLK": "CLK0", "REG_INPUTB_CLK": "CLK0", "REG_OUTPUT_CLK": "CLK0"}
+    assert paths.multiplier_registers(both) == "ALL"
+    assert paths.register_figures(database, "MULT18X18D", both, "A7") == (0.042, 0.032)
+    assert paths.register_figures(database, "MULT18X18D", both, "CE2") == (0.210, 0.021)
+    assert paths.register_figures(database, "MULT18X18D", {"REG_INPUTB_CLK": "CLK0"}, "B0") == (0.042, 0.032)
+    assert paths.is_startpoint("MULT18X18D", both, "P12")
+    assert not paths.is_startpoint("MULT18X18D", {"REG_OUTPUT_CLK": "NONE"}, "P12")
+
+
+def test_unregistered_multiplier_input_is_no_endpoint():
+    paths = load_script()
+    with pytest.raises(paths.InputError, match="no register model for MULT18X18D.A3"):
+        paths.register_figures({}, "MULT18X18D", {"REG_INPUTA_CLK": "NONE"}, "A3")
