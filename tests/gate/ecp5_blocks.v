@@ -203,7 +203,8 @@ module DP16KD (
     endgenerate
 endmodule
 
-// 18 x 18 multiplier without its input, pipeline or output registers
+// 18 x 18 multiplier with its input, pipeline and output registers. The C input,
+// the cascade ports, the bypass mode and the clock dividers are not modelled.
 module MULT18X18D (
     input  A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0,
     input  B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0,
@@ -221,34 +222,108 @@ module MULT18X18D (
     output SIGNEDP
 );
     parameter REG_INPUTA_CLK = "NONE";
+    parameter REG_INPUTA_CE = "CE0";
+    parameter REG_INPUTA_RST = "RST0";
     parameter REG_INPUTB_CLK = "NONE";
+    parameter REG_INPUTB_CE = "CE0";
+    parameter REG_INPUTB_RST = "RST0";
     parameter REG_INPUTC_CLK = "NONE";
+    parameter REG_INPUTC_CE = "CE0";
+    parameter REG_INPUTC_RST = "RST0";
     parameter REG_PIPELINE_CLK = "NONE";
+    parameter REG_PIPELINE_CE = "CE0";
+    parameter REG_PIPELINE_RST = "RST0";
     parameter REG_OUTPUT_CLK = "NONE";
+    parameter REG_OUTPUT_CE = "CE0";
+    parameter REG_OUTPUT_RST = "RST0";
+    parameter CLK0_DIV = "ENABLED";
+    parameter CLK1_DIV = "ENABLED";
+    parameter CLK2_DIV = "ENABLED";
+    parameter CLK3_DIV = "ENABLED";
+    parameter HIGHSPEED_CLK = "NONE";
+    parameter GSR = "ENABLED";
+    parameter CAS_MATCH_REG = "FALSE";
     parameter SOURCEB_MODE = "B_SHIFT";
     parameter MULT_BYPASS = "DISABLED";
-    parameter GSR = "ENABLED";
     parameter RESETMODE = "SYNC";
 
     initial
-        if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_PIPELINE_CLK != "NONE" ||
-            REG_OUTPUT_CLK != "NONE" || MULT_BYPASS != "DISABLED") begin
-            $display("MULT18X18D %m: ERROR registered or bypass mode not modelled");
+        if (REG_INPUTC_CLK != "NONE" || MULT_BYPASS != "DISABLED" || RESETMODE != "SYNC" || HIGHSPEED_CLK != "NONE" ||
+            CLK0_DIV != "ENABLED" || CLK1_DIV != "ENABLED" || CLK2_DIV != "ENABLED" || CLK3_DIV != "ENABLED") begin
+            $display("MULT18X18D %m: ERROR setting not modelled");
             $fatal(1);
         end
 
+    // one of the four lines that a register's parameter names
+    function pick;
+        input [8*4-1:0] name;
+        input [3:0]     lines;
+        begin
+            case (name)
+                "CLK0", "CE0", "RST0": pick = lines[0];
+                "CLK1", "CE1", "RST1": pick = lines[1];
+                "CLK2", "CE2", "RST2": pick = lines[2];
+                "CLK3", "CE3", "RST3": pick = lines[3];
+                default:               pick = 1'bx;
+            endcase
+        end
+    endfunction
+
+    wire [3:0] clocks  = {CLK3, CLK2, CLK1, CLK0};
+    wire [3:0] enables = {CE3, CE2, CE1, CE0};
+    wire [3:0] resets  = {RST3, RST2, RST1, RST0};
+
     wire [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
     wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
-    wire [35:0] a_wide = {{18{SIGNEDA & a[17]}}, a};
-    wire [35:0] b_wide = {{18{SIGNEDB & b[17]}}, b};
-    wire [35:0] product = a_wide * b_wide;
 
-    // the cascade ports are not modelled, so SOURCEA and SOURCEB must stay low
-    assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = (SOURCEA || SOURCEB) ? 36'bx : product;
-    assign {ROA17, ROA16, ROA15, ROA14, ROA13, ROA12, ROA11, ROA10, ROA9, ROA8, ROA7, ROA6, ROA5, ROA4, ROA3, ROA2, ROA1, ROA0} = a;
-    assign {ROB17, ROB16, ROB15, ROB14, ROB13, ROB12, ROB11, ROB10, ROB9, ROB8, ROB7, ROB6, ROB5, ROB4, ROB3, ROB2, ROB1, ROB0} = b;
-    assign {ROC17, ROC16, ROC15, ROC14, ROC13, ROC12, ROC11, ROC10, ROC9, ROC8, ROC7, ROC6, ROC5, ROC4, ROC3, ROC2, ROC1, ROC0} = {C17, C16, C15, C14, C13, C12, C11, C10, C9, C8, C7, C6, C5, C4, C3, C2, C1, C0};
-    assign {SROA17, SROA16, SROA15, SROA14, SROA13, SROA12, SROA11, SROA10, SROA9, SROA8, SROA7, SROA6, SROA5, SROA4, SROA3, SROA2, SROA1, SROA0} = a;
-    assign {SROB17, SROB16, SROB15, SROB14, SROB13, SROB12, SROB11, SROB10, SROB9, SROB8, SROB7, SROB6, SROB5, SROB4, SROB3, SROB2, SROB1, SROB0} = b;
+    // input registers
+    reg [17:0] a_held, b_held;
+    wire a_clock = pick(REG_INPUTA_CLK, clocks);
+    wire b_clock = pick(REG_INPUTB_CLK, clocks);
+
+    always @(posedge a_clock)
+        if (pick(REG_INPUTA_RST, resets))
+            a_held <= 18'd0;
+        else if (pick(REG_INPUTA_CE, enables))
+            a_held <= a;
+
+    always @(posedge b_clock)
+        if (pick(REG_INPUTB_RST, resets))
+            b_held <= 18'd0;
+        else if (pick(REG_INPUTB_CE, enables))
+            b_held <= b;
+
+    wire [17:0] a_used = REG_INPUTA_CLK == "NONE" ? a : a_held;
+    wire [17:0] b_used = REG_INPUTB_CLK == "NONE" ? b : b_held;
+    wire [35:0] a_wide = {{18{SIGNEDA & a_used[17]}}, a_used};
+    wire [35:0] b_wide = {{18{SIGNEDB & b_used[17]}}, b_used};
+    wire [35:0] multiplied = (SOURCEA || SOURCEB) ? 36'bx : a_wide * b_wide;
+
+    // pipeline and output registers
+    reg [35:0] pipeline_held, output_held;
+    wire pipeline_clock = pick(REG_PIPELINE_CLK, clocks);
+    wire output_clock   = pick(REG_OUTPUT_CLK, clocks);
+
+    always @(posedge pipeline_clock)
+        if (pick(REG_PIPELINE_RST, resets))
+            pipeline_held <= 36'd0;
+        else if (pick(REG_PIPELINE_CE, enables))
+            pipeline_held <= multiplied;
+
+    wire [35:0] pipeline_used = REG_PIPELINE_CLK == "NONE" ? multiplied : pipeline_held;
+
+    always @(posedge output_clock)
+        if (pick(REG_OUTPUT_RST, resets))
+            output_held <= 36'd0;
+        else if (pick(REG_OUTPUT_CE, enables))
+            output_held <= pipeline_used;
+
+    assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} =
+        REG_OUTPUT_CLK == "NONE" ? pipeline_used : output_held;
+    assign {ROA17, ROA16, ROA15, ROA14, ROA13, ROA12, ROA11, ROA10, ROA9, ROA8, ROA7, ROA6, ROA5, ROA4, ROA3, ROA2, ROA1, ROA0} = a_used;
+    assign {ROB17, ROB16, ROB15, ROB14, ROB13, ROB12, ROB11, ROB10, ROB9, ROB8, ROB7, ROB6, ROB5, ROB4, ROB3, ROB2, ROB1, ROB0} = b_used;
+    assign {ROC17, ROC16, ROC15, ROC14, ROC13, ROC12, ROC11, ROC10, ROC9, ROC8, ROC7, ROC6, ROC5, ROC4, ROC3, ROC2, ROC1, ROC0} = 18'bx;
+    assign {SROA17, SROA16, SROA15, SROA14, SROA13, SROA12, SROA11, SROA10, SROA9, SROA8, SROA7, SROA6, SROA5, SROA4, SROA3, SROA2, SROA1, SROA0} = a_used;
+    assign {SROB17, SROB16, SROB15, SROB14, SROB13, SROB12, SROB11, SROB10, SROB9, SROB8, SROB7, SROB6, SROB5, SROB4, SROB3, SROB2, SROB1, SROB0} = b_used;
     assign SIGNEDP = SIGNEDA | SIGNEDB;
 endmodule

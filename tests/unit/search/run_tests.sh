@@ -45,7 +45,7 @@ if yosys -q -l "$out/multiplier.synth.log" -p "read_verilog rtl/search/registere
         -p "write_verilog -noattr $out/multiplier_netlist.v" > /dev/null 2>&1 &&
     iverilog -g2005 -Wall -Wno-timescale -Wno-portbind -o "$out/tb_registered_multiplier.vvp" -s tb_registered_multiplier \
         tests/unit/search/tb_registered_multiplier.v rtl/search/registered_multiplier.v \
-        "$out/multiplier_netlist.v" tests/unit/search/mult18x18d_model.v; then
+        "$out/multiplier_netlist.v" tests/gate/ecp5_blocks.v; then
     vvp -n "$out/tb_registered_multiplier.vvp" > "$out/icarus_multiplier.log" 2>&1
 else
     echo "netlist check or build of tb_registered_multiplier failed (see $out/multiplier.synth.log)" > "$out/icarus_multiplier.log"
