@@ -81,14 +81,38 @@ scripts/check_io_packing.py (every RGMII and SDRAM pin register in its I/O cell)
 
 ## Status
 
-Release 1.0.1 is commit 2155e7e, the image that main builds. `make release` ran
-from a clean clone of it and passed all ten of its parts in 93 minutes
-(runs/release-run, "Release 1.0.1"). It carries the two sequencer fixes listed
-under "Fixed in release 1.0.1" and a tighter network region in the floorplan that
-closes io_clk again after them (runs/pnr-network-row). Release 1.0 was commit
-222b300, also ten of ten parts. Later commits change the release target's
-reporting, documents and run records only. Everything that is not met, and every
-weakness found, is listed under "Not met or open".
+Release 1.0.1 (commit 2155e7e) is the last released image; `make release` passed
+all ten of its parts from a clean clone (runs/release-run, "Release 1.0.1").
+Release 1.0 was commit 222b300.
+
+Main now carries the rejection radius, the fixes of the thin paths and listed
+weaknesses of release 1.0.1, and a floorplan that ends the placer stall. It is not
+released: the release run of commit c4b51f2 passed its simulations (long cases,
+coverage) but no seed met every clock (runs/release-run, "Attempt at release
+1.1"). The committed seed misses io_clk at 118.01 MHz on the sort port's write
+select into the SDRAM DQ pins, and seed 4 misses core_clk at 88.64 MHz on the leaf
+locator's output queue. Later commits fix three checks that could not read the new
+image (the registered multipliers) and change documents and records only; the
+RTL is that of c4b51f2. Everything that is not met is listed under "Not met or
+open".
+
+### Main against the requirements (commit c4b51f2)
+
+| Requirement | Target | Figure | Run | Verdict |
+|---|---|---|---|---|
+| k = 1 batch of 32,768 queries | last result within 5 ms | 2,914.6 us; 2,907.8 us at a radius that keeps half the records | make tb-long, release run of c4b51f2 | met |
+| k = 1 rate | 8 million queries a second | 11.24 million; 11.27 million with the radius | the same | met |
+| k = 8 rate at the port | 2 million queries a second | 2.285 million; 2.822 million with the radius (queries covered) | the same | met |
+| New tile's tree while queries continue | ready within 50 ms | 23.98, 26.17 and 27.53 ms, every batch within 3,581.3 us | the same | met |
+| Rejection radius: drops and counts, host can tell drops from losses | specified, reviewed, tested | doc/specification.rst "Rejection radius", review rows RR-1 to RR-8; six CI cases and two long cases against the model, the host's loss check on every batch, the packer's unit testbench written from the specification (34 of 34) | make tb-verilator, make unit-core, clean-clone CI of c4b51f2 | met in simulation |
+| Radius grows selectors and packer by at most a tenth | +10% | +1.5% LUTs, +0.6% flip-flops, no block RAM or multiplier | make radius-growth (CI), runs/radius-growth | met |
+| ICP on the model with the radius | within 20 mm and 0.5° | 200 of 200 runs within 10.14 mm and 0.255°, the engine doing the rejection | runs/icp, "Rejection radius in the engine" | met |
+| Accuracy at a disabled radius | unchanged | byte-identical figures and misses on seeds 1 to 10 | runs/accuracy | met |
+| Every clock, setup and hold | committed seed and one of three others | no seed met every clock: seed 1 io_clk 118.01, seed 4 io_clk 124.07 and core_clk 88.64 MHz; hold met on both (no negative slack) | release run of c4b51f2 | not met |
+| Clock crossings, I/O packing | pass | 142 groups within bound, 51 pins and 82 registers in I/O cells, on seeds 1 and 4 | scripts/crossings.py and check_io_packing.py (27ac055) on the images of c4b51f2 | met |
+| Line coverage of rtl/ | at least 90% | 94.3% (3,766 of 3,995 lines) | make coverage, release run of c4b51f2 | met |
+| Smoke test on the synthesized netlist | scan_basic passes | failed in the release run on the multiplier model; see "Not met or open" | make gate-smoke | open |
+| CI | about 20 minutes | 15 of 15 checks in 12.5 minutes beside a release run | clean-clone `.ci/run` of c4b51f2 | met |
 
 ### Release 1.0.1 against the requirements
 
@@ -118,12 +142,12 @@ weakness found, is listed under "Not met or open".
 | Item | Figure | Run |
 |---|---|---|
 | Protocol model | 7 configurations pass, 13 rules shown needed | make model, commit 9a4458b |
-| Model tests | 427 passed | make model-test, clean-clone CI run of 2155e7e |
-| Top-level testbench, CI cases in Verilator | 28 of 28 cases, 277,411 checks, no failure | make tb-verilator, clean-clone CI run of 2155e7e |
-| Top-level testbench under Icarus | rx_errors and scan_basic, no failure | make tb-icarus-smoke, clean-clone CI run of 2155e7e |
+| Model tests | 636 passed, among them the radius, the host's loss check and a replay of 24 cases with the radius off against the earlier model | make model-test, clean-clone CI run of c4b51f2 |
+| Top-level testbench, CI cases in Verilator | 34 of 34 cases (six of them for the radius), 370,613 checks, and the host's loss check on every received batch (207 passed), no failure | make tb-verilator, clean-clone CI run of c4b51f2 |
+| Top-level testbench under Icarus | rx_errors and scan_basic, 3,976 checks, no failure | make tb-icarus-smoke, clean-clone CI run of c4b51f2 |
 | Every protocol rule and kept counterexample has its own top-level case | 15 CI cases and 3 long sweeps pass | doc/protocol_model.rst, "Testbench cases" |
 | Full 16,384-point tile built and every neighbor index compared | 630,884 checks passed | make tb-long, release run of 2155e7e |
-| All ten long cases | 12,307,055 checks, no failure | make tb-long, release run of 2155e7e |
+| All twelve long cases | 12,711,795 checks, no failure, and the host's loss check (1,068 passed) | make tb-long, release run of c4b51f2 |
 | Build time, top level against the builder testbench | the builder moves the same bytes in both; the top-level SDRAM model runs at 93% when busy and gives the builder about 168 MB/s against the testbench's 100 MB/s, and the builder testbench at the top level's rates lands within 0.3% of the top-level build times | runs/tb-long, "SDRAM share of the builds", clean clone of a40196f |
 | Heaviest tile found in the builder testbench | 41.1 ms, below the derived 41.7 ms | doc/specification.rst, "Tree build time" |
 | The three paths the requirements call hard (core_clk) | slack on seed 1 of 2155e7e (N1) 0.145 ns (store into multipliers), 0.177 ns (merge comparators), 3.758 ns (compare-and-insert); on W1 of release 1.0 2.99, 1.14 and 4.03 ns | timing_paths.py --hard, runs/pnr-network-row |
@@ -155,7 +179,8 @@ Both defects were found in release 1.0 and kept as failing cases until the fix.
 ### Clocks after place and route
 
 The exploration runs use `make pnr-seeds` with --timing-allow-fail to get
-complete reports (runs/pnr-floorplan, runs/pnr-io-closure, runs/pnr-network-row). The release runs use
+complete reports (runs/pnr-floorplan, runs/pnr-io-closure, runs/pnr-network-row,
+runs/pnr-stall with the P runs, runs/pnr-margins with the M runs). The release runs use
 no allow-fail option, so a seed that misses a clock leaves no routed image.
 Figures in MHz; targets rx_clk 125, io_clk 125, core_clk 90, ctrl_clk 50. Runs of
 earlier commits are in the records.
@@ -184,6 +209,16 @@ earlier commits are in the records.
 | Release 1.0.1 | 2155e7e | 2 | placement stopped by the 90-minute bound | | | |
 | Release 1.0.1 | 2155e7e | 3 | 169.46 | 121.55 (not met) | 94.97 | 78.64 |
 | Release 1.0.1 | 2155e7e | 4 | 164.15 | 133.30 | 95.82 | 81.28 |
+| P1 (partition) | ce5c0c5 | 1 | 162.28 | 123.78 (not met) | 98.04 | 78.89 |
+| P2 (partition) | ce5c0c5 | 2 | router stopped by the 90-minute bound | | | |
+| P3 (partition) | ce5c0c5 | 3 | 171.26 | 134.23 | 92.22 | 76.75 |
+| P4 (partition) | ce5c0c5 | 4 | 157.06 | 118.30 (not met) | 99.50 | 84.02 |
+| M1 | 2aff385 | 1 | 161.60 | 132.36 | 84.32 (not met) | 74.48 |
+| M2 | 2aff385 | 2 | 149.16 | 128.34 | 90.12 | 71.11 |
+| M3 | 2aff385 | 3 | 166.44 | 133.07 | 91.08 | 78.19 |
+| M4 | 2aff385 | 4 | router stopped by hand after 80 minutes | | | |
+| Release attempt | c4b51f2 | 1 | 155.40 | 118.01 (not met) | 95.67 | 73.54 |
+| Release attempt | c4b51f2 | 4 | 161.71 | 124.07 (not met) | 88.64 (not met) | 70.53 |
 
 Seed 1 is the committed seed.
 
@@ -192,6 +227,7 @@ Seed 1 is the committed seed.
 | Item | State and reason |
 |---|---|
 | Seeds that stop | The placer stall is fixed (see above). Seed 2 with the partitioned floorplan on the netlist of 2155e7e placed but stopped in the router at the 90-minute bound with 1,354 overused wires left, and seed 4 of the intermediate run at 2aff385 was stopped in the router after 80 minutes (runs/pnr-stall, runs/pnr-margins). A seed that does not route within the bound counts as not met. |
+| Every clock on the release attempt of c4b51f2 | No seed met every clock. Seed 1 (committed) misses io_clk by 0.474 ns: the sort port's write select reaches the SDRAM DQ pins' output registers with 7.26 ns of routing (mem.run.write_select into dq_pads[8].TXDATA0). Seed 4 misses core_clk by 0.170 ns on the leaf locator's output queue (the row below) and io_clk by 0.060 ns on a sort-run FIFO's write pointer into its block RAM. Seeds 2 and 3: see runs/release-run. The write select wants a copy per DQ byte beside the pins, or a register stage before the I/O registers; neither is made. |
 | Leaf locator output into its queue | The locator's new two-entry output queue is popped by the row sequencer's start, which tests the leaf's row count, across the device into the queue's 79 clock enables. On the intermediate run at 2aff385 this class took the top of core_clk on seeds 1 to 3 (seed 1 -0.749 ns, 84.32 MHz; seeds 2 and 3 met by 0.015 and 0.132 ns). A register slice with a registered ready between the locator and the sequencer would end the path at a register for one cycle of fill, which the derived batch counts would have to model; not made (runs/pnr-margins). |
 | io reset in the middle of a host command | Found by reading, not run: ctrl does not watch the host command FIFO's hold, so an io reset alone in the middle of a command can leave ctrl holding the first bytes of that command, which ctrl_host would join to the next command. The router side is covered (tests/unit/net/tb_command_hold.v); the ctrl side is not changed. |
 | RGMII receive margins | 0.19 and 0.20 ns on assumed figures (clock tree insertion, the 25 ps DELAYG tap, the PHY's valid window); the first things to measure on a board. |

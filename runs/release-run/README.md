@@ -1,5 +1,68 @@
 # Release runs
 
+## Attempt at release 1.1: commit c4b51f2
+
+`make release` ran from a clean clone of c4b51f2, the first commit with the
+rejection radius, the margin fixes and the partitioned floorplan, on a machine
+shared with a clean-clone CI run and a separate gate-level run. It does not
+release. Three of its checks could not read the new image, and the routed seeds
+miss two new classes.
+
+The simulated parts:
+
+    release checkout: pass
+    release pins: pass
+    release tb-long: pass      12,711,795 checks, and the host's loss check on every batch (1,068)
+    release coverage: pass     rtl line coverage 94.3% (3766 of 3995 lines)
+
+| Long case | Figure |
+|---|---|
+| long_batch_k1 | last result 2,914.6 us after the transform, 11.243 million queries a second |
+| long_k8_rate | 14,338.5 us, 2.285 million a second |
+| long_radius_k1 (radius 1,809 mm², 16,406 of 32,768 records kept) | 2,907.8 us, 11.269 million a second |
+| long_radius_k8_rate (the same radius) | 11,610.7 us, 2.822 million a second at the port |
+| long_build_during_batches, equal, gaps | trees ready 23.98, 26.17, 27.53 ms after BUILD, every batch within 3,581.3 us |
+
+The routed lane: every seed placed (the refinement took 4.8 to 7.2 minutes), and
+no seed met every clock. Figures in MHz, from nextpnr's own report:
+
+| Seed | rx_clk | io_clk | core_clk | ctrl_clk |
+|---|---|---|---|---|
+| 1 (committed) | 155.40 | 118.01 (not met) | 95.67 | 73.54 |
+| 2 | see below | | | |
+| 3 | see below | | | |
+| 4 | 161.71 | 124.07 (not met) | 88.64 (not met) | 70.53 |
+
+    -0.474 | mem.run.write_select_TRELLIS_FF_Q | dq_pads[8].dq_pad$IOL.TXDATA0 | 1.22 / 7.26 | (110,57) | (126,83)   seed 1, io_clk
+    -0.170 | search.lane1.sequencer.left_TRELLIS_FF_Q_1 | search.lane1.locator.held_valid_TRELLIS_FF_Q.LSR | 1.94 / 9.34 | (76,50) | (91,8)   seed 4, core_clk
+    -0.060 | mem.run_read_fifo.wr_bin_TRELLIS_FF_Q | mem.run_read_fifo.mem.0.0.ADA3 | 2.00 / 6.06 | (101,72) | (64,46)   seed 4, io_clk
+
+On seed 1 the sort port's write select reaches the DQ pins' output registers
+with 7.26 ns of routing, and on seed 4 the leaf locator's output queue (the
+class of runs/pnr-margins) and a sort-run FIFO's write pointer into its block
+RAM miss. Both seeds hold with no negative slack (91,199 and 91,198 endpoints),
+keep every block RAM in its region, and pass the crossing report (142 groups)
+and the I/O packing check (51 pins, 82 registers). The hard paths on seed 1 are
+2.362, 1.559 and 3.723 ns (store into multipliers, merge comparators,
+compare-and-insert).
+
+The five classes of runs/pnr-margins on seed 1: no transform multiplier path is
+among the 4,000 worst core paths; the worst path through a distance unit is
+3.123 ns (rank 1,131) and no longer through its multiplier; the command FIFO's
+hold and the message queue's block RAM are not among the 4,000 worst io paths.
+candidate_key's reset pin is still at rank 12 (1.687 ns), now from the builder's
+reset copy rather than the taken flag, and the merge tree's look_length into its
+asked registers' enables leads core_clk at 1.559 ns.
+
+Three checks failed on the image itself rather than on the design, and were fixed
+after this run: scripts/timing_paths.py and scripts/crossings.py had no model of a
+MULT18X18D with registers and stopped on every seed, and the gate-level model of
+the multiplier in tests/gate/ecp5_blocks.v stopped the netlist simulation for the
+same reason. The figures above come from the fixed scripts (commit 27ac055) run on
+this run's routed images.
+
+![placement of seed 1 of c4b51f2](../pnr-margins/placement-r1.png)
+
 ## Release 1.0.1: commit 2155e7e
 
 `make release` ran from a clean clone of commit 2155e7e with the virtual
