@@ -108,11 +108,12 @@ open".
 | Radius grows selectors and packer by at most a tenth | +10% | +1.5% LUTs, +0.6% flip-flops, no block RAM or multiplier | make radius-growth (CI), runs/radius-growth | met |
 | ICP on the model with the radius | within 20 mm and 0.5° | 200 of 200 runs within 10.14 mm and 0.255°, the engine doing the rejection | runs/icp, "Rejection radius in the engine" | met |
 | Accuracy at a disabled radius | unchanged | byte-identical figures and misses on seeds 1 to 10 | runs/accuracy | met |
-| Every clock, setup and hold | committed seed and one of three others | no seed met every clock: seed 1 io_clk 118.01, seed 4 io_clk 124.07 and core_clk 88.64 MHz; hold met on both (no negative slack) | release run of c4b51f2 | not met |
+| Every clock, setup and hold | committed seed and one of three others | no seed met every clock: seed 1 io_clk 118.01, seed 3 io_clk 120.69, seed 4 io_clk 124.07 and core_clk 88.64 MHz, seed 2 stopped in the router at the bound; hold met on seeds 1 and 4 (no negative slack) | release run of c4b51f2 | not met |
 | Clock crossings, I/O packing | pass | 142 groups within bound, 51 pins and 82 registers in I/O cells, on seeds 1 and 4 | scripts/crossings.py and check_io_packing.py (27ac055) on the images of c4b51f2 | met |
 | Line coverage of rtl/ | at least 90% | 94.3% (3,766 of 3,995 lines) | make coverage, release run of c4b51f2 | met |
-| Smoke test on the synthesized netlist | scan_basic passes | failed in the release run on the multiplier model; see "Not met or open" | make gate-smoke | open |
-| CI | about 20 minutes | 15 of 15 checks in 12.5 minutes beside a release run | clean-clone `.ci/run` of c4b51f2 | met |
+| Smoke test on the synthesized netlist | scan_basic passes | 3,844 checks passed, 0 failed, 1,261 s, with the registered multiplier model (the release run itself failed on the earlier model, which had no registers) | make gate-smoke, clean clone of 5d915a9 (same RTL as c4b51f2) | met |
+| Four-state run in Icarus | no unknown control output after reset | no X or Z on any checked port or control signal | make four-state, release run of c4b51f2 | met |
+| CI | about 20 minutes | 15 of 15 checks in 12.5 minutes beside a release run (10.5 minutes on 9631a8b) | clean-clone `.ci/run` of c4b51f2 and 9631a8b | met |
 
 ### Release 1.0.1 against the requirements
 
@@ -218,6 +219,8 @@ earlier commits are in the records.
 | M3 | 2aff385 | 3 | 166.44 | 133.07 | 91.08 | 78.19 |
 | M4 | 2aff385 | 4 | router stopped by hand after 80 minutes | | | |
 | Release attempt | c4b51f2 | 1 | 155.40 | 118.01 (not met) | 95.67 | 73.54 |
+| Release attempt | c4b51f2 | 2 | router stopped by the 90-minute bound | | | |
+| Release attempt | c4b51f2 | 3 | 165.76 | 120.69 (not met) | 97.27 | 72.06 |
 | Release attempt | c4b51f2 | 4 | 161.71 | 124.07 (not met) | 88.64 (not met) | 70.53 |
 
 Seed 1 is the committed seed.
@@ -227,12 +230,12 @@ Seed 1 is the committed seed.
 | Item | State and reason |
 |---|---|
 | Seeds that stop | The placer stall is fixed (see above). Seed 2 with the partitioned floorplan on the netlist of 2155e7e placed but stopped in the router at the 90-minute bound with 1,354 overused wires left, and seed 4 of the intermediate run at 2aff385 was stopped in the router after 80 minutes (runs/pnr-stall, runs/pnr-margins). A seed that does not route within the bound counts as not met. |
-| Every clock on the release attempt of c4b51f2 | No seed met every clock. Seed 1 (committed) misses io_clk by 0.474 ns: the sort port's write select reaches the SDRAM DQ pins' output registers with 7.26 ns of routing (mem.run.write_select into dq_pads[8].TXDATA0). Seed 4 misses core_clk by 0.170 ns on the leaf locator's output queue (the row below) and io_clk by 0.060 ns on a sort-run FIFO's write pointer into its block RAM. Seeds 2 and 3: see runs/release-run. The write select wants a copy per DQ byte beside the pins, or a register stage before the I/O registers; neither is made. |
+| Every clock on the release attempt of c4b51f2 | No seed met every clock. Seed 1 (committed) misses io_clk by 0.474 ns: the sort port's write select reaches the SDRAM DQ pins' output registers with 7.26 ns of routing (mem.run.write_select into dq_pads[8].TXDATA0). Seed 4 misses core_clk by 0.170 ns on the leaf locator's output queue (the row below) and io_clk by 0.060 ns on a sort-run FIFO's write pointer into its block RAM, and seed 3 (core 97.27 MHz) misses io_clk by 0.286 ns on the same class: the sort-run FIFOs' block RAMs are the memory unit's only ones outside the sdram region. Seed 2 was stopped in the router by the 90-minute bound. The write select wants a copy per DQ byte beside the pins, or a register stage before the I/O registers; neither is made. |
 | Leaf locator output into its queue | The locator's new two-entry output queue is popped by the row sequencer's start, which tests the leaf's row count, across the device into the queue's 79 clock enables. On the intermediate run at 2aff385 this class took the top of core_clk on seeds 1 to 3 (seed 1 -0.749 ns, 84.32 MHz; seeds 2 and 3 met by 0.015 and 0.132 ns). A register slice with a registered ready between the locator and the sequencer would end the path at a register for one cycle of fill, which the derived batch counts would have to model; not made (runs/pnr-margins). |
 | io reset in the middle of a host command | Found by reading, not run: ctrl does not watch the host command FIFO's hold, so an io reset alone in the middle of a command can leave ctrl holding the first bytes of that command, which ctrl_host would join to the next command. The router side is covered (tests/unit/net/tb_command_hold.v); the ctrl side is not changed. |
 | RGMII receive margins | 0.19 and 0.20 ns on assumed figures (clock tree insertion, the 25 ps DELAYG tap, the PHY's valid window); the first things to measure on a board. |
 | Icarus | CI runs only the two shortest top-level cases under Icarus, which is about thirty times slower than Verilator. |
-| CI time | Clean-clone runs of `.ci/run` took 5.8 minutes on 2155e7e (beside a release run), 9.9 minutes on 9087dcc and 10.7 minutes on 4522e99, 13 of 13 checks passing in each. A planted run stopped at its bound now fails the planted-fault check instead of counting as caught (tests/flow/test_mutants.py); the bound is six times the unplanted run, at least two minutes. |
+| CI time | Clean-clone runs of `.ci/run` took 12.5 minutes on c4b51f2 and 10.5 minutes on 9631a8b, 15 of 15 checks passing in each, both beside a release run on the same machine; 5.8 minutes on 2155e7e with 13 checks. A planted run stopped at its bound fails the planted-fault check instead of counting as caught (tests/flow/test_mutants.py); the bound is six times the unplanted run, at least two minutes. |
 | Search throughput in unit tests | tb_search_core now holds every batch to the cycle count that tests/unit/search/gen_cases.py derives from its leaf rows and the lanes' stage counts (doc/specification.rst, "Batch timing"), plus one cycle for each cycle the testbench held data back. That allowance is not derived; its smallest spare in the suites is 3 cycles. The claim that a pair of queries never costs more than its slower query is argued in the specification and was checked only on the suites' batches. |
 | Hard-path classes | timing_paths.py --hard chooses its three classes by instance name, so a renamed cell can leave its class. |
 | Split rule span | Spans 1 to 3 of the layer rule's gap score were compared only on seeds 1 to 10, from a script that was not kept. On seeds 11 to 30, which no recorded run had used, span 4 gives 97.45% and 96.61% (lowest seeds 95.67% and 95.62%) and span 0 gives 97.04% and 96.19% (runs/accuracy, "Seeds 11 to 30"). |

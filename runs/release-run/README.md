@@ -14,6 +14,8 @@ The simulated parts:
     release pins: pass
     release tb-long: pass      12,711,795 checks, and the host's loss check on every batch (1,068)
     release coverage: pass     rtl line coverage 94.3% (3766 of 3995 lines)
+    release gate-smoke: fail   the gate-level multiplier model had no registers (see below)
+    release four-state: pass
 
 | Long case | Figure |
 |---|---|
@@ -29,13 +31,21 @@ no seed met every clock. Figures in MHz, from nextpnr's own report:
 | Seed | rx_clk | io_clk | core_clk | ctrl_clk |
 |---|---|---|---|---|
 | 1 (committed) | 155.40 | 118.01 (not met) | 95.67 | 73.54 |
-| 2 | see below | | | |
-| 3 | see below | | | |
+| 2 | router stopped by the 90-minute bound | | | |
+| 3 | 165.76 | 120.69 (not met) | 97.27 | 72.06 |
 | 4 | 161.71 | 124.07 (not met) | 88.64 (not met) | 70.53 |
 
     -0.474 | mem.run.write_select_TRELLIS_FF_Q | dq_pads[8].dq_pad$IOL.TXDATA0 | 1.22 / 7.26 | (110,57) | (126,83)   seed 1, io_clk
     -0.170 | search.lane1.sequencer.left_TRELLIS_FF_Q_1 | search.lane1.locator.held_valid_TRELLIS_FF_Q.LSR | 1.94 / 9.34 | (76,50) | (91,8)   seed 4, core_clk
     -0.060 | mem.run_read_fifo.wr_bin_TRELLIS_FF_Q | mem.run_read_fifo.mem.0.0.ADA3 | 2.00 / 6.06 | (101,72) | (64,46)   seed 4, io_clk
+
+Seed 3 misses io_clk by 0.286 ns on the sort-run read FIFO's write pointer into
+its block RAM, which the placer put at (64,22), 37 columns from its write logic:
+
+    -0.286 | mem.run_read_fifo.rd_bin_at_wr_TRELLIS_FF_Q_1 | mem.run_read_fifo.mem.0.0.ADA3 | 2.08 / 6.21 | (101,60) | (64,22)
+
+The sort-run FIFOs are the memory unit's only block RAMs outside the sdram region,
+and seeds 3 and 4 both miss on them, so they belong in that region.
 
 On seed 1 the sort port's write select reaches the DQ pins' output registers
 with 7.26 ns of routing, and on seed 4 the leaf locator's output queue (the
@@ -59,7 +69,9 @@ after this run: scripts/timing_paths.py and scripts/crossings.py had no model of
 MULT18X18D with registers and stopped on every seed, and the gate-level model of
 the multiplier in tests/gate/ecp5_blocks.v stopped the netlist simulation for the
 same reason. The figures above come from the fixed scripts (commit 27ac055) run on
-this run's routed images.
+this run's routed images. With the registered model (commit 5d915a9, the same RTL)
+`make gate-smoke` ran from a separate clean clone and passed: scan_basic 3,844
+checks, 0 failed, in 1,261 s.
 
 ![placement of seed 1 of c4b51f2](../pnr-margins/placement-r1.png)
 
