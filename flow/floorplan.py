@@ -10,8 +10,9 @@
 REGIONS = [
     # the network unit's FIFO block RAMs in the block RAM row beside the PHY pins
     ("network", 0, 40, 30, 52, "DP16KD", ["net."]),
-    # the memory unit's upload buffers and scan point FIFO beside the SDRAM banks
-    ("sdram", 86, 24, 126, 95, "DP16KD", ["mem.upload", "mem.scan_point_fifo"]),
+    # the memory unit's upload buffers and its scan point and sort-run FIFOs beside the SDRAM banks
+    ("sdram", 86, 24, 126, 95, "DP16KD", ["mem.upload", "mem.scan_point_fifo", "mem.run_read_fifo",
+                                          "mem.run_write_fifo"]),
 ]
 
 # Every other block RAM is bound to the sites that no region holds. The annealing

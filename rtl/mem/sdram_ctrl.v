@@ -95,8 +95,15 @@ module sdram_ctrl #(
     reg  data_phase;
     wire issue_data  = data_phase;
 
+    // Write data is taken a cycle before its WRITE and held in write_word, so
+    // the clients' word selects reach a fabric register and not the DQ pins'
+    // output registers at the far edge. take_ahead is data_phase one cycle
+    // early for a write burst, which the controller testbench asserts.
+    reg        take_ahead;
+    reg [15:0] write_word;
+
     assign req_ready = state == ST_IDLE && !waiting && !refresh_due;
-    assign wr_take   = issue_data && burst_write;
+    assign wr_take   = take_ahead;
     assign wr_client = burst_client;
 
     // next pin values, decided one cycle ahead
@@ -158,8 +165,11 @@ module sdram_ctrl #(
         sdram_we_n    <= command[0];
         sdram_ba      <= pin_ba;
         sdram_a       <= pin_a;
-        sdram_dq_o    <= wr_data;
+        sdram_dq_o    <= write_word;
     end
+
+    always @(posedge clk)
+        write_word <= wr_data;
 
     // Every DQ and DQM pin needs its own flop to be packed into its I/O cell.
     // keep on each single-bit process stops Yosys from merging the copies.
@@ -183,6 +193,7 @@ module sdram_ctrl #(
             wait_count        <= 3'd0;
             waiting           <= 1'b1;
             data_phase        <= 1'b0;
+            take_ahead        <= 1'b0;
             ras_count         <= 3'd0;
             refresh_timer     <= 10'd0;
             refresh_due       <= 1'b0;
@@ -212,6 +223,10 @@ module sdram_ctrl #(
                 waiting    <= wait_count != 3'd1;
             end
             data_phase <= state == ST_DATA && (waiting ? wait_count == 3'd1 : words_left != 8'd1);
+            // the data_phase of the next cycle, one cycle earlier
+            take_ahead <= state == ST_DATA && burst_write &&
+                          (waiting ? wait_count == 3'd2 || (wait_count == 3'd1 && words_left != 8'd1)
+                                   : words_left != 8'd1 && words_left != 8'd2);
 
             if (!waiting) begin
                 case (state)

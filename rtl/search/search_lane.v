@@ -80,6 +80,9 @@ module search_lane (
         .write_data    (node_data)
     );
 
+    wire        located_valid, located_ready;
+    wire [78:0] located;
+
     leaf_locator locator (
         .clk           (clk),
         .rst           (rst),
@@ -92,13 +95,27 @@ module search_lane (
         .in_query      (query_number),
         .node_address  (locator_address),
         .node_data     (locator_node),
-        .out_valid     (leaf_valid),
-        .out_ready     (leaf_ready),
-        .out_point     (leaf_point),
-        .out_saturated (leaf_saturated),
-        .out_query     (leaf_query),
-        .out_base      (leaf_base),
-        .out_rows      (leaf_rows)
+        .out_valid     (located_valid),
+        .out_ready     (located_ready),
+        .out_point     (located[78:31]),
+        .out_saturated (located[30]),
+        .out_query     (located[29:15]),
+        .out_base      (located[14:5]),
+        .out_rows      (located[4:0])
+    );
+
+    // The sequencer's start decides the locator's pop, and the two can be
+    // placed far apart beside their own block RAMs. The slice's registered
+    // ready keeps that decision inside the sequencer.
+    skid_buffer #(.WIDTH(79), .RESET_DATA(0)) leaf_slice (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (located_valid),
+        .in_ready  (located_ready),
+        .in_data   (located),
+        .out_valid (leaf_valid),
+        .out_ready (leaf_ready),
+        .out_data  ({leaf_point, leaf_saturated, leaf_query, leaf_base, leaf_rows})
     );
 
     // row sequencer

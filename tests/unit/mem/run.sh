@@ -63,7 +63,7 @@ verilate() {
 
 model=sim/sdram_model.v
 board="tests/unit/mem/sdram_board.v $model"
-mem_rtl="rtl/net/skid_buffer.v rtl/mem/mem_arbiter.v rtl/mem/mem_top.v rtl/mem/scan_reader.v rtl/mem/sdram_ctrl.v
+mem_rtl="rtl/common/skid_buffer.v rtl/mem/mem_arbiter.v rtl/mem/mem_top.v rtl/mem/scan_reader.v rtl/mem/sdram_ctrl.v
          rtl/mem/sort_port.v rtl/mem/upload_dma.v rtl/mem/upload_parser.v"
 common_rtl="rtl/common/async_fifo.v rtl/common/cdc_bus.v rtl/common/sync_bits.v rtl/common/reset_copy.v"
 

@@ -202,6 +202,30 @@ module tb_sdram_ctrl;
     integer cycle = 0;
     always @(posedge clk) cycle = cycle + 1;
 
+    // The controller takes write data a cycle ahead of its data phase, so the
+    // take must be the next cycle's write data phase exactly. A reset in the
+    // cycle after a take drops that word.
+    reg     take_before = 1'b0;
+    reg     reset_before = 1'b1;
+    integer takes_compared = 0;
+    integer takes_dropped = 0;
+
+    always @(posedge clk) begin
+        if (!reset_before && rst)
+            takes_dropped = takes_dropped + take_before;
+        if (!rst && !reset_before) begin
+            if ((dut.data_phase && dut.burst_write) !== take_before) begin
+                if (errors < 20)
+                    $display("FAIL: cycle %0d write data phase %b, taken ahead %b",
+                             cycle, dut.data_phase && dut.burst_write, take_before);
+                errors = errors + 1;
+            end
+            takes_compared = takes_compared + take_before;
+        end
+        take_before  <= wr_take;
+        reset_before <= rst;
+    end
+
     initial begin
         forget_all;
         repeat (5) @(negedge clk);
@@ -293,6 +317,11 @@ module tb_sdram_ctrl;
         end
         if (refreshes * 7812 < cycle * 8 - 3 * (INIT_CYCLES * 8 + 20000)) begin
             $display("FAIL: only %0d refreshes in %0d cycles", refreshes, cycle);
+            errors = errors + 1;
+        end
+        if (takes_compared + takes_dropped != words_written || takes_compared == 0) begin
+            $display("FAIL: %0d early takes matched a data phase and %0d were dropped by a reset, %0d words written",
+                     takes_compared, takes_dropped, words_written);
             errors = errors + 1;
         end
         if (words_checked < 40000) begin

@@ -109,6 +109,7 @@ def batch_cycles(rows, k, depth):
     entered = {}
     free_turn = [[0, 0, 0], [0, 0, 0]]
     starts = [[], []]
+    pops = [[], []]
     takes = [[], []]
     previous = [None, None]
     offered = 1
@@ -131,7 +132,7 @@ def batch_cycles(rows, k, depth):
 
         # A ring turn comes round every three cycles. The query enters on the first free one, walks
         # D + 1 turns, and leaves on its own turn once the query before it has left and the output
-        # queue has room, which it has from the cycle after the sequencer took the query two before.
+        # queue has room, which it has from the cycle after the slice took the query two before.
         enter = front.time
         while enter < free_turn[lane][enter % 3]:
             enter += 1
@@ -139,15 +140,29 @@ def batch_cycles(rows, k, depth):
         leave = enter + 3 * (depth + 1)
         earliest = previous[lane]["leave"] + 1 if previous[lane] else 0
         if number >= 2:
-            earliest = max(earliest, starts[lane][number - 2] + 1)
+            earliest = max(earliest, pops[lane][number - 2] + 1)
         while leave < earliest:
             leave += 3
         free_turn[lane][enter % 3] = leave
 
+        # The locator's output register holds the query from the cycle after it leaves, or after the
+        # query before was popped. The slice pops it when its spare register is empty, which it is
+        # from the cycle after the sequencer took the query two before, and the query reaches the
+        # slice's main register in the cycle after the pop or after the sequencer took the query before.
+        output = leave + 1
+        if number >= 1:
+            output = max(output, pops[lane][number - 1] + 1)
+        pop = output
+        if number >= 2:
+            pop = max(pop, starts[lane][number - 2] + 1)
+        pops[lane].append(pop)
+
         # Row sequencer: one row a cycle at k = 1. At k > 1 a row every fourth cycle and last rows 2k
         # apart. A start also needs k free entries in the lane's result buffer, and an entry is free
         # again two cycles after the gatherer takes it.
-        start = leave + 1
+        start = pop + 1
+        if number >= 1:
+            start = max(start, starts[lane][number - 1] + 1)
         before = previous[lane]
         if before and k == 1:
             start = max(start, before["start"] + before["rows"])

@@ -12,7 +12,7 @@ freq=${FREQ:-120}
 
 for unit in $units; do
     yosys -q -l "$out/$unit.synth.log" \
-        -p "read_verilog rtl/search/*.v tests/unit/search/ooc_*.v" \
+        -p "read_verilog rtl/search/*.v rtl/common/skid_buffer.v tests/unit/search/ooc_*.v" \
         -p "synth_ecp5 -nowidelut -top $unit -json $out/$unit.json" \
         -p "tee -o $out/$unit.stat.txt stat"
 done

@@ -53,12 +53,12 @@ fi
 record "icarus tb_registered_multiplier" "$out/icarus_multiplier.log"
 
 iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_knn_select.vvp" -s tb_knn_select \
-    tests/unit/search/tb_knn_select.v rtl/search/*.v
+    tests/unit/search/tb_knn_select.v rtl/search/*.v rtl/common/skid_buffer.v
 vvp -n "$out/tb_knn_select.vvp" > "$out/icarus_select.log" 2>&1
 record "icarus tb_knn_select" "$out/icarus_select.log"
 
 iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_search_core.vvp" -s tb_search_core \
-    tests/unit/search/tb_search_core.v rtl/search/*.v
+    tests/unit/search/tb_search_core.v rtl/search/*.v rtl/common/skid_buffer.v
 # Icarus runs the small suites that were asked for
 for suite in $suites; do
     case $suite in tiny|mid) ;; *) continue ;; esac
@@ -69,7 +69,7 @@ done
 # Verilator
 for tb in tb_lane_transform tb_knn_select tb_search_core; do
     verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module "$tb" \
-        -Mdir "$out/verilator/$tb" -o "$tb" tests/unit/search/$tb.v rtl/search/*.v > "$out/verilator/$tb.build.log" 2>&1 \
+        -Mdir "$out/verilator/$tb" -o "$tb" tests/unit/search/$tb.v rtl/search/*.v rtl/common/skid_buffer.v > "$out/verilator/$tb.build.log" 2>&1 \
         || echo "Verilator build of $tb failed" >> "$out/verilator/$tb.build.log"
 done
 "$out/verilator/tb_lane_transform/tb_lane_transform" +cases="$out/cases/transform" > "$out/verilator_transform.log" 2>&1

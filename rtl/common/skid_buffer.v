@@ -1,6 +1,7 @@
 // Two-entry register slice for a valid/ready stream, with registered ready
 module skid_buffer #(
-    parameter WIDTH = 8
+    parameter WIDTH      = 8,
+    parameter RESET_DATA = 1
 ) (
     input  wire             clk,
     input  wire             rst,
@@ -21,25 +22,32 @@ module skid_buffer #(
     assign out_valid = main_valid;
     assign out_data  = main_data;
 
+    wire move       = out_ready || !main_valid;
+    wire load_main  = move && (spare_valid || in_valid);
+    wire load_spare = !move && in_valid && !spare_valid;
+
     always @(posedge clk) begin
         if (rst) begin
             main_valid  <= 1'b0;
-            main_data   <= {WIDTH{1'b0}};
             spare_valid <= 1'b0;
-            spare_data  <= {WIDTH{1'b0}};
-        end else if (out_ready || !main_valid) begin
-            if (spare_valid) begin
-                main_valid  <= 1'b1;
-                main_data   <= spare_data;
-                spare_valid <= 1'b0;
-            end else begin
-                main_valid <= in_valid;
-                if (in_valid)
-                    main_data <= in_data;
-            end
+        end else if (move) begin
+            main_valid  <= spare_valid || in_valid;
+            spare_valid <= 1'b0;
         end else if (in_valid && !spare_valid) begin
             spare_valid <= 1'b1;
-            spare_data  <= in_data;
+        end
+    end
+
+    // With RESET_DATA = 0 the data registers have no reset, which keeps a wide
+    // slice off the reset net.
+    always @(posedge clk) begin
+        if (load_main)
+            main_data <= spare_valid ? spare_data : in_data;
+        if (load_spare)
+            spare_data <= in_data;
+        if (rst && RESET_DATA != 0) begin
+            main_data  <= {WIDTH{1'b0}};
+            spare_data <= {WIDTH{1'b0}};
         end
     end
 
