@@ -34,17 +34,17 @@ its memories.
               y 40 to 52          unit                             queues are read and written by logic that
                                                                    must sit beside the PHY pins.
    sdram      x 86 to 126,        the 8 block RAMs of the upload   The upload buffers feed SDRAM write data,
-              y 24 to 95          DMA and the 2 of the scan        which leaves from the DQ pins' output
-                                  point FIFO                       registers at x = 126. The scan FIFO's
-                                                                   write side sits with the scan reader
-                                                                   beside the SDRAM controller.
-   elsewhere  the 148 block RAM   the other 146 block RAMs         A block RAM never takes a site of another
+              y 24 to 95          DMA, the 2 of the scan point     which leaves from the DQ pins' output
+                                  FIFO and the 4 of the two        registers at x = 126. The FIFOs' io
+                                  sort-run FIFOs                   sides sit with the scan reader and the
+                                                                   sort port beside the SDRAM controller.
+   elsewhere  the 148 block RAM   the other 142 block RAMs         A block RAM never takes a site of another
               sites outside the                                    region, so the refinement cannot push a
               two regions                                          region's block RAM out (see below).
    =========  ==================  ===============================  ==============================================
 
 The network region spans only the block RAM row at y = 46, whose 12 sites at
-x = 4 to 28 take its 8 block RAMs. The sdram region holds 48 sites against the 10
+x = 4 to 28 take its 8 block RAMs. The sdram region holds 48 sites against the 14
 it must take, so the search keeps enough sites elsewhere (164 of 208 are used).
 The network region first ran from y = 8 to 88. With the sequencer fixes after
 release 1.0 the placer spread the network unit's block RAMs over the rows at
@@ -53,7 +53,11 @@ frame parser, and the path from the FIFO's hold to the parser's state took 5.8 n
 of routing (io_clk slack -0.14 to -0.25 ns on seeds 2, 3 and 4, runs/pnr-network-row). The scan point FIFO joined the sdram region after two seeds of commit
 15ecb38 put its block RAMs at y = 82 in the search, 15 to 30 tiles from the
 scan reader's write pointer, which then took 6.3 to 7.0 ns of routing to reach
-the address pins (io_clk slack down to -0.65 ns).
+the address pins (io_clk slack down to -0.65 ns). The sort-run FIFOs joined it for
+the same reason after the release run of c4b51f2, in which two seeds put their
+block RAMs at x = 64, 37 columns from the sort port, and missed io_clk by up to
+0.29 ns on the write pointers into the RAMs' address pins (runs/release-run). Their
+core sides are the builder's, which has 11.1 ns for the longer route.
 Every other block RAM is bound to a third region, elsewhere, which holds exactly
 the block RAM sites that the two regions leave. The static placer ends with a
 simulated-annealing refinement, and its swap of two cells tests the region of the

@@ -547,7 +547,9 @@ the PIOs on the rising edge of io_clk. The SDRAM clock is PLL A's CLKOS,
 forwarded through an ODDRX1F. It lags io_clk by L = 3.33 ns, which is 2.5 steps
 of the 750 MHz VCO (CLKOS_CPHASE 7 and CLKOS_FPHASE 4 against CLKOP's 5 and 0).
 Read data is captured in the PIO input registers on io_clk, READ_LATENCY = 4
-edges after the edge that launched the READ.
+edges after the edge that launched the READ. The controller takes each write word
+from its client a cycle before the WRITE and holds it in a fabric register, so the
+clients' word selects never reach the DQ output registers at the device's edge.
 
 .. table:: SDRAM figures
 

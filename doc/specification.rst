@@ -332,7 +332,11 @@ first keeps the transform moving while the ring is full, so a bubble behind the
 query just taken never meets a turn that has just come free. The second lets
 queries leave in consecutive cycles. A single register in either place would
 cost a whole turn in each case, and below depth 3 the ring would settle into
-losing a turn on every query, 4 cycles a query at depth 2 instead of 3.
+losing a turn on every query, 4 cycles a query at depth 2 instead of 3. The row
+sequencer takes the located queries from a two-entry register slice whose ready is
+a register. The locator and the sequencer are placed beside their own block RAMs,
+often far apart, and the slice keeps the sequencer's start decision out of the
+route to the locator's output queue. It adds one cycle to every query's path.
 
 The lanes are coupled in two places, and only the lane that is ahead ever waits:
 
@@ -352,8 +356,8 @@ the lane ahead and its records wait for no one. A pair of queries 2i and 2i + 1
 therefore never costs more than the slower of the two. A batch whose leaves
 differ between the lanes still takes longer than the slower lane's own sum. The
 full suite's 600 queries at k = 8 and depth 8 have lane sums of 6,432 and 6,148
-cycles and take 6,578. A batch whose lanes take 20-row and 11-row leaves in turn,
-swapping every 128 queries, takes 23,118 cycles at k = 8 against lane sums of
+cycles and take 6,579. A batch whose lanes take 20-row and 11-row leaves in turn,
+swapping every 128 queries, takes 23,119 cycles at k = 8 against lane sums of
 19,392 and 17,808, and against 300 × 80 = 24,000 for the slower query of every
 pair.
 
@@ -365,7 +369,7 @@ pair.
    Transform                                                   T = 7
    Locator queue                                               1
    Locator ring                                                3(D + 1)
-   Locator output register to the first row issue              1
+   Locator output register and slice to the first row issue    2
    Row register, store read and distance unit                  1 + S + U (S = 3, U = 6)
    Selector at k = 1                                           6
    Selector at k > 1                                           7, and 2 a neighbor
@@ -381,15 +385,15 @@ register, the sent count and batch_done.
 
 The testbench counts cycles from the one after the core takes the batch, offers
 the first point one cycle later, and counts one more cycle to see batch_done.
-Lane 0's first row then issues T + 3D + 6 cycles into the batch and lane 1's a
+Lane 0's first row then issues T + 3D + 7 cycles into the batch and lane 1's a
 cycle later. When the lanes do not hold each other back and the locator does not
 set the pace, a batch takes at most B + F cycles, where B is the slower lane's
-sum of query costs and the fill F is T + S + U + 3D + 3k + 16, which is
-3D + 3k + 32 today, with one more when the slower lane is lane 1. The 3k covers
+sum of query costs and the fill F is T + S + U + 3D + 3k + 17, which is
+3D + 3k + 33 today, with one more when the slower lane is lane 1. The 3k covers
 the last query's merge and the other lane's last record, which the gatherer may
 have to take after it. For example, the full suite's 2,000 queries at k = 1 and
-depth 6 have lane sums of 16,502 and 16,517 cycles, so B + F is 16,571, and the
-batch takes 16,570 because its last query is in the slower lane. A pipeline
+depth 6 have lane sums of 16,502 and 16,517 cycles, so B + F is 16,572, and the
+batch takes 16,571 because its last query is in the slower lane. A pipeline
 register added to the transform or to the distance units adds one to T or U.
 
 tb_search_core holds every batch that drains to the cycle count that
@@ -400,8 +404,8 @@ transform and the locator queue cycle by cycle, so it covers both couplings and
 the locator's turns. Every batch of the tiny, mid and full suites that runs
 without stalls ends in exactly the derived cycle. The allowance for held cycles
 is not derived. On the 31 batches of the three suites that run with stalls, the
-count came out 0 to 87 cycles above the derived one and at least 3 cycles inside
-the limit. The stage counts are set at the top of gen_cases.py, and a change to a
+count came out 0 to 58 cycles above the derived one and at least 2 cycles inside
+the limit (commit deb254e). The stage counts are set at the top of gen_cases.py, and a change to a
 pipeline's length must change them too.
 
 Rejection radius
@@ -685,7 +689,7 @@ leaf to 20 rows. Because a pair of queries never costs more than its slower quer
 which meets the 8 million of the requirements with 12% to spare. The locator's
 D + 1 is at most 9 cycles, below the worst leaf. The packer takes 3k + 3 cycles a
 record and 5 cycles a frame, so at k = 1 it keeps up with 14.9 million records a
-second. The search unit testbench measures 16,570 cycles for 2,000 queries at
+second. The search unit testbench measures 16,571 cycles for 2,000 queries at
 depth 6 (tests/unit/search, full suite), the derived count, which is 10.9 million
 a second with the batch's fill.
 
@@ -693,7 +697,7 @@ k = 1 batch time
 ~~~~~~~~~~~~~~~~
 
 A 32,768-query batch is 16,384 pairs of at most 20 cycles, which is 327,680
-cycles or 3.64 ms of search at worst. Its fill adds 3D + 36 cycles at most, 60 at
+cycles or 3.64 ms of search at worst. Its fill adds 3D + 37 cycles at most, 61 at
 depth 8 (0.7 µs).
 The scan is read from SDRAM at 6 bytes a query. During a line-rate upload the
 arbiter still leaves scan reads 55.7 MB/s (see "SDRAM budget"), or 9.28 million
