@@ -22,9 +22,12 @@ module skid_buffer #(
     assign out_valid = main_valid;
     assign out_data  = main_data;
 
+    // Without a data reset the data registers load whenever they may, and
+    // the valid flags say what they hold. Their enables are then the move and
+    // the spare's own flag, the shortest that the slice allows.
     wire move       = out_ready || !main_valid;
-    wire load_main  = move && (spare_valid || in_valid);
-    wire load_spare = !move && in_valid && !spare_valid;
+    wire load_main  = RESET_DATA != 0 ? move && (spare_valid || in_valid) : move;
+    wire load_spare = RESET_DATA != 0 ? !move && in_valid && !spare_valid : !spare_valid;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -39,7 +42,7 @@ module skid_buffer #(
     end
 
     // With RESET_DATA = 0 the data registers have no reset, which keeps a wide
-    // slice off the reset net.
+    // slice off the reset net
     always @(posedge clk) begin
         if (load_main)
             main_data <= spare_valid ? spare_data : in_data;

@@ -52,30 +52,50 @@ module mem_arbiter (
 
     wire scan_turn = scan_valid && (upload_streak == 2'd2 || !upload_valid);
 
+    wire [1:0] grant_next = scan_turn    ? CLIENT_SCAN :
+                            upload_valid ? CLIENT_UPLOAD :
+                            run_valid    ? CLIENT_RUN : grant;
+
     always @(posedge clk) begin
         if (rst)
             grant <= CLIENT_UPLOAD;
-        else if (scan_turn)
-            grant <= CLIENT_SCAN;
-        else if (upload_valid)
-            grant <= CLIENT_UPLOAD;
-        else if (run_valid)
-            grant <= CLIENT_RUN;
+        else
+            grant <= grant_next;
+    end
+
+    // The address goes to the SDRAM pins' registers in the cycle of the grant,
+    // so it is selected a cycle early into a register. A request is offered to
+    // the controller only once its client has held it for a cycle, and a client
+    // holds its address while its valid is up, so the register always holds the
+    // offered address (tb_mem_top asserts this).
+    reg [23:0] address_held;
+    reg        granted_seen;
+
+    wire upload_take = upload_valid && upload_ready;
+    wire scan_take   = scan_valid && scan_ready;
+    wire run_take    = run_valid && run_ready;
+
+    always @(posedge clk) begin
+        address_held <= grant_next == CLIENT_UPLOAD ? upload_address :
+                        grant_next == CLIENT_SCAN   ? scan_address : run_address;
+        granted_seen <= !rst && (grant_next == CLIENT_UPLOAD ? upload_valid && !upload_take :
+                                 grant_next == CLIENT_SCAN   ? scan_valid && !scan_take :
+                                                               run_valid && !run_take);
     end
 
     wire pick_upload = grant == CLIENT_UPLOAD;
     wire pick_scan   = grant == CLIENT_SCAN;
     wire pick_run    = grant == CLIENT_RUN;
 
-    assign req_valid   = pick_upload ? upload_valid : pick_scan ? scan_valid : run_valid;
+    assign req_valid   = granted_seen && (pick_upload ? upload_valid : pick_scan ? scan_valid : run_valid);
     assign req_client  = grant;
     assign req_write   = pick_upload || (pick_run && run_write);
-    assign req_address = pick_upload ? upload_address : pick_scan ? scan_address : run_address;
+    assign req_address = address_held;
     assign req_words   = pick_upload ? upload_words : pick_scan ? scan_words : run_words;
 
-    assign upload_ready = req_ready && pick_upload;
-    assign scan_ready   = req_ready && pick_scan;
-    assign run_ready    = req_ready && pick_run;
+    assign upload_ready = req_ready && granted_seen && pick_upload;
+    assign scan_ready   = req_ready && granted_seen && pick_scan;
+    assign run_ready    = req_ready && granted_seen && pick_run;
 
     always @(posedge clk) begin
         if (rst)

@@ -133,14 +133,16 @@ module sdram_ctrl #(
                         pin_ba  = 2'd0;
                         pin_a   = MODE_WORD;
                     end
-                ST_IDLE:
-                    if (refresh_due) begin
+                // The row goes out with every idle command, which REF and NOP
+                // ignore, so the address pins never wait for the grant.
+                ST_IDLE: begin
+                    pin_ba = req_address[10:9];
+                    pin_a  = req_address[23:11];
+                    if (refresh_due)
                         command = CMD_REF;
-                    end else if (req_valid) begin
+                    else if (req_valid)
                         command = CMD_ACT;
-                        pin_ba  = req_address[10:9];
-                        pin_a   = req_address[23:11];
-                    end
+                end
                 ST_DATA: begin
                     command = burst_write ? CMD_WRITE : CMD_READ;
                     pin_oe  = burst_write;

@@ -278,6 +278,7 @@ module upload_dma (
             count_valid      <= 1'b0;
             merge_valid      <= 1'b0;
             request          <= 1'b0;
+            address          <= 24'd0;
             frame_accepted   <= 1'b0;
             frame_refused    <= 1'b0;
             refused_area     <= 2'd0;

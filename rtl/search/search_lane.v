@@ -106,16 +106,20 @@ module search_lane (
 
     // The sequencer's start decides the locator's pop, and the two can be
     // placed far apart beside their own block RAMs. The slice's registered
-    // ready keeps that decision inside the sequencer.
-    skid_buffer #(.WIDTH(79), .RESET_DATA(0)) leaf_slice (
+    // ready keeps that decision inside the sequencer, and the slice carries the
+    // sequencer's one-row test ready made.
+    wire located_short = located[4:0] <= 5'd1;
+    wire leaf_short;
+
+    skid_buffer #(.WIDTH(80), .RESET_DATA(0)) leaf_slice (
         .clk       (clk),
         .rst       (rst),
         .in_valid  (located_valid),
         .in_ready  (located_ready),
-        .in_data   (located),
+        .in_data   ({located, located_short}),
         .out_valid (leaf_valid),
         .out_ready (leaf_ready),
-        .out_data  ({leaf_point, leaf_saturated, leaf_query, leaf_base, leaf_rows})
+        .out_data  ({leaf_point, leaf_saturated, leaf_query, leaf_base, leaf_rows, leaf_short})
     );
 
     // row sequencer
@@ -147,6 +151,7 @@ module search_lane (
         .leaf_query     (leaf_query),
         .leaf_base      (leaf_base),
         .leaf_rows      (leaf_rows),
+        .leaf_short     (leaf_short),
         .result_pop     (result_popped),
         .row_valid      (row_valid),
         .row_first      (row_first),

@@ -101,6 +101,21 @@ module tb_mem_top;
         end
     endtask
 
+    // The arbiter selects the granted client's address a cycle early into a
+    // register, so every offered request must carry its client's live address.
+    integer requests_compared = 0;
+    reg [23:0] granted_address;
+
+    always @(posedge io_clk) begin
+        granted_address = dut.arbiter.grant == 2'd0 ? dut.arbiter.upload_address :
+                          dut.arbiter.grant == 2'd1 ? dut.arbiter.scan_address : dut.arbiter.run_address;
+        if (!dut.arbiter.rst && dut.arbiter.req_valid) begin
+            requests_compared = requests_compared + 1;
+            if (dut.arbiter.req_address !== granted_address)
+                fail("arbiter's registered address differs from the granted client's");
+        end
+    end
+
     // reference model of the four areas
     reg [47:0] expected_point [0:4 * 32768 - 1];
     reg        written        [0:4 * 32768 - 1];
@@ -921,12 +936,14 @@ module tb_mem_top;
         release_all;
         claim(SCAN1, 16'd4, 700, WRONG_SCAN);
 
+        if (requests_compared == 0)
+            fail("no SDRAM request was compared with its client's address");
         if (errors != 0) begin
             $display("FAIL: tb_mem_top, %0d errors in %0d checks", errors, checks);
             $fatal(1);
         end
-        $display("PASS: tb_mem_top, %0d checks, %0d frames, %0d refreshes, %0d words read, %0d written",
-                 checks, frames_total, refresh_total, read_total, write_total);
+        $display("PASS: tb_mem_top, %0d checks, %0d frames, %0d refreshes, %0d words read, %0d written, %0d request addresses",
+                 checks, frames_total, refresh_total, read_total, write_total, requests_compared);
         $finish;
     end
 

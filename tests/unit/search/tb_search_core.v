@@ -437,6 +437,28 @@ module tb_search_core;
         end
     end
 
+    // Each row sequencer holds k a cycle after the core. A change of k must find both sequencers idle,
+    // with no row to issue and no merge wait running.
+    wire [1:0] sequencer_active = {dut.lane1.sequencer.issue || dut.lane1.sequencer.busy || !dut.lane1.sequencer.merge_done,
+                                   dut.lane0.sequencer.issue || dut.lane0.sequencer.busy || !dut.lane0.sequencer.merge_done};
+    wire [1:0] sequencer_k_late = {dut.lane1.sequencer.lane_k != dut.lane1.sequencer.k,
+                                   dut.lane0.sequencer.lane_k != dut.lane0.sequencer.k};
+    integer k_changes = 0, k_faults = 0;
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            for (lane = 0; lane < 2; lane = lane + 1) begin
+                if (sequencer_k_late[lane])
+                    k_changes = k_changes + 1;
+                if (sequencer_k_late[lane] && sequencer_active[lane]) begin
+                    k_faults = k_faults + 1;
+                    if (k_faults < 4)
+                        $display("lane %0d: k changes while its row sequencer is active, at %0t", lane, $time);
+                end
+            end
+        end
+    end
+
     // no unknown control output once reset has been seen
     integer unknowns = 0;
     reg     after_reset = 1'b0;
@@ -452,13 +474,15 @@ module tb_search_core;
 
     always @(posedge clk) begin
         if (state == FINISHED) begin
-            if (index_errors != 0 || overruns != 0 || unknowns != 0 || rotation_faults != 0 || rotation_loads == 0) begin
-                $display("index reads %0d with %0d errors, merge overruns %0d, unknown outputs %0d, rotation loads %0d with %0d faults",
-                         checked, index_errors, overruns, unknowns, rotation_loads, rotation_faults);
+            if (index_errors != 0 || overruns != 0 || unknowns != 0 || rotation_faults != 0 || rotation_loads == 0 ||
+                k_faults != 0 || k_changes == 0) begin
+                $display("index reads %0d with %0d errors, merge overruns %0d, unknown outputs %0d, rotation loads %0d with %0d faults, k changes %0d with %0d faults",
+                         checked, index_errors, overruns, unknowns, rotation_loads, rotation_faults, k_changes, k_faults);
                 failed = failed + 1;
             end
             $display("index reads checked: %0d", checked);
             $display("rotation loads checked: %0d", rotation_loads);
+            $display("k changes checked: %0d", k_changes);
             $display("%0d passed, %0d failed", passed, failed);
             $finish;
         end
