@@ -428,8 +428,10 @@ rows below are the faults it showed, all fixed in the documents before the RTL.
        of the result FIFO, and by five when the frames are full.
      - Top-level case radius_link_drop (CI) aborts a k = 1 batch on 64-point
        leaves, whose frames 3 to 30 carry no records, after its first frame. Each
-       frame after the ABORT must be counted and come before BATCH_ABORTED. The
-       bound of 16 frames itself is not measured.
+       frame after the ABORT must be counted and come before BATCH_ABORTED.
+       radius_abort_short_frames (CI) measures the bound. Its ABORTs go out while
+       15 empty frames wait behind a full one on the wire, and 16 frames follow
+       each of them, the most that sweeps of the ABORT's time found.
    * - RR-4
      - After a core reset, an io reset or an abort that times out, the packer's
        snapshot of the dropped counts never reaches ctrl, so the dropped fields of
@@ -443,8 +445,10 @@ rows below are the faults it showed, all fixed in the documents before the RTL.
      - Top-level cases radius_link_drop (LINK_LOST, HOST_ABORT),
        radius_reset_rx_io (LINK_LOST, io RESET) and radius_reset_core_ctrl (core
        RESET), in CI. Each end status must carry the records and drops of the
-       frames its frames field counts. An abort that times out is not run at the
-       top level.
+       frames its frames field counts. radius_abort_timeout (make tb-misses)
+       runs an abort that times out with drops, core missing it by a planted
+       fault. It fails, a listed miss: TIMEOUTS counts 2 and two frames leave
+       after the core reset.
    * - RR-5
      - The host sends BATCH 5 and then a REG_WRITE of RADIUS_SQUARED meant for the
        next batch. Batch 5's claim waits for data frames still in the upload path,
@@ -473,7 +477,8 @@ rows below are the faults it showed, all fixed in the documents before the RTL.
      - Both are stated. The fields are zero in every other kind.
      - Every radius case (CI) reads both counters against the sum of the end
        statuses received and checks the dropped fields of every other status
-       kind for zero. The wrap at 2\ :sup:`32` is not reached.
+       kind for zero. radius_counter_wrap (CI) preloads both counters and io's
+       result totals near 2\ :sup:`32` from the testbench and reads them wrapped.
    * - RR-8
      - "Empty slots appear only when the leaf holds fewer than k points" became
        false, so a checker written from it would fail every dropped neighbor. Other

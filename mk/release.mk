@@ -60,7 +60,7 @@ $(GATE_CELLS)/cells_sim.v: FORCE
 # other module defined twice stops the build.
 gate-smoke: $(GATE_NETLIST) $(GATE_CELLS)/cells_sim.v
 	start=$$(date +%s); status=0; \
-	RTL_ROOT=$(GATE_OUT)/rtl TB_MODELS="$(GATE_MODELS)" TB_DEFINES=-DTB_NO_SIM_SHORT \
+	RTL_ROOT=$(GATE_OUT)/rtl TB_MODELS="$(GATE_MODELS)" TB_DEFINES="-DTB_NO_SIM_SHORT -DTB_NO_RTL_PROBES" \
 	    TB_VERILATOR_FLAGS="-I$(GATE_CELLS) -DNO_INCLUDES -Werror-MODDUP -Wno-SPECIFYIGN" TB_OUT=$(GATE_OUT)/tb \
 	    PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator --jobs $(GATE_JOBS) scan_basic || status=$$?; \
 	echo "gate-smoke: $$(( $$(date +%s) - start )) s"; \

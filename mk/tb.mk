@@ -22,6 +22,12 @@ tb-long:
 	status=0; PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator --set long || status=1; \
 	$(TB_RECEIPTS) $(TB_CASES_OUT) long || status=1; exit $$status
 
+# listed misses: cases that fail on the RTL as it stands (README, "Not met or open")
+.PHONY: tb-misses
+tb-misses:
+	status=0; PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator --set misses || status=1; \
+	$(TB_RECEIPTS) $(TB_CASES_OUT) misses || status=1; exit $$status
+
 # the two shortest cases under Icarus, which is about thirty times slower
 tb-icarus-smoke:
 	TB_OUT=build/tb-icarus PYTHON=$(PYTHON) scripts/run_tb.sh --sim icarus rx_errors scan_basic
@@ -40,7 +46,7 @@ tb-protocol:
 
 # the rejection radius's CI cases alone (they are also in tb-verilator)
 RADIUS_CASES = radius_mixed radius_boundary radius_write_during_batch radius_link_drop radius_reset_rx_io \
-	radius_reset_core_ctrl
+	radius_reset_core_ctrl radius_abort_short_frames radius_counter_wrap
 
 .PHONY: tb-radius
 tb-radius:

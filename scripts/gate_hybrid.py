@@ -128,9 +128,9 @@ def main(argv):
               "sim/ehxplll_model.v", "sim/phy_model.v", "sim/sdram_check_model.v"]
     environment = dict(os.environ, RTL_ROOT=str(work / "rtl"), TB_MODELS=" ".join(models),
                        TB_VERILATOR_FLAGS="-I%s -DNO_INCLUDES -Werror-MODDUP -Wno-SPECIFYIGN" % CELLS,
-                       TB_OUT=str(work / "tb"))
+                       TB_OUT=str(work / "tb"), TB_DEFINES="-DTB_NO_RTL_PROBES")
     if part == "top":
-        environment["TB_DEFINES"] = "-DTB_NO_SIM_SHORT"
+        environment["TB_DEFINES"] += " -DTB_NO_SIM_SHORT"
     status = subprocess.run(["scripts/run_tb.sh", "--sim", "verilator",
                              "--jobs", os.environ.get("GATE_JOBS", "4")] + cases,
                             cwd=ROOT, env=environment).returncode

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Top-level testbench: model self-tests, then every case under Icarus and Verilator
 #
-#   scripts/run_tb.sh [--sim icarus|verilator|both] [--set ci|long|all] [--jobs N] [case ...]
+#   scripts/run_tb.sh [--sim icarus|verilator|both] [--set ci|long|all|misses] [--jobs N] [case ...]
 #
 # The last line is "N passed, N failed", one count per check over all runs.
 # Long cases run under Verilator only.
@@ -82,10 +82,10 @@ if ! "$python" scripts/tb_cases.py --out "$out/cases" --set "$set_name" "${cases
     exit 1
 fi
 
-# RTL_ROOT runs another copy of the RTL (or a netlist), TB_MODELS replaces the list of
-# simulation models, TB_DEFINES adds defines for both simulators, TB_VERILATOR_FLAGS
-# adds Verilator options and TB_COVERAGE_DIR gives each Verilator run its own
-# coverage file there
+# RTL_ROOT runs another copy of the RTL (or a netlist, which needs TB_NO_RTL_PROBES
+# among the defines), TB_MODELS replaces the list of simulation models, TB_DEFINES
+# adds defines for both simulators, TB_VERILATOR_FLAGS adds Verilator options and
+# TB_COVERAGE_DIR gives each Verilator run its own coverage file there
 models=${TB_MODELS:-"sim/ecp5_models.v sim/ehxplll_model.v sim/phy_model.v sim/sdram_check_model.v"}
 rtl=$(find "${RTL_ROOT:-rtl}" -name '*.v' | sort)
 tb_defines=${TB_DEFINES:-}
@@ -102,8 +102,8 @@ if [ "$sim" != verilator ]; then
         iverilog -g2012 -o "$out/icarus/selftest_phy.vvp" sim/phy_model.v tests/tb/selftest_phy.v || status=1
         iverilog -g2012 -o "$out/icarus/selftest_sdram.vvp" sim/sdram_check_model.v tests/tb/selftest_sdram.v ||
             status=1
-        iverilog -g2012 -Itests/tb -s tb_top -o "$out/icarus/tb_stub.vvp" tests/tb/tb_top.v sim/ehxplll_model.v \
-            sim/phy_model.v sim/sdram_check_model.v tests/tb/stub_top.v || status=1
+        iverilog -g2012 -Itests/tb -DTB_NO_RTL_PROBES -s tb_top -o "$out/icarus/tb_stub.vvp" tests/tb/tb_top.v \
+            sim/ehxplll_model.v sim/phy_model.v sim/sdram_check_model.v tests/tb/stub_top.v || status=1
         rm -f "$out/icarus/tb_top.vvp"
         iverilog -g2012 -Itests/tb $tb_defines -s tb_top -o "$out/icarus/tb_top.vvp" tests/tb/tb_top.v $models $rtl || status=1
         [ $status = 0 ] || echo "run_tb: build error"
@@ -132,8 +132,8 @@ if [ "$sim" != icarus ]; then
         verilate $test $test "$out/logs/build_verilator_$test.txt" $sources tests/tb/$test.v &
         build_pids+=($!)
     done
-    verilate tb_stub tb_top "$out/logs/build_verilator_tb_stub.txt" tests/tb/tb_top.v sim/ehxplll_model.v \
-        sim/phy_model.v sim/sdram_check_model.v tests/tb/stub_top.v &
+    verilate tb_stub tb_top "$out/logs/build_verilator_tb_stub.txt" -DTB_NO_RTL_PROBES tests/tb/tb_top.v \
+        sim/ehxplll_model.v sim/phy_model.v sim/sdram_check_model.v tests/tb/stub_top.v &
     build_pids+=($!)
     verilate tb_top tb_top "$out/logs/build_verilator.txt" -j "$jobs" tests/tb/tb_top.v $models $rtl &
     build_pids+=($!)

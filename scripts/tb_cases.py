@@ -41,6 +41,14 @@ BOARD_RESET, SYNC_LOCK, POLL, TIME_MARK, TIME_REPORT, TALLY_ZERO, STEP, END = 9,
 WAIT_SENT, WAIT_LINK, WAIT_RXC, TIME_GROUP = 17, 18, 19, 20
 WAIT_FRAMES, MEASURE, WAIT_MARK, CORE_CLOCK = 21, 22, 23, 24
 WAIT_ENDED, KEEP_MARK, USE_MARK = 25, 26, 27
+FRAMES_MARK, FRAMES_AFTER, MISSED_ABORT, PRELOAD, FRAMES_MOST = 28, 29, 30, 31, 32
+
+# where FRAMES_MARK starts the count of a batch's result frames
+MARK_NOW, MARK_CORE_RESET = 0, 1
+
+# what PRELOAD sets: the two radius counters, or io's running totals of the result
+# frames that left (frames, records and dropped neighbors, which RESULT_FRAMES shows)
+PRELOAD_DROPPED_QUERIES, PRELOAD_DROPPED_NEIGHBORS, PRELOAD_IO_TOTALS = 0, 1, 2
 
 # what MEASURE times from the last TIME_MARK
 FIRST_RESULT, GROUP_DONE = 0, 1
@@ -163,6 +171,7 @@ class Case:
         self.build_order = 0
         self.counters = {name: 0 for name in COUNTERS}
         self.slack = {name: 0 for name in COUNTERS}
+        self.preloaded = {name: 0 for name in COUNTERS}
         self.aborts = 0
         self.refusals = 0
         self.refusal_status_sent = False
@@ -313,9 +322,21 @@ class Case:
         self.add_entry(0, payload, (frames.REG_WRITE_ACK << 24) | tag, checks, optional=optional)
 
     def counter(self, name):
+        # counters wrap at 2^32
+        value = self.counters[name] & 0xFFFFFFFF
         if self.slack[name]:
-            return (COUNTER[name], (RANGE, self.counters[name], self.counters[name] + self.slack[name]))
-        return (COUNTER[name], self.counters[name])
+            return (COUNTER[name], (RANGE, value, value + self.slack[name]))
+        return (COUNTER[name], value)
+
+    def preload(self, which, value):
+        """Sets a counter in the RTL from the testbench (PRELOAD) and in the model. Done before
+        any batch, so the testbench's tallies of what the counter sums are still zero."""
+        self.command(PRELOAD, which, value)
+        names = {PRELOAD_DROPPED_QUERIES: ["DROPPED_QUERIES"], PRELOAD_DROPPED_NEIGHBORS: ["DROPPED_NEIGHBORS"],
+                 PRELOAD_IO_TOTALS: ["RESULT_FRAMES"]}[which]
+        for name in names:
+            self.counters[name] = value
+            self.preloaded[name] = value
 
     def status_register(self, link=1, rx=1, batch=0, waiting=0, build=0, io_reset=0, core_reset=0):
         value = link | (rx << 1) | (batch << 2) | (waiting << 3) | (build << 4)
@@ -336,16 +357,18 @@ class Case:
         self.wait_ns(20 * US)
         items = []
         for name in names:
+            # the testbench's tallies start from zero, a preloaded counter from its preload
+            base = self.preloaded[name]
             if name == "RX_GOOD":
-                items.append((COUNTER[name], (TALLY, TALLY_RX_GOOD, 0)))
+                items.append((COUNTER[name], (TALLY, TALLY_RX_GOOD, base)))
             elif name == "TX_FRAMES":
-                items.append((COUNTER[name], (TALLY, TALLY_TX, 0)))
+                items.append((COUNTER[name], (TALLY, TALLY_TX, base)))
             elif name == "RESULT_FRAMES":
-                items.append((COUNTER[name], (TALLY, TALLY_RESULTS, 0)))
+                items.append((COUNTER[name], (TALLY, TALLY_RESULTS, base)))
             elif name in ("DROPPED_QUERIES", "DROPPED_NEIGHBORS"):
                 # the sum of the end statuses that arrived, and the model's sum
                 tally = TALLY_DROPPED_QUERIES if name == "DROPPED_QUERIES" else TALLY_DROPPED_NEIGHBORS
-                items.append((COUNTER[name], (TALLY, tally, 0)))
+                items.append((COUNTER[name], (TALLY, tally, base)))
                 items.append(self.counter(name))
             else:
                 items.append(self.counter(name))
@@ -2609,6 +2632,182 @@ def case_radius_reset_core_ctrl():
     return c
 
 
+def case_radius_abort_short_frames():
+    c = Case("radius_abort_short_frames", "ABORT while the result FIFO holds short frames queued behind full "
+             "ones: the frames that follow it, and BATCH_ABORTED after the last of them", seed=76)
+    c.startup()
+    R, t = pose_fixed()
+    k = 8
+    per_frame = frames.records_per_frame(k)
+    # The first 14 frames of scan 5 keep every record and take 12 us each on the wire,
+    # while the lanes make one of the empty frames behind them every 3 us or so, so the
+    # empty frames queue up in the result FIFO until its descriptors run out.
+    full = 14
+    length = (full + 40) * per_frame
+    tile = tile_points(c, 400)
+    scan = lift(scan_points(c, length), slice(full * per_frame, None))
+    upload_scene(c, tile, [(0, 5, scan)], 4)
+    _, indices, dists, _ = c.batch_results(0, 1, length, k, R, t)
+    radius = int(dists[:full * per_frame, 0].max())
+    whole, part, dropped = record_mix(indices, dists, radius)
+    assert dropped == length - full * per_frame and part > 0, (whole, part, dropped)
+    c.notes.append(f"RADIUS_SQUARED {radius} keeps {whole} records whole and {part} in part and drops {dropped}")
+
+    c.step(f"RADIUS_SQUARED {radius}: frames 0 to {full - 1} full, the other 40 empty")
+    c.begin()
+    radius_write(c, radius)
+    c.wait(100 * US)
+
+    # The ABORT goes out while one of the last full frames is on the wire, when the
+    # most empty frames wait behind it. Sweeping the ABORT over the last four full
+    # frames in 1 us steps gave at most 16 frames after it: the full frame on the
+    # wire and 15 empty ones.
+    for batch, (held, delay) in enumerate(((full - 2, 6 * US), (full - 1, 2 * US), (full - 1, 6 * US),
+                                          (full - 1, 10 * US)), start=1):
+        c.step(f"batch {batch} (k = {k}, {length} queries): ABORT {delay // US} us after the host holds {held} "
+               f"frames, then at most 16 frames of the batch before BATCH_ABORTED")
+        c.begin()
+        c.batch(0, batch, 1, 5, length, k, R, t, done=False)
+        c.wait_frames(batch, held)
+        c.wait_ns(delay)
+        c.send(frames.pack_abort(0x0500 + batch))
+        c.command(FRAMES_MARK, batch, MARK_NOW)
+        c.batch_aborted(batch, 1, length, k, R, t, 0, frames.HOST_ABORT)
+        c.command(WAIT_ENDED, batch, c.batch_timeout(length, k))
+        c.command(FRAMES_AFTER, batch, 16, -1)
+        c.wait(c.batch_timeout(length, k))
+
+    # a case that no longer fills the queue fails here instead of passing on a few frames
+    c.step("the most frames after an ABORT in the batches above, at least 14")
+    c.command(FRAMES_MOST, 14)
+    c.begin()
+    c.read_counters(["DROPPED_QUERIES", "DROPPED_NEIGHBORS", "BATCHES_ABORTED", "RESULT_FRAMES"])
+    c.wait(200 * US)
+    c.end()
+    return c
+
+
+def case_radius_abort_timeout():
+    c = Case("radius_abort_timeout", "an ABORT that core never confirms, with drops: core reset after one TIMEOUT "
+             "period, the batch ends HOST_ABORT with only the frames that left, then a build and a batch", seed=77)
+    c.startup()
+    R, t = pose_fixed()
+    k = 8
+    length = 1200
+    tile = tile_points(c, 400)
+    tile2 = tile_points(c, 1500)
+    scan = scan_points(c, length)
+    c.step("upload tile 2 (1500 points) into area 1")
+    c.begin()
+    c.upload(True, 1, 2, tile2, chunk=244)
+    c.wait(300 * US)
+    upload_scene(c, tile, [(0, 5, scan)], 4)
+    _, _, dists, _ = c.batch_results(0, 1, length, k, R, t)
+    radius = radius_at(dists[:, 0], 0.5)
+    # 50 us, well below the 1 ms at reset, so that the result FIFO still holds frames
+    # when core is reset; a normal batch's drain of five full frames would exceed it
+    timeout = 2500
+
+    c.step(f"RADIUS_SQUARED {radius}, TIMEOUT {timeout} ctrl cycles (50 us)")
+    c.begin()
+    radius_write(c, radius)
+    c.reg_write([(TIMEOUT, timeout)])
+    c.wait(100 * US)
+
+    c.step(f"batch 1 (k = {k}) runs, tile 2 is built into copy 1, batch 2 waits; ABORT after 3 frames of batch 1 "
+           f"with core's command input held, so core never takes the abort")
+    c.begin()
+    c.batch(0, 1, 1, 5, length, k, R, t, done=False)
+    c.build(1, 2, 1500, 3, held=(0,))
+    c.batch(0, 2, 1, 5, length, 1, R, t, running=1, done=False)
+    c.wait_frames(1, 3)
+    # This plants a missed abort. The testbench forces core's command input
+    # (core_cmd_valid_dst in novella_knn_top) low until core enters reset, so core
+    # never takes the ABORT and ctrl must time out, and the batch runs on meanwhile.
+    c.command(MISSED_ABORT)
+    c.command(FRAMES_MARK, 1, MARK_CORE_RESET)
+    c.send(frames.pack_abort(0x0601))
+    c.batch_aborted(1, 1, length, k, R, t, 0, frames.HOST_ABORT)
+    c.batch_aborted(2, 1, length, 1, R, t, 0, frames.HOST_ABORT, running=False)
+    c.build_aborted(frames.TIMEOUT)
+    c.copies = [Copy(), Copy()]
+    c.counters["TIMEOUTS"] += 1
+    c.counters["CORE_RESETS"] += 1
+    c.command(WAIT_ENDED, 1, 2 * MS)
+    # the frames still in the result FIFO are lost with the core reset; one already
+    # on the wire finishes
+    c.command(FRAMES_AFTER, 1, -1, 0)
+    c.wait(2 * MS)
+
+    c.step("TIMEOUT back to 1 ms; counters, both copies EMPTY")
+    c.begin()
+    c.reg_write([(TIMEOUT, RESET_VALUES[TIMEOUT])])
+    c.read_counters(["TIMEOUTS", "CORE_RESETS", "BATCHES_ABORTED", "BATCHES_DONE", "BUILDS_DONE",
+                     "DROPPED_QUERIES", "DROPPED_NEIGHBORS"], extra=[c.status_register(), c.copy_tiles_exact()])
+    c.wait(200 * US)
+
+    c.full_build(0, 1, 400, 4, "tile 1 built again from the kept area")
+    c.step(f"batch 3 (k = {k}) runs in full at RADIUS_SQUARED {radius} on the kept scan")
+    c.begin()
+    c.batch(0, 3, 1, 5, length, k, R, t)
+    c.wait(c.batch_timeout(length, k))
+
+    c.step("counters after the batches")
+    c.begin()
+    c.read_counters(["TIMEOUTS", "CORE_RESETS", "BATCHES_DONE", "DROPPED_QUERIES", "DROPPED_NEIGHBORS"],
+                    extra=[c.status_register()])
+    c.wait(200 * US)
+    c.end()
+    return c
+
+
+def case_radius_counter_wrap():
+    c = Case("radius_counter_wrap", "DROPPED_QUERIES, DROPPED_NEIGHBORS and RESULT_FRAMES preloaded near 2^32 "
+             "and carried over it by the drops of two batches", seed=78)
+    c.startup()
+    R, t = pose_fixed()
+    k = 8
+    length = 300
+    tile = tile_points(c, 400)
+    scan = scan_points(c, length)
+    upload_scene(c, tile, [(0, 5, scan)], 4)
+    _, indices, dists, _ = c.batch_results(0, 1, length, k, R, t)
+    radius = radius_at(dists[:, 0], 0.5)
+    tallies = frames.batch_tallies(k, indices, dists, radius)
+    _, queries, neighbors = (int(v) for v in tallies[-1])
+    batch_frames = len(tallies) - 1
+
+    # PRELOAD forces the counters in ctrl, and io's totals, from the testbench
+    # between two clock edges and releases them at once. Each value is short of
+    # 2^32 by half of what one batch adds.
+    preloads = {PRELOAD_DROPPED_QUERIES: (1 << 32) - queries // 2,
+                PRELOAD_DROPPED_NEIGHBORS: (1 << 32) - neighbors // 2,
+                PRELOAD_IO_TOTALS: (1 << 32) - batch_frames // 2}
+    c.notes.append(f"a batch drops {queries} queries and {neighbors} neighbors in {batch_frames} frames")
+    c.step("preloads: DROPPED_QUERIES 0x%08X, DROPPED_NEIGHBORS 0x%08X, io's result totals 0x%08X" %
+           tuple(preloads.values()))
+    c.begin()
+    for which, value in preloads.items():
+        c.preload(which, value)
+    c.read_counters(["DROPPED_QUERIES", "DROPPED_NEIGHBORS", "RESULT_FRAMES"])
+    c.wait(200 * US)
+
+    for batch in (1, 2):
+        c.step(f"batch {batch} (k = {k}, RADIUS_SQUARED {radius}): end status from the wrapped totals, counters "
+               f"read over the register interface")
+        c.begin()
+        if batch == 1:
+            radius_write(c, radius)
+        c.batch(0, batch, 1, 5, length, k, R, t)
+        c.wait(c.batch_timeout(length, k))
+        c.begin()
+        c.read_counters(["DROPPED_QUERIES", "DROPPED_NEIGHBORS", "RESULT_FRAMES", "BATCHES_DONE"])
+        c.wait(200 * US)
+    assert c.counters["DROPPED_QUERIES"] >> 32 and c.counters["DROPPED_NEIGHBORS"] >> 32
+    c.end()
+    return c
+
+
 # self-test of the testbench against tests/tb/stub_top.v: two checks must fail
 
 def case_selftest_tb():
@@ -2820,19 +3019,22 @@ CI_CASES = [case_scan_basic, case_build_swap, case_rx_errors, case_upload_order,
             case_status_frames_overflow_during_link_loss, case_refusal_then_io_reset,
             case_status_queue_full_with_three_commands_held, case_core_reset_while_link_loss_ends_batches,
             case_radius_mixed, case_radius_boundary, case_radius_write_during_batch, case_radius_link_drop,
-            case_radius_reset_rx_io, case_radius_reset_core_ctrl]
+            case_radius_reset_rx_io, case_radius_reset_core_ctrl, case_radius_abort_short_frames,
+            case_radius_counter_wrap]
 LONG_CASES = [case_long_full_tile, case_long_batch_k1, case_long_batch_upload, case_long_k8_rate,
               case_long_aborted_build, case_long_done_crosses_cancel, case_long_batch_order,
               case_long_build_during_batches, case_long_build_equal_during_batches,
               case_long_build_gaps_during_batches, case_long_radius_k1, case_long_radius_k8_rate]
 SELFTEST_CASES = [case_selftest_tb]
+# listed misses: cases that fail on the RTL as it stands, kept out of CI (make tb-misses)
+MISS_CASES = [case_radius_abort_timeout]
 
 
 def main(argv=None):
     global SPLIT_RULE
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default=str(ROOT / "build" / "tb"))
-    parser.add_argument("--set", choices=("ci", "long", "all", "selftest"), default="ci")
+    parser.add_argument("--set", choices=("ci", "long", "all", "selftest", "misses"), default="ci")
     parser.add_argument("--split-rule", choices=sorted(SPLIT_RULES), default=SPLIT_RULE,
                         help="the rule the tree builder RTL implements")
     parser.add_argument("cases", nargs="*", help="case names (default: the whole set)")
@@ -2840,8 +3042,8 @@ def main(argv=None):
     SPLIT_RULE = args.split_rule
 
     chosen = {"ci": CI_CASES, "long": LONG_CASES, "all": CI_CASES + LONG_CASES,
-              "selftest": SELFTEST_CASES}[args.set]
-    known = {f.__name__[5:]: f for f in CI_CASES + LONG_CASES + SELFTEST_CASES}
+              "selftest": SELFTEST_CASES, "misses": MISS_CASES}[args.set]
+    known = {f.__name__[5:]: f for f in CI_CASES + LONG_CASES + SELFTEST_CASES + MISS_CASES}
     if args.cases:
         unknown = [name for name in args.cases if name not in known]
         if unknown:

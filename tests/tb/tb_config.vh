@@ -16,6 +16,35 @@
 `define TB_CORE_CLOCK dut.core_clk
 `endif
 
+// RTL names that the probes force (left out with TB_NO_RTL_PROBES)
+`ifndef TB_CORE_COMMAND_VALID
+`define TB_CORE_COMMAND_VALID dut.core_cmd_valid_dst
+`endif
+`ifndef TB_CORE_RESET
+`define TB_CORE_RESET dut.rst_core
+`endif
+`ifndef TB_CTRL_CLOCK
+`define TB_CTRL_CLOCK dut.ctrl_clk
+`endif
+`ifndef TB_IO_CLOCK
+`define TB_IO_CLOCK dut.io_clk
+`endif
+`ifndef TB_DROPPED_QUERIES
+`define TB_DROPPED_QUERIES dut.control_domain.counter_dropped_queries
+`endif
+`ifndef TB_DROPPED_NEIGHBORS
+`define TB_DROPPED_NEIGHBORS dut.control_domain.counter_dropped_neighbors
+`endif
+`ifndef TB_IO_FRAMES_TOTAL
+`define TB_IO_FRAMES_TOTAL dut.net.sent_total
+`endif
+`ifndef TB_IO_RECORDS_TOTAL
+`define TB_IO_RECORDS_TOTAL dut.net.records_total
+`endif
+`ifndef TB_IO_NEIGHBORS_TOTAL
+`define TB_IO_NEIGHBORS_TOTAL dut.net.neighbors_total
+`endif
+
 // memory sizes for the case files
 `ifndef TB_HOST_BYTES
 `define TB_HOST_BYTES (1 << 20)

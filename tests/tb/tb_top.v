@@ -202,7 +202,18 @@ module tb_top;
     reg [7:0]  frame [0:2047];
     integer    frame_bytes = 0;
     integer    frames_seen = 0;
+    real       frame_start_time = 0.0;
     reg        x_watch = 1'b0;
+
+    // result frames of one batch from a mark: the ABORT sent (kind 0) or core
+    // entering reset (kind 1)
+    integer    mark_batch = -1;
+    integer    mark_kind = 0;
+    reg        mark_at_core_reset = 1'b0;
+    integer    frames_at_mark = 0;
+    real       frame_mark_time = 0.0;
+    integer    frames_begun_after_mark = 0;
+    integer    frames_after_most = -1;
 
     // poll responses
     integer poll_responses = 0;
@@ -866,6 +877,8 @@ module tb_top;
                         note_fail(text);
                     end
                     batch_next[batch] = frame_sequence + 1;
+                    if (batch == mark_batch && frame_start_time > frame_mark_time)
+                        frames_begun_after_mark = frames_begun_after_mark + 1;
                     tally[3] = tally[3] + 1;
                     batch_frames[batch] = batch_frames[batch] + 1;
                     batch_records[batch] = batch_records[batch] + frame[payload_start + 1];
@@ -933,6 +946,8 @@ module tb_top;
 
     always @(posedge tx_strobe) begin
         if (tx_kind == 2'd1) begin
+            if (frame_bytes == 0)
+                frame_start_time = $realtime;
             if (frame_bytes < 2048)
                 frame[frame_bytes] = tx_byte;
             frame_bytes = frame_bytes + 1;
@@ -994,6 +1009,65 @@ module tb_top;
         `TB_PLL_C.unlock_request = 1'b0;
         unlock_go[2] = 1'b0;
     end
+
+    // Probes into the RTL, for what the pins cannot set up. Gate-level builds and
+    // the stand-in engine have no such names and define TB_NO_RTL_PROBES, and a
+    // case that asks for a probe there fails.
+`ifndef TB_NO_RTL_PROBES
+    // Planted missed abort: core's command input is held low until core next
+    // enters reset, so core never takes the ABORT that the sequencer sends it.
+    reg missed_abort_go = 1'b0;
+
+    always @(posedge missed_abort_go) begin
+        force `TB_CORE_COMMAND_VALID = 1'b0;
+        $display("NOTE %0s: core command input held low (planted missed abort) at %0t", case_name, $realtime);
+        @(posedge `TB_CORE_RESET);
+        release `TB_CORE_COMMAND_VALID;
+        $display("NOTE %0s: core command input released as core enters reset at %0t", case_name, $realtime);
+        missed_abort_go = 1'b0;
+    end
+
+    always @(posedge `TB_CORE_RESET)
+        if (mark_at_core_reset) begin
+            set_frame_mark(mark_batch, 1);
+            mark_at_core_reset = 1'b0;
+        end
+
+    // A preload is forced between two edges of the counter's clock and released
+    // at once, so the counter's own logic carries on from the value.
+    task preload(input integer which, input [31:0] value);
+        begin
+            case (which)
+                0: begin
+                    @(negedge `TB_CTRL_CLOCK);
+                    force `TB_DROPPED_QUERIES = value;
+                    #1 release `TB_DROPPED_QUERIES;
+                end
+                1: begin
+                    @(negedge `TB_CTRL_CLOCK);
+                    force `TB_DROPPED_NEIGHBORS = value;
+                    #1 release `TB_DROPPED_NEIGHBORS;
+                end
+                2: begin
+                    @(negedge `TB_IO_CLOCK);
+                    force `TB_IO_FRAMES_TOTAL = value;
+                    force `TB_IO_RECORDS_TOTAL = value;
+                    force `TB_IO_NEIGHBORS_TOTAL = value;
+                    #1;
+                    release `TB_IO_FRAMES_TOTAL;
+                    release `TB_IO_RECORDS_TOTAL;
+                    release `TB_IO_NEIGHBORS_TOTAL;
+                end
+                default: begin
+                    $sformat(text, "unknown preload %0d", which);
+                    note_fail(text);
+                    aborted = 1'b1;
+                end
+            endcase
+            $display("NOTE %0s: preload %0d set to 0x%0h at %0t", case_name, which, value, $realtime);
+        end
+    endtask
+`endif
 
     task pll_unlock(input integer which, input integer duration, input integer scale);
         begin
@@ -1095,6 +1169,54 @@ module tb_top;
                          limit, group, listed);
                 note_fail(text);
                 aborted = 1'b1;
+            end
+        end
+    endtask
+
+    task set_frame_mark(input integer batch, input integer kind);
+        begin
+            mark_batch = batch;
+            mark_kind = kind;
+            frames_at_mark = batch_frames[batch];
+            frame_mark_time = $realtime;
+            frames_begun_after_mark = 0;
+        end
+    endtask
+
+    // Result frames of the batch since the mark, once its end status is in: at most
+    // most_arrived of them arrived and at most most_begun began after it (-1 for no bound).
+    task check_frames_after(input integer batch, input integer most_arrived, input integer most_begun);
+        integer arrived;
+        reg [8*24-1:0] label;
+        begin
+            arrived = batch_frames[batch] - frames_at_mark;
+            label = (mark_kind == 0) ? "the ABORT was sent" : "core entered reset";
+            if (mark_batch != batch || mark_at_core_reset || !batch_ended[batch]) begin
+                $sformat(text, "no mark or no end status of batch %0d to count its frames by", batch);
+                note_fail(text);
+            end else begin
+                $display("FRAMES %0s batch %0d: %0d result frames arrived after %0s, %0d of them began after it",
+                         case_name, batch, arrived, label, frames_begun_after_mark);
+                if (mark_kind == 0 && arrived > frames_after_most)
+                    frames_after_most = arrived;
+                if (most_arrived >= 0) begin
+                    if (arrived <= most_arrived) begin
+                        passed = passed + 1;
+                    end else begin
+                        $sformat(text, "batch %0d: %0d result frames arrived after %0s, at most %0d allowed", batch,
+                                 arrived, label, most_arrived);
+                        note_fail(text);
+                    end
+                end
+                if (most_begun >= 0) begin
+                    if (frames_begun_after_mark <= most_begun) begin
+                        passed = passed + 1;
+                    end else begin
+                        $sformat(text, "batch %0d: %0d result frames began after %0s, at most %0d allowed", batch,
+                                 frames_begun_after_mark, label, most_begun);
+                        note_fail(text);
+                    end
+                end
             end
         end
     endtask
@@ -1421,6 +1543,42 @@ module tb_top;
                 end
                 26: kept_marks[arg[0]] = mark_time;
                 27: mark_time = kept_marks[arg[0]];
+                28: begin
+                    if (arg[1] == 0) begin
+                        set_frame_mark(arg[0], 0);
+                    end else begin
+`ifndef TB_NO_RTL_PROBES
+                        mark_batch = arg[0];
+                        mark_at_core_reset = 1'b1;
+`else
+                        note_fail("a mark at the core reset needs the RTL probes, which this build leaves out");
+                        aborted = 1'b1;
+`endif
+                    end
+                end
+                29: check_frames_after(arg[0], arg[1], arg[2]);
+`ifndef TB_NO_RTL_PROBES
+                30: missed_abort_go = 1'b1;
+                31: preload(arg[0], arg[1]);
+`else
+                30, 31: begin
+                    $sformat(text, "script operation %0d needs the RTL probes, which this build leaves out", op);
+                    note_fail(text);
+                    aborted = 1'b1;
+                end
+`endif
+                32: begin
+                    // the case must have queued at least arg[0] frames behind one of its ABORTs
+                    $display("FRAMES %0s: at most %0d result frames followed an ABORT, at least %0d wanted", case_name,
+                             frames_after_most, arg[0]);
+                    if (frames_after_most >= arg[0]) begin
+                        passed = passed + 1;
+                    end else begin
+                        $sformat(text, "the most frames after an ABORT were %0d, the case wants at least %0d",
+                                 frames_after_most, arg[0]);
+                        note_fail(text);
+                    end
+                end
                 default: begin
                     $sformat(text, "unknown script operation %0d at command %0d", op, pc);
                     note_fail(text);

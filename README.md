@@ -65,6 +65,7 @@ routing are not part of CI. Other targets:
 | make tb-long | full-length testbench cases in Verilator |
 | make tb-protocol | the cases of the protocol model's rules and counterexamples |
 | make unit-search-full | the search unit's full suite, each batch held to the cycle count derived from its leaves |
+| make tb-misses | the listed misses: top-level cases that fail on the RTL as it stands |
 | make tb-io-timing | scan_basic and rx_errors with the board and cell delays of the I/O budgets, and past their margins |
 | make coverage | line coverage of rtl/ by every top-level case |
 | make gate-smoke | scan_basic on the synthesized netlist with the ECP5 cell models |
@@ -239,5 +240,6 @@ Seed 1 is the committed seed.
 | Search throughput in unit tests | tb_search_core now holds every batch to the cycle count that tests/unit/search/gen_cases.py derives from its leaf rows and the lanes' stage counts (doc/specification.rst, "Batch timing"), plus one cycle for each cycle the testbench held data back. That allowance is not derived; its smallest spare in the suites is 3 cycles. The claim that a pair of queries never costs more than its slower query is argued in the specification and was checked only on the suites' batches. |
 | Hard-path classes | timing_paths.py --hard chooses its three classes by instance name, so a renamed cell can leave its class. |
 | Split rule span | Spans 1 to 3 of the layer rule's gap score were compared only on seeds 1 to 10, from a script that was not kept. On seeds 11 to 30, which no recorded run had used, span 4 gives 97.45% and 96.61% (lowest seeds 95.67% and 95.62%) and span 0 gives 97.04% and 96.19% (runs/accuracy, "Seeds 11 to 30"). |
-| Frames that leave after an end status | Found by reading, not run: frames committed before a core reset, an abort that times out or a drain that times out can leave after the batch's end status, and would then count in the next batch's frames, records and drops if it started first. This was so for the frames field before the radius. After a core reset the next batch needs a build first, which makes it unlikely. |
-| Radius checks not run | The bound of 16 frames after an ABORT when the radius shortens frames is not measured; an abort that times out is run only in the control unit's testbench, not at the top level with drops; the counters' wrap at 2<sup>32</sup> is not reached. Register accesses in the first cycle after an rx, io or ctrl reset are checked to read the old or the new value, because the access may be dropped. The packer does not set the unused last-word flag (bit 16 of its output) on a frame that ends with a dropped query. |
+| Frames that leave after an end status | Found by reading: frames committed before a core reset, an abort that times out or a drain that times out can leave after the batch's end status, and would then count in the next batch's frames, records and drops if it started first. This was so for the frames field before the radius. After a core reset the next batch needs a build first, which makes it unlikely. In radius_abort_timeout such frames leave after the core reset but still before the end status, which the second timeout of the row "Abort that times out" holds back. |
+| Radius checks | Three top-level cases run what was missing, each against the model and the host's check, two of them in CI. radius_abort_short_frames queues empty frames behind full ones and sends an ABORT while one of the last full frames is on the wire. Each of its four batches gets 16 result frames after the ABORT (the full frame and 15 empty ones), all of them before BATCH_ABORTED and counted in its frames, count and dropped fields, so the bound of 16 is met with no margin. Sweeps of the ABORT over the last four full frames in 1 us steps (47 batches, outside CI) never gave more than 16. radius_counter_wrap preloads DROPPED_QUERIES, DROPPED_NEIGHBORS and io's totals of the frames that left (which RESULT_FRAMES shows) just short of 2<sup>32</sup> with a testbench force released at once, and reads all three wrapped after two batches, with both end statuses right across the wrap of io's totals. It passes, under Icarus too. radius_abort_timeout, an abort that times out, fails (next row). Not run: the wrap of the other counters, and a core that takes the abort and never reports it, because the planted fault keeps the ABORT from reaching core. Register accesses in the first cycle after an rx, io or ctrl reset are checked to read the old or the new value, because the access may be dropped. The packer does not set the unused last-word flag (bit 16 of its output) on a frame that ends with a dropped query. |
+| Abort that times out | radius_abort_timeout fails 3 of its 15,547 checks (`make tb-misses`, kept out of CI because it fails), and the RTL is not changed. The testbench holds core's command input low until core enters reset, so core never takes the ABORT (a planted missed abort), with TIMEOUT at 50 us and the drops of a radius. ctrl resets core one TIMEOUT period after the ABORT, but TIMEOUTS then counts 2, not 1. A debug run put the second count on the sequencer's stop of the scan reader after the core reset, which waits out a whole second TIMEOUT period, so BATCH_ABORTED also comes a period late. Two result frames that were already in the result FIFO began on the wire after core entered reset, where doc/interface.rst ("Abort") says they are lost with the reset. They count in the frames field only because the second timeout holds the end status back until they have left. The rest holds: BATCH_ABORTED HOST_ABORT with the frames, records and drops that the host holds, the waiting batch's own BATCH_ABORTED HOST_ABORT, BUILD_ABORTED TIMEOUT for the running build, both copies EMPTY, CORE_RESETS 1, and a build and a full batch afterwards. |
