@@ -1,5 +1,49 @@
 # Release runs
 
+## Attempt at commit deb254e
+
+`make release` ran from a clean clone of deb254e, which carries the three fixes
+that the run of c4b51f2 asked for: the sort-run FIFOs' block RAMs in the sdram
+region, write data taken a cycle ahead of its WRITE into a fabric register, and a
+register slice with registered ready between the leaf locator and the row
+sequencer. Checkout, pins, tb-long (1,068 host checks) and coverage (94.3%, 3,769
+of 3,998 lines) passed. The run was stopped by hand after seeds 1, 2 and 4 had
+routed, with seed 3 still in the router and gate-smoke and four-state under way,
+because each routed seed had shown the next class to fix. Figures in MHz from
+nextpnr's report:
+
+| Seed | rx_clk | io_clk | core_clk | ctrl_clk |
+|---|---|---|---|---|
+| 1 (committed) | 144.24 | 119.99 (not met) | 96.52 | 79.60 |
+| 2 | 123.23 (not met) | 126.17 | 89.89 (not met) | 74.01 |
+| 3 | stopped in the router | | | |
+| 4 | 131.15 | 128.17 | 88.26 (not met) | 78.81 |
+
+    -0.334 | mem.arbiter.grant_TRELLIS_FF_Q_1 | sdram_a[5]$tr_io$IOL.TXDATA0 | 1.76 / 6.58 | (108,72) | (126,38)   seed 1, io_clk
+    -0.219 | search.active_k_TRELLIS_FF_Q | search.lane1.leaf_slice.main_data_TRELLIS_FF_Q_52.CE | 1.84 / 9.49 | (37,2) | (73,4)   seed 4, core_clk
+    -0.014 | search.active_k_TRELLIS_FF_Q_2 | search.lane1.leaf_slice.main_data_TRELLIS_FF_Q_56.CE | 1.84 / 9.29 | (37,14) | (79,5)   seed 2, core_clk
+    -0.115 | net.rx_queue.data_fifo.wr_rst_TRELLIS_FF_Q | net.rx_queue.desc_fifo.mem.0.4$DPRAM_COMB3.WRE | 2.46 / 5.65 | (3,32) | (6,24)   seed 2, rx_clk
+
+The three fixed classes left the tops of their clocks. The sort port's write
+select is not among the 4,000 worst io paths of any seed, the sort-run FIFOs'
+pointers into their block RAMs now have 0.90 to 1.37 ns of slack (ranks 16 to
+24), and the leaf locator's queue paths have about 3 ns (ranks 900 and below).
+Hold is met on the three routed seeds (91,851 to 91,858 endpoints) and every
+block RAM is in its region.
+
+The slice moved the locator's class one step on. The sequencer's start now
+drives the slice's clock enables, and it was decided from search_core's active_k
+at x = 37, through three levels of room and spacing tests, so seeds 2 and 4 miss
+core_clk on it. On seed 1 the arbiter's grant selects the request address and
+the controller's row into the SDRAM address pins' output registers in the same
+cycle. Both are fixed in 3af8898: the sequencer holds k a cycle and decides from
+flags set the cycle before, and the arbiter registers the granted address a
+cycle early and offers a request only once its client has held it for a cycle.
+The receive queue's reset flag into its descriptor RAM's write enable missed on
+seed 2 alone and is not changed.
+
+![placement of seed 1 of deb254e](placement-deb254e-s1.png)
+
 ## Attempt at release 1.1: commit c4b51f2
 
 `make release` ran from a clean clone of c4b51f2, the first commit with the
