@@ -398,11 +398,11 @@ register added to the transform or to the distance units adds one to T or U.
 
 tb_search_core holds every batch that drains to the cycle count that
 tests/unit/search/gen_cases.py derives from the batch's leaf rows, with one cycle
-added for each cycle in which the testbench held back a point or a record. The
+added for each cycle in which the testbench held back a point or a record, and a
+batch without stalls must end exactly in the derived cycle. The
 derivation applies the rules of this section query by query and follows only the
 transform and the locator queue cycle by cycle, so it covers both couplings and
-the locator's turns. Every batch of the tiny, mid and full suites that runs
-without stalls ends in exactly the derived cycle. The allowance for held cycles
+the locator's turns. The allowance for held cycles
 is not derived. On the 31 batches of the three suites that run with stalls, the
 count came out 0 to 58 cycles above the derived one and at least 2 cycles inside
 the limit (commit deb254e). The stage counts are set at the top of gen_cases.py, and a change to a

@@ -327,7 +327,7 @@ module tb_search_core;
 
                 // Cycle limit. A batch that drains must end within the cycle count that gen_cases.py derives
                 // from its leaf rows, plus one cycle for every cycle in which the testbench held back a point
-                // or a record that the core would have taken.
+                // or a record that the core would have taken, and exactly at that count without stalls.
                 limit = word(batch, 14) + withheld;
                 if (!abort_sent && word(batch, 14) == 0) begin
                     $display("FAIL: batch %0d has no derived cycle count", batch);
@@ -343,6 +343,11 @@ module tb_search_core;
                              word(batch, 9), word(batch, 10), word(batch, 11), word(batch, 12), stall ? " with stalls" : "", record_errors);
                     if (cycles > limit) begin
                         $display("FAIL: batch %0d took %0d cycles, %0d over its limit", batch, cycles, cycles - limit);
+                        batch_errors = batch_errors + 1;
+                    end
+                    // without stalls the derived count is exact, so a faster batch is a fault too
+                    if (!stall && cycles != limit) begin
+                        $display("FAIL: batch %0d ran without stalls and took %0d cycles, derived %0d", batch, cycles, limit);
                         batch_errors = batch_errors + 1;
                     end
                 end

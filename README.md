@@ -237,7 +237,7 @@ Seed 1 is the committed seed.
 | RGMII receive margins | 0.19 and 0.20 ns on assumed figures (clock tree insertion, the 25 ps DELAYG tap, the PHY's valid window); the first things to measure on a board. |
 | Icarus | CI runs only the two shortest top-level cases under Icarus, which is about thirty times slower than Verilator. |
 | CI time | Clean-clone runs of `.ci/run` took 12.5 minutes on c4b51f2 and 10.5 minutes on 9631a8b, 15 of 15 checks passing in each, both beside a release run on the same machine; 5.8 minutes on 2155e7e with 13 checks. A planted run stopped at its bound fails the planted-fault check instead of counting as caught (tests/flow/test_mutants.py); the bound is six times the unplanted run, at least two minutes. |
-| Search throughput in unit tests | tb_search_core now holds every batch to the cycle count that tests/unit/search/gen_cases.py derives from its leaf rows and the lanes' stage counts (doc/specification.rst, "Batch timing"), plus one cycle for each cycle the testbench held data back. That allowance is not derived; its smallest spare in the suites is 3 cycles. The claim that a pair of queries never costs more than its slower query is argued in the specification and was checked only on the suites' batches. |
+| Search throughput in unit tests | tb_search_core now holds every batch to the cycle count that tests/unit/search/gen_cases.py derives from its leaf rows and the lanes' stage counts (doc/specification.rst, "Batch timing"), plus one cycle for each cycle the testbench held data back, and a batch without stalls must end exactly in its derived cycle. The allowance for held cycles is not derived; its smallest spare in the suites is 2 cycles (commit deb254e). The claim that a pair of queries never costs more than its slower query is argued in the specification and was checked only on the suites' batches. |
 | Hard-path classes | timing_paths.py --hard chooses its three classes by instance name, so a renamed cell can leave its class. |
 | Split rule span | Spans 1 to 3 of the layer rule's gap score were compared only on seeds 1 to 10, from a script that was not kept. On seeds 11 to 30, which no recorded run had used, span 4 gives 97.45% and 96.61% (lowest seeds 95.67% and 95.62%) and span 0 gives 97.04% and 96.19% (runs/accuracy, "Seeds 11 to 30"). |
 | Frames that leave after an end status | Found by reading: frames committed before a core reset, an abort that times out or a drain that times out can leave after the batch's end status, and would then count in the next batch's frames, records and drops if it started first. This was so for the frames field before the radius. After a core reset the next batch needs a build first, which makes it unlikely. In radius_abort_timeout such frames leave after the core reset but still before the end status, which the second timeout of the row "Abort that times out" holds back. |
