@@ -82,39 +82,35 @@ scripts/check_io_packing.py (every RGMII and SDRAM pin register in its I/O cell)
 
 ## Status
 
-Release 1.0.1 (commit 2155e7e) is the last released image; `make release` passed
-all ten of its parts from a clean clone (runs/release-run, "Release 1.0.1").
-Release 1.0 was commit 222b300.
+Release 1.1 (commit 3af8898) is the current release: `make release` passed all ten
+of its parts from a clean clone, and seeds 1 (committed), 3 and 4 met every clock
+(runs/release-run, "Release 1.1"). It carries the rejection radius, the fixes of
+the thin paths and listed weaknesses of release 1.0.1, and a floorplan that ends
+the placer stall. Release 1.0.1 was commit 2155e7e and release 1.0 commit 222b300.
+The commits after 3af8898 add testbench cases, checks, documents and records
+only, so main's RTL, constraints and flow are those of the release. Everything
+that is not met is listed under "Not met or open".
 
-Main now carries the rejection radius, the fixes of the thin paths and listed
-weaknesses of release 1.0.1, and a floorplan that ends the placer stall. It is not
-released: the release run of commit c4b51f2 passed its simulations (long cases,
-coverage) but no seed met every clock (runs/release-run, "Attempt at release
-1.1"). The committed seed misses io_clk at 118.01 MHz on the sort port's write
-select into the SDRAM DQ pins, and seed 4 misses core_clk at 88.64 MHz on the leaf
-locator's output queue. Later commits fix three checks that could not read the new
-image (the registered multipliers) and change documents and records only; the
-RTL is that of c4b51f2. Everything that is not met is listed under "Not met or
-open".
-
-### Main against the requirements (commit c4b51f2)
+### Release 1.1 against the requirements (commit 3af8898)
 
 | Requirement | Target | Figure | Run | Verdict |
 |---|---|---|---|---|
-| k = 1 batch of 32,768 queries | last result within 5 ms | 2,914.6 us; 2,907.8 us at a radius that keeps half the records | make tb-long, release run of c4b51f2 | met |
+| k = 1 batch of 32,768 queries | last result within 5 ms | 2,914.6 us; 2,907.9 us at a radius that keeps half the records | make tb-long, release run of 3af8898 | met |
 | k = 1 rate | 8 million queries a second | 11.24 million; 11.27 million with the radius | the same | met |
 | k = 8 rate at the port | 2 million queries a second | 2.285 million; 2.822 million with the radius (queries covered) | the same | met |
 | New tile's tree while queries continue | ready within 50 ms | 23.98, 26.17 and 27.53 ms, every batch within 3,581.3 us | the same | met |
-| Rejection radius: drops and counts, host can tell drops from losses | specified, reviewed, tested | doc/specification.rst "Rejection radius", review rows RR-1 to RR-8; six CI cases and two long cases against the model, the host's loss check on every batch, the packer's unit testbench written from the specification (34 of 34) | make tb-verilator, make unit-core, clean-clone CI of c4b51f2 | met in simulation |
+| Rejection radius: drops and counts, host can tell drops from losses | specified, reviewed, tested | doc/specification.rst "Rejection radius", review rows RR-1 to RR-8; eight CI cases and two long cases against the model, the host's loss check on every batch, the packer's unit testbench written from the specification (34 of 34); one listed miss (an abort that times out, see below) | make tb-verilator, make unit-core, clean-clone CI of 13f8b3d | met in simulation, one listed miss |
 | Radius grows selectors and packer by at most a tenth | +10% | +1.5% LUTs, +0.6% flip-flops, no block RAM or multiplier | make radius-growth (CI), runs/radius-growth | met |
 | ICP on the model with the radius | within 20 mm and 0.5° | 200 of 200 runs within 10.14 mm and 0.255°, the engine doing the rejection | runs/icp, "Rejection radius in the engine" | met |
 | Accuracy at a disabled radius | unchanged | byte-identical figures and misses on seeds 1 to 10 | runs/accuracy | met |
-| Every clock, setup and hold | committed seed and one of three others | no seed met every clock: seed 1 io_clk 118.01, seed 3 io_clk 120.69, seed 4 io_clk 124.07 and core_clk 88.64 MHz, seed 2 stopped in the router at the bound; hold met on seeds 1 and 4 (no negative slack) | release run of c4b51f2 | not met |
-| Clock crossings, I/O packing | pass | 142 groups within bound, 51 pins and 82 registers in I/O cells, on seeds 1 and 4 | scripts/crossings.py and check_io_packing.py (27ac055) on the images of c4b51f2 | met |
-| Line coverage of rtl/ | at least 90% | 94.3% (3,766 of 3,995 lines) | make coverage, release run of c4b51f2 | met |
-| Smoke test on the synthesized netlist | scan_basic passes | 3,844 checks passed, 0 failed, 1,261 s, with the registered multiplier model (the release run itself failed on the earlier model, which had no registers) | make gate-smoke, clean clone of 5d915a9 (same RTL as c4b51f2) | met |
-| Four-state run in Icarus | no unknown control output after reset | no X or Z on any checked port or control signal | make four-state, release run of c4b51f2 | met |
-| CI | about 20 minutes | 15 of 15 checks in 12.5 minutes beside a release run (10.5 minutes on 9631a8b) | clean-clone `.ci/run` of c4b51f2 and 9631a8b | met |
+| Every clock, setup and hold, no allow-fail option | committed seed and at least one of three others | seed 1 (committed): rx_clk 131.34, io_clk 139.66, core_clk 102.88, ctrl_clk 70.88 MHz; seed 3: 125.36, 125.83, 98.65, 78.29; seed 4: 139.20, 134.35, 98.55, 70.60; against 125, 125, 90 and 50. Seed 2 misses rx_clk at 120.54 MHz | make pnr-seeds, release run of 3af8898 | met |
+| Hold | no negative slack | 91,735 to 91,737 same-clock endpoints on seeds 1, 3 and 4, none negative, smallest 0.408 ns (seed 1) | timing_paths.py --hold, release run of 3af8898 | met |
+| Clock crossings, I/O packing | pass | 142 groups within bound on seeds 1, 3 and 4; 51 pins and 82 registers in I/O cells (seed 1) | release run of 3af8898 | met |
+| Line coverage of rtl/ | at least 90% | 94.3% (3,781 of 4,010 lines) | make coverage, release run of 3af8898 | met |
+| Smoke test on the synthesized netlist | scan_basic passes | 3,764 checks passed, 0 failed, 1,162 s | make gate-smoke, release run of 3af8898 | met |
+| Four-state run in Icarus | no unknown control output after reset | no X or Z on any checked port or control signal; a planted X on batch_ready is caught | make four-state, release run of 3af8898 | met |
+| Bitstream | packs | 1,484,508 bytes from the routed image of seed 1 | make pack, release run of 3af8898 | met |
+| CI | about 20 minutes | 15 of 15 checks in about 9 minutes beside a release run | clean-clone `.ci/run` of 13f8b3d | met |
 
 ### Release 1.0.1 against the requirements
 
@@ -144,19 +140,19 @@ open".
 | Item | Figure | Run |
 |---|---|---|
 | Protocol model | 7 configurations pass, 13 rules shown needed | make model, commit 9a4458b |
-| Model tests | 636 passed, among them the radius, the host's loss check and a replay of 24 cases with the radius off against the earlier model | make model-test, clean-clone CI run of c4b51f2 |
-| Top-level testbench, CI cases in Verilator | 34 of 34 cases (six of them for the radius), 370,613 checks, and the host's loss check on every received batch (207 passed), no failure | make tb-verilator, clean-clone CI run of c4b51f2 |
-| Top-level testbench under Icarus | rx_errors and scan_basic, 3,976 checks, no failure | make tb-icarus-smoke, clean-clone CI run of c4b51f2 |
+| Model tests | 636 passed, among them the radius, the host's loss check and a replay of 24 cases with the radius off against the earlier model | make model-test, clean-clone CI run of 13f8b3d |
+| Top-level testbench, CI cases in Verilator | 36 of 36 cases (eight of them for the radius) and the three self-tests, 407,908 checks, and the host's loss check on every received batch (213 passed), no failure | make tb-verilator, clean-clone CI run of 13f8b3d |
+| Top-level testbench under Icarus | rx_errors and scan_basic, 3,976 checks, no failure | make tb-icarus-smoke, clean-clone CI run of 13f8b3d |
 | Every protocol rule and kept counterexample has its own top-level case | 15 CI cases and 3 long sweeps pass | doc/protocol_model.rst, "Testbench cases" |
-| Full 16,384-point tile built and every neighbor index compared | 630,884 checks passed | make tb-long, release run of 2155e7e |
-| All twelve long cases | 12,711,795 checks, no failure, and the host's loss check (1,068 passed) | make tb-long, release run of c4b51f2 |
+| Full 16,384-point tile built and every neighbor index compared | 630,884 checks passed | make tb-long, release run of 3af8898 |
+| All twelve long cases | 12,711,288 checks, no failure, and the host's loss check (1,068 passed) | make tb-long, release run of 3af8898 |
 | Build time, top level against the builder testbench | the builder moves the same bytes in both; the top-level SDRAM model runs at 93% when busy and gives the builder about 168 MB/s against the testbench's 100 MB/s, and the builder testbench at the top level's rates lands within 0.3% of the top-level build times | runs/tb-long, "SDRAM share of the builds", clean clone of a40196f |
 | Heaviest tile found in the builder testbench | 41.1 ms, below the derived 41.7 ms | doc/specification.rst, "Tree build time" |
-| The three paths the requirements call hard (core_clk) | slack on seed 1 of 2155e7e (N1) 0.145 ns (store into multipliers), 0.177 ns (merge comparators), 3.758 ns (compare-and-insert); on W1 of release 1.0 2.99, 1.14 and 4.03 ns | timing_paths.py --hard, runs/pnr-network-row |
-| RGMII and SDRAM pin registers in their I/O cells | 51 pins, 82 registers | seed 1 of the release run of 2155e7e, scripts/check_io_packing.py |
-| Reset trees | io and core synchronizers feed only 35 and 6 reset copies, each on its synchronizer's clock net and edge, and other domains' synchronizers; no data pin on a global net | make reset-tree (CI, and on the netlist of the release run of 4522e99); timing_paths.py --global-data-paths on seeds 1 and 4 of the release run of 2155e7e |
+| The three paths the requirements call hard (core_clk) | slack on seed 1 of 3af8898 2.611 ns (store into multipliers), 1.391 ns (merge comparators), 3.910 ns (compare-and-insert); on seed 4 2.418, 1.336 and 3.405 ns; on seed 1 of 2155e7e 0.145, 0.177 and 3.758 ns | timing_paths.py --hard, release run of 3af8898, runs/pnr-margins |
+| RGMII and SDRAM pin registers in their I/O cells | 51 pins, 82 registers | seed 1 of the release run of 3af8898, scripts/check_io_packing.py |
+| Reset trees | io and core synchronizers feed only 35 and 6 reset copies, each on its synchronizer's clock net and edge, and other domains' synchronizers; no data pin on a global net | make reset-tree (CI, and on the netlist of the release run of 4522e99); timing_paths.py --global-data-paths on seeds 1, 3 and 4 of the release run of 3af8898 |
 | Gate-level top level | scan_basic with the top level's own logic as its netlist | make gate-top, in CI since b4a7f1a |
-| Synthesis and packing for the device | 40,902 of 83,640 LUT sites (38,030 LUT4s), 43,495 flip-flops, 164 of 208 DP16KD, 115 of 156 MULT18X18D | seed 1 of the release run of 2155e7e |
+| Synthesis and packing for the device | 41,968 of 83,640 logic cells, 43,016 of 83,640 flip-flops, 164 of 208 DP16KD, 115 of 156 MULT18X18D | seed 1 of the release run of 3af8898 |
 
 ### Fixed in release 1.0.1
 
@@ -167,9 +163,11 @@ Both defects were found in release 1.0 and kept as failing cases until the fix.
 | The sequencer looked for a core reset only when idle, so a core reset that started and ended while it was busy in a long step was missed. The copies stayed READY and a build could wait for an event that core no longer owed. | A core reset seen in any state is kept until the idle state takes it. | core_reset_while_link_loss_ends_batches: PLL B loses lock 20 us after a link drop while two batches are being ended. On 222b300 the build's BUILD_ABORTED never came; it passes now (6,905 checks). |
 | Rule 7 of doc/interface.rst asks for room for one status frame per held command plus one. The queue's full flag follows a push by one cycle, so a command could be taken at 5 of 8 records with a push on its way, and with a build and a batch held, a DATA_REFUSED, a link loss and a core reset, the last record (BUILD_ABORTED, RESET) was dropped without a count. | A push on its way holds commands and events as a full queue does. | tests/unit/ctrl/tb_status_push_lag.v in make unit-ctrl: 1 passed and 4 failed on 222b300, 5 passed now. The one-cycle alignment cannot be set up from the pins. |
 
-### Fixed after release 1.0.1
+### Fixed in release 1.1
 
-| Defect in 2155e7e | Fix | Case or run |
+These are the defects of release 1.0.1 (2155e7e) and the paths that kept the first commits with the radius from closing.
+
+| Defect | Fix | Case or run |
 |---|---|---|
 | The static placer's refinement stalled on seeds 2 and 3 of most commits since 7fcfb16. Its swap tests the region of the cell it moves but not of the one it displaces, so a free search block RAM pushed a network or upload block RAM out of its region, and with a search diameter of one tile the refinement looked forever for a region site beside it. | Every block RAM has a region: the 146 free ones take the 148 sites the two unit regions leave (flow/floorplan.py, doc/floorplan.rst). | runs/pnr-stall: seed 2 stalls at refinement iteration 10 with the old floorplan and places without regions, and all four seeds place with the partition, on the netlist of 2155e7e. scripts/check_regions.py (tests/flow, in CI) checks every met seed of the release. |
 | DATA_REFUSED could be queued into the room that rule 7 keeps for the held commands' end statuses, and with a build, a running batch and a waiting batch held the sequencer took a host message with room for 3 where rule 7 asks for 4. | A DATA_REFUSED record, and a host message, is taken only with room for one record per held command plus one; a refusal without room is reported when room is free. | tests/unit/ctrl/tb_refusal_reserve.v in make unit-ctrl: 5 of 7 pass on ce5c0c5 and with the DATA_REFUSED fix alone, 7 of 7 now. |
@@ -177,6 +175,9 @@ Both defects were found in release 1.0 and kept as failing cases until the fix.
 | The leaf locator took 4 cycles a query at depth 2, against the D + 1 of the specification, and the search unit's full suite failed k = 8 at depth 8 on a measured limit. | A two-entry queue on each side of the locator's ring; the suite's limit is now each batch's cycle count derived from its leaves (doc/specification.rst, "Batch timing"). The k = 8 miss was the figure: the lanes share an input and the gatherer's order. | tests/unit/search: tiny, mid (CI) and full (make unit-search-full) pass, every batch without stalls ends in its derived cycle. |
 | Five thin path classes of the routed image: the rotation into the transform multipliers (0.010 ns on the committed seed), the square multipliers (0.145 ns), the merge comparators' enables (0.177 ns), the command FIFO's hold into the parser (seed 3, io_clk 121.55 MHz) and the message queue's block RAM into the transmit slice. | The multipliers' own input and output registers; the merge decisions a cycle early; the router registers the hold with its flow control; an output register after two network queues' block RAMs. | runs/pnr-margins (before and after), runs/ooc-search, runs/ooc-build, runs/ooc-net; tb_command_hold and tb_registered_multiplier in CI. |
 | The DMA reported a frame's points while marking them in the received bitmap, before the SDRAM write, so an io reset between the two added to POINTS_FIRST and POINTS_REPEATED for a frame that DATA_ACCEPTED never counted. The interface defines both as points written. | The DMA keeps the frame's first and repeated totals and reports them with frame_accepted, when the last word is taken, so a frame cut by an io reset counts in none of the three. | tests/unit/mem/tb_counter_reset.v in make unit-mem now checks the points against the frames written, and sweeps the io reset across the end of marking as well. On 2155e7e 26 of 171 checks fail; all pass now. The bitmap and the area's count are also ahead of the SDRAM in that window, but the io reset makes every area invalid, so no claim can see them. |
+| On c4b51f2 the sort port's write select reached the SDRAM DQ pins' output registers with 7.26 ns of routing (seed 1, io_clk 118.01 MHz), and the sort-run FIFOs' write pointers reached their block RAMs, which the placer had put 37 columns away (seeds 3 and 4, io_clk 120.69 and 124.07 MHz). | The SDRAM controller takes each write word a cycle before its WRITE into a fabric register; the sort-run FIFOs' block RAMs are in the sdram region. | tb_sdram_ctrl asserts that the early take is the next write data phase (fails on a controller that takes late); runs/release-run, "Attempt at commit deb254e". |
+| On c4b51f2 and 2aff385 the row sequencer's start popped the leaf locator's output queue across the device (seed 4 of c4b51f2, core_clk 88.64 MHz). With a register slice between them, on deb254e, the start still reached the slice's 158 enables from search_core's k through three levels of room tests (seeds 2 and 4, 89.89 and 88.26 MHz). | A two-entry slice with registered ready; the sequencer holds k a cycle and decides from flags set the cycle before. Every derived cycle count has one more cycle per query path. | tb_search_core asserts that k never changes while a sequencer is active (fails on a core that changes k mid-batch), and a batch without stalls must now end exactly in its derived cycle (fails on a case file one cycle off); tiny, mid and full pass. |
+| On deb254e the arbiter's grant selected the request address into the SDRAM address pins' registers in the same cycle (seed 1, io_clk 119.99 MHz). | The arbiter selects the granted address a cycle early into a register and offers a request only once its client has held it for a cycle; the controller drives the row on every idle command; the upload DMA's address resets. | tb_mem_top asserts that every offered request carries its client's live address; it failed on the scan reader's slice before the one-cycle hold. |
 
 ### Clocks after place and route
 
@@ -223,6 +224,14 @@ earlier commits are in the records.
 | Release attempt | c4b51f2 | 2 | router stopped by the 90-minute bound | | | |
 | Release attempt | c4b51f2 | 3 | 165.76 | 120.69 (not met) | 97.27 | 72.06 |
 | Release attempt | c4b51f2 | 4 | 161.71 | 124.07 (not met) | 88.64 (not met) | 70.53 |
+| Release attempt | deb254e | 1 | 144.24 | 119.99 (not met) | 96.52 | 79.60 |
+| Release attempt | deb254e | 2 | 123.23 (not met) | 126.17 | 89.89 (not met) | 74.01 |
+| Release attempt | deb254e | 3 | router stopped by hand when the run was stopped | | | |
+| Release attempt | deb254e | 4 | 131.15 | 128.17 | 88.26 (not met) | 78.81 |
+| Release 1.1 | 3af8898 | 1 | 131.34 | 139.66 | 102.88 | 70.88 |
+| Release 1.1 | 3af8898 | 2 | 120.54 (not met) | 135.96 | 98.49 | 75.90 |
+| Release 1.1 | 3af8898 | 3 | 125.36 | 125.83 | 98.65 | 78.29 |
+| Release 1.1 | 3af8898 | 4 | 139.20 | 134.35 | 98.55 | 70.60 |
 
 Seed 1 is the committed seed.
 
@@ -230,14 +239,13 @@ Seed 1 is the committed seed.
 
 | Item | State and reason |
 |---|---|
-| Seeds that stop | The placer stall is fixed (see above). Seed 2 with the partitioned floorplan on the netlist of 2155e7e placed but stopped in the router at the 90-minute bound with 1,354 overused wires left, and seed 4 of the intermediate run at 2aff385 was stopped in the router after 80 minutes (runs/pnr-stall, runs/pnr-margins). A seed that does not route within the bound counts as not met. |
-| Every clock on the release attempt of c4b51f2 | No seed met every clock. Seed 1 (committed) misses io_clk by 0.474 ns: the sort port's write select reaches the SDRAM DQ pins' output registers with 7.26 ns of routing (mem.run.write_select into dq_pads[8].TXDATA0). Seed 4 misses core_clk by 0.170 ns on the leaf locator's output queue (the row below) and io_clk by 0.060 ns on a sort-run FIFO's write pointer into its block RAM, and seed 3 (core 97.27 MHz) misses io_clk by 0.286 ns on the same class: the sort-run FIFOs' block RAMs are the memory unit's only ones outside the sdram region. Seed 2 was stopped in the router by the 90-minute bound. The write select wants a copy per DQ byte beside the pins, or a register stage before the I/O registers; neither is made. |
-| Leaf locator output into its queue | The locator's new two-entry output queue is popped by the row sequencer's start, which tests the leaf's row count, across the device into the queue's 79 clock enables. On the intermediate run at 2aff385 this class took the top of core_clk on seeds 1 to 3 (seed 1 -0.749 ns, 84.32 MHz; seeds 2 and 3 met by 0.015 and 0.132 ns). A register slice with a registered ready between the locator and the sequencer would end the path at a register for one cycle of fill, which the derived batch counts would have to model; not made (runs/pnr-margins). |
+| Seeds that stop | The placer stall is fixed (see above). Every seed of the release run of 3af8898 placed and routed within the bound. Earlier, seed 2 with the partitioned floorplan on the netlist of 2155e7e placed but stopped in the router at the 90-minute bound with 1,354 overused wires left, seed 4 of the intermediate run at 2aff385 was stopped in the router after 80 minutes, and seed 2 of c4b51f2 reached the bound in the router (runs/pnr-stall, runs/pnr-margins, runs/release-run). A seed that does not route within the bound counts as not met. |
+| rx_clk on seed 2 of release 1.1 | Seed 2 misses rx_clk at 120.54 MHz (-0.296 ns) on the rx reset into a write enable of the receive queue's descriptor RAM, a distributed RAM, through the MAC's rewind, both FIFOs' hold flags and the push logic. The same class is the worst rx_clk path of every seed (0.386 ns on seed 1) and missed by 0.115 ns on seed 2 of deb254e. A registered rewind on reset was tried and failed tb_mac_rx, and was not pursued (runs/release-run, "Release 1.1"). |
 | io reset in the middle of a host command | Found by reading, not run: ctrl does not watch the host command FIFO's hold, so an io reset alone in the middle of a command can leave ctrl holding the first bytes of that command, which ctrl_host would join to the next command. The router side is covered (tests/unit/net/tb_command_hold.v); the ctrl side is not changed. |
 | RGMII receive margins | 0.19 and 0.20 ns on assumed figures (clock tree insertion, the 25 ps DELAYG tap, the PHY's valid window); the first things to measure on a board. |
 | Icarus | CI runs only the two shortest top-level cases under Icarus, which is about thirty times slower than Verilator. |
-| CI time | Clean-clone runs of `.ci/run` took 12.5 minutes on c4b51f2 and 10.5 minutes on 9631a8b, 15 of 15 checks passing in each, both beside a release run on the same machine; 5.8 minutes on 2155e7e with 13 checks. A planted run stopped at its bound fails the planted-fault check instead of counting as caught (tests/flow/test_mutants.py); the bound is six times the unplanted run, at least two minutes. |
-| Search throughput in unit tests | tb_search_core now holds every batch to the cycle count that tests/unit/search/gen_cases.py derives from its leaf rows and the lanes' stage counts (doc/specification.rst, "Batch timing"), plus one cycle for each cycle the testbench held data back, and a batch without stalls must end exactly in its derived cycle. The allowance for held cycles is not derived; its smallest spare in the suites is 2 cycles (commit deb254e). The claim that a pair of queries never costs more than its slower query is argued in the specification and was checked only on the suites' batches. |
+| CI time | Clean-clone runs of `.ci/run` took about 9 minutes on 13f8b3d, 11 minutes on deb254e and 12.5 minutes on c4b51f2, 15 of 15 checks passing in each, each beside a release run on the same machine. The run of 3af8898 (7.5 minutes) failed one check: the planted fault M2 no longer found its line after the sequencer's rewrite, so the mutant check failed as it must, and M2 now plants the same logic's fault on the new line (13f8b3d). A planted run stopped at its bound fails the planted-fault check instead of counting as caught (tests/flow/test_mutants.py); the bound is six times the unplanted run, at least two minutes. |
+| Search throughput in unit tests | tb_search_core now holds every batch to the cycle count that tests/unit/search/gen_cases.py derives from its leaf rows and the lanes' stage counts (doc/specification.rst, "Batch timing"), plus one cycle for each cycle the testbench held data back, and a batch without stalls must end exactly in its derived cycle. The allowance for held cycles is not derived; its smallest spare in the suites is 2 cycles (commit deb254e). The claim that a pair of queries never costs more than its slower query is argued in the specification and was checked only on the suites' batches. A sequencer that issued rows every second cycle at k > 1 passed the tiny suite, its cycle counts included, which was not looked into further; mid fails it on its records. |
 | Hard-path classes | timing_paths.py --hard chooses its three classes by instance name, so a renamed cell can leave its class. |
 | Split rule span | Spans 1 to 3 of the layer rule's gap score were compared only on seeds 1 to 10, from a script that was not kept. On seeds 11 to 30, which no recorded run had used, span 4 gives 97.45% and 96.61% (lowest seeds 95.67% and 95.62%) and span 0 gives 97.04% and 96.19% (runs/accuracy, "Seeds 11 to 30"). |
 | Frames that leave after an end status | Found by reading: frames committed before a core reset, an abort that times out or a drain that times out can leave after the batch's end status, and would then count in the next batch's frames, records and drops if it started first. This was so for the frames field before the radius. After a core reset the next batch needs a build first, which makes it unlikely. In radius_abort_timeout such frames leave after the core reset but still before the end status, which the second timeout of the row "Abort that times out" holds back. |

@@ -58,6 +58,28 @@ It was not made in this round (see the README's known issues).
 
 ![placement of seed 3 of 2aff385](placement-m3.png)
 
-## Release run
+## Release run of 3af8898
 
-The release run of the final commit is in runs/release-run.
+The sort-run FIFOs, the write data, the locator's slice, the sequencer's start and
+the arbiter's address (runs/release-run, "Attempt at commit deb254e") were fixed
+by commit 3af8898, whose release run met every clock on seeds 1 and 4. Worst
+slack of each class in ns on its clock, with its rank among the clock's
+endpoints, from scripts/timing_paths.py on the routed images of that run:
+
+| Class | 2155e7e seed 1 | c4b51f2 seed 1 | 3af8898 seed 1 (committed) | 3af8898 seed 4 |
+|---|---|---|---|---|
+| rotation into transform multipliers | 0.010 (rank 1) | not in the worst 4,000 | 4.383 (3,943) | 3.646 (1,996) |
+| operands through square multipliers | 0.145 | 3.123 (1,131) | 3.100 (534) | 3.651 (2,011) |
+| merge comparators: taken into candidate_key's LSR | 0.177 | not read; candidate_key's LSR at 1.687 (12) from the reset copy | not in the worst 4,000 | not in the worst 4,000 |
+| command FIFO hold into the parser (io) | -0.23 on seed 3 | not in the worst 4,000 | not in the worst 4,000 | not in the worst 4,000 |
+| message queue block RAM into the transmit slice (io) | 0.56 | not in the worst 4,000 | 2.091 (122), the queue's RAM enable; the transmit slice first at 1.746 (28) from the result word slice | 1.982 (54) and 2.356 (108) |
+| leaf locator's output queue | | -0.170 on seed 4 | 3.790 (2,056) | not in the worst 4,000 |
+
+The merge tree keeps other paths near the top of core_clk. On seed 1 the builder's
+reset copy reaches the asked registers' enables at 1.822 ns (rank 8) and
+candidate_key's reset pin at 1.924 ns (rank 14), and taken reaches winner_spent at
+1.879 ns (rank 12). On seed 4 the build abort flag reaches candidate_key's reset
+pin at 1.336 ns (rank 9). The clock's worst path on seed 1 is the sorter's merge
+comparator (builder.merger.position_b into pending_last_b, 1.391 ns), one of the
+three paths that the requirements call hard. The hard paths on seed 1 are 2.611,
+1.391 and 3.910 ns, and on seed 4 2.418, 1.336 and 3.405 ns.

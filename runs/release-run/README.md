@@ -1,5 +1,71 @@
 # Release runs
 
+## Release 1.1: commit 3af8898
+
+`make release` ran from a clean clone of 3af8898 with the virtual environment
+that `.ci/run` makes, on 15 cores shared with two clean-clone CI runs and, for its last
+25 minutes, a second release run. It took 83 minutes.
+
+| Part | Figure | Result |
+|---|---|---|
+| checkout | commit 3af8898, 0 changed files | pass |
+| pins | pytest 145 passed | pass |
+| tb-long | 12 long cases, 12,711,288 checks passed, 0 failed, and the host's loss check (1,068 passed) | pass |
+| coverage | 94.3% of rtl lines (3,781 of 4,010) | pass |
+| gate-smoke | scan_basic 3,764 passed, 0 failed (3,844 with the self-tests), 1,162 s | pass |
+| four-state | 0 unknown values after reset, planted X on batch_ready caught | pass |
+| pnr-seeds | seeds 1, 3 and 4 met, seed 2 not met; 3 of 4 met, committed seed 1 met | pass |
+| crossings | 142 groups on seeds 1, 3 and 4, all within bound | pass |
+| io-packing | 51 RGMII and SDRAM pins, 82 registers, all in I/O cells (seed 1) | pass |
+| pack | bitstream of seed 1, 1,484,508 bytes | pass |
+
+Figures in MHz from nextpnr's report, against 125, 125, 90 and 50:
+
+| Seed | rx_clk | io_clk | core_clk | ctrl_clk |
+|---|---|---|---|---|
+| 1 (committed) | 131.34 | 139.66 | 102.88 | 70.88 |
+| 2 | 120.54 (not met) | 135.96 | 98.49 | 75.90 |
+| 3 | 125.36 | 125.83 | 98.65 | 78.29 |
+| 4 | 139.20 | 134.35 | 98.55 | 70.60 |
+
+    330bd7b7555e4d8f-seed1 core_clk                  102.88 MHz against  90.00 MHz  met
+    330bd7b7555e4d8f-seed1 io_clk                    139.66 MHz against 125.00 MHz  met
+    330bd7b7555e4d8f-seed1 phy_rxc$TRELLIS_IO_IN     131.34 MHz against 125.00 MHz  met
+    hold: 91736 same-clock endpoints checked, 0 with negative slack
+    seeds met 3 of 4, committed seed 1 met
+    PASS: 142 crossing groups, 142 within bound, 0 over bound or unchecked, 0 crossing errors
+    check_io_packing: 51 RGMII and SDRAM pins, 82 registers, all in I/O cells, clock input phy_rxc needs none
+
+Hold is met on seeds 1, 3 and 4 (91,735 to 91,737 endpoints), with the smallest
+slack 0.408 ns on seed 1 and 0.327 ns on seeds 3 and 4, and every block RAM is in
+its region. On seed 1 the worst paths are 1.391 ns on core_clk (the sorter's
+merge comparator, builder.merger), 0.840 ns on io_clk (the upload slice's spare
+flag into the frame parser's state), 0.386 ns on rx_clk and 5.892 ns on ctrl_clk.
+Every seed's worst rx_clk path ends at a write enable of the receive queue's
+descriptor RAM, a distributed RAM, and seed 2 misses on it by 0.296 ns:
+
+    -0.296 | net.rst_rx_TRELLIS_FF_Q | net.rx_queue.desc_fifo.mem.0.1$DPRAM_COMB3.WRE | 2.10 / 6.19 | (30,49) | (5,31)   seed 2
+     0.386 | net.rx_queue.data_fifo.wr_rst_TRELLIS_FF_Q | net.rx_queue.desc_fifo.mem.0.4$DPRAM_COMB3.WRE | 2.28 / 5.33 | (7,18) | (7,15)   seed 1
+
+The descriptor push passes the MAC's rewind (rst_rx itself on a reset), both
+FIFOs' hold flags and the frame count through four levels of logic, and on seed 1
+its route takes 5.33 ns over three tiles. The same class missed by 0.115 ns on
+seed 2 of deb254e. Taking the MAC's reset rewind from a register of its own was
+tried and failed tests/unit/net's tb_mac_rx, and was not pursued. It is listed in
+the README.
+
+The long cases give the figures of c4b51f2 to the tenth of a microsecond: the k = 1
+batch 2,914.6 us after the transform (11.243 million queries a second), the k = 8
+rate 2.285 million at the port, the radius cases 2,907.9 us (11.269 million) and
+2.822 million, and the three build-during-batch tiles ready 23.98, 26.17 and 27.53
+ms after BUILD with every batch within 3,581.3 us. On seed 1 none of the classes
+fixed here or in runs/pnr-margins is among the twenty worst paths of its clock,
+but the merge tree's paths from the builder's reset copy and its taken flags are,
+at ranks 8 to 20 with 1.82 to 2.08 ns (runs/pnr-margins, "Release run of
+3af8898").
+
+![placement of seed 1 of 3af8898](placement-3af8898-s1.png)
+
 ## Attempt at commit deb254e
 
 `make release` ran from a clean clone of deb254e, which carries the three fixes
