@@ -99,9 +99,11 @@ less than the network and upload units'.
 Placement
 ---------
 
-.. image:: ../runs/pnr-io-closure/placement-v3.png
+.. image:: ../runs/release-run/placement-3af8898-s1.png
 
 The picture is drawn by scripts/placement_picture.py from the routed netlist of
-seed 3 of commit 9fcfa48 (run V3 of runs/pnr-io-closure), the first run to meet
-every clock. Blue is the network unit, red the memory unit, yellow the
-control domain, green the tree builder, purple the search and cyan the packer.
+seed 1 of commit 3af8898, the committed seed of release 1.1 (runs/release-run).
+The memory unit sits in the lower right beside the SDRAM pins with the sort-run
+FIFOs, and the network unit on the left beside the PHY pins. Blue is the network
+unit, red the memory unit, yellow the control domain, green the tree builder,
+purple the search and cyan the packer.
