@@ -445,10 +445,9 @@ rows below are the faults it showed, all fixed in the documents before the RTL.
      - Top-level cases radius_link_drop (LINK_LOST, HOST_ABORT),
        radius_reset_rx_io (LINK_LOST, io RESET) and radius_reset_core_ctrl (core
        RESET), in CI. Each end status must carry the records and drops of the
-       frames its frames field counts. radius_abort_timeout (make tb-misses)
-       runs an abort that times out with drops, core missing it by a planted
-       fault. It fails, a listed miss: TIMEOUTS counts 2 and two frames leave
-       after the core reset.
+       frames its frames field counts. radius_abort_timeout, also in CI, runs an
+       abort that times out with drops, core missing it by a planted fault. It
+       passes, with TIMEOUTS at 1 and no frame begun after the core reset.
    * - RR-5
      - The host sends BATCH 5 and then a REG_WRITE of RADIUS_SQUARED meant for the
        next batch. Batch 5's claim waits for data frames still in the upload path,

@@ -22,11 +22,13 @@ tb-long:
 	status=0; PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator --set long || status=1; \
 	$(TB_RECEIPTS) $(TB_CASES_OUT) long || status=1; exit $$status
 
-# listed misses: cases that fail on the RTL as it stands (README, "Not met or open")
+# listed misses: cases that fail on the RTL as it stands (README, "Not met or open"). With
+# none listed only the testbench's self-tests run, and there are no receipts to check.
 .PHONY: tb-misses
 tb-misses:
 	status=0; PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator --set misses || status=1; \
-	$(TB_RECEIPTS) $(TB_CASES_OUT) misses || status=1; exit $$status
+	if [ -s $(TB_CASES_OUT)/cases_misses.txt ]; then $(TB_RECEIPTS) $(TB_CASES_OUT) misses || status=1; \
+	else echo "tb-misses: no listed misses"; fi; exit $$status
 
 # the two shortest cases under Icarus, which is about thirty times slower
 tb-icarus-smoke:
@@ -46,7 +48,7 @@ tb-protocol:
 
 # the rejection radius's CI cases alone (they are also in tb-verilator)
 RADIUS_CASES = radius_mixed radius_boundary radius_write_during_batch radius_link_drop radius_reset_rx_io \
-	radius_reset_core_ctrl radius_abort_short_frames radius_counter_wrap
+	radius_reset_core_ctrl radius_abort_short_frames radius_counter_wrap radius_abort_timeout
 
 .PHONY: tb-radius
 tb-radius:

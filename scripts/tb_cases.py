@@ -3020,14 +3020,14 @@ CI_CASES = [case_scan_basic, case_build_swap, case_rx_errors, case_upload_order,
             case_status_queue_full_with_three_commands_held, case_core_reset_while_link_loss_ends_batches,
             case_radius_mixed, case_radius_boundary, case_radius_write_during_batch, case_radius_link_drop,
             case_radius_reset_rx_io, case_radius_reset_core_ctrl, case_radius_abort_short_frames,
-            case_radius_counter_wrap]
+            case_radius_counter_wrap, case_radius_abort_timeout]
 LONG_CASES = [case_long_full_tile, case_long_batch_k1, case_long_batch_upload, case_long_k8_rate,
               case_long_aborted_build, case_long_done_crosses_cancel, case_long_batch_order,
               case_long_build_during_batches, case_long_build_equal_during_batches,
               case_long_build_gaps_during_batches, case_long_radius_k1, case_long_radius_k8_rate]
 SELFTEST_CASES = [case_selftest_tb]
 # listed misses: cases that fail on the RTL as it stands, kept out of CI (make tb-misses)
-MISS_CASES = [case_radius_abort_timeout]
+MISS_CASES = []
 
 
 def main(argv=None):

@@ -285,6 +285,15 @@ module sequencer (
     wire io_reset_rise   = io_in_reset && !io_reset_seen;
     wire core_reset_rise = (core_in_reset || core_reset_caught) && !core_reset_seen;
 
+    // A core reset that a timeout requested, kept until the idle state has ended
+    // what it stopped. It outlasts the request, which the scan stop may release.
+    reg  timeout_reset;
+
+    // Result frames still in the result FIFO when an abort's timeout resets core
+    // are lost with it. Nothing tells ctrl when that FIFO is empty, so io drops
+    // every result frame from the timeout up to the next batch start.
+    reg  results_lost;
+
     // queries covered by the frames of a batch that left
     function [7:0] records_per_frame(input [3:0] k);
         case (k)
@@ -393,7 +402,7 @@ module sequencer (
     wire [15:0] unused_event_records = event_data[31:16];
 
     wire idle_busy = io_reset_rise || core_reset_rise || (!io_in_reset && io_reset_seen) ||
-                     (!core_in_reset && core_reset_seen) || core_reset_request ||
+                     (!core_in_reset && core_reset_seen) || timeout_reset ||
                      status_full || status_push || build_event_pending ||
                      event_valid || link_lost_pending || host_abort_pending || wait_orphaned ||
                      wait_can_start;
@@ -423,7 +432,9 @@ module sequencer (
             scan_valid    <= 1'b0;
             core_valid    <= 1'b0;
             results_drop  <= 1'b1;
+            results_lost  <= 1'b0;
             core_reset_request <= 1'b0;
+            timeout_reset <= 1'b0;
             event_ready   <= 1'b0;
             status_push   <= 1'b0;
             state         <= S_IDLE;
@@ -469,7 +480,7 @@ module sequencer (
             end
 
             // once a frame of the running batch may have been lost, io drops the rest of it
-            results_drop <= !link_up || (results_drop && run_active);
+            results_drop <= !link_up || (results_drop && run_active) || results_lost;
             if (register_abort && (run_active || wait_active))
                 host_abort_pending <= 1'b1;
 
@@ -477,6 +488,11 @@ module sequencer (
             // kept until the idle state takes it.
             if (core_in_reset && !core_reset_seen)
                 core_reset_caught <= 1'b1;
+
+            // The scan FIFO keeps io's command gate shut while core is in reset,
+            // so a requested core reset is released before the scan reader's stop.
+            if (core_in_reset && (state == S_SCAN_SEND || state == S_SCAN_WAIT))
+                core_reset_request <= 1'b0;
 
             if (refuse_timer != 32'd0)
                 refuse_timer <= refuse_timer - 1'b1;
@@ -497,7 +513,7 @@ module sequencer (
                     core_reset_caught <= 1'b0;
                     if (io_reset_rise)
                         areas_complete <= 4'd0;
-                    flow_code       <= (core_reset_rise && core_reset_request) ? CODE_TIMEOUT : CODE_RESET;
+                    flow_code       <= (core_reset_rise && timeout_reset) ? CODE_TIMEOUT : CODE_RESET;
                     if (core_reset_rise) begin
                         copy_state[0] <= EMPTY;
                         copy_state[1] <= EMPTY;
@@ -521,8 +537,10 @@ module sequencer (
                     io_reset_seen <= 1'b0;
                 end else if (!core_in_reset && core_reset_seen) begin
                     core_reset_seen <= 1'b0;
-                end else if (core_reset_request) begin
-                    // nothing new until the requested core reset has been seen
+                end else if (timeout_reset) begin
+                    // nothing new until the requested core reset has been seen and taken
+                    if (!core_reset_request)
+                        timeout_reset <= 1'b0;
                 end else if (status_full || status_push) begin
                     // The full flag follows a push by one cycle, so a push on its
                     // way holds commands and events as a full queue does.
@@ -680,7 +698,12 @@ module sequencer (
                     // the reset counts as new in the idle state, even if core is still in an older one
                     core_valid <= 1'b0;
                     core_reset_request <= 1'b1;
+                    timeout_reset      <= 1'b1;
                     core_reset_seen    <= 1'b0;
+                    if (flow == FLOW_ABORT) begin
+                        results_lost <= 1'b1;
+                        results_drop <= 1'b1;
+                    end
                     answer_latched <= {4'd0, CODE_TIMEOUT};
                     count_timeout  <= 1'b1;
                     state <= S_NEXT;
@@ -695,7 +718,12 @@ module sequencer (
                     state <= S_NEXT;
                 end else if (timed_out) begin
                     core_reset_request <= 1'b1;
+                    timeout_reset      <= 1'b1;
                     core_reset_seen    <= 1'b0;
+                    if (flow == FLOW_ABORT) begin
+                        results_lost <= 1'b1;
+                        results_drop <= 1'b1;
+                    end
                     answer_latched <= {4'd0, CODE_TIMEOUT};
                     count_timeout  <= 1'b1;
                     state <= S_NEXT;
@@ -753,7 +781,10 @@ module sequencer (
                     if (timed_out) begin
                         count_timeout      <= 1'b1;
                         core_reset_request <= 1'b1;
+                        timeout_reset      <= 1'b1;
                         core_reset_seen    <= 1'b0;
+                        results_lost       <= 1'b1;
+                        results_drop       <= 1'b1;
                     end
                     answer_latched <= {4'd0, CODE_TIMEOUT};
                     state <= S_NEXT;
@@ -868,6 +899,8 @@ module sequencer (
                 FLOW_START: begin
                     case (step)
                     4'd0: begin
+                        results_lost    <= 1'b0;
+                        results_drop    <= !link_up;
                         run_active      <= 1'b1;
                         run_copy        <= wait_start_copy;
                         run_area        <= wait_area;
@@ -950,7 +983,7 @@ module sequencer (
                     case (step)
                     4'd0: begin
                         // stop the builder unless core has already reported or reset
-                        if (core_in_reset || core_reset_request) begin
+                        if (core_in_reset || timeout_reset) begin
                             step  <= 4'd1;
                             state <= S_NEXT;
                         end else begin
@@ -985,7 +1018,7 @@ module sequencer (
                 FLOW_BATCH_END, FLOW_ABORT: begin
                     case (step)
                     4'd0: begin
-                        if (flow == FLOW_ABORT && !core_in_reset && !core_reset_request) begin
+                        if (flow == FLOW_ABORT && !core_in_reset && !timeout_reset) begin
                             core_valid <= 1'b1;
                             core_data  <= {32'd0, CORE_ABORT_BATCH, 331'd0};
                             state      <= S_CORE_SEND;

@@ -882,7 +882,8 @@ module tb_ctrl_top;
                 answer_pending  <= 1'b0;
             end
 
-            // scan reader commands
+            // scan reader commands, taken only with core out of reset, because the
+            // scan FIFO's joint reset keeps io's gate shut while core is in reset
             scan_io_ready <= 1'b0;
             if (scan_io_valid && scan_io_ready) begin
                 if (trace)
@@ -890,7 +891,7 @@ module tb_ctrl_top;
                 scan_log[scan_count]       <= scan_io_data;
                 scan_log_cycle[scan_count] <= cycle;
                 scan_count                 <= scan_count + 1;
-            end else if (scan_io_valid && io_take_scan) begin
+            end else if (scan_io_valid && io_take_scan && !core_reset) begin
                 scan_io_ready <= 1'b1;
             end
         end
@@ -3342,6 +3343,7 @@ module tb_ctrl_top;
             send_budget <= ANY;
             wait_cycles(200);
             check_value("frames sent by the batch", (frames_sent - sent_before) & 16'hFFFF, 3);
+            check_value("results dropped after the abort's core reset", results_drop, 1);
             expect_status_register(status_word(0, 0, 0, 0, 0, 4'b0), 32'h000061FF);
             expect_register(CNT_TIMEOUTS, 1, 32'hFFFFFFFF);
             expect_register(CNT_CORE_RESETS, 1, 32'hFFFFFFFF);
@@ -3356,6 +3358,7 @@ module tb_ctrl_top;
             sent_before = frames_sent;
             dropped_before = frames_dropped;
             start_batch(0, 16'h1803, 16'h0048, 16'h0148, 1000, 1, 0, 2);
+            check_value("results dropped once the next batch runs", results_drop, 0);
             wait_frames_committed(3);
             inband_link <= 1'b0;
             expect_core_op(3);

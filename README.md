@@ -65,7 +65,7 @@ routing are not part of CI. Other targets:
 | make tb-long | full-length testbench cases in Verilator |
 | make tb-protocol | the cases of the protocol model's rules and counterexamples |
 | make unit-search-full | the search unit's full suite, each batch held to the cycle count derived from its leaves |
-| make tb-misses | the listed misses: top-level cases that fail on the RTL as it stands |
+| make tb-misses | the listed misses: top-level cases that fail on the RTL as it stands (none at present, so only the testbench's self-tests run) |
 | make tb-io-timing | scan_basic and rx_errors with the board and cell delays of the I/O budgets, and past their margins |
 | make coverage | line coverage of rtl/ by every top-level case |
 | make gate-smoke | scan_basic on the synthesized netlist with the ECP5 cell models |
@@ -240,6 +240,6 @@ Seed 1 is the committed seed.
 | Search throughput in unit tests | tb_search_core now holds every batch to the cycle count that tests/unit/search/gen_cases.py derives from its leaf rows and the lanes' stage counts (doc/specification.rst, "Batch timing"), plus one cycle for each cycle the testbench held data back, and a batch without stalls must end exactly in its derived cycle. The allowance for held cycles is not derived; its smallest spare in the suites is 2 cycles (commit deb254e). The claim that a pair of queries never costs more than its slower query is argued in the specification and was checked only on the suites' batches. |
 | Hard-path classes | timing_paths.py --hard chooses its three classes by instance name, so a renamed cell can leave its class. |
 | Split rule span | Spans 1 to 3 of the layer rule's gap score were compared only on seeds 1 to 10, from a script that was not kept. On seeds 11 to 30, which no recorded run had used, span 4 gives 97.45% and 96.61% (lowest seeds 95.67% and 95.62%) and span 0 gives 97.04% and 96.19% (runs/accuracy, "Seeds 11 to 30"). |
-| Frames that leave after an end status | Found by reading: frames committed before a core reset, an abort that times out or a drain that times out can leave after the batch's end status, and would then count in the next batch's frames, records and drops if it started first. This was so for the frames field before the radius. After a core reset the next batch needs a build first, which makes it unlikely. In radius_abort_timeout such frames leave after the core reset but still before the end status, which the second timeout of the row "Abort that times out" holds back. |
-| Radius checks | Three top-level cases run what was missing, each against the model and the host's check, two of them in CI. radius_abort_short_frames queues empty frames behind full ones and sends an ABORT while one of the last full frames is on the wire. Each of its four batches gets 16 result frames after the ABORT (the full frame and 15 empty ones), all of them before BATCH_ABORTED and counted in its frames, count and dropped fields, so the bound of 16 is met with no margin. Sweeps of the ABORT over the last four full frames in 1 us steps (47 batches, outside CI) never gave more than 16. radius_counter_wrap preloads DROPPED_QUERIES, DROPPED_NEIGHBORS and io's totals of the frames that left (which RESULT_FRAMES shows) just short of 2<sup>32</sup> with a testbench force released at once, and reads all three wrapped after two batches, with both end statuses right across the wrap of io's totals. It passes, under Icarus too. radius_abort_timeout, an abort that times out, fails (next row). Not run: the wrap of the other counters, and a core that takes the abort and never reports it, because the planted fault keeps the ABORT from reaching core. Register accesses in the first cycle after an rx, io or ctrl reset are checked to read the old or the new value, because the access may be dropped. The packer does not set the unused last-word flag (bit 16 of its output) on a frame that ends with a dropped query. |
-| Abort that times out | radius_abort_timeout fails 3 of its 15,547 checks (`make tb-misses`, kept out of CI because it fails), and the RTL is not changed. The testbench holds core's command input low until core enters reset, so core never takes the ABORT (a planted missed abort), with TIMEOUT at 50 us and the drops of a radius. ctrl resets core one TIMEOUT period after the ABORT, but TIMEOUTS then counts 2, not 1. A debug run put the second count on the sequencer's stop of the scan reader after the core reset, which waits out a whole second TIMEOUT period, so BATCH_ABORTED also comes a period late. Two result frames that were already in the result FIFO began on the wire after core entered reset, where doc/interface.rst ("Abort") says they are lost with the reset. They count in the frames field only because the second timeout holds the end status back until they have left. The rest holds: BATCH_ABORTED HOST_ABORT with the frames, records and drops that the host holds, the waiting batch's own BATCH_ABORTED HOST_ABORT, BUILD_ABORTED TIMEOUT for the running build, both copies EMPTY, CORE_RESETS 1, and a build and a full batch afterwards. |
+| Frames that leave after an end status | Found by reading: frames committed before a core reset that PLL B or a timed-out wait on a build command causes, or before a drain that times out, can leave after the batch's end status, and would then count in the next batch's frames, records and drops if it started first. This was so for the frames field before the radius. After a core reset the next batch needs a build first, which makes it unlikely. An abort that times out no longer lets them leave, because io drops every result frame from the timeout to the next batch start (row "Abort that times out"), and radius_abort_timeout checks that no frame of the batch begins after the core reset or arrives after its end status. The other causes are not changed. |
+| Radius checks | Three top-level cases run what was missing, each against the model and the host's check, all three in CI. radius_abort_short_frames queues empty frames behind full ones and sends an ABORT while one of the last full frames is on the wire. Each of its four batches gets 16 result frames after the ABORT (the full frame and 15 empty ones), all of them before BATCH_ABORTED and counted in its frames, count and dropped fields, so the bound of 16 is met with no margin. Sweeps of the ABORT over the last four full frames in 1 us steps (47 batches, outside CI) never gave more than 16. radius_counter_wrap preloads DROPPED_QUERIES, DROPPED_NEIGHBORS and io's totals of the frames that left (which RESULT_FRAMES shows) just short of 2<sup>32</sup> with a testbench force released at once, and reads all three wrapped after two batches, with both end statuses right across the wrap of io's totals. It passes, under Icarus too. radius_abort_timeout, an abort that times out, passes since the fixes of the row "Abort that times out". Not run: the wrap of the other counters, and a core that takes the abort and never reports it, because the planted fault keeps the ABORT from reaching core. Register accesses in the first cycle after an rx, io or ctrl reset are checked to read the old or the new value, because the access may be dropped. The packer does not set the unused last-word flag (bit 16 of its output) on a frame that ends with a dropped query. |
+| Abort that times out | Fixed in the sequencer. radius_abort_timeout now passes (14,868 checks, 0 failed) and runs in CI. The testbench holds core's command input low until core enters reset, so core never takes the ABORT (a planted missed abort), with TIMEOUT at 50 us and the drops of a radius. Before the fix it failed 3 of 15,547 checks. TIMEOUTS counted 2 because the sequencer held its core reset request until it was idle again, while the abort's stop of the scan reader needs io's scan gate, which the scan FIFO's joint reset keeps shut while core is in reset. The stop therefore waited out a second TIMEOUT period, and BATCH_ABORTED left 51.8 us after the core reset. The request is now released once core is seen in reset while the scan reader is being stopped, and BATCH_ABORTED leaves 2.5 us after the core reset. The same wait held up the end of a batch whose start core never took. tb_ctrl_top's io model now takes no scan command while core is in reset, and with it "cross-domain waits time out" and "abort never confirmed by core" fail without the release. Two result frames that were already in the result FIFO began on the wire after core entered reset, because a core reset only rewinds the result queue. ctrl now has io drop every result frame from the abort's timeout to the next batch start, so the batch's end status counts the 11 frames the host holds instead of 13. Each fix alone leaves the case failing (TIMEOUTS 2, or two frames after the end status), and tb_ctrl_top's "abort never confirmed by core" checks the drop. Still open is that ctrl cannot see when the result FIFO is empty, so the drop ends at the next batch start. If a build and a batch started before io had dropped what the FIFO held (at most 16 frames and 8 KB, about 70 us at a byte a cycle, longer while status and register frames take the transmitter), the old frames would be sent and counted in the new batch. Not run. io sees the drop one to three of its cycles after core's reset is requested, and a frame that the transmitter takes in that window is sent and counted. A core that takes the abort and never reports it runs only in tb_ctrl_top. |
