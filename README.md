@@ -82,14 +82,38 @@ scripts/check_io_packing.py (every RGMII and SDRAM pin register in its I/O cell)
 
 ## Status
 
-Release 1.1 (commit 3af8898) is the current release: `make release` passed all ten
-of its parts from a clean clone, and seeds 1 (committed), 3 and 4 met every clock
-(runs/release-run, "Release 1.1"). It carries the rejection radius, the fixes of
-the thin paths and listed weaknesses of release 1.0.1, and a floorplan that ends
-the placer stall. Release 1.0.1 was commit 2155e7e and release 1.0 commit 222b300.
-The commits after 3af8898 add testbench cases, checks, documents and records
-only, so main's RTL, constraints and flow are those of the release. Everything
+Release 1.1.1 (commit 3fdbfcf) is the current release: `make release` passed all
+ten of its parts from a clean clone, and seeds 1 (committed) and 3 met every clock
+(runs/release-run, "Release 1.1.1"). It is release 1.1 with the sequencer's fix
+for an abort that times out, whose top-level case failed on release 1.1 and now
+runs in CI. Release 1.1 (commit 3af8898) carries the rejection radius, the fixes
+of the thin paths and listed weaknesses of release 1.0.1, and a floorplan that
+ends the placer stall; its release run passed all ten parts too, with seeds 1, 3
+and 4 meeting every clock. Release 1.0.1 was commit 2155e7e and release 1.0
+commit 222b300. The commits after 3fdbfcf add documents and records only, so
+main's RTL, constraints, flow and tests are those of release 1.1.1. Everything
 that is not met is listed under "Not met or open".
+
+### Release 1.1.1 against the requirements (commit 3fdbfcf)
+
+The radius's growth, the ICP study and the accuracy are those of release 1.1
+below, because the fix touches neither the selectors nor the packer nor the model.
+
+| Requirement | Target | Figure | Run | Verdict |
+|---|---|---|---|---|
+| k = 1 batch of 32,768 queries | last result within 5 ms | 2,914.6 us; 2,907.9 us at a radius that keeps half the records | make tb-long, release run of 3fdbfcf | met |
+| k = 1 rate | 8 million queries a second | 11.24 million; 11.27 million with the radius | the same | met |
+| k = 8 rate at the port | 2 million queries a second | 2.285 million; 2.822 million with the radius (queries covered) | the same | met |
+| New tile's tree while queries continue | ready within 50 ms | 23.98, 26.17 and 27.53 ms, every batch within 3,581.3 us | the same | met |
+| Rejection radius: drops and counts, host can tell drops from losses | specified, reviewed, tested | nine CI cases, among them an abort that times out with drops, and two long cases against the model, the host's loss check on every batch, the packer's unit testbench (34 of 34) | make tb-verilator, make unit-core, clean-clone CI of 3fdbfcf | met in simulation |
+| Every clock, setup and hold, no allow-fail option | committed seed and at least one of three others | seed 1 (committed): rx_clk 145.20, io_clk 138.91, core_clk 103.47, ctrl_clk 77.86 MHz; seed 3: 161.86, 130.46, 95.61, 73.25; against 125, 125, 90 and 50. Seed 2 misses rx_clk (111.17) and core_clk (89.33), seed 4 stopped in the router at the bound | make pnr-seeds, release run of 3fdbfcf | met |
+| Hold | no negative slack | 91,748 and 91,743 same-clock endpoints on seeds 1 and 3, none negative | timing_paths.py --hold, release run of 3fdbfcf | met |
+| Clock crossings, I/O packing | pass | 142 groups within bound on seeds 1 and 3; 51 pins and 82 registers in I/O cells (seed 1) | release run of 3fdbfcf | met |
+| Line coverage of rtl/ | at least 90% | 94.3% (3,798 of 4,029 lines) | make coverage, release run of 3fdbfcf | met |
+| Smoke test on the synthesized netlist | scan_basic passes | 3,764 checks passed, 0 failed, 1,599 s | make gate-smoke, release run of 3fdbfcf | met |
+| Four-state run in Icarus | no unknown control output after reset | no X or Z on any checked port or control signal; a planted X on batch_ready is caught | make four-state, release run of 3fdbfcf | met |
+| Bitstream | packs | 1,484,348 bytes from the routed image of seed 1 | make pack, release run of 3fdbfcf | met |
+| CI | about 20 minutes | 15 of 15 checks in about 9 minutes beside a release run | clean-clone `.ci/run` of 3fdbfcf | met |
 
 ### Release 1.1 against the requirements (commit 3af8898)
 
@@ -99,7 +123,7 @@ that is not met is listed under "Not met or open".
 | k = 1 rate | 8 million queries a second | 11.24 million; 11.27 million with the radius | the same | met |
 | k = 8 rate at the port | 2 million queries a second | 2.285 million; 2.822 million with the radius (queries covered) | the same | met |
 | New tile's tree while queries continue | ready within 50 ms | 23.98, 26.17 and 27.53 ms, every batch within 3,581.3 us | the same | met |
-| Rejection radius: drops and counts, host can tell drops from losses | specified, reviewed, tested | doc/specification.rst "Rejection radius", review rows RR-1 to RR-8; eight CI cases and two long cases against the model, the host's loss check on every batch, the packer's unit testbench written from the specification (34 of 34); one listed miss (an abort that times out, see below) | make tb-verilator, make unit-core, clean-clone CI of 13f8b3d | met in simulation, one listed miss |
+| Rejection radius: drops and counts, host can tell drops from losses | specified, reviewed, tested | doc/specification.rst "Rejection radius", review rows RR-1 to RR-8; eight CI cases and two long cases against the model, the host's loss check on every batch, the packer's unit testbench written from the specification (34 of 34); one listed miss (an abort that times out, fixed in release 1.1.1) | make tb-verilator, make unit-core, clean-clone CI of 13f8b3d | met in simulation, one listed miss |
 | Radius grows selectors and packer by at most a tenth | +10% | +1.5% LUTs, +0.6% flip-flops, no block RAM or multiplier | make radius-growth (CI), runs/radius-growth | met |
 | ICP on the model with the radius | within 20 mm and 0.5° | 200 of 200 runs within 10.14 mm and 0.255°, the engine doing the rejection | runs/icp, "Rejection radius in the engine" | met |
 | Accuracy at a disabled radius | unchanged | byte-identical figures and misses on seeds 1 to 10 | runs/accuracy | met |
@@ -140,9 +164,9 @@ that is not met is listed under "Not met or open".
 | Item | Figure | Run |
 |---|---|---|
 | Protocol model | 7 configurations pass, 13 rules shown needed | make model, commit 9a4458b |
-| Model tests | 636 passed, among them the radius, the host's loss check and a replay of 24 cases with the radius off against the earlier model | make model-test, clean-clone CI run of 13f8b3d |
-| Top-level testbench, CI cases in Verilator | 36 of 36 cases (eight of them for the radius) and the three self-tests, 407,908 checks, and the host's loss check on every received batch (213 passed), no failure | make tb-verilator, clean-clone CI run of 13f8b3d |
-| Top-level testbench under Icarus | rx_errors and scan_basic, 3,976 checks, no failure | make tb-icarus-smoke, clean-clone CI run of 13f8b3d |
+| Model tests | 636 passed, among them the radius, the host's loss check and a replay of 24 cases with the radius off against the earlier model | make model-test, clean-clone CI run of 3fdbfcf |
+| Top-level testbench, CI cases in Verilator | 37 of 37 cases (nine of them for the radius) and the three self-tests, 422,776 checks, and the host's loss check on every received batch (215 passed), no failure | make tb-verilator, clean-clone CI run of 3fdbfcf |
+| Top-level testbench under Icarus | rx_errors and scan_basic, 3,976 checks, no failure | make tb-icarus-smoke, clean-clone CI run of 3fdbfcf |
 | Every protocol rule and kept counterexample has its own top-level case | 15 CI cases and 3 long sweeps pass | doc/protocol_model.rst, "Testbench cases" |
 | Full 16,384-point tile built and every neighbor index compared | 630,884 checks passed | make tb-long, release run of 3af8898 |
 | All twelve long cases | 12,711,288 checks, no failure, and the host's loss check (1,068 passed) | make tb-long, release run of 3af8898 |
@@ -232,6 +256,10 @@ earlier commits are in the records.
 | Release 1.1 | 3af8898 | 2 | 120.54 (not met) | 135.96 | 98.49 | 75.90 |
 | Release 1.1 | 3af8898 | 3 | 125.36 | 125.83 | 98.65 | 78.29 |
 | Release 1.1 | 3af8898 | 4 | 139.20 | 134.35 | 98.55 | 70.60 |
+| Release 1.1.1 | 3fdbfcf | 1 | 145.20 | 138.91 | 103.47 | 77.86 |
+| Release 1.1.1 | 3fdbfcf | 2 | 111.17 (not met) | 142.27 | 89.33 (not met) | 73.57 |
+| Release 1.1.1 | 3fdbfcf | 3 | 161.86 | 130.46 | 95.61 | 73.25 |
+| Release 1.1.1 | 3fdbfcf | 4 | router stopped by the 90-minute bound | | | |
 
 Seed 1 is the committed seed.
 
@@ -239,12 +267,13 @@ Seed 1 is the committed seed.
 
 | Item | State and reason |
 |---|---|
-| Seeds that stop | The placer stall is fixed (see above). Every seed of the release run of 3af8898 placed and routed within the bound. Earlier, seed 2 with the partitioned floorplan on the netlist of 2155e7e placed but stopped in the router at the 90-minute bound with 1,354 overused wires left, seed 4 of the intermediate run at 2aff385 was stopped in the router after 80 minutes, and seed 2 of c4b51f2 reached the bound in the router (runs/pnr-stall, runs/pnr-margins, runs/release-run). A seed that does not route within the bound counts as not met. |
+| Seeds that stop | The placer stall is fixed (see above). Every seed of the release run of 3af8898 placed and routed within the bound, and every seed of 3fdbfcf placed, but its seed 4 was stopped in the router by the bound. Earlier, seed 2 with the partitioned floorplan on the netlist of 2155e7e placed but stopped in the router at the 90-minute bound with 1,354 overused wires left, seed 4 of the intermediate run at 2aff385 was stopped in the router after 80 minutes, and seed 2 of c4b51f2 reached the bound in the router (runs/pnr-stall, runs/pnr-margins, runs/release-run). A seed that does not route within the bound counts as not met. |
 | rx_clk on seed 2 of release 1.1 | Seed 2 misses rx_clk at 120.54 MHz (-0.296 ns) on the rx reset into a write enable of the receive queue's descriptor RAM, a distributed RAM, through the MAC's rewind, both FIFOs' hold flags and the push logic. The same class is the worst rx_clk path of every seed (0.386 ns on seed 1) and missed by 0.115 ns on seed 2 of deb254e. A registered rewind on reset was tried and failed tb_mac_rx, and was not pursued (runs/release-run, "Release 1.1"). |
+| Seed 2 of release 1.1.1 | Seed 2 of 3fdbfcf misses rx_clk at 111.17 MHz on the receive MAC's error flag into its commit (7.52 ns of routing, the MAC spread from row 90 to row 14) and core_clk at 89.33 MHz on the packer's sequence number enable (9.90 ns of routing over four rows). Neither class was read further (runs/release-run, "Release 1.1.1"). |
 | io reset in the middle of a host command | Found by reading, not run: ctrl does not watch the host command FIFO's hold, so an io reset alone in the middle of a command can leave ctrl holding the first bytes of that command, which ctrl_host would join to the next command. The router side is covered (tests/unit/net/tb_command_hold.v); the ctrl side is not changed. |
 | RGMII receive margins | 0.19 and 0.20 ns on assumed figures (clock tree insertion, the 25 ps DELAYG tap, the PHY's valid window); the first things to measure on a board. |
 | Icarus | CI runs only the two shortest top-level cases under Icarus, which is about thirty times slower than Verilator. |
-| CI time | Clean-clone runs of `.ci/run` took about 9 minutes on 13f8b3d, 11 minutes on deb254e and 12.5 minutes on c4b51f2, 15 of 15 checks passing in each, each beside a release run on the same machine. The run of 3af8898 (7.5 minutes) failed one check: the planted fault M2 no longer found its line after the sequencer's rewrite, so the mutant check failed as it must, and M2 now plants the same logic's fault on the new line (13f8b3d). A planted run stopped at its bound fails the planted-fault check instead of counting as caught (tests/flow/test_mutants.py); the bound is six times the unplanted run, at least two minutes. |
+| CI time | Clean-clone runs of `.ci/run` took about 9 minutes on 3fdbfcf and 13f8b3d, 11 minutes on deb254e and 12.5 minutes on c4b51f2, 15 of 15 checks passing in each, each beside a release run on the same machine. The run of 3af8898 (7.5 minutes) failed one check: the planted fault M2 no longer found its line after the sequencer's rewrite, so the mutant check failed as it must, and M2 now plants the same logic's fault on the new line (13f8b3d). A planted run stopped at its bound fails the planted-fault check instead of counting as caught (tests/flow/test_mutants.py); the bound is six times the unplanted run, at least two minutes. |
 | Search throughput in unit tests | tb_search_core now holds every batch to the cycle count that tests/unit/search/gen_cases.py derives from its leaf rows and the lanes' stage counts (doc/specification.rst, "Batch timing"), plus one cycle for each cycle the testbench held data back, and a batch without stalls must end exactly in its derived cycle. The allowance for held cycles is not derived; its smallest spare in the suites is 2 cycles (commit deb254e). The claim that a pair of queries never costs more than its slower query is argued in the specification and was checked only on the suites' batches. A sequencer that issued rows every second cycle at k > 1 passed the tiny suite, its cycle counts included, which was not looked into further; mid fails it on its records. |
 | Hard-path classes | timing_paths.py --hard chooses its three classes by instance name, so a renamed cell can leave its class. |
 | Split rule span | Spans 1 to 3 of the layer rule's gap score were compared only on seeds 1 to 10, from a script that was not kept. On seeds 11 to 30, which no recorded run had used, span 4 gives 97.45% and 96.61% (lowest seeds 95.67% and 95.62%) and span 0 gives 97.04% and 96.19% (runs/accuracy, "Seeds 11 to 30"). |

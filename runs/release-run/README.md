@@ -1,5 +1,55 @@
 # Release runs
 
+## Release 1.1.1: commit 3fdbfcf
+
+Commit 3fdbfcf is release 1.1 with the sequencer's fix for an abort that times
+out (README, "Abort that times out"), whose case returns to CI. `make release` ran
+from a clean clone of it alongside the last 25 minutes of the run of 3af8898 and
+two clean-clone CI runs, and took 109 minutes, most of it seed 4 in the router
+until the 90-minute bound.
+
+| Part | Figure | Result |
+|---|---|---|
+| checkout | commit 3fdbfcf, 0 changed files | pass |
+| pins | pytest 145 passed | pass |
+| tb-long | 12 long cases, 12,711,288 checks passed, 0 failed, and the host's loss check (1,068 passed) | pass |
+| coverage | 94.3% of rtl lines (3,798 of 4,029) | pass |
+| gate-smoke | scan_basic 3,764 passed, 0 failed, 1,599 s | pass |
+| four-state | 0 unknown values after reset, planted X on batch_ready caught | pass |
+| pnr-seeds | seeds 1 and 3 met, seeds 2 and 4 not met; 2 of 4 met, committed seed 1 met | pass |
+| crossings | 142 groups on seeds 1 and 3, all within bound | pass |
+| io-packing | 51 RGMII and SDRAM pins, 82 registers, all in I/O cells (seed 1) | pass |
+| pack | bitstream of seed 1, 1,484,348 bytes | pass |
+
+| Seed | rx_clk | io_clk | core_clk | ctrl_clk |
+|---|---|---|---|---|
+| 1 (committed) | 145.20 | 138.91 | 103.47 | 77.86 |
+| 2 | 111.17 (not met) | 142.27 | 89.33 (not met) | 73.57 |
+| 3 | 161.86 | 130.46 | 95.61 | 73.25 |
+| 4 | router stopped by the 90-minute bound | | | |
+
+    c4c1b794195db6ef-seed1 core_clk                  103.47 MHz against  90.00 MHz  met
+    c4c1b794195db6ef-seed1 io_clk                    138.91 MHz against 125.00 MHz  met
+    c4c1b794195db6ef-seed1 phy_rxc$TRELLIS_IO_IN     145.20 MHz against 125.00 MHz  met
+    hold: 91748 same-clock endpoints checked, 0 with negative slack
+    seeds met 2 of 4, committed seed 1 met
+    -0.995 | net.rx_mac.error_seen_TRELLIS_FF_Q | net.rx_mac.wr_commit_TRELLIS_FF_Q.DI | 1.48 / 7.52 | (36,90) | (14,14)   seed 2, rx_clk
+    -0.084 | pack.out_valid_TRELLIS_FF_Q | pack.sequence_number_TRELLIS_FF_Q_9.CE | 1.30 / 9.90 | (7,21) | (7,25)   seed 2, core_clk
+
+Hold is met on seeds 1 and 3 (91,748 and 91,743 endpoints). On seed 1 the worst
+paths are 1.446 ns on core_clk (the packer's slot flag into its dropped count),
+0.801 ns on io_clk, 1.113 ns on rx_clk and 7.156 ns on ctrl_clk, and the hard
+paths 2.443, 1.490 and 3.898 ns. The long cases give exactly the figures of
+3af8898. Seed 2 misses rx_clk on the receive MAC, which the placer spread from
+row 90 to row 14 (7.52 ns of routing), and core_clk by 0.084 ns on the packer's
+sequence number, whose enable took 9.90 ns of routing over four rows; seed 4 did
+not finish routing. Neither class was read further. On seed 1 the merge tree's
+path into winner_spent is the second worst of core_clk (1.490 ns), and the
+sort-run read FIFO's pointer into its block RAM the fourth worst of io_clk
+(0.952 ns).
+
+![placement of seed 1 of 3fdbfcf](placement-3fdbfcf-s1.png)
+
 ## Release 1.1: commit 3af8898
 
 `make release` ran from a clean clone of 3af8898 with the virtual environment
