@@ -397,16 +397,79 @@ batch takes 16,571 because its last query is in the slower lane. A pipeline
 register added to the transform or to the distance units adds one to T or U.
 
 tb_search_core holds every batch that drains to the cycle count that
-tests/unit/search/gen_cases.py derives from the batch's leaf rows, with one cycle
-added for each cycle in which the testbench held back a point or a record, and a
-batch without stalls must end exactly in the derived cycle. The
-derivation applies the rules of this section query by query and follows only the
-transform and the locator queue cycle by cycle, so it covers both couplings and
-the locator's turns. The allowance for held cycles
-is not derived. On the 31 batches of the three suites that run with stalls, the
-count came out 0 to 58 cycles above the derived one and at least 2 cycles inside
-the limit (commit deb254e). The stage counts are set at the top of gen_cases.py, and a change to a
-pipeline's length must change them too.
+tests/unit/search/gen_cases.py derives from the batch's leaf rows. The derivation
+applies the rules of this section query by query and follows only the transform
+and the locator queue cycle by cycle, so it covers both couplings and the
+locator's turns. The stage counts are set at the top of gen_cases.py, and a
+change to a pipeline's length must change them too.
+
+Held cycles
+^^^^^^^^^^^
+
+With stalls, the testbench counts a held cycle whenever it holds back a point
+that the core would take (point_ready without point_valid) or a record that the
+core offers (result_valid without result_ready). A cycle that holds back both
+counts once. A batch with H held cycles must end within its derived count plus
+3H, and a batch with none must end exactly in its derived cycle, with stalls or
+without.
+
+A held cycle makes the transfer it holds back one cycle late. Every step of a
+query outside the locator's ring moves in the first cycle that its own rule
+allows, and each rule waits a fixed number of cycles after the latest of some
+earlier events. This covers the pipeline stages, the alternation of points
+between the lanes, the row sequencer's spacing and merge gaps, the reservation of
+result buffer entries and the gatherer's one neighbor a cycle. When none of the
+events that such a step waits for is more than one cycle late, the step is at
+most one cycle late as well. A held point reaches the lanes through the
+alternation, and every later point moves with it. A held record stops the
+gatherer for a cycle, and the lanes see it only through their result buffers,
+whose entries come back a cycle later and can hold a start back by a cycle.
+Outside the ring, one held cycle therefore costs at most one cycle, whether it
+held back a point, a record or both.
+
+The ring is different because a query there moves only on its own turn. A query
+that reaches the ring's queue a cycle late may just miss a free position and
+has to wait for the next one. At the latest it enters when the position it would
+have taken comes round again, three cycles later, because only the query at the
+head of the queue can take that position. A query whose predecessor left a cycle
+late, or whose output queue stayed full a cycle longer, likewise leaves on its
+next turn, three cycles later. A start held back at the row sequencer reaches
+the ring in this way once the register slice and the output queue are full.
+The ring's rules repeat every three cycles, so a delay of a whole turn passes
+through it and the rest of the lane unchanged, and one held cycle costs at most
+3 cycles.
+
+This argument follows queries that keep their positions in the ring. A late
+query can instead enter a cycle or two late in another position, and with the
+rule that queries leave in order this can in principle cost a later query a
+further turn. The same change of position can also let a query leave sooner, so a
+batch with held cycles is held to no lower bound. The bound of 3 a held cycle is
+therefore argued and not proved, and it holds on every batch below.
+
+Most held cycles cost nothing, because the core was waiting for something else.
+One held cycle was seen to cost 2, so an allowance of one cycle a held cycle
+would fail a correct core. This was at depth 2 with one-row leaves at k = 1,
+where the ring sets the pace, with one point held in the second, third or fourth
+cycle of a 16-query batch. It came from a sweep with a copy of tb_search_core
+that held one chosen cycle, or one cycle in every 2 to 12, in batches without
+stalls, at depths 0, 2, 3 and 4 and k of 1, 2, 5 and 8. The sweep is not kept, and no
+other batch in it ended more cycles above its count than it had held cycles. The
+suites' batches with stalls came out as follows in the runs of run_tests.sh
+(tiny mid, then full) on the commit that brought in the bound of 3, under
+Verilator.
+
+.. table:: Cycles above the derived count in batches with stalls
+
+   =====  =======  ===========  ===========  ================
+   Suite  Batches  Held cycles  Above count  Smallest spare
+   =====  =======  ===========  ===========  ================
+   tiny   8        2 to 15      0 to 6       6
+   mid    12       10 to 35     0 to 3       28
+   full   11       87 to 291    0 to 58      261
+   =====  =======  ===========  ===========  ================
+
+Under Icarus, whose $random gives other stall patterns, tiny came out 0 to 7
+cycles above the count with a smallest spare of 5, and mid 0 to 3 with 35.
 
 Rejection radius
 ~~~~~~~~~~~~~~~~

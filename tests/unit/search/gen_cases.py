@@ -299,11 +299,13 @@ class Suite:
 def tiny(rng):
     suite = Suite(rng)
     suite.load(0, scene(rng, 5, 1), 0)
-    suite.load(1, scene(rng, 40, 2), 2)
+    # leaves of one to four rows, so that rows of one query follow each other at k > 1
+    suite.load(1, scene(rng, 160, 2), 2)
     for k in (1, 2, 5, 8):
         suite.batch(0, k, 12)
         suite.batch(1, k, 24)
     suite.batch(1, 8, 30, stall=False)
+    suite.batch(1, 2, 24, stall=False)
     return suite
 
 

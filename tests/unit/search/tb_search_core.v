@@ -5,6 +5,8 @@ module tb_search_core;
     localparam BATCH_WORDS = 28;
     localparam MAX_QUERIES = 16384;
     localparam TIMEOUT     = 200000;
+    // cycles that one held cycle can cost, a whole turn of the locator ring
+    localparam HELD_COST   = 3;
 
     reg clk = 1'b0;
     always #5 clk = ~clk;
@@ -325,10 +327,10 @@ module tb_search_core;
                 if (busy || result_valid)
                     batch_errors = batch_errors + 1;
 
-                // Cycle limit. A batch that drains must end within the cycle count that gen_cases.py derives
-                // from its leaf rows, plus one cycle for every cycle in which the testbench held back a point
-                // or a record that the core would have taken, and exactly at that count without stalls.
-                limit = word(batch, 14) + withheld;
+                // Cycle limit. A batch that drains may take up to HELD_COST cycles more than its derived
+                // count for each cycle in which the testbench held back a point or a record that the core
+                // would have taken, and must end exactly at the derived count when no cycle was held.
+                limit = word(batch, 14) + HELD_COST * withheld;
                 if (!abort_sent && word(batch, 14) == 0) begin
                     $display("FAIL: batch %0d has no derived cycle count", batch);
                     batch_errors = batch_errors + 1;
@@ -345,9 +347,13 @@ module tb_search_core;
                         $display("FAIL: batch %0d took %0d cycles, %0d over its limit", batch, cycles, cycles - limit);
                         batch_errors = batch_errors + 1;
                     end
-                    // without stalls the derived count is exact, so a faster batch is a fault too
-                    if (!stall && cycles != limit) begin
-                        $display("FAIL: batch %0d ran without stalls and took %0d cycles, derived %0d", batch, cycles, limit);
+                    if (!stall && withheld != 0) begin
+                        $display("FAIL: batch %0d ran without stalls but counted %0d held cycles", batch, withheld);
+                        batch_errors = batch_errors + 1;
+                    end
+                    // with no held cycle the derived count is exact, so a faster batch is a fault too
+                    if (withheld == 0 && cycles != limit) begin
+                        $display("FAIL: batch %0d had no held cycle and took %0d cycles, derived %0d", batch, cycles, limit);
                         batch_errors = batch_errors + 1;
                     end
                 end

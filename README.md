@@ -274,7 +274,7 @@ Seed 1 is the committed seed.
 | RGMII receive margins | 0.19 and 0.20 ns on assumed figures (clock tree insertion, the 25 ps DELAYG tap, the PHY's valid window); the first things to measure on a board. |
 | Icarus | CI runs only the two shortest top-level cases under Icarus, which is about thirty times slower than Verilator. |
 | CI time | Clean-clone runs of `.ci/run` took about 9 minutes on 3fdbfcf and 13f8b3d, 11 minutes on deb254e and 12.5 minutes on c4b51f2, 15 of 15 checks passing in each, each beside a release run on the same machine. The run of 3af8898 (7.5 minutes) failed one check: the planted fault M2 no longer found its line after the sequencer's rewrite, so the mutant check failed as it must, and M2 now plants the same logic's fault on the new line (13f8b3d). A planted run stopped at its bound fails the planted-fault check instead of counting as caught (tests/flow/test_mutants.py); the bound is six times the unplanted run, at least two minutes. |
-| Search throughput in unit tests | tb_search_core now holds every batch to the cycle count that tests/unit/search/gen_cases.py derives from its leaf rows and the lanes' stage counts (doc/specification.rst, "Batch timing"), plus one cycle for each cycle the testbench held data back, and a batch without stalls must end exactly in its derived cycle. The allowance for held cycles is not derived; its smallest spare in the suites is 2 cycles (commit deb254e). The claim that a pair of queries never costs more than its slower query is argued in the specification and was checked only on the suites' batches. A sequencer that issued rows every second cycle at k > 1 passed the tiny suite, its cycle counts included, which was not looked into further; mid fails it on its records. |
+| Search throughput in unit tests | tb_search_core holds every batch to the cycle count that tests/unit/search/gen_cases.py derives from its leaf rows and the lanes' stage counts (doc/specification.rst, "Batch timing"), plus 3 cycles for each cycle the testbench held data back, and a batch with no held cycle must end exactly in its derived cycle. The 3, a whole turn of the locator ring, is argued in "Held cycles" for queries that keep their ring positions and not proved for a query that moves to another position; one held cycle was seen to cost 2 in a sweep that is not kept. A batch with held cycles has no lower bound, so a core that is too fast passes a batch with stalls on its count and is caught only by the exact batches and the records. The claim that a pair of queries never costs more than its slower query is argued in the specification and was checked only on the suites' batches. The tiny suite's second tree has leaves of one to four rows, so that a sequencer that issues rows every second cycle at k > 1 fails tiny on its records and on the exact counts of its two batches without stalls. That fault (swap-equality on the decrement condition of spacing_next in rtl/search/row_sequencer.v) is not a row of tests/mutants/table.tsv. Row M2 plants a fault that stops every start at k > 1, and tiny catches it by its time-out. |
 | Hard-path classes | timing_paths.py --hard chooses its three classes by instance name, so a renamed cell can leave its class. |
 | Split rule span | Spans 1 to 3 of the layer rule's gap score were compared only on seeds 1 to 10, from a script that was not kept. On seeds 11 to 30, which no recorded run had used, span 4 gives 97.45% and 96.61% (lowest seeds 95.67% and 95.62%) and span 0 gives 97.04% and 96.19% (runs/accuracy, "Seeds 11 to 30"). |
 | Frames that leave after an end status | Found by reading: frames committed before a core reset that PLL B or a timed-out wait on a build command causes, or before a drain that times out, can leave after the batch's end status, and would then count in the next batch's frames, records and drops if it started first. This was so for the frames field before the radius. After a core reset the next batch needs a build first, which makes it unlikely. An abort that times out no longer lets them leave, because io drops every result frame from the timeout to the next batch start (row "Abort that times out"), and radius_abort_timeout checks that no frame of the batch begins after the core reset or arrives after its end status. The other causes are not changed. |
