@@ -137,6 +137,14 @@ looks like this.
    ctrl    every domain is held in reset                     power-on state; the PHY is polled again over MDIO
    ======  ================================================  =================================================
 
+An io reset also holds the host command FIFO into ctrl, and ctrl takes no byte
+from it until the hold ends. A host message that ctrl had begun to take but not
+finished when the hold reached it is cut. ctrl drops its bytes, counts it once in
+RX_UNKNOWN and never executes it. The first message after the release starts in
+an empty buffer and is executed exactly as sent. A message that ctrl had taken
+whole is handled as sent, and one that ctrl had not begun is lost in io without a
+count (interface specification, "Host command path").
+
 First access after each reset
 -----------------------------
 

@@ -116,6 +116,48 @@ In a RESULT record an empty neighbor slot has distance 2\ :sup:`34` - 1 and inde
 0x3FFF. The host must test the distance, because 0x3FFF is also the index of a real
 point in a full tile.
 
+Host command path
+~~~~~~~~~~~~~~~~~
+
+Host messages (types 0x01, 0x02 and 0x20 to 0x22) cross from io to ctrl through
+the host command FIFO a byte at a time. ctrl collects a whole message and checks
+its length before it acts on any of it, and handles messages one at a time in the
+order they arrive. It takes at most one byte a ctrl cycle (20 ns), so the 60 bytes
+of a BATCH spend at least 1.2 µs entering ctrl.
+
+An io reset (a loss of lock in PLL A, for example) empties the command FIFO and
+holds it until both of its sides are out of reset. ctrl takes no byte from the
+FIFO while it is held. What happens to a message that was on its way when the
+reset came depends on how much of it ctrl had taken when the hold reached it.
+
+.. table:: Host message caught by an io reset
+
+   ==========================================  =========================================================
+   ctrl had taken                              Outcome
+   ==========================================  =========================================================
+   none of its bytes                           lost in io with the reset. It is not counted, and nothing
+                                               is sent back.
+   its first byte and not its last             cut. ctrl drops the bytes it holds and counts the message
+                                               once in RX_UNKNOWN. It is never executed, none of its
+                                               register writes takes effect, and nothing is sent back
+                                               (no acknowledge, reply or status frame).
+   every byte, the last one included           whole. It is handled as sent, like any message that ctrl
+                                               takes during an io reset, so a BUILD or BATCH whose area
+                                               claim meets the reset is refused with code RESET. Its
+                                               acknowledge, reply or status frame can still be lost if
+                                               the reset catches it on its way out.
+   ==========================================  =========================================================
+
+A cut message is never joined to the next one. ctrl starts the first message after
+the hold with an empty buffer, so that message is executed exactly as sent. A reset
+that lands between two messages cuts nothing and counts nothing. For example, an
+io reset that catches a BATCH after ctrl has taken 20 of its 60 bytes adds one to
+RX_UNKNOWN, sends no BATCH_REFUSED frame and leaves BATCHES_REFUSED as it was, and a
+REG_WRITE sent after the reset ends writes its own addresses with its own data.
+
+The host learns of the reset from IO_RESETS and STATUS bit 13, and resends every
+message that it sent before the reset and that has not been answered.
+
 Data upload
 ~~~~~~~~~~~
 
@@ -397,7 +439,8 @@ is read as a snapshot taken when the read reaches it.
    0x0108   RX_DROPPED             frames not for us, shorter than 64 or longer than 1,522
                                    bytes, received while the receive FIFO was full, or
                                    malformed (IPv4 header, UDP length)
-   0x010C   RX_UNKNOWN             messages of unknown type or bad length
+   0x010C   RX_UNKNOWN             messages of unknown type or bad length, and host
+                                   messages cut by an io reset (see "Host command path")
    0x0110   DATA_ACCEPTED          data frames written
    0x0114   DATA_REFUSED           data frames refused because their area was being read
    0x0118   POINTS_FIRST           points written for the first time
@@ -482,6 +525,11 @@ Where requests meet
                                              room in the status queue). A core reset that begins and ends
                                              while the sequencer is busy is still taken afterwards.
    First BUILD after reset                   goes to copy 0.
+   io reset with a host message part-way     the message is dropped and counted once in RX_UNKNOWN, and never
+   into ctrl                                 executed. The next message is executed exactly as sent (see
+                                             "Host command path").
+   io reset between two host messages        nothing is cut or counted in ctrl. A message still in io is lost
+                                             with the reset and is not counted.
    ========================================  ====================================================================
 
 Rules from the protocol model

@@ -715,7 +715,10 @@ command bus drops a transfer caught by a reset on the receiving side and never
 delivers it late. The message router treats the host command FIFO the same way. When
 a ctrl reset holds the FIFO, the router drops the rest of a command it has begun,
 whose first bytes the reset has already cleared, and sends a command it has not
-begun whole once the hold ends. Every wait on another domain has a timeout that aborts with
+begun whole once the hold ends. On the other side, when an io reset holds the FIFO,
+ctrl drops and counts a message that it has begun to take, so its first bytes are
+never joined to the next message (interface specification, "Host command path").
+Every wait on another domain has a timeout that aborts with
 status code TIMEOUT: the TIMEOUT register's value (1 ms at reset) for the
 sequencer's handshakes, and 10 ms for the builder's SDRAM waits, because the
 builder is the last SDRAM client and can wait most of a millisecond behind a

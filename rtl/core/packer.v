@@ -30,12 +30,11 @@ module packer (
     output wire [13:0]  index_location,
     input  wire [13:0]  index_value,
 
-    // result FIFO, {last, word}. The last flag marks the final word of a frame
-    // only when the frame's last query keeps its record. A frame's count and
-    // dropped neighbors are valid in the cycle of out_commit.
+    // result FIFO, where out_commit ends a frame. A frame's count and dropped
+    // neighbors are valid in the cycle of out_commit.
     output reg          out_valid,
     input  wire         out_ready,
-    output reg  [16:0]  out_data,
+    output reg  [15:0]  out_data,
     output reg          out_commit,
     output reg          out_rewind,
     output reg  [7:0]   out_count,
@@ -184,12 +183,12 @@ module packer (
                                 frame_left    <= next_frame_records;
                                 out_count     <= 8'd0;
                                 out_dropped   <= 11'd0;
-                                out_data      <= {1'b0, 8'h90, 8'h00};
+                                out_data      <= {8'h90, 8'h00};
                             end
-                            2'd1: out_data <= {1'b0, batch};
-                            2'd2: out_data <= {1'b0, tile};
+                            2'd1: out_data <= batch;
+                            2'd2: out_data <= tile;
                             default: begin
-                                out_data <= {1'b0, sequence_number};
+                                out_data <= sequence_number;
                                 state    <= S_FETCH;
                             end
                         endcase
@@ -221,9 +220,9 @@ module packer (
                         out_valid  <= 1'b1;
                         word_index <= word_index + 1'b1;
                         if (word_index == 2'd0) begin
-                            out_data <= {1'b0, batch};
+                            out_data <= batch;
                         end else begin
-                            out_data   <= {1'b0, record[392], record[407:393]};
+                            out_data   <= {record[392], record[407:393]};
                             word_index <= 2'd0;
                             state      <= S_NEIGHBOR;
                         end
@@ -236,23 +235,21 @@ module packer (
                         word_index <= word_index + 1'b1;
                         case (word_index)
                             2'd0: begin
-                                out_data <= {1'b0, first_word};
+                                out_data <= first_word;
                                 if (current_beyond)
                                     out_dropped <= out_dropped + 1'b1;
                             end
-                            2'd1: out_data <= {1'b0, current_empty ? 16'hFFFF : current_distance[31:16]};
+                            2'd1: out_data <= current_empty ? 16'hFFFF : current_distance[31:16];
                             default: begin
                                 word_index <= 2'd0;
+                                out_data   <= current_empty ? 16'hFFFF : current_distance[15:0];
                                 if (neighbor + 1'b1 == k) begin
-                                    out_data <= {frame_left == 8'd1, current_empty ? 16'hFFFF
-                                                                                   : current_distance[15:0]};
                                     record_loaded   <= 1'b0;
                                     records_written <= records_written + 1'b1;
                                     out_count       <= out_count + 1'b1;
                                     frame_left      <= frame_left - 1'b1;
                                     state           <= (frame_left == 8'd1) ? S_CLOSE : S_FETCH;
                                 end else begin
-                                    out_data <= {1'b0, current_empty ? 16'hFFFF : current_distance[15:0]};
                                     neighbor <= neighbor + 1'b1;
                                     record[391:0] <= {record[342:0], 49'd0};
                                 end

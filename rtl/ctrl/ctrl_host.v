@@ -1,18 +1,20 @@
 // Host command handling in the control domain. A whole message is collected
 // from the host command FIFO and checked for length before anything acts on
 // it: register writes and reads go to the register bus in message order and are
-// answered, BUILD, BATCH and ABORT go to the sequencer. Status records from the
-// sequencer are formatted into 32-byte STATUS payloads between messages, and
-// also while a command waits for the sequencer, which takes none until its
+// answered, BUILD, BATCH and ABORT go to the sequencer. A message that an io
+// reset cuts part-way in is dropped and counted as a bad message. Status records
+// from the sequencer are formatted into 32-byte STATUS payloads between messages,
+// and also while a command waits for the sequencer, which takes none until its
 // status queue has room.
 module ctrl_host (
     input  wire         clk,
     input  wire         rst,
 
-    // host commands, {last, byte}
+    // host commands, {last, byte}, and the command FIFO's hold
     input  wire         in_valid,
     output wire         in_ready,
     input  wire [8:0]   in_data,
+    input  wire         in_held,
 
     // engine messages, {last, byte}
     output reg          out_valid,
@@ -123,7 +125,9 @@ module ctrl_host (
     reg        message_done;
     reg        command_set_aside;
 
-    assign in_ready = (state == S_COLLECT) && !message_done;
+    // no byte is taken while the FIFO holds, although its output register can
+    // still show one in the first cycle of the hold
+    assign in_ready = (state == S_COLLECT) && !message_done && !in_held;
 
     always @(posedge clk) begin
         body_byte <= body[read_pointer];
@@ -180,7 +184,13 @@ module ctrl_host (
 
             case (state)
             S_COLLECT: begin
-                if (in_valid && in_ready) begin
+                if (in_held && length != 9'd0 && !message_done) begin
+                    // The hold means an io reset emptied the FIFO under this message,
+                    // so its tail will never come. Drop it to keep the next message whole.
+                    count_bad_message <= 1'b1;
+                    length            <= 9'd0;
+                    overflow          <= 1'b0;
+                end else if (in_valid && in_ready) begin
                     if (length == 9'd511)
                         overflow <= 1'b1;
                     else

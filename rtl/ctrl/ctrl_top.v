@@ -11,6 +11,7 @@ module ctrl_top #(
     input  wire         host_valid,
     output wire         host_ready,
     input  wire [8:0]   host_data,
+    input  wire         host_held,
     output wire         engine_valid,
     input  wire         engine_ready,
     output wire [8:0]   engine_data,
@@ -117,7 +118,7 @@ module ctrl_top #(
 
     ctrl_host host (
         .clk(clk), .rst(rst),
-        .in_valid(host_valid), .in_ready(host_ready), .in_data(host_data),
+        .in_valid(host_valid), .in_ready(host_ready), .in_data(host_data), .in_held(host_held),
         .out_valid(engine_valid), .out_ready(engine_ready), .out_data(engine_data),
         .reg_write(reg_write), .reg_address(reg_address),
         .reg_write_data(reg_write_data), .reg_read_data(reg_read_data),

@@ -172,13 +172,13 @@ module novella_knn_top #(
     wire        host_ready;
     wire [7:0]  host_byte;
     wire        host_last;
+    wire        host_held;
     wire        engine_valid;
     wire        engine_ready;
     wire [8:0]  engine_data;
     wire        result_valid;
     wire        result_ready;
-    wire [16:0] result_word;
-    wire        unused_result_last = result_word[16];
+    wire [15:0] result_word;
     wire        result_commit;
     wire        result_rewind;
     wire [7:0]  result_count;
@@ -213,10 +213,10 @@ module novella_knn_top #(
         .core_clk(core_clk), .rst_core(rst_core_net), .ctrl_clk(ctrl_clk), .rst_ctrl(rst_ctrl_net),
         .up_valid(up_valid), .up_ready(up_ready), .up_data(up_data), .up_last(up_last),
         .cmd_valid(host_valid), .cmd_ready(host_ready), .cmd_data(host_byte), .cmd_last(host_last),
-        .cmd_held(),
+        .cmd_held(host_held),
         .msg_valid(engine_valid), .msg_ready(engine_ready), .msg_data(engine_data[7:0]),
         .msg_last(engine_data[8]), .msg_held(),
-        .res_valid(result_valid), .res_ready(result_ready), .res_data(result_word[15:0]),
+        .res_valid(result_valid), .res_ready(result_ready), .res_data(result_word),
         .res_commit(result_commit), .res_rewind(result_rewind),
         .res_count(result_count), .res_dropped(result_dropped), .res_held(),
         .res_frames_taken(result_frames_taken), .res_frames_dropped(result_frames_dropped),
@@ -509,6 +509,7 @@ module novella_knn_top #(
     ) control_domain (
         .clk(ctrl_clk), .rst(rst_ctrl_domain),
         .host_valid(host_valid), .host_ready(host_ready), .host_data({host_last, host_byte}),
+        .host_held(host_held),
         .engine_valid(engine_valid), .engine_ready(engine_ready), .engine_data(engine_data),
         .mac_address(mac_address), .ip_address(ip_address), .udp_port(udp_port),
         .config_changed(config_changed),

@@ -44,7 +44,7 @@ module tb_packer_radius;
 
     wire         out_valid;
     reg          out_ready = 1'b1;
-    wire [16:0]  out_data;
+    wire [15:0]  out_data;
     wire         out_commit;
     wire         out_rewind;
     wire [7:0]   out_count;
@@ -333,7 +333,7 @@ module tb_packer_radius;
 
             if (out_valid && out_ready) begin
                 if (open_count < FRAME_WORDS)
-                    open_words[open_count] = out_data[15:0];
+                    open_words[open_count] = out_data;
                 open_count = open_count + 1;
             end
 

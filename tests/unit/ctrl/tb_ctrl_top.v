@@ -130,6 +130,7 @@ module tb_ctrl_top;
     reg          host_valid = 1'b0;
     wire         host_ready;
     reg  [8:0]   host_data = 9'd0;
+    reg          host_held = 1'b0;
     wire         engine_valid;
     reg          engine_ready = 1'b1;
     wire [8:0]   engine_data;
@@ -181,7 +182,7 @@ module tb_ctrl_top;
         .RX_WATCHDOG_CYCLES(RX_WATCHDOG_CYCLES)
     ) dut (
         .clk(clk), .rst(rst),
-        .host_valid(host_valid), .host_ready(host_ready), .host_data(host_data),
+        .host_valid(host_valid), .host_ready(host_ready), .host_data(host_data), .host_held(host_held),
         .engine_valid(engine_valid), .engine_ready(engine_ready), .engine_data(engine_data),
         .mac_address(mac_address), .ip_address(ip_address), .udp_port(udp_port),
         .claim_valid(claim_valid), .claim_ready(claim_ready), .claim_data(claim_data),
@@ -287,8 +288,11 @@ module tb_ctrl_top;
 
     always @(posedge clk) begin
         random_word = $random(seed);
-        if (rst) begin
+        if (rst || host_held) begin
             host_valid <= 1'b0;
+            // the FIFO's reset empties it, and io loses what it had not sent yet
+            if (host_held)
+                host_head <= host_tail;
         end else if (!host_valid || host_ready) begin
             if (host_head != host_tail && random_word[6:0] >= host_gap_percent) begin
                 host_valid <= 1'b1;
@@ -308,6 +312,27 @@ module tb_ctrl_top;
             host_tail = (host_tail + message_length) % 8192;
         end
     endtask
+
+    // The command FIFO's hold after an io reset. It rises in the cycle after the
+    // byte numbered hold_after is taken, while the FIFO may still offer the next.
+    integer host_taken = 0;
+    integer hold_after = ANY;
+    integer hold_left = 0;
+    integer held_takes = 0;
+
+    always @(posedge clk) begin
+        if (host_valid && host_ready)
+            host_taken <= host_taken + 1;
+        if (host_held && host_valid && host_ready)
+            held_takes <= held_takes + 1;
+        if (hold_left > 0) begin
+            hold_left <= hold_left - 1;
+            host_held <= hold_left > 1;
+        end else if (hold_after != ANY && host_valid && host_ready && host_taken + 1 == hold_after) begin
+            host_held <= 1'b1;
+            hold_left <= 40;
+        end
+    end
 
     task do_send_message;
         begin
@@ -365,6 +390,7 @@ module tb_ctrl_top;
     integer case_protocol_errors = 0;
     integer case_gap_errors = 0;
     integer case_early_releases = 0;
+    integer case_held_takes = 0;
     reg [8*160:1] text;
 
     task mismatch;
@@ -1683,6 +1709,7 @@ module tb_ctrl_top;
             case_protocol_errors = protocol_errors;
             case_gap_errors = gap_errors;
             case_early_releases = request_early_releases;
+            case_held_takes = held_takes;
         end
     endtask
 
@@ -1725,6 +1752,8 @@ module tb_ctrl_top;
                 mismatch("result frame sent after a dropped frame of the same batch");
             if (request_early_releases != case_early_releases)
                 mismatch("core reset request released before ctrl saw core in reset");
+            if (held_takes != case_held_takes)
+                mismatch("host byte taken while the command FIFO was held");
             if (case_errors == 0) begin
                 cases_passed = cases_passed + 1;
                 $display("PASS %0s", case_name);
@@ -2822,6 +2851,169 @@ module tb_ctrl_top;
         end
     endtask
 
+    // io reset once ctrl has taken the byte numbered hold_after
+    task io_reset_at_hold;
+        integer waited;
+        begin
+            waited = 0;
+            while (!host_held && waited < WAIT_LIMIT) begin
+                @(posedge clk);
+                waited = waited + 1;
+            end
+            if (!host_held)
+                mismatch("ctrl never took the byte that starts the hold");
+            rst_io <= 1'b1;
+            wait_cycles(20);
+            rst_io <= 1'b0;
+            wait (!host_held);
+            hold_after = ANY;
+            wait_cycles(5);
+        end
+    endtask
+
+    task cut_after;
+        input integer taken;
+        begin
+            hold_after = host_taken + taken;
+            queue_message;
+            io_reset_at_hold;
+        end
+    endtask
+
+    task pack_two_writes;
+        input integer radius;
+        input integer timeout;
+        begin
+            tag = (tag + 1) & 16'hFFFF;
+            register_count = 2;
+            register_address[0] = REG_RADIUS;
+            register_data[0] = radius;
+            register_address[1] = REG_TIMEOUT;
+            register_data[1] = timeout;
+            pack_reg_write(tag);
+        end
+    endtask
+
+    task expect_write_ack;
+        input integer tag_value;
+        input integer count;
+        reg found;
+        begin
+            next_response(WAIT_LIMIT, found);
+            if (!found) begin
+                mismatch("no REG_WRITE_ACK");
+            end else begin
+                check_value("REG_WRITE_ACK type", msg_byte(response_index, 0), 8'h81);
+                check_value("REG_WRITE_ACK n", response_count, count);
+                check_value("REG_WRITE_ACK tag", response_tag, tag_value);
+            end
+        end
+    endtask
+
+    integer cuts;
+    integer resets;
+
+    // a REG_WRITE of two entries cut, then a REG_WRITE of one entry
+    task cut_write;
+        input integer position;
+        begin
+            pack_two_writes(32'h00010000 + position, 32'h00020000 + position);
+            cut_after(position);
+            cuts = cuts + 1;
+            resets = resets + 1;
+            write_register(REG_RADIUS, 32'h00030000 + position);
+            expect_register(REG_RADIUS, 32'h00030000 + position, 32'hFFFFFFFF);
+            expect_register(REG_TIMEOUT, 32'd50000, 32'hFFFFFFFF);
+            expect_register(CNT_RX_UNKNOWN, io_counter[3] + cuts, 32'hFFFFFFFF);
+        end
+    endtask
+
+    task case_register_write_cut;
+        begin
+            start_with_poll_off("io reset cuts a REG_WRITE part-way in");
+            cuts = 0;
+            resets = 0;
+
+            // cut after its first byte, after six bytes (where the next message would
+            // make up its length) and before its last byte
+            cut_write(1);
+            cut_write(6);
+            cut_write(15);
+            expect_quiet(300);
+            expect_register(CNT_IO_RESETS, resets, 32'hFFFFFFFF);
+            end_case;
+        end
+    endtask
+
+    task case_reset_after_last_byte;
+        integer whole_tag;
+        begin
+            start_with_poll_off("io reset after a message's last byte");
+
+            // that message is whole, and the one queued behind it is lost in io
+            pack_two_writes(32'h00040000, 32'h00050000);
+            whole_tag = tag;
+            hold_after = host_taken + message_length;
+            queue_message;
+            register_count = 1;
+            register_address[0] = REG_RADIUS;
+            register_data[0] = 32'h00060000;
+            tag = (tag + 1) & 16'hFFFF;
+            pack_reg_write(tag);
+            queue_message;
+            io_reset_at_hold;
+            expect_write_ack(whole_tag, 2);
+            expect_register(REG_RADIUS, 32'h00040000, 32'hFFFFFFFF);
+            expect_register(REG_TIMEOUT, 32'h00050000, 32'hFFFFFFFF);
+            expect_register(CNT_RX_UNKNOWN, io_counter[3], 32'hFFFFFFFF);
+            expect_quiet(300);
+            expect_register(CNT_IO_RESETS, 1, 32'hFFFFFFFF);
+            end_case;
+        end
+    endtask
+
+    task case_batch_cut_then_build;
+        begin
+            start_with_poll_off("io reset cuts a BATCH, a BUILD follows");
+            default_transform;
+
+            // the 8 bytes of the BUILD would make up the BATCH's 60
+            pack_batch(0, 16'h2001, 16'h0031, 16'h0091, 1000, 1);
+            cut_after(52);
+            set_area(TILE0, 16'h0031, 1000);
+            run_build(0, 16'h0031, 1000, 2, ANY);
+            expect_quiet(300);
+            expect_register(CNT_RX_UNKNOWN, io_counter[3] + 1, 32'hFFFFFFFF);
+            expect_register(CNT_BATCHES_REFUSED, 0, 32'hFFFFFFFF);
+            expect_register(CNT_BUILDS_DONE, 1, 32'hFFFFFFFF);
+            end_case;
+        end
+    endtask
+
+    task case_batch_cut_then_batch;
+        integer c;
+        begin
+            start_with_poll_off("io reset cuts a BATCH, a BATCH follows");
+            default_transform;
+            set_area(TILE0, 16'h0031, 1000);
+            run_build(0, 16'h0031, 1000, 2, ANY);
+            c = build_copy;
+
+            pack_batch(0, 16'h2002, 16'h0031, 16'h0091, 1000, 1);
+            cut_after(20);
+            set_area(SCAN0, 16'h0091, 1000);
+            translation[0] = 32'h00000100;
+            start_batch(0, 16'h2003, 16'h0031, 16'h0091, 1000, 1, c, 2);
+            finish_batch(0, 16'h2003, 16'h0031, 1000, 1);
+            expect_quiet(300);
+            expect_register(CNT_RX_UNKNOWN, io_counter[3] + 1, 32'hFFFFFFFF);
+            expect_register(CNT_BATCHES_REFUSED, 0, 32'hFFFFFFFF);
+            expect_register(CNT_BATCHES_DONE, 1, 32'hFFFFFFFF);
+            expect_register(CNT_IO_RESETS, 1, 32'hFFFFFFFF);
+            end_case;
+        end
+    endtask
+
     task case_core_reset;
         integer c;
         begin
@@ -3433,6 +3625,10 @@ module tb_ctrl_top;
             case_abort;
             case_link_loss;
             case_io_reset;
+            case_register_write_cut;
+            case_reset_after_last_byte;
+            case_batch_cut_then_build;
+            case_batch_cut_then_batch;
             case_core_reset;
             case_timeout;
             case_drop_after_link_loss;

@@ -97,7 +97,7 @@ module tb_stale_event;
         .RX_WATCHDOG_CYCLES(50)
     ) dut (
         .clk(ctrl_clk), .rst(rst),
-        .host_valid(host_valid), .host_ready(host_ready), .host_data(host_data),
+        .host_valid(host_valid), .host_ready(host_ready), .host_data(host_data), .host_held(1'b0),
         .engine_valid(engine_valid), .engine_ready(1'b1), .engine_data(engine_data),
         .mac_address(mac_address), .ip_address(ip_address), .udp_port(udp_port),
         .config_changed(config_changed),

@@ -270,7 +270,7 @@ Seed 1 is the committed seed.
 | Seeds that stop | The placer stall is fixed (see above). Every seed of the release run of 3af8898 placed and routed within the bound, and every seed of 3fdbfcf placed, but its seed 4 was stopped in the router by the bound. Earlier, seed 2 with the partitioned floorplan on the netlist of 2155e7e placed but stopped in the router at the 90-minute bound with 1,354 overused wires left, seed 4 of the intermediate run at 2aff385 was stopped in the router after 80 minutes, and seed 2 of c4b51f2 reached the bound in the router (runs/pnr-stall, runs/pnr-margins, runs/release-run). A seed that does not route within the bound counts as not met. |
 | rx_clk on seed 2 of release 1.1 | Seed 2 misses rx_clk at 120.54 MHz (-0.296 ns) on the rx reset into a write enable of the receive queue's descriptor RAM, a distributed RAM, through the MAC's rewind, both FIFOs' hold flags and the push logic. The same class is the worst rx_clk path of every seed (0.386 ns on seed 1) and missed by 0.115 ns on seed 2 of deb254e. A registered rewind on reset was tried and failed tb_mac_rx, and was not pursued (runs/release-run, "Release 1.1"). |
 | Seed 2 of release 1.1.1 | Seed 2 of 3fdbfcf misses rx_clk at 111.17 MHz on the receive MAC's error flag into its commit (7.52 ns of routing, the MAC spread from row 90 to row 14) and core_clk at 89.33 MHz on the packer's sequence number enable (9.90 ns of routing over four rows). Neither class was read further (runs/release-run, "Release 1.1.1"). |
-| io reset in the middle of a host command | Found by reading, not run: ctrl does not watch the host command FIFO's hold, so an io reset alone in the middle of a command can leave ctrl holding the first bytes of that command, which ctrl_host would join to the next command. The router side is covered (tests/unit/net/tb_command_hold.v); the ctrl side is not changed. |
+| io reset in the middle of a host command | Fixed in ctrl, not yet run at the top level. ctrl did not watch the host command FIFO's hold, so an io reset alone in the middle of a command could leave ctrl holding the first bytes of that command, which ctrl_host joined to the next command. ctrl now takes no byte while the FIFO is held, and drops a message that the hold cuts and counts it in RX_UNKNOWN (interface specification, "Host command path"). Four cases of tb_ctrl_top in make unit-ctrl cut a REG_WRITE after its first, sixth and fifteenth byte, a BATCH after 20 and 52 bytes, and reset after a message's last byte. Without the fix the three cases that cut a message fail, in one of them with the next REG_WRITE executed under the cut one's tag and count. The testbench models the hold at ctrl's port and does not run the FIFO itself. The router side is covered by tests/unit/net/tb_command_hold.v. |
 | RGMII receive margins | 0.19 and 0.20 ns on assumed figures (clock tree insertion, the 25 ps DELAYG tap, the PHY's valid window); the first things to measure on a board. |
 | Icarus | CI runs only the two shortest top-level cases under Icarus, which is about thirty times slower than Verilator. |
 | CI time | Clean-clone runs of `.ci/run` took about 9 minutes on 3fdbfcf and 13f8b3d, 11 minutes on deb254e and 12.5 minutes on c4b51f2, 15 of 15 checks passing in each, each beside a release run on the same machine. The run of 3af8898 (7.5 minutes) failed one check: the planted fault M2 no longer found its line after the sequencer's rewrite, so the mutant check failed as it must, and M2 now plants the same logic's fault on the new line (13f8b3d). A planted run stopped at its bound fails the planted-fault check instead of counting as caught (tests/flow/test_mutants.py); the bound is six times the unplanted run, at least two minutes. |
@@ -278,5 +278,5 @@ Seed 1 is the committed seed.
 | Hard-path classes | timing_paths.py --hard chooses its three classes by instance name, so a renamed cell can leave its class. |
 | Split rule span | Spans 1 to 3 of the layer rule's gap score were compared only on seeds 1 to 10, from a script that was not kept. On seeds 11 to 30, which no recorded run had used, span 4 gives 97.45% and 96.61% (lowest seeds 95.67% and 95.62%) and span 0 gives 97.04% and 96.19% (runs/accuracy, "Seeds 11 to 30"). |
 | Frames that leave after an end status | Found by reading: frames committed before a core reset that PLL B or a timed-out wait on a build command causes, or before a drain that times out, can leave after the batch's end status, and would then count in the next batch's frames, records and drops if it started first. This was so for the frames field before the radius. After a core reset the next batch needs a build first, which makes it unlikely. An abort that times out no longer lets them leave, because io drops every result frame from the timeout to the next batch start (row "Abort that times out"), and radius_abort_timeout checks that no frame of the batch begins after the core reset or arrives after its end status. The other causes are not changed. |
-| Radius checks | Three top-level cases run what was missing, each against the model and the host's check, all three in CI. radius_abort_short_frames queues empty frames behind full ones and sends an ABORT while one of the last full frames is on the wire. Each of its four batches gets 16 result frames after the ABORT (the full frame and 15 empty ones), all of them before BATCH_ABORTED and counted in its frames, count and dropped fields, so the bound of 16 is met with no margin. Sweeps of the ABORT over the last four full frames in 1 us steps (47 batches, outside CI) never gave more than 16. radius_counter_wrap preloads DROPPED_QUERIES, DROPPED_NEIGHBORS and io's totals of the frames that left (which RESULT_FRAMES shows) just short of 2<sup>32</sup> with a testbench force released at once, and reads all three wrapped after two batches, with both end statuses right across the wrap of io's totals. It passes, under Icarus too. radius_abort_timeout, an abort that times out, passes since the fixes of the row "Abort that times out". Not run: the wrap of the other counters, and a core that takes the abort and never reports it, because the planted fault keeps the ABORT from reaching core. Register accesses in the first cycle after an rx, io or ctrl reset are checked to read the old or the new value, because the access may be dropped. The packer does not set the unused last-word flag (bit 16 of its output) on a frame that ends with a dropped query. |
+| Radius checks | Three top-level cases run what was missing, each against the model and the host's check, all three in CI. radius_abort_short_frames queues empty frames behind full ones and sends an ABORT while one of the last full frames is on the wire. Each of its four batches gets 16 result frames after the ABORT (the full frame and 15 empty ones), all of them before BATCH_ABORTED and counted in its frames, count and dropped fields, so the bound of 16 is met with no margin. Sweeps of the ABORT over the last four full frames in 1 us steps (47 batches, outside CI) never gave more than 16. radius_counter_wrap preloads DROPPED_QUERIES, DROPPED_NEIGHBORS and io's totals of the frames that left (which RESULT_FRAMES shows) just short of 2<sup>32</sup> with a testbench force released at once, and reads all three wrapped after two batches, with both end statuses right across the wrap of io's totals. It passes, under Icarus too. radius_abort_timeout, an abort that times out, passes since the fixes of the row "Abort that times out". Not run: the wrap of the other counters, and a core that takes the abort and never reports it, because the planted fault keeps the ABORT from reaching core. Register accesses in the first cycle after an rx, io or ctrl reset are checked to read the old or the new value, because the access may be dropped. The packer's last-word flag, which nothing read and which was not set on a frame that ends with a dropped query, is removed, because the result queue ends each frame on the packer's commit. |
 | Abort that times out | Fixed in the sequencer. radius_abort_timeout now passes (14,868 checks, 0 failed) and runs in CI. The testbench holds core's command input low until core enters reset, so core never takes the ABORT (a planted missed abort), with TIMEOUT at 50 us and the drops of a radius. Before the fix it failed 3 of 15,547 checks. TIMEOUTS counted 2 because the sequencer held its core reset request until it was idle again, while the abort's stop of the scan reader needs io's scan gate, which the scan FIFO's joint reset keeps shut while core is in reset. The stop therefore waited out a second TIMEOUT period, and BATCH_ABORTED left 51.8 us after the core reset. The request is now released once core is seen in reset while the scan reader is being stopped, and BATCH_ABORTED leaves 2.5 us after the core reset. The same wait held up the end of a batch whose start core never took. tb_ctrl_top's io model now takes no scan command while core is in reset, and with it "cross-domain waits time out" and "abort never confirmed by core" fail without the release. Two result frames that were already in the result FIFO began on the wire after core entered reset, because a core reset only rewinds the result queue. ctrl now has io drop every result frame from the abort's timeout to the next batch start, so the batch's end status counts the 11 frames the host holds instead of 13. Each fix alone leaves the case failing (TIMEOUTS 2, or two frames after the end status), and tb_ctrl_top's "abort never confirmed by core" checks the drop. Still open is that ctrl cannot see when the result FIFO is empty, so the drop ends at the next batch start. If a build and a batch started before io had dropped what the FIFO held (at most 16 frames and 8 KB, about 70 us at a byte a cycle, longer while status and register frames take the transmitter), the old frames would be sent and counted in the new batch. Not run. io sees the drop one to three of its cycles after core's reset is requested, and a frame that the transmitter takes in that window is sent and counted. A core that takes the abort and never reports it runs only in tb_ctrl_top. |
