@@ -5,12 +5,15 @@
 // With FRAMED = 1 the write side publishes its pointer only on wr_commit, and
 // wr_rewind drops everything written since the last commit. OUTPUT_REGISTER = 1
 // puts a register after the RAM's read register, for a reader whose logic cannot
-// follow the block RAM's clock-to-output in the same cycle.
+// follow the block RAM's clock-to-output in the same cycle. FULL_CHECK = 0
+// leaves the full compare out of wr_ready, for a writer that keeps its own
+// margin from wr_free and never offers an entry to a full FIFO.
 module async_fifo #(
     parameter WIDTH           = 8,
     parameter ADDR_BITS       = 9,
     parameter FRAMED          = 0,
-    parameter OUTPUT_REGISTER = 0
+    parameter OUTPUT_REGISTER = 0,
+    parameter FULL_CHECK      = 1
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -117,9 +120,11 @@ module async_fifo #(
         .clk(wr_clk), .rst(wr_hold), .in(rd_gray), .out(rd_gray_at_wr)
     );
 
-    wire [ADDR_BITS:0] wr_used = wr_bin - rd_bin_at_wr;
-    assign wr_free  = DEPTH - wr_used;
-    assign wr_ready = !wr_hold && (wr_used != DEPTH);
+    // Free entries are DEPTH + rd - wr, and adding DEPTH only flips the top
+    // bit. Written as one subtraction, Yosys keeps it on a carry chain.
+    wire [ADDR_BITS:0] wr_back = rd_bin_at_wr - wr_bin;
+    assign wr_free  = {~wr_back[ADDR_BITS], wr_back[ADDR_BITS-1:0]};
+    assign wr_ready = !wr_hold && ((FULL_CHECK == 0) || (wr_free != 0));
     wire   wr_fire  = wr_valid && wr_ready;
 
     always @(posedge wr_clk) begin

@@ -60,6 +60,8 @@ module frame_queue #(
     // both FIFOs out of the write path, so it asks for three free entries:
     // what it sees may be two writes old. A byte is only taken with a
     // descriptor slot free, and only its own frame end pushes a descriptor.
+    // Neither FIFO can therefore be offered a write while full, and both leave
+    // their own full compare out of the write enables.
     always @(posedge wr_clk) begin
         data_free_seen <= data_free;
         desc_free_seen <= desc_free;
@@ -120,7 +122,8 @@ module frame_queue #(
 
     assign rd_held = held_registered;
 
-    async_fifo #(.WIDTH(WIDTH), .ADDR_BITS(DATA_BITS), .FRAMED(0), .OUTPUT_REGISTER(DATA_OUTPUT_REGISTER)) data_fifo (
+    async_fifo #(.WIDTH(WIDTH), .ADDR_BITS(DATA_BITS), .FRAMED(0), .OUTPUT_REGISTER(DATA_OUTPUT_REGISTER),
+                 .FULL_CHECK(0)) data_fifo (
         .wr_clk(wr_clk), .wr_rst(wr_rst),
         .wr_valid(push), .wr_ready(), .wr_data(wr_data),
         .wr_commit(1'b0), .wr_rewind(1'b0), .wr_free(data_free), .wr_held(data_wr_held),
@@ -129,7 +132,7 @@ module frame_queue #(
         .rd_level(rd_level), .rd_held(data_rd_held)
     );
 
-    async_fifo #(.WIDTH(INFO_BITS + 12), .ADDR_BITS(DESC_BITS), .FRAMED(0)) desc_fifo (
+    async_fifo #(.WIDTH(INFO_BITS + 12), .ADDR_BITS(DESC_BITS), .FRAMED(0), .FULL_CHECK(0)) desc_fifo (
         .wr_clk(wr_clk), .wr_rst(wr_rst),
         .wr_valid(desc_push), .wr_ready(), .wr_data(desc_word),
         .wr_commit(1'b0), .wr_rewind(1'b0), .wr_free(desc_free), .wr_held(desc_wr_held),

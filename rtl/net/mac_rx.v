@@ -1,8 +1,10 @@
 // Receive MAC. We strip the preamble, run the CRC over the frame and write
 // every byte except the FCS into the frame queue, five bytes behind the wire.
-// When the carrier drops a good frame is committed and anything else is
-// rewound, so the io side only ever reads frames that passed. A reset while
-// a frame is arriving rewinds it as well.
+// Two cycles after the carrier drops, a good frame is committed and anything
+// else is rewound, as is a frame cut by a reset, so the io side only ever
+// reads frames that passed. Commit, rewind and the counter pulses all leave
+// registers, which keeps the rx reset net and the CRC compare out of the
+// queue's write logic.
 module mac_rx (
     input  wire       rx_clk,
     input  wire       rst_rx,
@@ -14,7 +16,7 @@ module mac_rx (
     input  wire       wr_ready,
     output reg  [7:0] wr_data,
     output reg        wr_commit,
-    output wire       wr_rewind,
+    output reg        wr_rewind,
 
     output reg        count_good,
     output reg        count_crc_error,
@@ -38,7 +40,6 @@ module mac_rx (
     reg  [10:0] length;
     reg         error_seen;
     reg         overflow;
-    reg         bad_frame;
 
     wire [31:0] crc_next;
     crc32_byte crc_step (.crc_in(crc), .data(rx_data), .crc_out(crc_next));
@@ -48,15 +49,14 @@ module mac_rx (
                 (length < MAX_FRAME) && !overflow;
 
     // End of frame. The last byte is written in this same cycle, so its
-    // queue space is part of the verdict and the commit follows a cycle later.
+    // queue space is part of the verdict, which is registered before the
+    // commit or rewind goes out.
     wire frame_end  = (state == DATA) && !rx_dv;
     wire lost_byte  = overflow || (wr_valid && !wr_ready);
     wire too_long   = length > MAX_FRAME;
     wire too_short  = length < MIN_FRAME;
     wire crc_bad    = (crc != CRC_RESIDUE) || error_seen;
     wire good       = !too_long && !too_short && !crc_bad && !lost_byte;
-
-    assign wr_rewind = rst_rx || bad_frame;
 
     always @(posedge rx_clk) begin
         if (rst_rx) begin
@@ -105,35 +105,50 @@ module mac_rx (
         end
     end
 
-    // queue writes, one cycle behind
+    // verdict, one cycle after the frame end
+    reg ending;
+    reg ending_good;
+    reg ending_too_long;
+    reg ending_too_short;
+    reg ending_crc_error;
+    reg ending_overflow;
+
+    always @(posedge rx_clk) begin
+        ending           <= frame_end && !rst_rx;
+        ending_good      <= good;
+        ending_too_long  <= too_long;
+        ending_too_short <= !too_long && too_short;
+        ending_crc_error <= !too_long && !too_short && crc_bad;
+        ending_overflow  <= !too_long && !too_short && !crc_bad && lost_byte;
+    end
+
+    // Queue writes. The rewind of a reset is registered like the others, so it
+    // lasts from the second cycle of the reset to the first cycle after it. That
+    // is safe because the MAC writes nothing from the second cycle of a reset,
+    // and the next frame's first byte is written six cycles after the release
+    // at the earliest.
     always @(posedge rx_clk) begin
         wr_data <= delay[31:24];
         if (rst_rx) begin
             wr_valid  <= 1'b0;
             wr_commit <= 1'b0;
-            bad_frame <= 1'b0;
+            wr_rewind <= 1'b1;
         end else begin
             wr_valid  <= take;
-            wr_commit <= frame_end && good;
-            bad_frame <= frame_end && !good;
+            wr_commit <= ending && ending_good;
+            wr_rewind <= ending && !ending_good;
         end
     end
 
-    // counter pulses
+    // Counter pulses. They take no reset of their own, because ending is already
+    // cleared by the reset, and a verdict that is out when the reset arrives
+    // must still be counted.
     always @(posedge rx_clk) begin
-        if (rst_rx) begin
-            count_good      <= 1'b0;
-            count_crc_error <= 1'b0;
-            count_too_long  <= 1'b0;
-            count_too_short <= 1'b0;
-            count_overflow  <= 1'b0;
-        end else begin
-            count_good      <= frame_end && good;
-            count_too_long  <= frame_end && too_long;
-            count_too_short <= frame_end && !too_long && too_short;
-            count_crc_error <= frame_end && !too_long && !too_short && crc_bad;
-            count_overflow  <= frame_end && !too_long && !too_short && !crc_bad && lost_byte;
-        end
+        count_good      <= ending && ending_good;
+        count_too_long  <= ending && ending_too_long;
+        count_too_short <= ending && ending_too_short;
+        count_crc_error <= ending && ending_crc_error;
+        count_overflow  <= ending && ending_overflow;
     end
 
 endmodule

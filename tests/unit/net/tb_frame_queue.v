@@ -239,6 +239,7 @@ module tb_frame_queue #(
     end
 
     // reader for the AUTO_COMMIT queue
+    reg     auto_paused  = 1'b0;
     integer auto_frames  = 0;
     integer auto_bytes   = 0;
     integer auto_left    = 0;
@@ -256,8 +257,8 @@ module tb_frame_queue #(
             auto_left   = auto_desc_length;
             auto_frames = auto_frames + 1;
         end
-        auto_desc_ready <= (auto_left == 0);
-        auto_rd_ready   <= (auto_left != 0);
+        auto_desc_ready <= !auto_paused && (auto_left == 0);
+        auto_rd_ready   <= !auto_paused && (auto_left != 0);
     end
 
     // reader for the word queue, keeping what it saw
@@ -281,6 +282,54 @@ module tb_frame_queue #(
         word_desc_ready <= word_reading && (word_left == 0);
         word_rd_ready   <= word_reading && (word_left != 0) && ($random & 1);
     end
+
+    // The queues' FIFOs have no full compare of their own, so the queue must
+    // never offer a write to a full one.
+    integer full_offers = 0;
+
+    always @(posedge wr_clk) begin
+        if (framed.data_fifo.wr_valid && framed.data_fifo.wr_ready && framed.data_fifo.wr_free == 0)
+            full_offers = full_offers + 1;
+        if (framed.desc_fifo.wr_valid && framed.desc_fifo.wr_ready && framed.desc_fifo.wr_free == 0)
+            full_offers = full_offers + 1;
+        if (automatic_commit.data_fifo.wr_valid && automatic_commit.data_fifo.wr_ready &&
+            automatic_commit.data_fifo.wr_free == 0)
+            full_offers = full_offers + 1;
+        if (automatic_commit.desc_fifo.wr_valid && automatic_commit.desc_fifo.wr_ready &&
+            automatic_commit.desc_fifo.wr_free == 0)
+            full_offers = full_offers + 1;
+        if (words.data_fifo.wr_valid && words.data_fifo.wr_ready && words.data_fifo.wr_free == 0)
+            full_offers = full_offers + 1;
+        if (words.desc_fifo.wr_valid && words.desc_fifo.wr_ready && words.desc_fifo.wr_free == 0)
+            full_offers = full_offers + 1;
+    end
+
+    // AUTO_COMMIT writer that offers a byte in every cycle, with last every
+    // frame_length bytes, and counts what the queue takes
+    integer flood_taken = 0;
+
+    task flood;
+        input integer cycles;
+        input integer frame_length;
+        begin
+            @(posedge wr_clk);
+            #1;
+            auto_valid = 1'b1;
+            wr_data    = 8'h40 + auto_bytes + flood_taken;
+            wr_last    = (frame_length == 1);
+            repeat (cycles) begin
+                @(negedge wr_clk);
+                if (auto_ready)
+                    flood_taken = flood_taken + 1;
+                @(posedge wr_clk);
+                #1;
+                wr_data = 8'h40 + auto_bytes + flood_taken;
+                wr_last = ((flood_taken + 1) % frame_length == 0);
+            end
+            auto_valid = 1'b0;
+            wr_last    = 1'b0;
+        end
+    endtask
 
     task wait_read;
         integer t;
@@ -426,6 +475,44 @@ module tb_frame_queue #(
         wait_read;
         repeat (50) @(posedge rd_clk);
         check(seen_count == 1 && read_errors == 0, "frame cut by a reader reset dropped");
+
+        // A byte offered in every cycle to a stopped reader. One-byte frames
+        // fill the 16-entry descriptor FIFO and 256-byte frames the 2,048-byte
+        // data FIFO. The queue must stop the writer in time and lose nothing.
+        auto_paused = 1'b1;
+        auto_frames = 0;
+        auto_bytes  = 0;
+        auto_errors = 0;
+        flood_taken = 0;
+        repeat (10) @(posedge rd_clk);
+        flood(60, 1);
+        check(flood_taken >= 14 && flood_taken <= 17, "one-byte frames stop at a full descriptor FIFO");
+        auto_paused = 1'b0;
+        i = 0;
+        while (auto_frames < flood_taken && i < 2000) begin
+            @(posedge rd_clk);
+            i = i + 1;
+        end
+        repeat (20) @(posedge rd_clk);
+        check(auto_frames == flood_taken && auto_bytes == flood_taken && auto_errors == 0,
+              "one-byte frames read out after the flood");
+        auto_paused = 1'b1;
+        auto_frames = 0;
+        auto_bytes  = 0;
+        flood_taken = 0;
+        repeat (10) @(posedge rd_clk);
+        flood(2400, 256);
+        check(flood_taken >= 2040 && flood_taken <= 2050, "bytes stop at a full data FIFO");
+        auto_paused = 1'b0;
+        i = 0;
+        while (auto_bytes < (flood_taken / 256) * 256 && i < 20000) begin
+            @(posedge rd_clk);
+            i = i + 1;
+        end
+        repeat (20) @(posedge rd_clk);
+        check(auto_frames == flood_taken / 256 && auto_bytes == (flood_taken / 256) * 256 &&
+              auto_errors == 0, "256-byte frames read out after the flood");
+        check(full_offers == 0, "no FIFO offered a write while full");
 
         $display("tb_frame_queue: %0d passed, %0d failed", passes, failures);
         $finish;

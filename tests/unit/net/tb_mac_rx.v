@@ -73,13 +73,17 @@ module tb_mac_rx;
     always @(*)
         wr_ready = (written_count != refuse_at);
 
+    // A rewind up to one cycle after a reset belongs to the reset and is not
+    // counted with the frames that the MAC rejected.
+    reg reset_before = 1'b1;
+
     always @(posedge clk) begin
         if (wr_valid && wr_ready) begin
             written[written_count] = wr_data;
             written_count = written_count + 1;
         end
         if (wr_rewind) begin
-            if (!rst_rx)
+            if (!rst_rx && !reset_before)
                 rewinds = rewinds + 1;
             written_count = 0;
         end else if (wr_commit) begin
@@ -97,10 +101,12 @@ module tb_mac_rx;
             shorts = shorts + 1;
         if (count_overflow === 1'b1)
             overflows = overflows + 1;
+        reset_before = rst_rx;
     end
 
     // frame body
     reg [7:0] body [0:2047];
+    integer   preamble = 8;
 
     task send;
         input integer length;
@@ -113,7 +119,7 @@ module tb_mac_rx;
             for (i = 0; i < length; i = i + 1)
                 crc = crc_byte(crc, body[i]);
             crc = ~crc ^ (bad_fcs ? 32'h1 : 32'h0);
-            for (i = 0; i < 8; i = i + 1) begin
+            for (i = 8 - preamble; i < 8; i = i + 1) begin
                 @(posedge clk);
                 #1;
                 rx_dv   = 1'b1;
@@ -137,6 +143,33 @@ module tb_mac_rx;
 
     integer i;
     integer good_bytes;
+    integer offset;
+    integer commits_before;
+    integer goods_before;
+
+    // reset for a number of cycles, starting in the cycle after the call
+    task pulse_reset;
+        input integer cycles;
+        begin
+            @(posedge clk);
+            #1;
+            rst_rx = 1'b1;
+            repeat (cycles) @(posedge clk);
+            #1;
+            rst_rx = 1'b0;
+        end
+    endtask
+
+    function frame_matches;
+        input integer length;
+        integer j;
+        begin
+            frame_matches = (commit_length == length);
+            for (j = 0; j < length; j = j + 1)
+                if (written[j] !== body[j])
+                    frame_matches = 0;
+        end
+    endfunction
 
     initial begin
         $timeformat(-9, 0, " ns", 0);
@@ -201,6 +234,76 @@ module tb_mac_rx;
         send(70, 0, -1);
         check(commits == 4 && commit_length == 70, "frame after the reset");
         check(goods == 4, "good frame count");
+
+        // A reset that starts as the carrier drops, or one cycle later, meets
+        // the commit and drops the frame. From two cycles on the frame is
+        // already committed. The frame is counted as good from one cycle on.
+        for (offset = 0; offset < 4; offset = offset + 1) begin
+            commits_before = commits;
+            goods_before   = goods;
+            fork
+                send(80, 0, -1);
+                begin
+                    @(negedge rx_dv);
+                    if (offset > 0) begin
+                        repeat (offset - 1) @(posedge clk);
+                        pulse_reset(3);
+                    end else begin
+                        rst_rx = 1'b1;
+                        repeat (3) @(posedge clk);
+                        #1;
+                        rst_rx = 1'b0;
+                    end
+                end
+            join
+            if (offset < 2)
+                check(commits == commits_before && written_count == 0,
+                      "reset at the frame end drops the frame");
+            else
+                check(commits == commits_before + 1 && frame_matches(80),
+                      "reset after the frame end keeps the frame");
+            check(goods == goods_before + (offset > 0 ? 1 : 0), "good count at a reset");
+        end
+
+        // a frame whose SFD is in the first cycle after the reset
+        commits_before = commits;
+        preamble = 1;
+        fork
+            pulse_reset(3);
+            begin
+                repeat (3) @(posedge clk);
+                send(90, 0, -1);
+            end
+        join
+        check(commits == commits_before + 1 && frame_matches(90), "SFD in the first cycle after a reset");
+
+        // the same with a full preamble
+        commits_before = commits;
+        preamble = 8;
+        fork
+            pulse_reset(3);
+            begin
+                repeat (3) @(posedge clk);
+                send(90, 0, -1);
+            end
+        join
+        check(commits == commits_before + 1 && frame_matches(90), "preamble in the first cycle after a reset");
+
+        // a one-cycle reset in mid-frame, and the frame after it
+        commits_before = commits;
+        preamble = 1;
+        fork
+            send(200, 0, -1);
+            begin
+                repeat (90) @(posedge clk);
+                pulse_reset(1);
+            end
+        join
+        check(commits == commits_before && written_count == 0, "one-cycle reset in mid-frame");
+        send(70, 0, -1);
+        preamble = 8;
+        check(commits == commits_before + 1 && frame_matches(70), "frame after a one-cycle reset");
+        check(rewinds == 6, "no rewind counted for a reset");
 
         $display("tb_mac_rx: %0d passed, %0d failed", passes, failures);
         $finish;
