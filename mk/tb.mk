@@ -55,6 +55,14 @@ tb-radius:
 	status=0; PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator $(RADIUS_CASES) || status=1; \
 	$(TB_RECEIPTS) $(TB_CASES_OUT) ci || status=1; exit $$status
 
+# host messages cut by an io reset and the wrap of every counter (also in tb-verilator)
+CUT_WRAP_CASES = io_reset_cuts_reg_write io_reset_cuts_batch counter_wrap
+
+.PHONY: tb-cut-wrap
+tb-cut-wrap:
+	status=0; PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator $(CUT_WRAP_CASES) || status=1; \
+	$(TB_RECEIPTS) $(TB_CASES_OUT) ci || status=1; exit $$status
+
 # the search unit's full suite, outside CI
 .PHONY: unit-search-full
 unit-search-full:

@@ -43,12 +43,17 @@ WAIT_FRAMES, MEASURE, WAIT_MARK, CORE_CLOCK = 21, 22, 23, 24
 WAIT_ENDED, KEEP_MARK, USE_MARK = 25, 26, 27
 FRAMES_MARK, FRAMES_AFTER, MISSED_ABORT, PRELOAD, FRAMES_MOST = 28, 29, 30, 31, 32
 
+# host messages cut by an io reset: wait until ctrl holds N bytes of the message in
+# progress, then check how many it held when the command FIFO's hold reached it
+WAIT_COMMAND_BYTES, CHECK_CUT = 40, 41
+
 # where FRAMES_MARK starts the count of a batch's result frames
 MARK_NOW, MARK_CORE_RESET = 0, 1
 
-# what PRELOAD sets: the two radius counters, or io's running totals of the result
-# frames that left (frames, records and dropped neighbors, which RESULT_FRAMES shows)
-PRELOAD_DROPPED_QUERIES, PRELOAD_DROPPED_NEIGHBORS, PRELOAD_IO_TOTALS = 0, 1, 2
+# what PRELOAD sets: the two radius counters, io's running totals of the result
+# frames that left (frames, records and dropped neighbors, which RESULT_FRAMES shows),
+# or any statistics counter by its place in the counter table
+PRELOAD_DROPPED_QUERIES, PRELOAD_DROPPED_NEIGHBORS, PRELOAD_IO_TOTALS, PRELOAD_COUNTER = 0, 1, 2, 3
 
 # what MEASURE times from the last TIME_MARK
 FIRST_RESULT, GROUP_DONE = 0, 1
@@ -2808,6 +2813,281 @@ def case_radius_counter_wrap():
     return c
 
 
+# host messages cut by an io reset
+
+def cut_by_io_reset(c, payload, taken, cut=True):
+    """Sends a host message and drops PLL A's lock once ctrl has taken `taken` of its
+    bytes. A cut message is dropped, counted in RX_UNKNOWN and never answered. With
+    cut=False the hold must come after ctrl has taken the message whole."""
+    c.send(payload, flags=NO_WAIT)
+    c.command(WAIT_COMMAND_BYTES, taken, 200 * US)
+    c.command(PLL_UNLOCK, PLL_A, 3 * US, 970)
+    c.command(WAIT_SENT, 0, -1)
+    for area in c.tile_areas + c.scan_areas:
+        area.invalidate()
+    c.counters["IO_RESETS"] += 1
+    c.command(SYNC_LOCK, PLL_A, 3)
+    if cut:
+        c.counters["RX_UNKNOWN"] += 1
+        c.command(CHECK_CUT, 1, len(payload) - 1)
+    else:
+        c.command(CHECK_CUT, 0, 0)
+
+    # the next message must not reach the receive queue before io has left reset
+    c.wait_ns(2 * US)
+
+
+def case_io_reset_cuts_reg_write():
+    c = Case("io_reset_cuts_reg_write", "PLL A loses lock with a REG_WRITE part-way into ctrl: the write is dropped "
+             "and counted, and the next REG_WRITE takes effect as sent", seed=81)
+    c.startup()
+
+    c.step("counters and the two registers before the cuts")
+    c.begin()
+    c.reg_read([c.counter("RX_UNKNOWN"), c.counter("IO_RESETS"), (TIMEOUT, RESET_VALUES[TIMEOUT]),
+                (RADIUS_SQUARED, RADIUS_OFF)])
+    c.wait(200 * US)
+
+    # The cut message writes only TIMEOUT and the next one only RADIUS_SQUARED, so a
+    # read of both tells a cut that took effect from a next message that did not.
+    length = 4 + 6 * 4
+    for number, taken in enumerate((1, length // 2, length - 5)):
+        cut = [(TIMEOUT, 0x0000C360 + 16 * number + i) for i in range(4)]
+        following = [(RADIUS_SQUARED, 0x00030000 + 0x1000 * number + 0x11 * i) for i in range(4)]
+        c.step(f"PLL A loses lock once ctrl holds {taken} of the {length} bytes of a REG_WRITE of TIMEOUT; the "
+               f"first message after the reset writes RADIUS_SQUARED")
+        c.begin()
+        tag = c.tag
+        c.tag += 1
+        cut_by_io_reset(c, frames.pack_reg_write(tag, cut), taken)
+        c.reg_write(following)
+        c.reg_read([(TIMEOUT, RESET_VALUES[TIMEOUT]), (RADIUS_SQUARED, following[-1][1]), c.counter("RX_UNKNOWN"),
+                    c.counter("IO_RESETS"), c.status_register()])
+        c.wait(300 * US)
+
+    # The hold reaches ctrl two or three bytes after the loss of lock, so with all but
+    # the last byte taken the message is whole before it.
+    whole = [(TIMEOUT, 0x0000C3A0 + i) for i in range(4)]
+    c.step(f"PLL A loses lock once ctrl holds {length - 1} of the {length} bytes of a REG_WRITE of TIMEOUT: ctrl "
+           f"takes it whole and executes it, and its acknowledge may be lost")
+    c.begin()
+    tag = c.tag
+    c.tag += 1
+    acknowledge = frames.pack_reg_write_ack(tag, len(whole))
+    c.add_entry(0, acknowledge, (frames.REG_WRITE_ACK << 24) | tag,
+                [c.check(0, 1, EXACT, acknowledge[0]), c.check(1, 1, EXACT, len(whole)), c.check(2, 2, EXACT, tag)],
+                optional=True)
+    cut_by_io_reset(c, frames.pack_reg_write(tag, whole), length - 1, cut=False)
+    c.reg_write([(RADIUS_SQUARED, RADIUS_OFF)])
+    c.reg_read([(TIMEOUT, whole[-1][1]), (RADIUS_SQUARED, RADIUS_OFF), c.counter("RX_UNKNOWN"),
+                c.counter("IO_RESETS"), c.status_register()])
+    c.wait(300 * US)
+    c.end()
+    return c
+
+
+def case_io_reset_cuts_batch():
+    c = Case("io_reset_cuts_batch", "PLL A loses lock with a BATCH part-way into ctrl: the BATCH is dropped and "
+             "counted, and the next BATCH runs as sent", seed=82)
+    c.startup()
+    R, t = pose_fixed()
+    length, k = 146, 4
+    _, scan = setup_tile_and_scan(c, tile_count=300, depth=1, scan_count=length)
+
+    message_length = 60
+    for number, taken in enumerate((1, message_length // 2, message_length - 5)):
+        cut_batch, next_batch = 10 + number, 20 + number
+        c.step(f"PLL A loses lock once ctrl holds {taken} of the {message_length} bytes of BATCH {cut_batch}; scan "
+               f"5 again, then BATCH {next_batch} is the first message after the reset")
+        c.begin()
+        cut_by_io_reset(c, c.batch_message(0, cut_batch, 1, 5, length, k, R, t), taken)
+
+        # no settle poll, so that the BATCH is the first host message ctrl sees
+        c.upload(False, 0, 5, scan, chunk=244, settle=False)
+        c.wait_ns(100 * US)
+        c.batch(0, next_batch, 1, 5, length, k, R, t)
+        c.wait(c.batch_timeout(length, k))
+
+        c.begin()
+        c.read_counters(["RX_UNKNOWN", "IO_RESETS", "BATCHES_DONE", "BATCHES_REFUSED", "BATCHES_ABORTED",
+                         "DATA_ACCEPTED"], extra=[c.status_register(), c.copy_tiles_register()])
+        c.wait(200 * US)
+    c.end()
+    return c
+
+
+# wrap of every statistics counter
+
+def counter_preload(c, name, value):
+    """Sets one statistics counter at its source from the testbench (PRELOAD) and in the model."""
+    c.command(PRELOAD, PRELOAD_COUNTER, value, COUNTERS.index(name))
+    c.counters[name] = value
+    c.preloaded[name] = value
+
+
+def case_counter_wrap():
+    c = Case("counter_wrap", "every statistics counter preloaded just short of 2^32 and carried over it by its own "
+             "events", seed=83)
+    c.startup()
+    R, t = pose_fixed()
+    k = 8
+    length = 300
+    tile = tile_points(c, 300)
+    scan = scan_points(c, length, saturate=3)
+
+    # Each counter is short of 2^32 by fewer than the events the case makes for it:
+    # 5 data frames with 600 new and 56 repeated points, two of each kind of bad frame,
+    # refused data frame, refused BUILD and refused BATCH, 3 saturated queries, 11
+    # result frames and one of every other event.
+    short = {name: 1 for name in COUNTERS}
+    short.update({"RX_GOOD": 4, "TX_FRAMES": 4, "DATA_ACCEPTED": 3, "POINTS_FIRST": 400, "POINTS_REPEATED": 20,
+                  "RESULT_FRAMES": 4, "SATURATED": 2})
+
+    c.step("every counter preloaded just short of 2^32, the testbench's tallies cleared")
+    c.begin()
+    c.command(TALLY_ZERO)
+    # the radius counters are preloaded with the drops of the batch, once its tree is built
+    for name in COUNTERS:
+        if name not in ("DROPPED_QUERIES", "DROPPED_NEIGHBORS"):
+            counter_preload(c, name, (1 << 32) - short[name])
+    c.read_counters([name for name in COUNTERS if name not in ("DROPPED_QUERIES", "DROPPED_NEIGHBORS")])
+    c.wait(200 * US)
+    sent_before = c.sent_frames
+
+    c.step("tile 1 (300 points) and scan 5 (300 points, 3 of them saturating), one tile frame sent twice")
+    c.begin()
+    pieces = c.upload(True, 0, 1, tile, chunk=244)
+    offset, payload = pieces[-1]
+    c.send(payload)
+    c.take_data(True, 0, 1, offset, tile[offset:])
+    c.upload(False, 0, 5, scan, chunk=244)
+    c.read_counters(["DATA_ACCEPTED", "POINTS_FIRST", "POINTS_REPEATED"])
+    c.wait(300 * US)
+
+    c.step("two frames each with a bad FCS, for another MAC address, of unknown type and of a bad length")
+    c.begin()
+    bad_fcs = 2
+    for number in range(bad_fcs):
+        c.send(frames.pack_reg_read(0x0AC0 + number, [ID]), flags=BAD_FCS)
+        c.counters["RX_FCS_ERRORS"] += 1
+        c.send(frames.pack_reg_read(0x0AC2 + number, [ID]),
+               destination=(bytes.fromhex("024E4B4E4E02"), ENGINE[1], ENGINE[2]))
+        c.counters["RX_DROPPED"] += 1
+    c.send(bytes([0x55, 1, 0x0A, 0xC4]) + bytes(8))
+    c.send(frames.pack_reg_read(0x0AC5, [ID, STATUS])[:-2])
+    c.counters["RX_UNKNOWN"] += 2
+    c.read_counters(["RX_FCS_ERRORS", "RX_DROPPED", "RX_UNKNOWN", "RX_GOOD", "TX_FRAMES"])
+    c.wait(200 * US)
+
+    c.step("BUILD refused BAD_DEPTH and BAD_LENGTH, BATCH refused BAD_K and BAD_LENGTH")
+    c.begin()
+    c.build(0, 1, 300, 9)
+    c.build(0, 1, 20000, 1)
+    c.batch(0, 90, 1, 5, length, 9, R, t)
+    c.batch(0, 91, 1, 5, 0, 1, R, t)
+    c.wait(200 * US)
+
+    c.step("BUILD tile 1, BATCH 1 waits for it and is dropped by ABORT, then BUILD_DONE")
+    c.begin()
+    c.build(0, 1, 300, 1)
+    c.batch(0, 1, 1, 5, length, k, R, t, building=1, done=False)
+    c.wait_ns(5 * US)
+    c.send(frames.pack_abort(0x0AC6))
+    c.batch_aborted(1, 1, length, k, R, t, 0, frames.HOST_ABORT, running=False)
+    c.build_done()
+    c.wait(c.build_timeout(300))
+
+    _, indices, dists, _ = c.batch_results(0, 1, length, k, R, t)
+    radius = radius_at(dists[:, 0], 0.5)
+    tallies = frames.batch_tallies(k, indices, dists, radius)
+    _, queries, neighbors = (int(v) for v in tallies[-1])
+    batch_frames = len(tallies) - 1
+    assert batch_frames > short["RESULT_FRAMES"]
+    short["DROPPED_QUERIES"] = queries // 2
+    short["DROPPED_NEIGHBORS"] = neighbors // 2
+    c.notes.append(f"batch 2 drops {queries} queries and {neighbors} neighbors in {batch_frames} frames")
+
+    c.step("DROPPED_QUERIES and DROPPED_NEIGHBORS preloaded short of 2^32 by half the drops of batch 2")
+    c.begin()
+    for name in ("DROPPED_QUERIES", "DROPPED_NEIGHBORS"):
+        counter_preload(c, name, (1 << 32) - short[name])
+    c.read_counters(["DROPPED_QUERIES", "DROPPED_NEIGHBORS"])
+    c.wait(200 * US)
+
+    c.step(f"batch 2 (k = {k}, RADIUS_SQUARED {radius}), two data frames for scan area 0 refused while it runs")
+    c.begin()
+    radius_write(c, radius)
+    c.batch(0, 2, 1, 5, length, k, R, t, done=False)
+    c.wait_ns(10 * US)
+    c.refused_data(False, 0, 5, 0, scan[:40] + 2)
+    c.refused_data(False, 0, 5, 40, scan[40:80] + 2)
+    # the end status may count the second refusal, whose own frame waits for the rate limit
+    c.batch(0, 2, 1, 5, length, k, R, t, message=False)
+    c.wait(c.batch_timeout(length, k))
+    c.begin()
+    c.read_counters(["DATA_REFUSED", "BUILDS_DONE", "BUILDS_REFUSED", "BATCHES_DONE", "BATCHES_REFUSED",
+                     "BATCHES_ABORTED", "RESULT_FRAMES", "SATURATED", "DROPPED_QUERIES", "DROPPED_NEIGHBORS"])
+    c.wait(200 * US)
+
+    c.step("link down for 20 us, then the RX clock stopped for 5 us")
+    c.begin()
+    c.link_drop(20 * US)
+    c.command(RXCLK, 0)
+    c.wait_ns(5 * US)
+    c.command(RXCLK, 1)
+    c.counters["RX_CLOCK_STOPS"] += 1
+    c.slack["LINK_DROPS"] += 1
+    c.command(WAIT_RXC, 1)
+    c.wait_ns(5 * US)
+    c.poll_link()
+    c.read_counters(["LINK_DROPS", "RX_CLOCK_STOPS"])
+    c.wait(200 * US)
+
+    # core_clk is held low without a loss of lock, so core never takes START
+    timeout = 2500
+    c.step(f"TIMEOUT {timeout} ctrl cycles (50 us); BUILD tile 1 with core_clk stopped for 80 us times out")
+    c.begin()
+    c.reg_write([(TIMEOUT, timeout)])
+    c.wait(100 * US)
+    c.begin()
+    c.build(0, 1, 300, 1, flags=NO_WAIT)
+    c.command(CORE_CLOCK, 0)
+    c.command(WAIT_SENT, 0, -1)
+    c.build_aborted(frames.TIMEOUT)
+    c.copies = [Copy(), Copy()]
+    c.counters["TIMEOUTS"] += 1
+    c.counters["CORE_RESETS"] += 1
+    c.wait_ns(80 * US)
+    c.command(CORE_CLOCK, 1)
+    c.wait(300 * US)
+    c.begin()
+    c.reg_write([(TIMEOUT, RESET_VALUES[TIMEOUT])])
+    c.read_counters(["TIMEOUTS", "CORE_RESETS"], extra=[c.copy_tiles_exact()])
+    c.wait(200 * US)
+
+    c.step("PLL A loses lock with nothing running, then every counter")
+    c.begin()
+    c.command(PLL_UNLOCK, PLL_A, 3 * US, 970)
+    for area in c.tile_areas + c.scan_areas:
+        area.invalidate()
+    c.counters["IO_RESETS"] += 1
+    c.command(SYNC_LOCK, PLL_A, 3)
+    c.wait_ns(5 * US)
+    c.read_counters(COUNTERS, extra=[c.status_register()])
+    c.wait(200 * US)
+
+    # every counter has wrapped, and none sits on a range across the wrap
+    for name in COUNTERS:
+        if name in ("RX_GOOD", "TX_FRAMES", "RESULT_FRAMES"):
+            continue
+        assert c.counters[name] >> 32, name
+        assert (c.counters[name] & 0xFFFFFFFF) + c.slack[name] < 1 << 32, name
+    assert c.sent_frames - sent_before - bad_fcs > short["RX_GOOD"]
+    assert len(c.entries) > short["TX_FRAMES"]
+    c.end()
+    return c
+
+
 # self-test of the testbench against tests/tb/stub_top.v: two checks must fail
 
 def case_selftest_tb():
@@ -3020,7 +3300,8 @@ CI_CASES = [case_scan_basic, case_build_swap, case_rx_errors, case_upload_order,
             case_status_queue_full_with_three_commands_held, case_core_reset_while_link_loss_ends_batches,
             case_radius_mixed, case_radius_boundary, case_radius_write_during_batch, case_radius_link_drop,
             case_radius_reset_rx_io, case_radius_reset_core_ctrl, case_radius_abort_short_frames,
-            case_radius_counter_wrap, case_radius_abort_timeout]
+            case_radius_counter_wrap, case_radius_abort_timeout,
+            case_io_reset_cuts_reg_write, case_io_reset_cuts_batch, case_counter_wrap]
 LONG_CASES = [case_long_full_tile, case_long_batch_k1, case_long_batch_upload, case_long_k8_rate,
               case_long_aborted_build, case_long_done_crosses_cancel, case_long_batch_order,
               case_long_build_during_batches, case_long_build_equal_during_batches,

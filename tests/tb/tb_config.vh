@@ -45,6 +45,40 @@
 `define TB_IO_NEIGHBORS_TOTAL dut.net.neighbors_total
 `endif
 
+// host command bytes into ctrl and the command FIFO's hold as ctrl sees it
+`ifndef TB_HOST_VALID
+`define TB_HOST_VALID dut.host_valid
+`endif
+`ifndef TB_HOST_READY
+`define TB_HOST_READY dut.host_ready
+`endif
+`ifndef TB_HOST_LAST
+`define TB_HOST_LAST dut.host_last
+`endif
+`ifndef TB_COMMAND_HELD
+`define TB_COMMAND_HELD dut.net.cmd_held
+`endif
+
+// statistics counters at their sources, for the preload of each
+`ifndef TB_RX_CLOCK
+`define TB_RX_CLOCK dut.rx_clk
+`endif
+`ifndef TB_RX_COUNTER_TOTALS
+`define TB_RX_COUNTER_TOTALS dut.net.rx_counters.totals
+`endif
+`ifndef TB_IO_COUNTER_TOTALS
+`define TB_IO_COUNTER_TOTALS dut.net.io_counters.totals
+`endif
+`ifndef TB_CORE_COUNTER_TOTALS
+`define TB_CORE_COUNTER_TOTALS dut.core_counters.totals
+`endif
+`ifndef TB_MEM
+`define TB_MEM dut.mem
+`endif
+`ifndef TB_CONTROL
+`define TB_CONTROL dut.control_domain
+`endif
+
 // memory sizes for the case files
 `ifndef TB_HOST_BYTES
 `define TB_HOST_BYTES (1 << 20)

@@ -1067,6 +1067,108 @@ module tb_top;
             $display("NOTE %0s: preload %0d set to 0x%0h at %0t", case_name, which, value, $realtime);
         end
     endtask
+
+    // Preload of a statistics counter by its place in the counter table, forced at
+    // its source like the preloads above. A register that adds several sources
+    // gets the value through one of them, less what the others hold.
+    `define TB_PRELOAD_AT(clock, target) \
+        begin @(negedge clock); force target = value; #1 release target; end
+
+    reg [159:0] preload_rx;
+    reg [223:0] preload_io;
+    reg [31:0]  preload_aborted;
+    reg [15:0]  preload_reported;
+
+    task preload_counter(input integer number, input [31:0] value);
+        begin
+            case (number)
+                0, 1: begin
+                    @(negedge `TB_RX_CLOCK);
+                    preload_rx = `TB_RX_COUNTER_TOTALS;
+                    preload_rx[number * 32 +: 32] = value;
+                    force `TB_RX_COUNTER_TOTALS = preload_rx;
+                    #1 release `TB_RX_COUNTER_TOTALS;
+                end
+                // RX_DROPPED through the frames not for us, RX_UNKNOWN through the unknown types
+                2, 3: begin
+                    @(negedge `TB_IO_CLOCK);
+                    preload_rx = `TB_RX_COUNTER_TOTALS;
+                    preload_io = `TB_IO_COUNTER_TOTALS;
+                    if (number == 2)
+                        preload_io[0 +: 32] = value - preload_rx[64 +: 32] - preload_rx[96 +: 32] -
+                                              preload_rx[128 +: 32] - preload_io[32 +: 32];
+                    else
+                        preload_io[64 +: 32] = value - preload_io[96 +: 32] - `TB_MEM.count_frames_dropped -
+                                               `TB_CONTROL.counter_bad_messages;
+                    force `TB_IO_COUNTER_TOTALS = preload_io;
+                    #1 release `TB_IO_COUNTER_TOTALS;
+                end
+                4: `TB_PRELOAD_AT(`TB_IO_CLOCK, `TB_MEM.count_frames_accepted)
+                5: `TB_PRELOAD_AT(`TB_IO_CLOCK, `TB_MEM.count_frames_refused)
+                6: `TB_PRELOAD_AT(`TB_IO_CLOCK, `TB_MEM.count_points_first)
+                7: `TB_PRELOAD_AT(`TB_IO_CLOCK, `TB_MEM.count_points_duplicate)
+                8: `TB_PRELOAD_AT(`TB_CTRL_CLOCK, `TB_CONTROL.counter_builds_done)
+                9: `TB_PRELOAD_AT(`TB_CTRL_CLOCK, `TB_CONTROL.counter_builds_refused)
+                10: `TB_PRELOAD_AT(`TB_CTRL_CLOCK, `TB_CONTROL.counter_batches_done)
+                11: `TB_PRELOAD_AT(`TB_CTRL_CLOCK, `TB_CONTROL.counter_batches_refused)
+                12: begin
+                    // A status frame's aborts field is the low half of this counter less
+                    // what the frames before it reported, so that count moves with it.
+                    @(negedge `TB_CTRL_CLOCK);
+                    preload_aborted = `TB_CONTROL.counter_aborted;
+                    preload_reported = `TB_CONTROL.host.aborts_reported + (value[15:0] - preload_aborted[15:0]);
+                    force `TB_CONTROL.counter_aborted = value;
+                    force `TB_CONTROL.host.aborts_reported = preload_reported;
+                    #1;
+                    release `TB_CONTROL.counter_aborted;
+                    release `TB_CONTROL.host.aborts_reported;
+                end
+                13: preload(2, value);
+                14: `TB_PRELOAD_AT(`TB_CORE_CLOCK, `TB_CORE_COUNTER_TOTALS)
+                15: `TB_PRELOAD_AT(`TB_CTRL_CLOCK, `TB_CONTROL.counter_link_drops)
+                16: `TB_PRELOAD_AT(`TB_CTRL_CLOCK, `TB_CONTROL.counter_rx_stops)
+                17: begin
+                    @(negedge `TB_IO_CLOCK);
+                    preload_io = `TB_IO_COUNTER_TOTALS;
+                    preload_io[160 +: 32] = value;
+                    force `TB_IO_COUNTER_TOTALS = preload_io;
+                    #1 release `TB_IO_COUNTER_TOTALS;
+                end
+                18: `TB_PRELOAD_AT(`TB_CTRL_CLOCK, `TB_CONTROL.counter_timeouts)
+                19: `TB_PRELOAD_AT(`TB_CTRL_CLOCK, `TB_CONTROL.counter_io_resets)
+                20: `TB_PRELOAD_AT(`TB_CTRL_CLOCK, `TB_CONTROL.counter_core_resets)
+                21: preload(0, value);
+                22: preload(1, value);
+                default: begin
+                    $sformat(text, "no preload for counter %0d", number);
+                    note_fail(text);
+                    aborted = 1'b1;
+                end
+            endcase
+            $display("NOTE %0s: counter 0x%0h preloaded to 0x%0h at %0t", case_name, 16'h0100 + 4 * number, value,
+                     $realtime);
+        end
+    endtask
+
+    // Bytes of the host message in progress that ctrl has taken, and their count
+    // when the command FIFO's hold last reached ctrl (-1 until a hold follows op 40).
+    // The count starts again at the hold, because ctrl then drops the message.
+    integer command_taken = 0;
+    integer command_taken_at_hold = -1;
+    reg     command_held_before = 1'b0;
+
+    always @(posedge `TB_CTRL_CLOCK) begin
+        if (`TB_COMMAND_HELD === 1'b1 && !command_held_before) begin
+            command_taken_at_hold = command_taken;
+            if (command_taken != 0)
+                $display("NOTE %0s: command FIFO held with %0d bytes of a host message in ctrl at %0t", case_name,
+                         command_taken, $realtime);
+            command_taken = 0;
+        end
+        command_held_before = (`TB_COMMAND_HELD === 1'b1);
+        if (`TB_HOST_VALID === 1'b1 && `TB_HOST_READY === 1'b1)
+            command_taken = (`TB_HOST_LAST === 1'b1) ? 0 : command_taken + 1;
+    end
 `endif
 
     task pll_unlock(input integer which, input integer duration, input integer scale);
@@ -1559,9 +1661,41 @@ module tb_top;
                 29: check_frames_after(arg[0], arg[1], arg[2]);
 `ifndef TB_NO_RTL_PROBES
                 30: missed_abort_go = 1'b1;
-                31: preload(arg[0], arg[1]);
+                31: begin
+                    if (arg[0] == 3)
+                        preload_counter(arg[2], arg[1]);
+                    else
+                        preload(arg[0], arg[1]);
+                end
+                40: begin
+                    // until ctrl holds arg[0] bytes of the host message in progress
+                    command_taken_at_hold = -1;
+                    fork
+                        wait (command_taken >= arg[0] || case_over);
+                        #(arg[1] * 1.0);
+                    join_any
+                    disable fork;
+                    if (command_taken >= arg[0]) begin
+                        passed = passed + 1;
+                    end else if (!case_over) begin
+                        $sformat(text, "time-out after %0d ns waiting for ctrl to take %0d bytes of a host message (%0d taken)",
+                                 arg[1], arg[0], command_taken);
+                        note_fail(text);
+                        aborted = 1'b1;
+                    end
+                end
+                41: begin
+                    // the hold of the io reset since op 40 must have cut the message
+                    if (command_taken_at_hold >= arg[0] && command_taken_at_hold <= arg[1]) begin
+                        passed = passed + 1;
+                    end else begin
+                        $sformat(text, "the command FIFO's hold reached ctrl with %0d bytes of the message taken, the case needs %0d to %0d",
+                                 command_taken_at_hold, arg[0], arg[1]);
+                        note_fail(text);
+                    end
+                end
 `else
-                30, 31: begin
+                30, 31, 40, 41: begin
                     $sformat(text, "script operation %0d needs the RTL probes, which this build leaves out", op);
                     note_fail(text);
                     aborted = 1'b1;
