@@ -131,9 +131,10 @@ looks like this.
    io      TXD idles, so no frame leaves; SDRAM pins hold    the SDRAM is initialized again (about 100 µs); a
            COMMAND INHIBIT with CKE low                      status frame reports the aborted batch and build
                                                              with code RESET; data frames are taken again
-   core    the network side still answers register reads;    the next BUILD or BATCH is taken; both copies are
-           BUILD and BATCH are refused with code RESET       EMPTY, so a BATCH is refused NO_TILE until a build
-                                                             ends
+   core    the network side still answers register reads;    the next BUILD or BATCH is taken once io has
+           BUILD and BATCH are refused with code RESET;      emptied the result FIFO; both copies are EMPTY, so
+           io drops the result frames that core completed    a BATCH is refused NO_TILE until a build ends
+           before the reset
    ctrl    every domain is held in reset                     power-on state; the PHY is polled again over MDIO
    ======  ================================================  =================================================
 
@@ -144,6 +145,53 @@ RX_UNKNOWN and never executes it. The first message after the release starts in
 an empty buffer and is executed exactly as sent. A message that ctrl had taken
 whole is handled as sent, and one that ctrl had not begun is lost in io without a
 count (interface specification, "Host command path").
+
+Result FIFO after a core reset
+------------------------------
+
+A core reset rewinds only the write side of the result queue, so frames that the
+packer committed before the reset stay in it. Whenever a core reset, or a drain
+that timed out, ends a running batch, the sequencer raises results_drop and holds
+it until io reports the result path empty. io computes that report as a register
+(results_clear in net_top): the drop is seen, the queue shows no descriptor and no
+word, and the word slice in front of the byte split is empty. The bit crosses to
+ctrl inside the result_totals snapshot, beside the totals of frames sent and
+dropped, so the totals that the end status takes always include every frame sent
+before the report. It is one more bit of that snapshot's group in the crossing
+report, which has not yet been run on a routed image that has the bit.
+
+A report can be stale in two ways. The snapshot in ctrl may have been sampled
+before the drop reached io, and a descriptor that core committed in its last
+cycle before the reset may not yet have reached io. The sequencer therefore
+counts 32 ctrl cycles from the later of raising the drop and seeing core in reset
+(for a reset it requested itself, from the release of the request, which needs
+core seen in reset, and after a drain time-out from raising the drop) before it
+takes a report. The figures below are upper bounds, with one extra destination
+period for each hop of a crossing whose routed delay is held to one period.
+
+.. table:: Age of the result path report
+
+   ==============================================================  ==========
+   Step                                                            Bound (ns)
+   ==============================================================  ==========
+   last committed descriptor visible in io after rst_core rises    35
+   (one core cycle to the packer's reset copy, three io cycles)
+   results_drop raised to results_dropping in io                   32
+   snapshot value in ctrl, age since io sampled it (a full          332
+   four-phase round of 196 ns, 80 ns to the output register and
+   56 ns for a late edge on each of the four hops)
+   results_clear register ahead of the snapshot                    8
+   ==============================================================  ==========
+
+ctrl sees core in reset at least one ctrl period (20 ns) after rst_core rises, so
+a report taken 640 ns after that point was sampled at least 640 - 340 = 300 ns
+after it, well after the 35 ns and 32 ns above. The margin is about 285 ns.
+
+Once the report is taken, the FIFO holds nothing of the batch and core adds
+nothing, because it is in reset or has reported the batch complete. A result
+frame that the transmitter took before the drop reached io is sent whole and
+counted in the totals, and the status frame can follow it only after the
+arbiter has released that frame's grant.
 
 First access after each reset
 -----------------------------

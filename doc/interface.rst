@@ -311,12 +311,71 @@ valid BATCH runs with no reload.
 
 If core does not confirm the abort within one TIMEOUT period, ctrl resets core as
 after any timed-out wait on core and counts it in TIMEOUTS. The batch still ends
-with HOST_ABORT (or LINK_LOST), because that is why it ended. Result frames still
-in the result FIFO are lost with the core reset, so the frames field counts only
-the frames that had left by then. The reset has its usual effects, so here the
-running build does not continue. It ends BUILD_ABORTED with code TIMEOUT, and
-both copies become EMPTY. A waiting batch still gets its own BATCH_ABORTED with
-the abort's code, and the data areas are kept.
+with HOST_ABORT (or LINK_LOST), because that is why it ended. The result frames
+still in the result FIFO are dropped as after any core reset (see "Core reset
+during a batch"), so the frames field counts only the frames that were sent. The
+reset has its usual effects, so here the running build does not continue. It ends
+BUILD_ABORTED with code TIMEOUT, and both copies become EMPTY. A waiting batch
+still gets its own BATCH_ABORTED with the abort's code, and the data areas are
+kept.
+
+Core reset during a batch
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset ends the running batch with BATCH_ABORTED. The code is RESET when
+PLL B lost lock and TIMEOUT when ctrl reset core after a timed-out wait on core,
+whether that wait was for a build command, for the batch's own command or for the
+confirmation of an abort (which keeps the abort's code, as above). The reset does
+not clear the result FIFO, so it still holds the frames that core completed
+before the reset, up to 16. From the moment the sequencer raises the drop and io
+receives it, every one of them is read out and dropped. The end status is queued
+only once io reports the result FIFO and its byte path empty, and only then does
+the sequencer take the next host message or start a waiting batch.
+
+A result frame that the transmitter began before io received the drop is sent
+whole. The drop reaches io two to three io cycles after the sequencer raises it,
+and after a loss of PLL B lock the sequencer raises it only when it takes the
+reset, which can be as late as the end of the step it is in, up to one TIMEOUT
+period. Any of the frames in the result FIFO can therefore still be sent after the
+reset. The host must not assume that none are. What holds in every case is the
+following:
+
+- The frames of the batch that the host receives are a gap-free prefix from
+  sequence number 0, and every one of them arrives before the BATCH_ABORTED frame.
+- The frames, count, dropped queries and dropped neighbors fields of that
+  BATCH_ABORTED frame are exactly the frames, records and radius drops of the
+  frames that were sent, and RESULT_FRAMES grows by the same frames.
+- No result frame of the batch is sent after its BATCH_ABORTED frame, and none is
+  counted in the end status of a later batch.
+
+For example, a k = 1 batch of 2,048 queries has sent frames 0 to 6 when PLL B
+loses lock, and frames 7 to 10 wait complete in the result FIFO. If the
+transmitter has already begun frame 7 when the drop reaches io, the host receives
+frames 0 to 7 and then BATCH_ABORTED (RESET) with frames 8 and count 1,168. Frames
+8 to 10 are dropped. A BUILD and a BATCH sent right behind are taken after the
+BATCH_ABORTED frame, and the new batch starts on an empty result FIFO.
+
+ctrl trusts io's report only 32 ctrl cycles (640 ns) after it has raised the drop
+and, for a core reset, seen core in reset. The end status of a batch ended by a
+core reset therefore comes at least that long after the reset. The clock and
+reset plan derives the figure. The wait for the report is limited to one TIMEOUT
+period. If it runs out, which can happen only with a TIMEOUT value below the time
+that io needs to drop 16 full frames (about 0.2 ms), the end status is queued all
+the same and counted in TIMEOUTS, io keeps dropping, and the next batch starts
+only once io has reported the FIFO empty.
+
+Drain time-out
+~~~~~~~~~~~~~~
+
+At the end of every batch the sequencer waits, for at most one TIMEOUT period,
+until the frames that core reported for it have left the transmitter or been
+dropped. If some are still held when the period runs out, the time-out is counted
+in TIMEOUTS, and io drops the rest and empties the result FIFO as after a core
+reset. Core is not reset. A batch that core reported complete then ends
+BATCH_ABORTED with code TIMEOUT rather than BATCH_DONE, and a batch ended by an
+abort keeps the abort's code. The fields of the end status count the frames sent,
+as above. With the reset value of TIMEOUT (1 ms) a drain does not time out,
+because the 16 frames that the result FIFO can hold leave within about 0.2 ms.
 
 Status frames
 -------------
@@ -451,7 +510,7 @@ is read as a snapshot taken when the read reaches it.
    0x012C   BATCHES_REFUSED        BATCH_REFUSED frames
    0x0130   BATCHES_ABORTED        BATCH_ABORTED frames
    0x0134   RESULT_FRAMES          result frames sent, not those dropped after a link
-                                   loss
+                                   loss, a core reset or a drain time-out
    0x0138   SATURATED              queries with the saturation flag
    0x013C   LINK_DROPS             link-down events, a stopped RX clock included
    0x0140   RX_CLOCK_STOPS         RX clock watchdog events
@@ -519,6 +578,17 @@ Where requests meet
    BUILD or BATCH while core is in reset     refused with code RESET.
    Core event that meets a core reset        dropped, because the reset has already ended the batch or build
                                              with its own status frame.
+   Core reset with result frames in the      the frames that the transmitter has not begun when the drop
+   result FIFO                               reaches io are dropped. The BATCH_ABORTED frame follows every frame
+                                             sent and counts exactly those ("Core reset during a batch").
+   Result frame begun as core's reset is     sent whole, counted in the batch's end status and received before
+   requested or taken                        it.
+   BUILD and BATCH right after a core reset  taken only after the aborted batch's end status, which waits until
+   or an abort time-out                      io has emptied the result FIFO. The new batch sends only its own
+                                             frames, from sequence number 0.
+   Drain that times out                      the rest of the batch's frames are dropped, and the batch ends
+                                             BATCH_ABORTED, code TIMEOUT or the abort's code, after io has
+                                             emptied the result FIFO.
    Core reset and link loss on one batch     the order is free. The batch ends with one BATCH_ABORTED frame,
                                              LINK_LOST if the sequencer took the link loss first and RESET if
                                              it took the reset first (for example while the abort waits for
@@ -548,7 +618,8 @@ last column says whether the RTL follows each one.
    2   A waiting batch whose build is aborted ends with one status frame,        yes
        BATCH_ABORTED with the build's code.
    3   A batch's end status is queued only after its last result frame has       yes
-       left the transmitter or been dropped.
+       left the transmitter or been dropped. After a core reset or a drain
+       time-out that is when io reports the result FIFO empty.
    4   Once one result frame of a batch is dropped, every later frame of the     yes
        batch is dropped too, so the host holds a gap-free prefix.
    5   A batch counts as running until its end status is queued, so a link       yes

@@ -703,7 +703,9 @@ release. The reset causes and effects are these.
                                                                four data areas become invalid. Both tree copies are kept.
    core   PLL B loss of lock, a sequencer timeout on core,     The running batch and build are aborted (code RESET, or
           power-on                                             TIMEOUT after a timeout), the scan DMA is cancelled and
-                                                               both copies become EMPTY. The data areas are kept.
+                                                               both copies become EMPTY. The data areas are kept. io
+                                                               drops the result frames still in the result FIFO, and
+                                                               the batch's end status waits until it has.
    ctrl   PLL C loss of lock, board reset, power-on            Everything returns to its power-on state, because the ctrl
                                                                reset is fed into the other three.
    =====  ===================================================  ==========================================================

@@ -52,12 +52,14 @@ module sequencer (
     output reg          event_ready,
     input  wire [49:0]  event_data,
 
-    // result frames taken by io, sent or dropped, and the records and dropped
-    // neighbors of those sent, all from one snapshot
+    // result frames taken by io, sent or dropped, the records and dropped
+    // neighbors of those sent, and io's result path empty while dropping, all
+    // from one snapshot
     input  wire [15:0]  frames_sent,
     input  wire [15:0]  frames_dropped,
     input  wire [15:0]  records_sent,
     input  wire [19:0]  neighbors_dropped,
+    input  wire         results_clear,
     output reg          results_drop,
     output reg          core_reset_request,
 
@@ -214,6 +216,19 @@ module sequencer (
     wire        length_ok   = (cmd_length != 16'd0) && (cmd_length <= 16'd32768);
     wire        transform_ok = rotation_in_range(cmd_rotation);
 
+    // A core reset leaves the frames that core committed in the result FIFO, and
+    // a drain time-out leaves the rest of the batch there. io drops them until it
+    // reports the FIFO empty, and the end status and the next batch start wait
+    // for that report.
+    reg  results_flush;
+    reg  [5:0] flush_holdoff;
+
+    // A report is taken only 32 cycles after the drop is raised and core is seen
+    // in reset, because the snapshot that carries it can be about 340 ns old and
+    // a descriptor committed just before the reset reaches io after it.
+    localparam [5:0] FLUSH_HOLDOFF = 6'd32;
+    wire flush_done = results_flush && (flush_holdoff == 6'd0) && results_clear;
+
     // copy selection
     wire ready0 = (copy_state[0] == READY) && !copy_stale[0];
     wire ready1 = (copy_state[1] == READY) && !copy_stale[1];
@@ -238,7 +253,7 @@ module sequencer (
     wire cmd_tile_building = build_active && (build_tile == cmd_tile);
     wire cmd_tile_known = cmd_tile_ready0 || cmd_tile_ready1 || cmd_tile_building;
 
-    wire wait_can_start = wait_active && !run_active && (wait_tile_in0 || wait_tile_in1);
+    wire wait_can_start = wait_active && !run_active && !results_flush && (wait_tile_in0 || wait_tile_in1);
     wire wait_start_copy = (wait_tile_in0 && wait_tile_in1) ? newest_copy : wait_tile_in1;
     wire wait_orphaned = wait_active && !(wait_tile_in0 || wait_tile_in1) &&
                          !(build_active && build_tile == wait_tile);
@@ -288,11 +303,6 @@ module sequencer (
     // A core reset that a timeout requested, kept until the idle state has ended
     // what it stopped. It outlasts the request, which the scan stop may release.
     reg  timeout_reset;
-
-    // Result frames still in the result FIFO when an abort's timeout resets core
-    // are lost with it. Nothing tells ctrl when that FIFO is empty, so io drops
-    // every result frame from the timeout up to the next batch start.
-    reg  results_lost;
 
     // queries covered by the frames of a batch that left
     function [7:0] records_per_frame(input [3:0] k);
@@ -432,7 +442,8 @@ module sequencer (
             scan_valid    <= 1'b0;
             core_valid    <= 1'b0;
             results_drop  <= 1'b1;
-            results_lost  <= 1'b0;
+            results_flush <= 1'b0;
+            flush_holdoff <= FLUSH_HOLDOFF;
             core_reset_request <= 1'b0;
             timeout_reset <= 1'b0;
             event_ready   <= 1'b0;
@@ -480,7 +491,15 @@ module sequencer (
             end
 
             // once a frame of the running batch may have been lost, io drops the rest of it
-            results_drop <= !link_up || (results_drop && run_active) || results_lost;
+            results_drop <= !link_up || (results_drop && run_active) || results_flush;
+
+            // the hold-off runs only once a requested core reset has been seen
+            if (!results_flush)
+                flush_holdoff <= FLUSH_HOLDOFF;
+            else if (!core_reset_request && flush_holdoff != 6'd0)
+                flush_holdoff <= flush_holdoff - 1'b1;
+            if (flush_done)
+                results_flush <= 1'b0;
             if (register_abort && (run_active || wait_active))
                 host_abort_pending <= 1'b1;
 
@@ -491,7 +510,7 @@ module sequencer (
 
             // The scan FIFO keeps io's command gate shut while core is in reset,
             // so a requested core reset is released before the scan reader's stop.
-            if (core_in_reset && (state == S_SCAN_SEND || state == S_SCAN_WAIT))
+            if (core_in_reset && (state == S_SCAN_SEND || state == S_SCAN_WAIT || state == S_DRAIN))
                 core_reset_request <= 1'b0;
 
             if (refuse_timer != 32'd0)
@@ -519,6 +538,11 @@ module sequencer (
                         copy_state[1] <= EMPTY;
                         copy_stale[0] <= 1'b0;
                         copy_stale[1] <= 1'b0;
+                        if (run_active) begin
+                            results_flush <= 1'b1;
+                            flush_holdoff <= FLUSH_HOLDOFF;
+                            results_drop  <= 1'b1;
+                        end
                     end
                     if (run_active) begin
                         flow  <= FLOW_ABORT;
@@ -700,9 +724,10 @@ module sequencer (
                     core_reset_request <= 1'b1;
                     timeout_reset      <= 1'b1;
                     core_reset_seen    <= 1'b0;
-                    if (flow == FLOW_ABORT) begin
-                        results_lost <= 1'b1;
-                        results_drop <= 1'b1;
+                    if (run_active) begin
+                        results_flush <= 1'b1;
+                        flush_holdoff <= FLUSH_HOLDOFF;
+                        results_drop  <= 1'b1;
                     end
                     answer_latched <= {4'd0, CODE_TIMEOUT};
                     count_timeout  <= 1'b1;
@@ -720,9 +745,10 @@ module sequencer (
                     core_reset_request <= 1'b1;
                     timeout_reset      <= 1'b1;
                     core_reset_seen    <= 1'b0;
-                    if (flow == FLOW_ABORT) begin
-                        results_lost <= 1'b1;
-                        results_drop <= 1'b1;
+                    if (run_active) begin
+                        results_flush <= 1'b1;
+                        flush_holdoff <= FLUSH_HOLDOFF;
+                        results_drop  <= 1'b1;
                     end
                     answer_latched <= {4'd0, CODE_TIMEOUT};
                     count_timeout  <= 1'b1;
@@ -783,9 +809,10 @@ module sequencer (
                         core_reset_request <= 1'b1;
                         timeout_reset      <= 1'b1;
                         core_reset_seen    <= 1'b0;
-                        results_lost       <= 1'b1;
-                        results_drop       <= 1'b1;
                     end
+                    results_flush  <= 1'b1;
+                    flush_holdoff  <= FLUSH_HOLDOFF;
+                    results_drop   <= 1'b1;
                     answer_latched <= {4'd0, CODE_TIMEOUT};
                     state <= S_NEXT;
                 end
@@ -794,11 +821,29 @@ module sequencer (
             S_DRAIN: begin
                 // every frame of the batch must leave before its status
                 wait_count <= wait_count + 1'b1;
-                if (frames_out_so_far >= flow_frames || io_in_reset) begin
+                if (io_in_reset) begin
+                    results_flush <= 1'b0;
+                    state <= S_NEXT;
+                end else if (results_flush) begin
+                    // A flush that runs out of time goes on after the status, and
+                    // the next batch waits for it.
+                    if (flush_done) begin
+                        state <= S_NEXT;
+                    end else if (timed_out) begin
+                        count_timeout <= 1'b1;
+                        state <= S_NEXT;
+                    end
+                end else if (frames_out_so_far >= flow_frames) begin
                     state <= S_NEXT;
                 end else if (timed_out) begin
+                    // drop what is left and wait again, now for the empty FIFO
                     count_timeout <= 1'b1;
-                    state <= S_NEXT;
+                    results_flush <= 1'b1;
+                    flush_holdoff <= FLUSH_HOLDOFF;
+                    results_drop  <= 1'b1;
+                    wait_count    <= 32'd0;
+                    if (flow == FLOW_BATCH_END)
+                        flow_code <= CODE_TIMEOUT;
                 end
             end
 
@@ -899,7 +944,6 @@ module sequencer (
                 FLOW_START: begin
                     case (step)
                     4'd0: begin
-                        results_lost    <= 1'b0;
                         results_drop    <= !link_up;
                         run_active      <= 1'b1;
                         run_copy        <= wait_start_copy;
@@ -1023,8 +1067,12 @@ module sequencer (
                             core_data  <= {32'd0, CORE_ABORT_BATCH, 331'd0};
                             state      <= S_CORE_SEND;
                         end else begin
-                            if (flow == FLOW_ABORT)
-                                flow_frames <= frames_out_so_far;
+                            if (flow == FLOW_ABORT) begin
+                                flow_frames   <= frames_out_so_far;
+                                results_flush <= 1'b1;
+                                flush_holdoff <= FLUSH_HOLDOFF;
+                                results_drop  <= 1'b1;
+                            end
                             step  <= 4'd2;
                             state <= S_NEXT;
                         end
@@ -1054,15 +1102,16 @@ module sequencer (
                             copy_state[run_copy] <= EMPTY;
                         end
                         // A link loss up to this point may have cost a result frame,
-                        // so the batch is aborted. Either way the status counts only
-                        // the frames sent.
+                        // so the batch is aborted, as it is after a drain time-out.
+                        // Either way the status counts only the frames sent.
                         if (flow == FLOW_BATCH_END && flow_code == CODE_OK && !results_drop) begin
                             status_in <= make_status(KIND_BATCH_DONE, CODE_OK, {7'd0, run_copy}, run_batch,
                                                      run_tile, {16'd0, records_so_far}, frames_so_far, 4'd0);
                             count_batch_done <= 1'b1;
                         end else begin
                             status_in <= make_status(KIND_BATCH_ABORTED,
-                                                     (flow == FLOW_BATCH_END) ? CODE_LINK_LOST : flow_code,
+                                                     (flow == FLOW_BATCH_END && flow_code != CODE_TIMEOUT) ?
+                                                         CODE_LINK_LOST : flow_code,
                                                      {7'd0, run_copy}, run_batch, run_tile,
                                                      {16'd0, records_so_far}, frames_so_far, 4'd0);
                             count_batch_aborted <= 1'b1;

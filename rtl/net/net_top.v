@@ -56,6 +56,7 @@ module net_top (
     output wire [31:0] res_records_taken,
     output wire [31:0] res_neighbors_dropped,
     input  wire        res_drop,
+    output wire        res_clear,
 
     // station address (ctrl)
     input  wire [47:0] cfg_mac,
@@ -382,17 +383,36 @@ module net_top (
     );
 
     // While ctrl asks for it, every result frame is read out and dropped. ctrl
-    // sets the level on a link loss and clears it only between batches, so a
-    // batch can lose a tail of its frames but never one in the middle.
+    // sets the level on a link loss, a core reset or a drain time-out and clears
+    // it only between batches, so a batch can lose a tail of its frames but never
+    // one in the middle.
     wire results_dropping;
 
     sync_bits #(.WIDTH(1)) result_drop_sync (
         .clk(io_clk), .rst(rst_io_result_drop_sync), .in(res_drop), .out(results_dropping)
     );
 
+    // Result path empty while dropping, for the end status after a core reset.
+    // The level is registered before its zero test, to keep the compare off the
+    // pointer arithmetic, and the other two terms are registered with it so that
+    // all three come from one edge.
+    reg [12:0] result_level_seen;
+    reg        result_desc_seen;
+    reg        result_slice_seen;
+    reg        results_clear;
+
+    always @(posedge io_clk) begin
+        result_level_seen <= resw_level;
+        result_desc_seen  <= resw_desc_valid;
+        result_slice_seen <= slice_word_valid;
+        results_clear     <= results_dropping && !result_desc_seen && !result_slice_seen &&
+                             (result_level_seen == 13'd0);
+    end
+
     // Result frames sent and dropped, for the sequencer's drain, and the records
     // and dropped neighbors of the frames sent, for the batch's end status. The
-    // four totals cross in one snapshot, so ctrl always sees them agree.
+    // four totals and the empty flag cross in one snapshot, so ctrl always sees
+    // them agree.
     reg        result_sent;
     reg        result_dropped;
     reg [7:0]  result_records;
@@ -432,11 +452,11 @@ module net_top (
     wire [15:0] unused_dropped_high = dropped_total_ctrl[31:16];
     assign res_frames_dropped = dropped_total_ctrl[15:0];
 
-    value_snapshot #(.WIDTH(128)) result_totals (
+    value_snapshot #(.WIDTH(129)) result_totals (
         .src_clk(io_clk), .src_rst(rst_io_result_counter),
-        .src_value({neighbors_total, records_total, dropped_total, sent_total}),
+        .src_value({results_clear, neighbors_total, records_total, dropped_total, sent_total}),
         .dst_clk(ctrl_clk), .dst_rst(rst_ctrl),
-        .dst_value({res_neighbors_dropped, res_records_taken, dropped_total_ctrl, res_frames_taken})
+        .dst_value({res_clear, res_neighbors_dropped, res_records_taken, dropped_total_ctrl, res_frames_taken})
     );
 
     // transmit arbiter

@@ -195,6 +195,7 @@ module novella_knn_top #(
     // a batch's records and dropped neighbors fit in the low bits of the totals
     wire [27:0] unused_result_totals_high = {result_records_taken[31:16], result_neighbors_dropped[31:20]};
     wire        results_drop;
+    wire        results_clear;
     wire [31:0] count_rx_good;
     wire [31:0] count_rx_crc_error;
     wire [31:0] count_rx_too_long;
@@ -221,7 +222,7 @@ module novella_knn_top #(
         .res_count(result_count), .res_dropped(result_dropped), .res_held(),
         .res_frames_taken(result_frames_taken), .res_frames_dropped(result_frames_dropped),
         .res_records_taken(result_records_taken), .res_neighbors_dropped(result_neighbors_dropped),
-        .res_drop(results_drop),
+        .res_drop(results_drop), .res_clear(results_clear),
         .cfg_mac(mac_address), .cfg_ip(ip_address), .cfg_port(udp_port), .cfg_changed(config_changed),
         .link_up(inband_link), .link_speed(), .link_duplex(), .rx_frame_toggle(),
         .count_rx_good(count_rx_good), .count_rx_crc_error(count_rx_crc_error),
@@ -520,7 +521,7 @@ module novella_knn_top #(
         .event_valid(event_valid), .event_ready(event_ready), .event_data(event_data),
         .frames_sent(result_frames_taken[15:0]), .frames_dropped(result_frames_dropped),
         .records_sent(result_records_taken[15:0]), .neighbors_dropped(result_neighbors_dropped[19:0]),
-        .results_drop(results_drop), .core_reset_request(core_reset_request),
+        .results_clear(results_clear), .results_drop(results_drop), .core_reset_request(core_reset_request),
         .io_in_reset(io_in_reset), .core_in_reset(core_in_reset),
         .inband_link(inband_link), .data_refused(data_refused),
         .data_refused_area(data_refused_area_ctrl),

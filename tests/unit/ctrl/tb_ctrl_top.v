@@ -156,6 +156,7 @@ module tb_ctrl_top;
     reg  [15:0]  frames_dropped = 16'd0;
     reg  [15:0]  records_sent = 16'd0;
     wire         results_drop;
+    wire         results_clear;
     reg          inband_link = 1'b1;
     reg          data_refused = 1'b0;
     reg  [1:0]   data_refused_area = 2'd0;
@@ -192,7 +193,7 @@ module tb_ctrl_top;
         .event_valid(event_valid), .event_ready(event_ready), .event_data(event_data),
         .frames_sent(frames_sent), .frames_dropped(frames_dropped),
         .records_sent(records_sent), .neighbors_dropped(20'd0),
-        .results_drop(results_drop), .core_reset_request(core_reset_request),
+        .results_clear(results_clear), .results_drop(results_drop), .core_reset_request(core_reset_request),
         .io_in_reset(io_in_reset), .core_in_reset(core_in_reset),
         .inband_link(inband_link), .data_refused(data_refused),
         .data_refused_area(data_refused_area), .io_counters(io_counters),
@@ -353,6 +354,14 @@ module tb_ctrl_top;
     integer   msg_cycle [0:8191];
     reg       msg_used [0:8191];
     integer   msg_count = 0;
+
+    // batches whose end status the sequencer has queued since their last start in core
+    reg       batch_ended [0:65535];
+
+    always @(posedge clk)
+        if (dut.sequencer.status_push &&
+            (dut.sequencer.status_in[127:125] == 3'd3 || dut.sequencer.status_in[127:125] == 3'd5))
+            batch_ended[dut.sequencer.status_in[112:97]] <= 1'b1;
     integer   engine_stall_percent = 10;
     reg [31:0] engine_random = 32'd0;
 
@@ -389,6 +398,7 @@ module tb_ctrl_top;
     integer case_first_message = 0;
     integer case_protocol_errors = 0;
     integer case_gap_errors = 0;
+    integer case_late_errors = 0;
     integer case_early_releases = 0;
     integer case_held_takes = 0;
     reg [8*160:1] text;
@@ -987,6 +997,19 @@ module tb_ctrl_top;
     reg         dropped_in_batch = 1'b0;
     integer     gap_errors = 0;
 
+    // A frame that io sends after its batch's end status was queued reaches the
+    // host after it, and one that io drops once the next batch has started counts
+    // in that batch. Only a drop between the two is harmless, after a flush that
+    // ran out of time.
+    reg  [15:0] core_batch = 16'd0;
+    reg  [15:0] frame_batch [0:255];
+    integer     late_errors = 0;
+
+    // io's empty report reaches ctrl late, as through the snapshot
+    localparam  CLEAR_DELAY = 12;
+    reg [CLEAR_DELAY-1:0] clear_line = {CLEAR_DELAY{1'b0}};
+    assign results_clear = clear_line[CLEAR_DELAY-1];
+
     // the table of the interface specification, which keeps 42 at k = 5
     function integer records_per_frame;
         input integer k;
@@ -1019,7 +1042,6 @@ module tb_ctrl_top;
             batch_active     <= 1'b0;
             event_head       <= 0;
             event_tail       <= 0;
-            frames_taken     <= frames_committed;
         end else begin
             // commands
             core_cmd_ready <= 1'b0;
@@ -1042,6 +1064,8 @@ module tb_ctrl_top;
                     3'd2: begin
                         if (batch_active)
                             protocol_errors <= protocol_errors + 1;
+                        core_batch        <= core_cmd_data[289:274];
+                        batch_ended[core_cmd_data[289:274]] <= 1'b0;
                         dropped_in_batch  <= 1'b0;
                         batch_active      <= 1'b1;
                         batch_starved     <= 1'b0;
@@ -1095,6 +1119,7 @@ module tb_ctrl_top;
                     frames_committed  <= frames_committed + 1;
                     frame_records[frames_committed % 256] <= batch_records(batch_frames_done + 1) -
                                                              batch_records(batch_frames_done);
+                    frame_batch[frames_committed % 256] <= core_batch;
                     batch_timer       <= frame_cycles;
                 end else begin
                     event_queue[event_tail % 16] <= {3'd2, 4'd0, 11'd0, batch_length[15:0], batch_frames[15:0]};
@@ -1117,6 +1142,7 @@ module tb_ctrl_top;
         end
 
         // result frames leave through io, sent, or dropped while ctrl asks for it
+        clear_line <= {clear_line[CLEAR_DELAY-2:0], results_drop && !rst_io && frames_taken >= frames_committed};
         if (rst_io) begin
             frames_taken <= frames_committed;
             batch_starved <= batch_active;
@@ -1126,10 +1152,17 @@ module tb_ctrl_top;
             frames_sent_preset <= ANY;
         end else if (send_timer > 0) begin
             send_timer <= send_timer - 1;
-        end else if (io_send && send_budget != 0 && frames_taken < frames_committed) begin
-            if (send_budget != ANY)
+        end else if (io_send && (send_budget != 0 || results_drop) && frames_taken < frames_committed) begin
+            // the budget holds back frames to be sent, never a drop
+            if (send_budget != ANY && !results_drop)
                 send_budget <= send_budget - 1;
             frames_taken <= frames_taken + 1;
+            if (batch_ended[frame_batch[frames_taken % 256]] &&
+                (!results_drop || core_batch != frame_batch[frames_taken % 256])) begin
+                $display("      frame of batch 0x%04h taken by io after its end status, cycle %0d",
+                         frame_batch[frames_taken % 256], cycle);
+                late_errors <= late_errors + 1;
+            end
             if (results_drop) begin
                 frames_dropped   <= frames_dropped + 1'b1;
                 dropped_in_batch <= 1'b1;
@@ -1708,6 +1741,7 @@ module tb_ctrl_top;
             core_checked = core_count;
             case_protocol_errors = protocol_errors;
             case_gap_errors = gap_errors;
+            case_late_errors = late_errors;
             case_early_releases = request_early_releases;
             case_held_takes = held_takes;
         end
@@ -1750,6 +1784,8 @@ module tb_ctrl_top;
                 mismatch("core command while the same job was running, or an unknown core op");
             if (gap_errors != case_gap_errors)
                 mismatch("result frame sent after a dropped frame of the same batch");
+            if (late_errors != case_late_errors)
+                mismatch("result frame sent after its batch's end status, or counted in the next");
             if (request_early_releases != case_early_releases)
                 mismatch("core reset request released before ctrl saw core in reset");
             if (held_takes != case_held_takes)
@@ -3016,6 +3052,8 @@ module tb_ctrl_top;
 
     task case_core_reset;
         integer c;
+        integer sent_before;
+        integer dropped_before;
         begin
             start_with_poll_off("core reset during a batch and a build");
             default_transform;
@@ -3026,17 +3064,22 @@ module tb_ctrl_top;
             run_build(1, 16'h0025, 1000, 2, 1 - c);
             set_area(SCAN0, 16'h00A1, 1000);
 
-            // two frames committed and lost with the result FIFO
+            // two frames committed and still in the result FIFO, which io drops
             batch_hold_after <= 2;
             io_send <= 1'b0;
+            sent_before = frames_sent;
+            dropped_before = frames_dropped;
             start_batch(0, 16'h1101, 16'h0021, 16'h00A1, 1000, 1, c, 2);
             wait_frames_committed(2);
             pulse_core_reset;
-            expect_status(BATCH_ABORTED, RESET, c, 16'h1101, 16'h0021, ANY, ANY, ANY);
+            io_send <= 1'b1;
+            expect_status(BATCH_ABORTED, RESET, c, 16'h1101, 16'h0021, 0, 0, ANY);
             expect_scan(0, ANY, ANY);
             expect_release(SCAN0);
             allow_core_aborts;
-            io_send <= 1'b1;
+            check_value("frames sent after the core reset", (frames_sent - sent_before) & 16'hFFFF, 0);
+            check_value("frames dropped after the core reset", (frames_dropped - dropped_before) & 16'hFFFF, 2);
+            check_value("results dropped once the FIFO is empty", results_drop, 0);
             batch_hold_after <= ANY;
             expect_status_register(status_word(0, 0, 0, 0, 0, 4'b0), 32'h000061FF);
             expect_register(CNT_CORE_RESETS, 1, 32'hFFFFFFFF);
@@ -3506,6 +3549,7 @@ module tb_ctrl_top;
             batch_hold_after <= 4;
             send_budget <= 2;
             sent_before = frames_sent;
+            dropped_before = frames_dropped;
             start_batch(0, 16'h1801, 16'h0048, 16'h0148, 1000, 1, c, 2);
             send_batch(1, 16'h1802, 16'h0048, 16'h0149, 500, 1);
             expect_claim(1, SCAN1, 16'h0149, 500);
@@ -3531,11 +3575,12 @@ module tb_ctrl_top;
             expect_releases(4'b1110);
             check_value("core reset requests", request_rises - rises, 1);
 
-            // the frame still in io went with the result FIFO
+            // the frame still in the result FIFO is dropped, and the drop ends with the batch
             send_budget <= ANY;
             wait_cycles(200);
             check_value("frames sent by the batch", (frames_sent - sent_before) & 16'hFFFF, 3);
-            check_value("results dropped after the abort's core reset", results_drop, 1);
+            check_value("frames dropped after the abort's core reset", (frames_dropped - dropped_before) & 16'hFFFF, 1);
+            check_value("results dropped once the FIFO is empty", results_drop, 0);
             expect_status_register(status_word(0, 0, 0, 0, 0, 4'b0), 32'h000061FF);
             expect_register(CNT_TIMEOUTS, 1, 32'hFFFFFFFF);
             expect_register(CNT_CORE_RESETS, 1, 32'hFFFFFFFF);
@@ -3578,6 +3623,119 @@ module tb_ctrl_top;
             start_batch(0, 16'h1804, 16'h0048, 16'h0148, 1000, 1, 0, 2);
             finish_batch(0, 16'h1804, 16'h0048, 1000, 1);
             check_value("aborts fields summed over status frames", aborts_reported, 3);
+            end_case;
+        end
+    endtask
+
+    // frames of a batch left in the result FIFO by each cause of a core reset,
+    // and by a drain that times out
+    task case_result_fifo_flush;
+        integer c;
+        integer sent_before;
+        integer dropped_before;
+        integer taken_cycle;
+        begin
+            start_with_poll_off("result FIFO emptied before the end status");
+            default_transform;
+            set_area(TILE0, 16'h004A, 1000);
+            run_build(0, 16'h004A, 1000, 2, ANY);
+            c = build_copy;
+            set_area(SCAN0, 16'h014A, 1000);
+            set_area(TILE1, 16'h004B, 1000);
+
+            // a core reset with two frames sent and three held
+            batch_hold_after <= 5;
+            send_budget <= 2;
+            sent_before = frames_sent;
+            dropped_before = frames_dropped;
+            start_batch(0, 16'h1901, 16'h004A, 16'h014A, 1000, 1, c, 2);
+            wait_frames_committed(5);
+            pulse_core_reset;
+            expect_status(BATCH_ABORTED, RESET, c, 16'h1901, 16'h004A, 292, 2, ANY);
+            expect_scan(0, ANY, ANY);
+            expect_release(SCAN0);
+            allow_core_aborts;
+            send_budget <= ANY;
+            wait_cycles(200);
+            check_value("frames sent after the core reset", (frames_sent - sent_before) & 16'hFFFF, 2);
+            check_value("frames dropped after the core reset", (frames_dropped - dropped_before) & 16'hFFFF, 3);
+            check_value("results dropped once the FIFO is empty", results_drop, 0);
+            batch_hold_after <= ANY;
+
+            // a build command that core never takes, one frame sent and two held
+            write_register(REG_TIMEOUT, 400);
+            run_build(0, 16'h004A, 1000, 2, 0);
+            batch_hold_after <= 3;
+            send_budget <= 1;
+            sent_before = frames_sent;
+            dropped_before = frames_dropped;
+            start_batch(0, 16'h1902, 16'h004A, 16'h014A, 1000, 1, 0, 2);
+            wait_frames_committed(3);
+            core_take <= 1'b0;
+            send_build(1, 16'h004B, 1000, 2);
+            expect_claim(1, TILE1, 16'h004B, 1000);
+            expect_later(BUILD_ABORTED, TIMEOUT, 1, 16'h004B, 16'h004B, ANY, ANY, ANY);
+            expect_later(BATCH_ABORTED, TIMEOUT, 0, 16'h1902, 16'h004A, 146, 1, ANY);
+            expect_all;
+            expect_releases(4'b0110);
+            expect_scan(0, ANY, ANY);
+            core_take <= 1'b1;
+            send_budget <= ANY;
+            allow_core_aborts;
+            check_value("frames sent after the build timeout", (frames_sent - sent_before) & 16'hFFFF, 1);
+            check_value("frames dropped after the build timeout", (frames_dropped - dropped_before) & 16'hFFFF, 2);
+            expect_register(CNT_TIMEOUTS, 1, 32'hFFFFFFFF);
+            batch_hold_after <= ANY;
+
+            // core reports all seven frames, io sends three within the drain's period
+            run_build(0, 16'h004A, 1000, 2, 0);
+            send_budget <= 3;
+            sent_before = frames_sent;
+            dropped_before = frames_dropped;
+            start_batch(0, 16'h1903, 16'h004A, 16'h014A, 1000, 1, 0, 2);
+            expect_status(BATCH_ABORTED, TIMEOUT, 0, 16'h1903, 16'h004A, 438, 3, ANY);
+            expect_release(SCAN0);
+            send_budget <= ANY;
+            wait_cycles(200);
+            check_value("frames sent after the drain timeout", (frames_sent - sent_before) & 16'hFFFF, 3);
+            check_value("frames dropped after the drain timeout", (frames_dropped - dropped_before) & 16'hFFFF, 4);
+            expect_register(CNT_TIMEOUTS, 2, 32'hFFFFFFFF);
+            expect_register(CNT_CORE_RESETS, 2, 32'hFFFFFFFF);
+
+            // An abort that times out while io is stalled. Its end status waits one
+            // more period, and the next batch waits for io to empty the FIFO.
+            batch_hold_after <= 4;
+            send_budget <= 1;
+            sent_before = frames_sent;
+            dropped_before = frames_dropped;
+            start_batch(0, 16'h1904, 16'h004A, 16'h014A, 1000, 1, 0, 2);
+            wait_frames_committed(4);
+            io_send <= 1'b0;
+            core_confirms_abort <= 1'b0;
+            pack_abort(16'h5558);
+            send_message;
+            expect_core_op(3);
+            taken_cycle = core_log_cycle[core_checked - 1];
+            expect_scan(0, ANY, ANY);
+            expect_status(BATCH_ABORTED, HOST_ABORT, 0, 16'h1904, 16'h004A, 146, 1, ANY);
+            expect_abort_timeout(taken_cycle, 400);
+            expect_release(SCAN0);
+            expect_register(CNT_TIMEOUTS, 4, 32'hFFFFFFFF);
+            core_confirms_abort <= 1'b1;
+            batch_hold_after <= ANY;
+            send_budget <= ANY;
+            run_build(0, 16'h004A, 1000, 2, 0);
+            send_batch(0, 16'h1905, 16'h004A, 16'h014A, 1000, 1);
+            expect_claim(1, SCAN0, 16'h014A, 1000);
+            expect_quiet(1000);
+            check_value("results dropped while io holds the old frames", results_drop, 1);
+            io_send <= 1'b1;
+            expect_scan(1, 0, 1000);
+            expect_core_batch(0, ANY, 2, 1, 1000, 16'h1905, 16'h004A);
+            finish_batch(0, 16'h1905, 16'h004A, 1000, 1);
+            check_value("frames dropped after the stalled abort", (frames_dropped - dropped_before) & 16'hFFFF, 3);
+            check_value("frames sent after the stalled abort", (frames_sent - sent_before) & 16'hFFFF, 8);
+            write_register(REG_TIMEOUT, 50000);
             end_case;
         end
     endtask
@@ -3636,13 +3794,18 @@ module tb_ctrl_top;
             case_batch_while_link_down;
             case_core_timeout_resets_core;
             case_abort_timeout;
+            case_result_fifo_flush;
             case_waiting_batch_of_aborted_build;
             case_data_refused;
             case_mdio;
         end
     endtask
 
+    integer batch_number;
+
     initial begin
+        for (batch_number = 0; batch_number < 65536; batch_number = batch_number + 1)
+            batch_ended[batch_number] = 1'b0;
         if ($test$plusargs("plant"))
             plant = 1'b1;
         if ($test$plusargs("trace"))

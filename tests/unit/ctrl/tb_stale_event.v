@@ -110,7 +110,8 @@ module tb_stale_event;
         .io_in_reset(io_in_reset), .core_in_reset(core_in_reset),
         .inband_link(1'b1), .data_refused(1'b0), .data_refused_area(2'd0),
         .io_counters({32*11{1'b0}}),
-        .results_drop(results_drop), .core_reset_request(core_reset_request),
+        .results_clear(results_drop), .results_drop(results_drop),
+        .core_reset_request(core_reset_request),
         .rx_toggle(rx_toggle), .rx_reset_request(rx_reset_request),
         .phy_reset_n(phy_reset_n), .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe),
         .mdio_in(1'b1)

@@ -93,6 +93,12 @@ module tb_net_top;
     wire [31:0] count_tx_frames;
     wire [31:0] count_tx_oversize;
 
+    // result drop from ctrl and io's totals and empty report back
+    reg         result_drop = 1'b0;
+    wire [31:0] result_frames_taken;
+    wire [15:0] result_frames_dropped;
+    wire        result_clear;
+
     net_top dut (
         .phy_rxd(phy_rxd), .phy_rx_ctl(phy_rx_ctl),
         .phy_txd(phy_txd), .phy_tx_ctl(phy_tx_ctl), .phy_txc(phy_txc),
@@ -106,8 +112,9 @@ module tb_net_top;
         .msg_last(msg_last), .msg_held(msg_held),
         .res_valid(res_valid), .res_ready(res_ready), .res_data(res_data),
         .res_commit(res_commit), .res_rewind(res_rewind), .res_count(res_count), .res_dropped(11'd0),
-        .res_held(res_held), .res_frames_taken(), .res_frames_dropped(), .res_records_taken(),
-        .res_neighbors_dropped(), .res_drop(1'b0),
+        .res_held(res_held), .res_frames_taken(result_frames_taken),
+        .res_frames_dropped(result_frames_dropped), .res_records_taken(),
+        .res_neighbors_dropped(), .res_drop(result_drop), .res_clear(result_clear),
         .cfg_mac(cfg_mac), .cfg_ip(cfg_ip), .cfg_port(cfg_port), .cfg_changed(cfg_changed),
         .link_up(link_up), .link_speed(link_speed), .link_duplex(link_duplex),
         .rx_frame_toggle(rx_frame_toggle),
@@ -836,6 +843,8 @@ module tb_net_top;
     reg     held_seen;
     reg     on_wire;
     integer waited;
+    integer taken_before;
+    integer dropped_before;
     realtime release_phase;
     realtime rx_rise_at = 0.0;
 
@@ -1200,6 +1209,41 @@ module tb_net_top;
         check(on_wire === 1'b1 && held_seen === 1'b0, "core reset lands with a frame on the wire");
         check(tx_seen == tx_expect_count && tx_errors == 0,
               "core reset keeps sent and committed frames");
+
+        // Two frames wait behind one on the wire when core resets. With the drop
+        // raised, io reports its result path empty only once both are dropped, in
+        // the same snapshot as the totals that count them.
+        repeat (40) @(posedge ctrl_clk);
+        check(result_clear === 1'b0, "result path not reported empty without the drop");
+        taken_before = result_frames_taken;
+        dropped_before = result_frames_dropped;
+        fill_payload(8'h90, 1400, 74);
+        expect_reply(1400);
+        send_result(1400, 1);
+        wait_tx_start;
+        fill_payload(8'h90, 40, 75);
+        send_result(40, 1);
+        fill_payload(8'h90, 30, 76);
+        send_result(30, 1);
+        rst_core <= 1'b1;
+        repeat (3) @(posedge core_clk);
+        rst_core <= 1'b0;
+        @(posedge ctrl_clk);
+        result_drop <= 1'b1;
+        waited = 0;
+        while (result_clear !== 1'b1 && waited < 20000) begin
+            @(posedge ctrl_clk);
+            waited = waited + 1;
+        end
+        check(result_clear === 1'b1 && result_frames_taken - taken_before == 1 &&
+              result_frames_dropped - dropped_before == 2,
+              "result path empty once the held frames are dropped");
+        exp_tx = exp_tx + 1;
+        wait_tx;
+        check(tx_seen == tx_expect_count && tx_errors == 0, "held frames dropped, not sent");
+        result_drop <= 1'b0;
+        repeat (20) @(posedge ctrl_clk);
+        check(result_clear === 1'b0, "result path report ends with the drop");
 
         // ctrl reset in mid-message: the open message is lost, the next one goes
         fill_payload(8'h82, 10, 46);
