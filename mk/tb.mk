@@ -63,6 +63,15 @@ tb-cut-wrap:
 	status=0; PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator $(CUT_WRAP_CASES) || status=1; \
 	$(TB_RECEIPTS) $(TB_CASES_OUT) ci || status=1; exit $$status
 
+# result frames queued at a core reset, a timed-out wait on core or a drain time-out (also in tb-verilator)
+RESULT_DROP_CASES = core_reset_with_results_queued build_timeout_with_results_queued \
+	drain_timeout_with_results_queued abort_timeout_then_build_and_batch frame_begun_at_core_reset_request
+
+.PHONY: tb-result-drop
+tb-result-drop:
+	status=0; PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator $(RESULT_DROP_CASES) || status=1; \
+	$(TB_RECEIPTS) $(TB_CASES_OUT) ci || status=1; exit $$status
+
 # the search unit's full suite, outside CI
 .PHONY: unit-search-full
 unit-search-full:

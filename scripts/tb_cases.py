@@ -42,6 +42,7 @@ WAIT_SENT, WAIT_LINK, WAIT_RXC, TIME_GROUP = 17, 18, 19, 20
 WAIT_FRAMES, MEASURE, WAIT_MARK, CORE_CLOCK = 21, 22, 23, 24
 WAIT_ENDED, KEEP_MARK, USE_MARK = 25, 26, 27
 FRAMES_MARK, FRAMES_AFTER, MISSED_ABORT, PRELOAD, FRAMES_MOST = 28, 29, 30, 31, 32
+FRAMES_BEGUN = 33
 
 # host messages cut by an io reset: wait until ctrl holds N bytes of the message in
 # progress, then check how many it held when the command FIFO's hold reached it
@@ -3088,6 +3089,307 @@ def case_counter_wrap():
     return c
 
 
+# result frames queued in the result FIFO when a batch ends early
+
+def queued_results_scene(c, radius_fraction=None, tile_count=500, depth=5, length=1200):
+    """Tile 1 with 16-point leaves, so the lanes outrun the link at k = 8 and the result FIFO
+    fills, and scan 5. With a radius fraction, RADIUS_SQUARED keeps about that fraction of
+    the records."""
+    R, t = pose_fixed()
+    setup_tile_and_scan(c, tile_count=tile_count, depth=depth, scan_count=length)
+    radius = None
+    if radius_fraction is not None:
+        _, _, dists, _ = c.batch_results(0, 1, length, 8, R, t)
+        radius = radius_at(dists[:, 0], radius_fraction)
+    return R, t, radius
+
+
+def aborted_with_frames_held(c, batch, tile, length, k, R, t, area, code):
+    """BATCH_ABORTED whose frames field is exactly the number of the batch's result frames that
+    the host holds when it arrives, with the records and drops of those frames."""
+    c.counters["BATCHES_ABORTED"] += 1
+    c.aborts += 1
+    copy, indices, dists, sat = c.batch_results(area, tile, length, k, R, t)
+    tallies = c.expect_results(batch, tile, k, indices, dists, sat, optional=True)
+    c.slack["SATURATED"] += int(np.sum(sat))
+    c.count_drops(tallies, exact=False)
+    special = c.tallied_fields(tallies)
+    special["frames"] = (ABORT_FRAMES, batch, 1)
+    c.expect_status(frames.BATCH_ABORTED, code, copy, batch, tile, special=special, ignore=("depth",))
+    c.note_receipt(batch, length, k, copy)
+    return tallies
+
+
+def after_queued_results(c, batch, tile, length, depth, R, t, tile_count=500, names=()):
+    """The counters once the last frame of the aborted batch could have arrived, then the tile
+    built again and one batch in full, whose end status must count only its own frames."""
+    c.step("counters once the result FIFO has emptied: RESULT_FRAMES equals the result frames received")
+    c.begin()
+    c.wait_ns(100 * US)
+    c.read_counters(["RESULT_FRAMES", "TX_FRAMES", "CORE_RESETS", "BATCHES_ABORTED"] + list(names),
+                    extra=[c.status_register(), c.copy_tiles_exact()])
+    c.wait(200 * US)
+
+    c.full_build(0, tile, tile_count, depth, f"tile {tile} built again from the kept area")
+    c.step(f"batch {batch} (k = 8) runs in full and reports its own frames only")
+    c.begin()
+    c.batch(0, batch, tile, 5, length, 8, R, t)
+    c.wait(c.batch_timeout(length, 8))
+    c.begin()
+    c.read_counters(["RESULT_FRAMES", "BATCHES_DONE", "DROPPED_QUERIES", "DROPPED_NEIGHBORS"])
+    c.wait(200 * US)
+
+
+def case_core_reset_with_results_queued():
+    c = Case("core_reset_with_results_queued", "PLL B loses lock while the result FIFO is full: no frame of "
+             "the batch after its BATCH_ABORTED, which counts exactly the frames received", seed=80)
+    c.startup()
+    R, t, radius = queued_results_scene(c, radius_fraction=0.95)
+
+    c.step(f"RADIUS_SQUARED {radius}; PLL B loses lock once the host holds 10 frames of batch 1 (k = 8, 43 frames)")
+    c.begin()
+    radius_write(c, radius)
+    c.batch(0, 1, 1, 5, 1200, 8, R, t, done=False)
+    c.wait_frames(1, 10)
+    c.command(PLL_UNLOCK, PLL_B, 3 * US, 970)
+    c.command(FRAMES_MARK, 1, MARK_CORE_RESET)
+    aborted_with_frames_held(c, 1, 1, 1200, 8, R, t, 0, frames.RESET)
+    c.copies = [Copy(), Copy()]
+    c.counters["CORE_RESETS"] += 1
+    c.command(SYNC_LOCK, PLL_B, 3)
+    c.command(WAIT_ENDED, 1, 2 * MS)
+    c.command(FRAMES_AFTER, 1, -1, -1)
+    c.wait(2 * MS)
+
+    after_queued_results(c, 2, 1, 1200, 5, R, t)
+    c.end()
+    return c
+
+
+def case_build_timeout_with_results_queued():
+    c = Case("build_timeout_with_results_queued", "a BUILD that core never takes times out while the result FIFO "
+             "is full: core reset, and no frame of the running batch after its BATCH_ABORTED", seed=81)
+    c.startup()
+    R, t, radius = queued_results_scene(c, radius_fraction=0.95)
+    tile2 = tile_points(c, 300)
+    # 250 us: the batch still fills the FIFO when the build's wait on core times out,
+    # and io needs less than that to drop what the FIFO holds
+    timeout = 12500
+    c.step(f"tile 2 into area 1, RADIUS_SQUARED {radius}, TIMEOUT {timeout} ctrl cycles (250 us)")
+    c.begin()
+    c.upload(True, 1, 2, tile2, chunk=244)
+    radius_write(c, radius)
+    c.reg_write([(TIMEOUT, timeout)])
+    c.wait(300 * US)
+
+    c.step("batch 1 (k = 8, 43 frames) runs; once the host holds 10 frames, core's command input is held and "
+           "BUILD tile 2 times out")
+    c.begin()
+    c.batch(0, 1, 1, 5, 1200, 8, R, t, done=False)
+    c.wait_frames(1, 10)
+    # The testbench holds core's command input low until core enters reset, so the
+    # BUILD is never taken and ctrl resets core after one TIMEOUT period.
+    c.command(MISSED_ABORT)
+    c.command(FRAMES_MARK, 1, MARK_CORE_RESET)
+    c.build(1, 2, 300, 1, held=(0,))
+    c.build_aborted(frames.TIMEOUT)
+    aborted_with_frames_held(c, 1, 1, 1200, 8, R, t, 0, frames.TIMEOUT)
+    c.copies = [Copy(), Copy()]
+    c.counters["TIMEOUTS"] += 1
+    c.counters["CORE_RESETS"] += 1
+    c.command(WAIT_ENDED, 1, 2 * MS)
+    c.command(FRAMES_AFTER, 1, -1, -1)
+    c.wait(2 * MS)
+
+    c.step("TIMEOUT back to 1 ms")
+    c.begin()
+    c.reg_write([(TIMEOUT, RESET_VALUES[TIMEOUT])])
+    c.wait(200 * US)
+    after_queued_results(c, 2, 1, 1200, 5, R, t, names=["TIMEOUTS", "BUILDS_DONE"])
+    c.end()
+    return c
+
+
+def case_drain_timeout_with_results_queued():
+    c = Case("drain_timeout_with_results_queued", "a batch whose drain times out with frames still in the result "
+             "FIFO ends BATCH_ABORTED TIMEOUT after the last frame sent, and the rest are dropped", seed=82)
+    c.startup()
+    R, t, _ = queued_results_scene(c)
+    # 45 us is short of the 61 us that the five full frames in the FIFO take to leave
+    # when the search ends, and longer than io needs to drop what is left after it
+    timeout = 2250
+    c.step(f"TIMEOUT {timeout} ctrl cycles (45 us)")
+    c.begin()
+    c.reg_write([(TIMEOUT, timeout)])
+    c.wait(100 * US)
+
+    c.step("batch 1 (k = 8, 43 frames): the search ends with the result FIFO full, and the drain times out")
+    c.begin()
+    c.batch(0, 1, 1, 5, 1200, 8, R, t, done=False)
+    aborted_with_frames_held(c, 1, 1, 1200, 8, R, t, 0, frames.TIMEOUT)
+    c.counters["TIMEOUTS"] += 1
+    c.command(WAIT_ENDED, 1, 2 * MS)
+    c.wait(2 * MS)
+
+    c.step("TIMEOUT back to 1 ms; counters once the result FIFO has emptied")
+    c.begin()
+    c.reg_write([(TIMEOUT, RESET_VALUES[TIMEOUT])])
+    c.wait_ns(100 * US)
+    c.read_counters(["RESULT_FRAMES", "TX_FRAMES", "TIMEOUTS", "CORE_RESETS", "BATCHES_ABORTED", "BATCHES_DONE"],
+                    extra=[c.status_register(), c.copy_tiles_register()])
+    c.wait(200 * US)
+
+    c.step("batch 2 (k = 8) runs in full on the kept copy and reports its own frames only")
+    c.begin()
+    c.batch(0, 2, 1, 5, 1200, 8, R, t)
+    c.wait(c.batch_timeout(1200, 8))
+    c.begin()
+    c.read_counters(["RESULT_FRAMES", "BATCHES_DONE", "TIMEOUTS"])
+    c.wait(200 * US)
+    c.end()
+    return c
+
+
+def arp_flood(c, count):
+    """ARP requests back to back. A reply goes ahead of every queued frame and takes a few
+    cycles longer to send than its request takes to arrive, so while the requests last the
+    transmitter sends nothing else and the result FIFO can neither send nor drop a frame."""
+    request = (b"\xff" * 6 + HOST[0] + b"\x08\x06" + struct.pack(">HHBBH", 1, 0x0800, 6, 4, 1) + HOST[0] + HOST[1] +
+               bytes(6) + ENGINE[1])
+    reply = (HOST[0] + ENGINE[0] + b"\x08\x06" + struct.pack(">HHBBH", 1, 0x0800, 6, 4, 2) + ENGINE[0] + ENGINE[1] +
+             HOST[0] + HOST[1])
+    for _ in range(count):
+        c.send_raw(request + bytes(60 - len(request)))
+        # a newer request replaces one whose reply has not left yet
+        c.add_entry(2, reply, 0x08060000, optional=True)
+
+
+def case_abort_timeout_then_build_and_batch():
+    c = Case("abort_timeout_then_build_and_batch", "BUILD and BATCH right behind an ABORT that times out while "
+             "ARP requests hold the transmitter and the result FIFO is full: no old frame inside the new batch",
+             seed=83)
+    c.startup()
+    length = 1680
+    R, t, radius = queued_results_scene(c, radius_fraction=0.95, length=length)
+    tile2 = tile_points(c, 16)
+    scan6 = scan_points(c, 200)
+    # 400 us, longer than the ARP requests below and the drop of a full FIFO after them
+    timeout = 20000
+    c.step(f"tile 2 (16 points) into area 1, scan 6 (200 points) into area 1, RADIUS_SQUARED {radius}, "
+           f"TIMEOUT {timeout} ctrl cycles (400 us)")
+    c.begin()
+    c.upload(True, 1, 2, tile2, chunk=244)
+    c.upload(False, 1, 6, scan6, chunk=244)
+    radius_write(c, radius)
+    c.reg_write([(TIMEOUT, timeout)])
+    c.wait(300 * US)
+
+    # Core's command input is held low until core enters reset, so core never takes
+    # the ABORT and runs on, keeping the FIFO full, until ctrl times out and resets it.
+    flood = 380
+    c.step(f"batch 1 (k = 8, 60 frames): ABORT that core never takes once the host holds 10 frames, BUILD tile 2 "
+           f"and BATCH 2 right behind it, then {flood} ARP requests from 10 us before the time-out")
+    c.begin()
+    c.batch(0, 1, 1, 5, length, 8, R, t, done=False)
+    c.wait_frames(1, 10)
+    c.command(MISSED_ABORT)
+    c.send(frames.pack_abort(0x0801))
+    aborted_with_frames_held(c, 1, 1, length, 8, R, t, 0, frames.HOST_ABORT)
+    c.copies = [Copy(), Copy()]
+    c.counters["TIMEOUTS"] += 1
+    c.counters["CORE_RESETS"] += 1
+    copy = c.build(1, 2, 16, 1)
+    assert copy == 0
+    c.build_done()
+    c.batch(1, 2, 2, 6, 200, 8, R, t)
+    c.wait_ns(timeout * 20 - 10 * US)
+    arp_flood(c, flood)
+    c.wait(3 * MS)
+
+    c.step("TIMEOUT back to 1 ms; counters")
+    c.begin()
+    c.reg_write([(TIMEOUT, RESET_VALUES[TIMEOUT])])
+    c.wait_ns(50 * US)
+    c.read_counters(["RESULT_FRAMES", "TIMEOUTS", "CORE_RESETS", "BATCHES_ABORTED", "BATCHES_DONE", "BUILDS_DONE",
+                     "DROPPED_QUERIES", "DROPPED_NEIGHBORS"], extra=[c.status_register(), c.copy_tiles_exact()])
+    c.wait(200 * US)
+
+    c.step("batch 3 on tile 2 runs in full")
+    c.begin()
+    c.batch(1, 3, 2, 6, 200, 8, R, t)
+    c.wait(c.batch_timeout(200, 8))
+    c.end()
+    return c
+
+
+def case_frame_begun_at_core_reset_request():
+    c = Case("frame_begun_at_core_reset_request", "BUILD waits on core that time out, placed so that the transmitter "
+             "takes a result frame in the io cycles after core's reset is requested: every frame sent arrives "
+             "before BATCH_ABORTED, which counts it", seed=84)
+    c.startup()
+    R, t = pose_fixed()
+    k = 8
+    length = 1000
+    tile = tile_points(c, 64)
+    tile2 = tile_points(c, 16)
+    # The first query of every frame is lifted out of reach and dropped, so every frame
+    # has 27 records and takes 11,824 ns on the wire. The BUILD's reset request lands on
+    # a 40 ns grid, and a frame start only on the same point of it with full frames
+    # (12,240 ns), so full frames would never put a grant just after the request. At
+    # 11,824 ns each frame more before the BUILD moves the grants 24 ns on that grid.
+    lifted = list(range(0, length, frames.records_per_frame(k)))
+    scan = lift(scan_points(c, length), lifted)
+    upload_scene(c, tile, [(0, 5, scan)], 2)
+    _, _, dists, _ = c.batch_results(0, 1, length, k, R, t)
+    near = np.setdiff1d(np.arange(length), lifted)
+    radius = int(dists[near, 0].max())
+    assert dists[lifted, 0].min() > radius
+    timeout = 2000
+    c.step(f"tile 2 (16 points) into area 1, RADIUS_SQUARED {radius}, TIMEOUT {timeout} ctrl cycles (40 us)")
+    c.begin()
+    c.upload(True, 1, 2, tile2, chunk=244)
+    radius_write(c, radius)
+    c.reg_write([(TIMEOUT, timeout)])
+    c.wait(300 * US)
+
+    # The reset request comes about 41.6 us after the BUILD is sent, so 5,680 ns more
+    # puts it within one 40 ns step ahead of the grant of the fourth frame after the
+    # one that ended the wait. The five batches place it at different points of that step.
+    for batch, held in enumerate(range(3, 8), start=1):
+        c.step(f"batch {batch} (k = {k}, 36 frames of 27 records): BUILD tile 2, which core never takes, "
+               f"5,680 ns after the host holds {held} frames")
+        c.begin()
+        c.batch(0, batch, 1, 5, length, k, R, t, done=False)
+        c.wait_frames(batch, held)
+        c.wait_ns(5680)
+        # core's command input is held low until core enters reset
+        c.command(MISSED_ABORT)
+        c.command(FRAMES_MARK, batch, MARK_CORE_RESET)
+        c.build(1, 2, 16, 1, held=(0,))
+        c.build_aborted(frames.TIMEOUT)
+        aborted_with_frames_held(c, batch, 1, length, k, R, t, 0, frames.TIMEOUT)
+        c.copies = [Copy(), Copy()]
+        # a drop that outlasts TIMEOUT counts once more
+        c.counters["TIMEOUTS"] += 1
+        c.slack["TIMEOUTS"] += 1
+        c.counters["CORE_RESETS"] += 1
+        c.command(WAIT_ENDED, batch, 1 * MS)
+        c.command(FRAMES_AFTER, batch, -1, -1)
+        c.wait(1 * MS)
+        c.full_build(0, 1, 64, 2, "tile 1 built again from the kept area")
+
+    # A frame starts at the PHY 238 ns after the arbiter grants it, so one taken one to
+    # three io cycles after the reset request begins about 246 to 262 ns after it.
+    c.step("at least one frame began one to three io cycles after a reset request; counters")
+    c.command(FRAMES_BEGUN, 245, 263, 1)
+    c.begin()
+    c.reg_write([(TIMEOUT, RESET_VALUES[TIMEOUT])])
+    c.read_counters(["RESULT_FRAMES", "TIMEOUTS", "CORE_RESETS", "BATCHES_ABORTED", "BUILDS_DONE"])
+    c.wait(200 * US)
+    c.end()
+    return c
+
+
 # self-test of the testbench against tests/tb/stub_top.v: two checks must fail
 
 def case_selftest_tb():
@@ -3301,7 +3603,10 @@ CI_CASES = [case_scan_basic, case_build_swap, case_rx_errors, case_upload_order,
             case_radius_mixed, case_radius_boundary, case_radius_write_during_batch, case_radius_link_drop,
             case_radius_reset_rx_io, case_radius_reset_core_ctrl, case_radius_abort_short_frames,
             case_radius_counter_wrap, case_radius_abort_timeout,
-            case_io_reset_cuts_reg_write, case_io_reset_cuts_batch, case_counter_wrap]
+            case_io_reset_cuts_reg_write, case_io_reset_cuts_batch, case_counter_wrap,
+            case_core_reset_with_results_queued, case_build_timeout_with_results_queued,
+            case_drain_timeout_with_results_queued, case_abort_timeout_then_build_and_batch,
+            case_frame_begun_at_core_reset_request]
 LONG_CASES = [case_long_full_tile, case_long_batch_k1, case_long_batch_upload, case_long_k8_rate,
               case_long_aborted_build, case_long_done_crosses_cancel, case_long_batch_order,
               case_long_build_during_batches, case_long_build_equal_during_batches,

@@ -215,6 +215,11 @@ module tb_top;
     integer    frames_begun_after_mark = 0;
     integer    frames_after_most = -1;
 
+    // per core-reset mark, its batch and how long after it the batch's next result frame began
+    real       begun_delay [0:63];
+    integer    begun_batch [0:63];
+    integer    begun_marks = 0;
+
     // poll responses
     integer poll_responses = 0;
     reg [31:0] poll_value = 0;
@@ -877,8 +882,16 @@ module tb_top;
                         note_fail(text);
                     end
                     batch_next[batch] = frame_sequence + 1;
-                    if (batch == mark_batch && frame_start_time > frame_mark_time)
+                    if (batch == mark_batch && frame_start_time > frame_mark_time) begin
+                        // a mark asked for at the next core reset is not set yet
+                        if (mark_kind == 1 && !mark_at_core_reset && frames_begun_after_mark == 0 &&
+                            begun_marks < 64) begin
+                            begun_delay[begun_marks] = frame_start_time - frame_mark_time;
+                            begun_batch[begun_marks] = batch;
+                            begun_marks = begun_marks + 1;
+                        end
                         frames_begun_after_mark = frames_begun_after_mark + 1;
+                    end
                     tally[3] = tally[3] + 1;
                     batch_frames[batch] = batch_frames[batch] + 1;
                     batch_records[batch] = batch_records[batch] + frame[payload_start + 1];
@@ -1406,6 +1419,7 @@ module tb_top;
     integer limit_us;
     integer poll_before;
     reg     poll_ok;
+    integer hits;
 
     initial begin
         $timeformat(-9, 1, " ns", 0);
@@ -1710,6 +1724,23 @@ module tb_top;
                     end else begin
                         $sformat(text, "the most frames after an ABORT were %0d, the case wants at least %0d",
                                  frames_after_most, arg[0]);
+                        note_fail(text);
+                    end
+                end
+                33: begin
+                    // at least arg[2] batches whose first frame after the core-reset mark began arg[0] to arg[1] ns after it
+                    hits = 0;
+                    for (i = 0; i < begun_marks; i = i + 1) begin
+                        $display("FRAMES %0s batch %0d: first result frame after core entered reset began %0.1f ns after it",
+                                 case_name, begun_batch[i], begun_delay[i]);
+                        if (begun_delay[i] >= arg[0] && begun_delay[i] <= arg[1])
+                            hits = hits + 1;
+                    end
+                    if (hits >= arg[2]) begin
+                        passed = passed + 1;
+                    end else begin
+                        $sformat(text, "%0d of %0d batches had a frame begin %0d to %0d ns after core entered reset, at least %0d wanted",
+                                 hits, begun_marks, arg[0], arg[1], arg[2]);
                         note_fail(text);
                     end
                 end
