@@ -229,6 +229,15 @@ module sequencer (
     localparam [5:0] FLUSH_HOLDOFF = 6'd32;
     wire flush_done = results_flush && (flush_holdoff == 6'd0) && results_clear;
 
+    // A core whose clock stopped with its reset takes the reset into its units
+    // only on the first edge after the clock returns, and on that edge the packer
+    // can still commit a frame. io therefore keeps dropping from the reset until
+    // core has left it and io reports the result path empty once more, and no
+    // batch starts before then. The end status does not wait for this.
+    reg  settle_drop;
+    reg  [5:0] settle_holdoff;
+    wire settle_done = settle_drop && !core_in_reset && (settle_holdoff == 6'd0) && results_clear;
+
     // copy selection
     wire ready0 = (copy_state[0] == READY) && !copy_stale[0];
     wire ready1 = (copy_state[1] == READY) && !copy_stale[1];
@@ -253,7 +262,8 @@ module sequencer (
     wire cmd_tile_building = build_active && (build_tile == cmd_tile);
     wire cmd_tile_known = cmd_tile_ready0 || cmd_tile_ready1 || cmd_tile_building;
 
-    wire wait_can_start = wait_active && !run_active && !results_flush && (wait_tile_in0 || wait_tile_in1);
+    wire wait_can_start = wait_active && !run_active && !results_flush && !settle_drop &&
+                          (wait_tile_in0 || wait_tile_in1);
     wire wait_start_copy = (wait_tile_in0 && wait_tile_in1) ? newest_copy : wait_tile_in1;
     wire wait_orphaned = wait_active && !(wait_tile_in0 || wait_tile_in1) &&
                          !(build_active && build_tile == wait_tile);
@@ -444,6 +454,8 @@ module sequencer (
             results_drop  <= 1'b1;
             results_flush <= 1'b0;
             flush_holdoff <= FLUSH_HOLDOFF;
+            settle_drop   <= 1'b0;
+            settle_holdoff <= FLUSH_HOLDOFF;
             core_reset_request <= 1'b0;
             timeout_reset <= 1'b0;
             event_ready   <= 1'b0;
@@ -491,7 +503,7 @@ module sequencer (
             end
 
             // once a frame of the running batch may have been lost, io drops the rest of it
-            results_drop <= !link_up || (results_drop && run_active) || results_flush;
+            results_drop <= !link_up || (results_drop && run_active) || results_flush || settle_drop;
 
             // the hold-off runs only once a requested core reset has been seen
             if (!results_flush)
@@ -500,6 +512,16 @@ module sequencer (
                 flush_holdoff <= flush_holdoff - 1'b1;
             if (flush_done)
                 results_flush <= 1'b0;
+
+            // drop on through a core reset that meets a batch or a flush
+            if (core_in_reset && (run_active || results_flush || settle_drop))
+                settle_drop <= 1'b1;
+            else if (settle_done)
+                settle_drop <= 1'b0;
+            if (core_in_reset || !settle_drop)
+                settle_holdoff <= FLUSH_HOLDOFF;
+            else if (settle_holdoff != 6'd0)
+                settle_holdoff <= settle_holdoff - 1'b1;
             if (register_abort && (run_active || wait_active))
                 host_abort_pending <= 1'b1;
 
