@@ -133,8 +133,9 @@ looks like this.
                                                              with code RESET; data frames are taken again
    core    the network side still answers register reads;    the next BUILD or BATCH is taken once io has
            BUILD and BATCH are refused with code RESET;      emptied the result FIFO; both copies are EMPTY, so
-           io drops the result frames that core completed    a BATCH is refused NO_TILE until a build ends
-           before the reset
+           io drops the result frames that core completed    a BATCH is refused NO_TILE unless a build of its
+           before the reset, from when the sequencer takes   tile runs, and then it waits for that build
+           the reset
    ctrl    every domain is held in reset                     power-on state; the PHY is polled again over MDIO
    ======  ================================================  =================================================
 
@@ -150,7 +151,11 @@ Result FIFO after a core reset
 ------------------------------
 
 A core reset rewinds only the write side of the result queue, so frames that the
-packer committed before the reset stay in it. Whenever a core reset, or a drain
+packer committed before the reset stay in it. The queue's two FIFOs are reset by
+io alone (rst_io, and its copy synchronized into core for the write side), so a
+core reset is not a write-side reset of them. It only ends the open frame, as a
+rewind does, and the held flags and the lag described above do not come into it.
+Whenever a core reset, or a drain
 that timed out, ends a running batch, the sequencer raises results_drop and holds
 it until io reports the result path empty. io computes that report as a register
 (results_clear in net_top): the drop is seen, the queue shows no descriptor and no
@@ -185,10 +190,17 @@ period for each hop of a crossing whose routed delay is held to one period.
 
 ctrl sees core in reset at least one ctrl period (20 ns) after rst_core rises, so
 a report taken 640 ns after that point was sampled at least 640 - 340 = 300 ns
-after it, well after the 35 ns and 32 ns above. The margin is about 285 ns.
+after it, well after the 35 ns and 32 ns above. The smaller margin is 268 ns, on
+the side of the drop (300 - 32).
 
 Once the report is taken, the FIFO holds nothing of the batch and core adds
-nothing, because it is in reset or has reported the batch complete. A result
+nothing, because it is in reset or has reported the batch complete. The one
+exception is a core clock that stopped with the reset: the reset copies take the
+reset on the first edge after the clock returns, and the packer can commit a
+frame on that edge. The sequencer therefore keeps the drop raised from any core
+reset that meets a running batch or a flush until core has left the reset, 32
+more ctrl cycles have passed and io reports the result path empty again, and
+starts no batch before then (settle_drop in the sequencer). A result
 frame that the transmitter took before the drop reached io is sent whole and
 counted in the totals, and the status frame can follow it only after the
 arbiter has released that frame's grant.

@@ -155,8 +155,19 @@ io reset that catches a BATCH after ctrl has taken 20 of its 60 bytes adds one t
 RX_UNKNOWN, sends no BATCH_REFUSED frame and leaves BATCHES_REFUSED as it was, and a
 REG_WRITE sent after the reset ends writes its own addresses with its own data.
 
-The host learns of the reset from IO_RESETS and STATUS bit 13, and resends every
-message that it sent before the reset and that has not been answered.
+An io reset also empties the engine message queue in io, so an acknowledge,
+reply or status frame that ctrl had handed to io and that had not yet left is
+lost. This includes status frames held while the link was down. The end status
+of a batch or build lost this way is not sent again.
+
+The host learns of the reset from IO_RESETS, which it reads once the link
+answers again. Every batch and build that was running or waiting at the reset has
+then ended (STATUS bits 2 to 4 show none held), so their numbers are free again.
+The reset makes every data area invalid, so the host uploads the scan and any
+tile again before it resends an unanswered BUILD or BATCH. Two register writes
+act each time they are written, the abort bit of CONTROL and the start bit of
+MDIO_COMMAND, so before resending one of them the host reads the state it acts
+on. Every other unanswered message can simply be sent again.
 
 Data upload
 ~~~~~~~~~~~
@@ -327,7 +338,8 @@ PLL B lost lock and TIMEOUT when ctrl reset core after a timed-out wait on core,
 whether that wait was for a build command, for the batch's own command or for the
 confirmation of an abort (which keeps the abort's code, as above). The reset does
 not clear the result FIFO, so it still holds the frames that core completed
-before the reset, up to 16. From the moment the sequencer raises the drop and io
+before the reset, up to 16 frames and 8,192 bytes (at most five full frames).
+From the moment the sequencer raises the drop and io
 receives it, every one of them is read out and dropped. The end status is queued
 only once io reports the result FIFO and its byte path empty, and only then does
 the sequencer take the next host message or start a waiting batch.
@@ -355,14 +367,33 @@ frames 0 to 7 and then BATCH_ABORTED (RESET) with frames 8 and count 1,168. Fram
 8 to 10 are dropped. A BUILD and a BATCH sent right behind are taken after the
 BATCH_ABORTED frame, and the new batch starts on an empty result FIFO.
 
+A loss of PLL B lock can stop core's clock along with the reset. Core's units
+then take the reset only on the first clock edge after the clock returns, and on
+that edge the packer can still complete a frame of the aborted batch. io
+therefore goes on dropping result frames until core has left the reset and io
+has reported the result path empty once more, at least 32 ctrl cycles later, and
+no batch starts before then. Such a frame is never sent and is counted nowhere.
+The end status does not wait for this.
+
+While the sequencer waits for io's report it takes no BUILD, BATCH or ABORT.
+ctrl answers register reads and writes itself, so they are answered during the
+wait, except those that arrive behind a BUILD, BATCH or ABORT, because host
+messages are handled in the order they arrive.
+
 ctrl trusts io's report only 32 ctrl cycles (640 ns) after it has raised the drop
 and, for a core reset, seen core in reset. The end status of a batch ended by a
 core reset therefore comes at least that long after the reset. The clock and
 reset plan derives the figure. The wait for the report is limited to one TIMEOUT
-period. If it runs out, which can happen only with a TIMEOUT value below the time
-that io needs to drop 16 full frames (about 0.2 ms), the end status is queued all
-the same and counted in TIMEOUTS, io keeps dropping, and the next batch starts
-only once io has reported the FIFO empty.
+period. io drops a frame by reading it out a byte an io cycle, so emptying the
+8,192 bytes that the FIFO can hold takes about 66 µs, behind a frame already on
+the wire (12.3 µs for a full one) and longer while status and register frames
+take the transmitter first. If the wait runs out, which needs a TIMEOUT value
+below that, the end status is queued all the same and counted in TIMEOUTS, io
+keeps dropping, and the next batch starts only once io has reported the FIFO
+empty. The three rules above assume that io has received the drop before ctrl
+takes the status's figures, which the 32-cycle wait ensures for a TIMEOUT of at
+least 32 cycles. With a smaller value a frame granted between the two can be
+sent, counted in RESULT_FRAMES and missing from the status.
 
 Drain time-out
 ~~~~~~~~~~~~~~
@@ -375,7 +406,13 @@ reset. Core is not reset. A batch that core reported complete then ends
 BATCH_ABORTED with code TIMEOUT rather than BATCH_DONE, and a batch ended by an
 abort keeps the abort's code. The fields of the end status count the frames sent,
 as above. With the reset value of TIMEOUT (1 ms) a drain does not time out,
-because the 16 frames that the result FIFO can hold leave within about 0.2 ms.
+because the 8,192 bytes that the result FIFO can hold leave within about 80 µs
+when nothing else takes the transmitter.
+
+An io reset empties the result FIFO with the rest of io. The frames in it are
+lost and counted neither as sent nor as dropped, the drain ends without waiting
+for them and without a time-out, and the batch ends BATCH_ABORTED with code
+RESET.
 
 Status frames
 -------------

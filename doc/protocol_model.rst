@@ -240,7 +240,8 @@ specification, and those that change present text are marked.
    whatever tile it held before. "Both tree copies are kept" after an io reset
    holds for the other copy only (changed).
 9. Every cross-domain timeout on the builder or the search resets core, with the
-   effects of a core reset and code TIMEOUT. The held command bus cannot
+   effects of a core reset and code TIMEOUT, except that a batch whose abort
+   timed out keeps the abort's code. The held command bus cannot
    withdraw a request, and without the reset a late START starts work that the
    sequencer has already reported as aborted.
 10. A worker ignores a CANCEL that finds it idle. A DONE that reaches the

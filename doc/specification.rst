@@ -702,17 +702,22 @@ release. The reset causes and effects are these.
                                                                frame (code RESET). The SDRAM is initialized again and all
                                                                four data areas become invalid. Both tree copies are kept.
    core   PLL B loss of lock, a sequencer timeout on core,     The running batch and build are aborted (code RESET, or
-          power-on                                             TIMEOUT after a timeout), the scan DMA is cancelled and
-                                                               both copies become EMPTY. The data areas are kept. io
-                                                               drops the result frames still in the result FIFO, and
-                                                               the batch's end status waits until it has.
+          power-on                                             TIMEOUT after a timeout, but a batch whose abort timed
+                                                               out keeps the abort's code), the scan DMA is cancelled
+                                                               and both copies become EMPTY. The data areas are kept.
+                                                               io drops the result frames still in the result FIFO,
+                                                               and the batch's end status waits until it has.
    ctrl   PLL C loss of lock, board reset, power-on            Everything returns to its power-on state, because the ctrl
                                                                reset is fed into the other three.
    =====  ===================================================  ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset. Every
 asynchronous FIFO resets as a unit: a reset on either side clears both pointers,
-and neither side moves until both have left reset (rtl/common/async_fifo.v). A held
+and neither side moves until both have left reset (rtl/common/async_fifo.v). The
+result queue's FIFOs reset with io only. A core reset does not reset them but
+rewinds the frame that the packer has not committed, so the frames committed
+before it stay, and io drops them (interface specification, "Core reset during a
+batch"). A held
 command bus drops a transfer caught by a reset on the receiving side and never
 delivers it late. The message router treats the host command FIFO the same way. When
 a ctrl reset holds the FIFO, the router drops the rest of a command it has begun,
