@@ -23,7 +23,8 @@ Regions
 
 The floorplan binds the block RAMs of the two units that talk to pins to regions
 beside those pins. The logic around a block RAM follows it, so the unit moves with
-its memories.
+its memories. The receive clock domain has no block RAM of its own to hold it, so
+its logic is bound to a region beside the receive pins.
 
 .. table:: Regions
 
@@ -33,19 +34,35 @@ its memories.
    network    x 0 to 30,          the 8 block RAMs of the network  The receive, command, message and result
               y 40 to 52          unit                             queues are read and written by logic that
                                                                    must sit beside the PHY pins.
-   sdram      x 86 to 126,        the 8 block RAMs of the upload   The upload buffers feed SDRAM write data,
-              y 24 to 95          DMA, the 2 of the scan point     which leaves from the DQ pins' output
+   sdram      x 98 to 126,        the 8 block RAMs of the upload   The upload buffers feed SDRAM write data,
+              y 40 to 76          DMA, the 2 of the scan point     which leaves from the DQ pins' output
                                   FIFO and the 4 of the two        registers at x = 126. The FIFOs' io
                                   sort-run FIFOs                   sides sit with the scan reader and the
                                                                    sort port beside the SDRAM controller.
-   elsewhere  the 148 block RAM   the other 142 block RAMs         A block RAM never takes a site of another
+   elsewhere  the 174 block RAM   the other 142 block RAMs         A block RAM never takes a site of another
               sites outside the                                    region, so the refinement cannot push a
               two regions                                          region's block RAM out (see below).
+   receive    x 0 to 14,          the flip-flops, LUTs and RAM     The receive MAC, its counters and the
+              y 36 to 62          slices of the receive domain     receive queue's write side must stay
+                                  whose pack cluster holds         beside the receive pins (rows 47 to 50)
+                                  nothing else                     and the receive queue's block RAMs.
    =========  ==================  ===============================  ==============================================
 
 The network region spans only the block RAM row at y = 46, whose 12 sites at
-x = 4 to 28 take its 8 block RAMs. The sdram region holds 48 sites against the 14
-it must take, so the search keeps enough sites elsewhere (164 of 208 are used).
+x = 4 to 28 take its 8 block RAMs. The sdram region spans the rows at y = 46 and
+70 from x = 98, 22 sites for its 14 block RAMs, and leaves the other units 174
+sites for their 142 block RAMs.
+
+The sdram region first ran from x = 86 to 126 and from y = 24 to 95, 48 sites in
+three rows. Its 34 spare sites stayed empty, and the 142 other block RAMs filled
+142 of the 148 sites left to them, the whole row at y = 22 and all but 6 of the
+sites west of x = 86 in the other three rows. The search's store blocks and the
+logic that carries their points into the multiplier rows were crowded into the
+left two thirds of the device, and on some seeds the router could not clear the
+congestion there within its bound (runs/pnr-seeds-closure). With the narrow
+region the search can also take the row at y = 82 east of x = 86 and the rows at
+y = 46 and 70 from x = 87 to 96.
+
 The network region first ran from y = 8 to 88. With the sequencer fixes after
 release 1.0 the placer spread the network unit's block RAMs over the rows at
 y = 22, 46 and 70, the command FIFO's write side landed 22 to 37 rows from the
@@ -74,13 +91,46 @@ block RAM outside its region.
 The script is flow/floorplan.py, run by nextpnr before placement
 (--pre-place), and the place-and-route stage's cache key includes it.
 
+The receive domain
+------------------
+
+The receive domain is small (609 flip-flops and distributed RAM cells and about
+170 LUTs in release 1.1.1), and its only fixed points are the input registers in
+the I/O cells at x = 0, rows 47 to 50. Without a region nothing else holds it
+there. On seed 2 of
+release 1.1.1 the receive counters' crossing registers sat at y = 85 to 93 beside
+the control domain they report to, the MAC followed them, and its error flag at
+(36,90) reached the write commit flag at (14,14) through 7.52 ns of routing
+(rx_clk 111.17 MHz).
+
+flow/floorplan.py finds the domain after packing. It takes every flip-flop and
+RAM slice on the receive clock and every LUT whose loads are all in the domain,
+block RAM pins aside. It then rebuilds the pack clusters from the connections
+that the packer keeps inside a slice (a LUT output into a flip-flop's data input,
+the carry, the wide-function muxes and the RAM write ports) and binds a cluster
+only if every cell of it is in the domain. On the netlist of runs/pnr-seeds-closure
+that binds 573 cells. The 213 cells in clusters that also hold other logic are
+left free: the counters' carry chains,
+whose LUTs also drive logic outside the domain, and parts of the write sides of
+the two receive FIFOs. They follow the bound cells. The script stops the flow if
+no cell is on the receive clock, because the region would then hold nothing.
+
+This avoids the way in which a logic region stopped the placer before (see
+below). The static placer spreads cells without regard to regions, only its
+legaliser and the refinement after it test them, and the legaliser never rips up
+a cell of a cluster to make room. A region that is barely larger than its cells can then fill
+up with other units' clusters, and a cluster that joins a bound cell to a free one
+of another unit must find room for both inside. The receive region holds about
+four times the domain, and no bound cluster reaches outside it.
+
 What is not constrained, and why
 --------------------------------
 
-Only block RAMs are bound. Binding the network unit's LUTs and flip-flops to its
-region stopped the placer: nextpnr packs a LUT with the flip-flop it drives and
-places a carry chain as one cluster, and at a unit's boundary such a pair can join
-a cell of the network unit with a cell outside it. The static placer's strict
+Apart from the receive domain, only block RAMs are bound. Binding the network
+unit's LUTs and flip-flops to its region stopped the placer: nextpnr packs a LUT
+with the flip-flop it drives and places a carry chain as one cluster, and at a
+unit's boundary such a pair can join a cell of the network unit with a cell
+outside it. The static placer's strict
 legaliser then ran for half an hour without placing the design, and the HeAP
 placer stopped with "Unable to find legal placement" for such a LUT. The same
 limit of the static placer is described in nextpnr's public issue "Region
@@ -99,11 +149,12 @@ less than the network and upload units'.
 Placement
 ---------
 
-.. image:: ../runs/release-run/placement-3af8898-s1.png
+.. image:: ../runs/pnr-seeds-closure/placement-s4.png
 
 The picture is drawn by scripts/placement_picture.py from the routed netlist of
-seed 1 of commit 3af8898, the committed seed of release 1.1 (runs/release-run).
-The memory unit sits in the lower right beside the SDRAM pins with the sort-run
-FIFOs, and the network unit on the left beside the PHY pins. Blue is the network
-unit, red the memory unit, yellow the control domain, green the tree builder,
-purple the search and cyan the packer.
+seed 4 with the receive region and the narrow sdram region, the one seed of that
+run to meet every clock (runs/pnr-seeds-closure). The memory unit sits on the
+right between the rows at y = 46 and 70 beside the SDRAM pins, the builder above
+it, and the network unit on the left beside the PHY pins with the receive domain
+at its pins. Blue is the network unit, red the memory unit, yellow the control
+domain, green the tree builder, purple the search and cyan the packer.

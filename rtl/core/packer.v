@@ -68,6 +68,8 @@ module packer (
     reg [33:0] limit;
     reg [15:0] remaining;
     reg [15:0] sequence_number;
+    reg        sequence_clear;
+    reg        sequence_step;
     reg [7:0]  frame_records;
     reg [7:0]  frame_left;
     reg [15:0] records_written;
@@ -121,6 +123,17 @@ module packer (
     wire word_free = !out_valid || out_ready;
     assign result_ready = (state == S_FETCH) && !record_loaded;
 
+    // The sequence number clears and steps a cycle after the flags that ask for
+    // it, so its 16 clock enables come from two registers and not from the
+    // FIFO's ready, the state and the abort. The header reads it three words
+    // after either flag, by which time it has settled.
+    always @(posedge clk) begin
+        if (sequence_clear)
+            sequence_number <= 16'd0;
+        else if (sequence_step)
+            sequence_number <= sequence_number + 1'b1;
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             state             <= S_IDLE;
@@ -135,9 +148,13 @@ module packer (
             count_saturated   <= 1'b0;
             out_count         <= 8'd0;
             out_dropped       <= 11'd0;
+            sequence_clear    <= 1'b0;
+            sequence_step     <= 1'b0;
         end else begin
             done            <= 1'b0;
             out_commit      <= 1'b0;
+            sequence_clear  <= 1'b0;
+            sequence_step   <= 1'b0;
             out_rewind      <= 1'b0;
             count_saturated <= 1'b0;
             if (out_valid && out_ready)
@@ -162,7 +179,7 @@ module packer (
                         limit             <= (start_radius == 32'hFFFFFFFF) ? {34{1'b1}}
                                                                            : {2'b00, start_radius};
                         remaining         <= start_length;
-                        sequence_number   <= 16'd0;
+                        sequence_clear    <= 1'b1;
                         records_committed <= 16'd0;
                         frames_committed  <= 16'd0;
                         records_written   <= 16'd0;
@@ -265,7 +282,7 @@ module packer (
                         out_valid         <= 1'b0;
                         frames_committed  <= frames_committed + 1'b1;
                         records_committed <= records_written;
-                        sequence_number   <= sequence_number + 1'b1;
+                        sequence_step     <= 1'b1;
                         remaining         <= remaining - {8'd0, frame_records};
                         word_index        <= 2'd0;
                         if (remaining == {8'd0, frame_records}) begin
