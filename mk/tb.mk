@@ -63,9 +63,11 @@ tb-cut-wrap:
 	status=0; PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator $(CUT_WRAP_CASES) || status=1; \
 	$(TB_RECEIPTS) $(TB_CASES_OUT) ci || status=1; exit $$status
 
-# result frames queued at a core reset, a timed-out wait on core or a drain time-out (also in tb-verilator)
+# result frames queued at a core reset, a timed-out wait on core, a drain time-out or a core clock that
+# stops with its reset (also in tb-verilator)
 RESULT_DROP_CASES = core_reset_with_results_queued build_timeout_with_results_queued \
-	drain_timeout_with_results_queued abort_timeout_then_build_and_batch frame_begun_at_core_reset_request
+	drain_timeout_with_results_queued abort_timeout_then_build_and_batch frame_begun_at_core_reset_request \
+	core_clock_stops_with_reset
 
 .PHONY: tb-result-drop
 tb-result-drop:

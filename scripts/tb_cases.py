@@ -44,6 +44,10 @@ WAIT_ENDED, KEEP_MARK, USE_MARK = 25, 26, 27
 FRAMES_MARK, FRAMES_AFTER, MISSED_ABORT, PRELOAD, FRAMES_MOST = 28, 29, 30, 31, 32
 FRAMES_BEGUN = 33
 
+# core_clk held low a number of core cycles after the packer writes a frame's last
+# word, and the count of those stops that left a commit pending at the result queue
+STOP_AT_FRAME_END, COMMITS_AT_STOP = 34, 35
+
 # host messages cut by an io reset: wait until ctrl holds N bytes of the message in
 # progress, then check how many it held when the command FIFO's hold reached it
 WAIT_COMMAND_BYTES, CHECK_CUT = 40, 41
@@ -3390,6 +3394,69 @@ def case_frame_begun_at_core_reset_request():
     return c
 
 
+def case_core_clock_stops_with_reset():
+    c = Case("core_clock_stops_with_reset", "PLL B loses lock with core_clk stopped at a frame end: no frame of the "
+             "batch after its BATCH_ABORTED, which counts exactly the frames received, and none in the next batch",
+             seed=85)
+    c.startup()
+    R, t = pose_fixed()
+    k = 1
+    length = 600
+    tile_count = 500
+    depth = 2
+    setup_tile_and_scan(c, tile_count=tile_count, depth=depth, scan_count=length)
+
+    # With core_clk stopped the words of the open frame stay in the result queue,
+    # so io cannot report it empty and the end status comes after one TIMEOUT
+    # period, which is cut to 50 us to keep the case short.
+    timeout = 2500
+    c.step(f"TIMEOUT {timeout} ctrl cycles (50 us)")
+    c.begin()
+    c.reg_write([(TIMEOUT, timeout)])
+    c.wait(100 * US)
+
+    # The core reset reaches the units through reset copies clocked by core_clk, so
+    # a commit that the packer made on the last edge before the stop still enters
+    # the result queue on the first edge after the clock returns. The clock returns
+    # only once the end status has arrived.
+    unlock_ns = 20 * US
+    for batch, cycles in enumerate(range(4), start=1):
+        c.step(f"batch {batch} (k = {k}, 5 frames): core_clk stops {cycles} core cycles after the packer writes "
+               f"the last word of a frame and PLL B loses lock for {unlock_ns // US} us with its clock stopped")
+        c.begin()
+        c.batch(0, batch, 1, 5, length, k, R, t, done=False)
+        c.wait_frames(batch, 1)
+        c.command(FRAMES_MARK, batch, MARK_CORE_RESET)
+        c.command(STOP_AT_FRAME_END, cycles, 200 * US)
+        c.command(PLL_UNLOCK, PLL_B, unlock_ns, 0)
+        aborted_with_frames_held(c, batch, 1, length, k, R, t, 0, frames.RESET)
+        c.copies = [Copy(), Copy()]
+        c.counters["CORE_RESETS"] += 1
+        # a stop that leaves no word of an open frame in the queue ends without the time-out
+        c.slack["TIMEOUTS"] += 1
+        c.command(WAIT_ENDED, batch, 1 * MS)
+        c.command(CORE_CLOCK, 1)
+        c.wait_ns(unlock_ns + 10 * US)
+        c.command(FRAMES_AFTER, batch, -1, -1)
+        c.wait(1 * MS)
+        c.full_build(0, 1, tile_count, depth, "tile 1 built again from the kept area")
+
+    c.step(f"batch 5 (k = {k}) runs in full and reports its own frames only")
+    c.begin()
+    c.batch(0, 5, 1, 5, length, k, R, t)
+    c.wait(c.batch_timeout(length, k))
+
+    c.step("at least one stop left a commit pending; TIMEOUT back to 1 ms; counters")
+    c.command(COMMITS_AT_STOP, 1)
+    c.begin()
+    c.reg_write([(TIMEOUT, RESET_VALUES[TIMEOUT])])
+    c.read_counters(["RESULT_FRAMES", "TX_FRAMES", "TIMEOUTS", "CORE_RESETS", "BATCHES_ABORTED", "BATCHES_DONE",
+                     "BUILDS_DONE"], extra=[c.status_register(), c.copy_tiles_register()])
+    c.wait(200 * US)
+    c.end()
+    return c
+
+
 # self-test of the testbench against tests/tb/stub_top.v: two checks must fail
 
 def case_selftest_tb():
@@ -3606,7 +3673,7 @@ CI_CASES = [case_scan_basic, case_build_swap, case_rx_errors, case_upload_order,
             case_io_reset_cuts_reg_write, case_io_reset_cuts_batch, case_counter_wrap,
             case_core_reset_with_results_queued, case_build_timeout_with_results_queued,
             case_drain_timeout_with_results_queued, case_abort_timeout_then_build_and_batch,
-            case_frame_begun_at_core_reset_request]
+            case_frame_begun_at_core_reset_request, case_core_clock_stops_with_reset]
 LONG_CASES = [case_long_full_tile, case_long_batch_k1, case_long_batch_upload, case_long_k8_rate,
               case_long_aborted_build, case_long_done_crosses_cancel, case_long_batch_order,
               case_long_build_during_batches, case_long_build_equal_during_batches,

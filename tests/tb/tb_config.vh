@@ -23,6 +23,16 @@
 `ifndef TB_CORE_RESET
 `define TB_CORE_RESET dut.rst_core
 `endif
+// packer state once a frame's last word is written, and its commit into the result queue
+`ifndef TB_PACKER_STATE
+`define TB_PACKER_STATE dut.pack.state
+`endif
+`ifndef TB_PACKER_CLOSE
+`define TB_PACKER_CLOSE 3'd5
+`endif
+`ifndef TB_RESULT_COMMIT
+`define TB_RESULT_COMMIT dut.result_commit
+`endif
 `ifndef TB_CTRL_CLOCK
 `define TB_CTRL_CLOCK dut.ctrl_clk
 `endif

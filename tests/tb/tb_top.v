@@ -1046,6 +1046,53 @@ module tb_top;
             mark_at_core_reset = 1'b0;
         end
 
+    // Core clock stops placed at a frame end. The clock is held low a given
+    // number of core cycles after the packer has written the last word of a
+    // frame, and a stop counts as a commit pending when the result queue's
+    // commit input is high then, because the queue takes it on the first edge
+    // after the clock returns, while its own reset copy still reads low.
+    integer stops_at_frame_end = 0;
+    integer stops_with_commit = 0;
+    reg     frame_end_found;
+
+    task stop_at_frame_end(input integer cycles, input integer limit_ns);
+        reg pending;
+        begin
+            frame_end_found = 1'b0;
+            fork
+                begin
+                    @(posedge `TB_CORE_CLOCK);
+                    #1;
+                    while (`TB_PACKER_STATE !== `TB_PACKER_CLOSE) begin
+                        @(posedge `TB_CORE_CLOCK);
+                        #1;
+                    end
+                    repeat (cycles) begin
+                        @(posedge `TB_CORE_CLOCK);
+                        #1;
+                    end
+                    frame_end_found = 1'b1;
+                end
+                #(limit_ns * 1.0);
+            join_any
+            disable fork;
+            if (frame_end_found) begin
+                force `TB_CORE_CLOCK = 1'b0;
+                pending = (`TB_RESULT_COMMIT === 1'b1);
+                stops_at_frame_end = stops_at_frame_end + 1;
+                if (pending)
+                    stops_with_commit = stops_with_commit + 1;
+                passed = passed + 1;
+                $display("NOTE %0s: core_clk stopped %0d core cycles after a frame's last word, packer state %0d, commit %0s, at %0t",
+                         case_name, cycles, `TB_PACKER_STATE, pending ? "pending" : "not pending", $realtime);
+            end else begin
+                $sformat(text, "the packer reached no frame end within %0d ns", limit_ns);
+                note_fail(text);
+                aborted = 1'b1;
+            end
+        end
+    endtask
+
     // A preload is forced between two edges of the counter's clock and released
     // at once, so the counter's own logic carries on from the value.
     task preload(input integer which, input [31:0] value);
@@ -1698,6 +1745,19 @@ module tb_top;
                         aborted = 1'b1;
                     end
                 end
+                34: stop_at_frame_end(arg[0], arg[1]);
+                35: begin
+                    // at least arg[0] of the stops of op 34 left a commit pending
+                    $display("FRAMES %0s: %0d of %0d core clock stops left a commit pending, at least %0d wanted",
+                             case_name, stops_with_commit, stops_at_frame_end, arg[0]);
+                    if (stops_with_commit >= arg[0]) begin
+                        passed = passed + 1;
+                    end else begin
+                        $sformat(text, "%0d of %0d core clock stops left a commit pending, the case wants at least %0d",
+                                 stops_with_commit, stops_at_frame_end, arg[0]);
+                        note_fail(text);
+                    end
+                end
                 41: begin
                     // the hold of the io reset since op 40 must have cut the message
                     if (command_taken_at_hold >= arg[0] && command_taken_at_hold <= arg[1]) begin
@@ -1709,7 +1769,7 @@ module tb_top;
                     end
                 end
 `else
-                30, 31, 40, 41: begin
+                30, 31, 34, 35, 40, 41: begin
                     $sformat(text, "script operation %0d needs the RTL probes, which this build leaves out", op);
                     note_fail(text);
                     aborted = 1'b1;

@@ -838,6 +838,8 @@ module tb_ctrl_top;
     reg        io_take_claims = 1'b1;
     reg        io_answer_claims = 1'b1;
     reg        io_take_scan = 1'b1;
+    // core in a reset that its stopped clock has not yet taken
+    reg        core_clock_stopped = 1'b0;
     integer    io_answer_delay = 3;
     reg        answer_pending = 1'b0;
     integer    answer_timer = 0;
@@ -919,7 +921,9 @@ module tb_ctrl_top;
             end
 
             // scan reader commands, taken only with core out of reset, because the
-            // scan FIFO's joint reset keeps io's gate shut while core is in reset
+            // scan FIFO's joint reset keeps io's gate shut while core is in reset.
+            // A core whose clock stopped with its reset has not taken it into its
+            // side of the FIFO, so the gate stays open then.
             scan_io_ready <= 1'b0;
             if (scan_io_valid && scan_io_ready) begin
                 if (trace)
@@ -927,7 +931,7 @@ module tb_ctrl_top;
                 scan_log[scan_count]       <= scan_io_data;
                 scan_log_cycle[scan_count] <= cycle;
                 scan_count                 <= scan_count + 1;
-            end else if (scan_io_valid && io_take_scan && !core_reset) begin
+            end else if (scan_io_valid && io_take_scan && (!core_reset || core_clock_stopped)) begin
                 scan_io_ready <= 1'b1;
             end
         end
@@ -1004,6 +1008,11 @@ module tb_ctrl_top;
     reg  [15:0] core_batch = 16'd0;
     reg  [15:0] frame_batch [0:255];
     integer     late_errors = 0;
+
+    // A frame committed in the first cycle out of a core reset, as by a packer
+    // whose clock stopped with the reset. The case asks for one at a time.
+    integer     late_commits_wanted = 0;
+    integer     late_commits_made = 0;
 
     // io's empty report reaches ctrl late, as through the snapshot
     localparam  CLEAR_DELAY = 12;
@@ -1128,6 +1137,14 @@ module tb_ctrl_top;
                 end
             end
 
+            // late commit of the batch that the reset ended
+            if (late_commits_made < late_commits_wanted) begin
+                late_commits_made <= late_commits_made + 1;
+                frames_committed  <= frames_committed + 1;
+                frame_records[frames_committed % 256] <= batch_per_frame;
+                frame_batch[frames_committed % 256]   <= core_batch;
+            end
+
             // events
             if (event_core_valid && event_core_ready) begin
                 if (trace)
@@ -1183,6 +1200,7 @@ module tb_ctrl_top;
             io_answer_claims <= 1'b1;
             io_take_scan     <= 1'b1;
             io_answer_delay  <= 3;
+            core_clock_stopped <= 1'b0;
             core_take        <= 1'b1;
             core_confirms_abort <= 1'b1;
             core_take_delay  <= 2;
@@ -3740,6 +3758,58 @@ module tb_ctrl_top;
         end
     endtask
 
+    // io empties the result FIFO during a long core reset and the end status goes
+    // out, and then core commits one more frame of the batch as the reset ends
+    task case_commit_as_core_reset_ends;
+        integer c;
+        integer sent_before;
+        integer dropped_before;
+        begin
+            start_with_poll_off("frame committed as a long core reset ends");
+            default_transform;
+            set_area(TILE0, 16'h004C, 1000);
+            run_build(0, 16'h004C, 1000, 2, ANY);
+            c = build_copy;
+            set_area(SCAN0, 16'h014C, 1000);
+
+            // two frames held, dropped during the reset
+            batch_hold_after <= 2;
+            io_send <= 1'b0;
+            sent_before = frames_sent;
+            dropped_before = frames_dropped;
+            start_batch(0, 16'h1A01, 16'h004C, 16'h014C, 1000, 1, c, 2);
+            wait_frames_committed(2);
+            rst_core <= 1'b1;
+            core_clock_stopped <= 1'b1;
+            wait_cycles(20);
+            io_send <= 1'b1;
+            expect_status(BATCH_ABORTED, RESET, c, 16'h1A01, 16'h004C, 0, 0, ANY);
+            expect_scan(0, ANY, ANY);
+            expect_release(SCAN0);
+            batch_hold_after <= ANY;
+            wait_cycles(1000);
+            check_value("results dropped late in the core reset", results_drop, 1);
+
+            // the late frame is held in io past the release, with a batch ready to start
+            late_commits_wanted <= late_commits_made + 1;
+            io_send <= 1'b0;
+            rst_core <= 1'b0;
+            core_clock_stopped <= 1'b0;
+            run_build(0, 16'h004C, 1000, 2, 0);
+            send_batch(0, 16'h1A02, 16'h004C, 16'h014C, 1000, 1);
+            expect_claim(1, SCAN0, 16'h014C, 1000);
+            expect_quiet(1000);
+            check_value("results dropped while io holds the late frame", results_drop, 1);
+            io_send <= 1'b1;
+            expect_scan(1, 0, 1000);
+            expect_core_batch(0, ANY, 2, 1, 1000, 16'h1A02, 16'h004C);
+            finish_batch(0, 16'h1A02, 16'h004C, 1000, 1);
+            check_value("frames sent after the core reset", (frames_sent - sent_before) & 16'hFFFF, 7);
+            check_value("frames dropped after the core reset", (frames_dropped - dropped_before) & 16'hFFFF, 3);
+            end_case;
+        end
+    endtask
+
     task case_waiting_batch_of_aborted_build;
         integer c;
         begin
@@ -3795,6 +3865,7 @@ module tb_ctrl_top;
             case_core_timeout_resets_core;
             case_abort_timeout;
             case_result_fifo_flush;
+            case_commit_as_core_reset_ends;
             case_waiting_batch_of_aborted_build;
             case_data_refused;
             case_mdio;
