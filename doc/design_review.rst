@@ -488,3 +488,231 @@ rows below are the faults it showed, all fixed in the documents before the RTL.
      - Top-level cases radius_mixed and radius_boundary (CI) compare every record
        and empty frame with the model, and tests/tb/check_receipts.py runs the
        model's host check on the payloads of every case's batches.
+
+Defects at the ports
+--------------------
+
+Reading release 1.1.1 (3fdbfcf) against the interface specification showed the
+defects below. Each has a top-level case that fails on 3fdbfcf, and the new
+outcome was written into the interface specification and the clock and reset
+plan before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - PD-1
+     - PLL A loses lock while a REG_WRITE or a BATCH is part-way into ctrl. ctrl
+       did not watch the command FIFO's hold and joined the first bytes of the cut
+       message to the next one, so the next REG_WRITE ran under the cut message's
+       tag and count, and the next BATCH never ended.
+     - breaks a requirement
+     - ctrl takes no byte while the FIFO is held, and drops a message that the hold
+       cuts, counting it once in RX_UNKNOWN (interface specification, "Host command
+       path").
+     - io_reset_cuts_reg_write and io_reset_cuts_batch (CI) cut at 3, 16 and 25 of
+       a REG_WRITE's bytes and 3, 32 and 57 of a BATCH's; both fail on 3fdbfcf.
+       tb_ctrl_top (make unit-ctrl) cuts after bytes 1, 6, 15, 20 and 52.
+   * - PD-2
+     - PLL B loses lock, or a wait on a build command times out, with result frames
+       in the result FIFO. A core reset rewinds only the open frame, so the frames
+       committed before it left after BATCH_ABORTED and counted in the next batch.
+     - breaks a requirement
+     - io reports its result path empty while dropping, inside the snapshot of its
+       totals. The sequencer raises the drop on every core reset that ends a
+       running batch and queues the end status only on a report at least 32 ctrl
+       cycles old ("Core reset during a batch").
+     - core_reset_with_results_queued and build_timeout_with_results_queued (CI),
+       both failing on 3fdbfcf with a frame after the end status. tb_ctrl_top's case
+       "result FIFO emptied before the end status".
+   * - PD-3
+     - A drain that times out queued BATCH_DONE with the frames that had left,
+       and the rest of the batch followed it.
+     - breaks a requirement
+     - The rest is dropped as after a core reset, the time-out is counted, and the
+       batch ends BATCH_ABORTED with code TIMEOUT ("Drain time-out").
+     - drain_timeout_with_results_queued (CI), failing on 3fdbfcf with a
+       BATCH_DONE that reports 41 frames of 43.
+   * - PD-4
+     - An abort times out with the result FIFO full, and a BUILD and a BATCH follow
+       at once. The drop ended at the next batch start, so old frames were sent
+       inside the new batch and counted in its end status.
+     - breaks a requirement
+     - The next batch starts only once io has reported the FIFO empty.
+     - abort_timeout_then_build_and_batch (CI), with ARP requests holding the
+       transmitter; on 3fdbfcf the new batch's BATCH_DONE counts 156 records
+       where it sent 43.
+   * - PD-5
+     - io sees the drop one to three io cycles after core's reset is requested,
+       and a frame that the transmitter takes in that window is sent.
+     - ambiguous
+     - Stated: such a frame is sent whole, counted in the end status and arrives
+       before it ("Core reset during a batch").
+     - frame_begun_at_core_reset_request (CI) places five build time-outs so that
+       frames begin 245 to 263 ns after the reset, and fails unless at least one
+       lands in the window.
+   * - PD-6
+     - The packer's last-word flag was documented as marking a frame's final word,
+       but was not set on a frame ending with a dropped query.
+     - editorial
+     - The flag is removed. Nothing read it, because the result queue ends each
+       frame on the packer's commit.
+     - tb_packer_radius (make unit-core), 34 of 34. A check of the flag failed 6 of
+       16 cases on 3fdbfcf before the flag was removed.
+   * - PD-7
+     - The statistics counters other than the three radius totals had never been
+       run across their wrap at 2\ :sup:`32`.
+     - degrades
+     - None needed: every counter wraps.
+     - counter_wrap (CI) preloads all 23 counters at their sources and wraps each
+       through its own events. It passes on 3fdbfcf as well, and fails on copies of
+       the RTL whose IO_RESETS or snapshot counters saturate.
+
+Review of the reset and abort rules
+-----------------------------------
+
+The changed rules were read by a reviewer who had no part in them, from the
+requirements and the documents alone, working an io reset at each byte of each
+host message, each core-reset cause with frames in the result FIFO, and a build
+and batch right behind an abort time-out. The io reset at every byte, each cause
+with a running core clock and a TIMEOUT above the drop time, and the abort
+followed by a build and batch held. The rows below are what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - RA-1
+     - An abort whose confirmation times out, or a PLL B loss, with core_clk
+       stopped and the packer on a frame's last word. The reset copies take the
+       reset only on the first edge after the clock returns, so the packer can
+       commit that frame after ctrl has taken io's report and queued the end
+       status, and the next batch would count it.
+     - breaks a requirement
+     - The sequencer keeps the drop raised from any core reset that meets a batch
+       or a flush until core has left it, 32 more ctrl cycles have passed and io
+       reports the result path empty again, and starts no batch before then.
+     - tb_ctrl_top's case "frame committed as a long core reset ends" (make
+       unit-ctrl) fails 2 checks on the sequencer of f49cab6 and passes now.
+       core_clock_stops_with_reset (CI) stops core_clk 0 to 3 core cycles after a
+       frame's last word, one stop with a commit pending, and passes on f49cab6
+       too, because there the open frame's words already keep io's report from
+       coming until the clock returns, and the frame is dropped under the same
+       flush. The settle drop is then a second guard.
+   * - RA-2
+     - The specification says every asynchronous FIFO resets as a unit, and the
+       clock and reset plan that a write-side reset alone could cut a frame, while
+       a core reset leaves the result queue's committed frames in place.
+     - ambiguous
+     - Stated: the result queue's FIFOs reset with io only, and a core reset only
+       ends the open frame, as a rewind does.
+     - core_reset_with_results_queued (CI) compares every frame received after the
+       reset with the model.
+   * - RA-3
+     - With a TIMEOUT below 32 ctrl cycles the wait for io's report always runs out,
+       and a frame granted before io sees the drop can be sent and counted in
+       RESULT_FRAMES but missing from the end status.
+     - ambiguous
+     - Stated in "Core reset during a batch". The RTL is not changed.
+     - Not run.
+   * - RA-4
+     - TIMEOUT has no floor. A small value turns every link-loss abort into a core
+       reset that empties both copies, against the requirement that a dropped link
+       keeps both trees, and makes normal batches end TIMEOUT.
+     - breaks a requirement at a value the register accepts
+     - Not changed. The reset value is 1 ms, and no figure for core's abort
+       confirmation is derived from which a floor could be set.
+     - Open.
+   * - RA-5
+     - The interface gave the abort's code to a batch whose abort timed out, the
+       specification and the protocol model's decision 9 gave TIMEOUT.
+     - ambiguous
+     - The specification and decision 9 now give the abort's code.
+     - radius_abort_timeout (CI) checks HOST_ABORT after the time-out.
+   * - RA-6
+     - The core row of the clock and reset plan's reset table refused a BATCH
+       NO_TILE after the reset, where the interface lets it wait for a build of its
+       tile, and had io drop from the reset rather than from when the sequencer
+       takes it.
+     - ambiguous
+     - The row is reworded to match the interface.
+     - abort_timeout_then_build_and_batch (CI) sends the BUILD and the BATCH of
+       the same tile right behind the time-out.
+   * - RA-7
+     - What an io reset does to the result FIFO and to the drain wait was not
+       stated.
+     - ambiguous
+     - Stated: the frames are lost and counted nowhere, the drain ends without a
+       time-out, and the batch ends RESET (interface, "Drain time-out").
+     - reset_io (CI) resets io during a batch. No case checks TIMEOUTS after an io
+       reset in the drain.
+   * - RA-8
+     - An io reset empties the engine message queue, so a status frame held in io
+       (for example while the link is down) is lost, which other sections rule out.
+     - ambiguous
+     - Stated in "Host command path", with the host's rule that every command
+       running or waiting at the reset has ended. ctrl keeps no copy of a status
+       frame to send again.
+     - Not run. The protocol model sends a status frame the moment it is queued,
+       so it cannot show the loss.
+   * - RA-9
+     - The host's resend rule after an io reset left out the invalid data areas
+       and the two register writes that act each time they are written.
+     - ambiguous
+     - The procedure is given: upload again before resending a BUILD or BATCH, and
+       read the state behind the CONTROL abort bit and the MDIO start bit first.
+     - Documents only.
+   * - RA-10
+     - A whole BUILD or BATCH taken while io is in reset can be refused INCOMPLETE
+       or RESET, and the check lists give no place for the RESET check.
+     - ambiguous
+     - Open. The check lists are unchanged.
+     - Open.
+   * - RA-11
+     - After a drain time-out core is not reset, so the start of the 32-cycle wait
+       "from seeing core in reset" was undefined.
+     - editorial
+     - The clock and reset plan counts from raising the drop in that case.
+     - drain_timeout_with_results_queued (CI).
+   * - RA-12
+     - "16 full frames (about 0.2 ms)" cannot happen: the result FIFO holds 8,192
+       bytes, at most five full frames.
+     - editorial
+     - The figures are derived from the 8,192 bytes (about 66 µs at a byte an io
+       cycle).
+     - Documents only.
+   * - RA-13
+     - A link loss during the drop after a drain time-out, a second core reset
+       during the drop, a PLL B loss while a wait on core runs out, and an io reset
+       with an ABORT on one batch have no stated outcome.
+     - ambiguous
+     - Open.
+     - Open.
+   * - RA-14
+     - While the sequencer waits for io's report, whether register messages are
+       answered was not stated.
+     - editorial
+     - Stated: ctrl answers them, except those queued behind a BUILD, BATCH or
+       ABORT.
+     - Documents only.
+   * - RA-15
+     - The freshness margin was given as 285 ns, measured from the core reset;
+       from the drop's side it is 268 ns.
+     - editorial
+     - The smaller figure is given.
+     - Documents only.
+   * - RA-16
+     - The new outcomes had no named case.
+     - gap
+     - The cases of PD-1 to PD-5.
+     - make tb-verilator (CI).

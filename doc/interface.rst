@@ -387,10 +387,13 @@ reset plan derives the figure. The wait for the report is limited to one TIMEOUT
 period. io drops a frame by reading it out a byte an io cycle, so emptying the
 8,192 bytes that the FIFO can hold takes about 66 µs, behind a frame already on
 the wire (12.3 µs for a full one) and longer while status and register frames
-take the transmitter first. If the wait runs out, which needs a TIMEOUT value
-below that, the end status is queued all the same and counted in TIMEOUTS, io
-keeps dropping, and the next batch starts only once io has reported the FIFO
-empty. The three rules above assume that io has received the drop before ctrl
+take the transmitter first. If the wait runs out, the end status is queued all
+the same and counted in TIMEOUTS, io keeps dropping, and the next batch starts
+only once io has reported the FIFO empty. With a running core clock that needs a
+TIMEOUT below the time above. A core clock that stops with its reset keeps the
+words of the frame the packer had open in the FIFO until the clock returns, so
+the report cannot come and the end status follows the loss of lock by one
+TIMEOUT period, with TIMEOUTS counting one. The three rules above assume that io has received the drop before ctrl
 takes the status's figures, which the 32-cycle wait ensures for a TIMEOUT of at
 least 32 cycles. With a smaller value a frame granted between the two can be
 sent, counted in RESULT_FRAMES and missing from the status.
