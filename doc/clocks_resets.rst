@@ -165,6 +165,12 @@ dropped, so the totals that the end status takes always include every frame sent
 before the report. It is one more bit of that snapshot's group in the crossing
 report, which has not yet been run on a routed image that has the bit.
 
+The result and message queues register the arbiter's descriptor take, so in the
+cycle after a take a queue shows no descriptor even when the next one is waiting.
+The gap cannot clear the report early, because the frame just taken has at least
+one word, and no byte of it is read before the builder leaves DECIDE, so that word
+is still in the queue or in the word slice during the gap.
+
 A report can be stale in two ways. The snapshot in ctrl may have been sampled
 before the drop reached io, and a descriptor that core committed in its last
 cycle before the reset may not yet have reached io. The sequencer therefore

@@ -7,13 +7,16 @@
 // puts a register after the RAM's read register, for a reader whose logic cannot
 // follow the block RAM's clock-to-output in the same cycle. FULL_CHECK = 0
 // leaves the full compare out of wr_ready, for a writer that keeps its own
-// margin from wr_free and never offers an entry to a full FIFO.
+// margin from wr_free and never offers an entry to a full FIFO. REGISTERED_TAKE = 1
+// registers the reader's take before it moves the FIFO, for a reader whose ready
+// comes late in the cycle. rd_valid then drops for the cycle after each take.
 module async_fifo #(
     parameter WIDTH           = 8,
     parameter ADDR_BITS       = 9,
     parameter FRAMED          = 0,
     parameter OUTPUT_REGISTER = 0,
-    parameter FULL_CHECK      = 1
+    parameter FULL_CHECK      = 1,
+    parameter REGISTERED_TAKE = 0
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -204,6 +207,32 @@ module async_fifo #(
         end
     end
 
+    // reader's take
+    wire final_valid;
+    wire reader_takes;
+    wire visible_valid;
+
+    generate
+        if (REGISTERED_TAKE != 0) begin : registered_take
+            reg taken;
+
+            // The final register keeps the taken entry for one more cycle, hidden
+            // from the reader, so rd_ready drives only this flop and no enable.
+            always @(posedge rd_clk) begin
+                if (rd_hold)
+                    taken <= 1'b0;
+                else
+                    taken <= final_valid && !taken && rd_ready;
+            end
+
+            assign reader_takes  = taken;
+            assign visible_valid = final_valid && !taken;
+        end else begin : direct_take
+            assign reader_takes  = rd_ready;
+            assign visible_valid = final_valid;
+        end
+    endgenerate
+
     // Optional output register. The RAM's read register holds its entry while
     // the output register is full, so the RAM output only ever drives the
     // output register's data inputs, and the FIFO still moves an entry a cycle.
@@ -212,7 +241,7 @@ module async_fifo #(
             reg             stage_valid;
             reg [WIDTH-1:0] stage_data;
 
-            assign out_taken = !stage_valid || rd_ready;
+            assign out_taken = !stage_valid || reader_takes;
 
             always @(posedge rd_clk) begin
                 if (out_valid && out_taken)
@@ -226,15 +255,17 @@ module async_fifo #(
                     stage_valid <= out_valid;
             end
 
-            assign rd_valid = stage_valid;
-            assign rd_data  = stage_data;
-            assign rd_level = (wr_bin_at_rd - rd_bin) + out_valid + stage_valid;
+            assign final_valid = stage_valid;
+            assign rd_data     = stage_data;
+            assign rd_level    = (wr_bin_at_rd - rd_bin) + out_valid + visible_valid;
         end else begin : read_register_only
-            assign out_taken = rd_ready;
-            assign rd_valid  = out_valid;
-            assign rd_data   = out_data;
-            assign rd_level  = (wr_bin_at_rd - rd_bin) + out_valid;
+            assign out_taken   = reader_takes;
+            assign final_valid = out_valid;
+            assign rd_data     = out_data;
+            assign rd_level    = (wr_bin_at_rd - rd_bin) + visible_valid;
         end
     endgenerate
+
+    assign rd_valid = visible_valid;
 
 endmodule

@@ -13,6 +13,9 @@ module frame_queue #(
     parameter RESET_DROPS_TAIL = 0,
     // 1 to register the byte RAM's output once more before rd_data
     parameter DATA_OUTPUT_REGISTER = 0,
+    // 1 to register the reader's descriptor take, for a reader that takes a
+    // descriptor at most every other cycle and can stand a gap after each take
+    parameter DESC_REGISTERED_TAKE = 0,
     // writer's figures that travel with each descriptor, taken with the frame end
     parameter INFO_BITS = 1
 ) (
@@ -132,7 +135,8 @@ module frame_queue #(
         .rd_level(rd_level), .rd_held(data_rd_held)
     );
 
-    async_fifo #(.WIDTH(INFO_BITS + 12), .ADDR_BITS(DESC_BITS), .FRAMED(0), .FULL_CHECK(0)) desc_fifo (
+    async_fifo #(.WIDTH(INFO_BITS + 12), .ADDR_BITS(DESC_BITS), .FRAMED(0), .FULL_CHECK(0),
+                 .REGISTERED_TAKE(DESC_REGISTERED_TAKE)) desc_fifo (
         .wr_clk(wr_clk), .wr_rst(wr_rst),
         .wr_valid(desc_push), .wr_ready(), .wr_data(desc_word),
         .wr_commit(1'b0), .wr_rewind(1'b0), .wr_free(desc_free), .wr_held(desc_wr_held),

@@ -305,7 +305,10 @@ module net_top (
     // The message bytes leave the block RAM through a second register, because
     // its clock-to-output left too little of the cycle for the arbiter and the
     // builder's byte select in front of the transmit slice.
-    frame_queue #(.DATA_BITS(11), .DESC_BITS(4), .AUTO_COMMIT(1), .DATA_OUTPUT_REGISTER(1)) message_queue (
+    // Its descriptor take is registered like the result queue's, because the
+    // arbiter's grant decides both takes from both queues' descriptors.
+    frame_queue #(.DATA_BITS(11), .DESC_BITS(4), .AUTO_COMMIT(1), .DATA_OUTPUT_REGISTER(1),
+                  .DESC_REGISTERED_TAKE(1)) message_queue (
         .wr_clk(ctrl_clk), .wr_rst(rst_ctrl),
         .wr_valid(msg_valid), .wr_ready(msg_ready), .wr_data(msg_data), .wr_last(msg_last),
         .wr_commit(1'b0), .wr_rewind(1'b0), .wr_info(1'b0), .wr_held(msg_held),
@@ -343,8 +346,13 @@ module net_top (
 
     // Results cross as 16-bit words. A byte a core cycle would carry only
     // 90 MB/s, which caps k = 8 below its required rate.
+    // The arbiter's descriptor take is registered in the queue, because through
+    // its grant logic it arrived too late for the descriptor register's enables.
+    // The next descriptor then shows a cycle later, which the arbiter never sees:
+    // it holds the grant for the whole frame and looks again only three cycles
+    // after the frame's last byte read.
     frame_queue #(.WIDTH(16), .DATA_BITS(12), .DESC_BITS(4), .AUTO_COMMIT(0), .RESET_DROPS_TAIL(1),
-                  .INFO_BITS(19)) result_queue (
+                  .DESC_REGISTERED_TAKE(1), .INFO_BITS(19)) result_queue (
         .wr_clk(core_clk), .wr_rst(rst_io_at_core),
         .wr_valid(res_valid), .wr_ready(res_ready), .wr_data(res_data), .wr_last(1'b0),
         .wr_commit(res_commit), .wr_rewind(res_rewind || rst_core), .wr_info({res_dropped, res_count}),

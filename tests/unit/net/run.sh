@@ -41,10 +41,12 @@ tb_net_top_sources="tests/unit/net/tb_net_top.v rtl/net/*.v sim/ecp5_models.v"
 tb_arp_drop_sources="tests/unit/net/tb_arp_drop.v rtl/net/*.v sim/ecp5_models.v"
 tb_frame_queue_sources="tests/unit/net/tb_frame_queue.v rtl/net/frame_queue.v"
 tb_frame_queue_registered_sources=$tb_frame_queue_sources
+tb_frame_queue_registered_take_sources=$tb_frame_queue_sources
 tb_mac_rx_sources="tests/unit/net/tb_mac_rx.v rtl/net/mac_rx.v rtl/net/crc32_byte.v"
 tb_command_hold_sources="tests/unit/net/tb_command_hold.v rtl/net/message_router.v"
 
-for run in tb_net_top tb_arp_drop tb_frame_queue tb_frame_queue_registered tb_mac_rx tb_command_hold; do
+for run in tb_net_top tb_arp_drop tb_frame_queue tb_frame_queue_registered tb_frame_queue_registered_take tb_mac_rx \
+           tb_command_hold; do
     sources_var="${run}_sources"
     sources=${!sources_var}
     tb=$run
@@ -56,6 +58,13 @@ for run in tb_net_top tb_arp_drop tb_frame_queue tb_frame_queue_registered tb_ma
         tb=tb_frame_queue
         icarus_parameters="-P$tb.OUTPUT_REGISTER=1"
         verilator_parameters="-GOUTPUT_REGISTER=1"
+    fi
+
+    # and with the registered descriptor take as the result queue has it
+    if [ "$run" = tb_frame_queue_registered_take ]; then
+        tb=tb_frame_queue
+        icarus_parameters="-P$tb.REGISTERED_TAKE=1"
+        verilator_parameters="-GREGISTERED_TAKE=1"
     fi
 
     # Icarus

@@ -1,10 +1,11 @@
 // Self-checking testbench for frame_queue: commit, rewind, length limit,
 // descriptor backpressure, 16-bit words and the AUTO_COMMIT variant, with or
-// without the data output register
+// without the data output register and the registered descriptor take
 `timescale 1ns / 1ps
 
 module tb_frame_queue #(
-    parameter OUTPUT_REGISTER = 0
+    parameter OUTPUT_REGISTER = 0,
+    parameter REGISTERED_TAKE = 0
 );
 
     reg wr_clk = 1'b0;
@@ -34,7 +35,7 @@ module tb_frame_queue #(
     wire        rd_held;
 
     frame_queue #(.DATA_BITS(12), .DESC_BITS(2), .AUTO_COMMIT(0),
-                  .DATA_OUTPUT_REGISTER(OUTPUT_REGISTER)) framed (
+                  .DATA_OUTPUT_REGISTER(OUTPUT_REGISTER), .DESC_REGISTERED_TAKE(REGISTERED_TAKE)) framed (
         .wr_clk(wr_clk), .wr_rst(wr_rst),
         .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_data(wr_data), .wr_last(wr_last),
         .wr_commit(wr_commit), .wr_rewind(wr_rewind), .wr_held(wr_held),
@@ -57,7 +58,8 @@ module tb_frame_queue #(
     wire [7:0]  auto_rd_data;
 
     frame_queue #(.DATA_BITS(11), .DESC_BITS(4), .AUTO_COMMIT(1),
-                  .DATA_OUTPUT_REGISTER(OUTPUT_REGISTER)) automatic_commit (
+                  .DATA_OUTPUT_REGISTER(OUTPUT_REGISTER), .DESC_REGISTERED_TAKE(REGISTERED_TAKE))
+        automatic_commit (
         .wr_clk(wr_clk), .wr_rst(wr_rst),
         .wr_valid(auto_valid), .wr_ready(auto_ready), .wr_data(wr_data), .wr_last(wr_last),
         .wr_commit(1'b0), .wr_rewind(1'b0), .wr_held(),
@@ -82,7 +84,7 @@ module tb_frame_queue #(
     wire [12:0] word_rd_level;
 
     frame_queue #(.WIDTH(16), .DATA_BITS(12), .DESC_BITS(4), .AUTO_COMMIT(0),
-                  .DATA_OUTPUT_REGISTER(OUTPUT_REGISTER)) words (
+                  .DATA_OUTPUT_REGISTER(OUTPUT_REGISTER), .DESC_REGISTERED_TAKE(REGISTERED_TAKE)) words (
         .wr_clk(wr_clk), .wr_rst(wr_rst),
         .wr_valid(word_valid), .wr_ready(word_ready), .wr_data(word_data), .wr_last(1'b0),
         .wr_commit(wr_commit), .wr_rewind(wr_rewind), .wr_held(),
@@ -304,6 +306,22 @@ module tb_frame_queue #(
             full_offers = full_offers + 1;
     end
 
+    // With the take registered, a taken descriptor must be hidden in the next
+    // cycle while the FIFO lets it go, or a reader that keeps ready up takes it twice.
+    reg     framed_taken = 1'b0;
+    reg     auto_taken   = 1'b0;
+    reg     word_taken   = 1'b0;
+    integer descriptors_shown_after_take = 0;
+
+    always @(posedge rd_clk) begin
+        if ((framed_taken && desc_valid) || (auto_taken && auto_desc_valid) ||
+            (word_taken && word_desc_valid))
+            descriptors_shown_after_take = descriptors_shown_after_take + 1;
+        framed_taken <= desc_valid && desc_ready;
+        auto_taken   <= auto_desc_valid && auto_desc_ready;
+        word_taken   <= word_desc_valid && word_desc_ready;
+    end
+
     // AUTO_COMMIT writer that offers a byte in every cycle, with last every
     // frame_length bytes, and counts what the queue takes
     integer flood_taken = 0;
@@ -348,7 +366,8 @@ module tb_frame_queue #(
 
     initial begin
         $timeformat(-9, 0, " ns", 0);
-        $display("data output register: %0d", OUTPUT_REGISTER);
+        $display("data output register: %0d, registered descriptor take: %0d",
+                 OUTPUT_REGISTER, REGISTERED_TAKE);
         repeat (4) @(posedge rd_clk);
         rd_rst <= 1'b0;
         repeat (3) @(posedge wr_clk);
@@ -513,6 +532,8 @@ module tb_frame_queue #(
         check(auto_frames == flood_taken / 256 && auto_bytes == (flood_taken / 256) * 256 &&
               auto_errors == 0, "256-byte frames read out after the flood");
         check(full_offers == 0, "no FIFO offered a write while full");
+        if (REGISTERED_TAKE != 0)
+            check(descriptors_shown_after_take == 0, "no descriptor shown in the cycle after a take");
 
         $display("tb_frame_queue: %0d passed, %0d failed", passes, failures);
         $finish;

@@ -89,3 +89,40 @@ The receive queue's RAM output into the router, the command FIFO's write data an
 - Hold analysis of the out-of-context runs, and seeds other than 1 to 3.
 - The output register on the receive or result queue.
 - The long top-level cases. The CI set of the top-level testbench passed in Verilator (277,411 checks, no failure).
+
+## Descriptor FIFO take
+
+On the trial routing of the new floorplan the worst io_clk paths of seeds 1 and 3 ran from the result queue's descriptor FIFO output (`out_valid`) through the arbiter's choice and accept back into `res_desc_ready`, and from there into the FIFO's fetch term, which enables the 31 descriptor flops, the read pointer and its gray copy. The last two hops (1.66 ns to the fetch LUT and 1.00 ns of fan-out to the enables) were spent after the arbiter's grant logic had already taken most of the cycle.
+
+```
+-0.329 | net.result_queue.desc_fifo.out_valid_TRELLIS_FF_Q | net.result_queue.desc_fifo.out_data_TRELLIS_FF_Q_22.CE | 1.48 / 6.85 | (16,18) | (16,27)   seed 1
+-0.059 | net.result_queue.desc_fifo.out_valid_TRELLIS_FF_Q | net.result_queue.desc_fifo.out_data_TRELLIS_FF_Q_14.CE | 1.48 / 6.58 | (15,41) | (14,20)   seed 3
+```
+
+`async_fifo` now has a parameter `REGISTERED_TAKE`. With it set, the reader's take goes into one flop (`registered_take.taken`), and the FIFO lets the entry go a cycle later, so every enable of the read side comes from registers of the FIFO itself. The taken entry is hidden from the reader for that cycle, so `rd_valid` is low in the cycle after each take and `rd_level` no longer counts it. `frame_queue` passes the parameter on to its descriptor FIFO as `DESC_REGISTERED_TAKE`, and net_top sets it on the result and message queues. The message queue needs it too, because the arbiter decides both takes from both queues' descriptors. With the result queue alone changed, seed 3 still failed into the message queue's descriptor enables at -0.157 ns. The arbiter does not see the gap, because it holds the grant for the whole frame and chooses again only three cycles after the frame's last byte read, and the builder reads no payload byte in its DECIDE cycle. With the parameter left at 0 the FIFO is unchanged: a Yosys equivalence check (`equiv_make`, `equiv_simple -seq 3`, `equiv_induct -seq 3`) of the old and new `async_fifo` proved four parameter sets equal (plain, output register without full check, descriptor-like, framed), and it found two unproven cells when the new one had `REGISTERED_TAKE = 1`.
+
+`tb_frame_queue` runs a third time with the registered take and passes 19 of 19 checks. Its added check counts descriptors shown in the cycle after a take. A copy that does not hide the taken entry fails that check. A copy whose take flop ignores its own gap cycle passes, because no reader of the testbench or of net_top raises ready in that cycle.
+
+Routed Fmax in MHz against 167 MHz, with the same harness and tools.
+
+| Run | Seed | rx_clk | io_clk | core_clk | ctrl_clk |
+|---|---|---|---|---|---|
+| before | 1 | 197.39 | 154.87 | 179.99 | 194.78 |
+| before | 2 | 182.58 | 145.65 | 183.39 | 174.70 |
+| before | 3 | 180.80 | 151.54 | 189.32 | 205.51 |
+| after | 1 | 166.81 | 151.93 | 179.99 | 197.55 |
+| after | 2 | 168.66 | 155.11 | 195.73 | 189.75 |
+| after | 3 | 194.55 | 148.28 | 183.32 | 194.29 |
+
+Worst slack at 167 MHz (5.988 ns) into the descriptor FIFOs' read enables (`out_data`, `rd_bin`, `rd_gray` and `out_valid`), and into the new take flops.
+
+| Seed | Result queue, before | Result queue, after | Message queue, before | Message queue, after | Take flops, after |
+|---|---|---|---|---|---|
+| 1 | -0.154 ns | 1.143 ns | 0.565 ns | 1.924 ns | 0.709 ns |
+| 2 | -0.364 ns | 1.621 ns | 0.261 ns | 2.148 ns | 1.362 ns |
+| 3 | -0.611 ns | 2.059 ns | 0.329 ns | 1.536 ns | 1.359 ns |
+
+io_clk still misses 167 MHz on every seed, limited by the result queue's read pointer into the arbiter's `res_level_seen` (-0.46 to -0.76 ns), which this change does not touch. The arbiter's own accept still fans out to its grant, the word unpacker's `count_next` and `count_byte`, the sent and dropped strobes and the builder's frame fields, and `count_next` reached -0.431 ns on seed 1. We also tried registering the word unpacker's take before it loads `count_next` and `count_byte`, which relies on the builder's DECIDE cycle. The one flop left on the accept then had -0.012, -0.344 and 0.635 ns on seeds 1 to 3, against 0.748, 0.616 and 0.788 ns for the enables before any change, so it bought nothing in these placements and was left out. rx_clk missed by 0.007 ns on seed 1 on the receive queue's write side, whose logic did not change.
+
+Not run for this change: place and route of the whole chip (`make pnr-seeds`), hold analysis out of context, and the top-level cases other than scan_basic, core_reset_with_results_queued and radius_abort_short_frames, which passed in Verilator (62,351 checks, no failure).
+
