@@ -99,6 +99,14 @@ comes with an io reset (rst_io itself, or rst_ctrl, which also resets io); a
 write-side reset alone would let a reader take a descriptor or byte in the lag
 cycle and cut a frame.
 
+A build abort from core_control resets the builder's control and engines, so
+it is one more reset of the builder. The builder registers it before use, because
+core_control is placed far from the merge tree and the flag could not reach the
+wide registers' resets and enables in one core cycle. The builder therefore runs
+one cycle past the abort and holds back a done raised in that cycle, so
+core_control still sees no done after an abort it has sent. The builder's unit
+tests abort a build in the cycle before its done (`+abort_late`) and check this.
+
 The refusal pulse from io to ctrl is a toggle that clears with clear_io, not with
 the io reset, because an io reset after an odd number of refusals would otherwise
 flip it back and ctrl would report a refusal that never happened.

@@ -59,10 +59,23 @@ module tree_builder #(
     localparam [2:0] ROUTE_LOAD = 3'd1, ROUTE_NODE = 3'd2, ROUTE_LEAF = 3'd3,
                      ROUTE_RUNS = 3'd4, ROUTE_MERGE = 3'd5;
 
-    wire clk          = core_clk;
-    wire control_rst  = rst_core || abort;
+    wire clk = core_clk;
+
+    // The abort is registered here, beside the registers it resets, because
+    // core_control sits far from the builder and its flop could not reach the
+    // merge tree's resets and enables in one core cycle. The builder therefore
+    // runs one cycle past the abort, and a done from that cycle is held back,
+    // so core_control still sees no done after an abort it has sent.
+    reg abort_held;
+    always @(posedge clk)
+        abort_held <= abort;
+
+    wire control_rst = rst_core || abort_held;
     wire clear;
-    wire engine_rst   = control_rst || clear;
+    wire engine_rst  = control_rst || clear;
+    wire control_done;
+
+    assign done = control_done && !abort_held;
 
     // control
     wire        waiting;
@@ -108,7 +121,7 @@ module tree_builder #(
         .clk(clk), .rst(control_rst),
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_copy(cmd_copy), .cmd_area(cmd_area),
         .cmd_count(cmd_count), .cmd_depth(cmd_depth),
-        .busy(busy), .done(done), .done_code(done_code), .done_rows(done_rows),
+        .busy(busy), .done(control_done), .done_code(done_code), .done_rows(done_rows),
         .copy(wr_copy), .depth(depth), .coarse(coarse), .clear(clear), .waiting(waiting),
         .loader_start(loader_start), .loader_address(loader_address), .loader_count(loader_count),
         .loader_store(loader_store), .loader_number(loader_number), .loader_first(loader_first),

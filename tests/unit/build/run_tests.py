@@ -132,6 +132,8 @@ def main():
     jobs.append(("icarus", "n1025_d2", ["+stall=10", "+abort_at=3000"], "PASS"))
     jobs.append(("icarus_timeout", "n2000_d3", ["+stall=20", "+hang_at=30000"], "PASS"))
     jobs.append(("icarus", "n1025_d2", ["+stall=20", "+twice"], "PASS"))
+    jobs.append(("icarus", "n300_d0", ["+stall=0", "+abort_late"], "PASS"))
+    jobs.append(("verilator", "n1025_d2", ["+stall=0", "+abort_late"], "PASS"))
     jobs.append(("verilator_async", "n2000_d7", ["+stall=20"], "PASS"))
     jobs.append(("verilator_async", "n2000_d3", ["+stall=20", "+abort_at=40000"], "PASS"))
     jobs.append(("verilator_async_timeout", "n2000_d3", ["+stall=20", "+hang_at=30000"], "PASS"))
@@ -143,6 +145,7 @@ def main():
     jobs.append(("verilator_async_layer", "layer_n2000_d7", ["+stall=20"], "PASS"))
     # the sort budget starts again at every build
     jobs.append(("verilator_layer", "layer_n3000_d4_equal", ["+stall=10", "+twice"], "PASS"))
+    jobs.append(("verilator_layer", "layer_n2000_d7", ["+stall=0", "+abort_late"], "PASS"))
     jobs.append(("verilator_async_layer", "layer_n2000_d7", ["+stall=20", "+abort_at=60000"], "PASS"))
     if not args.quick:
         jobs.append(("icarus_layer", "layer_n2000_d7", ["+stall=20", "+abort_at=60000"], "PASS"))

@@ -26,6 +26,7 @@ module tb_tree_builder;
     integer abort_at = 0;
     integer hang_at = 0;
     integer twice = 0;
+    integer abort_late = 0;
     integer seed = 1;
 
     // builder
@@ -175,6 +176,22 @@ module tb_tree_builder;
         end
     end
 
+    // no done in the cycle after an abort, and count the dones held back
+    reg     abort_sampled = 1'b0;
+    integer held_dones = 0;
+
+    always @(posedge clk)
+        abort_sampled <= abort;
+
+    always @(negedge clk) begin
+        if (done && abort_sampled) begin
+            $display("FAIL: done in the cycle after an abort at cycle %0d", cycle);
+            unknown = unknown + 1;
+        end
+        if (dut.control_done && !done)
+            held_dones = held_dones + 1;
+    end
+
     // stimulus and sampling on the falling edge, away from the DUT's updates
     task run_build(input issued, output integer code, output integer rows, output integer cycles);
         integer started;
@@ -237,6 +254,7 @@ module tb_tree_builder;
         if ($value$plusargs("abort_at=%d", abort_at)) ;
         if ($value$plusargs("hang_at=%d", hang_at)) ;
         if ($test$plusargs("twice")) twice = 1;
+        if ($test$plusargs("abort_late")) abort_late = 1;
         if ($value$plusargs("seed=%d", seed)) ;
         n = $urandom(seed);
 
@@ -322,6 +340,30 @@ module tb_tree_builder;
             end
             $display("first of two builds done");
             first_taken = 1'b0;
+            clear_tables;
+        end
+
+        // The same build again, aborted in the cycle before its done. This
+        // relies on the second build taking exactly as long as the first, so
+        // it is run with no stalls, and the count of held dones shows the hit.
+        if (abort_late != 0) begin
+            run_build(first_taken, code, rows, cycles);
+            if (code != 0) begin
+                $display("FAIL: build before the late abort ended with code %0d", code);
+                $finish;
+            end
+            first_taken = 1'b0;
+            abort_at = cycles - 1;
+            run_build(1'b0, code, rows, cycles);
+            if (code != -1) begin
+                $display("FAIL: build finished before the late abort");
+                $finish;
+            end
+            if (held_dones != 1) begin
+                $display("FAIL: %0d dones held back by the late abort, expected 1", held_dones);
+                $finish;
+            end
+            $display("aborted a build in the cycle before its done");
             clear_tables;
         end
 

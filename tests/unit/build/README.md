@@ -9,7 +9,8 @@ the sort budget included) on a builder with `SPLIT_RULE = 1`. The `unbounded_`
 case is the layer rule without the budget, which the builder must not match. The
 testbench also checks that every store and index location of the copy is written
 exactly once, that the other copy is never written, that no port is active in
-reset and that the first command is taken in the first cycle after reset.
+reset, that no done follows an abort in the next cycle, and that the first
+command is taken in the first cycle after reset.
 
 The sort-run memory (`sort_run_memory.v`) stands in for the SDRAM and its DMA
 behind the three FIFO ports. It holds the tile area at three words a point (or
@@ -53,3 +54,4 @@ at depth 6 and the twelve-shelf tile at depth 8 each spend the whole budget.
 | `+abort_at=C` | abort the first build after C cycles together with a memory reset, then build again |
 | `+hang_at=C` | stop the memory after C cycles, expect TIMEOUT, reset the memory and build again |
 | `+twice` | run one complete build before the checked one |
+| `+abort_late` | run one complete build, then the same build aborted in the cycle before its done (use `+stall=0`), then the checked one |
