@@ -23,8 +23,7 @@ Regions
 
 The floorplan binds the block RAMs of the two units that talk to pins to regions
 beside those pins. The logic around a block RAM follows it, so the unit moves with
-its memories. The receive clock domain has no block RAM of its own to hold it, so
-its logic is bound to a region beside the receive pins.
+its memories.
 
 .. table:: Regions
 
@@ -42,10 +41,6 @@ its logic is bound to a region beside the receive pins.
    elsewhere  the 174 block RAM   the other 142 block RAMs         A block RAM never takes a site of another
               sites outside the                                    region, so the refinement cannot push a
               two regions                                          region's block RAM out (see below).
-   receive    x 0 to 14,          the flip-flops, LUTs and RAM     The receive MAC, its counters and the
-              y 36 to 62          slices of the receive domain     receive queue's write side must stay
-                                  whose pack cluster holds         beside the receive pins (rows 47 to 50)
-                                  nothing else                     and the receive queue's block RAMs.
    =========  ==================  ===============================  ==============================================
 
 The network region spans only the block RAM row at y = 46, whose 12 sites at
@@ -96,37 +91,24 @@ The receive domain
 
 The receive domain is small (609 flip-flops and distributed RAM cells and about
 170 LUTs in release 1.1.1), and its only fixed points are the input registers in
-the I/O cells at x = 0, rows 47 to 50. Without a region nothing else holds it
-there. On seed 2 of
-release 1.1.1 the receive counters' crossing registers sat at y = 85 to 93 beside
-the control domain they report to, the MAC followed them, and its error flag at
-(36,90) reached the write commit flag at (14,14) through 7.52 ns of routing
-(rx_clk 111.17 MHz).
+the I/O cells at x = 0, rows 47 to 50. On seed 2 of release 1.1.1 the receive
+counters' crossing registers sat at y = 85 to 93 beside the control domain they
+report to, the MAC followed them, and its error flag at (36,90) reached the write
+commit flag at (14,14) through 7.52 ns of routing (rx_clk 111.17 MHz). The MAC now
+registers its verdict, so that path is split in two (runs/rx-reset-rewind).
 
-flow/floorplan.py finds the domain after packing. It takes every flip-flop and
-RAM slice on the receive clock and every LUT whose loads are all in the domain,
-block RAM pins aside. It then rebuilds the pack clusters from the connections
-that the packer keeps inside a slice (a LUT output into a flip-flop's data input,
-the carry, the wide-function muxes and the RAM write ports) and binds a cluster
-only if every cell of it is in the domain. On the netlist of runs/pnr-seeds-closure
-that binds 573 cells. The 213 cells in clusters that also hold other logic are
-left free: the counters' carry chains,
-whose LUTs also drive logic outside the domain, and parts of the write sides of
-the two receive FIFOs. They follow the bound cells. The script stops the flow if
-no cell is on the receive clock, because the region would then hold nothing.
-
-This avoids the way in which a logic region stopped the placer before (see
-below). The static placer spreads cells without regard to regions, only its
-legaliser and the refinement after it test them, and the legaliser never rips up
-a cell of a cluster to make room. A region that is barely larger than its cells can then fill
-up with other units' clusters, and a cluster that joins a bound cell to a free one
-of another unit must find room for both inside. The receive region holds about
-four times the domain, and no bound cluster reaches outside it.
+A region beside the receive pins that bound only the receive domain's clusters
+(573 cells, every cell of each bound pack cluster on the receive clock) placed
+and routed all four seeds of runs/pnr-seeds-closure, with 1.8 to 2.4 ns of rx_clk
+slack. On the next netlist, seeds 2 and 3 then stayed in the static placer's strict
+legaliser for more than half an hour, as the regions described below did, while
+seeds 1 and 4 went on. The region is therefore not used, and the receive domain is
+placed freely.
 
 What is not constrained, and why
 --------------------------------
 
-Apart from the receive domain, only block RAMs are bound. Binding the network
+Only block RAMs are bound. Binding the network
 unit's LUTs and flip-flops to its region stopped the placer: nextpnr packs a LUT
 with the flip-flop it drives and places a carry chain as one cluster, and at a
 unit's boundary such a pair can join a cell of the network unit with a cell
