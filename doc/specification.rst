@@ -327,6 +327,9 @@ Batch timing
 The leaf locator's ring has three turns of three cycles each (node address, table
 read, compare). A query enters on a free turn, comes round D + 1 times and leaves
 3(D + 1) cycles later, so the ring finishes three queries every 3(D + 1) cycles.
+The compare registers only the split decision beside both children's heap
+numbers, and the node address cycle picks the child, to keep the table read, the
+split compare and the child select out of one cycle.
 Queries reach the ring through a two-entry queue and leave it through another. The
 first keeps the transform moving while the ring is full, so a bubble behind the
 query just taken never meets a turn that has just come free. The second lets

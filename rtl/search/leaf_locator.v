@@ -3,7 +3,9 @@
 // compare), so three queries share the ring and the table is read every
 // cycle. Queries reach the ring through a two-entry queue and leave it
 // through another, in order, and a query that reaches its leaf before its
-// turn or finds the output queue full goes round again.
+// turn or finds the output queue full goes round again. The compare stage
+// registers only its decision and both candidate children, and the address
+// stage picks the child, so the table read and the compare stay apart.
 module leaf_locator (
     input  wire        clk,
     input  wire        rst,
@@ -31,12 +33,18 @@ module leaf_locator (
     // slot = {valid, order[1:0], saturated, query[14:0], point[47:0], levels[3:0], heap[8:0]}
     localparam WIDTH = 80;
 
-    reg [WIDTH-1:0] slot_a, slot_b, slot_c;
+    reg [WIDTH-1:9] slot_a;
+    reg [WIDTH-1:0] slot_b, slot_c;
     reg [17:0]      node;
     reg [1:0]       order_in, order_out;
     reg             held_valid;
 
-    assign node_address = {copy, slot_a[8:0]};
+    // address stage
+    reg        go_left_a;
+    reg [8:0]  left_a, right_a;
+    wire [8:0] heap_a = go_left_a ? left_a : right_a;
+
+    assign node_address = {copy, heap_a};
 
     // compare stage
     wire        c_valid     = slot_c[79];
@@ -50,7 +58,6 @@ module leaf_locator (
     wire [15:0] coord = dimension == 2'd0 ? c_point[47:32] :
                         dimension == 2'd1 ? c_point[31:16] : c_point[15:0];
     wire        go_left = $signed(coord) < $signed(node[15:0]);
-    wire [8:0]  child = go_left ? {c_heap, 1'b1} : {c_heap + 8'd1, 1'b0};
 
     // Ready is registered and the input queue has a second entry, so the
     // transform keeps moving and squeezes out its bubbles while the ring is
@@ -86,33 +93,44 @@ module leaf_locator (
             second_payload <= {in_saturated, in_query, in_point};
     end
 
-    // ring
+    // Ring. A new query or a query at its leaf gets the same heap on both
+    // sides, so the decision registered with it has no effect.
     always @(posedge clk) begin
         if (rst) begin
-            slot_a    <= {WIDTH{1'b0}};
+            slot_a    <= {(WIDTH-9){1'b0}};
+            left_a    <= 9'd0;
+            right_a   <= 9'd0;
             slot_b    <= {WIDTH{1'b0}};
             slot_c    <= {WIDTH{1'b0}};
             order_in  <= 2'd0;
             order_out <= 2'd0;
         end else begin
             if (c_free) begin
-                slot_a <= {queue_valid, order_in, queue_payload, depth, 9'd0};
+                slot_a  <= {queue_valid, order_in, queue_payload, depth};
+                left_a  <= 9'd0;
+                right_a <= 9'd0;
                 if (queue_valid)
                     order_in <= order_in + 2'd1;
             end else if (at_leaf) begin
-                slot_a <= slot_c;
+                slot_a  <= slot_c[WIDTH-1:9];
+                left_a  <= slot_c[8:0];
+                right_a <= slot_c[8:0];
             end else begin
-                slot_a <= {1'b1, c_order, c_payload, c_levels - 4'd1, child};
+                slot_a  <= {1'b1, c_order, c_payload, c_levels - 4'd1};
+                left_a  <= {c_heap, 1'b1};
+                right_a <= {c_heap + 8'd1, 1'b0};
             end
-            slot_b <= slot_a;
+            slot_b <= {slot_a, heap_a};
             slot_c <= slot_b;
             if (leaving)
                 order_out <= order_out + 2'd1;
         end
     end
 
-    always @(posedge clk)
-        node <= node_data;
+    always @(posedge clk) begin
+        node      <= node_data;
+        go_left_a <= go_left;
+    end
 
     // The output queue lets two queries leave in consecutive cycles. A single
     // register would send the second one round a whole turn, which sets the

@@ -253,6 +253,31 @@ Rows is the leaf's row count and D the depth. D + 1 is the locator's rate, and 2
 
 At depth 6 a 256-point leaf takes 16 cycles at k = 1, so the two lanes answer 11.25 million queries a second at 90 MHz. At depth 8 the locator sets the pace at 9 cycles. The k = 8, D = 8 batch runs 3% over its bound, because small leaves let one lane's 32-entry result buffer fill while the record gatherer waits on the other lane. With a 64-entry buffer the same batch took 7,256 cycles, 1% over, which we did not think worth another 34 distributed RAM cells a lane.
 
+## Locator child select
+
+In the routed image of the whole chip the worst core_clk class of several seeds ran from the locator's node register into the heap field of its address slot. On seed 2 it missed by 0.962 ns:
+
+```
+-0.962 | search.lane1.locator.node_TRELLIS_FF_Q_16 | search.lane1.locator.slot_a_TRELLIS_FF_Q_6.DI | 3.18 / 8.90 | (113,35) | (90,32)
+```
+
+The cycle held the dimension select, the 16-bit signed split compare, the child select and the ring's three-way slot choice, so three LUT4 levels followed the carry chain and every one of them added a hop of routing between the node register beside the block RAM and the slots. The address cycle, in contrast, only drove the table's address pins from a register.
+
+The compare cycle now registers the split decision (`go_left_a`) and both candidate children (`left_a`, `right_a`, heap 2i + 1 and 2i + 2), and the address cycle picks one with a LUT4 per bit on its way to the table and to `slot_b`. A new query gets heap 0 on both sides and a query held at its leaf its own heap, so the decision is ignored for them. The ring keeps its three cycles and every query takes the same turns as before, so the batch cycle counts of `gen_cases.py` and the specification are unchanged. The cost is 3 LUT4 and 10 flip-flops a lane in `ooc_lane_front`.
+
+`ooc_lane_front` before and after, routed Fmax in MHz, with the worst slack of the locator compare at 120 MHz (node or query register into the ring before, into `go_left_a` after):
+
+| Change | Seed 1 | Seed 2 | Seed 3 | Compare slack, seeds 1 / 2 / 3 (ns) |
+|---|---|---|---|---|
+| before | 134.30 | 137.10 | 138.03 | 0.887 / 1.039 / 1.088 |
+| child select in the address cycle | 191.98 | 196.35 | 190.66 | 3.422 / 3.449 / 3.194 |
+
+The compare path fell from 2.61 ns of logic and 4.83 ns of routing (seed 1) to 1.92 ns and 2.99 ns. The worst path of the lane front is now the block RAM's clock-to-output into the node register (4.26 ns logic, 0.95 ns routing).
+
+The whole `search_core` with the change came out at 126.07, 126.37 and 133.40 MHz on seeds 1 to 3, all passing 120 MHz. The locator compare into `go_left_a` is the worst path of seed 2 (0.420 ns of slack at 120 MHz, 2.71 ns logic and 5.21 ns routing) and has 1.540 and 1.215 ns on seeds 1 and 3, where a store read (seed 1) and the sequencer's reserve check (seed 3) are worst. In the core, Yosys maps the dimension select to two LUT4 levels ahead of the carry chain and the signed result to two LUT4 levels behind it, against one and one in `ooc_lane_front`. The next step here, if the full chip needs it, is an unsigned compare with both sign bits inverted, which leaves the carry out as the result. On the parent commit the core's seed 2 came out at 128.87 MHz, with the old form of this class worst (0.573 ns, node register into `slot_a`, 2.56 ns logic and 5.20 ns routing), so in the whole core the change gained nothing on that seed. Seeds 1 and 3 were not placed again on the parent commit.
+
+`tests/unit/search/run_tests.sh tiny mid` passes (9 passed, 0 failed), and so do the top-level cases scan_basic, build_swap and radius_mixed in Verilator (33,801 checks, 0 failed). With the two candidates swapped in a copy of the locator, tb_search_core fails the tiny suite (4 passed, 7 failed). The full-chip seeds were not routed again with this change.
+
 ## Not checked
 
 Timing to and from the ports of each harness is not constrained out of context. The whole core was placed alone, not with the builder, network and memory units around it. Hold time and the other seeds were not examined.
