@@ -221,3 +221,34 @@ radius-growth` (+1.5% LUTs, +0.6% flip-flops), the top-level testbench's CI case
 in Verilator (422,776 checks, 0 failed, and the host's loss check 215 passed) and
 rx_errors and scan_basic under Icarus (3,976 checks, 0 failed), outside CI. The
 gate-level, coverage and long runs were not made.
+
+## Second attempt: commit 9785224
+
+Commit 9785224 carries the floorplan and packer change above together with the
+fixes at the ports, the MAC's registered verdict and the frame queues without
+their FIFOs' own full compare. `make -j4 pnr-seeds` ran from a clean clone of it
+beside a clean-clone CI run and five other engineers' runs, with no allow-fail
+option.
+
+| Seed | rx_clk | io_clk | core_clk | ctrl_clk | Note |
+|---|---|---|---|---|---|
+| 1 | 175.65 | 140.08 | 107.40 | 81.25 | met, hold 0 negative |
+| 2 | placement stopped by hand | | | | strict legaliser from 06:02 to 06:32 |
+| 3 | placement stopped by hand | | | | strict legaliser from 06:02 to 06:32 |
+| 4 | 174.00 | 116.92 (not met) | 97.26 | 66.95 | |
+
+Seeds 2 and 3 printed "Strict legalising 45195 cells..." and nothing more for half
+an hour, the way logic regions had stopped the placer before (doc/floorplan.rst,
+"What is not constrained, and why"), while the floor trial above had legalised all
+four seeds with the same region on the netlist of 3fdbfcf. The receive region was
+therefore taken out (commit b104420). Seed 4 missed io_clk on the class that seed 1
+of the trial had shown:
+
+    -0.553 | net.result_queue.desc_fifo.out_valid_TRELLIS_FF_Q | net.result_queue.desc_fifo.rd_bin_TRELLIS_FF_Q.CE | 1.48 / 7.08 | (12,27) | (9,24)
+
+The descriptor FIFOs of the result and message queues now register the arbiter's
+take (runs/ooc-net, "Descriptor FIFO take"), the builder registers core control's
+abort (runs/build-abort), and the leaf locator selects the child in its address
+cycle (runs/ooc-search, "Locator child select"). The release run of the next
+commit, 6fd0063, is the third attempt (runs/release-run, "Release 1.2"). The
+placement of seed 1 is placement-9785224-s1.png.
