@@ -576,12 +576,13 @@ plan before the RTL changed.
 Review of the reset and abort rules
 -----------------------------------
 
-The changed rules were read by a reviewer who had no part in them, from the
-requirements and the documents alone, working an io reset at each byte of each
-host message, each core-reset cause with frames in the result FIFO, and a build
-and batch right behind an abort time-out. The io reset at every byte, each cause
+A reader who had no part in the changed rules got only the requirements and the
+documents, and worked an io reset at each byte of each host message, each
+core-reset cause with frames in the result FIFO, and a build and batch right
+behind an abort time-out through them. The io reset at every byte, each cause
 with a running core clock and a TIMEOUT above the drop time, and the abort
-followed by a build and batch held. The rows below are what it found.
+followed by a build and batch held. The rows below are the faults and gaps the
+reading showed.
 
 .. list-table::
    :header-rows: 1

@@ -131,12 +131,10 @@ less than the network and upload units'.
 Placement
 ---------
 
-.. image:: ../runs/pnr-seeds-closure/placement-s4.png
+.. image:: ../runs/release-run/placement-cebe82d-s1.png
 
 The picture is drawn by scripts/placement_picture.py from the routed netlist of
-seed 4 with the receive region and the narrow sdram region, the one seed of that
-run to meet every clock (runs/pnr-seeds-closure). The memory unit sits on the
-right between the rows at y = 46 and 70 beside the SDRAM pins, the builder above
-it, and the network unit on the left beside the PHY pins with the receive domain
-at its pins. Blue is the network unit, red the memory unit, yellow the control
+seed 1 of release 1.2 (runs/release-run, "Release 1.2"). The memory unit sits on
+the right beside the SDRAM pins, the builder above it, and the network unit on
+the left beside the PHY pins. Blue is the network unit, red the memory unit, yellow the control
 domain, green the tree builder, purple the search and cyan the packer.

@@ -1,9 +1,85 @@
 # Release runs
 
+## Release 1.2: commit cebe82d
+
+Commit cebe82d is release 1.1.1 with the defects at the ports fixed (doc/design_review.rst,
+"Defects at the ports" and "Review of the reset and abort rules"), the search suites'
+two checks that could not fail, and the place-and-route fixes of
+runs/pnr-seeds-closure, whose third attempt this is. `make release` ran from a
+clean clone of it beside a clean-clone CI run of the same commit, and its routed lane
+took 93 minutes (07:04 to 08:37). An earlier start on 6fd0063 was stopped after 25 minutes,
+because that commit's VERSION register still read 1.1.
+
+| Part | Figure | Result |
+|---|---|---|
+| checkout | commit cebe82d, 0 changed files | pass |
+| pins | pytest passed | pass |
+| tb-long | 12 long cases, 12,710,679 checks passed, 0 failed, and the host's loss check (1,068 passed) | pass |
+| coverage | 94.5% of rtl lines (3,874 of 4,101) | pass |
+| gate-smoke | still compiling the synthesized netlist when this record was written | not seen |
+| four-state | runs after gate-smoke, not yet run when this record was written | not seen |
+| pnr-seeds | seeds 1 to 4 met; 4 of 4 met, committed seed 1 met | pass |
+| crossings | 142 groups on each of the four seeds, all within bound | pass |
+| io-packing | 51 RGMII and SDRAM pins, 82 registers, all in I/O cells (seed 1) | pass |
+| pack | bitstream of seed 1, 1,474,175 bytes | pass |
+
+| Seed | rx_clk | io_clk | core_clk | ctrl_clk |
+|---|---|---|---|---|
+| 1 (committed) | 166.22 | 143.76 | 100.32 | 79.28 |
+| 2 | 166.33 | 142.45 | 99.99 | 78.90 |
+| 3 | 168.72 | 140.86 | 102.01 | 82.09 |
+| 4 | 151.03 | 145.07 | 103.37 | 74.40 |
+
+Figures in MHz from nextpnr's own report, against 125, 125, 90 and 50.
+Every seed placed and routed within the 90-minute bound, but seed 4's router took
+4,398 s (3,530 s with 7,108 arcs left, 4,210 s with 232), and the seed finished
+about two minutes before its bound. Hold: 91,839 to 91,851 same-clock endpoints
+a seed, none negative, smallest 0.408 ns. check_regions found all 164 block RAMs
+in their regions on every seed. The router's last lines of seed 4:
+
+    Info:     563000 |   184170     371331 |  294   650 |      7108|      16.60    3530.06|
+    Info:     603000 |   200791     393615 |  394   577 |       232|      43.94    4209.91|
+    Info: Router1 time 4398.31s
+
+| Long case | Figure |
+|---|---|
+| long_batch_k1 | last result 2,914.6 us after the transform, 11.243 million queries a second |
+| long_k8_rate | 14,338.5 us, 2.285 million a second |
+| long_radius_k1 (16,406 of 32,768 records kept) | 2,907.9 us, 11.269 million a second |
+| long_radius_k8_rate (the same radius) | 11,610.8 us, 2.822 million a second at the port |
+| long_build_during_batches, equal, gaps | trees ready 23.98, 26.17, 27.53 ms after BUILD, every batch within 3,581.3 us |
+
+The worst paths of seed 1 (slack in ns, logic / routing):
+
+    1.143 | builder.multiway.taken[15]_TRELLIS_FF_Q | builder.multiway.winner_spent_TRELLIS_FF_Q.DI | 2.60 / 7.37 | (123,68) | (117,49)   core_clk
+    1.984 | net.rx_queue.data_fifo.sync_rd_flag_to_wr.stage2_TRELLIS_FF_Q | net.rx_queue.desc_fifo.mem.0.6$DPRAM_COMB3.WRE | 1.92 / 4.10 | (2,35) | (9,39)   rx_clk
+    1.044 | mem.run_read_fifo.wr_bin_TRELLIS_FF_Q_9 | mem.run_read_fifo.mem.0.0.ADA3 | 2.00 / 4.96 | (124,48) | (114,46)   io_clk
+    7.386 | control_domain.sequencer.copy_stale[0]_TRELLIS_FF_Q | control_domain.sequencer.op_radius_TRELLIS_FF_Q_9.CE | 2.20 / 10.42 | (26,74) | (19,50)   ctrl_clk
+
+None of the classes that failed on the trial floorplan (the builder abort, the
+leaf locator's slot_a, the result queue's descriptor enables) is among these. The
+receive queue's hold flags into its descriptor RAM lead rx_clk again, now with
+1.98 ns, where they were 0.386 ns on seed 1 of 3af8898 with the reset in the cone.
+
+Before and after, on the seeds that failed in release 1.1.1:
+
+| Seed | Release 1.1.1 (3fdbfcf) | Release 1.2 (cebe82d) |
+|---|---|---|
+| 1 | met (145.20 / 138.91 / 103.47 / 77.86) | met (166.22 / 143.76 / 100.32 / 79.28) |
+| 2 | rx 111.17 and core 89.33 not met | met (166.33 / 142.45 / 99.99 / 78.90) |
+| 3 | met (161.86 / 130.46 / 95.61 / 73.25) | met (168.72 / 140.86 / 102.01 / 82.09) |
+| 4 | router stopped by the 90-minute bound | met (151.03 / 145.07 / 103.37 / 74.40), router 4,398 s |
+
+Not run in this release run: the protocol model (make model), the accuracy and ICP
+studies (the model and the split rule are unchanged since release 1.1), and the
+I/O timing runs (make tb-io-timing), whose budgets have not changed.
+
+![placement of seed 1 of cebe82d](placement-cebe82d-s1.png)
+
 ## Release 1.1.1: commit 3fdbfcf
 
 Commit 3fdbfcf is release 1.1 with the sequencer's fix for an abort that times
-out (README, "Abort that times out"), whose case returns to CI. `make release` ran
+out (doc/release_notes.rst, "Not met or open at release 1.1.1", row "Abort that times out"), whose case returns to CI. `make release` ran
 from a clean clone of it alongside the last 25 minutes of the run of 3af8898 and
 two clean-clone CI runs, and took 109 minutes, most of it seed 4 in the router
 until the 90-minute bound.
