@@ -85,7 +85,7 @@ scripts/check_io_packing.py (every RGMII and SDRAM pin register in its I/O cell)
 
 ## Status
 
-Release 1.2 (commit cebe82d) is the current release. `make release` passed eight of its ten parts from a clean clone, among them all four seeds meeting every clock, setup and hold; its gate-level smoke test and four-state run were still running when this was written, so they are not recorded (runs/release-run, "Release 1.2"). It is release
+Release 1.2 (commit cebe82d) is the current release. `make release` passed all ten of its parts from a clean clone, and all four seeds met every clock, setup and hold (runs/release-run, "Release 1.2"). It is release
 1.1.1 with the defects at the ports fixed (every core reset and a drain time-out
 now drop the result frames left in the result FIFO before the end status, and ctrl
 drops a host message that an io reset cuts), two search-suite checks that could
@@ -115,8 +115,8 @@ open".
 | Pins and I/O standards | every port | 56 ports in 4 banks, checked against the package database | make pins, release run of cebe82d | met |
 | External interface budgets | each with its assumed figures marked | unchanged since release 1.0.1, on assumed figures (doc/interface.rst, "Timing budgets") | make tb-io-timing, not run again for release 1.2 | met, figures assumed |
 | Line coverage of rtl/ | at least 90% | 94.5% (3,874 of 4,101 lines) | make coverage, release run of cebe82d | met |
-| Smoke test on the synthesized netlist | scan_basic passes | the release run's gate-smoke part was still compiling the netlist when this was written, so no figure is recorded for release 1.2; release 1.1.1 passed (3,764 checks) | make gate-smoke, release run of cebe82d | not seen |
-| Four-state run in Icarus | no unknown control output after reset | not yet run in the release run, which runs it after gate-smoke; in CI's clean-clone run the Icarus cases pass | make four-state, release run of cebe82d | not seen |
+| Smoke test on the synthesized netlist | scan_basic passes | 3,764 checks passed, 0 failed, 1,571 s | make gate-smoke, release run of cebe82d | met |
+| Four-state run in Icarus | no unknown control output after reset | no X or Z on any checked port or control signal; a planted X on batch_ready is caught | make four-state, release run of cebe82d | met |
 | Bitstream | packs | 1,474,175 bytes from the routed image of seed 1 | make pack, release run of cebe82d | met |
 | CI | about 20 minutes | 15 of 15 checks in 11 minutes beside a release run | clean-clone `.ci/run` of cebe82d | met |
 | Hand-off | pin and bank plan, clock and reset plan, floorplan, interface | doc/pins.rst, doc/clocks_resets.rst, doc/floorplan.rst, doc/interface.rst | documents | written |
@@ -143,7 +143,6 @@ open".
 
 | Item | State and reason |
 |---|---|
-| Release 1.2's gate-level smoke test and four-state run | The release run of cebe82d was still compiling the synthesized netlist for scan_basic when the work was landed, and runs the four-state check after it, so neither figure exists for release 1.2. Both passed on release 1.1.1, and gate-top (the top level's own logic as its netlist) passes in CI. |
 | Seeds | All four seeds met every clock in the release run of cebe82d, but seed 4's router took 4,398 s and the whole run of that seed about 88 of its 90 minutes, so a small change can put a seed past the bound again. Seeds 2 and 4 of 3fdbfcf, and seeds of c4b51f2, ce5c0c5 and 2aff385, had stopped in the router; the narrow sdram region ended the crowding that caused it (runs/pnr-seeds-closure). A seed that does not route within the bound counts as not met. |
 | RGMII receive margins | 0.19 and 0.20 ns on assumed figures (clock tree insertion, the 25 ps DELAYG tap, the PHY's valid window); the first things to measure on a board. |
 | Icarus | CI runs only the two shortest top-level cases under Icarus, which is about thirty times slower than Verilator. |

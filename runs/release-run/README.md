@@ -6,18 +6,18 @@ Commit cebe82d is release 1.1.1 with the defects at the ports fixed (doc/design_
 "Defects at the ports" and "Review of the reset and abort rules"), the search suites'
 two checks that could not fail, and the place-and-route fixes of
 runs/pnr-seeds-closure, whose third attempt this is. `make release` ran from a
-clean clone of it beside a clean-clone CI run of the same commit, and its routed lane
-took 93 minutes (07:04 to 08:37). An earlier start on 6fd0063 was stopped after 25 minutes,
+clean clone of it beside a clean-clone CI run of the same commit and passed all
+ten parts. Its routed lane took 93 minutes (07:04 to 08:37) and the whole run 108. An earlier start on 6fd0063 was stopped after 25 minutes,
 because that commit's VERSION register still read 1.1.
 
 | Part | Figure | Result |
 |---|---|---|
 | checkout | commit cebe82d, 0 changed files | pass |
-| pins | pytest passed | pass |
+| pins | pytest 145 passed | pass |
 | tb-long | 12 long cases, 12,710,679 checks passed, 0 failed, and the host's loss check (1,068 passed) | pass |
 | coverage | 94.5% of rtl lines (3,874 of 4,101) | pass |
-| gate-smoke | still compiling the synthesized netlist when this record was written | not seen |
-| four-state | runs after gate-smoke, not yet run when this record was written | not seen |
+| gate-smoke | scan_basic 3,764 passed, 0 failed, 1,571 s | pass |
+| four-state | 0 unknown values after reset, planted X on batch_ready caught | pass |
 | pnr-seeds | seeds 1 to 4 met; 4 of 4 met, committed seed 1 met | pass |
 | crossings | 142 groups on each of the four seeds, all within bound | pass |
 | io-packing | 51 RGMII and SDRAM pins, 82 registers, all in I/O cells (seed 1) | pass |
