@@ -53,13 +53,17 @@ answers ARP requests for its address and accepts IPv4 UDP frames addressed to it
 on its UDP port (default 20,046). IPv4 frames with options, fragments, a bad header
 checksum or another protocol are dropped and counted. The UDP checksum is ignored
 on receive and sent as zero. Frames with a bad FCS, shorter than 64 bytes or
-longer than 1,522 bytes are dropped and counted.
+longer than 1,522 bytes are dropped and counted. The receive side takes a frame
+behind any number of preamble bytes (0x55) before the SFD, none included. A frame
+with any other byte ahead of its SFD is ignored and counted nowhere.
 
-Every reply and every result or status frame goes to the source MAC address, IP
-address and UDP port of the last accepted host frame. That reply address survives
-an io reset, so the status frame of an aborted batch still reaches the host, and
-is cleared only by a ctrl reset. The largest UDP payload is 1,472 bytes. Sent
-frames carry DF set, TTL 64 and an identification that counts UDP frames from
+Every reply other than an ARP reply, which goes to the requester (the sender
+addresses in its request), and every result or status frame goes to the source
+MAC address, IP address and UDP port of the last accepted host frame. That reply
+address survives an io reset, so the status frame of an aborted batch still
+reaches the host, and is cleared only by a ctrl reset. The largest UDP payload is
+1,472 bytes. Sent frames carry the engine's MAC address, IP address and UDP_PORT
+as their source, DF set, TTL 64 and an identification that counts UDP frames from
 zero.
 
 The PHY must run at 1 Gb/s with in-band status enabled and must add its internal
@@ -110,7 +114,8 @@ byte is the message type.
 
 A message whose length disagrees with its fields, whose count is out of range
 (including a register message with n = 0), or whose type is unknown is dropped and
-counted in RX_UNKNOWN. Nothing is sent back for it.
+counted in RX_UNKNOWN. An empty UDP payload, which has no type byte, is dropped and
+counted in RX_DROPPED with the malformed frames. Nothing is sent back for either.
 
 In a RESULT record an empty neighbor slot has distance 2\ :sup:`34` - 1 and index
 0x3FFF. The host must test the distance, because 0x3FFF is also the index of a real
@@ -179,7 +184,7 @@ frame writes its points at the offset it carries, so frames may be resent, lost 
 reordered. A data frame whose identifier differs from the area's starts the area
 again: the bitmap and count are cleared and the new identifier is stored before
 the frame's points are written. A point beyond the area (16,384 tile points,
-32,768 scan points) drops the whole frame.
+32,768 scan points) drops the whole frame, which is counted in RX_UNKNOWN.
 
 An area is complete for a length L when its count equals L and its high-water mark
 is at most L. Every accepted build or batch holds a claim on its area from its
@@ -216,7 +221,8 @@ the first failure refuses it with a BUILD_REFUSED status frame:
    depth above 8 or a depth whose leaves fall outside min(N, 8) to 320 points.
 2. No other build may be running, and a copy must be free of batches: code BUSY.
 3. The area must hold the named tile id and be complete for the point count: code
-   INCOMPLETE.
+   INCOMPLETE, or TIMEOUT when io does not answer this check within one TIMEOUT
+   period.
 
 An accepted build claims its tile area and a target copy. The target is a copy
 that neither the running nor the waiting batch holds. An EMPTY copy is preferred
@@ -224,6 +230,12 @@ that neither the running nor the waiting batch holds. An EMPTY copy is preferred
 build finishes, the copy becomes READY with the tile id, a BUILD_DONE status frame
 reports the depth and the rows used, and the tile area is released. If the other
 copy held the same tile id it becomes EMPTY, after its batch ends if one holds it.
+
+If core does not take an accepted build within one TIMEOUT period, the build ends
+BUILD_ABORTED with code TIMEOUT and its target copy in the copy field, and the
+tile area is released. ctrl resets core, and the reset has its usual effects
+(specification, "Resets"), so both copies become EMPTY and a running batch ends
+BATCH_ABORTED with code TIMEOUT.
 
 Batch
 ~~~~~
@@ -432,12 +444,16 @@ Status frames
    3       copy             copy used (0 or 1), 0xFF where none
    4-5     id               batch number for batch kinds, tile id for build kinds, area for
                             DATA_REFUSED
-   6-7     tile id          tile id of the build or of the batch's copy
+   6-7     tile id          tile id of the build or of the batch's copy, and for
+                            BATCH_REFUSED the tile id that the BATCH named
    8-11    count            records sent (batch kinds) or points built (build kinds)
    12-13   frames           result frames sent (batch kinds) or rows used (build kinds)
-   14      depth            depth used (build kinds)
+   14      depth            depth used (build kinds), and for BUILD_REFUSED the requested
+                            depth (bits 3:0 of the BUILD's depth field)
    15      pad              zero
-   16-17   aborts           batches aborted since the previous status frame
+   16-17   aborts           BATCH_ABORTED frames queued since ctrl took the previous status
+                            frame to send, this frame's own and any queued behind it
+                            included
    18-19   refused          data frames refused since the previous status frame
    20-23   dropped queries  records dropped by the rejection radius in the frames that
                             left (BATCH_DONE, BATCH_ABORTED), otherwise zero
@@ -445,6 +461,13 @@ Status frames
            neighbors        left (BATCH_DONE, BATCH_ABORTED), otherwise zero
    28-31   pad              zero
    ======  ===============  ==================================================================
+
+ctrl fills in the aborts and refused fields when it takes a status frame from its
+queue to send it. When the link returns to the held BATCH_ABORTED frames of a
+running and a waiting batch, the running batch's frame carries 2 in its aborts
+field and the waiting batch's frame 0. After an ABORT with the link up, ctrl has
+usually sent the running batch's frame before the waiting batch's is queued, so
+each carries 1.
 
 .. table:: Status codes
 
@@ -488,12 +511,13 @@ addresses return zero.
    0x001C   UDP_PORT         RW      0x00004E4E   UDP port in bits 15:0
    0x0020   STATUS           RO      see below    link and engine state
    0x0024   COPY_TILES       RO      0x00000000   tile id of copy 0 (15:0) and copy 1 (31:16), zero for
-                                                  an EMPTY copy
+                                                  an EMPTY copy and not defined for a BUILDING one
    0x0028   LAST_BUILD       RO      0x00000000   depth (3:0), rows used (26:16) of the last build
    0x002C   CONTROL          RW      0x00000002   bit 0 abort (write 1, reads 0), bit 1 MDIO link poll
    0x0030   MDIO_COMMAND     RW      0x00000000   bit 31 start, bit 26 read, 25:21 PHY address, 20:16
                                                   register, 15:0 write data
-   0x0034   MDIO_DATA        RO      0x00000000   bit 31 busy, 15:0 last read data
+   0x0034   MDIO_DATA        RO      0x00000000   bit 31 busy, 15:0 read data of the last MDIO_COMMAND
+                                                  read
    0x0040   TIMEOUT          RW      0x0000C350   cross-domain wait limit in ctrl cycles (1 ms)
    0x0044   RADIUS_SQUARED   RW      0xFFFFFFFF   square of the rejection radius in mm², 0xFFFFFFFF
                                                   for no rejection (see "Rejection radius")
@@ -512,7 +536,10 @@ addresses return zero.
    4       build running
    6:5     copy 0 state (0 EMPTY, 1 BUILDING, 2 READY)
    8:7     copy 1 state
-   12:9    data areas complete for their last claim: tile 0, tile 1, scan 0, scan 1
+   12:9    data areas complete for their last claim (tile 0, tile 1, scan 0, scan 1).
+           A bit is set when the last BUILD or BATCH claim of its area found the
+           area complete and holding the named id. It is clear before the first
+           claim and after an io reset.
    13      io in reset
    14      core in reset
    ======  =========================================================================
@@ -533,7 +560,9 @@ is read as a snapshot taken when the read reaches it.
    =======  =====================  ======================================================
    Address  Name                   Counts
    =======  =====================  ======================================================
-   0x0100   RX_GOOD                frames received with a good FCS
+   0x0100   RX_GOOD                frames of 64 to 1,522 bytes received with a good FCS,
+                                   no RX_ER and room in the receive FIFO, whether
+                                   addressed to the engine or not
    0x0104   RX_FCS_ERRORS          frames with a bad FCS or with RX_ER asserted
    0x0108   RX_DROPPED             frames not for us, shorter than 64 or longer than 1,522
                                    bytes, received while the receive FIFO was full, or
@@ -717,6 +746,12 @@ clients' word selects never reach the DQ output registers at the device's edge.
    ===========================================  ============  ========================
    tIS, tIH of the part                         1.5, 0.8      (A) 256 Mbit x16, CL 3
    tAC, tOH of the part                         5.4, 2.7      (A)
+   tRCD, tRP of the part                        20, 20        (A)
+   tRAS of the part                             44            (A)
+   tRC, tRFC of the part                        66, 66        (A)
+   tWR of the part                              15            (A)
+   tMRD of the part                             2 clocks      (A)
+   refreshes of the part in 64 ms               8,192         (A)
    PIO output register, clock to pad cell       1.02          (A) Trellis
    ODDRX1F, clock to pad cell                   0.74          (A) Trellis
    LVCMOS33 output pad                          1.82 to 2.19  (A) Trellis

@@ -159,10 +159,11 @@ leaves below each child. Its split is chosen as follows.
    lo ≤ c ≤ hi, with lo = max(n - 320 · 2\ :sup:`r`, s\ :sub:`min` · 2\ :sup:`r`, 1) and
    hi = min(320 · 2\ :sup:`r`, n - s\ :sub:`min` · 2\ :sup:`r`, n - 1). The median is
    clamped into that range.
-6. Layer test. Among the ranks m - 128 to m + 128, find where the keys within 32 mm
-   of key[m] start (a) and stop (b, the first rank past them). The start is known
-   only when a > m - 128, because the key before it is outside the window, and the
-   stop only when b ≤ m + 128. At the ends of the node both are known.
+6. Layer test. Among the ranks m - 128 to m + 128, find where the keys with
+   \|key - key[m]\| ≤ 32 mm start (a) and stop (b, the first rank past them). The
+   start is known only when a > m - 128, because the key before it is outside the
+   window, and the stop only when b ≤ m + 128. At the ends of the node both are
+   known.
 7. Where fewer than 64 keys form that layer (b - a < 64), the gap search decides.
    It looks at positions i from m - 16W - 8 to m + 16W + 8 and keeps those whose
    snapped cut lies within 8 ranks of i. Snapping rounds half up to a multiple of
