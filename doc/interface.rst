@@ -504,7 +504,7 @@ addresses return zero.
    Address  Name             Access  Reset        Meaning
    =======  ===============  ======  ===========  ====================================================
    0x0000   ID               RO      0x4E4B4E4E   identifies the image
-   0x0004   VERSION          RO      0x00010002   major (31:16), minor (15:0)
+   0x0004   VERSION          RO      0x00010003   major (31:16), minor (15:0)
    0x0010   MAC_HIGH         RW      0x0000024E   MAC address bytes 0 and 1 in bits 15:0
    0x0014   MAC_LOW          RW      0x4B4E4E01   MAC address bytes 2 to 5
    0x0018   IP_ADDRESS       RW      0xC0A80A02   IPv4 address
@@ -744,23 +744,23 @@ clients' word selects never reach the DQ output registers at the device's edge.
    ===========================================  ============  ========================
    Item                                         Value (ns)    Source
    ===========================================  ============  ========================
-   tIS, tIH of the part                         1.5, 0.8      (A) 256 Mbit x16, CL 3
-   tAC, tOH of the part                         5.4, 2.7      (A)
-   tRCD, tRP of the part                        20, 20        (A)
-   tRAS of the part                             44            (A)
-   tRC, tRFC of the part                        66, 66        (A)
-   tWR of the part                              15            (A)
-   tMRD of the part                             2 clocks      (A)
-   refreshes of the part in 64 ms               8,192         (A)
-   PIO output register, clock to pad cell       1.02          (A) Trellis
-   ODDRX1F, clock to pad cell                   0.74          (A) Trellis
-   LVCMOS33 output pad                          1.82 to 2.19  (A) Trellis
-   LVCMOS33 input pad                           0.92 to 0.97  (A) Trellis
-   PIO input register setup, hold               0.32, 0.26    (A) Trellis
-   io_clk to SDRAM clock skew at the I/O cells  ±0.3          (A)
-   output pad mismatch between two pins         ±0.1          (A)
-   clock to command trace mismatch              ±0.1          (A)
-   clock trace, DQ trace                        0.4 to 0.8    (A) each
+   tIS, tIH of the part                         1.5, 0.8      \(A) 256 Mbit x16, CL 3
+   tAC, tOH of the part                         5.4, 2.7      \(A)
+   tRCD, tRP of the part                        20, 20        \(A)
+   tRAS of the part                             44            \(A)
+   tRC, tRFC of the part                        66, 66        \(A)
+   tWR of the part                              15            \(A)
+   tMRD of the part                             2 clocks      \(A)
+   refreshes of the part in 64 ms               8,192         \(A)
+   PIO output register, clock to pad cell       1.02          \(A) Trellis
+   ODDRX1F, clock to pad cell                   0.74          \(A) Trellis
+   LVCMOS33 output pad                          1.82 to 2.19  \(A) Trellis
+   LVCMOS33 input pad                           0.92 to 0.97  \(A) Trellis
+   PIO input register setup, hold               0.32, 0.26    \(A) Trellis
+   io_clk to SDRAM clock skew at the I/O cells  ±0.3          \(A)
+   output pad mismatch between two pins         ±0.1          \(A)
+   clock to command trace mismatch              ±0.1          \(A)
+   clock trace, DQ trace                        0.4 to 0.8    \(A) each
    ===========================================  ============  ========================
 
 A command and the clock edge that samples it take the same kind of pad, and the
@@ -814,14 +814,14 @@ pin's IOLOGIC. A DELAYG takes at most 127 taps.
    =========================================  ============  ========================
    Item                                       Value (ns)    Source
    =========================================  ============  ========================
-   PHY valid window around each edge          ±1.0          (A)
-   LVCMOS25 input pad p, RXC and data pins    0.83 to 0.88  (A) Trellis
-   RXC pad to DCCA route                      0.25          (A) nextpnr, this pinout
-   RXC clock tree insertion                   1.5 to 2.5    (A)
+   PHY valid window around each edge          ±1.0          \(A)
+   LVCMOS25 input pad p, RXC and data pins    0.83 to 0.88  \(A) Trellis
+   RXC pad to DCCA route                      0.25          \(A) nextpnr, this pinout
+   RXC clock tree insertion                   1.5 to 2.5    \(A)
    c, RXC pin to IDDRX1F SCLK                 2.58 to 3.63  sum of the three above
-   IOLOGIC routes (pad to PADDI, INDD to DI)  0.15          (A) Trellis
-   DELAYG D, 82 taps of 25 ps                 2.05          (A)
-   IDDRX1F setup, hold                        0.31, 0.20    (A) Trellis
+   IOLOGIC routes (pad to PADDI, INDD to DI)  0.15          \(A) Trellis
+   DELAYG D, 82 taps of 25 ps                 2.05          \(A)
+   IDDRX1F setup, hold                        0.31, 0.20    \(A) Trellis
    =========================================  ============  ========================
 
 .. table:: RGMII receive margins

@@ -92,17 +92,18 @@ Pipeline model
 --------------
 
 upload_pipeline.m looks at one place in the upload path cycle by cycle: a data
-frame is checked when its header is parsed, but its points reach the SDRAM
-later, while a BUILD may be taken in between. Each rule is one clock edge of io,
-ctrl or core, and each domain's registers change together on its edge. The
-model has the io parser, the DMA write queue (two frames of two beats), the io
-to ctrl FIFO, the held buses between ctrl and io, the START and DONE crossings
-to and from core, and the tables of two areas: received bitmap, claim or lock,
-and the count of accepted frames not yet written. Every crossing takes two edges
-of the receiving clock. The stalls are the ones the design has: the upload DMA
-writes a beat only when the arbiter grants it, the parser waits for room in the
-queue and the FIFO, and the sequencer takes one message a cycle. There is no
-bypass, so a queue entry freed on an edge is used on the next one.
+frame is checked when its header is parsed, but its points reach the SDRAM later,
+while a BUILD may be taken in between. Each rule is one clock edge of io, ctrl or
+core, and each domain's registers change together on its edge. The model has the
+io parser, the DMA write queue (four frames of two beats, like the upload DMA's
+four frame slots), the io to ctrl FIFO, the held buses between ctrl and io, the
+START and DONE crossings to and from core, and the tables of two areas: received
+bitmap, claim or lock, and the count of accepted frames not yet written. Every
+crossing takes two edges of the receiving clock. The stalls are the ones the
+design has: the upload DMA writes a beat only when the arbiter grants it, the
+parser waits for room in the queue and the FIFO, and the sequencer takes one
+message a cycle. There is no bypass, so a queue entry freed on an edge is used on
+the next one.
 
 The check is that no beat is written into an area between the builder's first
 read of it and its DONE, and that the builder reads only frames whose last beat
@@ -128,8 +129,9 @@ In both placements that pass, the second condition is needed. Without it a build
 can start reading an area while an accepted frame is still being written,
 because accepting a frame marks its points received at once while the write
 waits for the arbiter (upload_pipeline--WAIT_FOR_WRITES and
-upload_pipeline_io--WAIT_FOR_WRITES). The ctrl placement passes in 374,890
-states (8 s) and the io placement in 692,834 states (11 s).
+upload_pipeline_io--WAIT_FOR_WRITES). With the write queue four frames deep the
+ctrl placement passes in 5,605,306 states (84 s) and the io placement in
+9,933,170 states (186 s), in one make model run on 15 shared cores.
 
 What the models leave out
 -------------------------

@@ -4,7 +4,7 @@ const
   AREAS: 2;
   SLOTS: 2;
   BEATS: 2;
-  QUEUE: 2;
+  QUEUE: 4;
   FIFO: 2;
   SYNC: 2;
 

@@ -66,6 +66,10 @@ module run_writer (
             busy          <= 1'b0;
             fill          <= 2'd0;
             request_valid <= 1'b0;
+            cursor        <= 24'd0;
+            count         <= 15'd0;
+            pushed        <= 15'd0;
+            block         <= 6'd0;
         end else begin
             fill <= fill + accept - push;
             if (push) begin
@@ -76,7 +80,7 @@ module run_writer (
             if (request_valid) begin
                 if (request_ready)
                     request_valid <= 1'b0;
-            end else if (block == 6'd32 || (busy && pushed == count && block != 6'd0)) begin
+            end else if (busy && (block == 6'd32 || (pushed == count && block != 6'd0))) begin
                 request_valid   <= 1'b1;
                 request_address <= cursor;
                 request_count   <= block;

@@ -262,11 +262,13 @@ module sequencer (
     wire cmd_tile_building = build_active && (build_tile == cmd_tile);
     wire cmd_tile_known = cmd_tile_ready0 || cmd_tile_ready1 || cmd_tile_building;
 
+    // A waiting batch whose tile is being built again waits for that build, even
+    // with the tile READY in the other copy, so that it runs on the new tree.
+    wire wait_tile_building = build_active && (build_tile == wait_tile);
     wire wait_can_start = wait_active && !run_active && !results_flush && !settle_drop &&
-                          (wait_tile_in0 || wait_tile_in1);
+                          !wait_tile_building && (wait_tile_in0 || wait_tile_in1);
     wire wait_start_copy = (wait_tile_in0 && wait_tile_in1) ? newest_copy : wait_tile_in1;
-    wire wait_orphaned = wait_active && !(wait_tile_in0 || wait_tile_in1) &&
-                         !(build_active && build_tile == wait_tile);
+    wire wait_orphaned = wait_active && !(wait_tile_in0 || wait_tile_in1) && !wait_tile_building;
 
     // An event that core raised just before a core reset can reach this side
     // after the reset's outcome has been queued, because the reset clears only the

@@ -46,7 +46,9 @@ module scan_reader (
     // four cycles later, so issue waits for settle to run out after every change.
     // The free FIFO entries and the words in flight are sampled together in one
     // snapshot. Room can only grow meanwhile, because in-flight words and free
-    // FIFO entries fall together as points are pushed.
+    // FIFO entries fall together as points are pushed. A point leaves the flight
+    // count a cycle before the FIFO counts it, so the registered push is added
+    // to the words in flight.
     reg  [7:0]  burst_limit;
     wire [7:0]  burst_words = (words_left < {9'd0, burst_limit}) ? words_left[7:0] : burst_limit;
     reg  [9:0]  snapshot_free;
@@ -63,7 +65,7 @@ module scan_reader (
         burst_limit     <= (mem_address[8:0] > LAST_FULL_START) ? 8'd0 - mem_address[7:0] : BURST_WORDS;
         mem_words       <= burst_words;
         snapshot_free   <= fifo_free;
-        snapshot_flight <= {1'b0, in_flight} + {10'd0, word_select};
+        snapshot_flight <= {1'b0, in_flight} + {10'd0, word_select} + {10'd0, point_valid, point_valid};
         fifo_words      <= {1'b0, snapshot_free, 1'b0} + {2'd0, snapshot_free};
         reserved        <= {4'd0, mem_words} + snapshot_flight;
         room            <= reserved <= fifo_words;

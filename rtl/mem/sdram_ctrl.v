@@ -45,14 +45,14 @@ module sdram_ctrl #(
     input  wire [15:0] sdram_dq_i
 );
 
-    // Gaps at 125 MHz: tRCD and tRP 18 ns (3 cycles), tRFC 60 ns (8), tMRD and
-    // tWR 2 clocks, tRAS 42 ns (6). The wait counter is loaded with one less
-    // than the gap to the next command.
-    localparam [2:0] WAIT_RCD = 3'd2;
-    localparam [2:0] WAIT_RP  = 3'd2;
-    localparam [2:0] WAIT_RFC = 3'd7;
-    localparam [2:0] WAIT_MRD = 3'd1;
-    localparam [2:0] WAIT_WR  = 3'd1;
+    // Gaps at 125 MHz: tRCD and tRP 20 ns (3 cycles), tRFC 66 ns (9), tRAS 44 ns
+    // (6), tWR 15 ns and tMRD 2 clocks (2). The wait counter is loaded with one
+    // less than the gap to the next command.
+    localparam [3:0] WAIT_RCD = 4'd2;
+    localparam [3:0] WAIT_RP  = 4'd2;
+    localparam [3:0] WAIT_RFC = 4'd8;
+    localparam [3:0] WAIT_MRD = 4'd1;
+    localparam [3:0] WAIT_WR  = 4'd1;
     localparam       TRAS     = 6;
 
     // {RAS_N, CAS_N, WE_N}, with CS_N low
@@ -77,7 +77,7 @@ module sdram_ctrl #(
 
     reg [2:0]  state;
     reg [15:0] power_count;
-    reg [2:0]  wait_count;
+    reg [3:0]  wait_count;
     reg [2:0]  ras_count;
     reg [9:0]  refresh_timer;
     reg        init_refresh_done;
@@ -192,7 +192,7 @@ module sdram_ctrl #(
         if (rst) begin
             state             <= ST_POWER;
             power_count       <= INIT_CYCLES;
-            wait_count        <= 3'd0;
+            wait_count        <= 4'd0;
             waiting           <= 1'b1;
             data_phase        <= 1'b0;
             take_ahead        <= 1'b0;
@@ -221,13 +221,13 @@ module sdram_ctrl #(
                     power_count <= power_count - 16'd1;
                 waiting <= power_count > 16'd1;
             end else if (waiting) begin
-                wait_count <= wait_count - 3'd1;
-                waiting    <= wait_count != 3'd1;
+                wait_count <= wait_count - 4'd1;
+                waiting    <= wait_count != 4'd1;
             end
-            data_phase <= state == ST_DATA && (waiting ? wait_count == 3'd1 : words_left != 8'd1);
+            data_phase <= state == ST_DATA && (waiting ? wait_count == 4'd1 : words_left != 8'd1);
             // the data_phase of the next cycle, one cycle earlier
             take_ahead <= state == ST_DATA && burst_write &&
-                          (waiting ? wait_count == 3'd2 || (wait_count == 3'd1 && words_left != 8'd1)
+                          (waiting ? wait_count == 4'd2 || (wait_count == 4'd1 && words_left != 8'd1)
                                    : words_left != 8'd1 && words_left != 8'd2);
 
             if (!waiting) begin
@@ -283,7 +283,7 @@ module sdram_ctrl #(
                         burst_column <= burst_column + 9'd1;
                         words_left   <= words_left - 8'd1;
                         if (words_left == 8'd1) begin
-                            wait_count <= burst_write ? WAIT_WR : 3'd0;
+                            wait_count <= burst_write ? WAIT_WR : 4'd0;
                             waiting    <= burst_write;
                             state      <= ST_CLOSE;
                         end

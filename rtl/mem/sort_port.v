@@ -79,7 +79,9 @@ module sort_port (
     // The FIFO levels and the words in flight are sampled together in one
     // snapshot. Room can only grow meanwhile, because words in flight and free
     // FIFO entries fall together as records are pushed, and the records waiting
-    // in the write FIFO only grow while no write burst runs.
+    // in the write FIFO only grow while no write burst runs. A record leaves the
+    // flight count a cycle before the FIFO counts it, so the registered push is
+    // added to the words in flight.
     wire        same_stride = read_packed == packed_read || drained;
     reg  [9:0]  snapshot_free;
     reg  [11:0] snapshot_flight;
@@ -96,7 +98,8 @@ module sort_port (
         burst_limit      <= (address[8:0] > LAST_FULL_START) ? 8'd0 - address[7:0] : BURST_WORDS;
         mem_words        <= burst_words;
         snapshot_free    <= record_free;
-        snapshot_flight  <= in_flight + ((first_burst && drained) ? 12'd0 : {10'd0, read_select});
+        snapshot_flight  <= in_flight + ((first_burst && drained) ? 12'd0 : {10'd0, read_select}) +
+                            (record_valid ? (packed_read ? 12'd3 : 12'd4) : 12'd0);
         snapshot_waiting <= write_level + {9'd0, staged_valid};
         free_words       <= packed_read ? {1'b0, snapshot_free, 1'b0} + {2'd0, snapshot_free}
                                         : {snapshot_free, 2'b00};

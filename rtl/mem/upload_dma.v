@@ -1,12 +1,15 @@
 // Upload DMA: area state, received bitmaps, point writes and area claims.
-// The committer takes one whole frame at a time from the parser's two slots: it
-// refuses the frame if the area is claimed, restarts the area on a new
+// The committer takes one whole frame at a time from the parser's four slots:
+// it refuses the frame if the area is claimed, restarts the area on a new
 // identifier, marks the points in the bitmap while counting first writes, and
-// writes them to SDRAM. The frame's first and repeated points are reported with
-// frame_accepted when its last word is taken, so an io reset before that leaves
-// every counter as it was. Claims are decided by the same state machine between
-// frames, and only after the frames already waiting in the slots when the claim
-// arrived, so a claim never sees half of a frame or overtakes an earlier one.
+// writes them to SDRAM. A restart only clears the area's block flags. Each block
+// of 256 points has its bitmap words cleared when a frame first touches it, so a
+// frame waits for at most two blocks of 16 words and never for a whole area.
+// The frame's first and repeated points are reported with frame_accepted when
+// its last word is taken, so an io reset before that leaves every counter as it
+// was. Claims are decided by the same state machine between frames, and only
+// after the frames already waiting in the slots when the claim arrived, so a
+// claim never sees half of a frame or overtakes an earlier one.
 module upload_dma (
     input  wire        clk,
     input  wire        rst,
@@ -63,32 +66,34 @@ module upload_dma (
     localparam ST_CLAIM  = 4'd12;
     localparam ST_JUDGE  = 4'd13;
     localparam ST_ANSWER = 4'd14;
+    localparam ST_BLOCKS = 4'd15;
 
     // parser and frame slots
     wire        buffer_write;
-    wire [8:0]  buffer_address;
+    wire [9:0]  buffer_address;
     wire [47:0] buffer_data;
-    wire [1:0]  slot_full;
+    wire [3:0]  slot_full;
     wire        slot_release;
-    reg         commit_slot;
+    reg  [1:0]  commit_slot;
 
-    wire        frame_scan_0, frame_area_0, frame_scan_1, frame_area_1;
-    wire [15:0] frame_id_0, frame_offset_0, frame_id_1, frame_offset_1;
-    wire [7:0]  frame_count_0, frame_count_1;
+    wire [3:0]  slot_scan, slot_area;
+    wire [63:0] slot_id, slot_offset;
+    wire [31:0] slot_count;
+    wire [63:0] slot_high;
+    wire [59:0] slot_last;
 
     upload_parser parser (
         .clk(clk), .rst(rst),
         .up_valid(up_valid), .up_ready(up_ready), .up_data(up_data), .up_last(up_last),
         .buffer_write(buffer_write), .buffer_address(buffer_address), .buffer_data(buffer_data),
         .slot_full(slot_full), .slot_release(slot_release), .release_slot(commit_slot),
-        .frame_scan_0(frame_scan_0), .frame_area_0(frame_area_0), .frame_id_0(frame_id_0),
-        .frame_offset_0(frame_offset_0), .frame_count_0(frame_count_0),
-        .frame_scan_1(frame_scan_1), .frame_area_1(frame_area_1), .frame_id_1(frame_id_1),
-        .frame_offset_1(frame_offset_1), .frame_count_1(frame_count_1),
+        .frame_scan(slot_scan), .frame_area(slot_area), .frame_id(slot_id),
+        .frame_offset(slot_offset), .frame_count(slot_count),
+        .frame_high(slot_high), .frame_last(slot_last),
         .frame_dropped(frame_dropped)
     );
 
-    reg [47:0] frame_buffer [0:511];
+    reg [47:0] frame_buffer [0:1023];
     reg [47:0] buffer_q;
     reg        buffer_read;
     reg [7:0]  buffer_read_index;
@@ -114,12 +119,28 @@ module upload_dma (
     reg [15:0] frame_offset;
     reg [7:0]  frame_count;
     reg [15:0] frame_end;
-    reg [8:0]  frame_last;
+    reg [14:0] frame_last;
 
     wire [23:0] area_sdram_base = area[1] ? (area[0] ? 24'h040000 : 24'h020000) : (area[0] ? 24'h010000 : 24'h000000);
 
-    // bitmap clear and mark counters
-    reg [11:0] clear_left;
+    // Block flags, one for each 256 points: a clear flag means the block's
+    // bitmap words still hold an earlier upload.
+    reg [63:0]  blocks_tile0, blocks_tile1;
+    reg [127:0] blocks_scan0, blocks_scan1;
+    wire [6:0]  block_first = frame_offset[14:8];
+    wire [6:0]  block_last  = frame_last[14:8];
+    wire [127:0] area_blocks = area[1] ? (area[0] ? blocks_scan1 : blocks_scan0)
+                                       : {64'd0, area[0] ? blocks_tile1 : blocks_tile0};
+    reg [15:0]  first_group;
+    reg [15:0]  last_group;
+    reg         one_block;
+    reg         first_known;
+    reg         last_known;
+    reg [6:0]   clear_block;
+    reg [3:0]   clear_word;
+    reg         clear_second;
+
+    // bitmap mark counters
     reg [11:0] word_index;
     reg [4:0]  marks_left;
     reg        marking;
@@ -246,8 +267,8 @@ module upload_dma (
 
     // slots a waiting claim must let go first
     reg        claim_seen;
-    reg [1:0]  frames_ahead;
-    wire [1:0] slot_leaving = {commit_slot, !commit_slot} & {2{slot_release}};
+    reg [3:0]  frames_ahead;
+    wire [3:0] slot_leaving = (4'b0001 << commit_slot) & {4{slot_release}};
 
     assign claim_ready  = claim_handshake;
     assign answer_valid = claim_handshake;
@@ -266,10 +287,14 @@ module upload_dma (
     always @(posedge clk) begin
         if (rst) begin
             state            <= ST_IDLE;
-            commit_slot      <= 1'b0;
+            commit_slot      <= 2'd0;
             claim_seen       <= 1'b0;
-            frames_ahead     <= 2'b00;
+            frames_ahead     <= 4'b0000;
             area_valid       <= 4'b0000;
+            blocks_tile0     <= 64'd0;
+            blocks_tile1     <= 64'd0;
+            blocks_scan0     <= 128'd0;
+            blocks_scan1     <= 128'd0;
             buffer_read      <= 1'b0;
             bitmap_write     <= 1'b0;
             mark_valid       <= 1'b0;
@@ -317,16 +342,15 @@ module upload_dma (
 
             case (state)
                 ST_IDLE:
-                    if (claim_seen && frames_ahead == 2'b00) begin
+                    if (claim_seen && frames_ahead == 4'b0000) begin
                         state <= ST_CLAIM;
                     end else if (slot_full[commit_slot]) begin
-                        area         <= commit_slot ? {frame_scan_1, frame_area_1} : {frame_scan_0, frame_area_0};
-                        frame_id     <= commit_slot ? frame_id_1 : frame_id_0;
-                        frame_offset <= commit_slot ? frame_offset_1 : frame_offset_0;
-                        frame_count  <= commit_slot ? frame_count_1 : frame_count_0;
-                        frame_end    <= commit_slot ? frame_offset_1 + {8'd0, frame_count_1} : frame_offset_0 + {8'd0, frame_count_0};
-                        frame_last   <= commit_slot ? frame_offset_1[8:0] + {1'b0, frame_count_1 - 8'd1}
-                                                    : frame_offset_0[8:0] + {1'b0, frame_count_0 - 8'd1};
+                        area         <= {slot_scan[commit_slot], slot_area[commit_slot]};
+                        frame_id     <= slot_id[16 * commit_slot +: 16];
+                        frame_offset <= slot_offset[16 * commit_slot +: 16];
+                        frame_count  <= slot_count[8 * commit_slot +: 8];
+                        frame_end    <= slot_high[16 * commit_slot +: 16];
+                        frame_last   <= slot_last[15 * commit_slot +: 15];
                         state        <= ST_LOOKUP;
                     end
 
@@ -369,8 +393,17 @@ module upload_dma (
                     low_mask        <= 16'hFFFF << frame_offset[3:0];
                     high_mask       <= 16'hFFFF >> (4'd15 - frame_last[3:0]);
                     first_total     <= 16'd0;
-                    clear_left      <= area[1] ? 12'd2047 : 12'd1023;
-                    state           <= ST_CHECK;
+                    // the block flags are looked up in two steps, sixteen at a time
+                    first_group     <= area_blocks[16 * block_first[6:4] +: 16];
+                    last_group      <= area_blocks[16 * block_last[6:4] +: 16];
+                    one_block       <= block_last == block_first;
+                    state           <= ST_BLOCKS;
+                end
+
+                ST_BLOCKS: begin
+                    first_known <= first_group[block_first[3:0]];
+                    last_known  <= one_block || last_group[block_last[3:0]];
+                    state       <= ST_CHECK;
                 end
 
                 ST_CHECK:
@@ -378,25 +411,49 @@ module upload_dma (
                         frame_refused <= 1'b1;
                         refused_area  <= area;
                         state         <= ST_DONE;
-                    end else if (!selected_same) begin
-                        area_valid[area] <= 1'b1;
-                        area_id[area]    <= frame_id;
-                        area_count[area] <= 16'd0;
-                        area_high[area]  <= 16'd0;
-                        selected_count   <= 16'd0;
-                        selected_high    <= 16'd0;
-                        state            <= ST_CLEAR;
                     end else begin
-                        state <= ST_MARK;
+                        // the frame's first block, then its last if that differs
+                        clear_block  <= (selected_same && first_known) ? block_last : block_first;
+                        clear_word   <= 4'd15;
+                        clear_second <= (!selected_same || !first_known) && !one_block &&
+                                        (!selected_same || !last_known);
+                        if (selected_same && first_known && last_known)
+                            state <= ST_MARK;
+                        else
+                            state <= ST_CLEAR;
+                        if (!selected_same) begin
+                            area_valid[area] <= 1'b1;
+                            area_id[area]    <= frame_id;
+                            area_count[area] <= 16'd0;
+                            area_high[area]  <= 16'd0;
+                            selected_count   <= 16'd0;
+                            selected_high    <= 16'd0;
+                            case (area)
+                                2'd0: blocks_tile0 <= 64'd0;
+                                2'd1: blocks_tile1 <= 64'd0;
+                                2'd2: blocks_scan0 <= 128'd0;
+                                default: blocks_scan1 <= 128'd0;
+                            endcase
+                        end
                     end
 
                 ST_CLEAR: begin
                     bitmap_write         <= 1'b1;
-                    bitmap_write_address <= clear_left[10:0];
+                    bitmap_write_address <= {clear_block, clear_word};
                     bitmap_write_data    <= 16'd0;
-                    if (clear_left == 12'd0)
-                        state <= ST_SETTLE;
-                    clear_left <= clear_left - 12'd1;
+                    clear_word           <= clear_word - 4'd1;
+                    case (area)
+                        2'd0: blocks_tile0[clear_block[5:0]] <= 1'b1;
+                        2'd1: blocks_tile1[clear_block[5:0]] <= 1'b1;
+                        2'd2: blocks_scan0[clear_block] <= 1'b1;
+                        default: blocks_scan1[clear_block] <= 1'b1;
+                    endcase
+                    if (clear_word == 4'd0) begin
+                        clear_block  <= block_last;
+                        clear_second <= 1'b0;
+                        if (!clear_second)
+                            state <= ST_SETTLE;
+                    end
                 end
 
                 // the last cleared word lands now, one cycle before it may be read
@@ -476,7 +533,7 @@ module upload_dma (
                     end
 
                 ST_DONE: begin
-                    commit_slot <= !commit_slot;
+                    commit_slot <= commit_slot + 2'd1;
                     state       <= ST_IDLE;
                 end
 

@@ -1,8 +1,9 @@
 // Data-frame parser for the upload DMA.
 // Checks the 8-byte header {type, area, id, offset, count} and the payload
 // length, packs each 6-byte point into one 48-bit word of the frame buffer and,
-// at the last byte, hands a good frame's slot over to the committer. The two
-// slots alternate, so one frame can arrive while the other is being written.
+// at the last byte, hands a good frame's slot over to the committer. The four
+// slots are filled in turn, so frames keep arriving while up to three wait or
+// are being written.
 module upload_parser (
     input  wire        clk,
     input  wire        rst,
@@ -13,23 +14,21 @@ module upload_parser (
     input  wire        up_last,
 
     output reg         buffer_write,
-    output reg  [8:0]  buffer_address,
+    output reg  [9:0]  buffer_address,
     output reg  [47:0] buffer_data,
 
-    output reg  [1:0]  slot_full,
+    output reg  [3:0]  slot_full,
     input  wire        slot_release,
-    input  wire        release_slot,
+    input  wire [1:0]  release_slot,
 
-    output reg         frame_scan_0,
-    output reg         frame_area_0,
-    output reg  [15:0] frame_id_0,
-    output reg  [15:0] frame_offset_0,
-    output reg  [7:0]  frame_count_0,
-    output reg         frame_scan_1,
-    output reg         frame_area_1,
-    output reg  [15:0] frame_id_1,
-    output reg  [15:0] frame_offset_1,
-    output reg  [7:0]  frame_count_1,
+    // frame fields by slot, slot 0 in the low bits
+    output reg  [3:0]  frame_scan,
+    output reg  [3:0]  frame_area,
+    output reg  [63:0] frame_id,
+    output reg  [63:0] frame_offset,
+    output reg  [31:0] frame_count,
+    output reg  [63:0] frame_high,
+    output reg  [59:0] frame_last,
 
     output reg         frame_dropped
 );
@@ -38,17 +37,17 @@ module upload_parser (
     localparam [7:0] TYPE_SCAN = 8'h11;
     localparam MAX_POINTS      = 244;
 
-    reg        slot;
+    reg [1:0]  slot;
     reg        ready_reg;
     reg [10:0] byte_count;
     reg        in_header;
     reg        past_first_point;
     reg        too_long;
-    reg [7:0]  frame_type;
-    reg [7:0]  frame_area;
-    reg [15:0] frame_id;
-    reg [15:0] frame_offset;
-    reg [15:0] frame_count;
+    reg [7:0]  header_type;
+    reg [7:0]  header_area;
+    reg [15:0] header_id;
+    reg [15:0] header_offset;
+    reg [15:0] header_count;
     reg [2:0]  point_byte;
     reg [39:0] point_shift;
     reg [7:0]  point_index;
@@ -61,6 +60,7 @@ module upload_parser (
     // at_expected_end tells whether the byte now waiting is the one the count
     // calls for, so it looks ahead one byte whenever a byte is taken.
     reg  [16:0] frame_end;
+    reg  [14:0] last_point;
     reg         fields_ok;
     reg         header_ok;
     reg  [10:0] expected_last;
@@ -68,13 +68,14 @@ module upload_parser (
     reg         at_expected_end;
 
     always @(posedge clk) begin
-        frame_end <= {1'b0, frame_offset} + {1'b0, frame_count};
-        fields_ok <= (frame_type == TYPE_TILE || frame_type == TYPE_SCAN) &&
-                     frame_area[7:1] == 7'd0 &&
-                     frame_count != 16'd0 && frame_count <= MAX_POINTS;
-        header_ok <= fields_ok && frame_end <= ((frame_type == TYPE_SCAN) ? 17'd32768 : 17'd16384);
-        expected_last   <= 11'd7 + {1'b0, frame_count[7:0], 2'b00} + {2'b00, frame_count[7:0], 1'b0};
-        expected_before <= 11'd6 + {1'b0, frame_count[7:0], 2'b00} + {2'b00, frame_count[7:0], 1'b0};
+        frame_end <= {1'b0, header_offset} + {1'b0, header_count};
+        last_point <= header_offset[14:0] + header_count[14:0] - 15'd1;
+        fields_ok <= (header_type == TYPE_TILE || header_type == TYPE_SCAN) &&
+                     header_area[7:1] == 7'd0 &&
+                     header_count != 16'd0 && header_count <= MAX_POINTS;
+        header_ok <= fields_ok && frame_end <= ((header_type == TYPE_SCAN) ? 17'd32768 : 17'd16384);
+        expected_last   <= 11'd7 + {1'b0, header_count[7:0], 2'b00} + {2'b00, header_count[7:0], 1'b0};
+        expected_before <= 11'd6 + {1'b0, header_count[7:0], 2'b00} + {2'b00, header_count[7:0], 1'b0};
         if (rst || (take && up_last))
             at_expected_end <= 1'b0;
         else if (take)
@@ -87,9 +88,9 @@ module upload_parser (
 
     always @(posedge clk) begin
         if (rst) begin
-            slot          <= 1'b0;
+            slot          <= 2'd0;
             ready_reg     <= 1'b0;
-            slot_full     <= 2'b00;
+            slot_full     <= 4'b0000;
             byte_count    <= 11'd0;
             in_header     <= 1'b1;
             past_first_point <= 1'b0;
@@ -117,15 +118,15 @@ module upload_parser (
 
                 if (in_header) begin
                     case (byte_count[2:0])
-                        3'd0: frame_type <= up_data;
-                        3'd1: frame_area <= up_data;
-                        3'd2: frame_id[15:8] <= up_data;
-                        3'd3: frame_id[7:0] <= up_data;
-                        3'd4: frame_offset[15:8] <= up_data;
-                        3'd5: frame_offset[7:0] <= up_data;
-                        3'd6: frame_count[15:8] <= up_data;
+                        3'd0: header_type <= up_data;
+                        3'd1: header_area <= up_data;
+                        3'd2: header_id[15:8] <= up_data;
+                        3'd3: header_id[7:0] <= up_data;
+                        3'd4: header_offset[15:8] <= up_data;
+                        3'd5: header_offset[7:0] <= up_data;
+                        3'd6: header_count[15:8] <= up_data;
                         default: begin
-                            frame_count[7:0] <= up_data;
+                            header_count[7:0] <= up_data;
                             in_header        <= 1'b0;
                         end
                     endcase
@@ -149,21 +150,15 @@ module upload_parser (
                     point_byte  <= 3'd0;
                     point_index <= 8'd0;
                     if (frame_good) begin
-                        slot_full[slot] <= 1'b1;
-                        slot            <= !slot;
-                        if (slot) begin
-                            frame_scan_1   <= frame_type[0];
-                            frame_area_1   <= frame_area[0];
-                            frame_id_1     <= frame_id;
-                            frame_offset_1 <= frame_offset;
-                            frame_count_1  <= frame_count[7:0];
-                        end else begin
-                            frame_scan_0   <= frame_type[0];
-                            frame_area_0   <= frame_area[0];
-                            frame_id_0     <= frame_id;
-                            frame_offset_0 <= frame_offset;
-                            frame_count_0  <= frame_count[7:0];
-                        end
+                        slot_full[slot]               <= 1'b1;
+                        slot                          <= slot + 2'd1;
+                        frame_scan[slot]              <= header_type[0];
+                        frame_area[slot]              <= header_area[0];
+                        frame_id[16 * slot +: 16]     <= header_id;
+                        frame_offset[16 * slot +: 16] <= header_offset;
+                        frame_count[8 * slot +: 8]    <= header_count[7:0];
+                        frame_high[16 * slot +: 16]   <= frame_end[15:0];
+                        frame_last[15 * slot +: 15]   <= last_point;
                     end else begin
                         frame_dropped <= 1'b1;
                     end

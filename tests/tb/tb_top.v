@@ -670,7 +670,7 @@ module tb_top;
 
     // SDRAM share of each build, from the first tile-area read to the build's
     // status frame at the host. Every io cycle is counted as data (one READ or
-    // WRITE), refresh (REF and the 7 cycles of tRFC after it), other busy (ACT to
+    // WRITE), refresh (REF and the 8 cycles of tRFC after it), other busy (ACT to
     // PRE and the 2 cycles of tRP after it, less the data) or idle.
     reg     share_open = 1'b0;
     reg     share_row_open = 1'b0;
@@ -728,7 +728,7 @@ module tb_top;
 
         // cycle classes
         if (share_command && {sdram_ras_n, sdram_cas_n, sdram_we_n} === 3'b001) begin
-            share_refresh_left = 8;
+            share_refresh_left = 9;
             share_refreshes = share_refreshes + 1;
         end
         if (share_command && {sdram_ras_n, sdram_cas_n, sdram_we_n} === 3'b011) begin

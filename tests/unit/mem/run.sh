@@ -134,12 +134,28 @@ if verilate counter_reset tb_counter_reset tests/unit/mem/tb_counter_reset.v $bo
     check_pass "verilator tb_counter_reset" "$out/verilator.tb_counter_reset.log" "$out/vl_counter_reset/tb"
 fi
 
+# Area restarts over stale bitmap blocks, claims behind four held frames and
+# random frames, each frame against a per-point model. Icarus takes a short
+# random run because it is about forty times slower here.
+rm -f "$out/tb_upload_blocks.vvp"
+iverilog -g2005 -o "$out/tb_upload_blocks.vvp" tests/unit/mem/tb_upload_blocks.v $board $mem_rtl $icarus_common \
+    > "$out/ivl_upload_blocks.build.log" 2>&1 \
+    || record "icarus build tb_upload_blocks" fail "$out/ivl_upload_blocks.build.log"
+check_pass "icarus tb_upload_blocks, 40 random frames" "$out/icarus.tb_upload_blocks.log" \
+    vvp -n "$out/tb_upload_blocks.vvp" +frames=40
+if verilate upload_blocks tb_upload_blocks tests/unit/mem/tb_upload_blocks.v $board $mem_rtl $common_rtl; then
+    check_pass "verilator tb_upload_blocks, 3,000 random frames" "$out/verilator.tb_upload_blocks.log" \
+        "$out/vl_upload_blocks/tb" +frames=3000
+fi
+
 # bandwidth under a line-rate upload, and its overflow check seen to fail once
 if verilate bandwidth tb_mem_bandwidth tests/unit/mem/tb_mem_bandwidth.v $board $mem_rtl $common_rtl; then
     check_pass "verilator tb_mem_bandwidth" "$out/verilator.tb_mem_bandwidth.log" "$out/vl_bandwidth/tb"
-    check_stop "verilator tb_mem_bandwidth with a 512-byte receive FIFO" \
+    # The upload path's four frame slots keep the receive FIFO's peak at a byte or
+    # two at line rate, so only a FIFO with no room at all is sure to overflow.
+    check_stop "verilator tb_mem_bandwidth with no room in the receive FIFO" \
         "$out/verilator.tb_mem_bandwidth_small.log" "receive FIFO overflowed" \
-        "$out/vl_bandwidth/tb" +rx_limit=512
+        "$out/vl_bandwidth/tb" +rx_limit=0
 fi
 
 echo "$passed passed, $failed failed"
