@@ -74,6 +74,16 @@ tb-result-drop:
 	status=0; PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator $(RESULT_DROP_CASES) || status=1; \
 	$(TB_RECEIPTS) $(TB_CASES_OUT) ci || status=1; exit $$status
 
+# data frames sent back to back at line rate: new ids, short frames between full ones, random sizes, and an
+# upload beside a batch and a build (also in tb-verilator)
+LINE_RATE_CASES = new_ids_at_line_rate new_id_in_every_frame_at_line_rate next_tile_and_scan_at_line_rate \
+	short_and_full_frames_at_line_rate full_scan_random_frame_sizes_at_line_rate scan_upload_beside_batch_and_build
+
+.PHONY: tb-line-rate
+tb-line-rate:
+	status=0; PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator $(LINE_RATE_CASES) || status=1; \
+	$(TB_RECEIPTS) $(TB_CASES_OUT) ci || status=1; exit $$status
+
 # the search unit's full suite, outside CI
 .PHONY: unit-search-full
 unit-search-full:

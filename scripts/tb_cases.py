@@ -2007,6 +2007,236 @@ def case_stale_claim_in_io_parser():
                              "the build reads", 61, "first")
 
 
+# data frames at line rate
+
+def frame_sizes(count):
+    return [244] * (count // 244) + ([count % 244] if count % 244 else [])
+
+
+def random_sizes(count, seed):
+    rng = np.random.default_rng(seed)
+    sizes = []
+    while count > 0:
+        size = min(count, int(rng.integers(1, 245)))
+        sizes.append(size)
+        count -= size
+    return sizes
+
+
+def line_rate_data(c, tile, area, ident, points, sizes, start=0):
+    """Data frames of the given sizes from offset start, each right behind the last with the
+    minimum gap of 12 bytes."""
+    pack = frames.pack_tile_data if tile else frames.pack_scan_data
+    offset = start
+    for size in sizes:
+        part = points[offset - start:offset - start + size]
+        c.send(pack(area, ident, offset, part))
+        c.take_data(tile, area, ident, offset, part)
+        offset += size
+
+
+def check_nothing_dropped(c):
+    # a full receive FIFO is about 33 us of line rate, so its frames are written well within the wait
+    c.wait_ns(100 * US)
+    c.read_counters(["RX_DROPPED", "DATA_ACCEPTED", "POINTS_FIRST", "POINTS_REPEATED", "RX_GOOD"])
+
+
+def case_new_ids_at_line_rate():
+    c = Case("new_ids_at_line_rate", "one-point frames with new ids to the four areas, then six full tile frames, "
+             "all at line rate", seed=62)
+    c.startup()
+    R, t = pose_fixed()
+    tile = tile_points(c, 1465)
+    small_tile = tile_points(c, 1)
+    scans = [scan_points(c, 1), scan_points(c, 1)]
+
+    c.step("one point each to tile 101 (area 0), tile 102 (area 1), scan 201 (area 0) and scan 202 (area 1), "
+           "then points 1 to 1,464 of tile 101 in six frames, at line rate")
+    c.begin()
+    line_rate_data(c, True, 0, 101, tile[:1], [1])
+    line_rate_data(c, True, 1, 102, small_tile, [1])
+    line_rate_data(c, False, 0, 201, scans[0], [1])
+    line_rate_data(c, False, 1, 202, scans[1], [1])
+    line_rate_data(c, True, 0, 101, tile[1:], [244] * 6, start=1)
+    check_nothing_dropped(c)
+    c.wait(300 * US)
+
+    c.full_build(0, 101, 1465, 3)
+    c.full_build(1, 102, 1, 0)
+
+    c.step("one-query batches on scan 201 (tile 101, k = 8) and scan 202 (tile 102, k = 1)")
+    c.begin()
+    c.batch(0, 1, 101, 201, 1, 8, R, t)
+    c.batch(1, 2, 102, 202, 1, 1, R, t, running=1)
+    c.wait(c.batch_timeout(1, 8) + c.batch_timeout(1, 1))
+    c.end()
+    return c
+
+
+def case_new_id_in_every_frame_at_line_rate():
+    c = Case("new_id_in_every_frame_at_line_rate", "64 one-point frames at line rate, each restarting one of the "
+             "four areas with a new id", seed=67)
+    c.startup()
+    R, t = pose_fixed()
+    tiles = tile_points(c, 32)
+    scans = scan_points(c, 32)
+
+    c.step("64 one-point frames to tile areas 0 and 1 and scan areas 0 and 1 in turn, ids 1000 to 1063, at line rate")
+    c.begin()
+    for number in range(64):
+        area = number % 2
+        index = number // 4 * 2 + area
+        if number % 4 < 2:
+            line_rate_data(c, True, area, 1000 + number, tiles[index:index + 1], [1])
+        else:
+            line_rate_data(c, False, area, 1000 + number, scans[index:index + 1], [1])
+    check_nothing_dropped(c)
+    c.wait(300 * US)
+
+    c.full_build(0, 1060, 1, 0)
+    c.full_build(1, 1061, 1, 0)
+
+    c.step("one-query batches on scan 1062 (tile 1060) and scan 1063 (tile 1061)")
+    c.begin()
+    c.batch(0, 1, 1060, 1062, 1, 1, R, t)
+    c.batch(1, 2, 1061, 1063, 1, 1, R, t, running=1)
+    c.wait(2 * c.batch_timeout(1, 1))
+    c.end()
+    return c
+
+
+def case_next_tile_and_scan_at_line_rate():
+    c = Case("next_tile_and_scan_at_line_rate", "the four areas uploaded in turn at line rate, each from a new id, "
+             "twice, with builds and batches after each round", seed=63)
+    c.startup()
+    R, t = pose_fixed()
+    batch = 1
+    rounds = (((1, 1000, 2), (2, 700, 2), (11, 600, 1), (12, 900, 2)),
+              ((3, 1200, 3), (4, 800, 2), (13, 500, 4), (14, 1000, 1)))
+    for number, ((tile0, count0, depth0), (tile1, count1, depth1), (scan0, length0, k0),
+                 (scan1, length1, k1)) in enumerate(rounds):
+        tiles = [tile_points(c, count0), tile_points(c, count1)]
+        scans = [scan_points(c, length0), scan_points(c, length1)]
+        c.step(f"round {number + 1}: tile {tile0}, tile {tile1}, scan {scan0} and scan {scan1} into tile areas 0 and "
+               "1 and scan areas 0 and 1, frames of 244 points at line rate")
+        c.begin()
+        line_rate_data(c, True, 0, tile0, tiles[0], frame_sizes(count0))
+        line_rate_data(c, True, 1, tile1, tiles[1], frame_sizes(count1))
+        line_rate_data(c, False, 0, scan0, scans[0], frame_sizes(length0))
+        line_rate_data(c, False, 1, scan1, scans[1], frame_sizes(length1))
+        check_nothing_dropped(c)
+        c.wait(300 * US)
+
+        c.full_build(0, tile0, count0, depth0)
+        c.full_build(1, tile1, count1, depth1)
+
+        c.step(f"batch {batch} on scan {scan0} and tile {tile0}, batch {batch + 1} on scan {scan1} and tile {tile1}")
+        c.begin()
+        c.batch(0, batch, tile0, scan0, length0, k0, R, t)
+        c.batch(1, batch + 1, tile1, scan1, length1, k1, R, t, running=1)
+        c.wait(c.batch_timeout(length0, k0) + c.batch_timeout(length1, k1))
+        batch += 2
+    c.end()
+    return c
+
+
+def case_short_and_full_frames_at_line_rate():
+    c = Case("short_and_full_frames_at_line_rate", "48 scan frames of 244 and 1 points in turn at line rate into "
+             "an area whose id is set", seed=64)
+    c.startup()
+    R, t = pose_fixed()
+    tile = tile_points(c, 300)
+    scan = scan_points(c, 5881)
+
+    c.step("tile 1 (300 points), and the first point of scan 7, which sets the id of scan area 1")
+    c.begin()
+    c.upload(True, 0, 1, tile, chunk=244)
+    c.upload(False, 1, 7, scan[:1])
+    c.wait(300 * US)
+    c.full_build(0, 1, 300, 2)
+
+    c.step("points 1 to 5,880 of scan 7 in 48 frames of 244 and 1 points in turn, at line rate")
+    c.begin()
+    line_rate_data(c, False, 1, 7, scan[1:], [244, 1] * 24, start=1)
+    check_nothing_dropped(c)
+    c.wait(300 * US)
+
+    c.step("batch 1 on all 5,881 points of scan 7")
+    c.begin()
+    c.batch(1, 1, 1, 7, 5881, 1, R, t)
+    c.wait(c.batch_timeout(5881, 1))
+    c.end()
+    return c
+
+
+def case_full_scan_random_frame_sizes_at_line_rate():
+    c = Case("full_scan_random_frame_sizes_at_line_rate", "a 32,768-point scan in frames of 1 to 244 points at "
+             "line rate, then a batch on all of it", seed=65)
+    c.startup()
+    R, t = pose_fixed()
+    tile = tile_points(c, 300)
+    scan = scan_points(c, 32768)
+    sizes = random_sizes(32768, 65)
+
+    c.step("tile 1 (300 points)")
+    c.begin()
+    c.upload(True, 0, 1, tile, chunk=244)
+    c.wait(300 * US)
+    c.full_build(0, 1, 300, 2)
+
+    c.step(f"scan 9 (32,768 points) into scan area 0 in {len(sizes)} frames of 1 to 244 points at line rate")
+    c.begin()
+    line_rate_data(c, False, 0, 9, scan, sizes)
+    check_nothing_dropped(c)
+    c.wait(300 * US)
+
+    c.step("batch 1 on all 32,768 points of scan 9")
+    c.begin()
+    c.batch(0, 1, 1, 9, 32768, 1, R, t)
+    c.wait(c.batch_timeout(32768, 1))
+    c.end()
+    return c
+
+
+def case_scan_upload_beside_batch_and_build():
+    c = Case("scan_upload_beside_batch_and_build", "a line-rate scan upload to scan area 1 while a batch reads scan "
+             "area 0 and tile area 1 is built", seed=66)
+    c.startup()
+    R, t = pose_fixed()
+    tile1 = tile_points(c, 2000)
+    tile2 = tile_points(c, 4000)
+    scan5 = scan_points(c, 6000)
+    scan6 = scan_points(c, 12000)
+    sizes = random_sizes(12000, 66)
+
+    c.step("tile 1 (2,000 points), tile 2 (4,000 points) and scan 5 (6,000 points)")
+    c.begin()
+    c.upload(True, 0, 1, tile1, chunk=244)
+    c.upload(True, 1, 2, tile2, chunk=244)
+    c.upload(False, 0, 5, scan5, chunk=244)
+    c.wait(500 * US)
+    c.full_build(0, 1, 2000, 3)
+
+    c.step(f"batch 1 on scan 5 (k = 4), BUILD of tile 2 into copy 1, then scan 6 (12,000 points) into scan area 1 "
+           f"in {len(sizes)} frames of 1 to 244 points at line rate")
+    c.begin()
+    c.batch(0, 1, 1, 5, 6000, 4, R, t, done=False)
+    copy = c.build(1, 2, 4000, 4, held=(0,))
+    assert copy == 1
+    line_rate_data(c, False, 1, 6, scan6, sizes)
+    check_nothing_dropped(c)
+    c.build_done()
+    c.batch(0, 1, 1, 5, 6000, 4, R, t, message=False)
+    c.wait(c.build_timeout(4000) + c.batch_timeout(6000, 4))
+
+    c.step("batch 2 on all of scan 6 with tile 2")
+    c.begin()
+    c.batch(1, 2, 2, 6, 12000, 1, R, t)
+    c.wait(c.batch_timeout(12000, 1))
+    c.end()
+    return c
+
+
 def case_status_frames_overflow_during_link_loss():
     c = Case("status_frames_overflow_during_link_loss", "status frames kept during a link loss, with a burst of "
              "BUILD messages, are each sent once", seed=62)
@@ -3673,7 +3903,10 @@ CI_CASES = [case_scan_basic, case_build_swap, case_rx_errors, case_upload_order,
             case_io_reset_cuts_reg_write, case_io_reset_cuts_batch, case_counter_wrap,
             case_core_reset_with_results_queued, case_build_timeout_with_results_queued,
             case_drain_timeout_with_results_queued, case_abort_timeout_then_build_and_batch,
-            case_frame_begun_at_core_reset_request, case_core_clock_stops_with_reset]
+            case_frame_begun_at_core_reset_request, case_core_clock_stops_with_reset,
+            case_new_ids_at_line_rate, case_new_id_in_every_frame_at_line_rate, case_next_tile_and_scan_at_line_rate,
+            case_short_and_full_frames_at_line_rate, case_full_scan_random_frame_sizes_at_line_rate,
+            case_scan_upload_beside_batch_and_build]
 LONG_CASES = [case_long_full_tile, case_long_batch_k1, case_long_batch_upload, case_long_k8_rate,
               case_long_aborted_build, case_long_done_crosses_cancel, case_long_batch_order,
               case_long_build_during_batches, case_long_build_equal_during_batches,
