@@ -56,7 +56,7 @@ First review
        nothing.
      - breaks a requirement
      - The condition is dropped. Points are stored in 6 bytes, so a line-rate upload
-       needs 119.3 MB/s, and upload bursts are limited so scan reads keep 55.7 MB/s.
+       needs 119.0 MB/s, and upload bursts are limited so scan reads keep 56.0 MB/s.
      - Top-level case long_batch_upload (make tb-long), which passes: the batch
        ends 2.91 ms after BATCH with the upload alongside (runs/tb-long, commit
        3d6e21c).

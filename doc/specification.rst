@@ -595,9 +595,9 @@ exactly once per build, so no stale valid flag survives from an earlier tile.
 At the builder's planned share of 107 MB/s the transfers take 23.7 ms. The unit
 testbench measured 30.1 ms, because about 6.4 ms of on-chip subtree sorting is not
 hidden behind transfers. Depth 8 took 32.9 ms. During a line-rate upload with a
-batch running the builder gets 175 - 119.3 - 55.7 = 0 MB/s in the 70% budget, so a
+batch running the builder gets 175 - 119.0 - 56.0 = 0 MB/s in the 70% budget, so a
 build then waits for the upload to end. Without an upload it gets at least
-101.3 MB/s (see "Tree build time").
+101.5 MB/s (see "Tree build time").
 
 The layer rule's split unit stores the 273 records within 136 ranks of the median
 in a window memory of three block RAMs while the sorted stream passes, together
@@ -777,9 +777,9 @@ A 32,768-query batch is 16,384 pairs of at most 20 cycles, which is 327,680
 cycles or 3.64 ms of search at worst. Its fill adds 3D + 37 cycles at most, 61 at
 depth 8 (0.7 µs).
 The scan is read from SDRAM at 6 bytes a query. During a line-rate upload the
-arbiter still leaves scan reads 55.7 MB/s (see "SDRAM budget"), or 9.28 million
+arbiter still leaves scan reads 56.0 MB/s (see "SDRAM budget"), or 9.33 million
 queries a second, so the reads do not limit. The link carries 146 records a
-frame, so the batch is 225 frames of 1,534 bytes on the wire, 2.76 ms, which does
+frame, so the batch is 225 frames of 1,538 bytes on the wire, 2.77 ms, which does
 not limit either. The packer writes 16-bit words at 90 MHz, 180 MB/s, against
 10 bytes a query. The last result leaves within about 3.65 ms plus the last
 frame's 12.3 µs, against the 5 ms of the requirements.
@@ -808,9 +808,9 @@ the raw bandwidth is 250 MB/s. The budget takes 70% of that, 175 MB/s.
    ================  ==============  ================================================================
    Client            Rate            Derivation
    ================  ==============  ================================================================
-   Upload writes     119.3 MB/s      1,464 payload bytes in 1,534 wire bytes at 125 MB/s, 6 bytes a
+   Upload writes     119.0 MB/s      1,464 payload bytes in 1,538 wire bytes at 125 MB/s, 6 bytes a
                                      point with no padding
-   Scan reads        at least 55.7   the remainder during a line-rate upload, 9.28 million queries a
+   Scan reads        at least 56.0   the remainder during a line-rate upload, 9.33 million queries a
                      MB/s            second at 6 bytes
    Builder           the rest        sort-run reads and writes, 8 bytes a record
    Refresh           about 1%        8,192 refreshes in 64 ms, 9 cycles each
@@ -825,11 +825,11 @@ Tree build time
 
 A new tile's tree must be ready within 50 ms while batches run. The builder is
 the last SDRAM client, so its share is what scan reads and refresh leave. At
-k = 1 the link carries at most 146 records in a 1,534-byte frame, which is
-125 MB/s / 1,534 × 146 = 11.9 million records a second for any tree, so scan
-reads never sustain more than 11.9 million × 6 bytes = 71.4 MB/s. Refresh takes
+k = 1 the link carries at most 146 records in a 1,538-byte frame, which is
+125 MB/s / 1,538 × 146 = 11.87 million records a second for any tree, so scan
+reads never sustain more than 11.87 million × 6 bytes = 71.2 MB/s. Refresh takes
 8,192 × 9 cycles every 64 ms, 0.9% of the raw 250 MB/s, or 2.3 MB/s. The
-builder's share is therefore at least 175 - 71.4 - 2.3 = 101.3 MB/s. The planned
+builder's share is therefore at least 175 - 71.2 - 2.3 = 101.5 MB/s. The planned
 share of 107 MB/s in "Tree builder" is the same sum for a depth-6 tile at
 11.25 million queries a second (67.5 MB/s) with refresh left out.
 
@@ -858,13 +858,13 @@ limits it to 16,384 records.
    total                                             3,141,632
    ================================================  =========
 
-At 101.3 MB/s the transfers take 31.0 ms. On top of them comes the on-chip work
+At 101.5 MB/s the transfers take 31.0 ms. On top of them comes the on-chip work
 that transfers do not hide: sorting the subtrees of 1,024 records or fewer and the
 split unit's sweeps. The builder testbench gives it as the measured time less the
 traffic time, 7.0 to 7.2 ms at depth 6 and 10.4 to 10.7 ms at depth 8, where two
 more levels sort on chip. We estimate that a sort again on chip costs at most
 about 0.2 µs a record, because the smallest node that can hold a 64-key layer has
-64 records and takes about 1,100 cycles. That is less than the 32 bytes / 101.3
+64 records and takes about 1,100 cycles. That is less than the 32 bytes / 101.5
 MB/s = 0.32 µs of a sort again in SDRAM, so the worst tile spends its budget in
 SDRAM. The worst build is therefore 31.0 + 10.7 = 41.7 ms, 8.3 ms (17%) inside the
 50 ms. Put the other way, the build meets 50 ms while the builder averages at least
@@ -873,7 +873,7 @@ shelves at depth 8 with 3,070,976 bytes, took 41.1 ms in the testbench at
 100 MB/s beside 72 MB/s of scan reads.
 
 A line-rate upload beside a running batch stops the build while it lasts. A
-32,768-point scan is 196,608 bytes, 1.65 ms at 119.3 MB/s, so the margin covers
+32,768-point scan is 196,608 bytes, 1.65 ms at 119.0 MB/s, so the margin covers
 five scan uploads during one build.
 
 SDRAM map

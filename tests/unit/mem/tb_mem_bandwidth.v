@@ -2,7 +2,7 @@
 // SDRAM bandwidth under load: a full tile uploaded at line rate through a model
 // of the 4,096-byte receive FIFO while a full 32,768-point scan is read and the
 // sort-run port reads continuously. Checks that the receive FIFO never
-// overflows, that scan reads keep at least 55.7 MB/s, and every scan point.
+// overflows, that scan reads keep at least 56.0 MB/s, and every scan point.
 module tb_mem_bandwidth;
 
     localparam INIT_CYCLES  = 1300;
@@ -332,13 +332,13 @@ module tb_mem_bandwidth;
         // a batch at the k = 1 rate, then a consumer as fast as the FIFO allows
         rx_peak = 0;
         measure(9, "scan consumer at 10 Mpoints/s");
-        if (overflows != 0 || scan_upload_rate < 55.7 || scan_received != SCAN_POINTS) begin
+        if (overflows != 0 || scan_upload_rate < 56.0 || scan_received != SCAN_POINTS) begin
             $display("FAIL: line-rate upload with a 10 Mpoints/s scan");
             errors = errors + 1;
         end
         rx_peak = 0;
         measure(1, "scan consumer unthrottled");
-        if (overflows != 0 || scan_upload_rate < 55.7 || scan_received != SCAN_POINTS) begin
+        if (overflows != 0 || scan_upload_rate < 56.0 || scan_received != SCAN_POINTS) begin
             $display("FAIL: line-rate upload with an unthrottled scan");
             errors = errors + 1;
         end
