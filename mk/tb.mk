@@ -88,3 +88,11 @@ tb-line-rate:
 .PHONY: unit-search-full
 unit-search-full:
 	bash tests/unit/search/run_tests.sh full
+
+# a BATCH that meets a rebuild of its tile, and batches that run the scan point FIFO full (also in tb-verilator)
+PORT_DEFECT_CASES = batch_waits_for_rebuild_of_ready_tile scan_fifo_full_batch_sends_every_frame
+
+.PHONY: tb-port-defects
+tb-port-defects:
+	status=0; PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator $(PORT_DEFECT_CASES) || status=1; \
+	$(TB_RECEIPTS) $(TB_CASES_OUT) ci || status=1; exit $$status

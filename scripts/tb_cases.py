@@ -3687,6 +3687,97 @@ def case_core_clock_stops_with_reset():
     return c
 
 
+# defects at the ports of release 1.2
+
+def case_batch_waits_for_rebuild_of_ready_tile():
+    c = Case("batch_waits_for_rebuild_of_ready_tile", "BATCH naming a tile that is READY in copy 0 and being built "
+             "into copy 1 waits for BUILD_DONE and runs on copy 1", seed=90)
+    c.startup()
+    R, t = pose_fixed()
+    tile = tile_points(c, 900)
+    scan = scan_points(c, 300)
+
+    c.step("upload tile 5 (900 points) to tile area 0 and scan 6 (300 points), build tile 5 at depth 2")
+    c.begin()
+    c.upload(True, 0, 5, tile, chunk=244)
+    c.upload(False, 0, 6, scan, chunk=244)
+    c.wait(500 * US)
+    assert c.full_build(0, 5, 900, 2) == 0
+    _, shallow_indices, shallow_dists, _ = c.batch_results(0, 5, 300, 3, R, t)
+
+    c.step("the same points to tile area 1 as tile 5")
+    c.begin()
+    c.upload(True, 1, 5, tile, chunk=244)
+    c.wait(500 * US)
+
+    # The batch goes out right behind the BUILD. Its frames and BATCH_DONE are expected
+    # only in the next group, which opens once BUILD_DONE has arrived, so a batch that
+    # starts before the build ends gives unexpected frames.
+    c.step("BUILD of tile 5 from area 1 at depth 4 into copy 1, at once batch 1 on tile 5 (k = 3, 300 queries)")
+    c.begin()
+    assert c.build(1, 5, 900, 4) == 1
+    c.send(c.batch_message(0, 1, 5, 6, 300, 3, R, t))
+    c.batch_radius[1] = c.radius
+    c.build_done()
+    c.wait(c.build_timeout(900))
+
+    c.step("batch 1 runs on copy 1 with the depth-4 tree, then BATCH_DONE names copy 1")
+    c.begin()
+    c.batch(0, 1, 5, 6, 300, 3, R, t, message=False)
+    _, deep_indices, deep_dists, _ = c.batch_results(0, 5, 300, 3, R, t)
+    differ = int(np.sum(np.any((deep_indices != shallow_indices) | (deep_dists != shallow_dists), axis=1)))
+    assert differ >= 10, differ
+    c.notes.append(f"{differ} of 300 queries have other neighbors in the depth-2 tree of copy 0")
+    c.wait(c.batch_timeout(300, 3))
+
+    c.step("copy 0 is EMPTY, copy 1 holds tile 5")
+    c.begin()
+    c.reg_read([c.status_register(), c.copy_tiles_exact(), c.counter("BUILDS_DONE"), c.counter("BATCHES_DONE")])
+    c.wait(200 * US)
+    c.end()
+    return c
+
+
+def case_scan_fifo_full_batch_sends_every_frame():
+    c = Case("scan_fifo_full_batch_sends_every_frame", "batches whose lanes fall behind the scan reader, so the scan "
+             "point FIFO runs full, send every result frame and BATCH_DONE", seed=91)
+    c.startup()
+
+    # Every fourth query lands on a tile point and the three before it lie far outside
+    # the map, where a radius drops them. The leaves of 175 points keep the lanes
+    # slower than the scan reads.
+    tile = tile_points(c, 700)
+    scan = tile[c.rng.integers(0, 700, 1498)].copy()
+    far = np.arange(1498) % 4 != 3
+    scan[far] = c.rng.integers(-30000, -20000, (int(far.sum()), 3))
+    upload_scene(c, tile, [(1, 8, scan)], 2, tile_id=7)
+
+    # With the radius off every record is sent, so the link holds the lanes back and
+    # they take scan points in bursts. Whether a burst of reads is granted on a room
+    # count one point short depends on where the batch starts against the core
+    # clock, so the k = 5 batch runs four times, a few io cycles apart.
+    for batch, k, radius, delay in ((1, 6, 3700327, 0), (2, 5, RADIUS_OFF, 0), (3, 5, RADIUS_OFF, 24),
+                                    (4, 5, RADIUS_OFF, 56), (5, 5, RADIUS_OFF, 104)):
+        per_frame = frames.records_per_frame(k)
+        frame_count = -(-1498 // per_frame)
+        c.step(f"RADIUS_SQUARED {radius}, batch {batch} on scan area 1 (k = {k}, 1498 queries, {frame_count} frames "
+               f"of {per_frame} queries) with the identity transform")
+        c.wait_ns(delay)
+        c.begin()
+        radius_write(c, radius)
+        tallies = c.batch(1, batch, 7, 8, 1498, k, *IDENTITY)
+        assert len(tallies) - 1 == frame_count
+        c.wait(c.batch_timeout(1498, k))
+
+    c.step("counters after the five batches")
+    c.begin()
+    c.read_counters(["BATCHES_DONE", "RESULT_FRAMES", "DROPPED_QUERIES", "DROPPED_NEIGHBORS"],
+                    extra=[c.status_register()])
+    c.wait(200 * US)
+    c.end()
+    return c
+
+
 # self-test of the testbench against tests/tb/stub_top.v: two checks must fail
 
 def case_selftest_tb():
@@ -3906,7 +3997,8 @@ CI_CASES = [case_scan_basic, case_build_swap, case_rx_errors, case_upload_order,
             case_frame_begun_at_core_reset_request, case_core_clock_stops_with_reset,
             case_new_ids_at_line_rate, case_new_id_in_every_frame_at_line_rate, case_next_tile_and_scan_at_line_rate,
             case_short_and_full_frames_at_line_rate, case_full_scan_random_frame_sizes_at_line_rate,
-            case_scan_upload_beside_batch_and_build]
+            case_scan_upload_beside_batch_and_build,
+            case_batch_waits_for_rebuild_of_ready_tile, case_scan_fifo_full_batch_sends_every_frame]
 LONG_CASES = [case_long_full_tile, case_long_batch_k1, case_long_batch_upload, case_long_k8_rate,
               case_long_aborted_build, case_long_done_crosses_cancel, case_long_batch_order,
               case_long_build_during_batches, case_long_build_equal_during_batches,

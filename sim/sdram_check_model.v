@@ -13,8 +13,8 @@
 `endif
 
 // Every figure below is assumed for the part, not taken from a data sheet of the
-// board's device: CL 3, tRCD 18 ns, tRP 18 ns, tRAS 42 ns, tRC 60 ns, tRRD 12 ns,
-// tWR 2 clocks, tMRD 2 clocks, tRFC 60 ns, 8,192 refreshes in 64 ms with at most
+// board's device: CL 3, tRCD 20 ns, tRP 20 ns, tRAS 44 ns, tRC 66 ns, tRRD 12 ns,
+// tWR 15 ns (2 clocks), tMRD 2 clocks, tRFC 66 ns, 8,192 refreshes in 64 ms with at most
 // eight postponed, a 100 us pause before initialization, and the -7 interface
 // figures tAC 5.4 ns, tOH 2.7 ns, tIS 1.5 ns and tIH 0.8 ns.
 //
@@ -32,14 +32,14 @@
 // lengthens the traces by 1.5 ns.
 module sdram_check_model #(
     parameter real INIT_PAUSE_NS = 100000.0,
-    parameter real T_RCD = 18.0,
-    parameter real T_RP = 18.0,
-    parameter real T_RAS = 42.0,
-    parameter real T_RC = 60.0,
+    parameter real T_RCD = 20.0,
+    parameter real T_RP = 20.0,
+    parameter real T_RAS = 44.0,
+    parameter real T_RC = 66.0,
     parameter real T_RRD = 12.0,
     parameter integer T_WR_CK = 2,
     parameter integer T_MRD_CK = 2,
-    parameter real T_RFC = 60.0,
+    parameter real T_RFC = 66.0,
     parameter real T_REFI = 7812.5,
     parameter integer REFRESH_SLACK = 8,
     parameter integer CAS_LATENCY = 3,
@@ -499,6 +499,7 @@ module sdram_check_model #(
         begin
             count_precharge = count_precharge + 1;
             require_mode_gap("PRECHARGE");
+            require_refresh_gap("PRECHARGE");
             if (init_state == INIT_PRECHARGE)
                 init_state = INIT_REFRESH;
             else if (init_state == INIT_PAUSE)

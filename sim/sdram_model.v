@@ -3,8 +3,8 @@
 //
 // Assumed part figures, to be carried into the SDRAM interface budget as assumed:
 //   256 Mbit x16 SDR SDRAM at 125 MHz (tCK 8 ns), CAS latency 3
-//   tRCD 18 ns, tRP 18 ns, tRAS 42 ns min, tRC 60 ns, tRRD 12 ns
-//   tWR 2 clocks, tMRD 2 clocks, tRFC 60 ns
+//   tRCD 20 ns, tRP 20 ns, tRAS 44 ns min, tRC 66 ns, tRRD 12 ns
+//   tWR 15 ns (2 clocks), tMRD 2 clocks, tRFC 66 ns
 //   tREF 64 ms for 8192 rows, checked here as a largest gap of 7.8125 us between refreshes
 //   tAC 5.4 ns, tOH 2.7 ns, tIS 1.5 ns, tIH 0.8 ns
 //   power-up pause 100 us
@@ -18,12 +18,12 @@
 // forgiven, but the contents are lost and read back as X. T_INIT must therefore
 // exceed T_REF_GAP when it is shortened for simulation.
 module sdram_model #(
-    parameter real T_RCD     = 18.0,
-    parameter real T_RP      = 18.0,
-    parameter real T_RAS     = 42.0,
-    parameter real T_RC      = 60.0,
+    parameter real T_RCD     = 20.0,
+    parameter real T_RP      = 20.0,
+    parameter real T_RAS     = 44.0,
+    parameter real T_RC      = 66.0,
     parameter real T_RRD     = 12.0,
-    parameter real T_RFC     = 60.0,
+    parameter real T_RFC     = 66.0,
     parameter real T_REF_GAP = 7812.5,
     parameter real T_AC      = 5.4,
     parameter real T_OH      = 2.7,

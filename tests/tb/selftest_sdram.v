@@ -77,7 +77,7 @@ module selftest_sdram;
             nop(2);
             for (i = 0; i < refreshes; i = i + 1) begin
                 command(REFRESH, 0, 0);
-                nop(7);
+                nop(8);
             end
         end
     endtask
@@ -211,7 +211,7 @@ module selftest_sdram;
             #0.4 cs_n <= 1'b1;
         end
 
-        // precharge all, refresh twice at tRFC, open again after tRP
+        // precharge all, refresh twice at tRFC (9 clocks), open again after tRP
         nop(4);
         command(PRECHARGE, 0, 13'h400);
         if (bad == "trp")
@@ -219,12 +219,12 @@ module selftest_sdram;
         nop(2);
         command(REFRESH, 0, 0);
         if (bad == "trfc") begin
-            nop(4);
+            nop(7);
             command(REFRESH, 0, 0);
         end
-        nop(7);
+        nop(8);
         command(REFRESH, 0, 0);
-        nop(7);
+        nop(8);
         command(ACTIVE, 0, 13'd3);
         nop(6);
         command(PRECHARGE, 0, 13'h400);

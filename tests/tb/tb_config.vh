@@ -89,6 +89,14 @@
 `define TB_CONTROL dut.control_domain
 `endif
 
+// FIFOs to core whose writers keep their own margin and leave wr_ready open
+`ifndef TB_SCAN_POINT_FIFO
+`define TB_SCAN_POINT_FIFO `TB_MEM.scan_point_fifo
+`endif
+`ifndef TB_RUN_READ_FIFO
+`define TB_RUN_READ_FIFO `TB_MEM.run_read_fifo
+`endif
+
 // memory sizes for the case files
 `ifndef TB_HOST_BYTES
 `define TB_HOST_BYTES (1 << 20)

@@ -1210,6 +1210,30 @@ module tb_top;
         end
     endtask
 
+    // The scan reader and the sort-run port reserve room in their FIFOs to core
+    // themselves and leave wr_ready open, so an entry offered to a full FIFO is lost
+    // without a trace. Each such write fails the case. A write during the FIFO's
+    // joint reset hold is left out, because that reset ends the batch or build anyway.
+    integer scan_fifo_overruns = 0;
+    integer run_fifo_overruns = 0;
+
+    always @(posedge `TB_IO_CLOCK) begin
+        if (!case_over && `TB_SCAN_POINT_FIFO.wr_valid === 1'b1 && `TB_SCAN_POINT_FIFO.wr_ready !== 1'b1 &&
+            `TB_SCAN_POINT_FIFO.wr_held !== 1'b1) begin
+            scan_fifo_overruns = scan_fifo_overruns + 1;
+            $sformat(text, "scan point FIFO written while full, point %0h dropped (%0d so far)",
+                     `TB_SCAN_POINT_FIFO.wr_data, scan_fifo_overruns);
+            note_fail(text);
+        end
+        if (!case_over && `TB_RUN_READ_FIFO.wr_valid === 1'b1 && `TB_RUN_READ_FIFO.wr_ready !== 1'b1 &&
+            `TB_RUN_READ_FIFO.wr_held !== 1'b1) begin
+            run_fifo_overruns = run_fifo_overruns + 1;
+            $sformat(text, "run-read FIFO written while full, record %0h dropped (%0d so far)",
+                     `TB_RUN_READ_FIFO.wr_data, run_fifo_overruns);
+            note_fail(text);
+        end
+    end
+
     // Bytes of the host message in progress that ctrl has taken, and their count
     // when the command FIFO's hold last reached ctrl (-1 until a hold follows op 40).
     // The count starts again at the hold, because ctrl then drops the message.

@@ -16,6 +16,7 @@ HERE = ROOT / "tests" / "unit" / "build"
 OUT = ROOT / "build" / "build"
 RTL = sorted(str(p) for p in (ROOT / "rtl" / "build").glob("*.v"))
 BENCH = [str(HERE / "sort_run_memory.v"), str(HERE / "tb_tree_builder.v")]
+WRITER = [str(ROOT / "rtl" / "build" / "run_writer.v"), str(HERE / "tb_run_writer.v")]
 CROSSING = [str(ROOT / "rtl" / "common" / "sync_bits.v"), str(ROOT / "rtl" / "common" / "async_fifo.v")]
 
 # (simulator, case, plusargs, expected outcome)
@@ -65,6 +66,11 @@ def compile_all(stride, out):
                                    + RTL + CROSSING + BENCH,
         "verilator_async_layer": verilator + layer + ["-DASYNC_FIFOS", "-Mdir", str(sim / "vl_async_layer"),
                                                       "-o", "tb_tree_builder"] + RTL + CROSSING + BENCH,
+        "icarus_writer": ["iverilog", "-g2005", "-Wall", "-Wno-timescale", "-o", str(sim / "tb_run_writer.vvp"),
+                          "-s", "tb_run_writer"] + WRITER,
+        "verilator_writer": ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
+                             "-Wno-style", "--top-module", "tb_run_writer", "-Mdir", str(sim / "vl_writer"),
+                             "-o", "tb_run_writer"] + WRITER,
     }
     for name, cmd in builds.items():
         code, text = run(cmd, 1200)
@@ -86,6 +92,8 @@ def compile_all(stride, out):
         "verilator": [str(sim / "vl" / "tb_tree_builder")],
         "verilator_async": [str(sim / "vl_async" / "tb_tree_builder")],
         "verilator_async_timeout": [str(sim / "vl_async_timeout" / "tb_tree_builder")],
+        "icarus_writer": ["vvp", "-n", str(sim / "tb_run_writer.vvp")],
+        "verilator_writer": [str(sim / "vl_writer" / "tb_run_writer")],
     }
 
 
@@ -170,12 +178,17 @@ def main():
     # and a tree that sorted again past the budget
     jobs.append(("verilator_layer", "unbounded_n3000_d4_equal", [], "FAIL"))
 
+    # run_writer alone: a reset in the cycle after a block's 32nd push leaves no request behind
+    jobs.append(("icarus_writer", "run_writer_reset", [], "PASS"))
+    jobs.append(("verilator_writer", "run_writer_reset", [], "PASS"))
+
     def simulate(job):
         simulator, case, plusargs, expected = job
         start = time.time()
         text = ""
         try:
-            code, text = run(simulators[simulator] + [f"+case={cases / case}"] + plusargs, 3600)
+            arguments = [] if simulator.endswith("_writer") else [f"+case={cases / case}"]
+            code, text = run(simulators[simulator] + arguments + plusargs, 3600)
             result = outcome(text)
         except subprocess.TimeoutExpired:
             result = "TIMEOUT"

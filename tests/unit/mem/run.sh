@@ -116,6 +116,14 @@ if verilate ctrl_full tb_sdram_ctrl -DFULL_INIT tests/unit/mem/tb_sdram_ctrl.v $
     check_pass "verilator tb_sdram_ctrl, 100 us init" "$out/verilator.tb_sdram_ctrl_full.log" "$out/vl_ctrl_full/tb"
 fi
 
+# sort-run port into the run-read FIFO, read in runs and pauses from core
+iverilog -g2005 -o "$out/tb_sort_port.vvp" tests/unit/mem/tb_sort_port.v rtl/mem/sort_port.v $icarus_common \
+    > "$out/ivl_sort_port.build.log" 2>&1 || record "icarus build tb_sort_port" fail "$out/ivl_sort_port.build.log"
+check_pass "icarus tb_sort_port" "$out/icarus.tb_sort_port.log" vvp -n "$out/tb_sort_port.vvp"
+if verilate sort_port tb_sort_port tests/unit/mem/tb_sort_port.v rtl/mem/sort_port.v $common_rtl; then
+    check_pass "verilator tb_sort_port" "$out/verilator.tb_sort_port.log" "$out/vl_sort_port/tb"
+fi
+
 # whole subsystem
 iverilog -g2005 -o "$out/tb_mem_top.vvp" tests/unit/mem/tb_mem_top.v $board $mem_rtl $icarus_common \
     > "$out/ivl_top.build.log" 2>&1 || record "icarus build tb_mem_top" fail "$out/ivl_top.build.log"

@@ -226,6 +226,56 @@ module tb_sdram_ctrl;
         reset_before <= rst;
     end
 
+    // Gap from each AUTO REFRESH to the next command at the controller's pins. tRFC
+    // of 66 ns rounds up to 9 io cycles, 72 ns. Refreshes before the first LOAD
+    // MODE after a reset belong to the init sequence, the rest are periodic.
+    localparam real REFRESH_GAP_NS = 72.0;
+    reg     refresh_open = 1'b0;
+    reg     refresh_in_init = 1'b0;
+    reg     mode_loaded = 1'b0;
+    real    refresh_time = 0.0;
+    real    refresh_gap;
+    real    init_gap_least = 1.0e9;
+    real    periodic_gap_least = 1.0e9;
+    integer init_gaps = 0;
+    integer periodic_gaps = 0;
+    integer short_gaps = 0;
+
+    always @(negedge clk) begin
+        if (rst)
+            mode_loaded = 1'b0;
+        if (cke === 1'b1 && cs_n === 1'b0 && {ras_n, cas_n, we_n} !== 3'b111) begin
+            if (refresh_open) begin
+                refresh_gap = $realtime - refresh_time;
+                if (refresh_in_init) begin
+                    init_gaps = init_gaps + 1;
+                    if (refresh_gap < init_gap_least)
+                        init_gap_least = refresh_gap;
+                end else begin
+                    periodic_gaps = periodic_gaps + 1;
+                    if (refresh_gap < periodic_gap_least)
+                        periodic_gap_least = refresh_gap;
+                end
+                if (refresh_gap < REFRESH_GAP_NS) begin
+                    if (short_gaps < 10)
+                        $display("FAIL: %0s AUTO REFRESH at %0.1f ns followed by command %b after %0.1f ns, at least %0.1f ns needed",
+                                 refresh_in_init ? "init" : "periodic", refresh_time, {ras_n, cas_n, we_n},
+                                 refresh_gap, REFRESH_GAP_NS);
+                    short_gaps = short_gaps + 1;
+                    errors = errors + 1;
+                end
+                refresh_open = 1'b0;
+            end
+            if ({ras_n, cas_n, we_n} === 3'b001) begin
+                refresh_open    = 1'b1;
+                refresh_in_init = !mode_loaded;
+                refresh_time    = $realtime;
+            end
+            if ({ras_n, cas_n, we_n} === 3'b000)
+                mode_loaded = 1'b1;
+        end
+    end
+
     initial begin
         forget_all;
         repeat (5) @(negedge clk);
@@ -322,6 +372,12 @@ module tb_sdram_ctrl;
         if (takes_compared + takes_dropped != words_written || takes_compared == 0) begin
             $display("FAIL: %0d early takes matched a data phase and %0d were dropped by a reset, %0d words written",
                      takes_compared, takes_dropped, words_written);
+            errors = errors + 1;
+        end
+        $display("INFO: AUTO REFRESH to next command: %0d init gaps, least %0.1f ns, %0d periodic gaps, least %0.1f ns",
+                 init_gaps, init_gap_least, periodic_gaps, periodic_gap_least);
+        if (init_gaps < 6 || periodic_gaps < 10) begin
+            $display("FAIL: only %0d init and %0d periodic refresh gaps measured", init_gaps, periodic_gaps);
             errors = errors + 1;
         end
         if (words_checked < 40000) begin

@@ -96,9 +96,9 @@ module tb_sdram_model;
             issue(4'b0010, 2'd0, 13'h0400);
             nops(2);
             issue(4'b0001, 2'd0, 13'd0);
-            nops(7);
+            nops(8);
             issue(4'b0001, 2'd0, 13'd0);
-            nops(7);
+            nops(8);
             issue(4'b0000, 2'd0, 13'h0030);
             nops(1);
         end

@@ -12,6 +12,13 @@ exactly once, that the other copy is never written, that no port is active in
 reset, that no done follows an abort in the next cycle, and that the first
 command is taken in the first cycle after reset.
 
+`tb_run_writer.v` drives `run_writer` alone. It resets the writer in the cycle
+after the 32nd record of a block has gone into the write FIFO, before the block's
+write request is raised, and then checks that the writer stays idle with no
+request, busy or record, and that the next run writes its blocks of 32 and 8
+records in order. The runner builds it in Icarus and Verilator beside the builder
+testbench.
+
 The sort-run memory (`sort_run_memory.v`) stands in for the SDRAM and its DMA
 behind the three FIFO ports. It holds the tile area at three words a point (or
 four with `TILE_STRIDE = 4`), stalls at random, limits the byte rate, and flags
