@@ -717,3 +717,93 @@ reading showed.
      - gap
      - The cases of PD-1 to PD-5.
      - make tb-verilator (CI).
+
+Defects of release 1.2
+----------------------
+
+Reading release 1.2 (cebe82d) against the specification and the interface
+specification at its pins showed five defects and two sign-off checks that
+could not see what they claimed to. Each has a case that fails on cebe82d.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - PD-8
+     - Every AUTO REFRESH, of initialisation and periodic, was followed by the
+       next command after 8 io cycles (64 ns), inside the assumed part's tRFC of
+       66 ns and against the "9 cycles each" of "SDRAM budget".
+     - breaks a requirement
+     - The controller waits 9 cycles (72 ns) after AUTO REFRESH.
+     - The SDRAM models hold the assumed part's figures, so every top-level case
+       fails on cebe82d at the first refresh. tb_sdram_ctrl (make unit-mem)
+       measures every AUTO REFRESH to the next command and fails below 72 ns.
+   * - PD-9
+     - Data frames at line rate were dropped. A new identifier cleared the whole
+       received bitmap (1,024 or 2,048 cycles) while both frame slots were held,
+       and a short frame between full ones left the next full frame waiting for
+       a slot while the parser read at exactly line rate, so the receive FIFO
+       filled (RX_DROPPED 1 to 27).
+     - breaks a requirement
+     - Four frame slots. A restart clears the area's block flags, and a frame
+       clears the bitmap words of each 256-point block it is the first to touch,
+       at most 32 cycles ("FIFO depths").
+     - new_ids_at_line_rate, new_id_in_every_frame_at_line_rate,
+       next_tile_and_scan_at_line_rate, short_and_full_frames_at_line_rate,
+       full_scan_random_frame_sizes_at_line_rate and
+       scan_upload_beside_batch_and_build (make tb-line-rate, CI), all failing on
+       cebe82d. tb_upload_blocks (make unit-mem) checks restarts over stale
+       blocks against a per-point model.
+   * - PD-10
+     - A BATCH naming a tile READY in one copy and being built into the other ran
+       at once on the old copy.
+     - breaks a requirement
+     - A waiting batch whose tile is being built waits for the build and runs on
+       the new copy ("Where requests meet").
+     - batch_waits_for_rebuild_of_ready_tile (make tb-port-defects, CI), failing
+       on cebe82d with the batch's frames before BUILD_DONE.
+   * - PD-11
+     - A reset of the sort-run writer on the edge after a block's 32nd push left
+       its block count at 32, and after the release it raised a 32-record write
+       with no build running, so every later BUILD timed out.
+     - breaks a requirement
+     - The writer's cursor, counts and block reset with its other control state,
+       and a request needs a build running.
+     - tb_run_writer (make unit-build), failing on cebe82d.
+   * - PD-12
+     - The scan reader judged room in the scan point FIFO from a snapshot that
+       missed the point pushed in that cycle, so a burst could reserve one point
+       too many and the FIFO dropped a point when it filled. The batch then
+       stopped before its last frame. The sort port's run-read FIFO had the same
+       snapshot.
+     - breaks a requirement
+     - Both snapshots count the registered push as in flight.
+     - scan_fifo_full_batch_sends_every_frame (make tb-port-defects, CI) with the
+       testbench's check of writes into a full FIFO, and tb_sort_port (make
+       unit-mem), failing on cebe82d.
+   * - PD-13
+     - The four-state run simulated the RTL, where an unknown condition takes the
+       else branch, so control state without a reset never showed.
+     - weakens a check
+     - The run simulates the synthesized netlist, with flip-flops that start
+       unknown unless the RTL declares a power-up value. It covers power-up, a
+       line-rate upload and a build through its first sorted runs in SDRAM, and
+       checks every output and every unit handshake that keeps its name in the
+       netlist.
+     - make four-state (release run). On the netlist of cebe82d the run writer's
+       request goes unknown at 2.2 µs and the SDRAM command, address and DQ
+       output-enable pins at 90.6 µs (PD-11).
+   * - PD-14
+     - The crossing report bounded each gray pointer group by the destination
+       clock's period, though a gray pointer can change every source cycle.
+     - weakens a check
+     - A gray pointer group is held to the shorter of its source and destination
+       periods.
+     - tests/flow/test_crossings.py (CI) holds a group whose 11.4 ns skew lies
+       between its 8 ns source and 20 ns destination periods; the old bound
+       passed it. The crossing report of the release run.

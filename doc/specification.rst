@@ -942,3 +942,14 @@ FIFO depths
    Sort-run requests           core, io     16 × 41     one request per run
    Sort-run read, write data   io, core     512 × 64    one 128-record burst in flight each way
    ==========================  ===========  ==========  ===================================================
+
+The upload DMA keeps up to four whole data frames in one block RAM of 1,024 × 48
+and writes them to SDRAM in the order they arrived. A full frame of 732 words
+takes about 6.5 µs to write in eight bursts when the arbiter grants each at once,
+against 12.3 µs on the wire, so the DMA falls behind only while the arbiter or a
+restart holds it. Four slots let it fall three frames behind before the parser
+stops taking bytes. A data frame with a new identifier clears
+only the area's block flags, one for each 256 points. The 16 bitmap words of a
+block are cleared when a frame of the new identifier first touches it, which
+costs a frame at most two blocks, 32 io cycles. The receive FIFO therefore only
+has to hold what arrives while the parser waits for a slot.

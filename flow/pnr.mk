@@ -8,7 +8,10 @@ SEEDS ?= 1 2 3 4
 # An exploration run may set PNR_EXPLORE=--timing-allow-fail on the command line
 # to get complete reports from a design that does not close yet. Sign-off runs
 # never set it.
-SEED  ?= 1
+
+# The committed seed, whose routed image is packed. Seed 1 of this netlist does not
+# finish routing within the bound below (runs/port-defects).
+SEED  ?= 2
 
 # A seed that has not routed after 90 minutes is stopped and counts as not met.
 # Two seeds of commit 7fcfb16 stayed in the static placer's refinement for over

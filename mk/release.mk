@@ -73,9 +73,9 @@ gate-cells: $(GATE_CELLS)/cells_sim.v
 gate-hybrid: $(GATE_CELLS)/cells_sim.v
 	$(PYTHON) scripts/gate_hybrid.py $(PART)
 
-# four-state run in Icarus, with its planted X
-four-state:
-	PYTHON=$(PYTHON) bash tests/fourstate/run.sh
+# four-state run in Icarus on the gate-level netlist, with its planted X
+four-state: $(GATE_NETLIST) $(GATE_CELLS)/cells_sim.v
+	FOURSTATE_NETLIST=$(GATE_NETLIST) FOURSTATE_CELLS=$(GATE_CELLS) PYTHON=$(PYTHON) bash tests/fourstate/run.sh
 
 # Every full-size result in two lanes side by side: place and route with the
 # checks of the routed image, and the simulations. Each part leaves a log and a

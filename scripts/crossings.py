@@ -689,12 +689,19 @@ class Analysis:
                 row["note"] = "held by the gray pointers"
                 rows.append(row)
                 continue
-            period = self.period(group["destination_clock"])
+            # A gray pointer can step on every source edge, so its bits must arrive within
+            # the shorter of the two periods.
+            clocks = [group["destination_clock"]]
+            if group["kind"] == "gray pointer":
+                clocks += sorted(group["sources"])
+            periods = {clock: self.period(clock) for clock in clocks}
+            unknown = [clock for clock, value in periods.items() if value is None]
+            period = None if unknown else min(periods.values())
             row["bound"] = period
             missing = [a for a in group["arrivals"] if a[1] is None]
             if missing or period is None:
                 row["result"] = "FAIL"
-                row["note"] = missing[0][3] if missing else "no frequency for " + group["destination_clock"]
+                row["note"] = missing[0][3] if missing else "no frequency for " + ", ".join(unknown)
                 rows.append(row)
                 continue
             row["max"] = max(a[2] for a in group["arrivals"])

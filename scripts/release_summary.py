@@ -45,7 +45,8 @@ FIGURES = {
     "four-state": lambda log: " ".join(filter(None, [
         last(r"^clean: FOURSTATE SUMMARY errors=(\d+)", log, "{} unknown values after reset,"),
         last(r"^plant: FOURSTATE ERROR (\S+)", log, "planted X on {} caught,"),
-        last(r"^(\d+ passed, \d+ failed)$", log, "{}")])),
+        last(r"^(\d+ passed, \d+ failed)$", log, "{},"),
+        last(r"^four-state run: (\d+) s$", log, "{} s")])),
     "pack": lambda log: last(r"^bitstream (\d+) bytes$", log, "bitstream {} bytes"),
 }
 

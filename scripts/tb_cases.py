@@ -3778,6 +3778,43 @@ def case_scan_fifo_full_batch_sends_every_frame():
     return c
 
 
+# four-state run on the gate-level netlist (make four-state). Icarus runs that
+# netlist at about 6 s a simulated microsecond, so the case starts the upload as
+# soon as the engine answers, before MDIO has seen the link (about 140 us), and
+# sends the scan while the tile is built.
+
+def case_fourstate_build():
+    c = Case("fourstate_build", "power-up, a 1,100-point tile sorted through SDRAM runs, one batch", seed=43)
+    c.step("start-up: RX clock and first register read, link not awaited")
+    c.command(DRIFT, 0, 2000, 100000)
+    c.command(WAIT_LINK)
+    c.poll(STATUS, 0x2, 0x2, 3 * MS)
+    R, t = pose_fixed()
+    tile = tile_points(c, 1100)
+    scan = scan_points(c, 24)
+
+    c.step("upload tile 7 (1,100 points) at line rate")
+    c.begin()
+    c.upload(True, 0, 7, tile, chunk=244)
+    c.wait(300 * US)
+
+    # more than 1,024 points, so the first sorted run goes out through the run writer
+    c.step("build tile 7 from area 0, 1,100 points, depth 2, with scan 8 (24 points) uploaded meanwhile")
+    c.begin()
+    copy = c.build(0, 7, 1100, 2)
+    c.upload(False, 0, 8, scan, chunk=244)
+    if copy is not None:
+        c.build_done()
+    c.wait(c.build_timeout(1100))
+
+    c.step("batch 1: k = 1, 24 queries")
+    c.begin()
+    c.batch(0, 1, 7, 8, 24, 1, R, t)
+    c.wait(c.batch_timeout(24, 1))
+    c.end()
+    return c
+
+
 # self-test of the testbench against tests/tb/stub_top.v: two checks must fail
 
 def case_selftest_tb():
@@ -4004,6 +4041,7 @@ LONG_CASES = [case_long_full_tile, case_long_batch_k1, case_long_batch_upload, c
               case_long_build_during_batches, case_long_build_equal_during_batches,
               case_long_build_gaps_during_batches, case_long_radius_k1, case_long_radius_k8_rate]
 SELFTEST_CASES = [case_selftest_tb]
+FOURSTATE_CASES = [case_fourstate_build]
 # listed misses: cases that fail on the RTL as it stands, kept out of CI (make tb-misses)
 MISS_CASES = []
 
@@ -4012,7 +4050,7 @@ def main(argv=None):
     global SPLIT_RULE
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default=str(ROOT / "build" / "tb"))
-    parser.add_argument("--set", choices=("ci", "long", "all", "selftest", "misses"), default="ci")
+    parser.add_argument("--set", choices=("ci", "long", "all", "selftest", "misses", "fourstate"), default="ci")
     parser.add_argument("--split-rule", choices=sorted(SPLIT_RULES), default=SPLIT_RULE,
                         help="the rule the tree builder RTL implements")
     parser.add_argument("cases", nargs="*", help="case names (default: the whole set)")
@@ -4020,8 +4058,8 @@ def main(argv=None):
     SPLIT_RULE = args.split_rule
 
     chosen = {"ci": CI_CASES, "long": LONG_CASES, "all": CI_CASES + LONG_CASES,
-              "selftest": SELFTEST_CASES, "misses": MISS_CASES}[args.set]
-    known = {f.__name__[5:]: f for f in CI_CASES + LONG_CASES + SELFTEST_CASES + MISS_CASES}
+              "selftest": SELFTEST_CASES, "misses": MISS_CASES, "fourstate": FOURSTATE_CASES}[args.set]
+    known = {f.__name__[5:]: f for f in CI_CASES + LONG_CASES + SELFTEST_CASES + MISS_CASES + FOURSTATE_CASES}
     if args.cases:
         unknown = [name for name in args.cases if name not in known]
         if unknown:

@@ -158,6 +158,37 @@ def test_folded_bit_with_second_arrival_under_source_label_is_kept(tmp_path):
         "FAIL (enable folded on 1 bit, 1 with destination paths under the source label)"), row
 
 
+def gray_pointer_run(tmp_path, arrival=None):
+    """The hand-made gray pointer of tests/cases/crossings: clk_a at 125 MHz writes, clk_b at 50 MHz reads."""
+    report = json.loads((CASES / "gray_pointer_report.json").read_text())
+    if arrival:
+        for net in report["detailed_net_timings"]:
+            for endpoint in net["endpoints"]:
+                if endpoint["cell"] == arrival[0]:
+                    endpoint["delay"] = arrival[1]
+    shutil.copy(CASES / "gray_pointer_placed.json", tmp_path / "placed.json")
+    (tmp_path / "report.json").write_text(json.dumps(report))
+    return check(tmp_path)
+
+
+def gray_row(result):
+    return [line.split() for line in result.stdout.splitlines() if line.startswith("fifo.sync_wr_ptr ")][0]
+
+
+def test_gray_pointer_is_bound_by_the_faster_source(tmp_path):
+    result = gray_pointer_run(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert gray_row(result)[1:] == ["gray", "pointer", "clk_a", "clk_b", "2", "1.400", "0.800", "8.000", "pass"]
+
+
+def test_gray_pointer_skew_between_the_two_periods_fails(tmp_path):
+    # 11.4 ns of skew is inside the 20 ns read period but not the 8 ns write period
+    result = gray_pointer_run(tmp_path, arrival=("fifo.sync_wr_ptr.stage1_TRELLIS_FF_Q_1", [0.7, 12.0]))
+    assert result.returncode == 1, result.stdout
+    assert gray_row(result)[-4:] == ["12.000", "11.400", "8.000", "FAIL"]
+    assert "FAIL fifo.sync_wr_ptr (gray pointer): 11.400 ns against 8.000 ns" in result.stdout
+
+
 def test_multiplier_registers_on_two_clocks_cannot_run():
     import importlib.util
     spec = importlib.util.spec_from_file_location("crossings_script", ROOT / "scripts" / "crossings.py")

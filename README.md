@@ -75,7 +75,7 @@ routing are not part of CI. Other targets:
 | make coverage | line coverage of rtl/ by every top-level case |
 | make gate-smoke | scan_basic on the synthesized netlist with the ECP5 cell models |
 | make gate-hybrid PART=unit | scan_basic with one unit (or PART=top, the top level's own logic) as its netlist inside the RTL of the rest |
-| make four-state | a short Icarus run that checks for X and Z after each domain's reset |
+| make four-state | a short Icarus run of the synthesized netlist, with flip-flops that power up unknown, that checks for X and Z after each domain's reset |
 | make reset-tree | the io and core synchronizers feed only reset copies and other domains' synchronizers |
 | make release | every full-size result above from one command, in two lanes side by side, with a table of target, figure and verdict |
 
