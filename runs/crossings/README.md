@@ -31,11 +31,12 @@ reported wherever its output is sampled without a synchronizer.
 
 The delays are the arrival times that nextpnr reports at the synchronizer input,
 counted from the launching clock edge, so they include clock-to-out, routing and
-any logic. Every group is held to one period of its destination clock. Gray
-pointers, held buses and other multi-bit groups are judged by their skew (the
-latest arrival against the earliest), and single bits and reset synchronizers by
-their largest arrival. A FIFO memory has no routed bound because the pointers
-keep its data stable.
+any logic. Every group is held to one period of its destination clock, except a
+gray pointer, which is held to the shorter of its source and destination periods
+because it can step on every source edge. Gray pointers, held buses and other
+multi-bit groups are judged by their skew (the latest arrival against the
+earliest), and single bits and reset synchronizers by their largest arrival. A
+FIFO memory has no routed bound because the pointers keep its data stable.
 
 For every reset synchronizer the script also prints the arrival, the routed delay
 (the largest sum of routed net delays on a path from the foreign register, taken

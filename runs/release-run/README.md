@@ -1,5 +1,73 @@
 # Release runs
 
+## Release 1.3: commit 4ac775d
+
+Commit 4ac775d is release 1.2 with the defects of release 1.2 at its ports
+mended (doc/design_review.rst, "Defects of release 1.2"), the four-state run on
+the synthesized netlist, gray pointers held to the shorter period, and seed 2 as
+the committed seed. `make release` ran from a clean clone of it beside a
+clean-clone CI run of the same commit (15 of 15 in 11.5 minutes) and passed all ten parts.
+The routed lane took 99 minutes (01:02 to 02:41), mostly the 90-minute bound of
+seeds 1 and 3, and the whole run 123 (to 03:05). The RTL is that of 56a1239, whose
+routed trial (runs/port-defects) gave the same figures on every seed.
+
+| Part | Figure | Result |
+|---|---|---|
+| checkout | commit 4ac775d, 0 changed files | pass |
+| pins | pytest 147 passed | pass |
+| tb-long | 12 long cases, 12,708,087 checks passed, 0 failed, and the host's loss check (1,068 passed) | pass |
+| coverage | 94.6% of rtl lines (3,905 of 4,130) | pass |
+| gate-smoke | scan_basic 3,760 passed, 0 failed, 1,613 s | pass |
+| four-state | netlist with flip-flops that power up unknown, 0 unknown values in the 256 us window (24 run-writer requests), planted X on batch_valid caught, 1,727 s | pass |
+| pnr-seeds | seeds 2 and 4 met, seeds 1 and 3 stopped by the bound; 2 of 4 met, committed seed 2 met | pass |
+| crossings | 142 groups on each of seeds 2 and 4, all within bound, gray pointers against the shorter period | pass |
+| io-packing | 51 RGMII and SDRAM pins, 82 registers, all in I/O cells (seed 2) | pass |
+| pack | bitstream of seed 2, 1,493,389 bytes | pass |
+
+| Seed | rx_clk | io_clk | core_clk | ctrl_clk | Router |
+|---|---|---|---|---|---|
+| 1 | | | | | stopped by the bound, 67 arcs left at 3,579 s |
+| 2 (committed) | 178.44 | 130.09 | 103.24 | 72.94 | 925 s |
+| 3 | | | | | stopped by the bound, 17,501 arcs left at 4,791 s |
+| 4 | 166.86 | 137.25 | 103.50 | 72.60 | 1,533 s |
+
+Figures in MHz from nextpnr's own report, against 125, 125, 90 and 50. Hold:
+93,579 and 93,583 same-clock endpoints on seeds 2 and 4, none negative, smallest
+0.327 ns. check_regions found all 165 block RAMs in their regions on both seeds.
+The worst gray pointer skew is 0.923 ns (the result queue's read pointer, io into
+core, against 8 ns); the groups from io into ctrl are now held to 8 ns instead of
+20.
+
+| Long case | Figure |
+|---|---|
+| long_batch_k1 | last result 2,914.6 us after the transform, 11.243 million queries a second |
+| long_k8_rate | 14,338.5 us, 2.285 million a second |
+| long_radius_k1 (16,406 of 32,768 records kept) | 2,907.9 us, 11.269 million a second |
+| long_radius_k8_rate (the same radius) | 11,610.8 us, 2.822 million a second at the port |
+| long_build_during_batches, equal, gaps | trees ready 24.00, 26.17, 27.55 ms after BUILD, every batch within 3,581.3 us |
+
+The trees take up to 0.02 ms longer than in release 1.2, because each refresh now
+holds the SDRAM a cycle longer.
+
+The worst paths of seed 2 (slack in ns, logic / routing):
+
+    2.396 | net.rx_queue.data_fifo.sync_wr_ack_back.stage2_TRELLIS_FF_Q | net.rx_queue.desc_fifo.mem.0.6$DPRAM_COMB3.WRE | 1.92 / 3.68 | (4,45) | (11,44)   rx_clk
+    0.313 | net.upload_slice.spare_valid_TRELLIS_FF_Q | net.parser.state_TRELLIS_FF_Q_4.DI | 1.66 / 6.03 | (82,44) | (8,37)   io_clk
+    1.425 | search.lane0.select.single_TRELLIS_FF_Q | search.lane1.sequencer.merge_done_TRELLIS_FF_Q.DI | 1.66 / 8.03 | (59,23) | (64,9)   core_clk
+    6.291 | control_domain.host.head[37]_TRELLIS_FF_Q_3 | control_domain.sequencer.flow_code_TRELLIS_FF_Q_3.DI | 2.56 / 11.15 | (116,40) | (45,43)   ctrl_clk
+
+io_clk keeps 0.313 ns on seed 2, on the network unit's middle upload slice, placed
+at x = 82, into the frame parser beside the PHY pins, 6.03 ns of routing. It was not
+among the worst paths of release 1.2 and was not read further.
+
+Run beside the release run on the same commit: make tb-io-timing (budget delays
+pass, 3,970 checks; each delay past its margin fails), the ICP study (200 of 200,
+worst 10.14 mm and 0.255 degrees), the accuracy study (97.52% and 96.62%,
+lowest seeds 96.55% and 95.96%) and make model (7 configurations pass, 13 broken
+rules caught).
+
+![placement of seed 2 of 4ac775d](placement-4ac775d-s2.png)
+
 ## Release 1.2: commit cebe82d
 
 Commit cebe82d is release 1.1.1 with the defects at the ports fixed (doc/design_review.rst,
