@@ -33,7 +33,7 @@ its memories.
    network    x 0 to 30,          the 8 block RAMs of the network  The receive, command, message and result
               y 40 to 52          unit                             queues are read and written by logic that
                                                                    must sit beside the PHY pins.
-   sdram      x 98 to 126,        the 8 block RAMs of the upload   The upload buffers feed SDRAM write data,
+   sdram      x 98 to 126,        the 9 block RAMs of the upload   The upload buffers feed SDRAM write data,
               y 40 to 76          DMA, the 2 of the scan point     which leaves from the DQ pins' output
                                   FIFO and the 4 of the two        registers at x = 126. The FIFOs' io
                                   sort-run FIFOs                   sides sit with the scan reader and the
@@ -45,7 +45,7 @@ its memories.
 
 The network region spans only the block RAM row at y = 46, whose 12 sites at
 x = 4 to 28 take its 8 block RAMs. The sdram region spans the rows at y = 46 and
-70 from x = 98, 22 sites for its 14 block RAMs, and leaves the other units 174
+70 from x = 98, 22 sites for its 15 block RAMs, and leaves the other units 174
 sites for their 142 block RAMs.
 
 The sdram region first ran from x = 86 to 126 and from y = 24 to 95, 48 sites in
@@ -131,10 +131,10 @@ less than the network and upload units'.
 Placement
 ---------
 
-.. image:: ../runs/release-run/placement-cebe82d-s1.png
+.. image:: ../runs/release-run/placement-4ac775d-s2.png
 
 The picture is drawn by scripts/placement_picture.py from the routed netlist of
-seed 1 of release 1.2 (runs/release-run, "Release 1.2"). The memory unit sits on
+seed 2 of release 1.3 (runs/release-run, "Release 1.3"). The memory unit sits on
 the right beside the SDRAM pins, the builder above it, and the network unit on
 the left beside the PHY pins. Blue is the network unit, red the memory unit, yellow the control
 domain, green the tree builder, purple the search and cyan the packer.

@@ -614,9 +614,10 @@ Where requests meet
    Data with a new id into an area           accepted. The area restarts with the new id, and the old upload
                                              is lost.
    Two data frames for one point             the later one's coordinates are stored, and the point counts once.
-   BATCH naming a tile that is being built   accepted, waits for BUILD_DONE, then runs on the new copy. If the
-                                             build is aborted, the batch ends BATCH_ABORTED with the build's
-                                             code.
+   BATCH naming a tile that is being built   accepted, waits for BUILD_DONE, then runs on the new copy, also
+                                             when the other copy holds the tile READY. If the build is
+                                             aborted, the batch runs on the other copy if that copy holds the
+                                             tile, and otherwise ends BATCH_ABORTED with the build's code.
    BATCH naming a tile held by both copies   runs on the copy built last.
    BATCH while a batch runs                  accepted as the waiting batch. It starts in the cycle after the
                                              running one ends, with its own copy choice.

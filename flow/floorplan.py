@@ -9,7 +9,7 @@ REGIONS = [
     # the network unit's FIFO block RAMs in the block RAM row beside the PHY pins
     ("network", 0, 40, 30, 52, "DP16KD", ["net."]),
     # the memory unit's upload buffers and its scan point and sort-run FIFOs beside
-    # the SDRAM banks, 22 sites in the rows at y = 46 and 70 for its 14 block RAMs.
+    # the SDRAM banks, 22 sites in the rows at y = 46 and 70 for its 15 block RAMs.
     # Spare sites here stay empty, and a wider region crowds the search's block
     # RAMs and their logic into the left of the device.
     ("sdram", 98, 40, 126, 76, "DP16KD", ["mem.upload", "mem.scan_point_fifo", "mem.run_read_fifo",
