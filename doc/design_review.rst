@@ -807,3 +807,39 @@ could not see what they claimed to. Each has a case that fails on cebe82d.
      - tests/flow/test_crossings.py (CI) holds a group whose 11.4 ns skew lies
        between its 8 ns source and 20 ns destination periods; the old bound
        passed it. The crossing report of the release run.
+
+Defects of release 1.3
+----------------------
+
+Short data frames sent at line rate during a tree build showed one more defect
+of release 1.3 (4ac775d). Its cases fail on 4ac775d.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - PD-15
+     - Data frames of one to eight points sent back to back 30 µs into a build
+       were dropped (RX_DROPPED 2 to 36 of 400, and 42 to 54 beside a batch as
+       well). The upload DMA raised its SDRAM request only after each frame's
+       bitmap work, so the arbiter granted a sort-run burst of up to 128 words or
+       a scan burst of 96 words between two frames, which is longer than a
+       one-point frame on the wire.
+     - breaks a requirement
+     - The DMA holds its turn at the arbiter while a whole frame waits, so the
+       sort-run port is granted only while no frame waits and a scan read only
+       after two upload bursts in a row. A frame's points are written while its
+       bitmap words are marked ("SDRAM budget", "FIFO depths").
+     - one_point_frames_beside_build, two_point_frames_beside_build,
+       four_point_frames_beside_build, eight_point_frames_beside_build and
+       short_frames_beside_batch_and_build (make tb-short-frames, CI), all failing
+       on 4ac775d; sixteen_point_frames_beside_build passes on both.
+       tb_mem_short_frames (make unit-mem) sends frames of 1 to 244 points beside
+       continuous sort-run and scan bursts, loses 506 frames on 4ac775d and none
+       now, and asserts the arbiter's rule; it loses frames again with the hold
+       forced low.

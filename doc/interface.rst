@@ -504,7 +504,7 @@ addresses return zero.
    Address  Name             Access  Reset        Meaning
    =======  ===============  ======  ===========  ====================================================
    0x0000   ID               RO      0x4E4B4E4E   identifies the image
-   0x0004   VERSION          RO      0x00010003   major (31:16), minor (15:0)
+   0x0004   VERSION          RO      0x00010004   major (31:16), minor (15:0)
    0x0010   MAC_HIGH         RW      0x0000024E   MAC address bytes 0 and 1 in bits 15:0
    0x0014   MAC_LOW          RW      0x4B4E4E01   MAC address bytes 2 to 5
    0x0018   IP_ADDRESS       RW      0xC0A80A02   IPv4 address

@@ -818,7 +818,15 @@ the raw bandwidth is 250 MB/s. The budget takes 70% of that, 175 MB/s.
 
 Upload writes have priority over scan reads because the link cannot be stalled.
 Upload bursts are limited so that scan reads keep their share when both are
-pending.
+pending. The arbiter grants upload writes first, then scan reads, then the
+sort-run port, and a waiting scan read takes the next burst after at most two
+upload bursts in a row. The upload DMA holds its turn while a whole frame waits
+in one of its slots, also in the cycles between its requests. Without the hold a
+sort-run burst of 128 words (about 1.1 µs with the row opened and closed) or a
+scan burst of 96 words could be granted between two frames, and a one-point
+frame takes only 84 byte times (0.67 µs) on the wire. The sort-run port is
+therefore granted only while no frame waits, and a scan read only after two
+upload bursts in a row or while no frame waits.
 
 Tree build time
 ~~~~~~~~~~~~~~~
@@ -874,7 +882,14 @@ shelves at depth 8 with 3,070,976 bytes, took 41.1 ms in the testbench at
 
 A line-rate upload beside a running batch stops the build while it lasts. A
 32,768-point scan is 196,608 bytes, 1.65 ms at 119.0 MB/s, so the margin covers
-five scan uploads during one build.
+five scan uploads during one build. Short frames take longer on the link but
+leave the builder more. Beside a scan read at the k = 1 rate the sort-run port
+keeps 56% of the SDRAM's data cycles during an upload in one-point frames and 24%
+during one in full frames (tb_mem_short_frames). A 32,768-point scan in one-point
+frames lasts 22 ms. Without an upload the sort-run port can have at most the 75%
+that the scan reads (24%) and refresh leave, so such a scan costs the build at
+most 22 × (1 - 56 / 75) = 5.6 ms, and the margin covers one of them during one
+build.
 
 SDRAM map
 ~~~~~~~~~
@@ -948,8 +963,17 @@ and writes them to SDRAM in the order they arrived. A full frame of 732 words
 takes about 6.5 µs to write in eight bursts when the arbiter grants each at once,
 against 12.3 µs on the wire, so the DMA falls behind only while the arbiter or a
 restart holds it. Four slots let it fall three frames behind before the parser
-stops taking bytes. A data frame with a new identifier clears
+stops taking bytes. A frame's points are written while its bitmap words are
+marked, and the DMA keeps its turn at the arbiter while a frame waits (see "SDRAM
+budget"). Short frames are the hard case, because a one-point frame takes only 84
+io cycles on the wire. Beside continuous sort-run bursts and a scan read at the
+k = 1 rate, one-point frames spend 63 io cycles on average in the DMA and at most
+146, most of it waiting for a scan burst or a sort-run burst that had already
+started, and 16-point frames spend 114 against 170 on the wire
+(tb_mem_short_frames, make unit-mem). A data frame with a new identifier clears
 only the area's block flags, one for each 256 points. The 16 bitmap words of a
 block are cleared when a frame of the new identifier first touches it, which
 costs a frame at most two blocks, 32 io cycles. The receive FIFO therefore only
-has to hold what arrives while the parser waits for a slot.
+has to hold what arrives while the parser waits for a slot. Its descriptor FIFO
+holds 32 frames, so for one-point frames about 30 frames (20 µs of line rate)
+fit, not 4,096 bytes' worth.

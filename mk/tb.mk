@@ -84,6 +84,16 @@ tb-line-rate:
 	status=0; PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator $(LINE_RATE_CASES) || status=1; \
 	$(TB_RECEIPTS) $(TB_CASES_OUT) ci || status=1; exit $$status
 
+# short data frames at line rate 30 us into a build, beside a batch and the build, and frames of 16 points
+# as a control (also in tb-verilator)
+SHORT_FRAME_CASES = one_point_frames_beside_build two_point_frames_beside_build four_point_frames_beside_build \
+	eight_point_frames_beside_build sixteen_point_frames_beside_build short_frames_beside_batch_and_build
+
+.PHONY: tb-short-frames
+tb-short-frames:
+	status=0; PYTHON=$(PYTHON) scripts/run_tb.sh --sim verilator $(SHORT_FRAME_CASES) || status=1; \
+	$(TB_RECEIPTS) $(TB_CASES_OUT) ci || status=1; exit $$status
+
 # the search unit's full suite, outside CI
 .PHONY: unit-search-full
 unit-search-full:

@@ -89,7 +89,7 @@ COUNTERS = ["RX_GOOD", "RX_FCS_ERRORS", "RX_DROPPED", "RX_UNKNOWN", "DATA_ACCEPT
             "RX_CLOCK_STOPS", "TX_FRAMES", "TIMEOUTS", "IO_RESETS", "CORE_RESETS", "DROPPED_QUERIES",
             "DROPPED_NEIGHBORS"]
 COUNTER = {name: 0x0100 + 4 * i for i, name in enumerate(COUNTERS)}
-RESET_VALUES = {ID: 0x4E4B4E4E, VERSION: 0x00010003, MAC_HIGH: 0x0000024E, MAC_LOW: 0x4B4E4E01,
+RESET_VALUES = {ID: 0x4E4B4E4E, VERSION: 0x00010004, MAC_HIGH: 0x0000024E, MAC_LOW: 0x4B4E4E01,
                 IP_ADDRESS: 0xC0A80A02, UDP_PORT: 0x00004E4E, COPY_TILES: 0, LAST_BUILD: 0,
                 CONTROL: 0x00000002, MDIO_COMMAND: 0, TIMEOUT: 0x0000C350, RADIUS_SQUARED: frames.RADIUS_OFF}
 RADIUS_OFF = frames.RADIUS_OFF
@@ -2035,10 +2035,10 @@ def line_rate_data(c, tile, area, ident, points, sizes, start=0):
         offset += size
 
 
-def check_nothing_dropped(c):
+def check_nothing_dropped(c, extra=()):
     # a full receive FIFO is about 33 us of line rate, so its frames are written well within the wait
     c.wait_ns(100 * US)
-    c.read_counters(["RX_DROPPED", "DATA_ACCEPTED", "POINTS_FIRST", "POINTS_REPEATED", "RX_GOOD"])
+    c.read_counters(["RX_DROPPED", "DATA_ACCEPTED", "POINTS_FIRST", "POINTS_REPEATED", "RX_GOOD"], extra=extra)
 
 
 def case_new_ids_at_line_rate():
@@ -2233,6 +2233,148 @@ def case_scan_upload_beside_batch_and_build():
     c.begin()
     c.batch(1, 2, 2, 6, 12000, 1, R, t)
     c.wait(c.batch_timeout(12000, 1))
+    c.end()
+    return c
+
+
+# short data frames at line rate beside a build and a batch
+
+BUILD_RUNNING = (STATUS, (MASK, 1 << 4, 1 << 4))
+BATCH_AND_BUILD_RUNNING = (STATUS, (MASK, 0x14, 0x14))
+
+
+def line_rate_pieces(c, area, ident, pieces):
+    """Scan data frames of (offset, points) in the order given, each right behind the last."""
+    for offset, part in pieces:
+        c.send(frames.pack_scan_data(area, ident, offset, part))
+        c.take_data(False, area, ident, offset, part)
+
+
+def shuffled_pieces(c, points, size):
+    pieces = [(offset, points[offset:offset + size]) for offset in range(0, len(points), size)]
+    return [pieces[index] for index in c.rng.permutation(len(pieces))]
+
+
+def fresh_block_pieces(c, points, count):
+    """One- and two-point frames, each in its own 256-point block, at a random place in it."""
+    pieces = []
+    for block in c.rng.permutation(128)[:count]:
+        size = int(c.rng.integers(1, 3))
+        offset = 256 * int(block) + int(c.rng.integers(0, 257 - size))
+        pieces.append((offset, points[offset:offset + size]))
+    return pieces
+
+
+def short_frames_scene(c, scan_length=0):
+    """Tile 1 built into copy 0, tile 5 in tile area 1 and, if asked, scan 7 in scan area 0."""
+    tile1 = tile_points(c, 2000)
+    tile5 = tile_points(c, 3000)
+    c.step("tile 1 (2,000 points) into tile area 0, built at depth 3")
+    c.begin()
+    c.upload(True, 0, 1, tile1, chunk=244)
+    c.wait(500 * US)
+    assert c.full_build(0, 1, 2000, 3) == 0
+
+    c.step("tile 5 (3,000 points) into tile area 1" + (f", scan 7 ({scan_length:,} points) into scan area 0"
+                                                       if scan_length else ""))
+    c.begin()
+    c.upload(True, 1, 5, tile5, chunk=244)
+    if scan_length:
+        c.upload(False, 0, 7, scan_points(c, scan_length), chunk=244)
+    c.wait(500 * US)
+
+
+def short_frames_beside_build_case(name, size, seed, scan):
+    noun = f"{size} point{'s' if size > 1 else ''}"
+    c = Case(name, f"400 scan frames of {noun} at line rate, shuffled, 30 us into the build of tile 5", seed=seed)
+    c.startup()
+    R, t = pose_fixed()
+    short_frames_scene(c)
+
+    # Each frame size gets a build of its own and starts 30 us into it, because what the
+    # upload DMA can lose depends on where the build stands. STATUS must still show the
+    # build running when the counters are read.
+    c.step(f"BUILD of tile 5 from tile area 1 at depth 4 into copy 1, 30 us later scan {scan} into scan area 1 in "
+           f"400 frames of {noun} at consecutive offsets, shuffled, at line rate")
+    c.begin()
+    assert c.build(1, 5, 3000, 4) == 1
+    c.wait_ns(30 * US)
+    line_rate_pieces(c, 1, scan, shuffled_pieces(c, scan_points(c, 400 * size), size))
+    check_nothing_dropped(c, extra=[BUILD_RUNNING])
+    c.build_done()
+    c.wait(c.build_timeout(3000))
+
+    c.step(f"batch 1 on all {400 * size:,} points of scan {scan} with tile 5")
+    c.begin()
+    c.batch(1, 1, 5, scan, 400 * size, 1, R, t)
+    c.wait(c.batch_timeout(400 * size, 1))
+    c.end()
+    return c
+
+
+def case_one_point_frames_beside_build():
+    return short_frames_beside_build_case("one_point_frames_beside_build", 1, 68, 21)
+
+
+def case_two_point_frames_beside_build():
+    return short_frames_beside_build_case("two_point_frames_beside_build", 2, 71, 22)
+
+
+def case_four_point_frames_beside_build():
+    return short_frames_beside_build_case("four_point_frames_beside_build", 4, 72, 23)
+
+
+def case_eight_point_frames_beside_build():
+    return short_frames_beside_build_case("eight_point_frames_beside_build", 8, 73, 24)
+
+
+def case_sixteen_point_frames_beside_build():
+    return short_frames_beside_build_case("sixteen_point_frames_beside_build", 16, 69, 31)
+
+
+def case_short_frames_beside_batch_and_build():
+    c = Case("short_frames_beside_batch_and_build", "one- and two-point scan frames at line rate, each on a "
+             "fresh block of a new scan id, then one-point frames in one block, beside a k = 1 batch and a build",
+             seed=70)
+    c.startup()
+    R, t = pose_fixed()
+    short_frames_scene(c, 8000)
+
+    c.step("BUILD of tile 5 into copy 1, batch 1 on scan 7 (k = 1, 8,000 queries), 30 us after the BUILD "
+           "scans 41, 42 and 43 into scan area 1 in 127 frames each of 1 or 2 points, every frame on a fresh "
+           "256-point block, at line rate")
+    # An 8,000-query batch sends 55 result frames, at least 677 us on the wire, so it is
+    # still running when the counters are read.
+    c.begin()
+    assert c.build(1, 5, 3000, 4) == 1
+    c.batch(0, 1, 1, 7, 8000, 1, R, t, done=False)
+    c.wait_ns(30 * US)
+    source = scan_points(c, 32768)
+    for scan in (41, 42, 43):
+        line_rate_pieces(c, 1, scan, fresh_block_pieces(c, source, 127))
+    check_nothing_dropped(c, extra=[BATCH_AND_BUILD_RUNNING])
+    c.batch(0, 1, 1, 7, 8000, 1, R, t, message=False)
+    c.wait(c.batch_timeout(8000, 1))
+
+    # All 256 points once, and 125 of them again, in a random order. Only the first
+    # frame of the new id clears the block's bitmap words.
+    c.step("batch 2 on scan 7, then scan 44 into block 0 of scan area 1 in 381 one-point frames at line rate, "
+           "every offset of the block once and 125 of them twice, beside the build")
+    c.begin()
+    c.batch(0, 2, 1, 7, 8000, 1, R, t, done=False)
+    offsets = np.concatenate([np.arange(256), c.rng.choice(256, 125, replace=False)])
+    c.rng.shuffle(offsets)
+    block = scan_points(c, 256)
+    line_rate_pieces(c, 1, 44, [(int(offset), block[offset:offset + 1]) for offset in offsets])
+    check_nothing_dropped(c, extra=[BATCH_AND_BUILD_RUNNING])
+    c.batch(0, 2, 1, 7, 8000, 1, R, t, message=False)
+    c.build_done()
+    c.wait(c.build_timeout(3000) + c.batch_timeout(8000, 1))
+
+    c.step("batch 3 on all 256 points of scan 44 with tile 5")
+    c.begin()
+    c.batch(1, 3, 5, 44, 256, 1, R, t)
+    c.wait(c.batch_timeout(256, 1))
     c.end()
     return c
 
@@ -4034,7 +4176,10 @@ CI_CASES = [case_scan_basic, case_build_swap, case_rx_errors, case_upload_order,
             case_frame_begun_at_core_reset_request, case_core_clock_stops_with_reset,
             case_new_ids_at_line_rate, case_new_id_in_every_frame_at_line_rate, case_next_tile_and_scan_at_line_rate,
             case_short_and_full_frames_at_line_rate, case_full_scan_random_frame_sizes_at_line_rate,
-            case_scan_upload_beside_batch_and_build,
+            case_scan_upload_beside_batch_and_build, case_one_point_frames_beside_build,
+            case_two_point_frames_beside_build, case_four_point_frames_beside_build,
+            case_eight_point_frames_beside_build, case_sixteen_point_frames_beside_build,
+            case_short_frames_beside_batch_and_build,
             case_batch_waits_for_rebuild_of_ready_tile, case_scan_fifo_full_batch_sends_every_frame]
 LONG_CASES = [case_long_full_tile, case_long_batch_k1, case_long_batch_upload, case_long_k8_rate,
               case_long_aborted_build, case_long_done_crosses_cancel, case_long_batch_order,

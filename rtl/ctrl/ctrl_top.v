@@ -354,7 +354,7 @@ module ctrl_top #(
     always @(*) begin
         case (reg_address)
             16'h0000: reg_read_data = 32'h4E4B4E4E;
-            16'h0004: reg_read_data = 32'h00010003;
+            16'h0004: reg_read_data = 32'h00010004;
             16'h0010: reg_read_data = {16'd0, mac_high};
             16'h0014: reg_read_data = mac_low;
             16'h0018: reg_read_data = ip_register;

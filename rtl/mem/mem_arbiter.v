@@ -1,13 +1,17 @@
 // Request arbiter for the SDRAM controller.
 // Upload writes come first, then scan reads, then the sort-run port, but a
 // waiting scan read gets the next burst after at most two upload bursts in a
-// row. The choice is registered, so a new request waits one cycle before it can
-// be granted. Refresh is handled inside the controller.
+// row. The upload DMA holds its turn while it has a frame to write, even
+// between its requests, because a sort-run or scan burst granted in such a gap
+// takes longer than a short frame on the link. The choice is registered, so a
+// new request waits one cycle before it can be granted. Refresh is handled
+// inside the controller.
 module mem_arbiter (
     input  wire        clk,
     input  wire        rst,
 
     input  wire        upload_valid,
+    input  wire        upload_hold,
     output wire        upload_ready,
     input  wire [23:0] upload_address,
     input  wire [7:0]  upload_words,
@@ -50,10 +54,11 @@ module mem_arbiter (
     reg [1:0] upload_streak;
     reg [1:0] grant;
 
-    wire scan_turn = scan_valid && (upload_streak == 2'd2 || !upload_valid);
+    wire upload_wants = upload_valid || upload_hold;
+    wire scan_turn    = scan_valid && (upload_streak == 2'd2 || !upload_wants);
 
     wire [1:0] grant_next = scan_turn    ? CLIENT_SCAN :
-                            upload_valid ? CLIENT_UPLOAD :
+                            upload_wants ? CLIENT_UPLOAD :
                             run_valid    ? CLIENT_RUN : grant;
 
     always @(posedge clk) begin

@@ -143,7 +143,7 @@ module mem_top #(
         .sdram_dq_i(sdram_dq_i)
     );
 
-    wire        upload_valid, upload_ready, upload_take;
+    wire        upload_valid, upload_hold, upload_ready, upload_take;
     wire [23:0] upload_address;
     wire [7:0]  upload_words;
     wire [15:0] upload_data;
@@ -157,8 +157,9 @@ module mem_top #(
 
     mem_arbiter arbiter (
         .clk(io_clk), .rst(rst_io_arbiter),
-        .upload_valid(upload_valid), .upload_ready(upload_ready), .upload_address(upload_address),
-        .upload_words(upload_words), .upload_wr_data(upload_data), .upload_wr_take(upload_take),
+        .upload_valid(upload_valid), .upload_hold(upload_hold), .upload_ready(upload_ready),
+        .upload_address(upload_address), .upload_words(upload_words), .upload_wr_data(upload_data),
+        .upload_wr_take(upload_take),
         .scan_valid(scan_mem_valid), .scan_ready(scan_mem_ready), .scan_address(scan_address),
         .scan_words(scan_words), .scan_rd_valid(scan_rd_valid),
         .run_valid(run_valid), .run_ready(run_ready), .run_write(run_write), .run_address(run_address),
@@ -201,7 +202,7 @@ module mem_top #(
         .claim_take(claim_io_data[34]), .claim_area(claim_io_data[33:32]),
         .claim_id(claim_io_data[31:16]), .claim_length(claim_io_data[15:0]),
         .answer_valid(answer_io_valid), .answer_ready(answer_io_ready), .answer_code(answer_io_code),
-        .mem_valid(upload_valid), .mem_ready(upload_ready), .mem_address(upload_address),
+        .mem_valid(upload_valid), .mem_hold(upload_hold), .mem_ready(upload_ready), .mem_address(upload_address),
         .mem_words(upload_words), .mem_take(upload_take), .mem_data(upload_data),
         .frame_accepted(dma_frame_accepted), .frame_refused(dma_frame_refused),
         .refused_area(dma_refused_area), .frame_dropped(dma_frame_dropped),

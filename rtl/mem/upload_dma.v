@@ -1,15 +1,18 @@
 // Upload DMA: area state, received bitmaps, point writes and area claims.
 // The committer takes one whole frame at a time from the parser's four slots:
 // it refuses the frame if the area is claimed, restarts the area on a new
-// identifier, marks the points in the bitmap while counting first writes, and
-// writes them to SDRAM. A restart only clears the area's block flags. Each block
-// of 256 points has its bitmap words cleared when a frame first touches it, so a
-// frame waits for at most two blocks of 16 words and never for a whole area.
-// The frame's first and repeated points are reported with frame_accepted when
-// its last word is taken, so an io reset before that leaves every counter as it
-// was. Claims are decided by the same state machine between frames, and only
-// after the frames already waiting in the slots when the claim arrived, so a
-// claim never sees half of a frame or overtakes an earlier one.
+// identifier, and then marks the points in the bitmap, counting first writes,
+// while a second state machine writes them to SDRAM. The DMA holds its turn at
+// the arbiter while any frame waits, so no other burst gets in between two
+// frames. A restart only clears the area's block flags. Each block of 256
+// points has its bitmap words cleared when a frame first touches it, so a frame
+// waits for at most two blocks of 16 words and never for a whole area. The
+// frame's first and repeated points are reported with frame_accepted once its
+// last word is taken and its marks are counted, so an io reset before that
+// leaves every counter as it was. Claims are decided by the same state machine
+// between frames, and only after the frames already waiting in the slots when
+// the claim arrived, so a claim never sees half of a frame or overtakes an
+// earlier one.
 module upload_dma (
     input  wire        clk,
     input  wire        rst,
@@ -30,6 +33,7 @@ module upload_dma (
     output wire [7:0]  answer_code,
 
     output wire        mem_valid,
+    output reg         mem_hold,
     input  wire        mem_ready,
     output wire [23:0] mem_address,
     output reg  [7:0]  mem_words,
@@ -58,15 +62,18 @@ module upload_dma (
     localparam ST_SETTLE = 4'd4;
     localparam ST_MARK   = 4'd5;
     localparam ST_TALLY  = 4'd6;
-    localparam ST_FETCH  = 4'd7;
-    localparam ST_LOAD   = 4'd8;
-    localparam ST_WRITE  = 4'd9;
-    localparam ST_BURST  = 4'd10;
+    localparam ST_FINISH = 4'd7;
     localparam ST_DONE   = 4'd11;
     localparam ST_CLAIM  = 4'd12;
     localparam ST_JUDGE  = 4'd13;
     localparam ST_ANSWER = 4'd14;
     localparam ST_BLOCKS = 4'd15;
+
+    localparam WRITE_IDLE  = 3'd0;
+    localparam WRITE_FETCH = 3'd1;
+    localparam WRITE_LOAD  = 3'd2;
+    localparam WRITE_ASK   = 3'd3;
+    localparam WRITE_BURST = 3'd4;
 
     // parser and frame slots
     wire        buffer_write;
@@ -235,6 +242,8 @@ module upload_dma (
     reg [1:0]  word_select;
     reg [47:0] point_data;
     reg        request;
+    reg [2:0]  write_state;
+    reg        write_done;
 
     reg  [7:0]  burst_limit;
     wire [7:0]  burst_words = (words_left < {2'd0, burst_limit}) ? words_left[7:0] : burst_limit;
@@ -303,6 +312,9 @@ module upload_dma (
             count_valid      <= 1'b0;
             merge_valid      <= 1'b0;
             request          <= 1'b0;
+            write_state      <= WRITE_IDLE;
+            write_done       <= 1'b0;
+            mem_hold         <= 1'b0;
             address          <= 24'd0;
             frame_accepted   <= 1'b0;
             frame_refused    <= 1'b0;
@@ -323,6 +335,7 @@ module upload_dma (
             hold_valid       <= fetch_valid;
             count_valid      <= hold_valid;
             merge_valid      <= count_valid;
+            mem_hold         <= slot_full != 4'b0000;
 
             if (claim_valid && !claim_seen) begin
                 claim_seen   <= 1'b1;
@@ -397,6 +410,8 @@ module upload_dma (
                     first_group     <= area_blocks[16 * block_first[6:4] +: 16];
                     last_group      <= area_blocks[16 * block_last[6:4] +: 16];
                     one_block       <= block_last == block_first;
+                    address         <= area_sdram_base + {7'd0, frame_offset} + {6'd0, frame_offset, 1'b0};
+                    words_left      <= {1'b0, frame_count, 1'b0} + {2'd0, frame_count};
                     state           <= ST_BLOCKS;
                 end
 
@@ -412,6 +427,11 @@ module upload_dma (
                         refused_area  <= area;
                         state         <= ST_DONE;
                     end else begin
+                        write_state       <= WRITE_FETCH;
+                        write_done        <= 1'b0;
+                        buffer_read       <= 1'b1;
+                        buffer_read_index <= 8'd0;
+
                         // the frame's first block, then its last if that differs
                         clear_block  <= (selected_same && first_known) ? block_last : block_first;
                         clear_word   <= 4'd15;
@@ -421,11 +441,10 @@ module upload_dma (
                             state <= ST_MARK;
                         else
                             state <= ST_CLEAR;
+                        // a restart's count and high point are written at the tally
                         if (!selected_same) begin
                             area_valid[area] <= 1'b1;
                             area_id[area]    <= frame_id;
-                            area_count[area] <= 16'd0;
-                            area_high[area]  <= 16'd0;
                             selected_count   <= 16'd0;
                             selected_high    <= 16'd0;
                             case (area)
@@ -482,38 +501,52 @@ module upload_dma (
                     repeated_total   <= frame_count - first_total[7:0];
                     if (raises_high)
                         area_high[area] <= frame_end;
-                    address           <= area_sdram_base + {7'd0, frame_offset} + {6'd0, frame_offset, 1'b0};
-                    words_left        <= {1'b0, frame_count, 1'b0} + {2'd0, frame_count};
-                    buffer_read       <= 1'b1;
-                    buffer_read_index <= 8'd0;
-                    state             <= ST_FETCH;
+                    frame_accepted <= write_done;
+                    state          <= write_done ? ST_DONE : ST_FINISH;
                 end
 
+                ST_FINISH:
+                    if (write_done) begin
+                        frame_accepted <= 1'b1;
+                        state          <= ST_DONE;
+                    end
+
+                ST_DONE: begin
+                    commit_slot <= commit_slot + 2'd1;
+                    state       <= ST_IDLE;
+                end
+
+                default:
+                    state <= ST_IDLE;
+            endcase
+
+            // point writes, beside the marking
+            case (write_state)
                 // frame buffer reads land two cycles after they are asked for
-                ST_FETCH:
-                    state <= ST_LOAD;
+                WRITE_FETCH:
+                    write_state <= WRITE_LOAD;
 
                 // point 0 into point_data, point 1 waiting in buffer_q
-                ST_LOAD: begin
+                WRITE_LOAD: begin
                     point_data        <= buffer_q;
                     buffer_read       <= 1'b1;
                     buffer_read_index <= 8'd1;
                     word_select       <= 2'd0;
-                    state             <= ST_WRITE;
+                    write_state       <= WRITE_ASK;
                 end
 
-                ST_WRITE: begin
+                WRITE_ASK: begin
                     request <= 1'b1;
                     if (request && mem_ready) begin
-                        request    <= 1'b0;
-                        burst_left <= mem_words;
-                        address    <= address + {16'd0, mem_words};
-                        words_left <= words_left - {2'd0, mem_words};
-                        state      <= ST_BURST;
+                        request     <= 1'b0;
+                        burst_left  <= mem_words;
+                        address     <= address + {16'd0, mem_words};
+                        words_left  <= words_left - {2'd0, mem_words};
+                        write_state <= WRITE_BURST;
                     end
                 end
 
-                ST_BURST:
+                WRITE_BURST:
                     if (mem_take) begin
                         burst_left  <= burst_left - 8'd1;
                         word_select <= (word_select == 2'd2) ? 2'd0 : word_select + 2'd1;
@@ -524,21 +557,16 @@ module upload_dma (
                         end
                         if (burst_left == 8'd1) begin
                             if (words_left == 10'd0) begin
-                                frame_accepted <= 1'b1;
-                                state          <= ST_DONE;
+                                write_done  <= 1'b1;
+                                write_state <= WRITE_IDLE;
                             end else begin
-                                state <= ST_WRITE;
+                                write_state <= WRITE_ASK;
                             end
                         end
                     end
 
-                ST_DONE: begin
-                    commit_slot <= commit_slot + 2'd1;
-                    state       <= ST_IDLE;
-                end
-
                 default:
-                    state <= ST_IDLE;
+                    ;
             endcase
         end
     end

@@ -80,7 +80,7 @@ def loaded():
 def test_identity_registers():
     engine = Engine()
     out = collect(engine.handle(frames.pack_reg_read(0x0102, [0x0000, 0x0004, 0x0018, 0x001C, 0x0200])))
-    expected = bytes.fromhex("82 05 0102 4E4B4E4E 00010003 C0A80A02 00004E4E 00000000".replace(" ", ""))
+    expected = bytes.fromhex("82 05 0102 4E4B4E4E 00010004 C0A80A02 00004E4E 00000000".replace(" ", ""))
     assert out == [expected]
 
 

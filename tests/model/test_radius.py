@@ -174,7 +174,7 @@ def test_replay_sees_a_radius():
 
 def test_register_reset_and_version():
     engine = Engine()
-    assert read(engine, RADIUS_SQUARED, VERSION, DROPPED_QUERIES, DROPPED_NEIGHBORS) == [OFF, 0x00010003, 0, 0]
+    assert read(engine, RADIUS_SQUARED, VERSION, DROPPED_QUERIES, DROPPED_NEIGHBORS) == [OFF, 0x00010004, 0, 0]
 
 
 @pytest.mark.parametrize("value", [0, 1, 250000, 0xFFFFFFFE, OFF])

@@ -1918,7 +1918,7 @@ module tb_ctrl_top;
             register_address[12] = REG_RADIUS;
             register_read_message;
             check_value("ID", read_values[0], 32'h4E4B4E4E);
-            check_value("VERSION", read_values[1], 32'h00010003);
+            check_value("VERSION", read_values[1], 32'h00010004);
             check_value("MAC_HIGH", read_values[2], 32'h0000024E);
             check_value("MAC_LOW", read_values[3], 32'h4B4E4E01);
             check_value("IP_ADDRESS", read_values[4], 32'hC0A80A02);
@@ -2011,7 +2011,7 @@ module tb_ctrl_top;
             register_write_message;
             register_read_message;
             check_value("ID after write", read_values[0], 32'h4E4B4E4E);
-            check_value("VERSION after write", read_values[1], 32'h00010003);
+            check_value("VERSION after write", read_values[1], 32'h00010004);
             check_value("STATUS after write", read_values[2], 32'h00000003);
             check_value("COPY_TILES after write", read_values[3], 32'h0);
             check_value("LAST_BUILD after write", read_values[4], 32'h0);
@@ -2049,7 +2049,7 @@ module tb_ctrl_top;
                 register_address[i] = (i % 2) ? REG_ID : REG_VERSION;
             register_read_message;
             for (i = 0; i < 64; i = i + 1)
-                check_value("64-read message", read_values[i], (i % 2) ? 32'h4E4B4E4E : 32'h00010003);
+                check_value("64-read message", read_values[i], (i % 2) ? 32'h4E4B4E4E : 32'h00010004);
 
             // abort bit with no batch, poll bit
             write_register(REG_CONTROL, 32'h00000003);

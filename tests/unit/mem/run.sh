@@ -50,6 +50,16 @@ check_stop() {
     fi
 }
 
+# a message that a stopped run must also have printed
+check_message() {
+    local name=$1 log=$2 message=$3
+    if grep -q "$message" "$log"; then
+        record "$name" pass "$log"
+    else
+        record "$name" fail "$log"
+    fi
+}
+
 verilate() {
     local name=$1 top=$2
     shift 2
@@ -164,6 +174,38 @@ if verilate bandwidth tb_mem_bandwidth tests/unit/mem/tb_mem_bandwidth.v $board 
     check_stop "verilator tb_mem_bandwidth with no room in the receive FIFO" \
         "$out/verilator.tb_mem_bandwidth_small.log" "receive FIFO overflowed" \
         "$out/vl_bandwidth/tb" +rx_limit=0
+fi
+
+# Short data frames at line rate beside sort-run and scan traffic, then the
+# same run with each fault it must catch. The upload hold can only be forced
+# where mem_top has one.
+hold_define=
+if grep -qw upload_hold rtl/mem/mem_top.v; then
+    hold_define=-DUPLOAD_HOLD
+fi
+if verilate short_frames tb_mem_short_frames $hold_define tests/unit/mem/tb_mem_short_frames.v $board \
+        $mem_rtl $common_rtl; then
+    short="$out/vl_short_frames/tb"
+    check_pass "verilator tb_mem_short_frames, scan at 10 Mpoints/s" "$out/verilator.tb_mem_short_frames.log" \
+        "$short"
+    check_pass "verilator tb_mem_short_frames, unthrottled scan" "$out/verilator.tb_mem_short_frames_scan.log" \
+        "$short" +scan_period=1
+    check_stop "verilator tb_mem_short_frames with a receive queue shorter than a frame" \
+        "$out/verilator.tb_mem_short_frames_small.log" "receive queue overflowed" "$short" +rx_limit=59
+    check_stop "verilator tb_mem_short_frames with the upload streak held at zero" \
+        "$out/verilator.tb_mem_short_frames_streak.log" "while a scan read waits" "$short" +starve_scan
+    hold_log="$out/verilator.tb_mem_short_frames_hold.log"
+    if [ -n "$hold_define" ]; then
+        check_stop "verilator tb_mem_short_frames with the upload hold held low" "$hold_log" \
+            "receive queue overflowed" "$short" +drop_hold
+        check_message "verilator tb_mem_short_frames with the upload hold held low, sort-run grants" "$hold_log" \
+            "sort-run burst granted .* while a frame waits"
+        check_message "verilator tb_mem_short_frames with the upload hold held low, early scan grants" "$hold_log" \
+            "scan burst granted .* while a frame waits"
+    else
+        echo "mem_top has no upload_hold to hold low" > "$hold_log"
+        record "verilator tb_mem_short_frames with the upload hold held low" fail "$hold_log"
+    fi
 fi
 
 echo "$passed passed, $failed failed"

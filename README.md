@@ -70,6 +70,7 @@ routing are not part of CI. Other targets:
 | make tb-cut-wrap | the cases of host messages cut by an io reset and of every counter's wrap (also in CI) |
 | make tb-result-drop | the cases of result frames left in the result FIFO by a core reset, a timed-out wait or a drain time-out (also in CI) |
 | make tb-line-rate | the cases of data frames sent back to back at line rate (also in CI) |
+| make tb-short-frames | the cases of data frames of 1 to 16 points at line rate beside a build, and beside a batch and a build (also in CI) |
 | make tb-port-defects | the cases of a BATCH that meets a rebuild of its tile and of batches that run the scan point FIFO full (also in CI) |
 | make tb-io-timing | scan_basic and rx_errors with the board and cell delays of the I/O budgets, and past their margins |
 | make coverage | line coverage of rtl/ by every top-level case |
