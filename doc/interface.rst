@@ -595,7 +595,8 @@ is read as a snapshot taken when the read reaches it.
    =======  =====================  ======================================================
 
 A data frame is counted in DATA_ACCEPTED, POINTS_FIRST and POINTS_REPEATED together,
-when its last word is written to the SDRAM. A frame cut by an io reset is
+once its last word is written to the SDRAM and its points are marked in the
+area's bitmap. A frame cut by an io reset is
 counted in none of the three, even if its points were already marked in the
 area's bitmap, because the reset makes every data area invalid.
 

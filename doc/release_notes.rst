@@ -1393,5 +1393,61 @@ earlier commits are in the records.
      - 137.25
      - 103.50
      - 72.60
+   * - Trial of release 1.4 (runs/short-frames)
+     - fe4a10d
+     - 1
+     - 173.43
+     - 144.51
+     - 93.65
+     - 70.52
+   * - Trial of release 1.4 (runs/short-frames)
+     - fe4a10d
+     - 2
+     - 184.23
+     - 144.84
+     - 97.54
+     - 74.69
+   * - Trial of release 1.4 (runs/short-frames)
+     - fe4a10d
+     - 3
+     - 182.55
+     - 132.29
+     - 94.87
+     - 77.91
+   * - Trial of release 1.4 (runs/short-frames)
+     - fe4a10d
+     - 4
+     - 169.18
+     - 138.52
+     - 97.69
+     - 74.89
+   * - Release 1.4
+     - 292b070
+     - 1
+     - 173.43
+     - 144.51
+     - 93.65
+     - 70.52
+   * - Release 1.4
+     - 292b070
+     - 2
+     - 184.23
+     - 144.84
+     - 97.54
+     - 74.69
+   * - Release 1.4
+     - 292b070
+     - 3
+     - 182.55
+     - 132.29
+     - 94.87
+     - 77.91
+   * - Release 1.4
+     - 292b070
+     - 4
+     - 169.18
+     - 138.52
+     - 97.69
+     - 74.89
 
 Seed 1 was the committed seed up to release 1.2, and seed 2 is from release 1.3.

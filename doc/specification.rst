@@ -968,8 +968,8 @@ marked, and the DMA keeps its turn at the arbiter while a frame waits (see "SDRA
 budget"). Short frames are the hard case, because a one-point frame takes only 84
 io cycles on the wire. Beside continuous sort-run bursts and a scan read at the
 k = 1 rate, one-point frames spend 63 io cycles on average in the DMA and at most
-146, most of it waiting for a scan burst or a sort-run burst that had already
-started, and 16-point frames spend 114 against 170 on the wire
+146, waits for the arbiter included, and 16-point frames spend 114 against 170 on
+the wire
 (tb_mem_short_frames, make unit-mem). A data frame with a new identifier clears
 only the area's block flags, one for each 256 points. The 16 bitmap words of a
 block are cleared when a frame of the new identifier first touches it, which

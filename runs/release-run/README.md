@@ -1,5 +1,73 @@
 # Release runs
 
+## Release 1.4: commit 292b070
+
+Commit 292b070 is release 1.3 with the defect of release 1.3 mended
+(doc/design_review.rst, "Defects of release 1.3", PD-15): the upload DMA holds
+its turn at the arbiter while a frame waits and writes a frame's points while it
+marks them. Its RTL is that of fe4a10d, and 292b070 adds records only.
+`make release` ran from a clean clone of it and passed all ten parts. The routed
+lane took 42 minutes (05:12 to 05:54) and the whole run 97 (to 06:49). All four
+seeds routed with the same figures as the trial of fe4a10d (runs/short-frames),
+because the netlist and the seeds are the same.
+
+| Part | Figure | Result |
+|---|---|---|
+| checkout | commit 292b070, 0 changed files | pass |
+| pins | pytest 147 passed | pass |
+| tb-long | 12 long cases, 12,708,059 checks passed, 0 failed, and the host's loss check (1,068 passed) | pass |
+| coverage | 94.6% of rtl lines (3,916 of 4,141) | pass |
+| gate-smoke | scan_basic 3,760 passed, 0 failed, 1,852 s | pass |
+| four-state | netlist with flip-flops that power up unknown, 0 unknown values in the 256 us window (24 run-writer requests), planted X on batch_valid caught, 1,885 s | pass |
+| pnr-seeds | seeds 1, 2, 3 and 4 met; 4 of 4 met, committed seed 2 met | pass |
+| crossings | 142 groups on each of the four seeds, all within bound, gray pointers against the shorter period | pass |
+| io-packing | 51 RGMII and SDRAM pins, 82 registers, all in I/O cells (seed 2) | pass |
+| pack | bitstream of seed 2, 1,504,007 bytes | pass |
+
+| Seed | rx_clk | io_clk | core_clk | ctrl_clk | Router |
+|---|---|---|---|---|---|
+| 1 | 173.43 | 144.51 | 93.65 | 70.52 | 872 s |
+| 2 (committed) | 184.23 | 144.84 | 97.54 | 74.69 | 1,523 s |
+| 3 | 182.55 | 132.29 | 94.87 | 77.91 | 1,020 s |
+| 4 | 169.18 | 138.52 | 97.69 | 74.89 | 714 s |
+
+Figures in MHz from nextpnr's own report, against 125, 125, 90 and 50. Hold:
+93,551 to 93,561 same-clock endpoints on each seed, none negative, smallest
+0.408 ns on seed 2 and 0.327 ns on the others (block RAM address inputs).
+check_regions found all 165 block RAMs in their regions on every seed. The worst
+gray pointer skew is 1.316 ns on seed 3 (the command FIFO's read pointer, ctrl
+into io, against 8 ns) and 0.668 ns on seed 2.
+
+| Long case | Figure |
+|---|---|
+| long_batch_k1 | last result 2,914.6 us after the transform, 11.243 million queries a second |
+| long_k8_rate | 14,338.5 us, 2.285 million a second |
+| long_radius_k1 (16,406 of 32,768 records kept) | 2,907.9 us, 11.269 million a second |
+| long_radius_k8_rate (the same radius) | 11,610.8 us, 2.822 million a second at the port |
+| long_build_during_batches, equal, gaps | trees ready 24.00, 26.17, 27.55 ms after BUILD, every batch within 3,581.3 us |
+
+The long cases upload no short frames during a build, so their times are those
+of release 1.3.
+
+The worst paths of seed 2 (slack in ns, logic / routing):
+
+    2.572 | net.rx_queue.data_fifo.wr_rst_TRELLIS_FF_Q | net.rx_queue.desc_fifo.mem.0.2$DPRAM_COMB3.WRE | 1.92 / 3.51 | (8,39) | (10,35)   rx_clk
+    1.096 | mem.upload.state_TRELLIS_FF_Q_5 | mem.upload.area_lock[1]_TRELLIS_FF_Q_1.CE | 1.48 / 5.43 | (88,63) | (94,62)   io_clk
+    0.859 | builder.control.state_TRELLIS_FF_Q_2 | build_valid_TRELLIS_FF_Q.LSR | 2.30 / 7.95 | (117,24) | (37,30)   core_clk
+    6.612 | control_domain.sequencer.wait_tile_TRELLIS_FF_Q_1 | control_domain.sequencer.op_radius_TRELLIS_FF_Q_10.CE | 2.02 / 11.37 | (29,67) | (18,42)   ctrl_clk
+
+Run beside the release run: make tb-io-timing on 292b070 (budget delays pass,
+3,970 checks; each delay past its margin fails), make model on 292b070 (7
+configurations pass, 13 broken rules caught; upload_pipeline 5,605,306 states in
+84 s, upload_pipeline_io 9,933,170 in 198 s), and on fe4a10d, whose model and
+scripts are those of 292b070, the ICP study (200 of 200, worst 10.14 mm and
+0.255 degrees) and the accuracy study (97.52% and 96.62%, lowest seeds 96.55%
+and 95.96%), the same figures as release 1.3. The clean-clone CI run of fe4a10d
+passed 15 of 15 in 9.7 minutes beside the routed trial.
+
+The placement of seed 2 is the trial's, pixel for pixel
+(../short-frames/placement-fe4a10d-s2.png).
+
 ## Release 1.3: commit 4ac775d
 
 Commit 4ac775d is release 1.2 with the defects of release 1.2 at its ports
