@@ -131,10 +131,10 @@ less than the network and upload units'.
 Placement
 ---------
 
-.. image:: ../runs/release-run/placement-4ac775d-s2.png
+.. image:: ../runs/short-frames/placement-fe4a10d-s2.png
 
 The picture is drawn by scripts/placement_picture.py from the routed netlist of
-seed 2 of release 1.3 (runs/release-run, "Release 1.3"). The memory unit sits on
-the right beside the SDRAM pins, the builder above it, and the network unit on
-the left beside the PHY pins. Blue is the network unit, red the memory unit, yellow the control
+seed 2 of release 1.4, whose placement is that of the trial of fe4a10d
+(runs/short-frames). The memory unit sits on the right beside the SDRAM pins,
+the builder above it, and the network unit on the left beside the PHY pins. Blue is the network unit, red the memory unit, yellow the control
 domain, green the tree builder, purple the search and cyan the packer.
